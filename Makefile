@@ -15,7 +15,7 @@ DEVICE   := --85k --package CABGA554 --speed 8
 SEED     ?= 2
 SEEDS    := 1 2 3 4
 
-.PHONY: test docs fourstate netlist lint model-test unit top synth pack pins pin-table planted mutants full pnr seeds bitstream model fer rates release tools
+.PHONY: test docs fourstate netlist lint model-test unit top synth pack pins pin-table planted mutants full pnr seeds place places bitstream model fer rates release tools
 
 # continuous integration
 test: tools docs
@@ -126,6 +126,25 @@ seeds: synth
 
 seed-%:
 	$(MAKE) pnr SEED=$*
+
+# placement only, with the placed netlist and the estimated timing of every endpoint
+PLACE_RUN = $(OUT)/place/seed$(SEED)
+
+place:
+	@mkdir -p $(PLACE_RUN)
+	timeout $(PNR_TIMEOUT) $(STAGE) place-seed$(SEED) --in $(OUT)/synth/$(TOP).json $(LPF) $(FLOORPLAN) --out $(PLACE_RUN)/report.json -- \
+	    sh -c 'rm -f $(PLACE_RUN)/report.json $(PLACE_RUN)/placed.json; \
+	        nextpnr-ecp5 $(DEVICE) --json $(OUT)/synth/$(TOP).json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) --no-route \
+	        $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --report $(PLACE_RUN)/report.json --detailed-timing-report --write $(PLACE_RUN)/placed.json \
+	        --log $(PLACE_RUN)/place.log > $(PLACE_RUN)/floorplan.txt; test -f $(PLACE_RUN)/report.json'
+	python3 flow/placement_png.py $(PLACE_RUN)/placed.json $(PLACE_RUN)/placement.png $(if $(FLOORPLAN),$(PLACE_RUN)/floorplan.txt)
+	python3 flow/worst_paths.py $(PLACE_RUN) > $(PLACE_RUN)/worst_paths.txt
+
+places: synth
+	$(MAKE) -j4 $(addprefix place-,$(SEEDS))
+
+place-%:
+	$(MAKE) place SEED=$*
 
 bitstream:
 	ecppack --compress $(OUT)/pnr/seed$(SEED)/$(TOP).config $(OUT)/pnr/seed$(SEED)/$(TOP).bit
