@@ -51,10 +51,10 @@ def capture_samples(number):
     return bytes((number * 7 + k * 13) & 0xFF for k in range(360 * 512))
 
 
-def pcap(frames, link=0x24000001):
-    content = struct.pack("<IHHiIII", 0xA1B23C4D, 2, 4, 0, 0, 65535, link)
+def pcap(frames, link=0x24000001, order="<", magic=0xA1B23C4D):
+    content = struct.pack(order + "IHHiIII", magic, 2, 4, 0, 0, 65535, link)
     for k, frame in enumerate(frames):
-        content += struct.pack("<IIII", 0, 1000 * k, len(frame), len(frame)) + frame
+        content += struct.pack(order + "IIII", 0, 1000 * k, len(frame), len(frame)) + frame
     return content
 
 
@@ -152,7 +152,7 @@ class ReceiveTest(unittest.TestCase):
 
     def test_without_fcs(self):
         frame = ethernet(payload_datagram(0, b"abc"), PAYLOAD_PORT)[:-4]
-        result = self.run_tool(pcap([frame], link=1))
+        result = self.run_tool(pcap([frame], link=1, order=">", magic=0xA1B2C3D4))
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertEqual(self.frames(), [["0", "0", "1", "616263"]])
 

@@ -16,7 +16,6 @@ PART_BYTES = 1456
 MAX_LENGTH = 1500
 CAPTURE_PACKETS = 360
 PACKET_BYTES = 512
-CAPTURE_BYTES = CAPTURE_PACKETS * PACKET_BYTES
 CAPTURE_SYMBOLS = 9216
 
 MALFORMED = 1
@@ -286,11 +285,11 @@ def read_pcap(path, ports, receiver):
     magic = content[:4]
     if magic == b"\x0a\x0d\x0d\x0a":
         raise Malformed(f"{path}: pcapng file; save it as pcap (for example editcap -F pcap)")
-    orders = {b"\xd4\xc3\xb2\xa1": ("<", 1000), b"\xa1\xb2\xc3\xd4": (">", 1000),
-              b"\x4d\x3c\xb2\xa1": ("<", 1), b"\xa1\xb2\x3c\x4d": (">", 1)}
+    # microsecond and nanosecond time stamps, either byte order
+    orders = {b"\xd4\xc3\xb2\xa1": "<", b"\xa1\xb2\xc3\xd4": ">", b"\x4d\x3c\xb2\xa1": "<", b"\xa1\xb2\x3c\x4d": ">"}
     if magic not in orders:
         raise Malformed(f"{path}: not a pcap file (magic {magic.hex()})")
-    order, scale = orders[magic]
+    order = orders[magic]
     major, _, _, _, _, link = struct.unpack_from(order + "HHiIII", content, 4)
     if major != 2:
         raise Malformed(f"{path}: pcap version {major}, expected 2")
