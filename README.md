@@ -6,10 +6,12 @@ This is the FPGA image of an impulse-UWB link receiver for an LFE5U-85F, speed g
 |---|---|
 | doc/specification.rst | Receiver specification: air frame, arithmetic of every unit, timeline, module ports, budgets |
 | doc/interface.rst | Ports and pins, register map, SPI, UDP and capture formats, simultaneous requests |
+| doc/user_guide.rst | Bring-up, lane deskew, register programming, capture, status and error handling, host reception of the UDP datagrams |
 | doc/clocks_resets.rst | Clock and reset plan, PLL settings, clock crossings and their bounds |
 | doc/protocol_models.rst | Murphi models of the tap store and the frame ring, and the rules they fixed |
 | doc/design_review.rst | Review findings, fixes and the tests that cover them |
 | tests/README.md | Testbenches, scenarios and unit tests |
+| tools/uwb_receive.py | Host receiver of the payload and capture datagrams, from UDP sockets or a pcap file |
 | model/README.md | Bit-exact model, channel set, FER tool and vector formats |
 | runs/ | Records of the runs that decided something |
 
@@ -94,3 +96,5 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 27. With the capture buffer rows in their own regions, router2 was left with a few hundred overused wires at the inner edge of the register region, on the reg_file write and read decode nets (runs/pnr-4.md). reg_file now loads each held value from bus_write and a registered select per register decoded from the held SPI address, reset_ctrl has one sclk reset request flop per side, and the capture buffer one copy of its column and row selects per buffer row. Their effect at full size is in runs/pnr-5.md. The longest placed reg_clk to sclk_b path of the fourth floorplan was 7.9 to 8.6 ns against its 8 ns crossing bound, and core_clk to sclk_b 7.1 to 8.1 ns.
 28. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them, and the simulation model asserts it on every write, but nothing outside simulation checks it.
 29. The per-side sclk request flops of reset_ctrl have no floorplan rule, so the placer chooses their sides.
+30. The detection count of CORE_STATUS_0 (bits 31:16) wraps after 0xFFFF and is cleared only by a core reset, because rx_core counts it without the counter clear, while the interface description says that it stops at 0xFFFF and returns to 0 on CLEAR. No test reads it after a CLEAR or near 0xFFFF.
+31. After every start of the sample path the lane taps load 0 and walk to their register values at one tap per two sclk cycles, up to 2.03 us for tap 127. The core is released a few reg cycles after the sclk domains and the first correlator block begins 64 symbols after the aligner starts, so a tap above about 60 can still be moving when the first preamble is used for alignment, and a lane whose eye does not contain tap 0 can then deliver wrong bits. This follows from adc_capture and the start-up order and was not simulated. The top-level scenarios use taps inside the eye from tap 0.
