@@ -120,7 +120,7 @@ A new value is reached one tap per two sclk cycles (16 ns), so moving a lane by 
 Deskew
 ~~~~~~
 
-Deskew is done once per board design and repeated only when the ADC, the board or the temperature range changes. Without a dedicated eye scan, the received frames are the measure. The remote transmitter sends test pattern frames at a high signal-to-noise ratio, test pattern enable is set, and for each lane in turn the tap is stepped over its range while the other lanes stay at their working values. After each step and a settling time of a few microseconds, CONTROL CLEAR is written and the test pattern counts of CORE_STATUS_3 are read after a fixed number of frames. The lane's eye is the range of taps with no error, and the tap is set to its centre. Because every primary lane carries one bit of the even samples, an error on a lane shows as a bit error in one position of the A or B samples, which a raw-sample capture can confirm. When every lane is set, RESTART is written so that interleave alignment runs on settled lanes.
+Deskew is done once per board design and repeated only when the ADC, the board or the temperature range changes. Without a dedicated eye scan, the received frames are the measure. The remote transmitter sends test pattern frames at a high signal-to-noise ratio, test pattern enable is set, and for each lane in turn the tap is stepped over its range while the other lanes stay at their working values. After each step and a settling time of a few microseconds, CONTROL CLEAR is written, a fixed number of frames is sent, and the good frames of CORE_STATUS_1 and the test pattern counts of CORE_STATUS_3 are read. The lane's eye is the range of taps at which every frame is counted good with no test pattern error, and the tap is set to its centre. Because every primary lane carries one bit of the even samples, an error on a lane shows as a bit error in one position of the A or B samples, which a raw-sample capture can confirm. When every lane is set, RESTART is written so that interleave alignment runs on settled lanes.
 
 Eye scan
 ~~~~~~~~
@@ -302,7 +302,7 @@ Reset and clock status
      - Meaning and action
    * - RESET_STATUS
      - 2:0
-     - Step of the start-up sequence (table under Start-up without the host). A sequence that stays in step 0 has an ADC clock missing or off frequency. One that stays in step 1 has a core PLL that does not lock. One that returns to step 0 from step 5 again and again has sample FIFO errors, usually ADC clocks that are not from one source.
+     - Step of the start-up sequence (table under Start-up without the host). A sequence that stays in step 0 has an ADC clock missing or off frequency. One that stays in step 1 has a core PLL that does not lock. One that returns to step 0 from step 5 again and again has repeated sample FIFO errors, which come from ADC clocks that differ in frequency or that glitch.
    * -
      - 11:8
      - Ready of sclk_a, sclk_b, core and eth (bit 8 is sclk_a). Status reads and commands of a domain work only while its bit is set.
@@ -328,7 +328,7 @@ Reset and clock status
 Receiver status
 ~~~~~~~~~~~~~~~
 
-The core registers are snapshots of the core domain and fail while the core is in reset. Their counters stop at 0xFFFF and return to 0 on CLEAR and on every core reset, so a sample path restart clears them too.
+The core registers are snapshots of the core domain and fail while the core is in reset. Their counters stop at 0xFFFF and return to 0 on CLEAR and on every core reset, so a sample path restart clears them too. Note that the detection count of the present design wraps and ignores CLEAR, as the known issues of the README state.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +380,7 @@ The core registers are snapshots of the core domain and fail while the core is i
      - FIFO overflow, held until the sample path restarts. It is set only just before a restart.
    * - ETH_STATUS
      - 15:0
-     - Payload datagrams sent since the last eth reset. Compare with the host's count to find datagrams lost on the network.
+     - Payload datagrams sent since the last eth reset, stopping at 0xFFFF. Compare with the host's count to find datagrams lost on the network.
    * -
      - 31:16
      - Second parts of 1,500-byte frames that were not sent because a core reset cleared the frame ring. Each one leaves a lone first part at the host.
