@@ -35,6 +35,7 @@ struct Harness {
     bool opened = false;
     bool planted = false;
     bool planted_capture = false;
+    std::string accepted_file;
 
     // symbol bus as the capture buffer sees it, and the captures it should hold
     std::vector<std::array<uint8_t, tb::SYMBOL_SAMPLES>> bus;
@@ -70,6 +71,17 @@ extern "C" int tb_open(const char *directory, const char *scenario)
     }
     harness.link = new tb::LinkReceiver(harness.settings);
     harness.opened = true;
+
+    // +pcap and +accepted name files in the scenario's folder unless the path is absolute
+    auto scenario_file = [&](const char *name) {
+        const char *match = Verilated::commandArgsPlusMatch(name);
+        std::string path = match && match[0] ? match + 1 + strlen(name) : "";
+        return path.empty() || path[0] == '/' ? path : std::string(directory) + "/" + path;
+    };
+    const std::string pcap = scenario_file("pcap=");
+    if (!pcap.empty() && !harness.link->record(pcap))
+        fail("cannot write " + pcap);
+    harness.accepted_file = scenario_file("accepted=");
     return 1;
 }
 
@@ -338,6 +350,8 @@ extern "C" int tb_finish(double end_ps, int need_trace)
 
     tb::ScoreResult score;
     if (harness.link) {
+        if (!harness.accepted_file.empty() && !harness.link->write_accepted(harness.accepted_file))
+            fail("cannot write " + harness.accepted_file);
         for (const std::string &e : harness.link->errors)
             fail("link: " + e);
         // a frame must arrive if the model decoded it good from the RTL's own symbols

@@ -3,6 +3,7 @@
 #include "crc.h"
 
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <cstring>
 
@@ -69,6 +70,16 @@ void LinkReceiver::end_of_frame(double time_ps)
 {
     last_end_ps_ = time_ps;
     ethernet_frames++;
+    if (pcap_) {
+        static const uint8_t preamble[8] = {0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0x55, 0xD5};
+        const size_t skip = bytes_.size() >= 8 && std::equal(preamble, preamble + 8, bytes_.begin()) ? 8 : 0;
+        const long long ns = llround(frame_start_ps_ * 1e-3);
+        const uint32_t size = uint32_t(bytes_.size() - skip);
+        const uint32_t record[4] = {uint32_t(ns / 1000000000), uint32_t(ns % 1000000000), size, size};
+        fwrite(record, sizeof record, 1, pcap_);
+        fwrite(bytes_.data() + skip, 1, size, pcap_);
+        fflush(pcap_);
+    }
     if (tx_er_) {
         error(time_ps, "TX_ER asserted in frame");
         return;
@@ -98,6 +109,36 @@ void LinkReceiver::end_of_frame(double time_ps)
     }
     frame.resize(frame.size() - 4);
     parse(frame, frame_start_ps_);
+}
+
+// nanosecond pcap in host byte order; the link type field says that every frame ends in a 4-byte FCS
+bool LinkReceiver::record(const std::string &path)
+{
+    pcap_ = fopen(path.c_str(), "wb");
+    if (!pcap_)
+        return false;
+    const uint32_t magic = 0xA1B23C4D;
+    const uint16_t version[2] = {2, 4};
+    const uint32_t rest[4] = {0, 0, 65535, 0x24000001};
+    fwrite(&magic, sizeof magic, 1, pcap_);
+    fwrite(version, sizeof version, 1, pcap_);
+    fwrite(rest, sizeof rest, 1, pcap_);
+    return fflush(pcap_) == 0;
+}
+
+bool LinkReceiver::write_accepted(const std::string &path) const
+{
+    FILE *file = fopen(path.c_str(), "w");
+    if (!file)
+        return false;
+    fprintf(file, "ports %d %d\n", settings_.payload_port, settings_.capture_port);
+    for (const ReceivedFrame &frame : frames)
+        fprintf(file, "frame %d %d %d %s\n", frame.sequence, frame.status, frame.parts,
+                hex_bytes(frame.payload, frame.payload.size()).c_str());
+    for (const ReceivedCapture &capture : captures)
+        fprintf(file, "capture %d %d %d %d %d %s\n", capture.number, capture.source, capture.post, capture.recorded,
+                capture.packets, hex_bytes(capture.samples, capture.samples.size()).c_str());
+    return fclose(file) == 0;
 }
 
 void LinkReceiver::parse(const std::vector<uint8_t> &frame, double start_ps)

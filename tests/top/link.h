@@ -1,6 +1,7 @@
 #pragma once
 
 #include <cstdint>
+#include <cstdio>
 #include <map>
 #include <string>
 #include <vector>
@@ -73,6 +74,11 @@ public:
     void edge(bool rising, int ctl, int data, double time_ps);
     void reset_reassembly() { partial_.clear(); }
 
+    // pcap of every frame at the pins from the destination MAC on, FCS kept
+    bool record(const std::string &path);
+    // frames and captures as this receiver accepted them, as text
+    bool write_accepted(const std::string &path) const;
+
     std::vector<ReceivedFrame> frames;
     std::vector<ReceivedCapture> captures;
     std::vector<std::string> errors;
@@ -109,6 +115,7 @@ private:
         std::vector<bool> filled;
     };
     std::map<int, Partial> partial_;
+    FILE *pcap_ = nullptr;
 };
 
 struct ExpectedFrame {
