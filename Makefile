@@ -15,12 +15,12 @@ DEVICE   := --85k --package CABGA554 --speed 8
 SEED     ?= 2
 SEEDS    := 1 2 3 4
 
-.PHONY: test docs fourstate netlist lint model-test unit top synth pack pins pin-table planted mutants full pnr seeds bitstream model fer rates release tools
+.PHONY: test docs fourstate netlist lint model-test unit top synth pack pins pin-table planted receive mutants full pnr seeds bitstream model fer rates release tools
 
 # continuous integration
 test: tools docs
 	$(MAKE) -j7 --output-sync=target lint model-test unit top synth planted fourstate
-	$(MAKE) pack mutants
+	$(MAKE) pack mutants receive
 	@echo "make test: all checks passed"
 
 tools:
@@ -59,6 +59,10 @@ top:
 
 planted:
 	$(MAKE) -C tests BUILD=$(OUT)/tb planted
+
+# needs the capture scenario of top
+receive:
+	$(MAKE) -C tests BUILD=$(OUT)/tb receive
 
 # four-state run of the RTL top in Icarus, and the smoke test of the synthesised netlist;
 # the planted run stops at 70 us, after its forced X at about 56 us

@@ -15,7 +15,7 @@ TOP_SCENARIOS := drift_plus drift_minus reset_core reset_eth reset_reg reset_scl
                  restart_register clock_stop stale_lock capture lock_loss clock_random
 RATE_SCENARIOS := rates_plus rates_minus rates_ch41 rates_short
 
-.PHONY: all unit top planted coverage rates random
+.PHONY: all unit top planted coverage rates random receive
 
 all: unit top
 
@@ -37,6 +37,11 @@ top:
 	done; \
 	echo "top-level scenarios:"; cat $(OUT)/top/summary.txt
 	python3 ../flow/verdict.py $(OUT)/top/summary.txt top/known_misses.txt
+
+# the host receiver tool on the pcap of the capture scenario, which make top writes, and its unit tests
+receive:
+	receive/check.py $(OUT)/top/capture $(OUT)/receive
+	python3 ../tools/test_uwb_receive.py
 
 # every checker must fail once on a planted bad expectation or a corrupted byte
 planted:
@@ -66,6 +71,12 @@ planted:
 	    || echo "caught drift_plus" >> $(OUT)/planted/summary.txt; \
 	top/run.sh capture $(OUT)/planted +wrong_capture_byte > /dev/null && echo "PASS capture with a wrong capture byte" >> $(OUT)/planted/summary.txt \
 	    || echo "caught capture wrong capture byte" >> $(OUT)/planted/summary.txt; \
+	receive/check.py $(OUT)/planted/capture $(OUT)/planted/receive-drop --plant drop | grep -q '^FAIL receive.capture: tool exit status 3: .*without its .* part; frames: ' \
+	    && echo "caught receive.capture dropped datagram" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS receive.capture with a dropped datagram" >> $(OUT)/planted/summary.txt; \
+	receive/check.py $(OUT)/planted/capture $(OUT)/planted/receive-flip --plant flip | grep -q '^FAIL receive.capture: capture 0: sample bytes differ .* from byte 100$$' \
+	    && echo "caught receive.capture flipped capture byte" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS receive.capture with a flipped capture byte" >> $(OUT)/planted/summary.txt; \
 	top/run.sh capture $(OUT)/planted +wrong_phy_id > /dev/null && echo "PASS capture with a wrong PHY register value" >> $(OUT)/planted/summary.txt \
 	    || echo "caught capture wrong PHY register value" >> $(OUT)/planted/summary.txt; \
 	top/run.sh lock_loss $(OUT)/planted +plant_lock_release +stop_us=700 | grep -q '^FAIL lock_loss: core released at .* without a LOCK rise' \

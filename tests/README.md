@@ -8,6 +8,7 @@ Every testbench prints one line that starts with PASS or FAIL and the test name,
 make -C tests unit       # unit testbenches
 make -C tests top        # top-level scenarios
 make -C tests planted    # each checker run once on a planted error, must fail
+make -C tests receive    # host receiver tool on the capture scenario's pcap, and its unit tests
 make -C tests coverage   # line coverage of rtl/ over every scenario, separate build
 make -C tests rates      # trains of maximum frames at +-20 ppm, about 30 minutes
 make -C tests random     # clock_random on further seeds (SEEDS="7 8"), outside CI
@@ -186,6 +187,14 @@ Window events are not applied in EDGE_START, because the state begins on a windo
 ### ADC capture cases
 
 adc_capture takes a 250 MHz forwarded clock with the data centred on its edges and a core clock at exactly the sample rate, and the reader starts at a fill level of 8 like the sample aligner. The first word after a release is located in the recent samples, and every word after it must hold the next ten samples, converted to two's complement and trimmed with saturation to [-128, 127]. After a manual trim change every word must carry either the old or the new offset, the new one within 20 words and never the old one again. A tap must move by one at a time toward its setting and reach it within 600 sclk cycles, and a tap beyond 40 (1 ns) must show the bit of the previous sample pair on its lane. The DELAYF model loses bits under Verilator once its delay exceeds the 2 ns bit time, so data is checked below 80 taps and the end of the range (127) is checked as a tap value only. `+plant` offsets the expected trim of one word by 1 and must fail.
+
+## Host receiver
+
+`+pcap=FILE` makes the top-level testbench write every Ethernet frame seen at the RGMII pins to a pcap file with nanosecond time stamps in simulated time. Each record runs from the destination MAC address to the FCS, which is kept, and the link type field states the 4-byte FCS. `+accepted=FILE` writes, at the end of the run, the ports and the frames and captures that the link checker accepted, as text. A relative path names a file in the scenario's folder. The capture scenario sets both (link.pcap and accepted.txt), so `make top` leaves a pcap with short payload frames, two frames in two parts and three captures.
+
+`make -C tests receive` runs receive/check.py, which feeds that pcap to tools/uwb_receive.py and requires exit status 0, the same frames in the same order with equal sequence, status, part count and bytes, and the same captures with equal header fields and every sample byte. It then runs the tool's unit tests (tools/test_uwb_receive.py), which build their own pcap files and send datagrams to a local socket, and cover truncated and foreign files, malformed headers, the split rule, lone parts, repeats, gaps, out-of-order datagrams, the sequence wrap, a restart at 0, missing and repeated capture packets and a wrong FCS. Both need a few seconds and run in `make test` after the top-level scenarios.
+
+`make -C tests planted` runs the check twice on a copy of the planted capture run's pcap. `--plant drop` removes the first part of the first two-part frame, which must fail on the lone second part and the frame count. `--plant flip` flips capture sample byte 100 of the first capture datagram under a recomputed FCS, which the tool cannot see and the comparison must catch.
 
 ## Coverage
 
