@@ -19,7 +19,7 @@ This is the FPGA image of an impulse-UWB link receiver for an LFE5U-85F, speed g
 
 Test command: `make test`
 
-`make test` is what continuous integration runs (`.ci/run`, which installs what it uses and calls this command). It lints the RTL with Verilator and compiles it with Icarus, runs the model tests, the unit testbenches and the top-level scenarios, runs every checker once on a planted error, synthesises the whole design with yosys, packs it for the device with nextpnr and checks the pin plan, and applies the planted-fault table (tests/mutants.tsv) to copies of the tree. A listed known miss is reported and tolerated. Any other failure, a missing tool or an unfinished run fails the target.
+`make test` is what continuous integration runs (`.ci/run`, which installs what it uses and calls this command). It lints the RTL with Verilator and compiles it with Icarus, runs the model tests, the unit testbenches and the top-level scenarios, runs the host receiver tool on the pcap of the capture scenario and its own unit tests, runs every checker once on a planted error, synthesises the whole design with yosys, packs it for the device with nextpnr and checks the pin plan, and applies the planted-fault table (tests/mutants.tsv) to copies of the tree. A listed known miss is reported and tolerated. Any other failure, a missing tool or an unfinished run fails the target.
 
 Other targets, outside continuous integration:
 
