@@ -120,7 +120,7 @@ A new value is reached one tap per two sclk cycles (16 ns), so moving a lane by 
 Deskew
 ~~~~~~
 
-Deskew is done once per board design and repeated only when the ADC, the board or the temperature range changes. Without a dedicated eye scan, the received frames are the measure. The remote transmitter sends test pattern frames at a high signal-to-noise ratio, test pattern enable is set, and for each lane in turn the tap is stepped over its range while the other lanes stay at their working values. After each step and a settling time of a few microseconds, CONTROL CLEAR is written, a fixed number of frames is sent, and the good frames of CORE_STATUS_1 and the test pattern counts of CORE_STATUS_3 are read. The lane's eye is the range of taps at which every frame is counted good with no test pattern error, and the tap is set to its centre. Because every primary lane carries one bit of the even samples, an error on a lane shows as a bit error in one position of the A or B samples, which a raw-sample capture can confirm. When every lane is set, RESTART is written so that interleave alignment runs on settled lanes.
+Deskew is done once per board design and repeated only when the ADC, the board or the temperature range changes. Without a dedicated eye scan, the received frames are the measure. The remote transmitter sends test pattern frames at a high signal-to-noise ratio, test pattern enable is set, and for each lane in turn the tap is stepped over its range while the other lanes stay at their working values. After each step and a settling time of a few microseconds, CONTROL CLEAR is written, a fixed number of frames is sent, and the good frames of CORE_STATUS_1 and the test pattern counts of CORE_STATUS_3 are read. The lane's eye is the range of taps at which every frame is counted good with no test pattern error, and the tap is set to its centre. Each lane carries one bit of one ADC's samples, so a lane outside its eye shows in a raw-sample capture as errors in one bit position of that ADC's samples, which are the even samples of a capture symbol for ADC A and the odd ones for ADC B. When every lane is set, RESTART is written so that interleave alignment runs on settled lanes.
 
 Eye scan
 ~~~~~~~~
@@ -289,7 +289,7 @@ Errors of the register bus
      - CLEAR or TRIGGER busy. Wait until clear before issuing the same command again.
    * -
      - 9, 10
-     - The last CLEAR or TRIGGER failed. It will never be carried out later. A failed TRIGGER usually means that a capture is still unread.
+     - The last CLEAR or TRIGGER failed. It will never be carried out later. A TRIGGER that fails while the core is ready found the buffer not armed (see Refused triggers).
 
 Reset and clock status
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -344,7 +344,7 @@ The core registers are snapshots of the core domain and fail while the core is i
      - aligned. Frames are received only while it is set.
    * -
      - 9:4
-     - B delay D_B, 1 to 63, set by each alignment. 32 - D_B is the word offset found between ADC B and ADC A, which may differ from one start to the next.
+     - B delay D_B, 1 to 63, set by each alignment. 32 - D_B is the A to B offset in samples that alignment found, which may differ from one start to the next.
    * -
      - 10
      - Path error. A sample FIFO ran empty or overflowed, and reset_ctrl restarts the sample path.
@@ -383,7 +383,7 @@ The core registers are snapshots of the core domain and fail while the core is i
      - Payload datagrams sent since the last eth reset, stopping at 0xFFFF. Compare with the host's count to find datagrams lost on the network.
    * -
      - 31:16
-     - Second parts of 1,500-byte frames that were not sent because a core reset cleared the frame ring. Each one leaves a lone first part at the host.
+     - Second parts of frames longer than 1,456 bytes that were not sent because a core reset cleared the frame ring. Each one leaves a lone first part at the host.
 
 UDP datagrams
 -------------
