@@ -76,7 +76,7 @@ Settings
    * - detection factor F
      - CORE_CONFIG_0 bits 7:0
      - 32, a factor of 8
-     - A preamble is detected when its correlation peak reaches F/4 times the mean at its sample phase. A preamble reaches 10 or more, noise and payload about 1 to 3. A lower F detects weaker preambles and takes more false detections, each of which keeps the receiver from searching for up to about 17 µs.
+     - A preamble is detected when its correlation peak reaches F/4 times the mean at its sample phase. A preamble reaches 10 or more, noise and payload about 1 to 3. A lower F detects weaker preambles and takes more false detections, each of which keeps the receiver from searching for up to about 1,700 symbols (17 µs), until the delimiter search that follows it gives up (Receiver specification, Receiver states).
    * - tracking threshold theta
      - CORE_CONFIG_0 bits 31:8
      - 0x0A0000
