@@ -189,6 +189,21 @@ class ReceiveTest(unittest.TestCase):
         frame[-4:] = struct.pack("<I", zlib.crc32(bytes(frame[:-4])))
         self.assert_malformed(pcap([bytes(frame)]), "checksum wrong")
 
+    def test_missing_file_and_bad_address(self):
+        result = subprocess.run([sys.executable, TOOL, "--pcap", os.path.join(self.folder.name, "none.pcap"),
+                                 "--payload-port", "1", "--capture-port", "2", "--output", self.output],
+                                capture_output=True, text=True, timeout=60)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("No such file", result.stderr)
+        result = subprocess.run([sys.executable, TOOL, "--listen", "192.0.2.1", "--payload-port", "5001",
+                                 "--capture-port", "5002", "--output", self.output, "--seconds", "1"],
+                                capture_output=True, text=True, timeout=60)
+        self.assertEqual(result.returncode, 1)
+        self.assertIn("cannot bind 192.0.2.1:5001", result.stderr)
+        result = subprocess.run([sys.executable, TOOL, "--pcap", "x", "--payload-port", "5001", "--capture-port", "5001",
+                                 "--output", self.output], capture_output=True, text=True, timeout=60)
+        self.assertEqual(result.returncode, 2)
+
     def test_socket(self):
         ports = []
         for _ in range(2):

@@ -275,11 +275,8 @@ def udp_from_frame(frame, fcs_bytes, ports, receiver, where):
 
 
 def read_pcap(path, ports, receiver):
-    try:
-        with open(path, "rb") as handle:
-            content = handle.read()
-    except OSError as error:
-        raise Malformed(f"{path}: {error.strerror}")
+    with open(path, "rb") as handle:
+        content = handle.read()
     if len(content) < 24:
         raise Malformed(f"{path}: {len(content)} bytes, shorter than a pcap file header")
     magic = content[:4]
@@ -342,7 +339,7 @@ def listen(address, ports, receiver, seconds, idle, limit):
         try:
             sock.bind((address, port))
         except OSError as error:
-            raise Malformed(f"cannot bind {address}:{port}: {error.strerror}")
+            raise OSError(f"cannot bind {address}:{port}: {error.strerror}")
         selector.register(sock, selectors.EVENT_READ, port)
     receiver.notes.append(f"socket receive buffers {granted[0]} and {granted[1]} bytes")
 
