@@ -192,7 +192,7 @@ adc_capture takes a 250 MHz forwarded clock with the data centred on its edges a
 
 `+pcap=FILE` makes the top-level testbench write every Ethernet frame seen at the RGMII pins to a pcap file with nanosecond time stamps in simulated time. Each record runs from the destination MAC address to the FCS, which is kept, and the link type field states the 4-byte FCS. `+accepted=FILE` writes, at the end of the run, the ports and the frames and captures that the link checker accepted, as text. A relative path names a file in the scenario's folder. The capture scenario sets both (link.pcap and accepted.txt), so `make top` leaves a pcap with short payload frames, two frames in two parts and three captures.
 
-`make -C tests receive` runs receive/check.py, which feeds that pcap to tools/uwb_receive.py and requires exit status 0, the same frames in the same order with equal sequence, status, part count and bytes, and the same captures with equal header fields and every sample byte. It then runs the tool's unit tests (tools/test_uwb_receive.py), which build their own pcap files and send datagrams to a local socket, and cover truncated and foreign files, malformed headers, the split rule, lone parts, repeats, gaps, out-of-order datagrams, the sequence wrap, a restart at 0, missing and repeated capture packets and a wrong FCS. Both need a few seconds and run in `make test` after the top-level scenarios.
+`make -C tests receive` runs receive/check.py, which feeds that pcap to tools/uwb_receive.py and requires exit status 0, the same frames in the same order with equal sequence, status, part count and bytes, and the same captures with equal header fields and every sample byte. It then runs the tool's unit tests (tools/test_uwb_receive.py), which build their own pcap files and send datagrams to a local socket, and cover truncated and foreign files, malformed headers, the split rule, lone parts, repeats, gaps, out-of-order datagrams, the sequence wrap, a restart at 0, missing and repeated capture packets and a wrong FCS. They take about ten seconds together and run in `make test` after the top-level scenarios.
 
 `make -C tests planted` runs the check twice on a copy of the planted capture run's pcap. `--plant drop` removes the first part of the first two-part frame, which must fail on the lone second part and the frame count. `--plant flip` flips capture sample byte 100 of the first capture datagram under a recomputed FCS, which the tool cannot see and the comparison must catch.
 
