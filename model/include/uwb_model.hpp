@@ -498,12 +498,23 @@ struct TrialSpec {
     bool floating = true;
     double gain_spread = 0.03;
     double offset_spread = 3.0;
+    // align on an earlier preamble as after a start, and run the frame again with the B delay found
+    bool self_align = false;
+    FrontConfig front;
 };
 
 struct TrialResult {
     bool fixed_good = false, float_good = false;
     FrameInfo fixed_info, float_info;
     int fixed_frames = 0, float_frames = 0;
+
+    // self_align only; found_offset is kNoAlignment when no preamble was detected
+    static constexpr int kNoAlignment = 99;
+    int true_offset = 0, found_offset = 0;
+    bool fixed_self_good = false, float_self_good = false;
+    FrameInfo fixed_self_info, float_self_info;
+    int fixed_self_frames = 0, float_self_frames = 0;
+    bool resynthesized = false;
 };
 
 TrialResult run_trial(const TrialSpec &spec);

@@ -82,6 +82,44 @@ static bool judge(const std::vector<FrameInfo> &frames, const std::vector<uint8_
     return good && frames.size() == 1;
 }
 
+// The first preamble after a start is used for alignment only, so it comes from an earlier frame with its
+// own noise, fractional start and arrival, on the same channel and ADC pair. The offset trim is automatic
+// and still zero then, as after every start.
+static int align_on_preamble(const TrialSpec &spec, const AdcSettings &data_settings, int &true_offset)
+{
+    Random random(spec.seed ^ 0xB0FF5E7A11C0DE5Bull);
+    true_offset = random.below(63) - 31;
+    std::vector<StreamFrame> frames(1);
+    frames[0].payload = random_payload(random, 8);
+    frames[0].gap_chips = 0;
+    const int lead = random.below(kAlignFirst + kAcqBlock);
+    Burst burst = stream_burst(frames, kSamples * random.uniform(), lead);
+
+    AdcSettings settings = data_settings;
+    settings.b_offset = true_offset;
+    const long symbols = static_cast<long>(burst.chips.size()) + 2 * kAcqBlock;
+    AdcStreams streams;
+    synthesize(*spec.response, {burst}, 10 * symbols, settings, random, streams, false);
+
+    FrontConfig config = spec.front;
+    config.aligned_start = false;
+    config.factor = spec.factor;
+    FixedFront front(config);
+    OffsetTrim trim_a, trim_b;
+    int64_t a[10], b[10];
+    for (long w = 0; w < symbols && !front.alignment_done(); ++w) {
+        int8_t sa[10], sb[10];
+        trim_a.apply_word(&streams.code_a[10 * w], sa);
+        trim_b.apply_word(&streams.code_b[10 * w], sb);
+        for (int j = 0; j < 10; ++j) {
+            a[j] = sa[j];
+            b[j] = sb[j];
+        }
+        front.step(a, b, false);
+    }
+    return front.alignment_done() ? front.alignment_lag_found() : TrialResult::kNoAlignment;
+}
+
 TrialResult run_trial(const TrialSpec &spec)
 {
     Random random(spec.seed);
@@ -105,7 +143,9 @@ TrialResult run_trial(const TrialSpec &spec)
     synthesize(*spec.response, {burst}, 10 * symbols, settings, random, streams, spec.floating);
 
     RunOptions options;
+    options.front = spec.front;
     options.front.aligned_start = true;
+    options.front.b_delay = 32;
     options.front.factor = spec.factor;
     options.tracking = spec.tracking;
     options.trim_a = static_cast<int>(std::floor(settings.offset_a + 0.5));
@@ -121,6 +161,49 @@ TrialResult run_trial(const TrialSpec &spec)
         auto got = run_float(streams, options);
         result.float_frames = static_cast<int>(got.size());
         result.float_good = judge(got, frames[0].payload, result.float_info);
+    }
+    if (!spec.self_align)
+        return result;
+
+    result.found_offset = align_on_preamble(spec, settings, result.true_offset);
+    result.fixed_self_good = result.fixed_good;
+    result.float_self_good = result.float_good;
+    result.fixed_self_info = result.fixed_info;
+    result.float_self_info = result.float_info;
+    result.fixed_self_frames = result.fixed_frames;
+    result.float_self_frames = result.float_frames;
+
+    // with no preamble detected, the receiver would align on this frame and lose it
+    if (result.found_offset == TrialResult::kNoAlignment) {
+        result.fixed_self_good = result.float_self_good = false;
+        result.fixed_self_frames = result.float_self_frames = 0;
+        return result;
+    }
+
+    // The frame was synthesised with B in step with A, so an alignment error e is the B delay 32 - e on
+    // the same samples. That is the bus of the true offset with D_B = 32 - found, noise included. An
+    // error beyond the delay range needs the frame again with the true offset and its own noise.
+    const int error = result.found_offset - result.true_offset;
+    if (error == 0)
+        return result;
+    if (32 - error >= 1 && 32 - error <= 63) {
+        options.front.b_delay = 32 - error;
+    } else {
+        settings.b_offset = result.true_offset;
+        Random again(spec.seed ^ 0x3C6EF372FE94F82Bull);
+        synthesize(*spec.response, {burst}, 10 * symbols, settings, again, streams, spec.floating);
+        options.front.b_delay = 32 - result.found_offset;
+        result.resynthesized = true;
+    }
+    if (spec.fixed) {
+        auto got = run_fixed(streams, options);
+        result.fixed_self_frames = static_cast<int>(got.size());
+        result.fixed_self_good = judge(got, frames[0].payload, result.fixed_self_info);
+    }
+    if (spec.floating) {
+        auto got = run_float(streams, options);
+        result.float_self_frames = static_cast<int>(got.size());
+        result.float_self_good = judge(got, frames[0].payload, result.float_self_info);
     }
     return result;
 }

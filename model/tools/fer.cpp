@@ -5,6 +5,7 @@
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -60,11 +61,108 @@ static void locate(Curve &curve, const std::vector<double> &ebn0, int frames, do
 static void usage()
 {
     std::fprintf(stderr,
-                 "usage: fer [--channels DIR] [--ebn0 FIRST:LAST:STEP] [--frames N] [--bytes L]\n"
+                 "usage: fer [--channels DIR] [--ebn0 FIRST:LAST:STEP|A,B,...] [--frames N] [--bytes L]\n"
                  "           [--ppm X] [--ppm-mode fixed|alternate|uniform] [--theta T] [--factor F]\n"
                  "           [--tracking window|absolute] [--window N] [--lead K] [--floor S] [--reverse S]\n"
-                 "           [--receivers fixed,float] [--threads N]\n"
+                 "           [--receivers fixed,float] [--start aligned|self] [--threads N]\n"
                  "           [--seed S] [--misses]\n");
+}
+
+// per channel, pre-aligned against aligned on an earlier preamble, on the same frames
+struct ChannelCount {
+    int frames = 0;
+    int fixed_pre = 0, fixed_self = 0, float_pre = 0, float_self = 0;
+    int found = 0, late = 0, early = 0, other = 0, none = 0;
+};
+
+template <class MakeSpec>
+static int run_self_aligned(const std::vector<double> &points, int frames, int threads,
+                            const std::vector<Channel> &channels, MakeSpec make_spec, bool misses, bool fixed_on,
+                            bool float_on)
+{
+    const auto begin = std::chrono::steady_clock::now();
+    for (size_t point = 0; point < points.size(); ++point) {
+        std::vector<TrialResult> results(frames);
+        std::vector<double> ppm(frames);
+        parallel_for(frames, threads, [&](int job) {
+            TrialSpec spec = make_spec(point, job);
+            spec.self_align = true;
+            ppm[job] = spec.ppm;
+            results[job] = run_trial(spec);
+        });
+
+        std::vector<ChannelCount> count(channels.size());
+        ChannelCount total;
+        int resynthesized = 0;
+        std::map<int, std::array<int, 2>> by_error;
+        for (int job = 0; job < frames; ++job) {
+            const TrialResult &r = results[job];
+            const int error = r.found_offset - r.true_offset;
+            for (ChannelCount *c : {&count[job % channels.size()], &total}) {
+                ++c->frames;
+                c->fixed_pre += fixed_on && !r.fixed_good;
+                c->fixed_self += fixed_on && !r.fixed_self_good;
+                c->float_pre += float_on && !r.float_good;
+                c->float_self += float_on && !r.float_self_good;
+                if (r.found_offset == TrialResult::kNoAlignment)
+                    ++c->none;
+                else if (error == 0)
+                    ++c->found;
+                else if (error == 1)
+                    ++c->late;
+                else if (error == -1)
+                    ++c->early;
+                else
+                    ++c->other;
+            }
+            resynthesized += r.resynthesized;
+            if (r.found_offset != TrialResult::kNoAlignment && error != 0) {
+                ++by_error[error][0];
+                by_error[error][1] += fixed_on && !r.fixed_self_good;
+            }
+            if (!misses)
+                continue;
+            const char *name = channels[job % channels.size()].name.c_str();
+            auto list = [&](const char *receiver, const char *start, int frames_out, const FrameInfo &info) {
+                std::fprintf(stderr, "miss %s %s %.2f dB %s ppm %.1f %s, offset %d found %d, job %d\n", receiver,
+                             start, points[point], name, ppm[job],
+                             frames_out ? frame_status_name(info.frame.status) : "no frame", r.true_offset,
+                             r.found_offset, job);
+            };
+            if (fixed_on && !r.fixed_good)
+                list("fixed", "pre-aligned", r.fixed_frames, r.fixed_info);
+            if (fixed_on && !r.fixed_self_good)
+                list("fixed", "self-aligned", r.fixed_self_frames, r.fixed_self_info);
+            if (float_on && !r.float_good)
+                list("float", "pre-aligned", r.float_frames, r.float_info);
+            if (float_on && !r.float_self_good)
+                list("float", "self-aligned", r.float_self_frames, r.float_self_info);
+        }
+
+        std::printf("point %.2f dB, %d frames, missed frames pre-aligned and self-aligned\n", points[point], frames);
+        std::printf("%-8s %7s %9s %9s %9s %9s %6s %6s %6s %6s %6s\n", "channel", "frames", "fixed pre", "fixed self",
+                    "float pre", "float self", "true", "+1", "-1", "other", "none");
+        auto row = [&](const char *name, const ChannelCount &c) {
+            std::printf("%-8s %7d %9d %9d %9d %9d %6d %6d %6d %6d %6d\n", name, c.frames, c.fixed_pre, c.fixed_self,
+                        c.float_pre, c.float_self, c.found, c.late, c.early, c.other, c.none);
+        };
+        for (size_t i = 0; i < channels.size(); ++i)
+            row(channels[i].name.c_str(), count[i]);
+        row("all", total);
+        std::printf("FER %.2f dB: fixed %.5f pre-aligned, %.5f self-aligned; float %.5f pre-aligned, %.5f "
+                    "self-aligned; %d alignments off the true offset, %d frames synthesised again\n",
+                    points[point], static_cast<double>(total.fixed_pre) / frames,
+                    static_cast<double>(total.fixed_self) / frames, static_cast<double>(total.float_pre) / frames,
+                    static_cast<double>(total.float_self) / frames, frames - total.found, resynthesized);
+        std::printf("alignment error (found - true): trials, fixed self-aligned misses:");
+        for (const auto &entry : by_error)
+            std::printf(" %+d: %d, %d;", entry.first, entry.second[0], entry.second[1]);
+        std::printf("\n");
+        std::fflush(stdout);
+    }
+    const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+    std::printf("elapsed %.0f s on %d threads\n", seconds, threads);
+    return 0;
 }
 
 int main(int argc, char **argv)
@@ -74,9 +172,10 @@ int main(int argc, char **argv)
     int frames = 1000, length = kMaxPayload, threads = default_threads(), factor = kAcqFactorReset;
     double ppm = 20.0;
     std::string ppm_mode = "alternate";
+    std::vector<double> listed;
     Tracking tracking = windowed_tracking();
     bool theta_given = false;
-    bool run_fixed_rx = true, run_float_rx = true, misses = false;
+    bool run_fixed_rx = true, run_float_rx = true, misses = false, self_align = false;
     uint64_t seed = 1;
 
     for (int i = 1; i < argc; ++i) {
@@ -84,7 +183,23 @@ int main(int argc, char **argv)
         bool more = i + 1 < argc;
         if (arg == "--channels" && more)
             directory = argv[++i];
-        else if (arg == "--ebn0" && more) {
+        else if (arg == "--ebn0" && more && std::string(argv[i + 1]).find(':') == std::string::npos) {
+            std::string list = argv[++i];
+            for (size_t at = 0; at <= list.size();) {
+                size_t end = list.find(',', at);
+                if (end == std::string::npos)
+                    end = list.size();
+                char *stop = nullptr;
+                std::string item = list.substr(at, end - at);
+                double value = std::strtod(item.c_str(), &stop);
+                if (item.empty() || *stop) {
+                    std::fprintf(stderr, "fer: bad --ebn0 %s\n", list.c_str());
+                    return 2;
+                }
+                listed.push_back(value);
+                at = end + 1;
+            }
+        } else if (arg == "--ebn0" && more) {
             if (std::sscanf(argv[++i], "%lf:%lf:%lf", &first, &last, &step) != 3 || step <= 0 || last < first) {
                 std::fprintf(stderr, "fer: bad --ebn0 %s\n", argv[i]);
                 return 2;
@@ -125,7 +240,15 @@ int main(int argc, char **argv)
             threads = std::atoi(argv[++i]);
         else if (arg == "--seed" && more)
             seed = std::strtoull(argv[++i], nullptr, 0);
-        else if (arg == "--misses")
+        else if (arg == "--start" && more) {
+            std::string mode = argv[++i];
+            if (mode == "self")
+                self_align = true;
+            else if (mode != "aligned") {
+                usage();
+                return 2;
+            }
+        } else if (arg == "--misses")
             misses = true;
         else if (arg == "--receivers" && more) {
             std::string list = argv[++i];
@@ -157,9 +280,10 @@ int main(int argc, char **argv)
     for (const auto &channel : channels)
         responses.emplace_back(channel);
 
-    std::vector<double> points;
-    for (double x = first; x <= last + 1e-9; x += step)
-        points.push_back(x);
+    std::vector<double> points = listed;
+    if (points.empty())
+        for (double x = first; x <= last + 1e-9; x += step)
+            points.push_back(x);
 
     std::printf("fer: %zu channels, %d bytes, ppm %.1f (%s), %d frames per point, tracking %s, theta 0x%06llx, "
                 "F %d, seed %llu\n",
@@ -169,6 +293,29 @@ int main(int argc, char **argv)
     if (tracking.mode == kTrackWindow)
         std::printf("window %d, lead %d, floor shift %d, reversal shift %d\n", tracking.window, tracking.lead,
                     tracking.floor_shift, tracking.reverse_shift);
+    auto make_spec = [&](size_t point, int job) {
+        TrialSpec spec;
+        spec.response = &responses[job % responses.size()];
+        spec.ebn0_db = points[point];
+        spec.length = length;
+        spec.tracking = tracking;
+        spec.factor = factor;
+        spec.fixed = run_fixed_rx;
+        spec.floating = run_float_rx;
+        spec.seed = seed * 0x9E3779B97F4A7C15ull + point * 0x100000000ull + static_cast<uint64_t>(job);
+        Random sign(spec.seed ^ 0x5A5A5A5Aull);
+        if (ppm_mode == "fixed")
+            spec.ppm = ppm;
+        else if (ppm_mode == "alternate")
+            spec.ppm = job % 2 ? -ppm : ppm;
+        else
+            spec.ppm = ppm * (2.0 * sign.uniform() - 1.0);
+        return spec;
+    };
+
+    if (self_align)
+        return run_self_aligned(points, frames, threads, channels, make_spec, misses, run_fixed_rx, run_float_rx);
+
     std::printf("%8s %8s %10s %10s %10s %10s\n", "Eb/N0", "frames", "fixed err", "fixed FER", "float err", "float FER");
     std::fflush(stdout);
 
@@ -177,23 +324,7 @@ int main(int argc, char **argv)
     for (size_t point = 0; point < points.size(); ++point) {
         std::atomic<int> fixed_errors{0}, float_errors{0};
         parallel_for(frames, threads, [&](int job) {
-            TrialSpec spec;
-            spec.response = &responses[job % responses.size()];
-            spec.ebn0_db = points[point];
-            spec.length = length;
-            spec.tracking = tracking;
-            spec.factor = factor;
-            spec.fixed = run_fixed_rx;
-            spec.floating = run_float_rx;
-            spec.seed = seed * 0x9E3779B97F4A7C15ull + point * 0x100000000ull + static_cast<uint64_t>(job);
-            Random sign(spec.seed ^ 0x5A5A5A5Aull);
-            if (ppm_mode == "fixed")
-                spec.ppm = ppm;
-            else if (ppm_mode == "alternate")
-                spec.ppm = job % 2 ? -ppm : ppm;
-            else
-                spec.ppm = ppm * (2.0 * sign.uniform() - 1.0);
-
+            TrialSpec spec = make_spec(point, job);
             TrialResult result = run_trial(spec);
             if (run_fixed_rx && !result.fixed_good)
                 ++fixed_errors;
