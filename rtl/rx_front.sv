@@ -69,6 +69,8 @@ module rx_front (
   logic [6:0]  warmup;
   logic        warmup_done;
   logic        align_started;
+  logic        align_first;
+  logic        align_restart;
   logic        align_hit;
   logic [14:0] since_hit;
   logic        at_search_first;
@@ -80,11 +82,13 @@ module rx_front (
   logic        first_align_block;
   logic        first_search_block;
   logic        late_search_block;
+  logic        second_align_block;
   logic        start_held;
 
   assign first_align_block  = line_valid && !align_started && warmup_done;
   assign first_search_block = line_valid && align_hit && !searching && at_search_first;
   assign late_search_block  = line_valid && searching && start_held && !corr_running;
+  assign second_align_block = line_valid && align_restart;
   assign load_b_delay       = line_valid && align_hit && align_done && at_apply_load;
 
   always_ff @(posedge clk or posedge control_rst)
@@ -92,6 +96,8 @@ module rx_front (
       warmup          <= '0;
       warmup_done     <= 1'b0;
       align_started   <= 1'b0;
+      align_first     <= 1'b0;
+      align_restart   <= 1'b0;
       align_hit       <= 1'b0;
       since_hit       <= '0;
       at_search_first <= 1'b0;
@@ -105,7 +111,9 @@ module rx_front (
         warmup_done <= warmup == FIRST_BLOCK - 7'd1;
       end
       if (first_align_block) align_started <= 1'b1;
-      if (corr_det && !align_hit) begin
+      align_restart <= corr_det && !align_first;
+      if (corr_det) align_first <= 1'b1;
+      if (corr_det && align_first && !align_hit) begin
         align_hit       <= 1'b1;
         since_hit       <= HIT_START;
         at_search_first <= HIT_START == SEARCH_FIRST;
@@ -130,6 +138,12 @@ module rx_front (
       assert (warmup_done == (warmup == FIRST_BLOCK) && at_search_first == (since_hit == SEARCH_FIRST) &&
               at_apply_load == (since_hit == APPLY_LOAD))
         else $error("rx_front: schedule flags out of step with their counters");
+
+  // the block after the first alignment detection is entered at a fixed position, which holds only
+  // while the line carries a symbol in every cycle
+  always @(posedge clk)
+    if (checking && align_restart)
+      assert (line_valid) else $error("rx_front: no symbol in the cycle that restarts the alignment block");
 `endif
 
   // acquisition correlator and interleave alignment
@@ -145,8 +159,11 @@ module rx_front (
 
   // search_start arrives BUS_DELAY + 1 symbols after the one it names. It is taken only while the
   // correlator is stopped, and the block is entered at the position it has already reached.
-  assign block_start    = first_align_block || first_search_block || late_search_block;
-  assign block_position = late_search_block ? 7'(BUS_DELAY) : '0;
+  // The block after the first alignment detection is entered the same way, one cycle after that
+  // detection, so that it starts with the symbol after the detecting block.
+  assign block_start    = first_align_block || first_search_block || late_search_block || second_align_block;
+  assign block_position = late_search_block  ? 7'(BUS_DELAY) :
+                          second_align_block ? 7'(CORRELATOR_LATENCY) : '0;
 
   acq_correlator u_correlator (
     .clk, .rst(correlator_rst),
@@ -159,7 +176,7 @@ module rx_front (
 
   interleave_align u_align (
     .clk, .rst(align_rst),
-    .start(corr_det && !align_hit),
+    .start(corr_det && align_first && !align_hit),
     .snap_row, .snap_col, .snap_even, .snap_odd,
     .done(align_done), .b_delay(new_b_delay)
   );

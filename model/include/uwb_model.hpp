@@ -211,6 +211,8 @@ struct FrontConfig {
     int b_delay = 32;
     // pair search over L = -31..30 only, the earlier rule
     bool narrow_alignment = false;
+    // the detection after a start whose table is used for alignment; 1 is the earlier rule
+    int align_detection = 2;
 };
 
 template <class Math> struct FrontOutput {
@@ -237,6 +239,7 @@ public:
     bool alignment_done() const { return alignment_done_; }
     int alignment_lag_found() const { return lag_; }
     const AcqResult &last_block() const { return last_; }
+    const Correlator<Math> &correlator() const { return correlator_; }
     int blocks() const { return blocks_; }
 
 private:
@@ -251,6 +254,7 @@ private:
     bool aligned_ = false;
     bool alignment_done_ = false;
     int lag_ = 0;
+    int align_hits_ = 0;
     Correlator<Math> correlator_;
     AcqResult pending_, last_;
     int64_t detections_ = 0;

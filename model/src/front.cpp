@@ -151,6 +151,8 @@ FrontOutput<Math> Front<Math>::step(const Value *a_word, const Value *b_word, bo
         if (result.detected && aligned_) {
             pending_ = result;
             det_at_ = n + kDetDelay;
+        } else if (result.detected && ++align_hits_ < config_.align_detection) {
+            correlator_.start(n + 1);
         } else if (result.detected) {
             if constexpr (Math::kFixed) {
                 lag_ = alignment_lag(correlator_.table(), config_.narrow_alignment);

@@ -64,8 +64,8 @@ static void usage()
                  "usage: fer [--channels DIR] [--ebn0 FIRST:LAST:STEP|A,B,...] [--frames N] [--bytes L]\n"
                  "           [--ppm X] [--ppm-mode fixed|alternate|uniform] [--theta T] [--factor F]\n"
                  "           [--tracking window|absolute] [--window N] [--lead K] [--floor S] [--reverse S]\n"
-                 "           [--receivers fixed,float] [--start aligned|self] [--threads N]\n"
-                 "           [--seed S] [--misses]\n");
+                 "           [--receivers fixed,float] [--start aligned|self] [--align-block first|second]\n"
+                 "           [--threads N] [--seed S] [--misses]\n");
 }
 
 // per channel, pre-aligned against aligned on an earlier preamble, on the same frames
@@ -176,6 +176,7 @@ int main(int argc, char **argv)
     Tracking tracking = windowed_tracking();
     bool theta_given = false;
     bool run_fixed_rx = true, run_float_rx = true, misses = false, self_align = false;
+    int align_detection = FrontConfig{}.align_detection;
     uint64_t seed = 1;
 
     for (int i = 1; i < argc; ++i) {
@@ -248,6 +249,13 @@ int main(int argc, char **argv)
                 usage();
                 return 2;
             }
+        } else if (arg == "--align-block" && more) {
+            std::string block = argv[++i];
+            if (block != "first" && block != "second") {
+                usage();
+                return 2;
+            }
+            align_detection = block == "first" ? 1 : 2;
         } else if (arg == "--misses")
             misses = true;
         else if (arg == "--receivers" && more) {
@@ -302,6 +310,7 @@ int main(int argc, char **argv)
         spec.factor = factor;
         spec.fixed = run_fixed_rx;
         spec.floating = run_float_rx;
+        spec.front.align_detection = align_detection;
         spec.seed = seed * 0x9E3779B97F4A7C15ull + point * 0x100000000ull + static_cast<uint64_t>(job);
         Random sign(spec.seed ^ 0x5A5A5A5Aull);
         if (ppm_mode == "fixed")
@@ -313,8 +322,10 @@ int main(int argc, char **argv)
         return spec;
     };
 
-    if (self_align)
+    if (self_align) {
+        std::printf("self-aligned start, alignment on the %s detection\n", align_detection == 1 ? "first" : "second");
         return run_self_aligned(points, frames, threads, channels, make_spec, misses, run_fixed_rx, run_float_rx);
+    }
 
     std::printf("%8s %8s %10s %10s %10s %10s\n", "Eb/N0", "frames", "fixed err", "fixed FER", "float err", "float FER");
     std::fflush(stdout);

@@ -21,6 +21,7 @@ static double option_ebn0 = NAN;
 static int threads = default_threads();
 static Tracking option_tracking;
 static bool option_narrow = false;
+static int option_align_detection = FrontConfig{}.align_detection;
 
 static std::vector<Channel> channels;
 static std::vector<Response> responses;
@@ -266,6 +267,7 @@ static int align_once(int index, int offset, double ebn0, int job, bool fraction
 
     FrontConfig config;
     config.narrow_alignment = option_narrow;
+    config.align_detection = option_align_detection;
     FixedFront front(config);
     int64_t a[10], b[10];
     for (long w = 0; w < 1200 && !front.alignment_done(); ++w) {
@@ -376,6 +378,66 @@ static bool test_r11_fraction()
         indices.push_back(static_cast<int>(i));
     const double ebn0 = std::isnan(option_ebn0) ? 13.5 : option_ebn0;
     return alignment_sweep(indices, all_offsets(), ebn0, true, "every alignment picks the true offset");
+}
+
+// a preamble that begins inside the first alignment block, at the 1 % FER point of 0 ppm, on the channels
+// whose profile the pair rule resolves at every fractional position
+static bool test_r11_arrival()
+{
+    int failures = 0;
+    const std::set<std::string> excluded = {"ch08", "ch12", "ch17", "ch21", "ch29", "ch30", "ch33", "ch36", "ch48"};
+    std::vector<int> indices;
+    for (size_t i = 0; i < channels.size(); ++i)
+        if (!excluded.count(channels[i].name))
+            indices.push_back(static_cast<int>(i));
+    if (!check(indices.size() + excluded.size() == channels.size(), "channel set complete", failures))
+        return false;
+    const double ebn0 = std::isnan(option_ebn0) ? 13.05 : option_ebn0;
+
+    const int jobs = static_cast<int>(indices.size()) * 63;
+    std::vector<int> found(jobs, 99);
+    parallel_for(jobs, threads, [&](int job) {
+        const int offset = job % 63 - 31;
+        Random random(9100 + job);
+        std::vector<StreamFrame> frames(1);
+        frames[0].payload = random_payload(random, 8);
+        Burst burst = stream_burst(frames, kSamples * random.uniform(), kAlignFirst + 30 + random.below(71));
+        AdcSettings settings;
+        settings.ebn0_db = ebn0;
+        settings.b_offset = offset;
+        AdcStreams streams;
+        synthesize(responses[indices[job / 63]], {burst}, 10 * 1600, settings, random, streams, false);
+
+        FrontConfig config;
+        config.align_detection = option_align_detection;
+        FixedFront front(config);
+        int64_t a[10], b[10];
+        for (long w = 0; w < 1600 && !front.alignment_done(); ++w) {
+            for (int j = 0; j < 10; ++j) {
+                a[j] = to_signed(streams.code_a[10 * w + j]);
+                b[j] = to_signed(streams.code_b[10 * w + j]);
+            }
+            front.step(a, b, false);
+        }
+        found[job] = front.alignment_done() ? front.alignment_lag_found() : 99;
+    });
+
+    int wrong = 0;
+    std::map<std::string, int> by_channel;
+    for (int job = 0; job < jobs; ++job)
+        if (found[job] != job % 63 - 31) {
+            ++wrong;
+            ++by_channel[channels[indices[job / 63]].name];
+        }
+    if (wrong) {
+        std::printf("    misses by channel:");
+        for (const auto &entry : by_channel)
+            std::printf(" %s:%d", entry.first.c_str(), entry.second);
+        std::printf("\n");
+    }
+    std::printf("    %d of %d alignments correct\n", jobs - wrong, jobs);
+    check(wrong == 0, "every alignment picks the true offset", failures);
+    return failures == 0;
 }
 
 // a start inside an all-zero payload must not detect before the next preamble
@@ -837,6 +899,13 @@ int main(int argc, char **argv)
                 return 2;
             }
             option_narrow = range == "narrow";
+        } else if (arg == "--align-block" && i + 1 < argc) {
+            std::string block = argv[++i];
+            if (block != "first" && block != "second") {
+                std::fprintf(stderr, "model_test: unknown alignment block %s\n", block.c_str());
+                return 2;
+            }
+            option_align_detection = block == "first" ? 1 : 2;
         }
         else if (arg.size() > 1 && arg[0] == '-') {
             std::fprintf(stderr, "model_test: unknown option %s\n", arg.c_str());
@@ -866,6 +935,7 @@ int main(int argc, char **argv)
         {"r11_edge", test_r11_edge},
         {"r11_spectral", test_r11_spectral},
         {"r11_fraction", test_r11_fraction},
+        {"r11_arrival", test_r11_arrival},
         {"zero_payload", test_zero_payload},
         {"no_walk", test_no_walk},
         {"false_detection", test_false_detection},
