@@ -11,7 +11,7 @@ OBJECTS := $(SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
 LIBRARY := $(BUILD)/libuwbmodel.a
 TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules)
 
-.PHONY: all test channels vectors fer clean
+.PHONY: all test channels vectors fer fer-self clean
 
 all: $(LIBRARY) $(TOOLS)
 
@@ -54,6 +54,13 @@ fer: $(BUILD)/fer
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 12:14:0.5 --frames 8000 --ppm 0 --ppm-mode fixed --threads $(FER_THREADS)
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 13:16:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --threads $(FER_THREADS)
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 23:27:2 --frames 8000 --ppm 20 --ppm-mode alternate --threads $(FER_THREADS)
+
+# each trial aligned on an earlier preamble beside the same trial pre-aligned, at the 1 % points of the
+# pre-aligned campaign and at 30 dB
+fer-self: $(BUILD)/fer
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 13.05,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --threads $(FER_THREADS)
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(TOOLS)

@@ -6,11 +6,12 @@ Everything builds with `make -C model BUILD=../build/model` (g++ -std=c++17 -O2)
 
 | Target | Result |
 |---|---|
-| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study |
+| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study, align_rules |
 | test | model_test over the channel set, then every case in tests/cases/model with --check and the rules of the RTL |
 | vectors | vectors for every case with the rules of the RTL, written to BUILD/cases/NAME |
 | channels | rewrites tests/cases/channels from the generator |
 | fer | the campaign of both receivers at 0 and +-20 ppm with windowed tracking (about 40 minutes on 7 threads of a shared machine) |
+| fer-self | the self-aligned comparison at 0, +20 and -20 ppm, each at its 1% point of the pre-aligned campaign and at 30 dB (about 20 minutes on 3 threads of a shared machine) |
 
 ## Library
 
@@ -108,7 +109,7 @@ Tracking::lead (the fer and model_test option --lead) sets how many symbols befo
 
 E - L and Af both grow with the path amplitude times the template energy, so the limit corresponds to the same timing error on every finger, whereas one absolute theta lets strong fingers step on noise and leaves weak ones behind. The floor at one eighth of the strongest initial amplitude keeps a weak finger from wandering on noise, and the doubled limit for a reversal stops most toggling between two taps.
 
-Interleave alignment keeps its earlier range as well. FrontConfig::narrow_alignment (the tools' --alignment narrow) searches L* over -31..30 only, so d never reaches -31, while the default and the RTL search -32..30.
+Interleave alignment keeps two earlier variants. FrontConfig::narrow_alignment (the tools' --alignment narrow) searches L* over -31..30 only, so d never reaches -31, while the default and the RTL search -32..30. FrontConfig::align_detection chooses the detection after a start whose table sets the lag. It is 2 in the default and the RTL, and 1 (fer and model_test --align-block first) is the earlier rule, which took the first detection even when the preamble filled only part of that block.
 
 BackOutput carries, for every symbol, Af_i after the update (amplitudes) and, at a window end (window_end), the sum that was tested (sums) and its limit (limits). The testbenches compare window_end, sums and limits with the RTL trace on every symbol.
 
@@ -147,11 +148,15 @@ Symbols count from the first bus symbol after the aligner start. Lines starting 
 
 ## Frame error rate tool
 
-`fer` runs both receivers on the same waveforms over the whole channel set, one frame per trial, round robin over the channels, on all cores. A trial is a frame of the given length after 0 to 123 silent symbols and a random fractional start, with ADC gains within 3% and offsets within 3 LSB. The receiver starts searching at once with B already aligned. A frame counts as received only when it is the single frame delivered, with good status and the sent payload.
+`fer` runs both receivers on the same waveforms over the whole channel set, one frame per trial, round robin over the channels, on all cores. A trial is a frame of the given length after 0 to 123 silent symbols and a random fractional start, with ADC gains within 3% and offsets within 3 LSB. By default the receiver starts searching at once with B already aligned (the pre-aligned start). A frame counts as received only when it is the single frame delivered, with good status and the sent payload.
+
+With --start self each trial also aligns as the receiver does after every start. The first preamble after a start is used up by alignment, so it comes from an earlier 8-byte frame through the same channel and ADC pair, with its own noise, fractional start and a preamble start 0 to 187 symbols after the start. Its A to B offset is drawn from -31 to 31, and the offset trim is automatic and still zero, as it is after a start. The fixed-point front runs on it with the full alignment sequence until it sets the B delay. The trial's frame is synthesised with B in step with A, so an alignment error e = found - true is applied as the B delay 32 - e on the same samples, which is the bus that the true offset with D_B = 32 - found gives. The float receiver takes the same B delay, because it has no alignment of its own. A trial whose alignment finds the true offset is not run a second time, because its bus is then that of the pre-aligned trial. An error beyond the delay range (32 - e outside 1 to 63) needs the frame synthesised again with the true offset and its own noise, and the tool counts those trials. No preamble detected in the alignment frame counts as a lost frame.
+
+In this mode the tool prints, for every point, the missed frames per channel for both starts and both receivers, the alignment results per channel (true offset, one sample late or early, other, none), and the trials and fixed-point misses for every alignment error. It seeks no 1% crossing and exits with 0 once every point has run. --ebn0 also takes a list of points (13.05,30), each with its own seeds.
 
 | Option | Default | Meaning |
 |---|---|---|
-| --ebn0 FIRST:LAST:STEP | 8:20:1 | points in dB |
+| --ebn0 FIRST:LAST:STEP or A,B,... | 8:20:1 | points in dB |
 | --frames N | 1000 | frames per point |
 | --bytes L | 1500 | payload length |
 | --ppm X | 20 | clock offset |
@@ -160,9 +165,23 @@ Symbols count from the first bus symbol after the aligner start. Lines starting 
 | --theta, --factor | reset values | tracking threshold (0x0A0000 windowed, 0x800000 absolute) and detection factor |
 | --window, --lead, --floor, --reverse | 128, 32, 3, 1 | window length, the symbol before the window end whose Af gives the limit, floor shift and reversal shift of the windowed rule |
 | --receivers | fixed,float | which receivers run |
+| --start | aligned | aligned (B delay at the true offset) or self (aligned on an earlier preamble, reported beside aligned) |
+| --align-block | second | the detection whose table sets the lag in the self-aligned start, first for the earlier rule |
 | --threads, --seed, --misses | all cores, 1, off | threads, seed, list of missed frames on stderr |
 
 The 1% crossing is interpolated linearly in log FER between the two points that bracket it. Its bounds are the crossings of the upper and lower 95% Wilson limits, and the loss bounds combine them in the conservative direction. A point with no errors counts as FER 1e-6 for the interpolation. The tool exits nonzero when a crossing is not found.
+
+## Alignment rules
+
+`align_rules [--channels DIR] [--ebn0 X] [--seed S] [--threads N] [--channel-list]` aligns every channel at every offset from -31 to 31 once, on an 8-byte frame with a random fractional start and a preamble start 0 to 187 symbols after the start, and counts for several rules the alignments that miss the true offset. It keeps the record of the rules that were compared with the pair rule and not taken.
+
+| Rule | Lag |
+|---|---|
+| pair rule, first detection | the earlier rule |
+| pair rule, second detection | the rule of the specification and the RTL |
+| path energy over L* and L* + 1 | of the two members of the best pair, the one whose interleaved profile gives the most energy to the eight windows that the path selection of the channel estimate picks in the 20 samples from 4 before the peak |
+| path energy over every offset | the same over every d from -31 to 31 |
+| pair rule with neighbours | d maximising S(d-1) + S(d) + (S(d-2) + S(d+1)) / 2 + (S(d-3) + S(d+2)) / 8 |
 
 ## Model tests
 
@@ -175,6 +194,7 @@ The 1% crossing is interpolated linearly in log FER between the two points that 
 | r11_edge | offsets -31, -30, 30 and 31 on the 43 channels outside r11_spectral at 30 dB |
 | r11_spectral | every offset on ch08, ch12, ch17, ch30, ch33, ch36 and ch48 at 30 dB |
 | r11_fraction | every channel and offset at 13.5 dB with a random fractional start |
+| r11_arrival | every offset on the 41 channels outside r11_spectral, ch21 and ch29 at 13.05 dB, with a random fractional start and the preamble starting 30 to 100 symbols into the first alignment block |
 | zero_payload | a start inside an all-zero 1500-byte payload detects nothing before the next preamble, in search and in alignment |
 | no_walk | on five obstructed channels at 0 ppm, 20 dB, no finger moves more than once over a 1500-byte frame |
 | false_detection | no detection in 4,000 blocks of noise and 4,000 blocks of random payload at the reset factor |
@@ -184,12 +204,12 @@ The 1% crossing is interpolated linearly in log FER between the two points that 
 | window_limit | on ch05, ch24, ch36 and ch41 at 18 dB and +-20 ppm, the trace is recomputed from the specification: window ends every 128 symbols, every limit from Af of the symbol 32 before the window end, and every tap in the records 12 symbols after the test it implies |
 | c_api | the C wrapper delivers the same frames as the C++ receiver, both with the absolute tracking rule |
 
-`model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31.
+`model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
 
 Known misses:
 
-- r11 fails on 7 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48) at nearly every offset, 2717 of 3150 correct, and r11_spectral fails with it. Each ADC alone samples at 1 GS/s, so a frequency f and its image 1 GHz - f are added in the A profile and in the B profile, and S(L) weighs them with opposite signs. Content near 0.5 GHz adds nothing to S at all. These channels carry most of their energy between 0.4 and 0.7 GHz, so no rule built on S alone resolves them. Half-band interpolators (4, 6 and 8 taps) over S do worse than the pair rule, and no symmetric filter of up to 24 taps over S resolved every start of the set in a minimax fit.
-- r11_fraction fails on 16 channels, 2697 of 3150 correct, because the image term also depends on where the pulse falls between an A and a B sample, and at 13.5 dB the margin of the pair rule is gone on several channels that pass r11.
+- r11 fails on 7 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48) at nearly every offset, 2715 of 3150 correct, and r11_spectral fails with it (6 of 441). Each ADC alone samples at 1 GS/s, so a frequency f and its image 1 GHz - f are added in the A profile and in the B profile, and S(L) weighs them with opposite signs. Content near 0.5 GHz adds nothing to S at all. These channels carry most of their energy between 0.4 and 0.7 GHz, so no rule built on S alone resolves them. Half-band interpolators (4, 6 and 8 taps) over S do worse than the pair rule, and no symmetric filter of up to 24 taps over S resolved every start of the set in a minimax fit.
+- r11_fraction fails on 11 channels, 2723 of 3150 correct, because the image term also depends on where the pulse falls between an A and a B sample. Besides the seven, ch21 (53 misses) and ch29 (27) fail at many fractional positions, and ch10 and ch11 at 1 and 2 starts. With the earlier first-detection rule it failed on 16 channels, 2697 of 3150 correct.
 - drift_steps fails on ch17, ch33 and ch36 with either tracking rule. With windowed tracking one of the strong fingers still steps back and forth in 13 to 25 of 40 frames, up to 35 moves, although every frame is good. Taking Af at the window end instead gives 12 to 23 frames, so the sampling point is not the cause.
 - The long_frame vector case fails with the absolute rule (--tracking absolute), because its 1500-byte frame at -20 ppm on ch41 is lost through tracking. It passes with the windowed rule, which the target test uses.
 - zero_payload passes, but it would also pass with a whole-table mean at factor 32, because on this channel set an all-zero payload reaches at most 5.9 on the whole-table ratio.
