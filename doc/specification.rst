@@ -89,9 +89,9 @@ each 310 entries long and periodic. The scores are
 
 computed exactly (64-bit arithmetic is enough). L* is the L in -32..30 with the largest S(L) + S(L+1), the lowest L winning a tie. Because B samples half a sample after A, lags L* and L* + 1 score alike on a clean path, and the one that puts B after A is d = L* + 1, which covers -31 to 31. The new delay is D_B = 32 - d, 1 to 63.
 
-The first detection is not used because a preamble that begins inside a block can still be detected from the code periods it fills. That table is weaker, and near the 1% FER point the lag taken from it was 2 to 5 samples off in about 1% of starts on channels that otherwise align every time. The block after a detection lies inside the preamble, because the preamble lasts 32 code periods and the first detection comes from one of its first two blocks. The second block adds 124 symbols (1.24 µs) to the alignment, takes up to 8 code periods of the alignment frame's preamble instead of 4, and costs one restart of the correlator and two flags in rx_front, with no multiplier or block RAM.
+The first detection is not used because a preamble that begins inside a block can still be detected from the code periods it fills. That table is weaker, and near the 1% FER point the lag taken from it was wrong, mostly by 2 samples or more, in about 1% of starts on channels that otherwise align every time (runs/fer-4.md). The block after a detection lies inside the preamble, because the preamble lasts 32 code periods and the first detection comes from one of its first two blocks. The second block adds 124 symbols (1.24 µs) to the alignment and ends by the 13th code period of the alignment frame's preamble in the worst case of the preamble budget. It costs one restart of the correlator and two flags in rx_front, with no multiplier or block RAM.
 
-Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter S with opposite signs, and a component at 0.5 GHz does not enter it. The rule can therefore choose a wrong lag on a path whose energy lies mostly between 0.4 and 0.7 GHz. No rule built from S avoids this on the team's channel set, so it is a limit of this alignment. A B delay one sample off costs little without clock offset, because the template is estimated on the same misaligned samples. With drift, every odd sample of timing change turns the error d - b_offset into its negative, and on a path near 0.5 GHz the finger then sees its template inverted, so the frame is lost. The energy that the path selection finds in the estimate window does not mark the true offset either, because that window holds the whole pulse for several neighbouring lags.
+Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter S with opposite signs, and a component at 0.5 GHz does not enter it. The rule can therefore choose a wrong lag on a path whose energy lies mostly between 0.4 and 0.7 GHz. No rule built from S avoids this on the team's channel set, so it is a limit of this alignment. A B delay one sample off costs little without clock offset, because the template is estimated on the same misaligned samples. With drift, every odd sample of timing change makes the bus look like that of the opposite error, shifted as a whole by the error, and on a path near 0.5 GHz the finger then sees its template inverted, so the frame is lost. The energy that the path selection finds in the estimate window does not mark the true offset either, because that window holds the whole pulse for several neighbouring lags.
 
 The new delay takes effect from symbol n_b + 20,481, where n_b is the last symbol of the alignment block, and the first search block starts at symbol n_b + 20,544. This gives the alignment engine 20,480 cycles, and lets the delay lines refill before the search. The aligned flag rises with symbol n_b + 20,544, and the b_delay output gives the D_B in use for the symbol on the bus.
 
