@@ -27,6 +27,7 @@ Other targets, outside continuous integration:
 | `make seeds` | the same on seeds 1 to 4 side by side |
 | `make model` | the Murphi protocol models and their planted faults |
 | `make fer` | the FER campaign of both receivers over the channel set |
+| `make -C model fer-self` | the FER of both receivers with every trial aligned as after a start, per channel beside the same trials pre-aligned |
 | `make rates` | trains of maximum frames with 2 us gaps at +-20 ppm through the top level, with the payload rate and latency at the RGMII pins (about 25 minutes) |
 | `make -C tests coverage` | line coverage of rtl/ over the top-level scenarios |
 | `make -C tests random SEEDS="..."` | the clock_random scenario on further seeds, each seed printed with the clocks it drew |
@@ -46,6 +47,7 @@ Figures below name the commit and the make target or run record that produced th
 | LUT, EBR and multiplier estimate (46,000, 132, 108) | 45,212 LUT, 96 DP16KD, 110 MULT18X18D | estimate only | `make synth` at 7ea239f |
 | Fixed-point loss at 1% FER, at most 1 dB, with the tracking rule of the RTL (windowed) | 0.00 dB at 0 ppm, 0.03 dB at +-20 ppm | met | runs/fer-3.md, `make fer` |
 | 1% FER point over the channel set, tracking rule of the RTL | 13.05 dB at 0 ppm, 14.55 dB at +-20 ppm, no error from 23 to 27 dB at +-20 ppm | recorded | runs/fer-3.md |
+| FER with the receiver's own alignment after every start, second-detection rule | 1.00% at 13.05 dB and 0 ppm; 13.4% (+20 ppm) and 12.6% (-20 ppm) at 14.55 dB, 6.0% and 3.7% at 30 dB, all but a few frames on nine channels (1.4%, 0.9% and 0.03% pre-aligned) | not met at +-20 ppm, see known issues | runs/fer-4.md, `make -C model fer-self` at a6f75d3 |
 | The same with the earlier rules | absolute threshold: 13.46 dB and 21.16 dB with a floor of 0.4 to 0.5% (runs/fer-1.md); windowed with the amplitude at the window end, model only: 13.05 dB and 14.54 dB (runs/fer-2.md) | recorded | runs/fer-1.md, runs/fer-2.md |
 | RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios | met | `make top` |
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
@@ -68,7 +70,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 1. Timing is not closed on the full device. On commit f21e75d with the second floorplan, seeds 2 and 3 routed with core_clk at 83.65 and 81.23 MHz (100 MHz needed), eth_clk at 99.49 and 109.59 MHz (125) and sclk_b at 119.67 and 119.08 MHz (125), with sclk_a, reg_clk, hold and every clock crossing bound met (runs/pnr-2.md). Since then the netlist has grown from 40,685 to 48,265 flip-flops and from 49,312 to 51,204 LUT4 cells (one history per finger, reset trees, windowed tracking, select copies), and no run with a floorplan has converged in router2: its least overuse lay between 470 and 1,952 wires on every seed tried (runs/pnr-3.md, runs/pnr-4.md, runs/pnr-5.md). Without a floorplan, seed 2 of commit e81cc69 routed with core_clk at 69.09 MHz and eth_clk at 83.94 MHz, limited by finger logic placed far from its multipliers. The placed core_clk estimate of the current netlist is 55 to 64 MHz, against about 70 MHz for f21e75d. A congestion map of the current netlist puts about two thirds of the overuse at x 80 to 95, y 80 to 95, at the inner end of the Ethernet region above the bank 4 pins, and most of the rest at x 40 to 71 near the register region (runs/pnr-5.md). The release rule (every clock met on the committed seed and one other) is therefore not met.
 2. rx_back reaches 133 MHz out of context only just: with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2, 0.01 ns of slack (runs/ooc-rake-4.md). The late paths are rx_ctrl's search_start and chan_est's store enables, and the combiner stays below 6.8 ns. Seeds 3 and 4 were not run with windowed tracking, and before it they gave 128.98 and 122.58 MHz on the same rx_ctrl and chan_est paths (runs/ooc-rake-3.md). The out-of-context top keeps about 460 trace flip-flops that the device drops.
 3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms.
-4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold.
+4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
 5. Early-late tracking: the RTL implements the windowed rule of the specification, in which each finger's window sum is compared with a limit formed by shift and add from its amplitude 32 symbols before the window end, and matches the model bit for bit, window sums and limits included. It brings the 1% FER point at +-20 ppm from 21.16 dB with the earlier absolute threshold to 14.55 dB with no floor (runs/fer-3.md). Strong fingers still move more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36, with every frame good (model test drift_steps, a listed miss). Points between 16 and 23 dB and offsets between 0 and 20 ppm were not run with this rule, and one float receiver miss at 27 dB (ch01, -20 ppm, a detection away from the preamble timing, the same with every rule) was not investigated further. The window position is read from the low bits of the symbol count, so the window length must stay a power of two.
 6. Line coverage over the top-level scenarios leaves in reset_ctrl.sv the core clock fault in PLL_WAIT, the sclk faults and restarts in the release states and RESTART in EDGE_START uncovered (8 of 116 lines). The unit cases reset_ctrl.<state> apply every one of them.
 7. The netlist smoke test compares at the pins only (the trace taps do not exist in a flattened netlist), runs a reduced scenario, and its own DP16KD model stands in for sim/ecp5/DP16KD.v, which does not accept the parameters and widths that synthesis writes.
