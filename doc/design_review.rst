@@ -65,7 +65,7 @@ The architecture was reviewed twice by working concrete cases through it against
    * - R11
      - For a path sampled 0.4, 0.8, 1.0, 0.8, 0.4 the lags either side of the true A to B offset both score 1.12, so about half of all starts put B one sample off and lose 0.7 to 4.6 dB.
      - major
-     - Alignment picks the adjacent pair of lags with the largest summed score and takes the member that puts B after A. The scores come from the block of the second detection after a start, because a preamble that begins inside the first block gave a weak table that set lags 2 to 5 samples off near the 1% FER point (runs/fer-4.md).
+     - Alignment picks the adjacent pair of lags with the largest summed score and takes the member that puts B after A. The scores come from the block of the second detection after a start, because a preamble that begins inside the first block gave a weak table that set wrong lags, mostly 2 samples or more off, in about 1% of starts near the 1% FER point (runs/fer-4.md).
      - Model tests r11 (a listed miss, see R18) and r11_arrival, unit testbench rx_front.offset. Top-level drift_plus and drift_minus use offsets of +5 and -7. The cost of a wrong lag per channel is measured by fer --start self (runs/fer-4.md).
    * - R12
      - A window that cuts a pulse gives an early-minus-late offset at correct timing. For the template 0, 0, 2, 10 followed by -8 the difference is +80, so the loops move taps with no timing error.
