@@ -195,6 +195,10 @@ The RTL was checked against the model with unit cases rx_front.offset, rx_front.
 
 The nine channels are not helped. r11 now finds 2715 of 3150 offsets (2717 before), r11_spectral 6 of 441 (8 before), and r11_fraction 2723 of 3150 on 11 channels (2697 on 16 before). All three stay listed misses.
 
+## Checks of the change
+
+`make test` on a clean clone of commit 67809a8 (the RTL and model of a6f75d3 with the documents) passed every stage but fourstate, which hit its 900 s limit while sharing 3 cores with the rest of the run and two place and route jobs. `make fourstate`, then `make pack mutants`, run alone on the same build folder passed, with the planted unknown caught, the pin check passing and all 5 live mutants caught. The model tests gave 16 passes and the 4 listed misses, the unit tests 48 passes and the listed miss reset_ctrl.edge_start, and all 13 top-level scenarios passed, with clock_stop measuring 1276.6 µs from clock return to link. Synthesis reported 45,084 LUT, 96 EBR and 110 multipliers. The new assertion in rx_front, that the line carries a symbol in the cycle that restarts the alignment block, was seen to fire in rx_front.offset on a copy with its condition inverted.
+
 ## Rules compared and not taken
 
 The tool align_rules aligns every channel at every offset once and counts the misses of each rule. At a6f75d3:
