@@ -142,7 +142,7 @@ Missed frames per channel, out of 160, as pre-aligned / self-aligned on the firs
 | ch49 | 0 / 0 / 0 | 0 / 0 / 0 | 0 / 0 / 0 |
 | all | 2 / 2 / 2 | 2 / 469 / 478 | 2 / 294 / 295 |
 
-Alignment results of the nine channels that miss, summed over the six points (960 starts per channel), first with the first detection and then with the second. +1 is a B delay one sample late (found - true = 1), and other is any larger error.
+Alignment results of the nine channels that miss, summed over the six points (960 starts per channel), first with the first detection and then with the second. +1 is a B delay one sample late (found - true = 1), and other is any larger error. The all row covers every channel.
 
 | Channel | true | +1 | -1 | other | none |
 |---|---|---|---|---|---|
@@ -201,19 +201,19 @@ The nine channels are not helped. r11 now finds 2715 of 3150 offsets (2717 befor
 
 ## Rules compared and not taken
 
-The tool align_rules aligns every channel at every offset once and counts the misses of each rule. At a6f75d3:
+The tool align_rules aligns every channel at every offset once and counts the misses of each rule. At a6f75d3, with --ebn0 30 and then 13.05:
 
     align_rules --channels tests/cases/channels --ebn0 30 --threads 2 --channel-list
 
-| Rule | Wrong of 3150 | On the seven | On the other 43 | One sample off |
-|---|---|---|---|---|
-| Pair rule, first detection | 432 | 348 | 84 | 229 |
-| Pair rule, second detection | 427 | 346 | 81 | 226 |
-| Path energy over L* and L* + 1 | 1,621 | 328 | 1,293 | 1,416 |
-| Path energy over every offset | 2,787 | 387 | 2,400 | 1,053 |
-| Pair rule with neighbours 1/2 and 1/8 | 321 | 262 | 59 | 213 |
+| Rule | Wrong of 3150, 30 dB | On the seven | On the other 43 | Wrong of 3150, 13.05 dB | On the other 43 |
+|---|---|---|---|---|---|
+| Pair rule, first detection | 432 | 348 | 84 | 459 | 104 |
+| Pair rule, second detection | 427 | 346 | 81 | 427 | 83 |
+| Path energy over L* and L* + 1 | 1,621 | 328 | 1,293 | 1,615 | 1,285 |
+| Path energy over every offset | 2,787 | 387 | 2,400 | 2,754 | 2,362 |
+| Pair rule with neighbours 1/2 and 1/8 | 321 | 262 | 59 | 342 | 82 |
 
-The 81 misses of the second detection on the other 43 channels are ch21 (54) and ch29 (27). Picking the candidate whose interleaved profile gives the most energy to the eight windows of the path selection fails on nearly every channel. The 20-sample estimate window holds the whole pulse for several neighbouring lags, and a lag that moves the B samples of the pulse edge into the window scores higher than the true one, so this energy does not measure what the rake loses under drift. The pair rule with neighbours resolves ch29 and part of ch12, ch17 and ch48, but it adds misses on ch10, ch13, ch24, ch31 and ch41, which the pair rule resolves, and it is a smoothed filter over S of the binomial kind that runs/fer-2.md found to fail on 28 channels at 13.5 dB. Scores limited to a window around the peak and scores over the magnitudes of the profiles were also tried outside the repository. Neither resolved the nine channels, and the magnitude scores failed on most of the others.
+The 81 misses of the second detection on the other 43 channels at 30 dB are ch21 (54) and ch29 (27), and at 13.05 dB ch10 adds 2. Picking the candidate whose interleaved profile gives the most energy to the eight windows of the path selection fails on nearly every channel. The 20-sample estimate window holds the whole pulse for several neighbouring lags, and a lag that moves the B samples of the pulse edge into the window scores higher than the true one, so this energy does not measure what the rake loses under drift. The pair rule with neighbours resolves ch29 at 30 dB and part of ch12, ch17 and ch48, but at 13.05 dB it misses on seven channels that the pair rule resolves there (ch24 9 of 63 offsets, ch31 5, ch11, ch13 and ch32 3 each, ch26 and ch41 1 each), and it is close to the binomial filter 1 5 10 10 5 1 over S that runs/fer-2.md found to miss on 28 channels at 13.5 dB. Scores limited to a window around the peak and scores over the magnitudes of the profiles were also tried outside the repository. Neither resolved the nine channels, and the magnitude scores failed on most of the others.
 
 Each ADC alone samples at 1 GS/s, so a wrong offset of one sample turns the interleaved profile near 0.5 GHz into its mirror about 0.5 GHz with the same envelope. Any rule that reads the alignment table must then know on which side of 0.5 GHz the channel's energy lies, and on these nine channels the channel set puts it on both sides.
 
