@@ -199,6 +199,15 @@ The nine channels are not helped. r11 now finds 2715 of 3150 offsets (2717 befor
 
 `make test` on a clean clone of commit 67809a8 (the RTL and model of a6f75d3 with the documents) passed every stage but fourstate, which hit its 900 s limit while sharing 3 cores with the rest of the run and two place and route jobs. `make fourstate`, then `make pack mutants`, run alone on the same build folder passed, with the planted unknown caught, the pin check passing and all 5 live mutants caught. The model tests gave 16 passes and the 4 listed misses, the unit tests 48 passes and the listed miss reset_ctrl.edge_start, and all 13 top-level scenarios passed, with clock_stop measuring 1276.6 µs from clock return to link. Synthesis reported 45,084 LUT, 96 EBR and 110 multipliers. The new assertion in rx_front, that the line carries a symbol in the cycle that restarts the alignment block, was seen to fire in rx_front.offset on a copy with its condition inverted.
 
+rx_front was placed and routed out of context (`flow/ooc/rx_front.sh`, 133 MHz target) at commit b271dd9 and at the base commit c8d1581 on seeds 1 and 2:
+
+| Commit | LUT4 | FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| c8d1581, first detection | 5,133 | 15,410 | 146.43 MHz | 151.54 MHz |
+| b271dd9, second detection | 5,129 | 15,412 | 155.91 MHz | 166.09 MHz |
+
+The difference between the commits lies within the spread between seeds. The second-detection run on seed 1 needed about three times as long in the router as the first.
+
 ## Rules compared and not taken
 
 The tool align_rules aligns every channel at every offset once and counts the misses of each rule. At a6f75d3, with --ebn0 30 and then 13.05:
