@@ -206,7 +206,7 @@ rx_front was placed and routed out of context (`flow/ooc/rx_front.sh`, 133 MHz t
 | c8d1581, first detection | 5,133 | 15,410 | 146.43 MHz | 151.54 MHz |
 | b271dd9, second detection | 5,129 | 15,412 | 155.91 MHz | 166.09 MHz |
 
-The difference between the commits lies within the spread between seeds. The second-detection run on seed 1 needed about three times as long in the router as the first.
+The difference between the commits lies within the spread between seeds. Router times varied as much: 147 s and 689 s for the base commit, 2,692 s and 82 s for the change, on a machine shared with other place and route runs.
 
 ## Rules compared and not taken
 
