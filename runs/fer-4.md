@@ -6,7 +6,7 @@ The earlier campaigns started every trial with the B delay at the true A to B of
 
 fer gained a self-aligned start (`--start self`, model/README.md, section Frame error rate tool). Each trial first aligns the fixed-point front on an earlier 8-byte frame through the same channel and ADC pair, with its own noise and fractional start, a preamble that starts 0 to 187 symbols after the start, an A to B offset drawn from -31 to 31 and the automatic offset trim still at zero. The trial's 1500-byte frame is then received with the B delay that alignment chose, on the same samples and noise as the pre-aligned run of that trial, so the two columns differ only by the B delay. The float receiver takes the fixed receiver's B delay. A trial whose alignment found the true offset is not run twice, because its bus is that of the pre-aligned trial.
 
-The first campaign used the tool of commit 365a34a, whose alignment took the table of the first detection after a start, as the specification then did. The second used commit a6f75d3, which takes the second detection (see Decision). Both ran the same six points with 8,000 frames each, 160 per channel, on 3 threads of a machine shared with place and route runs (load average 25 to 47 on 15 cores). A point took 290 to 390 s. The second campaign is `make -C model fer-self FER_THREADS=3`, and the first is the same three commands with `--align-block first` at a6f75d3 or without it at 365a34a.
+The first campaign used the tool of commit 365a34a, whose alignment took the table of the first detection after a start, as the specification then did. The second used commit a6f75d3, which takes the second detection (see Decision). Both ran the same six points with 8,000 frames each, 160 per channel, on 3 threads of a machine shared with place and route runs (load average 25 to 47 on 15 cores). Each command, two points, took 290 to 540 s. The second campaign is `make -C model fer-self FER_THREADS=3`, and the first is the same three commands with `--align-block first` at a6f75d3 or without it at 365a34a.
 
     fer --channels tests/cases/channels --ebn0 13.05,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --threads 3 --misses
     fer --channels tests/cases/channels --ebn0 14.55,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --threads 3 --misses
