@@ -9,7 +9,7 @@ CASES := $(wildcard ../tests/cases/model/*.case)
 SOURCES := $(wildcard src/*.cpp)
 OBJECTS := $(SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
 LIBRARY := $(BUILD)/libuwbmodel.a
-TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study)
+TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study drift_study)
 
 .PHONY: all test channels vectors fer clean
 

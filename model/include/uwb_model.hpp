@@ -308,6 +308,13 @@ struct Tracking {
     int lead = kElLead;
     int floor_shift = kElFloorShift;
     int reverse_shift = kElReverseShift;
+
+    // analysis variants, neither in the specification nor in the RTL
+    // a reversal is refused until this many windows have ended since the finger's last move decision
+    int dwell = 0;
+    // taps follow the known clock offset from the estimate centre instead of the early-late test
+    bool genie = false;
+    double genie_drift = 0.0;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -352,6 +359,7 @@ private:
     void select_paths();
     void update(int64_t n, int d, const std::array<Value, kFingers> &early,
                 const std::array<Value, kFingers> &prompt, const std::array<Value, kFingers> &late);
+    void follow_drift(int64_t n, int i);
 
     Tracking tracking_;
     double float_threshold_ = 0.0;
@@ -378,7 +386,7 @@ private:
     std::array<Value, kFingers> tested_sum_{};
     bool window_end_ = false;
     Value amplitude_floor_ = 0;
-    std::array<int, kFingers> initial_tap_{}, last_move_{};
+    std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};
     int64_t tap_moves_ = 0;
     int min_tap_ = kTapMax, max_tap_ = 0;

@@ -282,6 +282,7 @@ template <class Math> void Back<Math>::select_paths()
         bias_sum_[i] = 0;
         bias_[i] = 0;
         last_move_[i] = 0;
+        windows_since_move_[i] = 0;
         initial_tap_[i] = set.tap[i];
         finger_moves_[i] = 0;
     }
@@ -358,6 +359,11 @@ void Back<Math>::update(int64_t n, int d, const std::array<Value, kFingers> &ear
             continue;
         }
 
+        if (tracking_.genie) {
+            follow_drift(n, i);
+            continue;
+        }
+
         accumulator_[i] += error - bias_[i];
 
         double limit;
@@ -385,8 +391,13 @@ void Back<Math>::update(int64_t n, int d, const std::array<Value, kFingers> &ear
             move = -1;
         else if (accumulator_[i] < -(last_move_[i] < 0 ? back_limit : limit))
             move = 1;
-        if (move != 0)
+        if (move != 0 && move == -last_move_[i] && windows_since_move_[i] < tracking_.dwell)
+            move = 0;
+        ++windows_since_move_[i];
+        if (move != 0) {
             last_move_[i] = move;
+            windows_since_move_[i] = 0;
+        }
         if (move != 0 || tracking_.mode == kTrackWindow)
             accumulator_[i] = 0;
         if (move != 0) {
@@ -402,6 +413,18 @@ void Back<Math>::update(int64_t n, int d, const std::array<Value, kFingers> &ear
     const int slot = static_cast<int>(n % kUpdateLag);
     pipeline_[slot] = live_;
     pipeline_valid_[slot] = true;
+}
+
+// the template matches best where the drift since the estimate centre is rounded to whole samples, and the
+// target is that of the symbol whose records this update reaches
+template <class Math> void Back<Math>::follow_drift(int64_t n, int i)
+{
+    const double centre = static_cast<double>(n_s_) + (kEstSymbols - 1) / 2.0;
+    const double drift = tracking_.genie_drift * (static_cast<double>(n + kUpdateLag) - centre);
+    const int tap = static_cast<int>(clamp(initial_tap_[i] + std::lround(drift), 0, kTapMax));
+    tap_moves_ += std::abs(tap - live_.tap[i]);
+    finger_moves_[i] += std::abs(tap - live_.tap[i]);
+    live_.tap[i] = tap;
 }
 
 template class Back<FixedMath>;
