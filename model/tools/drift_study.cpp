@@ -263,6 +263,7 @@ static int trace(const std::vector<Channel> &channels, int argc, char **argv)
         int frames = 0, good = 0, over = 0, fingers = 0, moves = 0, net = 0, crossings = 0, reversals = 0;
         int over_fingers = 0, over_moves = 0, over_reversals = 0;
         std::map<std::string, int> kinds;
+        std::map<std::string, std::vector<double>> strength;
         std::vector<double> forward, reversal;
         double rms = 0.0;
     };
@@ -286,6 +287,7 @@ static int trace(const std::vector<Channel> &channels, int argc, char **argv)
             t.reversals += s.reversals;
             t.rms += s.rms_error;
             ++t.kinds[s.kind];
+            t.strength[s.kind].push_back(10.0 * std::log10(frame.estimate.a0[i] / frame.estimate.a0[0]));
             t.forward.insert(t.forward.end(), s.forward_ratio.begin(), s.forward_ratio.end());
             t.reversal.insert(t.reversal.end(), s.reversal_ratio.begin(), s.reversal_ratio.end());
             if (s.moves < detail_moves)
@@ -318,6 +320,17 @@ static int trace(const std::vector<Channel> &channels, int argc, char **argv)
                     median(t.reversal), kinds.c_str());
         std::printf("%6s %5s moves above %d on %d finger-frames: %d moves, %d reversals\n", "", "", detail_moves - 1,
                     t.over_fingers, t.over_moves, t.over_reversals);
+        std::string ranges;
+        for (auto &kind : t.strength) {
+            auto range = std::minmax_element(kind.second.begin(), kind.second.end());
+            char text[64];
+            std::snprintf(text, sizeof text, "%s %.1f to %.1f dB (median %.1f), ", kind.first.c_str(), *range.first,
+                          *range.second, median(kind.second));
+            ranges += text;
+        }
+        if (!ranges.empty())
+            ranges.resize(ranges.size() - 2);
+        std::printf("%6s %5s A0 against finger 0: %s\n", "", "", ranges.c_str());
     }
 
     // window by window for one finger of one frame, NAME:RUN:FINGER
