@@ -312,6 +312,8 @@ struct Tracking {
     // analysis variants, neither in the specification nor in the RTL
     // a reversal is refused until this many windows have ended since the finger's last move decision
     int dwell = 0;
+    // a move against the known clock offset is refused
+    bool one_way = false;
     // taps follow the known clock offset from the estimate centre instead of the early-late test
     bool genie = false;
     double genie_drift = 0.0;

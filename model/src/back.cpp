@@ -393,6 +393,8 @@ void Back<Math>::update(int64_t n, int d, const std::array<Value, kFingers> &ear
             move = 1;
         if (move != 0 && move == -last_move_[i] && windows_since_move_[i] < tracking_.dwell)
             move = 0;
+        if (tracking_.one_way && move * tracking_.genie_drift < 0.0)
+            move = 0;
         ++windows_since_move_[i];
         if (move != 0) {
             last_move_[i] = move;

@@ -35,6 +35,8 @@ static bool tracking_option(const std::string &arg, int &i, int argc, char **arg
         tracking.lead = std::atoi(argv[++i]);
     else if (arg == "--genie")
         tracking.genie = true;
+    else if (arg == "--one-way")
+        tracking.one_way = true;
     else
         return false;
     return true;
@@ -45,8 +47,8 @@ static std::string rule_name(const Tracking &tracking)
     char text[96];
     if (tracking.genie)
         return "genie timing";
-    std::snprintf(text, sizeof text, "windowed, reversal shift %d, dwell %d, lead %d", tracking.reverse_shift,
-                  tracking.dwell, tracking.lead);
+    std::snprintf(text, sizeof text, "windowed, reversal shift %d, dwell %d, lead %d%s", tracking.reverse_shift,
+                  tracking.dwell, tracking.lead, tracking.one_way ? ", no move against the drift" : "");
     return text;
 }
 
