@@ -1,12 +1,12 @@
 # Receiver model
 
-The model is a C++17 library with two receivers that share one timeline. The fixed-point receiver follows every width, shift, clamp, tie rule and symbol number of the receiver specification and is the reference that the RTL must match bit for bit. The floating-point receiver runs the same algorithm in double precision on unquantised samples, so the difference between the two is the fixed-point loss. Around them sit the frame generator, the channel set, the ADC pair and four tools: the channel generator, the frame error rate tool, the vector writer and the model tests.
+The model is a C++17 library with two receivers that share one timeline. The fixed-point receiver follows every width, shift, clamp, tie rule and symbol number of the receiver specification and is the reference that the RTL must match bit for bit. The floating-point receiver runs the same algorithm in double precision on unquantised samples, so the difference between the two is the fixed-point loss. Around them sit the frame generator, the channel set, the ADC pair and the tools: the channel generator, the frame error rate tool, the vector writer, the model tests and two study tools.
 
 Everything builds with `make -C model BUILD=../build/model` (g++ -std=c++17 -O2), and `make -C model BUILD=../build/model test` runs the model tests and checks every vector case. Output goes only to the build folder.
 
 | Target | Result |
 |---|---|
-| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study |
+| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study, drift_study |
 | test | model_test over the channel set, then every case in tests/cases/model with --check and the rules of the RTL |
 | vectors | vectors for every case with the rules of the RTL, written to BUILD/cases/NAME |
 | channels | rewrites tests/cases/channels from the generator |
@@ -108,6 +108,8 @@ Tracking::lead (the fer and model_test option --lead) sets how many symbols befo
 
 E - L and Af both grow with the path amplitude times the template energy, so the limit corresponds to the same timing error on every finger, whereas one absolute theta lets strong fingers step on noise and leaves weak ones behind. The floor at one eighth of the strongest initial amplitude keeps a weak finger from wandering on noise, and the doubled limit for a reversal stops most toggling between two taps.
 
+Three more variants exist for analysis only and are used by drift_study alone. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision. Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol. Tracking::genie replaces the early-late test by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples. None of them is in the specification or the RTL.
+
 Interleave alignment keeps its earlier range as well. FrontConfig::narrow_alignment (the tools' --alignment narrow) searches L* over -31..30 only, so d never reaches -31, while the default and the RTL search -32..30.
 
 BackOutput carries, for every symbol, Af_i after the update (amplitudes) and, at a window end (window_end), the sum that was tested (sums) and its limit (limits). The testbenches compare window_end, sums and limits with the RTL trace on every symbol.
@@ -164,6 +166,21 @@ Symbols count from the first bus symbol after the aligner start. Lines starting 
 
 The 1% crossing is interpolated linearly in log FER between the two points that bracket it. Its bounds are the crossings of the upper and lower 95% Wilson limits, and the loss bounds combine them in the conservative direction. A point with no errors counts as FER 1e-6 for the interpolation. The tool exits nonzero when a crossing is not found.
 
+## Drift study tool
+
+`drift_study CHANNELS trace` runs the frames of drift_steps (1500 bytes, 26 dB, +20 and -20 ppm on alternate frames, 40 starts on each of ch17, ch33, ch36 and ch41) and follows every active finger through its taps, window sums and limits. Each finger is compared with the drift line through its first tracking tap, and its track is classed by its net movement against the whole-sample crossings of that line.
+
+| Kind | Track |
+|---|---|
+| still | no move |
+| follows | net within one sample of the crossings, every move in the drift's direction |
+| follows+dither | the same net, with moves against the drift |
+| dither | moves with no crossing and a net of at most one sample |
+| lags | net in the drift's direction but more than one sample short |
+| walks off | any other net, mostly against the drift |
+
+`drift_study CHANNELS fer` runs the trials of the fer tool (same seeds, round robin over the channels given) twice, with the rule of the specification and with a variant, and prints both FER curves, the frames that only one of them lost with a two-sided sign test, and the mean tap moves per frame. The variant options are --dwell N, --one-way, --genie, --reverse S and --lead K, and --only restricts the channel set.
+
 ## Model tests
 
 | Test | Checks |
@@ -190,7 +207,7 @@ Known misses:
 
 - r11 fails on 7 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48) at nearly every offset, 2717 of 3150 correct, and r11_spectral fails with it. Each ADC alone samples at 1 GS/s, so a frequency f and its image 1 GHz - f are added in the A profile and in the B profile, and S(L) weighs them with opposite signs. Content near 0.5 GHz adds nothing to S at all. These channels carry most of their energy between 0.4 and 0.7 GHz, so no rule built on S alone resolves them. Half-band interpolators (4, 6 and 8 taps) over S do worse than the pair rule, and no symmetric filter of up to 24 taps over S resolved every start of the set in a minimax fit.
 - r11_fraction fails on 16 channels, 2697 of 3150 correct, because the image term also depends on where the pulse falls between an A and a B sample, and at 13.5 dB the margin of the pair rule is gone on several channels that pass r11.
-- drift_steps fails on ch17, ch33 and ch36 with either tracking rule. With windowed tracking one of the strong fingers still steps back and forth in 13 to 25 of 40 frames, up to 35 moves, although every frame is good. Taking Af at the window end instead gives 12 to 23 frames, so the sampling point is not the cause.
+- drift_steps fails on ch17, ch33 and ch36 with either tracking rule. With windowed tracking, the frames above 7 moves are of two kinds (runs/drift-steps-1.md). A strong finger follows the drift, but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit stands for about a third of a sample. A weak finger whose limit sits at the floor walks away from its path against the drift by 20 to 35 samples. Taking Af at the window end instead gives 12 to 23 frames above 7, so the sampling point is not the cause. The test's bound of one move per sample of drift and one more is not a property of the rule. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels at +-20 ppm by 0.07 dB.
 - The long_frame vector case fails with the absolute rule (--tracking absolute), because its 1500-byte frame at -20 ppm on ch41 is lost through tracking. It passes with the windowed rule, which the target test uses.
 - zero_payload passes, but it would also pass with a whole-table mean at factor 32, because on this channel set an all-zero payload reaches at most 5.9 on the whole-table ratio.
 
