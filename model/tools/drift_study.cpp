@@ -24,7 +24,7 @@ static std::vector<std::string> split(const std::string &text)
     return items;
 }
 
-// tracking rule options shared by both commands; true when the argument was one of them
+// tracking options common to both commands
 static bool tracking_option(const std::string &arg, int &i, int argc, char **argv, Tracking &tracking)
 {
     if (arg == "--dwell" && i + 1 < argc)
@@ -52,7 +52,7 @@ static std::string rule_name(const Tracking &tracking)
     return text;
 }
 
-// samples the timing moves per symbol; a fast transmitter moves the taps earlier
+// drift in samples per symbol, negative for a fast transmitter
 static double drift_rate(double ppm) { return -kSamples * ppm * 1e-6; }
 
 // frames of the drift_floor and drift_steps model tests
@@ -137,7 +137,7 @@ static FingerSummary summarise(const SweepFrame &frame, int finger)
     s.rms_error = std::sqrt(square / count);
     s.net = frame.taps.back()[finger] - u0;
 
-    // against the whole-sample crossings of the drift line: following, short of it, or walking away
+    // track against the whole-sample crossings of the drift line
     const int direction = rate < 0 ? -1 : 1;
     const int wrong_way = direction < 0 ? s.later : s.earlier;
     const int miss = s.net - direction * s.crossings;

@@ -168,7 +168,7 @@ The 1% crossing is interpolated linearly in log FER between the two points that 
 
 ## Drift study tool
 
-`drift_study CHANNELS trace` runs the frames of drift_steps (1500 bytes, 26 dB, +20 and -20 ppm on alternate frames, 40 starts on each of ch17, ch33, ch36 and ch41) and follows every active finger through its taps, window sums and limits. Each finger is compared with the drift line through its first tracking tap, and its track is classed by its net movement against the whole-sample crossings of that line.
+`drift_study CHANNELS trace` runs the frames of drift_steps (1500 bytes, 26 dB, +20 and -20 ppm on alternate frames, 40 starts on each of ch17, ch33, ch36 and ch41) and follows every active finger through its taps, window sums and limits. Each finger is compared with the drift line through its first tracking tap, and its track is classed by its net movement against the whole-sample crossings of that line. The tool exits nonzero when a frame is lost.
 
 | Kind | Track |
 |---|---|
@@ -179,7 +179,7 @@ The 1% crossing is interpolated linearly in log FER between the two points that 
 | lags | net in the drift's direction but more than one sample short |
 | walks off | any other net, mostly against the drift |
 
-`drift_study CHANNELS fer` runs the trials of the fer tool (same seeds, round robin over the channels given) twice, with the rule of the specification and with a variant, and prints both FER curves, the frames that only one of them lost with a two-sided sign test, and the mean tap moves per frame. The variant options are --dwell N, --one-way, --genie, --reverse S and --lead K, and --only restricts the channel set.
+`drift_study CHANNELS fer` runs the trials of the fer tool (same seeds, round robin over the channels given) twice, with the rule of the specification and with a variant, and prints both FER curves, the frames that only one of them lost with a two-sided sign test, and the mean tap moves per frame. The variant options are --dwell N, --one-way, --genie, --reverse S and --lead K, and --only restricts the channel set. It exits nonzero when either crossing is not found.
 
 ## Model tests
 
@@ -207,7 +207,7 @@ Known misses:
 
 - r11 fails on 7 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48) at nearly every offset, 2717 of 3150 correct, and r11_spectral fails with it. Each ADC alone samples at 1 GS/s, so a frequency f and its image 1 GHz - f are added in the A profile and in the B profile, and S(L) weighs them with opposite signs. Content near 0.5 GHz adds nothing to S at all. These channels carry most of their energy between 0.4 and 0.7 GHz, so no rule built on S alone resolves them. Half-band interpolators (4, 6 and 8 taps) over S do worse than the pair rule, and no symmetric filter of up to 24 taps over S resolved every start of the set in a minimax fit.
 - r11_fraction fails on 16 channels, 2697 of 3150 correct, because the image term also depends on where the pulse falls between an A and a B sample, and at 13.5 dB the margin of the pair rule is gone on several channels that pass r11.
-- drift_steps fails on ch17, ch33 and ch36 with either tracking rule. With windowed tracking, the frames above 7 moves are of two kinds (runs/drift-steps-1.md). A strong finger follows the drift, but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit stands for about a third of a sample. A weak finger whose limit sits at the floor walks away from its path against the drift by 20 to 35 samples. Taking Af at the window end instead gives 12 to 23 frames above 7, so the sampling point is not the cause. The test's bound of one move per sample of drift and one more is not a property of the rule. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels at +-20 ppm by 0.07 dB.
+- drift_steps fails on ch17, ch33 and ch36 with either tracking rule. With windowed tracking, the frames above 7 moves are of two kinds (runs/drift-steps-1.md). A finger above the floor of the limit follows the drift, but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit stands for about a third of a sample. A weak finger whose limit sits at the floor walks away from its path against the drift by 20 to 35 samples. Taking Af at the window end instead gives 12 to 23 frames above 7, so the sampling point is not the cause. The test's bound of one move per sample of drift and one more is not a property of the rule. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels at +-20 ppm by 0.07 dB.
 - The long_frame vector case fails with the absolute rule (--tracking absolute), because its 1500-byte frame at -20 ppm on ch41 is lost through tracking. It passes with the windowed rule, which the target test uses.
 - zero_payload passes, but it would also pass with a whole-table mean at factor 32, because on this channel set an all-zero payload reaches at most 5.9 on the whole-table ratio.
 
