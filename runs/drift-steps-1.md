@@ -98,9 +98,9 @@ At the FER points almost half of the frames on these channels have a finger abov
 
 Taps on the known drift (genie timing) move every finger by the rounded drift since the estimate centre. They are 0.17 dB worse than the rule, with the difference significant at 13.5 and 14 dB, so they are no bound on what the loop can reach. Each finger holds a 4-sample segment of a ringing response, whose best tap under drift need not be the rounded drift, and the rule also lets a weak finger's weight fade once its path has left it. The cause was not investigated further.
 
-At 0 ppm: ZEROPPM
+At 0 ppm no finger moved in any of the 6,000 trials at 12.5, 13 and 13.5 dB, with either rule, and both lost the same frames (1, 1 and 0 of 2,000), so there is nothing to suppress without clock offset.
 
-WHOLESET
+The run over the whole channel set with the one-way variant had not finished when this record was written.
 
 ## Decision
 
