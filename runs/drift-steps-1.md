@@ -56,7 +56,7 @@ The variants suppress the extra moves on the same frames as follows (all four ch
 
 Over all finger-frames with a move, forward moves were taken at a median of 1.08 to 1.14 times the limit and reversals at 2.06 to 2.19 times, just above the doubled limit. The sums move smoothly with the drift from window to window, so the pattern is set by the signal and not by noise.
 
-**Walk-off.** A weak finger, whose limit sits at the floor (2 A0_0), has a discriminator peak below that limit, so it cannot follow the drift. Once its path has drifted about one sample away, the finger is on the far side of the discriminator's main lobe, the sum turns against the drift, and the bias, which no longer meets any signal, keeps the sum just above the limit. The finger then steps away once every one or two windows. ch17 run 22, finger 3 at +20 ppm, 8.5 dB below finger 0:
+**Walk-off.** A weak finger, whose limit sits at the floor (2 A0_0), has a discriminator peak below that limit (0.56 of it in the example below), so it cannot follow the drift. Once its path has drifted about one sample away, the finger is on the far side of the discriminator's main lobe, the sum turns against the drift, and the bias, which no longer meets any signal, keeps the sum near the limit. The finger then steps away once every one or two windows. ch17 run 22, finger 3 at +20 ppm, 8.5 dB below finger 0:
 
         4520      -191069     198100   -0.96   19   17.46
         4648      -208240     198100   -1.05   20   17.41
@@ -94,7 +94,7 @@ Errors in 4,000 frames per point, with the frames lost by the rule alone and by 
 | Tap moves per frame at 13.5 dB, all fingers | 25.4 | 21.6 | 18.5 | 39.0 |
 | Frames with a finger above 7 moves, at 13.5 dB | 1,884 | 296 | 0 | 0 |
 
-At the FER points almost half of the frames on these channels have a finger above 7 moves. Refusing reversals for 4 windows removes 84% of those, and refusing every move against the drift removes all of them, dithering and walk-offs alike. Both give the same 0.07 dB, and the one-way variant loses the same frames as dwell 4 at every point but one, so the walk-offs cost nothing that these runs can resolve, and the gain comes from the dithering. Pooled over all points, the rule alone lost 21 frames and dwell 4 alone 6 (p = 0.006), so the gain is probably real, but it lies below the 0.1 dB of the criterion and is not significant at either bracketing point.
+At the FER points almost half of the frames on these channels have a finger above 7 moves. Refusing reversals for 4 windows removes 84% of those, and refusing every move against the drift removes all of them, dithering and walk-offs alike. Both give the same 0.07 dB, and the one-way variant loses as many frames as dwell 4 at every point but 13.5 dB, where it loses one fewer. The walk-offs therefore cost nothing that these runs can resolve, and the gain comes from the dithering. Pooled over all points, the rule alone lost 21 frames and dwell 4 alone 6 (p = 0.006), so the gain is probably real, but it lies below the 0.1 dB of the criterion and is not significant at either bracketing point.
 
 Taps on the known drift (genie timing) move every finger by the rounded drift since the estimate centre. They are 0.17 dB worse than the rule, with the difference significant at 13.5 and 14 dB, so they are no bound on what the loop can reach. Each finger holds a 4-sample segment of a ringing response, whose best tap under drift need not be the rounded drift, and the rule also lets a weak finger's weight fade once its path has left it. The cause was not investigated further.
 
@@ -104,7 +104,7 @@ The run over the whole channel set with the one-way variant had not finished whe
 
 ## Decision
 
-The extra moves do not cost by the criterion, so the specification, the model rule and the RTL are unchanged. drift_steps stays in as a listed miss. Its bound of one move per sample of drift and one more either side is not a property of the specification's rule, which on channels with most of their energy near 0.5 GHz makes three moves at most crossings and lets weak fingers walk away, at a cost of about 0.07 dB at the 1% point of those channels.
+The extra moves do not cost by the criterion, so the specification, the model rule and the RTL are unchanged. drift_steps stays in as a listed miss. Its bound of one move per sample of drift and one more either side is not a property of the specification's rule, which on channels with most of their energy near 0.5 GHz makes three moves at most crossings and lets weak fingers walk away. The moves cost about 0.07 dB at the 1% point of those channels, and that small gain comes from the dithering alone.
 
 ## Not run
 
