@@ -73,6 +73,8 @@ The same mechanism leaves 72 of the 1,246 finger-frames more than one sample off
     drift_study tests/cases/channels fer --only ch17,ch33,ch36 --ebn0 13.5:16:0.5 --frames 4000 --threads 2 --one-way
     drift_study tests/cases/channels fer --only ch17,ch33,ch36 --ebn0 13.5:16:0.5 --frames 4000 --threads 2 --genie
     drift_study tests/cases/channels fer --only ch17,ch33,ch36 --ebn0 12.5:13.5:0.5 --frames 2000 --ppm 0 --ppm-mode fixed --threads 2 --dwell 4
+    drift_study tests/cases/channels fer --only ch17,ch33,ch36 --ebn0 10.5:12:0.5 --frames 2000 --ppm 0 --ppm-mode fixed --threads 2 --dwell 4
+    drift_study tests/cases/channels fer --ebn0 14:15.5:0.5 --frames 8000 --threads 2 --one-way
 
 Each trial is a trial of the fer tool (same seeds and waveforms, fixed-point receiver, 1500-byte frames, +20 and -20 ppm on alternate frames), run once with the rule and once with the variant. A cross-check with the fer tool itself on a folder holding only the three channels gave the rule's errors exactly (151 and 49 at 13.5 and 14 dB):
 
@@ -98,9 +100,9 @@ At the FER points almost half of the frames on these channels have a finger abov
 
 Taps on the known drift (genie timing) move every finger by the rounded drift since the estimate centre. They are 0.17 dB worse than the rule, with the difference significant at 13.5 and 14 dB, so they are no bound on what the loop can reach. Each finger holds a 4-sample segment of a ringing response, whose best tap under drift need not be the rounded drift, and the rule also lets a weak finger's weight fade once its path has left it. The cause was not investigated further.
 
-At 0 ppm no finger moved in any of the 6,000 trials at 12.5, 13 and 13.5 dB, with either rule, and both lost the same frames (1, 1 and 0 of 2,000), so there is nothing to suppress without clock offset.
+At 0 ppm no finger moved in any of the 14,000 trials from 10.5 to 13.5 dB, with either rule, and both lost the same frames, so there is nothing to suppress without clock offset. The three channels cross 1% at 11.89 dB without offset (341, 141, 43 and 16 errors in 2,000 frames at 10.5, 11, 11.5 and 12 dB), so the offset costs them 2.35 dB, of which the extra moves are 0.07 dB. The rest was not analysed. A likely part is that taps move in whole samples while the template stays as estimated, so between crossings a finger is up to half a sample off, which on these channels is up to 35 to 63 degrees of phase.
 
-The run over the whole channel set with the one-way variant had not finished when this record was written.
+Over the whole channel set (8,000 frames per point, 160 on each channel) the one-way variant changes nothing that counts. The two rules lost 141 and 142, 99 and 98, 46 and 46, and 21 and 21 frames at 14, 14.5, 15 and 15.5 dB, the 1% crossing is 14.64 dB with the rule and 14.63 dB with the variant (14.51 to 14.80 dB), and the moves per frame fall from 25.3 to 20.9. These trials use other seeds than the third FER campaign, whose crossing was 14.55 dB.
 
 ## Decision
 
@@ -108,7 +110,7 @@ The extra moves do not cost by the criterion, so the specification, the model ru
 
 ## Not run
 
-Only the fixed-point receiver was run for the FER points. The whole channel set was run with the one-way variant only, and no variant at offsets between 0 and 20 ppm. The trace covers the 160 frames of drift_steps and the same frames at 14.5 dB. Other dwell lengths, a higher reversal shift in the FER runs and changes to the limit or its floor were not tried, and the cause of the genie timing's loss was not investigated. The variants exist only in the model and no RTL was changed.
+Only the fixed-point receiver was run for the FER points. The whole channel set was run with the one-way variant only, and no variant at offsets between 0 and 20 ppm. The cause of the 2.35 dB that the clock offset costs the three channels was not analysed beyond the 0.07 dB of the extra moves. The trace covers the 160 frames of drift_steps and the same frames at 14.5 dB. Other dwell lengths, a higher reversal shift in the FER runs and changes to the limit or its floor were not tried, and the cause of the genie timing's loss was not investigated. The variants exist only in the model and no RTL was changed.
 
 ## Finger-frames above 7 moves
 
