@@ -69,7 +69,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 2. rx_back reaches 133 MHz out of context only just: with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2, 0.01 ns of slack (runs/ooc-rake-4.md). The late paths are rx_ctrl's search_start and chan_est's store enables, and the combiner stays below 6.8 ns. Seeds 3 and 4 were not run with windowed tracking, and before it they gave 128.98 and 122.58 MHz on the same rx_ctrl and chan_est paths (runs/ooc-rake-3.md). The out-of-context top keeps about 460 trace flip-flops that the device drops.
 3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms.
 4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold.
-5. Early-late tracking: the RTL implements the windowed rule of the specification, in which each finger's window sum is compared with a limit formed by shift and add from its amplitude 32 symbols before the window end, and matches the model bit for bit, window sums and limits included. It brings the 1% FER point at +-20 ppm from 21.16 dB with the earlier absolute threshold to 14.55 dB with no floor (runs/fer-3.md). The model test drift_steps (a listed miss) still finds a finger that moves more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36 at +-20 ppm, with every frame good, and no move at all at 0 ppm. In 50 of the 58 finger-frames above 7, a finger 1.6 to 9.3 dB below finger 0 follows the drift exactly (net 5 samples) but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit is reached before the half-sample point. In the other 8 a weak finger, whose limit sits at the floor, walks 20 to 35 samples away against the drift, and on the four channels of the test 72 of 1,246 finger-frames end more than one sample off the drift in this way. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels from 14.24 to 14.17 dB (4,000 frames per point), below the 0.1 dB that was set beforehand as a cost, and moves that of the whole set from 14.64 to 14.63 dB, so the rule is kept (runs/drift-steps-1.md). The clock offset itself costs the three channels 2.35 dB (1% at 11.89 dB without offset), and the cause of the remaining 2.28 dB was not analysed. Whole-sample taps against a template fixed at the estimate leave a finger up to half a sample off between crossings, which is one likely part. The test's bound of one move per sample of drift and one more is therefore not a property of the rule of the specification, and the test stays as it is. Points between 16 and 23 dB and offsets between 0 and 20 ppm were not run with this rule, and one float receiver miss at 27 dB (ch01, -20 ppm, a detection away from the preamble timing, the same with every rule) was not investigated further. The window position is read from the low bits of the symbol count, so the window length must stay a power of two.
+5. Early-late tracking: the RTL implements the windowed rule of the specification, in which each finger's window sum is compared with a limit formed by shift and add from its amplitude 32 symbols before the window end, and matches the model bit for bit, window sums and limits included. It brings the 1% FER point at +-20 ppm from 21.16 dB with the earlier absolute threshold to 14.55 dB with no floor (runs/fer-3.md). The model test drift_steps (a listed miss) still finds a finger that moves more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36 at +-20 ppm, with every frame good, and no move at all at 0 ppm. In 50 of the 58 finger-frames above 7, a finger 1.6 to 9.3 dB below finger 0 follows the drift exactly (net 5 samples) but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit is reached before the half-sample point. In the other 8 a weak finger, whose limit sits at the floor, walks 20 to 35 samples away against the drift, and on the four channels of the test 72 of 1,246 finger-frames end more than one sample off the drift in this way. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels from 14.24 to 14.17 dB (4,000 frames per point), below the 0.1 dB that was set beforehand as a cost, and refusing every move against the drift moves the point of the whole set from 14.64 to 14.63 dB, so the rule is kept (runs/drift-steps-1.md). The test's bound of one move per sample of drift and one more is therefore not a property of the rule of the specification, and the test stays as it is. The clock offset itself costs the three channels 2.35 dB (1% at 11.89 dB without offset), and the cause of the other 2.28 dB was not analysed. Whole-sample taps against a template fixed at the estimate leave a finger up to half a sample off between crossings, which is one likely part. Points between 16 and 23 dB and offsets between 0 and 20 ppm were not run with this rule, and one float receiver miss at 27 dB (ch01, -20 ppm, a detection away from the preamble timing, the same with every rule) was not investigated further. The window position is read from the low bits of the symbol count, so the window length must stay a power of two.
 6. Line coverage over the top-level scenarios leaves in reset_ctrl.sv the core clock fault in PLL_WAIT, the sclk faults and restarts in the release states and RESTART in EDGE_START uncovered (8 of 116 lines). The unit cases reset_ctrl.<state> apply every one of them.
 7. The netlist smoke test compares at the pins only (the trace taps do not exist in a flattened netlist), runs a reduced scenario, and its own DP16KD model stands in for sim/ecp5/DP16KD.v, which does not accept the parameters and widths that synthesis writes.
 8. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module; it assumes in-order crossing of each direction's status, which rule 7 and the three-flop synchronisers are there to give, and which only RTL and timing can confirm.

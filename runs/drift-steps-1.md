@@ -44,7 +44,7 @@ The variants suppress the extra moves on the same frames as follows (all four ch
 | One-way | 0 | 2,931 | 0 |
 | Genie timing | 0 | 6,230 | 0 |
 
-**Dither at a crossing.** A dithering finger follows the drift line with an RMS error of 0.31 to 0.35 sample, against 0.29 for ideal rounding, but makes three moves at most crossings instead of one. On these channels the discriminator is steep (most energy lies between 0.4 and 0.7 GHz, so one sample is 70 to 125 degrees of phase), and in the example below the limit is reached at about 0.35 sample of timing error, before the half-sample point. After that early move the finger sits about 0.6 sample off on the other side, its Af falls below the floor, the limit falls with it, and the next window reverses the move at twice that smaller limit. Two windows later the drift has passed the half-sample point and the finger moves forward for good. Window ends of ch17 run 3, finger 2 at -20 ppm (symbol, window sum, limit, sum over limit, tap 12 symbols later, drift line):
+**Dither at a crossing.** A dithering finger follows the drift line with an RMS error of 0.31 to 0.35 sample, against 0.29 for ideal rounding, but makes three moves at most crossings instead of one. On these channels the discriminator is steep (most energy lies between 0.4 and 0.7 GHz, so one sample is 72 to 126 degrees of phase), and in the example below the limit is reached at about 0.35 sample of timing error, before the half-sample point. After that early move the finger sits about 0.6 sample off on the other side, its Af falls below the floor, the limit falls with it, and the next window reverses the move at twice that smaller limit. Two windows later the drift has passed the half-sample point and the finger moves forward for good. Window ends of ch17 run 3, finger 2 at -20 ppm (symbol, window sum, limit, sum over limit, tap 12 symbols later, drift line):
 
         1448      -403088     443940   -0.91   30   30.31
         1576      -467609     426640   -1.10   31   30.36
@@ -100,7 +100,7 @@ At the FER points almost half of the frames on these channels have a finger abov
 
 Taps on the known drift (genie timing) move every finger by the rounded drift since the estimate centre. They are 0.17 dB worse than the rule, with the difference significant at 13.5 and 14 dB, so they are no bound on what the loop can reach. Each finger holds a 4-sample segment of a ringing response, whose best tap under drift need not be the rounded drift, and the rule also lets a weak finger's weight fade once its path has left it. The cause was not investigated further.
 
-At 0 ppm no finger moved in any of the 14,000 trials from 10.5 to 13.5 dB, with either rule, and both lost the same frames, so there is nothing to suppress without clock offset. The three channels cross 1% at 11.89 dB without offset (341, 141, 43 and 16 errors in 2,000 frames at 10.5, 11, 11.5 and 12 dB), so the offset costs them 2.35 dB, of which the extra moves are 0.07 dB. The rest was not analysed. A likely part is that taps move in whole samples while the template stays as estimated, so between crossings a finger is up to half a sample off, which on these channels is up to 35 to 63 degrees of phase.
+At 0 ppm no finger moved in any of the 14,000 trials from 10.5 to 13.5 dB, with either rule, and both lost the same frames, so there is nothing to suppress without clock offset. The three channels cross 1% at 11.89 dB without offset (341, 141, 43 and 16 errors in 2,000 frames at 10.5, 11, 11.5 and 12 dB), so the offset costs them 2.35 dB, of which the extra moves are 0.07 dB. The rest was not analysed. A likely part is that taps move in whole samples while the template stays as estimated, so between crossings a finger is up to half a sample off, which on these channels is 36 to 63 degrees of phase.
 
 Over the whole channel set (8,000 frames per point, 160 on each channel) the one-way variant changes nothing that counts. The two rules lost 141 and 142, 99 and 98, 46 and 46, and 21 and 21 frames at 14, 14.5, 15 and 15.5 dB, the 1% crossing is 14.64 dB with the rule and 14.63 dB with the variant (14.51 to 14.80 dB), and the moves per frame fall from 25.3 to 20.9. These trials use other seeds than the third FER campaign, whose crossing was 14.55 dB.
 
