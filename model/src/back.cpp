@@ -417,8 +417,7 @@ void Back<Math>::update(int64_t n, int d, const std::array<Value, kFingers> &ear
     pipeline_valid_[slot] = true;
 }
 
-// the template matches best where the drift since the estimate centre is rounded to whole samples, and the
-// target is that of the symbol whose records this update reaches
+// initial tap plus the drift since the estimate centre, rounded, for the symbol whose records this update reaches
 template <class Math> void Back<Math>::follow_drift(int64_t n, int i)
 {
     const double centre = static_cast<double>(n_s_) + (kEstSymbols - 1) / 2.0;
