@@ -6,7 +6,7 @@ The model test drift_steps fails on ch17, ch33 and ch36 because a finger moves m
 
 The extra tap moves are taken to cost when suppressing them lowers the 1% FER crossing of ch17, ch33 and ch36 at +-20 ppm by more than 0.1 dB, and the frames lost by only one of the two rules differ at p < 0.05 (two-sided sign test) at both points that bracket 1%. Suppression is measured with a reversal dwell of 4 windows, an analysis variant of the model that refuses a reversal in the 4 windows after a move. Taps that follow the known clock offset are run as a second reference, which bounds the cost of the tracking loop as a whole but decides nothing alone. This criterion was committed before the FER runs were started.
 
-The one-way variant was added after the trace had shown the weak fingers that walk away, and was run under the same criterion. The genie reference turned out not to be a bound, as described below.
+One pilot run of 120 frames per point at 14 and 15 dB with dwell 4, made to time the runs, came before the criterion was written (3 and 1 errors with the rule, 2 and 1 with the variant). The one-way variant was added after the trace had shown the weak fingers that walk away, and was run under the same criterion. The genie reference turned out not to be a bound, as described below.
 
 ## Trace of the drift_steps frames
 
