@@ -15,7 +15,7 @@ DEVICE   := --85k --package CABGA554 --speed 8
 SEED     ?= 2
 SEEDS    := 1 2 3 4
 
-.PHONY: test docs fourstate netlist lint model-test unit top synth pack pins pin-table planted mutants full pnr seeds bitstream model fer rates release tools
+.PHONY: test docs fourstate netlist lint model-test unit top synth pack pins pin-table planted mutants full pnr seeds bitstream model fer rates rates-set release tools
 
 # continuous integration
 test: tools docs
@@ -141,4 +141,7 @@ fer:
 rates:
 	$(MAKE) -C tests BUILD=$(OUT)/tb rates
 
-release: test netlist model rates seeds bitstream
+rates-set:
+	$(MAKE) -C tests BUILD=$(OUT)/tb rates-set
+
+release: test netlist model rates rates-set seeds bitstream

@@ -13,9 +13,13 @@ UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave re
               reset_ctrl.run reset_ctrl.lock adc_capture.manual adc_capture.delay adc_capture.auto
 TOP_SCENARIOS := drift_plus drift_minus reset_core reset_eth reset_reg reset_sclk_a reset_sclk_b \
                  restart_register clock_stop stale_lock capture lock_loss clock_random
-RATE_SCENARIOS := rates_plus rates_minus rates_ch41 rates_short
+RATE_SCENARIOS := rates_short rates_plus rates_minus rates_ch41 rates_capture_plus rates_capture_minus
+RATE_SET := rates_ch03_minus rates_ch03_plus rates_ch08_minus rates_ch08_plus rates_ch12_minus rates_ch12_plus \
+            rates_ch17_minus rates_ch17_plus rates_ch21_minus rates_ch21_plus rates_ch30_minus rates_ch30_plus \
+            rates_ch33_minus rates_ch33_plus rates_ch36_minus rates_ch36_plus rates_ch41_plus rates_ch48_minus \
+            rates_ch48_plus
 
-.PHONY: all unit top planted coverage rates random
+.PHONY: all unit top planted coverage rates rates-set random
 
 all: unit top
 
@@ -84,34 +88,35 @@ coverage:
 	@top/coverage.sh $(OUT)/coverage $(TOP_SCENARIOS)
 
 # trains of maximum frames with 2 us gaps at +-20 ppm, outside make test because each runs for minutes.
-# Each planted run must fail with the train messages named beside it.
+# RATES_JOBS trains run side by side once the first has built the testbench. Each planted run must fail
+# with the messages named beside it.
+RATES_JOBS ?= 1
+
 rates:
-	@mkdir -p $(OUT)/rates
-	@rm -f $(OUT)/rates/summary.txt $(OUT)/rates/planted.txt $(OUT)/rates/wall.txt
-	@for scenario in $(RATE_SCENARIOS); do \
-	    start=$$(date +%s); \
-	    TOP_TIME_LIMIT=3600 top/run.sh $$scenario $(OUT)/rates >> $(OUT)/rates/summary.txt; \
-	    echo "$$scenario wall time $$(($$(date +%s) - start)) s" >> $(OUT)/rates/wall.txt; \
-	done; \
-	echo "rate scenarios:"; cat $(OUT)/rates/summary.txt; \
-	grep -H '^train:\|^receiver aligned' $(addsuffix /run.log,$(addprefix $(OUT)/rates/,$(RATE_SCENARIOS))) | sed 's|^$(OUT)/rates/||; s|/run.log:| |'; \
-	cat $(OUT)/rates/wall.txt
-	@for plant in "rates_short +drop_train_frame never.reached.RGMII payload.rate" \
+	@top/rates_run.sh $(OUT)/rates summary.txt $(RATES_JOBS) $(RATE_SCENARIOS)
+	@rm -f $(OUT)/rates/planted.txt; \
+	for plant in "rates_short +drop_train_frame never.reached.RGMII payload.rate" \
 	        "rates_short +delay_train_frame started.on.RGMII" \
-	        "rates_gap - gap.after.train.frame payload.rate at.least.20.needed"; do \
-	    set -- $$plant; scenario=$$1; plusarg=$$2; shift 2; \
-	    [ "$$plusarg" != - ] || plusarg=""; \
-	    TOP_TIME_LIMIT=3600 top/run.sh $$scenario $(OUT)/rates $$plusarg > /dev/null; \
+	        "rates_gap - gap.after.train.frame payload.rate at.least.20.needed" \
+	        "rates_capture_plus +wrong_capture_byte,+cut_capture sample.bytes.differ not.whole holds.9215.symbols not.inside.the.train 0.whole.captures"; do \
+	    set -- $$plant; scenario=$$1; plusargs=$$(echo $$2 | tr , ' '); shift 2; \
+	    [ "$$plusargs" != - ] || plusargs=""; \
+	    TOP_TIME_LIMIT=3600 top/run.sh $$scenario $(OUT)/rates $$plusargs > /dev/null; \
 	    missed=""; \
 	    for message in "$$@"; do \
-	        grep -q "^error: train: .*$$message" $(OUT)/rates/$$scenario/run.log || missed="$$missed $$message"; \
+	        grep -q "^error: \(train\|capture [0-9]*\): .*$$message" $(OUT)/rates/$$scenario/run.log || missed="$$missed $$message"; \
 	    done; \
-	    if [ -n "$$missed" ]; then echo "PASS $$scenario$${plusarg:+ $$plusarg} without:$$missed" >> $(OUT)/rates/planted.txt; \
-	    else echo "caught $$scenario$${plusarg:+ $$plusarg}:" "$$@" >> $(OUT)/rates/planted.txt; fi; \
+	    if [ -n "$$missed" ]; then echo "PASS $$scenario$${plusargs:+ $$plusargs} without:$$missed" >> $(OUT)/rates/planted.txt; \
+	    else echo "caught $$scenario$${plusargs:+ $$plusargs}:" "$$@" >> $(OUT)/rates/planted.txt; fi; \
 	done; \
 	cat $(OUT)/rates/planted.txt; \
 	! grep -q '^PASS' $(OUT)/rates/planted.txt
 	python3 ../flow/verdict.py $(OUT)/rates/summary.txt top/rates_misses.txt
+
+# the same trains on further channels of the set, with their own known misses
+rates-set:
+	@top/rates_run.sh $(OUT)/rates set_summary.txt $(RATES_JOBS) $(RATE_SET)
+	python3 ../flow/verdict.py $(OUT)/rates/set_summary.txt top/rates_set_misses.txt
 
 # clock_random on further seeds, outside CI; a seed that failed is repeated with SEEDS=<seed>
 SEEDS ?= $(shell date +%s)

@@ -359,6 +359,9 @@ extern "C" int tb_finish(double end_ps, int need_trace)
             train_settings.bytes = size_t(atoi(train_bytes));
             if (const char *count = plusarg("train_min="))
                 train_settings.min_frames = atoi(count);
+            if (const char *count = plusarg("train_captures="))
+                train_settings.captures = atoi(count);
+            train_settings.cut_capture = Verilated::commandArgsPlusMatch("cut_capture")[0];
             for (size_t i = 0; i < frames.size(); i++)
                 first_ps.push_back(expected_first_ps(i));
             std::vector<double> last_ps;
@@ -405,6 +408,7 @@ extern "C" int tb_finish(double end_ps, int need_trace)
             if (harness.ready_ps < 0)
                 fail("train: the receiver never aligned, so no train");
             tb::TrainResult result = tb::check_train(frames, first_ps, train, harness.link->frames, train_settings);
+            tb::check_train_captures(harness.link->captures, train_settings, result);
             printf("receiver aligned at %.3f us, run ends at %.3f us\n", harness.ready_ps * 1e-6, end_ps * 1e-6);
             tb::print_train(result, stdout);
             fflush(stdout);

@@ -117,6 +117,79 @@ TrainResult check_train(const std::vector<ExpectedFrame> &expected, const std::v
     return result;
 }
 
+void check_train_captures(const std::vector<ReceivedCapture> &received, const TrainSettings &settings,
+                          TrainResult &result)
+{
+    char text[256];
+    auto fail = [&result](const char *message) { result.failures.push_back(message); };
+
+    // the train at the pins, first to last delivered frame
+    double train_first_ps = -1;
+    double train_last_ps = -1;
+    for (const TrainFrame &frame : result.frames)
+        if (frame.rgmii_ps >= 0) {
+            if (train_first_ps < 0 || frame.rgmii_ps < train_first_ps)
+                train_first_ps = frame.rgmii_ps;
+            train_last_ps = std::max(train_last_ps, frame.rgmii_ps);
+        }
+
+    int whole = 0;
+    for (size_t i = 0; i < received.size(); i++) {
+        ReceivedCapture capture = received[i];
+
+        // planted: the first capture one packet and one symbol short, and ending after the train
+        if (settings.cut_capture && i == 0) {
+            capture.packets--;
+            capture.recorded--;
+            capture.end_ps = train_last_ps + 1.0e6;
+            printf("planted: capture %d cut by one packet and one symbol, its end moved past the train\n",
+                   capture.number);
+        }
+
+        TrainCapture summary;
+        summary.number = capture.number;
+        summary.packets = capture.packets;
+        summary.recorded = capture.recorded;
+        summary.start_ps = capture.start_ps;
+        summary.end_ps = capture.end_ps;
+        for (const TrainFrame &frame : result.frames)
+            if (frame.rgmii_ps >= capture.start_ps && frame.end_ps <= capture.end_ps) {
+                summary.frames_during++;
+                summary.worst_latency_ps = std::max(summary.worst_latency_ps, frame.rgmii_ps - frame.end_ps);
+            }
+
+        bool good = true;
+        if (!capture.complete()) {
+            snprintf(text, sizeof text, "capture %d not whole, %d of %d packets", capture.number, capture.packets,
+                     CAPTURE_PACKETS);
+            fail(text);
+            good = false;
+        }
+        if (capture.recorded != CAPTURE_SYMBOLS) {
+            snprintf(text, sizeof text, "capture %d holds %d symbols, the train needs %d", capture.number,
+                     capture.recorded, CAPTURE_SYMBOLS);
+            fail(text);
+            good = false;
+        }
+        if (train_first_ps < 0 || capture.start_ps < train_first_ps || capture.end_ps > train_last_ps) {
+            snprintf(text, sizeof text,
+                     "capture %d read out from %.3f to %.3f us, not inside the train from %.3f to %.3f us at the pins",
+                     capture.number, capture.start_ps * 1e-6, capture.end_ps * 1e-6, train_first_ps * 1e-6,
+                     train_last_ps * 1e-6);
+            fail(text);
+            good = false;
+        }
+        summary.whole = good;
+        whole += good;
+        result.captures.push_back(summary);
+    }
+    if (whole < settings.captures) {
+        snprintf(text, sizeof text, "%d whole captures read out during the train, %d needed", whole,
+                 settings.captures);
+        fail(text);
+    }
+}
+
 void print_train(const TrainResult &result, FILE *out)
 {
     fprintf(out, "train frame  first pulse us  last pulse us  RGMII start us  latency us  parts\n");
@@ -134,6 +207,12 @@ void print_train(const TrainResult &result, FILE *out)
             result.frames.size(), result.delivered, result.rate_bps * 1e-6, result.span_ps * 1e-6,
             result.worst_latency_ps * 1e-6, result.mean_latency_ps * 1e-6, result.shortest_gap_ps * 1e-6,
             result.longest_gap_ps * 1e-6);
+    for (const TrainCapture &capture : result.captures)
+        fprintf(out,
+                "train capture %d: %d packets, %d symbols, read out from %.3f to %.3f us, %d train frames meanwhile, "
+                "their latency worst %.3f us\n",
+                capture.number, capture.packets, capture.recorded, capture.start_ps * 1e-6, capture.end_ps * 1e-6,
+                capture.frames_during, capture.worst_latency_ps * 1e-6);
 }
 
 } // namespace tb

@@ -15,6 +15,8 @@ struct TrainSettings {
     double chip_ps = 10000.0;
     double rate_limit_bps = 90.0e6;
     double latency_limit_ps = 10.0e6;
+    int captures = 0;
+    bool cut_capture = false;
 };
 
 // a train frame as sent on air and as found at the RGMII pins
@@ -26,8 +28,21 @@ struct TrainFrame {
     int parts = 0;
 };
 
+// a capture read out while the train runs
+struct TrainCapture {
+    int number = 0;
+    int packets = 0;
+    int recorded = 0;
+    double start_ps = 0;
+    double end_ps = 0;
+    int frames_during = 0;
+    double worst_latency_ps = 0;
+    bool whole = false;
+};
+
 struct TrainResult {
     std::vector<TrainFrame> frames;
+    std::vector<TrainCapture> captures;
     int delivered = 0;
     double rate_bps = 0;
     double span_ps = 0;
@@ -45,6 +60,10 @@ std::vector<size_t> select_train(const std::vector<double> &first_ps, const std:
 TrainResult check_train(const std::vector<ExpectedFrame> &expected, const std::vector<double> &first_ps,
                         const std::vector<size_t> &train, const std::vector<ReceivedFrame> &received,
                         const TrainSettings &settings);
+
+// every capture must hold the whole buffer and be read out between the first and last train frame at the pins
+void check_train_captures(const std::vector<ReceivedCapture> &received, const TrainSettings &settings,
+                          TrainResult &result);
 
 void print_train(const TrainResult &result, FILE *out);
 

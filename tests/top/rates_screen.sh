@@ -1,8 +1,9 @@
 #!/bin/sh
-# usage: rates_screen.sh OUT FRAMES "CHANNELS" "EBN0 LIST" "PPM LIST" "SEED LIST"
+# usage: rates_screen.sh OUT FRAMES "CHANNELS" "EBN0 LIST" "PPM LIST" "SEED LIST" [B_OFFSET]
 mkdir -p "$1/cases" || exit 1
 out=$(cd "$1" && pwd)
 frames=$2
+b_offset=${7:-5}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 vectors=$out/model/vectors
 status=0
@@ -17,8 +18,8 @@ for channel in $3; do
             for seed in $6; do
                 name=${channel}_${ebn0}_${ppm}_$seed
                 {
-                    printf 'channel %s\nebn0 %s\nseed %s\nppm %s\nb_offset 5\ngain 1.0 1.0\noffset 1 1\nstart 0\nlead 200 5.0\n' \
-                        "$channel" "$ebn0" "$seed" "$ppm"
+                    printf 'channel %s\nebn0 %s\nseed %s\nppm %s\nb_offset %s\ngain 1.0 1.0\noffset 1 1\nstart 0\nlead 200 5.0\n' \
+                        "$channel" "$ebn0" "$seed" "$ppm" "$b_offset"
                     echo "frame 8 21000"
                     count=0
                     while [ $count -lt "$frames" ]; do
@@ -29,10 +30,11 @@ for channel in $3; do
                 } > "$out/cases/$name.case"
                 "$vectors" --channels "$root/tests/cases/channels" --check "$out/cases/$name.case" "$out/run" > "$out/$name.log" 2>&1
                 lost=$(grep -c '(1500 bytes.*not received as good' "$out/$name.log")
+                delay=$(sed -n 's/^vectors .* B delay \([0-9-]*\),.*/\1/p' "$out/$name.log")
                 if grep -q '^PASS' "$out/$name.log"; then
-                    echo "PASS $name"
+                    echo "PASS $name: B delay $delay"
                 elif grep -q '^FAIL' "$out/$name.log"; then
-                    echo "FAIL $name: $lost of $frames frames lost$(grep -q 'alignment set' "$out/$name.log" && echo ', alignment wrong')"
+                    echo "FAIL $name: $lost of $frames frames lost, B delay $delay of $((32 - b_offset))"
                 else
                     echo "FAIL $name: no verdict, see $out/$name.log"
                     status=1

@@ -690,6 +690,20 @@ module tb_top;
     check(tb_capture_triggers() == 3, $sformatf("%0d captures triggered, expected 3", tb_capture_triggers()));
   endtask
 
+  // a register-triggered capture read out while a train of maximum frames runs
+  real train_capture_us = 0.0;
+
+  task automatic train_capture();
+    write_checked(ADDR_ETH_CAPTURE, 32'(CAPTURE_PORT), '1);
+    tb_set_capture_port(int'(CAPTURE_PORT));
+    poll_status_during(train_capture_us * 1.0e6);
+    trigger_command("TRIGGER during the train");
+    wait_capture_done(100us, "TRIGGER during the train");
+    wait_readout(0);
+    check(tb_capture_triggers() == 1,
+          $sformatf("%0d captures triggered during the train, expected 1", tb_capture_triggers()));
+  endtask
+
   // CLEAR issued with RESTART either completes before the core reset or fails after its write
   task automatic restart_with_clear();
     logic [31:0] value;
@@ -770,6 +784,7 @@ module tb_top;
     void'($value$plusargs("link_limit_us=%f", link_limit_us));
     void'($value$plusargs("capture_us=%f", capture_us));
     void'($value$plusargs("delay_us=%f", delay_us));
+    void'($value$plusargs("train_capture_us=%f", train_capture_us));
     if (!$value$plusargs("seed=%d", clock_seed)) void'($value$plusargs("clock_seed=%d", clock_seed));
     // +stop_us ends a planted run early; the case's tb.run_us comes first on the command line
     void'($value$plusargs("stop_us=%f", run_us));
@@ -812,6 +827,7 @@ module tb_top;
       endcase
     end
     if (scenario == "capture") capture_scenario();
+    if (train_capture_us > 0.0) train_capture();
     if (delay_us > 0.0) begin
       poll_status_during(delay_us * 1.0e6);
       write_lane_delays();
