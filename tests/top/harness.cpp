@@ -409,7 +409,8 @@ extern "C" int tb_finish(double end_ps, int need_trace)
                 fail("train: the receiver never aligned, so no train");
             tb::TrainResult result = tb::check_train(frames, first_ps, train, harness.link->frames, train_settings);
             tb::check_train_captures(harness.link->captures, train_settings, result);
-            printf("receiver aligned at %.3f us, run ends at %.3f us\n", harness.ready_ps * 1e-6, end_ps * 1e-6);
+            printf("receiver aligned at %.3f us with B delay %d, run ends at %.3f us\n", harness.ready_ps * 1e-6,
+                   harness.trace.expected_b_delay, end_ps * 1e-6);
             tb::print_train(result, stdout);
             fflush(stdout);
             for (const std::string &m : result.failures)

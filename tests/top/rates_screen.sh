@@ -10,6 +10,9 @@ status=0
 
 # model with the rules of the RTL
 make -C "$root/model" BUILD="$out/model" "$vectors" > "$out/model.log" 2>&1 || { echo "FAIL model did not build, see $out/model.log"; exit 1; }
+probe=$out/rates_probe
+g++ -std=c++17 -O2 -I"$root/model/include" "$root/tests/top/rates_probe.cpp" "$out/model/libuwbmodel.a" -lpthread \
+    -o "$probe" >> "$out/model.log" 2>&1 || { echo "FAIL rates_probe did not build, see $out/model.log"; exit 1; }
 
 # one model case per point: an alignment frame, then the train with 2 us gaps
 for channel in $3; do
@@ -34,7 +37,12 @@ for channel in $3; do
                 if grep -q '^PASS' "$out/$name.log"; then
                     echo "PASS $name: B delay $delay"
                 elif grep -q '^FAIL' "$out/$name.log"; then
-                    echo "FAIL $name: $lost of $frames frames lost, B delay $delay of $((32 - b_offset))"
+                    # the same streams searched with the true B delay, to tell alignment from tracking
+                    "$probe" "$root/tests/cases/channels/$channel.txt" "$ebn0" "$ppm" "$b_offset" "$seed" "$frames" \
+                        $((32 - b_offset)) > "$out/$name.probe" 2>&1
+                    forced=$(sed -n 's/.*forced B delay [0-9-]*, \([0-9]*\) of .*/\1/p' "$out/$name.probe")
+                    echo "FAIL $name: $lost of $frames frames lost, B delay $delay of $((32 - b_offset)), ${forced:-no result} lost with $((32 - b_offset))"
+                    [ -n "$forced" ] || status=1
                 else
                     echo "FAIL $name: no verdict, see $out/$name.log"
                     status=1
