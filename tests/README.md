@@ -9,7 +9,8 @@ make -C tests unit       # unit testbenches
 make -C tests top        # top-level scenarios
 make -C tests planted    # each checker run once on a planted error, must fail
 make -C tests coverage   # line coverage of rtl/ over every scenario, separate build
-make -C tests rates      # trains of maximum frames at +-20 ppm, about 30 minutes
+make -C tests rates      # trains of maximum frames at +-20 ppm on ch44 and ch41, capture under load
+make -C tests rates-set  # the same trains on ten more channels
 make -C tests random     # clock_random on further seeds (SEEDS="7 8"), outside CI
 ```
 
@@ -29,7 +30,7 @@ tb_top is a SystemVerilog testbench run by Verilator with `--timing`. The C++ si
 | Scoreboard | top/link.cpp | Repeated, corrupted, bad, out-of-order, late, and good-and-lost frames |
 | Capture taps | top/harness.cpp | Symbol bus, arming and trigger of capture_buffer, and the check of each received capture against the bus |
 | Model taps | top/trace.cpp | Model front on the RTL's FIFO words, model back and deframer on the RTL's symbol bus, trace comparison |
-| Train checks | top/rates.cpp | Train of maximum frames: length, gaps on air, delivery of every frame, payload rate and latency at RGMII |
+| Train checks | top/rates.cpp | Train of maximum frames: length, gaps on air, delivery of every frame, payload rate and latency at RGMII, and captures read out whole during the train |
 | Vector maker | top/make_vectors.cpp | Pin vectors and the transmitted frames of a scenario, from the model's frame generator and ADC pair |
 
 One ADC code is delivered per nanosecond. Each half period of the forwarded clock carries one even sample on the 8 primary lanes and the following odd sample on the 8 auxiliary lanes, with the data centred on the clock edge. Lane k carries bit k of the offset-binary code. While a clock is stopped its samples are dropped, so frames after the restart keep their place in time. ADC B runs half a sample after ADC A plus a scenario phase (`tb.b_phase_ps`).
@@ -114,15 +115,21 @@ The later review cases are covered as follows.
 
 ### Rate runs
 
-`make rates` runs long trains of maximum frames through the same testbench. It is kept out of `make test` because one train of 100 frames takes about five minutes of wall time.
+`make rates` and `make rates-set` run long trains of maximum frames through the same testbench. They are kept out of `make test` because one train of 101 frames takes 5 to 10 minutes of wall time on one core. `RATES_JOBS=N` runs N scenarios side by side once the first of the list has built the testbench (top/rates_run.sh), and each keeps its log in its own folder.
 
-| Scenario | Link and clocks | Train |
-|---|---|---|
-| rates_plus | +20 ppm, B offset +5, ch44 at 22 dB | 106 frames of 1,500 bytes with 2 µs gaps, at least 90 of them in the train |
-| rates_minus | -20 ppm, B offset -7, ch44 at 22 dB | the same |
-| rates_ch41 | -20 ppm, B offset -7, ch41 at 22 dB | the same, a listed miss |
-| rates_short | +20 ppm, B offset +5, ch44 at 22 dB | 16 frames, at least 8 in the train |
-| rates_gap | as rates_short, with a gap of 30 µs after frame 8 | planted, at least 20 in the train |
+| Scenario | Target | Link and clocks | Train |
+|---|---|---|---|
+| rates_short | rates | +20 ppm, B offset +5, ch44 at 22 dB | 16 frames of 1,500 bytes with 2 µs gaps, at least 8 in the train |
+| rates_plus | rates | +20 ppm, B offset +5, ch44 at 22 dB | 106 frames, at least 90 in the train |
+| rates_minus | rates | -20 ppm, B offset -7, ch44 at 22 dB | the same |
+| rates_ch41 | rates | -20 ppm, B offset -7, ch41 at 22 dB | the same |
+| rates_capture_plus | rates | +20 ppm, B offset +5, ch44 at 22 dB | 30 frames, at least 20 in the train, a capture triggered 900 µs into the run |
+| rates_capture_minus | rates | -20 ppm, B offset -7, ch44 at 22 dB | the same |
+| rates_gap | rates | as rates_short, with a gap of 30 µs after frame 8 | planted, at least 20 in the train |
+| rates_chNN_plus | rates-set | +20 ppm, B offset +5, chNN at 22 dB | 106 frames, at least 90 in the train |
+| rates_chNN_minus | rates-set | -20 ppm, B offset -7, chNN at 22 dB | the same |
+
+rates-set runs both offsets on ch03, ch08, ch12, ch17, ch21, ch30, ch33, ch36 and ch48, and +20 ppm on ch41. Together with ch44 and ch41 of `make rates` these are eleven channels: the seven on which interleave alignment misses the true offset in the model (ch08, ch12, ch17, ch30, ch33, ch36, ch48), ch21, which lost frames in the model screen, a short line-of-sight channel (ch03), and the two channels of the earlier runs. 22 dB is kept from the earlier rate runs. It lies 7.5 dB above the 1% FER point of the windowed rule at +-20 ppm, so a lost frame there points at something other than noise.
 
 The train starts with the first frame whose first pulse comes after rx_front raises aligned, because the frames before it are used up by interleave alignment or fall in the alignment wait. It ends with the last frame whose 10 µs deadline lies inside the run. `tb.train_bytes` turns the train checks on and `tb.train_min` gives the shortest train accepted. On top of every check of the other scenarios, the harness requires:
 
@@ -131,9 +138,22 @@ The train starts with the first frame whose first pulse comes after rx_front rai
 - a payload rate of at least 90 Mb/s, taken as the payload bits of every delivered train frame but the last over the time from the first to the last RGMII start of a delivered train frame;
 - every train frame on RGMII within 10 µs of its last pulse.
 
-The log lists every train frame with its first and last pulse, RGMII start and latency, and ends the list with a line that starts with `train:`.
+The log gives the time of alignment and the B delay chosen, lists every train frame with its first and last pulse, RGMII start and latency, and ends the list with a line that starts with `train:`.
 
-Every `make rates` also shows each train check failing once. `+drop_train_frame` takes the middle train frame of rates_short off the received list, which must fail as a lost frame and as a rate below 90 Mb/s. `+delay_train_frame` moves its RGMII start 10 µs later, which must fail on latency. rates_gap must fail on its gap, its rate and its length. The known misses of the rate runs are listed in top/rates_misses.txt.
+In rates_capture_plus and rates_capture_minus the testbench writes ETH_CAPTURE at the start, and at `tb.train_capture_us` it writes TRIGGER with the reset post-trigger count (4,608), waits for CAPTURE_DONE and then for all 360 packets while the train goes on. Every check of Capture readout applies, so the capture must match the symbol bus byte for byte. With `tb.train_captures` the train checks also require that many captures, each with all 360 packets, R = 9,216 and every packet between the first and the last RGMII start of the train. The log gives one `train capture` line per capture with its readout time and the worst latency of the train frames delivered meanwhile.
+
+Every `make rates` also shows each train check failing once:
+
+| Run | Plant | Must fail with |
+|---|---|---|
+| rates_short | `+drop_train_frame` takes the middle train frame off the received list | a lost frame and a rate below 90 Mb/s |
+| rates_short | `+delay_train_frame` moves its RGMII start 10 µs later | latency |
+| rates_gap | its 30 µs gap | gap, rate and train length |
+| rates_capture_plus | `+wrong_capture_byte` flips one expected sample byte, and `+cut_capture` takes one packet and one symbol off the checker's copy of the capture and moves its end past the train | sample bytes, packets, R, readout inside the train and the count of whole captures |
+
+The known misses are listed in top/rates_misses.txt for `make rates` and in top/rates_set_misses.txt for `make rates-set`.
+
+top/rates_screen.sh runs the same kind of train through the model alone, one case per channel, Eb/N0, offset and seed, with an alignment frame first and a B offset given as its last argument. A point that loses frames is run again by top/rates_probe.cpp on the same samples with the B delay forced to the true one, which tells a loss through alignment from a loss through tracking.
 
 ## Unit testbenches
 
@@ -193,6 +213,6 @@ adc_capture takes a 250 MHz forwarded clock with the data centred on its edges a
 
 ## Known misses
 
-The lists printed by make are unit/known_misses.txt, top/known_misses.txt and, for `make rates`, top/rates_misses.txt.
+The lists printed by make are unit/known_misses.txt, top/known_misses.txt and, for the rate runs, top/rates_misses.txt (`make rates`) and top/rates_set_misses.txt (`make rates-set`).
 
 reset_ctrl.edge_start is listed. A core PLL LOCK lost during the edge clock start-up is acted on only in RELEASE_SCLK, whose first cycle drops the sclk reset requests before the state returns to HOLD, so sclk_a and sclk_b leave reset for a few sclk cycles about 180 ns after LOCK fell.
