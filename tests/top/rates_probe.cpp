@@ -5,6 +5,7 @@
 #include <cstdlib>
 #include <cstring>
 #include <fstream>
+#include <map>
 #include <set>
 #include <sstream>
 #include <string>
@@ -81,10 +82,67 @@ bool read_codes(const std::string &path, std::vector<uint8_t> &codes)
     return !codes.empty();
 }
 
+// interleave alignment alone on many starts of one channel, with random fractional pulse positions
+int alignment_screen(int argc, char **argv)
+{
+    std::string problem;
+    std::vector<Channel> channels = load_channel_set(argv[2], problem);
+    if (channels.empty()) {
+        std::fprintf(stderr, "FAIL rates_probe: %s\n", problem.c_str());
+        return 1;
+    }
+    const double ebn0 = std::atof(argv[3]);
+    const double ppm = std::atof(argv[4]);
+    const int b_offset = std::atoi(argv[5]);
+    const int starts = std::atoi(argv[6]);
+    for (const Channel &channel : channels) {
+        if (argc > 7) {
+            bool named = false;
+            for (int i = 7; i < argc; ++i)
+                named |= channel.name == argv[i];
+            if (!named)
+                continue;
+        }
+        const Response response(channel);
+        std::map<int, int> found;
+        for (int k = 0; k < starts; ++k) {
+            Random random(7000 + static_cast<uint64_t>(k));
+            std::vector<StreamFrame> frames(1);
+            frames[0].payload = random_payload(random, 8);
+            Burst burst = stream_burst(frames, kSamples * random.uniform(), 100);
+            AdcSettings settings;
+            settings.ebn0_db = ebn0;
+            settings.ppm = ppm;
+            settings.b_offset = b_offset;
+            AdcStreams streams;
+            synthesize(response, {burst}, 10 * 1200, settings, random, streams, false);
+            FixedFront front(FrontConfig{});
+            int64_t a[10], b[10];
+            for (long w = 0; w < 1200 && !front.alignment_done(); ++w) {
+                for (int j = 0; j < 10; ++j) {
+                    a[j] = to_signed(streams.code_a[10 * w + j]);
+                    b[j] = to_signed(streams.code_b[10 * w + j]);
+                }
+                front.step(a, b, false);
+            }
+            ++found[front.alignment_done() ? 32 - front.alignment_lag_found() : -1];
+        }
+        std::printf("%s %.1f dB %+.0f ppm: true B delay %d found %d of %d, B delays", channel.name.c_str(), ebn0, ppm,
+                    32 - b_offset, found[32 - b_offset], starts);
+        for (const auto &entry : found)
+            std::printf(" %d:%d", entry.first, entry.second);
+        std::printf("\n");
+    }
+    return 0;
+}
+
 } // namespace
 
 int main(int argc, char **argv)
 {
+    if (argc >= 7 && std::strcmp(argv[1], "--align") == 0)
+        return alignment_screen(argc, argv);
+
     AdcStreams streams;
     std::vector<std::vector<uint8_t>> train;
     std::vector<int> indices;
@@ -159,7 +217,8 @@ int main(int argc, char **argv)
         first_delay = 7;
     } else {
         std::fprintf(stderr, "usage: rates_probe CHANNEL_FILE EBN0 PPM B_OFFSET SEED FRAMES B_DELAY...\n"
-                             "       rates_probe --pins SCENARIO_DIR FROM_US TO_US B_DELAY...\n");
+                             "       rates_probe --pins SCENARIO_DIR FROM_US TO_US B_DELAY...\n"
+                             "       rates_probe --align CHANNEL_DIR EBN0 PPM B_OFFSET STARTS [CHANNEL...]\n");
         return 2;
     }
     if (train.empty()) {
