@@ -115,7 +115,7 @@ The later review cases are covered as follows.
 
 ### Rate runs
 
-`make rates` and `make rates-set` run long trains of maximum frames through the same testbench. They are kept out of `make test` because one train of 101 frames takes 5 to 10 minutes of wall time on one core. `RATES_JOBS=N` runs N scenarios side by side once the first of the list has built the testbench (top/rates_run.sh), and each keeps its log in its own folder.
+`make rates` and `make rates-set` run long trains of maximum frames through the same testbench. They are kept out of `make test` because one train of 101 frames takes 5 to 12 minutes of wall time on one core. `RATES_JOBS=N` runs N scenarios side by side once the first of the list has built the testbench (top/rates_run.sh), and each keeps its log in its own folder.
 
 | Scenario | Target | Link and clocks | Train |
 |---|---|---|---|
