@@ -129,7 +129,7 @@ The later review cases are covered as follows.
 | rates_chNN_plus | rates-set | +20 ppm, B offset +5, chNN at 22 dB | 106 frames, at least 90 in the train |
 | rates_chNN_minus | rates-set | -20 ppm, B offset -7, chNN at 22 dB | the same |
 
-rates-set runs both offsets on ch03, ch08, ch12, ch17, ch21, ch30, ch33, ch36 and ch48, and +20 ppm on ch41. Together with ch44 and ch41 of `make rates` these are eleven channels: the seven on which interleave alignment misses the true offset in the model (ch08, ch12, ch17, ch30, ch33, ch36, ch48), ch21, which lost frames in the model screen, a short line-of-sight channel (ch03), and the two channels of the earlier runs. 22 dB is kept from the earlier rate runs. It lies 7.5 dB above the 1% FER point of the windowed rule at +-20 ppm, so a lost frame there points at something other than noise.
+rates-set runs both offsets on ch03, ch08, ch12, ch17, ch21, ch30, ch33, ch36 and ch48, and +20 ppm on ch41. Together with ch44 and ch41 of `make rates` these are eleven channels: the seven on which interleave alignment misses the true offset in the model (ch08, ch12, ch17, ch30, ch33, ch36, ch48), ch21, which lost frames in the model screen, a short line-of-sight channel (ch03), and the two channels of the earlier runs. 22 dB is kept from the earlier rate runs. It lies about 7.5 dB above the 1% FER point of the windowed rule at +-20 ppm, so a lost frame there points at something other than noise.
 
 The train starts with the first frame whose first pulse comes after rx_front raises aligned, because the frames before it are used up by interleave alignment or fall in the alignment wait. It ends with the last frame whose 10 µs deadline lies inside the run. `tb.train_bytes` turns the train checks on and `tb.train_min` gives the shortest train accepted. On top of every check of the other scenarios, the harness requires:
 
@@ -154,6 +154,8 @@ Every `make rates` also shows each train check failing once:
 The known misses are listed in top/rates_misses.txt for `make rates` and in top/rates_set_misses.txt for `make rates-set`.
 
 top/rates_screen.sh runs the same kind of train through the model alone, one case per channel, Eb/N0, offset and seed, with an alignment frame first and a B offset given as its last argument. A point that loses frames is run again by top/rates_probe.cpp on the same samples with the B delay forced to the true one, which tells a loss through alignment from a loss through tracking.
+
+rates_probe also runs the model on the pin vectors of a top-level scenario with the B delay that alignment picks and with forced ones (`--pins DIR FROM_US TO_US B_DELAY...`), and counts the B delays that alignment alone picks over many starts with random fractional pulse positions (`--align CHANNEL_DIR EBN0 PPM B_OFFSET STARTS [CHANNEL...]`). It is built by top/rates_screen.sh, or by hand with g++ -std=c++17 -O2 against the model library.
 
 ## Unit testbenches
 
