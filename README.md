@@ -53,7 +53,7 @@ Figures below name the commit and the make target or run record that produced th
 | Good frame on RGMII within 10 us of its last pulse | worst 5.46 us measured in the capture scenario, during readouts; 5.92 us derived for the worst interleaving | met | `make top`, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms | open, see known issues | `make top` (clock_stop), Budgets |
-| 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 |
+| 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604 |
 | Every clock met on the full device, hold too | not met; no seed of the current netlist routed with the floorplan | open, see known issues | runs/pnr-2.md, runs/pnr-4.md, runs/pnr-5.md |
 | Out-of-context units at 133 MHz | rake_finger 199.2, rx_front 148.7, acq_correlator 190.7, chan_est 152.0, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz; rx_back with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2 | met, rx_back with 0.01 ns of slack on seed 2 | runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
@@ -83,7 +83,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 15. reset_ctrl acts on a core PLL LOCK lost during the edge clock start-up only in RELEASE_SCLK, whose first cycle drops the sclk reset requests before it returns to HOLD. sclk_a and sclk_b then leave reset for a few cycles about 180 ns after LOCK fell (unit case reset_ctrl.edge_start, a listed miss). The sample path is reset again at once and the core stays in reset, so no frame is affected in the lock_loss scenario, but the reset plan holds the sample path in reset while the PLL is unlocked.
 16. The DELAYF simulation model loses bits under Verilator once its delay exceeds the 2 ns bit time (80 taps), so lane data is checked only below 80 taps and the end of the range only as a tap value.
 17. Verilator gives the lines inside functions no coverage hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as never covered, and the automatic offset clamp cannot be reached, because the mean of 8-bit samples never leaves [-128, 127].
-18. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commit d4c1af1). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 4. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
+18. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 4. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
 19. The reset trees, the registered ring port of the deframer, the input stage of chan_est and the capture write tree were measured out of context only (runs/ooc-core-1.md). At full size they were routed only without a floorplan (run A of runs/pnr-5.md), where the finger paths dominate, so their effect on the core paths of known issue 1 is not known.
 20. The two correlator banks share one core reset leaf, because acq_correlator passes one rst to both, and that leaf still reaches both edges of the die. rx_back likewise takes one leaf for about 4,000 reset flip-flops spread over the rake. A leaf per bank or per finger needs a reset port per bank in acq_correlator and per finger in rx_back.
 21. chan_est now loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. Any further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 30.

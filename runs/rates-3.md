@@ -11,6 +11,8 @@ The testbench, cases and targets are those of commit d4c1af1. The trains ran on 
 
 `make rates` took 1,145 s and passed ("6 passed, 0 known misses, 0 problems"). `make rates-set` took 2,398 s and failed on 14 of its 19 trains. With those 14 listed in tests/top/rates_set_misses.txt (commit 328b6b6), flow/verdict.py over the same summary reads "5 passed, 14 known misses, 0 problems". A 101-frame train took 273 to 709 s of wall time.
 
+Both targets were run again in an empty build folder from commit 4b32604, whose testbench sources compile to the same testbench, with the same command on a less loaded machine. `make rates` passed in 782 s, and `make rates-set` ended with "5 passed, 14 known misses, 0 problems" in 2,187 s. The alignment, train, capture and scenario summary lines of all 22 trains and both capture runs were identical to those of the first runs.
+
 The model screen of "First rate runs in Verilator" was run again with the windowed rule over all 50 channels, one 100-frame train per channel and offset after an alignment frame, with the B offsets of the trains (script of commit d4c1af1):
 
     tests/top/rates_screen.sh build/screen/plus 100 "ch00 ch01 ... ch49" 22 20 21 5
