@@ -87,7 +87,7 @@ Each cell gives the train frames lost of 100 and, in parentheses, the B delay th
 | ch48 | 0 (27) | 0 (39) | 62 | 76 |
 | ch49 | 0 (27) | 0 (39) | 200 | 200 |
 
-44 channels lose no frame at either offset. ch12, ch17, ch21, ch30, ch33 and ch36 lose frames, always with a wrong B delay, and none of them loses a frame on the same samples with the true one. The alignment count shows more than the single screen start does. On ch17, ch33 and ch36 alignment never found the true delay, on ch08, ch12, ch21, ch30 and ch48 it found it in 16 to 54% of the starts, on ch29 in about 65% and on ch10 in 199 of 200. ch08, ch10, ch29 and ch48 lose nothing in the screen only because its one start happened to align. The same counts at 40 dB on the ten channels that miss (ch08 65 of 200 at +20 ppm, ch21 39, ch29 130, ch17, ch33 and ch36 0) show that the misses do not come from noise but from the fractional position of the pulses. ch21, ch29 and ch10 are not among the seven channels of the model test r11, which fixes the fractional position at 0.25 samples. The model test r11_fraction, with random positions at 13.5 dB, misses on them as well (ch21 on 57, ch29 on 33 and ch10 on 7 of 63 offsets), and on a few offsets of ch11, ch13, ch20, ch27, ch31 and ch32, which this screen did not show at 22 dB.
+44 channels lose no frame at either offset. ch12, ch17, ch21, ch30, ch33 and ch36 lose frames, always with a wrong B delay, and none of them loses a frame on the same samples with the true one. The alignment count shows more than the single screen start does. On ch17, ch33 and ch36 alignment never found the true delay, on ch08, ch12, ch21, ch30 and ch48 it found it in 16 to 54% of the starts, on ch29 in about 65% and on ch10 in 199 of 200. ch08, ch10, ch29 and ch48 lose nothing in the screen because its one start happened to align on them. The same counts at 40 dB on the ten channels that miss (ch08 65 of 200 at +20 ppm, ch21 39, ch29 130, ch17, ch33 and ch36 0) show that the misses do not come from noise but from the fractional position of the pulses. ch21, ch29 and ch10 are not among the seven channels of the model test r11, which fixes the fractional position at 0.25 samples. The model test r11_fraction, with random positions at 13.5 dB, misses on them as well (ch21 on 57, ch29 on 33 and ch10 on 7 of 63 offsets), and on a few offsets of ch11, ch13, ch20, ch27, ch31 and ch32, which this screen did not show at 22 dB.
 
 ## Top-level trains
 
@@ -116,7 +116,7 @@ Each cell gives the train frames lost of 100 and, in parentheses, the B delay th
 | rates_ch48_plus | +20 ppm | ch48 | 23 (27) | 86 of 101 | 76.813 Mb/s | 0.728 µs | 3,213 | 308 s |
 | rates_ch48_minus | -20 ppm | ch48 | 39 (39) | 101 of 101 | 90.368 Mb/s | 0.729 µs | 4,386 | 291 s |
 
-The limits are 90 Mb/s and 10 µs. Each train is 101 frames from the first frame after alignment (474.6 µs) to 14,016.6 µs, and a full train spans 13,279.0 µs at the pins. A rate over fewer than two delivered frames is not defined, and a lower rate comes from the frames lost. Every delivered frame kept the 10 µs limit, with a worst latency of 0.721 to 0.733 µs per train, and equalled its transmitted frame, the worst tap lag was 12 symbols in every train, and the frame counters read over SPI equalled the model's counts. All of the about 1.29 million traced symbols of each train matched the model, so every frame that the RTL lost, the model lost on the same symbols. The train lines of two of the runs read:
+The limits are 90 Mb/s and 10 µs. Each train is 101 frames from the first frame after alignment (474.6 µs) to 14,016.6 µs, and a full train spans 13,279.0 µs at the pins. A rate over fewer than two delivered frames is not defined, and a lower rate comes from the frames lost. Every delivered frame equalled its transmitted frame and kept the 10 µs limit, with a worst latency of 0.721 to 0.733 µs per train. The worst tap lag was 12 symbols in every train, and the frame counters read over SPI equalled the model's counts. All of the about 1.29 million traced symbols of each train matched the model, so every frame that the RTL lost, the model lost on the same symbols. The train lines of two of the runs read:
 
     rates_ch41_plus train: 101 frames, 101 delivered, payload rate 90.368 Mb/s over 13279.008 us, latency worst 0.733 us mean 0.724 us, gaps 2.000 to 2.000 us
     rates_ch17_plus train: 101 frames, 2 delivered, payload rate 2.582 Mb/s over 4647.648 us, latency worst 0.721 us mean 0.720 us, gaps 2.000 to 2.000 us
@@ -125,7 +125,7 @@ The eight trains in which alignment set the true B delay delivered every frame, 
 
 ## Cause of the lost frames
 
-The fixed-point model was run from the first sample of each failing train's own pin vectors, searching with a forced B delay. With the true B delay it lost none of the 101 train frames in any of the 14 trains. With the B delay that the RTL had chosen it lost about as many as the RTL did, for example 98 of 101 on rates_ch17_plus (RTL 99), 6 on rates_ch12_plus (RTL 6, frames 5, 8, 34, 66, 69 and 95 in both) and 42 on rates_ch30_minus (RTL 40). The small differences come from the model's start at sample 0, which is not the word at which the RTL aligner started. Alignment run by the model on those vectors from sample 0 chose other delays than the RTL did on 13 of the 14 (for example 39 on rates_ch08_minus, where the RTL set 40), which agrees with the counts above: the B delay depends on where the aligner starts against the pulse.
+The fixed-point model was run from the first sample of each failing train's own pin vectors, searching with a forced B delay. With the true B delay it lost none of the 101 train frames in any of the 14 trains. With the B delay that the RTL had chosen it lost about as many as the RTL did, for example 98 of 101 on rates_ch17_plus (RTL 99), 6 on rates_ch12_plus (RTL 6, frames 5, 8, 34, 66, 69 and 95 in both) and 42 on rates_ch30_minus (RTL 40). The model starts at sample 0 and not at the word where the RTL aligner started, so its symbol timing differs slightly and small differences are expected. Alignment run by the model on those vectors from sample 0 chose other delays than the RTL did on 13 of the 14 (for example 39 on rates_ch08_minus, where the RTL set 40), which agrees with the counts above: the B delay depends on where the aligner starts against the pulse.
 
 The tap moves do not separate the two groups. The trains that delivered every frame moved their fingers 1,417 to 4,386 times (ch48 at -20 ppm the most), the failing ones 1,053 to 3,969 times, and the worst tap lag was 12 symbols in both.
 
@@ -158,7 +158,7 @@ The last run reported "capture 0: 1 of 184320 sample bytes differ from bus symbo
 
 ## Not run or not checked
 
-- Each train is one start per channel and offset, with the start phase, B offset and ADC phase of drift_plus and drift_minus. The alignment counts show that another start on ch08, ch12, ch21, ch29, ch30 or ch48 can go either way, so the five channels that passed at the top level other than ch03, ch41 and ch44 are not shown to pass on every start.
+- Each train is one start per channel and offset, with the start phase, B offset and ADC phase of drift_plus and drift_minus. The alignment counts show that another start on ch08, ch12, ch21, ch29, ch30 or ch48 can go either way, so ch08 at +20 ppm and ch48 at -20 ppm, which passed at the top level, are not shown to pass on every start.
 - 39 channels were screened in the model only, with one start each. ch10 and ch29 were not run at the top level.
 - Only 22 dB was run. Offsets between 0 and 20 ppm were not run.
 - The capture under load was run on ch44 only, with a register trigger and no trigger on acquisition, and each run holds one capture.
