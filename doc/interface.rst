@@ -276,6 +276,16 @@ The domain column names the domain whose state the register shows. A register ma
      - RW
      - reg to sclk_a
      - 0
+   * - 0x0094
+     - ADC_A_SCAN
+     - RW
+     - reg to sclk_a
+     - 0
+   * - 0x0098
+     - ADC_A_SCAN_RESULT
+     - RO
+     - sclk_a
+     - 0 after an sclk_a reset
    * - 0x009C
      - ADC_A_STATUS
      - RO
@@ -291,6 +301,16 @@ The domain column names the domain whose state the register shows. A register ma
      - RW
      - reg to sclk_b
      - 0
+   * - 0x00B4
+     - ADC_B_SCAN
+     - RW
+     - reg to sclk_b
+     - 0
+   * - 0x00B8
+     - ADC_B_SCAN_RESULT
+     - RO
+     - sclk_b
+     - 0 after an sclk_b reset
    * - 0x00BC
      - ADC_B_STATUS
      - RO
@@ -479,6 +499,33 @@ Register fields
    * - ADC_x_DELAY_k
      - 6:0, 14:8, 22:16, 30:24
      - DELAYF taps of lanes 4k, 4k+1, 4k+2 and 4k+3 (lanes 0 to 7 primary, 8 to 15 auxiliary)
+   * -
+     - 7, 15, 23, 31
+     - PREVIOUS of the same lanes: the lane samples the previous bit time and bypasses the one-bit delay
+   * - ADC_x_SCAN
+     - 6:0
+     - TAP, the tap of every lane while SWEEP is set
+   * -
+     - 7
+     - SWEEP: every lane takes TAP and the one-bit delay, whatever its ADC_x_DELAY_k fields
+   * -
+     - 11:8
+     - LANE, the lane whose mismatches COUNT counts
+   * -
+     - 19:16
+     - TAG: a write that changes it starts a scan window
+   * - ADC_x_SCAN_RESULT
+     - 15:0
+     - MISMATCH, one bit per lane: the lane failed the pattern check in the window
+   * -
+     - 16
+     - DONE: the window of TAG is complete
+   * -
+     - 23:20
+     - TAG of the window
+   * -
+     - 31:24
+     - COUNT: words of lane LANE that failed the check, saturating at 255
    * - ADC_x_STATUS
      - 7:0
      - measured offset, signed, in both trim modes
@@ -570,6 +617,17 @@ A bit of IRQ_STATUS is set by its event and stays set until the host writes 1 to
    * - 5
      - ACCESS_ERROR
      - an access failed or was invalid, or a command failed after its write
+
+ADC lanes
+---------
+
+Each of the 16 lanes of an ADC passes a DELAYF, then IDDRX2F, then a one-bit delay. The tap and a PREVIOUS bit per lane are set in ADC_x_DELAY_k. A lane whose tap places its sample point in the bit time before the one that the other lanes sample sets PREVIOUS, which bypasses its one-bit delay, so that every lane carries bits of the same sample pair. The taps step toward a new setting at one tap per two sclk cycles. After an sclk reset they start from 0, and no sample enters the gearbox until every tap has first reached its setting.
+
+The taps are found at start-up by a scan of every lane's eye while the ADC sends a test pattern in which each lane toggles in every bit time. ADCs of this kind offer such a pattern over their control port, for example each output bus alternating between a word and its complement. That is assumed here, because the project holds no data sheet of the ADC. The procedure that the board microcontroller follows is given in the specification (Budgets, ADC LVDS capture).
+
+A write to ADC_x_SCAN that changes TAG starts a scan window in sclk_x. The window waits until every tap has reached its setting (TAP on every lane while SWEEP is set, the ADC_x_DELAY_k fields otherwise) and 8 more sclk cycles have passed. The first IDDRX2F word of each lane then sets that lane's reference bit, and each of the next 256 words (2.05 µs, 1,024 bits per lane) must equal the alternating word that starts with it (Q0 equal to the reference bit, then its complement, and so on). A lane with any other word is marked in MISMATCH, and COUNT counts the failing words of lane LANE. A tap that moves during the window starts it again. DONE is set with the TAG of the window when it ends, and the result holds until a new TAG arrives. A clean window therefore shows a stable and toggling sample at the current taps. It does not show which bit time a lane samples, since the pattern is the same in every other bit time.
+
+The host writes ADC_x_SCAN and then reads ADC_x_SCAN_RESULT until DONE is set with its TAG. A window ends at most 1 µs plus 266 sclk cycles (2.13 µs) plus two sclk cycles per tap of the largest tap move after the end of the write. A read of ADC_x_SCAN_RESULT is a status snapshot, so it fails while sclk_x is in reset, and an sclk reset clears the result. The scan itself changes no sample. Only SWEEP does, because it moves every tap.
 
 MDIO
 ----

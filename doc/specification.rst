@@ -43,7 +43,7 @@ The payload is not scrambled. An all-zero payload therefore sends a run of ident
 Samples and the symbol bus
 --------------------------
 
-Each ADC drives 8 primary and 8 auxiliary LVDS lanes at 500 Mb/s, DDR on its 250 MHz forwarded clock. Primary lane k carries bit k of the ADC's even samples and auxiliary lane k bit k of its odd samples, so each bit time carries one pair of samples (2e on the primary lanes, 2e + 1 on the auxiliary lanes). IDDRX2F returns four bit times per lane and sclk cycle with Q0 the earliest, which gives 8 samples per sclk cycle.
+Each ADC drives 8 primary and 8 auxiliary LVDS lanes at 500 Mb/s, DDR on its 250 MHz forwarded clock. Primary lane k carries bit k of the ADC's even samples and auxiliary lane k bit k of its odd samples, so each bit time carries one pair of samples (2e on the primary lanes, 2e + 1 on the auxiliary lanes). IDDRX2F returns four bit times per lane and sclk cycle with Q0 the earliest, which gives 8 samples per sclk cycle. Each lane then passes a one-bit delay, which a lane marked PREVIOUS bypasses because its DELAYF tap already places its sample point one bit time earlier in the ADC's output (interface description, ADC lanes).
 
 Each ADC delivers offset-binary codes, which adc_capture turns into two's complement by inverting bit 7. ADC A supplies the even samples and ADC B the odd samples of the interleaved stream, so B sample j lies half an ADC period after A sample j.
 

@@ -1,5 +1,6 @@
 module adc_capture
   import uwb_pkg::*;
+  import reg_pkg::*;
 (
   input  logic                     clk_pin,
   input  logic [7:0]               primary_pin,
@@ -16,6 +17,7 @@ module adc_capture
   output logic signed [7:0]        offset,
   output logic                     offset_valid,
   output logic                     overflow,
+  output logic [31:0]              scan_result,
 
   input  logic                     core_clk,
   input  logic                     core_rst,
@@ -47,6 +49,7 @@ module adc_capture
   // lanes 0 to 7 carry the even samples and lanes 8 to 15 the odd samples
   logic [LANES-1:0]      lane_pin;
   logic [LANES-1:0]      lane_delayed;
+  logic [LANES-1:0][3:0] lane_sampled;
   logic [LANES-1:0][3:0] lane_bits;
   logic                  load_n;
   logic [LANES-1:0]      move;
@@ -71,10 +74,10 @@ module adc_capture
       .ECLK    (eclk),
       .RST     (ddr_rst),
       .ALIGNWD (1'b0),
-      .Q0      (lane_bits[lane][0]),
-      .Q1      (lane_bits[lane][1]),
-      .Q2      (lane_bits[lane][2]),
-      .Q3      (lane_bits[lane][3])
+      .Q0      (lane_sampled[lane][0]),
+      .Q1      (lane_sampled[lane][1]),
+      .Q2      (lane_sampled[lane][2]),
+      .Q3      (lane_sampled[lane][3])
     );
   end
 
@@ -82,8 +85,13 @@ module adc_capture
   // the taps load to zero after reset and then step one tap per two sclk
   // cycles toward the configured value, so a later change needs no reload
   logic [LANES-1:0][6:0] tap;
+  logic [LANES-1:0][6:0] target;
   logic                  loaded;
   logic                  step_phase;
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++)
+      target[lane] = cfg[CFG_SCAN_SWEEP] ? cfg[CFG_SCAN_TAP +: 7] : cfg[CFG_LANE_DELAY + 7 * lane +: 7];
 
   always_ff @(posedge sclk or posedge sclk_rst)
     if (sclk_rst) begin
@@ -101,13 +109,119 @@ module adc_capture
       for (int lane = 0; lane < LANES; lane++) begin
         if (!step_phase) begin
           move[lane]      <= 1'b0;
-          direction[lane] <= cfg[CFG_LANE_DELAY + 7 * lane +: 7] < tap[lane];
-        end else if (cfg[CFG_LANE_DELAY + 7 * lane +: 7] != tap[lane]) begin
+          direction[lane] <= target[lane] < tap[lane];
+        end else if (target[lane] != tap[lane]) begin
           move[lane] <= 1'b1;
           tap[lane]  <= direction[lane] ? tap[lane] - 1'b1 : tap[lane] + 1'b1;
         end
       end
     end
+
+  // one-bit lane delay
+  // every lane passes a one-bit delay, except a lane whose tap puts its sample
+  // point in the previous bit time, so that all lanes carry the same samples
+  logic [LANES-1:0] last_bit;
+  logic [LANES-1:0] newest_bit;
+  logic [LANES-1:0] previous;
+
+  assign previous = cfg[CFG_SCAN_SWEEP] ? '0 : cfg[CFG_LANE_PREVIOUS +: LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : bit_delay
+    assign newest_bit[lane] = lane_sampled[lane][3];
+    assign lane_bits[lane]  = previous[lane] ? lane_sampled[lane] : {lane_sampled[lane][2:0], last_bit[lane]};
+  end
+
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst)
+      last_bit <= '0;
+    else
+      last_bit <= newest_bit;
+
+  // lane eye scan
+  // a window restarts on every new tag and whenever a tap moves, and checks
+  // that each lane shows the same alternating word in every cycle
+  localparam int SCAN_SETTLE = 8;
+  localparam int SCAN_WORDS  = 256;
+  localparam int SCAN_END    = SCAN_SETTLE + SCAN_WORDS + 2;
+
+  logic [LANES-1:0][3:0] scan_word;
+  logic [LANES-1:0]      first_bit;
+  logic [LANES-1:0]      scan_phase;
+  logic [LANES-1:0]      mismatch;
+  logic [LANES-1:0]      scan_flag;
+  logic [LANES-1:0]      lane_settled;
+  logic                  taps_settled;
+  logic [3:0]            scan_tag;
+  logic [3:0]            scan_lane;
+  logic [8:0]            scan_cycle;
+  logic                  scan_compare;
+  logic                  scan_done;
+  logic [7:0]            scan_count;
+  logic                  taps_ready;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : scan_lanes
+    assign first_bit[lane] = scan_word[lane][0];
+  end
+
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst) begin
+      scan_word       <= '0;
+      scan_phase      <= '0;
+      mismatch        <= '0;
+      scan_flag       <= '0;
+      lane_settled    <= '0;
+      taps_settled    <= 1'b0;
+      taps_ready      <= 1'b0;
+      scan_tag        <= '0;
+      scan_lane       <= '0;
+      scan_cycle      <= '0;
+      scan_compare    <= 1'b0;
+      scan_done       <= 1'b0;
+      scan_count      <= '0;
+    end else begin
+      scan_word <= lane_sampled;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_settled[lane] <= tap[lane] == target[lane];
+        mismatch[lane]     <= scan_word[lane] != {!scan_phase[lane], scan_phase[lane],
+                                                  !scan_phase[lane], scan_phase[lane]};
+      end
+      taps_settled    <= &lane_settled && loaded;
+      // samples wait for the first settle after reset, since the taps start from zero
+      taps_ready      <= taps_ready || taps_settled;
+      scan_compare    <= scan_cycle > 9'(SCAN_SETTLE) && scan_cycle <= 9'(SCAN_SETTLE + SCAN_WORDS);
+
+      if (scan_cycle == 9'(SCAN_SETTLE)) begin
+        scan_phase <= first_bit;
+        scan_flag  <= '0;
+        scan_count <= '0;
+        scan_lane  <= cfg[CFG_SCAN_LANE +: 4];
+      end else if (scan_compare) begin
+        scan_flag <= scan_flag | mismatch;
+        if (mismatch[scan_lane] && scan_count != 8'hFF)
+          scan_count <= scan_count + 1'b1;
+      end
+
+      if (cfg[CFG_SCAN_TAG +: 4] != scan_tag) begin
+        scan_tag   <= cfg[CFG_SCAN_TAG +: 4];
+        scan_done  <= 1'b0;
+        scan_cycle <= '0;
+      end else if (!taps_settled) begin
+        scan_done  <= 1'b0;
+        scan_cycle <= '0;
+      end else if (scan_cycle == 9'(SCAN_END)) begin
+        scan_done  <= 1'b1;
+      end else begin
+        scan_cycle <= scan_cycle + 1'b1;
+      end
+    end
+
+  always_comb begin
+    scan_result = '0;
+    scan_result[SCAN_MISMATCH +: LANES] = scan_flag;
+    scan_result[SCAN_DONE]              = scan_done;
+    scan_result[SCAN_RESULT_TAG +: 4]   = scan_tag;
+    scan_result[SCAN_COUNT +: 8]        = scan_count;
+  end
 
   // samples
   logic running;
@@ -137,7 +251,7 @@ module adc_capture
       raw_valid <= 1'b0;
       raw       <= '0;
     end else begin
-      raw_valid <= running;
+      raw_valid <= running && taps_ready;
       raw       <= converted;
     end
 

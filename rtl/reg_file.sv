@@ -184,16 +184,28 @@ module reg_file
   logic                              select_capture_port;
   logic [1:0]                        select_trim;
   logic [7:0]                        select_delay;
+  logic [1:0]                        select_scan;
 
   function automatic logic [31:0] lane_word(input logic [CFG_SCLK_BITS-1:0] value, input int group);
     lane_word = '0;
-    for (int lane = 0; lane < 4; lane++)
-      lane_word[8*lane +: 7] = value[CFG_LANE_DELAY + 7*(4*group + lane) +: 7];
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_word[8*lane +: 7]            = value[CFG_LANE_DELAY + 7*(4*group + lane) +: 7];
+      lane_word[8*lane + LANE_PREVIOUS] = value[CFG_LANE_PREVIOUS + 4*group + lane];
+    end
+  endfunction
+
+  function automatic logic [31:0] scan_word(input logic [CFG_SCLK_BITS-1:0] value);
+    scan_word = '0;
+    scan_word[SCAN_TAP +: 7]  = value[CFG_SCAN_TAP +: 7];
+    scan_word[SCAN_SWEEP]     = value[CFG_SCAN_SWEEP];
+    scan_word[SCAN_LANE +: 4] = value[CFG_SCAN_LANE +: 4];
+    scan_word[SCAN_TAG +: 4]  = value[CFG_SCAN_TAG +: 4];
   endfunction
 
   function automatic logic [CFG_SCLK_BITS-1:0] adc_written(input logic [CFG_SCLK_BITS-1:0] value,
                                                            input logic trim,
                                                            input logic [3:0] delay,
+                                                           input logic scan,
                                                            input logic [31:0] data);
     adc_written = value;
     if (trim) begin
@@ -201,8 +213,16 @@ module reg_file
       adc_written[CFG_TRIM_OFFSET +: 8] = data[CFG_TRIM_OFFSET +: 8];
     end
     for (int lane = 0; lane < 16; lane++)
-      if (delay[lane / 4])
+      if (delay[lane / 4]) begin
         adc_written[CFG_LANE_DELAY + 7*lane +: 7] = data[8*(lane % 4) +: 7];
+        adc_written[CFG_LANE_PREVIOUS + lane]     = data[8*(lane % 4) + LANE_PREVIOUS];
+      end
+    if (scan) begin
+      adc_written[CFG_SCAN_TAP +: 7]  = data[SCAN_TAP +: 7];
+      adc_written[CFG_SCAN_SWEEP]     = data[SCAN_SWEEP];
+      adc_written[CFG_SCAN_LANE +: 4] = data[SCAN_LANE +: 4];
+      adc_written[CFG_SCAN_TAG +: 4]  = data[SCAN_TAG +: 4];
+    end
   endfunction
 
   // configuration crossings
@@ -407,10 +427,16 @@ module reg_file
         ADDR_ADC_A_DELAY_1: decode_data = lane_word(read_adc_value, 1);
         ADDR_ADC_A_DELAY_2: decode_data = lane_word(read_adc_value, 2);
         ADDR_ADC_A_DELAY_3: decode_data = lane_word(read_adc_value, 3);
+        ADDR_ADC_A_SCAN:    decode_data = scan_word(read_adc_value);
         ADDR_ADC_A_STATUS: begin
           decode_kind   = READ_REMOTE;
           decode_domain = read_adc_select ? 2'(DOMAIN_SCLK_B) : 2'(DOMAIN_SCLK_A);
           decode_word   = 2'd0;
+        end
+        ADDR_ADC_A_SCAN_RESULT: begin
+          decode_kind   = READ_REMOTE;
+          decode_domain = read_adc_select ? 2'(DOMAIN_SCLK_B) : 2'(DOMAIN_SCLK_A);
+          decode_word   = 2'd1;
         end
         default:            decode_kind = READ_INVALID;
       endcase
@@ -509,7 +535,7 @@ module reg_file
     if (write_adc) begin
       case (write_adc_address)
         ADDR_ADC_A_TRIM, ADDR_ADC_A_DELAY_0, ADDR_ADC_A_DELAY_1,
-        ADDR_ADC_A_DELAY_2, ADDR_ADC_A_DELAY_3: ;
+        ADDR_ADC_A_DELAY_2, ADDR_ADC_A_DELAY_3, ADDR_ADC_A_SCAN: ;
         default: address_invalid = 1'b1;
       endcase
     end else begin
@@ -549,8 +575,10 @@ module reg_file
     select_capture_port <= bus_address == ADDR_ETH_CAPTURE;
     select_trim  <= '0;
     select_delay <= '0;
+    select_scan  <= '0;
     if (write_adc) begin
       select_trim[write_adc_select]          <= write_adc_address == ADDR_ADC_A_TRIM;
+      select_scan[write_adc_select]          <= write_adc_address == ADDR_ADC_A_SCAN;
       select_delay[4*write_adc_select +: 4] <= {write_adc_address == ADDR_ADC_A_DELAY_3,
                                                 write_adc_address == ADDR_ADC_A_DELAY_2,
                                                 write_adc_address == ADDR_ADC_A_DELAY_1,
@@ -664,12 +692,12 @@ module reg_file
       end
 
       // held values, each loaded through its own select
-      if (bus_write && (select_trim[0] || |select_delay[3:0])) begin
-        adc_a_value   <= adc_written(adc_a_value, select_trim[0], select_delay[3:0], bus_write_data);
+      if (bus_write && (select_trim[0] || |select_delay[3:0] || select_scan[0])) begin
+        adc_a_value   <= adc_written(adc_a_value, select_trim[0], select_delay[3:0], select_scan[0], bus_write_data);
         adc_update[0] <= 1'b1;
       end
-      if (bus_write && (select_trim[1] || |select_delay[7:4])) begin
-        adc_b_value   <= adc_written(adc_b_value, select_trim[1], select_delay[7:4], bus_write_data);
+      if (bus_write && (select_trim[1] || |select_delay[7:4] || select_scan[1])) begin
+        adc_b_value   <= adc_written(adc_b_value, select_trim[1], select_delay[7:4], select_scan[1], bus_write_data);
         adc_update[1] <= 1'b1;
       end
 

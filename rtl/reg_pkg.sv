@@ -53,6 +53,8 @@ package reg_pkg;
   localparam logic [15:0] ADDR_ADC_A_DELAY_1   = 16'h0088;
   localparam logic [15:0] ADDR_ADC_A_DELAY_2   = 16'h008C;
   localparam logic [15:0] ADDR_ADC_A_DELAY_3   = 16'h0090;
+  localparam logic [15:0] ADDR_ADC_A_SCAN      = 16'h0094;
+  localparam logic [15:0] ADDR_ADC_A_SCAN_RESULT = 16'h0098;
   localparam logic [15:0] ADDR_ADC_A_STATUS    = 16'h009C;
   localparam logic [15:0] ADDR_ADC_B_OFFSET    = 16'h0020;
   localparam logic [15:0] ADDR_ADC_B_TRIM      = 16'h00A0;
@@ -60,6 +62,8 @@ package reg_pkg;
   localparam logic [15:0] ADDR_ADC_B_DELAY_1   = 16'h00A8;
   localparam logic [15:0] ADDR_ADC_B_DELAY_2   = 16'h00AC;
   localparam logic [15:0] ADDR_ADC_B_DELAY_3   = 16'h00B0;
+  localparam logic [15:0] ADDR_ADC_B_SCAN      = 16'h00B4;
+  localparam logic [15:0] ADDR_ADC_B_SCAN_RESULT = 16'h00B8;
   localparam logic [15:0] ADDR_ADC_B_STATUS    = 16'h00BC;
 
   // eth registers
@@ -110,9 +114,21 @@ package reg_pkg;
   localparam logic [15:0] CAPTURE_POST_RESET   = 16'd4608;
 
   // sclk status bundle, one per ADC
-  localparam int          STATUS_SCLK_BITS     = 32;
+  localparam int          STATUS_SCLK_BITS     = 64;
   localparam int          ST_TRIM_OFFSET       = 0;   // 8 bits signed, measured offset
   localparam int          ST_TRIM_VALID        = 8;   // first estimate block done
   localparam int          ST_FIFO_OVERFLOW     = 9;   // sticky until the sample path restarts
+  localparam int          ST_SCAN_RESULT       = 32;  // 32 bits, word 1, read as ADC_x_SCAN_RESULT
+
+  // ADC_x_SCAN and ADC_x_SCAN_RESULT
+  localparam int          SCAN_TAP             = 0;   // 7 bits
+  localparam int          SCAN_SWEEP           = 7;
+  localparam int          SCAN_LANE            = 8;   // 4 bits
+  localparam int          SCAN_TAG             = 16;  // 4 bits
+  localparam int          SCAN_MISMATCH        = 0;   // 16 bits, one per lane
+  localparam int          SCAN_DONE            = 16;
+  localparam int          SCAN_RESULT_TAG      = 20;  // 4 bits
+  localparam int          SCAN_COUNT           = 24;  // 8 bits
+  localparam int          LANE_PREVIOUS        = 7;   // in each lane byte of ADC_x_DELAY_k
 
 endpackage

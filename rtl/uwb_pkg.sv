@@ -46,11 +46,16 @@ package uwb_pkg;
   localparam logic [23:0] EL_THRESHOLD_RESET   = 24'h0A0000;
 
   // sclk configuration bundle, one per ADC
-  localparam int          CFG_SCLK_BITS        = 128;
+  localparam int          CFG_SCLK_BITS        = 160;
   localparam int          CFG_TRIM_MANUAL      = 0;   // 1 bit
   localparam int          CFG_TRIM_OFFSET      = 8;   // 8 bits signed
   localparam int          CFG_LANE_DELAY       = 16;  // 16 lanes x 7 bits, lane k at 16 + 7k
   localparam logic [6:0]  LANE_DELAY_RESET     = 7'd0;
+  localparam int          CFG_LANE_PREVIOUS    = 128; // 16 bits, lane k at 128 + k
+  localparam int          CFG_SCAN_TAP         = 144; // 7 bits
+  localparam int          CFG_SCAN_SWEEP       = 151; // 1 bit
+  localparam int          CFG_SCAN_LANE        = 152; // 4 bits
+  localparam int          CFG_SCAN_TAG         = 156; // 4 bits
 
   // core status bundle
   localparam int          STATUS_CORE_BITS     = 128;

@@ -157,6 +157,8 @@ module uwb_rx_top
   logic                        b_offset_valid;
   logic                        a_overflow;
   logic                        b_overflow;
+  logic [31:0]                 a_scan_result;
+  logic [31:0]                 b_scan_result;
   logic                        a_rd;
   logic                        b_rd;
   logic [79:0]                 a_word;
@@ -180,6 +182,7 @@ module uwb_rx_top
     .offset        (a_offset),
     .offset_valid  (a_offset_valid),
     .overflow      (a_overflow),
+    .scan_result   (a_scan_result),
     .core_clk      (core_clk),
     .core_rst      (adc_a_core_rst),
     .rd            (a_rd),
@@ -202,6 +205,7 @@ module uwb_rx_top
     .offset        (b_offset),
     .offset_valid  (b_offset_valid),
     .overflow      (b_overflow),
+    .scan_result   (b_scan_result),
     .core_clk      (core_clk),
     .core_rst      (adc_b_core_rst),
     .rd            (b_rd),
@@ -215,10 +219,12 @@ module uwb_rx_top
     sclk_a_status[ST_TRIM_OFFSET +: 8] = a_offset;
     sclk_a_status[ST_TRIM_VALID]       = a_offset_valid;
     sclk_a_status[ST_FIFO_OVERFLOW]    = a_overflow;
+    sclk_a_status[ST_SCAN_RESULT +: 32] = a_scan_result;
     sclk_b_status = '0;
     sclk_b_status[ST_TRIM_OFFSET +: 8] = b_offset;
     sclk_b_status[ST_TRIM_VALID]       = b_offset_valid;
     sclk_b_status[ST_FIFO_OVERFLOW]    = b_overflow;
+    sclk_b_status[ST_SCAN_RESULT +: 32] = b_scan_result;
   end
 
   // receiver core

@@ -37,8 +37,26 @@ module DELAYF #(
     else if (DIRECTION === 1'b1 && tap > 0)
       tap <= tap - 1;
 
-  always @(A)
-    delayed <= #(tap * TAP_PS) A;
+  // Each change of A is queued with its due time, so the delay is a transport
+  // delay. An intra-assignment delay holds up the process under Verilator and
+  // drops any change that comes within the delay of the previous one.
+  realtime due[$];
+  reg      level[$];
+  event    queued;
+
+  always @(A) begin
+    due.push_back($realtime + tap * TAP_PS);
+    level.push_back(A);
+    -> queued;
+  end
+
+  initial
+    forever begin
+      if (due.size() == 0) @(queued);
+      if (due[0] > $realtime) #(due[0] - $realtime);
+      delayed = level.pop_front();
+      void'(due.pop_front());
+    end
 
   assign Z     = delayed;
   assign CFLAG = (DIRECTION === 1'b0) ? (tap == TAP_MAX) : (tap == 0);

@@ -388,6 +388,22 @@ extern "C" int tb_finish(double end_ps, int need_trace)
             }
         }
 
+        // every good frame from the first one after alignment must be decoded and delivered
+        if (const char *count = plusarg("frames_after_aligned=")) {
+            int after = 0;
+            for (size_t i = 0; i < frames.size(); i++) {
+                if (!frames[i].good || harness.ready_ps < 0 || expected_first_ps(i) < harness.ready_ps ||
+                    frames[i].end_ps + 10.0e6 > end_ps)
+                    continue;
+                if (!frames[i].required)
+                    fail("frame " + std::to_string(frames[i].index) + " after alignment not decoded good by the model");
+                frames[i].required = true;
+                after++;
+            }
+            if (after < atoi(count))
+                fail(std::to_string(after) + " good frames after alignment, at least " + count + " needed");
+        }
+
         for (tb::ExpectedFrame &frame : frames)
             if (harness.planted && frame.required) {
                 frame.payload[0] ^= 1;

@@ -462,6 +462,8 @@ module tb_top;
     tb_note($sformatf("lane delays written at %.1f us", $realtime / 1.0e6));
   endtask
 
+  `include "deskew.svh"
+
   bit core_reset_after_event = 0;
   always @(posedge `TB_CORE.rst) if (event_us > 0.0 && $realtime >= event_us * 1.0e6) core_reset_after_event = 1;
 
@@ -789,6 +791,7 @@ module tb_top;
     adc_a.start_ps = adc_start_ps;
     adc_b.start_ps = adc_start_ps + 500.0 * (1.0 + clock_ppm * 1.0e-6) + b_phase_ps;
     tb_set_timebase(adc_start_ps, clock_ppm);
+    configure_lanes();
 
     wait_for_registers();
     configure_ethernet();
@@ -811,6 +814,7 @@ module tb_top;
         default: tb_fail({"no event defined for scenario ", scenario});
       endcase
     end
+    if (deskew) deskew_lanes();
     if (scenario == "capture") capture_scenario();
     if (delay_us > 0.0) begin
       poll_status_during(delay_us * 1.0e6);

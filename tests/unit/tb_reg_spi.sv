@@ -77,16 +77,17 @@ module tb_reg_spi;
 
   logic [31:0] value;
 
-  localparam logic [15:0] HELD_ADDRESS [18] = '{
+  localparam int HELD = 20;
+  localparam logic [15:0] HELD_ADDRESS [HELD] = '{
       ADDR_CORE_CONFIG_0, ADDR_CORE_CONFIG_1, ADDR_ETH_DST_MAC_HI, ADDR_ETH_DST_MAC_LO, ADDR_ETH_SRC_MAC_HI,
       ADDR_ETH_SRC_MAC_LO, ADDR_ETH_SRC_IP, ADDR_ETH_DST_IP, ADDR_ETH_PORTS, ADDR_ETH_CAPTURE,
       ADDR_ADC_A_TRIM, ADDR_ADC_A_DELAY_0, ADDR_ADC_A_DELAY_1, ADDR_ADC_A_DELAY_2, ADDR_ADC_A_DELAY_3,
-      ADDR_ADC_B_TRIM, ADDR_ADC_B_DELAY_0, ADDR_ADC_B_DELAY_3};
-  localparam logic [31:0] HELD_MASK [18] = '{
+      ADDR_ADC_B_TRIM, ADDR_ADC_B_DELAY_0, ADDR_ADC_B_DELAY_3, ADDR_ADC_A_SCAN, ADDR_ADC_B_SCAN};
+  localparam logic [31:0] HELD_MASK [HELD] = '{
       32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF,
       32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF,
-      32'h0000_FF01, 32'h7F7F_7F7F, 32'h7F7F_7F7F, 32'h7F7F_7F7F, 32'h7F7F_7F7F,
-      32'h0000_FF01, 32'h7F7F_7F7F, 32'h7F7F_7F7F};
+      32'h0000_FF01, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+      32'h0000_FF01, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h000F_0FFF, 32'h000F_0FFF};
 
   initial begin
     #(200ns);
@@ -125,11 +126,11 @@ module tb_reg_spi;
     expect_read(ADDR_SCRATCH, 32'hA5C3_0F96, "SCRATCH after an aborted write");
 
     // every held register loads from its own address only
-    for (int i = 0; i < 18; i++)
+    for (int i = 0; i < HELD; i++)
       master.write(HELD_ADDRESS[i], 32'h9E37_79B9 * 32'(i + 1));
     master.write(ADDR_ADC_A_STATUS, 32'hFFFF_FFFF);
     master.write(ADDR_ADC_B_STATUS, 32'hFFFF_FFFF);
-    for (int i = 0; i < 18; i++)
+    for (int i = 0; i < HELD; i++)
       expect_read(HELD_ADDRESS[i], (32'h9E37_79B9 * 32'(i + 1)) & HELD_MASK[i], $sformatf("held register %04x", HELD_ADDRESS[i]));
 
     if (master.setup_violations != 0) error($sformatf("MISO changed inside the setup time %0d times", master.setup_violations));
