@@ -85,6 +85,8 @@ pack: synth
 	$(STAGE) pack --in $(NETLIST) $(LPF) --out $(OUT)/pack/packed.json -- \
 	    sh -c 'nextpnr-ecp5 $(DEVICE) --json $(NETLIST) --lpf $(LPF) --pack-only --write $(OUT)/pack/packed.json --log $(OUT)/pack/pack.log > /dev/null'
 	python3 flow/pins/check_pins.py --lpf $(LPF) --netlist $(NETLIST) --packed $(OUT)/pack/packed.json --iodb $(IODB) --out $(OUT)/pack/interface_pins.inc
+	python3 flow/pins/check_ddr_outputs.py --packed $(OUT)/pack/packed.json
+	python3 flow/pins/check_ddr_outputs.py --packed $(OUT)/pack/packed.json --plant | grep -q '^FAIL DDR outputs: 1 of 6' || { echo "check_ddr_outputs: a TXC register in the fabric was not caught"; exit 1; }
 	diff -u doc/interface_pins.inc $(OUT)/pack/interface_pins.inc || { echo "doc/interface_pins.inc is out of date: make pin-table"; exit 1; }
 
 # the pin plan alone, against an existing netlist

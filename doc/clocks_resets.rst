@@ -357,7 +357,7 @@ The behavioural models in sim/ecp5 replace the vendor cells in simulation only. 
    * - EHXPLLL
      - Locks LOCK_TIME ns (50 us by default, plusarg ehxplll_lock_time) after RST is released or the reference returns, counted over a steady reference. Until then its outputs run 15 percent fast. While the reference is missing, the outputs keep running fast, and LOCK, registered by the reference, keeps its last value. RST stops the outputs at once, and it clears LOCK at the next reference edge. RST is ignored unless PLLRST_ENA is ENABLED. Out-of-range VCO and phase detector frequencies are reported as errors.
    * - DELAYF
-     - 128 taps of an assumed 25 ps each. LOADN low loads DEL_VALUE, and each rising MOVE steps one tap (DIRECTION low for more delay, high for less). CFLAG shows the end of the range in the current direction.
+     - 128 taps of an assumed 25 ps each. LOADN low loads DEL_VALUE, and each rising MOVE steps one tap (DIRECTION low for more delay, high for less). CFLAG shows the end of the range in the current direction. Each change of A is queued with its due time (a transport delay), so changes closer together than the delay are all kept.
    * - IDDRX2F, CLKDIVF, ECLKSYNCB
      - Q0 is the earliest of the four bits of an sclk cycle. CLKDIVF divides by 2 only, and ECLKSYNCB applies STOP on the low phase. ALIGNWD is not modelled, and driving it high is reported as an error.
    * - MULT18X18D

@@ -131,7 +131,7 @@ SCK, spi_mosi and spi_cs_n are sampled by the 50 MHz reg clock through two-flop 
      -
      - the outcome of a write is recorded two reg cycles after its last bit, before the next status byte is loaded
 
-The MISO budget at 10 MHz is worked from the master's SCK rising edge k to its rising edge k+1, 100 ns later. Figures marked assumed must be replaced by the board design and the nextpnr report of the release run.
+The MISO budget at 10 MHz is worked from the master's SCK rising edge k to its rising edge k+1, 100 ns later. Figures marked assumed must be replaced by the board design and the nextpnr report of the release run. The pin paths behind them are given in the specification (Budgets, SPI).
 
 .. list-table::
    :header-rows: 1
@@ -140,24 +140,24 @@ The MISO budget at 10 MHz is worked from the master's SCK rising edge k to its r
      - Delay
    * - SCK board trace, master to FPGA (assumed)
      - 1 ns
-   * - input buffer and route to the synchronizer (assumed)
-     - 2 ns
+   * - input buffer (assumed) and route to the first synchronizer flop (assumed for the full design)
+     - 3 ns
    * - first synchronizer flop samples SCK high
      - 0 to 20 ns
    * - second synchronizer flop
      - 20 ns
    * - edge detected, spi_miso flop loads
      - 20 ns
-   * - clock to output and LVCMOS33 buffer (assumed)
+   * - clock-to-q and route to the pad (assumed for the full design), LVCMOS33 output buffer (assumed)
      - 6 ns
    * - MISO board trace, FPGA to master (assumed)
      - 1 ns
    * - master setup time (assumed)
      - 10 ns
    * - total, worst case
-     - 80 ns
+     - 81 ns
    * - margin at 10 MHz
-     - 20 ns
+     - 19 ns
 
 spi_miso cannot change before 40 ns after edge k, which covers any master hold time. The read itself must finish in the seven SCK periods between the 24th and the 31st rising edge (700 ns at 10 MHz). A snapshot from the slowest domain takes about ten reg cycles and four source cycles (under 250 ns), so the margin is more than 400 ns.
 
@@ -645,14 +645,14 @@ The receiver changes mdio together with the falling edge of MDC, which gives the
      - 300 ns, so -100 ns
    * - MDIO board trace (assumed)
      - 1 ns, so -99 ns
-   * - MDC clock to output, buffer and board (assumed)
-     - 7 ns before the edge at the PHY
+   * - MDC flop to pad (assumed for the full design), LVCMOS33 buffer and board (assumed)
+     - 8 ns before the edge at the PHY
    * - synchronizer first flop samples the pin two reg cycles before MDC is driven high
-     - -47 ns
-   * - input buffer and route (assumed)
-     - 2 ns, so the pin is sampled at -49 ns
+     - -48 ns
+   * - input buffer (assumed) and route to the synchronizer (assumed for the full design)
+     - 5 ns, so the pin is sampled at -53 ns
    * - margin
-     - 50 ns
+     - 46 ns
 
 Clock-domain crossings of the register bus
 ------------------------------------------

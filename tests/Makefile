@@ -12,7 +12,7 @@ UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave re
               capture.no_symbol capture.eth_reset_completing \
               reset_ctrl.run reset_ctrl.lock adc_capture.manual adc_capture.delay adc_capture.auto
 TOP_SCENARIOS := drift_plus drift_minus reset_core reset_eth reset_reg reset_sclk_a reset_sclk_b \
-                 restart_register clock_stop stale_lock capture lock_loss clock_random
+                 restart_register clock_stop stale_lock capture lock_loss clock_random lane_deskew
 RATE_SCENARIOS := rates_plus rates_minus rates_ch41 rates_short
 
 .PHONY: all unit top planted coverage rates random
@@ -76,6 +76,9 @@ planted:
 	    || echo "PASS clock_random with a planted error" >> $(OUT)/planted/summary.txt; \
 	top/run.sh stale_lock $(OUT)/planted +plant_stale_lock > /dev/null && echo "PASS stale_lock with an early core release" >> $(OUT)/planted/summary.txt \
 	    || echo "caught stale_lock" >> $(OUT)/planted/summary.txt; \
+	top/run.sh lane_deskew $(OUT)/planted +plant_deskew +stop_us=1150 | grep -q '^FAIL lane_deskew: .*\(after alignment not decoded good\|never aligned\)' \
+	    && echo "caught lane_deskew wrong tap" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS lane_deskew with a wrong tap on ADC A lane 7" >> $(OUT)/planted/summary.txt; \
 	cat $(OUT)/planted/summary.txt; \
 	! grep -q '^PASS' $(OUT)/planted/summary.txt
 

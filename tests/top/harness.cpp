@@ -388,18 +388,27 @@ extern "C" int tb_finish(double end_ps, int need_trace)
             }
         }
 
-        // every good frame from the first one after alignment must be decoded and delivered
+        // every good frame after alignment must be decoded and delivered, except the first, which the first search
+        // block can lose when it starts inside the frame before
         if (const char *count = plusarg("frames_after_aligned=")) {
+            if (harness.ready_ps < 0)
+                fail("the receiver never aligned");
             int after = 0;
+            bool first = true;
             for (size_t i = 0; i < frames.size(); i++) {
                 if (!frames[i].good || harness.ready_ps < 0 || expected_first_ps(i) < harness.ready_ps ||
                     frames[i].end_ps + 10.0e6 > end_ps)
                     continue;
+                if (first) {
+                    first = false;
+                    continue;
+                }
                 if (!frames[i].required)
                     fail("frame " + std::to_string(frames[i].index) + " after alignment not decoded good by the model");
                 frames[i].required = true;
                 after++;
             }
+            printf("receiver aligned at %.3f us, %d good frames after it\n", harness.ready_ps * 1e-6, after);
             if (after < atoi(count))
                 fail(std::to_string(after) + " good frames after alignment, at least " + count + " needed");
         }

@@ -74,13 +74,13 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 7. The netlist smoke test compares at the pins only (the trace taps do not exist in a flattened netlist), runs a reduced scenario, and its own DP16KD model stands in for sim/ecp5/DP16KD.v, which does not accept the parameters and widths that synthesis writes.
 8. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module; it assumes in-order crossing of each direction's status, which rule 7 and the three-flop synchronisers are there to give, and which only RTL and timing can confirm.
 9. MDC runs at exactly 20 reg_clk cycles, the 400 ns minimum of IEEE 802.3 clause 22; an oscillator 50 ppm fast gives 399.98 ns. Dividing by 22 would need the MDIO read budget reworked.
-10. Several figures of the external interface budgets are assumed and marked so: the DELAYF tap step (25 ps), the ADC output timing, the RGMII output skew and the board delays.
+10. Several figures of the external interface budgets are assumed and marked so (Budgets in the specification): the DELAYF tap step (25 ps), the static lane offset of the ADC and board (0.75 ns), the ADC jitter and drift, every RGMII 2.0 figure (the document is not held), the ODDRX1F output skew, the PLL phase error, the clock tree difference at bank 4, the duty-cycle distortion, the PHY's setup and hold, the LVCMOS33 buffer delays, the pin routes of the full design and the board delays. The ADC test pattern in which every lane toggles is assumed as well, since no ADC data sheet is held.
 11. IRQ sits on a bank 8 pin (DOUT/CSON) that may be driven during configuration, and RGMII RXC is not on a clock-capable pin; receive is unused.
 12. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
 13. The design uses 110 multipliers, 2 more than the estimate's 108, for interleave alignment.
 14. rumur is installed from the distribution for `make model` only; it is not needed by `make test`.
 15. reset_ctrl acts on a core PLL LOCK lost during the edge clock start-up only in RELEASE_SCLK, whose first cycle drops the sclk reset requests before it returns to HOLD. sclk_a and sclk_b then leave reset for a few cycles about 180 ns after LOCK fell (unit case reset_ctrl.edge_start, a listed miss). The sample path is reset again at once and the core stays in reset, so no frame is affected in the lock_loss scenario, but the reset plan holds the sample path in reset while the PLL is unlocked.
-16. The DELAYF simulation model loses bits under Verilator once its delay exceeds the 2 ns bit time (80 taps), so lane data is checked only below 80 taps and the end of the range only as a tap value.
+16. The DELAYF simulation model used an intra-assignment delay, which Verilator runs as a blocking wait, so it lost every change that came within the delay of the previous one (beyond 80 taps on clean data, and from about 32 taps on the lanes of the lane_deskew scenario, whose changes come at random times). It now queues each change with its due time. A small Verilator test with 0.8 ns pulses at 78 taps lost 20 of 64 bits with the old model and none with the queue. adc_capture.delay still checks lane data below 80 taps only and the end of the range (127) as a tap value, and lane_deskew sweeps taps 0 to 76, so the model beyond 80 taps has not been run on lane data.
 17. Verilator gives the lines inside functions no coverage hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as never covered, and the automatic offset clamp cannot be reached, because the mean of 8-bit samples never leaves [-128, 127].
 18. The sustained rate is shown on two channels only. `make rates` delivers every one of 101 maximum frames with 2 us gaps at 90.368 Mb/s on ch44 at +20 and at -20 ppm and on ch41 at -20 ppm, all at 22 dB (runs/rates-2.md). With the earlier absolute rule ch41 lost 6 of 101 frames (runs/rates-1.md). The model screen of other channels was not repeated with the windowed rule.
 19. The reset trees, the registered ring port of the deframer, the input stage of chan_est and the capture write tree were measured out of context only (runs/ooc-core-1.md). At full size they were routed only without a floorplan (run A of runs/pnr-5.md), where the finger paths dominate, so their effect on the core paths of known issue 1 is not known.
@@ -94,3 +94,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 27. With the capture buffer rows in their own regions, router2 was left with a few hundred overused wires at the inner edge of the register region, on the reg_file write and read decode nets (runs/pnr-4.md). reg_file now loads each held value from bus_write and a registered select per register decoded from the held SPI address, reset_ctrl has one sclk reset request flop per side, and the capture buffer one copy of its column and row selects per buffer row. Their effect at full size is in runs/pnr-5.md. The longest placed reg_clk to sclk_b path of the fourth floorplan was 7.9 to 8.6 ns against its 8 ns crossing bound, and core_clk to sclk_b 7.1 to 8.1 ns.
 28. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them, and the simulation model asserts it on every write, but nothing outside simulation checks it.
 29. The per-side sclk request flops of reset_ctrl have no floorplan rule, so the placer chooses their sides.
+30. The lane scan shows whether a lane's sample is stable and toggling, not which bit time it samples, because the test pattern repeats every two bit times. The procedure therefore takes an eye centred below 40 taps as the lane's own bit time and one at 40 taps or more as the previous one, which holds for a static lane offset within the assumed 0.75 ns and a tap within 25 percent of the assumed 25 ps. A larger offset or another tap step makes lanes sample different sample pairs, which only the frames show.
+31. The lane_deskew scenario sweeps taps 0 to 76 in steps of 4, because the DELAYF model was never run on lane data beyond 80 taps. Lanes whose eyes are both cut by that range are placed by the eye width of the other lanes (Budgets, ADC LVDS capture), a rule that a sweep of all 128 taps on the device does not need.
+32. The SPI and MDIO pin paths were measured out of context (`flow/ooc/io_pins.sh`), not in the full design, which has not routed (known issue 1). Their first synchronizer flops and output flops are fabric flops, not I/O registers, so their pin delays depend on placement, and the budgets carry allowances for it. nextpnr gives no delay for the LVCMOS33 buffers.
+33. No item of the RGMII transmit budget comes from a routed design. nextpnr-ecp5 has no timing arc through the I/O logic or between the eth and 90 degree clock trees, so the ODDRX1F clock-to-out and the TXC to TXD skew at the pins are data sheet and assumed figures only. The placement of the six ODDRX1F in their own I/O logic is checked in every `make pack`.

@@ -21,7 +21,8 @@ tb_top is a SystemVerilog testbench run by Verilator with `--timing`. The C++ si
 
 | Part | File | Job |
 |---|---|---|
-| ADC source | top/adc_source.sv | Forwarded 250 MHz clock and 16 data lanes per ADC, drifting by a ppm offset, stoppable |
+| ADC source | top/adc_source.sv | Forwarded 250 MHz clock and 16 data lanes per ADC, drifting by a ppm offset, stoppable, with optional per-lane skew, random change times and the test pattern |
+| Lane deskew | top/deskew.svh | The lane scan and tap choice of the board firmware, over SPI |
 | SPI master | top/spi_master.sv | Mode 0 at 10 MHz, samples MISO on the rising edge and counts setup violations (5 ns) |
 | RGMII monitor | top/rgmii_monitor.sv | Samples TXD and TX_CTL on both TXC edges |
 | MDIO PHY | top/mdio_phy.sv | Clause 22 slave at PHY address 1 with 32 registers, answering reads 300 ns after each MDC rising edge, and checking the frame, MDC high and low times and the mdio change point |
@@ -57,12 +58,15 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | capture | +6 ppm, B offset +3, two 1,500-byte frames among 8 to 64 bytes | three capture readouts, MDIO accesses, counter clear | none |
 | lock_loss | -9 ppm, B offset +3 | core PLL LOCK low for 1 µs in RUN, then in PLL_WAIT, RELEASE_SCLK and RELEASE_CORE of the restarts that follow | forced in the testbench |
 | clock_random | seeded, see below; link +14 ppm, B offset -5, one 1,500-byte frame | lane delays written at random taps inside the eye | none |
+| lane_deskew | -11 ppm, B offset +4, ch03 | every lane skewed, random change times, ADC test pattern until the lane scan is done | CONTROL register |
 
 restart_register writes CLEAR together with RESTART. CLEAR must not be busy 5 µs later, and if it failed because the core went into reset while it was pending, LAST_ERROR must hold CONTROL with bit 17 and ACCESS_ERROR must be set.
 
 lock_loss forces the LOCK output of the core PLL model low, because nothing at the pins makes a locked PLL lose lock alone. The later losses are timed from the reset sequence state: in PLL_WAIT once the new LOCK is up, from the last EDGE_START step so that the synchronised LOCK falls in RELEASE_SCLK, and at the start of RELEASE_CORE. One microsecond after each loss the sequence must be in HOLD, the core PLL must have been reset and sclk_a, sclk_b and core must be in reset. The core may then leave reset only after a LOCK rise that follows that PLL reset, except for a release already under way when LOCK fell in RELEASE_CORE (100 ns). `+plant_lock_release` releases the core early, and the planted run, ended at 700 µs by `+stop_us`, must report that release.
 
 clock_random draws every clock from `tb.clock_seed`, or from `+seed=N` given to top/run.sh, and prints the values with the seed. The ADC clocks (both at one frequency) get an offset within 20 ppm, ADC A a start phase within one forwarded clock period and ADC B a phase within 2 ns either way of its half-sample place, and the oscillator, from which eth and reg are derived, an offset within 50 ppm (assumed tolerance) and a phase within one period. The core clock follows ADC A through its PLL. At 420 µs every lane delay of both ADCs is written with a random tap from 0 to 35, inside the 1 ns half eye, and no frame is excused for it. `make -C tests random` runs further seeds and keeps each log as random/seed<N>.log. In `make -C tests planted`, clock_random with `+plant` must report the corrupted frame, ended early by `+stop_us`.
+
+lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. Every good frame whose first pulse comes after the receiver aligned must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`), and the time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7 by one eye width, into the changes, and the scenario must fail on its frames.
 
 No pin resets a single domain, so the domain resets are forced on the reset nets of uwb_rx_top. The frames excused by a disturbance are those whose last pulse lies from 10 µs before it to the end of its recovery time (`tb.recovery_us`).
 
@@ -143,7 +147,7 @@ Every `make rates` also shows each train check failing once. `+drop_train_frame`
 | deframer | deframer | Delimiter found with 3 errors and not with 4, delimiter starting before dec_start, header CRC, length 0 and 1,501, frame check error, 1 to 1,500 bytes, ring refusals, counter clear, reset in mid-payload |
 | cdc_config | cdc_config | Even number of writes then a destination reset, writes during reset, a write in each of the first cycles after release, no torn value |
 | cdc_command | cdc_command | Done, error, command during destination reset, destination reset while pending, no replay after a reset |
-| reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers, failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz |
+| reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz |
 | eth_tx | eth_tx | Lengths around the part size (1,456 bytes), two-part frames, ring reads in order, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
 | spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer |
