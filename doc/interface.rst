@@ -625,9 +625,9 @@ Each of the 16 lanes of an ADC passes a DELAYF, then IDDRX2F, then a one-bit del
 
 The taps are found at start-up by a scan of every lane's eye while the ADC sends a test pattern in which each lane toggles in every bit time. ADCs of this kind offer such a pattern over their control port, for example each output bus alternating between a word and its complement. That is assumed here, because the project holds no data sheet of the ADC. The procedure that the board microcontroller follows is given in the specification (Budgets, ADC LVDS capture).
 
-A write to ADC_x_SCAN that changes TAG starts a scan window in sclk_x. The window waits until every tap has reached its setting (TAP on every lane while SWEEP is set, the ADC_x_DELAY_k fields otherwise) and 8 more sclk cycles have passed. The first IDDRX2F word of each lane then sets that lane's reference bit, and each of the next 256 words (2.05 µs, 1,024 bits per lane) must equal the alternating word that starts with it (Q0 equal to the reference bit, then its complement, and so on). A lane with any other word is marked in MISMATCH, and COUNT counts the failing words of lane LANE. A tap that moves during the window starts it again. DONE is set with the TAG of the window when it ends, and the result holds until a new TAG arrives. A clean window therefore shows a stable and toggling sample at the current taps. It does not show which bit time a lane samples, since the pattern is the same in every other bit time.
+A write to ADC_x_SCAN that changes TAG starts a scan window in sclk_x. The window waits until every tap has reached its setting (TAP on every lane while SWEEP is set, the ADC_x_DELAY_k fields otherwise) and 8 more sclk cycles have passed. The first IDDRX2F word of each lane then sets that lane's reference bit, and each of the next 256 words (2.05 µs, 1,024 bits per lane) must equal the alternating word that starts with it (Q0 equal to the reference bit, then its complement, and so on). A lane with any other word is marked in MISMATCH, and COUNT counts the failing words of lane LANE. A tap that moves during the window or after its end starts it again under the same TAG, so a host that changes a tap writes a new TAG afterwards and waits for that one. DONE is set with the TAG of the window when it ends, and the result holds until a new TAG arrives. A clean window therefore shows a stable and toggling sample at the current taps. It does not show which bit time a lane samples, since the pattern is the same in every other bit time.
 
-The host writes ADC_x_SCAN and then reads ADC_x_SCAN_RESULT until DONE is set with its TAG. A window ends at most 1 µs plus 266 sclk cycles (2.13 µs) plus two sclk cycles per tap of the largest tap move after the end of the write. A read of ADC_x_SCAN_RESULT is a status snapshot, so it fails while sclk_x is in reset, and an sclk reset clears the result. The scan itself changes no sample. Only SWEEP does, because it moves every tap.
+The host writes ADC_x_SCAN and then reads ADC_x_SCAN_RESULT until DONE is set with its TAG. A window ends at most 1 µs plus 266 sclk cycles (2.13 µs) plus two sclk cycles per tap of the largest tap move after the end of the write. MISMATCH and COUNT are valid only with DONE, because they keep the previous window's values until the new window takes its reference words. A read of ADC_x_SCAN_RESULT is a status snapshot, so it fails while sclk_x is in reset, and an sclk reset clears the result. The scan itself changes no sample, but SWEEP moves every tap and takes every lane through its one-bit delay, so the samples are wrong while it is set.
 
 MDIO
 ----
@@ -726,6 +726,8 @@ Where two requests can meet on one register or resource, the outcome is fixed as
      - not visible at the register bus. The records in use follow the update lag rule of the specification (Update lag).
    * - frame commit in the cycle of a core or eth reset
      - the frame is sent once complete or not at all. No datagram is repeated or carries the bytes of another frame. eth completes a datagram it has started. A second part that can no longer be sent after a frame ring reset is dropped and counted in ETH_STATUS.
+   * - ADC_x_SCAN with a new TAG, or a write that moves a tap, while a scan window runs
+     - the window starts again, and the result reports the TAG of the window that ended
    * - MDIO_COMMAND written while MDIO is busy
      - the write fails and the transaction in progress continues
    * - two commands in one CONTROL write, one of them refused

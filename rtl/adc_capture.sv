@@ -83,7 +83,10 @@ module adc_capture
 
   // lane delay taps
   // the taps load to zero after reset and then step one tap per two sclk
-  // cycles toward the configured value, so a later change needs no reload
+  // cycles toward the configured value, so a later change needs no reload.
+  // A step is skipped when the setting has changed since its direction was
+  // set, because a tap at the old setting would otherwise step away from the
+  // new one and wrap from 127 to 0.
   logic [LANES-1:0][6:0] tap;
   logic [LANES-1:0][6:0] target;
   logic                  loaded;
@@ -110,7 +113,7 @@ module adc_capture
         if (!step_phase) begin
           move[lane]      <= 1'b0;
           direction[lane] <= target[lane] < tap[lane];
-        end else if (target[lane] != tap[lane]) begin
+        end else if (target[lane] != tap[lane] && direction[lane] == (target[lane] < tap[lane])) begin
           move[lane] <= 1'b1;
           tap[lane]  <= direction[lane] ? tap[lane] - 1'b1 : tap[lane] + 1'b1;
         end

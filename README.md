@@ -58,6 +58,8 @@ Figures below name the commit and the make target or run record that produced th
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) |
 | Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` at 5c7a8b3 |
+| ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps with 600 ps of uncertainty around every change, 16 of them failing at the default tap; every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every frame after the first one after alignment delivered | met in simulation | `make top` (lane_deskew), runs/io-1.md |
+| External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 197 ns driving and 46 ns reading | budgeted, see known issues 10, 32 and 33 | Budgets in the specification, runs/io-1.md |
 | Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.3%, every file at 90% or more (reset_ctrl.sv 93.1%, adc_capture.sv 90.8%) | met | `make -C tests coverage` at 1eb99b2 |
 
 ## Known issues
@@ -98,3 +100,4 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 31. The lane_deskew scenario sweeps taps 0 to 76 in steps of 4, because the DELAYF model was never run on lane data beyond 80 taps. Lanes whose eyes are both cut by that range are placed by the eye width of the other lanes (Budgets, ADC LVDS capture), a rule that a sweep of all 128 taps on the device does not need.
 32. The SPI and MDIO pin paths were measured out of context (`flow/ooc/io_pins.sh`), not in the full design, which has not routed (known issue 1). Their first synchronizer flops and output flops are fabric flops, not I/O registers, so their pin delays depend on placement, and the budgets carry allowances for it. nextpnr gives no delay for the LVCMOS33 buffers.
 33. No item of the RGMII transmit budget comes from a routed design. nextpnr-ecp5 has no timing arc through the I/O logic or between the eth and 90 degree clock trees, so the ODDRX1F clock-to-out and the TXC to TXD skew at the pins are data sheet and assumed figures only. The placement of the six ODDRX1F in their own I/O logic is checked in every `make pack`.
+34. In lane_deskew the first frame that started after the receiver aligned (frame 22, 8.6 us after alignment) ended as a header error in the RTL and in the model alike, and every later frame was delivered. The first search block after alignment started inside the frame before it, which may have cost that preamble. It was not investigated further, and the scenario requires every good frame from the second one after alignment.

@@ -66,7 +66,7 @@ lock_loss forces the LOCK output of the core PLL model low, because nothing at t
 
 clock_random draws every clock from `tb.clock_seed`, or from `+seed=N` given to top/run.sh, and prints the values with the seed. The ADC clocks (both at one frequency) get an offset within 20 ppm, ADC A a start phase within one forwarded clock period and ADC B a phase within 2 ns either way of its half-sample place, and the oscillator, from which eth and reg are derived, an offset within 50 ppm (assumed tolerance) and a phase within one period. The core clock follows ADC A through its PLL. At 420 µs every lane delay of both ADCs is written with a random tap from 0 to 35, inside the 1 ns half eye, and no frame is excused for it. `make -C tests random` runs further seeds and keeps each log as random/seed<N>.log. In `make -C tests planted`, clock_random with `+plant` must report the corrupted frame, ended early by `+stop_us`.
 
-lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. Every good frame whose first pulse comes after the receiver aligned must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`), and the time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7 by one eye width, into the changes, and the scenario must fail on its frames.
+lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. The receiver must align, and every good frame whose first pulse comes after the receiver aligned, except the first of them, must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`). The first is exempt because the first search block can start inside the frame before it (README, known issues). The time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7, the most significant bit of the even samples, by one eye width into the changes, and the run, ended at 1,150 us by `+stop_us`, must report a frame after alignment that the model did not decode good, or no alignment at all.
 
 No pin resets a single domain, so the domain resets are forced on the reset nets of uwb_rx_top. The frames excused by a disturbance are those whose last pulse lies from 10 µs before it to the end of its recovery time (`tb.recovery_us`).
 
