@@ -52,7 +52,13 @@ flow/ooc/io_paths.py reads the net timings:
 | mdio | flop to pad, output enable to pad, pad to synchronizer | 3.93 to 3.99, 4.63 to 4.72, 3.51 |
 | rgmii_txd, rgmii_tx_ctl | fabric flop to ODDRX1F data inputs | 0.46 to 1.33 |
 
-check_ddr_outputs.py found all six RGMII outputs driven by I/O logic in ODDRX1F mode at the site of their own pin, on the routed netlist of this run and on the packed netlist of the whole design, and it reports the TXC output as failing when its register is planted in the fabric:
+check_ddr_outputs.py found all six RGMII outputs driven by I/O logic in ODDRX1F mode at the site of their own pin, on the routed netlist of this run and on the packed netlist of the whole design (`make synth pack` at commit 3782c46), and it reports the TXC output as failing when its register is planted in the fabric. The pack log of the whole design says the same:
+
+```
+Info: IOLOGIC component rgmii.ctl_ddr connected to PIO Bel X107/Y95/PIOB
+Info: IOLOGIC component rgmii.clock_ddr connected to PIO Bel X107/Y95/PIOA
+```
+
 
 ```
 rgmii_txc: ODDRX1F in X107/Y95/SIOLOGICA beside X107/Y95/PIOA, clock $glbnet$eth_clk90
@@ -61,7 +67,7 @@ PASS DDR outputs: 6 outputs from ODDRX1F in their own I/O logic
 
 ## Cost
 
-adc_capture alone, through yosys synth_ecp5, grew from 951 to 1,255 LUT4, 273 to 288 CCU2C and 721 to 878 flip-flops (commit c8d1581 against a035500), with no block RAM and no multiplier. The configuration vector of each ADC grew from 128 to 160 bits and its status snapshot from 32 to 64 bits.
+adc_capture alone, through yosys synth_ecp5, grew from 951 to 1,242 LUT4, 273 to 284 CCU2C and 721 to 878 flip-flops (commit c8d1581 against 3782c46), with no block RAM and no multiplier. The configuration vector of each ADC grew from 128 to 160 bits and its status snapshot from 32 to 64 bits. The whole design at commit 3782c46 synthesised to 45,785 LUT (LUT4 29,289, CCU2C 7,837, DPR16X4 411), 48,889 flip-flops, 96 DP16KD and 110 MULT18X18D, and packed with every port on its planned pin (`make synth pack`).
 
 ## Not done
 
