@@ -1,7 +1,6 @@
-// lane deskew as the board firmware runs it: both ADCs send their test pattern, every lane is swept
-// through the DELAYF taps together, and each lane is then placed in the centre of one eye
+// lane deskew of the board firmware
 
-// the DELAYF model loses bits beyond 80 taps under Verilator, so the sweep ends at 79
+// the DELAYF model has not been run on lane data beyond 80 taps, so the sweep ends below
 localparam int SWEEP_LAST = 79;
 localparam int UNIT_INTERVAL_TAPS = 80;
 localparam int SWEEP_STEPS_MAX = 80;
