@@ -58,7 +58,7 @@ Figures below name the commit and the make target or run record that produced th
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) |
 | Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` at 5c7a8b3 |
-| ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps with 600 ps of uncertainty around every change, 16 of them failing at the default tap; every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every frame after the first one after alignment delivered | met in simulation | `make top` (lane_deskew), runs/io-1.md |
+| ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps with 600 ps of uncertainty around every change, 16 of them failing at the default tap; every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every frame after the first one after alignment delivered (14 of 14) | met in simulation | `make top` (lane_deskew) at 3782c46, runs/io-1.md |
 | External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 197 ns driving and 46 ns reading | budgeted, see known issues 10, 32 and 33 | Budgets in the specification, runs/io-1.md |
 | Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.3%, every file at 90% or more (reset_ctrl.sv 93.1%, adc_capture.sv 90.8%) | met | `make -C tests coverage` at 1eb99b2 |
 

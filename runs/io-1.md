@@ -28,7 +28,7 @@ The eye should be 32 taps wide (800 ps of 25 ps taps). The 28 taps measured are 
 | Eye centre (taps, PREVIOUS) | 28.5 | 15.6 | 78.4, set | 73.5, set | 67.7, set | 56.5, set | 0.8 | 54.8, set |
 | Chosen tap | 30 | 14 | 78, set | 74, set | 66, set | 58, set | 2 | 54, set |
 
-After RESTART the link came back in 271.0 µs, and 25 frames were delivered, all of them equal to the model's. The first run failed because frame 22, the first one to start after the receiver aligned (1,031.8 µs), ended as a header error in the RTL and in the model alike. The check now starts with the frame after it, and the loss is listed in the README's known issues. The run took 184 s of CPU time for 1.46 ms of simulated time (7.95 µs/s), about three times as long per microsecond as clock_random, because each of the 32 lanes changes on its own.
+After RESTART the link came back in 271.0 µs, and 25 frames were delivered, all of them equal to the model's. The scenario as committed ends at 1,280 µs. At commit 3782c46 it passed in `make -C tests top` with the same taps, the link back 271.0 µs after RESTART, 15 frames delivered and 14 good frames after the one that is exempt, in 164 s of CPU time. The first run failed because frame 22, the first one to start after the receiver aligned (1,031.8 µs), ended as a header error in the RTL and in the model alike. The check now starts with the frame after it, and the loss is listed in the README's known issues. The run took 184 s of CPU time for 1.46 ms of simulated time (7.95 µs/s), about three times as long per microsecond as clock_random, because each of the 32 lanes changes on its own.
 
 A first version of the ADC source drew a random level for the whole uncertain region, which gave pulses of 0.8 ns. The DELAYF model then lost changes above 32 taps under Verilator, because its intra-assignment delay held up its process, and the eye maps were wrong at high taps. A small Verilator test with 0.8 ns pulses at 78 taps lost 20 of 64 bits with the old model and none with a queue of due times, which the model now uses.
 
