@@ -131,7 +131,7 @@ SCK, spi_mosi and spi_cs_n are sampled by the 50 MHz reg clock through two-flop 
      -
      - the outcome of a write is recorded two reg cycles after its last bit, before the next status byte is loaded
 
-The MISO budget at 10 MHz is worked from the master's SCK rising edge k to its rising edge k+1, 100 ns later. Figures marked assumed must be replaced by the board design and the nextpnr report of the release run.
+The MISO budget at 10 MHz is worked from the master's SCK rising edge k to its rising edge k+1, 100 ns later. Figures marked assumed must be replaced by the board design and the nextpnr report of the release run. The pin paths behind them are given in the specification (Budgets, SPI).
 
 .. list-table::
    :header-rows: 1
@@ -140,24 +140,24 @@ The MISO budget at 10 MHz is worked from the master's SCK rising edge k to its r
      - Delay
    * - SCK board trace, master to FPGA (assumed)
      - 1 ns
-   * - input buffer and route to the synchronizer (assumed)
-     - 2 ns
+   * - input buffer (assumed) and route to the first synchronizer flop (assumed for the full design)
+     - 3 ns
    * - first synchronizer flop samples SCK high
      - 0 to 20 ns
    * - second synchronizer flop
      - 20 ns
    * - edge detected, spi_miso flop loads
      - 20 ns
-   * - clock to output and LVCMOS33 buffer (assumed)
+   * - clock-to-q and route to the pad (assumed for the full design), LVCMOS33 output buffer (assumed)
      - 6 ns
    * - MISO board trace, FPGA to master (assumed)
      - 1 ns
    * - master setup time (assumed)
      - 10 ns
    * - total, worst case
-     - 80 ns
+     - 81 ns
    * - margin at 10 MHz
-     - 20 ns
+     - 19 ns
 
 spi_miso cannot change before 40 ns after edge k, which covers any master hold time. The read itself must finish in the seven SCK periods between the 24th and the 31st rising edge (700 ns at 10 MHz). A snapshot from the slowest domain takes about ten reg cycles and four source cycles (under 250 ns), so the margin is more than 400 ns.
 
@@ -276,6 +276,16 @@ The domain column names the domain whose state the register shows. A register ma
      - RW
      - reg to sclk_a
      - 0
+   * - 0x0094
+     - ADC_A_SCAN
+     - RW
+     - reg to sclk_a
+     - 0
+   * - 0x0098
+     - ADC_A_SCAN_RESULT
+     - RO
+     - sclk_a
+     - 0 after an sclk_a reset
    * - 0x009C
      - ADC_A_STATUS
      - RO
@@ -291,6 +301,16 @@ The domain column names the domain whose state the register shows. A register ma
      - RW
      - reg to sclk_b
      - 0
+   * - 0x00B4
+     - ADC_B_SCAN
+     - RW
+     - reg to sclk_b
+     - 0
+   * - 0x00B8
+     - ADC_B_SCAN_RESULT
+     - RO
+     - sclk_b
+     - 0 after an sclk_b reset
    * - 0x00BC
      - ADC_B_STATUS
      - RO
@@ -479,6 +499,33 @@ Register fields
    * - ADC_x_DELAY_k
      - 6:0, 14:8, 22:16, 30:24
      - DELAYF taps of lanes 4k, 4k+1, 4k+2 and 4k+3 (lanes 0 to 7 primary, 8 to 15 auxiliary)
+   * -
+     - 7, 15, 23, 31
+     - PREVIOUS of the same lanes: the lane samples the previous bit time and bypasses the one-bit delay
+   * - ADC_x_SCAN
+     - 6:0
+     - TAP, the tap of every lane while SWEEP is set
+   * -
+     - 7
+     - SWEEP: every lane takes TAP and the one-bit delay, whatever its ADC_x_DELAY_k fields
+   * -
+     - 11:8
+     - LANE, the lane whose mismatches COUNT counts
+   * -
+     - 19:16
+     - TAG: a write that changes it starts a scan window
+   * - ADC_x_SCAN_RESULT
+     - 15:0
+     - MISMATCH, one bit per lane: the lane failed the pattern check in the window
+   * -
+     - 16
+     - DONE: the window of TAG is complete
+   * -
+     - 23:20
+     - TAG of the window
+   * -
+     - 31:24
+     - COUNT: words of lane LANE that failed the check, saturating at 255
    * - ADC_x_STATUS
      - 7:0
      - measured offset, signed, in both trim modes
@@ -571,6 +618,17 @@ A bit of IRQ_STATUS is set by its event and stays set until the host writes 1 to
      - ACCESS_ERROR
      - an access failed or was invalid, or a command failed after its write
 
+ADC lanes
+---------
+
+Each of the 16 lanes of an ADC passes a DELAYF, then IDDRX2F, then a one-bit delay. The tap and a PREVIOUS bit per lane are set in ADC_x_DELAY_k. For a lane whose tap places its sample point in the bit time before the one that the other lanes sample, the host sets PREVIOUS, which bypasses the lane's one-bit delay, so that every lane carries bits of the same sample pair. The taps step toward a new setting at one tap per two sclk cycles. After an sclk reset they start from 0, and no sample enters the gearbox until every tap has first reached its setting.
+
+The taps are found at start-up by a scan of every lane's eye while the ADC sends a test pattern in which each lane toggles in every bit time. ADCs of this kind offer such a pattern over their control port, for example each output bus alternating between a word and its complement. That is assumed here, because the project holds no data sheet of the ADC. The procedure that the board microcontroller follows is given in the specification (Budgets, ADC LVDS capture).
+
+A write to ADC_x_SCAN that changes TAG starts a scan window in sclk_x. The window waits until every tap has reached its setting (TAP on every lane while SWEEP is set, the ADC_x_DELAY_k fields otherwise) and 8 more sclk cycles have passed. The first IDDRX2F word of each lane then sets that lane's reference bit, and each of the next 256 words (2.05 µs, 1,024 bits per lane) must equal the alternating word that starts with it (Q0 equal to the reference bit, then its complement, and so on). A lane with any other word is marked in MISMATCH, and COUNT counts the failing words of lane LANE. A tap that moves during the window or after its end starts it again under the same TAG, so a host that changes a tap writes a new TAG afterwards and waits for that one. DONE is set with the TAG of the window when it ends, and the result holds until a new TAG arrives. A clean window therefore shows a stable and toggling sample at the current taps. It does not show which bit time a lane samples, since the pattern is the same in every other bit time.
+
+The host writes ADC_x_SCAN and then reads ADC_x_SCAN_RESULT until DONE is set with its TAG. A window ends at most 1 µs plus 266 sclk cycles (2.13 µs) plus two sclk cycles per tap of the largest tap move after the end of the write. MISMATCH and COUNT are valid only with DONE, because they keep the previous window's values until the new window takes its reference words. A read of ADC_x_SCAN_RESULT is a status snapshot, so it fails while sclk_x is in reset, and an sclk reset clears the result. The scan itself changes no sample, but SWEEP moves every tap and takes every lane through its one-bit delay, so the samples are wrong while it is set.
+
 MDIO
 ----
 
@@ -587,14 +645,14 @@ The receiver changes mdio together with the falling edge of MDC, which gives the
      - 300 ns, so -100 ns
    * - MDIO board trace (assumed)
      - 1 ns, so -99 ns
-   * - MDC clock to output, buffer and board (assumed)
-     - 7 ns before the edge at the PHY
+   * - MDC flop to pad (assumed for the full design), LVCMOS33 buffer and board (assumed)
+     - 8 ns before the edge at the PHY
    * - synchronizer first flop samples the pin two reg cycles before MDC is driven high
-     - -47 ns
-   * - input buffer and route (assumed)
-     - 2 ns, so the pin is sampled at -49 ns
+     - -48 ns
+   * - input buffer (assumed) and route to the synchronizer (assumed for the full design)
+     - 5 ns, so the pin is sampled at -53 ns
    * - margin
-     - 50 ns
+     - 46 ns
 
 Clock-domain crossings of the register bus
 ------------------------------------------
@@ -668,6 +726,8 @@ Where two requests can meet on one register or resource, the outcome is fixed as
      - not visible at the register bus. The records in use follow the update lag rule of the specification (Update lag).
    * - frame commit in the cycle of a core or eth reset
      - the frame is sent once complete or not at all. No datagram is repeated or carries the bytes of another frame. eth completes a datagram it has started. A second part that can no longer be sent after a frame ring reset is dropped and counted in ETH_STATUS.
+   * - ADC_x_SCAN with a new TAG, or a write that moves a tap, while a scan window runs
+     - the window starts again, and the result reports the TAG of the window that ended
    * - MDIO_COMMAND written while MDIO is busy
      - the write fails and the transaction in progress continues
    * - two commands in one CONTROL write, one of them refused

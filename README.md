@@ -63,6 +63,8 @@ Figures below name the commit and the make target or run record that produced th
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) |
 | Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` at 5c7a8b3 |
+| ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps with 600 ps of uncertainty around every change, 16 of them failing at the default tap; every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every frame after the first one after alignment delivered (14 of 14) | met in simulation | `make top` (lane_deskew) at 3782c46, runs/io-1.md |
+| External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 197 ns driving and 46 ns reading | budgeted, see known issues 10, 32 and 33 | Budgets in the specification, runs/io-1.md |
 | Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.3%, every file at 90% or more (reset_ctrl.sv 93.1%, adc_capture.sv 90.8%) | met | `make -C tests coverage` at 1eb99b2 |
 
 ## Known issues
@@ -79,13 +81,13 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 7. The netlist smoke test compares at the pins only (the trace taps do not exist in a flattened netlist), runs a reduced scenario, and its own DP16KD model stands in for sim/ecp5/DP16KD.v, which does not accept the parameters and widths that synthesis writes.
 8. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module; it assumes in-order crossing of each direction's status, which rule 7 and the three-flop synchronisers are there to give, and which only RTL and timing can confirm.
 9. MDC runs at exactly 20 reg_clk cycles, the 400 ns minimum of IEEE 802.3 clause 22; an oscillator 50 ppm fast gives 399.98 ns. Dividing by 22 would need the MDIO read budget reworked.
-10. Several figures of the external interface budgets are assumed and marked so: the DELAYF tap step (25 ps), the ADC output timing, the RGMII output skew and the board delays.
+10. Several figures of the external interface budgets are assumed and marked so (Budgets in the specification): the DELAYF tap step (25 ps), the static lane offset of the ADC and board (0.75 ns), the ADC jitter and drift, every RGMII 2.0 figure (the document is not held), the ODDRX1F output skew, the PLL phase error, the clock tree difference at bank 4, the duty-cycle distortion, the PHY's setup and hold, the LVCMOS33 buffer delays, the pin routes of the full design and the board delays. The ADC test pattern in which every lane toggles is assumed as well, since no ADC data sheet is held.
 11. IRQ sits on a bank 8 pin (DOUT/CSON) that may be driven during configuration, and RGMII RXC is not on a clock-capable pin; receive is unused.
 12. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
 13. The design uses 110 multipliers, 2 more than the estimate's 108, for interleave alignment.
 14. rumur is installed from the distribution for `make model` only; it is not needed by `make test`.
 15. reset_ctrl acts on a core PLL LOCK lost during the edge clock start-up only in RELEASE_SCLK, whose first cycle drops the sclk reset requests before it returns to HOLD. sclk_a and sclk_b then leave reset for a few cycles about 180 ns after LOCK fell (unit case reset_ctrl.edge_start, a listed miss). The sample path is reset again at once and the core stays in reset, so no frame is affected in the lock_loss scenario, but the reset plan holds the sample path in reset while the PLL is unlocked.
-16. The DELAYF simulation model loses bits under Verilator once its delay exceeds the 2 ns bit time (80 taps), so lane data is checked only below 80 taps and the end of the range only as a tap value.
+16. The DELAYF simulation model used an intra-assignment delay, which Verilator runs as a blocking wait, so it lost every change that came within the delay of the previous one (beyond 80 taps on clean data, and from about 32 taps on the lanes of the lane_deskew scenario, whose changes come at random times). It now queues each change with its due time. A small Verilator test with 0.8 ns pulses at 78 taps lost 20 of 64 bits with the old model and none with the queue. adc_capture.delay still checks lane data below 80 taps only and the end of the range (127) as a tap value, and lane_deskew sweeps taps 0 to 76, so the model beyond 80 taps has not been run on lane data.
 17. Verilator gives the lines inside functions no coverage hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as never covered, and the automatic offset clamp cannot be reached, because the mean of 8-bit samples never leaves [-128, 127].
 18. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 4. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
 19. The reset trees, the registered ring port of the deframer, the input stage of chan_est and the capture write tree were measured out of context only (runs/ooc-core-1.md). At full size they were routed only without a floorplan (run A of runs/pnr-5.md), where the finger paths dominate, so their effect on the core paths of known issue 1 is not known.
@@ -101,3 +103,8 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 29. The per-side sclk request flops of reset_ctrl have no floorplan rule, so the placer chooses their sides.
 30. The detection count of CORE_STATUS_0 (bits 31:16) wraps after 0xFFFF and is cleared only by a core reset, because rx_core counts it without the counter clear, while the interface description says that it stops at 0xFFFF and returns to 0 on CLEAR. No test reads it after a CLEAR or near 0xFFFF.
 31. After every start of the sample path the lane taps load 0 and walk to their register values at one tap per two sclk cycles, up to 2.03 us for tap 127. The core is released a few reg cycles after the sclk domains and the first correlator block begins 64 symbols after the aligner starts, so a tap above about 60 can still be moving when the first preamble is used for alignment, and a lane whose eye does not contain tap 0 can then deliver wrong bits. This follows from adc_capture and the start-up order and was not simulated. The top-level scenarios use taps inside the eye from tap 0.
+32. The lane scan shows whether a lane's sample is stable and toggling, not which bit time it samples, because the test pattern repeats every two bit times. The procedure therefore takes an eye centred below 40 taps as the lane's own bit time and one at 40 taps or more as the previous one, which holds for a static lane offset within the assumed 0.75 ns and a tap within 25 percent of the assumed 25 ps. A larger offset or another tap step makes lanes sample different sample pairs, which only the frames show.
+33. The lane_deskew scenario sweeps taps 0 to 76 in steps of 4, because the DELAYF model was never run on lane data beyond 80 taps. Lanes whose eyes are both cut by that range are placed by the eye width of the other lanes (Budgets, ADC LVDS capture). On the device a sweep of all 128 taps needs that rule only for eyes wider than 46 taps.
+34. The SPI and MDIO pin paths were measured out of context (`flow/ooc/io_pins.sh`), not in the full design, which has not routed (known issue 1). Their first synchronizer flops and output flops are fabric flops, not I/O registers, so their pin delays depend on placement, and the budgets carry allowances for it. nextpnr gives no delay for the LVCMOS33 buffers.
+35. No item of the RGMII transmit budget comes from a routed design. nextpnr-ecp5 has no timing arc through the I/O logic or between the eth and 90 degree clock trees, so the ODDRX1F clock-to-out and the TXC to TXD skew at the pins are data sheet and assumed figures only. The placement of the six ODDRX1F in their own I/O logic is checked in every `make pack`.
+36. In lane_deskew the first frame that started after the receiver aligned (frame 22, 8.6 us after alignment) ended as a header error in the RTL and in the model alike, and every later frame was delivered. The first search block after alignment started inside the frame before it, which may have cost that preamble. It was not investigated further, and the scenario requires every good frame from the second one after alignment.
