@@ -287,7 +287,7 @@ reset_ctrl steps through the states below after a reg reset, after a clock fault
    * - EDGE_START
      - 2
      - the edge clock start-up below
-     - its four steps are done
+     - its four steps are done, or LOCK falls
    * - RELEASE_SCLK
      - 3
      - sclk_a and sclk_b released
@@ -302,6 +302,8 @@ reset_ctrl steps through the states below after a reg reset, after a clock fault
      - on a fault or a restart request, back to HOLD
 
 A PLL reset becomes pending whenever a window shows sclk_a missing or wrong, and when the core PLL loses LOCK or its clock measures wrong after having locked. The core PLL is therefore held in RST for as long as ADC A's clock is away. This matters because LOCK is registered by the reference clock, so it can stay high while the reference is stopped, and it is the reason that only a LOCK rising after the PLL reset is accepted. There is no fixed wait for the PLL. A path_error from the core, seen in RUN while the core is ready, and a sample path restart command from the register map both return to HOLD without a PLL reset.
+
+From the cycle after the synchronised LOCK is seen low, the sclk_a, sclk_b and core reset requests are asserted whatever the state, and every state after the lock was taken, EDGE_START included, returns to HOLD. A release state drops its request only in a cycle in which it stays in that state. A fault or a restart in the first cycle of RELEASE_SCLK or RELEASE_CORE therefore never lets a domain out of reset for a few cycles.
 
 Edge clock start-up
 ~~~~~~~~~~~~~~~~~~~

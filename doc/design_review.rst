@@ -81,7 +81,7 @@ The architecture was reviewed twice by working concrete cases through it against
      - LOCK is registered by the PLL reference, so it can stay high while that reference is stopped, and the core could be released on an unlocked clock.
      - critical
      - The core PLL is held in reset while ADC A's clock is missing, and core is released only after a new LOCK and a correct core clock count.
-     - Top-level clock_stop and stale_lock, whose PLL model keeps LOCK while its reference is missing, top-level lock_loss, unit testbench ecp5_pll, and unit cases reset_ctrl.lock (a LOCK held through the PLL reset) and reset_ctrl.<state> (LOCK lost in each state of the reset sequence, a listed miss in EDGE_START).
+     - Top-level clock_stop and stale_lock, whose PLL model keeps LOCK while its reference is missing, top-level lock_loss, unit testbench ecp5_pll, and unit cases reset_ctrl.lock (a LOCK held through the PLL reset) and reset_ctrl.<state> (LOCK lost in each state of the reset sequence).
    * - R15
      - An all-zero payload fills all 31 code phases at the pulse's sample phases, so the peak over the mean of the whole table reaches about 10 and can set a wrong A to B alignment.
      - major

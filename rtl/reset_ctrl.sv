@@ -137,14 +137,15 @@ module reset_ctrl #(
   logic [3:0] step_count;
   logic       sclk_fault;
   logic       core_fault;
+  logic       abort;
 
   assign sclk_fault = window_done && !(clock_correct[CLOCK_SCLK_A] && clock_correct[CLOCK_SCLK_B]);
   assign core_fault = window_done && !clock_correct[CLOCK_CORE];
+  assign abort      = core_fault || sclk_fault || restart || !lock_sync;
 
   always_ff @(posedge clk or posedge reg_rst)
     if (reg_rst) begin
       state             <= HOLD;
-      core_request      <= 1'b1;
       core_pll_rst      <= 1'b1;
       eclk_stop         <= 1'b0;
       div_rst           <= 1'b0;
@@ -171,7 +172,6 @@ module reset_ctrl #(
 
       case (state)
         HOLD: begin
-          core_request <= 1'b1;
           eclk_stop    <= 1'b0;
           div_rst      <= 1'b0;
           ddr_rst      <= 1'b1;
@@ -237,7 +237,10 @@ module reset_ctrl #(
               end
             endcase
           end
-          if (restart)
+          if (!lock_sync) begin
+            state             <= HOLD;
+            pll_reset_pending <= 1'b1;
+          end else if (restart)
             state <= HOLD;
         end
 
@@ -252,7 +255,6 @@ module reset_ctrl #(
         end
 
         RELEASE_CORE: begin
-          core_request <= 1'b0;
           if (core_fault || !lock_sync) begin
             state             <= HOLD;
             pll_reset_pending <= 1'b1;
@@ -274,7 +276,20 @@ module reset_ctrl #(
       endcase
     end
 
-  // sclk reset requests, one flop per side
+  // sample path reset requests
+  // A low synchronised LOCK sets every request in the next cycle, whatever the
+  // state, and a release state drops its requests only in a cycle that does not
+  // return to HOLD. Otherwise a LOCK lost just before a release would let the
+  // domains out of reset for a few cycles on an unlocked PLL.
+  always_ff @(posedge clk or posedge reg_rst)
+    if (reg_rst)
+      core_request <= 1'b1;
+    else if (state == HOLD || !lock_sync)
+      core_request <= 1'b1;
+    else if (state == RELEASE_CORE && !abort)
+      core_request <= 1'b0;
+
+  // sclk requests, one flop per side
   // Each request drives only the synchroniser on its own side of the die.
   // The block carries keep, because synthesis would otherwise merge the two
   // identical flops back into one.
@@ -283,10 +298,10 @@ module reset_ctrl #(
     if (reg_rst) begin
       sclk_a_request <= 1'b1;
       sclk_b_request <= 1'b1;
-    end else if (state == HOLD) begin
+    end else if (state == HOLD || !lock_sync) begin
       sclk_a_request <= 1'b1;
       sclk_b_request <= 1'b1;
-    end else if (state == RELEASE_SCLK) begin
+    end else if (state == RELEASE_SCLK && !abort) begin
       sclk_a_request <= 1'b0;
       sclk_b_request <= 1'b0;
     end

@@ -182,11 +182,13 @@ module tb_reset_ctrl;
   int step_cycles = 0;
   int hold_cycles = 0;
   bit was_hold = 1'b0;
+  bit lock_low_before = 1'b0;
 
   always @(posedge clk) begin
     #1;
     if (reg_rst) begin
       edge_step = 0;
+      lock_low_before = 1'b0;
     end else begin
       step_cycles++;
       hold_cycles = state == HOLD ? hold_cycles + 1 : 0;
@@ -215,6 +217,10 @@ module tb_reset_ctrl;
                           ddr_rst));
       if (core_pll_rst && state != HOLD) error($sformatf("core PLL RST asserted in state %0d", state));
       if (state > RUN) error($sformatf("state code %0d", state));
+      if (lock_low_before && !(dut.sclk_a_request && dut.sclk_b_request && dut.core_request))
+        error($sformatf("reset requests %0b%0b%0b in state %0d, the cycle after the synchronised LOCK was low",
+                        dut.sclk_a_request, dut.sclk_b_request, dut.core_request, state));
+      lock_low_before = !dut.lock_sync;
       was_hold = state == HOLD;
     end
   end

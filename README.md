@@ -79,7 +79,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 12. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
 13. The design uses 110 multipliers, 2 more than the estimate's 108, for interleave alignment.
 14. rumur is installed from the distribution for `make model` only; it is not needed by `make test`.
-15. reset_ctrl acts on a core PLL LOCK lost during the edge clock start-up only in RELEASE_SCLK, whose first cycle drops the sclk reset requests before it returns to HOLD. sclk_a and sclk_b then leave reset for a few cycles about 180 ns after LOCK fell (unit case reset_ctrl.edge_start, a listed miss). The sample path is reset again at once and the core stays in reset, so no frame is affected in the lock_loss scenario, but the reset plan holds the sample path in reset while the PLL is unlocked.
+15. Fixed: reset_ctrl asserts every sample path reset request in the cycle after the synchronised core PLL LOCK is seen low, in every state, and EDGE_START returns to HOLD on a lost LOCK (unit case reset_ctrl.edge_start passes).
 16. The DELAYF simulation model loses bits under Verilator once its delay exceeds the 2 ns bit time (80 taps), so lane data is checked only below 80 taps and the end of the range only as a tap value.
 17. Verilator gives the lines inside functions no coverage hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as never covered, and the automatic offset clamp cannot be reached, because the mean of 8-bit samples never leaves [-128, 127].
 18. The sustained rate is shown on two channels only. `make rates` delivers every one of 101 maximum frames with 2 us gaps at 90.368 Mb/s on ch44 at +20 and at -20 ppm and on ch41 at -20 ppm, all at 22 dB (runs/rates-2.md). With the earlier absolute rule ch41 lost 6 of 101 frames (runs/rates-1.md). The model screen of other channels was not repeated with the windowed rule.

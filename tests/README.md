@@ -181,7 +181,7 @@ reset_ctrl is driven at its ports with windows of 16 reg cycles, a PLL model tha
 | path_error | ignored | ignored, except in RUN: HOLD, no PLL reset | ignored |
 | RESTART | stays in HOLD, no PLL reset | HOLD, no PLL reset | HOLD, no PLL reset |
 
-Window events are not applied in EDGE_START, because the state begins on a window and lasts 8 of the 500 reg cycles of a window in the device. The specification does not say whether a LOCK lost in HOLD makes a PLL reset pending, so both are accepted. A path_error outside RUN is a 4-cycle pulse with the release that the state waits for held back, so that it ends before RUN. Throughout every case a sample path reset may be released only after LOCK has been high for a whole window and after a last window with sclk_a, sclk_b and core correct (a release issued within 100 ns before the event is let through), the edge clock start-up must have run in order with steps of at least two cycles, the core is released after both sclk domains, the core PLL RST is asserted only in HOLD and the state moves only to the next state or to HOLD. `+plant` hides RESTART while the sequence is in RELEASE_CORE, and reset_ctrl.release_core must then fail.
+Window events are not applied in EDGE_START, because the state begins on a window and lasts 8 of the 500 reg cycles of a window in the device. The specification does not say whether a LOCK lost in HOLD makes a PLL reset pending, so both are accepted. A path_error outside RUN is a 4-cycle pulse with the release that the state waits for held back, so that it ends before RUN. Throughout every case a sample path reset may be released only after LOCK has been high for a whole window and after a last window with sclk_a, sclk_b and core correct (a release issued within 100 ns before the event is let through), the edge clock start-up must have run in order with steps of at least two cycles, the core is released after both sclk domains, the core PLL RST is asserted only in HOLD, the state moves only to the next state or to HOLD, and the sclk_a, sclk_b and core reset requests are all set in every cycle that follows a cycle with the synchronised LOCK low. `+plant` hides RESTART while the sequence is in RELEASE_CORE, and reset_ctrl.release_core must then fail.
 
 ### ADC capture cases
 
@@ -195,4 +195,3 @@ adc_capture takes a 250 MHz forwarded clock with the data centred on its edges a
 
 The lists printed by make are unit/known_misses.txt, top/known_misses.txt and, for `make rates`, top/rates_misses.txt.
 
-reset_ctrl.edge_start is listed. A core PLL LOCK lost during the edge clock start-up is acted on only in RELEASE_SCLK, whose first cycle drops the sclk reset requests before the state returns to HOLD, so sclk_a and sclk_b leave reset for a few sclk cycles about 180 ns after LOCK fell.
