@@ -386,7 +386,7 @@ module tb_top;
 
   always @(posedge `TB_PLL_LOCK) lock_rise = $realtime;
 
-  // core PLL LOCK forced low in RUN, then in PLL_WAIT, RELEASE_SCLK and RELEASE_CORE of the restarts that follow
+  // core PLL LOCK forced low in RUN, then in PLL_WAIT, EDGE_START, RELEASE_SCLK and RELEASE_CORE of the restarts that follow
   realtime pll_reset_rise = 0;
   always @(posedge `TB_PLL_RST) pll_reset_rise = $realtime;
 
@@ -411,12 +411,12 @@ module tb_top;
   end
 
   task automatic lock_loss();
-    logic [2:0] targets[4] = '{3'd5, 3'd1, 3'd3, 3'd4};
+    logic [2:0] targets[5] = '{3'd5, 3'd1, 3'd2, 3'd3, 3'd4};
     lock_loss_active = 1'b1;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 5; k++) begin
       // each later state is met in the restart that the previous loss caused: PLL_WAIT once the new
-      // LOCK is up, RELEASE_SCLK from the last EDGE_START step so that the synchronised LOCK falls
-      // after the sclk release, and RELEASE_CORE as soon as it starts
+      // LOCK is up, EDGE_START at its last step so that the synchronised LOCK falls just before the
+      // sclk release, and RELEASE_SCLK and RELEASE_CORE as soon as they start
       case (k)
         1: begin
           wait (`TB_RESET_STATE == 3'd1 && `TB_PLL_LOCK == 1'b1);
@@ -426,7 +426,8 @@ module tb_top;
           wait (`TB_RESET_STATE == 3'd2);
           repeat (6) @(posedge `TB_REG_CLK);
         end
-        3: wait (`TB_RESET_STATE == 3'd4);
+        3: wait (`TB_RESET_STATE == 3'd3);
+        4: wait (`TB_RESET_STATE == 3'd4);
         default: ;
       endcase
       force `TB_PLL_LOCK = 1'b0;

@@ -55,12 +55,12 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | clock_stop | +12 ppm, PLL lock time 1 ms | both ADC clocks stopped for 50 µs mid-frame | clock stop |
 | stale_lock | +3 ppm, PLL lock time 50 µs | ADC A clock alone stopped for 30 µs, with the core PLL's LOCK stale high | clock stop |
 | capture | +6 ppm, B offset +3, two 1,500-byte frames among 8 to 64 bytes | three capture readouts, MDIO accesses, counter clear | none |
-| lock_loss | -9 ppm, B offset +3 | core PLL LOCK low for 1 µs in RUN, then in PLL_WAIT, RELEASE_SCLK and RELEASE_CORE of the restarts that follow | forced in the testbench |
+| lock_loss | -9 ppm, B offset +3 | core PLL LOCK low for 1 µs in RUN, then in PLL_WAIT, EDGE_START, RELEASE_SCLK and RELEASE_CORE of the restarts that follow | forced in the testbench |
 | clock_random | seeded, see below; link +14 ppm, B offset -5, one 1,500-byte frame | lane delays written at random taps inside the eye | none |
 
 restart_register writes CLEAR together with RESTART. CLEAR must not be busy 5 µs later, and if it failed because the core went into reset while it was pending, LAST_ERROR must hold CONTROL with bit 17 and ACCESS_ERROR must be set.
 
-lock_loss forces the LOCK output of the core PLL model low, because nothing at the pins makes a locked PLL lose lock alone. The later losses are timed from the reset sequence state: in PLL_WAIT once the new LOCK is up, from the last EDGE_START step so that the synchronised LOCK falls in RELEASE_SCLK, and at the start of RELEASE_CORE. One microsecond after each loss the sequence must be in HOLD, the core PLL must have been reset and sclk_a, sclk_b and core must be in reset. The core may then leave reset only after a LOCK rise that follows that PLL reset, except for a release already under way when LOCK fell in RELEASE_CORE (100 ns). `+plant_lock_release` releases the core early, and the planted run, ended at 700 µs by `+stop_us`, must report that release.
+lock_loss forces the LOCK output of the core PLL model low, because nothing at the pins makes a locked PLL lose lock alone. The later losses are timed from the reset sequence state: in PLL_WAIT once the new LOCK is up, at the last EDGE_START step so that the synchronised LOCK falls just before the sclk release would start, and at the start of RELEASE_SCLK and of RELEASE_CORE. One microsecond after each loss the sequence must be in HOLD, the core PLL must have been reset and sclk_a, sclk_b and core must be in reset. The core may then leave reset only after a LOCK rise that follows that PLL reset, except for a release already under way when LOCK fell in RELEASE_CORE (100 ns). `+plant_lock_release` releases the core early, and the planted run, ended at 700 µs by `+stop_us`, must report that release.
 
 clock_random draws every clock from `tb.clock_seed`, or from `+seed=N` given to top/run.sh, and prints the values with the seed. The ADC clocks (both at one frequency) get an offset within 20 ppm, ADC A a start phase within one forwarded clock period and ADC B a phase within 2 ns either way of its half-sample place, and the oscillator, from which eth and reg are derived, an offset within 50 ppm (assumed tolerance) and a phase within one period. The core clock follows ADC A through its PLL. At 420 µs every lane delay of both ADCs is written with a random tap from 0 to 35, inside the 1 ns half eye, and no frame is excused for it. `make -C tests random` runs further seeds and keeps each log as random/seed<N>.log. In `make -C tests planted`, clock_random with `+plant` must report the corrupted frame, ended early by `+stop_us`.
 
