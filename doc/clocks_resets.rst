@@ -185,6 +185,10 @@ The routed delay of every path from one fabric domain into another must not exce
      - sclk_a, sclk_b, core_clk, eth_clk, PLL to reg_clk
      - levels, two flops
      - 8 ns from sclk and eth, 10 ns from core
+   * - Receiver out of ALIGN (reacquire_timer)
+     - core_clk to reg_clk
+     - level, two flops
+     - 10 ns
    * - Clock monitor counters
      - sclk_a, sclk_b, core_clk, eth_clk to reg_clk
      - 4-bit Gray, two flops

@@ -15,8 +15,8 @@ The architecture was reviewed twice by working concrete cases through it against
    * - R1
      - The reacquisition budget took 1 ms for the core PLL to relock. A data sheet maximum of about 15 ms would bring the first good frame about 15.7 ms after the clock returns, against 2 ms.
      - critical
-     - Release follows LOCK with no fixed wait, and the lock time is carried in the reacquisition budget. The target stays 2 ms, which is met for a lock time of at most 1.33 ms. Keeping the PLL reference alive was evaluated and rejected, because relocking after the reference returns has no data sheet bound either.
-     - Top-level scenario clock_stop, with the PLL model locking in 1 ms. Its short frames do not reach the preamble waits of the budget.
+     - Release follows LOCK with no fixed wait, and the lock time is carried in the reacquisition budget. The target stays 2 ms, which is met for a lock time of at most 1.33 ms. Keeping the PLL reference alive was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. REACQUIRE_LOCK and REACQUIRE_SEARCH give the time from the clock's return to the new LOCK and to the first search, so that the first board shows the real lock time.
+     - Top-level scenario clock_stop, with the PLL model locking in 1 ms. Its short frames do not reach the preamble waits of the budget. clock_stop and stale_lock check both registers against the model's lock time and the testbench's own times.
    * - R2
      - Eight windows span up to 17 starts and drift adds 6 either way. With 40 tap positions and a reference that moves by whole symbols, 4 to 6 of the 20 estimate phases run a finger onto an end stop within a maximum frame at 20 ppm.
      - major

@@ -21,6 +21,8 @@ module reg_file
   input  logic [DOMAINS-1:0]          clock_present,
   input  logic [DOMAINS-1:0]          clock_correct,
   input  logic [DOMAINS-1:0][15:0]    clock_count,
+  input  logic [31:0]                 reacquire_lock,
+  input  logic [31:0]                 reacquire_search,
   output logic                        sample_path_restart,
 
   // board
@@ -434,6 +436,8 @@ module reg_file
         ADDR_CLOCK_COUNT_1:  decode_data = {clock_count[DOMAIN_ETH], clock_count[DOMAIN_CORE]};
         ADDR_MDIO_COMMAND:   decode_data = mdio_command;
         ADDR_MDIO_STATUS:    decode_data = {15'd0, mdio_start || mdio_busy, mdio_read_data};
+        ADDR_REACQUIRE_LOCK:   decode_data = reacquire_lock;
+        ADDR_REACQUIRE_SEARCH: decode_data = reacquire_search;
         ADDR_CORE_CONFIG_0:  decode_data = core_value[31:0];
         ADDR_CORE_CONFIG_1:  decode_data = core_value[63:32];
         ADDR_ETH_CONTROL:    decode_data = 32'(eth_value[CFG_ETH_ENABLE]);

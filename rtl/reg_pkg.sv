@@ -38,6 +38,8 @@ package reg_pkg;
   localparam logic [15:0] ADDR_CLOCK_COUNT_1   = 16'h002C;
   localparam logic [15:0] ADDR_MDIO_COMMAND    = 16'h0030;
   localparam logic [15:0] ADDR_MDIO_STATUS     = 16'h0034;
+  localparam logic [15:0] ADDR_REACQUIRE_LOCK  = 16'h0038;
+  localparam logic [15:0] ADDR_REACQUIRE_SEARCH = 16'h003C;
 
   // core registers
   localparam logic [15:0] ADDR_CORE_CONFIG_0   = 16'h0040;
@@ -105,6 +107,10 @@ package reg_pkg;
   localparam int          MDIO_PHY             = 21;  // 5 bits
   localparam int          MDIO_READ            = 28;
   localparam int          MDIO_BUSY            = 16;
+
+  // REACQUIRE_LOCK and REACQUIRE_SEARCH, reg cycles in 23:0
+  localparam int          REACQUIRE_COUNT_BITS = 24;
+  localparam int          REACQUIRE_DONE       = 31;
 
   // core configuration word 1 reset, half the capture buffer after the trigger
   localparam logic [15:0] CAPTURE_POST_RESET   = 16'd4608;

@@ -26,6 +26,7 @@ module reset_ctrl #(
 
   input  logic       core_lock,
   output logic       core_pll_rst,
+  output logic       lock_taken,
 
   output logic       eclk_stop,
   output logic       div_rst,
@@ -142,6 +143,7 @@ module reset_ctrl #(
   assign sclk_fault = window_done && !(clock_correct[CLOCK_SCLK_A] && clock_correct[CLOCK_SCLK_B]);
   assign core_fault = window_done && !clock_correct[CLOCK_CORE];
   assign abort      = core_fault || sclk_fault || restart || !lock_sync;
+  assign lock_taken = locked;
 
   always_ff @(posedge clk or posedge reg_rst)
     if (reg_rst) begin

@@ -78,6 +78,7 @@ module uwb_rx_top
   logic [DOMAINS-1:0][15:0] clock_count;
   logic [DOMAINS-1:0]      clock_present;
   logic [DOMAINS-1:0]      clock_correct;
+  logic                    lock_taken;
 
   reset_ctrl resets (
     .clk             (reg_clk),
@@ -99,6 +100,7 @@ module uwb_rx_top
     .clock_correct   (clock_correct),
     .core_lock       (core_lock),
     .core_pll_rst    (core_pll_rst),
+    .lock_taken      (lock_taken),
     .eclk_stop       (eclk_stop),
     .div_rst         (div_rst),
     .ddr_rst         (ddr_rst),
@@ -566,6 +568,22 @@ module uwb_rx_top
     .tx_data      (tx_data)
   );
 
+  // clock return to the new LOCK and to the first search
+  logic [31:0] reacquire_lock;
+  logic [31:0] reacquire_search;
+
+  reacquire_timer reacquire (
+    .clk            (reg_clk),
+    .rst            (reg_rst),
+    .sclk_a_present (clock_present[DOMAIN_SCLK_A]),
+    .lock_taken     (lock_taken),
+    .core_clk       (core_clk),
+    .core_rst       (registers_core_rst),
+    .receiver_state (receiver_state),
+    .lock_word      (reacquire_lock),
+    .search_word    (reacquire_search)
+  );
+
   reg_file registers (
     .clk                        (reg_clk),
     .rst                        (reg_rst),
@@ -581,6 +599,8 @@ module uwb_rx_top
     .clock_present              (clock_present),
     .clock_correct              (clock_correct),
     .clock_count                (clock_count),
+    .reacquire_lock             (reacquire_lock),
+    .reacquire_search           (reacquire_search),
     .sample_path_restart        (restart),
     .irq                        (irq),
     .phy_reset_n                (phy_rst_n),

@@ -76,6 +76,10 @@ planted:
 	    || echo "PASS clock_random with a planted error" >> $(OUT)/planted/summary.txt; \
 	top/run.sh stale_lock $(OUT)/planted +plant_stale_lock > /dev/null && echo "PASS stale_lock with an early core release" >> $(OUT)/planted/summary.txt \
 	    || echo "caught stale_lock" >> $(OUT)/planted/summary.txt; \
+	top/run.sh stale_lock $(OUT)/planted +wrong_reacquire | grep '^FAIL stale_lock: ' | grep 'REACQUIRE_LOCK counts .* the testbench measured' \
+	    | grep 'REACQUIRE_LOCK counts .* the PLL model locks' | grep -q 'REACQUIRE_SEARCH counts .* the testbench measured' \
+	    && echo "caught stale_lock reacquisition registers 25 us off" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS stale_lock with the reacquisition registers 25 us off" >> $(OUT)/planted/summary.txt; \
 	cat $(OUT)/planted/summary.txt; \
 	! grep -q '^PASS' $(OUT)/planted/summary.txt
 

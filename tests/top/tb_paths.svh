@@ -10,6 +10,7 @@
 `define TB_ETH_CONFIG dut.eth_config
 `define TB_PLL_LOCK   dut.clocks.core_pll.LOCK
 `define TB_PLL_LOCKED dut.clocks.core_pll.locked
+`define TB_PLL_LOCK_TIME dut.clocks.core_pll.lock_time_ns
 `define TB_CAPTURE    dut.capture
 `define TB_PLL_RST    dut.core_pll_rst
 `define TB_REG_CLK    dut.reg_clk

@@ -328,6 +328,8 @@ module tb_top;
   task automatic clock_stop();
     logic [31:0] config0 = {24'h030000, 8'd22};
     logic [31:0] command_status;
+    logic [31:0] lock_value;
+    logic [31:0] search_value;
     logic [7:0] status;
     spi.write(ADDR_CORE_CONFIG_0, {24'h020000, 8'd20});
     spi.write(ADDR_CORE_CONFIG_0, config0);
@@ -352,6 +354,14 @@ module tb_top;
     #1;
     check(`TB_CORE.cfg_core[31:0] == config0,
           $sformatf("core leaves reset with configuration %08x, last written %08x", `TB_CORE.cfg_core[31:0], config0));
+
+    // the lock count is frozen by now, and the search count still runs
+    spi.read(ADDR_REACQUIRE_LOCK, lock_value);
+    spi.read(ADDR_REACQUIRE_SEARCH, search_value);
+    check(lock_value[REACQUIRE_DONE] == 1'b1 && search_value[REACQUIRE_DONE] == 1'b0 &&
+          search_value[REACQUIRE_COUNT_BITS-1:0] > lock_value[REACQUIRE_COUNT_BITS-1:0],
+          $sformatf("REACQUIRE_LOCK reads %08x and REACQUIRE_SEARCH %08x as the core leaves reset", lock_value,
+                    search_value));
   endtask
 
   // ADC A alone stops; the core PLL's LOCK, registered by its reference, stays high meanwhile
@@ -385,6 +395,56 @@ module tb_top;
   endtask
 
   always @(posedge `TB_PLL_LOCK) lock_rise = $realtime;
+
+  // reacquisition registers against the PLL model and the testbench's own times
+  // The count starts at the monitor window that first sees sclk_a again, 0 to 10 us after the clock's
+  // return, and stops a few reg cycles after its event. From that window to the PLL reset release are
+  // one or two windows, so REACQUIRE_LOCK is the lock time plus 10 to 20 us.
+  localparam realtime REACQUIRE_EARLY = 10.2us;
+  localparam realtime REACQUIRE_LATE = 0.2us;
+  realtime search_entry = 0;
+  logic [2:0] receiver_state_last = ST_ALIGN;
+
+  always @(posedge `TB_CORE_CLK) begin
+    if (clock_return > 0 && search_entry < clock_return && receiver_state_last == ST_ALIGN &&
+        `TB_CORE.state != ST_ALIGN)
+      search_entry = $realtime;
+    receiver_state_last <= `TB_CORE.state;
+  end
+
+  task automatic check_reacquire_count(input string name, input logic [31:0] value, input realtime measured);
+    realtime counted = real'(value[REACQUIRE_COUNT_BITS-1:0]) * 20ns;
+    check(value[REACQUIRE_DONE] == 1'b1, $sformatf("%s reads %08x after the link is back, not done", name, value));
+    check(counted >= measured - REACQUIRE_EARLY && counted <= measured + REACQUIRE_LATE,
+          $sformatf("%s counts %.3f us, the testbench measured %.3f us from the clock's return", name,
+                    counted / 1.0e6, measured / 1.0e6));
+  endtask
+
+  task automatic check_reacquire();
+    logic [31:0] lock_value;
+    logic [31:0] search_value;
+    realtime lock_time = real'(`TB_PLL_LOCK_TIME) * 1ns;
+    realtime counted;
+    spi.read(ADDR_REACQUIRE_LOCK, lock_value);
+    spi.read(ADDR_REACQUIRE_SEARCH, search_value);
+    // +wrong_reacquire adds 25 us to both readings
+    if ($test$plusargs("wrong_reacquire")) begin
+      lock_value += 32'd1250;
+      search_value += 32'd1250;
+    end
+    check(lock_rise > clock_return && search_entry > clock_return,
+          "no LOCK rise or no search after the clock's return, so the registers cannot be checked");
+    check_reacquire_count("REACQUIRE_LOCK", lock_value, lock_rise - clock_return);
+    check_reacquire_count("REACQUIRE_SEARCH", search_value, search_entry - clock_return);
+    counted = real'(lock_value[REACQUIRE_COUNT_BITS-1:0]) * 20ns;
+    check(counted >= lock_time + 10us && counted <= lock_time + 20us + REACQUIRE_LATE,
+          $sformatf("REACQUIRE_LOCK counts %.3f us, the PLL model locks in %.3f us plus 10 to 20 us", counted / 1.0e6,
+                    lock_time / 1.0e6));
+    tb_note($sformatf("REACQUIRE_LOCK %08x (%.3f us), REACQUIRE_SEARCH %08x (%.3f us); LOCK rose %.3f us and the receiver searched %.3f us after the clock returned",
+                      lock_value, counted / 1.0e6, search_value,
+                      real'(search_value[REACQUIRE_COUNT_BITS-1:0]) * 20ns / 1.0e6, (lock_rise - clock_return) / 1.0e6,
+                      (search_entry - clock_return) / 1.0e6));
+  endtask
 
   // core PLL LOCK forced low in RUN, then in PLL_WAIT, EDGE_START, RELEASE_SCLK and RELEASE_CORE of the restarts that follow
   realtime pll_reset_rise = 0;
@@ -854,6 +914,7 @@ module tb_top;
     if (need_tap_move) check(tb_tap_moves() > 0, "no tap move seen, so R9 was not exercised");
     if (need_split) check(tb_split_frames() > 0, "no frame was delivered in two parts");
     if (scenario == "stale_lock") check(stale_lock_checked, "core reset was never released after the clock returned");
+    if (scenario == "clock_stop" || scenario == "stale_lock") check_reacquire();
 
     // time to link, from the end of the disturbance to the first frame received after it
     if (event_end > 0) begin

@@ -35,6 +35,9 @@ module tb_reg_spi;
 
   assign core_status = {96'h0, 16'h1234, 16'h0};
 
+  localparam logic [31:0] REACQUIRE_LOCK_VALUE = 32'h8000_C350;
+  localparam logic [31:0] REACQUIRE_SEARCH_VALUE = 32'h0001_2345;
+
   spi_master #(.SETUP_NS(5.0)) master (.sck(spi_sck), .mosi(spi_mosi), .cs_n(spi_cs_n), .miso(miso_pin));
 
   spi_slave slave (.clk, .rst, .spi_sck, .spi_mosi, .spi_cs_n, .spi_miso, .spi_miso_oe, .irq, .bus_read, .bus_write,
@@ -49,7 +52,8 @@ module tb_reg_spi;
       .core_counter_clear_done(core_counter_clear), .core_counter_clear_error(1'b0), .core_capture_trigger,
       .core_capture_trigger_done(core_capture_trigger), .core_capture_trigger_error(1'b0),
       .core_frame_error(1'b0), .core_capture_done(1'b0), .eth_clk, .eth_rst, .eth_config, .eth_config_load,
-      .eth_status('0));
+      .eth_status('0),
+      .reacquire_lock(REACQUIRE_LOCK_VALUE), .reacquire_search(REACQUIRE_SEARCH_VALUE));
 
   bit plant = $test$plusargs("plant");
   int errors = 0;
@@ -103,6 +107,10 @@ module tb_reg_spi;
     expect_read(ADDR_SCRATCH, 32'hA5C3_0F96, "SCRATCH");
     master.write(ADDR_ID, 32'hFFFF_FFFF);
     expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_read(ADDR_REACQUIRE_LOCK, REACQUIRE_LOCK_VALUE, "REACQUIRE_LOCK");
+    master.write(ADDR_REACQUIRE_SEARCH, 32'h0);
+    expect_outcome(1'b1, "write to REACQUIRE_SEARCH");
+    expect_read(ADDR_REACQUIRE_SEARCH, REACQUIRE_SEARCH_VALUE, "REACQUIRE_SEARCH after a write");
 
     // core status while the core is in reset fails, and reads once it is out
     master.read(ADDR_CORE_STATUS_0, value);

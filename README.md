@@ -67,7 +67,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 
 1. Timing is not closed on the full device. On commit f21e75d with the second floorplan, seeds 2 and 3 routed with core_clk at 83.65 and 81.23 MHz (100 MHz needed), eth_clk at 99.49 and 109.59 MHz (125) and sclk_b at 119.67 and 119.08 MHz (125), with sclk_a, reg_clk, hold and every clock crossing bound met (runs/pnr-2.md). Since then the netlist has grown from 40,685 to 48,265 flip-flops and from 49,312 to 51,204 LUT4 cells (one history per finger, reset trees, windowed tracking, select copies), and no run with a floorplan has converged in router2: its least overuse lay between 470 and 1,952 wires on every seed tried (runs/pnr-3.md, runs/pnr-4.md, runs/pnr-5.md). Without a floorplan, seed 2 of commit e81cc69 routed with core_clk at 69.09 MHz and eth_clk at 83.94 MHz, limited by finger logic placed far from its multipliers. The placed core_clk estimate of the current netlist is 55 to 64 MHz, against about 70 MHz for f21e75d. A congestion map of the current netlist puts about two thirds of the overuse at x 80 to 95, y 80 to 95, at the inner end of the Ethernet region above the bank 4 pins, and most of the rest at x 40 to 71 near the register region (runs/pnr-5.md). The release rule (every clock met on the committed seed and one other) is therefore not met.
 2. rx_back reaches 133 MHz out of context only just: with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2, 0.01 ns of slack (runs/ooc-rake-4.md). The late paths are rx_ctrl's search_start and chan_est's store enables, and the combiner stays below 6.8 ns. Seeds 3 and 4 were not run with windowed tracking, and before it they gave 128.98 and 122.58 MHz on the same rx_ctrl and chan_est paths (runs/ooc-rake-3.md). The out-of-context top keeps about 460 trace flip-flops that the device drops.
-3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms.
+3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms. The first board shows the real figure in REACQUIRE_LOCK, the reg_clk cycles from the clock's return to the new LOCK (which include the 10 or 20 us of clock checks before the PLL reset is released), and in REACQUIRE_SEARCH, the cycles to the first search (interface description, Reacquisition time).
 4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold.
 5. Early-late tracking: the RTL implements the windowed rule of the specification, in which each finger's window sum is compared with a limit formed by shift and add from its amplitude 32 symbols before the window end, and matches the model bit for bit, window sums and limits included. It brings the 1% FER point at +-20 ppm from 21.16 dB with the earlier absolute threshold to 14.55 dB with no floor (runs/fer-3.md). Strong fingers still move more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36, with every frame good (model test drift_steps, a listed miss). Points between 16 and 23 dB and offsets between 0 and 20 ppm were not run with this rule, and one float receiver miss at 27 dB (ch01, -20 ppm, a detection away from the preamble timing, the same with every rule) was not investigated further. The window position is read from the low bits of the symbol count, so the window length must stay a power of two.
 6. Line coverage over the top-level scenarios leaves in reset_ctrl.sv the core clock fault in PLL_WAIT, the sclk faults and restarts in the release states and RESTART in EDGE_START uncovered (8 of 116 lines). The unit cases reset_ctrl.<state> apply every one of them.
@@ -94,3 +94,4 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 27. With the capture buffer rows in their own regions, router2 was left with a few hundred overused wires at the inner edge of the register region, on the reg_file write and read decode nets (runs/pnr-4.md). reg_file now loads each held value from bus_write and a registered select per register decoded from the held SPI address, reset_ctrl has one sclk reset request flop per side, and the capture buffer one copy of its column and row selects per buffer row. Their effect at full size is in runs/pnr-5.md. The longest placed reg_clk to sclk_b path of the fourth floorplan was 7.9 to 8.6 ns against its 8 ns crossing bound, and core_clk to sclk_b 7.1 to 8.1 ns.
 28. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them, and the simulation model asserts it on every write, but nothing outside simulation checks it.
 29. The per-side sclk request flops of reset_ctrl have no floorplan rule, so the placer chooses their sides.
+30. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core that it requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few of its own cycles before the request is set again. lock_loss forces LOCK low at the start of RELEASE_SCLK and RELEASE_CORE, and the testbenches let through a release that began less than 100 ns before LOCK fell.

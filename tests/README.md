@@ -70,6 +70,8 @@ Every scenario with a disturbance measures the time to link, from the end of the
 
 A reg reset restarts the whole sample path and returns every register to its reset value, as Clocks and resets (Reset of one domain alone) states. reset_reg therefore reads SCRATCH, ETH_CONTROL, ETH_DST_IP and CORE_CONFIG_0 back after the reset, checks that the core went through reset and that eth, which is not reset here, has loaded the reset values, and then writes the Ethernet settings again. stale_lock checks that core reset is released only after a LOCK rise that follows the clock's return, while the PLL model runs on frequency.
 
+clock_stop and stale_lock read REACQUIRE_LOCK and REACQUIRE_SEARCH at the end of the run. Both must be done, and each count of 20 ns cycles must lie from 10.2 µs below to 0.2 µs above the testbench's own time from the clock's return to the LOCK rise of the PLL model, or to the first core cycle in which the receiver has left ALIGN, because the registers count from the monitor window that sees the clock again. REACQUIRE_LOCK must also lie from 10 µs to 20.2 µs above the model's lock time, the one or two windows that reset_ctrl waits before it releases the PLL reset. clock_stop reads both registers again as the core leaves reset, when REACQUIRE_LOCK must be done and REACQUIRE_SEARCH still counting. `+wrong_reacquire` adds 25 µs to both readings, and the planted run of stale_lock must then fail on all three comparisons.
+
 ### Capture readout
 
 Datagrams to the ETH_CAPTURE port are taken apart by the link checker. Each must have an IP total length of 556, an identification one above the previous capture datagram (0 first), version 1, type 2, a packet count of 360, a trigger source of 1 or 2, R at most 9,216 and zero reserved bytes. The packets of one capture must arrive in index order from 0 with equal headers, and a capture number must follow the previous one. A packet 0 that arrives before the previous capture is whole is reported as an abandoned capture.
@@ -92,7 +94,7 @@ The design-review findings map to these checks:
 
 | Finding | Check |
 |---|---|
-| R1 | clock_stop measures clock return to the first good frame on RGMII with the PLL model locking in 1 ms, and fails at 2 ms |
+| R1 | clock_stop measures clock return to the first good frame on RGMII with the PLL model locking in 1 ms, and fails at 2 ms; clock_stop and stale_lock check REACQUIRE_LOCK and REACQUIRE_SEARCH against the model's lock time and the testbench's own times |
 | R4 | every scenario reads core status over SPI at 10 MHz during traffic, with no setup violation and no unknown MISO bit |
 | R6 | reset_core and reset_eth, with the scoreboard |
 | R7 | clock_stop writes the detection factor and tracking threshold twice each before the stop and checks them in use when the core leaves reset, and a counter clear during the stop must fail; each reset scenario writes as the reset ends |
