@@ -568,11 +568,11 @@ Reacquisition time
 
 REACQUIRE_LOCK and REACQUIRE_SEARCH measure, on the board, how long the link takes to come back after ADC A's clock returns. The clock return is the first reg cycle in which the clock monitor reports sclk_a present (CLOCK_STATUS bit 0) after a window that reported it absent. The monitor reports at the end of each 10 µs window, so the return is seen 0 to 10 µs after the first sclk_a edge, and both counts fall short of the time from that edge by the same amount.
 
-At each clock return both counts are set to 0, both done bits are cleared, and both counts advance by one every reg_clk cycle (20 ns). REACQUIRE_LOCK stops in the cycle in which reset_ctrl takes the new LOCK of the core PLL, which is the synchronised LOCK rising after the PLL reset (Clocks and resets, Start-up sequence). REACQUIRE_SEARCH stops in the cycle in which reg sees the receiver leave the ALIGN state, which it does by entering SEARCH once interleave alignment is done. A count that has stopped sets its done bit and holds its value until the next clock return. A count that reaches 0xFFFFFF (335.5 ms) stays there, and its done bit stays clear until its event.
+At each clock return both counts are set to 0, both done bits are cleared, and both counts advance by one every reg_clk cycle (20 ns). REACQUIRE_LOCK stops in the cycle in which reset_ctrl takes the new LOCK of the core PLL, which is the synchronised LOCK rising after the PLL reset (Clocks and resets, Start-up sequence). REACQUIRE_SEARCH stops in the cycle in which reg sees the receiver leave the ALIGN state, which it does by entering SEARCH once interleave alignment is done. A count that has stopped sets its done bit and holds its value until the next clock return. A count that reaches 0xFFFFFF (335.5 ms) stays there until its event or the next clock return.
 
 reset_ctrl releases the core PLL reset one or two windows after the window that sees the clock return, so REACQUIRE_LOCK holds the PLL lock time plus 500 or 1,000 cycles plus the few cycles of the LOCK synchroniser. REACQUIRE_SEARCH adds the core release, the FIFO fill and interleave alignment, which waits for a preamble on the air.
 
-After a reg reset both registers read 0. The monitor reports no clock in its first window after a reg reset, so a clock that runs from power-up is seen to return at the end of the second window, and the registers then show the start-up of the sample path. A stop of ADC B's clock alone, a LOCK lost while ADC A's clock runs, a reset of sclk_a, sclk_b, core or eth alone and RESTART leave both registers unchanged. A stop of ADC A's clock shorter than one window can end before any window without sclk_a edges, and it then leaves them unchanged too.
+After a reg reset both registers read 0. The monitor reports no clock in its first window after a reg reset, so a clock that runs from power-up is seen to return at the end of the second window, and the registers then show the start-up of the sample path. A stop of ADC B's clock alone, a LOCK lost while ADC A's clock runs, a reset of sclk_a, sclk_b, core or eth alone and RESTART do not restart the counts. A stop of ADC A's clock shorter than one window can end before any window without sclk_a edges, and it then does not restart them either.
 
 Interrupts
 ~~~~~~~~~~

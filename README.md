@@ -51,7 +51,7 @@ Figures below name the commit and the make target or run record that produced th
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
 | Good frame on RGMII within 10 us of its last pulse | worst 5.46 us measured in the capture scenario, during readouts; 5.92 us derived for the worst interleaving | met | `make top`, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
-| Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms | open, see known issues | `make top` (clock_stop), Budgets |
+| Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered on ch44 at +20 and at -20 ppm and on ch41 at -20 ppm, 22 dB, worst latency 0.73 us | met on the two channels run | runs/rates-2.md, `make rates` at bdffa31 |
 | Every clock met on the full device, hold too | not met; no seed of the current netlist routed with the floorplan | open, see known issues | runs/pnr-2.md, runs/pnr-4.md, runs/pnr-5.md |
 | Out-of-context units at 133 MHz | rake_finger 199.2, rx_front 148.7, acq_correlator 190.7, chan_est 152.0, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz; rx_back with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2 | met, rx_back with 0.01 ns of slack on seed 2 | runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |

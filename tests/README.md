@@ -70,7 +70,7 @@ Every scenario with a disturbance measures the time to link, from the end of the
 
 A reg reset restarts the whole sample path and returns every register to its reset value, as Clocks and resets (Reset of one domain alone) states. reset_reg therefore reads SCRATCH, ETH_CONTROL, ETH_DST_IP and CORE_CONFIG_0 back after the reset, checks that the core went through reset and that eth, which is not reset here, has loaded the reset values, and then writes the Ethernet settings again. stale_lock checks that core reset is released only after a LOCK rise that follows the clock's return, while the PLL model runs on frequency.
 
-clock_stop and stale_lock read REACQUIRE_LOCK and REACQUIRE_SEARCH at the end of the run. Both must be done, and each count of 20 ns cycles must lie from 10.2 µs below to 0.2 µs above the testbench's own time from the clock's return to the LOCK rise of the PLL model, or to the first core cycle in which the receiver has left ALIGN, because the registers count from the monitor window that sees the clock again. REACQUIRE_LOCK must also lie from 10 µs to 20.2 µs above the model's lock time, the one or two windows that reset_ctrl waits before it releases the PLL reset. clock_stop reads both registers again as the core leaves reset, when REACQUIRE_LOCK must be done and REACQUIRE_SEARCH still counting. `+wrong_reacquire` adds 25 µs to both readings, and the planted run of stale_lock must then fail on all three comparisons.
+clock_stop and stale_lock read REACQUIRE_LOCK and REACQUIRE_SEARCH at the end of the run. Both must be done, and each count of 20 ns cycles must lie from 10.2 µs below to 0.2 µs above the testbench's own time from the clock's return to the LOCK rise of the PLL model, or to the first core cycle in which the receiver has left ALIGN, because the registers count from the monitor window that sees the clock again. REACQUIRE_LOCK must also lie from 10 µs to 20.2 µs above the model's lock time, the one or two windows that reset_ctrl waits before it releases the PLL reset. clock_stop reads both registers again as the core leaves reset, when REACQUIRE_LOCK must be done and REACQUIRE_SEARCH still counting. `+wrong_reacquire` adds 25 µs to both readings, and the planted run of stale_lock must then fail on all three comparisons. No test reaches the saturation of the counts (335.5 ms), and the values left by the power-up start are not checked.
 
 ### Capture readout
 
