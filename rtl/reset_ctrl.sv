@@ -26,6 +26,7 @@ module reset_ctrl #(
 
   input  logic       core_lock,
   output logic       core_pll_rst,
+  output logic       lock_taken,
 
   output logic       eclk_stop,
   output logic       div_rst,
@@ -137,14 +138,16 @@ module reset_ctrl #(
   logic [3:0] step_count;
   logic       sclk_fault;
   logic       core_fault;
+  logic       abort;
 
   assign sclk_fault = window_done && !(clock_correct[CLOCK_SCLK_A] && clock_correct[CLOCK_SCLK_B]);
   assign core_fault = window_done && !clock_correct[CLOCK_CORE];
+  assign abort      = core_fault || sclk_fault || restart || !lock_sync;
+  assign lock_taken = locked;
 
   always_ff @(posedge clk or posedge reg_rst)
     if (reg_rst) begin
       state             <= HOLD;
-      core_request      <= 1'b1;
       core_pll_rst      <= 1'b1;
       eclk_stop         <= 1'b0;
       div_rst           <= 1'b0;
@@ -171,7 +174,6 @@ module reset_ctrl #(
 
       case (state)
         HOLD: begin
-          core_request <= 1'b1;
           eclk_stop    <= 1'b0;
           div_rst      <= 1'b0;
           ddr_rst      <= 1'b1;
@@ -237,7 +239,10 @@ module reset_ctrl #(
               end
             endcase
           end
-          if (restart)
+          if (!lock_sync) begin
+            state             <= HOLD;
+            pll_reset_pending <= 1'b1;
+          end else if (restart)
             state <= HOLD;
         end
 
@@ -252,7 +257,6 @@ module reset_ctrl #(
         end
 
         RELEASE_CORE: begin
-          core_request <= 1'b0;
           if (core_fault || !lock_sync) begin
             state             <= HOLD;
             pll_reset_pending <= 1'b1;
@@ -274,7 +278,20 @@ module reset_ctrl #(
       endcase
     end
 
-  // sclk reset requests, one flop per side
+  // sample path reset requests
+  // A low synchronised LOCK sets every request in the next cycle, whatever the
+  // state, and a release state drops its requests only in a cycle that does not
+  // return to HOLD. Otherwise a LOCK lost just before a release would let the
+  // domains out of reset for a few cycles on an unlocked PLL.
+  always_ff @(posedge clk or posedge reg_rst)
+    if (reg_rst)
+      core_request <= 1'b1;
+    else if (state == HOLD || !lock_sync)
+      core_request <= 1'b1;
+    else if (state == RELEASE_CORE && !abort)
+      core_request <= 1'b0;
+
+  // sclk requests, one flop per side
   // Each request drives only the synchroniser on its own side of the die.
   // The block carries keep, because synthesis would otherwise merge the two
   // identical flops back into one.
@@ -283,10 +300,10 @@ module reset_ctrl #(
     if (reg_rst) begin
       sclk_a_request <= 1'b1;
       sclk_b_request <= 1'b1;
-    end else if (state == HOLD) begin
+    end else if (state == HOLD || !lock_sync) begin
       sclk_a_request <= 1'b1;
       sclk_b_request <= 1'b1;
-    end else if (state == RELEASE_SCLK) begin
+    end else if (state == RELEASE_SCLK && !abort) begin
       sclk_a_request <= 1'b0;
       sclk_b_request <= 1'b0;
     end

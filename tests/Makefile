@@ -94,6 +94,10 @@ planted:
 	top/run.sh lane_deskew $(OUT)/planted +plant_deskew +stop_us=1150 | grep -q '^FAIL lane_deskew: .*\(after alignment not decoded good\|never aligned\)' \
 	    && echo "caught lane_deskew wrong tap" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS lane_deskew with a wrong tap on ADC A lane 7" >> $(OUT)/planted/summary.txt; \
+	top/run.sh stale_lock $(OUT)/planted +wrong_reacquire | grep '^FAIL stale_lock: ' | grep 'REACQUIRE_LOCK counts .* the testbench measured' \
+	    | grep 'REACQUIRE_LOCK counts .* the PLL model locks' | grep -q 'REACQUIRE_SEARCH counts .* the testbench measured' \
+	    && echo "caught stale_lock reacquisition registers 25 us off" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS stale_lock with the reacquisition registers 25 us off" >> $(OUT)/planted/summary.txt; \
 	cat $(OUT)/planted/summary.txt; \
 	! grep -q '^PASS' $(OUT)/planted/summary.txt
 

@@ -56,7 +56,7 @@ Figures below name the commit and the make target or run record that produced th
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
 | Good frame on RGMII within 10 us of its last pulse | worst 5.46 us measured in the capture scenario, during readouts; 5.92 us derived for the worst interleaving | met | `make top`, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
-| Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms | open, see known issues | `make top` (clock_stop), Budgets |
+| Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604 |
 | Every clock met on the full device, hold too | not met; no seed of the current netlist routed with the floorplan | open, see known issues | runs/pnr-2.md, runs/pnr-4.md, runs/pnr-5.md |
 | Out-of-context units at 133 MHz | rake_finger 199.2, rx_front 148.7, acq_correlator 190.7, chan_est 152.0, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz; rx_back with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2 | met, rx_back with 0.01 ns of slack on seed 2 | runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
@@ -74,7 +74,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 
 1. Timing is not closed on the full device. On commit f21e75d with the second floorplan, seeds 2 and 3 routed with core_clk at 83.65 and 81.23 MHz (100 MHz needed), eth_clk at 99.49 and 109.59 MHz (125) and sclk_b at 119.67 and 119.08 MHz (125), with sclk_a, reg_clk, hold and every clock crossing bound met (runs/pnr-2.md). Since then the netlist has grown from 40,685 to 48,265 flip-flops and from 49,312 to 51,204 LUT4 cells (one history per finger, reset trees, windowed tracking, select copies), and no run with a floorplan has converged in router2: its least overuse lay between 470 and 1,952 wires on every seed tried (runs/pnr-3.md, runs/pnr-4.md, runs/pnr-5.md). Without a floorplan, seed 2 of commit e81cc69 routed with core_clk at 69.09 MHz and eth_clk at 83.94 MHz, limited by finger logic placed far from its multipliers. The placed core_clk estimate of the current netlist is 55 to 64 MHz, against about 70 MHz for f21e75d. A congestion map of the current netlist puts about two thirds of the overuse at x 80 to 95, y 80 to 95, at the inner end of the Ethernet region above the bank 4 pins, and most of the rest at x 40 to 71 near the register region (runs/pnr-5.md). The release rule (every clock met on the committed seed and one other) is therefore not met.
 2. rx_back reaches 133 MHz out of context only just: with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2, 0.01 ns of slack (runs/ooc-rake-4.md). The late paths are rx_ctrl's search_start and chan_est's store enables, and the combiner stays below 6.8 ns. Seeds 3 and 4 were not run with windowed tracking, and before it they gave 128.98 and 122.58 MHz on the same rx_ctrl and chan_est paths (runs/ooc-rake-3.md). The out-of-context top keeps about 460 trace flip-flops that the device drops.
-3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms.
+3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms. The first board shows the real figure in REACQUIRE_LOCK, the reg_clk cycles from the clock's return to the new LOCK (which include the 10 or 20 us of clock checks before the PLL reset is released), and in REACQUIRE_SEARCH, the cycles to the first search (interface description, Reacquisition time).
 4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
 5. Early-late tracking: the RTL implements the windowed rule of the specification, in which each finger's window sum is compared with a limit formed by shift and add from its amplitude 32 symbols before the window end, and matches the model bit for bit, window sums and limits included. It brings the 1% FER point at +-20 ppm from 21.16 dB with the earlier absolute threshold to 14.55 dB with no floor (runs/fer-3.md). The model test drift_steps (a listed miss) still finds a finger that moves more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36 at +-20 ppm, with every frame good, and no move at all at 0 ppm. In 50 of the 58 finger-frames above 7, a finger 1.6 to 9.3 dB below finger 0 follows the drift exactly (net 5 samples) but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit is reached before the half-sample point. In the other 8 a weak finger, whose limit sits at the floor, walks 20 to 35 samples away against the drift, and on the four channels of the test 72 of 1,246 finger-frames end more than one sample off the drift in this way. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels from 14.24 to 14.17 dB (4,000 frames per point), below the 0.1 dB that was set beforehand as a cost, and refusing every move against the drift moves the point of the whole set from 14.64 to 14.63 dB, so the rule is kept (runs/drift-steps-1.md). The test's bound of one move per sample of drift and one more is therefore not a property of the rule of the specification, and the test stays as it is. The clock offset itself costs the three channels 2.35 dB (1% at 11.89 dB without offset), and the cause of the other 2.28 dB was not analysed. Whole-sample taps against a template fixed at the estimate leave a finger up to half a sample off between crossings, which is one likely part. Points between 16 and 23 dB and offsets between 0 and 20 ppm were not run with this rule, and one float receiver miss at 27 dB (ch01, -20 ppm, a detection away from the preamble timing, the same with every rule) was not investigated further. The window position is read from the low bits of the symbol count, so the window length must stay a power of two.
 6. Line coverage over the top-level scenarios leaves in reset_ctrl.sv the core clock fault in PLL_WAIT, the sclk faults and restarts in the release states and RESTART in EDGE_START uncovered (8 of 116 lines). The unit cases reset_ctrl.<state> apply every one of them.
@@ -86,7 +86,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 12. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
 13. The design uses 110 multipliers, 2 more than the estimate's 108, for interleave alignment.
 14. rumur is installed from the distribution for `make model` only; it is not needed by `make test`.
-15. reset_ctrl acts on a core PLL LOCK lost during the edge clock start-up only in RELEASE_SCLK, whose first cycle drops the sclk reset requests before it returns to HOLD. sclk_a and sclk_b then leave reset for a few cycles about 180 ns after LOCK fell (unit case reset_ctrl.edge_start, a listed miss). The sample path is reset again at once and the core stays in reset, so no frame is affected in the lock_loss scenario, but the reset plan holds the sample path in reset while the PLL is unlocked.
+15. Fixed: reset_ctrl asserts every sample path reset request in the cycle after the synchronised core PLL LOCK is seen low, in every state, and EDGE_START returns to HOLD on a lost LOCK (unit case reset_ctrl.edge_start passes).
 16. The DELAYF simulation model used an intra-assignment delay, which Verilator runs as a blocking wait, so it lost every change that came within the delay of the previous one (beyond 80 taps on clean data, and from about 32 taps on the lanes of the lane_deskew scenario, whose changes come at random times). It now queues each change with its due time. A small Verilator test with 0.8 ns pulses at 78 taps lost 20 of 64 bits with the old model and none with the queue. adc_capture.delay still checks lane data below 80 taps only and the end of the range (127) as a tap value, and lane_deskew sweeps taps 0 to 76, so the model beyond 80 taps has not been run on lane data.
 17. Verilator gives the lines inside functions no coverage hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as never covered, and the automatic offset clamp cannot be reached, because the mean of 8-bit samples never leaves [-128, 127].
 18. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 4. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
@@ -108,3 +108,4 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 34. The SPI and MDIO pin paths were measured out of context (`flow/ooc/io_pins.sh`), not in the full design, which has not routed (known issue 1). Their first synchronizer flops and output flops are fabric flops, not I/O registers, so their pin delays depend on placement, and the budgets carry allowances for it. nextpnr gives no delay for the LVCMOS33 buffers.
 35. No item of the RGMII transmit budget comes from a routed design. nextpnr-ecp5 has no timing arc through the I/O logic or between the eth and 90 degree clock trees, so the ODDRX1F clock-to-out and the TXC to TXD skew at the pins are data sheet and assumed figures only. The placement of the six ODDRX1F in their own I/O logic is checked in every `make pack`.
 36. In lane_deskew the first frame that started after the receiver aligned (frame 22, 8.6 us after alignment) ended as a header error in the RTL and in the model alike, and every later frame was delivered. The first search block after alignment started inside the frame before it, which may have cost that preamble. It was not investigated further, and the scenario requires every good frame from the second one after alignment.
+37. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core that it requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few of its own cycles before the request is set again. lock_loss forces LOCK low at the start of RELEASE_SCLK and RELEASE_CORE, and the testbenches let through a release that began less than 100 ns before LOCK fell.

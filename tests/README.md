@@ -58,13 +58,13 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | clock_stop | +12 ppm, PLL lock time 1 ms | both ADC clocks stopped for 50 µs mid-frame | clock stop |
 | stale_lock | +3 ppm, PLL lock time 50 µs | ADC A clock alone stopped for 30 µs, with the core PLL's LOCK stale high | clock stop |
 | capture | +6 ppm, B offset +3, two 1,500-byte frames among 8 to 64 bytes | three capture readouts, MDIO accesses, counter clear | none |
-| lock_loss | -9 ppm, B offset +3 | core PLL LOCK low for 1 µs in RUN, then in PLL_WAIT, RELEASE_SCLK and RELEASE_CORE of the restarts that follow | forced in the testbench |
+| lock_loss | -9 ppm, B offset +3 | core PLL LOCK low for 1 µs in RUN, then in PLL_WAIT, EDGE_START, RELEASE_SCLK and RELEASE_CORE of the restarts that follow | forced in the testbench |
 | clock_random | seeded, see below; link +14 ppm, B offset -5, one 1,500-byte frame | lane delays written at random taps inside the eye | none |
 | lane_deskew | -11 ppm, B offset +4, ch03 | every lane skewed, random change times, ADC test pattern until the lane scan is done | CONTROL register |
 
 restart_register writes CLEAR together with RESTART. CLEAR must not be busy 5 µs later, and if it failed because the core went into reset while it was pending, LAST_ERROR must hold CONTROL with bit 17 and ACCESS_ERROR must be set.
 
-lock_loss forces the LOCK output of the core PLL model low, because nothing at the pins makes a locked PLL lose lock alone. The later losses are timed from the reset sequence state: in PLL_WAIT once the new LOCK is up, from the last EDGE_START step so that the synchronised LOCK falls in RELEASE_SCLK, and at the start of RELEASE_CORE. One microsecond after each loss the sequence must be in HOLD, the core PLL must have been reset and sclk_a, sclk_b and core must be in reset. The core may then leave reset only after a LOCK rise that follows that PLL reset, except for a release already under way when LOCK fell in RELEASE_CORE (100 ns). `+plant_lock_release` releases the core early, and the planted run, ended at 700 µs by `+stop_us`, must report that release.
+lock_loss forces the LOCK output of the core PLL model low, because nothing at the pins makes a locked PLL lose lock alone. The later losses are timed from the reset sequence state: in PLL_WAIT once the new LOCK is up, at the last EDGE_START step so that the synchronised LOCK falls just before the sclk release would start, and at the start of RELEASE_SCLK and of RELEASE_CORE. One microsecond after each loss the sequence must be in HOLD, the core PLL must have been reset and sclk_a, sclk_b and core must be in reset. The core may then leave reset only after a LOCK rise that follows that PLL reset, except for a release already under way when LOCK fell in RELEASE_CORE (100 ns). `+plant_lock_release` releases the core early, and the planted run, ended at 700 µs by `+stop_us`, must report that release.
 
 clock_random draws every clock from `tb.clock_seed`, or from `+seed=N` given to top/run.sh, and prints the values with the seed. The ADC clocks (both at one frequency) get an offset within 20 ppm, ADC A a start phase within one forwarded clock period and ADC B a phase within 2 ns either way of its half-sample place, and the oscillator, from which eth and reg are derived, an offset within 50 ppm (assumed tolerance) and a phase within one period. The core clock follows ADC A through its PLL. At 420 µs every lane delay of both ADCs is written with a random tap from 0 to 35, inside the 1 ns half eye, and no frame is excused for it. `make -C tests random` runs further seeds and keeps each log as random/seed<N>.log. In `make -C tests planted`, clock_random with `+plant` must report the corrupted frame, ended early by `+stop_us`.
 
@@ -75,6 +75,8 @@ No pin resets a single domain, so the domain resets are forced on the reset nets
 Every scenario with a disturbance measures the time to link, from the end of the disturbance (reset released, restart written, clock back) to the RGMII start of the first delivered frame whose last pulse came after it, and fails above 2 ms (`tb.link_limit_us`). Frames are sent until the end of each run, so a late link shows as a missing frame and not as an empty run.
 
 A reg reset restarts the whole sample path and returns every register to its reset value, as Clocks and resets (Reset of one domain alone) states. reset_reg therefore reads SCRATCH, ETH_CONTROL, ETH_DST_IP and CORE_CONFIG_0 back after the reset, checks that the core went through reset and that eth, which is not reset here, has loaded the reset values, and then writes the Ethernet settings again. stale_lock checks that core reset is released only after a LOCK rise that follows the clock's return, while the PLL model runs on frequency.
+
+clock_stop and stale_lock read REACQUIRE_LOCK and REACQUIRE_SEARCH at the end of the run. Both must be done, and each count of 20 ns cycles must lie from 10.2 µs below to 0.2 µs above the testbench's own time from the clock's return to the LOCK rise of the PLL model, or to the first core cycle in which the receiver has left ALIGN, because the registers count from the monitor window that sees the clock again. REACQUIRE_LOCK must also lie from 10 µs to 20.2 µs above the model's lock time, the one or two windows that reset_ctrl waits before it releases the PLL reset. clock_stop reads both registers again as the core leaves reset, when REACQUIRE_LOCK must be done and REACQUIRE_SEARCH still counting. `+wrong_reacquire` adds 25 µs to both readings, and the planted run of stale_lock must then fail on all three comparisons. No test reaches the saturation of the counts (335.5 ms), and the values left by the power-up start are not checked.
 
 ### Capture readout
 
@@ -98,7 +100,7 @@ The design-review findings map to these checks:
 
 | Finding | Check |
 |---|---|
-| R1 | clock_stop measures clock return to the first good frame on RGMII with the PLL model locking in 1 ms, and fails at 2 ms |
+| R1 | clock_stop measures clock return to the first good frame on RGMII with the PLL model locking in 1 ms, and fails at 2 ms; clock_stop and stale_lock check REACQUIRE_LOCK and REACQUIRE_SEARCH against the model's lock time and the testbench's own times |
 | R4 | every scenario reads core status over SPI at 10 MHz during traffic, with no setup violation and no unknown MISO bit |
 | R6 | reset_core and reset_eth, with the scoreboard |
 | R7 | clock_stop writes the detection factor and tracking threshold twice each before the stop and checks them in use when the core leaves reset, and a counter clear during the stop must fail; each reset scenario writes as the reset ends |
@@ -208,7 +210,7 @@ reset_ctrl is driven at its ports with windows of 16 reg cycles, a PLL model tha
 | path_error | ignored | ignored, except in RUN: HOLD, no PLL reset | ignored |
 | RESTART | stays in HOLD, no PLL reset | HOLD, no PLL reset | HOLD, no PLL reset |
 
-Window events are not applied in EDGE_START, because the state begins on a window and lasts 8 of the 500 reg cycles of a window in the device. The specification does not say whether a LOCK lost in HOLD makes a PLL reset pending, so both are accepted. A path_error outside RUN is a 4-cycle pulse with the release that the state waits for held back, so that it ends before RUN. Throughout every case a sample path reset may be released only after LOCK has been high for a whole window and after a last window with sclk_a, sclk_b and core correct (a release issued within 100 ns before the event is let through), the edge clock start-up must have run in order with steps of at least two cycles, the core is released after both sclk domains, the core PLL RST is asserted only in HOLD and the state moves only to the next state or to HOLD. `+plant` hides RESTART while the sequence is in RELEASE_CORE, and reset_ctrl.release_core must then fail.
+Window events are not applied in EDGE_START, because the state begins on a window and lasts 8 of the 500 reg cycles of a window in the device. The specification does not say whether a LOCK lost in HOLD makes a PLL reset pending, so both are accepted. A path_error outside RUN is a 4-cycle pulse with the release that the state waits for held back, so that it ends before RUN. Throughout every case a sample path reset may be released only after LOCK has been high for a whole window and after a last window with sclk_a, sclk_b and core correct (a release issued within 100 ns before the event is let through), the edge clock start-up must have run in order with steps of at least two cycles, the core is released after both sclk domains, the core PLL RST is asserted only in HOLD, the state moves only to the next state or to HOLD, and the sclk_a, sclk_b and core reset requests are all set in every cycle that follows a cycle with the synchronised LOCK low. `+plant` hides RESTART while the sequence is in RELEASE_CORE, and reset_ctrl.release_core must then fail.
 
 ### ADC capture cases
 
@@ -230,4 +232,3 @@ adc_capture takes a 250 MHz forwarded clock with the data centred on its edges a
 
 The lists printed by make are unit/known_misses.txt, top/known_misses.txt and, for the rate runs, top/rates_misses.txt (`make rates`) and top/rates_set_misses.txt (`make rates-set`).
 
-reset_ctrl.edge_start is listed. A core PLL LOCK lost during the edge clock start-up is acted on only in RELEASE_SCLK, whose first cycle drops the sclk reset requests before the state returns to HOLD, so sclk_a and sclk_b leave reset for a few sclk cycles about 180 ns after LOCK fell.
