@@ -133,9 +133,9 @@ PLACE_RUN = $(OUT)/place/seed$(SEED)
 place:
 	@mkdir -p $(PLACE_RUN)
 	timeout $(PNR_TIMEOUT) $(STAGE) place-seed$(SEED) --in $(OUT)/synth/$(TOP).json $(LPF) $(FLOORPLAN) --out $(PLACE_RUN)/report.json -- \
-	    sh -c 'rm -f $(PLACE_RUN)/report.json $(PLACE_RUN)/placed.json; \
+	    sh -c 'rm -f $(PLACE_RUN)/report.json $(PLACE_RUN)/placed.json $(PLACE_RUN)/placed.sdf; \
 	        nextpnr-ecp5 $(DEVICE) --json $(OUT)/synth/$(TOP).json --lpf $(LPF) --placer $(PLACER) --seed $(SEED) --no-route \
-	        $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --report $(PLACE_RUN)/report.json --detailed-timing-report --write $(PLACE_RUN)/placed.json \
+	        $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --report $(PLACE_RUN)/report.json --detailed-timing-report --write $(PLACE_RUN)/placed.json --sdf $(PLACE_RUN)/placed.sdf \
 	        --log $(PLACE_RUN)/place.log > $(PLACE_RUN)/floorplan.txt; test -f $(PLACE_RUN)/report.json'
 	python3 flow/placement_png.py $(PLACE_RUN)/placed.json $(PLACE_RUN)/placement.png $(if $(FLOORPLAN),$(PLACE_RUN)/floorplan.txt)
 	python3 flow/worst_paths.py $(PLACE_RUN) > $(PLACE_RUN)/worst_paths.txt
