@@ -1,3 +1,4 @@
+import os
 import re
 
 
@@ -258,6 +259,15 @@ split = [(name, neighbour) for name, neighbours in chains.items() for neighbour 
          if assigned.get(name) != assigned.get(neighbour)]
 if split:
     fail("%d carry links cross a region boundary, first %s -> %s" % ((len(split),) + split[0]))
+
+# regions named in FLOORPLAN_FREE keep their rules but constrain nothing
+free = {name for name in os.environ.get("FLOORPLAN_FREE", "").split(",") if name}
+unknown = free - set(regions)
+if unknown:
+    fail("FLOORPLAN_FREE names unknown regions %s" % ", ".join(sorted(unknown)))
+assigned = {name: region for name, region in assigned.items() if region not in free}
+for name in free:
+    del regions[name]
 
 counts = {name: {} for name in regions}
 for name, region in assigned.items():

@@ -266,6 +266,12 @@ def report_sdf(sdf_file, top, cells, paths, only):
         print(f"\n{clock}: source to sink units among these endpoints (median path span {statistics.median(spans)} tiles)")
         for (source_unit, sink_unit), count in pairs.most_common():
             print(f"  {count:3d}  {source_unit} -> {sink_unit}")
+        value, instance, pin, source, start = taken[0]
+        print(f"\n{clock}: latest path, pin by pin\n")
+        print("| arrival ns | tile | cell, pin |")
+        print("|---|---|---|")
+        for step in chain((instance, pin)):
+            print(f"| {arrival[step]:.2f} | {cells.get(step[0], ('', None))[1]} | {step[0][:70]} {step[1]} |")
     print("\n## latest arrival between clocks\n")
     print("| from | to | arrival ns |")
     print("|---|---|---|")
@@ -515,22 +521,27 @@ def main():
     block = args.block
     demand = collections.Counter()
     contributors = collections.defaultdict(collections.Counter)
-    for net in report["detailed_net_timings"]:
-        if "$glbnet$" in net["net"]:
+    members = collections.defaultdict(list)
+    for name, cell in top["cells"].items():
+        location = cells[name][1]
+        if not location:
             continue
-        points = [cells.get(net["driver"], (None, None))[1]]
-        points += [cells.get(end["cell"], (None, None))[1] for end in net["endpoints"]]
-        points = [p for p in points if p]
-        if len(points) < 2:
+        for port, connection in cell["connections"].items():
+            for bit in connection:
+                if isinstance(bit, int):
+                    members[bit].append((name, location))
+    global_bits = {bit for name, net in top["netnames"].items() if name.startswith("$glbnet$") for bit in net["bits"]}
+    for bit, points in members.items():
+        if bit in global_bits or len(points) < 2:
             continue
-        x0, x1 = min(p[0] for p in points), max(p[0] for p in points)
-        y0, y1 = min(p[1] for p in points), max(p[1] for p in points)
+        x0, x1 = min(p[1][0] for p in points), max(p[1][0] for p in points)
+        y0, y1 = min(p[1][1] for p in points), max(p[1][1] for p in points)
         length = (x1 - x0) + (y1 - y0)
         if length == 0:
             continue
         area = (x1 - x0 + 1) * (y1 - y0 + 1)
-        source_file = cells.get(net["driver"], ("?", None, ""))[2]
-        unit = unit_of(net["driver"], source_file)
+        driver = bits.get(bit, (points[0][0],))[0]
+        unit = unit_of(driver, cells[driver][2])
         for bx in range(x0 // block, x1 // block + 1):
             for by in range(y0 // block, y1 // block + 1):
                 overlap = (min(x1, bx * block + block - 1) - max(x0, bx * block) + 1) * \

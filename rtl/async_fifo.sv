@@ -128,8 +128,18 @@ module async_fifo #(
     else
       wr_pointer_seen <= from_gray(wr_gray_sync);
 
-  assign rd_level = wr_pointer_seen - rd_pointer;
-  assign empty    = rd_level == '0;
+  // The reader on the far side of the die gets the level registered, so
+  // that its logic never enters this side's read enable.
+  logic [DEPTH_BITS:0] level;
+
+  assign level = wr_pointer_seen - rd_pointer;
+  assign empty = level == '0;
+
+  always_ff @(posedge rd_clk or posedge rd_reset)
+    if (rd_reset)
+      rd_level <= '0;
+    else
+      rd_level <= level;
 
   always_ff @(posedge rd_clk or posedge rd_reset)
     if (rd_reset) begin

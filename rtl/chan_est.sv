@@ -361,17 +361,21 @@ module chan_est
   logic [4:0]         position_min, position_max;
   logic [17:0]        amplitude_or;
 
+  logic [FINGERS-1:0] store_finger_2;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      store         <= 1'b0;
-      store_round   <= '0;
-      store_2       <= 1'b0;
-      store_round_2 <= '0;
+      store          <= 1'b0;
+      store_round    <= '0;
+      store_2        <= 1'b0;
+      store_round_2  <= '0;
+      store_finger_2 <= '0;
     end else begin
-      store         <= selecting && phase == 2'd2 && !cancel_local;
-      store_round   <= round;
-      store_2       <= store;
-      store_round_2 <= store_round;
+      store          <= selecting && phase == 2'd2 && !cancel_local;
+      store_round    <= round;
+      store_2        <= store;
+      store_round_2  <= store_round;
+      store_finger_2 <= store ? FINGERS'(1) << store_round : '0;
     end
 
   always_ff @(posedge clk)
@@ -400,10 +404,6 @@ module chan_est
       position_max <= 5'd0;
       amplitude_or <= '0;
     end else if (store_2) begin
-      finger_position[store_round_2]  <= pick_2;
-      finger_active[store_round_2]    <= found_2;
-      finger_template[store_round_2]  <= segment_2;
-      finger_amplitude[store_round_2] <= amplitude_2;
       if (found_2) begin
         amplitude_or <= amplitude_or | amplitude_2;
         if (pick_2 < position_min)
@@ -412,6 +412,19 @@ module chan_est
           position_max <= pick_2;
       end
     end
+
+  // The records sit beside the tap store, far from the selection, so each
+  // takes a registered enable of its own. A store that meets a restart at
+  // step 10 is still taken, because every round of the new selection
+  // rewrites all eight records before they are used at step 42.
+  always_ff @(posedge clk)
+    for (int i = 0; i < FINGERS; i++)
+      if (store_finger_2[i]) begin
+        finger_position[i]  <= pick_2;
+        finger_active[i]    <= found_2;
+        finger_template[i]  <= segment_2;
+        finger_amplitude[i] <= amplitude_2;
+      end
 
   // reference offset r = e + 20 delta, and weight shift, in three cycles
   // The cost 2r + c_min + c_max + 3 - 59 and its negation are both formed
@@ -484,8 +497,19 @@ module chan_est
     else
       done <= running && step == 6'd42 && !cancel_local;
 
+  // The record load is decoded a cycle early, so that the wide record
+  // registers beside the tap store take a single enable flop. Step 42 follows
+  // step 41 exactly when neither a cancel nor a new estimate comes between.
+  logic load_records;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      load_records <= 1'b0;
+    else
+      load_records <= running && step == 6'd41 && !cancel_local && !(enable_local && last_local);
+
   always_ff @(posedge clk)
-    if (running && step == 6'd42) begin
+    if (load_records) begin
       logic [5:0] first_tap;
       first_tap = reference + 6'(finger_position[0]);
       for (int i = 0; i < FINGERS; i++) begin

@@ -26,19 +26,35 @@ module sample_aligner (
   localparam logic [5:0] B_DELAY_START = 6'd32;
 
   // fifo reads
-  logic reading;
+  // Each FIFO gets its own copy of the read flag, because the two lie at
+  // opposite edges of the die. A read of an empty FIFO is caught by the
+  // FIFO's own sticky underflow.
+  logic reading, reading_a, reading_b;
   logic word_valid;
+  logic start_reading;
+
+  assign start_reading = a_level >= 5'd8 && b_level >= 5'd8;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) reading <= 1'b0;
-    else if (a_level >= 5'd8 && b_level >= 5'd8) reading <= 1'b1;
+    else if (start_reading) reading <= 1'b1;
 
-  assign a_rd = reading;
-  assign b_rd = reading;
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reading_a <= 1'b0;
+      reading_b <= 1'b0;
+    end else if (start_reading) begin
+      reading_a <= 1'b1;
+      reading_b <= 1'b1;
+    end
+
+  assign a_rd = reading_a;
+  assign b_rd = reading_b;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) path_error <= 1'b0;
-    else if (a_error || b_error || (reading && (a_level == '0 || b_level == '0)))
+    else if (a_error || b_error)
       path_error <= 1'b1;
 
   // word history, newest in slot 0
