@@ -99,7 +99,12 @@ for row, (ram_row, first) in capture_rows.items():
 ram_only = {"capture_row%d" % row for row in capture_rows}
 
 # unit of each cell, first match wins
-rules = [(r"^resets\.sclk_a_reset_sync\.", None, "side_a"),
+# Both ends of the reg_clk to sclk crossings sit on the sample clock's side,
+# so the crossing paths stay inside the 8 ns bound and the long way from the
+# register bus is taken inside reg_clk.
+rules = [(r"^registers\.sclk_a_(config|status)_crossing\.", None, "side_a"),
+         (r"^registers\.sclk_b_(config|status)_crossing\.", None, "side_b"),
+         (r"^resets\.sclk_a_reset_sync\.", None, "side_a"),
          (r"^resets\.sclk_b_reset_sync\.", None, "side_b"),
          (r"^resets\.eth_reset_sync\.", None, "ethernet"),
          (r"^resets\.reg_reset_sync\.", None, "registers"),
@@ -183,16 +188,33 @@ def region_of(name, cell, kind):
     return None
 
 
+def is_carry(cell):
+    return any(port in cell.ports and cell.ports[port].net is not None for port in ("FCI", "FCO"))
+
+
+def is_bound(cell):
+    # carry chains and LUT RAM share their slice with other cells
+    return is_carry(cell) or any(port in cell.ports and cell.ports[port].net is not None for port in ("WCK", "WRE"))
+
+
+# Synthesis names a LUT after a net it reads, which may belong to another
+# unit: a LUT of one sample FIFO's empty test carried the name of the other
+# FIFO and was held at the opposite edge of the die, inside the read enable
+# path. A LUT outside a carry chain therefore never takes a region by its
+# name. It takes the region of its loads when they all lie in one, and is
+# otherwise left free.
 assigned = {}
+logic = []
 for name, cell in ctx.cells:
     kind = str(cell.type)
+    if kind == "TRELLIS_COMB" and not is_bound(cell):
+        logic.append((name, cell))
+        continue
     region = region_of(name, cell, kind) if kind in movable else None
     if region:
         assigned[name] = region
 
-# Synthesis names a LUT after a net it reads, which may belong to another
-# unit (the window multiplexers of all eight fingers can carry the name of one
-# finger's history). A LUT whose loads all lie in one region goes there.
+
 def loads_of(cell):
     loads = set()
     for port in ("F", "OFX"):
@@ -204,25 +226,19 @@ def loads_of(cell):
     return loads
 
 
-logic = []
-for name, cell in ctx.cells:
-    if str(cell.type) == "TRELLIS_COMB" and name in assigned:
-        if not any(port in cell.ports and cell.ports[port].net is not None for port in ("FCI", "FCO")):
-            logic.append((name, cell))
-
-# a multiplexer tree moves one level per pass
+# a multiplexer tree is taken one level per pass
 moved = 0
-for _ in range(12):
+for _ in range(16):
     step = 0
     for name, cell in logic:
         loads = loads_of(cell)
-        if len(loads) == 1 and not loads & ({None} | ram_only) and loads != {assigned[name]}:
+        if len(loads) == 1 and not loads & ({None} | ram_only) and loads != {assigned.get(name)}:
             assigned[name] = loads.pop()
             step += 1
     moved += step
     if not step:
         break
-print("floorplan: %d LUTs follow their loads into another region" % moved)
+print("floorplan: %d LUTs take the region of their loads" % len([name for name, cell in logic if name in assigned]))
 
 
 def carry_neighbours(cell):

@@ -213,7 +213,7 @@ def report_sdf(sdf_file, top, cells, paths, only):
 
     endpoints, chain, arrival = sdf_paths(read_sdf(sdf_file), top, cells, clock_name)
     print(f"# delays from {sdf_file}")
-    crossings = collections.Counter()
+    crossings = {}
     for clock in sorted(c for c in endpoints if c):
         if only and clock not in only:
             continue
@@ -222,8 +222,8 @@ def report_sdf(sdf_file, top, cells, paths, only):
         for row in rows:
             value, instance, pin, source, start = row
             if start != clock:
-                if start is not None:
-                    crossings[(start, clock)] = max(crossings[(start, clock)], value)
+                if start is not None and value > crossings.get((start, clock), (0.0,))[0]:
+                    crossings[(start, clock)] = (value, source, instance, pin)
                 continue
             if instance in names:
                 continue
@@ -273,10 +273,11 @@ def report_sdf(sdf_file, top, cells, paths, only):
         for step in chain((instance, pin)):
             print(f"| {arrival[step]:.2f} | {cells.get(step[0], ('', None))[1]} | {step[0][:70]} {step[1]} |")
     print("\n## latest arrival between clocks\n")
-    print("| from | to | arrival ns |")
-    print("|---|---|---|")
-    for (start, clock), value in sorted(crossings.items()):
-        print(f"| {start} | {clock} | {value:.2f} |")
+    print("| from | to | arrival ns | source | sink |")
+    print("|---|---|---|---|---|")
+    for (start, clock), (value, source, instance, pin) in sorted(crossings.items()):
+        print(f"| {start} | {clock} | {value:.2f} | {source[:50]} {cells.get(source, ('', None))[1]} | "
+              f"{instance[:50]} {pin} {cells.get(instance, ('', None))[1]} |")
 
 
 def main():
