@@ -113,9 +113,9 @@ PNR_TIMEOUT ?= 3h
 pnr:
 	@mkdir -p $(PNR_RUN)
 	timeout $(PNR_TIMEOUT) $(STAGE) pnr-seed$(SEED) --in $(OUT)/synth/$(TOP).json $(LPF) $(FLOORPLAN) --out $(PNR_RUN)/report.json -- \
-	    sh -c 'rm -f $(PNR_RUN)/report.json $(PNR_RUN)/routed.json; \
+	    sh -c 'rm -f $(PNR_RUN)/report.json $(PNR_RUN)/routed.json $(PNR_RUN)/routed.sdf; \
 	        nextpnr-ecp5 $(DEVICE) --json $(OUT)/synth/$(TOP).json --lpf $(LPF) --placer $(PLACER) --router router2 --seed $(SEED) \
-	        $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --report $(PNR_RUN)/report.json --detailed-timing-report --write $(PNR_RUN)/routed.json \
+	        $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --report $(PNR_RUN)/report.json --detailed-timing-report --write $(PNR_RUN)/routed.json --sdf $(PNR_RUN)/routed.sdf \
 	        --textcfg $(PNR_RUN)/$(TOP).config --log $(PNR_RUN)/pnr.log > $(PNR_RUN)/floorplan.txt; \
 	        echo $$? > $(PNR_RUN)/exit_code; test -f $(PNR_RUN)/report.json'
 	python3 flow/placement_png.py $(PNR_RUN)/routed.json $(PNR_RUN)/placement.png $(if $(FLOORPLAN),$(PNR_RUN)/floorplan.txt)
