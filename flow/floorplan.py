@@ -104,6 +104,8 @@ ram_only = {"capture_row%d" % row for row in capture_rows}
 # register bus is taken inside reg_clk.
 rules = [(r"^registers\.sclk_a_(config|status)_crossing\.", None, "side_a"),
          (r"^registers\.sclk_b_(config|status)_crossing\.", None, "side_b"),
+         (r"^core\.u_front\.even_bank_reset\.", None, "side_a"),
+         (r"^core\.u_front\.odd_bank_reset\.", None, "side_b"),
          (r"^resets\.sclk_a_reset_sync\.", None, "side_a"),
          (r"^resets\.sclk_b_reset_sync\.", None, "side_b"),
          (r"^resets\.eth_reset_sync\.", None, "ethernet"),

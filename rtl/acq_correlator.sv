@@ -1,6 +1,8 @@
 module acq_correlator (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_even,
+  input  logic         rst_odd,
 
   input  logic         in_valid,
   input  logic [159:0] in_sym,
@@ -108,7 +110,7 @@ module acq_correlator (
   logic [18:0] odd_sum;
 
   acq_bank u_even (
-    .clk, .rst,
+    .clk, .rst(rst_even),
     .in_valid(valid_c), .in_samples(even_c), .in_row(row_c), .in_first(first_c),
     .in_track(track_c), .in_track_first(track_first_c), .in_end(end_c), .in_snap(snap_c),
     .snap_row, .snap_col, .snap_data(snap_even),
@@ -117,7 +119,7 @@ module acq_correlator (
   );
 
   acq_bank u_odd (
-    .clk, .rst,
+    .clk, .rst(rst_odd),
     .in_valid(valid_c), .in_samples(odd_c), .in_row(row_c), .in_first(first_c),
     .in_track(track_c), .in_track_first(track_first_c), .in_end(end_c), .in_snap(snap_c),
     .snap_row, .snap_col, .snap_data(snap_odd),

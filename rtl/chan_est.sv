@@ -348,7 +348,7 @@ module chan_est
 
   // per-finger record fields, in two cycles after each round
   logic               store, store_2;
-  logic [2:0]         store_round, store_round_2;
+  logic [2:0]         store_round;
   logic               stopped;
   logic               found_2;
   logic [4:0]         pick_2;
@@ -368,13 +368,11 @@ module chan_est
       store          <= 1'b0;
       store_round    <= '0;
       store_2        <= 1'b0;
-      store_round_2  <= '0;
       store_finger_2 <= '0;
     end else begin
       store          <= selecting && phase == 2'd2 && !cancel_local;
       store_round    <= round;
       store_2        <= store;
-      store_round_2  <= store_round;
       store_finger_2 <= store ? FINGERS'(1) << store_round : '0;
     end
 

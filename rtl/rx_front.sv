@@ -39,11 +39,14 @@ module rx_front (
 
   // reset leaves
   // uwb_rx_top puts two stages ahead of rst, and every unit here takes one
-  // more, so that all core units leave reset in the same cycle.
-  logic aligner_rst, correlator_rst, align_rst, control_rst;
+  // more, so that all core units leave reset in the same cycle. Each
+  // correlator bank has its own leaf, on its own edge of the die.
+  logic aligner_rst, correlator_rst, even_bank_rst, odd_bank_rst, align_rst, control_rst;
 
   reset_stage aligner_reset    (.clk, .rst_in(rst), .rst_out(aligner_rst));
   reset_stage correlator_reset (.clk, .rst_in(rst), .rst_out(correlator_rst));
+  reset_stage even_bank_reset  (.clk, .rst_in(rst), .rst_out(even_bank_rst));
+  reset_stage odd_bank_reset   (.clk, .rst_in(rst), .rst_out(odd_bank_rst));
   reset_stage align_reset      (.clk, .rst_in(rst), .rst_out(align_rst));
   reset_stage control_reset    (.clk, .rst_in(rst), .rst_out(control_rst));
 
@@ -149,7 +152,7 @@ module rx_front (
   assign block_position = late_search_block ? 7'(BUS_DELAY) : '0;
 
   acq_correlator u_correlator (
-    .clk, .rst(correlator_rst),
+    .clk, .rst(correlator_rst), .rst_even(even_bank_rst), .rst_odd(odd_bank_rst),
     .in_valid(line_valid), .in_sym(line_sym), .in_c31(line_c31),
     .block_start, .block_position, .snap_enable(!searching), .factor(cfg_acq_factor),
     .snap_row, .snap_col, .snap_even, .snap_odd,
