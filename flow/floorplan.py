@@ -1,3 +1,4 @@
+import os
 import re
 
 
@@ -72,7 +73,7 @@ regions["back"] = (rake_left, top, rake_right, rake_bottom)
 # regions keep their shared rows.
 regions["side_a"] = (left, top, rake_left + 5, bottom)
 regions["side_b"] = (rake_right - 5, top, right, bottom)
-regions["capture"] = (left, ram_rows[-2] - 4, right, ram_rows[-1] + 8)
+regions["capture"] = (left, ram_rows[-3] - 4, right, ram_rows[-2] + 4)
 # The register bus takes half of the bottom edge and Ethernet the third next
 # to the RGMII pins. The reg_file decodes gather at the inner edge of the
 # register region at either width, which is where router2 is left overused.
@@ -82,15 +83,16 @@ regions["registers"] = (left, ram_rows[-1] - 6, (left + right) // 2, bottom)
 
 # capture rows
 # Each buffer row keeps its ten block RAMs side by side, rows 0 to 4 on the
-# upper RAM row and 5 to 8 on the lower one, with the rows of each write group
-# together, so that the row write enables, column selects and column
-# multiplexers stay local. The RAM sites left over on the lower row hold the
-# frame ring and the alignment profiles. Each row may take one site more on
-# either side, because the analytic placer did not finish spreading ten RAMs
-# over exactly ten sites on seed 1.
+# second RAM row from the bottom and 5 to 8 on the third, with the rows of
+# each write group together, so that the row write enables, column selects
+# and column multiplexers stay local. The bottom RAM row, in the band above
+# the RGMII and SPI banks where router2 was left overused on every earlier
+# floorplan, holds no capture row. Each row may take one site more on either
+# side, because the analytic placer did not finish spreading ten RAMs over
+# exactly ten sites on seed 1.
 ram_columns = sorted(x for x in block_ram_columns[ram_rows[-1]])
 capture_rows = {0: (-2, 0), 1: (-2, 10), 2: (-2, 20), 3: (-2, 32), 4: (-2, 42),
-                5: (-1, 42), 6: (-1, 0), 7: (-1, 10), 8: (-1, 20)}
+                5: (-3, 42), 6: (-3, 0), 7: (-3, 10), 8: (-3, 20)}
 for row, (ram_row, first) in capture_rows.items():
     x0 = ram_columns[max(first - 1, 0)]
     x1 = ram_columns[min(first + 10, len(ram_columns) - 1)]
@@ -98,7 +100,14 @@ for row, (ram_row, first) in capture_rows.items():
 ram_only = {"capture_row%d" % row for row in capture_rows}
 
 # unit of each cell, first match wins
-rules = [(r"^resets\.sclk_a_reset_sync\.", None, "side_a"),
+# Both ends of the reg_clk to sclk crossings sit on the sample clock's side,
+# so the crossing paths stay inside the 8 ns bound and the long way from the
+# register bus is taken inside reg_clk.
+rules = [(r"^registers\.sclk_a_(config|status)_crossing\.", None, "side_a"),
+         (r"^registers\.sclk_b_(config|status)_crossing\.", None, "side_b"),
+         (r"^core\.u_front\.even_bank_reset\.", None, "side_a"),
+         (r"^core\.u_front\.odd_bank_reset\.", None, "side_b"),
+         (r"^resets\.sclk_a_reset_sync\.", None, "side_a"),
          (r"^resets\.sclk_b_reset_sync\.", None, "side_b"),
          (r"^resets\.eth_reset_sync\.", None, "ethernet"),
          (r"^resets\.reg_reset_sync\.", None, "registers"),
@@ -182,16 +191,33 @@ def region_of(name, cell, kind):
     return None
 
 
+def is_carry(cell):
+    return any(port in cell.ports and cell.ports[port].net is not None for port in ("FCI", "FCO"))
+
+
+def is_bound(cell):
+    # carry chains and LUT RAM share their slice with other cells
+    return is_carry(cell) or any(port in cell.ports and cell.ports[port].net is not None for port in ("WCK", "WRE"))
+
+
+# Synthesis names a LUT after a net it reads, which may belong to another
+# unit: a LUT of one sample FIFO's empty test carried the name of the other
+# FIFO and was held at the opposite edge of the die, inside the read enable
+# path. A LUT outside a carry chain therefore never takes a region by its
+# name. It takes the region of its loads when they all lie in one, and is
+# otherwise left free.
 assigned = {}
+logic = []
 for name, cell in ctx.cells:
     kind = str(cell.type)
+    if kind == "TRELLIS_COMB" and not is_bound(cell):
+        logic.append((name, cell))
+        continue
     region = region_of(name, cell, kind) if kind in movable else None
     if region:
         assigned[name] = region
 
-# Synthesis names a LUT after a net it reads, which may belong to another
-# unit (the window multiplexers of all eight fingers can carry the name of one
-# finger's history). A LUT whose loads all lie in one region goes there.
+
 def loads_of(cell):
     loads = set()
     for port in ("F", "OFX"):
@@ -203,25 +229,19 @@ def loads_of(cell):
     return loads
 
 
-logic = []
-for name, cell in ctx.cells:
-    if str(cell.type) == "TRELLIS_COMB" and name in assigned:
-        if not any(port in cell.ports and cell.ports[port].net is not None for port in ("FCI", "FCO")):
-            logic.append((name, cell))
-
-# a multiplexer tree moves one level per pass
+# a multiplexer tree is taken one level per pass
 moved = 0
-for _ in range(12):
+for _ in range(16):
     step = 0
     for name, cell in logic:
         loads = loads_of(cell)
-        if len(loads) == 1 and not loads & ({None} | ram_only) and loads != {assigned[name]}:
+        if len(loads) == 1 and not loads & ({None} | ram_only) and loads != {assigned.get(name)}:
             assigned[name] = loads.pop()
             step += 1
     moved += step
     if not step:
         break
-print("floorplan: %d LUTs follow their loads into another region" % moved)
+print("floorplan: %d LUTs take the region of their loads" % len([name for name, cell in logic if name in assigned]))
 
 
 def carry_neighbours(cell):
@@ -258,6 +278,15 @@ split = [(name, neighbour) for name, neighbours in chains.items() for neighbour 
          if assigned.get(name) != assigned.get(neighbour)]
 if split:
     fail("%d carry links cross a region boundary, first %s -> %s" % ((len(split),) + split[0]))
+
+# regions named in FLOORPLAN_FREE keep their rules but constrain nothing
+free = {name for name in os.environ.get("FLOORPLAN_FREE", "").split(",") if name}
+unknown = free - set(regions)
+if unknown:
+    fail("FLOORPLAN_FREE names unknown regions %s" % ", ".join(sorted(unknown)))
+assigned = {name: region for name, region in assigned.items() if region not in free}
+for name in free:
+    del regions[name]
 
 counts = {name: {} for name in regions}
 for name, region in assigned.items():
