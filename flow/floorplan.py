@@ -73,7 +73,7 @@ regions["back"] = (rake_left, top, rake_right, rake_bottom)
 # regions keep their shared rows.
 regions["side_a"] = (left, top, rake_left + 5, bottom)
 regions["side_b"] = (rake_right - 5, top, right, bottom)
-regions["capture"] = (left, ram_rows[-3] - 4, right, ram_rows[-2] + 4)
+regions["capture"] = (left, ram_rows[-2] - 4, right, ram_rows[-1] + 8)
 # The register bus takes half of the bottom edge and Ethernet the third next
 # to the RGMII pins. The reg_file decodes gather at the inner edge of the
 # register region at either width, which is where router2 is left overused.
@@ -83,16 +83,15 @@ regions["registers"] = (left, ram_rows[-1] - 6, (left + right) // 2, bottom)
 
 # capture rows
 # Each buffer row keeps its ten block RAMs side by side, rows 0 to 4 on the
-# second RAM row from the bottom and 5 to 8 on the third, with the rows of
-# each write group together, so that the row write enables, column selects
-# and column multiplexers stay local. The bottom RAM row, in the band above
-# the RGMII and SPI banks where router2 was left overused on every earlier
-# floorplan, holds no capture row. Each row may take one site more on either
-# side, because the analytic placer did not finish spreading ten RAMs over
-# exactly ten sites on seed 1.
+# upper RAM row and 5 to 8 on the lower one, with the rows of each write group
+# together, so that the row write enables, column selects and column
+# multiplexers stay local. The RAM sites left over on the lower row hold the
+# frame ring and the alignment profiles. Each row may take one site more on
+# either side, because the analytic placer did not finish spreading ten RAMs
+# over exactly ten sites on seed 1.
 ram_columns = sorted(x for x in block_ram_columns[ram_rows[-1]])
 capture_rows = {0: (-2, 0), 1: (-2, 10), 2: (-2, 20), 3: (-2, 32), 4: (-2, 42),
-                5: (-3, 42), 6: (-3, 0), 7: (-3, 10), 8: (-3, 20)}
+                5: (-1, 42), 6: (-1, 0), 7: (-1, 10), 8: (-1, 20)}
 for row, (ram_row, first) in capture_rows.items():
     x0 = ram_columns[max(first - 1, 0)]
     x1 = ram_columns[min(first + 10, len(ram_columns) - 1)]
