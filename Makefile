@@ -94,9 +94,17 @@ pins:
 pin-table: pack
 	cp $(OUT)/pack/interface_pins.inc doc/interface_pins.inc
 
-# planted faults in copies of the tree; a constraint fault is checked against this build's netlist
+# planted faults in copies of the tree; a constraint fault is checked against this build's netlist.
+# Equivalent row 1 is then run as if it were live, and the runner must fail on it.
+MUTANT_JOBS ?= 7
+
 mutants: synth
-	MUTANT_NETLIST=$(NETLIST) python3 flow/mutants.py --table tests/mutants.tsv --work $(OUT)/mutants
+	MUTANT_NETLIST=$(NETLIST) python3 flow/mutants.py --table tests/mutants.tsv --work $(OUT)/mutants --jobs $(MUTANT_JOBS)
+	@mkdir -p $(OUT)/mutants-planted
+	awk -F'\t' -v OFS='\t' '/^#/ || $$1 == "id" { print; next } $$1 == 1 { $$8 = "live"; print }' tests/mutants.tsv > $(OUT)/mutants-planted/table.tsv
+	python3 flow/mutants.py --table $(OUT)/mutants-planted/table.tsv --work $(OUT)/mutants-planted --only 1 > $(OUT)/mutants-planted/run.txt 2>&1; \
+	    cat $(OUT)/mutants-planted/run.txt; grep -q '^mutants.py: mutants 1 were not caught' $(OUT)/mutants-planted/run.txt \
+	    || { echo "mutants: the runner passed equivalent row 1 planted as live"; exit 1; }
 
 # full-size place and route, outside continuous integration
 full: synth

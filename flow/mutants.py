@@ -307,7 +307,8 @@ def draw(args):
     command = ["flow/mutants.py", "--draw", "--seed", str(args.seed)]
     for spec, check in args.unit:
         command += ["--unit", spec, check]
-    comments.append(f"# rows {first} to {len(rows)} drawn with: {shlex.join(command)}")
+    span = f"row {first}" if first == len(rows) else f"rows {first} to {len(rows)}"
+    comments.append(f"# {span} drawn with: {shlex.join(command)}")
     write_table(args.table, rows, comments)
 
 

@@ -191,6 +191,50 @@ adc_capture takes a 250 MHz forwarded clock with the data centred on its edges a
 
 `make -C tests coverage` builds tb_top again with `--coverage-line` into its own folder, runs every scenario, merges the data with verilator_coverage and prints the line coverage of each file in rtl/ and the total. It fails below the release figure of 90%, and a scenario that writes no coverage data is a FAIL.
 
+## Planted faults
+
+`make mutants` plants each fault of mutants.tsv in its own copy of the tracked files and runs the check named in its row inside that copy, with a build folder of its own. `make test` runs it after packing, several rows at a time (`MUTANT_JOBS`, 7 by default). Equivalent row 1 is then run once more as if it were live, and the runner must report it uncaught and fail. A live row must make its check fail. A missed row is a known miss, and its check must still pass. An equivalent row is not run. A row that does not build, a live row whose check passes and a missed row whose check fails all fail the target, as do fewer than three live rows.
+
+The runner finds a row's line by its text, taking the occurrence nearest the recorded line number, so a fault follows a line that has moved. If the line has been renamed or rewritten, the run stops until the row is given the same fault on the new text by hand.
+
+Rows are drawn by flow/mutants.py and only ever appended. Each `--unit FILE[:FIRST-LAST,...] CHECK` on its command line draws one row from FILE, from the given lines only if any are given, with CHECK as the check. The random generator is seeded with `--seed` and the row number, and the table keeps the command line of every draw in a comment, so a draw is repeated by running that command with `--table` on the table and RTL of the commit before it. The script picks a line, then one of the operators that apply to it, then one site on the line.
+
+| Operator | Fault |
+|---|---|
+| relational | `==` and `!=` exchanged, `<` with `>=`, `>` with `<=` (a `<=` only inside parentheses) |
+| arithmetic | binary `+` and `-` exchanged |
+| constant | least significant bit of a sized literal inverted, or `'0` and `'1` exchanged |
+| condition | an `if` condition inverted |
+| mux_arms | the two arms of a conditional operator exchanged |
+| io_standard | `IO_TYPE=LVDS` or `IO_TYPE=LVCMOS33` replaced by `LVCMOS25` (constraints) |
+| frequency | a `FREQUENCY` constraint halved (constraints) |
+
+No operator changes an index, a part select or the width of a cast, because a select that grows by one unused bit is folded away. Declarations, loop headers, instance connections and parameters, simulation-only code and reset branches are not drawn. Reset branches are left out because a reset removal for timing deletes exactly those lines. Rows 1 to 9 were drawn with an earlier list whose off_by_one operator added one to any number. Four of its six faults widened a bit slice whose extra bit is then truncated or always zero (the CRC-8 step, the FCS byte and two SPI status writes), and they stay listed as equivalent.
+
+Rows 10 to 22 place at least one caught fault in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo. Each check runs the cases of one unit testbench in turn and stops at the first failure, because no cheaper check covers these units. The interleave_align draws are limited to the score arithmetic (lines 74 to 84 and 174 to 178). Row 22 was drawn from rx_ctrl without its receiver state block, because rows 13 and 19 showed that no test reads the state.
+
+| Row | Unit | Operator | Check | Result |
+|---|---|---|---|---|
+| 10 | rake_finger | constant | rx_back cases | caught by rx_back.drift, 16,111 trace mismatches |
+| 11 | combiner | arithmetic | rx_back cases | caught by rx_back.drift, 293 trace mismatches |
+| 12 | chan_est | relational | rx_back cases | caught by rx_back.drift, 16,232 trace mismatches |
+| 13 | rx_ctrl | condition | rx_back cases | missed, see below |
+| 14 | acq_bank | arithmetic | rx_front cases | caught by rx_front.offset, never aligned |
+| 15 | interleave_align | constant | rx_front cases | equivalent, see below |
+| 16 | frame_ring | constant | frame_ring, ring_protocol cases | missed, see below |
+| 17 | capture_buffer | condition | capture cases | caught by capture.register, assertion "capture done while a readout is open" |
+| 18 | async_fifo | arithmetic | adc_capture cases | caught by adc_capture.manual, 2,800 word errors |
+| 19 | rx_ctrl | condition | rx_back cases | missed, see below |
+| 20 | interleave_align | condition | rx_front cases | caught by rx_front.offset, B delay 40 where the true offset needs 41 |
+| 21 | frame_ring | condition | frame_ring, ring_protocol cases | caught by frame_ring, assertion "descriptor read pointer moved outside a pop or a handshake clear" |
+| 22 | rx_ctrl | relational | rx_back cases | caught by rx_back.drift, 15,931 trace mismatches |
+
+Row 15 adds 1 to every low-lag score of interleave alignment. Each pair score sums exactly one low-lag score, so every pair that is compared grows by 1, the pick and B delay are unchanged, and the fault is equivalent.
+
+Rows 13 and 19 change only when rx_ctrl moves its receiver state (the first steps it only in cycles without a symbol, the second keeps the header count from reaching 24, so the state never reaches PAYLOAD). The state leaves the core only in CORE_STATUS_0 bits 2:0, which neither rx_back nor the top-level testbench reads, so both pass every rx_back case.
+
+Row 16 sets the eth side's Gray descriptor read pointer to all ones at a handshake clear instead of zero, until the next pop. Until then the core decodes a read pointer of 21 and takes the descriptor FIFO as full with five entries instead of sixteen. No frame_ring or ring_protocol case commits five frames between a clear and the first pop.
+
 ## Known misses
 
 The lists printed by make are unit/known_misses.txt, top/known_misses.txt and, for `make rates`, top/rates_misses.txt.
