@@ -25,8 +25,9 @@ def split_comment(text):
 
 
 def depths(code):
-    # nesting of (), [] and {} in front of every character; literals are
-    # blanked first so that the ? of a casez pattern is not read as a mux
+    # nesting of (), [] and {} in front of every character
+    # Literals are blanked first, so that the ? of a casez pattern is not
+    # taken for a conditional operator.
     masked = LITERAL.sub(lambda match: "0" * len(match.group()), code)
     paren = bracket = brace = 0
     result = []
@@ -350,7 +351,7 @@ def run(args):
     unknown = [row["id"] for row in rows if row["status"] not in STATUSES]
     if unknown:
         sys.exit(f"mutants.py: rows {' '.join(unknown)} have a status other than {', '.join(STATUSES)}")
-    # a missed row is a known miss: it runs, and must still pass its check
+    # a missed row is a known miss, which runs and must still pass its check
     live = [row for row in rows if row["status"] in ("live", "missed")]
     if args.only:
         live = [row for row in live if row["id"] in args.only]

@@ -211,7 +211,7 @@ Rows are drawn by flow/mutants.py and only ever appended. Each `--unit FILE[:FIR
 
 No operator changes an index, a part select or the width of a cast, because a select that grows by one unused bit is folded away. Declarations, loop headers, instance connections and parameters, simulation-only code and reset branches are not drawn. Reset branches are left out because a reset removal for timing deletes exactly those lines. Rows 1 to 9 were drawn with an earlier list whose off_by_one operator added one to any number. Four of its six faults widened a bit slice whose extra bit is then truncated or always zero (the CRC-8 step, the FCS byte and two SPI status writes), and they stay listed as equivalent.
 
-Rows 10 to 22 place at least one caught fault in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo. Each check runs the cases of one unit testbench in turn and stops at the first failure, because no cheaper check covers these units. The interleave_align draws are limited to the score arithmetic (lines 74 to 84 and 174 to 178). Row 22 was drawn from rx_ctrl without its receiver state block, because rows 13 and 19 showed that no test reads the state.
+Rows 10 to 22 place at least one caught fault in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo. Each check runs the cases of one unit testbench in turn and stops at the first failure, because no cheaper check covers these units. The interleave_align draws are limited to the score arithmetic (lines 74 to 84 and 174 to 178). Row 22 was drawn from rx_ctrl without its receiver state block, because rows 13 and 19 showed that no test reads the state. The results are those of runs/mutants-1.md.
 
 | Row | Unit | Operator | Check | Result |
 |---|---|---|---|---|

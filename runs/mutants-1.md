@@ -1,0 +1,44 @@
+# Planted faults in the hard units
+
+Before this run the planted-fault table held nine rows. Four of them were equivalent, each a bit slice widened by one bit that is then truncated or always zero, and none of the five live faults lay in the rake, the combiner, the channel estimator, the correlator, interleave alignment, the frame ring, the capture buffer or the sample FIFO.
+
+The cause was the off_by_one operator of flow/mutants.py, which added one to any number on a line, part selects included. The operator list was replaced by faults that change a value and never a width or a select (relational, arithmetic, constant bit, inverted condition and exchanged mux arms), and declarations, loop headers, instance connections, simulation-only code and reset branches are no longer drawn. The script now draws one row per unit named on its command line, optionally from a range of lines, and records the command in the table. Rows 10 to 18 were drawn at 93fba68, one in each unit, and committed before they were run. The rows that proved equivalent or missed were followed by rows 19 to 21 at e77eb39 and row 22 at fdf1e86, each again committed before its run.
+
+    python3 flow/mutants.py --table tests/mutants.tsv --work <build>/mutants --only 10 11 12 13 14 15 16 17 18 --jobs 2
+    python3 flow/mutants.py --table tests/mutants.tsv --work <build>/mutants --only 19 20 21 22 --jobs 2
+
+Both ran on one core of a shared machine (taskset), two rows at a time. A row took 54 to 277 s, most of it the Verilator build of its testbench.
+
+## Results
+
+| Row | Unit | Fault | Result |
+|---|---|---|---|
+| 10 | rake_finger | weight shift one step larger (`2'b00` to `2'b01`) | caught, rx_back.drift: 16111 trace mismatches |
+| 11 | combiner | early limit `early_limit - plus` to `+ plus` | caught, rx_back.drift: 293 trace mismatches |
+| 12 | chan_est | finalist compare `>` to `<=` | caught, rx_back.drift: 16232 trace mismatches |
+| 13 | rx_ctrl | state update only in cycles without a symbol | not caught by rx_back.drift, bias and bias_low, missed |
+| 14 | acq_bank | tracker sum `+` to `-` | caught, rx_front.offset: rx_front never reported aligned |
+| 15 | interleave_align | first low-lag score starts at 1 | not caught by the three rx_front cases, equivalent |
+| 16 | frame_ring | Gray descriptor read pointer cleared to all ones | not caught by frame_ring and six ring_protocol cases, missed |
+| 17 | capture_buffer | release level raised with the condition inverted | caught, capture.register: assertion "capture done while a readout is open" |
+| 18 | async_fifo | read pointer `+` to `-` | caught, adc_capture.manual: 2800 errors |
+| 19 | rx_ctrl | header count cleared except at the delimiter | not caught by the three rx_back cases, missed |
+| 20 | interleave_align | low-lag score accumulated with the enable inverted | caught, rx_front.offset: B delay 40 after alignment, the true offset -9 needs 41 |
+| 21 | frame_ring | descriptor read pointer moved with the pop inverted | caught, frame_ring: assertion "descriptor read pointer moved outside a pop or a handshake clear" |
+| 22 | rx_ctrl | sample tag compare `==` to `!=` | caught, rx_back.drift: 15931 trace mismatches |
+
+Row 15 is equivalent because each pair score of alignment sums exactly one low-lag score, so every compared pair grows by 1 and the pick is unchanged. Rows 13 and 19 change only the receiver state, which leaves the core in CORE_STATUS_0 bits 2:0, and no testbench reads those bits. Row 16 makes the core take the descriptor FIFO as full with five entries instead of sixteen, from a handshake clear until the first pop, and no case commits five frames in that time. The misses are known issues of the README, and the runner now accepts a missed row only while its check still passes. Row 16 was also run on ring_protocol.random_2 to random_6 by hand, which passed as well.
+
+## Before and after
+
+| | Before (c8d1581) | After (rows 10 to 22 run as above) |
+|---|---|---|
+| Rows | 9 | 22 |
+| Live and caught | 5 | 14 |
+| Missed | 0 | 3 |
+| Equivalent | 4 | 5 |
+| Units of the nine above with a caught fault | 0 | 9 |
+
+The whole table has not yet been run by `make mutants` with these rows.
+
+No top-level scenario was run on the missed rows, and the cost of the table on the continuous integration machine, which runs seven rows at a time, was not measured.
