@@ -56,7 +56,7 @@ Figures below name the commit and the make target or run record that produced th
 | Every clock met on the full device, hold too | not met; no seed of the current netlist routed with the floorplan | open, see known issues | runs/pnr-2.md, runs/pnr-4.md, runs/pnr-5.md |
 | Out-of-context units at 133 MHz | rake_finger 199.2, rx_front 148.7, acq_correlator 190.7, chan_est 152.0, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz; rx_back with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2 | met, rx_back with 0.01 ns of slack on seed 2 | runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
-| Planted faults, at least three caught and one of them in the constraints | 14 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; 3 rows missed and 5 equivalent, of 22 | met, with the misses in known issues | runs/mutants-1.md (rows 10 to 22 alone), Planted faults in tests/README.md |
+| Planted faults, at least three caught and one of them in the constraints | 14 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; 3 rows missed and 5 equivalent, of 22 | met, with the misses in known issues | `make mutants` at d002d7d, runs/mutants-1.md |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) |
 | Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` at 5c7a8b3 |
 | Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.3%, every file at 90% or more (reset_ctrl.sv 93.1%, adc_capture.sv 90.8%) | met | `make -C tests coverage` at 1eb99b2 |
@@ -97,4 +97,4 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 29. The per-side sclk request flops of reset_ctrl have no floorplan rule, so the placer chooses their sides.
 30. No test reads the receiver state (CORE_STATUS_0 bits 2:0). Planted faults 13 and 19 in rx_ctrl change only the state and pass every rx_back case, and the top-level testbench reads only bits 3 and 10 of CORE_STATUS_0. Both stay in the planted-fault table as missed.
 31. No frame_ring or ring_protocol case commits five frames between a handshake clear and the first pop. Planted fault 16, which clears the eth side's Gray descriptor read pointer to all ones, therefore passes them, although the core then takes the descriptor FIFO as full with five entries until that pop. It stays in the planted-fault table as missed.
-32. The planted-fault rows run in parallel in `make test` (7 at a time). Their cost on the continuous integration machine has not been measured. On one shared core with two rows at a time a row took 54 to 277 s, most of it the Verilator build of its testbench.
+32. `make test` now runs 17 planted-fault rows and one planted runner check, 7 at a time, where it ran 5 rows one after another. Their cost on the continuous integration machine has not been measured. On one shared core, one at a time, they took 1,991 s, 13 to 201 s each, most of it the Verilator build of each testbench (runs/mutants-1.md).

@@ -31,7 +31,7 @@ Row 15 is equivalent because each pair score of alignment sums exactly one low-l
 
 ## Before and after
 
-| | Before (c8d1581) | After (rows 10 to 22 run as above) |
+| | Before (c8d1581) | After (d002d7d) |
 |---|---|---|
 | Rows | 9 | 22 |
 | Live and caught | 5 | 14 |
@@ -39,6 +39,19 @@ Row 15 is equivalent because each pair score of alignment sums exactly one low-l
 | Equivalent | 4 | 5 |
 | Units of the nine above with a caught fault | 0 | 9 |
 
-The whole table has not yet been run by `make mutants` with these rows.
+The whole table was then run on the same core by `make pack mutants MUTANT_JOBS=1` at d002d7d, after the synthesis of that commit, one row at a time. Packing and the pin check passed, and the 17 rows that run took 1,871 s, from 13 s (the constraint row) to 201 s (row 16, whose nine cases all run). The runner printed, among other lines and with the checks shortened:
+
+    mutant 13 rtl/rx_ctrl.sv:359 condition: not caught, a known miss by 'for c in drift bias bias_low; ...' in 169 s
+    mutant 16 rtl/frame_ring.sv:370 constant: not caught, a known miss by 'sh tests/unit/run.sh frame_ring build/mutant && ...' in 201 s
+    mutant 19 rtl/rx_ctrl.sv:345 condition: not caught, a known miss by 'for c in drift bias bias_low; ...' in 116 s
+    mutant 22 rtl/rx_ctrl.sv:277 relational: caught by 'for c in drift bias bias_low; ...' in 131 s
+    mutants.py: 14 live mutants caught, 3 known misses not caught
+
+Equivalent row 1, run as if it were live, took 120 s and made the runner fail as it must:
+
+    mutant 1 rtl/deframer.sv:62 off_by_one: SURVIVED by 'sh tests/unit/run.sh deframer build/mutant' in 120 s
+    mutants.py: mutants 1 were not caught
+
+The rest of `make test` was run at the same commit with `-j2` on the same core. Lint, the model tests, the unit tests (48 passed, 1 known miss), the 13 top-level scenarios and synthesis passed. The four-state run stopped at its 900 s time-out on the loaded core and was not repeated, and the planted-error target had not finished when this record was written. Neither depends on the files changed here.
 
 No top-level scenario was run on the missed rows, and the cost of the table on the continuous integration machine, which runs seven rows at a time, was not measured.

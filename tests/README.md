@@ -193,7 +193,7 @@ adc_capture takes a 250 MHz forwarded clock with the data centred on its edges a
 
 ## Planted faults
 
-`make mutants` plants each fault of mutants.tsv in its own copy of the tracked files and runs the check named in its row inside that copy, with a build folder of its own. `make test` runs it after packing, several rows at a time (`MUTANT_JOBS`, 7 by default). Equivalent row 1 is then run once more as if it were live, and the runner must report it uncaught and fail. A live row must make its check fail. A missed row is a known miss, and its check must still pass. An equivalent row is not run. A row that does not build, a live row whose check passes and a missed row whose check fails all fail the target, as do fewer than three live rows.
+`make mutants` plants each fault of mutants.tsv in its own copy of the tracked files and runs the check named in its row inside that copy, with a build folder of its own. `make test` runs it after packing, several rows at a time (`MUTANT_JOBS`, 7 by default). A live row must make its check fail. A missed row is a known miss, and its check must still pass. An equivalent row is not run. A row that does not build, a live row whose check passes and a missed row whose check fails all fail the target, as do fewer than three live rows. Equivalent row 1 is then run once more as if it were live, and the runner must report it uncaught and fail.
 
 The runner finds a row's line by its text, taking the occurrence nearest the recorded line number, so a fault follows a line that has moved. If the line has been renamed or rewritten, the run stops until the row is given the same fault on the new text by hand.
 
@@ -231,7 +231,7 @@ Rows 10 to 22 place at least one caught fault in each of rake_finger, combiner, 
 
 Row 15 adds 1 to every low-lag score of interleave alignment. Each pair score sums exactly one low-lag score, so every pair that is compared grows by 1, the pick and B delay are unchanged, and the fault is equivalent.
 
-Rows 13 and 19 change only when rx_ctrl moves its receiver state (the first steps it only in cycles without a symbol, the second keeps the header count from reaching 24, so the state never reaches PAYLOAD). The state leaves the core only in CORE_STATUS_0 bits 2:0, which neither rx_back nor the top-level testbench reads, so both pass every rx_back case.
+Rows 13 and 19 change only when rx_ctrl moves its receiver state (the first steps it only in cycles without a symbol, the second keeps the header count from reaching 24, so the state never reaches PAYLOAD). The state leaves the core only in CORE_STATUS_0 bits 2:0, which neither the rx_back testbench nor the top-level testbench reads, so both pass every rx_back case.
 
 Row 16 sets the eth side's Gray descriptor read pointer to all ones at a handshake clear instead of zero, until the next pop. Until then the core decodes a read pointer of 21 and takes the descriptor FIFO as full with five entries instead of sixteen. No frame_ring or ring_protocol case commits five frames between a clear and the first pop.
 
