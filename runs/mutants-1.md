@@ -20,7 +20,7 @@ Both ran on one core of a shared machine (taskset), two rows at a time. A row to
 | 14 | acq_bank | tracker sum `+` to `-` | caught, rx_front.offset: rx_front never reported aligned |
 | 15 | interleave_align | first low-lag score starts at 1 | not caught by the three rx_front cases, equivalent |
 | 16 | frame_ring | Gray descriptor read pointer cleared to all ones | not caught by frame_ring and six ring_protocol cases, missed |
-| 17 | capture_buffer | release level raised with the condition inverted | caught, capture.register: assertion "capture done while a readout is open" |
+| 17 | capture_buffer | eth state moved to RELEASED with the release condition inverted | caught, capture.register: assertion "capture done while a readout is open" |
 | 18 | async_fifo | read pointer `+` to `-` | caught, adc_capture.manual: 2800 errors |
 | 19 | rx_ctrl | header count cleared except at the delimiter | not caught by the three rx_back cases, missed |
 | 20 | interleave_align | low-lag score accumulated with the enable inverted | caught, rx_front.offset: B delay 40 after alignment, the true offset -9 needs 41 |
