@@ -52,6 +52,6 @@ Equivalent row 1, run as if it were live, took 120 s and made the runner fail as
     mutant 1 rtl/deframer.sv:62 off_by_one: SURVIVED by 'sh tests/unit/run.sh deframer build/mutant' in 120 s
     mutants.py: mutants 1 were not caught
 
-The rest of `make test` was run at the same commit with `-j2` on the same core. Lint, the model tests, the unit tests (48 passed, 1 known miss), the 13 top-level scenarios and synthesis passed. The four-state run stopped at its 900 s time-out on the loaded core and was not repeated, and the planted-error target had not finished when this record was written. Neither depends on the files changed here.
+The rest of `make test` was run at the same commit with `-j2` on the same core. Lint, the model tests, the unit tests (48 passed, 1 known miss), the 13 top-level scenarios, synthesis and the planted-error target (30 planted errors caught) passed. The four-state run first stopped at its 900 s time-out on the loaded core, and passed when it was run again alone (`make fourstate`, 904 s with its planted run). Neither depends on the files changed here.
 
 No top-level scenario was run on the missed rows, and the cost of the table on the continuous integration machine, which runs seven rows at a time, was not measured.
