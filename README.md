@@ -92,12 +92,12 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 17. Verilator gives the lines inside functions no coverage hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as never covered, and the automatic offset clamp cannot be reached, because the mean of 8-bit samples never leaves [-128, 127].
 18. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 4. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
 19. The reset trees, the registered ring port of the deframer, the input stage of chan_est and the capture write tree were measured out of context only (runs/ooc-core-1.md). At full size they were routed only without a floorplan (run A of runs/pnr-5.md), where the finger paths dominate, so their effect on the core paths of known issue 1 is not known.
-20. The two correlator banks share one core reset leaf, because acq_correlator passes one rst to both, and that leaf still reaches both edges of the die. rx_back likewise takes one leaf for about 4,000 reset flip-flops spread over the rake. A leaf per bank or per finger needs a reset port per bank in acq_correlator and per finger in rx_back.
+20. rx_back takes one core reset leaf for about 4,000 reset flip-flops spread over the rake, and the placed estimate of that leaf to the farthest finger flip-flops is about 8.4 ns (runs/pnr-6.md). A leaf per finger needs a reset port per finger in rx_back and one stage fewer above it. Each correlator bank now has its own leaf on its own side.
 21. chan_est now loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. Any further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 30.
 22. The capture drain count (4 cycles after the last write) cannot be told from 3 by the capture tests, because the readout starts microseconds after the freeze.
 23. Synthesis builds chan_est's window split decode as 5 LUT levels with a synchronous set on the age flops, the worst path of chan_est out of context (152.04 MHz).
 24. Synthesis merges identical registers of different instances, and `(* keep *)` on a variable declaration does not prevent it with read_slang, only on the always_ff block. A copy meant to sit beside its own logic (a finger's history, a per-finger decision or bank select) must therefore be written in a kept block, and the eight finger histories cost about 4,700 flip-flops.
-25. The floorplan assigns the bottom units by the source file that yosys records in each cell, because yosys names many of their cells after a net of a neighbouring unit. A cell without a source attribute falls back to its name and to the region of its loads, so a change of synthesis version can move cells between regions without an error.
+25. The floorplan assigns flip-flops, carry chains and LUT RAM by instance path or by the source file that yosys records, because yosys names many cells after a net of a neighbouring unit. A LUT outside a carry chain or LUT RAM takes only the region of its loads and is left free when they lie in several regions. A cell without a source attribute falls back to its name, so a change of synthesis version can still move flip-flops between regions without an error.
 26. A floorplan with the register bus and Ethernet in corners below the lowest RAM row and the side regions cut above it stalled strict legalisation of the static placer on every seed tried, although every region was below 60 % fill. The cause was not found, and the bottom regions share rows instead (runs/pnr-4.md).
 27. With the capture buffer rows in their own regions, router2 was left with a few hundred overused wires at the inner edge of the register region, on the reg_file write and read decode nets (runs/pnr-4.md). reg_file now loads each held value from bus_write and a registered select per register decoded from the held SPI address, reset_ctrl has one sclk reset request flop per side, and the capture buffer one copy of its column and row selects per buffer row. Their effect at full size is in runs/pnr-5.md. The longest placed reg_clk to sclk_b path of the fourth floorplan was 7.9 to 8.6 ns against its 8 ns crossing bound, and core_clk to sclk_b 7.1 to 8.1 ns.
 28. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them, and the simulation model asserts it on every write, but nothing outside simulation checks it.
