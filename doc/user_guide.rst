@@ -120,12 +120,14 @@ A new value is reached one tap per two sclk cycles (16 ns), so moving a lane by 
 Deskew
 ~~~~~~
 
-Deskew is done once per board design and repeated only when the ADC, the board or the temperature range changes. Without a dedicated eye scan, the received frames are the measure. The remote transmitter sends test pattern frames at a high signal-to-noise ratio, test pattern enable is set, and for each lane in turn the tap is stepped over its range while the other lanes stay at their working values. After each step and a settling time of a few microseconds, CONTROL CLEAR is written, a fixed number of frames is sent, and the good frames of CORE_STATUS_1 and the test pattern counts of CORE_STATUS_3 are read. The lane's eye is the range of taps at which every frame is counted good with no test pattern error, and the tap is set to its centre. Each lane carries one bit of one ADC's samples, so a lane outside its eye shows in a raw-sample capture as errors in one bit position of that ADC's samples, which are the even samples of a capture symbol for ADC A and the odd ones for ADC B. When every lane is set, RESTART is written so that interleave alignment runs on settled lanes.
+Deskew is normally done with the eye scan below. Where the ADC cannot send its test pattern, the received frames are the measure instead. The remote transmitter sends test pattern frames at a high signal-to-noise ratio, test pattern enable is set, and for each lane in turn the tap is stepped over its range while the other lanes stay at their working values. After each step and a settling time of a few microseconds, CONTROL CLEAR is written, a fixed number of frames is sent, and the good frames of CORE_STATUS_1 and the test pattern counts of CORE_STATUS_3 are read. The lane's eye is the range of taps at which every frame is counted good with no test pattern error, and the tap is set to its centre. Each lane carries one bit of one ADC's samples, so a lane outside its eye shows in a raw-sample capture as errors in one bit position of that ADC's samples, which are the even samples of a capture symbol for ADC A and the odd ones for ADC B. When every lane is set, RESTART is written so that interleave alignment runs on settled lanes.
 
 Eye scan
 ~~~~~~~~
 
-The per-lane eye scan registers of the ADC blocks are not part of register map version 1.0. Where the register map has them, the eye scan replaces the frame-based sweep above, and its procedure is the one in the interface description.
+With the ADC sending its alternating test pattern, the firmware sweeps every lane's tap through ADC_x_SCAN and reads the lane results from ADC_x_SCAN_RESULT (Receiver interface, ADC lanes). Each write to ADC_x_SCAN carries a new TAG, and the firmware waits until ADC_x_SCAN_RESULT shows DONE with that TAG before it reads MISMATCH. With SWEEP set, the tap in ADC_x_SCAN is applied to all 16 lanes at once, so one window per tap step covers the whole ADC. A lane's eye is the run of taps with MISMATCH clear, and its tap is the centre of that run. An eye centred at 40 taps or more lies in the previous bit time, so PREVIOUS is set for that lane in ADC_x_DELAY_k together with its tap. The steps, the tap range and the rule for lanes whose eye is cut by the end of the range are given in the specification (Budgets, ADC LVDS capture).
+
+When every lane is set, SWEEP is cleared, the ADC is returned to normal output, and RESTART is written so that interleave alignment runs on settled lanes. The samples are wrong while SWEEP is set, so the scan is run before traffic is expected. A scan result read while sclk_x is in reset fails like any status read of that domain, and an sclk reset clears the result.
 
 Offset trim
 ~~~~~~~~~~~

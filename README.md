@@ -54,7 +54,7 @@ Figures below name the commit and the make target or run record that produced th
 | The same with the earlier rules | absolute threshold: 13.46 dB and 21.16 dB with a floor of 0.4 to 0.5% (runs/fer-1.md); windowed with the amplitude at the window end, model only: 13.05 dB and 14.54 dB (runs/fer-2.md) | recorded | runs/fer-1.md, runs/fer-2.md |
 | RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios | met | `make top` |
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
-| Good frame on RGMII within 10 us of its last pulse | worst 5.46 us measured in the capture scenario, during readouts; 5.92 us derived for the worst interleaving | met | `make top`, Budgets in the specification |
+| Good frame on RGMII within 10 us of its last pulse | worst 5.46 us measured in the capture scenario, during readouts; 5.93 us derived for the worst interleaving | met | `make top`, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604 |
