@@ -175,7 +175,37 @@ def crossing_region(cell):
     return None if own in ("registers", "core") else own
 
 
+def write_clock_of(cell):
+    # LUT RAM takes the side of the clock that writes it, and a write port
+    # cell that of the RAM it feeds
+    if str(cell.type) == "TRELLIS_RAMW":
+        for port in ("WDO0", "WADO0"):
+            net = cell.ports[port].net if port in cell.ports else None
+            if net is not None:
+                for user in net.users:
+                    if user.cell is not None:
+                        return write_clock_of(user.cell)
+        return None
+    for port in ("WCK", "CLK"):
+        if port in cell.ports and cell.ports[port].net is not None:
+            net = str(cell.ports[port].net.name)
+            for pattern, region in clocks:
+                if pattern.search(net):
+                    return region
+    return None
+
+
+# The ADC units' names are not trusted either: a flip-flop of the A FIFO's
+# read side was named after a net of the B FIFO and held at the B side. Their
+# cells go to a side by the sample clock that clocks or writes them, and the
+# core side of each FIFO is left free.
+adc_units = re.compile(r"^adc_[ab]\.")
+
+
 def region_of(name, cell, kind):
+    if adc_units.search(name) and kind in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+        region = write_clock_of(cell)
+        return region if region in ("side_a", "side_b") else None
     for pattern, only, region in rules:
         if pattern.search(name) and only in (None, kind):
             return region
