@@ -115,6 +115,10 @@ Round F seed 4 was placed again without routing (`make place SEED=4` at 302bf38,
 
 The placer's wire demand map of the same placement has its twelve highest 8 by 8 blocks in two places. Nine lie in the bottom band, x 40 to 95 and y 64 to 87, at 3,880 to 4,780 units each, where the capture buffer contributes 1,100 to 2,250 units to every block, the register bus (reg_file, cdc_status, cdc_config) 250 to 1,400 and eth_tx up to 800. The other three lie at the centre of the rake, x 48 to 63 and y 32 to 39, at about 4,050 units, from cells without a source attribute (mostly the combiner's tracking registers), chan_est and the combiner. The placement is therefore timing-clean by the placer's estimate, and what stops the run is routing capacity in the bottom band, where the capture buffer's row copies of the 160-bit symbol bus, its read multiplexers and the register bus meet.
 
+The FIFO read side was still held at the wrong edge by a flip-flop name: the A FIFO's underflow flop, named after a B FIFO net, sat in the B side region. flow/floorplan.py now puts the ADC units' cells on a side by the sample clock that clocks or writes them and leaves each FIFO's core side free (dd760d2). Seed 4 placed again with that floorplan (`make place SEED=4` at dd760d2) estimates core_clk 103.65 MHz, eth_clk 134.32, reg_clk 97.70, sclk_a 140.49 and sclk_b 146.28, and its latest core_clk path is now chan_est's store stage into the synchronous reset of its record registers (9.65 ns, 4 levels, 75 tiles), the path that also limits chan_est out of context. It was not routed.
+
+router2's own congestion map of round F seed 4 (placed again with `--router2-heatmap`, summarised by flow/congestion_map.py in 16 by 16 tile blocks) agrees with the demand map. At iteration 2 the most overused blocks were x 48 to 63 and x 80 to 95 at y 80 to 95 (3,915 and 3,830 units), then x 32 to 47, y 48 to 63 and x 48 to 63, y 32 to 47 in the rake (2,514 and 2,346). By iteration 15 the rake had cleared and 3,835 of the 3,967 units lay at y >= 72, 1,808 of them at x 80 to 95, y 80 to 95 (worst tiles (88,87), (89,84), (89,83)) and 1,091 at x 48 to 63, y 80 to 95, the inner ends of the Ethernet and register regions next to capture rows 5 and 8. Which nets router2 leaves there was not extracted.
+
 ## What this set decided
 
 - The fall of the core estimate was a FIFO read enable cone placed across the die, not the rake. It is fixed in the RTL and in the floorplan's assignment of LUTs, and the estimate of the current netlist is 83 to 102 MHz on four seeds, against 53 to 60 before.
