@@ -43,7 +43,7 @@ The tools are yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5, Ic
 
 ## Status
 
-Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit a29c6fa with an empty HOME in 16 minutes 33 seconds, on a machine shared with place and route runs.
+Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 9b1e7aa with an empty HOME in 28 minutes 55 seconds, on a machine shared with four place and route runs and three out-of-context runs; the commits after it change the README and run records only.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -60,7 +60,7 @@ Figures below name the commit and the make target or run record that produced th
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604 |
 | Every clock met on the full device, hold too | not met; no placement of the current netlist routes (least router2 overuse 1,425 to 1,974 wires on four seeds); placed estimates 83.18 to 102.45 MHz core_clk on four seeds at 302bf38 and 103.65 MHz on seed 4 at dd760d2, every other clock above its constraint; best routed figure core_clk 83.65 MHz, eth_clk 109.59 MHz at f21e75d | open, see known issue 1 | runs/pnr-6.md (`make place`, `make pnr` at 302bf38 and dd760d2), runs/pnr-2.md |
-| Out-of-context units at 133 MHz | rake_finger 199.2, rx_front 148.7, acq_correlator 190.7, chan_est 152.0, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz; rx_back with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2 | met, rx_back with 0.01 ns of slack on seed 2 | runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
+| Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; after this stop's changes rx_front 160.21 MHz (seed 1), chan_est 132.82 and 149.05 MHz and rx_back 123.90 and 138.60 MHz (seeds 1 and 2) | not met on seed 1 for rx_back and chan_est, see known issue 2 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
 | Planted faults, at least three caught and one of them in the constraints | 14 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; 3 rows missed and 5 equivalent, of 22 | met, with the misses in known issues | `make mutants` at d002d7d, runs/mutants-1.md |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) |
@@ -75,7 +75,7 @@ Figures below name the commit and the make target or run record that produced th
 Each item gives the figure, the cause as far as it is known, and what follows.
 
 1. Timing is not closed on the full device, because no placement of the current netlist routes. On commit f21e75d with the second floorplan, seeds 2 and 3 routed with core_clk at 83.65 and 81.23 MHz (100 MHz needed), eth_clk at 99.49 and 109.59 MHz (125) and sclk_b at 119.67 and 119.08 MHz (125), with sclk_a, reg_clk, hold and every crossing bound met (runs/pnr-2.md), and that is the best routed figure. Later netlists routed only without a floorplan (core_clk 69.09 MHz, eth_clk 83.94 MHz, e81cc69, runs/pnr-5.md). The fall of the placed core_clk estimate to 53 to 64 MHz came from the sample FIFOs' read enables, whose logic synthesis merged with the aligner's level compares and the floorplan held at the wrong edge of the die by yosys's cell names. With the FIFO level registered, LUTs placed by their loads and the other fixes of runs/pnr-6.md, the estimates of the current netlist (302bf38, 46,014 LUT) are 83.18 to 102.45 MHz for core_clk and above every other constraint on four seeds, and seed 4 meets every clock by estimate. router2 then stops at 1,425 to 1,974 overused wires on every seed, and the placer's wire demand map puts the load in the bottom band, where the capture buffer's row copies of the symbol bus and its read multiplexers meet the register bus and Ethernet, and at the centre of the rake (runs/pnr-6.md). Of the floorplan variants of that record, leaving the bottom regions free cost eth_clk 20 to 30 MHz of estimate, constraining the fingers, multipliers, sides and capture rows alone did not converge either, and moving half of the capture rows to the third RAM row did not legalise. A capture buffer organised by column, which would send each RAM group only its own 16 bits of the symbol, was not tried. The release rule (every clock met on the committed seed and one other) is not met.
-2. rx_back reaches 133 MHz out of context only just: with windowed tracking 134.23 MHz on seed 1 and 133.23 MHz on seed 2, 0.01 ns of slack (runs/ooc-rake-4.md). The late paths are rx_ctrl's search_start and chan_est's store enables, and the combiner stays below 6.8 ns. Seeds 3 and 4 were not run with windowed tracking, and before it they gave 128.98 and 122.58 MHz on the same rx_ctrl and chan_est paths (runs/ooc-rake-3.md). The out-of-context top keeps about 460 trace flip-flops that the device drops.
+2. rx_back and chan_est reach 133 MHz out of context on some seeds only. At fbe0cd7 (`flow/ooc/rx_back.sh` and `flow/ooc/chan_est.sh`, seeds 1 and 2) rx_back gives 123.90 and 138.60 MHz, its seed 1 limited by rx_ctrl's det_valid and search_start paths (8.07 and 7.27 ns), and chan_est 132.82 and 149.05 MHz, its seed 1 limited by the store stage into the synchronous reset of its record registers (7.53 ns, 6.13 ns of it routing). Before this stop rx_back gave 134.23 and 133.23 MHz on seeds 1 and 2 (runs/ooc-rake-4.md) and 128.98 and 122.58 MHz on seeds 3 and 4 before windowed tracking (runs/ooc-rake-3.md), on the same rx_ctrl paths, so the spread comes from placement, and rx_ctrl's control paths are the weak ones. The out-of-context top keeps about 460 trace flip-flops that the device drops.
 3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms. The first board shows the real figure in REACQUIRE_LOCK, the reg_clk cycles from the clock's return to the new LOCK (which include the 10 or 20 us of clock checks before the PLL reset is released), and in REACQUIRE_SEARCH, the cycles to the first search (interface description, Reacquisition time).
 4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
 5. Early-late tracking: the RTL implements the windowed rule of the specification, in which each finger's window sum is compared with a limit formed by shift and add from its amplitude 32 symbols before the window end, and matches the model bit for bit, window sums and limits included. It brings the 1% FER point at +-20 ppm from 21.16 dB with the earlier absolute threshold to 14.55 dB with no floor (runs/fer-3.md). The model test drift_steps (a listed miss) still finds a finger that moves more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36 at +-20 ppm, with every frame good, and no move at all at 0 ppm. In 50 of the 58 finger-frames above 7, a finger 1.6 to 9.3 dB below finger 0 follows the drift exactly (net 5 samples) but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit is reached before the half-sample point. In the other 8 a weak finger, whose limit sits at the floor, walks 20 to 35 samples away against the drift, and on the four channels of the test 72 of 1,246 finger-frames end more than one sample off the drift in this way. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels from 14.24 to 14.17 dB (4,000 frames per point), below the 0.1 dB that was set beforehand as a cost, and refusing every move against the drift moves the point of the whole set from 14.64 to 14.63 dB, so the rule is kept (runs/drift-steps-1.md). The test's bound of one move per sample of drift and one more is therefore not a property of the rule of the specification, and the test stays as it is. The clock offset itself costs the three channels 2.35 dB (1% at 11.89 dB without offset), and the cause of the other 2.28 dB was not analysed. Whole-sample taps against a template fixed at the estimate leave a finger up to half a sample off between crossings, which is one likely part. Points between 16 and 23 dB and offsets between 0 and 20 ppm were not run with this rule, and one float receiver miss at 27 dB (ch01, -20 ppm, a detection away from the preamble timing, the same with every rule) was not investigated further. The window position is read from the low bits of the symbol count, so the window length must stay a power of two.

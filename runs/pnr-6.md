@@ -94,10 +94,10 @@ Rounds C, D and F went on into router2 with the committed recipe (`make pnr`, PN
 | C | 2 | 1,330 at 45 | 1,587 at 66 | stopped to free a core |
 | C | 3 | 1,241 at 20 | 1,889 at 46 | stopped to free a core |
 | D | 2, 4 | 10,022 and 9,558 at 6 | | stopped, superseded by round F |
-| F | 1 | 1,813 at 19 | 2,321 at 29 | |
-| F | 2 | 1,608 at 17 | 1,888 at 32 | |
-| F | 3 | 1,425 at 23 | 1,563 at 33 | |
-| F | 4 | 1,974 at 15 | 2,296 at 26 | |
+| F | 1 | 1,813 at 19 | 3,045 at 42 | stopped by the 120-minute limit |
+| F | 2 | 1,608 at 17 | 2,313 at 50 | stopped by the 120-minute limit |
+| F | 3 | 1,425 at 23 | 2,072 at 48 | stopped by the 120-minute limit |
+| F | 4 | 1,974 at 15 | 2,696 at 38 | stopped by the 120-minute limit |
 | F, minimal | 2 | 1,040 at 19 | 3,996 at 58 | stopped while rising |
 | F, minimal | 4 | 934 at 18 | 2,979 at 63 | stopped while rising |
 
@@ -129,5 +129,5 @@ router2's own congestion map of round F seed 4 (placed again with `--router2-hea
 ## Not checked
 
 - No routed timing, hold, crossing or placement figure of the current netlist exists.
-- Runs of round C were stopped to free cores for round F, and the round F runs were still running at their last reading. A late convergence, as run A of the fifth record showed after 222 iterations, is not excluded for the runs that were stopped.
+- Runs of round C were stopped to free cores for round F, and every round F run reached the 120-minute limit with its overuse rising. A late convergence, as run A of the fifth record showed after 222 iterations, is not excluded for the runs that were stopped early, but none of the round F runs was near it.
 - The round F placement-only figures are from seed 4 alone. The demand map is the placer's estimate, not router2's congestion map, so which nets router2 leaves overused was not confirmed.
