@@ -113,4 +113,4 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 37. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core that it requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few of its own cycles before the request is set again. lock_loss forces LOCK low at the start of RELEASE_SCLK and RELEASE_CORE, and the testbenches let through a release that began less than 100 ns before LOCK fell.
 38. No test reads the receiver state (CORE_STATUS_0 bits 2:0). Planted faults 13 and 19 in rx_ctrl change only the state and pass every rx_back case, and the top-level testbench reads only bits 3 and 10 of CORE_STATUS_0. Both stay in the planted-fault table as missed.
 39. No frame_ring or ring_protocol case commits five frames between a handshake clear and the first pop. Planted fault 16, which clears the eth side's Gray descriptor read pointer to all ones, therefore passes them, although the core then takes the descriptor FIFO as full with five entries until that pop. It stays in the planted-fault table as missed.
-40. `make test` now runs 17 planted-fault rows and one planted runner check, 7 at a time, where it ran 5 rows one after another. Their cost on the continuous integration machine has not been measured. On one shared core, one at a time, they took 1,991 s, 13 to 201 s each, most of it the Verilator build of each testbench (runs/mutants-1.md).
+40. `make test` now runs 17 planted-fault rows and one planted runner check, 7 at a time, where it ran 5 rows one after another. Their cost on the continuous integration machine has not been measured. On one shared core, one at a time, they took 1,991 s, 13 to 201 s each, most of it the Verilator build of each testbench (runs/mutants-1.md). With them, `bash .ci/run` took 22 minutes 17 seconds on a clean clone of fbe0cd7 and 28 minutes 55 seconds on one of 9b1e7aa, both on a machine shared with place and route runs, against the aim of 20 minutes.
