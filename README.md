@@ -92,11 +92,11 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 16. The DELAYF simulation model used an intra-assignment delay, which Verilator runs as a blocking wait, so it lost every change that came within the delay of the previous one (beyond 80 taps on clean data, and from about 32 taps on the lanes of the lane_deskew scenario, whose changes come at random times). It now queues each change with its due time. A small Verilator test with 0.8 ns pulses at 78 taps lost 20 of 64 bits with the old model and none with the queue. adc_capture.delay still checks lane data below 80 taps only and the end of the range (127) as a tap value, and lane_deskew sweeps taps 0 to 76, so the model beyond 80 taps has not been run on lane data.
 17. Verilator gives the lines inside functions no coverage hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as never covered, and the automatic offset clamp cannot be reached, because the mean of 8-bit samples never leaves [-128, 127].
 18. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 4. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
-19. The reset trees, the registered ring port of the deframer, the input stage of chan_est and the capture write tree were measured out of context only (runs/ooc-core-1.md). At full size they were routed only without a floorplan (run A of runs/pnr-5.md), where the finger paths dominate, so their effect on the core paths of known issue 1 is not known.
+19. The reset trees, the registered ring port of the deframer, the input stage of chan_est and the capture write tree were measured out of context (runs/ooc-core-1.md) and at full size only as placements (runs/pnr-6.md), where the correlator reset leaf was among the latest core_clk paths until each bank took its own leaf. No placement of them routed (known issue 1).
 20. rx_back takes one core reset leaf for about 4,000 reset flip-flops spread over the rake, and the placed estimate of that leaf to the farthest finger flip-flops is about 8.4 ns (runs/pnr-6.md). A leaf per finger needs a reset port per finger in rx_back and one stage fewer above it. Each correlator bank now has its own leaf on its own side.
 21. chan_est now loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. Any further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 30.
 22. The capture drain count (4 cycles after the last write) cannot be told from 3 by the capture tests, because the readout starts microseconds after the freeze.
-23. Synthesis builds chan_est's window split decode as 5 LUT levels with a synchronous set on the age flops, the worst path of chan_est out of context (152.04 MHz).
+23. Synthesis builds chan_est's window split decode as 5 LUT levels with a synchronous set on the age flops, which was the worst path of chan_est out of context at 152.04 MHz (runs/ooc-core-1.md). At fbe0cd7 the worst path on seed 1 is the store stage into the synchronous reset of the pick and amplitude registers (known issue 2), which is also the latest core_clk path of the last full-size placement (runs/pnr-6.md).
 24. Synthesis merges identical registers of different instances, and `(* keep *)` on a variable declaration does not prevent it with read_slang, only on the always_ff block. A copy meant to sit beside its own logic (a finger's history, a per-finger decision or bank select) must therefore be written in a kept block, and the eight finger histories cost about 4,700 flip-flops.
 25. The floorplan assigns flip-flops, carry chains and LUT RAM by instance path or by the source file that yosys records, because yosys names many cells after a net of a neighbouring unit. A LUT outside a carry chain or LUT RAM takes only the region of its loads and is left free when they lie in several regions. A cell without a source attribute falls back to its name, so a change of synthesis version can still move flip-flops between regions without an error.
 26. A floorplan with the register bus and Ethernet in corners below the lowest RAM row and the side regions cut above it stalled strict legalisation of the static placer on every seed tried, although every region was below 60 % fill. The cause was not found, and the bottom regions share rows instead (runs/pnr-4.md).
