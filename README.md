@@ -43,7 +43,7 @@ The tools are yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5, Ic
 
 ## Status
 
-Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 9b1e7aa with an empty HOME in 28 minutes 55 seconds, on a machine shared with four place and route runs and three out-of-context runs; the commits after it change the README and run records only.
+Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 7a7c4e2 with an empty HOME in 26 minutes 8 seconds on an otherwise idle machine, and on one of 9b1e7aa in 28 minutes 55 seconds on a machine shared with place and route runs; later commits change the README only.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
