@@ -81,22 +81,22 @@ third = (right - left) // 3
 regions["ethernet"] = (right - third, ram_rows[-1] - 6, right, bottom)
 regions["registers"] = (left, ram_rows[-1] - 6, (left + right) // 2, bottom)
 
-# capture rows
-# Each buffer row keeps its ten block RAMs side by side, rows 0 to 4 on the
-# upper RAM row and 5 to 8 on the lower one, with the rows of each write group
-# together, so that the row write enables, column selects and column
-# multiplexers stay local. The RAM sites left over on the lower row hold the
-# frame ring and the alignment profiles. Each row may take one site more on
-# either side, because the analytic placer did not finish spreading ten RAMs
-# over exactly ten sites on seed 1.
+# capture columns
+# Each buffer column keeps its nine block RAMs side by side, columns 0 to 4 on
+# the upper RAM row and 5 to 9 on the lower one, so that each 16 bits of the
+# symbol and the column's read multiplexer stay in one place. The seven RAM
+# sites left near the middle of the lower row hold the frame ring and the
+# alignment profiles. Each column may take one site more on either side,
+# because the analytic placer did not finish spreading ten RAMs over exactly
+# ten sites on seed 1 of the row layout.
 ram_columns = sorted(x for x in block_ram_columns[ram_rows[-1]])
-capture_rows = {0: (-2, 0), 1: (-2, 10), 2: (-2, 20), 3: (-2, 32), 4: (-2, 42),
-                5: (-1, 42), 6: (-1, 0), 7: (-1, 10), 8: (-1, 20)}
-for row, (ram_row, first) in capture_rows.items():
+capture_columns = {0: (-2, 0), 1: (-2, 9), 2: (-2, 18), 3: (-2, 27), 4: (-2, 36),
+                   5: (-1, 0), 6: (-1, 9), 7: (-1, 18), 8: (-1, 34), 9: (-1, 43)}
+for column, (ram_row, first) in capture_columns.items():
     x0 = ram_columns[max(first - 1, 0)]
-    x1 = ram_columns[min(first + 10, len(ram_columns) - 1)]
-    regions["capture_row%d" % row] = (x0, ram_rows[ram_row], x1, ram_rows[ram_row])
-ram_only = {"capture_row%d" % row for row in capture_rows}
+    x1 = ram_columns[min(first + 9, len(ram_columns) - 1)]
+    regions["capture_column%d" % column] = (x0, ram_rows[ram_row], x1, ram_rows[ram_row])
+ram_only = {"capture_column%d" % column for column in capture_columns}
 
 # unit of each cell, first match wins
 # Both ends of the reg_clk to sclk crossings sit on the sample clock's side,
@@ -111,7 +111,7 @@ rules = [(r"^registers\.sclk_a_(config|status)_crossing\.", None, "side_a"),
          (r"^resets\.eth_reset_sync\.", None, "ethernet"),
          (r"^resets\.reg_reset_sync\.", None, "registers"),
          (r"^resets\.core_reset_sync\.", None, "back")]
-rules += [(r"^capture\.g_row\[%d\]\." % row, "DP16KD", "capture_row%d" % row) for row in range(9)]
+rules += [(r"^capture\.g_column\[%d\]\." % column, "DP16KD", "capture_column%d" % column) for column in range(10)]
 rules += [(r"^core\.u_back\.g_finger\[%d\]\." % finger, None, "finger%d" % finger) for finger in range(8)]
 rules += [
     (r"^core\.u_back\.(u_est|u_combiner)\.", "MULT18X18D", "back_multipliers"),
@@ -354,6 +354,6 @@ if crowded:
 for region in ["finger%d" % finger for finger in range(8)] + ["back_multipliers"]:
     if counts[region].get("MULT18X18D", 0) != 12:
         fail("%s has %d multipliers, expected 12" % (region, counts[region].get("MULT18X18D", 0)))
-for row in range(9):
-    if counts["capture_row%d" % row].get("DP16KD", 0) != 10:
-        fail("capture_row%d has %d block RAMs, expected 10" % (row, counts["capture_row%d" % row].get("DP16KD", 0)))
+for column in range(10):
+    if counts["capture_column%d" % column].get("DP16KD", 0) != 9:
+        fail("capture_column%d has %d block RAMs, expected 9" % (column, counts["capture_column%d" % column].get("DP16KD", 0)))

@@ -33,7 +33,6 @@ module capture_buffer
 
   localparam int ROWS    = 9;
   localparam int COLUMNS = 10;
-  localparam int GROUPS  = 3;
   localparam int DEPTH   = ROWS * 1024;
 
   // the last write still needs three tree stages and the EBR edge
@@ -286,71 +285,61 @@ module capture_buffer
       trigger_error <= trigger_start && !armed;
     end
 
-  // write distribution, level one per group of three rows
-  // The tree fans out over the EBR rows of the whole die, so every level is
-  // a plain register with no enable decode in front of it. The data copies
-  // load every cycle and carry keep, because identical copies would
-  // otherwise be merged back into one.
-  logic [GROUPS-1:0]                  group_write;
-  logic [GROUPS-1:0][2:0]             group_select;
-  logic [GROUPS-1:0][9:0]             group_word;
-  logic [GROUPS-1:0][SYMBOL_BITS-1:0] group_data;
+  // write distribution, level one
+  // The symbol is split by column at the first level, so each 16-bit column
+  // travels only to its own nine block RAMs, which are placed side by side.
+  // Every level is a plain register with no enable decode in front of it, and
+  // the copies carry keep, because identical copies would otherwise be merged.
+  logic [ROWS-1:0]        trunk_write;
+  logic [9:0]             trunk_word;
+  logic [SYMBOL_BITS-1:0] trunk_data;
 
-  logic [1:0] write_group;
+  always_ff @(posedge core_clk or posedge core_rst)
+    if (core_rst)
+      trunk_write <= '0;
+    else
+      for (int r = 0; r < ROWS; r++)
+        trunk_write[r] <= write && write_row == 4'(r);
 
-  assign write_group = (write_row < 4'd3) ? 2'd0 : (write_row < 4'd6) ? 2'd1 : 2'd2;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    always_ff @(posedge core_clk or posedge core_rst)
-      if (core_rst) begin
-        group_write[g]  <= 1'b0;
-        group_select[g] <= '0;
-      end else begin
-        group_write[g] <= write && write_group == 2'(g);
-        for (int k = 0; k < 3; k++)
-          group_select[g][k] <= write_row == 4'(3 * g + k);
-      end
-
-    (* keep *)
-    always_ff @(posedge core_clk) begin
-      group_word[g] <= write_word;
-      group_data[g] <= sym;
-    end
+  always_ff @(posedge core_clk) begin
+    trunk_word <= write_word;
+    trunk_data <= sym;
   end
 
-  // level two, one register set per row
-  logic [ROWS-1:0]                  row_write;
-  logic [ROWS-1:0][9:0]             row_word;
-  logic [ROWS-1:0][SYMBOL_BITS-1:0] row_data;
+  // level two, one register set per column
+  logic [COLUMNS-1:0][ROWS-1:0] column_write;
+  logic [COLUMNS-1:0][9:0]      column_word;
+  logic [COLUMNS-1:0][15:0]     column_data;
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_row_write
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_write
+    (* keep *)
     always_ff @(posedge core_clk or posedge core_rst)
-      if (core_rst) row_write[r] <= 1'b0;
-      else          row_write[r] <= group_write[r / 3] && group_select[r / 3][r % 3];
+      if (core_rst) column_write[c] <= '0;
+      else          column_write[c] <= trunk_write;
 
     (* keep *)
     always_ff @(posedge core_clk) begin
-      row_word[r] <= group_word[r / 3];
-      row_data[r] <= group_data[r / 3];
+      column_word[c] <= trunk_word;
+      column_data[c] <= trunk_data[16*c +: 16];
     end
   end
 
   // level three, one register set per block next to its DP16KD
-  logic [ROWS-1:0][COLUMNS-1:0]       block_write;
-  logic [ROWS-1:0][COLUMNS-1:0][9:0]  block_word;
-  logic [ROWS-1:0][COLUMNS-1:0][15:0] block_data;
+  logic [COLUMNS-1:0][ROWS-1:0]       block_write;
+  logic [COLUMNS-1:0][ROWS-1:0][9:0]  block_word;
+  logic [COLUMNS-1:0][ROWS-1:0][15:0] block_data;
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_block_row
-    for (genvar c = 0; c < COLUMNS; c++) begin : g_block
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_block_column
+    for (genvar r = 0; r < ROWS; r++) begin : g_block
       (* keep *)
       always_ff @(posedge core_clk or posedge core_rst)
-        if (core_rst) block_write[r][c] <= 1'b0;
-        else          block_write[r][c] <= row_write[r];
+        if (core_rst) block_write[c][r] <= 1'b0;
+        else          block_write[c][r] <= column_write[c][r];
 
       (* keep *)
       always_ff @(posedge core_clk) begin
-        block_word[r][c] <= row_word[r];
-        block_data[r][c] <= row_data[r][16*c +: 16];
+        block_word[c][r] <= column_word[c];
+        block_data[c][r] <= column_data[c];
       end
     end
   end
@@ -480,74 +469,75 @@ module capture_buffer
       read_half     <= rd_sample[0];
     end
 
-  // stage two: row addresses, and the selects that follow the data
-  // Every buffer row has its own copy of the column select and of its row
-  // select, so that no select net fans out to all nine row regions. The
-  // copies carry keep, because synthesis would merge them back into one.
-  logic [ROWS-1:0][10:0]     row_address;
-  logic [ROWS-1:0][3:0]      row_selected;
-  logic [ROWS-1:0][3:0][3:0] select_column;
+  // stage two: one read address per column, and the selects that follow the data
+  // Every column has its own copy of the address, of its column select and of
+  // the row select, so that no read net fans out to all ten column regions.
+  // The copies carry keep, because synthesis would merge them back into one.
+  logic [COLUMNS-1:0][10:0]     column_address;
+  logic [COLUMNS-1:0][3:0]      column_selected;
+  logic [COLUMNS-1:0][3:0][3:0] select_row;
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_row_read
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_read
+    (* keep *)
     always_ff @(posedge eth_clk)
-      if (read_enable && read_position[13:10] == 4'(r))
-        row_address[r] <= {read_position[9:0], read_half};
+      if (read_enable)
+        column_address[c] <= {read_position[9:0], read_half};
 
     (* keep *)
     always_ff @(posedge eth_clk) begin
-      row_selected[r][0]  <= read_position[13:10] == 4'(r);
-      select_column[r][0] <= read_column;
+      column_selected[c][0] <= read_column == 4'(c);
+      select_row[c][0]      <= read_position[13:10];
       for (int i = 1; i < 4; i++) begin
-        row_selected[r][i]  <= row_selected[r][i-1];
-        select_column[r][i] <= select_column[r][i-1];
+        column_selected[c][i] <= column_selected[c][i-1];
+        select_row[c][i]      <= select_row[c][i-1];
       end
     end
   end
 
-  // memory array, one DP16KD per row and column, written 16 bits wide and read 8 bits wide
-  logic [ROWS-1:0][COLUMNS-1:0][7:0] ram_data;
+  // memory array, one DP16KD per column and row, written 16 bits wide and read 8 bits wide
+  logic [COLUMNS-1:0][ROWS-1:0][7:0] ram_data;
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_row
-    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
       logic [7:0] memory [2048];
       logic [7:0] read_latch;
       logic [7:0] read_near;
 
       always_ff @(posedge core_clk)
-        if (block_write[r][c]) begin
-          memory[{block_word[r][c], 1'b0}] <= block_data[r][c][7:0];
-          memory[{block_word[r][c], 1'b1}] <= block_data[r][c][15:8];
+        if (block_write[c][r]) begin
+          memory[{block_word[c][r], 1'b0}] <= block_data[c][r][7:0];
+          memory[{block_word[c][r], 1'b1}] <= block_data[c][r][15:8];
         end
 
       // The EBR output register cannot be inferred, so two fabric stages
       // follow it and the first can be placed next to the block.
       always_ff @(posedge eth_clk) begin
-        read_latch     <= memory[row_address[r]];
+        read_latch     <= memory[column_address[c]];
         read_near      <= read_latch;
-        ram_data[r][c] <= read_near;
+        ram_data[c][r] <= read_near;
       end
     end
   end
 
-  // column select per row, then the selected row
-  // Each row passes its byte only when selected and 0 otherwise, so the row
-  // select is an OR of the nine rows instead of a multiplexer decode.
-  logic [ROWS-1:0][7:0] column_data;
-  logic [7:0]           row_data_any;
+  // row select per column, then the selected column
+  // Each column passes its byte only when selected and 0 otherwise, so the
+  // column select is an OR of the ten columns instead of a multiplexer decode.
+  logic [COLUMNS-1:0][7:0] row_byte;
+  logic [7:0]              column_byte_any;
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_column_select
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_row_select
     always_ff @(posedge eth_clk)
-      column_data[r] <= row_selected[r][3] ? ram_data[r][select_column[r][3]] : 8'd0;
+      row_byte[c] <= column_selected[c][3] ? ram_data[c][select_row[c][3]] : 8'd0;
   end
 
   always_comb begin
-    row_data_any = '0;
-    for (int r = 0; r < ROWS; r++)
-      row_data_any |= column_data[r];
+    column_byte_any = '0;
+    for (int c = 0; c < COLUMNS; c++)
+      column_byte_any |= row_byte[c];
   end
 
   always_ff @(posedge eth_clk)
-    rd_data <= row_data_any;
+    rd_data <= column_byte_any;
 
 `ifndef SYNTHESIS
   /* verilator lint_off PROCASSINIT */
