@@ -15,7 +15,7 @@ DEVICE   := --85k --package CABGA554 --speed 8
 SEED     ?= 2
 SEEDS    := 1 2 3 4
 
-.PHONY: test docs fourstate netlist lint model-test unit top synth pack pins pin-table planted receive mutants full pnr seeds place places bitstream model fer rates rates-set release tools
+.PHONY: test docs fourstate netlist lint model-test unit top synth pack pins pin-table planted receive mutants full pnr seeds place places bitstream model fer rates rates-set release release-seeds release-checks tools
 
 # continuous integration
 test: tools docs
@@ -177,4 +177,23 @@ rates:
 rates-set:
 	$(MAKE) -C tests BUILD=$(OUT)/tb rates-set
 
-release: test netlist model rates rates-set seeds bitstream
+# Synthesis runs once first, because test and seeds both need its netlist.
+# The four seeds then place and route beside the simulation checks, which
+# run one after another since rates and rates-set share their testbench.
+RELEASE_RATES_JOBS ?= 4
+
+release:
+	$(MAKE) synth
+	$(MAKE) -j2 release-seeds release-checks
+	$(MAKE) bitstream
+
+release-seeds:
+	$(MAKE) seeds
+
+release-checks:
+	$(MAKE) test
+	$(MAKE) netlist
+	$(MAKE) model
+	$(MAKE) -C tests BUILD=$(OUT)/tb coverage
+	$(MAKE) rates RATES_JOBS=$(RELEASE_RATES_JOBS)
+	$(MAKE) rates-set RATES_JOBS=$(RELEASE_RATES_JOBS)

@@ -84,19 +84,27 @@ regions["registers"] = (left, ram_rows[-1] - 6, (left + right) // 2, bottom)
 # capture columns
 # Each buffer column keeps its nine block RAMs side by side, columns 0 to 4 on
 # the upper RAM row and 5 to 9 on the lower one, so that each 16 bits of the
-# symbol and the column's read multiplexer stay in one place. The seven RAM
-# sites left near the middle of the lower row hold the frame ring and the
-# alignment profiles. Each column may take one site more on either side,
+# symbol and the column's read multiplexer stay in one place. The frame ring
+# takes four of the seven RAM sites left on the lower row, below the inner end
+# of the Ethernet region, because its eth side runs from eth_tx; the
+# alignment profiles stay free. Each column may take one site more on either side,
 # because the analytic placer did not finish spreading ten RAMs over exactly
 # ten sites on seed 1 of the row layout.
 ram_columns = sorted(x for x in block_ram_columns[ram_rows[-1]])
 capture_columns = {0: (-2, 0), 1: (-2, 9), 2: (-2, 18), 3: (-2, 27), 4: (-2, 36),
-                   5: (-1, 0), 6: (-1, 9), 7: (-1, 18), 8: (-1, 34), 9: (-1, 43)}
+                   5: (-1, 0), 6: (-1, 9), 7: (-1, 18), 8: (-1, 27), 9: (-1, 43)}
 for column, (ram_row, first) in capture_columns.items():
     x0 = ram_columns[max(first - 1, 0)]
     x1 = ram_columns[min(first + 9, len(ram_columns) - 1)]
     regions["capture_column%d" % column] = (x0, ram_rows[ram_row], x1, ram_rows[ram_row])
-ram_only = {"capture_column%d" % column for column in capture_columns}
+regions["ring_memory"] = (ram_columns[36], ram_rows[-1], ram_columns[42], ram_rows[-1])
+ram_only = {"capture_column%d" % column for column in capture_columns} | {"ring_memory"}
+
+# The rake's reset leaf drives about 4,000 flip-flops over the whole rake, so
+# it sits at the rake's centre. Left free, the placer put it at one corner,
+# 130 tiles from the farthest combiner flip-flops.
+centre_x, centre_y = (rake_left + rake_right) // 2, rake_bottom // 2
+regions["back_reset"] = (centre_x - 4, centre_y - 4, centre_x + 4, centre_y + 4)
 
 # unit of each cell, first match wins
 # Both ends of the reg_clk to sclk crossings sit on the sample clock's side,
@@ -110,7 +118,9 @@ rules = [(r"^registers\.sclk_a_(config|status)_crossing\.", None, "side_a"),
          (r"^resets\.sclk_b_reset_sync\.", None, "side_b"),
          (r"^resets\.eth_reset_sync\.", None, "ethernet"),
          (r"^resets\.reg_reset_sync\.", None, "registers"),
-         (r"^resets\.core_reset_sync\.", None, "back")]
+         (r"^resets\.core_reset_sync\.", None, "back"),
+         (r"^core_back_reset\.", None, "back_reset"),
+         (r"^ring\.", "DP16KD", "ring_memory")]
 rules += [(r"^capture\.g_column\[%d\]\." % column, "DP16KD", "capture_column%d" % column) for column in range(10)]
 rules += [(r"^core\.u_back\.g_finger\[%d\]\." % finger, None, "finger%d" % finger) for finger in range(8)]
 rules += [
@@ -354,6 +364,8 @@ if crowded:
 for region in ["finger%d" % finger for finger in range(8)] + ["back_multipliers"]:
     if counts[region].get("MULT18X18D", 0) != 12:
         fail("%s has %d multipliers, expected 12" % (region, counts[region].get("MULT18X18D", 0)))
+if counts["ring_memory"].get("DP16KD", 0) != 4:
+    fail("ring_memory has %d block RAMs, expected 4" % counts["ring_memory"].get("DP16KD", 0))
 for column in range(10):
     if counts["capture_column%d" % column].get("DP16KD", 0) != 9:
         fail("capture_column%d has %d block RAMs, expected 9" % (column, counts["capture_column%d" % column].get("DP16KD", 0)))
