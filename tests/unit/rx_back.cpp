@@ -2,6 +2,7 @@
 
 #include <cstdio>
 #include <deque>
+#include <map>
 #include <string>
 
 namespace {
@@ -46,6 +47,18 @@ long compared = 0;
 long windows = 0;
 int lag_low = -1;
 int lag_high = -1;
+
+// receiver state changes: the model's by symbol, the RTL's by bus symbol count
+struct Change {
+    int64_t at;
+    int from;
+    int to;
+};
+std::vector<Change> model_changes;
+std::vector<Change> rtl_changes;
+std::string state_problem;
+int model_state = uwb::kAlign;
+int rtl_state = uwb::kAlign;
 
 std::vector<std::string> failures;
 int mismatches = 0;
@@ -112,6 +125,10 @@ extern "C" void tb_back_symbol(svBitVecVal *symbol, int *c31, int *det_valid, in
     uwb::DeframerEvent event = deframer.push(f.n, out.dec_valid, out.dec_bit, out.dec_start, out.dec_abort);
     back->feedback(event.sfd, event.end);
     search_start = out.search_start;
+    if (out.state != model_state) {
+        model_changes.push_back({f.n, model_state, out.state});
+        model_state = out.state;
+    }
     if (out.search_start)
         model_search_starts.push_back(f.n);
     if (event.frame_valid && event.frame.status == uwb::kFrameGood)
@@ -265,6 +282,56 @@ extern "C" int tb_back_search_latency()
             return -1000;
     return latency;
 }
+
+extern "C" void tb_back_state(int symbol, int state)
+{
+    rtl_changes.push_back({symbol, rtl_state, state});
+    rtl_state = state;
+}
+
+// Every state change of the RTL must be the model's next one, and each kind of
+// change (from, to) must come at one fixed delay after the model's symbol.
+extern "C" int tb_back_state_check()
+{
+    char text[200];
+    std::map<int, int64_t> delay;
+    size_t count = std::max(model_changes.size(), rtl_changes.size());
+    for (size_t i = 0; i < count; i++) {
+        if (i >= model_changes.size() || i >= rtl_changes.size()) {
+            const Change &c = i < model_changes.size() ? model_changes[i] : rtl_changes[i];
+            snprintf(text, sizeof text, "state change %zu, %s to %s at symbol %lld, made by the %s only", i,
+                     uwb::state_name(c.from), uwb::state_name(c.to), (long long)c.at,
+                     i < model_changes.size() ? "model" : "RTL");
+            state_problem = text;
+            return -1;
+        }
+        const Change &want = model_changes[i];
+        const Change &got = rtl_changes[i];
+        if (want.from != got.from || want.to != got.to) {
+            snprintf(text, sizeof text, "state change %zu: RTL %s to %s at bus symbol %lld, model %s to %s at symbol %lld",
+                     i, uwb::state_name(got.from), uwb::state_name(got.to), (long long)got.at,
+                     uwb::state_name(want.from), uwb::state_name(want.to), (long long)want.at);
+            state_problem = text;
+            return -1;
+        }
+        int kind = 8 * want.from + want.to;
+        if (!delay.count(kind))
+            delay[kind] = got.at - want.at;
+        else if (got.at - want.at != delay[kind]) {
+            snprintf(text, sizeof text, "state change %zu, %s to %s, %lld bus symbols after the model's symbol, earlier ones %lld",
+                     i, uwb::state_name(want.from), uwb::state_name(want.to), (long long)(got.at - want.at),
+                     (long long)delay[kind]);
+            state_problem = text;
+            return -1;
+        }
+    }
+    for (const auto &[kind, symbols] : delay)
+        printf("state change %s to %s: %lld bus symbols after the model's\n", uwb::state_name(kind / 8),
+               uwb::state_name(kind % 8), (long long)symbols);
+    return int(count);
+}
+
+extern "C" const char *tb_back_state_problem() { return state_problem.c_str(); }
 
 extern "C" int tb_back_search_starts(int rtl) { return int(rtl ? rtl_search_starts.size() : model_search_starts.size()); }
 

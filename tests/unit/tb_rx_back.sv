@@ -21,6 +21,9 @@ module tb_rx_back;
   import "DPI-C" function int tb_back_most_returns();
   import "DPI-C" function int tb_back_search_latency();
   import "DPI-C" function int tb_back_search_starts(input int rtl);
+  import "DPI-C" function void tb_back_state(input int symbol, input int state);
+  import "DPI-C" function int tb_back_state_check();
+  import "DPI-C" function string tb_back_state_problem();
   import "DPI-C" function int tb_back_failures();
 
   logic clk = 1'b0;
@@ -110,7 +113,17 @@ module tb_rx_back;
     end
   end
 
+  // receiver state, stamped with the number of symbols put on the bus
+  logic [2:0] state_seen = ST_ALIGN;
+
+  always @(posedge clk)
+    if (!rst && state != state_seen) begin
+      tb_back_state(fed, int'(state));
+      state_seen <= state;
+    end
+
   int mismatches;
+  int state_changes;
   int latency;
 
   initial begin
@@ -154,11 +167,16 @@ module tb_rx_back;
     if (most_returns >= 0 && tb_back_most_returns() > most_returns)
       error($sformatf("a finger went back to a tap it had left %0d times", tb_back_most_returns()));
 
+    state_changes = tb_back_state_check();
+    if (state_changes < 0) error(tb_back_state_problem());
+    else if (state_changes < 16)
+      error($sformatf("%0d receiver state changes, at least 16 needed for three frames", state_changes));
+
     mismatches = tb_back_failures();
     if (mismatches != 0) error($sformatf("%0d trace mismatches", mismatches));
     if (errors == 0)
-      $display("PASS %s: %0d symbols, %0d window ends, %0d tap moves with lag %0d to %0d, at most %0d returns per finger, search_start %0d symbols after the model's",
-               name, tb_back_compared(), tb_back_windows(), tb_back_moves(), tb_back_lag_low(), tb_back_lag_high(),
+      $display("PASS %s: %0d symbols, %0d state changes, %0d window ends, %0d tap moves with lag %0d to %0d, at most %0d returns per finger, search_start %0d symbols after the model's",
+               name, tb_back_compared(), state_changes, tb_back_windows(), tb_back_moves(), tb_back_lag_low(), tb_back_lag_high(),
                tb_back_most_returns(), latency);
     else $display("FAIL %s: %0d errors, first: %s", name, errors, first_error);
     if (errors != 0) $fatal(1);
