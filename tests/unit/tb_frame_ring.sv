@@ -202,6 +202,46 @@ module tb_frame_ring;
   bit accepted;
   bit committed_ok;
 
+  // after a handshake clear of either side, fill the descriptor fifo before the first pop
+  task automatic fill_after_clear(input string side);
+    int first;
+    int popped;
+    reader_enable = 1'b0;
+    accepted = 1'b0;
+    if (side == "core") begin
+      core_rst = 1'b1;
+      repeat (3) @(negedge core_clk);
+      core_rst = 1'b0;
+    end else begin
+      eth_rst = 1'b1;
+      repeat (3) @(negedge eth_clk);
+      eth_rst = 1'b0;
+    end
+    wait_ready();
+
+    // a start is refused until the core side has finished its handshake; the probe frame is rewound
+    for (int i = 0; i < 200 && !accepted; i++) write_frame(0, 1, 1'b0, accepted, committed_ok);
+    if (!accepted) error($sformatf("no start accepted 200 frames after a reset of %s", side));
+
+    first = next_sequence;
+    for (int f = 0; f < DESC_DEPTH; f++) begin
+      write_frame(next_sequence++, 20 + 7 * f, 1'b1, accepted, committed_ok);
+      if (!accepted || !committed_ok)
+        error($sformatf("commit %0d of %0d after a reset of %s refused before the first pop", f + 1, DESC_DEPTH, side));
+    end
+    write_frame(next_sequence++, 8, 1'b1, accepted, committed_ok);
+    if (committed_ok) error($sformatf("commit accepted with the descriptor fifo full after a reset of %s", side));
+
+    popped = delivered_order.size();
+    reader_enable = 1'b1;
+    wait_drained(100000);
+    if (delivered_order.size() - popped != DESC_DEPTH)
+      error($sformatf("%0d of %0d frames popped after a reset of %s", delivered_order.size() - popped, DESC_DEPTH, side));
+    for (int i = popped; i < delivered_order.size(); i++)
+      if (delivered_order[i] != first + i - popped)
+        error($sformatf("frame %0d popped in place %0d after a reset of %s", delivered_order[i], i - popped + 1, side));
+  endtask
+
   task automatic traffic(input int frames, input int max_length, input int bad_percent);
     for (int f = 0; f < frames; f++) begin
       int length = 1 + ($urandom % max_length);
@@ -290,6 +330,9 @@ module tb_frame_ring;
     wait_ready();
     traffic(20, 300, 10);
     wait_drained(100000);
+
+    fill_after_clear("eth");
+    fill_after_clear("core");
 
     // every committed frame delivered once, in order, unless a reset excused it
     foreach (committed[i]) begin
