@@ -2,7 +2,7 @@ BUILD ?= ../build/tb
 OUT := $(abspath $(BUILD))
 
 UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi eth_tx ecp5_iddr ecp5_pll \
-              tap_store rx_front.offset rx_front.zero_payload rx_front.silent rx_back.drift rx_back.bias rx_back.bias_low \
+              tap_store rx_front.offset rx_front.zero_payload rx_front.silent rx_back.drift rx_back.bias rx_back.bias_low rx_back.header_error \
               ring_protocol.commit_pop ring_protocol.ack_lost ring_protocol.double_reset ring_protocol.reset_values \
               ring_protocol.slow_eth ring_protocol.random_1 ring_protocol.random_2 ring_protocol.random_3 \
               ring_protocol.random_4 ring_protocol.random_5 ring_protocol.random_6 tap_store_swap.persist \

@@ -72,7 +72,7 @@ void fail(const std::string &text)
 } // namespace
 
 extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, int b_offset, int seed, int length,
-                            int threshold, int plant)
+                            int threshold, int plant, int header_error)
 {
     stimulus.ppm = ppm;
     stimulus.b_offset = b_offset;
@@ -82,6 +82,7 @@ extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, i
         uwb::StreamFrame frame;
         frame.payload = uwb::random_payload(payloads, bytes);
         frame.gap_chips = 300;
+        frame.faults.header_crc = header_error != 0 && bytes == 200;
         stimulus.frames.push_back(frame);
     }
     std::string problem;

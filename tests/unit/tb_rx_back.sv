@@ -5,7 +5,7 @@ module tb_rx_back;
 
   import "DPI-C" function int tb_back_open(input string channel_path, input real ebn0, input real ppm,
                                            input int b_offset, input int seed, input int length, input int threshold,
-                                           input int plant);
+                                           input int plant, input int header_error);
   import "DPI-C" function void tb_back_symbol(output bit [159:0] symbol, output int c31, output int det_valid,
                                               output int det_q, output int det_p, output int aligned);
   import "DPI-C" function void tb_back_search_start(input int symbol);
@@ -79,6 +79,8 @@ module tb_rx_back;
   int need_moves = 0;
   int most_returns = -1;
   int threshold = int'(EL_THRESHOLD_RESET);
+  // the 200-byte frame is sent with a wrong header CRC
+  int header_error = 0;
   int errors = 0;
   string first_error = "";
 
@@ -139,9 +141,10 @@ module tb_rx_back;
     void'($value$plusargs("need_moves=%d", need_moves));
     void'($value$plusargs("most_returns=%d", most_returns));
     void'($value$plusargs("threshold=%d", threshold));
+    header_error = int'($test$plusargs("header_error"));
     cfg_el_threshold = 24'(threshold);
     if (tb_back_open({root, "/tests/cases/channels/", channel}, ebn0, ppm, b_offset, seed, length,
-                     threshold, int'($test$plusargs("plant"))) == 0) begin
+                     threshold, int'($test$plusargs("plant")), header_error) == 0) begin
       void'(tb_back_failures());
       $display("FAIL %s: stimulus not built", name);
       $fatal(1);
@@ -158,7 +161,8 @@ module tb_rx_back;
     latency = tb_back_search_latency();
     if (tb_back_compared() < length * 8) error($sformatf("only %0d symbols traced", tb_back_compared()));
     if (tb_back_windows() == 0) error("no window end traced");
-    if (tb_back_model_good() < 3) error($sformatf("the model decoded %0d of 3 frames", tb_back_model_good()));
+    if (tb_back_model_good() < 3 - header_error)
+      error($sformatf("the model decoded %0d of %0d frames", tb_back_model_good(), 3 - header_error));
     if (latency == -1000)
       error($sformatf("search_start pulsed %0d times, the model %0d, or at varying delays", tb_back_search_starts(1),
                       tb_back_search_starts(0)));
@@ -169,8 +173,8 @@ module tb_rx_back;
 
     state_changes = tb_back_state_check();
     if (state_changes < 0) error(tb_back_state_problem());
-    else if (state_changes < 16)
-      error($sformatf("%0d receiver state changes, at least 16 needed for three frames", state_changes));
+    else if (state_changes < 16 - header_error)
+      error($sformatf("%0d receiver state changes, at least %0d needed", state_changes, 16 - header_error));
 
     mismatches = tb_back_failures();
     if (mismatches != 0) error($sformatf("%0d trace mismatches", mismatches));
