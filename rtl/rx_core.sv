@@ -17,6 +17,7 @@ module rx_core
   input  logic                     b_error,
 
   input  logic [CFG_CORE_BITS-1:0] cfg_core,
+  input  logic                     counter_clear,
 
   // decisions toward the deframer
   output logic                     dec_valid,
@@ -84,11 +85,13 @@ module rx_core
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // detection count, wrapping
+  // detection count, held at its limit
   always_ff @(posedge clk or posedge rst)
     if (rst)
       detections <= '0;
-    else if (sym_valid && det_valid)
+    else if (counter_clear)
+      detections <= '0;
+    else if (sym_valid && det_valid && detections != 16'hFFFF)
       detections <= detections + 1'b1;
 
 endmodule

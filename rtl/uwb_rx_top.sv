@@ -244,6 +244,7 @@ module uwb_rx_top
   logic                        aligned;
   logic [5:0]                  b_delay;
   logic [15:0]                 detections;
+  logic                        counter_clear;
 
   // the testbench reads the trace hierarchically, and synthesis drops it
   /* verilator lint_off UNUSEDSIGNAL */
@@ -273,6 +274,7 @@ module uwb_rx_top
     .a_error       (a_error),
     .b_error       (b_error),
     .cfg_core      (core_config),
+    .counter_clear (counter_clear),
     .dec_valid     (dec_valid),
     .dec_bit       (dec_bit),
     .dec_start     (dec_start),
@@ -298,7 +300,6 @@ module uwb_rx_top
   );
 
   // deframer and frame ring
-  logic        counter_clear;
   logic [15:0] frames_good;
   logic [15:0] header_errors;
   logic [15:0] crc_errors;

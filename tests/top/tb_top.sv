@@ -544,18 +544,58 @@ module tb_top;
           $sformatf("%s %s, command status %08x", what, expect_error ? "did not fail" : "failed", value));
   endtask
 
+  // detections on the symbol bus, which CORE_STATUS_0 counts
+  int detection_events = 0;
+  always @(posedge `TB_CORE_CLK) if (!`TB_CORE.rst && `TB_CORE.sym_valid && `TB_CORE.det_valid) detection_events++;
+
+  // the count is forced three below its limit and must stop there
+  task automatic detection_limit();
+    logic [31:0] value;
+    int events;
+    realtime start;
+    @(posedge `TB_CORE_CLK);
+    force `TB_CORE.detections = 16'hFFFC;
+    @(posedge `TB_CORE_CLK);
+    release `TB_CORE.detections;
+    events = detection_events;
+    start = $realtime;
+    while (detection_events < events + 5 && $realtime - start < 500us) #(1us);
+    check(detection_events >= events + 5, "fewer than 5 detections within 500 us");
+    spi.read(ADDR_CORE_STATUS_0, value);
+    check(value[ST_DETECTIONS+:16] == 16'hFFFF,
+          $sformatf("detection count reads %0d after %0d detections from 65,532", value[ST_DETECTIONS+:16],
+                    detection_events - events));
+    tb_note($sformatf("detection count reads %0d after %0d detections from 65,532", value[ST_DETECTIONS+:16],
+                      detection_events - events));
+  endtask
+
   task automatic clear_counters();
     logic [15:0] good, header, crc, dropped;
+    logic [31:0] status;
+    int detections_at_done;
+    int detections_at_write;
+    int detections_at_read;
     for (int k = 0; k < 3; k++) clear_low[k] = tb_model_count(k);
+    detections_at_write = detection_events;
     spi.write(ADDR_CONTROL, 32'(1) << CONTROL_CLEAR);
     expect_status_ok("counter clear");
     wait_command(CONTROL_CLEAR, "counter clear", 1'b0);
     for (int k = 0; k < 3; k++) clear_high[k] = tb_model_count(k);
+    detections_at_done = detection_events;
     read_core_counters(good, header, crc, dropped);
     check(int'(good) + int'(dropped) <= tb_model_count(0) - clear_low[0],
           $sformatf("%0d good and %0d dropped frames counted after the clear, the model decoded %0d since", good,
                     dropped, tb_model_count(0) - clear_low[0]));
-    tb_note($sformatf("counters cleared at %.1f us with %0d good frames decoded", $realtime / 1.0e6, clear_low[0]));
+
+    // the detection count restarts from 0 between the write and the end of the command
+    detections_at_read = detection_events;
+    spi.read(ADDR_CORE_STATUS_0, status);
+    check(int'(status[ST_DETECTIONS+:16]) <= detection_events - detections_at_write &&
+          int'(status[ST_DETECTIONS+:16]) >= detections_at_read - detections_at_done,
+          $sformatf("detection count reads %0d after CLEAR, with %0d detections on the bus since the write",
+                    status[ST_DETECTIONS+:16], detection_events - detections_at_write));
+    tb_note($sformatf("counters cleared at %.1f us with %0d good frames decoded, detection count %0d after it",
+                      $realtime / 1.0e6, clear_low[0], status[ST_DETECTIONS+:16]));
   endtask
 
   // MDIO through the registers
@@ -639,7 +679,8 @@ module tb_top;
     check(value[15:0] >= 990 && value[15:0] <= 1010 && value[31:16] >= 1240 && value[31:16] <= 1260,
           $sformatf("CLOCK_COUNT_1 reads %08x", value));
     spi.read(ADDR_CORE_STATUS_0, value);
-    check(value[3] == 1'b1 && value[10] == 1'b0, $sformatf("CORE_STATUS_0 reads %08x while running", value));
+    check(value[3] == 1'b1 && value[10] == 1'b0 && value[2:0] >= ST_SEARCH && value[2:0] <= ST_PAYLOAD,
+          $sformatf("CORE_STATUS_0 reads %08x while running", value));
     spi.read(ADDR_CORE_STATUS_3, value);
     check(value == 32'h0, $sformatf("CORE_STATUS_3 reads %08x with no test pattern", value));
     spi.read(ADDR_ADC_A_STATUS, value);
@@ -730,6 +771,7 @@ module tb_top;
 
     register_sweep();
     mdio_check();
+    detection_limit();
     clear_counters();
     wait_readout(0);
 
