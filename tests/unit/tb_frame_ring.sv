@@ -219,7 +219,7 @@ module tb_frame_ring;
     end
     wait_ready();
 
-    // a start is refused until the core side has finished its handshake; the probe frame is rewound
+    // probe with a frame that is rewound, because a start is refused until the core side has finished its handshake
     for (int i = 0; i < 200 && !accepted; i++) write_frame(0, 1, 1'b0, accepted, committed_ok);
     if (!accepted) error($sformatf("no start accepted 200 frames after a reset of %s", side));
 

@@ -43,7 +43,7 @@ The tools are yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5, Ic
 
 ## Status
 
-Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 7a7c4e2 with an empty HOME in 26 minutes 8 seconds on an otherwise idle machine, and on one of 9b1e7aa in 28 minutes 55 seconds on a machine shared with place and route runs; later commits change the README only.
+Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 7a7c4e2 with an empty HOME in 26 minutes 8 seconds on an otherwise idle machine, and on one of 9b1e7aa in 28 minutes 55 seconds on a machine shared with place and route runs. At d8db144, which changes rx_core and the tests, the targets of `make test` passed in 36 minutes 35 seconds, run with -j4 in place of -j7 and MUTANT_JOBS=3 on four cores shared with place and route runs, in a build folder used before. `bash .ci/run` was not run on that commit, and the later commits change the documents and one testbench comment only.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -55,14 +55,14 @@ Figures below name the commit and the make target or run record that produced th
 | The same with the earlier rules | absolute threshold: 13.46 dB and 21.16 dB with a floor of 0.4 to 0.5% (runs/fer-1.md); windowed with the amplitude at the window end, model only: 13.05 dB and 14.54 dB (runs/fer-2.md) | recorded | runs/fer-1.md, runs/fer-2.md |
 | RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios | met | `make top` |
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
-| Good frame on RGMII within 10 us of its last pulse | worst 5.46 us measured in the capture scenario, during readouts; 5.93 us derived for the worst interleaving | met | `make top`, Budgets in the specification |
+| Good frame on RGMII within 10 us of its last pulse | worst 5.48 us measured in the capture scenario, during readouts; 5.93 us derived for the worst interleaving | met | `make top` at d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604 |
 | Every clock met on the full device, hold too | not met; no placement of the current netlist routes (least router2 overuse 1,425 to 1,974 wires on four seeds); placed estimates 83.18 to 102.45 MHz core_clk on four seeds at 302bf38 and 103.65 MHz on seed 4 at dd760d2, every other clock above its constraint; best routed figure core_clk 83.65 MHz, eth_clk 109.59 MHz at f21e75d | open, see known issue 1 | runs/pnr-6.md (`make place`, `make pnr` at 302bf38 and dd760d2), runs/pnr-2.md |
 | Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; after this stop's changes rx_front 160.21 MHz (seed 1), chan_est 132.82 and 149.05 MHz and rx_back 123.90 and 138.60 MHz (seeds 1 and 2) | not met on seed 1 for rx_back and chan_est, see known issue 2 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
-| Planted faults, at least three caught and one of them in the constraints | 14 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; 3 rows missed and 5 equivalent, of 22 | met, with the misses in known issues | `make mutants` at d002d7d, runs/mutants-1.md |
+| Planted faults, at least three caught and one of them in the constraints | 17 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; none missed and 5 equivalent, of 22 | met | `make mutants` at d8db144, runs/mutants-1.md, runs/mutants-2.md |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) |
 | Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` at fbe0cd7 |
 | ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps with 600 ps of uncertainty around every change, 16 of them failing at the default tap; every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every frame after the first one after alignment delivered (14 of 14) | met in simulation | `make top` (lane_deskew) at 3782c46, runs/io-1.md |
@@ -103,7 +103,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 27. With the capture buffer rows in their own regions, router2 was left with a few hundred overused wires at the inner edge of the register region, on the reg_file write and read decode nets (runs/pnr-4.md). reg_file now loads each held value from bus_write and a registered select per register decoded from the held SPI address, reset_ctrl has one sclk reset request flop per side, and the capture buffer one copy of its column and row selects per buffer row. Their effect at full size is in runs/pnr-5.md. The longest placed reg_clk to sclk_b path of the fourth floorplan was 7.9 to 8.6 ns against its 8 ns crossing bound, and core_clk to sclk_b 7.1 to 8.1 ns.
 28. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them, and the simulation model asserts it on every write, but nothing outside simulation checks it.
 29. The per-side sclk request flops of reset_ctrl have no floorplan rule, so the placer chooses their sides.
-30. The detection count of CORE_STATUS_0 (bits 31:16) wraps after 0xFFFF and is cleared only by a core reset, because rx_core counts it without the counter clear, while the interface description says that it stops at 0xFFFF and returns to 0 on CLEAR. No test reads it after a CLEAR or near 0xFFFF.
+30. Fixed: the detection count of CORE_STATUS_0 (bits 31:16) stops at 0xFFFF and returns to 0 on CLEAR, as the interface description states, where it used to wrap and to clear only on a core reset. The capture scenario forces the count to 65,532 inside the core, requires 0xFFFF after five more detections, and after CLEAR requires a count bounded by the detections on the symbol bus since the write; with the RTL before the fix it failed on both (runs/mutants-2.md). The deframer counters (CORE_STATUS_1 to CORE_STATUS_3) saturate by the same rule, but no test takes them near 0xFFFF.
 31. After every start of the sample path the lane taps load 0 and walk to their register values at one tap per two sclk cycles, up to 2.03 us for tap 127. The core is released a few reg cycles after the sclk domains and the first correlator block begins 64 symbols after the aligner starts, so a tap above about 60 can still be moving when the first preamble is used for alignment, and a lane whose eye does not contain tap 0 can then deliver wrong bits. This follows from adc_capture and the start-up order and was not simulated. The top-level scenarios use taps inside the eye from tap 0.
 32. The lane scan shows whether a lane's sample is stable and toggling, not which bit time it samples, because the test pattern repeats every two bit times. The procedure therefore takes an eye centred below 40 taps as the lane's own bit time and one at 40 taps or more as the previous one, which holds for a static lane offset within the assumed 0.75 ns and a tap within 25 percent of the assumed 25 ps. A larger offset or another tap step makes lanes sample different sample pairs, which only the frames show.
 33. The lane_deskew scenario sweeps taps 0 to 76 in steps of 4, because the DELAYF model was never run on lane data beyond 80 taps. Lanes whose eyes are both cut by that range are placed by the eye width of the other lanes (Budgets, ADC LVDS capture). On the device a sweep of all 128 taps needs that rule only for eyes wider than 46 taps.
@@ -111,6 +111,6 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 35. No item of the RGMII transmit budget comes from a routed design. nextpnr-ecp5 has no timing arc through the I/O logic or between the eth and 90 degree clock trees, so the ODDRX1F clock-to-out and the TXC to TXD skew at the pins are data sheet and assumed figures only. The placement of the six ODDRX1F in their own I/O logic is checked in every `make pack`.
 36. In lane_deskew the first frame that started after the receiver aligned (frame 22, 8.6 us after alignment) ended as a header error in the RTL and in the model alike, and every later frame was delivered. The first search block after alignment started inside the frame before it, which may have cost that preamble. It was not investigated further, and the scenario requires every good frame from the second one after alignment.
 37. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core that it requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few of its own cycles before the request is set again. lock_loss forces LOCK low at the start of RELEASE_SCLK and RELEASE_CORE, and the testbenches let through a release that began less than 100 ns before LOCK fell.
-38. No test reads the receiver state (CORE_STATUS_0 bits 2:0). Planted faults 13 and 19 in rx_ctrl change only the state and pass every rx_back case, and the top-level testbench reads only bits 3 and 10 of CORE_STATUS_0. Both stay in the planted-fault table as missed.
-39. No frame_ring or ring_protocol case commits five frames between a handshake clear and the first pop. Planted fault 16, which clears the eth side's Gray descriptor read pointer to all ones, therefore passes them, although the core then takes the descriptor FIFO as full with five entries until that pop. It stays in the planted-fault table as missed.
+38. Fixed: every rx_back case compares each change of the receiver state with the model's, in order and at one delay per kind of change, and rx_back.header_error adds the return from HEADER to SEARCH after a header error. Planted faults 13 and 19 now fail rx_back.drift and their rows are live (runs/mutants-2.md). A return to ALIGN and the delimiter time-out are still not compared, and the top-level testbench checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while the receiver is aligned, not which one.
+39. Fixed: frame_ring commits 16 frames after an eth reset and after a core reset before the first pop, requires a 17th to be refused, and checks that the 16 are popped in order with their bytes and descriptor fields. Planted fault 16 now fails it at the sixth commit and its row is live (runs/mutants-2.md).
 40. `make test` now runs 17 planted-fault rows and one planted runner check, 7 at a time, where it ran 5 rows one after another. Their cost on the continuous integration machine has not been measured. On one shared core, one at a time, they took 1,991 s, 13 to 201 s each, most of it the Verilator build of each testbench (runs/mutants-1.md). With them, `bash .ci/run` took 22 minutes 17 seconds on a clean clone of fbe0cd7 and 28 minutes 55 seconds on one of 9b1e7aa, both on a machine shared with place and route runs, against the aim of 20 minutes.

@@ -57,7 +57,7 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | restart_register | -5 ppm | sample path restart command, with CLEAR in the same write | CONTROL register |
 | clock_stop | +12 ppm, PLL lock time 1 ms | both ADC clocks stopped for 50 µs mid-frame | clock stop |
 | stale_lock | +3 ppm, PLL lock time 50 µs | ADC A clock alone stopped for 30 µs, with the core PLL's LOCK stale high | clock stop |
-| capture | +6 ppm, B offset +3, two 1,500-byte frames among 8 to 64 bytes | three capture readouts, MDIO accesses, counter clear | none |
+| capture | +6 ppm, B offset +3, two 1,500-byte frames among 8 to 64 bytes | three capture readouts, MDIO accesses, detection count at its limit, counter clear | none |
 | lock_loss | -9 ppm, B offset +3 | core PLL LOCK low for 1 µs in RUN, then in PLL_WAIT, EDGE_START, RELEASE_SCLK and RELEASE_CORE of the restarts that follow | forced in the testbench |
 | clock_random | seeded, see below; link +14 ppm, B offset -5, one 1,500-byte frame | lane delays written at random taps inside the eye | none |
 | lane_deskew | -11 ppm, B offset +4, ch03 | every lane skewed, random change times, ADC test pattern until the lane scan is done | CONTROL register |
@@ -88,9 +88,10 @@ The capture scenario starts the first readout 450 µs into the run and checks:
 
 - TRIGGER with P = 100, its completion without error, CAPTURE_DONE and irq.
 - a second TRIGGER while the capture is unread, which must end with the TRIGGER error bit set.
-- during that readout, the status registers not read elsewhere (VERSION, RESET_STATUS, CLOCK_STATUS, both clock counts, CORE_STATUS_0 and 3, both ADC status registers, ETH_STATUS), the ADC trim and delay registers, an unmapped read, a write to ID, LAST_ERROR and PHY_RESET on phy_rst_n.
+- during that readout, the status registers not read elsewhere (VERSION, RESET_STATUS, CLOCK_STATUS, both clock counts, CORE_STATUS_0 (aligned, no path error and a state from SEARCH to PAYLOAD) and CORE_STATUS_3, both ADC status registers, ETH_STATUS), the ADC trim and delay registers, an unmapped read, a write to ID, LAST_ERROR and PHY_RESET on phy_rst_n.
 - an MDIO write of PHY register 4, a second command while busy (FAILED, LAST_ERROR, ACCESS_ERROR), MDIO_DONE on irq and its clearing, and MDIO reads of registers 2 (0x0022) and 4, with busy held for at least 25.6 µs.
-- CLEAR, after which the end-of-run counter check is taken from the model counts around the clear.
+- the detection count of CORE_STATUS_0, forced to 65,532 inside the core and read after five more detections on the symbol bus, which must read 0xFFFF.
+- CLEAR, after which the detection count must lie between the bus detections from the end of the command to the read and those from the write to the end of the read, and the end-of-run counter check is taken from the model counts around the clear.
 - TRIGGER after the readout with P = 9,300, so the capture holds symbols after T only.
 - capture on acquisition with P = 0, so the capture ends with the symbol before the detection.
 
@@ -168,7 +169,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 
 | Test | Module | Checks |
 |---|---|---|
-| frame_ring | frame_ring | Commit and rewind under random stalls, descriptor FIFO full at 16, ring full with a frame that fills it exactly, core reset alone during a read, eth reset alone, a start in the first cycle after a reset |
+| frame_ring | frame_ring | Commit and rewind under random stalls, descriptor FIFO full at 16, ring full with a frame that fills it exactly, core reset alone during a read, eth reset alone, a start in the first cycle after a reset, and after an eth reset and a core reset 16 commits before the first pop, a 17th refused and all 16 popped in order |
 | deframer | deframer | Delimiter found with 3 errors and not with 4, delimiter starting before dec_start, header CRC, length 0 and 1,501, frame check error, 1 to 1,500 bytes, ring refusals, counter clear, reset in mid-payload |
 | cdc_config | cdc_config | Even number of writes then a destination reset, writes during reset, a write in each of the first cycles after release, no torn value |
 | cdc_command | cdc_command | Done, error, command during destination reset, destination reset while pending, no replay after a reset |
@@ -181,9 +182,9 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | tap_store | tap_store | One tap move held over three swaps, chan_est loads in mid-run, reset |
 | rx_front.offset | rx_front | FIFO words from the model's ADC pair on ch14 at -20 ppm with B 9 samples early; symbols, c31, detections and B delay compared with the model symbol by symbol, and the B delay against the true offset |
 | rx_front.zero_payload | rx_front | The same, started inside an all-zero payload; the alignment block must end inside the next preamble |
-| rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three swaps and 12 symbols after the model's decision |
+| rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three swaps and 12 symbols after the model's decision, every receiver state change compared with the model's |
 | rx_back.bias, rx_back.bias_low | rx_back | As rx_back.drift at 0 ppm on ch30, with the moves back to an earlier tap counted |
-
+| rx_back.header_error | rx_back | As rx_back.drift with a wrong header CRC in the second frame, so that the state returns from HEADER to SEARCH |
 | rx_front.silent | rx_front | 8,000 all-zero symbols, then the frames of rx_front.offset on ch05 at +12 ppm with B 6 samples early |
 | capture.no_symbol | capture_buffer, capture_readout, eth_tx | TRIGGER in a cycle without a symbol, among random gaps, with P = 0, 1 and 700; T is the next symbol |
 | capture.eth_reset_completing | capture_buffer, capture_readout, eth_tx | eth reset after a trigger and before the freeze: a short one that discards the capture unfrozen, and one that spans the freeze; no packet of either, and the capture numbers that follow |
@@ -194,6 +195,8 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | adc_capture.auto | adc_capture | Automatic trim on samples with a strong positive offset: the block estimate, the first word that uses it, the offset status and low saturation |
 
 A name with a dot is a case of the testbench named before the dot. Its line in unit/tests.txt holds plusargs, and the testbench line holds the files. rx_front and rx_back link the model sources and take their stimulus from unit/core_case.h.
+
+Every rx_back case records each change of rx_back's state output with the number of symbols put on the bus so far, and each change of the model's receiver state with its symbol. The two lists must hold the same changes in the same order, and each kind of change (from, to) must come at one delay after the model's symbol throughout the run. The delays are 2 to 4 bus symbols for the changes that the bus timeline makes (ALIGN to SEARCH, SEARCH to ESTIMATE, ESTIMATE to TRAIN, TRAIN to HEADER) and 29 or 30 for those that follow the decisions (HEADER to PAYLOAD, and the return to SEARCH at a frame end or a header error). The log lists each delay. A return to ALIGN and the delimiter time-out are not reached by these cases.
 
 The application header and the ETH_PORTS bit order have been checked against the interface description (UDP formats, Register fields): the header is read as version, type, sequence, radio length, part offset, part index, part count and status, 16-bit fields in network byte order, and ETH_PORTS holds the source port in bits 15:0.
 
@@ -248,29 +251,29 @@ Rows are drawn by flow/mutants.py and only ever appended. Each `--unit FILE[:FIR
 
 No operator changes an index, a part select or the width of a cast, because a select that grows by one unused bit is folded away. Declarations, loop headers, instance connections and parameters, simulation-only code and reset branches are not drawn. Reset branches are left out because a reset removal for timing deletes exactly those lines. Rows 1 to 9 were drawn with an earlier list whose off_by_one operator added one to any number. Four of its six faults widened a bit slice whose extra bit is then truncated or always zero (the CRC-8 step, the FCS byte and two SPI status writes), and they stay listed as equivalent.
 
-Rows 10 to 22 place at least one caught fault in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo. Each check runs the cases of one unit testbench in turn and stops at the first failure, because no cheaper check covers these units. The interleave_align draws are limited to the score arithmetic (lines 74 to 84 and 174 to 178). Row 22 was drawn from rx_ctrl without its receiver state block, because rows 13 and 19 showed that no test reads the state. The results are those of runs/mutants-1.md.
+Rows 10 to 22 place at least one caught fault in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo. Each check runs the cases of one unit testbench in turn and stops at the first failure, because no cheaper check covers these units. The interleave_align draws are limited to the score arithmetic (lines 74 to 84 and 174 to 178). Row 22 was drawn from rx_ctrl without its receiver state block, because rows 13 and 19 showed that no test read the state. The results are those of runs/mutants-1.md, except for rows 13, 16 and 19, which that run missed and runs/mutants-2.md catches.
 
 | Row | Unit | Operator | Check | Result |
 |---|---|---|---|---|
 | 10 | rake_finger | constant | rx_back cases | caught by rx_back.drift, 16,111 trace mismatches |
 | 11 | combiner | arithmetic | rx_back cases | caught by rx_back.drift, 293 trace mismatches |
 | 12 | chan_est | relational | rx_back cases | caught by rx_back.drift, 16,232 trace mismatches |
-| 13 | rx_ctrl | condition | rx_back cases | missed, see below |
+| 13 | rx_ctrl | condition | rx_back cases | caught by rx_back.drift, a change from SEARCH to ALIGN where the model enters ESTIMATE |
 | 14 | acq_bank | arithmetic | rx_front cases | caught by rx_front.offset, never aligned |
 | 15 | interleave_align | constant | rx_front cases | equivalent, see below |
-| 16 | frame_ring | constant | frame_ring, ring_protocol cases | missed, see below |
+| 16 | frame_ring | constant | frame_ring, ring_protocol cases | caught by frame_ring, the sixth commit after an eth reset refused before the first pop |
 | 17 | capture_buffer | condition | capture cases | caught by capture.register, assertion "capture done while a readout is open" |
 | 18 | async_fifo | arithmetic | adc_capture cases | caught by adc_capture.manual, 2,800 word errors |
-| 19 | rx_ctrl | condition | rx_back cases | missed, see below |
+| 19 | rx_ctrl | condition | rx_back cases | caught by rx_back.drift, a change from HEADER to SEARCH where the model enters PAYLOAD |
 | 20 | interleave_align | condition | rx_front cases | caught by rx_front.offset, B delay 40 where the true offset needs 41 |
 | 21 | frame_ring | condition | frame_ring, ring_protocol cases | caught by frame_ring, assertion "descriptor read pointer moved outside a pop or a handshake clear" |
 | 22 | rx_ctrl | relational | rx_back cases | caught by rx_back.drift, 15,931 trace mismatches |
 
 Row 15 adds 1 to every low-lag score of interleave alignment. Each pair score sums exactly one low-lag score, so every pair that is compared grows by 1, the pick and B delay are unchanged, and the fault is equivalent.
 
-Rows 13 and 19 change only when rx_ctrl moves its receiver state (the first steps it only in cycles without a symbol, the second keeps the header count from reaching 24, so the state never reaches PAYLOAD). The state leaves the core only in CORE_STATUS_0 bits 2:0, which neither the rx_back testbench nor the top-level testbench reads, so both pass every rx_back case.
+Rows 13 and 19 change only when rx_ctrl moves its receiver state (the first steps it only in cycles without a symbol, the second keeps the header count from reaching 24, so the state never reaches PAYLOAD). The state leaves the core only in CORE_STATUS_0 bits 2:0. The rx_back cases compare it with the model's state, so both faults now fail rx_back.drift.
 
-Row 16 sets the eth side's Gray descriptor read pointer to all ones at a handshake clear instead of zero, until the next pop. Until then the core decodes a read pointer of 21 and takes the descriptor FIFO as full with five entries instead of sixteen. No frame_ring or ring_protocol case commits five frames between a clear and the first pop.
+Row 16 sets the eth side's Gray descriptor read pointer to all ones at a handshake clear instead of zero, until the next pop. Until then the core decodes a read pointer of 21 and takes the descriptor FIFO as full with five entries instead of sixteen. frame_ring commits 16 frames between a clear and the first pop, and the fault refuses the sixth.
 
 ## Known misses
 
