@@ -239,6 +239,8 @@ module chan_est
   logic [9:0]         final_greater;
   logic [24:0]        best;
   logic [SAMPLES-1:0] best_sample;
+  logic [4:0]         finalist_eligible, finalist_energy;
+  logic               best_usable;
 
   always_comb
     for (int j = 0; j < SAMPLES; j++)
@@ -330,8 +332,17 @@ module chan_est
       end
       best        <= value;
       best_sample <= sample;
+      best_usable <= |(win & finalist_eligible) && |(win & finalist_energy);
     end
   end
+
+  // The test of the round winner is split over the finalists, so that the
+  // record stage below sees it as a single flop on its synchronous reset.
+  always_ff @(posedge clk)
+    for (int g = 0; g < 5; g++) begin
+      finalist_eligible[g] <= finalist[g][24];
+      finalist_energy[g]   <= finalist[g][23:5] != '0;
+    end
 
   always_ff @(posedge clk)
     if (running && step == 6'd10) begin
@@ -382,7 +393,7 @@ module chan_est
     end else if (store) begin
       logic        found;
       logic [35:0] segment;
-      found   = !stopped && best[24] && best[23:5] != '0;
+      found   = !stopped && best_usable;
       segment = '0;
       for (int j = 0; j < SAMPLES; j++)
         if (best_sample[j])
