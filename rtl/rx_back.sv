@@ -49,9 +49,9 @@ module rx_back
   // its record is latched in the fingers at RECORD_AT. The spine lies
   // outside the loop. chan_est loads both banks 16 cycles after bus symbol
   // n_t, so RECORD_AT must be at least 18 and the spine has no stage to
-  // spare. The decisions leave at RECORD_AT + 10, which must stay below 30
+  // spare. The decisions leave at RECORD_AT + 10, which must stay below 29
   // so that a frame end is known in time for search_start with bus symbol
-  // n_e + 31.
+  // n_e + 31 through rx_ctrl's registered restart compare.
   localparam int TAG_AT       = 3;
   localparam int SPINE_STAGES = 16;
   localparam int RECORD_AT    = SPINE_STAGES + 2;
@@ -61,6 +61,10 @@ module rx_back
 
   if (LOOP_STAGES != UPDATE_LAG) begin : g_lag_check
     $error("tracking loop does not match UPDATE_LAG");
+  end
+
+  if (RECORD_AT + 10 >= 29) begin : g_restart_check
+    $error("decisions leave too late for the search restart");
   end
 
   // control and symbol tags
