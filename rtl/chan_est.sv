@@ -237,7 +237,7 @@ module chan_est
   logic [24:0]        finalist       [5];
   logic [3:0]         finalist_win   [5];
   logic [9:0]         final_greater;
-  logic [24:0]        best;
+  logic [23:0]        best;
   logic [SAMPLES-1:0] best_sample;
   logic [4:0]         finalist_eligible, finalist_energy;
   logic               best_usable;
@@ -320,13 +320,13 @@ module chan_est
 
     if (selecting && phase == 2'd2) begin
       logic [4:0]         win;
-      logic [24:0]        value;
+      logic [23:0]        value;
       logic [SAMPLES-1:0] sample;
       win    = winners5(final_greater);
       value  = '0;
       for (int g = 0; g < 5; g++) begin
         if (win[g])
-          value = value | finalist[g];
+          value = value | finalist[g][23:0];
         for (int m = 0; m < 4; m++)
           sample[4*g+m] = win[g] && finalist_win[g][m];
       end

@@ -255,13 +255,12 @@ module rx_ctrl
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst) begin
+    if (valid_1)
       assert (search_ready == (searching && !framing))
         else $error("search_ready differs from searching and not framing");
-    end
 
   always @(posedge clk)
-    if (!rst && restart_pending && valid_1 && !leaving && !frame_over) begin
+    if (restart_pending && valid_1 && !leaving && !frame_over) begin
       if (!restart_armed)
         assert (next_symbol != restart_symbol)
           else $error("restart due in the first cycle of a pending restart");
