@@ -80,14 +80,11 @@ module rx_ctrl
 
   // registered bus side
   // The chip target mod31(q* + 2) of a detection is formed here, and its
-  // compare with c31 is made one cycle ahead of the frame timeline. The
-  // detection and both compares also carry the test for a valid aligned
-  // symbol in the next cycle (go_1), so that the start of a frame is decided
-  // by one LUT.
-  logic        valid_1, det_1, go_1;
+  // compare with c31 is made one cycle ahead of the frame timeline.
+  logic        valid_1, det_1, aligned_1;
   logic [4:0]  det_p_1;
   logic [4:0]  det_target_1;
-  logic        det_start_1, code_start_1;
+  logic        det_match_1, code_match_1;
   logic [4:0]  code_target;
   logic        code_load;
 
@@ -99,19 +96,19 @@ module rx_ctrl
     if (rst) begin
       valid_1      <= 1'b0;
       det_1        <= 1'b0;
-      go_1         <= 1'b0;
+      aligned_1    <= 1'b0;
       det_p_1      <= '0;
       det_target_1 <= 5'd2;
-      det_start_1  <= 1'b0;
-      code_start_1 <= 1'b0;
+      det_match_1  <= 1'b0;
+      code_match_1 <= 1'b0;
     end else begin
       valid_1      <= sym_valid;
-      det_1        <= sym_valid && aligned && valid_1 && det_valid;
-      go_1         <= sym_valid && aligned && valid_1;
+      det_1        <= det_valid;
+      aligned_1    <= aligned;
       det_p_1      <= det_p;
       det_target_1 <= mod31({1'b0, det_q} + 6'd2);
-      det_start_1  <= sym_valid && aligned && valid_1 && det_valid && sym_c31 == mod31({1'b0, det_q} + 6'd2);
-      code_start_1 <= sym_valid && aligned && valid_1 && sym_c31 == (code_load ? det_target_1 : code_target);
+      det_match_1  <= sym_c31 == mod31({1'b0, det_q} + 6'd2);
+      code_match_1 <= sym_c31 == (code_load ? det_target_1 : code_target);
     end
 
   // start of the symbol stream
@@ -136,9 +133,9 @@ module rx_ctrl
   // frame timeline on the bus
   // starting only chooses between values formed from registers, so the
   // index increments and their compares stay off its path.
+  logic        aligned_now;
   logic        leaving;
   logic        searching;
-  logic        search_ready;
   logic        waiting;
   logic        framing;
   logic [13:0] frame_index;
@@ -160,10 +157,11 @@ module rx_ctrl
   logic [4:0]  m;
   logic        detected;
 
-  assign leaving     = valid_1 && !go_1;
-  assign detected    = det_1 && search_ready && !waiting;
+  assign aligned_now = aligned_1 && !restart;
+  assign leaving     = valid_1 && !aligned_now;
+  assign detected    = valid_1 && aligned_now && searching && !framing && !waiting && det_1;
   assign code_load   = detected && !frame_over;
-  assign starting    = waiting ? code_start_1 : (det_start_1 && search_ready);
+  assign starting    = valid_1 && aligned_now && (detected ? det_match_1 : waiting && code_match_1);
   assign k           = starting ? 14'd0 : frame_index;
   assign m           = starting ? 5'd0 : chip_index;
   assign frame_step  = (frame_index == 14'(K_MAX)) ? frame_index : frame_index + 1'b1;
@@ -173,7 +171,6 @@ module rx_ctrl
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       searching       <= 1'b0;
-      search_ready    <= 1'b0;
       waiting         <= 1'b0;
       framing         <= 1'b0;
       code_target     <= 5'd2;
@@ -187,21 +184,17 @@ module rx_ctrl
 
       if (leaving) begin
         searching       <= 1'b0;
-        search_ready    <= 1'b0;
         waiting         <= 1'b0;
         framing         <= 1'b0;
         restart_pending <= 1'b0;
       end else if (frame_over) begin
         searching       <= 1'b1;
-        search_ready    <= 1'b1;
         waiting         <= 1'b0;
         framing         <= 1'b0;
         restart_pending <= 1'b1;
       end else if (valid_1) begin
-        if (!searching && !framing && !waiting) begin
-          searching    <= 1'b1;
-          search_ready <= 1'b1;
-        end
+        if (!searching && !framing && !waiting)
+          searching <= 1'b1;
         if (restart_pending && restart_due) begin
           search_start    <= 1'b1;
           restart_pending <= 1'b0;
@@ -212,11 +205,10 @@ module rx_ctrl
           waiting     <= 1'b1;
         end
         if (starting) begin
-          search_ready <= 1'b0;
-          waiting      <= 1'b0;
-          framing      <= 1'b1;
-          frame_index  <= 14'd1;
-          chip_index   <= 5'd1;
+          waiting     <= 1'b0;
+          framing     <= 1'b1;
+          frame_index <= 14'd1;
+          chip_index  <= 5'd1;
         end else if (framing) begin
           frame_index <= frame_step;
           chip_index  <= chip_step;
@@ -255,11 +247,6 @@ module rx_ctrl
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (valid_1)
-      assert (search_ready == (searching && !framing))
-        else $error("search_ready differs from searching and not framing");
-
-  always @(posedge clk)
     if (restart_pending && valid_1 && !leaving && !frame_over) begin
       if (!restart_armed)
         assert (next_symbol != restart_symbol)
@@ -284,7 +271,7 @@ module rx_ctrl
       m_2        <= '0;
     end else begin
       valid_2    <= valid_1;
-      in_frame_2 <= go_1 && (starting || framing) && !frame_over;
+      in_frame_2 <= valid_1 && aligned_now && (starting || framing) && !frame_over;
       symbol_2   <= symbol;
       k_2        <= k;
       m_2        <= m;
