@@ -60,7 +60,7 @@ Figures below name the commit and the make target or run record that produced th
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604 |
 | Every clock met on the full device, hold too | not met; no placement of the current netlist routes (least router2 overuse 1,425 to 1,974 wires on four seeds); placed estimates 83.18 to 102.45 MHz core_clk on four seeds at 302bf38 and 103.65 MHz on seed 4 at dd760d2, every other clock above its constraint; best routed figure core_clk 83.65 MHz, eth_clk 109.59 MHz at f21e75d | open, see known issue 1 | runs/pnr-6.md (`make place`, `make pnr` at 302bf38 and dd760d2), runs/pnr-2.md |
-| Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; after this stop's changes rx_front 160.21 MHz (seed 1), chan_est 132.82 and 149.05 MHz and rx_back 123.90 and 138.60 MHz (seeds 1 and 2) | not met on seed 1 for rx_back and chan_est, see known issue 2 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
+| Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, see known issue 2 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
 | Planted faults, at least three caught and one of them in the constraints | 14 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; 3 rows missed and 5 equivalent, of 22 | met, with the misses in known issues | `make mutants` at d002d7d, runs/mutants-1.md |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) |
@@ -75,7 +75,7 @@ Figures below name the commit and the make target or run record that produced th
 Each item gives the figure, the cause as far as it is known, and what follows.
 
 1. Timing is not closed on the full device, because no placement of the current netlist routes. On commit f21e75d with the second floorplan, seeds 2 and 3 routed with core_clk at 83.65 and 81.23 MHz (100 MHz needed), eth_clk at 99.49 and 109.59 MHz (125) and sclk_b at 119.67 and 119.08 MHz (125), with sclk_a, reg_clk, hold and every crossing bound met (runs/pnr-2.md), and that is the best routed figure. Later netlists routed only without a floorplan (core_clk 69.09 MHz, eth_clk 83.94 MHz, e81cc69, runs/pnr-5.md). The fall of the placed core_clk estimate to 53 to 64 MHz came from the sample FIFOs' read enables, whose logic synthesis merged with the aligner's level compares and the floorplan held at the wrong edge of the die by yosys's cell names. With the FIFO level registered, LUTs placed by their loads and the other fixes of runs/pnr-6.md, the estimates of the current netlist (302bf38, 46,014 LUT) are 83.18 to 102.45 MHz for core_clk and above every other constraint on four seeds, and seed 4 meets every clock by estimate. router2 then stops at 1,425 to 1,974 overused wires on every seed, and the placer's wire demand map puts the load in the bottom band, where the capture buffer's row copies of the symbol bus and its read multiplexers meet the register bus and Ethernet, and at the centre of the rake (runs/pnr-6.md). Of the floorplan variants of that record, leaving the bottom regions free cost eth_clk 20 to 30 MHz of estimate, constraining the fingers, multipliers, sides and capture rows alone did not converge either, and moving half of the capture rows to the third RAM row did not legalise. A capture buffer organised by column, which would send each RAM group only its own 16 bits of the symbol, was not tried. The release rule (every clock met on the committed seed and one other) is not met.
-2. rx_back and chan_est reach 133 MHz out of context on some seeds only. At fbe0cd7 (`flow/ooc/rx_back.sh` and `flow/ooc/chan_est.sh`, seeds 1 and 2) rx_back gives 123.90 and 138.60 MHz, its seed 1 limited by rx_ctrl's det_valid and search_start paths (8.07 and 7.27 ns), and chan_est 132.82 and 149.05 MHz, its seed 1 limited by the store stage into the synchronous reset of its record registers (7.53 ns, 6.13 ns of it routing). Before this stop rx_back gave 134.23 and 133.23 MHz on seeds 1 and 2 (runs/ooc-rake-4.md) and 128.98 and 122.58 MHz on seeds 3 and 4 before windowed tracking (runs/ooc-rake-3.md), on the same rx_ctrl paths, so the spread comes from placement, and rx_ctrl's control paths are the weak ones. The out-of-context top keeps about 460 trace flip-flops that the device drops.
+2. Fixed on seeds 1 and 2, with little margin: rx_back and chan_est reach 133 MHz out of context. At d9670b9 rx_back gives 138.72 and 140.77 MHz (`flow/ooc/rx_back.sh`), and at 1cfd999, whose chan_est is that of d9670b9, chan_est gives 151.81 and 154.92 MHz (`flow/ooc/chan_est.sh`, runs/ooc-core-2.md). At fbe0cd7 they gave 123.90 and 138.60 MHz, and 132.82 and 149.05 MHz. rx_back's seed 1 was limited by rx_ctrl's restart compare, a 32-bit equality in four LUT levels in front of a 3.4 ns net into restart_pending and search_start (8.07 and 7.27 ns, the first named det_valid by synthesis), and chan_est's seed 1 by the test of the round winner into the synchronous reset of its record registers (7.53 ns). rx_ctrl now compares in registers a cycle ahead, and chan_est forms the round test a cycle earlier from per-finalist flags, with every cycle of behaviour unchanged. A frame start decision of one LUT from input-stage flags gave 145.99 MHz on seed 1 but 117.74 MHz on seed 2, because frame_over then reached flags placed beside the ports across the die, so it was taken out. frame_over, which takes df_end from the deframer in the cycle of the last decision and loads about 40 control flip-flops, is the next weak path of rx_ctrl. The spread between seeds comes from placement (rx_back gave 128.98 and 122.58 MHz on seeds 3 and 4 before windowed tracking, runs/ooc-rake-3.md). Seeds 3 and 4 were not run at d9670b9, and the full design has not been placed with these changes. The out-of-context top keeps about 460 trace flip-flops that the device drops.
 3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms. The first board shows the real figure in REACQUIRE_LOCK, the reg_clk cycles from the clock's return to the new LOCK (which include the 10 or 20 us of clock checks before the PLL reset is released), and in REACQUIRE_SEARCH, the cycles to the first search (interface description, Reacquisition time).
 4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
 5. Early-late tracking: the RTL implements the windowed rule of the specification, in which each finger's window sum is compared with a limit formed by shift and add from its amplitude 32 symbols before the window end, and matches the model bit for bit, window sums and limits included. It brings the 1% FER point at +-20 ppm from 21.16 dB with the earlier absolute threshold to 14.55 dB with no floor (runs/fer-3.md). The model test drift_steps (a listed miss) still finds a finger that moves more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36 at +-20 ppm, with every frame good, and no move at all at 0 ppm. In 50 of the 58 finger-frames above 7, a finger 1.6 to 9.3 dB below finger 0 follows the drift exactly (net 5 samples) but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit is reached before the half-sample point. In the other 8 a weak finger, whose limit sits at the floor, walks 20 to 35 samples away against the drift, and on the four channels of the test 72 of 1,246 finger-frames end more than one sample off the drift in this way. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels from 14.24 to 14.17 dB (4,000 frames per point), below the 0.1 dB that was set beforehand as a cost, and refusing every move against the drift moves the point of the whole set from 14.64 to 14.63 dB, so the rule is kept (runs/drift-steps-1.md). The test's bound of one move per sample of drift and one more is therefore not a property of the rule of the specification, and the test stays as it is. The clock offset itself costs the three channels 2.35 dB (1% at 11.89 dB without offset), and the cause of the other 2.28 dB was not analysed. Whole-sample taps against a template fixed at the estimate leave a finger up to half a sample off between crossings, which is one likely part. Points between 16 and 23 dB and offsets between 0 and 20 ppm were not run with this rule, and one float receiver miss at 27 dB (ch01, -20 ppm, a detection away from the preamble timing, the same with every rule) was not investigated further. The window position is read from the low bits of the symbol count, so the window length must stay a power of two.
@@ -94,9 +94,9 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 18. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 4. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
 19. The reset trees, the registered ring port of the deframer, the input stage of chan_est and the capture write tree were measured out of context (runs/ooc-core-1.md) and at full size only as placements (runs/pnr-6.md), where the correlator reset leaf was among the latest core_clk paths until each bank took its own leaf. No placement of them routed (known issue 1).
 20. rx_back takes one core reset leaf for about 4,000 reset flip-flops spread over the rake, and the placed estimate of that leaf to the farthest finger flip-flops is about 8.4 ns (runs/pnr-6.md). A leaf per finger needs a reset port per finger in rx_back and one stage fewer above it. Each correlator bank now has its own leaf on its own side.
-21. chan_est now loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. Any further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 30.
+21. chan_est now loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. Any further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 29, because rx_ctrl compares the restart symbol a cycle ahead (rx_back stops elaboration otherwise).
 22. The capture drain count (4 cycles after the last write) cannot be told from 3 by the capture tests, because the readout starts microseconds after the freeze.
-23. Synthesis builds chan_est's window split decode as 5 LUT levels with a synchronous set on the age flops, which was the worst path of chan_est out of context at 152.04 MHz (runs/ooc-core-1.md). At fbe0cd7 the worst path on seed 1 is the store stage into the synchronous reset of the pick and amplitude registers (known issue 2), which is also the latest core_clk path of the last full-size placement (runs/pnr-6.md).
+23. Synthesis builds chan_est's window split decode as 5 LUT levels with a synchronous set on the age flops, which was the worst path of chan_est out of context at 152.04 MHz (runs/ooc-core-1.md). At fbe0cd7 the worst path on seed 1 was the store stage into the synchronous reset of the pick and amplitude registers, which is also the latest core_clk path of the last full-size placement (runs/pnr-6.md). The test of the round winner is now formed from per-finalist flags a cycle earlier, and at 1cfd999 the split decode into the age flops is again the worst path of chan_est on seed 1 (6.59 ns, 151.81 MHz, runs/ooc-core-2.md). On seed 2 of rx_back at d9670b9 the same reset is still the worst path (7.10 ns), now through the step 10 restart that takes priority over a store. The change has not been placed at full size.
 24. Synthesis merges identical registers of different instances, and `(* keep *)` on a variable declaration does not prevent it with read_slang, only on the always_ff block. A copy meant to sit beside its own logic (a finger's history, a per-finger decision or bank select) must therefore be written in a kept block, and the eight finger histories cost about 4,700 flip-flops.
 25. The floorplan assigns flip-flops, carry chains and LUT RAM by instance path or by the source file that yosys records, because yosys names many cells after a net of a neighbouring unit. A LUT outside a carry chain or LUT RAM takes only the region of its loads and is left free when they lie in several regions. A cell without a source attribute falls back to its name, so a change of synthesis version can still move flip-flops between regions without an error.
 26. A floorplan with the register bus and Ethernet in corners below the lowest RAM row and the side regions cut above it stalled strict legalisation of the static placer on every seed tried, although every region was below 60 % fill. The cause was not found, and the bottom regions share rows instead (runs/pnr-4.md).
