@@ -143,7 +143,10 @@ module rx_ctrl
   logic [13:0] frame_step;
   logic [4:0]  chip_step;
   logic        restart_pending;
+  logic        restart_armed;
   logic [31:0] restart_symbol;
+  logic [31:0] restart_before;
+  logic        restart_same, restart_ahead;
   logic        restart_due;
   logic        frame_over;
   logic [31:0] frame_last_symbol;
@@ -163,7 +166,7 @@ module rx_ctrl
   assign m           = starting ? 5'd0 : chip_index;
   assign frame_step  = (frame_index == 14'(K_MAX)) ? frame_index : frame_index + 1'b1;
   assign chip_step   = (chip_index == 5'd30) ? 5'd0 : chip_index + 1'b1;
-  assign restart_due = restart ? restart_symbol == 32'd0 : next_symbol == restart_symbol;
+  assign restart_due = restart_armed && (valid_before ? restart_ahead : restart_same);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -217,10 +220,41 @@ module rx_ctrl
   // frame end only has to stop it. It is read only while a restart is pending,
   // and no frame is live then.
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       restart_symbol <= '0;
-    else if (live)
+      restart_before <= '0;
+    end else if (live) begin
       restart_symbol <= frame_last_symbol + 32'(SEARCH_RESTART - 3);
+      restart_before <= frame_last_symbol + 32'(SEARCH_RESTART - 4);
+    end
+
+  // restart compare a cycle ahead
+  // Both outcomes of the symbol count are compared from registers, and
+  // valid_before picks the one that holds now. The compares are stale in the
+  // first cycle of a pending restart, so restart_armed blocks that cycle. It
+  // is never the due cycle, because the decision of n_e leaves 28 cycles
+  // after its bus symbol and n_e + 29 needs 29 cycles to reach this stage.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      restart_armed <= 1'b0;
+      restart_same  <= 1'b0;
+      restart_ahead <= 1'b0;
+    end else begin
+      restart_armed <= restart_pending && !leaving && !frame_over && !(valid_1 && restart_due);
+      restart_same  <= next_symbol == restart_symbol;
+      restart_ahead <= next_symbol == restart_before;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (restart_pending && valid_1 && !leaving && !frame_over) begin
+      if (!restart_armed)
+        assert (next_symbol != restart_symbol)
+          else $error("restart due in the first cycle of a pending restart");
+      assert (restart_due == (next_symbol == restart_symbol))
+        else $error("registered restart compare differs from the symbol count");
+    end
+`endif
 
   // index of the symbol, then its tags
   logic        valid_2, in_frame_2;
