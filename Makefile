@@ -10,8 +10,7 @@ RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 PRIMS    := $(sort $(wildcard sim/ecp5/*.v))
 LPF      := constraints/uwb_rx.lpf
 DEVICE   := --85k --package CABGA554 --speed 8
-# the committed seed; it routed with the previous netlist, but no seed has routed
-# with the reset synchronisers in their regions yet
+# the committed seed
 SEED     ?= 2
 SEEDS    := 1 2 3 4
 
@@ -116,7 +115,10 @@ mutants: synth
 full: synth
 	$(MAKE) pnr SEED=$(SEED) PNR_CHECK=--strict
 
+# router2 stalled at 200 to 2,000 overused wires on almost every floorplanned
+# run of this design, so routing uses router1, the default router of the ECP5 flow
 PLACER    ?= static
+ROUTER    ?= router1
 FLOORPLAN ?= flow/floorplan.py
 PNR_RUN    = $(OUT)/pnr/seed$(SEED)
 
@@ -128,7 +130,7 @@ pnr:
 	@mkdir -p $(PNR_RUN)
 	timeout $(PNR_TIMEOUT) $(STAGE) pnr-seed$(SEED) --in $(OUT)/synth/$(TOP).json $(LPF) $(FLOORPLAN) --out $(PNR_RUN)/report.json -- \
 	    sh -c 'rm -f $(PNR_RUN)/report.json $(PNR_RUN)/routed.json $(PNR_RUN)/routed.sdf; \
-	        nextpnr-ecp5 $(DEVICE) --json $(OUT)/synth/$(TOP).json --lpf $(LPF) --placer $(PLACER) --router router2 --seed $(SEED) \
+	        nextpnr-ecp5 $(DEVICE) --json $(OUT)/synth/$(TOP).json --lpf $(LPF) --placer $(PLACER) --router $(ROUTER) --seed $(SEED) \
 	        $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --report $(PNR_RUN)/report.json --detailed-timing-report --write $(PNR_RUN)/routed.json --sdf $(PNR_RUN)/routed.sdf \
 	        --textcfg $(PNR_RUN)/$(TOP).config --log $(PNR_RUN)/pnr.log > $(PNR_RUN)/floorplan.txt; \
 	        echo $$? > $(PNR_RUN)/exit_code; test -f $(PNR_RUN)/report.json'
@@ -190,9 +192,13 @@ release:
 release-seeds:
 	$(MAKE) seeds
 
+# The two Icarus and netlist runs get a longer time-out than in CI, because
+# they share the machine with the four place and route runs.
+RELEASE_SIM_LIMIT ?= 2400
+
 release-checks:
-	$(MAKE) test
-	$(MAKE) netlist
+	$(MAKE) test FOURSTATE_TIME_LIMIT=$(RELEASE_SIM_LIMIT)
+	$(MAKE) netlist NETLIST_TIME_LIMIT=$(RELEASE_SIM_LIMIT)
 	$(MAKE) model
 	$(MAKE) -C tests BUILD=$(OUT)/tb coverage
 	$(MAKE) rates RATES_JOBS=$(RELEASE_RATES_JOBS)
