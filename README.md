@@ -8,6 +8,7 @@ This is the FPGA image of an impulse-UWB link receiver for an LFE5U-85F, speed g
 | doc/interface.rst | Ports and pins, register map, SPI, UDP and capture formats, simultaneous requests |
 | doc/user_guide.rst | Bring-up, lane deskew, register programming, capture, status and error handling, host reception of the UDP datagrams |
 | doc/clocks_resets.rst | Clock and reset plan, PLL settings, clock crossings and their bounds |
+| doc/floorplan.rst | Floorplan regions, the device geometry they follow and the rules that assign cells to them |
 | doc/protocol_models.rst | Murphi models of the tap store and the frame ring, and the rules they fixed |
 | doc/design_review.rst | Review findings, fixes and the tests that cover them |
 | tests/README.md | Testbenches, scenarios and unit tests |
@@ -35,7 +36,7 @@ Other targets, outside continuous integration:
 | `make rates-set` | the same trains on ten more channels of the set (about 40 minutes with `RATES_JOBS=3`) |
 | `make -C tests coverage` | line coverage of rtl/ over the top-level scenarios |
 | `make -C tests random SEEDS="..."` | the clock_random scenario on further seeds, each seed printed with the clocks it drew |
-| `make release` | everything above from a clean checkout, and the bitstream |
+| `make release` | from a clean checkout: synthesis, then seeds 1 to 4 placed and routed beside `make test`, the netlist smoke test, the protocol models, line coverage, `make rates` and `make rates-set`, then the bitstream of the committed seed (not the FER campaign) |
 
 Every stage and every test runner's build reruns when the content of its inputs changes, never on file dates. Build output goes to build/, which is empty in every CI run.
 
