@@ -128,7 +128,7 @@ The final protocol replaces the levels by toggles and has no counterexample. It 
 Results
 -------
 
-The figures come from ``make model`` in formal/murphi (rumur v2025.02.02, 15 threads). Counts of the two designs vary slightly between runs because the threads share the heuristic symmetry reduction.
+The figures come from ``make model`` in formal/murphi (rumur v2025.02.02, 15 threads, the frame ring variants on one thread). Counts of the designs and of the tap store variants vary slightly between runs because the threads share the heuristic symmetry reduction.
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +165,15 @@ The figures come from ``make model`` in formal/murphi (rumur v2025.02.02, 15 thr
      - fingers read a record that is not the intended one
    * - frame_ring_fault1 (eth keeps its pointers when serving a core request)
      - fail
-     - 43,067
-     - 167,528
+     - 80,347
+     - 323,403
      - 0 s
      - descriptor popped before it was written
    * - frame_ring_fault2 (core runs as soon as its reset ends)
      - fail
-     - 4,874
-     - 17,105
+     - 16,292
+     - 71,520
      - 0 s
      - ring slot written while eth still reads it
 
-``make model`` runs all six and fails if a design model reports any error, times out after 300 s or prints no summary, or if a planted variant passes or fails for another reason than its expected assertion. It took 4 min 48 s in all. Most of the tap store time is the liveness proof, which rumur runs on one thread.
+``make model`` runs all six and fails if a design model reports any error, times out after 300 s or prints no summary, or if a planted variant passes or fails for another reason than its expected assertion. Each frame ring variant breaks both exclusion invariants, and with 15 threads frame_ring_fault2 once reported the capture invariant first ("capture recorded while eth reads it"), so the frame ring variants are generated for one thread, which always reaches the ring invariant first. The run took 5 min 7 s in all on a machine shared with other jobs. Most of the tap store time is the liveness proof, which rumur runs on one thread.

@@ -49,13 +49,26 @@ On seed 3, 43 of the 50 latest core_clk endpoints were the rake's reset leaf (co
 
 The least overuse is 25 to 45 % below the sixth set's (1,425 to 1,974), but every seed had levelled off by iteration 25 and was rising again, the pattern of every earlier floorplanned run, so the runs were stopped after about 30 minutes of routing.
 
+## Routing with router1
+
+The release run of ebe8558 (runs/release-1.md) placed and routed the four seeds with the column-organised buffer, the ring and reset leaf regions, the merged rx_ctrl and chan_est changes and router1. HPWL after legalisation was 421,864 to 427,164. router1 finished on every seed in 864 to 974 s and every clock met its constraint, with hold and every crossing bound met:
+
+| Seed | Placer estimate core / eth / reg / sclk_a / sclk_b | Routed core / eth / reg / sclk_a / sclk_b | router1 time |
+|---|---|---|---|
+| 1 | 96.86 / 132.33 / 71.34 / 122.28 / 149.61 | 133.08 / 143.97 / 106.19 / 126.09 / 140.10 | 864 s |
+| 2 | 94.59 / 123.30 / 98.30 / 113.58 / 148.99 | 121.36 / 135.10 / 127.11 / 134.28 / 136.50 | 888 s |
+| 3 | 101.75 / 125.50 / 81.43 / 122.28 / 152.32 | 129.62 / 146.33 / 120.64 / 134.81 / 134.63 | 924 s |
+| 4 | 108.85 / 122.55 / 74.30 / 144.40 / 154.70 | 124.84 / 147.23 / 106.88 / 136.63 / 139.16 | 974 s |
+
+The routed core_clk is 15 to 37 % above the placer's estimate. On the committed seed the 50 latest core_clk endpoints are chan_est's window split decode into the synchronous reset of its age flip-flops (19, 8.24 ns), the deframer's frame end into rx_ctrl (18), interleave_align (7) and chan_est into the combiner (4), all within 42 tiles (flow/worst_paths.py on the routed SDF). No reset leaf and no capture path is among them.
+
 ## What this set decided
 
 - The capture buffer by column shortens the wiring and lowers router2's overuse, but it is not enough for router2 to converge.
 - The frame ring's RAMs now have four sites of the lower RAM row under the inner end of the Ethernet region, and the rake's reset leaf a small region at the rake's centre (b7c118a).
-- router2 has not converged on any floorplanned run of this design since the first full-size run (runs/pnr-1.md to this record), while nextpnr-ecp5 0.11 names router1 as its default (`--help`) and router2 was introduced for the congested Xilinx flows (the nextpnr pull request that upstreamed router2). The recipe therefore routes with router1 from ebe8558, and the release run is the first full-size run with it.
+- router2 has not converged on any floorplanned run of this design since the first full-size run (runs/pnr-1.md to this record), while nextpnr-ecp5 0.11 names router1 as its default (`--help`) and router2 was introduced for the congested Xilinx flows (the nextpnr pull request that upstreamed router2). The recipe therefore routes with router1 from ebe8558, and with it every seed routes in about 15 minutes and meets every clock.
 
 ## Not checked
 
 - router2's congestion map was not taken for this placement, so where the remaining 1,000 to 1,400 overused wires lie was not confirmed.
-- The ring and reset leaf regions were checked only by the floorplan's own summary (four RAMs in ring_memory at x 87 to 100, three flip-flops in back_reset) before the release run placed them.
+- router1 was not run on the netlist of b141da5, so how much of the result comes from the ring and reset leaf regions and the rx_ctrl and chan_est changes, and how much from the router, was not separated.
