@@ -176,4 +176,4 @@ The figures come from ``make model`` in formal/murphi (rumur v2025.02.02, 15 thr
      - 0 s
      - ring slot written while eth still reads it
 
-``make model`` runs all six and fails if a design model reports any error, times out after 300 s or prints no summary, or if a planted variant passes or fails for another reason than its expected assertion. Each frame ring variant breaks both exclusion invariants, and with 15 threads frame_ring_fault2 once reported the capture invariant first ("capture recorded while eth reads it"), so the frame ring variants are generated for one thread, which always reaches the ring invariant first. The run took 5 min 7 s in all on a machine shared with other jobs. Most of the tap store time is the liveness proof, which rumur runs on one thread.
+``make model`` runs all six and fails if a design model reports any error, times out after 300 s or prints no summary, or if a planted variant passes or fails for another reason than its expected assertion. frame_ring_fault2 breaks both exclusion invariants, and with 15 threads it once reported the capture invariant first ("capture recorded while eth reads it"). The frame ring variants are therefore generated for one thread, whose search is the same on every run. The run took 5 min 7 s in all on a machine shared with other jobs. Most of the tap store time is the liveness proof, which rumur runs on one thread.

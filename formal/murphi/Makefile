@@ -41,8 +41,9 @@ $(BUILD)/frame_ring_fault%.m: frame_ring.m | $(BUILD)
 	sed 's/^  FAULT: 0;/  FAULT: $*;/' $< > $@
 	grep -q '^  FAULT: $*;' $@
 
-# The frame ring variants break two invariants at once, and with several
-# threads the first one reported depends on their timing, so they run on one.
+# The second frame ring variant breaks two invariants at once, and with several
+# threads the first one reported depends on their timing, so the frame ring
+# variants run on one.
 # One thread takes the tap store's second variant from 1 s to about 220 s, so
 # those keep every thread.
 $(BUILD)/frame_ring_fault1.c $(BUILD)/frame_ring_fault2.c: THREADS := --threads 1
