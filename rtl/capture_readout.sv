@@ -37,12 +37,12 @@ module capture_readout
   localparam logic [7:0]  APP_TYPE_CAPTURE = 8'd2;
   localparam int          POS_MAC       = PREAMBLE_BYTES;
   localparam int          POS_PAYLOAD   = PREAMBLE_BYTES + MAC_HEADER_BYTES + IP_HEADER_BYTES +
-                                          UDP_HEADER_BYTES + APP_HEADER_BYTES;
+                                          UDP_HEADER_BYTES + CAPTURE_HEADER_BYTES;
   localparam int          POS_FCS       = POS_PAYLOAD + SAMPLE_BYTES;
   localparam int          POS_LAST      = POS_FCS + FCS_BYTES - 1;
   localparam int          HEADER_BITS   = POS_PAYLOAD * 8;
-  localparam logic [15:0] IP_TOTAL      = 16'(IP_HEADER_BYTES + UDP_HEADER_BYTES + APP_HEADER_BYTES + SAMPLE_BYTES);
-  localparam logic [15:0] UDP_LENGTH    = 16'(UDP_HEADER_BYTES + APP_HEADER_BYTES + SAMPLE_BYTES);
+  localparam logic [15:0] IP_TOTAL      = 16'(IP_HEADER_BYTES + UDP_HEADER_BYTES + CAPTURE_HEADER_BYTES + SAMPLE_BYTES);
+  localparam logic [15:0] UDP_LENGTH    = 16'(UDP_HEADER_BYTES + CAPTURE_HEADER_BYTES + SAMPLE_BYTES);
   localparam int          READ_FIRST    = POS_PAYLOAD - READ_LATENCY;
 
   typedef enum logic [1:0] {IDLE, REQUEST, SEND, WAIT} state_t;
@@ -91,7 +91,7 @@ module capture_readout
     dst_mac, src_mac, 16'h0800,
     8'h45, 8'h00, IP_TOTAL, ip_ident, 16'h4000, IP_TTL, 8'd17, ip_checksum, src_ip, dst_ip,
     src_port, dst_port, UDP_LENGTH, 16'h0000,
-    APP_VERSION, APP_TYPE_CAPTURE, number, 7'b0, packet_index, 16'(PACKETS),
+    CAPTURE_VERSION, APP_TYPE_CAPTURE, number, 7'b0, packet_index, 16'(PACKETS),
     post, 2'b0, recorded, source, 24'h0
   };
 

@@ -28,15 +28,18 @@ package eth_pkg;
   localparam int          MAC_HEADER_BYTES      = 14;
   localparam int          IP_HEADER_BYTES       = 20;
   localparam int          UDP_HEADER_BYTES      = 8;
-  localparam int          APP_HEADER_BYTES      = 16;
+  localparam int          APP_FINGER_BYTES      = 3;    // energy 16 bits, offset 8 bits
+  localparam int          APP_HEADER_BYTES      = 16 + 8 * APP_FINGER_BYTES;
+  localparam int          CAPTURE_HEADER_BYTES  = 16;
   localparam int          IP_MTU                = 1500;
   localparam int          PART_MAX              = IP_MTU - IP_HEADER_BYTES - UDP_HEADER_BYTES - APP_HEADER_BYTES;
-  localparam int          MIN_FRAME_BYTES       = 60;   // without FCS
+  localparam int          MIN_FRAME_BYTES       = 60;   // without FCS, below every payload datagram
   localparam int          FCS_BYTES             = 4;
   localparam int          GAP_BYTES             = 12;
 
   // application header
-  localparam logic [7:0]  APP_VERSION           = 8'd1;
+  localparam logic [7:0]  APP_VERSION           = 8'd2;
+  localparam logic [7:0]  CAPTURE_VERSION       = 8'd1;
   localparam logic [7:0]  APP_TYPE_PAYLOAD      = 8'd1;
   localparam logic [7:0]  IP_TTL                = 8'd64;
 

@@ -11,6 +11,8 @@ module eth_tx
   input  logic [10:0]                 desc_length,
   input  logic [15:0]                 desc_sequence,
   input  logic [7:0]                  desc_status,
+  input  logic [uwb_pkg::FINGERS*16-1:0] desc_finger_energy,
+  input  logic [uwb_pkg::FINGERS*8-1:0]  desc_finger_offset,
   output logic                        desc_pop,
   output logic                        rd_en,
   output logic [RING_ADDR_BITS-1:0]   rd_addr,
@@ -32,8 +34,13 @@ module eth_tx
   localparam int POS_MAC     = PREAMBLE_BYTES;
   localparam int POS_PAYLOAD = PREAMBLE_BYTES + MAC_HEADER_BYTES + IP_HEADER_BYTES +
                                UDP_HEADER_BYTES + APP_HEADER_BYTES;
-  localparam int POS_DATA    = PREAMBLE_BYTES + MIN_FRAME_BYTES;
   localparam int HEADER_BITS = POS_PAYLOAD * 8;
+  localparam int FINGERS     = uwb_pkg::FINGERS;
+
+  // the header alone exceeds the minimum frame, so no datagram is padded
+  if (POS_PAYLOAD + 1 < PREAMBLE_BYTES + MIN_FRAME_BYTES) begin : g_padding
+    $error("payload datagrams would need padding");
+  end
 
   typedef enum logic [2:0] {IDLE, PREPARE, SEND, GAP, CAPTURE} state_t;
   typedef enum logic [1:0] {KIND_PREAMBLE, KIND_DATA, KIND_FCS} kind_t;
@@ -59,6 +66,8 @@ module eth_tx
   logic [10:0]  frame_length;
   logic [15:0]  frame_sequence;
   logic [7:0]   frame_status;
+  logic [FINGERS*16-1:0] frame_energy;
+  logic [FINGERS*8-1:0]  frame_offset;
   logic [1:0]   part_count;
   logic [1:0]   part_index;
   logic [10:0]  part_offset;
@@ -69,7 +78,6 @@ module eth_tx
   // datagram
   logic [10:0]  position;
   logic [10:0]  payload_end;
-  logic [10:0]  data_end;
   logic [10:0]  last_position;
   logic [10:0]  read_count;
   logic [15:0]  ip_ident;
@@ -97,8 +105,14 @@ module eth_tx
   logic [15:0]  udp_length;
   logic [15:0]  ip_checksum;
   logic [HEADER_BITS-1:0] header;
+  logic [FINGERS*24-1:0]  finger_fields;
 
   assign ip_checksum = ~checksum_sum[15:0];
+
+  // finger 0 first, energy then offset
+  always_comb
+    for (int i = 0; i < FINGERS; i++)
+      finger_fields[24 * (FINGERS - 1 - i) +: 24] = {frame_energy[16 * i +: 16], frame_offset[8 * i +: 8]};
 
   // first byte on the wire in the top bits
   assign header = {
@@ -107,13 +121,13 @@ module eth_tx
     8'h45, 8'h00, ip_total, ip_ident, 16'h4000, IP_TTL, 8'd17, ip_checksum, src_ip, dst_ip,
     src_port, dst_port, udp_length, 16'h0000,
     APP_VERSION, APP_TYPE_PAYLOAD, frame_sequence, 5'b0, frame_length, 5'b0, part_offset,
-    6'b0, part_index, 6'b0, part_count, frame_status, 40'h0
+    6'b0, part_index, 6'b0, part_count, frame_status, 40'h0, finger_fields
   };
 
   logic [7:0] header_byte [POS_PAYLOAD];
 
   // The header byte is picked one cycle ahead of its position, so that the
-  // 66-way multiplexer ends on its own register. Every field is settled at
+  // 90-way multiplexer ends on its own register. Every field is settled at
   // least one cycle before its first byte is picked.
   logic [6:0] pick_index;
   logic [7:0] header_pick;
@@ -146,6 +160,8 @@ module eth_tx
       frame_length    <= '0;
       frame_sequence  <= '0;
       frame_status    <= '0;
+      frame_energy    <= '0;
+      frame_offset    <= '0;
       part_count      <= '0;
       part_index      <= '0;
       part_offset     <= '0;
@@ -157,7 +173,6 @@ module eth_tx
       payload_end     <= '0;
       ip_total        <= '0;
       udp_length      <= '0;
-      data_end        <= '0;
       last_position   <= '0;
       read_count      <= '0;
       rd_addr         <= '0;
@@ -193,6 +208,8 @@ module eth_tx
             frame_length    <= desc_length;
             frame_sequence  <= desc_sequence;
             frame_status    <= desc_status;
+            frame_energy    <= desc_finger_energy;
+            frame_offset    <= desc_finger_offset;
             part_count      <= (desc_length > 11'(PART_MAX)) ? 2'd2 : 2'd1;
             part_index      <= '0;
             part_offset     <= '0;
@@ -237,8 +254,7 @@ module eth_tx
               ip_total    <= 16'(IP_HEADER_BYTES + UDP_HEADER_BYTES + APP_HEADER_BYTES) + 16'(part_length);
               udp_length  <= 16'(UDP_HEADER_BYTES + APP_HEADER_BYTES) + 16'(part_length);
             end
-            11'd1:   data_end      <= (payload_end < 11'(POS_DATA)) ? 11'(POS_DATA) : payload_end;
-            11'd2:   last_position <= data_end + 11'(FCS_BYTES - 1);
+            11'd1:   last_position <= payload_end + 11'(FCS_BYTES - 1);
             default: ;
           endcase
 
@@ -307,9 +323,6 @@ module eth_tx
       end else if (position < payload_end) begin
         stage_kind <= KIND_DATA;
         stage_byte <= rd_data;
-      end else if (position < data_end) begin
-        stage_kind <= KIND_DATA;
-        stage_byte <= 8'h00;
       end else begin
         stage_kind <= KIND_FCS;
         stage_byte <= 8'h00;

@@ -390,11 +390,8 @@ module uwb_rx_top
   logic                        ring_rd_busy;
   logic                        ring_ready;
 
-  // per-finger fields travel with each descriptor for the later header version
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [FINGERS*16-1:0]       desc_finger_energy;
   logic [FINGERS*8-1:0]        desc_finger_offset;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   frame_ring ring (
     .core_clk           (core_clk),
@@ -447,6 +444,8 @@ module uwb_rx_top
     .desc_length   (desc_length),
     .desc_sequence (desc_sequence),
     .desc_status   (desc_status),
+    .desc_finger_energy (desc_finger_energy),
+    .desc_finger_offset (desc_finger_offset),
     .desc_pop      (desc_pop),
     .rd_en         (ring_rd_en),
     .rd_addr       (ring_rd_addr),

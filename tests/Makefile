@@ -71,8 +71,15 @@ planted:
 	    || echo "caught capture.eth_reset_completing wrong capture number" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh eth_tx $(OUT)/planted +plant_wire > /dev/null && echo "PASS eth_tx with a corrupted wire byte" >> $(OUT)/planted/summary.txt \
 	    || echo "caught eth_tx wire byte" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.drift $(OUT)/planted +wrong_finger > /dev/null; \
+	grep -q '^error: frame end at bus symbol [0-9]*: finger 1 ' $(OUT)/planted/rx_back.drift/run.log \
+	    && echo "caught rx_back.drift wrong finger offset" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.drift with a wrong finger offset" >> $(OUT)/planted/summary.txt; \
 	top/run.sh drift_plus $(OUT)/planted +plant > /dev/null && echo "PASS drift_plus with a planted error" >> $(OUT)/planted/summary.txt \
 	    || echo "caught drift_plus" >> $(OUT)/planted/summary.txt; \
+	top/run.sh drift_plus $(OUT)/planted +wrong_finger_byte | grep -q '^FAIL drift_plus: header: sequence [0-9]* .* has finger fields' \
+	    && echo "caught drift_plus wrong finger byte" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS drift_plus with a wrong finger byte" >> $(OUT)/planted/summary.txt; \
 	top/run.sh capture $(OUT)/planted +wrong_capture_byte > /dev/null && echo "PASS capture with a wrong capture byte" >> $(OUT)/planted/summary.txt \
 	    || echo "caught capture wrong capture byte" >> $(OUT)/planted/summary.txt; \
 	receive/check.py $(OUT)/planted/capture $(OUT)/planted/receive-drop --plant drop | grep -q '^FAIL receive.capture: tool exit status 3: .*without its .* part; frames: ' \

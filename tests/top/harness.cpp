@@ -336,6 +336,49 @@ void check_captures()
             fail("capture " + std::to_string(harness.link->captures[i].number) + " sent with no trigger seen");
 }
 
+// The sequence number and finger fields of every delivered frame against the model frame of the same
+// payload and sequence. +wrong_finger_byte flips the low energy byte of finger 0 in the first expectation.
+void check_headers()
+{
+    bool plant = Verilated::commandArgsPlusMatch("wrong_finger_byte")[0];
+    int compared = 0;
+    for (const tb::ReceivedFrame &frame : harness.link->frames) {
+        const tb::ModelFrame *same_payload = nullptr;
+        const tb::ModelFrame *match = nullptr;
+        for (const tb::ModelFrame &m : harness.trace.model_frames)
+            if (m.payload == frame.payload) {
+                same_payload = &m;
+                if (m.sequence == frame.sequence) {
+                    match = &m;
+                    break;
+                }
+            }
+        char text[300];
+        if (!same_payload)
+            continue;
+        if (!match) {
+            snprintf(text, sizeof text, "header: frame of %zu bytes at %.3f us has sequence %d, the model %d",
+                     frame.payload.size(), frame.start_ps * 1e-6, frame.sequence, same_payload->sequence);
+            fail(text);
+            continue;
+        }
+        tb::FingerFields want;
+        want.energy = match->energy;
+        want.offset = match->offset;
+        if (plant) {
+            want.energy[0] ^= 1;
+            plant = false;
+        }
+        compared++;
+        if (want != frame.fingers) {
+            snprintf(text, sizeof text, "header: sequence %d at %.3f us has finger fields %s, the model %s",
+                     frame.sequence, frame.start_ps * 1e-6, frame.fingers.text().c_str(), want.text().c_str());
+            fail(text);
+        }
+    }
+    printf("finger fields and sequence numbers of %d delivered frames compared with the model\n", compared);
+}
+
 } // namespace
 
 // flips one byte of an expected frame to show that the scoreboard fails
@@ -438,6 +481,7 @@ extern "C" int tb_finish(double end_ps, int need_trace)
         if (harness.trace.model_frames.empty())
             fail("model decoded no frame from the RTL's symbols");
         score = tb::score_frames(frames, harness.link->frames, harness.excused, end_ps, 10.0e6);
+        check_headers();
         for (const std::string &m : score.messages)
             fail("frames: " + m);
         if (score.matched == 0)

@@ -22,6 +22,17 @@ std::string hex_bytes(const std::vector<uint8_t> &bytes, size_t limit)
     return text;
 }
 
+std::string FingerFields::text() const
+{
+    std::string list;
+    for (int i = 0; i < FINGERS; i++)
+        list += (i ? "," : "") + std::to_string(energy[size_t(i)]);
+    list += " ";
+    for (int i = 0; i < FINGERS; i++)
+        list += (i ? "," : "") + std::to_string(offset[size_t(i)]);
+    return list;
+}
+
 static int be16(const uint8_t *p) { return p[0] << 8 | p[1]; }
 static uint32_t be32(const uint8_t *p) { return uint32_t(p[0]) << 24 | p[1] << 16 | p[2] << 8 | p[3]; }
 
@@ -133,7 +144,7 @@ bool LinkReceiver::write_accepted(const std::string &path) const
         return false;
     fprintf(file, "ports %d %d\n", settings_.payload_port, settings_.capture_port);
     for (const ReceivedFrame &frame : frames)
-        fprintf(file, "frame %d %d %d %s\n", frame.sequence, frame.status, frame.parts,
+        fprintf(file, "frame %d %d %d %s %s\n", frame.sequence, frame.status, frame.parts, frame.fingers.text().c_str(),
                 hex_bytes(frame.payload, frame.payload.size()).c_str());
     for (const ReceivedCapture &capture : captures)
         fprintf(file, "capture %d %d %d %d %d %s\n", capture.number, capture.source, capture.post, capture.recorded,
@@ -156,7 +167,7 @@ void LinkReceiver::parse(const std::vector<uint8_t> &frame, double start_ps)
     const uint8_t *ip = p + 14;
     size_t ip_room = frame.size() - 14;
     int total = be16(ip + 2);
-    if (ip[0] != 0x45 || total < 28 + APP_HEADER_BYTES || size_t(total) > ip_room || total > 1500) {
+    if (ip[0] != 0x45 || total < 28 + CAPTURE_HEADER_BYTES || size_t(total) > ip_room || total > 1500) {
         error(start_ps, "IPv4 version, header length or total length wrong: " + hex_bytes(frame, 30));
         return;
     }
@@ -198,7 +209,11 @@ void LinkReceiver::parse(const std::vector<uint8_t> &frame, double start_ps)
 
     const uint8_t *app = udp + 8;
     if (to_capture) {
-        parse_capture(ip, app, size_t(udp_length - 8 - APP_HEADER_BYTES), start_ps);
+        parse_capture(ip, app, size_t(udp_length - 8 - CAPTURE_HEADER_BYTES), start_ps);
+        return;
+    }
+    if (udp_length < 8 + APP_HEADER_BYTES) {
+        error(start_ps, "payload datagram shorter than the application header: " + hex_bytes(frame, 60));
         return;
     }
     Datagram datagram;
@@ -211,12 +226,21 @@ void LinkReceiver::parse(const std::vector<uint8_t> &frame, double start_ps)
     datagram.header.part_index = app[8];
     datagram.header.part_count = app[9];
     datagram.header.status = app[10];
+    for (int i = 0; i < FINGERS; i++) {
+        datagram.header.fingers.energy[size_t(i)] = be16(app + 16 + 3 * i);
+        datagram.header.fingers.offset[size_t(i)] = int8_t(app[18 + 3 * i]);
+    }
     datagram.data.assign(app + APP_HEADER_BYTES, udp + udp_length);
     datagrams++;
 
     const AppHeader &h = datagram.header;
-    if (h.version != 1 || h.type != 1) {
+    if (h.version != APP_VERSION || h.type != 1) {
         error(start_ps, "application header version or type wrong: " + hex_bytes(frame, 60));
+        return;
+    }
+    if (app[11] || app[12] || app[13] || app[14] || app[15]) {
+        error(start_ps, "application header reserved bytes set: " +
+                            hex_bytes(std::vector<uint8_t>(app, app + APP_HEADER_BYTES), APP_HEADER_BYTES));
         return;
     }
     if (h.radio_length < 1 || h.radio_length > 1500 || h.part_count < 1 || h.part_count > 2 ||
@@ -258,7 +282,8 @@ void LinkReceiver::parse(const std::vector<uint8_t> &frame, double start_ps)
         found = partial_.emplace(h.sequence, fresh).first;
     }
     Partial &part = found->second;
-    if (part.first.radio_length != h.radio_length || part.first.part_count != h.part_count) {
+    if (part.first.radio_length != h.radio_length || part.first.part_count != h.part_count ||
+        part.first.status != h.status || part.first.fingers != h.fingers) {
         error(start_ps, "parts of sequence " + std::to_string(h.sequence) + " disagree");
         partial_.erase(found);
         return;
@@ -283,6 +308,7 @@ void LinkReceiver::parse(const std::vector<uint8_t> &frame, double start_ps)
         done.sequence = h.sequence;
         done.status = h.status;
         done.parts = h.part_count;
+        done.fingers = h.fingers;
         done.payload = part.payload;
         frames.push_back(done);
         partial_.erase(found);
@@ -295,7 +321,7 @@ void LinkReceiver::parse_capture(const uint8_t *ip, const uint8_t *app, size_t d
     capture_datagrams++;
     const int total = be16(ip + 2);
     const int identification = be16(ip + 4);
-    if (total != 20 + 8 + APP_HEADER_BYTES + CAPTURE_PACKET_BYTES || data_bytes != size_t(CAPTURE_PACKET_BYTES)) {
+    if (total != 20 + 8 + CAPTURE_HEADER_BYTES + CAPTURE_PACKET_BYTES || data_bytes != size_t(CAPTURE_PACKET_BYTES)) {
         error(start_ps, "capture datagram IP total length " + std::to_string(total) + ", expected 556");
         return;
     }
@@ -313,7 +339,7 @@ void LinkReceiver::parse_capture(const uint8_t *ip, const uint8_t *app, size_t d
     if (app[0] != 1 || app[1] != 2 || count != CAPTURE_PACKETS || index >= CAPTURE_PACKETS ||
         recorded > CAPTURE_SYMBOLS || (source != 1 && source != 2) || app[13] != 0 || app[14] != 0 || app[15] != 0) {
         error(start_ps, "capture header wrong: " +
-                            hex_bytes(std::vector<uint8_t>(app, app + APP_HEADER_BYTES), APP_HEADER_BYTES));
+                            hex_bytes(std::vector<uint8_t>(app, app + CAPTURE_HEADER_BYTES), CAPTURE_HEADER_BYTES));
         return;
     }
 
@@ -346,7 +372,7 @@ void LinkReceiver::parse_capture(const uint8_t *ip, const uint8_t *app, size_t d
         error(start_ps, "capture " + std::to_string(number) + " packet " + std::to_string(index) +
                             " header differs from packet 0");
     }
-    open->samples.insert(open->samples.end(), app + APP_HEADER_BYTES, app + APP_HEADER_BYTES + CAPTURE_PACKET_BYTES);
+    open->samples.insert(open->samples.end(), app + CAPTURE_HEADER_BYTES, app + CAPTURE_HEADER_BYTES + CAPTURE_PACKET_BYTES);
     open->packets++;
     open->end_ps = last_end_ps_;
 }

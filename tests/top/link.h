@@ -1,5 +1,6 @@
 #pragma once
 
+#include <array>
 #include <cstdint>
 #include <cstdio>
 #include <map>
@@ -18,6 +19,17 @@ struct EthernetSettings {
     uint16_t capture_port = 5002;
 };
 
+constexpr int FINGERS = 8;
+
+// per-finger energy and signed tap offset of the application header, finger 0 first
+struct FingerFields {
+    std::array<int, FINGERS> energy{};
+    std::array<int, FINGERS> offset{};
+    bool operator==(const FingerFields &other) const { return energy == other.energy && offset == other.offset; }
+    bool operator!=(const FingerFields &other) const { return !(*this == other); }
+    std::string text() const;
+};
+
 // application header, as laid out in the UDP payload datagram format
 struct AppHeader {
     int version = 0;
@@ -28,9 +40,12 @@ struct AppHeader {
     int part_count = 0;
     int status = 0;
     int part_offset = 0;
+    FingerFields fingers;
 };
 
-constexpr int APP_HEADER_BYTES = 16;
+constexpr int APP_VERSION = 2;
+constexpr int APP_HEADER_BYTES = 40;
+constexpr int CAPTURE_HEADER_BYTES = 16;
 constexpr int CAPTURE_SYMBOLS = 9216;
 constexpr int CAPTURE_PACKETS = 360;
 constexpr int CAPTURE_PACKET_BYTES = 512;
@@ -60,6 +75,7 @@ struct ReceivedFrame {
     int sequence = 0;
     int status = 0;
     int parts = 0;
+    FingerFields fingers;
     std::vector<uint8_t> payload;
 };
 

@@ -126,7 +126,9 @@ void TraceChecker::symbol(const svBitVecVal *symbol, int c31, int det_valid, int
     back_->feedback(event.sfd, event.end);
     search_start_ = out.search_start;
     if (event.frame_valid && event.frame.status == uwb::kFrameGood) {
-        model_frames.push_back({event.frame.payload, time_ps});
+        ModelFrame frame{event.frame.payload, time_ps, int(model_good & 0xFFFF), back_->fingers().energy,
+                         back_->fingers().offset};
+        model_frames.push_back(frame);
         model_good++;
     }
     if (event.frame_valid && event.frame.status == uwb::kFrameHeaderError)

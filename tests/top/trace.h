@@ -14,6 +14,9 @@ namespace tb {
 struct ModelFrame {
     std::vector<uint8_t> payload;
     double end_ps = 0;
+    int sequence = 0;
+    std::array<int, uwb::kFingers> energy{};
+    std::array<int, uwb::kFingers> offset{};
 };
 
 // the bit-exact model run on the words and symbols that the RTL produced

@@ -36,6 +36,8 @@ extern "C" int tb_eth_frame_sequence(int i) { return link->frames[size_t(i)].seq
 extern "C" int tb_eth_frame_parts(int i) { return link->frames[size_t(i)].parts; }
 extern "C" int tb_eth_frame_status(int i) { return link->frames[size_t(i)].status; }
 extern "C" int tb_eth_frame_byte(int i, int k) { return link->frames[size_t(i)].payload[size_t(k)]; }
+extern "C" int tb_eth_frame_energy(int i, int finger) { return link->frames[size_t(i)].fingers.energy[size_t(finger)]; }
+extern "C" int tb_eth_frame_offset(int i, int finger) { return link->frames[size_t(i)].fingers.offset[size_t(finger)]; }
 extern "C" int tb_eth_errors() { return int(link->errors.size()); }
 extern "C" void tb_eth_print_errors()
 {

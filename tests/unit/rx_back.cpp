@@ -60,6 +60,11 @@ std::string state_problem;
 int model_state = uwb::kAlign;
 int rtl_state = uwb::kAlign;
 
+// finger fields at each frame end, the model's waiting for the RTL's
+std::deque<uwb::FingerReport> model_fingers;
+long finger_reports = 0;
+bool wrong_finger = false;
+
 std::vector<std::string> failures;
 int mismatches = 0;
 
@@ -125,6 +130,8 @@ extern "C" void tb_back_symbol(svBitVecVal *symbol, int *c31, int *det_valid, in
     uwb::BackOutput<uwb::FixedMath> out = back->step(f);
     uwb::DeframerEvent event = deframer.push(f.n, out.dec_valid, out.dec_bit, out.dec_start, out.dec_abort);
     back->feedback(event.sfd, event.end);
+    if (event.end)
+        model_fingers.push_back(back->fingers());
     search_start = out.search_start;
     if (out.state != model_state) {
         model_changes.push_back({f.n, model_state, out.state});
@@ -256,6 +263,37 @@ extern "C" void tb_back_trace(int symbol, int z, int bit, const svBitVecVal *tap
     last_taps = rtl.taps;
     last_symbol = symbol;
 }
+
+extern "C" void tb_back_fingers(int symbol, const svBitVecVal *energy, const svBitVecVal *offset)
+{
+    char text[240];
+    if (model_fingers.empty()) {
+        snprintf(text, sizeof text, "frame end at bus symbol %d with no frame end in the model", symbol);
+        fail(text);
+        return;
+    }
+    uwb::FingerReport want = model_fingers.front();
+    model_fingers.pop_front();
+    if (wrong_finger && finger_reports == 0)
+        want.offset[1] ^= 1;
+    finger_reports++;
+    for (int i = 0; i < uwb::kFingers; i++) {
+        int got_energy = tb::bus_field(energy, 16 * i, 16, false);
+        int got_offset = tb::bus_field(offset, 8 * i, 8, true);
+        if (got_energy != want.energy[size_t(i)] || got_offset != want.offset[size_t(i)]) {
+            snprintf(text, sizeof text, "frame end at bus symbol %d: finger %d energy %d offset %d, model %d %d", symbol,
+                     i, got_energy, got_offset, want.energy[size_t(i)], want.offset[size_t(i)]);
+            fail(text);
+            return;
+        }
+    }
+}
+
+// +wrong_finger changes one expected tap offset of the first frame
+extern "C" void tb_back_plant_finger() { wrong_finger = true; }
+
+extern "C" int tb_back_finger_reports() { return int(finger_reports); }
+extern "C" int tb_back_model_ends() { return int(finger_reports + long(model_fingers.size())); }
 
 extern "C" int tb_back_compared() { return int(compared); }
 extern "C" int tb_back_windows() { return int(windows); }

@@ -14,6 +14,8 @@ module tb_eth_tx;
   import "DPI-C" function int tb_eth_frame_status(input int i);
   import "DPI-C" function int tb_eth_frame_parts(input int i);
   import "DPI-C" function int tb_eth_frame_byte(input int i, input int k);
+  import "DPI-C" function int tb_eth_frame_energy(input int i, input int finger);
+  import "DPI-C" function int tb_eth_frame_offset(input int i, input int finger);
   import "DPI-C" function int tb_eth_errors();
   import "DPI-C" function void tb_eth_print_errors();
 
@@ -32,6 +34,8 @@ module tb_eth_tx;
   logic [10:0] desc_length;
   logic [15:0] desc_sequence;
   logic [7:0] desc_status;
+  logic [uwb_pkg::FINGERS*16-1:0] desc_finger_energy;
+  logic [uwb_pkg::FINGERS*8-1:0] desc_finger_offset;
   logic desc_pop;
   logic rd_en;
   logic [RING_ADDR_BITS-1:0] rd_addr;
@@ -88,6 +92,21 @@ module tb_eth_tx;
   assign desc_length = desc_valid ? 11'(queue_length[0]) : '0;
   assign desc_sequence = desc_valid ? 16'(queue_sequence[0]) : '0;
   assign desc_status = desc_valid ? 8'(queue_sequence[0] * 7) : '0;
+
+  // finger fields from the sequence number, over the whole range of both
+  function automatic logic [15:0] energy_of(input int number, input int finger);
+    return 16'(number * 1009 + finger * 8311);
+  endfunction
+
+  function automatic logic [7:0] offset_of(input int number, input int finger);
+    return 8'(number * 5 - finger * 37);
+  endfunction
+
+  always_comb
+    for (int i = 0; i < uwb_pkg::FINGERS; i++) begin
+      desc_finger_energy[16*i +: 16] = desc_valid ? energy_of(queue_sequence[0], i) : '0;
+      desc_finger_offset[8*i +: 8]   = desc_valid ? offset_of(queue_sequence[0], i) : '0;
+    end
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -168,6 +187,12 @@ module tb_eth_tx;
         error($sformatf("frame %0d of %0d bytes left in %0d parts", f, lengths[f], tb_eth_frame_parts(f)));
       if (tb_eth_frame_status(f) != ((sequences[f] * 7) & 255))
         error($sformatf("frame %0d status %02x", f, tb_eth_frame_status(f)));
+      for (int i = 0; i < uwb_pkg::FINGERS; i++)
+        if (tb_eth_frame_energy(f, i) != int'(energy_of(sequences[f], i)) ||
+            tb_eth_frame_offset(f, i) != int'($signed(offset_of(sequences[f], i))))
+          error($sformatf("frame %0d finger %0d energy %0d offset %0d, expected %0d and %0d", f, i,
+                          tb_eth_frame_energy(f, i), tb_eth_frame_offset(f, i), energy_of(sequences[f], i),
+                          $signed(offset_of(sequences[f], i))));
       for (int k = 0; k < lengths[f]; k++) begin
         int want;
         want = (sequences[f] * 13 + k * 7 + (k >> 8)) & 255;

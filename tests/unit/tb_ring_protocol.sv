@@ -4,7 +4,7 @@ module tb_ring_protocol;
   import uwb_pkg::*;
   import eth_pkg::*;
 
-  localparam int PART_BYTES = 1456;
+  localparam int PART_BYTES = PART_MAX;
 
   logic core_clk = 1'b0;
   logic eth_clk = 1'b0;

@@ -12,6 +12,10 @@ module tb_rx_back;
   import "DPI-C" function void tb_back_trace(input int symbol, input int z, input int bit_value,
                                              input bit [47:0] taps, input bit [79:0] weights, input int window,
                                              input bit [223:0] sums, input bit [239:0] limits);
+  import "DPI-C" function void tb_back_fingers(input int symbol, input bit [127:0] energy, input bit [63:0] offset);
+  import "DPI-C" function void tb_back_plant_finger();
+  import "DPI-C" function int tb_back_finger_reports();
+  import "DPI-C" function int tb_back_model_ends();
   import "DPI-C" function int tb_back_compared();
   import "DPI-C" function int tb_back_windows();
   import "DPI-C" function int tb_back_moves();
@@ -115,6 +119,11 @@ module tb_rx_back;
     end
   end
 
+  // finger fields as the frame ring takes them, in the cycle of the frame's last decision
+  always @(posedge clk)
+    if (!rst && dec_valid && df_end)
+      tb_back_fingers(fed, finger_energy, finger_offset);
+
   // receiver state, stamped with the number of symbols put on the bus
   logic [2:0] state_seen = ST_ALIGN;
 
@@ -150,6 +159,8 @@ module tb_rx_back;
       $fatal(1);
     end
 
+    if ($test$plusargs("wrong_finger")) tb_back_plant_finger();
+
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     @(posedge clk);
@@ -163,6 +174,9 @@ module tb_rx_back;
     if (tb_back_windows() == 0) error("no window end traced");
     if (tb_back_model_good() < 3 - header_error)
       error($sformatf("the model decoded %0d of %0d frames", tb_back_model_good(), 3 - header_error));
+    if (tb_back_finger_reports() != tb_back_model_ends() || tb_back_finger_reports() < 3)
+      error($sformatf("finger fields of %0d frame ends compared, the model ended %0d frames", tb_back_finger_reports(),
+                      tb_back_model_ends()));
     if (latency == -1000)
       error($sformatf("search_start pulsed %0d times, the model %0d, or at varying delays", tb_back_search_starts(1),
                       tb_back_search_starts(0)));
@@ -179,9 +193,9 @@ module tb_rx_back;
     mismatches = tb_back_failures();
     if (mismatches != 0) error($sformatf("%0d trace mismatches", mismatches));
     if (errors == 0)
-      $display("PASS %s: %0d symbols, %0d state changes, %0d window ends, %0d tap moves with lag %0d to %0d, at most %0d returns per finger, search_start %0d symbols after the model's",
+      $display("PASS %s: %0d symbols, %0d state changes, %0d window ends, %0d tap moves with lag %0d to %0d, at most %0d returns per finger, search_start %0d symbols after the model's, finger fields of %0d frames",
                name, tb_back_compared(), state_changes, tb_back_windows(), tb_back_moves(), tb_back_lag_low(), tb_back_lag_high(),
-               tb_back_most_returns(), latency);
+               tb_back_most_returns(), latency, tb_back_finger_reports());
     else $display("FAIL %s: %0d errors, first: %s", name, errors, first_error);
     if (errors != 0) $fatal(1);
     $finish;
