@@ -31,16 +31,35 @@ def ethernet(udp_payload, port, identification=0, flags=0x4000):
     return frame + struct.pack("<I", zlib.crc32(frame))
 
 
-def payload_datagram(sequence, data, length=None, index=0, count=1, status=0):
+PART_BYTES = {1: 1456, 2: 1432}
+
+
+def fingers_of(sequence):
+    energies = [(sequence * 1009 + i * 8311) & 0xFFFF for i in range(8)]
+    offsets = [(sequence * 5 - i * 37 + 128) % 256 - 128 for i in range(8)]
+    return energies, offsets
+
+
+def finger_text(sequence):
+    energies, offsets = fingers_of(sequence)
+    return [",".join(map(str, energies)), ",".join(map(str, offsets))]
+
+
+def payload_datagram(sequence, data, length=None, index=0, count=1, status=0, version=2, fingers=None):
     length = len(data) if length is None else length
-    return struct.pack(">BBHHHBBB5x", 1, 1, sequence, length, index * 1456, index, count, status) + data
+    header = struct.pack(">BBHHHBBB5x", version, 1, sequence, length, index * PART_BYTES[version], index, count, status)
+    if version == 2:
+        energies, offsets = fingers or fingers_of(sequence)
+        header += b"".join(struct.pack(">Hb", energy, offset) for energy, offset in zip(energies, offsets))
+    return header + data
 
 
-def frame_datagrams(sequence, data, status=0):
-    if len(data) <= 1456:
-        return [payload_datagram(sequence, data, status=status)]
-    return [payload_datagram(sequence, data[:1456], len(data), 0, 2, status),
-            payload_datagram(sequence, data[1456:], len(data), 1, 2, status)]
+def frame_datagrams(sequence, data, status=0, version=2):
+    part = PART_BYTES[version]
+    if len(data) <= part:
+        return [payload_datagram(sequence, data, status=status, version=version)]
+    return [payload_datagram(sequence, data[:part], len(data), 0, 2, status, version),
+            payload_datagram(sequence, data[part:], len(data), 1, 2, status, version)]
 
 
 def capture_datagram(number, index, samples, post=100, recorded=9216, source=1):
@@ -82,7 +101,7 @@ class ReceiveTest(unittest.TestCase):
 
     def test_frames_and_capture(self):
         long_frame = bytes(range(256)) * 5 + bytes(220)
-        datagrams = frame_datagrams(0, b"\x11") + frame_datagrams(1, long_frame, 1) + frame_datagrams(2, bytes(1456))
+        datagrams = frame_datagrams(0, b"\x11") + frame_datagrams(1, long_frame, 1) + frame_datagrams(2, bytes(1432))
         frames = [ethernet(d, PAYLOAD_PORT, k) for k, d in enumerate(datagrams)]
         samples = capture_samples(3)
         frames[2:2] = [ethernet(capture_datagram(0, k, samples[512 * k:512 * k + 512]), CAPTURE_PORT, k)
@@ -91,8 +110,10 @@ class ReceiveTest(unittest.TestCase):
         frames.insert(1, arp + struct.pack("<I", zlib.crc32(arp)))
         result = self.run_tool(pcap(frames))
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
-        self.assertEqual(self.frames(), [["0", "0", "1", "11"], ["1", "1", "2", long_frame.hex()],
-                                         ["2", "0", "1", bytes(1456).hex()]])
+        self.assertEqual(self.frames(), [["0", "0", "1", *finger_text(0), "11"],
+                                         ["1", "1", "2", *finger_text(1), long_frame.hex()],
+                                         ["2", "0", "1", *finger_text(2), bytes(1432).hex()]])
+        self.assertIn("datagrams of header version 2,", result.stdout)
         with open(os.path.join(self.output, "capture_000.bin"), "rb") as handle:
             self.assertEqual(handle.read(), samples)
         with open(os.path.join(self.output, "captures.txt")) as handle:
@@ -105,7 +126,35 @@ class ReceiveTest(unittest.TestCase):
         self.assertEqual(result.returncode, 3)
         self.assertIn("first part of sequence 4 without its second part", result.stdout)
         self.assertIn("second part of sequence 4 without its first part", result.stdout)
-        self.assertEqual(self.frames(), [["5", "0", "1", "6162"]])
+        self.assertEqual(self.frames(), [["5", "0", "1", *finger_text(5), "6162"]])
+
+    def test_finger_fields(self):
+        energies = [0, 1, 255, 256, 0x7FFF, 0x8000, 0xFFFE, 0xFFFF]
+        offsets = [0, 1, -1, 127, -128, 54, -54, 2]
+        datagram = payload_datagram(3, b"xyz", fingers=(energies, offsets))
+        self.assertEqual(datagram[16:19], bytes([0x00, 0x00, 0x00]))
+        self.assertEqual(datagram[37:40], bytes([0xFF, 0xFF, 0x02]))
+        result = self.run_tool(self.payload_pcap([datagram]))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.frames(), [["3", "0", "1", ",".join(map(str, energies)), ",".join(map(str, offsets)),
+                                          b"xyz".hex()]])
+
+    def test_version_1(self):
+        long_frame = bytes(range(250)) * 6
+        datagrams = frame_datagrams(0, long_frame, version=1) + frame_datagrams(1, b"ab", version=1)
+        result = self.run_tool(self.payload_pcap(datagrams))
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertEqual(self.frames(), [["0", "0", "2", "-", "-", long_frame.hex()], ["1", "0", "1", "-", "-", "6162"]])
+        self.assertIn("datagrams of header version 1,", result.stdout)
+
+    def test_parts_disagree_on_fingers(self):
+        first, second = frame_datagrams(4, bytes(1500))
+        second = bytearray(second)
+        second[18] ^= 1
+        result = self.run_tool(self.payload_pcap([first, bytes(second)]))
+        self.assertEqual(result.returncode, 3)
+        self.assertIn("parts of sequence 4 disagree", result.stdout)
+        self.assertEqual(self.frames(), [])
 
     def test_repeat_gap_and_order(self):
         datagrams = [payload_datagram(s, bytes([s])) for s in (7, 8, 8, 11, 10, 12)]
@@ -154,7 +203,7 @@ class ReceiveTest(unittest.TestCase):
         frame = ethernet(payload_datagram(0, b"abc"), PAYLOAD_PORT)[:-4]
         result = self.run_tool(pcap([frame], link=1, order=">", magic=0xA1B2C3D4))
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
-        self.assertEqual(self.frames(), [["0", "0", "1", "616263"]])
+        self.assertEqual(self.frames(), [["0", "0", "1", *finger_text(0), "616263"]])
 
     def assert_malformed(self, content, text):
         result = self.run_tool(content)
@@ -174,10 +223,15 @@ class ReceiveTest(unittest.TestCase):
     def test_malformed_datagrams(self):
         self.assert_malformed(self.payload_pcap([b"\x01\x01\x00"]), "shorter than the application header")
         bad_version = bytearray(payload_datagram(0, b"abc"))
-        bad_version[0] = 2
-        self.assert_malformed(self.payload_pcap([bytes(bad_version)]), "version 2")
+        bad_version[0] = 3
+        self.assert_malformed(self.payload_pcap([bytes(bad_version)]), "version 3, this tool reads versions 1 and 2")
+        self.assert_malformed(self.payload_pcap([payload_datagram(0, b"")[:30]]), "shorter than the application header")
+        self.assert_malformed(self.payload_pcap([payload_datagram(0, bytes(1433))]), "breaks the split rule")
+        bad_capture = bytearray(capture_datagram(0, 0, bytes(512)))
+        bad_capture[0] = 2
+        self.assert_malformed(pcap([ethernet(bytes(bad_capture), CAPTURE_PORT)]), "capture header version 2")
         self.assert_malformed(self.payload_pcap([capture_datagram(0, 0, bytes(512))]), "type 2 on the payload port")
-        self.assert_malformed(self.payload_pcap([payload_datagram(0, bytes(1457))]), "breaks the split rule")
+        self.assert_malformed(self.payload_pcap([payload_datagram(0, bytes(1457), version=1)]), "breaks the split rule")
         self.assert_malformed(self.payload_pcap([payload_datagram(0, b"")]), "radio length 0")
         self.assert_malformed(pcap([ethernet(capture_datagram(0, 360, bytes(512)), CAPTURE_PORT)]),
                               "capture header fields out of range")

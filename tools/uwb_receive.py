@@ -8,11 +8,13 @@ import sys
 import time
 import zlib
 
-VERSION = 1
 PAYLOAD_TYPE = 1
 CAPTURE_TYPE = 2
-HEADER_BYTES = 16
-PART_BYTES = 1456
+CAPTURE_VERSION = 1
+CAPTURE_HEADER_BYTES = 16
+FINGERS = 8
+# payload header bytes and largest part of each version; version 1 has no finger fields
+PAYLOAD_VERSIONS = {1: (16, 1456), 2: (40, 1432)}
 MAX_LENGTH = 1500
 CAPTURE_PACKETS = 360
 PACKET_BYTES = 512
@@ -65,6 +67,7 @@ class Receiver:
         self.captures = []
         self.captures_written = 0
         self.datagrams = 0
+        self.versions = set()
         self.capture_datagrams = 0
         self.other_frames = 0
         self.bad_fcs = 0
@@ -88,26 +91,35 @@ class Receiver:
 
     # payload datagrams
     def payload(self, data, where):
-        if len(data) < HEADER_BYTES:
+        if len(data) < 2:
             raise Malformed(f"{where}: payload datagram of {len(data)} bytes, shorter than the application header")
-        version, kind, sequence, length, offset, index, count, status = struct.unpack_from(">BBHHHBBB", data)
-        if version != VERSION:
-            raise Malformed(f"{where}: application header version {version}, this tool reads version {VERSION}")
+        version = data[0]
+        if version not in PAYLOAD_VERSIONS:
+            raise Malformed(f"{where}: application header version {version}, this tool reads versions 1 and 2")
+        header_bytes, part_bytes = PAYLOAD_VERSIONS[version]
+        if len(data) < header_bytes:
+            raise Malformed(f"{where}: payload datagram of {len(data)} bytes, shorter than the application header")
+        _, kind, sequence, length, offset, index, count, status = struct.unpack_from(">BBHHHBBB", data)
         if kind != PAYLOAD_TYPE:
             raise Malformed(f"{where}: type {kind} on the payload port, expected {PAYLOAD_TYPE}")
-        body = data[HEADER_BYTES:]
-        expected_count = 2 if length > PART_BYTES else 1
-        expected_size = min(length, PART_BYTES) if index == 0 else length - PART_BYTES
+        body = data[header_bytes:]
+        expected_count = 2 if length > part_bytes else 1
+        expected_size = min(length, part_bytes) if index == 0 else length - part_bytes
         if not 1 <= length <= MAX_LENGTH:
             raise Malformed(f"{where}: radio length {length} outside 1 to {MAX_LENGTH}")
-        if count != expected_count or index >= count or offset != index * PART_BYTES or len(body) != expected_size:
+        if count != expected_count or index >= count or offset != index * part_bytes or len(body) != expected_size:
             raise Malformed(f"{where}: sequence {sequence} part {index} of {count} at offset {offset} with "
                             f"{len(body)} bytes breaks the split rule for a {length}-byte frame")
-        if status & 0xFC or any(data[11:HEADER_BYTES]):
-            raise Malformed(f"{where}: reserved status or header bits set: {data[:HEADER_BYTES].hex()}")
+        if status & 0xFC or any(data[11:16]):
+            raise Malformed(f"{where}: reserved status or header bits set: {data[:header_bytes].hex()}")
+        fingers = None
+        if version >= 2:
+            fields = struct.unpack_from(">" + "Hb" * FINGERS, data, 16)
+            fingers = (fields[0::2], fields[1::2])
         self.datagrams += 1
+        self.versions.add(version)
 
-        header = (length, count, status)
+        header = (length, count, status, fingers)
         pending = self.pending
         if pending and not (pending[0] == sequence and index == 1):
             self.lone_parts += 1
@@ -118,9 +130,9 @@ class Receiver:
         if pending:
             self.pending = None
             if pending[1] != header:
-                self.fault(where, f"parts of sequence {sequence} disagree on length, count or status")
+                self.fault(where, f"parts of sequence {sequence} disagree on length, count, status or finger fields")
                 return
-            self.deliver(pending[4], sequence, status, 2, pending[2] + body)
+            self.deliver(pending[4], sequence, status, fingers, 2, pending[2] + body)
             return
 
         # the receiver never repeats a datagram, so a return to 0 is a core reset
@@ -158,33 +170,39 @@ class Receiver:
         elif count == 2:
             self.pending = (sequence, header, body, where, number)
         else:
-            self.deliver(number, sequence, status, 1, body)
+            self.deliver(number, sequence, status, fingers, 1, body)
 
     def nearest(self, sequence):
         return self.last + ((sequence - self.last + 0x8000) & 0xFFFF) - 0x8000
 
-    def deliver(self, number, sequence, status, parts, payload):
+    def deliver(self, number, sequence, status, fingers, parts, payload):
         self.delivered.add(number)
         if len(self.delivered) > 0x20000:
             self.delivered = {n for n in self.delivered if n > self.highest - 0x10000}
         self.frames += 1
         self.two_part_frames += parts == 2
-        self.frames_file.write(f"{sequence} {status} {parts} {payload.hex()}\n")
+        if fingers is None:
+            energies = offsets = "-"
+        else:
+            energies = ",".join(str(value) for value in fingers[0])
+            offsets = ",".join(str(value) for value in fingers[1])
+        self.frames_file.write(f"{sequence} {status} {parts} {energies} {offsets} {payload.hex()}\n")
 
     # capture datagrams
     def capture(self, data, where):
-        if len(data) != HEADER_BYTES + PACKET_BYTES:
-            raise Malformed(f"{where}: capture datagram of {len(data)} bytes, expected {HEADER_BYTES + PACKET_BYTES}")
+        if len(data) != CAPTURE_HEADER_BYTES + PACKET_BYTES:
+            raise Malformed(f"{where}: capture datagram of {len(data)} bytes, expected "
+                            f"{CAPTURE_HEADER_BYTES + PACKET_BYTES}")
         version, kind, number, index, count, post, recorded, source = struct.unpack_from(">BBHHHHHB", data)
-        if version != VERSION:
-            raise Malformed(f"{where}: application header version {version}, this tool reads version {VERSION}")
+        if version != CAPTURE_VERSION:
+            raise Malformed(f"{where}: capture header version {version}, this tool reads version {CAPTURE_VERSION}")
         if kind != CAPTURE_TYPE:
             raise Malformed(f"{where}: type {kind} on the capture port, expected {CAPTURE_TYPE}")
         if count != CAPTURE_PACKETS or index >= CAPTURE_PACKETS or recorded > CAPTURE_SYMBOLS or source not in (1, 2) \
-                or any(data[13:HEADER_BYTES]):
-            raise Malformed(f"{where}: capture header fields out of range: {data[:HEADER_BYTES].hex()}")
+                or any(data[13:CAPTURE_HEADER_BYTES]):
+            raise Malformed(f"{where}: capture header fields out of range: {data[:CAPTURE_HEADER_BYTES].hex()}")
         self.capture_datagrams += 1
-        samples = data[HEADER_BYTES:]
+        samples = data[CAPTURE_HEADER_BYTES:]
 
         capture = self.open_captures.get(number)
         if capture and index in capture.packets:
@@ -407,9 +425,10 @@ def main():
         return MALFORMED
 
     print(f"read {source_text}")
-    print(f"payload: {receiver.datagrams} datagrams, {receiver.frames} frames ({receiver.two_part_frames} in two "
-          f"parts), {len(receiver.missing)} sequence numbers missing, {receiver.repeats} repeated, "
-          f"{receiver.out_of_order} out of order, {receiver.lone_parts} lone parts")
+    versions = " and ".join(str(version) for version in sorted(receiver.versions)) or "none"
+    print(f"payload: {receiver.datagrams} datagrams of header version {versions}, {receiver.frames} frames "
+          f"({receiver.two_part_frames} in two parts), {len(receiver.missing)} sequence numbers missing, "
+          f"{receiver.repeats} repeated, {receiver.out_of_order} out of order, {receiver.lone_parts} lone parts")
     print(f"capture: {receiver.capture_datagrams} datagrams, {receiver.captures_written} complete captures written, "
           f"{len(receiver.captures) - receiver.captures_written} incomplete, {receiver.duplicate_packets} "
           f"repeated packets")

@@ -29,8 +29,9 @@ def read_accepted(path):
             fields = line.split()
             if fields and fields[0] == "ports" and len(fields) == 3:
                 ports = (int(fields[1]), int(fields[2]))
-            elif fields and fields[0] == "frame" and len(fields) == 5:
-                frames.append((int(fields[1]), int(fields[2]), int(fields[3]), bytes.fromhex(fields[4])))
+            elif fields and fields[0] == "frame" and len(fields) == 7:
+                frames.append((int(fields[1]), int(fields[2]), int(fields[3]), fields[4], fields[5],
+                               bytes.fromhex(fields[6])))
             elif fields and fields[0] == "capture" and len(fields) == 7:
                 captures.append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4]), int(fields[5]),
                                  bytes.fromhex(fields[6])))
@@ -72,6 +73,7 @@ def plant(source, target, kind, ports):
             break
         if kind == "flip" and port == ports[1]:
             frame = bytearray(record[16:])
+            # capture datagrams keep the 16-byte header of version 1
             frame[42 + 16 + 100] ^= 0x01
             frame[-4:] = struct.pack("<I", zlib.crc32(bytes(frame[:-4])))
             records[k] = record[:16] + bytes(frame)
@@ -119,16 +121,17 @@ def main():
         if run.returncode not in (0, 3):
             fail(problems)
 
-    # frames in order, with sequence, status, parts and bytes
+    # frames in order, with sequence, status, parts, finger fields and bytes
     with open(os.path.join(output, "frames.txt")) as handle:
         received = [line.split() for line in handle]
-    received = [(int(f[0]), int(f[1]), int(f[2]), bytes.fromhex(f[3])) for f in received]
+    received = [(int(f[0]), int(f[1]), int(f[2]), f[3], f[4], bytes.fromhex(f[5])) for f in received]
     if len(received) != len(frames):
         problems.append(f"frames: {len(received)} from the tool, {len(frames)} accepted by the link checker")
     for k, (tool_frame, link_frame) in enumerate(zip(received, frames)):
         if tool_frame != link_frame:
-            problems.append(f"frame {k}: tool has sequence {tool_frame[0]} with {len(tool_frame[3])} bytes, "
-                            f"the link checker sequence {link_frame[0]} with {len(link_frame[3])} bytes")
+            problems.append(f"frame {k}: tool has sequence {tool_frame[0]}, fingers {tool_frame[3]} {tool_frame[4]} "
+                            f"with {len(tool_frame[5])} bytes, the link checker sequence {link_frame[0]}, fingers "
+                            f"{link_frame[3]} {link_frame[4]} with {len(link_frame[5])} bytes")
             break
 
     # captures with their header fields and every sample byte
