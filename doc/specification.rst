@@ -193,7 +193,7 @@ Taps are held during estimation and training. Because eight windows in 20 sample
 
 Idle fingers are never updated and keep w_i = 0.
 
-When a frame ends, finger_energy_i = clamp(Af_i >>> 4, 0, 65535) and finger_offset_i = clamp(u_i - u_i(n_t), -128, 127), both taken after the update of the frame's last symbol. u_i is then the tap that the records use 12 symbols later. Idle fingers report 0 and 0.
+When a frame ends at its last decision (see Receiver states), finger_energy_i = clamp(Af_i >>> 4, 0, 65535) and finger_offset_i = clamp(u_i - u_i(n_t), -128, 127), both taken after the update of the frame's last symbol. u_i is then the tap that the records use 12 symbols later. Idle fingers report 0 and 0.
 
 Update lag
 ----------

@@ -385,17 +385,17 @@ The core registers are snapshots of the core domain and fail while the core is i
      - Payload datagrams sent since the last eth reset, stopping at 0xFFFF. Compare with the host's count to find datagrams lost on the network.
    * -
      - 31:16
-     - Second parts of frames longer than 1,456 bytes that were not sent because a core reset cleared the frame ring. Each one leaves a lone first part at the host.
+     - Second parts of frames longer than 1,432 bytes that were not sent because a core reset cleared the frame ring. Each one leaves a lone first part at the host.
 
 UDP datagrams
 -------------
 
-Every good frame leaves as one UDP datagram, or as two when its payload is longer than 1,456 bytes, and every capture as 360 datagrams. All use Ethernet II and IPv4 without options, with don't-fragment set and the UDP checksum 0 (Receiver interface, UDP formats). There is no ARP in either direction. The receiver sends to the MAC and IP addresses in its registers, never answers ARP and needs no traffic from the host, so the host only needs an interface that accepts the destination MAC, the IP address in ETH_DST_IP and the two UDP ports. The host's socket receive buffer must hold a burst of capture datagrams, because a readout runs at close to the line rate for 1.71 ms. On Linux this means raising net.core.rmem_max to a few megabytes.
+Every good frame leaves as one UDP datagram, or as two when its payload is longer than 1,432 bytes, and every capture as 360 datagrams. All use Ethernet II and IPv4 without options, with don't-fragment set and the UDP checksum 0 (Receiver interface, UDP formats). There is no ARP in either direction. The receiver sends to the MAC and IP addresses in its registers, never answers ARP and needs no traffic from the host, so the host only needs an interface that accepts the destination MAC, the IP address in ETH_DST_IP and the two UDP ports. The host's socket receive buffer must hold a burst of capture datagrams, because a readout runs at close to the line rate for 1.71 ms. On Linux this means raising net.core.rmem_max to a few megabytes.
 
 Payload datagrams
 ~~~~~~~~~~~~~~~~~
 
-A payload datagram is sent from the port in ETH_PORTS bits 15:0 to the port in ETH_PORTS bits 31:16. Its UDP payload is a 16-byte application header followed by payload bytes of the radio frame, in the order they were received.
+A payload datagram is sent from the port in ETH_PORTS bits 15:0 to the port in ETH_PORTS bits 31:16. Its UDP payload is a 40-byte application header followed by payload bytes of the radio frame, in the order they were received. The header is version 2, which carries the energy and tap offset of each rake finger after the fields of version 1.
 
 .. list-table::
    :header-rows: 1
@@ -403,17 +403,21 @@ A payload datagram is sent from the port in ETH_PORTS bits 15:0 to the port in E
    * - Field
      - Host check
    * - version (byte 0) and type (byte 1)
-     - must be 1 and 1. Version 2 will carry a 40-byte header with the finger energies and offsets.
+     - must be 2 and 1
    * - sequence (bytes 2 to 3)
      - counts good frames since the core left reset and wraps after 0xFFFF
    * - radio length (bytes 4 to 5)
      - 1 to 1,500, the whole frame
    * - part offset, part index, part count (bytes 6 to 9)
-     - offset 0, part 0 of 1 for frames of up to 1,456 bytes; otherwise part 0 of 2 with bytes 0 to 1,455 and part 1 of 2 at offset 1,456
+     - offset 0, part 0 of 1 for frames of up to 1,432 bytes; otherwise part 0 of 2 with bytes 0 to 1,431 and part 1 of 2 at offset 1,432
    * - status (byte 10)
      - bit 0 the test pattern was checked, bit 1 it had an error
    * - reserved (bytes 11 to 15)
      - 0
+   * - finger i energy (bytes 16 + 3i to 17 + 3i) and tap offset (byte 18 + 3i), i = 0 to 7
+     - energy 0 to 65,535, offset -128 to 127 in two's complement, both 0 for an idle finger, equal in both parts of a frame
+
+The finger fields describe the rake at the end of the frame. The energy of a finger is its decision-directed amplitude on the scale of its initial amplitude, so a finger whose path kept its strength over the frame reports about its value from the channel estimate, and a path that faded reports less. The tap offset counts the samples by which early-late tracking moved the finger over the frame, positive for a move to later samples. A clock offset of 20 ppm between the two ends moves the timing by about 5 samples over a maximum frame, so the active fingers then report offsets of that size, negative when the transmitter's clock is fast. Fingers whose offsets differ widely point at a channel that changed during the frame.
 
 The two parts of a frame have the same sequence number and are always sent back to back. A host rebuilds a frame from parts with equal sequence numbers and discards a frame whose parts do not all arrive. A frame that the receiver drops keeps its sequence number, so a gap in the sequence shows a lost frame, whether it was dropped in the receiver or lost on the network. ETH_STATUS and the dropped frames count tell the two apart. A return to 0 shows a core reset, after which the frames waiting in the ring have been discarded. The receiver never sends a datagram twice.
 
@@ -454,7 +458,7 @@ tools/uwb_receive.py receives both kinds of datagram with Python 3 and its stand
 
 In socket mode it stops after --seconds, after --idle seconds without a datagram, after --datagrams datagrams or on an interrupt, and it prints the socket buffer size the system granted. In pcap mode it reads nanosecond and microsecond pcap files of either byte order with link type Ethernet. Frames that carry an FCS, as the pcap header states for the testbench's files, have it checked and removed. Other frames, and datagrams to other ports, are skipped and counted. pcapng files must first be saved as pcap.
 
-The tool checks the IPv4 and UDP headers, every application header field against the rules above, the split rule, and the order of sequence numbers and capture packets. It reports gaps in the sequence with the missing numbers, repeated and out-of-order datagrams, lone first and second parts, and missing and repeated capture packets. A sequence return to 0 is reported as a core reset, except after 0xFFFF.
+The tool checks the IPv4 and UDP headers, every application header field against the rules above, the split rule, and the order of sequence numbers and capture packets. It also reads payload datagrams of version 1, which earlier images sent with a 16-byte header and parts of up to 1,456 bytes, and writes their frames without finger fields. Any other version is malformed input. It reports gaps in the sequence with the missing numbers, repeated and out-of-order datagrams, lone first and second parts, and missing and repeated capture packets. A sequence return to 0 is reported as a core reset, except after 0xFFFF.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +466,7 @@ The tool checks the IPv4 and UDP headers, every application header field against
    * - Output
      - Content
    * - frames.txt
-     - one line per rebuilt frame, in the order completed: sequence, status, part count and the payload in hexadecimal
+     - one line per rebuilt frame, in the order completed: sequence, status, part count, the eight finger energies and the eight tap offsets as two comma-separated lists (each a single - for a version 1 frame), and the payload in hexadecimal
    * - captures.txt
      - one line per complete capture: file name, capture number, trigger source, P and R
    * - capture_NNN.bin

@@ -28,7 +28,7 @@ tb_top is a SystemVerilog testbench run by Verilator with `--timing`. The C++ si
 | SPI master | top/spi_master.sv | Mode 0 at 10 MHz, samples MISO on the rising edge and counts setup violations (5 ns) |
 | RGMII monitor | top/rgmii_monitor.sv | Samples TXD and TX_CTL on both TXC edges |
 | MDIO PHY | top/mdio_phy.sv | Clause 22 slave at PHY address 1 with 32 registers, answering reads 300 ns after each MDC rising edge, and checking the frame, MDC high and low times and the mdio change point |
-| Link checker | top/link.cpp | Preamble, SFD, FCS, interframe gap, IPv4 header and checksum, flags exactly 0x4000 (DF set, MF clear, offset 0), UDP, application header, split rule (part count, offset and size, second part right after the first), reassembly, capture datagrams |
+| Link checker | top/link.cpp | Preamble, SFD, FCS, interframe gap, IPv4 header and checksum, flags exactly 0x4000 (DF set, MF clear, offset 0), UDP, application header version 2 with zero reserved bytes, split rule (part count, offset and size, second part right after the first), reassembly with equal status and finger fields in both parts, capture datagrams |
 | Scoreboard | top/link.cpp | Repeated, corrupted, bad, out-of-order, late, and good-and-lost frames |
 | Capture taps | top/harness.cpp | Symbol bus, arming and trigger of capture_buffer, and the check of each received capture against the bus |
 | Model taps | top/trace.cpp | Model front on the RTL's FIFO words, model back and deframer on the RTL's symbol bus, trace comparison |
@@ -39,7 +39,7 @@ One ADC code is delivered per nanosecond. Each half period of the forwarded cloc
 
 The model front is stepped once for every pair of words the core reads from the sample FIFOs, and its symbols, c31 and detections are compared with rx_front's outputs. The model back and deframer then run on the RTL's own symbol bus, and their trace (z, bit, eight taps, eight weights) is compared with the rx_core trace ports symbol by symbol. The window end flag and the eight window sums and limits are read from the rx_back trace ports and compared on every symbol, and they are zero away from a window end and on idle fingers. The model restarts whenever the core leaves reset, with the configuration the testbench last wrote. Trace taps are taken in 6-bit fields and weights in 10-bit fields with finger 0 in the least significant bits.
 
-A frame that the model decoded good from the RTL's symbols must reach RGMII, unless a scenario disturbance excuses it. At the end of each scenario the frame counters are read over SPI and must equal the model's counts of good, header error and CRC error frames since the core last left reset (good plus dropped for the good frames). A scenario may also give the number of header and CRC errors it sent. Every delivered frame must equal one transmitted frame byte for byte, appear once, in order, and start on RGMII within 10 µs of its last pulse. A tap move must persist for at least three symbols and must lag the model's decision by at most 16 symbols. The interleave B delay must equal the model's.
+A frame that the model decoded good from the RTL's symbols must reach RGMII, unless a scenario disturbance excuses it. At the end of each scenario the frame counters are read over SPI and must equal the model's counts of good, header error and CRC error frames since the core last left reset (good plus dropped for the good frames). A scenario may also give the number of header and CRC errors it sent. Every delivered frame must equal one transmitted frame byte for byte, appear once, in order, and start on RGMII within 10 µs of its last pulse. Its sequence number and the eight finger energies and tap offsets of its application header must equal those of the model frame with the same payload, which the model back reports at the frame's last decision (the sequence counts the model's good frames since its last restart), and the log gives the number of frames compared. In `make -C tests planted`, drift_plus with `+wrong_finger_byte` flips the low energy byte of finger 0 in the first expectation and must fail on it. A tap move must persist for at least three symbols and must lag the model's decision by at most 16 symbols. The interleave B delay must equal the model's.
 
 ### Scenarios
 
@@ -174,7 +174,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | cdc_config | cdc_config | Even number of writes then a destination reset, writes during reset, a write in each of the first cycles after release, no torn value |
 | cdc_command | cdc_command | Done, error, command during destination reset, destination reset while pending, no replay after a reset |
 | reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz |
-| eth_tx | eth_tx | Lengths around the part size (1,456 bytes), two-part frames, ring reads in order, every link check |
+| eth_tx | eth_tx | Lengths around the part size (1,432 bytes), two-part frames, ring reads in order, finger fields from the descriptor over their whole range (energies above 0x7FFF, negative offsets) in both parts, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
 | spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer |
 | ecp5_iddr | ECLKSYNCB, CLKDIVF, IDDRX2F | Q0 is the earliest of four serial bits, and after the start-up order the word boundary is the same on every start |
@@ -182,7 +182,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | tap_store | tap_store | One tap move held over three swaps, chan_est loads in mid-run, reset |
 | rx_front.offset | rx_front | FIFO words from the model's ADC pair on ch14 at -20 ppm with B 9 samples early; symbols, c31, detections and B delay compared with the model symbol by symbol, and the B delay against the true offset |
 | rx_front.zero_payload | rx_front | The same, started inside an all-zero payload; the alignment block must end inside the next preamble |
-| rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three swaps and 12 symbols after the model's decision, every receiver state change compared with the model's |
+| rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three swaps and 12 symbols after the model's decision, every receiver state change compared with the model's, and the finger energies and tap offsets of every frame end against the model's |
 | rx_back.bias, rx_back.bias_low | rx_back | As rx_back.drift at 0 ppm on ch30, with the moves back to an earlier tap counted |
 | rx_back.header_error | rx_back | As rx_back.drift with a wrong header CRC in the second frame, so that the state returns from HEADER to SEARCH |
 | rx_front.silent | rx_front | 8,000 all-zero symbols, then the frames of rx_front.offset on ch05 at +12 ppm with B 6 samples early |
@@ -198,7 +198,9 @@ A name with a dot is a case of the testbench named before the dot. Its line in u
 
 Every rx_back case records each change of rx_back's state output with the number of symbols put on the bus so far, and each change of the model's receiver state with its symbol. The two lists must hold the same changes in the same order, and each kind of change (from, to) must come at one delay after the model's symbol throughout the run. The delays are 2 to 4 bus symbols for the changes that the bus timeline makes (ALIGN to SEARCH, SEARCH to ESTIMATE, ESTIMATE to TRAIN, TRAIN to HEADER) and 29 or 30 for those that follow the decisions (HEADER to PAYLOAD, and the return to SEARCH at a frame end or a header error). The log lists each delay. A return to ALIGN and the delimiter time-out are not reached by these cases.
 
-The application header and the ETH_PORTS bit order have been checked against the interface description (UDP formats, Register fields): the header is read as version, type, sequence, radio length, part offset, part index, part count and status, 16-bit fields in network byte order, and ETH_PORTS holds the source port in bits 15:0.
+Every rx_back case also takes finger_energy and finger_offset in each cycle with dec_valid and df_end, which is when the frame ring stores them, and compares them with the model back's report at the frame end, in order. Header error frames are compared too. With `+wrong_finger`, rx_back.drift changes one expected tap offset of the first frame and must fail on it in `make -C tests planted`.
+
+The application header and the ETH_PORTS bit order have been checked against the interface description (UDP formats, Register fields): the header is read as version, type, sequence, radio length, part offset, part index, part count and status, 5 reserved bytes, then the energy (16 bits) and signed tap offset (8 bits) of fingers 0 to 7, 16-bit fields in network byte order, and ETH_PORTS holds the source port in bits 15:0.
 
 ### Reset sequence cases
 
@@ -223,7 +225,7 @@ adc_capture takes a 250 MHz forwarded clock with the data centred on its edges a
 
 `+pcap=FILE` makes the top-level testbench write every Ethernet frame seen at the RGMII pins to a pcap file with nanosecond time stamps in simulated time. Each record runs from the destination MAC address to the FCS, which is kept, and the link type field states the 4-byte FCS. `+accepted=FILE` writes, at the end of the run, the ports and the frames and captures that the link checker accepted, as text. A relative path names a file in the scenario's folder. The capture scenario sets both (link.pcap and accepted.txt), so `make top` leaves a pcap with short payload frames, two frames in two parts and three captures.
 
-`make -C tests receive` runs receive/check.py, which feeds that pcap to tools/uwb_receive.py and requires exit status 0, the same frames in the same order with equal sequence, status, part count and bytes, and the same captures with equal header fields and every sample byte. It then runs the tool's unit tests (tools/test_uwb_receive.py), which build their own pcap files and send datagrams to a local socket, and cover truncated and foreign files, malformed headers, the split rule, lone parts, repeats, gaps, out-of-order datagrams, the sequence wrap, a restart at 0, missing and repeated capture packets and a wrong FCS. They take about ten seconds together and run in `make test` after the top-level scenarios.
+`make -C tests receive` runs receive/check.py, which feeds that pcap to tools/uwb_receive.py and requires exit status 0, the same frames in the same order with equal sequence, status, part count, finger fields and bytes, and the same captures with equal header fields and every sample byte. It then runs the tool's unit tests (tools/test_uwb_receive.py), which build their own pcap files and send datagrams to a local socket, and cover truncated and foreign files, malformed headers, header versions 1 and 2, the finger fields at their limits, parts that disagree on them, the split rule, lone parts, repeats, gaps, out-of-order datagrams, the sequence wrap, a restart at 0, missing and repeated capture packets and a wrong FCS. They take about ten seconds together and run in `make test` after the top-level scenarios.
 
 `make -C tests planted` runs the check twice on a copy of the planted capture run's pcap. `--plant drop` removes the first part of the first two-part frame, which must fail on the lone second part and the frame count. `--plant flip` flips capture sample byte 100 of the first capture datagram under a recomputed FCS, which the tool cannot see and the comparison must catch.
 
