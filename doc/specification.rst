@@ -345,11 +345,11 @@ rx_back (core domain, contains chan_est, tap_store, eight rake_finger, combiner 
    * - finger_energy
      - out
      - 8 x 16
-     - per-finger energy for the application header
+     - per-finger energy for the application header, from the cycle after df_end until the next frame end
    * - finger_offset
      - out
      - 8 x 8
-     - per-finger tap offset, u_i minus its initial value
+     - per-finger tap offset, u_i minus its initial value, held as finger_energy
    * - state
      - out
      - 3

@@ -436,34 +436,29 @@ module combiner
     end
 
   // energy and tap offset of the last frame
-  logic [16*FINGERS-1:0] energy_now, energy_held;
-  logic [8*FINGERS-1:0]  offset_now, offset_held;
+  // The frame ring stores them one cycle after frame_end, so they leave
+  // straight from their registers toward the descriptor memory.
+  logic [16*FINGERS-1:0] energy_now;
+  logic [8*FINGERS-1:0]  offset_now;
 
   always_comb
     for (int i = 0; i < FINGERS; i++) begin
-      logic signed [AMP_BITS-1:0] level;
-      level = amplitude[i] >>> 4;
-      if (level < 0)
+      if (amplitude[i][AMP_BITS-1])
         energy_now[16*i +: 16] = 16'd0;
-      else if (level > 65535)
+      else if (|amplitude[i][AMP_BITS-2:20])
         energy_now[16*i +: 16] = 16'hFFFF;
       else
-        energy_now[16*i +: 16] = level[15:0];
+        energy_now[16*i +: 16] = amplitude[i][19:4];
       offset_now[8*i +: 8] = 8'(tap[i]) - 8'(tap_start[i]);
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      energy_held <= '0;
-      offset_held <= '0;
+      finger_energy <= '0;
+      finger_offset <= '0;
     end else if (frame_end) begin
-      energy_held <= energy_now;
-      offset_held <= offset_now;
+      finger_energy <= energy_now;
+      finger_offset <= offset_now;
     end
-
-  // The deframer may store these with df_end, so the new values are passed
-  // through in that cycle and held from the next.
-  assign finger_energy = frame_end ? energy_now : energy_held;
-  assign finger_offset = frame_end ? offset_now : offset_held;
 
 endmodule

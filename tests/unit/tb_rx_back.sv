@@ -119,10 +119,14 @@ module tb_rx_back;
     end
   end
 
-  // finger fields as the frame ring takes them, in the cycle of the frame's last decision
-  always @(posedge clk)
-    if (!rst && dec_valid && df_end)
+  // finger fields as the frame ring takes them, in the cycle after the frame's last decision
+  logic frame_ended = 1'b0;
+
+  always @(posedge clk) begin
+    frame_ended <= !rst && dec_valid && df_end;
+    if (frame_ended)
       tb_back_fingers(fed, finger_energy, finger_offset);
+  end
 
   // receiver state, stamped with the number of symbols put on the bus
   logic [2:0] state_seen = ST_ALIGN;

@@ -198,7 +198,7 @@ A name with a dot is a case of the testbench named before the dot. Its line in u
 
 Every rx_back case records each change of rx_back's state output with the number of symbols put on the bus so far, and each change of the model's receiver state with its symbol. The two lists must hold the same changes in the same order, and each kind of change (from, to) must come at one delay after the model's symbol throughout the run. The delays are 2 to 4 bus symbols for the changes that the bus timeline makes (ALIGN to SEARCH, SEARCH to ESTIMATE, ESTIMATE to TRAIN, TRAIN to HEADER) and 29 or 30 for those that follow the decisions (HEADER to PAYLOAD, and the return to SEARCH at a frame end or a header error). The log lists each delay. A return to ALIGN and the delimiter time-out are not reached by these cases.
 
-Every rx_back case also takes finger_energy and finger_offset in each cycle with dec_valid and df_end, which is when the frame ring stores them, and compares them with the model back's report at the frame end, in order. Header error frames are compared too. With `+wrong_finger`, rx_back.drift changes one expected tap offset of the first frame and must fail on it in `make -C tests planted`.
+Every rx_back case also takes finger_energy and finger_offset in the cycle after each one with dec_valid and df_end, which is when the frame ring stores them, and compares them with the model back's report at the frame end, in order. Header error frames are compared too. With `+wrong_finger`, rx_back.drift changes one expected tap offset of the first frame and must fail on it in `make -C tests planted`.
 
 The application header and the ETH_PORTS bit order have been checked against the interface description (UDP formats, Register fields): the header is read as version, type, sequence, radio length, part offset, part index, part count and status, 5 reserved bytes, then the energy (16 bits) and signed tap offset (8 bits) of fingers 0 to 7, 16-bit fields in network byte order, and ETH_PORTS holds the source port in bits 15:0.
 
