@@ -2,6 +2,8 @@
 
 This is the FPGA image of an impulse-UWB link receiver for an LFE5U-85F, speed grade 8, in the CABGA554 package. Two 8-bit ADCs, clocked half a sample apart, enter on LVDS at 2 Gsample/s. The core runs at 100 MHz and takes one 20-sample symbol per cycle: it acquires the preamble at every sample phase, aligns the two ADCs, estimates the channel from the pilot, picks the eight strongest paths and runs one rake finger with its own early-late loop per path, combines them by maximal ratio with decision-directed weights, and deframes. Good frames leave as UDP over RGMII, a raw-sample capture can be read out over the same link, and a microcontroller owns the registers over SPI.
 
+Each payload datagram carries application header version 2, which adds the energy and tap offset of every rake finger at the end of its frame to the 16 bytes of version 1. The header is 40 bytes, so a frame is split into parts of at most 1,432 bytes, in place of 1,456, and capture datagrams keep their version 1 header (Receiver interface, UDP formats). tools/uwb_receive.py reads both payload header versions and writes the finger fields of each frame.
+
 | Document | Contents |
 |---|---|
 | doc/specification.rst | Receiver specification: air frame, arithmetic of every unit, timeline, module ports, budgets |
@@ -43,7 +45,7 @@ The tools are yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5, Ic
 
 ## Status
 
-Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 7a7c4e2 with an empty HOME in 26 minutes 8 seconds on an otherwise idle machine, and on one of 9b1e7aa in 28 minutes 55 seconds on a machine shared with place and route runs. At d8db144, which changes rx_core and the tests, the targets of `make test` passed in 36 minutes 35 seconds, run with -j4 in place of -j7 and MUTANT_JOBS=3 on four cores shared with place and route runs, in a build folder used before. `bash .ci/run` was not run on that commit, and the later commits change the documents and one testbench comment only.
+Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 7a7c4e2 with an empty HOME in 26 minutes 8 seconds on an otherwise idle machine, and on one of 9b1e7aa in 28 minutes 55 seconds on a machine shared with place and route runs. At d8db144, which changes rx_core and the tests, the targets of `make test` passed in 36 minutes 35 seconds, run with -j4 in place of -j7 and MUTANT_JOBS=3 on four cores shared with place and route runs, in a build folder used before. `bash .ci/run` was not run on that commit, and the later commits change the documents and one testbench comment only. At 9b20977, which adds the finger fields to the UDP header, `make test BUILD=... MUTANT_JOBS=2` passed in 27 minutes 19 seconds, confined to four cores of a machine shared with place and route runs, in a build folder used before. `bash .ci/run` was not run on it.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -55,7 +57,7 @@ Figures below name the commit and the make target or run record that produced th
 | The same with the earlier rules | absolute threshold: 13.46 dB and 21.16 dB with a floor of 0.4 to 0.5% (runs/fer-1.md); windowed with the amplitude at the window end, model only: 13.05 dB and 14.54 dB (runs/fer-2.md) | recorded | runs/fer-1.md, runs/fer-2.md |
 | RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios | met | `make top` |
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
-| Good frame on RGMII within 10 us of its last pulse | worst 5.48 us measured in the capture scenario, during readouts; 5.93 us derived for the worst interleaving | met | `make top` at d8db144, Budgets in the specification |
+| Good frame on RGMII within 10 us of its last pulse | worst 5.47 us measured in the capture scenario, during readouts, with header version 2 (5.48 us with version 1 at d8db144); 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604 |
@@ -114,3 +116,6 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 38. Fixed: every rx_back case compares each change of the receiver state with the model's, in order and at one delay per kind of change, and rx_back.header_error adds the return from HEADER to SEARCH after a header error. Planted faults 13 and 19 now fail rx_back.drift and their rows are live (runs/mutants-2.md). A return to ALIGN and the delimiter time-out are still not compared, and the top-level testbench checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while the receiver is aligned, not which one.
 39. Fixed: frame_ring commits 16 frames after an eth reset and after a core reset before the first pop, requires a 17th to be refused, and checks that the 16 are popped in order with their bytes and descriptor fields. Planted fault 16 now fails it at the sixth commit and its row is live (runs/mutants-2.md).
 40. `make test` now runs 17 planted-fault rows and one planted runner check, 7 at a time, where it ran 5 rows one after another. Their cost on the continuous integration machine has not been measured. On one shared core, one at a time, they took 1,991 s, 13 to 201 s each, most of it the Verilator build of each testbench (runs/mutants-1.md). With them, `bash .ci/run` took 22 minutes 17 seconds on a clean clone of fbe0cd7 and 28 minutes 55 seconds on one of 9b1e7aa, both on a machine shared with place and route runs, against the aim of 20 minutes.
+41. No test reaches either end of the finger energy clamp. The rx_back cases compare the finger fields of every frame end with the model, and the top-level scenarios those of every delivered frame (629 frames over the 14 scenarios at 9b20977), but the energies seen lie from 1 to about 19,000 and the tap offsets from -6 to 1, so the 0 for a negative amplitude and the 65,535 for an amplitude above 2^20 are checked by no comparison. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger.
+42. `make rates`, `make rates-set`, `make netlist` (unless stated below), `make -C tests coverage` and full-size place and route were not run with header version 2. The sustained rate, the train latencies and the coverage of the status table were measured with the 16-byte header of version 1. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
+43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated (known issue 1). None of this has been placed or routed.
