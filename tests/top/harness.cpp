@@ -354,8 +354,12 @@ void check_headers()
                 }
             }
         char text[300];
-        if (!same_payload)
+        if (!same_payload) {
+            snprintf(text, sizeof text, "header: frame of %zu bytes with sequence %d at %.3f us has no model frame "
+                     "to compare its finger fields with", frame.payload.size(), frame.sequence, frame.start_ps * 1e-6);
+            fail(text);
             continue;
+        }
         if (!match) {
             snprintf(text, sizeof text, "header: frame of %zu bytes at %.3f us has sequence %d, the model %d",
                      frame.payload.size(), frame.start_ps * 1e-6, frame.sequence, same_payload->sequence);
