@@ -417,7 +417,7 @@ A payload datagram is sent from the port in ETH_PORTS bits 15:0 to the port in E
    * - finger i energy (bytes 16 + 3i to 17 + 3i) and tap offset (byte 18 + 3i), i = 0 to 7
      - energy 0 to 65,535, offset -128 to 127 in two's complement, both 0 for an idle finger, equal in both parts of a frame
 
-The finger fields describe the rake at the end of the frame. The energy of a finger is its decision-directed amplitude on the scale of its initial amplitude, so a finger whose path kept its strength over the frame reports about its value from the channel estimate, and a path that faded reports less. The tap offset counts the samples by which early-late tracking moved the finger over the frame, positive for a move to later samples. A clock offset of 20 ppm between the two ends moves the timing by about 5 samples over a maximum frame, so the active fingers then report offsets of that size, negative when the transmitter's clock is fast. Fingers whose offsets differ widely point at a channel that changed during the frame.
+The finger fields describe the rake at the end of the frame. The energy of a finger is its decision-directed amplitude Af_i without fraction bits (specification, Weight and tap updates). It starts each frame at the initial amplitude of the channel estimate and then follows the finger's prompt output times the decision, averaged over about 32 symbols, so a path that faded during the frame reports less. The tap offset counts the samples by which early-late tracking moved the finger over the frame, positive for a move to later samples. A clock offset of 20 ppm between the two ends moves the timing by about 5 samples over a maximum frame, so the active fingers then report offsets of that size, negative when the transmitter's clock is fast. Fingers whose offsets differ widely point at a channel that changed during the frame.
 
 The two parts of a frame have the same sequence number and are always sent back to back. A host rebuilds a frame from parts with equal sequence numbers and discards a frame whose parts do not all arrive. A frame that the receiver drops keeps its sequence number, so a gap in the sequence shows a lost frame, whether it was dropped in the receiver or lost on the network. ETH_STATUS and the dropped frames count tell the two apart. A return to 0 shows a core reset, after which the frames waiting in the ring have been discarded. The receiver never sends a datagram twice.
 
