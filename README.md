@@ -45,7 +45,7 @@ The tools are yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5, Ic
 
 ## Status
 
-Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 7a7c4e2 with an empty HOME in 26 minutes 8 seconds on an otherwise idle machine, and on one of 9b1e7aa in 28 minutes 55 seconds on a machine shared with place and route runs. At d8db144, which changes rx_core and the tests, the targets of `make test` passed in 36 minutes 35 seconds, run with -j4 in place of -j7 and MUTANT_JOBS=3 on four cores shared with place and route runs, in a build folder used before. `bash .ci/run` was not run on that commit, and the later commits change the documents and one testbench comment only. At 9b20977, which adds the finger fields to the UDP header, `make test BUILD=... MUTANT_JOBS=2` passed in 27 minutes 19 seconds, confined to four cores of a machine shared with place and route runs, in a build folder used before. `bash .ci/run` was not run on it.
+Figures below name the commit and the make target or run record that produced them. `bash .ci/run` passed on a clean clone of commit 7a7c4e2 with an empty HOME in 26 minutes 8 seconds on an otherwise idle machine, and on one of 9b1e7aa in 28 minutes 55 seconds on a machine shared with place and route runs. At d8db144, which changes rx_core and the tests, the targets of `make test` passed in 36 minutes 35 seconds, run with -j4 in place of -j7 and MUTANT_JOBS=3 on four cores shared with place and route runs, in a build folder used before. `bash .ci/run` was not run on that commit, and the later commits change the documents and one testbench comment only. At 9b20977, which adds the finger fields to the UDP header, `make test BUILD=... MUTANT_JOBS=2` passed in 27 minutes 19 seconds, confined to four cores of a machine shared with place and route runs, in a build folder used before, and at 22515e7, which makes one of its testbench checks stricter, in 16 minutes 4 seconds in the same folder. `bash .ci/run` was not run on either.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -117,5 +117,5 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 39. Fixed: frame_ring commits 16 frames after an eth reset and after a core reset before the first pop, requires a 17th to be refused, and checks that the 16 are popped in order with their bytes and descriptor fields. Planted fault 16 now fails it at the sixth commit and its row is live (runs/mutants-2.md).
 40. `make test` now runs 17 planted-fault rows and one planted runner check, 7 at a time, where it ran 5 rows one after another. Their cost on the continuous integration machine has not been measured. On one shared core, one at a time, they took 1,991 s, 13 to 201 s each, most of it the Verilator build of each testbench (runs/mutants-1.md). With them, `bash .ci/run` took 22 minutes 17 seconds on a clean clone of fbe0cd7 and 28 minutes 55 seconds on one of 9b1e7aa, both on a machine shared with place and route runs, against the aim of 20 minutes.
 41. No test reaches either end of the finger energy clamp. The rx_back cases compare the finger fields of every frame end with the model, and the top-level scenarios those of every delivered frame (629 frames over the 14 scenarios at 9b20977), but the energies seen lie from 1 to about 19,000 and the tap offsets from -6 to 1, so the 0 for a negative amplitude and the 65,535 for an amplitude above 2^20 are checked by no comparison. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger.
-42. `make rates`, `make rates-set`, `make netlist` (unless stated below), `make -C tests coverage` and full-size place and route were not run with header version 2. The sustained rate, the train latencies and the coverage of the status table were measured with the 16-byte header of version 1. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
+42. `make rates`, `make rates-set`, `make -C tests coverage` and full-size place and route were not run with header version 2. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The sustained rate, the train latencies and the coverage of the status table were measured with the 16-byte header of version 1. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
 43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated (known issue 1). None of this has been placed or routed.
