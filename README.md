@@ -60,7 +60,7 @@ Figures below name the commit and the make target or run record that produced th
 | Good frame on RGMII within 10 us of its last pulse | worst 5.47 us measured in the capture scenario, during readouts, with header version 2 (5.48 us with version 1 at d8db144); 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
-| 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604 |
+| 90 Mb/s payload with 2 us gaps at +-20 ppm | 90.368 Mb/s at the RGMII pins, 101 of 101 maximum frames delivered with a worst latency of 0.733 us in all 8 trains in which interleave alignment set the true B delay (ch03, ch41 and ch44 at +20 and -20 ppm, ch08 at +20, ch48 at -20), 22 dB; 0 to 95 of 101 in the 14 trains in which it set a wrong one; 24 of 24 with a whole capture read out during the train at +-20 ppm, worst latency 5.09 us; with header version 2 the trains of `make rates` again deliver every frame at 90.368 Mb/s, worst latency 0.744 us, and 5.33 us with a capture read out | not met on every channel, see known issues | runs/rates-3.md, `make rates` and `make rates-set` at d4c1af1 and 4b32604; runs/rates-4.md, `make rates` at 22515e7 |
 | Every clock met on the full device, hold too | not met; no placement of the current netlist routes (least router2 overuse 1,425 to 1,974 wires on four seeds); placed estimates 83.18 to 102.45 MHz core_clk on four seeds at 302bf38 and 103.65 MHz on seed 4 at dd760d2, every other clock above its constraint; best routed figure core_clk 83.65 MHz, eth_clk 109.59 MHz at f21e75d | open, see known issue 1 | runs/pnr-6.md (`make place`, `make pnr` at 302bf38 and dd760d2), runs/pnr-2.md |
 | Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, see known issue 2 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model`, Protocol models |
@@ -117,5 +117,5 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 39. Fixed: frame_ring commits 16 frames after an eth reset and after a core reset before the first pop, requires a 17th to be refused, and checks that the 16 are popped in order with their bytes and descriptor fields. Planted fault 16 now fails it at the sixth commit and its row is live (runs/mutants-2.md).
 40. `make test` now runs 17 planted-fault rows and one planted runner check, 7 at a time, where it ran 5 rows one after another. Their cost on the continuous integration machine has not been measured. On one shared core, one at a time, they took 1,991 s, 13 to 201 s each, most of it the Verilator build of each testbench (runs/mutants-1.md). With them, `bash .ci/run` took 22 minutes 17 seconds on a clean clone of fbe0cd7 and 28 minutes 55 seconds on one of 9b1e7aa, both on a machine shared with place and route runs, against the aim of 20 minutes.
 41. No test reaches either end of the finger energy clamp. The rx_back cases compare the finger fields of every frame end with the model, and the top-level scenarios those of every delivered frame (629 frames over the 14 scenarios at 9b20977), but the energies seen lie from 1 to about 19,000 and the tap offsets from -6 to 1, so the 0 for a negative amplitude and the 65,535 for an amplitude above 2^20 are checked by no comparison. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger.
-42. `make rates`, `make rates-set`, `make -C tests coverage` and full-size place and route were not run with header version 2. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The sustained rate, the train latencies and the coverage of the status table were measured with the 16-byte header of version 1. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
+42. `make rates-set` and full-size place and route were not run with header version 2, so the trains on the ten further channels and the coverage figure of the status table come from version 1. `make rates` passed at 22515e7 (runs/rates-4.md). `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
 43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated (known issue 1). None of this has been placed or routed.
