@@ -6,7 +6,7 @@ The trains of `make rates` were run again once the payload datagrams carried the
 
 The testbench, cases and RTL are those of commit 22515e7. The trains ran on four cores of a machine shared with place and route runs, beside the line coverage run of the same commit, in a build folder used before:
 
-    taskset -c 11-14 make rates BUILD=build RATES_JOBS=3
+    taskset -c 11-14 make rates BUILD=... RATES_JOBS=3
 
 `make rates` took 1,167 s and passed ("6 passed, 0 known misses, 0 problems"), and each of its four planted runs was caught with every message it must show. Every train also compared the sequence number and the finger fields of each delivered frame with the model:
 
