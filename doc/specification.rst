@@ -193,7 +193,7 @@ Taps are held during estimation and training. Because eight windows in 20 sample
 
 Idle fingers are never updated and keep w_i = 0.
 
-When a frame ends, finger_energy_i = clamp(Af_i >>> 4, 0, 65535) and finger_offset_i = clamp(u_i - u_i(n_t), -128, 127), both taken after the update of the frame's last symbol. u_i is then the tap that the records use 12 symbols later. Idle fingers report 0 and 0.
+When a frame ends at its last decision (see Receiver states), finger_energy_i = clamp(Af_i >>> 4, 0, 65535) and finger_offset_i = clamp(u_i - u_i(n_t), -128, 127), both taken after the update of the frame's last symbol. u_i is then the tap that the records use 12 symbols later. Idle fingers report 0 and 0.
 
 Update lag
 ----------
@@ -345,11 +345,11 @@ rx_back (core domain, contains chan_est, tap_store, eight rake_finger, combiner 
    * - finger_energy
      - out
      - 8 x 16
-     - per-finger energy for the application header
+     - per-finger energy for the application header, from the cycle after df_end until the next frame end
    * - finger_offset
      - out
      - 8 x 8
-     - per-finger tap offset, u_i minus its initial value
+     - per-finger tap offset, u_i minus its initial value, held as finger_energy
    * - state
      - out
      - 3
