@@ -212,10 +212,37 @@ def write_clock_of(cell):
 adc_units = re.compile(r"^adc_[ab]\.")
 
 
+# A reg_clk flip-flop of one sample clock's crossing was named after the other
+# one's and held at the opposite edge, 11 ns from its source (header version 2,
+# seed 2). reg_clk flip-flops of these crossings therefore go to the side of
+# the sample clock flip-flops that feed them, within two LUT levels.
+sample_crossings = re.compile(r"^registers\.sclk_[ab]_(config|status)_crossing\.")
+
+
+def feeding_sides(cell, depth=2):
+    sides = set()
+    for port in ("DI", "M", "CE", "LSR", "A", "B", "C", "D"):
+        info = cell.ports[port] if port in cell.ports else None
+        if info is None or info.net is None or info.net.driver.cell is None:
+            continue
+        driver = info.net.driver.cell
+        if str(driver.type) == "TRELLIS_FF":
+            side = clock_of(driver)
+            if side in ("side_a", "side_b"):
+                sides.add(side)
+        elif str(driver.type) == "TRELLIS_COMB" and depth > 1:
+            sides |= feeding_sides(driver, depth - 1)
+    return sides
+
+
 def region_of(name, cell, kind):
     if adc_units.search(name) and kind in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
         region = write_clock_of(cell)
         return region if region in ("side_a", "side_b") else None
+    if sample_crossings.search(name) and kind == "TRELLIS_FF" and clock_of(cell) == "registers":
+        sides = feeding_sides(cell)
+        if len(sides) == 1:
+            return sides.pop()
     for pattern, only, region in rules:
         if pattern.search(name) and only in (None, kind):
             return region
