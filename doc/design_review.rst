@@ -26,7 +26,7 @@ The architecture was reviewed twice by working concrete cases through it against
      - The centre third of the die holds 54 multipliers and the fingers need 96. The symbol bus and the combiner sum would cross about 75 columns with two register stages.
      - major
      - Each finger sits over its own 12 multipliers, the symbol bus runs as a registered spine outside the loop, and the combiner tree stages count in the 12-symbol lag.
-     - make full and make seeds (runs/pnr-1.md to runs/pnr-6.md). Open: the best routed core_clk is 83.65 MHz (f21e75d); the current netlist places with every finger beside its multipliers at 83 to 102 MHz core_clk by estimate but does not route. Lag checked by model test update_lag and by the testbench in every top-level scenario.
+     - make release at 77d7177 (runs/release-1.md): with every finger beside its own multipliers, all four seeds route and meet every clock, core_clk 121.36 to 133.08 MHz; the floorplan history is in runs/pnr-1.md to runs/pnr-7.md. Lag checked by model test update_lag and by the testbench in every top-level scenario.
    * - R4
      - At 10 MHz with 50 MHz oversampling, MISO changed 40 to 65 ns after the falling SCK edge and the first read bit arrived 5 ns late.
      - major
