@@ -62,7 +62,7 @@ Figures below name the commit and the make target or run record that produced th
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | at 77d7177 every train of `make rates` delivers 101 of 101 maximum frames at 90.368 Mb/s at the RGMII pins, worst latency 0.744 us, and 24 of 24 with a whole capture read out during the train, worst latency 5.09 us; of the 19 trains of `make rates-set` on ten further channels, 6 deliver every frame (worst latency 0.743 us) and 13 lose frames where interleave alignment sets a wrong B delay; with header version 2 the trains of `make rates` again deliver every frame, worst latency 0.744 us, and 5.33 us with a capture read out | not met on every channel, see known issues 4 and 18 | runs/release-1.md (`make rates` and `make rates-set` at 77d7177), runs/rates-3.md, runs/rates-4.md (`make rates` at 22515e7) |
-| Every clock met on the full device, hold too, and every crossing within its bound | met on all four seeds at 77d7177: committed seed 2 core_clk 121.36, eth_clk 135.10, reg_clk 127.11, sclk_a 134.28, sclk_b 136.50 MHz; seeds 1, 3 and 4 core_clk 133.08, 129.62 and 124.84 MHz; no hold violation; the longest crossing 4.94 ns against 8 ns. With header version 2 at 32d597d seeds 1, 2 and 3 meet every clock and crossing (core_clk 118.72, 108.92 and 108.92 MHz); seed 4 was still routing at this record | met | runs/release-1.md (`make release` at 77d7177), runs/pnr-7.md, `make seeds` at 32d597d |
+| Every clock met on the full device, hold too, and every crossing within its bound | met on all four seeds at 77d7177: committed seed 2 core_clk 121.36, eth_clk 135.10, reg_clk 127.11, sclk_a 134.28, sclk_b 136.50 MHz; seeds 1, 3 and 4 core_clk 133.08, 129.62 and 124.84 MHz; no hold violation; the longest crossing 4.94 ns against 8 ns. With header version 2 at 32d597d all four seeds meet every clock, hold and crossing (core_clk 118.72, 108.92, 108.92 and 122.79 MHz, committed seed 2 eth_clk 138.70, reg_clk 118.69, sclk_a 133.62, sclk_b 135.91) | met | runs/release-1.md (`make release` at 77d7177), runs/pnr-7.md, runs/pnr-8.md (`make seeds` at 32d597d) |
 | Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, see known issue 2 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model` in `make release` at 77d7177, Protocol models |
 | Planted faults, at least three caught and one of them in the constraints | 17 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; none missed and 5 equivalent, of 22 | met | `make mutants` at d8db144 and in `make release` at 77d7177, runs/mutants-1.md, runs/mutants-2.md |
@@ -78,7 +78,7 @@ Figures below name the commit and the make target or run record that produced th
 
 Each item gives the figure, the cause as far as it is known, and what follows.
 
-1. Fixed: every clock is met on the full device, with hold and every crossing bound, on all four seeds of the release run of 77d7177 (`make release`, runs/release-1.md). The committed seed 2 gives core_clk 121.36 MHz (100 needed), eth_clk 135.10 (125), reg_clk 127.11 (50), sclk_a 134.28 (125) and sclk_b 136.50 (125), and seeds 1, 3 and 4 give core_clk 133.08, 129.62 and 124.84 MHz with every other clock met. The thinnest margin is sclk_a on seed 1 (126.09 MHz). Three changes closed it after router2 had stalled at 1,000 to 2,000 overused wires on every floorplanned run (runs/pnr-1.md to runs/pnr-7.md): the capture buffer organised by column, so that the bottom band carries one copy of the symbol bus instead of twelve, regions for the frame ring's RAMs and the rake's reset leaf, and router1 in place of router2. How much each contributed was not separated. On the committed seed the latest core_clk paths are chan_est's split decode into its age flip-flops (8.24 ns) and the deframer's frame end into rx_ctrl. The 250 MHz edge clocks drive only the IDDRX2F in the I/O logic, which nextpnr does not time (known issue 10). With header version 2 (d766fc0) the sclk_a to reg_clk crossing missed its 8 ns bound on every seed (8.33 to 11.17 ns), because a reg_clk flip-flop of the sclk_a status crossing was named after the sclk_b crossing and held on the B side, and its LUT followed it. reg_clk flip-flops of the sample clock crossings now take the side of the sample clock flip-flops that feed them (32d597d), and `make seeds` at 32d597d meets every clock and crossing on seeds 1, 2 and 3 (sclk_a to reg_clk 3.13 ns on seed 2). Seed 4 had not finished when this was written.
+1. Fixed: every clock is met on the full device, with hold and every crossing bound, on all four seeds of the release run of 77d7177 (`make release`, runs/release-1.md). The committed seed 2 gives core_clk 121.36 MHz (100 needed), eth_clk 135.10 (125), reg_clk 127.11 (50), sclk_a 134.28 (125) and sclk_b 136.50 (125), and seeds 1, 3 and 4 give core_clk 133.08, 129.62 and 124.84 MHz with every other clock met. The thinnest margin is sclk_a on seed 1 (126.09 MHz). Three changes closed it after router2 had stalled at 1,000 to 2,000 overused wires on every floorplanned run (runs/pnr-1.md to runs/pnr-7.md): the capture buffer organised by column, so that the bottom band carries one copy of the symbol bus instead of twelve, regions for the frame ring's RAMs and the rake's reset leaf, and router1 in place of router2. How much each contributed was not separated. On the committed seed the latest core_clk paths are chan_est's split decode into its age flip-flops (8.24 ns) and the deframer's frame end into rx_ctrl. The 250 MHz edge clocks drive only the IDDRX2F in the I/O logic, which nextpnr does not time (known issue 10). With header version 2 (d766fc0) the sclk_a to reg_clk crossing missed its 8 ns bound on every seed (8.33 to 11.17 ns), because a reg_clk flip-flop of the sclk_a status crossing was named after the sclk_b crossing and held on the B side, and its LUT followed it. reg_clk flip-flops of the sample clock crossings now take the side of the sample clock flip-flops that feed them (32d597d), and `make seeds` at 32d597d meets every clock, hold and crossing on all four seeds, core_clk 108.92 to 122.79 MHz (sclk_a to reg_clk 3.13 to 3.32 ns, runs/pnr-8.md).
 2. Fixed on seeds 1 and 2, with little margin: rx_back and chan_est reach 133 MHz out of context. At d9670b9 rx_back gives 138.72 and 140.77 MHz (`flow/ooc/rx_back.sh`), and at 1cfd999, whose chan_est is that of d9670b9, chan_est gives 151.81 and 154.92 MHz (`flow/ooc/chan_est.sh`, runs/ooc-core-2.md). At fbe0cd7 they gave 123.90 and 138.60 MHz, and 132.82 and 149.05 MHz. rx_back's seed 1 was limited by rx_ctrl's restart compare, a 32-bit equality in four LUT levels in front of a 3.4 ns net into restart_pending and search_start (8.07 and 7.27 ns, the first named det_valid by synthesis), and chan_est's seed 1 by the test of the round winner into the synchronous reset of its record registers (7.53 ns). rx_ctrl now compares in registers a cycle ahead, and chan_est forms the round test a cycle earlier from per-finalist flags, with every cycle of behaviour unchanged. A frame start decision of one LUT from input-stage flags gave 145.99 MHz on seed 1 but 117.74 MHz on seed 2, because frame_over then reached flags placed beside the ports across the die, so it was taken out. frame_over, which takes df_end from the deframer in the cycle of the last decision and loads about 40 control flip-flops, is the next weak path of rx_ctrl. The spread between seeds comes from placement (rx_back gave 128.98 and 122.58 MHz on seeds 3 and 4 before windowed tracking, runs/ooc-rake-3.md). Seeds 3 and 4 were not run at d9670b9. The full design with these changes routes and meets core_clk on four seeds (known issue 1). The out-of-context top keeps about 460 trace flip-flops that the device drops.
 3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms. The first board shows the real figure in REACQUIRE_LOCK, the reg_clk cycles from the clock's return to the new LOCK (which include the 10 or 20 us of clock checks before the PLL reset is released), and in REACQUIRE_SEARCH, the cycles to the first search (interface description, Reacquisition time).
 4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
@@ -120,5 +120,5 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 40. `make test` runs 17 planted-fault rows and one planted runner check, 7 at a time. With them `bash .ci/run` took 24 minutes 19 seconds on a clean clone of d766fc0 and 24 minutes 57 seconds on one of 726b600, on a machine shared with place and route and release runs, and 26 minutes 8 seconds on one of 7a7c4e2 on an idle machine, against the aim of 20 minutes. On one shared core, one at a time, the planted rows took 1,991 s, most of it the Verilator build of each testbench (runs/mutants-1.md).
 41. No comparison of the finger fields is known to reach either end of the energy clamp. The rx_back cases compare the finger fields of every frame end with the model, and the top-level scenarios those of every delivered frame (629 frames over the 14 scenarios at 9b20977). The nonzero energies written out by the rx_back cases and by the capture, drift_plus, drift_minus and lock_loss scenarios lie from 1 to about 19,000 and the tap offsets from -6 to 1. The 65,535 for an amplitude above 2^20 is never reached, and its line is the one line of combiner.sv that the top-level scenarios leave uncovered at 22515e7. Whether a compared frame ended with a negative amplitude, clamped to 0, was not checked. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger.
 42. `make rates-set` was not run with header version 2, so the trains on the ten further channels come from version 1 (release 1.0). `make rates` passed at 22515e7 (runs/rates-4.md), and so did `make -C tests coverage`, with 97.7% of the lines of rtl/ and eth_tx.sv at 97.6%. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
-43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated. At 32d597d the design with these fields routes with router1 and meets every clock on seeds 1, 2 and 3 (known issue 1).
+43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated. At 32d597d the design with these fields routes with router1 and meets every clock on all four seeds (runs/pnr-8.md).
 44. Release 1.0 is not declared. `make release` on a clean clone of 77d7177 met every clock on four seeds and passed `make test`, the netlist smoke test, the protocol models, line coverage and `make rates`, and then failed the verdict of `make rates-set`, because rates_ch36_minus, listed as a known miss, delivered every frame (known issue 18). The list is corrected, and the bitstream of seed 2 was packed by hand from the same run. The first release run, of ebe8558, stopped in `make model` because rumur was not installed (known issue 14). `make release` must be run again on a clean clone, and the README then states release 1.0 with the commit of that run (runs/release-1.md).
