@@ -119,6 +119,6 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 39. Fixed: frame_ring commits 16 frames after an eth reset and after a core reset before the first pop, requires a 17th to be refused, and checks that the 16 are popped in order with their bytes and descriptor fields. Planted fault 16 now fails it at the sixth commit and its row is live (runs/mutants-2.md).
 40. `make test` runs 17 planted-fault rows and one planted runner check, 7 at a time. With them `bash .ci/run` took 24 minutes 19 seconds on a clean clone of d766fc0 and 24 minutes 57 seconds on one of 726b600, on a machine shared with place and route and release runs, and 26 minutes 8 seconds on one of 7a7c4e2 on an idle machine, against the aim of 20 minutes. On one shared core, one at a time, the planted rows took 1,991 s, most of it the Verilator build of each testbench (runs/mutants-1.md).
 41. No comparison of the finger fields is known to reach either end of the energy clamp. The rx_back cases compare the finger fields of every frame end with the model, and the top-level scenarios those of every delivered frame (629 frames over the 14 scenarios at 9b20977). The nonzero energies written out by the rx_back cases and by the capture, drift_plus, drift_minus and lock_loss scenarios lie from 1 to about 19,000 and the tap offsets from -6 to 1. The 65,535 for an amplitude above 2^20 is never reached, and its line is the one line of combiner.sv that the top-level scenarios leave uncovered at 22515e7. Whether a compared frame ended with a negative amplitude, clamped to 0, was not checked. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger.
-42. `make rates-set` was not run with header version 2, so the trains on the ten further channels come from version 1 (release 1.0). `make rates` passed at 22515e7 (runs/rates-4.md), and so did `make -C tests coverage`, with 97.7% of the lines of rtl/ and eth_tx.sv at 97.6%. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
+42. `make rates-set` was not run with header version 2, so the trains on the ten further channels come from version 1 (the release run of 77d7177). `make rates` passed at 22515e7 (runs/rates-4.md), and so did `make -C tests coverage`, with 97.7% of the lines of rtl/ and eth_tx.sv at 97.6%. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
 43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated. At 32d597d the design with these fields routes with router1 and meets every clock on all four seeds (runs/pnr-8.md).
 44. Release 1.0 is not declared. `make release` on a clean clone of 77d7177 met every clock on four seeds and passed `make test`, the netlist smoke test, the protocol models, line coverage and `make rates`, and then failed the verdict of `make rates-set`, because rates_ch36_minus, listed as a known miss, delivered every frame (known issue 18). The list is corrected, and the bitstream of seed 2 was packed by hand from the same run. The first release run, of ebe8558, stopped in `make model` because rumur was not installed (known issue 14). `make release` must be run again on a clean clone, and the README then states release 1.0 with the commit of that run (runs/release-1.md).
