@@ -78,7 +78,7 @@ Figures below name the commit and the make target or run record that produced th
 
 Each item gives the figure, the cause as far as it is known, and what follows.
 
-1. Fixed: every clock is met on the full device, with hold and every crossing bound, on all four seeds of the release run of 77d7177 (`make release`, runs/release-1.md). The committed seed 2 gives core_clk 121.36 MHz (100 needed), eth_clk 135.10 (125), reg_clk 127.11 (50), sclk_a 134.28 (125) and sclk_b 136.50 (125), and seeds 1, 3 and 4 give core_clk 133.08, 129.62 and 124.84 MHz with every other clock met. The thinnest margin is sclk_a on seed 1 (126.09 MHz). Three changes closed it after router2 had stalled at 1,000 to 2,000 overused wires on every floorplanned run (runs/pnr-1.md to runs/pnr-7.md): the capture buffer organised by column, so that the bottom band carries one copy of the symbol bus instead of twelve, regions for the frame ring's RAMs and the rake's reset leaf, and router1 in place of router2. How much each contributed was not separated. On the committed seed the latest core_clk paths are chan_est's split decode into its age flip-flops (8.24 ns) and the deframer's frame end into rx_ctrl. The 250 MHz edge clocks drive only the IDDRX2F in the I/O logic, which nextpnr does not time (known issue 10). With header version 2 (d766fc0) the sclk_a to reg_clk crossing missed its 8 ns bound on every seed (8.33 to 11.17 ns), because a reg_clk flip-flop of the sclk_a status crossing was named after the sclk_b crossing and held on the B side, and its LUT followed it. reg_clk flip-flops of the sample clock crossings now take the side of the sample clock flip-flops that feed them (32d597d), and `make seeds` at 32d597d meets every clock, hold and crossing on all four seeds, core_clk 108.92 to 122.79 MHz (sclk_a to reg_clk 3.13 to 3.32 ns, runs/pnr-8.md).
+1. Fixed: every clock is met on the full device, with hold and every crossing bound, on all four seeds of the release run of 77d7177 (`make release`, runs/release-1.md). The committed seed 2 gives core_clk 121.36 MHz (100 needed), eth_clk 135.10 (125), reg_clk 127.11 (50), sclk_a 134.28 (125) and sclk_b 136.50 (125), and seeds 1, 3 and 4 give core_clk 133.08, 129.62 and 124.84 MHz with every other clock met. The thinnest margin is sclk_a on seed 1 (126.09 MHz). router2 had stalled at 1,000 to 2,000 overused wires on every floorplanned run before (runs/pnr-1.md to runs/pnr-7.md). The run that closed it has the capture buffer organised by column, so that the bottom band carries one copy of the symbol bus instead of twelve, regions for the frame ring's RAMs and the rake's reset leaf, the rx_ctrl and chan_est changes of known issue 2, and router1 in place of router2. How much each contributed was not separated. On the committed seed the latest core_clk paths are chan_est's split decode into its age flip-flops (8.24 ns) and the deframer's frame end into rx_ctrl. The 250 MHz edge clocks drive only the IDDRX2F in the I/O logic, which nextpnr does not time (known issue 10). With header version 2 (d766fc0) the sclk_a to reg_clk crossing missed its 8 ns bound on every seed (8.33 to 11.17 ns), because a reg_clk flip-flop of the sclk_a status crossing was named after the sclk_b crossing and held on the B side, and its LUT followed it. reg_clk flip-flops of the sample clock crossings now take the side of the sample clock flip-flops that feed them (32d597d), and `make seeds` at 32d597d meets every clock, hold and crossing on all four seeds, core_clk 108.92 to 122.79 MHz (sclk_a to reg_clk 3.13 to 3.32 ns, runs/pnr-8.md).
 2. Fixed on seeds 1 and 2, with little margin: rx_back and chan_est reach 133 MHz out of context. At d9670b9 rx_back gives 138.72 and 140.77 MHz (`flow/ooc/rx_back.sh`), and at 1cfd999, whose chan_est is that of d9670b9, chan_est gives 151.81 and 154.92 MHz (`flow/ooc/chan_est.sh`, runs/ooc-core-2.md). At fbe0cd7 they gave 123.90 and 138.60 MHz, and 132.82 and 149.05 MHz. rx_back's seed 1 was limited by rx_ctrl's restart compare, a 32-bit equality in four LUT levels in front of a 3.4 ns net into restart_pending and search_start (8.07 and 7.27 ns, the first named det_valid by synthesis), and chan_est's seed 1 by the test of the round winner into the synchronous reset of its record registers (7.53 ns). rx_ctrl now compares in registers a cycle ahead, and chan_est forms the round test a cycle earlier from per-finalist flags, with every cycle of behaviour unchanged. A frame start decision of one LUT from input-stage flags gave 145.99 MHz on seed 1 but 117.74 MHz on seed 2, because frame_over then reached flags placed beside the ports across the die, so it was taken out. frame_over, which takes df_end from the deframer in the cycle of the last decision and loads about 40 control flip-flops, is the next weak path of rx_ctrl. The spread between seeds comes from placement (rx_back gave 128.98 and 122.58 MHz on seeds 3 and 4 before windowed tracking, runs/ooc-rake-3.md). Seeds 3 and 4 were not run at d9670b9. The full design with these changes routes and meets core_clk on four seeds (known issue 1). The out-of-context top keeps about 460 trace flip-flops that the device drops.
 3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms. The first board shows the real figure in REACQUIRE_LOCK, the reg_clk cycles from the clock's return to the new LOCK (which include the 10 or 20 us of clock checks before the PLL reset is released), and in REACQUIRE_SEARCH, the cycles to the first search (interface description, Reacquisition time).
 4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
