@@ -46,7 +46,7 @@ The tools are yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5, Ic
 
 ## Status
 
-Figures below name the commit and the make target or run record that produced them. `make release` ran on a clean clone of 77d7177 in 144 minutes (runs/release-1.md): all four seeds met every clock, and every check passed except the verdict of `make rates-set`, because rates_ch36_minus now delivers every frame and was still listed as a known miss. The list is corrected at the commit after it, the bitstream of seed 2 was packed by hand from the same run, and release 1.0 is not declared until `make release` passes. Rows marked `make release` at 77d7177 come from that run. The commits after it add header version 2 of the payload datagrams, the later change of the requirements (d766fc0), and a floorplan rule for the sample clock crossings (32d597d). `bash .ci/run` passed on a clean clone of d766fc0 in 24 minutes 19 seconds and on one of 726b600 in 24 minutes 57 seconds, both on a machine shared with place and route and release runs; the later commits change the floorplan script, the rates-set miss list and documents only.
+Figures below name the commit and the make target or run record that produced them. `make release` ran on a clean clone of 77d7177 in 144 minutes (runs/release-1.md): all four seeds met every clock, and every check passed except the verdict of `make rates-set`, because rates_ch36_minus now delivers every frame and was still listed as a known miss. The list is corrected at the commit after it, the bitstream of seed 2 was packed by hand from the same run, and release 1.0 is not declared until `make release` passes. Rows marked `make release` at 77d7177 come from that run. The commits after it add header version 2 of the payload datagrams, the later change of the requirements (d766fc0), and a floorplan rule for the sample clock crossings (32d597d). `bash .ci/run` passed on a clean clone of a9bda9f in 18 minutes 42 seconds on an otherwise idle machine, and on clean clones of d766fc0 and 726b600 in 24 minutes 19 seconds and 24 minutes 57 seconds on a machine shared with place and route and release runs; the later commits change documents and run records only.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -117,7 +117,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 37. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core that it requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few of its own cycles before the request is set again. lock_loss forces LOCK low at the start of RELEASE_SCLK and RELEASE_CORE, and the testbenches let through a release that began less than 100 ns before LOCK fell.
 38. Fixed: every rx_back case compares each change of the receiver state with the model's, in order and at one delay per kind of change, and rx_back.header_error adds the return from HEADER to SEARCH after a header error. Planted faults 13 and 19 now fail rx_back.drift and their rows are live (runs/mutants-2.md). A return to ALIGN and the delimiter time-out are still not compared, and the top-level testbench checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while the receiver is aligned, not which one.
 39. Fixed: frame_ring commits 16 frames after an eth reset and after a core reset before the first pop, requires a 17th to be refused, and checks that the 16 are popped in order with their bytes and descriptor fields. Planted fault 16 now fails it at the sixth commit and its row is live (runs/mutants-2.md).
-40. `make test` runs 17 planted-fault rows and one planted runner check, 7 at a time. With them `bash .ci/run` took 24 minutes 19 seconds on a clean clone of d766fc0 and 24 minutes 57 seconds on one of 726b600, on a machine shared with place and route and release runs, and 26 minutes 8 seconds on one of 7a7c4e2 on an idle machine, against the aim of 20 minutes. On one shared core, one at a time, the planted rows took 1,991 s, most of it the Verilator build of each testbench (runs/mutants-1.md).
+40. `make test` runs 17 planted-fault rows and one planted runner check, 7 at a time. With them `bash .ci/run` took 18 minutes 42 seconds on a clean clone of a9bda9f on an otherwise idle machine, within the aim of 20 minutes, but 24 minutes 19 seconds on one of d766fc0 and 24 minutes 57 seconds on one of 726b600 on a machine shared with place and route and release runs, and 26 minutes 8 seconds on one of 7a7c4e2. On one shared core, one at a time, the planted rows took 1,991 s, most of it the Verilator build of each testbench (runs/mutants-1.md).
 41. No comparison of the finger fields is known to reach either end of the energy clamp. The rx_back cases compare the finger fields of every frame end with the model, and the top-level scenarios those of every delivered frame (629 frames over the 14 scenarios at 9b20977). The nonzero energies written out by the rx_back cases and by the capture, drift_plus, drift_minus and lock_loss scenarios lie from 1 to about 19,000 and the tap offsets from -6 to 1. The 65,535 for an amplitude above 2^20 is never reached, and its line is the one line of combiner.sv that the top-level scenarios leave uncovered at 22515e7. Whether a compared frame ended with a negative amplitude, clamped to 0, was not checked. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger.
 42. `make rates-set` was not run with header version 2, so the trains on the ten further channels come from version 1 (the release run of 77d7177). `make rates` passed at 22515e7 (runs/rates-4.md), and so did `make -C tests coverage`, with 97.7% of the lines of rtl/ and eth_tx.sv at 97.6%. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
 43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated. At 32d597d the design with these fields routes with router1 and meets every clock on all four seeds (runs/pnr-8.md).
