@@ -3,6 +3,7 @@ OUT := $(abspath $(BUILD))
 
 UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi eth_tx ecp5_iddr ecp5_pll \
               tap_store rx_front.offset rx_front.zero_payload rx_front.silent rx_back.drift rx_back.bias rx_back.bias_low rx_back.header_error \
+              rx_back.full_scale rx_back.inverted_path \
               ring_protocol.commit_pop ring_protocol.ack_lost ring_protocol.double_reset ring_protocol.reset_values \
               ring_protocol.slow_eth ring_protocol.random_1 ring_protocol.random_2 ring_protocol.random_3 \
               ring_protocol.random_4 ring_protocol.random_5 ring_protocol.random_6 tap_store_swap.persist \
@@ -75,6 +76,20 @@ planted:
 	grep -q '^error: frame end at bus symbol [0-9]*: finger 1 ' $(OUT)/planted/rx_back.drift/run.log \
 	    && echo "caught rx_back.drift wrong finger offset" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.drift with a wrong finger offset" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.full_scale $(OUT)/planted +wrong_clamp > /dev/null; \
+	grep -q '^error: frame end at bus symbol [0-9]*: finger [0-7] energy 65535 ' $(OUT)/planted/rx_back.full_scale/run.log \
+	    && echo "caught rx_back.full_scale energy wrapped in place of the clamp" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.full_scale with the energy wrapped in place of the clamp" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.inverted_path $(OUT)/planted +wrong_clamp > /dev/null; \
+	grep -q '^error: frame end at bus symbol [0-9]*: finger [0-7] energy 0 offset -*[0-9]*, model [1-9]' $(OUT)/planted/rx_back.inverted_path/run.log \
+	    && echo "caught rx_back.inverted_path energy wrapped in place of the clamp" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.inverted_path with the energy wrapped in place of the clamp" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.full_scale $(OUT)/planted +gain=1 | grep -q '^FAIL rx_back.full_scale: 1 errors, first: 0 finger energies of 65,535 ' \
+	    && echo "caught rx_back.full_scale at the usual signal level" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.full_scale at the usual signal level" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.inverted_path $(OUT)/planted +invert_frame=-1 | grep -q '^FAIL rx_back.inverted_path: 1 errors, first: the lowest amplitude behind an energy of 0 ' \
+	    && echo "caught rx_back.inverted_path with no path inverted" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.inverted_path with no path inverted" >> $(OUT)/planted/summary.txt; \
 	top/run.sh drift_plus $(OUT)/planted +plant > /dev/null && echo "PASS drift_plus with a planted error" >> $(OUT)/planted/summary.txt \
 	    || echo "caught drift_plus" >> $(OUT)/planted/summary.txt; \
 	top/run.sh drift_plus $(OUT)/planted +wrong_finger_byte | grep -q '^FAIL drift_plus: header: sequence [0-9]* .* has finger fields' \

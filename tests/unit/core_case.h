@@ -16,6 +16,10 @@ struct CoreCase {
     int b_offset = 0;
     double start = 0;
     int lead_chips = 100;
+    double gain = 1.0;
+    // from the first payload chip of frame invert_frame on, every path at invert_delay samples or later is inverted
+    int invert_frame = -1;
+    double invert_delay = 0;
     long first_a_sample = 0;
     long word = 0;
     std::vector<uwb::StreamFrame> frames;
@@ -40,8 +44,35 @@ struct CoreCase {
         settings.ebn0_db = ebn0_db;
         settings.ppm = ppm;
         settings.b_offset = b_offset;
+        settings.gain_a = gain;
+        settings.gain_b = gain;
         long a_samples = long(std::ceil((start + uwb::kSamples * double(chip + 3000)) / 2.0));
+        uwb::Random noise = random;
         uwb::synthesize(uwb::Response(channel), {burst}, a_samples, settings, random, streams, false);
+
+        // the inverted paths come from a second stream with the same noise, spliced in from the pulse's first sample.
+        // Response normalises the inverted channel to the same pulse energy, so the other paths change a little too.
+        if (invert_frame >= 0) {
+            if (size_t(invert_frame) >= frames.size()) {
+                problem = "no frame " + std::to_string(invert_frame) + " to invert paths in";
+                return false;
+            }
+            uwb::Channel inverted = channel;
+            for (size_t t = 0; t < inverted.delays.size(); t++)
+                if (inverted.delays[t] >= invert_delay)
+                    inverted.amplitudes[t] = -inverted.amplitudes[t];
+            uwb::AdcStreams after;
+            uwb::synthesize(uwb::Response(inverted), {burst}, a_samples, settings, noise, after, false);
+            long payload_chip = frame_chip[size_t(invert_frame)] + (uwb::kPreambleRepeats + 1) * uwb::kCodeLength +
+                                uwb::kHeaderBits;
+            double from = chip_sample(payload_chip) - uwb::Response::kBefore;
+            for (long i = 0; i < a_samples; i++) {
+                if (2.0 * double(i) >= from)
+                    streams.code_a[size_t(i)] = after.code_a[size_t(i)];
+                if (2.0 * double(i - b_offset) + 1.0 >= from)
+                    streams.code_b[size_t(i)] = after.code_b[size_t(i)];
+            }
+        }
         trim_a.set_manual(0);
         trim_b.set_manual(0);
         return true;

@@ -60,10 +60,17 @@ std::string state_problem;
 int model_state = uwb::kAlign;
 int rtl_state = uwb::kAlign;
 
-// finger fields at each frame end, the model's waiting for the RTL's
+// finger fields at each frame end, the model's waiting for the RTL's, with the amplitudes they came from
 std::deque<uwb::FingerReport> model_fingers;
+std::deque<std::array<int64_t, uwb::kFingers>> model_amplitudes;
 long finger_reports = 0;
 bool wrong_finger = false;
+bool wrong_clamp = false;
+
+// ends of the energy clamp reached by equal fields
+long full_fields = 0;
+long negative_fields = 0;
+int64_t lowest_amplitude = 0;
 
 std::vector<std::string> failures;
 int mismatches = 0;
@@ -77,10 +84,14 @@ void fail(const std::string &text)
 } // namespace
 
 extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, int b_offset, int seed, int length,
-                            int threshold, int plant, int header_error)
+                            int threshold, int plant, int header_error, double gain, int invert_frame,
+                            double invert_delay)
 {
     stimulus.ppm = ppm;
     stimulus.b_offset = b_offset;
+    stimulus.gain = gain;
+    stimulus.invert_frame = invert_frame;
+    stimulus.invert_delay = invert_delay;
     planted = plant != 0;
     uwb::Random payloads(uint64_t(seed) + 2000);
     for (int bytes : {length, 200, 64}) {
@@ -130,8 +141,10 @@ extern "C" void tb_back_symbol(svBitVecVal *symbol, int *c31, int *det_valid, in
     uwb::BackOutput<uwb::FixedMath> out = back->step(f);
     uwb::DeframerEvent event = deframer.push(f.n, out.dec_valid, out.dec_bit, out.dec_start, out.dec_abort);
     back->feedback(event.sfd, event.end);
-    if (event.end)
+    if (event.end) {
         model_fingers.push_back(back->fingers());
+        model_amplitudes.push_back(out.amplitudes);
+    }
     search_start = out.search_start;
     if (out.state != model_state) {
         model_changes.push_back({f.n, model_state, out.state});
@@ -273,9 +286,14 @@ extern "C" void tb_back_fingers(int symbol, const svBitVecVal *energy, const svB
         return;
     }
     uwb::FingerReport want = model_fingers.front();
+    std::array<int64_t, uwb::kFingers> amplitude = model_amplitudes.front();
     model_fingers.pop_front();
+    model_amplitudes.pop_front();
     if (wrong_finger && finger_reports == 0)
         want.offset[1] ^= 1;
+    if (wrong_clamp)
+        for (int i = 0; i < uwb::kFingers; i++)
+            want.energy[size_t(i)] = int((amplitude[size_t(i)] >> 4) & 0xFFFF);
     finger_reports++;
     for (int i = 0; i < uwb::kFingers; i++) {
         int got_energy = tb::bus_field(energy, 16 * i, 16, false);
@@ -287,10 +305,28 @@ extern "C" void tb_back_fingers(int symbol, const svBitVecVal *energy, const svB
             return;
         }
     }
+
+    // a field at an end of the clamp, with the model's amplitude beyond that end
+    for (int i = 0; i < uwb::kFingers; i++) {
+        int got_energy = tb::bus_field(energy, 16 * i, 16, false);
+        if (got_energy == 65535 && amplitude[size_t(i)] >= (int64_t(1) << 20))
+            full_fields++;
+        if (got_energy == 0 && amplitude[size_t(i)] < 0) {
+            negative_fields++;
+            lowest_amplitude = std::min(lowest_amplitude, amplitude[size_t(i)]);
+        }
+    }
 }
 
 // +wrong_finger changes one expected tap offset of the first frame
 extern "C" void tb_back_plant_finger() { wrong_finger = true; }
+
+// +wrong_clamp expects the low 16 bits of Af >>> 4 in place of the clamp
+extern "C" void tb_back_plant_clamp() { wrong_clamp = true; }
+
+extern "C" int tb_back_full_fields() { return int(full_fields); }
+extern "C" int tb_back_negative_fields() { return int(negative_fields); }
+extern "C" int tb_back_lowest_amplitude() { return int(lowest_amplitude); }
 
 extern "C" int tb_back_finger_reports() { return int(finger_reports); }
 extern "C" int tb_back_model_ends() { return int(finger_reports + long(model_fingers.size())); }

@@ -5,7 +5,8 @@ module tb_rx_back;
 
   import "DPI-C" function int tb_back_open(input string channel_path, input real ebn0, input real ppm,
                                            input int b_offset, input int seed, input int length, input int threshold,
-                                           input int plant, input int header_error);
+                                           input int plant, input int header_error, input real gain,
+                                           input int invert_frame, input real invert_delay);
   import "DPI-C" function void tb_back_symbol(output bit [159:0] symbol, output int c31, output int det_valid,
                                               output int det_q, output int det_p, output int aligned);
   import "DPI-C" function void tb_back_search_start(input int symbol);
@@ -14,6 +15,10 @@ module tb_rx_back;
                                              input bit [223:0] sums, input bit [239:0] limits);
   import "DPI-C" function void tb_back_fingers(input int symbol, input bit [127:0] energy, input bit [63:0] offset);
   import "DPI-C" function void tb_back_plant_finger();
+  import "DPI-C" function void tb_back_plant_clamp();
+  import "DPI-C" function int tb_back_full_fields();
+  import "DPI-C" function int tb_back_negative_fields();
+  import "DPI-C" function int tb_back_lowest_amplitude();
   import "DPI-C" function int tb_back_finger_reports();
   import "DPI-C" function int tb_back_model_ends();
   import "DPI-C" function int tb_back_compared();
@@ -85,6 +90,13 @@ module tb_rx_back;
   int threshold = int'(EL_THRESHOLD_RESET);
   // the 200-byte frame is sent with a wrong header CRC
   int header_error = 0;
+  // ADC gain, and paths inverted from the payload of one frame on
+  real gain = 1.0;
+  int invert_frame = -1;
+  real invert_delay = 0.0;
+  // clamp ends to reach: fields of 65,535, and an energy of 0 from Af at or below -need_negative
+  int need_full = 0;
+  int need_negative = 0;
   int errors = 0;
   string first_error = "";
 
@@ -154,16 +166,23 @@ module tb_rx_back;
     void'($value$plusargs("need_moves=%d", need_moves));
     void'($value$plusargs("most_returns=%d", most_returns));
     void'($value$plusargs("threshold=%d", threshold));
+    void'($value$plusargs("gain=%f", gain));
+    void'($value$plusargs("invert_frame=%d", invert_frame));
+    void'($value$plusargs("invert_delay=%f", invert_delay));
+    void'($value$plusargs("need_full=%d", need_full));
+    void'($value$plusargs("need_negative=%d", need_negative));
     header_error = int'($test$plusargs("header_error"));
     cfg_el_threshold = 24'(threshold);
     if (tb_back_open({root, "/tests/cases/channels/", channel}, ebn0, ppm, b_offset, seed, length,
-                     threshold, int'($test$plusargs("plant")), header_error) == 0) begin
+                     threshold, int'($test$plusargs("plant")), header_error, gain, invert_frame,
+                     invert_delay) == 0) begin
       void'(tb_back_failures());
       $display("FAIL %s: stimulus not built", name);
       $fatal(1);
     end
 
     if ($test$plusargs("wrong_finger")) tb_back_plant_finger();
+    if ($test$plusargs("wrong_clamp")) tb_back_plant_clamp();
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;
@@ -188,6 +207,12 @@ module tb_rx_back;
       error($sformatf("%0d tap moves, at least %0d needed to test tracking", tb_back_moves(), need_moves));
     if (most_returns >= 0 && tb_back_most_returns() > most_returns)
       error($sformatf("a finger went back to a tap it had left %0d times", tb_back_most_returns()));
+    if (tb_back_full_fields() < need_full)
+      error($sformatf("%0d finger energies of 65,535 from an amplitude of 2^20 or more, at least %0d needed",
+                      tb_back_full_fields(), need_full));
+    if (need_negative > 0 && tb_back_lowest_amplitude() > -need_negative)
+      error($sformatf("the lowest amplitude behind an energy of 0 was %0d, at most %0d needed",
+                      tb_back_lowest_amplitude(), -need_negative));
 
     state_changes = tb_back_state_check();
     if (state_changes < 0) error(tb_back_state_problem());
@@ -197,9 +222,10 @@ module tb_rx_back;
     mismatches = tb_back_failures();
     if (mismatches != 0) error($sformatf("%0d trace mismatches", mismatches));
     if (errors == 0)
-      $display("PASS %s: %0d symbols, %0d state changes, %0d window ends, %0d tap moves with lag %0d to %0d, at most %0d returns per finger, search_start %0d symbols after the model's, finger fields of %0d frames",
+      $display("PASS %s: %0d symbols, %0d state changes, %0d window ends, %0d tap moves with lag %0d to %0d, at most %0d returns per finger, search_start %0d symbols after the model's, finger fields of %0d frames, %0d energies clamped to 65,535 and %0d to 0 (lowest amplitude %0d)",
                name, tb_back_compared(), state_changes, tb_back_windows(), tb_back_moves(), tb_back_lag_low(), tb_back_lag_high(),
-               tb_back_most_returns(), latency, tb_back_finger_reports());
+               tb_back_most_returns(), latency, tb_back_finger_reports(), tb_back_full_fields(), tb_back_negative_fields(),
+               tb_back_lowest_amplitude());
     else $display("FAIL %s: %0d errors, first: %s", name, errors, first_error);
     if (errors != 0) $fatal(1);
     $finish;
