@@ -185,6 +185,8 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three swaps and 12 symbols after the model's decision, every receiver state change compared with the model's, and the finger energies and tap offsets of every frame end against the model's |
 | rx_back.bias, rx_back.bias_low | rx_back | As rx_back.drift at 0 ppm on ch30, with the moves back to an earlier tap counted |
 | rx_back.header_error | rx_back | As rx_back.drift with a wrong header CRC in the second frame, so that the state returns from HEADER to SEARCH |
+| rx_back.full_scale | rx_back | As rx_back.drift on ch07 at -20 ppm with both ADC gains at 5, so that the strongest samples clip; at least one finger energy must be 65,535 from an amplitude of 2^20 or more |
+| rx_back.inverted_path | rx_back | As rx_back.drift on ch30 at -20 ppm with every path from 7 samples on inverted from the first payload chip of the last frame; an energy of 0 must come from an amplitude of -8,192 or below |
 | rx_front.silent | rx_front | 8,000 all-zero symbols, then the frames of rx_front.offset on ch05 at +12 ppm with B 6 samples early |
 | capture.no_symbol | capture_buffer, capture_readout, eth_tx | TRIGGER in a cycle without a symbol, among random gaps, with P = 0, 1 and 700; T is the next symbol |
 | capture.eth_reset_completing | capture_buffer, capture_readout, eth_tx | eth reset after a trigger and before the freeze: a short one that discards the capture unfrozen, and one that spans the freeze; no packet of either, and the capture numbers that follow |
@@ -199,6 +201,8 @@ A name with a dot is a case of the testbench named before the dot. Its line in u
 Every rx_back case records each change of rx_back's state output with the number of symbols put on the bus so far, and each change of the model's receiver state with its symbol. The two lists must hold the same changes in the same order, and each kind of change (from, to) must come at one delay after the model's symbol throughout the run. The delays are 2 to 4 bus symbols for the changes that the bus timeline makes (ALIGN to SEARCH, SEARCH to ESTIMATE, ESTIMATE to TRAIN, TRAIN to HEADER) and 29 or 30 for those that follow the decisions (HEADER to PAYLOAD, and the return to SEARCH at a frame end or a header error). The log lists each delay. A return to ALIGN and the delimiter time-out are not reached by these cases.
 
 Every rx_back case also takes finger_energy and finger_offset in the cycle after each one with dec_valid and df_end, which is when the frame ring stores them, and compares them with the model back's report at the frame end, in order. Header error frames are compared too. With `+wrong_finger`, rx_back.drift changes one expected tap offset of the first frame and must fail on it in `make -C tests planted`.
+
+The log gives the energy, tap offset and model amplitude Af of every finger at each frame end, and the PASS line counts the energies of 65,535 from an amplitude of 2^20 or more and those of 0 from a negative amplitude, with the lowest such amplitude. `+need_full=N` requires N energies of 65,535, and `+need_negative=M` an energy of 0 from an amplitude of -M or below. `+gain` sets both ADC gains. `+invert_frame=F` and `+invert_delay=D` negate every channel path at D samples or later from the first payload chip of frame F on. The inverted stream is a second synthesis of the same frames and noise, spliced in 8 samples before that chip, and the channel model normalises it to the same pulse energy, so the earlier paths change slightly as well. In `make -C tests planted`, rx_back.full_scale and rx_back.inverted_path run with `+wrong_clamp`, which expects the low 16 bits of Af >>> 4 in place of the clamp, and must fail at a field of 65,535 and at a field of 0. Each also runs without the input that reaches its end (`+gain=1`, `+invert_frame=-1`) and must then fail on that requirement alone.
 
 The application header and the ETH_PORTS bit order have been checked against the interface description (UDP formats, Register fields): the header is read as version, type, sequence, radio length, part offset, part index, part count and status, 5 reserved bytes, then the energy (16 bits) and signed tap offset (8 bits) of fingers 0 to 7, 16-bit fields in network byte order, and ETH_PORTS holds the source port in bits 15:0.
 
