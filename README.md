@@ -118,9 +118,9 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 38. Fixed: every rx_back case compares each change of the receiver state with the model's, in order and at one delay per kind of change, and rx_back.header_error adds the return from HEADER to SEARCH after a header error. Planted faults 13 and 19 now fail rx_back.drift and their rows are live (runs/mutants-2.md). A return to ALIGN and the delimiter time-out are still not compared, and the top-level testbench checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while the receiver is aligned, not which one.
 39. Fixed: frame_ring commits 16 frames after an eth reset and after a core reset before the first pop, requires a 17th to be refused, and checks that the 16 are popped in order with their bytes and descriptor fields. Planted fault 16 now fails it at the sixth commit and its row is live (runs/mutants-2.md).
 40. `make test` runs 17 planted-fault rows and one planted runner check, 7 at a time. With them `bash .ci/run` took 18 minutes 42 seconds on a clean clone of a9bda9f on an otherwise idle machine, within the aim of 20 minutes, but 24 minutes 19 seconds on one of d766fc0 and 24 minutes 57 seconds on one of 726b600 on a machine shared with place and route and release runs, and 26 minutes 8 seconds on one of 7a7c4e2. On one shared core, one at a time, the planted rows took 1,991 s, most of it the Verilator build of each testbench (runs/mutants-1.md).
-41. Both ends of the finger energy clamp are now reached and compared with the model in rx_back unit cases, and the tap offset clamp cannot be reached at either end. Samples are 8 bits and templates 9 bits, so abs(P_i) is at most 4 x 256 x 128 = 2^17, and A0_i is at most 123,008, because a template shift of 7 leaves every g[k] within 248. Each update moves Af_i a 32nd of the way toward 16 d P_i without passing it, so Af_i stays within 2^21 either way and Af_i >>> 4 within 2^17. The energy is clamped to 65,535 from Af_i = 2^20, which needs d P_i near 2^16 or more over the last few tens of symbols and therefore a mean sample magnitude of at least 64 over the finger's four samples. The model's signal scale puts the strongest sample of a path at 24 to 42 LSB, so only a path near full scale reaches it. An energy of 0 from a negative amplitude needs d P_i below zero over those symbols, which happens on a weak finger whose prompt output is mostly noise and on a path whose sign has turned against the others since the estimate. Taps lie in 0 to 54, so u_i - u_i(n_t) stays within 54 either way and never meets the clamp to -128 and 127. The RTL forms the 8-bit difference without it, and the code is left as it is.
+41. Both ends of the finger energy clamp are now reached and compared with the model in rx_back unit cases, and the tap offset clamp cannot be reached at either end. Samples are 8 bits and templates 9 bits, so abs(P_i) is at most 4 x 256 x 128 = 2^17, and A0_i is at most 123,008, because a template shift of 7 leaves every g[k] within 248. Each update moves Af_i a 32nd of the way toward 16 d P_i without passing it, so Af_i stays within 2^21 either way and Af_i >>> 4 within 2^17. The energy is clamped to 65,535 from Af_i = 2^20, which needs d P_i near 2^16 or more over the last few tens of symbols and therefore a mean sample magnitude of at least 64 over the finger's four samples. The model's signal scale puts the strongest sample of a channel at 24 to 42 LSB, so only a path near full scale reaches it. An energy of 0 from a negative amplitude needs d P_i below zero over those symbols, which happens on a weak finger whose prompt output is mostly noise and on a path whose sign has turned against the others since the estimate. Taps lie in 0 to 54, so u_i - u_i(n_t) stays within 54 either way and never meets the clamp to -128 and 127. The RTL forms the 8-bit difference without it, and the code is left as it is.
 
-    rx_back.full_scale runs ch07 at -20 ppm with both ADC gains at 5, where the strongest samples clip, and finger 0 ends all three frames at energy 65,535 (Af_0 from 1,208,514 to 1,342,433). On the same input `+gain=2`, `+gain=3` and `+gain=4` give no field of 65,535 and `+gain=4.5` gives three. rx_back.inverted_path runs ch30 at -20 ppm and inverts every path from 7 samples on from the first payload chip of the last frame, which still decodes good, and three fingers end it at energy 0 from Af of -29,111, -7,663 and -7,151. Both cases fail unless their end is reached. rx_back.drift and rx_back.header_error also end 5 fields each at 0 from small negative amplitudes of weak fingers (lowest -74 and -69), and every rx_back case now counts these fields and logs the amplitude behind each field. In copies of the tree at aeb781e, an upper clamp moved from bit 20 to bit 21 of Af in combiner.sv failed rx_back.full_scale alone (energy 16,315 for 65,535 on finger 0), and the sign test removed from the energy made negative amplitudes report 65,535 and failed rx_back.full_scale, rx_back.inverted_path, rx_back.drift and rx_back.header_error. The figures come from `make -C tests unit` at aeb781e and from the case run by hand with the gains named. The top-level scenarios still never reach 65,535, so that line of combiner.sv stays uncovered in `make -C tests coverage`, which was not rerun, and they were not checked for a negative amplitude at a frame end. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. With its amplitude negative, the early-late sum d (E_i - L_i) of the finger changes sign too, so its tracking pushes it away from its path. In rx_back.inverted_path the frame ends 544 symbols after the inversion and those three fingers did not move, and longer frames were not run.
+    rx_back.full_scale runs ch07 at -20 ppm with both ADC gains at 5, where the strongest samples clip, and finger 0 ends all three frames at energy 65,535 (Af_0 from 1,208,514 to 1,342,433). On the same input `+gain=2` and `+gain=3` give no field of 65,535, `+gain=4` ends finger 0 at 65,014 at most (Af_0 of 1,040,238, just below 2^20), and `+gain=4.5` clamps all three frames. rx_back.inverted_path runs ch30 at -20 ppm and inverts every path from 7 samples on from the first payload chip of the last frame, which still decodes good, and three fingers end it at energy 0 from Af of -29,111, -7,663 and -7,151. Both cases fail unless their end is reached. rx_back.drift and rx_back.header_error also end 5 fields each at 0 from small negative amplitudes of weak fingers (lowest -74 and -69), and every rx_back case now counts these fields and logs the amplitude behind each field. In copies of the tree at aeb781e, an upper clamp moved from bit 20 to bit 21 of Af in combiner.sv failed rx_back.full_scale alone (energy 16,315 for 65,535 on finger 0), and the sign test removed from the energy made negative amplitudes report 65,535 and failed rx_back.full_scale, rx_back.inverted_path, rx_back.drift and rx_back.header_error. The figures come from the unit tests of a `make test` at aeb781e, whose steps ran with -j2 and MUTANT_JOBS=2 on two cores of a shared machine and passed in 47 minutes, and from rx_back.full_scale run by hand on the same test files with the gains named. The two cases take about 2 s each, and their four planted runs about as long. The top-level scenarios still never reach 65,535, so that line of combiner.sv stays uncovered in `make -C tests coverage`, which was not rerun, and they were not checked for a negative amplitude at a frame end. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. With its amplitude negative, the early-late sum d (E_i - L_i) of the finger changes sign too, so its tracking pushes it away from its path. In rx_back.inverted_path the frame ends 544 symbols after the inversion and those three fingers did not move, and longer frames were not run.
 42. `make rates-set` was not run with header version 2, so the trains on the ten further channels come from version 1 (the release run of 77d7177). `make rates` passed at 22515e7 (runs/rates-4.md), and so did `make -C tests coverage`, with 97.7% of the lines of rtl/ and eth_tx.sv at 97.6%. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
 43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated. At 32d597d the design with these fields routes with router1 and meets every clock on all four seeds (runs/pnr-8.md).
 44. Release 1.0 is not declared. `make release` on a clean clone of 77d7177 met every clock on four seeds and passed `make test`, the netlist smoke test, the protocol models, line coverage and `make rates`, and then failed the verdict of `make rates-set`, because rates_ch36_minus, listed as a known miss, delivered every frame (known issue 18). The list is corrected, and the bitstream of seed 2 was packed by hand from the same run. The first release run, of ebe8558, stopped in `make model` because rumur was not installed (known issue 14). `make release` must be run again on a clean clone, and the README then states release 1.0 with the commit of that run (runs/release-1.md).
