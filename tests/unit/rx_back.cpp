@@ -306,11 +306,12 @@ extern "C" void tb_back_fingers(int symbol, const svBitVecVal *energy, const svB
         }
     }
 
-    // a field at an end of the clamp, with the model's amplitude beyond that end
     printf("frame end at bus symbol %d, energy, offset and amplitude of each finger:", symbol);
     for (int i = 0; i < uwb::kFingers; i++)
         printf(" %d %d %lld", want.energy[size_t(i)], want.offset[size_t(i)], (long long)amplitude[size_t(i)]);
     printf("\n");
+
+    // a field at an end of the clamp, with the model's amplitude beyond that end
     for (int i = 0; i < uwb::kFingers; i++) {
         int got_energy = tb::bus_field(energy, 16 * i, 16, false);
         if (got_energy == 65535 && amplitude[size_t(i)] >= (int64_t(1) << 20))
