@@ -46,12 +46,12 @@ The tools are yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5, Ic
 
 ## Status
 
-Figures below name the commit and the make target or run record that produced them. `make release` ran on a clean clone of 77d7177 in 144 minutes (runs/release-1.md): all four seeds met every clock, and every check passed except the verdict of `make rates-set`, because rates_ch36_minus now delivers every frame and was still listed as a known miss. The list is corrected at the commit after it, the bitstream of seed 2 was packed by hand from the same run, and release 1.0 is not declared until `make release` passes. Rows marked `make release` at 77d7177 come from that run. The commits after it add header version 2 of the payload datagrams, the later change of the requirements (d766fc0), and a floorplan rule for the sample clock crossings (32d597d). `bash .ci/run` passed on a clean clone of a9bda9f in 18 minutes 42 seconds on an otherwise idle machine, and on clean clones of d766fc0 and 726b600 in 24 minutes 19 seconds and 24 minutes 57 seconds on a machine shared with place and route and release runs; the later commits change documents and run records only.
+Release 1.0 is commit 99fa959. `make release` passed on a clean clone of it in 137 minutes (runs/release-2.md): synthesis, all four seeds placed and routed with every clock, hold and crossing met, `make test`, the netlist smoke test, the protocol models, line coverage, `make rates`, `make rates-set` with its listed misses, and the bitstream of the committed seed. The release includes header version 2 of the payload datagrams, the later change of the requirements. Figures below name the commit and the make target or run record that produced them, and rows marked `make release` at 99fa959 come from that run. What the release does not meet is in the rows marked open or not met and in the known issues, chiefly the sustained rate on the channels where interleave alignment sets a wrong B delay. The commits after the release add the rx_back cases that reach both ends of the finger energy clamp (tests only). `bash .ci/run` passed on a clean clone of 52bea77 in 21 minutes 0 seconds on a machine shared with the release run, and on one of a9bda9f in 18 minutes 42 seconds on an otherwise idle machine.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
 | Whole design synthesised and packed for LFE5U-85F-8BG554 with every port on its planned pin and standard | 55 ports on banks 0, 3, 4, 6 and 8 | met | `make test` (synth, pack) |
-| LUT, EBR and multiplier estimate (46,000, 132, 108) | 46,047 LUT, 96 DP16KD, 110 MULT18X18D at 77d7177; 46,526 LUT with header version 2 | estimate only | `make release` at 77d7177, `make synth` at 9b20977 |
+| LUT, EBR and multiplier estimate (46,000, 132, 108) | 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD, 110 MULT18X18D at 99fa959 | estimate only | `make release` at 99fa959 |
 | Fixed-point loss at 1% FER, at most 1 dB, with the tracking rule of the RTL (windowed) | 0.00 dB at 0 ppm, 0.03 dB at +-20 ppm | met | runs/fer-3.md, `make fer` |
 | 1% FER point over the channel set, tracking rule of the RTL | 13.05 dB at 0 ppm, 14.55 dB at +-20 ppm, no error from 23 to 27 dB at +-20 ppm | recorded | runs/fer-3.md |
 | FER with the receiver's own alignment after every start, second-detection rule | 1.00% at 13.05 dB and 0 ppm; 13.4% (+20 ppm) and 12.6% (-20 ppm) at 14.55 dB, 6.0% and 3.7% at 30 dB, all but a few frames on nine channels (1.4%, 0.9% and 0.03% pre-aligned) | not met at +-20 ppm, see known issues | runs/fer-4.md, `make -C model fer-self` at a6f75d3 |
@@ -61,24 +61,24 @@ Figures below name the commit and the make target or run record that produced th
 | Good frame on RGMII within 10 us of its last pulse | worst 5.47 us measured in the capture scenario, during readouts, with header version 2 (5.48 us with version 1 at d8db144); 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms measured with a 1 ms PLL lock time; 2 ms holds for a lock time up to 1.33 ms; REACQUIRE_LOCK reads 1,020.08 us and REACQUIRE_SEARCH 1,250.54 us in the same scenario | open, see known issues | `make top` (clock_stop) at a12f8f1, Budgets |
-| 90 Mb/s payload with 2 us gaps at +-20 ppm | at 77d7177 every train of `make rates` delivers 101 of 101 maximum frames at 90.368 Mb/s at the RGMII pins, worst latency 0.744 us, and 24 of 24 with a whole capture read out during the train, worst latency 5.09 us; of the 19 trains of `make rates-set` on ten further channels, 6 deliver every frame (worst latency 0.743 us) and 13 lose frames where interleave alignment sets a wrong B delay; with header version 2 the trains of `make rates` again deliver every frame, worst latency 0.744 us, and 5.33 us with a capture read out | not met on every channel, see known issues 4 and 18 | runs/release-1.md (`make rates` and `make rates-set` at 77d7177), runs/rates-3.md, runs/rates-4.md (`make rates` at 22515e7) |
-| Every clock met on the full device, hold too, and every crossing within its bound | met on all four seeds at 77d7177: committed seed 2 core_clk 121.36, eth_clk 135.10, reg_clk 127.11, sclk_a 134.28, sclk_b 136.50 MHz; seeds 1, 3 and 4 core_clk 133.08, 129.62 and 124.84 MHz; no hold violation; the longest crossing 4.94 ns against 8 ns. With header version 2 at 32d597d all four seeds meet every clock, hold and crossing (core_clk 118.72, 108.92, 108.92 and 122.79 MHz, committed seed 2 eth_clk 138.70, reg_clk 118.69, sclk_a 133.62, sclk_b 135.91) | met | runs/release-1.md (`make release` at 77d7177), runs/pnr-7.md, runs/pnr-8.md (`make seeds` at 32d597d) |
+| 90 Mb/s payload with 2 us gaps at +-20 ppm | at 99fa959 every train of `make rates` delivers 101 of 101 maximum frames at 90.368 Mb/s at the RGMII pins, worst latency 0.744 us, and 24 of 24 with a whole capture read out during the train, worst latency 5.33 us; of the 19 trains of `make rates-set` on ten further channels, 6 deliver every frame (worst latency 0.743 us) and 13 lose 4 to 101 frames where interleave alignment sets a wrong B delay | not met on every channel, see known issues 4 and 18 | runs/release-2.md (`make rates` and `make rates-set` in `make release` at 99fa959), runs/rates-3.md |
+| Every clock met on the full device, hold too, and every crossing within its bound | met on all four seeds at 99fa959: committed seed 2 core_clk 108.92, eth_clk 138.70, reg_clk 118.69, sclk_a 133.62, sclk_b 135.91 MHz; seeds 1, 3 and 4 core_clk 118.72, 108.92 and 122.79 MHz; no hold violation; the longest crossing 5.26 ns against 8 ns (seed 1, reg_clk to sclk_b) | met | runs/release-2.md (`make release` at 99fa959), runs/pnr-7.md, runs/pnr-8.md |
 | Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, see known issue 2 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
-| Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model` in `make release` at 77d7177, Protocol models |
-| Planted faults, at least three caught and one of them in the constraints | 17 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; none missed and 5 equivalent, of 22 | met | `make mutants` at d8db144 and in `make release` at 77d7177, runs/mutants-1.md, runs/mutants-2.md |
-| No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate), in `make release` at 77d7177 |
-| Bitstream of the committed seed packs | ecppack on the routed seed 2 | met | `make release` at 77d7177 |
-| Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` in `make release` at 77d7177, and at 9b20977 |
+| Protocol models | tap store and frame ring pass; four planted faults caught | met | `make model` in `make release` at 99fa959, Protocol models |
+| Planted faults, at least three caught and one of them in the constraints | 17 live rows caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo; none missed and 5 equivalent, of 22 | met | `make mutants` at d8db144 and in `make release` at 99fa959, runs/mutants-1.md, runs/mutants-2.md |
+| No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate), in `make release` at 99fa959 |
+| Bitstream of the committed seed packs | ecppack on the routed seed 2, 1,407,718 bytes compressed | met | `make release` at 99fa959 |
+| Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` in `make release` at 99fa959 |
 | ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps with 600 ps of uncertainty around every change, 16 of them failing at the default tap; every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every frame after the first one after alignment delivered (14 of 14) | met in simulation | `make top` (lane_deskew) at 3782c46, runs/io-1.md |
 | External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 197 ns driving and 46 ns reading | budgeted, see known issues 10, 32 and 33 | Budgets in the specification, runs/io-1.md |
-| Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.7% at 77d7177, every file at 90% or more (lowest cdc_event.sv 90.5%, acq_bank.sv 92.8%, reset_ctrl.sv 93.8%); 97.7% with header version 2, the same three lowest | met | `make -C tests coverage` in `make release` at 77d7177, and at 22515e7 |
+| Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.7% at 99fa959, every file at 90% or more (lowest cdc_event.sv 90.5%, acq_bank.sv 92.8%, reset_ctrl.sv 93.8%) | met | `make -C tests coverage` in `make release` at 99fa959 |
 
 ## Known issues
 
 
 Each item gives the figure, the cause as far as it is known, and what follows.
 
-1. Fixed: every clock is met on the full device, with hold and every crossing bound, on all four seeds of the release run of 77d7177 (`make release`, runs/release-1.md). The committed seed 2 gives core_clk 121.36 MHz (100 needed), eth_clk 135.10 (125), reg_clk 127.11 (50), sclk_a 134.28 (125) and sclk_b 136.50 (125), and seeds 1, 3 and 4 give core_clk 133.08, 129.62 and 124.84 MHz with every other clock met. The thinnest margin is sclk_a on seed 1 (126.09 MHz). router2 had stalled at 1,000 to 2,000 overused wires on every floorplanned run before (runs/pnr-1.md to runs/pnr-7.md). The run that closed it has the capture buffer organised by column, so that the bottom band carries one copy of the symbol bus instead of twelve, regions for the frame ring's RAMs and the rake's reset leaf, the rx_ctrl and chan_est changes of known issue 2, and router1 in place of router2. How much each contributed was not separated. On the committed seed the latest core_clk paths are chan_est's split decode into its age flip-flops (8.24 ns) and the deframer's frame end into rx_ctrl. The 250 MHz edge clocks drive only the IDDRX2F in the I/O logic, which nextpnr does not time (known issue 10). With header version 2 (d766fc0) the sclk_a to reg_clk crossing missed its 8 ns bound on every seed (8.33 to 11.17 ns), because a reg_clk flip-flop of the sclk_a status crossing was named after the sclk_b crossing and held on the B side, and its LUT followed it. reg_clk flip-flops of the sample clock crossings now take the side of the sample clock flip-flops that feed them (32d597d), and `make seeds` at 32d597d meets every clock, hold and crossing on all four seeds, core_clk 108.92 to 122.79 MHz (sclk_a to reg_clk 3.13 to 3.32 ns, runs/pnr-8.md).
+1. Fixed: every clock is met on the full device, with hold and every crossing bound, on all four seeds of the release run of 99fa959, release 1.0 (core_clk 118.72, 108.92, 108.92 and 122.79 MHz on seeds 1 to 4, runs/release-2.md), and before it of 77d7177 (runs/release-1.md), whose figures follow. The committed seed 2 gives core_clk 121.36 MHz (100 needed), eth_clk 135.10 (125), reg_clk 127.11 (50), sclk_a 134.28 (125) and sclk_b 136.50 (125), and seeds 1, 3 and 4 give core_clk 133.08, 129.62 and 124.84 MHz with every other clock met. The thinnest margin is sclk_a on seed 1 (126.09 MHz). router2 had stalled at 1,000 to 2,000 overused wires on every floorplanned run before (runs/pnr-1.md to runs/pnr-7.md). The run that closed it has the capture buffer organised by column, so that the bottom band carries one copy of the symbol bus instead of twelve, regions for the frame ring's RAMs and the rake's reset leaf, the rx_ctrl and chan_est changes of known issue 2, and router1 in place of router2. How much each contributed was not separated. On the committed seed the latest core_clk paths are chan_est's split decode into its age flip-flops (8.24 ns) and the deframer's frame end into rx_ctrl. The 250 MHz edge clocks drive only the IDDRX2F in the I/O logic, which nextpnr does not time (known issue 10). With header version 2 (d766fc0) the sclk_a to reg_clk crossing missed its 8 ns bound on every seed (8.33 to 11.17 ns), because a reg_clk flip-flop of the sclk_a status crossing was named after the sclk_b crossing and held on the B side, and its LUT followed it. reg_clk flip-flops of the sample clock crossings now take the side of the sample clock flip-flops that feed them (32d597d), and `make seeds` at 32d597d meets every clock, hold and crossing on all four seeds, core_clk 108.92 to 122.79 MHz (sclk_a to reg_clk 3.13 to 3.32 ns, runs/pnr-8.md).
 2. Fixed on seeds 1 and 2, with little margin: rx_back and chan_est reach 133 MHz out of context. At d9670b9 rx_back gives 138.72 and 140.77 MHz (`flow/ooc/rx_back.sh`), and at 1cfd999, whose chan_est is that of d9670b9, chan_est gives 151.81 and 154.92 MHz (`flow/ooc/chan_est.sh`, runs/ooc-core-2.md). At fbe0cd7 they gave 123.90 and 138.60 MHz, and 132.82 and 149.05 MHz. rx_back's seed 1 was limited by rx_ctrl's restart compare, a 32-bit equality in four LUT levels in front of a 3.4 ns net into restart_pending and search_start (8.07 and 7.27 ns, the first named det_valid by synthesis), and chan_est's seed 1 by the test of the round winner into the synchronous reset of its record registers (7.53 ns). rx_ctrl now compares in registers a cycle ahead, and chan_est forms the round test a cycle earlier from per-finalist flags, with every cycle of behaviour unchanged. A frame start decision of one LUT from input-stage flags gave 145.99 MHz on seed 1 but 117.74 MHz on seed 2, because frame_over then reached flags placed beside the ports across the die, so it was taken out. frame_over, which takes df_end from the deframer in the cycle of the last decision and loads about 40 control flip-flops, is the next weak path of rx_ctrl. The spread between seeds comes from placement (rx_back gave 128.98 and 122.58 MHz on seeds 3 and 4 before windowed tracking, runs/ooc-rake-3.md). Seeds 3 and 4 were not run at d9670b9. The full design with these changes routes and meets core_clk on four seeds (known issue 1). The out-of-context top keeps about 460 trace flip-flops that the device drops.
 3. The ECP5 PLL lock time could not be found in any document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only if the lock time is at most 1.33 ms (Budgets in the specification). Keeping the PLL reference alive through a clock loss was evaluated and rejected, because relocking after the reference returns has no data sheet bound either. The top-level clock_stop scenario uses a 1 ms lock time and measures 1.28 ms. The first board shows the real figure in REACQUIRE_LOCK, the reg_clk cycles from the clock's return to the new LOCK (which include the 10 or 20 us of clock checks before the PLL reset is released), and in REACQUIRE_SEARCH, the cycles to the first search (interface description, Reacquisition time).
 4. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
@@ -121,6 +121,6 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 41. Both ends of the finger energy clamp are now reached and compared with the model in rx_back unit cases, and the tap offset clamp cannot be reached at either end. Samples are 8 bits and templates 9 bits, so abs(P_i) is at most 4 x 256 x 128 = 2^17, and A0_i is at most 123,008, because a template shift of 7 leaves every g[k] within 248. Each update moves Af_i a 32nd of the way toward 16 d P_i without passing it, so Af_i stays within 2^21 either way and Af_i >>> 4 within 2^17. The energy is clamped to 65,535 from Af_i = 2^20, which needs d P_i near 2^16 or more over the last few tens of symbols and therefore a mean sample magnitude of at least 64 over the finger's four samples. The model's signal scale puts the strongest sample of a channel at 24 to 42 LSB, so only a path near full scale reaches it. An energy of 0 from a negative amplitude needs d P_i below zero over those symbols, which happens on a weak finger whose prompt output is mostly noise and on a path whose sign has turned against the others since the estimate. Taps lie in 0 to 54, so u_i - u_i(n_t) stays within 54 either way and never meets the clamp to -128 and 127. The RTL forms the 8-bit difference without it, and the code is left as it is.
 
     rx_back.full_scale runs ch07 at -20 ppm with both ADC gains at 5, where the strongest samples clip, and finger 0 ends all three frames at energy 65,535 (Af_0 from 1,208,514 to 1,342,433). On the same input `+gain=2` and `+gain=3` give no field of 65,535, `+gain=4` ends finger 0 at 65,014 at most (Af_0 of 1,040,238, just below 2^20), and `+gain=4.5` clamps all three frames. rx_back.inverted_path runs ch30 at -20 ppm and inverts every path from 7 samples on from the first payload chip of the last frame, which still decodes good, and three fingers end it at energy 0 from Af of -29,111, -7,663 and -7,151. Both cases fail unless their end is reached. rx_back.drift and rx_back.header_error also end 5 fields each at 0 from small negative amplitudes of weak fingers (lowest -74 and -69), and every rx_back case now counts these fields and logs the amplitude behind each field. In copies of the tree at aeb781e, an upper clamp moved from bit 20 to bit 21 of Af in combiner.sv failed rx_back.full_scale alone (energy 16,315 for 65,535 on finger 0), and the sign test removed from the energy made negative amplitudes report 65,535 and failed rx_back.full_scale, rx_back.inverted_path, rx_back.drift and rx_back.header_error. The figures come from the unit tests of a `make test` at aeb781e, whose steps ran with -j2 and MUTANT_JOBS=2 on two cores of a shared machine and passed in 47 minutes, and from rx_back.full_scale run by hand on the same test files with the gains named. The two cases take about 2 s each, and their four planted runs about as long. The top-level scenarios still never reach 65,535, so that line of combiner.sv stays uncovered in `make -C tests coverage`, which was not rerun, and they were not checked for a negative amplitude at a frame end. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. With its amplitude negative, the early-late sum d (E_i - L_i) of the finger changes sign too, so its tracking pushes it away from its path. In rx_back.inverted_path the frame ends 544 symbols after the inversion and those three fingers did not move, and longer frames were not run.
-42. `make rates-set` was not run with header version 2, so the trains on the ten further channels come from version 1 (the release run of 77d7177). `make rates` passed at 22515e7 (runs/rates-4.md), and so did `make -C tests coverage`, with 97.7% of the lines of rtl/ and eth_tx.sv at 97.6%. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
+42. Fixed: `make rates-set` now runs with header version 2. In the release run of 99fa959 it gave 6 passed and 13 listed misses, with every train delivering exactly as many frames as with version 1 at 77d7177 and worst latencies of 0.729 to 0.744 us (runs/release-2.md). `make netlist` passed in the same run, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
 43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated. At 32d597d the design with these fields routes with router1 and meets every clock on all four seeds (runs/pnr-8.md).
-44. Release 1.0 is not declared. `make release` on a clean clone of 77d7177 met every clock on four seeds and passed `make test`, the netlist smoke test, the protocol models, line coverage and `make rates`, and then failed the verdict of `make rates-set`, because rates_ch36_minus, listed as a known miss, delivered every frame (known issue 18). The list is corrected, and the bitstream of seed 2 was packed by hand from the same run. The first release run, of ebe8558, stopped in `make model` because rumur was not installed (known issue 14). `make release` must be run again on a clean clone, and the README then states release 1.0 with the commit of that run (runs/release-1.md).
+44. Fixed: release 1.0 is commit 99fa959. `make release` on a clean clone of it passed every step in 137 minutes (runs/release-2.md). Two earlier release runs failed: that of ebe8558 stopped in `make model` because rumur was not installed (known issue 14), and that of 77d7177 failed the verdict of `make rates-set`, because rates_ch36_minus, listed as a known miss, delivered every frame (runs/release-1.md).
