@@ -9,7 +9,7 @@ CASES := $(wildcard ../tests/cases/model/*.case)
 SOURCES := $(wildcard src/*.cpp)
 OBJECTS := $(SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
 LIBRARY := $(BUILD)/libuwbmodel.a
-TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules drift_study)
+TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules drift_study align_link)
 
 .PHONY: all test channels vectors fer fer-self clean
 
