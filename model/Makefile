@@ -11,7 +11,7 @@ OBJECTS := $(SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
 LIBRARY := $(BUILD)/libuwbmodel.a
 TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules drift_study align_link)
 
-.PHONY: all test channels vectors fer fer-self clean
+.PHONY: all test channels vectors fer fer-self align-link clean
 
 all: $(LIBRARY) $(TOOLS)
 
@@ -61,6 +61,16 @@ fer-self: $(BUILD)/fer
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 13.05,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --threads $(FER_THREADS)
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --threads $(FER_THREADS)
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --threads $(FER_THREADS)
+
+# trains of maximum frames after a self-aligned start, with and without B delay correction
+ALIGN_RULES ?= none,check:2/4,drift:1/1,both:3/4
+
+align-link: $(BUILD)/align_link
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 14.55 --ppm 20 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 14.55 --ppm -20 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 13.05 --ppm 0 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(TOOLS)

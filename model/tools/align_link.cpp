@@ -15,14 +15,17 @@ namespace {
 constexpr int kTrainGap = 200;
 constexpr int kSlotChips = 13079 + kTrainGap;
 
-enum RuleKind { kRuleNone, kRuleCheck, kRuleDrift };
+enum RuleKind { kRuleNone, kRuleCheck, kRuleDrift, kRuleBoth };
 
 struct Rule {
     RuleKind kind = kRuleNone;
-    // a step after this many bad verdicts among the last window frames that gave one
+    // a step after this many bad verdicts among the last window frames that gave one; both steps on every
+    // collapse and counts frame check failures
     int bad = 1;
     int window = 1;
     bool pair_order = false;
+    // next candidate by the lowest count of bad minus good verdicts, in place of the next in the list
+    bool balance = false;
     std::string name;
 };
 
@@ -179,6 +182,7 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
     int error = list[0] - alignment.true_offset;
     int64_t changed_at = -1;
     std::vector<int> verdicts;
+    std::vector<int> balance(list.size(), 0);
 
     RunOptions run;
     run.front.aligned_start = true;
@@ -216,7 +220,7 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
         const bool moved = watch.n_t >= 0 && watch.move_at >= 0 && frame.end_symbol - watch.move_at >= options.after;
         const bool collapse = moved && watch.after * 16 < watch.before * options.ratio;
         int verdict = -1;
-        if (rule.kind == kRuleCheck)
+        if (rule.kind == kRuleCheck || rule.kind == kRuleBoth)
             verdict = frame.status != kFrameGood;
         else if (rule.kind == kRuleDrift && moved)
             verdict = collapse;
@@ -232,17 +236,26 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
         if (verdict < 0)
             continue;
 
+        balance[index] += verdict ? 1 : -1;
         verdicts.push_back(verdict);
         if (static_cast<int>(verdicts.size()) > rule.window)
             verdicts.erase(verdicts.begin());
         int bad = 0;
         for (int v : verdicts)
             bad += v;
-        if (bad < rule.bad)
+        if (bad < rule.bad && !(rule.kind == kRuleBoth && collapse))
             continue;
 
         // next candidate from the next bus symbol, which lies in SEARCH after the frame end
-        index = (index + 1) % list.size();
+        if (rule.balance) {
+            size_t best = (index + 1) % list.size();
+            for (size_t k = 0; k < list.size(); ++k)
+                if (k != index && balance[k] < balance[best])
+                    best = k;
+            index = best;
+        } else {
+            index = (index + 1) % list.size();
+        }
         error = list[index] - alignment.true_offset;
         verdicts.clear();
         changed_at = receiver.last_back.n;
@@ -265,7 +278,8 @@ void usage()
                  "usage: align_link [--channels DIR] [--ebn0 X] [--ppm X] [--frames N] [--starts N] [--seed S]\n"
                  "                  [--rules RULE,...] [--after K] [--ratio R] [--reach N] [--force-error E]\n"
                  "                  [--only ch08,ch12] [--threads N] [--log]\n"
-                 "       RULE: none, check:F/W or drift:F/W, with @pair for candidates in pair score order\n");
+                 "       RULE: none, check:F/W, drift:F/W or both:F/W, with @pair for candidates in pair score order\n"
+                 "       and @balance for the candidate with the fewest bad verdicts net of good ones\n");
 }
 
 bool parse_rules(const std::string &text, std::vector<Rule> &rules)
@@ -277,11 +291,14 @@ bool parse_rules(const std::string &text, std::vector<Rule> &rules)
         Rule rule;
         rule.name = text.substr(at, end - at);
         std::string body = rule.name;
-        const size_t mark = body.find("@pair");
-        if (mark != std::string::npos) {
-            if (mark + 5 != body.size())
+        for (const char *suffix : {"@balance", "@pair"}) {
+            const size_t mark = body.find(suffix);
+            if (mark == std::string::npos)
+                continue;
+            if (mark + std::string(suffix).size() != body.size())
                 return false;
-            rule.pair_order = true;
+            rule.pair_order |= suffix[1] == 'p';
+            rule.balance |= suffix[1] == 'b';
             body.erase(mark);
         }
         const std::string kind = body.substr(0, body.find(':'));
@@ -291,6 +308,8 @@ bool parse_rules(const std::string &text, std::vector<Rule> &rules)
             rule.kind = kRuleCheck;
         else if (kind == "drift")
             rule.kind = kRuleDrift;
+        else if (kind == "both")
+            rule.kind = kRuleBoth;
         else
             return false;
         if (rule.kind != kRuleNone) {
