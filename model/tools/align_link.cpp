@@ -15,7 +15,7 @@ namespace {
 constexpr int kTrainGap = 200;
 constexpr int kSlotChips = 13079 + kTrainGap;
 
-enum RuleKind { kRuleNone, kRuleCheck, kRuleDrift, kRuleBoth };
+enum RuleKind { kRuleTrue, kRuleNone, kRuleCheck, kRuleDrift, kRuleBoth, kRuleJoint };
 
 struct Rule {
     RuleKind kind = kRuleNone;
@@ -39,6 +39,8 @@ struct Settings {
     int after = 2048;
     // collapse when the peak after the move is below ratio / 16 of the peak before it
     int ratio = 12;
+    // joint rule: a failed frame also counts when its peak after the move is below this / 16
+    int fail_ratio = 14;
     // candidates lie within this distance of the first choice
     int reach = 5;
     int force_error = 99;
@@ -176,7 +178,11 @@ struct StartResult {
 RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &rule, const Settings &options,
                     std::string *log)
 {
-    const std::vector<int> list = candidates(alignment, options.reach, rule.pair_order);
+    // the true offset as the only candidate gives the losses of a pre-aligned receiver on the same train
+    Alignment reference = alignment;
+    if (rule.kind == kRuleTrue)
+        reference.found = alignment.true_offset;
+    const std::vector<int> list = candidates(reference, rule.kind == kRuleTrue ? 0 : options.reach, rule.pair_order);
     RuleResult result;
     size_t index = 0;
     int error = list[0] - alignment.true_offset;
@@ -219,11 +225,14 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
         // verdict of the frame: 1 bad, 0 good, -1 none
         const bool moved = watch.n_t >= 0 && watch.move_at >= 0 && frame.end_symbol - watch.move_at >= options.after;
         const bool collapse = moved && watch.after * 16 < watch.before * options.ratio;
+        const bool failed = frame.status != kFrameGood;
         int verdict = -1;
         if (rule.kind == kRuleCheck || rule.kind == kRuleBoth)
-            verdict = frame.status != kFrameGood;
+            verdict = failed;
         else if (rule.kind == kRuleDrift && moved)
             verdict = collapse;
+        else if (rule.kind == kRuleJoint && moved)
+            verdict = collapse || (failed && watch.after * 16 < watch.before * options.fail_ratio);
         if (log) {
             char line[160];
             std::snprintf(line, sizeof line, "%+d %s %lld %lld %lld %lld %d\n", error, frame_status_name(frame.status),
@@ -276,10 +285,10 @@ void usage()
 {
     std::fprintf(stderr,
                  "usage: align_link [--channels DIR] [--ebn0 X] [--ppm X] [--frames N] [--starts N] [--seed S]\n"
-                 "                  [--rules RULE,...] [--after K] [--ratio R] [--reach N] [--force-error E]\n"
-                 "                  [--only ch08,ch12] [--threads N] [--log]\n"
-                 "       RULE: none, check:F/W, drift:F/W or both:F/W, with @pair for candidates in pair score order\n"
-                 "       and @balance for the candidate with the fewest bad verdicts net of good ones\n");
+                 "                  [--rules RULE,...] [--after K] [--ratio R] [--fail-ratio R] [--reach N]\n"
+                 "                  [--force-error E] [--only ch08,ch12] [--threads N] [--log]\n"
+                 "       RULE: true, none, check:F/W, drift:F/W, both:F/W or joint:F/W, with @pair for candidates\n"
+                 "       in pair score order and @balance for the fewest bad verdicts net of good ones\n");
 }
 
 bool parse_rules(const std::string &text, std::vector<Rule> &rules)
@@ -304,15 +313,19 @@ bool parse_rules(const std::string &text, std::vector<Rule> &rules)
         const std::string kind = body.substr(0, body.find(':'));
         if (kind == "none" && body == "none")
             rule.kind = kRuleNone;
+        else if (kind == "true" && body == "true")
+            rule.kind = kRuleTrue;
         else if (kind == "check")
             rule.kind = kRuleCheck;
         else if (kind == "drift")
             rule.kind = kRuleDrift;
         else if (kind == "both")
             rule.kind = kRuleBoth;
+        else if (kind == "joint")
+            rule.kind = kRuleJoint;
         else
             return false;
-        if (rule.kind != kRuleNone) {
+        if (rule.kind != kRuleNone && rule.kind != kRuleTrue) {
             char tail = 0;
             if (body.size() <= kind.size() + 1 ||
                 std::sscanf(body.c_str() + kind.size() + 1, "%d/%d%c", &rule.bad, &rule.window, &tail) != 2 ||
@@ -364,6 +377,8 @@ int main(int argc, char **argv)
             options.after = std::atoi(argv[++i]);
         else if (arg == "--ratio" && more)
             options.ratio = std::atoi(argv[++i]);
+        else if (arg == "--fail-ratio" && more)
+            options.fail_ratio = std::atoi(argv[++i]);
         else if (arg == "--reach" && more)
             options.reach = std::atoi(argv[++i]);
         else if (arg == "--force-error" && more)
@@ -381,7 +396,7 @@ int main(int argc, char **argv)
     }
     std::vector<Rule> rules;
     if (!parse_rules(rule_text, rules) || options.frames < 1 || options.starts < 1 || threads < 1 ||
-        options.after < 0 || options.ratio < 1 || options.reach < 1 ||
+        options.after < 0 || options.ratio < 1 || options.fail_ratio < options.ratio || options.reach < 1 ||
         (options.force_error != 99 && std::abs(options.force_error) > 31)) {
         usage();
         return 2;
@@ -443,11 +458,19 @@ int main(int argc, char **argv)
             r.alignment.found = std::max(-31, std::min(31, r.alignment.true_offset + options.force_error));
 
         const Train train = make_train(responses[c], settings, options, random);
+        int plain = -1;
         for (size_t k = 0; k < rules.size(); ++k) {
             std::string *log = options.log ? &r.log : nullptr;
             if (log)
                 *log += "frames " + channels[c].name + " " + std::to_string(start) + " " + rules[k].name + "\n";
-            r.rules.push_back(run_rule(train, r.alignment, rules[k], options, log));
+            // with the true offset found, the reference is the run without correction
+            const bool same = r.alignment.found == r.alignment.true_offset && plain >= 0;
+            if (rules[k].kind == kRuleTrue && same && !log)
+                r.rules.push_back(r.rules[plain]);
+            else
+                r.rules.push_back(run_rule(train, r.alignment, rules[k], options, log));
+            if (rules[k].kind == kRuleNone)
+                plain = static_cast<int>(k);
         }
     });
     const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
