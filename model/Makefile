@@ -63,14 +63,15 @@ fer-self: $(BUILD)/fer
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --threads $(FER_THREADS)
 
 # trains of maximum frames after a self-aligned start, with and without B delay correction
-ALIGN_RULES ?= none,true,check:2/4,drift:1/1,joint:1/1,joint:1/1@pair
+ALIGN_RULES ?= none,true,check:2/4,drift:1/1,joint:1/1,joint:1/1@pair,joint:1/1@neighbours
+ALIGN_SEED ?= 2
 
 align-link: $(BUILD)/align_link
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 14.55 --ppm 20 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 14.55 --ppm -20 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 13.05 --ppm 0 --starts 8 --frames 40 --seed 2 --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 8 --frames 40 --seed $(ALIGN_SEED) --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 8 --frames 40 --seed $(ALIGN_SEED) --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 14.55 --ppm 20 --starts 8 --frames 40 --seed $(ALIGN_SEED) --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 14.55 --ppm -20 --starts 8 --frames 40 --seed $(ALIGN_SEED) --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 13.05 --ppm 0 --starts 8 --frames 40 --seed $(ALIGN_SEED) --rules $(ALIGN_RULES) --threads $(FER_THREADS)
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(TOOLS)

@@ -15,6 +15,8 @@ namespace {
 constexpr int kTrainGap = 200;
 constexpr int kSlotChips = 13079 + kTrainGap;
 
+enum Order { kByDistance, kByPair, kNeighboursFirst };
+
 enum RuleKind { kRuleTrue, kRuleNone, kRuleCheck, kRuleDrift, kRuleBoth, kRuleJoint };
 
 struct Rule {
@@ -23,7 +25,7 @@ struct Rule {
     // collapse and counts frame check failures
     int bad = 1;
     int window = 1;
-    bool pair_order = false;
+    int order = kByDistance;
     // next candidate by the lowest count of bad minus good verdicts, in place of the next in the list
     bool balance = false;
     std::string name;
@@ -90,17 +92,19 @@ Alignment align(const Response &response, const AdcSettings &data, uint64_t seed
     return result;
 }
 
-// first choice, then d = found -1, +1, -2, +2, ... or the same d in falling pair score S(d - 1) + S(d)
-std::vector<int> candidates(const Alignment &alignment, int reach, bool pair_order)
+// first choice, then d = found -1, +1, -2, +2, ... or the same d in falling pair score S(d - 1) + S(d), or
+// found -1 and +1 and then the rest in pair score
+std::vector<int> candidates(const Alignment &alignment, int reach, int order)
 {
     std::vector<int> near;
     for (int k = 1; k <= reach; ++k)
         for (int d : {alignment.found - k, alignment.found + k})
             if (d >= -31 && d <= 31)
                 near.push_back(d);
-    if (pair_order) {
+    if (order != kByDistance) {
         auto pair = [&](int d) { return alignment.scores[d + 31] + alignment.scores[d + 32]; };
-        std::stable_sort(near.begin(), near.end(), [&](int x, int y) { return pair(x) > pair(y); });
+        const auto first = near.begin() + (order == kNeighboursFirst ? std::min<size_t>(2, near.size()) : 0);
+        std::stable_sort(first, near.end(), [&](int x, int y) { return pair(x) > pair(y); });
     }
     near.insert(near.begin(), alignment.found);
     return near;
@@ -182,7 +186,7 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
     Alignment reference = alignment;
     if (rule.kind == kRuleTrue)
         reference.found = alignment.true_offset;
-    const std::vector<int> list = candidates(reference, rule.kind == kRuleTrue ? 0 : options.reach, rule.pair_order);
+    const std::vector<int> list = candidates(reference, rule.kind == kRuleTrue ? 0 : options.reach, rule.order);
     RuleResult result;
     size_t index = 0;
     int error = list[0] - alignment.true_offset;
@@ -288,7 +292,8 @@ void usage()
                  "                  [--rules RULE,...] [--after K] [--ratio R] [--fail-ratio R] [--reach N]\n"
                  "                  [--force-error E] [--only ch08,ch12] [--threads N] [--log]\n"
                  "       RULE: true, none, check:F/W, drift:F/W, both:F/W or joint:F/W, with @pair for candidates\n"
-                 "       in pair score order and @balance for the fewest bad verdicts net of good ones\n");
+                 "       in pair score order, @neighbours for -1 and +1 before the pair score order, and\n"
+                 "       @balance for the fewest bad verdicts net of good ones\n");
 }
 
 bool parse_rules(const std::string &text, std::vector<Rule> &rules)
@@ -300,14 +305,18 @@ bool parse_rules(const std::string &text, std::vector<Rule> &rules)
         Rule rule;
         rule.name = text.substr(at, end - at);
         std::string body = rule.name;
-        for (const char *suffix : {"@balance", "@pair"}) {
+        for (const char *suffix : {"@balance", "@pair", "@neighbours"}) {
             const size_t mark = body.find(suffix);
             if (mark == std::string::npos)
                 continue;
             if (mark + std::string(suffix).size() != body.size())
                 return false;
-            rule.pair_order |= suffix[1] == 'p';
-            rule.balance |= suffix[1] == 'b';
+            if (suffix[1] == 'p')
+                rule.order = kByPair;
+            else if (suffix[1] == 'n')
+                rule.order = kNeighboursFirst;
+            else
+                rule.balance = true;
             body.erase(mark);
         }
         const std::string kind = body.substr(0, body.find(':'));

@@ -6,12 +6,13 @@ Everything builds with `make -C model BUILD=../build/model` (g++ -std=c++17 -O2)
 
 | Target | Result |
 |---|---|
-| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study, align_rules, drift_study |
+| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study, align_rules, drift_study, align_link |
 | test | model_test over the channel set, then every case in tests/cases/model with --check and the rules of the RTL |
 | vectors | vectors for every case with the rules of the RTL, written to BUILD/cases/NAME |
 | channels | rewrites tests/cases/channels from the generator |
 | fer | the campaign of both receivers at 0 and +-20 ppm with windowed tracking (about 40 minutes on 7 threads of a shared machine) |
 | fer-self | the self-aligned comparison at 0, +20 and -20 ppm, each at its 1% point of the pre-aligned campaign and at 30 dB (about 20 minutes on 3 threads of a shared machine) |
+| align-link | align_link at 22 dB and 14.55 dB at +20 and -20 ppm and at 13.05 dB without offset, 8 trains of 40 frames per channel, with the rules of ALIGN_RULES and seed ALIGN_SEED (2) |
 
 ## Library
 
@@ -184,6 +185,21 @@ The 1% crossing is interpolated linearly in log FER between the two points that 
 | path energy over L* and L* + 1 | of the two members of the best pair, the one whose interleaved profile gives the most energy to the eight windows that the path selection of the channel estimate picks in the 20 samples from 4 before the peak |
 | path energy over every offset | the same over every d from -31 to 31 |
 | pair rule with neighbours | d maximising S(d-1) + S(d) + (S(d-2) + S(d+1)) / 2 + (S(d-3) + S(d+2)) / 8 |
+
+## Link alignment tool
+
+`align_link [--channels DIR] [--ebn0 X] [--ppm X] [--frames N] [--starts N] [--rules RULE,...]` follows the B delay through a train after a start. For every channel and start, the fixed-point front aligns on an 8-byte frame as in the self-aligned start of fer, and a train of N maximum frames with 2 us gaps at the fixed clock offset then passes through the same channel and ADC pair, with the offset trim at the rounded ADC offsets as in fer. The train is synthesised with B in step with A, so each B delay is applied by reading B the alignment error later. A rule may step the B delay to the next candidate after a frame end, and the step takes effect from the next bus symbol. The candidates are the first choice and then d = found - 1, found + 1, found - 2 and so on out to --reach (5), or the same lags in falling pair score S(d - 1) + S(d) with @pair, or found - 1 and found + 1 followed by the others in pair score with @neighbours. The list wraps around. None of these rules is in the specification or the RTL.
+
+| Rule | Verdict of a frame, and when the B delay steps |
+|---|---|
+| true | none, the B delay is the true one (the losses of a pre-aligned receiver on the same train) |
+| none | none, the first choice is kept (the receiver of the specification) |
+| check:F/W | bad when the frame ends with a header, frame check or delimiter failure, and a step after F bad of the last W frames |
+| drift:F/W | bad when the peak of the summed amplitudes Af of the eight fingers after the first tap move of finger 0 is below --ratio/16 (12) of their peak before it, given only when the frame ends --after (2,048) symbols or more after that move, and a step after F bad of the last W verdicts |
+| joint:F/W | the drift verdict, which is also bad when the frame failed and that peak is below --fail-ratio/16 (14) |
+| both:F/W | the check verdict, and a step on every drift collapse as well |
+
+The tool prints a line per start (true and first B delay, then per rule the frames lost, the last lost frame and the B delays stepped to) and a table per channel. Per rule it gives the frames lost, those lost from the first frame that starts after the last step, the last lost frame, the starts that end on the true B delay, the steps, and the steps on starts whose first choice was already true. --force-error E replaces the first choice by the true offset + E, --log lists every frame with its peaks and verdict, and @balance steps to the candidate with the fewest bad verdicts net of good ones. The tool exits with 1 when an alignment frame was not detected.
 
 ## Drift study tool
 
