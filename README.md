@@ -34,6 +34,7 @@ Other targets, outside continuous integration:
 | `make model` | the Murphi protocol models and their planted faults |
 | `make fer` | the FER campaign of both receivers over the channel set |
 | `make -C model fer-self` | the FER of both receivers with every trial aligned as after a start, per channel beside the same trials pre-aligned |
+| `make -C model align-link` | trains of 40 maximum frames after a self-aligned start, with and without the B delay correction rules of the model study, at 22 and 14.55 dB and +-20 ppm and at 13.05 dB without offset (about 40 minutes on 3 threads) |
 | `make rates` | trains of maximum frames with 2 us gaps at +-20 ppm through the top level on ch44 and ch41, and a capture read out during a train, with the payload rate and latency at the RGMII pins (about 19 minutes with `RATES_JOBS=3`) |
 | `make rates-set` | the same trains on ten more channels of the set (about 40 minutes with `RATES_JOBS=3`) |
 | `make -C tests coverage` | line coverage of rtl/ over the top-level scenarios |
@@ -122,3 +123,4 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 42. `make rates-set` was not run with header version 2, so the trains on the ten further channels come from version 1 (the release run of 77d7177). `make rates` passed at 22515e7 (runs/rates-4.md), and so did `make -C tests coverage`, with 97.7% of the lines of rtl/ and eth_tx.sv at 97.6%. `make netlist` passed at 9b20977, whose RTL is that of this change, and its link checker reads the version 2 header but has no model to compare the finger values with. The budget gives 0.39 us more for the worst interleaving with the 40-byte header (6.32 us) and a payload load of 10.3 percent of the link in place of 10.0 (Budgets in the specification). The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.
 43. The finger fields add to synthesis what it used to remove. At 9b20977 `make synth` gives 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD and 110 MULT18X18D, and the same target on a checkout of ebe8558, where this change starts, gives 46,047 LUT (29,505, 7,860, 411) and 47,479 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers. The bottom band that holds the frame ring and eth_tx is where router2 overuse concentrated. At 32d597d the design with these fields routes with router1 and meets every clock on all four seeds (runs/pnr-8.md).
 44. Release 1.0 is not declared. `make release` on a clean clone of 77d7177 met every clock on four seeds and passed `make test`, the netlist smoke test, the protocol models, line coverage and `make rates`, and then failed the verdict of `make rates-set`, because rates_ch36_minus, listed as a known miss, delivered every frame (known issue 18). The list is corrected, and the bitstream of seed 2 was packed by hand from the same run. The first release run, of ebe8558, stopped in `make model` because rumur was not installed (known issue 14). `make release` must be run again on a clean clone, and the README then states release 1.0 with the commit of that run (runs/release-1.md).
+45. A correction of the B delay from the link after alignment was studied in the model only (runs/align-1.md, `make -C model align-link` at 4a505a2 and 14fc499). The rule that steps to the next candidate when the summed finger amplitudes collapse after the first tap move of finger 0, or when a failed frame shows a milder drop, lost 0.30 to 0.43 frames per 40-frame train at 22 dB and +-20 ppm against 2.5 to 3.0 without it, and none after its last step, but the search still loses a frame or more per candidate, so a train on the nine channels of item 4 does not deliver every frame. With the true delay the amplitudes of ch42 at -20 ppm come back to only 0.73 to 0.85 of their first peak, so the rule steps away from a true first choice on 5 of 8 starts there, and at the 1% FER point it made 26 to 50 such steps per 400 starts. The rule is in neither the specification nor the RTL.
