@@ -47,7 +47,7 @@ The tools are yosys with read_slang, nextpnr-ecp5 0.11, ecppack, Verilator 5, Ic
 
 ## Status
 
-Release 1.0 is commit 99fa959. `make release` passed on a clean clone of it in 137 minutes (runs/release-2.md): synthesis, all four seeds placed and routed with every clock, hold and crossing met, `make test`, the netlist smoke test, the protocol models, line coverage, `make rates`, `make rates-set` with its listed misses, and the bitstream of the committed seed. The release includes header version 2 of the payload datagrams, the later change of the requirements. Figures below name the commit and the make target or run record that produced them, and rows marked `make release` at 99fa959 come from that run. What the release does not meet is in the rows marked open or not met and in the known issues, chiefly the sustained rate on the channels where interleave alignment sets a wrong B delay. The commits after the release add the rx_back cases that reach both ends of the finger energy clamp (tests only). `bash .ci/run` passed on a clean clone of 52bea77 in 21 minutes 0 seconds on a machine shared with the release run, and on one of a9bda9f in 18 minutes 42 seconds on an otherwise idle machine.
+Release 1.0 is commit 99fa959. `make release` passed on a clean clone of it in 137 minutes (runs/release-2.md): synthesis, all four seeds placed and routed with every clock, hold and crossing met, `make test`, the netlist smoke test, the protocol models, line coverage, `make rates`, `make rates-set` with its listed misses, and the bitstream of the committed seed. The release includes header version 2 of the payload datagrams, the later change of the requirements. Figures below name the commit and the make target or run record that produced them, and rows marked `make release` at 99fa959 come from that run. What the release does not meet is in the rows marked open or not met and in the known issues, chiefly the sustained rate on the channels where interleave alignment sets a wrong B delay. The commits after the release add the rx_back cases that reach both ends of the finger energy clamp (tests only), the release record, and the model study of a B delay correction from the link (runs/align-1.md, model tools only). `bash .ci/run` passed on a clean clone of c8eab5b in 16 minutes 0 seconds on an otherwise idle machine, on one of 52bea77 in 21 minutes 0 seconds on a machine shared with the release run, and on one of a9bda9f in 18 minutes 42 seconds on an otherwise idle machine.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -118,7 +118,7 @@ Each item gives the figure, the cause as far as it is known, and what follows.
 37. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core that it requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few of its own cycles before the request is set again. lock_loss forces LOCK low at the start of RELEASE_SCLK and RELEASE_CORE, and the testbenches let through a release that began less than 100 ns before LOCK fell.
 38. Fixed: every rx_back case compares each change of the receiver state with the model's, in order and at one delay per kind of change, and rx_back.header_error adds the return from HEADER to SEARCH after a header error. Planted faults 13 and 19 now fail rx_back.drift and their rows are live (runs/mutants-2.md). A return to ALIGN and the delimiter time-out are still not compared, and the top-level testbench checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while the receiver is aligned, not which one.
 39. Fixed: frame_ring commits 16 frames after an eth reset and after a core reset before the first pop, requires a 17th to be refused, and checks that the 16 are popped in order with their bytes and descriptor fields. Planted fault 16 now fails it at the sixth commit and its row is live (runs/mutants-2.md).
-40. `make test` runs 17 planted-fault rows and one planted runner check, 7 at a time. With them `bash .ci/run` took 18 minutes 42 seconds on a clean clone of a9bda9f on an otherwise idle machine, within the aim of 20 minutes, but 24 minutes 19 seconds on one of d766fc0 and 24 minutes 57 seconds on one of 726b600 on a machine shared with place and route and release runs, and 26 minutes 8 seconds on one of 7a7c4e2. On one shared core, one at a time, the planted rows took 1,991 s, most of it the Verilator build of each testbench (runs/mutants-1.md).
+40. `make test` runs 17 planted-fault rows and one planted runner check, 7 at a time. With them `bash .ci/run` took 18 minutes 42 seconds on a clean clone of a9bda9f and 16 minutes 0 seconds on one of c8eab5b, each on an otherwise idle machine and within the aim of 20 minutes, but 24 minutes 19 seconds on one of d766fc0 and 24 minutes 57 seconds on one of 726b600 on a machine shared with place and route and release runs, and 26 minutes 8 seconds on one of 7a7c4e2. On one shared core, one at a time, the planted rows took 1,991 s, most of it the Verilator build of each testbench (runs/mutants-1.md).
 41. Both ends of the finger energy clamp are now reached and compared with the model in rx_back unit cases, and the tap offset clamp cannot be reached at either end. Samples are 8 bits and templates 9 bits, so abs(P_i) is at most 4 x 256 x 128 = 2^17, and A0_i is at most 123,008, because a template shift of 7 leaves every g[k] within 248. Each update moves Af_i a 32nd of the way toward 16 d P_i without passing it, so Af_i stays within 2^21 either way and Af_i >>> 4 within 2^17. The energy is clamped to 65,535 from Af_i = 2^20, which needs d P_i near 2^16 or more over the last few tens of symbols and therefore a mean sample magnitude of at least 64 over the finger's four samples. The model's signal scale puts the strongest sample of a channel at 24 to 42 LSB, so only a path near full scale reaches it. An energy of 0 from a negative amplitude needs d P_i below zero over those symbols, which happens on a weak finger whose prompt output is mostly noise and on a path whose sign has turned against the others since the estimate. Taps lie in 0 to 54, so u_i - u_i(n_t) stays within 54 either way and never meets the clamp to -128 and 127. The RTL forms the 8-bit difference without it, and the code is left as it is.
 
     rx_back.full_scale runs ch07 at -20 ppm with both ADC gains at 5, where the strongest samples clip, and finger 0 ends all three frames at energy 65,535 (Af_0 from 1,208,514 to 1,342,433). On the same input `+gain=2` and `+gain=3` give no field of 65,535, `+gain=4` ends finger 0 at 65,014 at most (Af_0 of 1,040,238, just below 2^20), and `+gain=4.5` clamps all three frames. rx_back.inverted_path runs ch30 at -20 ppm and inverts every path from 7 samples on from the first payload chip of the last frame, which still decodes good, and three fingers end it at energy 0 from Af of -29,111, -7,663 and -7,151. Both cases fail unless their end is reached. rx_back.drift and rx_back.header_error also end 5 fields each at 0 from small negative amplitudes of weak fingers (lowest -74 and -69), and every rx_back case now counts these fields and logs the amplitude behind each field. In copies of the tree at aeb781e, an upper clamp moved from bit 20 to bit 21 of Af in combiner.sv failed rx_back.full_scale alone (energy 16,315 for 65,535 on finger 0), and the sign test removed from the energy made negative amplitudes report 65,535 and failed rx_back.full_scale, rx_back.inverted_path, rx_back.drift and rx_back.header_error. The figures come from the unit tests of a `make test` at aeb781e, whose steps ran with -j2 and MUTANT_JOBS=2 on two cores of a shared machine and passed in 47 minutes, and from rx_back.full_scale run by hand on the same test files with the gains named. The two cases take about 2 s each, and their four planted runs about as long. The top-level scenarios still never reach 65,535, so that line of combiner.sv stays uncovered in `make -C tests coverage`, which was not rerun, and they were not checked for a negative amplitude at a frame end. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. With its amplitude negative, the early-late sum d (E_i - L_i) of the finger changes sign too, so its tracking pushes it away from its path. In rx_back.inverted_path the frame ends 544 symbols after the inversion and those three fingers did not move, and longer frames were not run.
