@@ -18,7 +18,7 @@ RATE_SCENARIOS := rates_short rates_plus rates_minus rates_ch41 rates_capture_pl
 RATE_SET := rates_ch03_minus rates_ch03_plus rates_ch08_minus rates_ch08_plus rates_ch12_minus rates_ch12_plus \
             rates_ch17_minus rates_ch17_plus rates_ch21_minus rates_ch21_plus rates_ch30_minus rates_ch30_plus \
             rates_ch33_minus rates_ch33_plus rates_ch36_minus rates_ch36_plus rates_ch41_plus rates_ch48_minus \
-            rates_ch48_plus
+            rates_ch48_plus rates_ch10_plus rates_ch10_minus rates_ch29_plus rates_ch29_minus
 
 .PHONY: all unit top planted coverage rates rates-set random receive
 
