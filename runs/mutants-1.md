@@ -55,3 +55,16 @@ Equivalent row 1, run as if it were live, took 120 s and made the runner fail as
 The rest of `make test` was run at the same commit with `-j2` on the same core. Lint, the model tests, the unit tests (48 passed, 1 known miss), the 13 top-level scenarios, synthesis and the planted-error target (30 planted errors caught) passed. The four-state run first stopped at its 900 s time-out on the loaded core, and passed when it was run again alone (`make fourstate`, 904 s with its planted run). Neither depends on the files changed here.
 
 No top-level scenario was run on the missed rows, and the cost of the table on the continuous integration machine, which runs seven rows at a time, was not measured.
+
+## Later history
+
+The 1,871 s of the 17 rows and the 120 s of the planted runner check make 1,991 s on one shared core, which the README gave as the cost of the table. `make test` now runs the 17 rows and the planted runner check 7 at a time, and its time in continuous integration was measured with `bash .ci/run` on clean clones:
+
+| Commit | Machine | `bash .ci/run` |
+|---|---|---|
+| 7a7c4e2 | not recorded | 26 min 8 s |
+| 726b600 | shared with place and route and release runs | 24 min 57 s |
+| d766fc0 | shared with place and route and release runs | 24 min 19 s |
+| a9bda9f | otherwise idle | 18 min 42 s |
+| 52bea77 | shared with the release run | 21 min 0 s |
+| c8eab5b | otherwise idle | 16 min 0 s |

@@ -74,3 +74,11 @@ The a2 runs, with the frame start change, gave 145.99 MHz on seed 1 (worst path 
 ## Not checked
 
 `make test BUILD=/var/cache/uwb-build/h-rxctrl MUTANT_JOBS=3` ran at d9670b9 on four cores with FOURSTATE_TIME_LIMIT=2400, because the four-state run had timed out at the default 900 s on the loaded cores in an earlier attempt. It passed (lint, model tests with their listed misses, unit, top, synth, planted, fourstate, pack, mutants and receive). Seeds 3 and 4 were not run, hold was not examined, and the ports are unplaced as in the earlier out-of-context runs. The full design was not placed with these changes, so whether the restart compare and the record stage stay off the latest core_clk paths at full size (runs/pnr-6.md) is unknown.
+
+## Later history
+
+The README carried further figures of the base runs. On seed 1 at fbe0cd7 the restart compare, a 32-bit equality in four LUT levels in front of a 3.4 ns net, reached restart_pending in 8.07 ns and search_start in 7.27 ns, and chan_est's round winner test into the synchronous reset of its record registers took 7.53 ns. The spread between seeds comes from placement, as it did before windowed tracking, when rx_back gave 128.98 and 122.58 MHz on seeds 3 and 4 (runs/ooc-rake-3.md). Seeds 3 and 4 were not run at d9670b9 either.
+
+chan_est's window split decode, 5 LUT levels with a synchronous set on the age flip-flops, was its worst path out of context at 152.04 MHz (runs/ooc-core-1.md). At fbe0cd7 the record stage above took its place, and that stage was also the latest core_clk path of the last full-size placement (runs/pnr-6.md). At 1cfd999 the split decode is the worst path of chan_est again (6.59 ns, above).
+
+The full design with these changes routed in the release runs. The split decode was the latest core_clk path of the committed seed of 77d7177 (8.24 ns, 121.36 MHz, runs/release-1.md), and the deframer's length register into rx_ctrl that of 99fa959 (9.18 ns, 108.92 MHz, runs/release-2.md).

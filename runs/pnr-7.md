@@ -72,3 +72,9 @@ The routed core_clk is 15 to 37 % above the placer's estimate. On the committed 
 
 - router2's congestion map was not taken for this placement, so where the remaining 1,000 to 1,400 overused wires lie was not confirmed.
 - router1 was not run on the netlist of b141da5, so how much of the result comes from the ring and reset leaf regions and the rx_ctrl and chan_est changes, and how much from the router, was not separated.
+
+## Later history
+
+The reset trees, the registered ring port of the deframer, the input stage of chan_est and the capture write tree were measured out of context in runs/ooc-core-1.md and placed at full size in runs/pnr-6.md, where the correlator reset leaf was among the latest core_clk paths until each bank took its own leaf on its own side. On the committed seed of ebe8558 none of them is among the 50 latest core_clk endpoints (above). The 50 latest endpoints of the other seeds were not listed.
+
+rx_back has one core reset leaf for about 4,000 reset flip-flops spread over the rake, and the back_reset region holds it at the rake's centre. Left free, the placer had put it at a corner. The README gave 130 tiles from there to the farthest combiner flip-flops, and this record measured up to 132 tiles at (33, 68) on seed 3. A leaf per finger would need a reset port per finger in rx_back.

@@ -35,3 +35,9 @@ Every clock, hold and every crossing bound is met on all four seeds. The committ
 
 - On seed 2 the latest core_clk path runs from the deframer's length register at (69, 69) to a flip-flop named after the aligner's aligned flag at (64, 65), 9.18 ns with 6.86 ns of routing (flow/pnr_report.py). The 50 latest endpoints were not listed by unit, so why core_clk fell by 12 MHz on that seed is not known.
 - No bitstream was packed from these runs, and no release run includes them.
+
+## Later history
+
+The LUT and flip-flop figures above are those of `make synth` at 9b20977. The same target on a checkout of ebe8558, where the change starts, gives 46,047 LUT (29,505 LUT4, 7,860 CCU2C, 411 DPR16X4) and 47,479 flip-flops, against 46,526 LUT (29,844, 7,882, 459) and 47,892 flip-flops. Before the change eth_tx did not read the finger fields, so synthesis removed them from the descriptor FIFO and the combiner. Now the combiner holds them in 192 frame-end flip-flops at the rake, the descriptor FIFO takes 48 more DPR16X4 and eth_tx keeps a 192-bit copy for the datagram under way, and its header multiplexer grows from 66 to 90 bytes. The descriptor write carries them from the rake to the frame ring in one core cycle, straight from their registers.
+
+The release run of 99fa959 repeated the figures of the second run above on all four seeds and packed the bitstream of seed 2 (runs/release-2.md).

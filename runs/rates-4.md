@@ -30,3 +30,7 @@ In rates_capture_minus the capture (360 packets, 9,216 symbols) was read out fro
 
 - rates_short and rates_capture_plus passed, but their logs were overwritten by the planted runs of the same target, which share their folders, so their figures are not given here.
 - `make rates-set` was not run with version 2.
+
+## Later history
+
+`make rates-set` ran with header version 2 in the release run of 99fa959 and gave 6 passed and 13 listed misses. Every train delivered exactly as many frames as with version 1 in the release run of 77d7177, with worst latencies of 0.729 to 0.744 µs (runs/release-2.md). The specification (Budgets) gives 0.39 µs more for the worst interleaving with the 40-byte header (6.32 µs) and a payload load of 10.3 percent of the link in place of 10.0. The padding branch of eth_tx was removed, because no payload datagram is shorter than the Ethernet minimum now.

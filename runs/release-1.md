@@ -60,3 +60,7 @@ The second run, above, failed the `make rates-set` verdict. The miss list no lon
 - The reacquisition time depends on the PLL lock time, which no document searched gives (README known issue 3).
 - The 250 MHz edge clock inputs and the RGMII outputs are not timed by nextpnr, and their budgets carry data sheet and assumed figures (README known issues 10 and 35).
 - The routing of the finger fields of header version 2 (the commits after this run) is in the README, not in this record.
+
+## Later history
+
+The known-issue numbers in this record are those of the README at a9bda9f. The README was renumbered later, and its items 3, 4, 10, 18 and 35 became 1, 2, 5, 13 and 9. The release run of 99fa959 passed every step (runs/release-2.md).

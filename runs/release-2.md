@@ -79,3 +79,9 @@ The six trains that deliver every frame are those where interleave alignment set
 - The reacquisition time depends on the PLL lock time, which no document searched gives (README known issue 3).
 - The 250 MHz edge clock inputs and the RGMII outputs are not timed by nextpnr, and their budgets carry data sheet and assumed figures (README known issues 10 and 35).
 - The release runs on a simulated board only. No bitstream has been loaded into a device.
+
+## Later history
+
+The known-issue numbers in this record and in runs/release-1.md are those of the README at 99fa959. The README was renumbered later, and its items 3, 4, 10, 18 and 35 became 1, 2, 5, 13 and 9.
+
+One change in this release closed a known issue that no other record holds. reset_ctrl asserts every sample path reset request in the cycle after the synchronised core PLL LOCK is seen low, in every state, and EDGE_START returns to HOLD on a lost LOCK (b949b8b). The unit case reset_ctrl.edge_start, a listed miss before that commit, passed among the 50 unit cases of `make test` above.
