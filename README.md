@@ -51,11 +51,11 @@ The sustained rate and the FER at +-20 ppm are not met on the channels where int
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
-| Whole design synthesised and packed for LFE5U-85F-8BG554, every port on its planned pin and standard | 55 ports on banks 0, 3, 4, 6 and 8 | met | `make test` (synth, pack) |
-| LUT, EBR and multiplier estimate (46,000, 132, 108) | 46,526 LUT (29,844 LUT4, 7,882 CCU2C, 459 DPR16X4), 47,892 flip-flops, 96 DP16KD, 110 MULT18X18D | estimate only, known issue 17 | `make release` at 99fa959 |
-| Fixed-point loss at 1% FER at most 1 dB, with the tracking rule of the RTL (windowed) | 0.00 dB at 0 ppm, 0.03 dB at +-20 ppm | met | `make fer`, runs/fer-3.md |
-| 1% FER point over the channel set, tracking rule of the RTL | 13.05 dB at 0 ppm, 14.55 dB at +-20 ppm, no error from 23 to 27 dB at +-20 ppm | recorded | `make fer`, runs/fer-3.md |
-| FER with the receiver's own alignment after every start, second-detection rule | 1.00% at 13.05 dB and 0 ppm. At 14.55 dB 13.4% (+20 ppm) and 12.6% (-20 ppm), at 30 dB 6.0% and 3.7%, all but a few frames on nine channels (1.4%, 0.9% and 0.03% pre-aligned) | not met at +-20 ppm, known issue 2 | `make -C model fer-self` at a6f75d3, runs/fer-4.md |
+| Design packed for LFE5U-85F-8BG554, every port on its planned pin and standard | 55 ports on banks 0, 3, 4, 6 and 8 | met | `make test` (synth, pack) |
+| LUT, EBR and multiplier estimate (46,000, 132, 108) | 46,526 LUT, 47,892 flip-flops, 96 DP16KD, 110 MULT18X18D | estimate only, known issue 17 | `make release` at 99fa959 |
+| Fixed-point loss at 1% FER at most 1 dB | 0.00 dB at 0 ppm, 0.03 dB at +-20 ppm | met | `make fer`, runs/fer-3.md |
+| 1% FER point over the channel set | 13.05 dB at 0 ppm, 14.55 dB at +-20 ppm, no error from 23 to 27 dB at +-20 ppm | recorded | `make fer`, runs/fer-3.md |
+| FER with the receiver's own alignment after every start | 1.00% at 13.05 dB and 0 ppm. At 14.55 dB 13.4% (+20 ppm) and 12.6% (-20 ppm), at 30 dB 6.0% and 3.7%, all but a few frames on nine channels (1.4%, 0.9% and 0.03% pre-aligned) | not met at +-20 ppm, known issue 2 | `make -C model fer-self` at a6f75d3, runs/fer-4.md |
 | RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios | met | `make top` in `make release` at 99fa959 |
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
 | Good frame on RGMII within 10 us of its last pulse | worst 5.47 us in the capture scenario during readouts with header version 2 (5.48 us with version 1 at d8db144), 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
@@ -65,11 +65,11 @@ The sustained rate and the FER at +-20 ppm are not met on the channels where int
 | Every clock, hold and crossing bound met on the full device | seed 2 (committed): core_clk 108.92, eth_clk 138.70, reg_clk 118.69, sclk_a 133.62, sclk_b 135.91 MHz. Seeds 1, 3 and 4: core_clk 118.72, 108.92 and 122.79 MHz. No hold violation, longest crossing 5.26 ns against 8 ns (seed 1, reg_clk to sclk_b) | met on four seeds | `make release` at 99fa959 (runs/release-2.md) |
 | Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, known issue 18 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | Protocol models | tap store and frame ring pass, four planted faults caught | met | `make model` in `make release` at 99fa959 |
-| Planted faults, at least three caught and one of them in the constraints | 17 live rows of 22 caught, one in the constraints and one in each of rake_finger, combiner, chan_est, rx_ctrl, acq_bank, interleave_align, frame_ring, capture_buffer and async_fifo, 5 equivalent | met | `make mutants` at d8db144 and in `make release` at 99fa959, runs/mutants-1.md, runs/mutants-2.md |
+| Planted faults, at least three caught and one of them in the constraints | 17 live rows of 22 caught, one in the constraints and at least one in each of nine hard units, 5 equivalent | met | `make mutants` at d8db144 and in `make release` at 99fa959, runs/mutants-1.md, runs/mutants-2.md |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) in `make release` at 99fa959 |
 | Bitstream of the committed seed packs | ecppack on the routed seed 2, 1,407,718 bytes compressed | met | `make release` at 99fa959 |
 | Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` in `make release` at 99fa959 |
-| ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps with 600 ps of uncertainty around every change, 16 failing at the default tap. Every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, 14 of 14 frames from the second after alignment | met in simulation | `make top` (lane_deskew) at 3782c46, runs/io-1.md |
+| ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps, 16 failing at the default tap. Every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, 14 of 14 frames from the second after alignment | met in simulation | `make top` (lane_deskew) at 3782c46, runs/io-1.md |
 | External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 197 ns driving and 46 ns reading | budgeted, known issues 5 to 9 | Budgets in the specification, runs/io-1.md |
 | Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.7%, every file at 90% or more (lowest cdc_event.sv 90.5%, acq_bank.sv 92.8%, reset_ctrl.sv 93.8%) | met | `make -C tests coverage` in `make release` at 99fa959 |
 
@@ -77,7 +77,7 @@ The sustained rate and the FER at +-20 ppm are not met on the channels where int
 
 Closed items and their history are in the run records.
 
-1. The ECP5 PLL lock time was found in no document searched. The budget carries the 15 ms recalled by the review, marked assumed, with which the first good frame comes 15.66 ms after the clock returns. 2 ms is met only for a lock time of at most 1.33 ms (Budgets in the specification), and the clock_stop scenario measures 1.28 ms with a 1 ms lock time (`make top` at a12f8f1). Keeping the PLL reference alive through a clock loss was rejected, because relocking after the reference returns has no data sheet bound either. On a board, REACQUIRE_LOCK and REACQUIRE_SEARCH give the real figures (interface description, Reacquisition time).
+1. The ECP5 PLL lock time was found in no document searched. With the assumed 15 ms that the budget carries, the first good frame comes 15.66 ms after the clock returns, and 2 ms is met only for a lock time of at most 1.33 ms (Budgets in the specification). The clock_stop scenario measures 1.28 ms with a 1 ms lock time (`make top` at a12f8f1). Keeping the PLL reference alive through a clock loss was rejected, because relocking after the reference returns has no data sheet bound either. On a board, REACQUIRE_LOCK and REACQUIRE_SEARCH give the real figures (interface description, Reacquisition time).
 2. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
 3. The model test drift_steps is a listed miss. With the windowed tracking rule of the specification a finger moves more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36 at +-20 ppm, although every frame is good. Most such fingers follow the drift but step back and forth at whole-sample crossings, and a few weak fingers walk 20 to 35 samples against it (72 of 1,246 finger-frames end more than a sample off). Suppressing the extra moves lowers the 1% FER point of the three channels from 14.24 to 14.17 dB, below the 0.1 dB set beforehand as a cost, so the rule is kept (runs/drift-steps-1.md). The clock offset costs these channels 2.35 dB, and the 2.28 dB beyond the extra moves were not analysed. The window length must stay a power of two, because the window position is read from the low bits of the symbol count.
 4. MDC runs at exactly 20 reg_clk cycles, the 400 ns minimum of IEEE 802.3 clause 22; an oscillator 50 ppm fast gives 399.98 ns. Dividing by 22 would need the MDIO read budget reworked.
@@ -88,7 +88,7 @@ Closed items and their history are in the run records.
 9. nextpnr-ecp5 has no timing arc through the I/O logic (IDDRX2F, ODDRX1F), between the eth and 90 degree clock trees or through the LVCMOS33 buffers. The 250 MHz lane inputs therefore rest on the lane budget and the lane scan, and the RGMII clock-to-out and TXC to TXD skew on data sheet and assumed figures (runs/release-2.md). `make pack` checks that the six ODDRX1F sit in their own I/O logic.
 10. IRQ sits on a bank 8 pin (DOUT/CSON) that may be driven during configuration, and RGMII RXC is not on a clock-capable pin. Receive is unused.
 11. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
-12. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them, and the simulation model asserts it on every write, but nothing outside simulation checks it.
+12. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them (Register writes in the specification), and the simulation model asserts it on every write, but nothing outside simulation checks it.
 13. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). In the release run of 77d7177 the same trains gave the same split except ch36 at -20 ppm, where alignment set B delay 37 against the true 39 and yet every frame was delivered (worst latency 0.741 us), so 6 trains passed and 13 lost frames, and rates_ch36_minus has left the miss list (runs/release-1.md). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 2. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
 14. After every start of the sample path the lane taps load 0 and walk to their register values at one tap per two sclk cycles, up to 2.03 us for tap 127. The core is released a few reg cycles after the sclk domains and the first correlator block begins 64 symbols after the aligner starts, so a tap above about 60 can still be moving when the first preamble is used for alignment, and a lane whose eye does not contain tap 0 can then deliver wrong bits. This follows from adc_capture and the start-up order and was not simulated. The top-level scenarios use taps inside the eye from tap 0.
 15. In lane_deskew the first frame that started after the receiver aligned (frame 22, 8.6 us after alignment) ended as a header error in the RTL and in the model alike, and every later frame was delivered. The first search block after alignment started inside the frame before it, which may have cost that preamble. It was not investigated further, and the scenario requires every good frame from the second one after alignment.
@@ -102,7 +102,7 @@ Closed items and their history are in the run records.
 23. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. This happens on a weak finger whose prompt output is mostly noise and on a path whose sign has turned since the estimate. Its early-late sum then changes sign too, so tracking pushes it away from the path. In rx_back.inverted_path three fingers end the last frame at energy 0 from Af down to -29,111 without moving, and longer frames were not run. The upper clamp at 65,535 is reached only by rx_back.full_scale, so that line of combiner.sv stays uncovered by the top-level scenarios (`make test` at aeb781e, runs/mutants-2.md).
 24. The top-level scenarios leave 8 of 130 lines of reset_ctrl.sv uncovered (93.8%, `make -C tests coverage` at fbe0cd7), the faults and restarts in PLL_WAIT, EDGE_START and the release states, which the unit cases reset_ctrl.<state> apply. Verilator gives lines inside functions no hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as uncovered, and its offset clamp cannot be reached by 8-bit samples.
 25. The netlist smoke test runs a reduced scenario and compares at the pins only, because the trace taps do not exist in a flattened netlist. It uses its own DP16KD model, because sim/ecp5/DP16KD.v does not accept the parameters that synthesis writes, and it does not check the finger fields against a model.
-26. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module, and assumes that each direction's status crosses in order, which only RTL and timing can confirm.
+26. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module, and assumes that each direction's status crosses in order, which only RTL and timing can confirm (Protocol models, Frame ring and capture hand-off).
 27. Some behaviour is reached by no test: the capture drain count (4 cycles, not told from 3), the deframer counters near 0xFFFF, a return to ALIGN and the delimiter time-out in the rx_back state compare, and the exact receiver state in the top-level testbench, which checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while aligned (runs/mutants-2.md).
 28. rumur is needed by `make model` and therefore by `make release`, but not by `make test`. The first release run stopped for want of it (runs/release-1.md).
 29. `bash .ci/run` takes 16 minutes 0 seconds (c8eab5b) and 18 minutes 42 seconds (a9bda9f) on an otherwise idle machine, within the aim of 20 minutes, but 21 to 26 minutes on a machine shared with place and route or release runs. Most of it is the 17 planted-fault rows and the planted runner check, run 7 at a time, which took 1,991 s one at a time on one core (runs/mutants-1.md).
