@@ -81,6 +81,6 @@ The placed crossings are within their bounds except reg_clk to sclk_b, 8.06 ns o
 
 ## Later history
 
-The write strobe per register was taken at f3c2261. reg_file loads each held value from bus_write and a registered select per register, decoded from the SPI address that spi_slave holds, reset_ctrl has one sclk reset request flop per side, and the capture buffer has one copy of its column and row selects per buffer row. Their effect at full size is run E of runs/pnr-5.md, where router2 still stalled. router2 was replaced by router1 from ebe8558 (runs/pnr-7.md).
+The write strobe per register is in place at f3c2261. reg_file loads each held value from bus_write and a registered select per register, decoded from the SPI address that spi_slave holds, reset_ctrl has one sclk reset request flop per side, and the capture buffer has one copy of its column and row selects per buffer row. Their effect at full size is run E of runs/pnr-5.md, where router2 still stalled. router2 was replaced by router1 from ebe8558 (runs/pnr-7.md).
 
-Over the placed runs of this set, the longest reg_clk to sclk_b path was 7.9 to 8.6 ns and the longest core_clk to sclk_b path 7.1 to 8.1 ns, against the 8 ns crossing bound. The corner layout was not tried again, so the cause of its legalisation stall is still unknown.
+With the fourth floorplan the longest placed reg_clk to sclk_b path was 7.9 to 8.6 ns and the longest core_clk to sclk_b path 7.1 to 8.1 ns, against the 8 ns crossing bound. The cause of the legalisation stall of the corner layout is still unknown, and the floorplan keeps the shared bottom rows.
