@@ -22,7 +22,7 @@ Each payload datagram carries application header version 2, which adds the energ
 
 Test command: `make test`
 
-Continuous integration runs `make test` through `.ci/run`. It lints the RTL with Verilator and Icarus, runs the model tests, the unit testbenches, the top-level scenarios and the host receiver tool on the capture scenario's pcap, and runs every checker once on a planted error. It then synthesises the design with yosys, packs it with nextpnr, checks the pin plan and applies the planted-fault table (tests/mutants.tsv) to copies of the tree. A listed known miss is reported and tolerated, and any other failure, a missing tool or an unfinished run fails the target.
+Continuous integration runs `make test` through `.ci/run`. It lints the RTL with Verilator and compiles it with Icarus, runs the model tests, the unit testbenches, the top-level scenarios and the host receiver tool on the capture scenario's pcap, and runs every checker once on a planted error. It then synthesises the design with yosys, packs it with nextpnr, checks the pin plan and applies the planted-fault table (tests/mutants.tsv) to copies of the tree. A listed known miss is reported and tolerated, and any other failure, a missing tool or an unfinished run fails the target.
 
 The other targets run outside continuous integration.
 
