@@ -1,7 +1,7 @@
 BUILD ?= ../build/tb
 OUT := $(abspath $(BUILD))
 
-UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi eth_tx ecp5_iddr ecp5_pll \
+UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi mdio eth_tx ecp5_iddr ecp5_pll \
               tap_store rx_front.offset rx_front.zero_payload rx_front.silent rx_back.drift rx_back.bias rx_back.bias_low rx_back.header_error \
               rx_back.full_scale rx_back.inverted_path \
               ring_protocol.commit_pop ring_protocol.ack_lost ring_protocol.double_reset ring_protocol.reset_values \
