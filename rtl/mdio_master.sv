@@ -1,5 +1,5 @@
 module mdio_master #(
-  parameter int HALF_PERIOD = 10
+  parameter int HALF_PERIOD = 11
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -40,7 +40,10 @@ module mdio_master #(
   );
 
   // each bit is HALF_PERIOD cycles of MDC low then HALF_PERIOD cycles high,
-  // with MDIO changed at the falling edge and read data taken at the rising edge
+  // with MDIO changed at the falling edge and read data taken at the rising edge.
+  // MDC takes 11 cycles each way (440 ns) to keep the 400 ns minimum of clause 22
+  // with a fast oscillator. A read bit is the pin as the first synchroniser flop
+  // saw it two cycles before MDC rises.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy        <= 1'b0;

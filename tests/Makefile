@@ -70,6 +70,9 @@ planted:
 	    || echo "PASS capture.no_symbol with the symbol before the gap as T" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh capture.eth_reset_completing $(OUT)/planted +wrong_number +stop_on_error > /dev/null && echo "PASS capture.eth_reset_completing with a wrong capture number" >> $(OUT)/planted/summary.txt \
 	    || echo "caught capture.eth_reset_completing wrong capture number" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh mdio $(OUT)/planted +plant | grep -q '^FAIL mdio: [0-9]* errors, first: MDC period 399.98 ns' \
+	    && echo "caught mdio MDC period of the divider of 20" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS mdio with the divider of 20" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh eth_tx $(OUT)/planted +plant_wire > /dev/null && echo "PASS eth_tx with a corrupted wire byte" >> $(OUT)/planted/summary.txt \
 	    || echo "caught eth_tx wire byte" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.drift $(OUT)/planted +wrong_finger > /dev/null; \

@@ -614,7 +614,7 @@ module tb_top;
       #(2us);
     end
     check(!status[MDIO_BUSY], "MDIO still busy 80 us after its command");
-    check($realtime - start >= 25.6us, $sformatf("MDIO busy cleared %.1f us after the command",
+    check($realtime - start >= 28us, $sformatf("MDIO busy cleared %.1f us after the command",
                                                     ($realtime - start) / 1.0e6));
     data = status[15:0];
   endtask
