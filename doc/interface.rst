@@ -665,27 +665,39 @@ The host writes ADC_x_SCAN and then reads ADC_x_SCAN_RESULT until DONE is set wi
 MDIO
 ----
 
-MDIO_COMMAND starts one IEEE 802.3 clause 22 transaction per write: 32 preamble ones, start 01, opcode (10 read, 01 write), PHY address, register address, turnaround and 16 data bits, most significant first. MDC runs only during a transaction, at 2.5 MHz (the reg clock divided by 20), 200 ns high and 200 ns low, and rests low. A transaction takes 64 MDC periods (25.6 µs). MDIO_STATUS busy is set from the write until the last MDC period has ended. Read data is valid in MDIO_STATUS once busy is clear.
+MDIO_COMMAND starts one IEEE 802.3 clause 22 transaction per write: 32 preamble ones, start 01, opcode (10 read, 01 write), PHY address, register address, turnaround and 16 data bits, most significant first. MDC runs only during a transaction, at the reg clock divided by 22 (440 ns, 220 ns high and 220 ns low), and rests low. A transaction takes 64 MDC periods (28.16 µs). MDIO_STATUS busy is set from the write until the last MDC period has ended. Read data is valid in MDIO_STATUS once busy is clear.
 
-The receiver changes mdio together with the falling edge of MDC, which gives the PHY 200 ns of setup and 200 ns of hold. For a read it releases mdio from the first turnaround bit on and takes each data bit at the rising edge of MDC. The PHY may drive a bit up to 300 ns after the previous rising edge. The read budget below is measured back from the rising edge of MDC at the PHY.
+The receiver changes mdio together with the falling edge of MDC, which gives the PHY 220 ns of setup and 220 ns of hold less the pin skews (Budgets in the specification, MDIO). For a read it releases mdio from the first turnaround bit on. The PHY drives each bit 0 to 300 ns after a rising edge of MDC, and the receiver takes it at the next rising edge. The bit is the value that the first flop of the two-flop synchronizer took two reg cycles before the cycle that drives MDC high. The read budget below counts from that reg clock edge at the MDC flop. Hold counts every delay as zero, and the reg clock is taken 50 ppm fast (assumed tolerance).
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Time
-   * - PHY output valid after the previous MDC rising edge (802.3 maximum)
-     - 300 ns, so -100 ns
+   * - Item
+     - Setup
+     - Hold
+   * - MDC period, 22 reg cycles
+     - 439.98 ns
+     -
+   * - MDC flop to the PHY pin, 4.01 ns out of context, with placement, LVCMOS33 output buffer and board (assumed)
+     - -8 ns
+     - 0 ns
+   * - PHY output delay after the rising edge of MDC (802.3)
+     - -300 ns
+     - 0 ns
    * - MDIO board trace (assumed)
-     - 1 ns, so -99 ns
-   * - MDC flop to pad (assumed for the full design), LVCMOS33 buffer and board (assumed)
-     - 8 ns before the edge at the PHY
-   * - synchronizer first flop samples the pin two reg cycles before MDC is driven high
-     - -48 ns
-   * - input buffer (assumed) and route to the synchronizer (assumed for the full design)
-     - 5 ns, so the pin is sampled at -53 ns
-   * - margin
-     - 46 ns
+     - -1 ns
+     - 0 ns
+   * - LVCMOS33 input buffer and route to the first synchronizer flop, 3.51 ns out of context (assumed)
+     - -5 ns
+     - 0 ns
+   * - Sample two reg cycles before MDC is driven high
+     - -40.00 ns
+     - 40.00 ns
+   * - Margin
+     - 85.98 ns
+     - 40.00 ns
+
+The unit testbench of mdio_master applies the same delays (8 ns from MDC to the PHY, 6 ns from the PHY to the synchronizer) with the reg clock 50 ppm fast. At 1ee5ff0 (`tests/unit/run.sh mdio`) it read correctly with a PHY output delay of 0 ns and of 300 to 385 ns in steps of 1 ns, and wrongly at 386 ns, which agrees with the setup margin.
 
 Clock-domain crossings of the register bus
 ------------------------------------------

@@ -194,7 +194,7 @@ CLEAR and TRIGGER are carried out by the core. The write itself fails (FAILED in
 MDIO
 ~~~~
 
-A write to MDIO_COMMAND starts one clause 22 transaction. Bits 15:0 hold the write data, bits 20:16 the PHY register, bits 25:21 the PHY address and bit 28 selects a read. The transaction takes 25.6 µs. MDIO_STATUS busy (bit 16) is set until it ends, and a read's data is then in MDIO_STATUS bits 15:0. A write to MDIO_COMMAND while busy fails and does not disturb the transaction in progress, so the firmware either polls busy or waits for MDIO_DONE before the next command.
+A write to MDIO_COMMAND starts one clause 22 transaction. Bits 15:0 hold the write data, bits 20:16 the PHY register, bits 25:21 the PHY address and bit 28 selects a read. The transaction takes 28.16 µs. MDIO_STATUS busy (bit 16) is set until it ends, and a read's data is then in MDIO_STATUS bits 15:0. A write to MDIO_COMMAND while busy fails and does not disturb the transaction in progress, so the firmware either polls busy or waits for MDIO_DONE before the next command.
 
 Capture
 -------

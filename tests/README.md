@@ -89,7 +89,7 @@ The capture scenario starts the first readout 450 µs into the run and checks:
 - TRIGGER with P = 100, its completion without error, CAPTURE_DONE and irq.
 - a second TRIGGER while the capture is unread, which must end with the TRIGGER error bit set.
 - during that readout, the status registers not read elsewhere (VERSION, RESET_STATUS, CLOCK_STATUS, both clock counts, CORE_STATUS_0 (aligned, no path error and a state from SEARCH to PAYLOAD) and CORE_STATUS_3, both ADC status registers, ETH_STATUS), the ADC trim and delay registers, an unmapped read, a write to ID, LAST_ERROR and PHY_RESET on phy_rst_n.
-- an MDIO write of PHY register 4, a second command while busy (FAILED, LAST_ERROR, ACCESS_ERROR), MDIO_DONE on irq and its clearing, and MDIO reads of registers 2 (0x0022) and 4, with busy held for at least 25.6 µs.
+- an MDIO write of PHY register 4, a second command while busy (FAILED, LAST_ERROR, ACCESS_ERROR), MDIO_DONE on irq and its clearing, and MDIO reads of registers 2 (0x0022) and 4, with busy held for at least 28 µs after the end of each command's SPI write.
 - the detection count of CORE_STATUS_0, forced to 65,532 inside the core and read after five more detections on the symbol bus, which must read 0xFFFF.
 - CLEAR, after which the detection count must lie between the bus detections from the end of the command to the read and those from the write to the end of the read, and the end-of-run counter check is taken from the model counts around the clear.
 - TRIGGER after the readout with P = 9,300, so the capture holds symbols after T only.
@@ -174,6 +174,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | cdc_config | cdc_config | Even number of writes then a destination reset, writes during reset, a write in each of the first cycles after release, no torn value |
 | cdc_command | cdc_command | Done, error, command during destination reset, destination reset while pending, no replay after a reset |
 | reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz |
+| mdio | mdio_master | Reg clock 50 ppm fast (19.999 ns); MDC period, high and low times and the setup and hold of the driven mdio at the ports against clause 22 (400, 160, 160, 10 and 10 ns), 64 MDC periods and one done pulse per transaction, a write seen whole by a PHY model, reads at a PHY output delay of 0 and 300 ns with 8 ns from MDC to the PHY and 6 ns from the PHY to the synchronizer, and the latest delay from 300 ns up in 1 ns steps that still reads |
 | eth_tx | eth_tx | Lengths around the part size (1,432 bytes), two-part frames, ring reads in order, finger fields from the descriptor over their whole range (energies above 0x7FFF, negative offsets) in both parts, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
 | spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer |
@@ -203,6 +204,8 @@ Every rx_back case records each change of rx_back's state output with the number
 Every rx_back case also takes finger_energy and finger_offset in the cycle after each one with dec_valid and df_end, which is when the frame ring stores them, and compares them with the model back's report at the frame end, in order. Header error frames are compared too. With `+wrong_finger`, rx_back.drift changes one expected tap offset of the first frame and must fail on it in `make -C tests planted`.
 
 The log gives the energy, tap offset and model amplitude Af of every finger at each frame end, and the PASS line counts the energies of 65,535 from an amplitude of 2^20 or more and those of 0 from a negative amplitude, with the lowest such amplitude. `+need_full=N` requires N energies of 65,535, and `+need_negative=M` an energy of 0 from an amplitude of -M or below. `+gain` sets both ADC gains. `+invert_frame=F` and `+invert_delay=D` negate every channel path at D samples or later from the first payload chip of frame F on. The inverted stream is a second synthesis of the same frames and noise, spliced in 8 samples before that chip, and the channel model normalises it to the same pulse energy, so the earlier paths change slightly as well. In `make -C tests planted`, rx_back.full_scale and rx_back.inverted_path run with `+wrong_clamp`, which expects the low 16 bits of Af >>> 4 in place of the clamp, and must fail at a field of 65,535 and at a field of 0. Each also runs without the input that reaches its end (`+gain=1`, `+invert_frame=-1`) and must then fail on that requirement alone.
+
+The mdio testbench holds a second mdio_master with the divider of 20 (`HALF_PERIOD` 10). In `make -C tests planted` its outputs replace those of the first with `+plant`, and the run must fail on an MDC period of 399.98 ns.
 
 The application header and the ETH_PORTS bit order have been checked against the interface description (UDP formats, Register fields): the header is read as version, type, sequence, radio length, part offset, part index, part count and status, 5 reserved bytes, then the energy (16 bits) and signed tap offset (8 bits) of fingers 0 to 7, 16-bit fields in network byte order, and ETH_PORTS holds the source port in bits 15:0.
 
