@@ -1,4 +1,5 @@
 module mdio_master #(
+  // 11 cycles each way (440 ns) keep the 400 ns minimum of clause 22 with a fast oscillator
   parameter int HALF_PERIOD = 11
 ) (
   input  logic        clk,
@@ -40,10 +41,8 @@ module mdio_master #(
   );
 
   // each bit is HALF_PERIOD cycles of MDC low then HALF_PERIOD cycles high,
-  // with MDIO changed at the falling edge and read data taken at the rising edge.
-  // MDC takes 11 cycles each way (440 ns) to keep the 400 ns minimum of clause 22
-  // with a fast oscillator. A read bit is the pin as the first synchroniser flop
-  // saw it two cycles before MDC rises.
+  // with MDIO changed at the falling edge and read data taken at the rising edge
+  // from the synchroniser, whose first flop saw the pin two cycles earlier
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy        <= 1'b0;

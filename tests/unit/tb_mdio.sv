@@ -44,7 +44,7 @@ module tb_mdio;
     if (errors <= 20) $display("error at %.3f us: %s", $realtime / 1.0e6, text);
   endtask
 
-  // the unit as reg_file builds it, and with the divider of release 1.0 for the planted run
+  // the unit as reg_file builds it, and with the divider of 20 for the planted run
   logic        fixed_busy, fixed_done, fixed_mdc, fixed_mdio_out, fixed_mdio_oe;
   logic [15:0] fixed_read_data;
   logic        old_busy, old_done, old_mdc, old_mdio_out, old_mdio_oe;
