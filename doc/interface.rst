@@ -667,7 +667,7 @@ MDIO
 
 MDIO_COMMAND starts one IEEE 802.3 clause 22 transaction per write: 32 preamble ones, start 01, opcode (10 read, 01 write), PHY address, register address, turnaround and 16 data bits, most significant first. MDC runs only during a transaction, at the reg clock divided by 22 (440 ns, 220 ns high and 220 ns low), and rests low. A transaction takes 64 MDC periods (28.16 µs). MDIO_STATUS busy is set from the write until the last MDC period has ended. Read data is valid in MDIO_STATUS once busy is clear.
 
-The receiver changes mdio together with the falling edge of MDC, which gives the PHY 220 ns of setup and 220 ns of hold less the pin skews (Budgets in the specification, MDIO). For a read it releases mdio from the first turnaround bit on. The PHY drives each bit 0 to 300 ns after a rising edge of MDC, and the receiver takes it at the next rising edge. The bit is the value that the first flop of the two-flop synchronizer took two reg cycles before the cycle that drives MDC high. The read budget below counts from that reg clock edge at the MDC flop. Hold counts every delay as zero, and the reg clock is taken 50 ppm fast (assumed tolerance).
+The receiver changes mdio together with the falling edge of MDC, which gives the PHY 220 ns of setup and 220 ns of hold less the pin skews (Budgets in the specification, MDIO). For a read it releases mdio from the first turnaround bit on. The PHY drives each bit 0 to 300 ns after a rising edge of MDC, and the receiver takes it at the next rising edge. The bit taken is the one that the first flop of the two-flop synchronizer sampled two reg cycles before the reg clock edge that drives MDC high. The read budget counts from that edge, with the reg clock 50 ppm fast (assumed tolerance) and, for hold, every delay taken as zero.
 
 .. list-table::
    :header-rows: 1
@@ -693,11 +693,14 @@ The receiver changes mdio together with the falling edge of MDC, which gives the
    * - Sample two reg cycles before MDC is driven high
      - -40.00 ns
      - 40.00 ns
+   * - Jitter of the reg clock edges (assumed)
+     - -1 ns
+     - -1 ns
    * - Margin
-     - 85.98 ns
-     - 40.00 ns
+     - 84.98 ns
+     - 39.00 ns
 
-The unit testbench of mdio_master applies the same delays (8 ns from MDC to the PHY, 6 ns from the PHY to the synchronizer) with the reg clock 50 ppm fast. At 1ee5ff0 (`tests/unit/run.sh mdio`) it read correctly with a PHY output delay of 0 ns and of 300 to 385 ns in steps of 1 ns, and wrongly at 386 ns, which agrees with the setup margin.
+The unit testbench of mdio_master applies the same delays (8 ns from MDC to the PHY, 6 ns from the PHY to the synchronizer) with the reg clock 50 ppm fast. At 8915ab5 (`tests/unit/run.sh mdio`) it read correctly with a PHY output delay of 0 ns and of 300 to 385 ns in steps of 1 ns, and wrongly at 386 ns. The testbench has no jitter, and the budget without it gives 85.98 ns.
 
 Clock-domain crossings of the register bus
 ------------------------------------------
