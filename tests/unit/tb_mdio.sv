@@ -10,9 +10,6 @@ module tb_mdio;
   localparam realtime HOLD_MIN   = 10ns;
   localparam realtime PHY_DELAY_MAX = 300ns;
 
-  // pin and board allowances of the read budget
-  localparam realtime MDC_TO_PHY   = 8ns;
-  localparam realtime PHY_TO_FLOP  = 6ns;
 
   localparam logic [4:0] PHY_ADDRESS = 5'd1;
 
@@ -125,6 +122,10 @@ module tb_mdio;
   // phy at the end of the MDC trace
   logic [15:0] registers[32];
   realtime phy_delay = PHY_DELAY_MAX;
+
+  // pin and board allowances of the read budget
+  realtime mdc_to_phy = 8ns;
+  realtime phy_to_flop = 6ns;
   logic mdc_phy = 1'b0;
   logic phy_drive = 1'b0;
   logic phy_value = 1'b1;
@@ -137,10 +138,10 @@ module tb_mdio;
   logic [1:0] turnaround;
   int phy_writes = 0;
 
-  always @(mdc) mdc_phy <= #(MDC_TO_PHY) mdc;
+  always @(mdc) mdc_phy <= #(mdc_to_phy) mdc;
 
   assign line = mdio_oe ? mdio_out : phy_drive ? phy_value : 1'b1;
-  always @(line) mdio_in <= #(PHY_TO_FLOP) line;
+  always @(line) mdio_in <= #(phy_to_flop) line;
 
   always @(posedge clk)
     if (mdio_oe && phy_drive) error("receiver and PHY both drive mdio");
@@ -254,6 +255,12 @@ module tb_mdio;
     phy_delay = 0;
     transaction(1'b1, 5'd2, 16'h0000, result);
     if (result !== registers[2]) error($sformatf("read at 0 ns PHY delay gave %04x", result));
+    mdc_to_phy = 0;
+    phy_to_flop = 0;
+    transaction(1'b1, 5'd3, 16'h0000, result);
+    if (result !== registers[3]) error($sformatf("read with every delay at 0 ns gave %04x", result));
+    mdc_to_phy = 8ns;
+    phy_to_flop = 6ns;
 
     // latest PHY delay that still reads correctly
     delay_last_good = -1;
