@@ -10,7 +10,6 @@ module tb_mdio;
   localparam realtime HOLD_MIN   = 10ns;
   localparam realtime PHY_DELAY_MAX = 300ns;
 
-
   localparam logic [4:0] PHY_ADDRESS = 5'd1;
 
   logic clk = 1'b0;
@@ -255,6 +254,8 @@ module tb_mdio;
     phy_delay = 0;
     transaction(1'b1, 5'd2, 16'h0000, result);
     if (result !== registers[2]) error($sformatf("read at 0 ns PHY delay gave %04x", result));
+
+    // hold case, every delay at zero
     mdc_to_phy = 0;
     phy_to_flop = 0;
     transaction(1'b1, 5'd3, 16'h0000, result);
