@@ -10,8 +10,10 @@ SOURCES := $(wildcard src/*.cpp)
 OBJECTS := $(SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
 LIBRARY := $(BUILD)/libuwbmodel.a
 TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules drift_study align_link)
+TOOLS += $(BUILD)/align_errors
 
 .PHONY: all test channels vectors fer fer-self align-link clean
+.PHONY: align-errors
 
 all: $(LIBRARY) $(TOOLS)
 
@@ -72,6 +74,12 @@ align-link: $(BUILD)/align_link
 	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 14.55 --ppm 20 --starts 8 --frames 40 --seed $(ALIGN_SEED) --rules $(ALIGN_RULES) --threads $(FER_THREADS)
 	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 14.55 --ppm -20 --starts 8 --frames 40 --seed $(ALIGN_SEED) --rules $(ALIGN_RULES) --threads $(FER_THREADS)
 	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 13.05 --ppm 0 --starts 8 --frames 40 --seed $(ALIGN_SEED) --rules $(ALIGN_RULES) --threads $(FER_THREADS)
+
+# alignment error histograms over the alignment starts of fer-self, at both Eb/N0 points and three offsets
+align-errors: $(BUILD)/align_errors
+	$(BUILD)/align_errors --channels $(CHANNELS) --ebn0 14.55,30 --ppm 0 --threads $(FER_THREADS) --channel-list
+	$(BUILD)/align_errors --channels $(CHANNELS) --ebn0 14.55,30 --ppm 20 --threads $(FER_THREADS) --channel-list
+	$(BUILD)/align_errors --channels $(CHANNELS) --ebn0 14.55,30 --ppm -20 --threads $(FER_THREADS) --channel-list
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(TOOLS)

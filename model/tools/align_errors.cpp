@@ -1,0 +1,312 @@
+#include "uwb_model.hpp"
+
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <sstream>
+#include <string>
+#include <vector>
+
+using namespace uwb;
+
+using Table = Correlator<FixedMath>::Table;
+
+constexpr int kProfile = 10 * kCodeLength;
+constexpr int kNone = 99;
+
+struct Profiles {
+    std::array<int64_t, kProfile> a{}, b{};
+};
+
+static Profiles profiles(const Table &table)
+{
+    Profiles p;
+    for (int q = 0; q < kCodeLength; ++q)
+        for (int j = 0; j < 10; ++j) {
+            p.a[10 * q + j] = table[q][2 * j];
+            p.b[10 * q + j] = table[q][2 * j + 1];
+        }
+    return p;
+}
+
+static std::array<double, 64> scores(const std::array<double, kProfile> &a, const std::array<double, kProfile> &b)
+{
+    std::array<double, 64> s{};
+    for (int lag = -32; lag <= 31; ++lag) {
+        double total = 0;
+        for (int t = 0; t < kProfile; ++t)
+            total += a[t] * b[(t + lag + kProfile) % kProfile];
+        s[lag + 32] = total;
+    }
+    return s;
+}
+
+// the d in first..last with the largest sum of kernel[k] S(d - size / 2 + k), lowest d on a tie, so a
+// kernel of 1 1 is the pair rule
+template <class Scores> static int kernel_pick(const Scores &s, const std::vector<int> &kernel, int first, int last)
+{
+    first = std::max(first, -31);
+    last = std::min(last, 31);
+    const int half = static_cast<int>(kernel.size()) / 2;
+    auto at = [&](int lag) { return lag >= -32 && lag <= 31 ? static_cast<double>(s[lag + 32]) : 0.0; };
+    int best = first;
+    double best_score = 0;
+    for (int d = first; d <= last; ++d) {
+        double score = 0;
+        for (size_t k = 0; k < kernel.size(); ++k)
+            score += kernel[k] * at(d - half + static_cast<int>(k));
+        if (d == first || score > best_score) {
+            best_score = score;
+            best = d;
+        }
+    }
+    return best;
+}
+
+// study rules: envelope scores over |PA| |PB| or PA^2 PB^2 smoothed over lags, alone or as the window
+// of the pair rule
+struct StudyRule {
+    std::string name;
+    bool square = false;
+    std::vector<int> kernel;
+    int window = -1;
+};
+
+static std::vector<StudyRule> study_rules()
+{
+    const std::vector<int> pair = {1, 1}, four = {1, 3, 3, 1}, eight = {1, 2, 3, 4, 4, 3, 2, 1};
+    return {{"pair (release)", false, {}, -1},
+            {"magnitude, kernel 2", false, pair, -1},
+            {"magnitude, kernel 4", false, four, -1},
+            {"magnitude, kernel 8", false, eight, -1},
+            {"magnitude 8, pair within 1", false, eight, 1},
+            {"magnitude 8, pair within 2", false, eight, 2},
+            {"magnitude 8, pair within 3", false, eight, 3},
+            {"square, kernel 8", true, eight, -1},
+            {"square 8, pair within 2", true, eight, 2}};
+}
+static const std::vector<StudyRule> kStudyRules = study_rules();
+static const int kRules = static_cast<int>(kStudyRules.size());
+
+static std::vector<int> apply_rules(const Table &table)
+{
+    const Profiles p = profiles(table);
+    std::array<double, kProfile> ma, mb, qa, qb;
+    for (int t = 0; t < kProfile; ++t) {
+        ma[t] = std::fabs(static_cast<double>(p.a[t]));
+        mb[t] = std::fabs(static_cast<double>(p.b[t]));
+        qa[t] = ma[t] * ma[t];
+        qb[t] = mb[t] * mb[t];
+    }
+    const auto signed_scores = alignment_scores(table);
+    const auto magnitude = scores(ma, mb);
+    const auto square = scores(qa, qb);
+
+    std::vector<int> found;
+    for (const auto &rule : kStudyRules) {
+        if (rule.kernel.empty()) {
+            found.push_back(alignment_lag(signed_scores));
+            continue;
+        }
+        const int d = kernel_pick(rule.square ? square : magnitude, rule.kernel, -31, 31);
+        found.push_back(rule.window < 0 ? d : kernel_pick(signed_scores, {1, 1}, d - rule.window, d + rule.window));
+    }
+    return found;
+}
+
+// The alignment start of one trial of fer --start self, drawn from the same seeds as that tool, so the
+// tables are those of the frame error campaign.
+struct Start {
+    int true_offset = 0;
+    std::vector<int> found;
+};
+
+static Start align_start(const Response &response, double ebn0, double ppm, uint64_t seed)
+{
+    Random random(seed);
+    random_payload(random, 1500);
+    random.below(kAcqBlock);
+    random.uniform();
+    AdcSettings settings;
+    settings.ebn0_db = ebn0;
+    settings.ppm = ppm;
+    settings.gain_a = 1.0 + 0.03 * (2.0 * random.uniform() - 1.0);
+    settings.gain_b = 1.0 + 0.03 * (2.0 * random.uniform() - 1.0);
+    settings.offset_a = 3.0 * (2.0 * random.uniform() - 1.0);
+    settings.offset_b = 3.0 * (2.0 * random.uniform() - 1.0);
+
+    Random align(seed ^ 0xB0FF5E7A11C0DE5Bull);
+    Start start;
+    start.true_offset = align.below(63) - 31;
+    std::vector<StreamFrame> frames(1);
+    frames[0].payload = random_payload(align, 8);
+    frames[0].gap_chips = 0;
+    const int lead = align.below(kAlignFirst + kAcqBlock);
+    Burst burst = stream_burst(frames, kSamples * align.uniform(), lead);
+    settings.b_offset = start.true_offset;
+    const long symbols = static_cast<long>(burst.chips.size()) + 2 * kAcqBlock;
+    AdcStreams streams;
+    synthesize(response, {burst}, 10 * symbols, settings, align, streams, false);
+
+    FixedFront front(FrontConfig{});
+    OffsetTrim trim_a, trim_b;
+    int64_t a[10], b[10];
+    for (long w = 0; w < symbols && !front.alignment_done(); ++w) {
+        int8_t sa[10], sb[10];
+        trim_a.apply_word(&streams.code_a[10 * w], sa);
+        trim_b.apply_word(&streams.code_b[10 * w], sb);
+        for (int j = 0; j < 10; ++j) {
+            a[j] = sa[j];
+            b[j] = sb[j];
+        }
+        front.step(a, b, false);
+    }
+    if (!front.alignment_done())
+        start.found.assign(kRules, kNone);
+    else
+        start.found = apply_rules(front.correlator().table());
+    return start;
+}
+
+// columns: -5 .. +5, below -5, above +5, no alignment
+constexpr int kColumns = 14;
+
+static int column(int error)
+{
+    if (error == kNone)
+        return 13;
+    if (error < -5)
+        return 11;
+    if (error > 5)
+        return 12;
+    return error + 5;
+}
+
+using Histogram = std::array<int, kColumns>;
+
+static void print_header(const char *first)
+{
+    std::printf("%-16s", first);
+    for (int e = -5; e <= 5; ++e)
+        std::printf(" %5d", e);
+    std::printf(" %5s %5s %5s %7s\n", "<-5", ">5", "none", "|e|>1");
+}
+
+static void print_row(const std::string &name, const Histogram &h)
+{
+    std::printf("%-16s", name.c_str());
+    int far = h[11] + h[12] + h[13];
+    for (int c = 0; c < 11; ++c) {
+        std::printf(" %5d", h[c]);
+        if (c < 4 || c > 6)
+            far += h[c];
+    }
+    std::printf(" %5d %5d %5d %7d\n", h[11], h[12], h[13], far);
+}
+
+static std::vector<double> parse_list(const std::string &text)
+{
+    std::vector<double> values;
+    std::stringstream stream(text);
+    std::string item;
+    while (std::getline(stream, item, ','))
+        values.push_back(std::atof(item.c_str()));
+    return values;
+}
+
+int main(int argc, char **argv)
+{
+    std::string directory = "../tests/cases/channels";
+    std::vector<double> points = {14.55, 30};
+    double ppm = 0;
+    int frames = 8000;
+    uint64_t seed = 1;
+    int threads = default_threads();
+    bool per_channel = false;
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        const bool more = i + 1 < argc;
+        if (arg == "--channels" && more)
+            directory = argv[++i];
+        else if (arg == "--ebn0" && more)
+            points = parse_list(argv[++i]);
+        else if (arg == "--ppm" && more)
+            ppm = std::atof(argv[++i]);
+        else if (arg == "--frames" && more)
+            frames = std::atoi(argv[++i]);
+        else if (arg == "--seed" && more)
+            seed = std::strtoull(argv[++i], nullptr, 0);
+        else if (arg == "--threads" && more)
+            threads = std::atoi(argv[++i]);
+        else if (arg == "--channel-list")
+            per_channel = true;
+        else {
+            std::fprintf(stderr, "usage: align_errors [--channels DIR] [--ebn0 A,B,...] [--ppm X] [--frames N] "
+                                 "[--seed S] [--threads N] [--channel-list]\n");
+            return 2;
+        }
+    }
+
+    std::string problem;
+    auto channels = load_channel_set(directory, problem);
+    if (channels.empty()) {
+        std::fprintf(stderr, "align_errors: %s\n", problem.c_str());
+        return 1;
+    }
+    std::vector<Response> responses;
+    for (const auto &channel : channels)
+        responses.emplace_back(channel);
+
+    const auto begin = std::chrono::steady_clock::now();
+    std::printf("align_errors: %zu channels, %d starts per point, ppm %.1f, seed %llu, trials of fer --start self\n",
+                channels.size(), frames, ppm, static_cast<unsigned long long>(seed));
+    for (size_t point = 0; point < points.size(); ++point) {
+        std::vector<Start> starts(frames);
+        parallel_for(frames, threads, [&](int job) {
+            const uint64_t trial = seed * 0x9E3779B97F4A7C15ull + point * 0x100000000ull + static_cast<uint64_t>(job);
+            starts[job] = align_start(responses[job % responses.size()], points[point], ppm, trial);
+        });
+
+        for (int rule = 0; rule < kRules; ++rule) {
+            std::vector<Histogram> by_channel(channels.size(), Histogram{});
+            Histogram total{};
+            for (int job = 0; job < frames; ++job) {
+                const Start &s = starts[job];
+                const int error = s.found[rule] == kNone ? kNone : s.found[rule] - s.true_offset;
+                ++by_channel[job % channels.size()][column(error)];
+                ++total[column(error)];
+            }
+            std::printf("\npoint %.2f dB, %+.1f ppm, rule %s, error found - true in B samples\n", points[point], ppm,
+                        kStudyRules[rule].name.c_str());
+            print_header("channel");
+            if (per_channel)
+                for (size_t c = 0; c < channels.size(); ++c)
+                    print_row(channels[c].name, by_channel[c]);
+            print_row("all", total);
+        }
+
+        // against the release rule, start by start
+        std::printf("\npoint %.2f dB, %+.1f ppm, against the release rule\n", points[point], ppm);
+        std::printf("%-32s %7s %7s %7s %7s %7s\n", "rule", "wrong", "|e|>1", "|e|>3", "lost", "gained");
+        for (int rule = 0; rule < kRules; ++rule) {
+            int wrong = 0, far = 0, outside = 0, lost = 0, gained = 0;
+            for (const Start &s : starts) {
+                const bool release_right = s.found[0] == s.true_offset;
+                const bool right = s.found[rule] == s.true_offset;
+                const int error = std::abs(s.found[rule] - s.true_offset);
+                wrong += !right;
+                far += error > 1;
+                outside += error > 3;
+                lost += release_right && !right;
+                gained += !release_right && right;
+            }
+            std::printf("%-32s %7d %7d %7d %7d %7d\n", kStudyRules[rule].name.c_str(), wrong, far, outside, lost,
+                        gained);
+        }
+        std::fflush(stdout);
+    }
+    const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+    std::printf("elapsed %.0f s on %d threads\n", seconds, threads);
+    return 0;
+}
