@@ -204,6 +204,16 @@ AlignScores alignment_scores(const Correlator<FixedMath>::Table &table);
 int alignment_lag(const AlignScores &scores, bool narrow = false);
 int alignment_lag(const Correlator<FixedMath>::Table &table, bool narrow = false);
 
+// the pair rule over every lag (release), or over the four d from D - 1 to D + 2, where D is the distance
+// between the leading edges of the B and A profile magnitudes, clamped to -30..29
+enum AlignRule : int { kAlignPair = 0, kAlignEdge = 1 };
+constexpr int kEdgeBefore = 10;
+constexpr int kEdgeSpan = 30;
+constexpr int kEdgeFraction = 5;
+int alignment_edge(const std::array<int64_t, 10 * kCodeLength> &profile);
+int alignment_edge_distance(const Correlator<FixedMath>::Table &table);
+int alignment_lag_edge(const Correlator<FixedMath>::Table &table);
+
 struct FrontConfig {
     int factor = kAcqFactorReset;
     // skip interleave alignment: fixed B delay, search from symbol 0
@@ -213,6 +223,7 @@ struct FrontConfig {
     bool narrow_alignment = false;
     // the detection after a start whose table is used for alignment; 1 is the earlier rule
     int align_detection = 2;
+    int align_rule = kAlignPair;
 };
 
 template <class Math> struct FrontOutput {

@@ -1,5 +1,6 @@
 #include "uwb_model.hpp"
 
+#include <algorithm>
 #include <cstdlib>
 
 namespace uwb {
@@ -63,15 +64,22 @@ bool Correlator<Math>::push(int64_t n, const SymbolOf<Math> &symbol, int factor,
     return true;
 }
 
-AlignScores alignment_scores(const Correlator<FixedMath>::Table &table)
+constexpr int kProfile = 10 * kCodeLength;
+using Profile = std::array<int64_t, kProfile>;
+
+static void split_profiles(const Correlator<FixedMath>::Table &table, Profile &pa, Profile &pb)
 {
-    constexpr int kProfile = 10 * kCodeLength;
-    std::array<int64_t, kProfile> pa{}, pb{};
     for (int q = 0; q < kCodeLength; ++q)
         for (int j = 0; j < 10; ++j) {
             pa[10 * q + j] = table[q][2 * j];
             pb[10 * q + j] = table[q][2 * j + 1];
         }
+}
+
+AlignScores alignment_scores(const Correlator<FixedMath>::Table &table)
+{
+    Profile pa{}, pb{};
+    split_profiles(table, pa, pb);
 
     AlignScores s{};
     for (int lag = -32; lag <= 31; ++lag) {
@@ -96,6 +104,48 @@ int alignment_lag(const AlignScores &s, bool narrow)
 int alignment_lag(const Correlator<FixedMath>::Table &table, bool narrow)
 {
     return alignment_lag(alignment_scores(table), narrow);
+}
+
+int alignment_edge(const Profile &profile)
+{
+    int peak = 0;
+    for (int t = 1; t < kProfile; ++t)
+        if (std::llabs(profile[t]) > std::llabs(profile[peak]))
+            peak = t;
+
+    auto at = [&](int i) { return std::llabs(profile[(peak - kEdgeBefore + i + kProfile) % kProfile]); };
+    int64_t total = 0;
+    for (int i = 0; i < kEdgeSpan; ++i)
+        total += at(i);
+    int64_t sum = 0;
+    int i = 0;
+    for (; i < kEdgeSpan - 1; ++i) {
+        sum += at(i);
+        if (kEdgeFraction * sum >= total)
+            break;
+    }
+    return peak - kEdgeBefore + i;
+}
+
+int alignment_edge_distance(const Correlator<FixedMath>::Table &table)
+{
+    Profile pa{}, pb{};
+    split_profiles(table, pa, pb);
+    int distance = (alignment_edge(pb) - alignment_edge(pa) + 2 * kProfile) % kProfile;
+    if (distance >= kProfile / 2)
+        distance -= kProfile;
+    return distance;
+}
+
+int alignment_lag_edge(const Correlator<FixedMath>::Table &table)
+{
+    const AlignScores s = alignment_scores(table);
+    const int centre = std::min(std::max(alignment_edge_distance(table), -30), 29);
+    int best = centre - 1;
+    for (int d = centre; d <= centre + 2; ++d)
+        if (s[d + 31] + s[d + 32] > s[best + 31] + s[best + 32])
+            best = d;
+    return best;
 }
 
 template <class Math> Front<Math>::Front(const FrontConfig &config) : config_(config)
@@ -155,7 +205,9 @@ FrontOutput<Math> Front<Math>::step(const Value *a_word, const Value *b_word, bo
             correlator_.start(n + 1);
         } else if (result.detected) {
             if constexpr (Math::kFixed) {
-                lag_ = alignment_lag(correlator_.table(), config_.narrow_alignment);
+                lag_ = config_.align_rule == kAlignEdge
+                           ? alignment_lag_edge(correlator_.table())
+                           : alignment_lag(correlator_.table(), config_.narrow_alignment);
             } else {
                 // the float receiver never aligns
                 lag_ = 0;

@@ -68,6 +68,7 @@ template <class Scores> static int kernel_pick(const Scores &s, const std::vecto
 // of the pair rule
 struct StudyRule {
     std::string name;
+    int model_rule = -1;
     bool square = false;
     std::vector<int> kernel;
     int window = -1;
@@ -76,15 +77,16 @@ struct StudyRule {
 static std::vector<StudyRule> study_rules()
 {
     const std::vector<int> pair = {1, 1}, four = {1, 3, 3, 1}, eight = {1, 2, 3, 4, 4, 3, 2, 1};
-    return {{"pair (release)", false, {}, -1},
-            {"magnitude, kernel 2", false, pair, -1},
-            {"magnitude, kernel 4", false, four, -1},
-            {"magnitude, kernel 8", false, eight, -1},
-            {"magnitude 8, pair within 1", false, eight, 1},
-            {"magnitude 8, pair within 2", false, eight, 2},
-            {"magnitude 8, pair within 3", false, eight, 3},
-            {"square, kernel 8", true, eight, -1},
-            {"square 8, pair within 2", true, eight, 2}};
+    return {{"pair (release)", kAlignPair, false, {}, -1},
+            {"edge window", kAlignEdge, false, {}, -1},
+            {"magnitude, kernel 2", -1, false, pair, -1},
+            {"magnitude, kernel 4", -1, false, four, -1},
+            {"magnitude, kernel 8", -1, false, eight, -1},
+            {"magnitude 8, pair within 1", -1, false, eight, 1},
+            {"magnitude 8, pair within 2", -1, false, eight, 2},
+            {"magnitude 8, pair within 3", -1, false, eight, 3},
+            {"square, kernel 8", -1, true, eight, -1},
+            {"square 8, pair within 2", -1, true, eight, 2}};
 }
 static const std::vector<StudyRule> kStudyRules = study_rules();
 static const int kRules = static_cast<int>(kStudyRules.size());
@@ -105,8 +107,12 @@ static std::vector<int> apply_rules(const Table &table)
 
     std::vector<int> found;
     for (const auto &rule : kStudyRules) {
-        if (rule.kernel.empty()) {
+        if (rule.model_rule == kAlignPair) {
             found.push_back(alignment_lag(signed_scores));
+            continue;
+        }
+        if (rule.model_rule == kAlignEdge) {
+            found.push_back(alignment_lag_edge(table));
             continue;
         }
         const int d = kernel_pick(rule.square ? square : magnitude, rule.kernel, -31, 31);
@@ -303,6 +309,20 @@ int main(int argc, char **argv)
             }
             std::printf("%-32s %7d %7d %7d %7d %7d\n", kStudyRules[rule].name.c_str(), wrong, far, outside, lost,
                         gained);
+        }
+        for (int rule = 1; rule < kRules; ++rule) {
+            if (kStudyRules[rule].model_rule < 0)
+                continue;
+            std::vector<int> lost(channels.size(), 0);
+            for (int job = 0; job < frames; ++job) {
+                const Start &s = starts[job];
+                lost[job % channels.size()] += s.found[0] == s.true_offset && s.found[rule] != s.true_offset;
+            }
+            std::printf("%s, starts lost against the release rule:", kStudyRules[rule].name.c_str());
+            for (size_t c = 0; c < channels.size(); ++c)
+                if (lost[c])
+                    std::printf(" %s %d", channels[c].name.c_str(), lost[c]);
+            std::printf("\n");
         }
         std::fflush(stdout);
     }
