@@ -210,6 +210,7 @@ enum AlignRule : int { kAlignPair = 0, kAlignEdge = 1 };
 constexpr int kEdgeBefore = 10;
 constexpr int kEdgeSpan = 30;
 constexpr int kEdgeFraction = 5;
+constexpr int kEdgeFloorShift = 8;
 int alignment_edge(const std::array<int64_t, 10 * kCodeLength> &profile);
 int alignment_edge_distance(const Correlator<FixedMath>::Table &table);
 int alignment_lag_edge(const Correlator<FixedMath>::Table &table);

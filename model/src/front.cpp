@@ -109,11 +109,17 @@ int alignment_lag(const Correlator<FixedMath>::Table &table, bool narrow)
 int alignment_edge(const Profile &profile)
 {
     int peak = 0;
-    for (int t = 1; t < kProfile; ++t)
+    int64_t floor = 0;
+    for (int t = 0; t < kProfile; ++t) {
+        floor += std::llabs(profile[t]);
         if (std::llabs(profile[t]) > std::llabs(profile[peak]))
             peak = t;
+    }
+    floor >>= kEdgeFloorShift;
 
-    auto at = [&](int i) { return std::llabs(profile[(peak - kEdgeBefore + i + kProfile) % kProfile]); };
+    auto at = [&](int i) {
+        return std::max<int64_t>(std::llabs(profile[(peak - kEdgeBefore + i + kProfile) % kProfile]) - floor, 0);
+    };
     int64_t total = 0;
     for (int i = 0; i < kEdgeSpan; ++i)
         total += at(i);

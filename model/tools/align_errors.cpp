@@ -221,6 +221,45 @@ static std::vector<double> parse_list(const std::string &text)
     return values;
 }
 
+// frames of fer --start self with the fixed-point receiver, aligned by the edge window rule
+static void run_frames(const std::vector<Channel> &channels, const std::vector<Response> &responses, size_t point,
+                       double ebn0, double ppm, int frames, uint64_t seed, int threads)
+{
+    std::vector<TrialResult> results(frames);
+    parallel_for(frames, threads, [&](int job) {
+        TrialSpec spec;
+        spec.response = &responses[job % responses.size()];
+        spec.ebn0_db = ebn0;
+        spec.ppm = ppm;
+        spec.floating = false;
+        spec.self_align = true;
+        spec.front.align_rule = kAlignEdge;
+        spec.seed = seed * 0x9E3779B97F4A7C15ull + point * 0x100000000ull + static_cast<uint64_t>(job);
+        results[job] = run_trial(spec);
+    });
+
+    std::printf("\npoint %.2f dB, %+.1f ppm, 1500-byte frames, fixed-point receiver, edge window rule\n", ebn0, ppm);
+    std::printf("%-8s %7s %9s %10s %6s %6s %6s\n", "channel", "frames", "fixed pre", "fixed self", "true", "+-1",
+                "other");
+    std::vector<std::array<int, 6>> count(channels.size() + 1, std::array<int, 6>{});
+    for (int job = 0; job < frames; ++job) {
+        const TrialResult &r = results[job];
+        const int error = std::abs(r.found_offset - r.true_offset);
+        for (auto *c : {&count[job % channels.size()], &count.back()}) {
+            ++(*c)[0];
+            (*c)[1] += !r.fixed_good;
+            (*c)[2] += !r.fixed_self_good;
+            ++(*c)[error == 0 ? 3 : error == 1 ? 4 : 5];
+        }
+    }
+    for (size_t c = 0; c <= channels.size(); ++c) {
+        const auto &n = count[c];
+        std::printf("%-8s %7d %9d %10d %6d %6d %6d\n", c < channels.size() ? channels[c].name.c_str() : "all", n[0],
+                    n[1], n[2], n[3], n[4], n[5]);
+    }
+    std::fflush(stdout);
+}
+
 int main(int argc, char **argv)
 {
     std::string directory = "../tests/cases/channels";
@@ -230,6 +269,7 @@ int main(int argc, char **argv)
     uint64_t seed = 1;
     int threads = default_threads();
     bool per_channel = false;
+    bool frame_run = false;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
         const bool more = i + 1 < argc;
@@ -247,9 +287,11 @@ int main(int argc, char **argv)
             threads = std::atoi(argv[++i]);
         else if (arg == "--channel-list")
             per_channel = true;
+        else if (arg == "--frames-run")
+            frame_run = true;
         else {
             std::fprintf(stderr, "usage: align_errors [--channels DIR] [--ebn0 A,B,...] [--ppm X] [--frames N] "
-                                 "[--seed S] [--threads N] [--channel-list]\n");
+                                 "[--seed S] [--threads N] [--channel-list] [--frames-run]\n");
             return 2;
         }
     }
@@ -265,6 +307,13 @@ int main(int argc, char **argv)
         responses.emplace_back(channel);
 
     const auto begin = std::chrono::steady_clock::now();
+    if (frame_run) {
+        for (size_t point = 0; point < points.size(); ++point)
+            run_frames(channels, responses, point, points[point], ppm, frames, seed, threads);
+        const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+        std::printf("elapsed %.0f s on %d threads\n", seconds, threads);
+        return 0;
+    }
     std::printf("align_errors: %zu channels, %d starts per point, ppm %.1f, seed %llu, trials of fer --start self\n",
                 channels.size(), frames, ppm, static_cast<unsigned long long>(seed));
     for (size_t point = 0; point < points.size(); ++point) {
