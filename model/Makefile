@@ -13,7 +13,7 @@ TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_r
 TOOLS += $(BUILD)/align_errors
 
 .PHONY: all test channels vectors fer fer-self align-link clean
-.PHONY: align-errors
+.PHONY: align-errors align-check
 
 all: $(LIBRARY) $(TOOLS)
 
@@ -80,6 +80,13 @@ align-errors: $(BUILD)/align_errors
 	$(BUILD)/align_errors --channels $(CHANNELS) --ebn0 14.55,30 --ppm 0 --threads $(FER_THREADS) --channel-list
 	$(BUILD)/align_errors --channels $(CHANNELS) --ebn0 14.55,30 --ppm 20 --threads $(FER_THREADS) --channel-list
 	$(BUILD)/align_errors --channels $(CHANNELS) --ebn0 14.55,30 --ppm -20 --threads $(FER_THREADS) --channel-list
+
+# the edge window rule on hand-made profiles, against the rule written again and on the channel set; its listed
+# miss is in align_known_misses.txt
+align-check: $(BUILD)/align_errors
+	$(BUILD)/align_errors --channels $(CHANNELS) --check --threads $(FER_THREADS) > $(BUILD)/align-check.log || true
+	cat $(BUILD)/align-check.log
+	python3 ../flow/verdict.py $(BUILD)/align-check.log align_known_misses.txt --require '^align checks: [0-9]+ run'
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(TOOLS)

@@ -1,9 +1,11 @@
 #include "uwb_model.hpp"
 
+#include <algorithm>
 #include <chrono>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
+#include <map>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -124,6 +126,7 @@ static std::vector<int> apply_rules(const Table &table)
 // The alignment start of one trial of fer --start self, drawn from the same seeds as that tool, so the
 // tables are those of the frame error campaign.
 struct Start {
+    Table table{};
     int true_offset = 0;
     std::vector<int> found;
 };
@@ -170,8 +173,10 @@ static Start align_start(const Response &response, double ebn0, double ppm, uint
     }
     if (!front.alignment_done())
         start.found.assign(kRules, kNone);
-    else
-        start.found = apply_rules(front.correlator().table());
+    else {
+        start.table = front.correlator().table();
+        start.found = apply_rules(start.table);
+    }
     return start;
 }
 
@@ -260,6 +265,161 @@ static void run_frames(const std::vector<Channel> &channels, const std::vector<R
     std::fflush(stdout);
 }
 
+// the edge window rule written again from its definition, to check the model against
+static int reference_edge_lag(const Table &table)
+{
+    std::vector<int64_t> a(kProfile), b(kProfile);
+    for (int t = 0; t < kProfile; ++t) {
+        a[t] = table[t / 10][2 * (t % 10)];
+        b[t] = table[t / 10][2 * (t % 10) + 1];
+    }
+    auto edge = [](const std::vector<int64_t> &profile) {
+        std::vector<int64_t> m(kProfile);
+        int64_t sum = 0;
+        for (int t = 0; t < kProfile; ++t)
+            sum += std::llabs(profile[t]);
+        for (int t = 0; t < kProfile; ++t)
+            m[t] = std::max<int64_t>(std::llabs(profile[t]) - sum / 256, 0);
+        const int peak = static_cast<int>(std::max_element(m.begin(), m.end()) - m.begin());
+        std::vector<int64_t> running(30);
+        int64_t total = 0;
+        for (int i = 0; i < 30; ++i) {
+            total += m[((peak - 10 + i) % kProfile + kProfile) % kProfile];
+            running[i] = total;
+        }
+        int i = 0;
+        while (i < 29 && 5 * running[i] < total)
+            ++i;
+        return peak - 10 + i;
+    };
+    int distance = edge(b) - edge(a);
+    while (distance >= kProfile / 2)
+        distance -= kProfile;
+    while (distance < -kProfile / 2)
+        distance += kProfile;
+    distance = std::min(std::max(distance, -30), 29);
+
+    auto score = [&](int lag) {
+        int64_t total = 0;
+        for (int t = 0; t < kProfile; ++t)
+            total += a[t] * b[((t + lag) % kProfile + kProfile) % kProfile];
+        return total;
+    };
+    int best = distance - 1;
+    int64_t best_pair = score(best - 1) + score(best);
+    for (int d = distance; d <= distance + 2; ++d) {
+        const int64_t pair = score(d - 1) + score(d);
+        if (pair > best_pair) {
+            best_pair = pair;
+            best = d;
+        }
+    }
+    return best;
+}
+
+static Table table_of(const std::array<int64_t, kProfile> &a, const std::array<int64_t, kProfile> &b)
+{
+    Table table{};
+    for (int t = 0; t < kProfile; ++t) {
+        table[t / 10][2 * (t % 10)] = a[t];
+        table[t / 10][2 * (t % 10) + 1] = b[t];
+    }
+    return table;
+}
+
+static std::array<int64_t, kProfile> pulse(int at, std::array<int64_t, 4> values, int64_t pedestal = 0)
+{
+    std::array<int64_t, kProfile> profile;
+    profile.fill(pedestal);
+    for (int k = 0; k < 4; ++k)
+        profile[(at + k) % kProfile] += values[k];
+    return profile;
+}
+
+// hand-made profiles, then the channel set at 14.55 and 30 dB without clock offset
+static int run_checks(const std::vector<Channel> &channels, const std::vector<Response> &responses, int threads)
+{
+    std::vector<std::string> failed;
+    int run = 0;
+    auto check = [&](bool ok, const char *name, const std::string &detail) {
+        ++run;
+        std::printf("%s %s: %s\n", ok ? "PASS" : "FAIL", name, detail.c_str());
+        if (!ok)
+            failed.push_back(name);
+    };
+
+    struct Case {
+        const char *what;
+        int found, low, high;
+    };
+    const std::array<int64_t, 4> shape = {10, 40, 80, 40};
+    const std::vector<Case> cases = {
+        {"pulse at 100", alignment_edge(pulse(100, shape)), 101, 101},
+        {"pulse at 2, window wraps", alignment_edge(pulse(2, shape)), 3, 3},
+        {"alternating signs", alignment_edge(pulse(100, {-10, 40, -80, 40})), 101, 101},
+        {"pedestal of 20 under the floor", alignment_edge(pulse(100, shape, 20)), 101, 101},
+        {"B 5 after A", alignment_edge_distance(table_of(pulse(100, shape), pulse(105, shape))), 5, 5},
+        {"B 12 after A across the wrap", alignment_edge_distance(table_of(pulse(300, shape), pulse(2, shape))), 12, 12},
+        {"B 40 after A, lag", alignment_lag_edge(table_of(pulse(100, shape), pulse(140, shape))), 28, 31}};
+    std::string detail;
+    bool ok = true;
+    for (const auto &c : cases) {
+        char text[96];
+        if (c.low == c.high)
+            std::snprintf(text, sizeof text, "%s%s %d (%d)", detail.empty() ? "" : ", ", c.what, c.found, c.low);
+        else
+            std::snprintf(text, sizeof text, "%s%s %d (%d to %d)", detail.empty() ? "" : ", ", c.what, c.found, c.low,
+                          c.high);
+        detail += text;
+        ok = ok && c.found >= c.low && c.found <= c.high;
+    }
+    check(ok, "edge_unit", detail);
+
+    const std::vector<double> points = {14.55, 30};
+    std::vector<Start> starts;
+    for (size_t point = 0; point < points.size(); ++point) {
+        std::vector<Start> some(8000);
+        parallel_for(8000, threads, [&](int job) {
+            const uint64_t trial = 0x9E3779B97F4A7C15ull + point * 0x100000000ull + static_cast<uint64_t>(job);
+            some[job] = align_start(responses[job % responses.size()], points[point], 0.0, trial);
+        });
+        starts.insert(starts.end(), some.begin(), some.end());
+    }
+    int differ = 0, beyond_three = 0, beyond_one = 0, lost = 0, aligned = 0;
+    std::map<std::string, int> one_sample;
+    for (size_t job = 0; job < starts.size(); ++job) {
+        const Start &s = starts[job];
+        if (s.found[1] == kNone)
+            continue;
+        ++aligned;
+        differ += reference_edge_lag(s.table) != s.found[1];
+        const int error = std::abs(s.found[1] - s.true_offset);
+        beyond_three += error > 3;
+        beyond_one += error > 1;
+        if (error > 1)
+            ++one_sample[channels[job % channels.size()].name];
+        lost += s.found[0] == s.true_offset && s.found[1] != s.true_offset;
+    }
+    char text[160];
+    std::snprintf(text, sizeof text, "%d of %d alignments differ from the rule written again", differ, aligned);
+    check(aligned == 16000 && differ == 0, "edge_reference", text);
+    std::snprintf(text, sizeof text, "%d of %d alignments more than 3 samples off", beyond_three, aligned);
+    check(aligned == 16000 && beyond_three == 0, "edge_bound", text);
+    std::snprintf(text, sizeof text, "%d of %d alignments found by the release rule and missed", lost, aligned);
+    check(aligned == 16000 && lost == 0, "edge_not_worse", text);
+    std::string channels_off;
+    for (const auto &entry : one_sample)
+        channels_off += " " + entry.first + " " + std::to_string(entry.second);
+    std::snprintf(text, sizeof text, "%d of %d alignments more than 1 sample off,", beyond_one, aligned);
+    check(aligned == 16000 && beyond_one == 0, "edge_one_sample", text + channels_off);
+
+    std::printf("align checks: %d run, %zu failed", run, failed.size());
+    for (const auto &name : failed)
+        std::printf(" %s", name.c_str());
+    std::printf("\n");
+    return failed.empty() ? 0 : 1;
+}
+
 int main(int argc, char **argv)
 {
     std::string directory = "../tests/cases/channels";
@@ -270,6 +430,7 @@ int main(int argc, char **argv)
     int threads = default_threads();
     bool per_channel = false;
     bool frame_run = false;
+    bool self_check = false;
     for (int i = 1; i < argc; ++i) {
         std::string arg = argv[i];
         const bool more = i + 1 < argc;
@@ -289,9 +450,11 @@ int main(int argc, char **argv)
             per_channel = true;
         else if (arg == "--frames-run")
             frame_run = true;
+        else if (arg == "--check")
+            self_check = true;
         else {
             std::fprintf(stderr, "usage: align_errors [--channels DIR] [--ebn0 A,B,...] [--ppm X] [--frames N] "
-                                 "[--seed S] [--threads N] [--channel-list] [--frames-run]\n");
+                                 "[--seed S] [--threads N] [--channel-list] [--frames-run] [--check]\n");
             return 2;
         }
     }
@@ -305,6 +468,9 @@ int main(int argc, char **argv)
     std::vector<Response> responses;
     for (const auto &channel : channels)
         responses.emplace_back(channel);
+
+    if (self_check)
+        return run_checks(channels, responses, threads);
 
     const auto begin = std::chrono::steady_clock::now();
     if (frame_run) {
