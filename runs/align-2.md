@@ -1,6 +1,6 @@
 # Alignment error over the channel set and a bound from the profile envelopes
 
-Interleave alignment sets the B delay from the pair rule on one alignment table after every start (Receiver specification, Interleave alignment). On ten channels of the set it often picks a lag off the true A to B offset. The tracking change of the plan tolerates a constant error of a few samples, but with an error of 4 or 5 samples the far half of a path can lie outside the estimate window, where no finger is placed on it. This record gives the distribution of alignment errors over the whole set and compares rules on the envelopes of the two profiles, which do not turn with the carrier, as a bound on that error.
+Interleave alignment sets the B delay from the pair rule on one alignment table after every start (Receiver specification, Interleave alignment). On ten channels of the set it often picks a lag off the true A to B offset. A rake whose tracking does not depend on the B delay tolerates a constant error of a few samples, but with an error of 4 or 5 samples the A and B halves of a path lie 8 to 10 bus samples apart, the far half can fall outside the 20-sample estimate window, and no finger is placed on it. This record gives the distribution of alignment errors over the whole set and compares rules on the envelopes of the two profiles, which do not turn with the carrier, as a bound on that error.
 
 ## Method
 
@@ -152,4 +152,4 @@ The channel-set checks use 8,000 starts each at 14.55 and 30 dB without clock of
 
 ## Not covered
 
-The rule is in the model only. interleave_align.sv, the specification and every default are unchanged, because the rule does not bound the error to one sample on every channel. No trains of maximum frames were run, and the running template tracking that the rule is meant for was not available, so its effect on the 101-frame trains is not known. Only the 1500-byte frames of fer, one arrival model of the alignment preamble, and offsets of 0 and +-20 ppm were run. The float receiver was not run with the new rule. The edge window needs no multiplier: about 70 cycles of reads over the two 30-entry windows after the copy, two magnitude sums and peak searches during the copy, and the window on the fold of the pair scores.
+The rule is in the model only. interleave_align.sv, the specification and every default are unchanged, because the rule does not bound the error to one sample on every channel. No trains of maximum frames were run, and tracking that does not depend on the B delay is not in the model at 8caaa34, so the effect of the rule on 101-frame trains is not known. Only the 1500-byte frames of fer, one arrival model of the alignment preamble, and offsets of 0 and +-20 ppm were run. The float receiver was not run with the new rule. The edge window needs no multiplier: about 70 cycles of reads over the two 30-entry windows after the copy, two magnitude sums and peak searches during the copy, and the window on the fold of the pair scores.
