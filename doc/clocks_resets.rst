@@ -181,7 +181,7 @@ The routed delay of every path from one fabric domain into another must not exce
      - PLL to reg_clk, eth_clk
      - reset synchroniser
      - none, asynchronous source
-   * - Ready bits, path_error, core PLL lock
+   * - Ready bits, lane taps ready, path_error, core PLL lock
      - sclk_a, sclk_b, core_clk, eth_clk, PLL to reg_clk
      - levels, two flops
      - 8 ns from sclk and eth, 10 ns from core
@@ -295,7 +295,7 @@ reset_ctrl steps through the states below after a reg reset, after a clock fault
    * - RELEASE_SCLK
      - 3
      - sclk_a and sclk_b released
-     - both ready bits are seen
+     - both ready bits are seen and every lane tap of both ADCs has reached its setting
    * - RELEASE_CORE
      - 4
      - core released
@@ -306,6 +306,8 @@ reset_ctrl steps through the states below after a reg reset, after a clock fault
      - on a fault or a restart request, back to HOLD
 
 A PLL reset becomes pending whenever a window shows sclk_a missing or wrong, and when the core PLL loses LOCK or its clock measures wrong after having locked. The core PLL is therefore held in RST for as long as ADC A's clock is away. This matters because LOCK is registered by the reference clock, so it can stay high while the reference is stopped, and it is the reason that only a LOCK rising after the PLL reset is accepted. There is no fixed wait for the PLL. A path_error from the core, seen in RUN while the core is ready, and a sample path restart command from the register map both return to HOLD without a PLL reset.
+
+The DELAYF taps load 0 at the sclk release and step one tap every two sclk cycles toward the lane delays of the register map, so a tap of 127 arrives 2.03 µs after the release. Each adc_capture raises taps_ready once every lane has reached its setting for the first time since its reset, and reset_ctrl sees it through two flops. RELEASE_SCLK waits for both, and the gearbox writes start at the core release, so no sample taken while a lane moved through the transitions reaches a FIFO, and both FIFOs start together. A lane whose eye does not contain tap 0 would otherwise deliver wrong bits into the first blocks after a start, and an ADC whose taps settle later would start its FIFO later than the other, by 16 samples per tap of difference. The compare of tap and setting in the first sclk cycle after the release is not used, because the configuration crossing replaces the reset value of the settings in that cycle.
 
 From the cycle after the synchronised LOCK is seen low, the sclk_a, sclk_b and core reset requests are asserted whatever the state, and every state after the lock was taken, EDGE_START included, returns to HOLD. A release state drops its request only in a cycle in which it stays in that state. A fault or a restart in the first cycle of RELEASE_SCLK or RELEASE_CORE therefore never lets a domain out of reset for a few cycles.
 
@@ -348,7 +350,7 @@ Clock loss and return
 
 When an ADC clock stops, its sample FIFO underflows within a few core cycles. path_error then sends reset_ctrl to HOLD, and the next window marks the clock missing. If ADC A's clock is the one missing, the core PLL is held in RST until the clock returns. Ethernet and the registers run on throughout.
 
-From the return of both clocks the sample path is running again after 20 to 30 us (two full windows with both clocks correct), plus the PLL lock time, plus 10 to 20 us (the first full window after LOCK), plus about 0.35 us for the edge start-up and the two releases. That is at most the lock time plus 51 us. Interleave alignment (20,544 symbols after the FIFOs fill, about 0.21 ms) and the first acquisition then follow as the specification describes. Against the 2 ms reacquisition limit this leaves about 1.5 ms for the PLL lock time once 0.27 ms of alignment and 0.13 ms of acquisition are allowed.
+From the return of both clocks the sample path is running again after 20 to 30 us (two full windows with both clocks correct), plus the PLL lock time, plus 10 to 20 us (the first full window after LOCK), plus about 0.35 us for the edge start-up and the two releases, plus up to 2.03 us for the lane taps. That is at most the lock time plus 53 us. Interleave alignment (20,544 symbols after the FIFOs fill, about 0.21 ms) and the first acquisition then follow as the specification describes. Against the 2 ms reacquisition limit this leaves about 1.5 ms for the PLL lock time once 0.27 ms of alignment and 0.13 ms of acquisition are allowed.
 
 Simulation models of the clock primitives
 -----------------------------------------

@@ -654,7 +654,7 @@ A bit of IRQ_STATUS is set by its event and stays set until the host writes 1 to
 ADC lanes
 ---------
 
-Each of the 16 lanes of an ADC passes a DELAYF, then IDDRX2F, then a one-bit delay. The tap and a PREVIOUS bit per lane are set in ADC_x_DELAY_k. For a lane whose tap places its sample point in the bit time before the one that the other lanes sample, the host sets PREVIOUS, which bypasses the lane's one-bit delay, so that every lane carries bits of the same sample pair. The taps step toward a new setting at one tap per two sclk cycles. After an sclk reset they start from 0, and no sample enters the gearbox until every tap has first reached its setting.
+Each of the 16 lanes of an ADC passes a DELAYF, then IDDRX2F, then a one-bit delay. The tap and a PREVIOUS bit per lane are set in ADC_x_DELAY_k. For a lane whose tap places its sample point in the bit time before the one that the other lanes sample, the host sets PREVIOUS, which bypasses the lane's one-bit delay, so that every lane carries bits of the same sample pair. The taps step toward a new setting at one tap per two sclk cycles. After an sclk reset they start from 0, and the core is held in reset until every tap of both ADCs has first reached its setting, so no sample enters either gearbox before. The reset sequence field of RESET_STATUS stays at RELEASE_SCLK meanwhile, for up to 2.03 µs at tap 127, and REACQUIRE_SEARCH includes that time. A later change of a setting moves the tap while samples flow.
 
 The taps are found at start-up by a scan of every lane's eye while the ADC sends a test pattern in which each lane toggles in every bit time. ADCs of this kind offer such a pattern over their control port, for example each output bus alternating between a word and its complement. That is assumed here, because the project holds no data sheet of the ADC. The procedure that the board microcontroller follows is given in the specification (Budgets, ADC LVDS capture).
 

@@ -51,7 +51,7 @@ Offset trim subtracts a per-ADC offset and saturates the result to [-128, 127]. 
 
 The gearbox packs trimmed samples into 80-bit words of 10 samples, sample 0 in bits 7:0 and earliest in time. The sample aligner reads one word from each FIFO per core cycle and forms the 160-bit symbol bus. Sample s of a symbol lies in bits 8s+7 to 8s, sample 0 is the earliest, and samples 2j and 2j+1 are A sample j and B sample j after the delay lines. The A delay line is fixed at 32 samples and the B delay line is D_B samples, 1 to 63, with 32 after every start.
 
-The aligner starts reading both FIFOs together once both fill levels are at least 8, and then reads one word from each every cycle. An overflow or underflow flag from either FIFO sets the sticky path error, and the whole sample path restarts. A read of an empty FIFO sets its underflow flag and leaves its output word unchanged. The delay lines hold zeros before the first word, so the first symbols on the bus carry zeros in the samples that no word has reached yet.
+After every start the lane taps load 0 and step to their register values, and the core leaves reset only once every tap of both ADCs has reached its value (Clocks and resets, Start-up sequence). Both gearboxes start writing at the core release, so every word holds samples taken at the final taps. The aligner starts reading both FIFOs together once both fill levels are at least 8, and then reads one word from each every cycle. An overflow or underflow flag from either FIFO sets the sticky path error, and the whole sample path restarts. A read of an empty FIFO sets its underflow flag and leaves its output word unchanged. The delay lines hold zeros before the first word, so the first symbols on the bus carry zeros in the samples that no word has reached yet.
 
 Symbols are numbered n = 0, 1, 2 ... from the first symbol the aligner puts on the bus after a start. Every rule below is written in symbol numbers at the aligner output. The RTL may take any pipeline latency as long as each result is the one defined here for that symbol. The symbol history H(n) is the 60 samples of symbols n-2, n-1 and n, with H(n)[0] the earliest, so H(n)[j+20] = H(n+1)[j].
 

@@ -14,6 +14,7 @@ module adc_capture
   input  logic                     sclk_rst,
   input  logic [CFG_SCLK_BITS-1:0] cfg,
   input  logic                     core_ready,
+  output logic                     taps_ready,
   output logic signed [7:0]        offset,
   output logic                     offset_valid,
   output logic                     overflow,
@@ -90,6 +91,7 @@ module adc_capture
   logic [LANES-1:0][6:0] tap;
   logic [LANES-1:0][6:0] target;
   logic                  loaded;
+  logic                  stepping;
   logic                  step_phase;
 
   always_comb
@@ -100,6 +102,7 @@ module adc_capture
     if (sclk_rst) begin
       tap        <= '0;
       loaded     <= 1'b0;
+      stepping   <= 1'b0;
       step_phase <= 1'b0;
       load_n     <= 1'b0;
       move       <= '0;
@@ -108,6 +111,7 @@ module adc_capture
       loaded <= 1'b1;
       load_n <= 1'b1;
     end else begin
+      stepping   <= 1'b1;
       step_phase <= !step_phase;
       for (int lane = 0; lane < LANES; lane++) begin
         if (!step_phase) begin
@@ -154,13 +158,13 @@ module adc_capture
   logic [LANES-1:0]      scan_flag;
   logic [LANES-1:0]      lane_settled;
   logic                  taps_settled;
+  logic                  taps_first;
   logic [3:0]            scan_tag;
   logic [3:0]            scan_lane;
   logic [8:0]            scan_cycle;
   logic                  scan_compare;
   logic                  scan_done;
   logic [7:0]            scan_count;
-  logic                  taps_ready;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : scan_lanes
     assign first_bit[lane] = scan_word[lane][0];
@@ -174,7 +178,7 @@ module adc_capture
       scan_flag       <= '0;
       lane_settled    <= '0;
       taps_settled    <= 1'b0;
-      taps_ready      <= 1'b0;
+      taps_first      <= 1'b0;
       scan_tag        <= '0;
       scan_lane       <= '0;
       scan_cycle      <= '0;
@@ -188,9 +192,12 @@ module adc_capture
         mismatch[lane]     <= scan_word[lane] != {!scan_phase[lane], scan_phase[lane],
                                                   !scan_phase[lane], scan_phase[lane]};
       end
-      taps_settled    <= &lane_settled && loaded;
-      // samples wait for the first settle after reset, since the taps start from zero
-      taps_ready      <= taps_ready || taps_settled;
+      // The compare of the first cycle out of reset still sees the reset value of
+      // the configuration, which the crossing replaces in that cycle, so taps at
+      // zero would pass for settled. It is left out by waiting for stepping.
+      taps_settled    <= &lane_settled && stepping;
+      // samples and the core release wait for the first settle after reset
+      taps_first      <= taps_first || taps_settled;
       scan_compare    <= scan_cycle > 9'(SCAN_SETTLE) && scan_cycle <= 9'(SCAN_SETTLE + SCAN_WORDS);
 
       if (scan_cycle == 9'(SCAN_SETTLE)) begin
@@ -226,6 +233,8 @@ module adc_capture
     scan_result[SCAN_COUNT +: 8]        = scan_count;
   end
 
+  assign taps_ready = taps_first;
+
   // samples
   logic running;
   logic raw_valid;
@@ -254,7 +263,7 @@ module adc_capture
       raw_valid <= 1'b0;
       raw       <= '0;
     end else begin
-      raw_valid <= running && taps_ready;
+      raw_valid <= running && taps_first;
       raw       <= converted;
     end
 

@@ -13,9 +13,11 @@ module reset_ctrl #(
   input  logic       sclk_a,
   output logic       sclk_a_rst,
   input  logic       sclk_a_leaf_rst,
+  input  logic       sclk_a_taps_ready,
   input  logic       sclk_b,
   output logic       sclk_b_rst,
   input  logic       sclk_b_leaf_rst,
+  input  logic       sclk_b_taps_ready,
   input  logic       core_clk,
   output logic       core_rst,
   input  logic       core_leaf_rst,
@@ -59,6 +61,8 @@ module reset_ctrl #(
   logic eth_ready;
   logic lock_sync;
   logic path_error_sync;
+  logic taps_ready_a;
+  logic taps_ready_b;
 
   // reg and eth follow the oscillator PLL only
   cdc_sync #(.RESET_VALUE(1'b1)) reg_reset_sync (
@@ -124,6 +128,14 @@ module reset_ctrl #(
     .rst (reg_rst),
     .d   ({path_error, core_lock, eth_ready, core_ready_local, sclk_b_ready, sclk_a_ready}),
     .q   ({path_error_sync, lock_sync, ready})
+  );
+
+  // lane taps of both ADCs at their register values since the sclk release
+  cdc_sync #(.WIDTH(2)) taps_sync (
+    .clk (clk),
+    .rst (reg_rst),
+    .d   ({sclk_b_taps_ready, sclk_a_taps_ready}),
+    .q   ({taps_ready_b, taps_ready_a})
   );
 
   // start-up sequence
@@ -246,13 +258,16 @@ module reset_ctrl #(
             state <= HOLD;
         end
 
+        // The taps load 0 at the sclk release and walk to their settings, up to
+        // 2.03 us for tap 127. The core waits for them, so that both FIFOs start
+        // together and alignment never sees a lane on its way through the eye.
         RELEASE_SCLK: begin
           if (core_fault || !lock_sync) begin
             state             <= HOLD;
             pll_reset_pending <= 1'b1;
           end else if (sclk_fault || restart)
             state <= HOLD;
-          else if (ready[CLOCK_SCLK_A] && ready[CLOCK_SCLK_B])
+          else if (ready[CLOCK_SCLK_A] && ready[CLOCK_SCLK_B] && taps_ready_a && taps_ready_b)
             state <= RELEASE_CORE;
         end
 

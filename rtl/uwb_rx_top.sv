@@ -67,6 +67,8 @@ module uwb_rx_top
   logic                    framer_rst, ring_rst, capture_rst;
   logic                    adc_a_core_rst, adc_b_core_rst, registers_core_rst;
   logic                    core_ready;
+  logic                    a_taps_ready;
+  logic                    b_taps_ready;
   logic                    eclk_stop;
   logic                    div_rst;
   logic                    ddr_rst;
@@ -81,33 +83,35 @@ module uwb_rx_top
   logic                    lock_taken;
 
   reset_ctrl resets (
-    .clk             (reg_clk),
-    .osc_lock        (osc_lock),
-    .reg_rst         (reg_rst),
-    .eth_clk         (eth_clk),
-    .eth_rst         (eth_rst),
-    .sclk_a          (sclk_a),
-    .sclk_a_rst      (sclk_a_rst),
-    .sclk_a_leaf_rst (sclk_a_ready_rst),
-    .sclk_b          (sclk_b),
-    .sclk_b_rst      (sclk_b_rst),
-    .sclk_b_leaf_rst (sclk_b_ready_rst),
-    .core_clk        (core_clk),
-    .core_rst        (core_rst),
-    .core_leaf_rst   (core_ready_rst),
-    .core_ready      (core_ready),
-    .window_done     (window_done),
-    .clock_correct   (clock_correct),
-    .core_lock       (core_lock),
-    .core_pll_rst    (core_pll_rst),
-    .lock_taken      (lock_taken),
-    .eclk_stop       (eclk_stop),
-    .div_rst         (div_rst),
-    .ddr_rst         (ddr_rst),
-    .path_error      (path_error),
-    .restart         (restart),
-    .ready           (ready_unused),
-    .state           (reset_sequence)
+    .clk               (reg_clk),
+    .osc_lock          (osc_lock),
+    .reg_rst           (reg_rst),
+    .eth_clk           (eth_clk),
+    .eth_rst           (eth_rst),
+    .sclk_a            (sclk_a),
+    .sclk_a_rst        (sclk_a_rst),
+    .sclk_a_leaf_rst   (sclk_a_ready_rst),
+    .sclk_a_taps_ready (a_taps_ready),
+    .sclk_b            (sclk_b),
+    .sclk_b_rst        (sclk_b_rst),
+    .sclk_b_leaf_rst   (sclk_b_ready_rst),
+    .sclk_b_taps_ready (b_taps_ready),
+    .core_clk          (core_clk),
+    .core_rst          (core_rst),
+    .core_leaf_rst     (core_ready_rst),
+    .core_ready        (core_ready),
+    .window_done       (window_done),
+    .clock_correct     (clock_correct),
+    .core_lock         (core_lock),
+    .core_pll_rst      (core_pll_rst),
+    .lock_taken        (lock_taken),
+    .eclk_stop         (eclk_stop),
+    .div_rst           (div_rst),
+    .ddr_rst           (ddr_rst),
+    .path_error        (path_error),
+    .restart           (restart),
+    .ready             (ready_unused),
+    .state             (reset_sequence)
   );
 
   // reset trees
@@ -181,6 +185,7 @@ module uwb_rx_top
     .sclk_rst      (adc_a_sclk_rst),
     .cfg           (sclk_a_config),
     .core_ready    (core_ready),
+    .taps_ready    (a_taps_ready),
     .offset        (a_offset),
     .offset_valid  (a_offset_valid),
     .overflow      (a_overflow),
@@ -204,6 +209,7 @@ module uwb_rx_top
     .sclk_rst      (adc_b_sclk_rst),
     .cfg           (sclk_b_config),
     .core_ready    (core_ready),
+    .taps_ready    (b_taps_ready),
     .offset        (b_offset),
     .offset_valid  (b_offset_valid),
     .overflow      (b_overflow),

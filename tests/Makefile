@@ -13,7 +13,7 @@ UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave re
               capture.no_symbol capture.eth_reset_completing \
               reset_ctrl.run reset_ctrl.lock adc_capture.manual adc_capture.delay adc_capture.auto
 TOP_SCENARIOS := drift_plus drift_minus reset_core reset_eth reset_reg reset_sclk_a reset_sclk_b \
-                 restart_register clock_stop stale_lock capture lock_loss clock_random lane_deskew
+                 restart_register clock_stop stale_lock capture lock_loss clock_random lane_deskew late_eye
 RATE_SCENARIOS := rates_short rates_plus rates_minus rates_ch41 rates_capture_plus rates_capture_minus
 RATE_SET := rates_ch03_minus rates_ch03_plus rates_ch08_minus rates_ch08_plus rates_ch12_minus rates_ch12_plus \
             rates_ch17_minus rates_ch17_plus rates_ch21_minus rates_ch21_plus rates_ch30_minus rates_ch30_plus \

@@ -7,6 +7,8 @@ localparam int SWEEP_STEPS_MAX = 80;
 
 int sweep_step = 4;
 bit deskew = 1'b0;
+bit fixed_taps = 1'b0;
+int fixed_tap[2][16];
 logic [3:0] scan_tag[2] = '{4'd0, 4'd0};
 int chosen_tap[2][16];
 bit chosen_previous[2][16];
@@ -32,6 +34,12 @@ task automatic configure_lanes();
   void'($value$plusargs("uncertainty_ps=%f", uncertainty));
   void'($value$plusargs("sweep_step=%d", sweep_step));
   deskew = $test$plusargs("deskew");
+  for (int adc = 0; adc < 2; adc++)
+    if ($value$plusargs(adc == 0 ? "lane_taps_a=%s" : "lane_taps_b=%s", text)) begin
+      parse_skews(text, skews);
+      foreach (skews[lane]) fixed_tap[adc][lane] = int'(skews[lane]);
+      fixed_taps = 1'b1;
+    end
   if ($value$plusargs("lane_skew_a=%s", text)) begin
     parse_skews(text, skews);
     foreach (skews[lane]) adc_a.lane_skew_ps[lane] = skews[lane];
@@ -44,8 +52,8 @@ task automatic configure_lanes();
     adc_b.uncertainty_ps = uncertainty;
     adc_b.lane_timing = 1'b1;
   end
-  adc_a.pattern = deskew;
-  adc_b.pattern = deskew;
+  adc_a.pattern = deskew || fixed_taps;
+  adc_b.pattern = deskew || fixed_taps;
 endtask
 
 function automatic logic [15:0] scan_address(input int adc, input bit result);
@@ -195,4 +203,37 @@ task automatic deskew_lanes();
   spi.write(ADDR_CONTROL, 32'(1) << CONTROL_RESTART);
   event_end = $realtime;
   tb_note($sformatf("lane deskew done and sample path restarted at %.1f us", $realtime / 1.0e6));
+endtask
+
+// taps beyond 100 from the case, in eyes that leave out tap 0; every lane must fail at tap 0 and pass at its tap
+task automatic write_fixed_taps();
+  logic [31:0] result;
+  for (int adc = 0; adc < 2; adc++) scan_request(adc, 0, 1'b1, 0);
+  for (int adc = 0; adc < 2; adc++) begin
+    scan_wait(adc, result);
+    check(result[SCAN_MISMATCH +: 16] == 16'hFFFF,
+          $sformatf("ADC %0d: lanes %04x clean at tap 0, where no eye of the case lies", adc, ~result[SCAN_MISMATCH +: 16]));
+  end
+
+  for (int adc = 0; adc < 2; adc++) begin
+    for (int group = 0; group < 4; group++) begin
+      logic [31:0] value;
+      value = '0;
+      for (int lane = 0; lane < 4; lane++)
+        value[8*lane +: 8] = {1'b1, 7'(fixed_tap[adc][4*group + lane])};
+      write_checked((adc == 0 ? ADDR_ADC_A_DELAY_0 : ADDR_ADC_B_DELAY_0) + 16'(4 * group), value, '1);
+    end
+    tb_note($sformatf("ADC %0d taps: %p, previous bit set on every lane", adc, fixed_tap[adc]));
+  end
+  for (int adc = 0; adc < 2; adc++) scan_request(adc, 0, 1'b0, 0);
+  for (int adc = 0; adc < 2; adc++) begin
+    scan_wait(adc, result);
+    check(result[SCAN_MISMATCH +: 16] == 16'h0,
+          $sformatf("ADC %0d: lanes %04x not clean at the taps of the case", adc, result[SCAN_MISMATCH +: 16]));
+  end
+
+  adc_a.pattern = 1'b0;
+  adc_b.pattern = 1'b0;
+  spi.write(ADDR_CONTROL, 32'(1) << CONTROL_RESTART);
+  tb_note($sformatf("lane taps written and sample path restarted at %.1f us", $realtime / 1.0e6));
 endtask

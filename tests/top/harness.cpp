@@ -31,6 +31,8 @@ struct Harness {
     double start_ps = 0;
     double ppm = 0;
     double ready_ps = -1;
+    // alignment to the next core reset, for every start before the last one
+    std::vector<std::pair<double, double>> aligned_spans;
     long beyond_vectors = 0;
     bool opened = false;
     bool planted = false;
@@ -145,9 +147,11 @@ extern "C" void tb_note(const char *text)
 // taps on the core
 extern "C" void tb_configure_model(int factor, int threshold) { harness.trace.configure(factor, threshold); }
 
-extern "C" void tb_core_reset(int asserted)
+extern "C" void tb_core_reset(int asserted, double time_ps)
 {
     harness.trace.core_reset(asserted != 0);
+    if (asserted && harness.ready_ps >= 0)
+        harness.aligned_spans.push_back({harness.ready_ps, time_ps});
     if (asserted)
         harness.ready_ps = -1;
 }
@@ -225,6 +229,14 @@ double expected_end_ps(size_t i)
 double expected_first_ps(size_t i)
 {
     return harness.start_ps + harness.expected.first_samples[i] * 500.0 * (1.0 + harness.ppm * 1e-6);
+}
+
+bool excused_at(double time_ps)
+{
+    for (const tb::ExcusedWindow &window : harness.excused)
+        if (time_ps >= window.from_ps && time_ps <= window.to_ps)
+            return true;
+    return false;
 }
 
 const char *plusarg(const char *name)
@@ -452,27 +464,35 @@ extern "C" int tb_finish(double end_ps, int need_trace)
             }
         }
 
-        // every good frame after alignment must be decoded and delivered, except the first, which the first search
-        // block can lose when it starts inside the frame before
+        // every good frame after each alignment must be decoded and delivered, up to the next core reset
         if (const char *count = plusarg("frames_after_aligned=")) {
             if (harness.ready_ps < 0)
                 fail("the receiver never aligned");
+            std::vector<std::pair<double, double>> spans = harness.aligned_spans;
+            if (harness.ready_ps >= 0)
+                spans.push_back({harness.ready_ps, end_ps - 10.0e6});
             int after = 0;
-            bool first = true;
-            for (size_t i = 0; i < frames.size(); i++) {
-                if (!frames[i].good || harness.ready_ps < 0 || expected_first_ps(i) < harness.ready_ps ||
-                    frames[i].end_ps + 10.0e6 > end_ps)
-                    continue;
-                if (first) {
-                    first = false;
-                    continue;
+            // the first frame after each alignment is exempt, because the first search block can start inside it
+            for (const auto &span : spans) {
+                int in_span = 0;
+                bool first = true;
+                for (size_t i = 0; i < frames.size(); i++) {
+                    if (!frames[i].good || expected_first_ps(i) < span.first || frames[i].end_ps > span.second ||
+                        excused_at(frames[i].end_ps))
+                        continue;
+                    if (first) {
+                        first = false;
+                        continue;
+                    }
+                    if (!frames[i].required)
+                        fail("frame " + std::to_string(frames[i].index) + " after alignment at " +
+                             std::to_string(span.first * 1e-6) + " us not decoded good by the model");
+                    frames[i].required = true;
+                    in_span++;
                 }
-                if (!frames[i].required)
-                    fail("frame " + std::to_string(frames[i].index) + " after alignment not decoded good by the model");
-                frames[i].required = true;
-                after++;
+                printf("receiver aligned at %.3f us, %d good frames after it\n", span.first * 1e-6, in_span);
+                after += in_span;
             }
-            printf("receiver aligned at %.3f us, %d good frames after it\n", harness.ready_ps * 1e-6, after);
             if (after < atoi(count))
                 fail(std::to_string(after) + " good frames after alignment, at least " + count + " needed");
         }

@@ -15,3 +15,6 @@
 `define TB_PLL_RST    dut.core_pll_rst
 `define TB_REG_CLK    dut.reg_clk
 `define TB_RESET_STATE dut.resets.state
+`define TB_ADC_A      dut.adc_a
+`define TB_ADC_B      dut.adc_b
+`define TB_REGISTERS  dut.registers

@@ -15,7 +15,7 @@ module tb_top;
   import "DPI-C" function void tb_fail(input string reason);
   import "DPI-C" function void tb_note(input string text);
   import "DPI-C" function void tb_configure_model(input int factor, input int threshold);
-  import "DPI-C" function void tb_core_reset(input int asserted);
+  import "DPI-C" function void tb_core_reset(input int asserted, input real time_ps);
   import "DPI-C" function void tb_fifo_words(input bit [79:0] a_word, input bit [79:0] b_word);
   import "DPI-C" function void tb_symbol(input bit [159:0] symbol, input int c31, input int det_valid,
                                          input int det_q, input int det_p, input int det_peak, input int aligned,
@@ -111,7 +111,7 @@ module tb_top;
   // core taps for the model
   logic fifo_read;
 
-  always @(`TB_CORE_CLK) tb_core_reset(int'(`TB_CORE.rst));
+  always @(`TB_CORE_CLK) tb_core_reset(int'(`TB_CORE.rst), $realtime);
 
   always @(posedge `TB_CORE_CLK) begin
     if (!`TB_CORE.rst) begin
@@ -128,6 +128,47 @@ module tb_top;
     end
     fifo_read <= !`TB_CORE.rst && `TB_CORE.a_rd;
   end
+
+  // lane taps after a start
+  // From every sclk reset of an ADC until each of its lane taps has reached the register value, no sample may
+  // enter its FIFO, so that alignment never sees a lane on its way through the eye.
+  logic [1:0][15:0] lane_at_setting;
+  bit [1:0] taps_walking = '0;
+  realtime sclk_release[2] = '{0.0, 0.0};
+  int early_words[2] = '{0, 0};
+
+  for (genvar lane = 0; lane < 16; lane++) begin : lane_taps
+    assign lane_at_setting[0][lane] = `TB_ADC_A.lanes[lane].delay.tap ==
+                                      int'(`TB_REGISTERS.adc_a_value[CFG_LANE_DELAY + 7 * lane +: 7]);
+    assign lane_at_setting[1][lane] = `TB_ADC_B.lanes[lane].delay.tap ==
+                                      int'(`TB_REGISTERS.adc_b_value[CFG_LANE_DELAY + 7 * lane +: 7]);
+  end
+
+  task automatic watch_taps(input int adc, input logic rst, input logic write, input logic sweep);
+    if (rst) begin
+      taps_walking[adc] = 1'b1;
+      sclk_release[adc] = $realtime;
+    end else if (taps_walking[adc] && !sweep) begin
+      if (write) begin
+        if (early_words[adc] == 0)
+          tb_fail($sformatf("ADC %0d: FIFO written %.3f us after its sclk release with lane taps %04x still moving",
+                            adc, ($realtime - sclk_release[adc]) / 1.0e6, ~lane_at_setting[adc]));
+        early_words[adc]++;
+      end
+      if (&lane_at_setting[adc]) begin
+        taps_walking[adc] = 1'b0;
+        if ($realtime - sclk_release[adc] > 100ns)
+          tb_note($sformatf("ADC %0d: lane taps at their settings %.3f us after the sclk release at %.3f us, %0d FIFO words before",
+                            adc, ($realtime - sclk_release[adc]) / 1.0e6, sclk_release[adc] / 1.0e6, early_words[adc]));
+        early_words[adc] = 0;
+      end
+    end
+  endtask
+
+  always @(posedge dut.sclk_a)
+    watch_taps(0, `TB_RST_SCLK_A, `TB_ADC_A.trimmed_valid, `TB_REGISTERS.adc_a_value[CFG_SCAN_SWEEP]);
+  always @(posedge dut.sclk_b)
+    watch_taps(1, `TB_RST_SCLK_B, `TB_ADC_B.trimmed_valid, `TB_REGISTERS.adc_b_value[CFG_SCAN_SWEEP]);
 
   // symbol bus and trigger as the capture buffer sees them
   int capture_post = int'(CAPTURE_POST_RESET);
@@ -325,15 +366,19 @@ module tb_top;
 
   // R1 and R7: both ADC clocks stop mid-frame, two settings changed by an even number of writes, a command fails
   realtime clock_return = 0;
-  task automatic clock_stop();
-    logic [31:0] config0 = {24'h030000, 8'd22};
+  // late_eye keeps the reset settings, because its stop can come in a frame, where the model would still track
+  // with the old threshold
+  task automatic clock_stop(input bit change_settings);
+    logic [31:0] config0 = change_settings ? {24'h030000, 8'd22} : {EL_THRESHOLD_RESET, ACQ_FACTOR_RESET};
     logic [31:0] command_status;
     logic [31:0] lock_value;
     logic [31:0] search_value;
     logic [7:0] status;
-    spi.write(ADDR_CORE_CONFIG_0, {24'h020000, 8'd20});
-    spi.write(ADDR_CORE_CONFIG_0, config0);
-    tb_configure_model(22, 32'h030000);
+    if (change_settings) begin
+      spi.write(ADDR_CORE_CONFIG_0, {24'h020000, 8'd20});
+      spi.write(ADDR_CORE_CONFIG_0, config0);
+      tb_configure_model(22, 32'h030000);
+    end
     adc_a.running = 1'b0;
     adc_b.running = 1'b0;
     tb_note($sformatf("ADC clocks stopped at %.1f us", $realtime / 1.0e6));
@@ -913,6 +958,7 @@ module tb_top;
 
     wait_for_registers();
     configure_ethernet();
+    if (fixed_taps) write_fixed_taps();
 
     if (event_us > 0.0) begin
       tb_excuse(event_us * 1.0e6 - 10.0e6, (event_us + hold_us + recovery_us) * 1.0e6, scenario);
@@ -925,7 +971,8 @@ module tb_top;
         "reset_reg": reset_with_access("reg");
         "reset_sclk_a": reset_with_access("sclk_a");
         "reset_sclk_b": reset_with_access("sclk_b");
-        "clock_stop": clock_stop();
+        "clock_stop": clock_stop(1'b1);
+        "late_eye": clock_stop(1'b0);
         "stale_lock": stale_lock();
         "restart_register": restart_with_clear();
         "lock_loss": lock_loss();
@@ -976,7 +1023,7 @@ module tb_top;
     if (need_tap_move) check(tb_tap_moves() > 0, "no tap move seen, so R9 was not exercised");
     if (need_split) check(tb_split_frames() > 0, "no frame was delivered in two parts");
     if (scenario == "stale_lock") check(stale_lock_checked, "core reset was never released after the clock returned");
-    if (scenario == "clock_stop" || scenario == "stale_lock") check_reacquire();
+    if (scenario == "clock_stop" || scenario == "stale_lock" || scenario == "late_eye") check_reacquire();
 
     // time to link, from the end of the disturbance to the first frame received after it
     if (event_end > 0) begin

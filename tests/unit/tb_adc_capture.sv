@@ -52,6 +52,7 @@ module tb_adc_capture;
   logic sclk_rst = 1'b1;
   logic [CFG_SCLK_BITS-1:0] cfg = '0;
   logic core_ready = 1'b0;
+  logic taps_ready;
   logic signed [7:0] offset;
   logic offset_valid;
   logic overflow;
@@ -62,7 +63,7 @@ module tb_adc_capture;
   logic error_flag;
 
   adc_capture dut (
-    .clk_pin, .primary_pin, .auxiliary_pin, .eclk_stop, .div_rst, .ddr_rst, .sclk, .sclk_rst, .cfg, .core_ready,
+    .clk_pin, .primary_pin, .auxiliary_pin, .eclk_stop, .div_rst, .ddr_rst, .sclk, .sclk_rst, .cfg, .core_ready, .taps_ready,
     .offset, .offset_valid, .overflow, .core_clk, .core_rst, .rd, .word, .level, .error(error_flag)
   );
 

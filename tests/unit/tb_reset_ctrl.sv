@@ -59,9 +59,26 @@ module tb_reset_ctrl;
   reset_stage #(.STAGES(2)) sclk_b_tree (.clk(sclk_b), .rst_in(sclk_b_rst), .rst_out(sclk_b_leaf_rst));
   reset_stage #(.STAGES(3)) core_tree   (.clk(core_clk), .rst_in(core_rst), .rst_out(core_leaf_rst));
 
+  // lane taps walking from 0 after each sclk release, 60 cycles on A and 90 on B
+  logic sclk_a_taps_ready;
+  logic sclk_b_taps_ready;
+  int sclk_a_steps = 0;
+  int sclk_b_steps = 0;
+
+  always @(posedge sclk_a or posedge sclk_a_leaf_rst)
+    if (sclk_a_leaf_rst) sclk_a_steps <= 0;
+    else if (sclk_a_steps < 60) sclk_a_steps <= sclk_a_steps + 1;
+
+  always @(posedge sclk_b or posedge sclk_b_leaf_rst)
+    if (sclk_b_leaf_rst) sclk_b_steps <= 0;
+    else if (sclk_b_steps < 90) sclk_b_steps <= sclk_b_steps + 1;
+
+  assign sclk_a_taps_ready = sclk_a_steps == 60;
+  assign sclk_b_taps_ready = sclk_b_steps == 90;
+
   reset_ctrl dut (
-    .clk, .osc_lock, .reg_rst, .eth_clk, .eth_rst, .sclk_a, .sclk_a_rst, .sclk_a_leaf_rst, .sclk_b, .sclk_b_rst,
-    .sclk_b_leaf_rst, .core_clk, .core_rst, .core_leaf_rst, .core_ready, .window_done, .clock_correct, .core_lock, .core_pll_rst, .eclk_stop, .div_rst,
+    .clk, .osc_lock, .reg_rst, .eth_clk, .eth_rst, .sclk_a, .sclk_a_rst, .sclk_a_leaf_rst, .sclk_a_taps_ready, .sclk_b,
+    .sclk_b_rst, .sclk_b_leaf_rst, .sclk_b_taps_ready, .core_clk, .core_rst, .core_leaf_rst, .core_ready, .window_done, .clock_correct, .core_lock, .core_pll_rst, .eclk_stop, .div_rst,
     .ddr_rst, .path_error, .restart(restart_seen), .ready, .state
   );
 
@@ -236,6 +253,7 @@ module tb_reset_ctrl;
   always @(negedge core_rst) if (!reg_rst) begin
     check_release("core");
     if (sclk_a_rst || sclk_b_rst) error("core released before both sclk domains");
+    if (!sclk_a_taps_ready || !sclk_b_taps_ready) error("core released while lane taps were still moving");
   end
 
   // the state steps through the sequence in order, or returns to HOLD

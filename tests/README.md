@@ -61,6 +61,7 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | lock_loss | -9 ppm, B offset +3 | core PLL LOCK low for 1 µs in RUN, then in PLL_WAIT, EDGE_START, RELEASE_SCLK and RELEASE_CORE of the restarts that follow | forced in the testbench |
 | clock_random | seeded, see below; link +14 ppm, B offset -5, one 1,500-byte frame | lane delays written at random taps inside the eye | none |
 | lane_deskew | -11 ppm, B offset +4, ch03 | every lane skewed, random change times, ADC test pattern until the lane scan is done | CONTROL register |
+| late_eye | +8 ppm, B offset -3, ch05 | every lane skewed so that its eye leaves out tap 0, taps 101 to 110, both ADC clocks stopped for 50 µs | CONTROL register, clock stop |
 
 restart_register writes CLEAR together with RESTART. CLEAR must not be busy 5 µs later, and if it failed because the core went into reset while it was pending, LAST_ERROR must hold CONTROL with bit 17 and ACCESS_ERROR must be set.
 
@@ -68,7 +69,11 @@ lock_loss forces the LOCK output of the core PLL model low, because nothing at t
 
 clock_random draws every clock from `tb.clock_seed`, or from `+seed=N` given to top/run.sh, and prints the values with the seed. The ADC clocks (both at one frequency) get an offset within 20 ppm, ADC A a start phase within one forwarded clock period and ADC B a phase within 2 ns either way of its half-sample place, and the oscillator, from which eth and reg are derived, an offset within 50 ppm (assumed tolerance) and a phase within one period. The core clock follows ADC A through its PLL. At 420 µs every lane delay of both ADCs is written with a random tap from 0 to 35, inside the 1 ns half eye, and no frame is excused for it. `make -C tests random` runs further seeds and keeps each log as random/seed<N>.log. In `make -C tests planted`, clock_random with `+plant` must report the corrupted frame, ended early by `+stop_us`.
 
-lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. The receiver must align, and every good frame whose first pulse comes after the receiver aligned, except the first of them, must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`). The first is exempt because the first search block can start inside the frame before it (README, known issues). The time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7, the most significant bit of the even samples, by one eye width into the changes, and the run, ended at 1,150 us by `+stop_us`, must report a frame after alignment that the model did not decode good, or no alignment at all.
+lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. The receiver must align, and every good frame whose first pulse comes after the receiver aligned, except the first of them, must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`). With `tb.frames_after_aligned` this holds for every start of the run, from the receiver's alignment to the next core reset, leaving out frames excused by a disturbance. The first is exempt because the first search block can start inside the frame before it (README, known issues). The time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7, the most significant bit of the even samples, by one eye width into the changes, and the run, ended at 1,150 us by `+stop_us`, must report a frame after alignment that the model did not decode good, or no alignment at all.
+
+late_eye skews every lane by -525 to -750 ps (`tb.lane_skew_a`, `tb.lane_skew_b`), with changes moved by up to 600 ps, so that the eye of its own bit time is centred at 21 to 30 taps and leaves out tap 0, and the eye of the previous bit time is centred at 101 to 110 taps. Both ADCs send the test pattern from the start. A scan window at tap 0 with SWEEP must show every lane of both ADCs failing, the taps of the case (`tb.lane_taps_a`, `tb.lane_taps_b`) are written with PREVIOUS set on every lane, and a window at those taps must show every lane clean. The ADCs then return to samples and RESTART is written. At 900 µs both ADC clocks stop for 50 µs as in clock_stop, with the reset settings kept, because the stop can fall inside a frame. After both starts every good frame from the second one whose first pulse comes after alignment must be delivered, at least 30 in all.
+
+In every scenario the testbench watches both ADCs from each sclk reset until every DELAYF tap equals its lane delay in the register map, and fails on the first word written into a sample FIFO meanwhile. The log gives the time from the sclk release to the last tap arriving. The watch is off while SWEEP is set.
 
 No pin resets a single domain, so the domain resets are forced on the reset nets of uwb_rx_top. The frames excused by a disturbance are those whose last pulse lies from 10 µs before it to the end of its recovery time (`tb.recovery_us`).
 
@@ -76,7 +81,7 @@ Every scenario with a disturbance measures the time to link, from the end of the
 
 A reg reset restarts the whole sample path and returns every register to its reset value, as Clocks and resets (Reset of one domain alone) states. reset_reg therefore reads SCRATCH, ETH_CONTROL, ETH_DST_IP and CORE_CONFIG_0 back after the reset, checks that the core went through reset and that eth, which is not reset here, has loaded the reset values, and then writes the Ethernet settings again. stale_lock checks that core reset is released only after a LOCK rise that follows the clock's return, while the PLL model runs on frequency.
 
-clock_stop and stale_lock read REACQUIRE_LOCK and REACQUIRE_SEARCH at the end of the run. Both must be done, and each count of 20 ns cycles must lie from 10.2 µs below to 0.2 µs above the testbench's own time from the clock's return to the LOCK rise of the PLL model, or to the first core cycle in which the receiver has left ALIGN, because the registers count from the monitor window that sees the clock again. REACQUIRE_LOCK must also lie from 10 µs to 20.2 µs above the model's lock time, the one or two windows that reset_ctrl waits before it releases the PLL reset. clock_stop reads both registers again as the core leaves reset, when REACQUIRE_LOCK must be done and REACQUIRE_SEARCH still counting. `+wrong_reacquire` adds 25 µs to both readings, and the planted run of stale_lock must then fail on all three comparisons. No test reaches the saturation of the counts (335.5 ms), and the values left by the power-up start are not checked.
+clock_stop, stale_lock and late_eye read REACQUIRE_LOCK and REACQUIRE_SEARCH at the end of the run. Both must be done, and each count of 20 ns cycles must lie from 10.2 µs below to 0.2 µs above the testbench's own time from the clock's return to the LOCK rise of the PLL model, or to the first core cycle in which the receiver has left ALIGN, because the registers count from the monitor window that sees the clock again. REACQUIRE_LOCK must also lie from 10 µs to 20.2 µs above the model's lock time, the one or two windows that reset_ctrl waits before it releases the PLL reset. clock_stop reads both registers again as the core leaves reset, when REACQUIRE_LOCK must be done and REACQUIRE_SEARCH still counting. `+wrong_reacquire` adds 25 µs to both readings, and the planted run of stale_lock must then fail on all three comparisons. No test reaches the saturation of the counts (335.5 ms), and the values left by the power-up start are not checked.
 
 ### Capture readout
 
@@ -219,7 +224,7 @@ reset_ctrl is driven at its ports with windows of 16 reg cycles, a PLL model tha
 | path_error | ignored | ignored, except in RUN: HOLD, no PLL reset | ignored |
 | RESTART | stays in HOLD, no PLL reset | HOLD, no PLL reset | HOLD, no PLL reset |
 
-Window events are not applied in EDGE_START, because the state begins on a window and lasts 8 of the 500 reg cycles of a window in the device. The specification does not say whether a LOCK lost in HOLD makes a PLL reset pending, so both are accepted. A path_error outside RUN is a 4-cycle pulse with the release that the state waits for held back, so that it ends before RUN. Throughout every case a sample path reset may be released only after LOCK has been high for a whole window and after a last window with sclk_a, sclk_b and core correct (a release issued within 100 ns before the event is let through), the edge clock start-up must have run in order with steps of at least two cycles, the core is released after both sclk domains, the core PLL RST is asserted only in HOLD, the state moves only to the next state or to HOLD, and the sclk_a, sclk_b and core reset requests are all set in every cycle that follows a cycle with the synchronised LOCK low. `+plant` hides RESTART while the sequence is in RELEASE_CORE, and reset_ctrl.release_core must then fail.
+Window events are not applied in EDGE_START, because the state begins on a window and lasts 8 of the 500 reg cycles of a window in the device. The specification does not say whether a LOCK lost in HOLD makes a PLL reset pending, so both are accepted. A path_error outside RUN is a 4-cycle pulse with the release that the state waits for held back, so that it ends before RUN. Throughout every case a sample path reset may be released only after LOCK has been high for a whole window and after a last window with sclk_a, sclk_b and core correct (a release issued within 100 ns before the event is let through), the edge clock start-up must have run in order with steps of at least two cycles, the core is released after both sclk domains and after the lane-tap flags of both (which rise 60 and 90 sclk cycles after each sclk release), the core PLL RST is asserted only in HOLD, the state moves only to the next state or to HOLD, and the sclk_a, sclk_b and core reset requests are all set in every cycle that follows a cycle with the synchronised LOCK low. `+plant` hides RESTART while the sequence is in RELEASE_CORE, and reset_ctrl.release_core must then fail.
 
 ### ADC capture cases
 
