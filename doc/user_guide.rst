@@ -45,7 +45,7 @@ reset_ctrl holds sclk_a, sclk_b and core in reset until both ADC clocks have mea
      - run
      - nothing, until a clock fault, a path error or RESTART
 
-From the moment both ADC clocks run, the sample path starts within the PLL lock time plus 53 µs (Clocks and resets, Clock loss and return). The core then waits for a preamble. The first preamble after every start is used for interleave alignment only, and the frames that end in the following 0.21 ms are not received, because the search starts 20,544 symbols after the alignment block. CORE_STATUS_0 shows aligned once the search has begun. The same sequence runs after a clock loss, a path error and a RESTART command, and the receiver keeps the settings last written.
+From the moment both ADC clocks run, the sample path starts within the PLL lock time plus 53 µs (Clocks and resets, Clock loss and return). The core then waits for a preamble. The first preamble after every start is used for interleave alignment only, and the frames that end in the following 0.21 ms are not received, because the search starts only after a check block that ends without a detection, from 20,544 symbols after the alignment block (Receiver specification, Interleave alignment). CORE_STATUS_0 shows aligned once the search has begun. The same sequence runs after a clock loss, a path error and a RESTART command, and the receiver keeps the settings last written.
 
 Firmware sequence
 ~~~~~~~~~~~~~~~~~

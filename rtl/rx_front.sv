@@ -36,6 +36,7 @@ module rx_front (
   localparam logic [14:0] APPLY_LOAD = 15'(uwb_pkg::ALIGN_APPLY - APPLY_LEAD);
   localparam logic [14:0] SEARCH_FIRST = 15'(uwb_pkg::ALIGN_SEARCH);
   localparam logic [14:0] HIT_START = 15'(CORRELATOR_LATENCY + 1);
+  localparam logic [7:0]  QUIET_AT = 8'(uwb_pkg::ACQ_BLOCK - 1 + CORRELATOR_LATENCY);
 
   // reset leaves
   // uwb_rx_top puts two stages ahead of rst, and every unit here takes one
@@ -82,17 +83,47 @@ module rx_front (
   logic        corr_det;
   logic        corr_running;
   logic        align_done;
+  logic        check_running;
+  logic        check_restart;
+  logic [7:0]  check_count;
+  logic        quiet;
   logic        first_align_block;
-  logic        first_search_block;
+  logic        first_check_block;
   logic        late_search_block;
   logic        second_align_block;
+  logic        next_check_block;
   logic        start_held;
 
   assign first_align_block  = line_valid && !align_started && warmup_done;
-  assign first_search_block = line_valid && align_hit && !searching && at_search_first;
+  assign first_check_block  = line_valid && align_hit && !check_running && !searching && at_search_first;
   assign late_search_block  = line_valid && searching && start_held && !corr_running;
   assign second_align_block = line_valid && align_restart;
+  assign next_check_block   = line_valid && check_restart;
   assign load_b_delay       = line_valid && align_hit && align_done && at_apply_load;
+
+  // quiet check
+  // Search waits for a block that ends without a detection, so that it never
+  // starts inside a preamble that is already too far on to train, which would
+  // keep the receiver waiting for a delimiter through the next frame. A check
+  // block that detects is followed at once by the next, as in alignment.
+  assign quiet = line_valid && check_running && check_count == QUIET_AT && !corr_det;
+
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
+      check_running <= 1'b0;
+      check_restart <= 1'b0;
+      check_count   <= '0;
+    end else begin
+      check_restart <= corr_det && check_running;
+      if (first_check_block) begin
+        check_running <= 1'b1;
+        check_count   <= 8'd1;
+      end else if (next_check_block)
+        check_count <= 8'(CORRELATOR_LATENCY + 1);
+      else if (line_valid && check_running)
+        check_count <= check_count + 8'd1;
+      if (quiet) check_running <= 1'b0;
+    end
 
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) begin
@@ -121,12 +152,12 @@ module rx_front (
         since_hit       <= HIT_START;
         at_search_first <= HIT_START == SEARCH_FIRST;
         at_apply_load   <= HIT_START == APPLY_LOAD;
-      end else if (line_valid && align_hit && !searching) begin
+      end else if (line_valid && align_hit && !searching && !check_running) begin
         since_hit       <= since_hit + 15'd1;
         at_search_first <= since_hit == SEARCH_FIRST - 15'd1;
         at_apply_load   <= since_hit == APPLY_LOAD - 15'd1;
       end
-      if (first_search_block) searching <= 1'b1;
+      if (quiet) searching <= 1'b1;
     end
 
 `ifndef SYNTHESIS
@@ -145,8 +176,8 @@ module rx_front (
   // the block after the first alignment detection is entered at a fixed position, which holds only
   // while the line carries a symbol in every cycle
   always @(posedge clk)
-    if (checking && align_restart)
-      assert (line_valid) else $error("rx_front: no symbol in the cycle that restarts the alignment block");
+    if (checking && (align_restart || check_restart))
+      assert (line_valid) else $error("rx_front: no symbol in the cycle that restarts an alignment or check block");
 `endif
 
   // acquisition correlator and interleave alignment
@@ -164,9 +195,10 @@ module rx_front (
   // correlator is stopped, and the block is entered at the position it has already reached.
   // The block after the first alignment detection is entered the same way, one cycle after that
   // detection, so that it starts with the symbol after the detecting block.
-  assign block_start    = first_align_block || first_search_block || late_search_block || second_align_block;
-  assign block_position = late_search_block  ? 7'(BUS_DELAY) :
-                          second_align_block ? 7'(CORRELATOR_LATENCY) : '0;
+  assign block_start    = first_align_block || first_check_block || late_search_block || second_align_block ||
+                          next_check_block;
+  assign block_position = late_search_block                      ? 7'(BUS_DELAY) :
+                          second_align_block || next_check_block ? 7'(CORRELATOR_LATENCY) : '0;
 
   acq_correlator u_correlator (
     .clk, .rst(correlator_rst), .rst_even(even_bank_rst), .rst_odd(odd_bank_rst),
@@ -215,7 +247,7 @@ module rx_front (
   side_t [BUS_DELAY-1:0] side;
   side_t                 side_in;
 
-  assign side_in  = {line_valid, line_c31, line_b_delay, searching || first_search_block};
+  assign side_in  = {line_valid, line_c31, line_b_delay, searching};
   assign bus_read = bus_write - 4'(BUS_DELAY - 1);
 
   always_ff @(posedge clk)

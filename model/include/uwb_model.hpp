@@ -30,6 +30,8 @@ constexpr int kDetDelay = 8;
 constexpr int kAlignFirst = 64;
 constexpr int kAlignApply = 20481;
 constexpr int kAlignSearch = 20544;
+// a check block that does not detect lets search start, and aligned rises this many symbols after its end
+constexpr int kQuietDelay = 21;
 constexpr int kEstSymbols = 248;
 constexpr int kTrainOffset = 279;
 constexpr int kTrainSymbols = 124;
@@ -250,6 +252,8 @@ private:
     int next_b_delay_ = 32;
     int64_t b_delay_from_ = -1;
     int64_t search_from_ = -1;
+    bool checking_ = false;
+    int64_t aligned_from_ = -1;
     int64_t det_at_ = -1;
     bool aligned_ = false;
     bool alignment_done_ = false;

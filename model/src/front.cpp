@@ -137,9 +137,13 @@ FrontOutput<Math> Front<Math>::step(const Value *a_word, const Value *b_word, bo
     if (!config_.aligned_start && n == kAlignFirst)
         correlator_.start(n);
     if (search_from_ >= 0 && n == search_from_) {
-        aligned_ = true;
         search_from_ = -1;
+        checking_ = true;
         correlator_.start(n);
+    }
+    if (aligned_from_ >= 0 && n == aligned_from_) {
+        aligned_ = true;
+        aligned_from_ = -1;
     }
     if (search_start && aligned_)
         correlator_.start(n);
@@ -151,6 +155,12 @@ FrontOutput<Math> Front<Math>::step(const Value *a_word, const Value *b_word, bo
         if (result.detected && aligned_) {
             pending_ = result;
             det_at_ = n + kDetDelay;
+        } else if (checking_ && result.detected) {
+            correlator_.start(n + 1);
+        } else if (checking_) {
+            // quiet block, the correlator runs on into the first search block
+            checking_ = false;
+            aligned_from_ = n + kQuietDelay;
         } else if (result.detected && ++align_hits_ < config_.align_detection) {
             correlator_.start(n + 1);
         } else if (result.detected) {

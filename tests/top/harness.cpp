@@ -472,18 +472,12 @@ extern "C" int tb_finish(double end_ps, int need_trace)
             if (harness.ready_ps >= 0)
                 spans.push_back({harness.ready_ps, end_ps - 10.0e6});
             int after = 0;
-            // the first frame after each alignment is exempt, because the first search block can start inside it
             for (const auto &span : spans) {
                 int in_span = 0;
-                bool first = true;
                 for (size_t i = 0; i < frames.size(); i++) {
                     if (!frames[i].good || expected_first_ps(i) < span.first || frames[i].end_ps > span.second ||
                         excused_at(frames[i].end_ps))
                         continue;
-                    if (first) {
-                        first = false;
-                        continue;
-                    }
                     if (!frames[i].required)
                         fail("frame " + std::to_string(frames[i].index) + " after alignment at " +
                              std::to_string(span.first * 1e-6) + " us not decoded good by the model");

@@ -17,6 +17,7 @@ int mismatches = 0;
 bool model_aligned_seen = false;
 long model_alignment_block = -1;
 long rtl_first_aligned = -1;
+long rtl_delay_change = -1;
 int rtl_b_delay = -1;
 int model_b_delay = -1;
 long model_detections = 0;
@@ -135,6 +136,8 @@ extern "C" void tb_front_symbol(const svBitVecVal *symbol, int c31, int det_vali
     if (front->alignment_done() && model_alignment_block < 0)
         model_alignment_block = long(front->last_block().block_end);
     model_detections = long(front->detections());
+    if (b_delay != 32 && rtl_delay_change < 0)
+        rtl_delay_change = symbols;
     if (aligned && rtl_first_aligned < 0) {
         rtl_first_aligned = symbols;
         rtl_b_delay = b_delay;
@@ -148,7 +151,8 @@ extern "C" void tb_front_symbol(const svBitVecVal *symbol, int c31, int det_vali
 extern "C" long long tb_front_alignment_block() { return model_alignment_block; }
 extern "C" long long tb_front_rtl_alignment_block()
 {
-    return rtl_first_aligned < 0 ? -1 : rtl_first_aligned - uwb::kAlignSearch;
+    // search starts after a quiet check block, so the block is found from the symbol that takes the new delay
+    return rtl_first_aligned < 0 || rtl_delay_change < 0 ? -1 : rtl_delay_change - uwb::kAlignApply;
 }
 extern "C" int tb_front_rtl_b_delay() { return rtl_b_delay; }
 extern "C" int tb_front_model_b_delay() { return model_b_delay; }

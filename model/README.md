@@ -135,7 +135,7 @@ Case file lines:
 | lead | silent chips before the first frame, and the fractional start in samples |
 | frame | payload bytes, silent chips after the frame, optional fault (header or fcs) |
 
-The first frame of a case is used up by interleave alignment, and the first search block starts about 20,600 symbols later, so the second frame must follow a gap of about 21,000 chips.
+The first frame of a case is used up by interleave alignment, and the first search block starts at least 20,668 symbols later, after a check block without a detection, so the second frame must follow a gap of about 21,000 chips.
 
 Output files:
 
@@ -255,7 +255,7 @@ The specification leaves these points open, and the model settles them as follow
 |---|---|
 | All-zero correlator table | no detection unless max(p*) > 0 |
 | Aligner delay lines after a start | zero |
-| aligned | asserted from the first search block |
+| aligned | asserted from symbol n_q + 21, 21 symbols into the first search block |
 | State of the detection symbol | SEARCH, with ESTIMATE from the next symbol |
 | State after a frame end | SEARCH from the next symbol |
 | Delimiter timeout | the decision of symbol n_t + 1,363 is still searched, and dec_abort comes with the next symbol |

@@ -69,9 +69,9 @@ lock_loss forces the LOCK output of the core PLL model low, because nothing at t
 
 clock_random draws every clock from `tb.clock_seed`, or from `+seed=N` given to top/run.sh, and prints the values with the seed. The ADC clocks (both at one frequency) get an offset within 20 ppm, ADC A a start phase within one forwarded clock period and ADC B a phase within 2 ns either way of its half-sample place, and the oscillator, from which eth and reg are derived, an offset within 50 ppm (assumed tolerance) and a phase within one period. The core clock follows ADC A through its PLL. At 420 µs every lane delay of both ADCs is written with a random tap from 0 to 35, inside the 1 ns half eye, and no frame is excused for it. `make -C tests random` runs further seeds and keeps each log as random/seed<N>.log. In `make -C tests planted`, clock_random with `+plant` must report the corrupted frame, ended early by `+stop_us`.
 
-lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. The receiver must align, and every good frame whose first pulse comes after the receiver aligned, except the first of them, must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`). With `tb.frames_after_aligned` this holds for every start of the run, from the receiver's alignment to the next core reset, leaving out frames excused by a disturbance. The first is exempt because the first search block can start inside the frame before it (README, known issues). The time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7, the most significant bit of the even samples, by one eye width into the changes, and the run, ended at 1,150 us by `+stop_us`, must report a frame after alignment that the model did not decode good, or no alignment at all.
+lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. The receiver must align, and every good frame whose first pulse comes after the receiver aligned must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`). With `tb.frames_after_aligned` this holds for every start of the run, from the receiver's alignment to the next core reset, leaving out frames excused by a disturbance. The time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7, the most significant bit of the even samples, by one eye width into the changes, and the run, ended at 1,150 us by `+stop_us`, must report a frame after alignment that the model did not decode good, or no alignment at all.
 
-late_eye skews every lane by -525 to -750 ps (`tb.lane_skew_a`, `tb.lane_skew_b`), with changes moved by up to 600 ps, so that the eye of its own bit time is centred at 21 to 30 taps and leaves out tap 0, and the eye of the previous bit time is centred at 101 to 110 taps. Both ADCs send the test pattern from the start. A scan window at tap 0 with SWEEP must show every lane of both ADCs failing, the taps of the case (`tb.lane_taps_a`, `tb.lane_taps_b`) are written with PREVIOUS set on every lane, and a window at those taps must show every lane clean. The ADCs then return to samples and RESTART is written. At 900 µs both ADC clocks stop for 50 µs as in clock_stop, with the reset settings kept, because the stop can fall inside a frame. After both starts every good frame from the second one whose first pulse comes after alignment must be delivered, at least 30 in all.
+late_eye skews every lane by -525 to -750 ps (`tb.lane_skew_a`, `tb.lane_skew_b`), with changes moved by up to 600 ps, so that the eye of its own bit time is centred at 21 to 30 taps and leaves out tap 0, and the eye of the previous bit time is centred at 101 to 110 taps. Both ADCs send the test pattern from the start. A scan window at tap 0 with SWEEP must show every lane of both ADCs failing, the taps of the case (`tb.lane_taps_a`, `tb.lane_taps_b`) are written with PREVIOUS set on every lane, and a window at those taps must show every lane clean. The ADCs then return to samples and RESTART is written. At 900 µs both ADC clocks stop for 50 µs as in clock_stop, with the reset settings kept, because the stop can fall inside a frame. After both starts every good frame from the first one whose first pulse comes after alignment must be delivered, at least 30 in all.
 
 In every scenario the testbench watches both ADCs from each sclk reset until every DELAYF tap equals its lane delay in the register map, and fails on the first word written into a sample FIFO meanwhile. The log gives the time from the sclk release to the last tap arriving. The watch is off while SWEEP is set.
 
@@ -185,7 +185,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | ecp5_iddr | ECLKSYNCB, CLKDIVF, IDDRX2F | Q0 is the earliest of four serial bits, and after the start-up order the word boundary is the same on every start |
 | ecp5_pll | EHXPLLL | Lock time after RST and after the reference returns, 15 percent fast until then, LOCK stale while the reference is stopped, RST, the oscillator PLL's outputs and the 2 ns CLKOS phase |
 | tap_store | tap_store | One tap move held over three swaps, chan_est loads in mid-run, reset |
-| rx_front.offset | rx_front | FIFO words from the model's ADC pair on ch14 at -20 ppm with B 9 samples early; symbols, c31, detections and B delay compared with the model symbol by symbol, and the B delay against the true offset |
+| rx_front.offset | rx_front | FIFO words from the model's ADC pair on ch14 at -20 ppm with B 9 samples early; symbols, c31, detections, aligned and B delay compared with the model symbol by symbol, the B delay against the true offset, and the alignment block, found from the first symbol with the new B delay, inside the alignment preamble |
 | rx_front.zero_payload | rx_front | The same, started inside an all-zero payload; the alignment block must end inside the next preamble |
 | rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three swaps and 12 symbols after the model's decision, every receiver state change compared with the model's, and the finger energies and tap offsets of every frame end against the model's |
 | rx_back.bias, rx_back.bias_low | rx_back | As rx_back.drift at 0 ppm on ch30, with the moves back to an earlier tap counted |
