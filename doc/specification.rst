@@ -95,7 +95,7 @@ Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f
 
 The new delay takes effect from symbol n_b + 20,481, where n_b is the last symbol of the alignment block. This gives the alignment engine 20,480 cycles, and lets the delay lines refill. From symbol n_b + 20,544 the correlator runs check blocks, whose detections are not reported. A check block that detects is followed at once by the next, which starts with the symbol after it. The first check block that ends without a detection, at symbol n_q, is followed by the first search block from n_q + 1, and the aligned flag rises with symbol n_q + 21. The b_delay output gives the D_B in use for the symbol on the bus.
 
-The check keeps the search from starting inside a preamble that is already on the air. Symbol n_b + 20,544 falls anywhere in the traffic, and a detection late in a preamble leaves too little of it for the estimate and training. The receiver then enters HEADER after the delimiter has passed and waits out the delimiter time-out of 40 code periods, which covers the preamble of the next frame when that frame starts within about 12 µs. A preamble that the check skips began before the aligned flag rose, so no frame whose first pulse comes after the flag is lost to it. This holds as long as two preambles are separated by at least 154 symbols without preamble, so that one check block and the 30 symbols of correlator history before it lie between them. The delimiter, the header, one payload byte, the frame check and the 2 µs gap give at least 295. Started at the first symbol of a preamble, the check takes at most nine detecting blocks, the quiet block and 21 symbols, 1,261 symbols (12.61 µs).
+The check keeps the search from starting inside a preamble that is already on the air. Symbol n_b + 20,544 falls anywhere in the traffic, and a detection late in a preamble leaves too little of it for the estimate and training. The receiver then enters HEADER after the delimiter has passed and waits out the delimiter time-out of 40 code periods, which can cover the whole preamble of the next frame when frames are short. A preamble that the check skips began before the aligned flag rose, so no frame whose first pulse comes after the flag is lost to it. This holds as long as two preambles are separated by at least 154 symbols without preamble, so that one check block and the 30 symbols of correlator history before it lie between them. The delimiter, the header, one payload byte, the frame check and the 2 µs gap give at least 295. Started at the first symbol of a preamble, the check takes at most nine detecting blocks, the quiet block and 21 symbols, 1,261 symbols (12.61 µs).
 
 Once aligned, a search block starts only on search_start. A search_start that arrives while a block is running, or during alignment, is ignored.
 

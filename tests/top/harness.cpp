@@ -479,8 +479,9 @@ extern "C" int tb_finish(double end_ps, int need_trace)
                         excused_at(frames[i].end_ps))
                         continue;
                     if (!frames[i].required)
-                        fail("frame " + std::to_string(frames[i].index) + " after alignment at " +
-                             std::to_string(span.first * 1e-6) + " us not decoded good by the model");
+                        fail("frame " + std::to_string(frames[i].index) +
+                             " after alignment not decoded good by the model, aligned at " +
+                             std::to_string(span.first * 1e-6) + " us");
                     frames[i].required = true;
                     in_span++;
                 }

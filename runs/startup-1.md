@@ -29,7 +29,12 @@ With the change, in `make top` at 307538b:
     receiver aligned at 1277.434 us, 29 good frames after it
     PASS late_eye
 
-The reset_ctrl cases give each sclk side a tap walk of 60 and 90 cycles and fail when the core leaves reset before both flags. With the wait taken out of reset_ctrl in a copy of the tree, reset_ctrl.run failed as it must ("core released while lane taps were still moving", 7 errors in 6 cases).
+The reset_ctrl cases give each sclk side a tap walk of 60 and 90 cycles and fail when the core leaves reset before both flags. Two faults were planted in copies of the tree at 307538b, and each failed as it must:
+
+| Fault | Check | Result |
+|---|---|---|
+| RELEASE_SCLK without the tap flags | reset_ctrl.run | FAIL, "core released while lane taps were still moving", 7 errors in 6 cases |
+| first-cycle compare of adc_capture back in use (stepping replaced by loaded) | late_eye | FAIL, "ADC 0: FIFO written 0.216 us after its sclk release with lane taps ffff still moving", at both starts |
 
 ## First frame after alignment
 
@@ -47,6 +52,12 @@ After the delay refill the correlator now runs check blocks from n_b + 20,544, w
 
 ## Runs and what was not run
 
-On cores 10 and 11 at 307538b: `make lint` (Verilator and Icarus clean), `make model-test` (16 passed, the 4 listed misses with the same counts as before), `make -C tests unit` (52 passed) and `make -C tests top` (15 scenarios passed in 11 minutes). clock_stop measured 1,276.6 us to link, with REACQUIRE_SEARCH at 1,253.24 us, and the capture scenario a worst latency of 5.47 us.
+On cores 10 and 11 at 307538b: `make lint` (Verilator and Icarus clean), `make model-test` (16 passed, the 4 listed misses with the same counts as before), `make -C tests unit` (52 passed), `make -C tests top` (15 scenarios passed in 11 minutes), `make fourstate` (passed, and its planted run failed as it must), `make synth` and `make pack` with the pin check. clock_stop measured 1,276.6 us to link, with REACQUIRE_SEARCH at 1,253.24 us, and the capture scenario a worst latency of 5.47 us. lane_deskew with `+plant_deskew +stop_us=1150` failed with "frame 24 after alignment not decoded good by the model", which the planted target expects.
 
-Synthesis, place and route, the out-of-context rx_front run, the planted-fault table, line coverage, `make rates`, `make rates-set` and the model campaigns were not run. The model change moves the aligned flag of every self-aligned start, so the figures of `make -C model fer-self` and `make -C model align-link` were not reproduced with it. The new two-flop synchroniser of the tap flags into reg_clk has no floorplan rule and its routed delay was not checked against the 8 ns crossing bound.
+| `make synth` | 99fa959 (runs/release-2.md) | 307538b |
+|---|---|---|
+| LUT (LUT4, CCU2C, DPR16X4) | 46,526 (29,844, 7,882, 459) | 46,495 (29,791, 7,893, 459) |
+| Flip-flops | 47,892 | 47,941 |
+| DP16KD, MULT18X18D | 96, 110 | 96, 110 |
+
+Place and route, the out-of-context rx_front run, the planted-fault table, line coverage, `make rates`, `make rates-set` and the model campaigns were not run. The model change moves the aligned flag of every self-aligned start, so the figures of `make -C model fer-self` and `make -C model align-link` were not reproduced with it. The new two-flop synchroniser of the tap flags into reg_clk has no floorplan rule and its routed delay was not checked against the 8 ns crossing bound.
