@@ -205,7 +205,7 @@ task automatic deskew_lanes();
   tb_note($sformatf("lane deskew done and sample path restarted at %.1f us", $realtime / 1.0e6));
 endtask
 
-// taps beyond 100 from the case, in eyes that leave out tap 0; every lane must fail at tap 0 and pass at its tap
+// taps beyond 100 from the case, in eyes that leave out tap 0, so every lane must fail at tap 0 and pass at its tap
 task automatic write_fixed_taps();
   logic [31:0] result;
   for (int adc = 0; adc < 2; adc++) scan_request(adc, 0, 1'b1, 0);
