@@ -52,7 +52,7 @@ After the delay refill the correlator now runs check blocks from n_b + 20,544, w
 
 ## Runs and what was not run
 
-On cores 10 and 11 at 307538b: `make lint` (Verilator and Icarus clean), `make model-test` (16 passed, the 4 listed misses with the same counts as before), `make -C tests unit` (52 passed), `make -C tests top` (15 scenarios passed in 11 minutes), `make fourstate` (passed, and its planted run failed as it must), `make synth` and `make pack` with the pin check. clock_stop measured 1,276.6 us to link, with REACQUIRE_SEARCH at 1,253.24 us, and the capture scenario a worst latency of 5.47 us. lane_deskew with `+plant_deskew +stop_us=1150` failed with "frame 24 after alignment not decoded good by the model", which the planted target expects.
+On cores 10 and 11 at 307538b: `make lint` (Verilator and Icarus clean), `make model-test` (16 passed, the 4 listed misses with the same counts as before), `make -C tests unit` (52 passed), `make -C tests top` (15 scenarios passed in 11 minutes), `make fourstate` (passed, and its planted run failed as it must), `make synth` and `make pack` with the pin check. clock_stop measured 1,276.6 us to link, with REACQUIRE_SEARCH at 1,253.24 us, and the capture scenario a worst latency of 5.47 us. lane_deskew with `+plant_deskew +stop_us=1150` failed with "frame 24 after alignment not decoded good by the model", which the planted target expects. At a8f1b4e, whose RTL and model are those of 307538b, `make planted` caught all 40 of its planted errors, rows 8 (reset_ctrl) and 9 (adc_capture) of the planted-fault table were run alone with flow/mutants.py and both were caught, and `make -C tests coverage` passed every scenario with 97.5 percent of the lines of rtl/ (rx_front 79 of 79, reset_ctrl 122 of 130, adc_capture 161 of 171).
 
 | `make synth` | 99fa959 (runs/release-2.md) | 307538b |
 |---|---|---|
@@ -60,4 +60,4 @@ On cores 10 and 11 at 307538b: `make lint` (Verilator and Icarus clean), `make m
 | Flip-flops | 47,892 | 47,941 |
 | DP16KD, MULT18X18D | 96, 110 | 96, 110 |
 
-Place and route, the out-of-context rx_front run, the planted-fault table, line coverage, `make rates`, `make rates-set` and the model campaigns were not run. The model change moves the aligned flag of every self-aligned start, so the figures of `make -C model fer-self` and `make -C model align-link` were not reproduced with it. The new two-flop synchroniser of the tap flags into reg_clk has no floorplan rule and its routed delay was not checked against the 8 ns crossing bound.
+Place and route, the out-of-context rx_front run, the other rows of the planted-fault table, `make rates`, `make rates-set` and the model campaigns were not run. The model change moves the aligned flag of every self-aligned start, so the figures of `make -C model fer-self` and `make -C model align-link` were not reproduced with it. The new two-flop synchroniser of the tap flags into reg_clk has no floorplan rule and its routed delay was not checked against the 8 ns crossing bound.
