@@ -14,7 +14,7 @@ The scenario was run first on the RTL of 99fa959, in a worktree of that commit w
 
     error: ADC 0: FIFO written 0.200 us after its sclk release with lane taps ffff still moving
     error: ADC 1: FIFO written 0.200 us after its sclk release with lane taps ffff still moving
-    note: ADC 0: lane taps at their settings 1.792 us after the sclk release, 160 FIFO words before
+    note: ADC 0: lane taps at their settings 1.792 us after the sclk release at 350.296 us, 160 FIFO words before
     receiver aligned at 559.335 us, 20 good frames after it
     receiver aligned at 1266.774 us, 29 good frames after it
     FAIL late_eye: ADC 0: FIFO written 0.200 us after its sclk release with lane taps ffff still moving; ...
@@ -38,7 +38,7 @@ The reset_ctrl cases give each sclk side a tap walk of 60 and 90 cycles and fail
 
 ## First frame after alignment
 
-The model trace of lane_deskew at 99fa959 (the top-level trace with the model back's state, detections and frame events printed) shows the cause. The receiver aligned at 1033.05 us, symbol 21,227, which fell 7.0 us into the preamble of frame 21 (1026.04 to 1035.96 us). The first search block detected it at 1034.36 us, 8.3 us into the preamble, and the estimate and training ran past the delimiter. The receiver entered HEADER at 1038.51 us, after frame 21 had ended, and waited out the delimiter time-out of 40 code periods until 1050.91 us. The preamble of frame 22 (1040.43 to 1050.35 us) passed meanwhile, and the search found frame 23. Frame 22 was therefore lost to the late detection of the frame before it, not to anything in its own reception.
+The model trace of lane_deskew at 99fa959 shows the cause. It was read from the top-level trace with a temporary print of the model back's state, detections and frame events in tests/top/trace.cpp, which is not committed. The receiver aligned at 1033.05 us, symbol 21,227, which fell 7.0 us into the preamble of frame 21 (1026.04 to 1035.96 us). The first search block detected it at 1034.36 us, 8.3 us into the preamble, and the estimate and training ran past the delimiter. The receiver entered HEADER at 1038.51 us, after frame 21 had ended, and waited out the delimiter time-out of 40 code periods until 1050.91 us. The preamble of frame 22 (1040.43 to 1050.35 us) passed meanwhile, and the search found frame 23. Frame 22 was therefore lost to the late detection of the frame before it, not to anything in its own reception.
 
 After the delay refill the correlator now runs check blocks from n_b + 20,544, whose detections are dropped. A check block that detects is followed at once by the next, and the first block without a detection lets the search run on, with the aligned flag 21 symbols after its end. rx_front counts the check block against the correlator latency, and the model front follows the same rule, so RTL and model match symbol by symbol (aligned is compared on every symbol). A preamble that the check skips began before the aligned flag, so every frame whose first pulse comes after it can be received, provided that two preambles are 154 symbols or more apart, which the 2 us gap alone gives. The check costs up to 12.61 us of alignment time when it starts at a preamble, and one block of 1.24 us in the reacquisition budget. lane_deskew and late_eye now require the first frame after every alignment.
 
