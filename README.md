@@ -60,7 +60,7 @@ The sustained rate and the FER at +-20 ppm are not met on the channels where int
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
 | Good frame on RGMII within 10 us of its last pulse | worst 5.47 us in the capture scenario during readouts with header version 2 (5.48 us with version 1 at d8db144), 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
-| Reacquire within 2 ms of clock return | 1.28 ms with a 1 ms PLL lock time (REACQUIRE_LOCK 1,020.08 us, REACQUIRE_SEARCH 1,250.54 us), 2 ms held for a lock time up to 1.33 ms | open, known issue 1 | `make top` (clock_stop) at a12f8f1, Budgets in the specification |
+| Reacquire within 2 ms of clock return | 1.28 ms with a 1 ms PLL lock time (1,276.6 us to link, REACQUIRE_SEARCH 1,253.24 us), 2 ms held for a lock time up to 1.33 ms | open, known issue 1 | `make top` (clock_stop) at 307538b (runs/startup-1.md), Budgets in the specification |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | `make rates`: 101 of 101 maximum frames per train at 90.368 Mb/s, worst latency 0.744 us, and 24 of 24 with a capture read out, worst 5.33 us. `make rates-set`: 6 of 19 trains deliver every frame (worst 0.743 us), 13 lose 4 to 101 frames to a wrong B delay | not met on every channel, known issues 2 and 13 | `make release` at 99fa959 (runs/release-2.md), runs/rates-3.md |
 | Every clock, hold and crossing bound met on the full device | seed 2 (committed): core_clk 108.92, eth_clk 138.70, reg_clk 118.69, sclk_a 133.62, sclk_b 135.91 MHz. Seeds 1, 3 and 4: core_clk 118.72, 108.92 and 122.79 MHz. No hold violation, longest crossing 5.26 ns against 8 ns (seed 1, reg_clk to sclk_b) | met on four seeds | `make release` at 99fa959 (runs/release-2.md) |
 | Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, known issue 18 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
@@ -69,8 +69,10 @@ The sustained rate and the FER at +-20 ppm are not met on the channels where int
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) in `make release` at 99fa959 |
 | Bitstream of the committed seed packs | ecppack on the routed seed 2, 1,407,718 bytes compressed | met | `make release` at 99fa959 |
 | Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` in `make release` at 99fa959 |
-| ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps, 16 failing at the default tap. Every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, 14 of 14 frames from the second after alignment | met in simulation | `make top` (lane_deskew) at 3782c46, runs/io-1.md |
-| External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 197 ns driving and 46 ns reading | budgeted, known issues 5 to 9 | Budgets in the specification, runs/io-1.md |
+| ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps, 16 failing at the default tap. Every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every good frame from the first after alignment | met in simulation | `make top` (lane_deskew) at 3782c46 and 307538b, runs/io-1.md, runs/startup-1.md |
+| Every lane tap in place before the sample FIFOs start, with eyes that exclude tap 0 | late_eye: taps 101 to 110, restart and a 50 us stop of both ADC clocks, no FIFO word written during a tap walk in any scenario, every good frame from the first after each alignment | met in simulation | `make top` (late_eye) at 307538b, runs/startup-1.md |
+| External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 215.99 ns setup and hold at the PHY driving, 84.98 ns setup and 39.00 ns hold reading | budgeted, known issues 5 to 9 | Budgets in the specification, runs/io-1.md |
+| MDC period, high and low times of IEEE 802.3 clause 22 with the reg clock 50 ppm fast | 439.98, 219.99 and 219.99 ns against 400, 160 and 160 ns, reads correct up to 385 ns of PHY delay | met | `make -C tests unit` (mdio) at 529007b, runs/mdio-1.md |
 | Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.7%, every file at 90% or more (lowest cdc_event.sv 90.5%, acq_bank.sv 92.8%, reset_ctrl.sv 93.8%) | met | `make -C tests coverage` in `make release` at 99fa959 |
 
 ## Known issues
@@ -80,8 +82,8 @@ Closed items and their history are in the run records.
 1. The ECP5 PLL lock time was found in no document searched. With the assumed 15 ms that the budget carries, the first good frame comes 15.66 ms after the clock returns, and 2 ms is met only for a lock time of at most 1.33 ms (Budgets in the specification). The clock_stop scenario measures 1.28 ms with a 1 ms lock time (`make top` at a12f8f1). Keeping the PLL reference alive through a clock loss was rejected, because relocking after the reference returns has no data sheet bound either. On a board, REACQUIRE_LOCK and REACQUIRE_SEARCH give the real figures (interface description, Reacquisition time).
 2. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
 3. The model test drift_steps is a listed miss. With the windowed tracking rule of the specification a finger moves more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36 at +-20 ppm, although every frame is good. Most such fingers follow the drift but step back and forth at whole-sample crossings, and a few weak fingers walk 20 to 35 samples against it (72 of 1,246 finger-frames end more than a sample off). Suppressing the extra moves lowers the 1% FER point of the three channels from 14.24 to 14.17 dB, below the 0.1 dB set beforehand as a cost, so the rule is kept (runs/drift-steps-1.md). The clock offset costs these channels 2.35 dB, and the 2.28 dB beyond the extra moves were not analysed. The window length must stay a power of two, because the window position is read from the low bits of the symbol count.
-4. MDC runs at exactly 20 reg_clk cycles, the 400 ns minimum of IEEE 802.3 clause 22; an oscillator 50 ppm fast gives 399.98 ns. Dividing by 22 would need the MDIO read budget reworked.
-5. Several figures of the external interface budgets are assumed and marked so (Budgets in the specification): the DELAYF tap step (25 ps), the static lane offset of the ADC and board (0.75 ns), the ADC jitter and drift, every RGMII 2.0 figure (the document is not held), the ODDRX1F output skew, the PLL phase error, the clock tree difference at bank 4, the duty-cycle distortion, the PHY's setup and hold, the LVCMOS33 buffer delays, the pin routes of the full design and the board delays. The ADC test pattern in which every lane toggles is assumed as well, because no ADC data sheet is held.
+4. MDC is the reg clock divided by 22, 440 ns, which leaves 38.98 ns over the 400 ns minimum of IEEE 802.3 clause 22 with the oscillator 50 ppm fast and 1 ns of jitter, both assumed (runs/mdio-1.md). A transaction takes 28.16 us. The top-level PHY model still checks MDC high and low against 190 ns rather than the 160 ns of clause 22.
+5. Several figures of the external interface budgets are assumed and marked so (Budgets in the specification): the DELAYF tap step (25 ps), the static lane offset of the ADC and board (0.75 ns), the ADC jitter and drift, every RGMII 2.0 figure (the document is not held), the ODDRX1F output skew, the PLL phase error, the clock tree difference at bank 4, the duty-cycle distortion, the PHY's setup and hold, the LVCMOS33 buffer delays, the pin routes of the full design and the board delays. The ADC test pattern in which every lane toggles is assumed as well, because no ADC data sheet is held, and so are the board oscillator's tolerance (50 ppm), the reg clock jitter (1 ns) and the rise and fall difference of mdc (2 ns).
 6. The lane scan shows whether a lane's sample is stable and toggling, not which bit time it samples, because the test pattern repeats every two bit times. The procedure therefore takes an eye centred below 40 taps as the lane's own bit time and one at 40 taps or more as the previous one, which holds for a static lane offset within the assumed 0.75 ns and a tap step within 25 percent of the assumed 25 ps. Otherwise lanes can sample different sample pairs, which only the frames show.
 7. The DELAYF simulation model has not been run on lane data beyond 80 taps (runs/io-1.md). lane_deskew sweeps taps 0 to 76 in steps of 4, and places lanes whose eyes are both cut by that range by the eye width of the other lanes (Budgets, ADC LVDS capture). On the device a sweep of all 128 taps needs that rule only for eyes wider than 46 taps.
 8. The SPI and MDIO pin paths were measured out of context (`flow/ooc/io_pins.sh` at a035500, runs/io-1.md). In the routed committed seed of `make release` at 99fa959 the MDIO pin reaches its first synchroniser flop in 3.13 ns, and the SPI pin paths were not extracted. These flops are fabric flops, so their pin delays depend on placement, and the budgets carry allowances for it.
@@ -90,8 +92,8 @@ Closed items and their history are in the run records.
 11. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
 12. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them (Register writes in the specification), and the simulation model asserts it on every write, but nothing outside simulation checks it.
 13. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). In the release run of 77d7177 the same trains gave the same split except ch36 at -20 ppm, where alignment set B delay 37 against the true 39 and yet every frame was delivered (worst latency 0.741 us), so 6 trains passed and 13 lost frames, and rates_ch36_minus has left the miss list (runs/release-1.md). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 2. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
-14. After every start of the sample path the lane taps load 0 and walk to their register values at one tap per two sclk cycles, up to 2.03 us for tap 127. The core is released a few reg cycles after the sclk domains and the first correlator block begins 64 symbols after the aligner starts, so a tap above about 60 can still be moving when the first preamble is used for alignment, and a lane whose eye does not contain tap 0 can then deliver wrong bits. This follows from adc_capture and the start-up order and was not simulated. The top-level scenarios use taps inside the eye from tap 0.
-15. In lane_deskew the first frame that started after the receiver aligned (frame 22, 8.6 us after alignment) ended as a header error in the RTL and in the model alike, and every later frame was delivered. The first search block after alignment started inside the frame before it, which may have cost that preamble. It was not investigated further, and the scenario requires every good frame from the second one after alignment.
+14. After a start the core is released only once every lane tap of both ADCs has walked to its value, up to 2.03 us for tap 127, which adds up to 2.03 us to every start and to the reacquisition budget (runs/startup-1.md). The taps-ready flags reach reg_clk through a new two-flop synchroniser that has no floorplan rule, and its routed delay has not been checked against the 8 ns bound of the clock and reset plan.
+15. After alignment the search starts only after a check block without a detection, so that it never starts inside a preamble already on the air. This adds up to 12.61 us to alignment and 1.24 us to the reacquisition budget, and it needs at least 154 symbols without preamble between two preambles, which the 2 us gap alone gives. A signal that makes every check block detect keeps the receiver in ALIGN, and a detection missed inside a preamble ends the check early, so that frame can still be lost (runs/startup-1.md).
 16. A correction of the B delay from the link after alignment was studied in the model only (runs/align-1.md, `make -C model align-link` at 4a505a2 and 14fc499). The rule that steps to the next candidate when the summed finger amplitudes collapse after the first tap move of finger 0, or when a failed frame shows a milder drop, lost 0.30 to 0.43 frames per 40-frame train at 22 dB and +-20 ppm against 2.5 to 3.0 without it, and none after its last step, but the search still loses a frame or more per candidate, so a train on the nine channels of item 2 does not deliver every frame. With the true delay the amplitudes of ch42 at -20 ppm come back to only 0.73 to 0.85 of their first peak, so the rule steps away from a true first choice on 5 of 8 starts there, and at the 1% FER point it made 26 to 50 such steps per 400 starts. The rule is in neither the specification nor the RTL.
 17. The design uses 110 multipliers, 2 more than the estimate's 108, for interleave alignment, and 46,526 LUT against 46,000 (`make release` at 99fa959). The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
 18. rx_back and chan_est reach 133 MHz out of context only with little margin, and only seeds 1 and 2 were run (runs/ooc-core-2.md). The spread between seeds comes from placement. The next weak path of rx_ctrl is frame_over, which takes df_end from the deframer in the cycle of the last decision and loads about 40 control flip-flops. The out-of-context top keeps about 460 trace flip-flops that the device drops (runs/ooc-rake-4.md).
