@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed twice by working concrete cases through it against the requirements and recomputing its budgets. Findings R1 to R11 come from the first review and R12 to R15 from the second. R16 to R18 were found later, by the frame ring protocol model, in the RTL and by the model's alignment test, and were reviewed the same way. Every row is a fault shown by its failing case, and the architecture was changed for each. The last column names the test or run that covers the fault, and says "not yet written" where that check does not exist in the repository.
+The architecture was reviewed twice by working concrete cases through it against the requirements and recomputing its budgets. Findings R1 to R11 come from the first review and R12 to R15 from the second. R16 to R18 were found later, by the frame ring protocol model, in the RTL and by the model's alignment test, and R25 and R26 by top-level scenarios of the start-up. Each was reviewed the same way. Every row is a fault shown by its failing case, and the architecture was changed for each. The last column names the test or run that covers the fault, and says "not yet written" where that check does not exist in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,13 @@ The architecture was reviewed twice by working concrete cases through it against
      - major
      - Open. The lag range now reaches -32 to 30. Half-band and binomial filters over the scores were evaluated in the model and none resolves the seven channels, because a component at f and its image at 1 GHz - f enter the A to B products with opposite signs (runs/fer-2.md, section Interleave alignment).
      - Model test r11, a listed miss.
+   * - R25
+     - After a start the DELAYF taps load 0 and walk to their register values at one tap per two sclk cycles, up to 2.03 µs for tap 127, while the sample FIFOs already run. With lane eyes that exclude tap 0 and taps 101 to 110, 160 FIFO words were written while a tap was still moving at each start of the release RTL.
+     - major
+     - reset_ctrl releases the core only once both ADCs report every tap in place, so the FIFOs start together with every tap at its value (Clocks and resets).
+     - Top-level late_eye (taps 101 to 110, restart and clock stop), the FIFO watch of every top-level scenario, unit case reset_ctrl.run (runs/startup-1.md).
+   * - R26
+     - In lane_deskew the first search after alignment started 7 µs into a preamble, detected it too late to train, and waited out the delimiter time-out through the whole preamble of the next frame, which was lost.
+     - major
+     - After alignment the correlator runs check blocks whose detections are dropped, and the search starts after the first block without a detection.
+     - Top-level lane_deskew and late_eye, which require every good frame from the first after each alignment (runs/startup-1.md).
