@@ -15,15 +15,18 @@ module interleave_align (
 
   localparam int LENGTH = 310;
   localparam int SNAP_LATENCY = 3;  // read latency of the correlator snapshot port
-  localparam logic signed [6:0] LAG_FIRST = -7'sd32;
-  localparam logic signed [6:0] LAG_LAST = 7'sd30;
+  localparam int EDGE_BEFORE = 10;
+  localparam int EDGE_SPAN = 30;
 
-  typedef enum logic [3:0] {IDLE, COPY, COPY_DRAIN, MAC, MAC_DRAIN, FOLD_SUM, FOLD_LOW, FOLD_LOW_TAKE, FOLD_HIGH,
-                            FOLD_HIGH_TAKE, FINISHED} state_t;
+  typedef enum logic [4:0] {IDLE, COPY, COPY_DRAIN, EDGE, EDGE_DRAIN, DISTANCE, DISTANCE_WRAP, DISTANCE_CLAMP,
+                            SCAN_START, MAC, MAC_DRAIN, FOLD_SUM, FOLD_LOW, FOLD_LOW_TAKE, FOLD_HIGH, FOLD_HIGH_TAKE,
+                            FINISHED} state_t;
 
   state_t            state;
   logic [8:0]        index;
   logic signed [6:0] lag;
+  logic signed [6:0] lag_last;
+  logic              pass_first;
 
   // copy the frozen table into the two profiles
   logic [SNAP_LATENCY-1:0]      copy_pipe;
@@ -44,8 +47,8 @@ module interleave_align (
   logic [8:0]         port_a_address;
   logic [8:0]         port_b_address;
 
-  assign port_a_address = (state == MAC) ? a_address : copy_address;
-  assign port_b_address = (state == MAC) ? b_address : copy_address;
+  assign port_a_address = (state == MAC || state == EDGE) ? a_address : copy_address;
+  assign port_b_address = (state == MAC || state == EDGE) ? b_address : copy_address;
 
   always_ff @(posedge clk) begin
     if (copy_write) profile_a[port_a_address] <= snap_even;
@@ -56,6 +59,108 @@ module interleave_align (
     if (copy_write) profile_b[port_b_address] <= snap_odd;
     b_read <= profile_b[port_b_address];
   end
+
+  // magnitude sum and first peak of each profile, taken as the table is copied
+  logic               magnitude_valid;
+  logic [8:0]         magnitude_index;
+  logic [1:0][14:0]   magnitude;
+  logic [1:0][22:0]   magnitude_sum;
+  logic [1:0][14:0]   peak_magnitude;
+  logic [1:0][8:0]    peak_index;
+  logic [1:0][14:0]   snap_value;
+  logic [1:0][14:0]   edge_read;
+
+  assign snap_value = {snap_odd, snap_even};
+  assign edge_read  = {b_read, a_read};
+
+  function automatic logic [14:0] absolute(input logic [14:0] value);
+    return value[14] ? 15'(-value) : value;
+  endfunction
+
+  // leading edge of each profile over the 30 entries from 10 before its peak
+  // The magnitudes less the floor are summed in a first pass and searched in a
+  // second, each pass reading the window once through the profile's own port.
+  logic [5:0]         edge_index;
+  logic [1:0][8:0]    edge_start;
+  logic [3:0]         edge_valid;
+  logic [3:0]         edge_search;
+  logic [3:0][4:0]    edge_step;
+  logic [1:0][14:0]   edge_magnitude;
+  logic [1:0][14:0]   edge_excess;
+  logic [1:0][19:0]   window_total;
+  logic [1:0][19:0]   running_sum;
+  logic [1:0]         edge_found;
+  logic [1:0][4:0]    edge_offset;
+  logic [1:0][14:0]   magnitude_floor;
+  logic [1:0][9:0]    edge_position;
+  logic signed [10:0] distance_raw;
+  logic signed [10:0] distance_wrapped;
+  logic signed [6:0]  lag_centre;
+
+  assign magnitude_floor[0] = magnitude_sum[0][22:8];
+  assign magnitude_floor[1] = magnitude_sum[1][22:8];
+  assign edge_position[0] = 10'(peak_index[0]) + 10'(edge_offset[0]);
+  assign edge_position[1] = 10'(peak_index[1]) + 10'(edge_offset[1]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      magnitude_valid <= 1'b0;
+      magnitude_index <= '0;
+      magnitude       <= '0;
+      magnitude_sum   <= '0;
+      peak_magnitude  <= '0;
+      peak_index      <= '0;
+      edge_valid      <= '0;
+      edge_search     <= '0;
+      edge_step       <= '0;
+      edge_magnitude  <= '0;
+      edge_excess     <= '0;
+      window_total    <= '0;
+      running_sum     <= '0;
+      edge_found      <= '0;
+      edge_offset     <= '0;
+    end else begin
+      magnitude_valid <= copy_write;
+      magnitude_index <= copy_address;
+      edge_valid      <= {edge_valid[2:0], state == EDGE};
+      edge_search     <= {edge_search[2:0], edge_index >= 6'(EDGE_SPAN)};
+      edge_step       <= {edge_step[2:0], (edge_index >= 6'(EDGE_SPAN)) ? 5'(edge_index - 6'(EDGE_SPAN)) : 5'(edge_index)};
+
+      for (int p = 0; p < 2; p++) begin
+        magnitude[p] <= absolute(snap_value[p]);
+
+        if (state == IDLE && start) begin
+          magnitude_sum[p]  <= '0;
+          peak_magnitude[p] <= '0;
+          peak_index[p]     <= '0;
+        end else if (magnitude_valid) begin
+          magnitude_sum[p] <= magnitude_sum[p] + 23'(magnitude[p]);
+          if (magnitude[p] > peak_magnitude[p]) begin
+            peak_magnitude[p] <= magnitude[p];
+            peak_index[p]     <= magnitude_index;
+          end
+        end
+
+        edge_magnitude[p] <= absolute(edge_read[p]);
+        edge_excess[p]    <= (edge_magnitude[p] > magnitude_floor[p]) ? edge_magnitude[p] - magnitude_floor[p] : '0;
+
+        if (state == COPY_DRAIN) begin
+          window_total[p] <= '0;
+          running_sum[p]  <= '0;
+          edge_found[p]   <= 1'b0;
+          edge_offset[p]  <= 5'(EDGE_SPAN - 1);
+        end else begin
+          if (edge_valid[2] && !edge_search[2]) window_total[p] <= window_total[p] + 20'(edge_excess[p]);
+          if (edge_valid[2] && edge_search[2]) running_sum[p] <= running_sum[p] + 20'(edge_excess[p]);
+          // lowest i with 5 C(i) >= M, which i = 29 always meets
+          if (edge_valid[3] && edge_search[3] && !edge_found[p] &&
+              (23'(running_sum[p]) << 2) + 23'(running_sum[p]) >= 23'(window_total[p])) begin
+            edge_found[p]  <= 1'b1;
+            edge_offset[p] <= edge_step[3];
+          end
+        end
+      end
+    end
 
   // multiply-accumulate for lags L and L + 1, where PB[t + L + 1] is the PB read one cycle after PB[t + L].
   // The operands are registered because the block RAM clock-to-out and the multiplier do not fit one cycle.
@@ -83,9 +188,9 @@ module interleave_align (
       score_high <= (high_first[2] ? 40'sd0 : score_high) + 40'(product_high);
   end
 
-  // pair scores S(L) + S(L+1) in rising L, the lowest L kept on a tie
-  // Each compare is registered in its own state before the best pair is
-  // replaced, which costs two cycles a pass.
+  // pair scores S(L) + S(L+1) for L from D - 2 to D + 1 in rising L, the
+  // lowest L kept on a tie. Each compare is registered in its own state before
+  // the best pair is replaced, which costs two cycles a pass.
   logic               low_wins;
   logic               high_wins;
   logic signed [39:0] score_previous;
@@ -98,11 +203,22 @@ module interleave_align (
     return (offset < 0) ? 9'(LENGTH + int'(offset)) : 9'(offset);
   endfunction
 
+  function automatic logic [8:0] window_start(input logic [8:0] peak);
+    return (peak >= 9'(EDGE_BEFORE)) ? peak - 9'(EDGE_BEFORE) : peak + 9'(LENGTH - EDGE_BEFORE);
+  endfunction
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state          <= IDLE;
-      index          <= '0;
-      lag            <= LAG_FIRST;
+      index            <= '0;
+      lag              <= '0;
+      lag_last         <= '0;
+      pass_first       <= 1'b0;
+      edge_index       <= '0;
+      edge_start       <= '0;
+      distance_raw     <= '0;
+      distance_wrapped <= '0;
+      lag_centre       <= '0;
       snap_row       <= '0;
       snap_col       <= '0;
       copy_pipe      <= '0;
@@ -152,13 +268,60 @@ module interleave_align (
         end
 
         COPY_DRAIN:
-          if (copy_pipe == '0) begin
-            state          <= MAC;
-            index          <= '0;
-            lag            <= LAG_FIRST;
-            a_address      <= '0;
-            b_address      <= wrap(LAG_FIRST);
+          if (copy_pipe == '0 && !magnitude_valid) begin
+            state      <= EDGE;
+            edge_index <= '0;
+            edge_start <= {window_start(peak_index[1]), window_start(peak_index[0])};
+            a_address  <= window_start(peak_index[0]);
+            b_address  <= window_start(peak_index[1]);
           end
+
+        // the window twice, total then search
+        EDGE: begin
+          edge_index <= edge_index + 6'd1;
+          if (edge_index == 6'(EDGE_SPAN - 1)) begin
+            a_address <= edge_start[0];
+            b_address <= edge_start[1];
+          end else begin
+            a_address <= (a_address == 9'(LENGTH - 1)) ? '0 : a_address + 9'd1;
+            b_address <= (b_address == 9'(LENGTH - 1)) ? '0 : b_address + 9'd1;
+          end
+          if (edge_index == 6'(2 * EDGE_SPAN - 1)) state <= EDGE_DRAIN;
+        end
+
+        EDGE_DRAIN:
+          if (edge_valid == '0) state <= DISTANCE;
+
+        // D = E_B - E_A, where E = k - 10 + i and the 10 cancels
+        DISTANCE: begin
+          distance_raw <= 11'(edge_position[1]) - 11'(edge_position[0]);
+          state        <= DISTANCE_WRAP;
+        end
+
+        DISTANCE_WRAP: begin
+          if (distance_raw >= 11'sd155) distance_wrapped <= distance_raw - 11'sd310;
+          else if (distance_raw < -11'sd155) distance_wrapped <= distance_raw + 11'sd310;
+          else distance_wrapped <= distance_raw;
+          state <= DISTANCE_CLAMP;
+        end
+
+        DISTANCE_CLAMP: begin
+          if (distance_wrapped < -11'sd30) lag_centre <= -7'sd30;
+          else if (distance_wrapped > 11'sd29) lag_centre <= 7'sd29;
+          else lag_centre <= 7'(distance_wrapped);
+          state <= SCAN_START;
+        end
+
+        // passes at D - 2, D and D + 2 give S(D - 2) to S(D + 3)
+        SCAN_START: begin
+          state      <= MAC;
+          index      <= '0;
+          lag        <= lag_centre - 7'sd2;
+          lag_last   <= lag_centre + 7'sd2;
+          pass_first <= 1'b1;
+          a_address  <= '0;
+          b_address  <= wrap(lag_centre - 7'sd2);
+        end
 
         // one read past the end for the L + 1 product
         MAC: begin
@@ -178,7 +341,7 @@ module interleave_align (
         end
 
         FOLD_LOW: begin
-          low_wins <= lag != LAG_FIRST && pair_low > pair_best;
+          low_wins <= !pass_first && pair_low > pair_best;
           state    <= FOLD_LOW_TAKE;
         end
 
@@ -191,7 +354,7 @@ module interleave_align (
         end
 
         FOLD_HIGH: begin
-          high_wins <= lag == LAG_FIRST || pair_high > pair_best;
+          high_wins <= pass_first || (lag != lag_last && pair_high > pair_best);
           state     <= FOLD_HIGH_TAKE;
         end
 
@@ -201,7 +364,8 @@ module interleave_align (
             pair_best <= pair_high;
             lag_best  <= lag;
           end
-          if (lag == LAG_LAST) begin
+          pass_first     <= 1'b0;
+          if (lag == lag_last) begin
             state <= FINISHED;
           end else begin
             state          <= MAC;

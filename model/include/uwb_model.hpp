@@ -224,7 +224,7 @@ struct FrontConfig {
     bool narrow_alignment = false;
     // the detection after a start whose table is used for alignment; 1 is the earlier rule
     int align_detection = 2;
-    int align_rule = kAlignPair;
+    int align_rule = kAlignEdge;
 };
 
 template <class Math> struct FrontOutput {
