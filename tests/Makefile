@@ -2,7 +2,10 @@ BUILD ?= ../build/tb
 OUT := $(abspath $(BUILD))
 
 UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi mdio eth_tx ecp5_iddr ecp5_pll \
-              tap_store rx_front.offset rx_front.zero_payload rx_front.silent rx_back.drift rx_back.bias rx_back.bias_low rx_back.header_error \
+              tap_store rx_front.offset rx_front.zero_payload rx_front.silent rx_front.ch30 rx_front.ch36 \
+              interleave_align.edge interleave_align.wrap interleave_align.signs interleave_align.pedestal \
+              interleave_align.clamp_high interleave_align.clamp_low interleave_align.zero interleave_align.sequence \
+              rx_back.drift rx_back.bias rx_back.bias_low rx_back.header_error \
               rx_back.full_scale rx_back.inverted_path \
               ring_protocol.commit_pop ring_protocol.ack_lost ring_protocol.double_reset ring_protocol.reset_values \
               ring_protocol.slow_eth ring_protocol.random_1 ring_protocol.random_2 ring_protocol.random_3 \
@@ -53,7 +56,7 @@ planted:
 	@mkdir -p $(OUT)/planted
 	@rm -f $(OUT)/planted/summary.txt
 	@for test in frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi eth_tx ecp5_iddr ecp5_pll \
-	        tap_store rx_front.offset rx_back.drift ring_protocol.commit_pop tap_store_swap.persist capture.eth_reset \
+	        tap_store rx_front.offset interleave_align.sequence rx_back.drift ring_protocol.commit_pop tap_store_swap.persist capture.eth_reset \
 	        adc_capture.delay; do \
 	    unit/run.sh $$test $(OUT)/planted +plant > /dev/null && echo "PASS $$test with a planted error" >> $(OUT)/planted/summary.txt \
 	        || echo "caught $$test" >> $(OUT)/planted/summary.txt; \

@@ -49,6 +49,7 @@ module tb_rx_front;
   int seed = 1;
   int mode = 0;
   int cycles = 45000;
+  bit offset_free = 0;
   int errors = 0;
   string first_error = "";
 
@@ -83,6 +84,20 @@ module tb_rx_front;
       if (sym_valid) bus_symbols++;
     end
 
+  // alignment engine time, from its start to done
+  // rx_front loads the new delay 20,458 cycles after the detection that starts the engine, because its
+  // schedule counts from the correlator answer (21 symbols after the block) and loads 3 symbols early.
+  localparam int ALIGN_LIMIT = uwb_pkg::ALIGN_APPLY - 23;
+  int align_begin = -1;
+  int align_cycles = -1;
+  int core_cycle = 0;
+  always @(posedge clk)
+    if (!rst) begin
+      core_cycle++;
+      if (dut.u_align.start && align_begin < 0) align_begin = core_cycle;
+      if (dut.u_align.done && align_begin >= 0 && align_cycles < 0) align_cycles = core_cycle - align_begin;
+    end
+
   longint model_block;
   longint rtl_block;
   int preamble;
@@ -98,6 +113,7 @@ module tb_rx_front;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mode=%d", mode));
     void'($value$plusargs("cycles=%d", cycles));
+    offset_free = $test$plusargs("offset_free");
     if (tb_front_open({root, "/tests/cases/channels/", channel}, ebn0, ppm, b_offset, seed, mode,
                       $test$plusargs("plant_silent") ? 2 : int'($test$plusargs("plant"))) == 0) begin
       void'(tb_front_failures());
@@ -122,9 +138,14 @@ module tb_rx_front;
                       tb_front_silent_words()));
     if (model_block < 0) error("the model never aligned");
     if (rtl_block < 0) error("rx_front never reported aligned");
-    if (tb_front_rtl_b_delay() != 32 - b_offset)
+    if (tb_front_rtl_b_delay() != tb_front_model_b_delay())
+      error($sformatf("B delay %0d after alignment, the model's %0d", tb_front_rtl_b_delay(), tb_front_model_b_delay()));
+    if (!offset_free && tb_front_rtl_b_delay() != 32 - b_offset)
       error($sformatf("B delay %0d after alignment, the true offset %0d needs %0d", tb_front_rtl_b_delay(), b_offset,
                       32 - b_offset));
+    if (align_cycles < 0) error("the alignment engine never finished");
+    else if (align_cycles > ALIGN_LIMIT)
+      error($sformatf("the alignment engine took %0d cycles, %0d are available", align_cycles, ALIGN_LIMIT));
     if (rtl_block >= 0 && (rtl_block < preamble || rtl_block > preamble + 33 * 31))
       error($sformatf("alignment block ended at symbol %0d, the alignment preamble spans symbols %0d to %0d",
                       rtl_block, preamble, preamble + 32 * 31));
@@ -134,8 +155,9 @@ module tb_rx_front;
     mismatches = tb_front_failures();
     if (mismatches != 0) error($sformatf("%0d symbols differ from the model", mismatches));
     if (errors == 0)
-      $display("PASS %s: %0d symbols, alignment block ends at %0d (preamble from %0d), B delay %0d", name,
-               tb_front_compared(), rtl_block, preamble, tb_front_rtl_b_delay());
+      $display("PASS %s: %0d symbols, alignment block ends at %0d (preamble from %0d), B delay %0d (model %0d), alignment engine %0d cycles",
+               name, tb_front_compared(), rtl_block, preamble, tb_front_rtl_b_delay(), tb_front_model_b_delay(),
+               align_cycles);
     else $display("FAIL %s: %0d errors, first: %s", name, errors, first_error);
     if (errors != 0) $fatal(1);
     $finish;

@@ -108,6 +108,7 @@ The design-review findings map to these checks:
 | R9 | tap moves from the trace must persist, and drift_plus must show at least one; rx_back.drift and tap_store hold a move over three swaps |
 | R10 | reset_sclk_a and reset_sclk_b, with the scoreboard and the B delay |
 | R11 | drift_plus and drift_minus use nonzero A to B offsets and compare the B delay with the model, and rx_front.offset checks the delay against the true offset |
+| R21 | interleave_align cases on the model's hand-made tables, rx_front.ch30 and rx_front.ch36 on channels where the release rule was 4 and 5 samples off |
 | R8 | clock_random, with every datagram compared with the model under seeded random clock phases and frequencies |
 | R14 | stale_lock, lock_loss and reset_ctrl.lock |
 
@@ -189,6 +190,10 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | rx_back.full_scale | rx_back | As rx_back.drift on ch07 at -20 ppm with both ADC gains at 5, so that the strongest samples clip; at least one finger energy must be 65,535 from an amplitude of 2^20 or more |
 | rx_back.inverted_path | rx_back | As rx_back.drift on ch30 at -20 ppm with every path from 7 samples on inverted from the first payload chip of the last frame; an energy of 0 must come from an amplitude of -8,192 or below |
 | rx_front.silent | rx_front | 8,000 all-zero symbols, then the frames of rx_front.offset on ch05 at +12 ppm with B 6 samples early |
+| rx_front.ch30 | rx_front | As rx_front.offset on ch30 at -20 ppm with B 5 samples late, where the edge window finds the true offset and the release pair rule is 4 samples off |
+| rx_front.ch36 | rx_front | As rx_front.offset on ch36 at +20 ppm with B 6 samples early, where the edge window is 1 sample off and the release pair rule 5. The B delay is compared with the model's only (`+offset_free`) |
+| interleave_align.edge, .wrap, .signs, .pedestal, .clamp_high, .clamp_low, .zero | interleave_align | One hand-made alignment table each, from the model's own edge window checks: a pulse of 10, 40, 80, 40 in A at entry 100 and in B 5 entries later, A at 300 and B at 2 across the wrap, alternating signs in A, a pedestal of 20 under A below the floor, B 40 entries after and before A (distance clamped), and an all-zero table |
+| interleave_align.sequence | interleave_align | The seven tables and 40 random ones (full-scale noise, or a random pulse in A and a scaled copy in B up to 40 entries away over low noise), run back to back without a reset |
 | capture.no_symbol | capture_buffer, capture_readout, eth_tx | TRIGGER in a cycle without a symbol, among random gaps, with P = 0, 1 and 700; T is the next symbol |
 | capture.eth_reset_completing | capture_buffer, capture_readout, eth_tx | eth reset after a trigger and before the freeze: a short one that discards the capture unfrozen, and one that spans the freeze; no packet of either, and the capture numbers that follow |
 | reset_ctrl.hold, .pll_wait, .edge_start, .release_sclk, .release_core, .run | reset_ctrl | The state is reached by a restart from RUN, and there a window shows sclk_a, sclk_b or core wrong, LOCK falls, path_error rises or RESTART is written |
@@ -198,6 +203,8 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | adc_capture.auto | adc_capture | Automatic trim on samples with a strong positive offset: the block estimate, the first word that uses it, the offset status and low saturation |
 
 A name with a dot is a case of the testbench named before the dot. Its line in unit/tests.txt holds plusargs, and the testbench line holds the files. rx_front and rx_back link the model sources and take their stimulus from unit/core_case.h.
+
+Every rx_front case requires the B delay after alignment to equal the model's, and all but rx_front.ch36 require the true offset as well. The alignment engine must raise done within 20,458 cycles of its start, when rx_front loads the new delay. The interleave_align cases feed a table through a model of the correlator's snapshot port (three cycles) and require the B delay that the model's edge window rule (alignment_lag_edge) gives for the same table, and done within the same 20,458 cycles. The PASS line gives the engine's cycle count and how many tables the release pair rule would have aligned differently. With `+plant`, interleave_align.sequence expects a lag one higher on its first table and must fail in `make -C tests planted`.
 
 Every rx_back case records each change of rx_back's state output with the number of symbols put on the bus so far, and each change of the model's receiver state with its symbol. The two lists must hold the same changes in the same order, and each kind of change (from, to) must come at one delay after the model's symbol throughout the run. The delays are 2 to 4 bus symbols for the changes that the bus timeline makes (ALIGN to SEARCH, SEARCH to ESTIMATE, ESTIMATE to TRAIN, TRAIN to HEADER) and 29 or 30 for those that follow the decisions (HEADER to PAYLOAD, and the return to SEARCH at a frame end or a header error). The log lists each delay. A return to ALIGN and the delimiter time-out are not reached by these cases.
 
