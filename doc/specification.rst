@@ -83,15 +83,25 @@ After every start the receiver aligns B to A before it passes any frame. The cor
 
   PA[10q + j] = T[q][2j],  PB[10q + j] = T[q][2j+1],  q = 0..30, j = 0..9
 
-each 310 entries long and periodic. The scores are
+each 310 entries long and periodic. The lag is found in two steps. The distance between the leading edges of the two profile magnitudes gives a coarse lag, and the pair scores then choose among the four lags around it.
 
-  S(L) = sum over t = 0..309 of PA[t] PB[(t + L) mod 310],  L = -32..31
+For each profile X (PA or PB), the floor is F = (sum over t = 0..309 of abs(X[t])) >> 8, and m[t] = max(abs(X[t]) - F, 0). k is the lowest t with the largest abs(X[t]). Over the 30 entries
 
-computed exactly (64-bit arithmetic is enough). L* is the L in -32..30 with the largest S(L) + S(L+1), the lowest L winning a tie. Because B samples half a sample after A, lags L* and L* + 1 score alike on a clean path, and the one that puts B after A is d = L* + 1, which covers -31 to 31. The new delay is D_B = 32 - d, 1 to 63.
+  w[i] = m[(k - 10 + i) mod 310],  C(i) = w[0] + ... + w[i],  i = 0..29
+
+the edge is E_X = k - 10 + i_X, where i_X is the lowest i with 5 C(i) >= C(29). The distance D is E_B - E_A taken modulo 310 into -155..154 and clamped to -30..29. The floor keeps the noise in the 30 entries from pulling the edge forward.
+
+The scores are
+
+  S(L) = sum over t = 0..309 of PA[t] PB[(t + L) mod 310]
+
+computed exactly (64-bit arithmetic is enough). The lag d is the value in D - 1 .. D + 2 with the largest S(d - 1) + S(d), the lowest d winning a tie. Because B samples half a sample after A, lags d - 1 and d score alike on a clean path, and d is the one that puts B after A. d covers -31 to 31, and the new delay is D_B = 32 - d, 1 to 63.
+
+interleave_align copies the table into one profile memory per ADC and takes the magnitude sum and the peak of each profile on the way. It then reads each 30-entry window twice, once for C(29) and once for the search, and computes S for the five lags D - 2 to D + 2 in three passes of two lags. rx_front loads the new delay 20,458 cycles after the detection that starts the engine, and done must be up by then. The engine takes 1,346 cycles (rx_front and interleave_align unit cases at a128be6), against 10,556 for the 32 score passes of the earlier rule over every lag, and it uses the two multipliers of the score passes.
 
 The first detection is not used because a preamble that begins inside a block can still be detected from the code periods it fills. That table is weaker, and near the 1% FER point the lag taken from it was wrong, mostly by 2 samples or more, in about 1% of starts on channels that otherwise align every time (runs/fer-4.md). The block after a detection lies inside the preamble, because the preamble lasts 32 code periods and the first detection comes from one of its first two blocks. The second block adds 124 symbols (1.24 µs) to the alignment and ends by the 13th code period of the alignment frame's preamble in the worst case of the preamble budget. It costs one restart of the correlator and two flags in rx_front, with no multiplier or block RAM.
 
-Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter S with opposite signs, and a component at 0.5 GHz does not enter it. The rule can therefore choose a wrong lag on a path whose energy lies mostly between 0.4 and 0.7 GHz. No rule built from S avoids this on the team's channel set, so it is a limit of this alignment. A B delay one sample off costs little without clock offset, because the template is estimated on the same misaligned samples. With drift, every odd sample of timing change makes the bus look like that of the opposite error, shifted as a whole by the error, and on a path near 0.5 GHz the finger then sees its template inverted, so the frame is lost. The energy that the path selection finds in the estimate window does not mark the true offset either, because that window holds the whole pulse for several neighbouring lags.
+Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter S with opposite signs, and a component at 0.5 GHz does not enter it. The pair scores can therefore choose a wrong lag on a path whose energy lies mostly between 0.4 and 0.7 GHz. No rule built from S avoids this on the team's channel set, so it is a limit of this alignment. The magnitudes do not turn with the carrier, so the edge distance keeps the error small, but it is only accurate to a sample or two, because each ADC alone sees a pulse of about 1 ns through a 1 ns grid. Over 48,000 alignment starts of the channel set (14.55 and 30 dB, 0 and +-20 ppm) no lag was more than 3 samples off, where the pair rule over every lag was 4 or 5 samples off in 1,802 starts, and no start that the pair rule aligned was lost. ch36 is still 2 samples off in 396 of its 960 starts (about 40%), and ch12, ch21 and ch33 in a few (runs/align-2.md). A B delay one sample off costs little without clock offset, because the template is estimated on the same misaligned samples. With drift, every odd sample of timing change makes the bus look like that of the opposite error, shifted as a whole by the error, and on a path near 0.5 GHz the finger then sees its template inverted, so the frame is lost. The energy that the path selection finds in the estimate window does not mark the true offset either, because that window holds the whole pulse for several neighbouring lags. With the tracking of this specification the edge window loses more frames at 30 dB than the pair rule over every lag (583 against 478 of 8,000 at +20 ppm), because it turns most errors of 2 and 4 samples into errors of one sample (runs/align-2.md).
 
 The new delay takes effect from symbol n_b + 20,481, where n_b is the last symbol of the alignment block, and the first search block starts at symbol n_b + 20,544. This gives the alignment engine 20,480 cycles, and lets the delay lines refill before the search. The aligned flag rises with symbol n_b + 20,544, and the b_delay output gives the D_B in use for the symbol on the bus.
 
