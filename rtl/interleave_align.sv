@@ -18,9 +18,9 @@ module interleave_align (
   localparam int EDGE_BEFORE = 10;
   localparam int EDGE_SPAN = 30;
 
-  typedef enum logic [4:0] {IDLE, COPY, COPY_DRAIN, EDGE, EDGE_DRAIN, DISTANCE, DISTANCE_WRAP, DISTANCE_CLAMP,
-                            SCAN_START, MAC, MAC_DRAIN, FOLD_SUM, FOLD_LOW, FOLD_LOW_TAKE, FOLD_HIGH, FOLD_HIGH_TAKE,
-                            FINISHED} state_t;
+  typedef enum logic [4:0] {IDLE, COPY, COPY_DRAIN, PEAK, PEAK_DRAIN, EDGE, EDGE_DRAIN, DISTANCE, DISTANCE_WRAP,
+                            DISTANCE_CLAMP, SCAN_START, MAC, MAC_DRAIN, FOLD_SUM, FOLD_LOW, FOLD_LOW_TAKE, FOLD_HIGH,
+                            FOLD_HIGH_TAKE, FINISHED} state_t;
 
   state_t            state;
   logic [8:0]        index;
@@ -46,9 +46,11 @@ module interleave_align (
   logic signed [14:0] b_read;
   logic [8:0]         port_a_address;
   logic [8:0]         port_b_address;
+  logic               reading;
 
-  assign port_a_address = (state == MAC || state == EDGE) ? a_address : copy_address;
-  assign port_b_address = (state == MAC || state == EDGE) ? b_address : copy_address;
+  assign reading        = state == PEAK || state == EDGE || state == MAC;
+  assign port_a_address = reading ? a_address : copy_address;
+  assign port_b_address = reading ? b_address : copy_address;
 
   always_ff @(posedge clk) begin
     if (copy_write) profile_a[port_a_address] <= snap_even;
@@ -60,104 +62,107 @@ module interleave_align (
     b_read <= profile_b[port_b_address];
   end
 
-  // magnitude sum and first peak of each profile, taken as the table is copied
-  logic               magnitude_valid;
-  logic [8:0]         magnitude_index;
-  logic [1:0][14:0]   magnitude;
-  logic [1:0][22:0]   magnitude_sum;
-  logic [1:0][14:0]   peak_magnitude;
-  logic [1:0][8:0]    peak_index;
-  logic [1:0][14:0]   snap_value;
-  logic [1:0][14:0]   edge_read;
+  // leading edge, one profile after the other through one datapath
+  // A peak pass over the whole profile gives the magnitude sum and the first
+  // largest magnitude. The edge pass then reads the 30-entry window twice.
+  logic               profile_b_selected;
+  logic [4:0]         scan_valid;
+  logic [3:0]         scan_peak;
+  logic [4:0]         scan_search;
+  logic [14:0]        sample;
+  logic [14:0]        magnitude;
+  logic [22:0]        magnitude_sum;
+  logic [14:0]        magnitude_floor;
+  logic [14:0]        peak_magnitude;
+  logic [8:0]         peak_index;
+  logic [8:0]         item;
+  logic [15:0]        excess_difference;
+  logic [14:0]        excess;
+  logic [17:0]        excess_five;
+  logic signed [22:0] weight;
+  logic signed [22:0] balance;
+  logic [4:0]         edge_offset;
+  logic               edge_found;
+  logic [9:0]         edge_a;
+  logic [9:0]         edge_position;
+  logic               peak_begin;
+  logic               edge_begin;
+  logic signed [10:0] distance_raw;
+  logic signed [10:0] distance_wrapped;
+  logic signed [6:0]  lag_centre;
 
-  assign snap_value = {snap_odd, snap_even};
-  assign edge_read  = {b_read, a_read};
+  assign sample            = profile_b_selected ? b_read : a_read;
+  assign magnitude_floor   = magnitude_sum[22:8];
+  assign excess_difference = {1'b0, magnitude} - {1'b0, magnitude_floor};
+  assign excess_five       = {1'b0, excess, 2'b00} + {3'b000, excess};
+  assign edge_position     = 10'(peak_index) + 10'(edge_offset);
+  assign peak_begin        = (state == COPY_DRAIN && copy_pipe == '0) ||
+                             (state == EDGE_DRAIN && scan_valid == '0 && !profile_b_selected);
+  assign edge_begin        = state == PEAK_DRAIN && scan_valid == '0;
 
   function automatic logic [14:0] absolute(input logic [14:0] value);
     return value[14] ? 15'(-value) : value;
   endfunction
 
-  // leading edge of each profile over the 30 entries from 10 before its peak
-  // The magnitudes less the floor are summed in a first pass and searched in a
-  // second, each pass reading the window once through the profile's own port.
-  logic [5:0]         edge_index;
-  logic [1:0][8:0]    edge_start;
-  logic [3:0]         edge_valid;
-  logic [3:0]         edge_search;
-  logic [3:0][4:0]    edge_step;
-  logic [1:0][14:0]   edge_magnitude;
-  logic [1:0][14:0]   edge_excess;
-  logic [1:0][19:0]   window_total;
-  logic [1:0][19:0]   running_sum;
-  logic [1:0]         edge_found;
-  logic [1:0][4:0]    edge_offset;
-  logic [1:0][14:0]   magnitude_floor;
-  logic [1:0][9:0]    edge_position;
-  logic signed [10:0] distance_raw;
-  logic signed [10:0] distance_wrapped;
-  logic signed [6:0]  lag_centre;
+  function automatic logic [8:0] window_start(input logic [8:0] peak);
+    return (peak >= 9'(EDGE_BEFORE)) ? peak - 9'(EDGE_BEFORE) : peak + 9'(LENGTH - EDGE_BEFORE);
+  endfunction
 
-  assign magnitude_floor[0] = magnitude_sum[0][22:8];
-  assign magnitude_floor[1] = magnitude_sum[1][22:8];
-  assign edge_position[0] = 10'(peak_index[0]) + 10'(edge_offset[0]);
-  assign edge_position[1] = 10'(peak_index[1]) + 10'(edge_offset[1]);
-
+  // The balance starts at 30 and takes ~w = -w - 1 for each entry of the
+  // first pass, so it holds -C(29) after it. The search adds 5 w, and its
+  // sign bit clears at the first i with 5 C(i) >= C(29).
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      magnitude_valid <= 1'b0;
-      magnitude_index <= '0;
-      magnitude       <= '0;
-      magnitude_sum   <= '0;
-      peak_magnitude  <= '0;
-      peak_index      <= '0;
-      edge_valid      <= '0;
-      edge_search     <= '0;
-      edge_step       <= '0;
-      edge_magnitude  <= '0;
-      edge_excess     <= '0;
-      window_total    <= '0;
-      running_sum     <= '0;
-      edge_found      <= '0;
-      edge_offset     <= '0;
+      scan_valid     <= '0;
+      scan_peak      <= '0;
+      scan_search    <= '0;
+      magnitude      <= '0;
+      magnitude_sum  <= '0;
+      peak_magnitude <= '0;
+      peak_index     <= '0;
+      item           <= '0;
+      excess         <= '0;
+      weight         <= '0;
+      balance        <= '0;
+      edge_offset    <= '0;
+      edge_found     <= 1'b0;
     end else begin
-      magnitude_valid <= copy_write;
-      magnitude_index <= copy_address;
-      edge_valid      <= {edge_valid[2:0], state == EDGE};
-      edge_search     <= {edge_search[2:0], edge_index >= 6'(EDGE_SPAN)};
-      edge_step       <= {edge_step[2:0], (edge_index >= 6'(EDGE_SPAN)) ? 5'(edge_index - 6'(EDGE_SPAN)) : 5'(edge_index)};
+      scan_valid  <= {scan_valid[3:0], state == PEAK || state == EDGE};
+      scan_peak   <= {scan_peak[2:0], state == PEAK};
+      scan_search <= {scan_search[3:0], state == EDGE && index >= 9'(EDGE_SPAN)};
 
-      for (int p = 0; p < 2; p++) begin
-        magnitude[p] <= absolute(snap_value[p]);
+      magnitude <= absolute(sample);
 
-        if (state == IDLE && start) begin
-          magnitude_sum[p]  <= '0;
-          peak_magnitude[p] <= '0;
-          peak_index[p]     <= '0;
-        end else if (magnitude_valid) begin
-          magnitude_sum[p] <= magnitude_sum[p] + 23'(magnitude[p]);
-          if (magnitude[p] > peak_magnitude[p]) begin
-            peak_magnitude[p] <= magnitude[p];
-            peak_index[p]     <= magnitude_index;
-          end
+      if (peak_begin) begin
+        magnitude_sum  <= '0;
+        peak_magnitude <= '0;
+        peak_index     <= '0;
+        item           <= '0;
+      end else if (edge_begin) begin
+        item <= '0;
+      end else if (scan_valid[1] && scan_peak[1]) begin
+        magnitude_sum <= magnitude_sum + 23'(magnitude);
+        if (magnitude > peak_magnitude) begin
+          peak_magnitude <= magnitude;
+          peak_index     <= item;
         end
+        item <= item + 9'd1;
+      end else if (scan_valid[4] && scan_search[4]) begin
+        item <= item + 9'd1;
+      end
 
-        edge_magnitude[p] <= absolute(edge_read[p]);
-        edge_excess[p]    <= (edge_magnitude[p] > magnitude_floor[p]) ? edge_magnitude[p] - magnitude_floor[p] : '0;
+      excess <= excess_difference[15] ? '0 : excess_difference[14:0];
+      weight <= scan_search[2] ? 23'(excess_five) : ~23'(excess);
 
-        if (state == COPY_DRAIN) begin
-          window_total[p] <= '0;
-          running_sum[p]  <= '0;
-          edge_found[p]   <= 1'b0;
-          edge_offset[p]  <= 5'(EDGE_SPAN - 1);
-        end else begin
-          if (edge_valid[2] && !edge_search[2]) window_total[p] <= window_total[p] + 20'(edge_excess[p]);
-          if (edge_valid[2] && edge_search[2]) running_sum[p] <= running_sum[p] + 20'(edge_excess[p]);
-          // lowest i with 5 C(i) >= M, which i = 29 always meets
-          if (edge_valid[3] && edge_search[3] && !edge_found[p] &&
-              (23'(running_sum[p]) << 2) + 23'(running_sum[p]) >= 23'(window_total[p])) begin
-            edge_found[p]  <= 1'b1;
-            edge_offset[p] <= edge_step[3];
-          end
+      if (edge_begin) begin
+        balance     <= 23'sd30;
+        edge_offset <= 5'(EDGE_SPAN - 1);
+        edge_found  <= 1'b0;
+      end else begin
+        if (scan_valid[3] && !scan_peak[3]) balance <= balance + weight;
+        if (scan_valid[4] && scan_search[4] && !edge_found && !balance[22]) begin
+          edge_offset <= 5'(item);
+          edge_found  <= 1'b1;
         end
       end
     end
@@ -203,41 +208,37 @@ module interleave_align (
     return (offset < 0) ? 9'(LENGTH + int'(offset)) : 9'(offset);
   endfunction
 
-  function automatic logic [8:0] window_start(input logic [8:0] peak);
-    return (peak >= 9'(EDGE_BEFORE)) ? peak - 9'(EDGE_BEFORE) : peak + 9'(LENGTH - EDGE_BEFORE);
-  endfunction
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state          <= IDLE;
-      index            <= '0;
-      lag              <= '0;
-      lag_last         <= '0;
-      pass_first       <= 1'b0;
-      edge_index       <= '0;
-      edge_start       <= '0;
-      distance_raw     <= '0;
-      distance_wrapped <= '0;
-      lag_centre       <= '0;
-      snap_row       <= '0;
-      snap_col       <= '0;
-      copy_pipe      <= '0;
-      copy_index     <= '0;
-      a_address      <= '0;
-      b_address      <= '0;
-      low_valid      <= '0;
-      low_first      <= '0;
-      high_valid     <= '0;
-      high_first     <= '0;
-      score_previous <= '0;
-      pair_best      <= '0;
-      pair_low       <= '0;
-      pair_high      <= '0;
-      low_wins       <= 1'b0;
-      high_wins      <= 1'b0;
-      lag_best       <= '0;
-      done           <= 1'b0;
-      b_delay        <= 6'd32;
+      state              <= IDLE;
+      index              <= '0;
+      lag                <= '0;
+      lag_last           <= '0;
+      pass_first         <= 1'b0;
+      profile_b_selected <= 1'b0;
+      edge_a             <= '0;
+      distance_raw       <= '0;
+      distance_wrapped   <= '0;
+      lag_centre         <= '0;
+      snap_row           <= '0;
+      snap_col           <= '0;
+      copy_pipe          <= '0;
+      copy_index         <= '0;
+      a_address          <= '0;
+      b_address          <= '0;
+      low_valid          <= '0;
+      low_first          <= '0;
+      high_valid         <= '0;
+      high_first         <= '0;
+      score_previous     <= '0;
+      pair_best          <= '0;
+      pair_low           <= '0;
+      pair_high          <= '0;
+      low_wins           <= 1'b0;
+      high_wins          <= 1'b0;
+      lag_best           <= '0;
+      done               <= 1'b0;
+      b_delay            <= 6'd32;
     end else begin
       copy_pipe  <= {copy_pipe[SNAP_LATENCY-2:0], state == COPY};
       copy_index <= {copy_index[SNAP_LATENCY-2:0], index};
@@ -268,33 +269,59 @@ module interleave_align (
         end
 
         COPY_DRAIN:
-          if (copy_pipe == '0 && !magnitude_valid) begin
-            state      <= EDGE;
-            edge_index <= '0;
-            edge_start <= {window_start(peak_index[1]), window_start(peak_index[0])};
-            a_address  <= window_start(peak_index[0]);
-            b_address  <= window_start(peak_index[1]);
+          if (copy_pipe == '0) begin
+            state              <= PEAK;
+            index              <= '0;
+            profile_b_selected <= 1'b0;
+            a_address          <= '0;
+            b_address          <= '0;
+          end
+
+        PEAK: begin
+          index     <= index + 9'd1;
+          a_address <= a_address + 9'd1;
+          b_address <= b_address + 9'd1;
+          if (index == 9'(LENGTH - 1)) state <= PEAK_DRAIN;
+        end
+
+        PEAK_DRAIN:
+          if (scan_valid == '0) begin
+            state     <= EDGE;
+            index     <= '0;
+            a_address <= window_start(peak_index);
+            b_address <= window_start(peak_index);
           end
 
         // the window twice, total then search
         EDGE: begin
-          edge_index <= edge_index + 6'd1;
-          if (edge_index == 6'(EDGE_SPAN - 1)) begin
-            a_address <= edge_start[0];
-            b_address <= edge_start[1];
+          index <= index + 9'd1;
+          if (index == 9'(EDGE_SPAN - 1)) begin
+            a_address <= window_start(peak_index);
+            b_address <= window_start(peak_index);
           end else begin
             a_address <= (a_address == 9'(LENGTH - 1)) ? '0 : a_address + 9'd1;
             b_address <= (b_address == 9'(LENGTH - 1)) ? '0 : b_address + 9'd1;
           end
-          if (edge_index == 6'(2 * EDGE_SPAN - 1)) state <= EDGE_DRAIN;
+          if (index == 9'(2 * EDGE_SPAN - 1)) state <= EDGE_DRAIN;
         end
 
         EDGE_DRAIN:
-          if (edge_valid == '0) state <= DISTANCE;
+          if (scan_valid == '0) begin
+            if (profile_b_selected) begin
+              state <= DISTANCE;
+            end else begin
+              state              <= PEAK;
+              index              <= '0;
+              profile_b_selected <= 1'b1;
+              edge_a             <= edge_position;
+              a_address          <= '0;
+              b_address          <= '0;
+            end
+          end
 
         // D = E_B - E_A, where E = k - 10 + i and the 10 cancels
         DISTANCE: begin
-          distance_raw <= 11'(edge_position[1]) - 11'(edge_position[0]);
+          distance_raw <= 11'(edge_position) - 11'(edge_a);
           state        <= DISTANCE_WRAP;
         end
 
@@ -360,19 +387,19 @@ module interleave_align (
 
         FOLD_HIGH_TAKE: begin
           score_previous <= score_high;
+          pass_first     <= 1'b0;
           if (high_wins) begin
             pair_best <= pair_high;
             lag_best  <= lag;
           end
-          pass_first     <= 1'b0;
           if (lag == lag_last) begin
             state <= FINISHED;
           end else begin
-            state          <= MAC;
-            index          <= '0;
-            lag            <= lag + 7'sd2;
-            a_address      <= '0;
-            b_address      <= wrap(lag + 7'sd2);
+            state     <= MAC;
+            index     <= '0;
+            lag       <= lag + 7'sd2;
+            a_address <= '0;
+            b_address <= wrap(lag + 7'sd2);
           end
         end
 
