@@ -66,9 +66,9 @@ module interleave_align (
   // A peak pass over the whole profile gives the magnitude sum and the first
   // largest magnitude. The edge pass then reads the 30-entry window twice.
   logic               profile_b_selected;
-  logic [4:0]         scan_valid;
-  logic [3:0]         scan_peak;
-  logic [4:0]         scan_search;
+  logic [5:0]         scan_valid;
+  logic [4:0]         scan_peak;
+  logic [5:0]         scan_search;
   logic [14:0]        sample;
   logic [14:0]        magnitude;
   logic [22:0]        magnitude_sum;
@@ -91,7 +91,6 @@ module interleave_align (
   logic signed [10:0] distance_wrapped;
   logic signed [6:0]  lag_centre;
 
-  assign sample            = profile_b_selected ? b_read : a_read;
   assign magnitude_floor   = magnitude_sum[22:8];
   assign excess_difference = {1'b0, magnitude} - {1'b0, magnitude_floor};
   assign excess_five       = {1'b0, excess, 2'b00} + {3'b000, excess};
@@ -108,14 +107,17 @@ module interleave_align (
     return (peak >= 9'(EDGE_BEFORE)) ? peak - 9'(EDGE_BEFORE) : peak + 9'(LENGTH - EDGE_BEFORE);
   endfunction
 
-  // The balance starts at 30 and takes ~w = -w - 1 for each entry of the
-  // first pass, so it holds -C(29) after it. The search adds 5 w, and its
-  // sign bit clears at the first i with 5 C(i) >= C(29).
+  // The read data is registered before the magnitude, because the block RAM
+  // clock-to-out and the negation do not fit one cycle. The balance starts at
+  // 30 and takes ~w = -w - 1 for each entry of the first pass, so it holds
+  // -C(29) after it. The search adds 5 w, and its sign bit clears at the
+  // first i with 5 C(i) >= C(29).
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       scan_valid     <= '0;
       scan_peak      <= '0;
       scan_search    <= '0;
+      sample         <= '0;
       magnitude      <= '0;
       magnitude_sum  <= '0;
       peak_magnitude <= '0;
@@ -127,10 +129,11 @@ module interleave_align (
       edge_offset    <= '0;
       edge_found     <= 1'b0;
     end else begin
-      scan_valid  <= {scan_valid[3:0], state == PEAK || state == EDGE};
-      scan_peak   <= {scan_peak[2:0], state == PEAK};
-      scan_search <= {scan_search[3:0], state == EDGE && index >= 9'(EDGE_SPAN)};
+      scan_valid  <= {scan_valid[4:0], state == PEAK || state == EDGE};
+      scan_peak   <= {scan_peak[3:0], state == PEAK};
+      scan_search <= {scan_search[4:0], state == EDGE && index >= 9'(EDGE_SPAN)};
 
+      sample    <= profile_b_selected ? b_read : a_read;
       magnitude <= absolute(sample);
 
       if (peak_begin) begin
@@ -140,27 +143,27 @@ module interleave_align (
         item           <= '0;
       end else if (edge_begin) begin
         item <= '0;
-      end else if (scan_valid[1] && scan_peak[1]) begin
+      end else if (scan_valid[2] && scan_peak[2]) begin
         magnitude_sum <= magnitude_sum + 23'(magnitude);
         if (magnitude > peak_magnitude) begin
           peak_magnitude <= magnitude;
           peak_index     <= item;
         end
         item <= item + 9'd1;
-      end else if (scan_valid[4] && scan_search[4]) begin
+      end else if (scan_valid[5] && scan_search[5]) begin
         item <= item + 9'd1;
       end
 
       excess <= excess_difference[15] ? '0 : excess_difference[14:0];
-      weight <= scan_search[2] ? 23'(excess_five) : ~23'(excess);
+      weight <= scan_search[3] ? 23'(excess_five) : ~23'(excess);
 
       if (edge_begin) begin
         balance     <= 23'sd30;
         edge_offset <= 5'(EDGE_SPAN - 1);
         edge_found  <= 1'b0;
       end else begin
-        if (scan_valid[3] && !scan_peak[3]) balance <= balance + weight;
-        if (scan_valid[4] && scan_search[4] && !edge_found && !balance[22]) begin
+        if (scan_valid[4] && !scan_peak[4]) balance <= balance + weight;
+        if (scan_valid[5] && scan_search[5] && !edge_found && !balance[22]) begin
           edge_offset <= 5'(item);
           edge_found  <= 1'b1;
         end
