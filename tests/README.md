@@ -281,7 +281,7 @@ Rows 10 to 22 place at least one caught fault in each of rake_finger, combiner, 
 | 17 | capture_buffer | condition | capture cases | caught by capture.register, assertion "capture done while a readout is open" |
 | 18 | async_fifo | arithmetic | adc_capture cases | caught by adc_capture.manual, 2,800 word errors |
 | 19 | rx_ctrl | condition | rx_back cases | caught by rx_back.drift, a change from HEADER to SEARCH where the model enters PAYLOAD |
-| 20 | interleave_align | condition | rx_front cases | caught by rx_front.zero_payload, B delay 25 where the model gives 26 (with the edge window rule at 032174c; rx_front.offset caught it under the release rule) |
+| 20 | interleave_align | condition | rx_front cases | caught by rx_front.zero_payload, B delay 25 where the model gives 26 (with the edge window rule at 8f5f18a; rx_front.offset caught it under the release rule) |
 | 21 | frame_ring | condition | frame_ring, ring_protocol cases | caught by frame_ring, assertion "descriptor read pointer moved outside a pop or a handshake clear" |
 | 22 | rx_ctrl | relational | rx_back cases | caught by rx_back.drift, 15,931 trace mismatches |
 
