@@ -97,7 +97,7 @@ The scores are
 
 computed exactly (64-bit arithmetic is enough). The lag d is the value in D - 1 .. D + 2 with the largest S(d - 1) + S(d), the lowest d winning a tie. Because B samples half a sample after A, lags d - 1 and d score alike on a clean path, and d is the one that puts B after A. d covers -31 to 31, and the new delay is D_B = 32 - d, 1 to 63.
 
-interleave_align copies the table into one profile memory per ADC and finds the two edges one after the other with one datapath. A pass over the whole profile gives the magnitude sum and the first peak, and the 30-entry window is then read twice. The first read takes C(29) and the second searches for i_X. The scores for the five lags D - 2 to D + 2 follow in three passes of two lags each. rx_front loads the new delay 20,458 cycles after the detection that starts the engine, and done must be up by then. The engine takes 2,048 cycles (rx_front and interleave_align unit cases at 8f5f18a), against 10,556 for the 32 score passes of the earlier rule over every lag, and it uses the two multipliers of the score passes.
+interleave_align copies the table into one profile memory per ADC and finds the two edges one after the other with one datapath. A pass over the whole profile gives the magnitude sum and the first peak, and the 30-entry window is then read twice. The first read takes C(29) and the second searches for i_X. The scores for the five lags D - 2 to D + 2 follow in three passes of two lags each. rx_front loads the new delay 20,458 cycles after the detection that starts the engine, and done must be up by then. The engine takes 2,048 cycles (rx_front and interleave_align unit cases at 8f5f18a), against 10,556 for the 32 score passes of the earlier rule over every lag (its RTL at c46728b in the same cases), and it uses the two multipliers of the score passes.
 
 The first detection is not used because a preamble that begins inside a block can still be detected from the code periods it fills. That table is weaker, and near the 1% FER point the lag taken from it was wrong, mostly by 2 samples or more, in about 1% of starts on channels that otherwise align every time (runs/fer-4.md). The block after a detection lies inside the preamble, because the preamble lasts 32 code periods and the first detection comes from one of its first two blocks. The second block adds 124 symbols (1.24 µs) to the alignment and ends by the 13th code period of the alignment frame's preamble in the worst case of the preamble budget. It costs one restart of the correlator and two flags in rx_front, with no multiplier or block RAM.
 
