@@ -50,6 +50,7 @@ rx_front loads the new delay 20,458 cycles after the detection that starts the e
 | rx_front.offset, .zero_payload, .silent, .ch30, .ch36 | 8f5f18a | 5 pass, B delays 41, 26, 38, 27 and 37, each equal to the model's |
 | interleave_align.edge, .wrap, .signs, .pedestal, .clamp_high, .clamp_low, .zero, .sequence | 8f5f18a | 8 pass, 47 tables in the sequence, 27 of them aligned differently by the pair rule over every lag |
 | rx_back cases (6) | e4c1424 | 6 pass. rx_back takes the model front's symbols, so the later RTL changes do not reach it |
+| `make -C tests unit` | b6f5d77 (RTL of 8f5f18a) | 63 of 63 pass, no listed miss (9 min 21 s) |
 | `make -C tests top` | 4b8a619, 032174c, b6f5d77 (RTL of 8f5f18a) | 14 of 14 pass each time (14 min 22 s, 11 min 16 s and 10 min 29 s on one core) |
 | `make model-test` | e4c1424 | 16 pass and the 4 listed misses |
 | `flow/mutants.py --only 20` | 8f5f18a | caught by rx_front.zero_payload (B delay 25, the model's 26). rx_front.offset passes with this fault now |
@@ -77,4 +78,4 @@ The model tests r11, r11_spectral and r11_fraction stay listed misses with the n
 
 ## Not run
 
-`make -C model fer-self`, `make rates-set` and the FER campaign were not rerun with the new default, so the FER and train figures with self-aligned starts are still those of the pair rule. runs/align-2.md found that with the windowed tracking the edge window rule loses more frames at 30 dB (583 against 478 of 8,000 at +20 ppm) and fewer at 14.55 dB. The complete `make -C tests unit`, `make -C tests planted`, `make mutants`, coverage, place and route of the full design and `make test` were not run. No top-level scenario was checked for a lag that differs between the two rules, so the rule is exercised apart from the pair scores only by the unit cases above.
+`make -C model fer-self`, `make rates-set` and the FER campaign were not rerun with the new default, so the FER and train figures with self-aligned starts are still those of the pair rule. runs/align-2.md found that with the windowed tracking the edge window rule loses more frames at 30 dB (583 against 478 of 8,000 at +20 ppm) and fewer at 14.55 dB. `make -C tests planted` (only its new interleave_align.sequence line was run, above), `make mutants` (only row 20), coverage, place and route of the full design and `make test` were not run. No top-level scenario was checked for a lag that differs between the two rules, so the rule is exercised apart from the pair scores only by the unit cases above.
