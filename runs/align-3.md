@@ -78,4 +78,4 @@ The model tests r11, r11_spectral and r11_fraction stay listed misses with the n
 
 ## Not run
 
-`make -C model fer-self`, `make rates-set` and the FER campaign were not rerun with the new default, so the FER and train figures with self-aligned starts are still those of the pair rule. runs/align-2.md found that with the windowed tracking the edge window rule loses more frames at 30 dB (583 against 478 of 8,000 at +20 ppm) and fewer at 14.55 dB. `make -C tests planted` (only its new interleave_align.sequence line was run, above), `make mutants` (only row 20), coverage, place and route of the full design and `make test` were not run. No top-level scenario was checked for a lag that differs between the two rules, so the rule is exercised apart from the pair scores only by the unit cases above.
+`make -C model fer-self`, `make rates-set` and the FER campaign were not rerun with the new default, so the FER and train figures with self-aligned starts are still those of the pair rule. runs/align-2.md found that with the windowed tracking the edge window rule loses more frames at 30 dB (583 against 478 of 8,000 at +20 ppm) and fewer at 14.55 dB. `make -C tests planted` (only its new interleave_align.sequence line was run, above), `make mutants` (only row 20), coverage, place and route of the full design and `make test` were not run. No top-level scenario was checked for whether the two rules give it different lags, so only the unit cases above are known to reach a lag that the pair rule over every lag would not choose.
