@@ -280,6 +280,9 @@ template <class Math> struct BackOutput {
     std::array<typename Math::Value, kFingers> amplitudes{};
     std::array<typename Math::Value, kFingers> sums{};
     std::array<double, kFingers> limits{};
+    // running rule: at a centroid test, the span centroid against its reference in samples
+    bool centroid_test = false;
+    std::array<double, kFingers> centroids{};
 };
 
 struct FingerReport {
@@ -302,6 +305,8 @@ enum TrackMode : int {
     kTrackAbsolute = 0,
     // acc against a limit that follows Af, at the end of every window, then cleared
     kTrackWindow = 1,
+    // running template per finger, tap from the energy centroids of its A and B samples
+    kTrackRunning = 2,
 };
 
 struct Tracking {
@@ -321,9 +326,29 @@ struct Tracking {
     // taps follow the known clock offset from the estimate centre instead of the early-late test
     bool genie = false;
     double genie_drift = 0.0;
+
+    // running template: R moves 2^-shift of the way to d H per symbol and keeps fraction bits below the sample LSB
+    int running_shift = 6;
+    int running_fraction = 10;
+    // centroid test once per window, on R after the update of the symbol lead symbols before the window end,
+    // against a threshold in sixteenths of a sample
+    int centroid_window = 32;
+    int centroid_lead = 8;
+    int centroid_threshold = 10;
+    // span energy from |R| or from R^2
+    bool centroid_square = false;
+    // the entry that enters R at a tap move starts at zero instead of the sample of that symbol
+    bool edge_zero = false;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
+
+inline Tracking running_tracking()
+{
+    Tracking tracking;
+    tracking.mode = kTrackRunning;
+    return tracking;
+}
 
 // the rule of the present RTL
 inline Tracking absolute_tracking(int64_t threshold = kElThresholdReset)
@@ -366,6 +391,11 @@ private:
     void update(int64_t n, int d, const std::array<Value, kFingers> &early,
                 const std::array<Value, kFingers> &prompt, const std::array<Value, kFingers> &late);
     void follow_drift(int64_t n, int i);
+    void update_running(int64_t n, int d, const FingerSet &record, const std::array<Value, kFingers> &prompt);
+    Value span_energy(Value running) const;
+    double centroid_offset(int i) const;
+    void centroid_reference(int i);
+    Value template_entry(Value running) const;
 
     Tracking tracking_;
     double float_threshold_ = 0.0;
@@ -392,6 +422,14 @@ private:
     std::array<Value, kFingers> tested_sum_{};
     bool window_end_ = false;
     Value amplitude_floor_ = 0;
+
+    // running template and centroid references, A then B
+    std::array<std::array<Value, 6>, kFingers> running_{};
+    std::array<int, kFingers> running_tap_{};
+    std::array<std::array<Value, 2>, kFingers> centre_{};
+    std::array<int, kFingers> pending_move_{};
+    std::array<double, kFingers> centroid_{};
+    bool centroid_test_ = false;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};
     int64_t tap_moves_ = 0;

@@ -120,7 +120,12 @@ template <class Math> BackOutput<Math> Back<Math>::step(const FrontOutput<Math> 
     if (state_ == kTrain)
         d = pilot_chip(modulo31(front.c31 + delta_ - q_ - 2));
     int64_t moves_before = tap_moves_;
-    update(n, d, early, prompt, late);
+    if (tracking_.mode == kTrackRunning)
+        update_running(n, d, record, prompt);
+    else
+        update(n, d, early, prompt, late);
+    out.centroid_test = centroid_test_;
+    out.centroids = centroid_;
     out.tap_moves = static_cast<int>(tap_moves_ - moves_before);
     out.window_end = window_end_;
     out.amplitudes = amplitude_;
@@ -295,6 +300,25 @@ template <class Math> void Back<Math>::select_paths()
     // the float receiver's E - L is 2^S / 248 times smaller
     float_threshold_ = static_cast<double>(tracking_.threshold) * std::ldexp(1.0, shift) / kEstSymbols;
 
+    // running template from the estimate, zero outside its 20 samples
+    for (int i = 0; i < kFingers; ++i) {
+        running_tap_[i] = set.tap[i];
+        pending_move_[i] = 0;
+        centroid_[i] = 0.0;
+        centre_[i].fill(0);
+        for (int k = 0; k < 6; ++k) {
+            const int c = window[i] - 1 + k;
+            Value value = 0;
+            if (i < active_ && c >= 0 && c < kSamples) {
+                if constexpr (Math::kFixed)
+                    value = (h_[c] * 1057) >> (18 - tracking_.running_fraction);
+                else
+                    value = h_[c] / kEstSymbols;
+            }
+            running_[i][k] = value;
+        }
+    }
+
     bank_[0] = set;
     bank_[1] = set;
     live_ = set;
@@ -410,6 +434,165 @@ void Back<Math>::update(int64_t n, int d, const std::array<Value, kFingers> &ear
                 ++finger_moves_[i];
             }
         }
+    }
+
+    const int slot = static_cast<int>(n % kUpdateLag);
+    pipeline_[slot] = live_;
+    pipeline_valid_[slot] = true;
+}
+
+template <class Math> typename Math::Value Back<Math>::span_energy(Value running) const
+{
+    if constexpr (Math::kFixed) {
+        Value magnitude = (running < 0 ? -running : running) >> (tracking_.running_fraction - 2);
+        return tracking_.centroid_square ? magnitude * magnitude : magnitude;
+    } else {
+        return tracking_.centroid_square ? running * running : std::fabs(running);
+    }
+}
+
+// centroid of the A samples and of the B samples of the span, in sixteenths of a sample (float: samples)
+template <class Math> void Back<Math>::centroid_reference(int i)
+{
+    for (int half = 0; half < 2; ++half) {
+        Value energy = 0, moment = 0;
+        for (int k = 0; k < 6; ++k) {
+            if (((running_tap_[i] + k) & 1) != half)
+                continue;
+            Value e = span_energy(running_[i][k]);
+            energy += e;
+            moment += k * e;
+        }
+        if constexpr (Math::kFixed)
+            centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 40;
+        else
+            centre_[i][half] = energy > 0 ? moment / energy : 2.5;
+    }
+}
+
+// span centroid against the references, weighted by the energy of each half, in samples
+template <class Math> double Back<Math>::centroid_offset(int i) const
+{
+    Value total = 0, moment = 0;
+    for (int k = 0; k < 6; ++k) {
+        const int half = (running_tap_[i] + k) & 1;
+        Value e = span_energy(running_[i][k]);
+        total += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * k - centre_[i][half]) * e;
+        else
+            moment += (k - centre_[i][half]) * e;
+    }
+    if (total == 0)
+        return 0.0;
+    double offset = static_cast<double>(moment) / static_cast<double>(total);
+    return Math::kFixed ? offset / 16.0 : offset;
+}
+
+template <class Math> typename Math::Value Back<Math>::template_entry(Value running) const
+{
+    if constexpr (Math::kFixed) {
+        const int shift = tracking_.running_fraction + shift_ - 7;
+        return clamp((running + (Value(1) << (shift - 1))) >> shift, -256, 255);
+    } else {
+        return running;
+    }
+}
+
+template <class Math>
+void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const std::array<Value, kFingers> &prompt)
+{
+    const int64_t tracking_first = n_t_ + kTrainSymbols;
+    const int64_t since = n - tracking_first;
+    const int window = tracking_.centroid_window;
+    const bool snapshot = since >= 0 && since % window == window - 1 - tracking_.centroid_lead;
+    window_end_ = since >= 0 && since % window == window - 1;
+    centroid_test_ = snapshot;
+    const int fraction = tracking_.running_fraction;
+
+    for (int i = 0; i < active_; ++i) {
+        // amplitude and weight, the weight shift one larger from n_t
+        if constexpr (Math::kFixed) {
+            amplitude_[i] += asr(d * prompt[i] * 16 - amplitude_[i], 5);
+            live_.weight[i] = clamp(asr(amplitude_[i], 5 + weight_shift_), -512, 511);
+        } else {
+            amplitude_[i] += (d * prompt[i] - amplitude_[i]) / 32.0;
+            live_.weight[i] = amplitude_[i];
+        }
+
+        // R follows a tap move in the cycle the move reaches the records
+        const int moved = record.tap[i] - running_tap_[i];
+        int edge = -1;
+        if (moved == 1) {
+            for (int k = 0; k < 5; ++k)
+                running_[i][k] = running_[i][k + 1];
+            edge = 5;
+        } else if (moved == -1) {
+            for (int k = 5; k > 0; --k)
+                running_[i][k] = running_[i][k - 1];
+            edge = 0;
+        }
+        running_tap_[i] = record.tap[i];
+
+        for (int k = 0; k < 6; ++k) {
+            Value x = history_[(record.tap[i] + k) / kSamples][(record.tap[i] + k) % kSamples];
+            x = d > 0 ? x : -x;
+            Value &r = running_[i][k];
+            if (k == edge && !tracking_.edge_zero) {
+                if constexpr (Math::kFixed)
+                    r = x << fraction;
+                else
+                    r = x;
+                continue;
+            }
+            if (k == edge)
+                r = 0;
+            if constexpr (Math::kFixed)
+                r += asr((x << fraction) - r, tracking_.running_shift);
+            else
+                r += std::ldexp(x - r, -tracking_.running_shift);
+        }
+
+        if (n == tracking_first - 1)
+            centroid_reference(i);
+
+        // test on the snapshot, move at the window end
+        if (snapshot) {
+            centroid_[i] = centroid_offset(i);
+            pending_move_[i] = 0;
+            if (live_.tap[i] == running_tap_[i]) {
+                Value total = 0, moment = 0;
+                for (int k = 0; k < 6; ++k) {
+                    const int half = (running_tap_[i] + k) & 1;
+                    Value e = span_energy(running_[i][k]);
+                    total += e;
+                    if constexpr (Math::kFixed)
+                        moment += (16 * k - centre_[i][half]) * e;
+                    else
+                        moment += 16 * (k - centre_[i][half]) * e;
+                }
+                const Value limit = tracking_.centroid_threshold * total;
+                if (moment > limit)
+                    pending_move_[i] = 1;
+                else if (moment < -limit)
+                    pending_move_[i] = -1;
+            }
+        }
+        if (window_end_ && pending_move_[i] != 0) {
+            const int tap = live_.tap[i] + pending_move_[i];
+            last_move_[i] = pending_move_[i];
+            pending_move_[i] = 0;
+            if (tap >= 0 && tap <= kTapMax) {
+                live_.tap[i] = tap;
+                ++tap_moves_;
+                ++finger_moves_[i];
+            }
+        }
+
+        // prompt part of R as the template, taken at the tap that the record carries
+        const int ahead = live_.tap[i] - running_tap_[i];
+        for (int k = 0; k < kSegment; ++k)
+            live_.segment[i][k] = template_entry(running_[i][k + 1 + ahead]);
     }
 
     const int slot = static_cast<int>(n % kUpdateLag);

@@ -63,7 +63,9 @@ static void usage()
     std::fprintf(stderr,
                  "usage: fer [--channels DIR] [--ebn0 FIRST:LAST:STEP|A,B,...] [--frames N] [--bytes L]\n"
                  "           [--ppm X] [--ppm-mode fixed|alternate|uniform] [--theta T] [--factor F]\n"
-                 "           [--tracking window|absolute] [--window N] [--lead K] [--floor S] [--reverse S]\n"
+                 "           [--tracking window|absolute|running] [--window N] [--lead K] [--floor S] [--reverse S]\n"
+                 "           [--running-shift M] [--running-fraction F] [--centroid-window W] [--centroid-lead K]\n"
+                 "           [--centroid-threshold T] [--centroid-square] [--edge-zero]\n"
                  "           [--receivers fixed,float] [--start aligned|self] [--align-block first|second]\n"
                  "           [--threads N] [--seed S] [--misses]\n");
 }
@@ -222,6 +224,8 @@ int main(int argc, char **argv)
                 tracking.mode = kTrackAbsolute;
             else if (mode == "window")
                 tracking.mode = kTrackWindow;
+            else if (mode == "running")
+                tracking.mode = kTrackRunning;
             else {
                 usage();
                 return 2;
@@ -235,6 +239,20 @@ int main(int argc, char **argv)
         else if (arg == "--floor" && more)
             tracking.floor_shift = std::atoi(argv[++i]);
 
+        else if (arg == "--running-shift" && more)
+            tracking.running_shift = std::atoi(argv[++i]);
+        else if (arg == "--running-fraction" && more)
+            tracking.running_fraction = std::atoi(argv[++i]);
+        else if (arg == "--centroid-window" && more)
+            tracking.centroid_window = std::atoi(argv[++i]);
+        else if (arg == "--centroid-lead" && more)
+            tracking.centroid_lead = std::atoi(argv[++i]);
+        else if (arg == "--centroid-threshold" && more)
+            tracking.centroid_threshold = std::atoi(argv[++i]);
+        else if (arg == "--centroid-square")
+            tracking.centroid_square = true;
+        else if (arg == "--edge-zero")
+            tracking.edge_zero = true;
         else if (arg == "--factor" && more)
             factor = std::atoi(argv[++i]);
         else if (arg == "--threads" && more)
@@ -268,7 +286,9 @@ int main(int argc, char **argv)
         }
     }
     if (frames < 1 || length < 1 || length > kMaxPayload || threads < 1 || tracking.window < 1 ||
-        tracking.lead < 0 || tracking.lead > tracking.window ||
+        tracking.lead < 0 || tracking.lead > tracking.window || tracking.running_shift < 1 ||
+        tracking.running_fraction < 8 || tracking.running_fraction > 18 || tracking.centroid_lead < 0 ||
+        tracking.centroid_window - tracking.centroid_lead <= kUpdateLag ||
         (ppm_mode != "fixed" && ppm_mode != "alternate" && ppm_mode != "uniform") ||
         (!run_fixed_rx && !run_float_rx)) {
         usage();
@@ -296,11 +316,17 @@ int main(int argc, char **argv)
     std::printf("fer: %zu channels, %d bytes, ppm %.1f (%s), %d frames per point, tracking %s, theta 0x%06llx, "
                 "F %d, seed %llu\n",
                 channels.size(), length, ppm, ppm_mode.c_str(), frames,
-                tracking.mode == kTrackWindow ? "window" : "absolute",
+                tracking.mode == kTrackWindow ? "window" : tracking.mode == kTrackRunning ? "running" : "absolute",
                 static_cast<unsigned long long>(tracking.threshold), factor, static_cast<unsigned long long>(seed));
     if (tracking.mode == kTrackWindow)
         std::printf("window %d, lead %d, floor shift %d, reversal shift %d\n", tracking.window, tracking.lead,
                     tracking.floor_shift, tracking.reverse_shift);
+    if (tracking.mode == kTrackRunning)
+        std::printf("running shift %d, fraction %d, centroid window %d, lead %d, threshold %d/16, energy %s, "
+                    "new entry %s\n",
+                    tracking.running_shift, tracking.running_fraction, tracking.centroid_window, tracking.centroid_lead,
+                    tracking.centroid_threshold, tracking.centroid_square ? "R^2" : "|R|",
+                    tracking.edge_zero ? "zero" : "sample");
     auto make_spec = [&](size_t point, int job) {
         TrialSpec spec;
         spec.response = &responses[job % responses.size()];
