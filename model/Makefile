@@ -9,7 +9,7 @@ CASES := $(wildcard ../tests/cases/model/*.case)
 SOURCES := $(wildcard src/*.cpp)
 OBJECTS := $(SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
 LIBRARY := $(BUILD)/libuwbmodel.a
-TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules drift_study align_link)
+TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules drift_study align_link track_trace)
 
 .PHONY: all test channels vectors fer fer-self align-link clean
 

@@ -334,11 +334,19 @@ struct Tracking {
     // against a threshold in sixteenths of a sample
     int centroid_window = 32;
     int centroid_lead = 8;
-    int centroid_threshold = 10;
-    // span energy from |R| or from R^2
-    bool centroid_square = false;
-    // the entry that enters R at a tap move starts at zero instead of the sample of that symbol
-    bool edge_zero = false;
+    int centroid_threshold = 8;
+    // span energy from R^2 or from |R|, and a floor under the span energy from finger 0 at the end of TRAIN
+    bool centroid_magnitude = false;
+    int centroid_floor_shift = 3;
+    // the entry that enters R at a tap move starts from the sample of that symbol instead of zero
+    bool edge_sample = false;
+    // a finger below the floor at the end of TRAIN takes its reference later, once its span energy reaches the
+    // floor
+    bool freeze_weak = true;
+    // analysis variants: no move brings two taps closer than 2, and the reference energies shift with the tap
+    // like R with the reference centroids taken again from them
+    bool spacing = false;
+    bool shift_reference = false;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -379,6 +387,8 @@ public:
     int min_tap() const { return min_tap_; }
     int max_tap() const { return max_tap_; }
     void reset_tap_range() { min_tap_ = kTapMax; max_tap_ = 0; }
+    // running rule: R of every finger, with Tracking::running_fraction bits below the sample LSB in the fixed receiver
+    const std::array<std::array<Value, 6>, kFingers> &running_template() const { return running_; }
 
 private:
     struct FingerSet {
@@ -395,6 +405,7 @@ private:
     Value span_energy(Value running) const;
     double centroid_offset(int i) const;
     void centroid_reference(int i);
+    void centroid_centres(int i);
     Value template_entry(Value running) const;
 
     Tracking tracking_;
@@ -430,6 +441,10 @@ private:
     std::array<int, kFingers> pending_move_{};
     std::array<double, kFingers> centroid_{};
     bool centroid_test_ = false;
+    Value energy_floor_ = 0;
+    std::array<Value, kFingers> reference_energy_{};
+    std::array<bool, kFingers> armed_{};
+    std::array<std::array<Value, 6>, kFingers> reference_profile_{};
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};
     int64_t tap_moves_ = 0;

@@ -445,21 +445,28 @@ template <class Math> typename Math::Value Back<Math>::span_energy(Value running
 {
     if constexpr (Math::kFixed) {
         Value magnitude = (running < 0 ? -running : running) >> (tracking_.running_fraction - 2);
-        return tracking_.centroid_square ? magnitude * magnitude : magnitude;
+        return tracking_.centroid_magnitude ? magnitude : magnitude * magnitude;
     } else {
-        return tracking_.centroid_square ? running * running : std::fabs(running);
+        return tracking_.centroid_magnitude ? std::fabs(running) : running * running;
     }
 }
 
 // centroid of the A samples and of the B samples of the span, in sixteenths of a sample (float: samples)
 template <class Math> void Back<Math>::centroid_reference(int i)
 {
+    for (int k = 0; k < 6; ++k)
+        reference_profile_[i][k] = span_energy(running_[i][k]);
+    centroid_centres(i);
+}
+
+template <class Math> void Back<Math>::centroid_centres(int i)
+{
     for (int half = 0; half < 2; ++half) {
         Value energy = 0, moment = 0;
         for (int k = 0; k < 6; ++k) {
             if (((running_tap_[i] + k) & 1) != half)
                 continue;
-            Value e = span_energy(running_[i][k]);
+            Value e = reference_profile_[i][k];
             energy += e;
             moment += k * e;
         }
@@ -524,21 +531,29 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
         const int moved = record.tap[i] - running_tap_[i];
         int edge = -1;
         if (moved == 1) {
-            for (int k = 0; k < 5; ++k)
+            for (int k = 0; k < 5; ++k) {
                 running_[i][k] = running_[i][k + 1];
+                reference_profile_[i][k] = reference_profile_[i][k + 1];
+            }
             edge = 5;
         } else if (moved == -1) {
-            for (int k = 5; k > 0; --k)
+            for (int k = 5; k > 0; --k) {
                 running_[i][k] = running_[i][k - 1];
+                reference_profile_[i][k] = reference_profile_[i][k - 1];
+            }
             edge = 0;
         }
+        if (edge >= 0)
+            reference_profile_[i][edge] = 0;
+        if (edge >= 0 && tracking_.shift_reference)
+            centroid_centres(i);
         running_tap_[i] = record.tap[i];
 
         for (int k = 0; k < 6; ++k) {
             Value x = history_[(record.tap[i] + k) / kSamples][(record.tap[i] + k) % kSamples];
             x = d > 0 ? x : -x;
             Value &r = running_[i][k];
-            if (k == edge && !tracking_.edge_zero) {
+            if (k == edge && tracking_.edge_sample) {
                 if constexpr (Math::kFixed)
                     r = x << fraction;
                 else
@@ -553,14 +568,36 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 r += std::ldexp(x - r, -tracking_.running_shift);
         }
 
-        if (n == tracking_first - 1)
+        if (n == tracking_first - 1) {
             centroid_reference(i);
+            reference_energy_[i] = 0;
+            for (int k = 0; k < 6; ++k)
+                reference_energy_[i] += span_energy(running_[i][k]);
+            if (i == 0) {
+                if constexpr (Math::kFixed)
+                    energy_floor_ = reference_energy_[0] >> tracking_.centroid_floor_shift;
+                else
+                    energy_floor_ = std::ldexp(reference_energy_[0], -tracking_.centroid_floor_shift);
+            }
+        }
+        if (n == tracking_first - 1 && i == active_ - 1)
+            for (int j = 0; j < active_; ++j)
+                armed_[j] = !tracking_.freeze_weak || reference_energy_[j] >= energy_floor_;
 
         // test on the snapshot, move at the window end
         if (snapshot) {
             centroid_[i] = centroid_offset(i);
             pending_move_[i] = 0;
-            if (live_.tap[i] == running_tap_[i]) {
+            // a finger below the floor at the end of TRAIN takes its reference once its span reaches the floor
+            if (!armed_[i] && live_.tap[i] == running_tap_[i]) {
+                Value total = 0;
+                for (int k = 0; k < 6; ++k)
+                    total += span_energy(running_[i][k]);
+                if (total >= energy_floor_) {
+                    centroid_reference(i);
+                    armed_[i] = true;
+                }
+            } else if (live_.tap[i] == running_tap_[i]) {
                 Value total = 0, moment = 0;
                 for (int k = 0; k < 6; ++k) {
                     const int half = (running_tap_[i] + k) & 1;
@@ -571,7 +608,7 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                     else
                         moment += 16 * (k - centre_[i][half]) * e;
                 }
-                const Value limit = tracking_.centroid_threshold * total;
+                const Value limit = tracking_.centroid_threshold * std::max(total, energy_floor_);
                 if (moment > limit)
                     pending_move_[i] = 1;
                 else if (moment < -limit)
@@ -582,7 +619,10 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
             const int tap = live_.tap[i] + pending_move_[i];
             last_move_[i] = pending_move_[i];
             pending_move_[i] = 0;
-            if (tap >= 0 && tap <= kTapMax) {
+            bool crowded = false;
+            for (int j = 0; j < active_ && tracking_.spacing; ++j)
+                crowded = crowded || (j != i && std::abs(live_.tap[j] - tap) < 2);
+            if (tap >= 0 && tap <= kTapMax && !crowded) {
                 live_.tap[i] = tap;
                 ++tap_moves_;
                 ++finger_moves_[i];

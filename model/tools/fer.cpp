@@ -65,7 +65,8 @@ static void usage()
                  "           [--ppm X] [--ppm-mode fixed|alternate|uniform] [--theta T] [--factor F]\n"
                  "           [--tracking window|absolute|running] [--window N] [--lead K] [--floor S] [--reverse S]\n"
                  "           [--running-shift M] [--running-fraction F] [--centroid-window W] [--centroid-lead K]\n"
-                 "           [--centroid-threshold T] [--centroid-square] [--edge-zero]\n"
+                 "           [--centroid-threshold T] [--centroid-floor S] [--centroid-magnitude] [--edge-sample]\n"
+                 "           [--no-freeze] [--spacing] [--shift-reference]\n"
                  "           [--receivers fixed,float] [--start aligned|self] [--align-block first|second]\n"
                  "           [--threads N] [--seed S] [--misses]\n");
 }
@@ -249,10 +250,18 @@ int main(int argc, char **argv)
             tracking.centroid_lead = std::atoi(argv[++i]);
         else if (arg == "--centroid-threshold" && more)
             tracking.centroid_threshold = std::atoi(argv[++i]);
-        else if (arg == "--centroid-square")
-            tracking.centroid_square = true;
-        else if (arg == "--edge-zero")
-            tracking.edge_zero = true;
+        else if (arg == "--centroid-floor" && more)
+            tracking.centroid_floor_shift = std::atoi(argv[++i]);
+        else if (arg == "--shift-reference")
+            tracking.shift_reference = true;
+        else if (arg == "--no-freeze")
+            tracking.freeze_weak = false;
+        else if (arg == "--spacing")
+            tracking.spacing = true;
+        else if (arg == "--centroid-magnitude")
+            tracking.centroid_magnitude = true;
+        else if (arg == "--edge-sample")
+            tracking.edge_sample = true;
         else if (arg == "--factor" && more)
             factor = std::atoi(argv[++i]);
         else if (arg == "--threads" && more)
@@ -322,11 +331,11 @@ int main(int argc, char **argv)
         std::printf("window %d, lead %d, floor shift %d, reversal shift %d\n", tracking.window, tracking.lead,
                     tracking.floor_shift, tracking.reverse_shift);
     if (tracking.mode == kTrackRunning)
-        std::printf("running shift %d, fraction %d, centroid window %d, lead %d, threshold %d/16, energy %s, "
+        std::printf("running shift %d, fraction %d, centroid window %d, lead %d, threshold %d/16, floor shift %d, energy %s, "
                     "new entry %s\n",
                     tracking.running_shift, tracking.running_fraction, tracking.centroid_window, tracking.centroid_lead,
-                    tracking.centroid_threshold, tracking.centroid_square ? "R^2" : "|R|",
-                    tracking.edge_zero ? "zero" : "sample");
+                    tracking.centroid_threshold, tracking.centroid_floor_shift, tracking.centroid_magnitude ? "|R|" : "R^2",
+                    tracking.edge_sample ? "sample" : "zero");
     auto make_spec = [&](size_t point, int job) {
         TrialSpec spec;
         spec.response = &responses[job % responses.size()];

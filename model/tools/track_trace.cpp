@@ -1,0 +1,218 @@
+#include "uwb_model.hpp"
+
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <algorithm>
+#include <string>
+
+using namespace uwb;
+
+static void usage()
+{
+    std::fprintf(stderr,
+                 "usage: track_trace [--channels DIR] --channel NAME [--ebn0 X] [--ppm X] [--error E] [--bytes L]\n"
+                 "                   [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER]\n");
+}
+
+struct Trace {
+    double drift = 0.0;
+    int every = 512;
+    int show = -1;
+    int fraction = 10;
+    int64_t n_t = -1;
+    bool header = false;
+    std::array<int, kFingers> first{};
+    std::array<int, kFingers> last{};
+    int active = 0;
+    int moves_with = 0, moves_against = 0;
+    int strong_with = 0, strong_against = 0;
+    const Back<FixedMath> *fixed_back = nullptr;
+    const Back<FloatMath> *float_back = nullptr;
+};
+
+template <class Math> static void observe(Trace &trace, const EstimateReport &estimate, const BackOutput<Math> &back)
+{
+    if (!back.trace_valid)
+        return;
+    if (!trace.header) {
+        trace.header = true;
+        trace.n_t = estimate.n_t;
+        trace.active = estimate.active;
+        trace.first = back.taps;
+        trace.last = back.taps;
+        std::printf("estimate: n_t %lld, S %d, Sw %d, active %d, taps", static_cast<long long>(estimate.n_t),
+                    estimate.shift, estimate.weight_shift, estimate.active);
+        for (int i = 0; i < estimate.active; ++i)
+            std::printf(" %d", back.taps[i]);
+        std::printf("\n");
+    }
+    const double drift = trace.drift * static_cast<double>(back.n - trace.n_t);
+    bool moved = false;
+    for (int i = 0; i < trace.active; ++i) {
+        int step = back.taps[i] - trace.last[i];
+        if (step == 0)
+            continue;
+        moved = true;
+        const bool with = step * trace.drift > 0;
+        (with ? trace.moves_with : trace.moves_against)++;
+        double strongest = 0.0;
+        for (int j = 0; j < trace.active; ++j)
+            strongest = std::max(strongest, std::fabs(static_cast<double>(back.weights[j])));
+        if (std::fabs(static_cast<double>(back.weights[i])) * 4 >= strongest)
+            (with ? trace.strong_with : trace.strong_against)++;
+        std::printf("%7lld move finger %d %d -> %d, drift %+.2f, taps from start %+d%s\n",
+                    static_cast<long long>(back.n), i, trace.last[i], back.taps[i], drift, back.taps[i] - trace.first[i],
+                    with ? "" : " against the drift");
+        trace.last[i] = back.taps[i];
+    }
+    if (moved || back.centroid_test) {
+        static int tests = 0;
+        if (!moved && ++tests % (trace.every / 32 > 0 ? trace.every / 32 : 1) != 0)
+            return;
+        std::printf("%7lld state %d drift %+.2f taps", static_cast<long long>(back.n), back.state, drift);
+        for (int i = 0; i < trace.active; ++i)
+            std::printf(" %2d", back.taps[i]);
+        std::printf(" centroid");
+        for (int i = 0; i < trace.active; ++i)
+            std::printf(" %+.2f", back.centroids[i]);
+        std::printf(" weight");
+        for (int i = 0; i < trace.active; ++i)
+            std::printf(" %.0f", static_cast<double>(back.weights[i]));
+        std::printf("\n");
+        if (trace.fixed_back && trace.show >= 0) {
+            const auto &running = trace.fixed_back->running_template()[trace.show];
+            std::printf("        R%d", trace.show);
+            for (int k = 0; k < 6; ++k)
+                std::printf(" %6.1f", std::ldexp(static_cast<double>(running[k]), -trace.fraction));
+            std::printf("\n");
+        }
+    }
+}
+
+static void observe_fixed(void *context, const FrontOutput<FixedMath> &, const BackOutput<FixedMath> &back)
+{
+    auto *trace = static_cast<Trace *>(context);
+    observe(*trace, trace->fixed_back ? trace->fixed_back->estimate() : EstimateReport(), back);
+}
+
+int main(int argc, char **argv)
+{
+    std::string directory = "../tests/cases/channels", name;
+    double ebn0 = 30.0, ppm = 20.0, start = 3.3;
+    int error = 0, length = kMaxPayload, every = 512, show = -1;
+    uint64_t seed = 1;
+    Tracking tracking = running_tracking();
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        bool more = i + 1 < argc;
+        if (arg == "--channels" && more)
+            directory = argv[++i];
+        else if (arg == "--channel" && more)
+            name = argv[++i];
+        else if (arg == "--ebn0" && more)
+            ebn0 = std::atof(argv[++i]);
+        else if (arg == "--ppm" && more)
+            ppm = std::atof(argv[++i]);
+        else if (arg == "--error" && more)
+            error = std::atoi(argv[++i]);
+        else if (arg == "--bytes" && more)
+            length = std::atoi(argv[++i]);
+        else if (arg == "--seed" && more)
+            seed = std::strtoull(argv[++i], nullptr, 0);
+        else if (arg == "--start" && more)
+            start = std::atof(argv[++i]);
+        else if (arg == "--show" && more)
+            show = std::atoi(argv[++i]);
+        else if (arg == "--every" && more)
+            every = std::atoi(argv[++i]);
+        else if (arg == "--tracking" && more) {
+            std::string mode = argv[++i];
+            if (mode == "window")
+                tracking = windowed_tracking();
+            else if (mode != "running") {
+                usage();
+                return 2;
+            }
+        } else if (arg == "--centroid-threshold" && more)
+            tracking.centroid_threshold = std::atoi(argv[++i]);
+        else if (arg == "--edge-sample")
+            tracking.edge_sample = true;
+        else if (arg == "--shift-reference")
+            tracking.shift_reference = true;
+        else if (arg == "--no-freeze")
+            tracking.freeze_weak = false;
+        else if (arg == "--spacing")
+            tracking.spacing = true;
+        else if (arg == "--centroid-magnitude")
+            tracking.centroid_magnitude = true;
+        else if (arg == "--centroid-floor" && more)
+            tracking.centroid_floor_shift = std::atoi(argv[++i]);
+        else if (arg == "--running-shift" && more)
+            tracking.running_shift = std::atoi(argv[++i]);
+        else {
+            usage();
+            return 2;
+        }
+    }
+    std::string problem;
+    Channel channel;
+    if (name.empty() || !load_channel(directory + "/" + name + ".txt", channel, problem)) {
+        std::fprintf(stderr, "track_trace: %s\n", name.empty() ? "no channel" : problem.c_str());
+        usage();
+        return 2;
+    }
+    Response response(channel);
+
+    Random random(seed);
+    std::vector<StreamFrame> frames(1);
+    frames[0].payload = random_payload(random, length);
+    frames[0].gap_chips = 0;
+    Burst burst = stream_burst(frames, start, 100);
+    AdcSettings settings;
+    settings.ebn0_db = ebn0;
+    settings.ppm = ppm;
+    AdcStreams streams;
+    synthesize(response, {burst}, 10 * (static_cast<long>(burst.chips.size()) + 2 * kAcqBlock), settings, random,
+               streams, false);
+
+    RunOptions options;
+    options.front.aligned_start = true;
+    options.front.b_delay = 32 - error;
+    options.tracking = tracking;
+    Trace trace;
+    trace.drift = -ppm * 1e-6 * kSamples;
+    trace.every = every;
+    trace.show = show;
+    trace.fraction = tracking.running_fraction;
+    FixedReceiver receiver(options.front, options.tracking);
+    trace.fixed_back = &receiver.back;
+    OffsetTrim trim_a, trim_b;
+    trim_a.set_manual(0);
+    trim_b.set_manual(0);
+    int good = 0, delivered = 0;
+    const long words = static_cast<long>(streams.code_a.size()) / 10;
+    for (long w = 0; w < words; ++w) {
+        int8_t sa[10], sb[10];
+        int64_t a[10], b[10];
+        trim_a.apply_word(&streams.code_a[10 * w], sa);
+        trim_b.apply_word(&streams.code_b[10 * w], sb);
+        for (int j = 0; j < 10; ++j) {
+            a[j] = sa[j];
+            b[j] = sb[j];
+        }
+        Frame frame;
+        bool done = receiver.step(a, b, frame);
+        observe_fixed(&trace, receiver.last_front, receiver.last_back);
+        if (done) {
+            ++delivered;
+            good += frame.status == kFrameGood && frame.payload == frames[0].payload;
+            std::printf("frame %s, %d bytes, end symbol %lld\n", frame_status_name(frame.status), frame.length,
+                        static_cast<long long>(frame.end_symbol));
+        }
+    }
+    std::printf("moves with the drift %d, against %d, of fingers above a quarter of the largest weight %d and %d; "
+                "%d of %d frames good\n",
+                trace.moves_with, trace.moves_against, trace.strong_with, trace.strong_against, good, delivered);
+    return good == 1 && delivered == 1 ? 0 : 1;
+}
