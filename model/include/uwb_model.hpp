@@ -23,6 +23,7 @@ constexpr int kTapMax = 54;
 constexpr int kFingers = 8;
 constexpr int kSegment = 4;
 constexpr int kWindows = 17;
+constexpr int kEstimateBeforeMax = 12;
 
 // core timeline, in symbols
 constexpr int kAcqBlock = 124;
@@ -334,7 +335,7 @@ struct Tracking {
     // against a threshold in sixteenths of a sample
     int centroid_window = 32;
     int centroid_lead = 8;
-    int centroid_threshold = 8;
+    int centroid_threshold = 4;
     // span energy from R^2 or from |R|, and a floor under the span energy from finger 0 at the end of TRAIN
     bool centroid_magnitude = false;
     int centroid_floor_shift = 3;
@@ -347,6 +348,11 @@ struct Tracking {
     // like R with the reference centroids taken again from them
     bool spacing = false;
     bool shift_reference = false;
+    // a move needs the span one sample on to lie nearer the reference by more than the hysteresis (sixteenths)
+    bool centroid_compare = true;
+    int centroid_hysteresis = 2;
+    // the channel estimate starts this many samples earlier, so the path selection sees 17 + before windows
+    int estimate_before = 0;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -355,6 +361,7 @@ inline Tracking running_tracking()
 {
     Tracking tracking;
     tracking.mode = kTrackRunning;
+    tracking.estimate_before = 10;
     return tracking;
 }
 
@@ -404,6 +411,7 @@ private:
     void update_running(int64_t n, int d, const FingerSet &record, const std::array<Value, kFingers> &prompt);
     Value span_energy(Value running) const;
     double centroid_offset(int i) const;
+    Value centroid_measure(int i, int shift) const;
     void centroid_reference(int i);
     void centroid_centres(int i);
     Value template_entry(Value running) const;
@@ -418,7 +426,7 @@ private:
     int64_t n_det_ = 0, n_s_ = -1, n_t_ = -1, n_f_ = -1, n_e_ = -1;
     bool sfd_seen_ = false;
     int active_ = 0;
-    std::array<Value, kSamples> h_{};
+    std::array<Value, kSamples + kEstimateBeforeMax> h_{};
 
     // tap store: two banks, an update pipeline feeding the shadow bank
     std::array<FingerSet, 2> bank_{};

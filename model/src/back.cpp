@@ -76,8 +76,9 @@ template <class Math> BackOutput<Math> Back<Math>::step(const FrontOutput<Math> 
     // channel estimate
     if (state_ == kEstimate && n >= n_s_ && n < n_s_ + kEstSymbols) {
         int chip = pilot_chip(modulo31(front.c31 - q_ - 2));
-        for (int k = 0; k < kSamples; ++k)
-            h_[k] += chip > 0 ? sample(e_ + k) : -sample(e_ + k);
+        const int before = tracking_.estimate_before;
+        for (int k = 0; k < kSamples + before; ++k)
+            h_[k] += chip > 0 ? sample(e_ - before + k) : -sample(e_ - before + k);
         if (n == n_s_ + kEstSymbols - 1)
             select_paths();
     }
@@ -174,10 +175,13 @@ template <class Math> void Back<Math>::feedback(bool sfd, bool end)
 template <class Math> void Back<Math>::select_paths()
 {
     // template shift
+    const int before = tracking_.estimate_before;
+    const int width = kSamples + before;
+    const int windows = kWindows + before;
     int shift = 0;
     for (; shift < 7; ++shift) {
         bool fits = true;
-        for (int k = 0; k < kSamples; ++k) {
+        for (int k = 0; k < width; ++k) {
             double scaled;
             if constexpr (Math::kFixed)
                 scaled = static_cast<double>(asr(h_[k], shift));
@@ -190,34 +194,35 @@ template <class Math> void Back<Math>::select_paths()
     }
     shift_ = shift;
 
-    std::array<Value, kSamples> g{};
-    for (int k = 0; k < kSamples; ++k) {
+    std::array<Value, kSamples + kEstimateBeforeMax> g{};
+    for (int k = 0; k < width; ++k) {
         if constexpr (Math::kFixed)
             g[k] = asr(h_[k], shift);
         else
             g[k] = h_[k] / kEstSymbols;
-        report_.h[k] = static_cast<double>(h_[k]);
     }
+    for (int k = 0; k < kSamples; ++k)
+        report_.h[k] = static_cast<double>(h_[k + before]);
 
     // path selection
-    std::array<Value, kWindows> energy{};
-    for (int c = 0; c < kWindows; ++c)
+    std::array<Value, kWindows + kEstimateBeforeMax> energy{};
+    for (int c = 0; c < windows; ++c)
         for (int k = 0; k < kSegment; ++k)
             energy[c] += g[c + k] * g[c + k];
-    std::array<bool, kWindows> eligible;
+    std::array<bool, kWindows + kEstimateBeforeMax> eligible;
     eligible.fill(true);
     std::array<int, kFingers> window{};
     active_ = 0;
     for (int round = 0; round < kFingers; ++round) {
         int best = -1;
-        for (int c = 0; c < kWindows; ++c)
+        for (int c = 0; c < windows; ++c)
             if (eligible[c] && (best < 0 || energy[c] > energy[best]))
                 best = c;
         if (best < 0 || energy[best] == 0)
             break;
         window[round] = best;
         for (int c = best - 1; c <= best + 1; ++c)
-            if (c >= 0 && c < kWindows)
+            if (c >= 0 && c < windows)
                 eligible[c] = false;
         ++active_;
     }
@@ -225,8 +230,8 @@ template <class Math> void Back<Math>::select_paths()
     // reference offset
     int c_min = 0, c_max = 0;
     if (active_ > 0) {
-        c_min = *std::min_element(window.begin(), window.begin() + active_);
-        c_max = *std::max_element(window.begin(), window.begin() + active_);
+        c_min = *std::min_element(window.begin(), window.begin() + active_) - before;
+        c_max = *std::max_element(window.begin(), window.begin() + active_) - before;
     }
     int best_delta = 0;
     int best_cost = -1;
@@ -248,10 +253,10 @@ template <class Math> void Back<Math>::select_paths()
     std::array<Value, kFingers> a0{};
     for (int i = 0; i < kFingers; ++i) {
         if (i >= active_) {
-            set.tap[i] = r + window[0] - 1;
+            set.tap[i] = r + window[0] - tracking_.estimate_before - 1;
             continue;
         }
-        set.tap[i] = r + window[i] - 1;
+        set.tap[i] = r + window[i] - tracking_.estimate_before - 1;
         Value norm = 0;
         for (int k = 0; k < kSegment; ++k) {
             set.segment[i][k] = g[window[i] + k];
@@ -309,7 +314,7 @@ template <class Math> void Back<Math>::select_paths()
         for (int k = 0; k < 6; ++k) {
             const int c = window[i] - 1 + k;
             Value value = 0;
-            if (i < active_ && c >= 0 && c < kSamples) {
+            if (i < active_ && c >= 0 && c < kSamples + tracking_.estimate_before) {
                 if constexpr (Math::kFixed)
                     value = (h_[c] * 1057) >> (18 - tracking_.running_fraction);
                 else
@@ -496,6 +501,29 @@ template <class Math> double Back<Math>::centroid_offset(int i) const
     return Math::kFixed ? offset / 16.0 : offset;
 }
 
+// span centroid against the references in sixteenths of a sample, over max(span energy, floor), for the span as
+// it is or one sample on with a zero entry; the fixed receiver rounds the quotient toward zero
+template <class Math> typename Math::Value Back<Math>::centroid_measure(int i, int shift) const
+{
+    Value total = 0, moment = 0;
+    for (int k = 0; k < 6; ++k) {
+        const int from = k + shift;
+        if (from < 0 || from > 5)
+            continue;
+        const int half = (running_tap_[i] + shift + k) & 1;
+        Value e = span_energy(running_[i][from]);
+        total += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * k - centre_[i][half]) * e;
+        else
+            moment += 16 * (k - centre_[i][half]) * e;
+    }
+    const Value divisor = std::max(total, energy_floor_);
+    if (divisor == 0)
+        return 0;
+    return moment / divisor;
+}
+
 template <class Math> typename Math::Value Back<Math>::template_entry(Value running) const
 {
     if constexpr (Math::kFixed) {
@@ -571,7 +599,7 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
         if (n == tracking_first - 1) {
             centroid_reference(i);
             reference_energy_[i] = 0;
-            for (int k = 0; k < 6; ++k)
+            for (int k = 1; k <= kSegment; ++k)
                 reference_energy_[i] += span_energy(running_[i][k]);
             if (i == 0) {
                 if constexpr (Math::kFixed)
@@ -591,28 +619,26 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
             // a finger below the floor at the end of TRAIN takes its reference once its span reaches the floor
             if (!armed_[i] && live_.tap[i] == running_tap_[i]) {
                 Value total = 0;
-                for (int k = 0; k < 6; ++k)
+                for (int k = 1; k <= kSegment; ++k)
                     total += span_energy(running_[i][k]);
                 if (total >= energy_floor_) {
                     centroid_reference(i);
                     armed_[i] = true;
                 }
             } else if (live_.tap[i] == running_tap_[i]) {
-                Value total = 0, moment = 0;
-                for (int k = 0; k < 6; ++k) {
-                    const int half = (running_tap_[i] + k) & 1;
-                    Value e = span_energy(running_[i][k]);
-                    total += e;
-                    if constexpr (Math::kFixed)
-                        moment += (16 * k - centre_[i][half]) * e;
-                    else
-                        moment += 16 * (k - centre_[i][half]) * e;
+                const Value offset = centroid_measure(i, 0);
+                const Value limit = tracking_.centroid_threshold;
+                const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
+                if (!tracking_.centroid_compare) {
+                    pending_move_[i] = direction;
+                } else if (direction != 0) {
+                    // move only where the span one sample on, with a zero entry, lies nearer the reference
+                    const Value moved_offset = centroid_measure(i, direction);
+                    const Value now = offset < 0 ? -offset : offset;
+                    const Value after = moved_offset < 0 ? -moved_offset : moved_offset;
+                    if (after + tracking_.centroid_hysteresis < now)
+                        pending_move_[i] = direction;
                 }
-                const Value limit = tracking_.centroid_threshold * std::max(total, energy_floor_);
-                if (moment > limit)
-                    pending_move_[i] = 1;
-                else if (moment < -limit)
-                    pending_move_[i] = -1;
             }
         }
         if (window_end_ && pending_move_[i] != 0) {

@@ -47,6 +47,7 @@ struct Settings {
     int reach = 5;
     int force_error = 99;
     bool log = false;
+    Tracking tracking;
 };
 
 struct Alignment {
@@ -197,6 +198,7 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
     RunOptions run;
     run.front.aligned_start = true;
     run.front.b_delay = 32;
+    run.tracking = options.tracking;
     FixedReceiver receiver(run.front, run.tracking);
     FrameWatch watch;
     std::vector<bool> delivered(train.payloads.size(), false);
@@ -290,7 +292,8 @@ void usage()
     std::fprintf(stderr,
                  "usage: align_link [--channels DIR] [--ebn0 X] [--ppm X] [--frames N] [--starts N] [--seed S]\n"
                  "                  [--rules RULE,...] [--after K] [--ratio R] [--fail-ratio R] [--reach N]\n"
-                 "                  [--force-error E] [--only ch08,ch12] [--threads N] [--log]\n"
+                 "                  [--force-error E] [--tracking window|running] [--only ch08,ch12] [--threads N]\n"
+                 "                  [--log]\n"
                  "       RULE: true, none, check:F/W, drift:F/W, both:F/W or joint:F/W, with @pair for candidates\n"
                  "       in pair score order, @neighbours for -1 and +1 before the pair score order, and\n"
                  "       @balance for the fewest bad verdicts net of good ones\n");
@@ -392,6 +395,16 @@ int main(int argc, char **argv)
             options.reach = std::atoi(argv[++i]);
         else if (arg == "--force-error" && more)
             options.force_error = std::atoi(argv[++i]);
+        else if (arg == "--tracking" && more) {
+            const std::string mode = argv[++i];
+            if (mode == "running")
+                options.tracking = running_tracking();
+            else if (mode != "window") {
+                usage();
+                return 2;
+            }
+        } else if (arg == "--estimate-before" && more)
+            options.tracking.estimate_before = std::atoi(argv[++i]);
         else if (arg == "--only" && more)
             only = argv[++i];
         else if (arg == "--threads" && more)

@@ -177,7 +177,7 @@ int main(int argc, char **argv)
     std::string ppm_mode = "alternate";
     std::vector<double> listed;
     Tracking tracking = windowed_tracking();
-    bool theta_given = false;
+    bool theta_given = false, estimate_given = false;
     bool run_fixed_rx = true, run_float_rx = true, misses = false, self_align = false;
     int align_detection = FrontConfig{}.align_detection;
     uint64_t seed = 1;
@@ -256,6 +256,14 @@ int main(int argc, char **argv)
             tracking.shift_reference = true;
         else if (arg == "--no-freeze")
             tracking.freeze_weak = false;
+        else if (arg == "--no-compare")
+            tracking.centroid_compare = false;
+        else if (arg == "--centroid-hysteresis" && more)
+            tracking.centroid_hysteresis = std::atoi(argv[++i]);
+        else if (arg == "--estimate-before" && more) {
+            tracking.estimate_before = std::atoi(argv[++i]);
+            estimate_given = true;
+        }
         else if (arg == "--spacing")
             tracking.spacing = true;
         else if (arg == "--centroid-magnitude")
@@ -297,13 +305,16 @@ int main(int argc, char **argv)
     if (frames < 1 || length < 1 || length > kMaxPayload || threads < 1 || tracking.window < 1 ||
         tracking.lead < 0 || tracking.lead > tracking.window || tracking.running_shift < 1 ||
         tracking.running_fraction < 8 || tracking.running_fraction > 18 || tracking.centroid_lead < 0 ||
-        tracking.centroid_window - tracking.centroid_lead <= kUpdateLag ||
+        tracking.centroid_window - tracking.centroid_lead <= kUpdateLag || tracking.estimate_before < 0 ||
+        tracking.estimate_before > kEstimateBeforeMax ||
         (ppm_mode != "fixed" && ppm_mode != "alternate" && ppm_mode != "uniform") ||
         (!run_fixed_rx && !run_float_rx)) {
         usage();
         return 2;
     }
 
+    if (!estimate_given && tracking.mode == kTrackRunning)
+        tracking.estimate_before = running_tracking().estimate_before;
     if (!theta_given)
         tracking.threshold = tracking.mode == kTrackWindow ? kElWindowThresholdReset : kElThresholdReset;
 
@@ -332,10 +343,10 @@ int main(int argc, char **argv)
                     tracking.floor_shift, tracking.reverse_shift);
     if (tracking.mode == kTrackRunning)
         std::printf("running shift %d, fraction %d, centroid window %d, lead %d, threshold %d/16, floor shift %d, energy %s, "
-                    "new entry %s\n",
+                    "new entry %s, estimate from %d samples earlier\n",
                     tracking.running_shift, tracking.running_fraction, tracking.centroid_window, tracking.centroid_lead,
                     tracking.centroid_threshold, tracking.centroid_floor_shift, tracking.centroid_magnitude ? "|R|" : "R^2",
-                    tracking.edge_sample ? "sample" : "zero");
+                    tracking.edge_sample ? "sample" : "zero", tracking.estimate_before);
     auto make_spec = [&](size_t point, int job) {
         TrialSpec spec;
         spec.response = &responses[job % responses.size()];

@@ -27,6 +27,7 @@ struct Trace {
     int active = 0;
     int moves_with = 0, moves_against = 0;
     int strong_with = 0, strong_against = 0;
+    std::array<double, kFingers> deviation{}, final_weight{}, mean_weight{};
     const Back<FixedMath> *fixed_back = nullptr;
     const Back<FloatMath> *float_back = nullptr;
 };
@@ -48,6 +49,11 @@ template <class Math> static void observe(Trace &trace, const EstimateReport &es
         std::printf("\n");
     }
     const double drift = trace.drift * static_cast<double>(back.n - trace.n_t);
+    for (int i = 0; i < trace.active; ++i) {
+        const double off = std::fabs(back.taps[i] - trace.first[i] - drift);
+        trace.deviation[i] = std::max(trace.deviation[i], off);
+        trace.final_weight[i] = std::fabs(static_cast<double>(back.weights[i]));
+    }
     bool moved = false;
     for (int i = 0; i < trace.active; ++i) {
         int step = back.taps[i] - trace.last[i];
@@ -142,6 +148,12 @@ int main(int argc, char **argv)
             tracking.shift_reference = true;
         else if (arg == "--no-freeze")
             tracking.freeze_weak = false;
+        else if (arg == "--no-compare")
+            tracking.centroid_compare = false;
+        else if (arg == "--centroid-hysteresis" && more)
+            tracking.centroid_hysteresis = std::atoi(argv[++i]);
+        else if (arg == "--estimate-before" && more)
+            tracking.estimate_before = std::clamp(std::atoi(argv[++i]), 0, kEstimateBeforeMax);
         else if (arg == "--spacing")
             tracking.spacing = true;
         else if (arg == "--centroid-magnitude")
@@ -211,6 +223,19 @@ int main(int argc, char **argv)
                         static_cast<long long>(frame.end_symbol));
         }
     }
+    double strongest = 0.0;
+    for (int i = 0; i < trace.active; ++i)
+        strongest = std::max(strongest, trace.final_weight[i]);
+    int strong = 0, strong_off = 0;
+    std::printf("largest distance from the drift line, weight at the end:");
+    for (int i = 0; i < trace.active; ++i) {
+        std::printf(" %.2f (%.0f)", trace.deviation[i], trace.final_weight[i]);
+        if (trace.final_weight[i] * 4 >= strongest) {
+            ++strong;
+            strong_off += trace.deviation[i] > 1.5;
+        }
+    }
+    std::printf("\nstrong fingers %d, of them more than 1.5 samples off the drift line %d\n", strong, strong_off);
     std::printf("moves with the drift %d, against %d, of fingers above a quarter of the largest weight %d and %d; "
                 "%d of %d frames good\n",
                 trace.moves_with, trace.moves_against, trace.strong_with, trace.strong_against, good, delivered);
