@@ -329,12 +329,12 @@ struct Tracking {
     double genie_drift = 0.0;
 
     // running template: R moves 2^-shift of the way to d H per symbol and keeps fraction bits below the sample LSB
-    int running_shift = 6;
+    int running_shift = 7;
     int running_fraction = 10;
     // centroid test once per window, on R after the update of the symbol lead symbols before the window end,
     // against a threshold in sixteenths of a sample
     int centroid_window = 32;
-    int centroid_lead = 8;
+    int centroid_lead = 16;
     int centroid_threshold = 4;
     // span energy from R^2 or from |R|, and a floor under the span energy from finger 0 at the end of TRAIN
     bool centroid_magnitude = false;
@@ -343,7 +343,7 @@ struct Tracking {
     bool edge_sample = false;
     // a finger below the floor at the end of TRAIN takes its reference later, once its span energy reaches the
     // floor
-    bool freeze_weak = true;
+    bool freeze_weak = false;
     // analysis variants: no move brings two taps closer than 2, and the reference energies shift with the tap
     // like R with the reference centroids taken again from them
     bool spacing = false;
@@ -351,6 +351,8 @@ struct Tracking {
     // a move needs the span one sample on to lie nearer the reference by more than the hysteresis (sixteenths)
     bool centroid_compare = true;
     int centroid_hysteresis = 2;
+    // a finger holds its tap while its prompt energy is below its reference energy >> fade_shift (-1: never)
+    int fade_shift = -1;
     // the channel estimate starts this many samples earlier, so the path selection sees 17 + before windows
     int estimate_before = 0;
 };
@@ -412,6 +414,7 @@ private:
     Value span_energy(Value running) const;
     double centroid_offset(int i) const;
     Value centroid_measure(int i, int shift) const;
+    bool faded(int i) const;
     void centroid_reference(int i);
     void centroid_centres(int i);
     Value template_entry(Value running) const;

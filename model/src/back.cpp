@@ -524,6 +524,20 @@ template <class Math> typename Math::Value Back<Math>::centroid_measure(int i, i
     return moment / divisor;
 }
 
+// a finger whose prompt energy has fallen below a fraction of its energy at the reference holds its tap
+template <class Math> bool Back<Math>::faded(int i) const
+{
+    if (tracking_.fade_shift < 0)
+        return false;
+    Value total = 0;
+    for (int k = 1; k <= kSegment; ++k)
+        total += span_energy(running_[i][k]);
+    if constexpr (Math::kFixed)
+        return total < (reference_energy_[i] >> tracking_.fade_shift);
+    else
+        return total < std::ldexp(reference_energy_[i], -tracking_.fade_shift);
+}
+
 template <class Math> typename Math::Value Back<Math>::template_entry(Value running) const
 {
     if constexpr (Math::kFixed) {
@@ -623,9 +637,10 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                     total += span_energy(running_[i][k]);
                 if (total >= energy_floor_) {
                     centroid_reference(i);
+                    reference_energy_[i] = total;
                     armed_[i] = true;
                 }
-            } else if (live_.tap[i] == running_tap_[i]) {
+            } else if (live_.tap[i] == running_tap_[i] && !faded(i)) {
                 const Value offset = centroid_measure(i, 0);
                 const Value limit = tracking_.centroid_threshold;
                 const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;

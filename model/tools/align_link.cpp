@@ -1,4 +1,5 @@
 #include "uwb_model.hpp"
+#include "tracking_options.hpp"
 
 #include <algorithm>
 #include <chrono>
@@ -296,7 +297,8 @@ void usage()
                  "                  [--log]\n"
                  "       RULE: true, none, check:F/W, drift:F/W, both:F/W or joint:F/W, with @pair for candidates\n"
                  "       in pair score order, @neighbours for -1 and +1 before the pair score order, and\n"
-                 "       @balance for the fewest bad verdicts net of good ones\n");
+                 "       @balance for the fewest bad verdicts net of good ones\n%s",
+                 kRunningUsage);
 }
 
 bool parse_rules(const std::string &text, std::vector<Rule> &rules)
@@ -367,6 +369,7 @@ int main(int argc, char **argv)
     std::string only;
     int threads = default_threads();
     Settings options;
+    Tracking running = running_tracking();
 
     for (int i = 1; i < argc; ++i) {
         const std::string arg = argv[i];
@@ -398,14 +401,13 @@ int main(int argc, char **argv)
         else if (arg == "--tracking" && more) {
             const std::string mode = argv[++i];
             if (mode == "running")
-                options.tracking = running_tracking();
+                options.tracking.mode = kTrackRunning;
             else if (mode != "window") {
                 usage();
                 return 2;
             }
-        } else if (arg == "--estimate-before" && more)
-            options.tracking.estimate_before = std::atoi(argv[++i]);
-        else if (arg == "--only" && more)
+        } else if (running_option(arg, i, argc, argv, running)) {
+        } else if (arg == "--only" && more)
             only = argv[++i];
         else if (arg == "--threads" && more)
             threads = std::atoi(argv[++i]);
@@ -417,7 +419,10 @@ int main(int argc, char **argv)
         }
     }
     std::vector<Rule> rules;
+    if (options.tracking.mode == kTrackRunning)
+        options.tracking = running;
     if (!parse_rules(rule_text, rules) || options.frames < 1 || options.starts < 1 || threads < 1 ||
+        !running_options_valid(running) ||
         options.after < 0 || options.ratio < 1 || options.fail_ratio < options.ratio || options.reach < 1 ||
         (options.force_error != 99 && std::abs(options.force_error) > 31)) {
         usage();

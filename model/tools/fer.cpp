@@ -1,4 +1,5 @@
 #include "uwb_model.hpp"
+#include "tracking_options.hpp"
 
 #include <atomic>
 #include <chrono>
@@ -64,11 +65,9 @@ static void usage()
                  "usage: fer [--channels DIR] [--ebn0 FIRST:LAST:STEP|A,B,...] [--frames N] [--bytes L]\n"
                  "           [--ppm X] [--ppm-mode fixed|alternate|uniform] [--theta T] [--factor F]\n"
                  "           [--tracking window|absolute|running] [--window N] [--lead K] [--floor S] [--reverse S]\n"
-                 "           [--running-shift M] [--running-fraction F] [--centroid-window W] [--centroid-lead K]\n"
-                 "           [--centroid-threshold T] [--centroid-floor S] [--centroid-magnitude] [--edge-sample]\n"
-                 "           [--no-freeze] [--spacing] [--shift-reference]\n"
                  "           [--receivers fixed,float] [--start aligned|self] [--align-block first|second]\n"
-                 "           [--threads N] [--seed S] [--misses]\n");
+                 "           [--threads N] [--seed S] [--misses]\n%s",
+                 kRunningUsage);
 }
 
 // per channel, pre-aligned against aligned on an earlier preamble, on the same frames
@@ -177,7 +176,8 @@ int main(int argc, char **argv)
     std::string ppm_mode = "alternate";
     std::vector<double> listed;
     Tracking tracking = windowed_tracking();
-    bool theta_given = false, estimate_given = false;
+    bool theta_given = false;
+    Tracking running = running_tracking();
     bool run_fixed_rx = true, run_float_rx = true, misses = false, self_align = false;
     int align_detection = FrontConfig{}.align_detection;
     uint64_t seed = 1;
@@ -240,36 +240,6 @@ int main(int argc, char **argv)
         else if (arg == "--floor" && more)
             tracking.floor_shift = std::atoi(argv[++i]);
 
-        else if (arg == "--running-shift" && more)
-            tracking.running_shift = std::atoi(argv[++i]);
-        else if (arg == "--running-fraction" && more)
-            tracking.running_fraction = std::atoi(argv[++i]);
-        else if (arg == "--centroid-window" && more)
-            tracking.centroid_window = std::atoi(argv[++i]);
-        else if (arg == "--centroid-lead" && more)
-            tracking.centroid_lead = std::atoi(argv[++i]);
-        else if (arg == "--centroid-threshold" && more)
-            tracking.centroid_threshold = std::atoi(argv[++i]);
-        else if (arg == "--centroid-floor" && more)
-            tracking.centroid_floor_shift = std::atoi(argv[++i]);
-        else if (arg == "--shift-reference")
-            tracking.shift_reference = true;
-        else if (arg == "--no-freeze")
-            tracking.freeze_weak = false;
-        else if (arg == "--no-compare")
-            tracking.centroid_compare = false;
-        else if (arg == "--centroid-hysteresis" && more)
-            tracking.centroid_hysteresis = std::atoi(argv[++i]);
-        else if (arg == "--estimate-before" && more) {
-            tracking.estimate_before = std::atoi(argv[++i]);
-            estimate_given = true;
-        }
-        else if (arg == "--spacing")
-            tracking.spacing = true;
-        else if (arg == "--centroid-magnitude")
-            tracking.centroid_magnitude = true;
-        else if (arg == "--edge-sample")
-            tracking.edge_sample = true;
         else if (arg == "--factor" && more)
             factor = std::atoi(argv[++i]);
         else if (arg == "--threads" && more)
@@ -297,24 +267,21 @@ int main(int argc, char **argv)
             std::string list = argv[++i];
             run_fixed_rx = list.find("fixed") != std::string::npos;
             run_float_rx = list.find("float") != std::string::npos;
-        } else {
+        } else if (!running_option(arg, i, argc, argv, running)) {
             usage();
             return 2;
         }
     }
     if (frames < 1 || length < 1 || length > kMaxPayload || threads < 1 || tracking.window < 1 ||
-        tracking.lead < 0 || tracking.lead > tracking.window || tracking.running_shift < 1 ||
-        tracking.running_fraction < 8 || tracking.running_fraction > 18 || tracking.centroid_lead < 0 ||
-        tracking.centroid_window - tracking.centroid_lead <= kUpdateLag || tracking.estimate_before < 0 ||
-        tracking.estimate_before > kEstimateBeforeMax ||
+        tracking.lead < 0 || tracking.lead > tracking.window || !running_options_valid(running) ||
         (ppm_mode != "fixed" && ppm_mode != "alternate" && ppm_mode != "uniform") ||
         (!run_fixed_rx && !run_float_rx)) {
         usage();
         return 2;
     }
 
-    if (!estimate_given && tracking.mode == kTrackRunning)
-        tracking.estimate_before = running_tracking().estimate_before;
+    if (tracking.mode == kTrackRunning)
+        tracking = running;
     if (!theta_given)
         tracking.threshold = tracking.mode == kTrackWindow ? kElWindowThresholdReset : kElThresholdReset;
 

@@ -1,4 +1,5 @@
 #include "uwb_model.hpp"
+#include "tracking_options.hpp"
 
 #include <cmath>
 #include <cstdio>
@@ -12,7 +13,9 @@ static void usage()
 {
     std::fprintf(stderr,
                  "usage: track_trace [--channels DIR] --channel NAME [--ebn0 X] [--ppm X] [--error E] [--bytes L]\n"
-                 "                   [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER]\n");
+                 "                   [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER]\n"
+                 "%s",
+                 kRunningUsage);
 }
 
 struct Trace {
@@ -135,38 +138,18 @@ int main(int argc, char **argv)
         else if (arg == "--tracking" && more) {
             std::string mode = argv[++i];
             if (mode == "window")
-                tracking = windowed_tracking();
+                tracking.mode = kTrackWindow;
             else if (mode != "running") {
                 usage();
                 return 2;
             }
-        } else if (arg == "--centroid-threshold" && more)
-            tracking.centroid_threshold = std::atoi(argv[++i]);
-        else if (arg == "--edge-sample")
-            tracking.edge_sample = true;
-        else if (arg == "--shift-reference")
-            tracking.shift_reference = true;
-        else if (arg == "--no-freeze")
-            tracking.freeze_weak = false;
-        else if (arg == "--no-compare")
-            tracking.centroid_compare = false;
-        else if (arg == "--centroid-hysteresis" && more)
-            tracking.centroid_hysteresis = std::atoi(argv[++i]);
-        else if (arg == "--estimate-before" && more)
-            tracking.estimate_before = std::clamp(std::atoi(argv[++i]), 0, kEstimateBeforeMax);
-        else if (arg == "--spacing")
-            tracking.spacing = true;
-        else if (arg == "--centroid-magnitude")
-            tracking.centroid_magnitude = true;
-        else if (arg == "--centroid-floor" && more)
-            tracking.centroid_floor_shift = std::atoi(argv[++i]);
-        else if (arg == "--running-shift" && more)
-            tracking.running_shift = std::atoi(argv[++i]);
-        else {
+        } else if (!running_option(arg, i, argc, argv, tracking)) {
             usage();
             return 2;
         }
     }
+    if (tracking.mode == kTrackWindow)
+        tracking = windowed_tracking();
     std::string problem;
     Channel channel;
     if (name.empty() || !load_channel(directory + "/" + name + ".txt", channel, problem)) {

@@ -1,0 +1,60 @@
+#pragma once
+
+#include "uwb_model.hpp"
+
+#include <cstdlib>
+#include <string>
+
+// options of the running rule shared by the tools; returns false when arg is not one of them
+inline bool running_option(const std::string &arg, int &i, int argc, char **argv, uwb::Tracking &tracking)
+{
+    const bool more = i + 1 < argc;
+    auto number = [&] { return std::atoi(argv[++i]); };
+    if (arg == "--running-shift" && more)
+        tracking.running_shift = number();
+    else if (arg == "--running-fraction" && more)
+        tracking.running_fraction = number();
+    else if (arg == "--centroid-window" && more)
+        tracking.centroid_window = number();
+    else if (arg == "--centroid-lead" && more)
+        tracking.centroid_lead = number();
+    else if (arg == "--centroid-threshold" && more)
+        tracking.centroid_threshold = number();
+    else if (arg == "--centroid-hysteresis" && more)
+        tracking.centroid_hysteresis = number();
+    else if (arg == "--centroid-floor" && more)
+        tracking.centroid_floor_shift = number();
+    else if (arg == "--fade-shift" && more)
+        tracking.fade_shift = number();
+    else if (arg == "--estimate-before" && more)
+        tracking.estimate_before = number();
+    else if (arg == "--centroid-magnitude")
+        tracking.centroid_magnitude = true;
+    else if (arg == "--edge-sample")
+        tracking.edge_sample = true;
+    else if (arg == "--no-freeze")
+        tracking.freeze_weak = false;
+    else if (arg == "--no-compare")
+        tracking.centroid_compare = false;
+    else if (arg == "--spacing")
+        tracking.spacing = true;
+    else if (arg == "--shift-reference")
+        tracking.shift_reference = true;
+    else
+        return false;
+    return true;
+}
+
+inline bool running_options_valid(const uwb::Tracking &tracking)
+{
+    return tracking.running_shift >= 1 && tracking.running_fraction >= 8 && tracking.running_fraction <= 18 &&
+           tracking.centroid_lead >= 0 && tracking.centroid_window - tracking.centroid_lead > uwb::kUpdateLag &&
+           tracking.estimate_before >= 0 && tracking.estimate_before <= uwb::kEstimateBeforeMax &&
+           tracking.centroid_floor_shift >= 0 && tracking.centroid_floor_shift < 30;
+}
+
+constexpr const char *kRunningUsage =
+    "           running rule: [--running-shift M] [--running-fraction F] [--centroid-window W]\n"
+    "           [--centroid-lead K] [--centroid-threshold T] [--centroid-hysteresis H] [--centroid-floor S]\n"
+    "           [--fade-shift S] [--estimate-before B] [--centroid-magnitude] [--edge-sample] [--no-freeze]\n"
+    "           [--no-compare] [--spacing] [--shift-reference]\n";
