@@ -353,6 +353,8 @@ struct Tracking {
     int centroid_hysteresis = 2;
     // a finger holds its tap while its prompt energy is below its reference energy >> fade_shift (-1: never)
     int fade_shift = -1;
+    // analysis variant: the pilot chip goes on as the known chip until the delimiter is found
+    bool pilot_until_delimiter = false;
     // the channel estimate starts this many samples earlier, so the path selection sees 17 + before windows
     int estimate_before = 0;
 };
@@ -398,6 +400,9 @@ public:
     void reset_tap_range() { min_tap_ = kTapMax; max_tap_ = 0; }
     // running rule: R of every finger, with Tracking::running_fraction bits below the sample LSB in the fixed receiver
     const std::array<std::array<Value, 6>, kFingers> &running_template() const { return running_; }
+    // running rule, fixed receiver: record writes whose template entry or weight was saturated
+    int64_t template_saturations() const { return template_saturations_; }
+    int64_t weight_saturations() const { return weight_saturations_; }
 
 private:
     struct FingerSet {
@@ -417,7 +422,7 @@ private:
     bool faded(int i) const;
     void centroid_reference(int i);
     void centroid_centres(int i);
-    Value template_entry(Value running) const;
+    Value template_entry(Value running);
 
     Tracking tracking_;
     double float_threshold_ = 0.0;
@@ -456,6 +461,7 @@ private:
     std::array<Value, kFingers> reference_energy_{};
     std::array<bool, kFingers> armed_{};
     std::array<std::array<Value, 6>, kFingers> reference_profile_{};
+    int64_t template_saturations_ = 0, weight_saturations_ = 0;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};
     int64_t tap_moves_ = 0;

@@ -118,7 +118,7 @@ template <class Math> BackOutput<Math> Back<Math>::step(const FrontOutput<Math> 
     out.trace_valid = true;
 
     int d = out.bit ? -1 : 1;
-    if (state_ == kTrain)
+    if (state_ == kTrain || (tracking_.pilot_until_delimiter && state_ == kHeader && !sfd_seen_))
         d = pilot_chip(modulo31(front.c31 + delta_ - q_ - 2));
     int64_t moves_before = tap_moves_;
     if (tracking_.mode == kTrackRunning)
@@ -316,7 +316,7 @@ template <class Math> void Back<Math>::select_paths()
             Value value = 0;
             if (i < active_ && c >= 0 && c < kSamples + tracking_.estimate_before) {
                 if constexpr (Math::kFixed)
-                    value = (h_[c] * 1057) >> (18 - tracking_.running_fraction);
+                    value = asr(h_[c] * 1057, 18 - tracking_.running_fraction);
                 else
                     value = h_[c] / kEstSymbols;
             }
@@ -538,11 +538,13 @@ template <class Math> bool Back<Math>::faded(int i) const
         return total < std::ldexp(reference_energy_[i], -tracking_.fade_shift);
 }
 
-template <class Math> typename Math::Value Back<Math>::template_entry(Value running) const
+template <class Math> typename Math::Value Back<Math>::template_entry(Value running)
 {
     if constexpr (Math::kFixed) {
         const int shift = tracking_.running_fraction + shift_ - 7;
-        return clamp((running + (Value(1) << (shift - 1))) >> shift, -256, 255);
+        const Value entry = (running + (Value(1) << (shift - 1))) >> shift;
+        template_saturations_ += entry < -256 || entry > 255;
+        return clamp(entry, -256, 255);
     } else {
         return running;
     }
@@ -563,7 +565,9 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
         // amplitude and weight, the weight shift one larger from n_t
         if constexpr (Math::kFixed) {
             amplitude_[i] += asr(d * prompt[i] * 16 - amplitude_[i], 5);
-            live_.weight[i] = clamp(asr(amplitude_[i], 5 + weight_shift_), -512, 511);
+            const Value weight = asr(amplitude_[i], 5 + weight_shift_);
+            weight_saturations_ += weight < -512 || weight > 511;
+            live_.weight[i] = clamp(weight, -512, 511);
         } else {
             amplitude_[i] += (d * prompt[i] - amplitude_[i]) / 32.0;
             live_.weight[i] = amplitude_[i];
@@ -597,7 +601,7 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
             Value &r = running_[i][k];
             if (k == edge && tracking_.edge_sample) {
                 if constexpr (Math::kFixed)
-                    r = x << fraction;
+                    r = x * (Value(1) << fraction);
                 else
                     r = x;
                 continue;
@@ -605,7 +609,7 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
             if (k == edge)
                 r = 0;
             if constexpr (Math::kFixed)
-                r += asr((x << fraction) - r, tracking_.running_shift);
+                r += asr(x * (Value(1) << fraction) - r, tracking_.running_shift);
             else
                 r += std::ldexp(x - r, -tracking_.running_shift);
         }

@@ -22,6 +22,7 @@ static int threads = default_threads();
 static Tracking option_tracking;
 static bool option_narrow = false;
 static int option_align_detection = FrontConfig{}.align_detection;
+static bool option_pilot_until_delimiter = false;
 
 static std::vector<Channel> channels;
 static std::vector<Response> responses;
@@ -869,6 +870,309 @@ static bool test_c_api()
     return failures == 0;
 }
 
+
+// running rule: one maximum frame through the fixed receiver with the B delay error samples off, symbol by symbol
+struct TrackRun {
+    std::vector<int64_t> symbols;
+    std::vector<std::array<int, kFingers>> taps;
+    std::vector<std::array<int64_t, kFingers>> weights;
+    int64_t n_t = -1, sfd = -1;
+    int active = 0;
+    bool good = false;
+    std::array<std::array<int64_t, 6>, kFingers> train_end{}, at_sfd{};
+    int64_t template_saturations = 0, weight_saturations = 0;
+};
+
+// late_gain, when given, multiplies both ADC gains from bus symbol late_from on, the same noise scaled with it
+static TrackRun track_run(const Response &response, double ebn0, double ppm, int error, double start, uint64_t seed,
+                          const Tracking &tracking, double gain = 1.0, double late_gain = 0.0, long late_from = 0)
+{
+    Random random(seed);
+    std::vector<StreamFrame> frames(1);
+    frames[0].payload = random_payload(random, kMaxPayload);
+    frames[0].gap_chips = 0;
+    Burst burst = stream_burst(frames, start, 100);
+    AdcSettings settings;
+    settings.ebn0_db = ebn0;
+    settings.ppm = ppm;
+    settings.gain_a = settings.gain_b = gain;
+    AdcStreams streams;
+    const long samples = 10 * (static_cast<long>(burst.chips.size()) + 2 * kAcqBlock);
+    Random replay = random;
+    synthesize(response, {burst}, samples, settings, random, streams, false);
+    if (late_gain > 0.0) {
+        AdcStreams late;
+        settings.gain_a = settings.gain_b = gain * late_gain;
+        synthesize(response, {burst}, samples, settings, replay, late, false);
+        for (long k = 10 * late_from; k < samples; ++k) {
+            streams.code_a[k] = late.code_a[k];
+            streams.code_b[k] = late.code_b[k];
+        }
+    }
+
+    FrontConfig front;
+    front.aligned_start = true;
+    front.b_delay = 32 - error;
+    FixedReceiver receiver(front, tracking);
+    TrackRun run;
+    int delivered = 0;
+    std::vector<std::array<std::array<int64_t, 6>, kFingers>> header_templates;
+    const long words = static_cast<long>(streams.code_a.size()) / 10;
+    for (long w = 0; w < words; ++w) {
+        int64_t a[10], b[10];
+        for (int j = 0; j < 10; ++j) {
+            a[j] = to_signed(streams.code_a[10 * w + j]);
+            b[j] = to_signed(streams.code_b[10 * w + j]);
+        }
+        Frame frame;
+        const bool done = receiver.step(a, b, frame);
+        const BackOutput<FixedMath> &back = receiver.last_back;
+        if (back.trace_valid) {
+            if (run.n_t < 0) {
+                run.n_t = receiver.back.estimate().n_t;
+                run.active = receiver.back.estimate().active;
+            }
+            run.symbols.push_back(back.n);
+            run.taps.push_back(back.taps);
+            std::array<int64_t, kFingers> weight{};
+            for (int i = 0; i < kFingers; ++i)
+                weight[i] = back.weights[i];
+            run.weights.push_back(weight);
+            if (back.n == run.n_t + kTrainSymbols - 1)
+                run.train_end = receiver.back.running_template();
+        }
+        if (back.trace_valid && back.n >= run.n_t + kTrainSymbols && back.n < run.n_t + kTrainSymbols + kSfdTimeout)
+            header_templates.push_back(receiver.back.running_template());
+        if (done) {
+            ++delivered;
+            run.good = frame.status == kFrameGood && frame.payload == frames[0].payload;
+            const int64_t at = frame.sfd_symbol - (run.n_t + kTrainSymbols);
+            if (run.sfd < 0 && at >= 0 && at < static_cast<int64_t>(header_templates.size())) {
+                run.sfd = frame.sfd_symbol;
+                run.at_sfd = header_templates[at];
+            }
+        }
+    }
+    run.good = run.good && delivered == 1;
+    run.template_saturations = receiver.back.template_saturations();
+    run.weight_saturations = receiver.back.weight_saturations();
+    return run;
+}
+
+// tap moves of every active finger against the drift line through its first tracking tap
+struct MoveCount {
+    int with = 0, against = 0, strong_off = 0, strong = 0, collapsed = 0;
+    double deviation = 0.0;
+};
+
+static MoveCount count_moves(const TrackRun &run, double ppm, bool print)
+{
+    MoveCount count;
+    const double drift = -ppm * 1e-6 * kSamples;
+    if (run.taps.empty())
+        return count;
+    int64_t strongest = 0;
+    for (int i = 0; i < run.active; ++i)
+        strongest = std::max<int64_t>(strongest, std::llabs(run.weights[0][i]));
+    for (int i = 0; i < run.active; ++i) {
+        const bool strong = std::llabs(run.weights[0][i]) * 4 >= strongest;
+        double deviation = 0.0;
+        for (size_t k = 1; k < run.taps.size(); ++k) {
+            const double line = drift * static_cast<double>(run.symbols[k] - run.symbols[0]);
+            deviation = std::max(deviation, std::fabs(run.taps[k][i] - run.taps[0][i] - line));
+            const int step = run.taps[k][i] - run.taps[k - 1][i];
+            if (step == 0)
+                continue;
+            const bool with = step * drift > 0;
+            (with ? count.with : count.against)++;
+            // the weight 64 symbols after the move against the weight before it
+            const size_t later = std::min(run.taps.size() - 1, k + 64);
+            const int64_t before = std::llabs(run.weights[k - 1][i]), after = run.weights[later][i];
+            if (strong && 2 * after < before)
+                ++count.collapsed;
+            if (print)
+                std::printf("      %6lld finger %d tap %d -> %d, drift %+.2f from n_t, weight %lld -> %lld%s\n",
+                            static_cast<long long>(run.symbols[k]), i, run.taps[k - 1][i], run.taps[k][i],
+                            line, static_cast<long long>(before), static_cast<long long>(after),
+                            with ? "" : ", against the drift");
+        }
+        if (strong) {
+            ++count.strong;
+            count.strong_off += deviation > 1.0;
+            count.deviation = std::max(count.deviation, deviation);
+        }
+    }
+    return count;
+}
+
+// ch17, ch33 and ch36 with the true B delay and 1 to 5 samples off either way, at +20 and -20 ppm
+static bool test_track_follow()
+{
+    int failures = 0;
+    const std::vector<std::string> names = {"ch17", "ch33", "ch36"};
+    const std::vector<int> errors = {0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5};
+    const double ebn0 = std::isnan(option_ebn0) ? 30.0 : option_ebn0;
+    const int starts = 2;
+    const int jobs = static_cast<int>(names.size() * errors.size()) * 2 * starts;
+    std::vector<TrackRun> runs(jobs);
+    std::vector<double> ppms(jobs);
+    parallel_for(jobs, threads, [&](int job) {
+        const int index = find_channel(names[job / (jobs / names.size())]);
+        const int error = errors[(job / (2 * starts)) % errors.size()];
+        ppms[job] = job % 2 ? -20.0 : 20.0;
+        if (index >= 0)
+            runs[job] = track_run(responses[index], ebn0, ppms[job], error, 0.37 + 0.61 * (job / 2 % starts),
+                                  3000 + job, running_tracking());
+    });
+    std::printf("    trace of ch17, B delay 2 samples off, +20 ppm:\n");
+    count_moves(runs[3 * 2 * starts], ppms[3 * 2 * starts], true);
+    for (size_t c = 0; c < names.size(); ++c)
+        for (size_t e = 0; e < errors.size(); ++e) {
+            MoveCount total;
+            int good = 0, frames = 0;
+            for (int k = 0; k < 2 * starts; ++k) {
+                const int job = static_cast<int>((c * errors.size() + e) * 2 * starts) + k;
+                MoveCount m = count_moves(runs[job], ppms[job], false);
+                total.with += m.with;
+                total.against += m.against;
+                total.strong += m.strong;
+                total.strong_off += m.strong_off;
+                total.collapsed += m.collapsed;
+                total.deviation = std::max(total.deviation, m.deviation);
+                good += runs[job].good;
+                ++frames;
+            }
+            std::printf("    %s error %+d: %d of %d frames good, moves %d with and %d against the drift, %d of %d "
+                        "strong fingers more than 1 sample off the drift line (worst %.2f), %d strong weights "
+                        "halved by a move\n",
+                        names[c].c_str(), errors[e], good, frames, total.with, total.against, total.strong_off,
+                        total.strong, total.deviation, total.collapsed);
+            char what[96];
+            std::snprintf(what, sizeof what, "%s error %+d: every frame good", names[c].c_str(), errors[e]);
+            check(good == frames, what, failures);
+            std::snprintf(what, sizeof what, "%s error %+d: every tap move with the drift", names[c].c_str(),
+                          errors[e]);
+            check(total.against == 0, what, failures);
+            std::snprintf(what, sizeof what, "%s error %+d: no strong weight halved by a move", names[c].c_str(),
+                          errors[e]);
+            check(total.collapsed == 0, what, failures);
+        }
+    return failures == 0;
+}
+
+// one path drifting at several carrier phases with the true B delay: every strong finger within a sample of
+// the drift line
+static bool test_drift_path()
+{
+    int failures = 0;
+    std::vector<Channel> paths(2);
+    paths[0].name = "doublet";
+    paths[0].order = 2;
+    paths[0].sigma_ns = 0.55;
+    paths[1].name = "ringing";
+    paths[1].order = 2;
+    paths[1].sigma_ns = 0.6;
+    paths[1].ring_amplitude = 0.5;
+    paths[1].ring_ghz = 0.5;
+    paths[1].ring_ns = 1.5;
+    for (auto &path : paths) {
+        path.delays = {0.0};
+        path.amplitudes = {1.0};
+    }
+    std::vector<Response> shapes;
+    for (const auto &path : paths)
+        shapes.emplace_back(path);
+    const int phases = 8;
+    const int jobs = static_cast<int>(paths.size()) * phases * 2;
+    std::vector<TrackRun> runs(jobs);
+    parallel_for(jobs, threads, [&](int job) {
+        const double ppm = job % 2 ? -20.0 : 20.0;
+        runs[job] = track_run(shapes[job / (2 * phases)], 30.0, ppm, 0, 0.125 + 0.25 * (job / 2 % phases),
+                              4000 + job, running_tracking());
+    });
+    for (int job = 0; job < jobs; ++job) {
+        const double ppm = job % 2 ? -20.0 : 20.0;
+        MoveCount m = count_moves(runs[job], ppm, false);
+        std::printf("    %s phase %.3f, %+.0f ppm: %s, moves %d with and %d against, worst strong finger %.2f "
+                    "samples off the drift line\n",
+                    paths[job / (2 * phases)].name.c_str(), 0.125 + 0.25 * (job / 2 % phases), ppm,
+                    runs[job].good ? "good" : "bad", m.with, m.against, m.deviation);
+        char what[96];
+        std::snprintf(what, sizeof what, "%s phase %d %+.0f ppm: frame good, strong fingers within a sample",
+                      paths[job / (2 * phases)].name.c_str(), job / 2 % phases, ppm);
+        check(runs[job].good && m.strong_off == 0, what, failures);
+    }
+    return failures == 0;
+}
+
+// R at the end of the delimiter against R at the end of TRAIN, finger 0, and the header decided
+static bool test_delimiter_template()
+{
+    int failures = 0;
+    const std::vector<std::string> names = {"ch03", "ch17", "ch24", "ch33", "ch41"};
+    const int jobs = static_cast<int>(names.size()) * 2;
+    std::vector<TrackRun> runs(jobs);
+    Tracking tracking = running_tracking();
+    tracking.pilot_until_delimiter = option_pilot_until_delimiter;
+    parallel_for(jobs, threads, [&](int job) {
+        const int index = find_channel(names[job / 2]);
+        if (index >= 0)
+            runs[job] = track_run(responses[index], std::isnan(option_ebn0) ? 20.0 : option_ebn0, job % 2 ? -20.0 : 20.0,
+                                  0, 1.3 + job, 5000 + job, tracking);
+    });
+    for (int job = 0; job < jobs; ++job) {
+        const TrackRun &run = runs[job];
+        double dot = 0.0, train = 0.0, sfd = 0.0;
+        for (int k = 0; k < 6; ++k) {
+            dot += static_cast<double>(run.train_end[0][k]) * run.at_sfd[0][k];
+            train += static_cast<double>(run.train_end[0][k]) * run.train_end[0][k];
+            sfd += static_cast<double>(run.at_sfd[0][k]) * run.at_sfd[0][k];
+        }
+        // projection of R at the delimiter on R at the end of TRAIN, 1 when unchanged
+        const double ratio = train > 0.0 ? dot / train : 0.0;
+        const double correlation = train > 0.0 && sfd > 0.0 ? dot / std::sqrt(train * sfd) : 0.0;
+        std::printf("    %s %+d ppm: delimiter at %lld, R of finger 0 at its end %.2f of R at the end of TRAIN "
+                    "(correlation %.2f), frame %s\n",
+                    names[job / 2].c_str(), job % 2 ? -20 : 20, static_cast<long long>(run.sfd), ratio, correlation,
+                    run.good ? "good" : "lost");
+        char what[96];
+        std::snprintf(what, sizeof what, "%s: R at the delimiter end within 0.8 to 1.2 of its TRAIN value, frame good",
+                      names[job / 2].c_str());
+        check(run.sfd >= 0 && ratio > 0.8 && ratio < 1.2 && correlation > 0.9 && run.good, what, failures);
+    }
+    return failures == 0;
+}
+
+// ADC gains that clip the strongest samples, so the requantised template reaches its saturation
+static bool test_full_scale()
+{
+    int failures = 0;
+    const int index = find_channel("ch07");
+    if (!check(index >= 0, "channel ch07 present", failures))
+        return false;
+    // the gain steps up after the delimiter, so R grows past the scale that the estimate set
+    const std::vector<double> steps = {1.0, 2.5, 4.0, 6.0, 8.0};
+    std::vector<TrackRun> runs(steps.size());
+    parallel_for(static_cast<int>(steps.size()), threads, [&](int job) {
+        runs[job] = track_run(responses[index], 30.0, -20.0, 0, 2.2, 6000, running_tracking(), 1.0, steps[job], 1500);
+    });
+    for (size_t k = 0; k < steps.size(); ++k) {
+        int64_t largest = 0;
+        for (const auto &weights : runs[k].weights)
+            for (int64_t w : weights)
+                largest = std::max<int64_t>(largest, std::llabs(w));
+        std::printf("    ch07, -20 ppm, gain times %.1f from symbol 1500: frame %s, %lld template entries and %lld "
+                    "weights saturated, largest weight %lld\n",
+                    steps[k], runs[k].good ? "good" : "lost", static_cast<long long>(runs[k].template_saturations),
+                    static_cast<long long>(runs[k].weight_saturations), static_cast<long long>(largest));
+        char what[64];
+        std::snprintf(what, sizeof what, "gain step %.1f: frame good", steps[k]);
+        check(runs[k].good, what, failures);
+    }
+    check(runs.back().template_saturations > 0, "the template saturation is reached", failures);
+    return failures == 0;
+}
+
 int main(int argc, char **argv)
 {
     std::vector<std::string> selected;
@@ -888,6 +1192,8 @@ int main(int argc, char **argv)
             std::string mode = argv[++i];
             if (mode == "absolute")
                 option_tracking = absolute_tracking();
+            else if (mode == "running")
+                option_tracking = running_tracking();
             else if (mode != "window") {
                 std::fprintf(stderr, "model_test: unknown tracking %s\n", mode.c_str());
                 return 2;
@@ -899,6 +1205,8 @@ int main(int argc, char **argv)
                 return 2;
             }
             option_narrow = range == "narrow";
+        } else if (arg == "--pilot-until-delimiter") {
+            option_pilot_until_delimiter = true;
         } else if (arg == "--align-block" && i + 1 < argc) {
             std::string block = argv[++i];
             if (block != "first" && block != "second") {
@@ -944,6 +1252,10 @@ int main(int argc, char **argv)
         {"update_lag", test_update_lag},
         {"window_limit", test_window_limit},
         {"c_api", test_c_api},
+        {"track_follow", test_track_follow},
+        {"drift_path", test_drift_path},
+        {"delimiter_template", test_delimiter_template},
+        {"full_scale", test_full_scale},
     };
 
     std::vector<std::string> failed;

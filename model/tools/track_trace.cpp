@@ -12,8 +12,9 @@ using namespace uwb;
 static void usage()
 {
     std::fprintf(stderr,
-                 "usage: track_trace [--channels DIR] --channel NAME [--ebn0 X] [--ppm X] [--error E] [--bytes L]\n"
+                 "usage: track_trace [--channels DIR] --channel NAME|doublet|ringing [--ebn0 X] [--ppm X] [--error E] [--bytes L]\n"
                  "                   [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER]\n"
+                 "                   [--trial POINT JOB]\n"
                  "%s",
                  kRunningUsage);
 }
@@ -109,7 +110,7 @@ int main(int argc, char **argv)
 {
     std::string directory = "../tests/cases/channels", name;
     double ebn0 = 30.0, ppm = 20.0, start = 3.3;
-    int error = 0, length = kMaxPayload, every = 512, show = -1;
+    int error = 0, length = kMaxPayload, every = 512, show = -1, trial_point = 0, trial_job = -1;
     uint64_t seed = 1;
     Tracking tracking = running_tracking();
     for (int i = 1; i < argc; ++i) {
@@ -131,7 +132,10 @@ int main(int argc, char **argv)
             seed = std::strtoull(argv[++i], nullptr, 0);
         else if (arg == "--start" && more)
             start = std::atof(argv[++i]);
-        else if (arg == "--show" && more)
+        else if (arg == "--trial" && i + 2 < argc) {
+            trial_point = std::atoi(argv[++i]);
+            trial_job = std::atoi(argv[++i]);
+        } else if (arg == "--show" && more)
             show = std::atoi(argv[++i]);
         else if (arg == "--every" && more)
             every = std::atoi(argv[++i]);
@@ -152,21 +156,50 @@ int main(int argc, char **argv)
         tracking = windowed_tracking();
     std::string problem;
     Channel channel;
-    if (name.empty() || !load_channel(directory + "/" + name + ".txt", channel, problem)) {
+    if (name == "doublet" || name == "ringing") {
+        channel.name = name;
+        channel.order = 2;
+        channel.sigma_ns = name == "doublet" ? 0.55 : 0.6;
+        if (name == "ringing") {
+            channel.ring_amplitude = 0.5;
+            channel.ring_ghz = 0.5;
+            channel.ring_ns = 1.5;
+        }
+        channel.delays = {0.0};
+        channel.amplitudes = {1.0};
+    } else if (name.empty() || !load_channel(directory + "/" + name + ".txt", channel, problem)) {
         std::fprintf(stderr, "track_trace: %s\n", name.empty() ? "no channel" : problem.c_str());
         usage();
         return 2;
     }
     Response response(channel);
 
+    // a trial of fer: the same seed, start, lead, gains and offsets, pre-aligned unless an error is given
+    int trim_a_value = 0, trim_b_value = 0;
+    if (trial_job >= 0)
+        seed = seed * 0x9E3779B97F4A7C15ull + static_cast<uint64_t>(trial_point) * 0x100000000ull +
+               static_cast<uint64_t>(trial_job);
     Random random(seed);
     std::vector<StreamFrame> frames(1);
     frames[0].payload = random_payload(random, length);
     frames[0].gap_chips = 0;
-    Burst burst = stream_burst(frames, start, 100);
     AdcSettings settings;
     settings.ebn0_db = ebn0;
     settings.ppm = ppm;
+    int lead = 100;
+    if (trial_job >= 0) {
+        lead = random.below(kAcqBlock);
+        start = kSamples * random.uniform();
+    }
+    Burst burst = stream_burst(frames, start, lead);
+    if (trial_job >= 0) {
+        settings.gain_a = 1.0 + 0.03 * (2.0 * random.uniform() - 1.0);
+        settings.gain_b = 1.0 + 0.03 * (2.0 * random.uniform() - 1.0);
+        settings.offset_a = 3.0 * (2.0 * random.uniform() - 1.0);
+        settings.offset_b = 3.0 * (2.0 * random.uniform() - 1.0);
+        trim_a_value = static_cast<int>(std::floor(settings.offset_a + 0.5));
+        trim_b_value = static_cast<int>(std::floor(settings.offset_b + 0.5));
+    }
     AdcStreams streams;
     synthesize(response, {burst}, 10 * (static_cast<long>(burst.chips.size()) + 2 * kAcqBlock), settings, random,
                streams, false);
@@ -183,8 +216,8 @@ int main(int argc, char **argv)
     FixedReceiver receiver(options.front, options.tracking);
     trace.fixed_back = &receiver.back;
     OffsetTrim trim_a, trim_b;
-    trim_a.set_manual(0);
-    trim_b.set_manual(0);
+    trim_a.set_manual(trim_a_value);
+    trim_b.set_manual(trim_b_value);
     int good = 0, delivered = 0;
     const long words = static_cast<long>(streams.code_a.size()) / 10;
     for (long w = 0; w < words; ++w) {

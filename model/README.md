@@ -6,7 +6,7 @@ Everything builds with `make -C model BUILD=../build/model` (g++ -std=c++17 -O2)
 
 | Target | Result |
 |---|---|
-| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study, align_rules, drift_study, align_link |
+| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study, align_rules, drift_study, align_link, track_trace |
 | test | model_test over the channel set, then every case in tests/cases/model with --check and the rules of the RTL |
 | vectors | vectors for every case with the rules of the RTL, written to BUILD/cases/NAME |
 | channels | rewrites tests/cases/channels from the generator |
@@ -110,6 +110,30 @@ Tracking::lead (the fer and model_test option --lead) sets how many symbols befo
 
 E - L and Af both grow with the path amplitude times the template energy, so the limit corresponds to the same timing error on every finger, whereas one absolute theta lets strong fingers step on noise and leaves weak ones behind. The floor at one eighth of the strongest initial amplitude keeps a weak finger from wandering on noise, and the doubled limit for a reversal stops most toggling between two taps.
 
+### Running-template rule
+
+The running rule (Tracking::mode kTrackRunning, running_tracking(), the tools' --tracking running) makes tracking independent of the B delay. It is in neither the specification nor the RTL yet, so it is not the default. Each finger keeps a decision-directed mean R_i of the six samples of its span, and its tap follows the energy centroids of the A samples and of the B samples of that span. The template and weight in the records come from R_i and Af_i at every record write, so all fingers change together at a bank swap as before. The channel estimate starts 10 samples earlier than in the windowed rule, so that the far half of a path split by a wrong B delay lies inside it.
+
+| Item | Fixed point | Floating point |
+|---|---|---|
+| Estimate | h[j], j = 0..29, over bus samples e - 10 + j | same, unquantised |
+| Template shift S | smallest S below 7 with every h[j] >>> S in -256..255, else 7 | none |
+| Path selection | eight 4-sample windows c = 0..26 of h >>> S, centres at least 2 apart, tap u_i = r + c_i - 11, delta rule on c - 10 | same |
+| R_i at n_t | (h[c_i - 1 + k] 1057) >>> 8, zero outside j = 0..29 | h / 248 |
+| R_i update, from n_t | R[k] + ((d x[u + k] << 10) - R[k]) >>> 7, k = 0..5 | R[k] + (d x[u + k] - R[k]) / 128 |
+| Template written with every record | clamp((R[k + 1 + a] + 2^(S + 2)) >>> (S + 3), -256, 255), k = 0..3 | R[k + 1 + a] |
+| Weight written with every record | clamp(Af >>> (5 + Sw), -512, 511) | Af |
+| Span energy | e[k] = (\|R[k]\| >>> 8)^2 | R[k]^2 |
+| Reference centroid of half h | C_h = (32 M_h + E_h) / (2 E_h), 40 when E_h = 0 | M_h / E_h, 2.5 when E_h = 0 |
+| Floor | F0 = (e[1] + ... + e[4] of finger 0 at n_t + 123) >>> 3 | the same sum / 8 |
+| Offset of a span | D = (sum of (16 k - C_h(k)) e[k]) / max(sum of e[k], F0), rounded toward zero | the same in sixteenths, unrounded |
+
+Here x is the bus sample, d the known chip in TRAIN (n_t to n_t + 123) and the combiner's decision from n_t + 124 on, the start delimiter included, u the tap of the records in use at that symbol, and a the difference between the tap that the record carries and u (a tap move decided but not yet in the records). A sample belongs to half A when its bus position u + k is even. M_h and E_h are the sums of k e[k] and of e[k] over the samples of half h at n_t + 123.
+
+A test samples every finger on the symbol 16 symbols before each window end, the window being 32 symbols from n_t + 124, and moves its tap at the window end, so the move reaches the records 12 symbols later. The test takes D of the span and, where |D| exceeds 4, D' of the span one sample on toward the sign of D, whose entries are R shifted by one with a zero entry at the far end and the halves taken at u + 1 or u - 1. The tap moves one sample toward the sign of D when |D'| + 2 < |D|, so a move needs an offset above a quarter of a sample and must bring the span nearer its reference by an eighth. When the move reaches the records, R_i and its reference energies shift with it and the entry that enters the span starts at zero, while C_A and C_B stay as they were, because they describe where the path lay in the span at the end of TRAIN. A move beyond 0 or 54 is dropped. S and Sw are one larger than the estimate's from n_t on, because R is a mean that can exceed the estimate by a few percent and a fractional drift can raise a sample by up to 1.4 times. The weight then reaches its clamp only when the signal grows to about eight times the level of the estimate (model test full_scale).
+
+The constants were set by screening runs (runs/track-1.md). Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_compare false (a move on |D| alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
+
 Three more variants exist for analysis only and are used by drift_study alone. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision. Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol. Tracking::genie replaces the early-late test by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples. None of them is in the specification or the RTL.
 
 Interleave alignment keeps two earlier variants. FrontConfig::narrow_alignment (the tools' --alignment narrow) searches L* over -31..30 only, so d never reaches -31, while the default and the RTL search -32..30. FrontConfig::align_detection chooses the detection after a start whose table sets the lag. It is 2 in the default and the RTL, and 1 (fer and model_test --align-block first) is the earlier rule, which took the first detection even when the preamble filled only part of that block.
@@ -164,9 +188,11 @@ In this mode the tool prints, for every point, the missed frames per channel for
 | --bytes L | 1500 | payload length |
 | --ppm X | 20 | clock offset |
 | --ppm-mode | alternate | fixed (X), alternate (+X and -X), uniform (within X) |
-| --tracking | window | window or absolute |
+| --tracking | window | window, absolute or running |
 | --theta, --factor | reset values | tracking threshold (0x0A0000 windowed, 0x800000 absolute) and detection factor |
 | --window, --lead, --floor, --reverse | 128, 32, 3, 1 | window length, the symbol before the window end whose Af gives the limit, floor shift and reversal shift of the windowed rule |
+| --running-shift, --running-fraction, --centroid-window, --centroid-lead, --centroid-threshold, --centroid-hysteresis, --centroid-floor, --estimate-before | 7, 10, 32, 16, 4, 2, 3, 10 | constants of the running rule (--tracking running) |
+| --centroid-magnitude, --edge-sample, --no-freeze, --no-compare, --spacing, --shift-reference, --fade-shift S | off, --fade-shift -1 | variants of the running rule |
 | --receivers | fixed,float | which receivers run |
 | --start | aligned | aligned (B delay at the true offset) or self (aligned on an earlier preamble, reported beside aligned) |
 | --align-block | second | the detection whose table sets the lag in the self-aligned start, first for the earlier rule |
@@ -199,6 +225,8 @@ The 1% crossing is interpolated linearly in log FER between the two points that 
 | joint:F/W | the drift verdict, which is also bad when the frame failed and that peak is below --fail-ratio/16 (14) |
 | both:F/W | the check verdict, and a step on every drift collapse as well |
 
+--tracking running runs the trains with the running-template rule and takes its options as fer does. With --rules none,true it gives the trains of the self-aligned receiver beside the same trains with the true B delay.
+
 The tool prints a line per start (true and first B delay, then per rule the frames lost, the last lost frame and the B delays stepped to) and a table per channel. Per rule it gives the frames lost, those lost from the first frame that starts after the last step, the last lost frame, the starts that end on the true B delay, the steps, and the steps on starts whose first choice was already true. --force-error E replaces the first choice by the true offset + E, --log lists every frame with its peaks and verdict, and @balance steps to the candidate with the fewest bad verdicts net of good ones. The tool exits with 1 when an alignment frame was not detected.
 
 ## Drift study tool
@@ -215,6 +243,10 @@ The tool prints a line per start (true and first B delay, then per rule the fram
 | walks off | any other net, mostly against the drift |
 
 `drift_study CHANNELS fer` runs the trials of the fer tool (same seeds, round robin over the channels given) twice, with the rule of the specification and with a variant, and prints both FER curves, the frames that only one of them lost with a two-sided sign test, and the mean tap moves per frame. The variant options are --dwell N, --one-way, --genie, --reverse S and --lead K, and --only restricts the channel set. It exits nonzero when either crossing is not found.
+
+## Tracking trace tool
+
+`track_trace --channel NAME [--ebn0 X] [--ppm X] [--error E] [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER] [--trial POINT JOB]` runs one maximum frame through the fixed receiver with the B delay E samples off and prints every tap move against the drift line through the tap at n_t, a line of taps, centroid offsets and weights every N symbols, and with --show the R of one finger. NAME may also be doublet or ringing, the single paths of model test drift_path. --trial rebuilds job JOB of point POINT of a fer run of the same --seed (its lead, start, gains and offsets) with the pre-aligned bus. The last lines give, for every finger, the largest distance from its drift line and its weight at the end, and the moves with and against the drift.
 
 ## Model tests
 
@@ -236,8 +268,12 @@ The tool prints a line per start (true and first B delay, then per rule the fram
 | update_lag | each tap move appears in the records exactly 12 symbols later and is never undone by a swap |
 | window_limit | on ch05, ch24, ch36 and ch41 at 18 dB and +-20 ppm, the trace is recomputed from the specification: window ends every 128 symbols, every limit from Af of the symbol 32 before the window end, and every tap in the records 12 symbols after the test it implies |
 | c_api | the C wrapper delivers the same frames as the C++ receiver, both with the absolute tracking rule |
+| track_follow | running rule, ch17, ch33 and ch36 at 30 dB and +-20 ppm with the true B delay and 1 to 5 samples off either way, two starts each: every frame good, every tap move toward the drift, and no finger above a quarter of the largest weight that loses half its weight in the 64 symbols after a move; prints the moves of one frame |
+| drift_path | running rule, one path (an order-2 pulse of 0.55 ns, and one of 0.6 ns with a 0.5 GHz ringing tail) at 30 dB and +-20 ppm from 8 fractional starts a quarter sample apart, true B delay: every frame good and every finger above a quarter of the largest weight within one sample of its drift line |
+| delimiter_template | running rule, ch03, ch17, ch24, ch33 and ch41 at 20 dB and +-20 ppm: R of finger 0 at the end of the delimiter, projected on R at n_t + 123, lies between 0.8 and 1.2 of it with a correlation above 0.9, and the frame is good |
+| full_scale | running rule, ch07 at 30 dB and -20 ppm with both ADC gains multiplied by 1, 2.5, 4, 6 and 8 from bus symbol 1,500 on: every frame good and the template saturation reached |
 
-`model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
+`model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. --tracking running runs the other tests with the running rule, and --pilot-until-delimiter makes delimiter_template fail (R at 0.54 to 0.58 of its TRAIN value and every frame lost). r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
 
 Known misses:
 
