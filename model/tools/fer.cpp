@@ -66,6 +66,7 @@ static void usage()
                  "           [--ppm X] [--ppm-mode fixed|alternate|uniform] [--theta T] [--factor F]\n"
                  "           [--tracking window|absolute|running] [--window N] [--lead K] [--floor S] [--reverse S]\n"
                  "           [--receivers fixed,float] [--start aligned|self] [--align-block first|second]\n"
+                 "           [--align-rule pair|edge]\n"
                  "           [--threads N] [--seed S] [--misses]\n%s",
                  kRunningUsage);
 }
@@ -180,6 +181,7 @@ int main(int argc, char **argv)
     Tracking running = running_tracking();
     bool run_fixed_rx = true, run_float_rx = true, misses = false, self_align = false;
     int align_detection = FrontConfig{}.align_detection;
+    int align_rule = FrontConfig{}.align_rule;
     uint64_t seed = 1;
 
     for (int i = 1; i < argc; ++i) {
@@ -254,6 +256,13 @@ int main(int argc, char **argv)
                 usage();
                 return 2;
             }
+        } else if (arg == "--align-rule" && more) {
+            std::string rule = argv[++i];
+            if (rule != "pair" && rule != "edge") {
+                usage();
+                return 2;
+            }
+            align_rule = rule == "edge" ? kAlignEdge : kAlignPair;
         } else if (arg == "--align-block" && more) {
             std::string block = argv[++i];
             if (block != "first" && block != "second") {
@@ -324,6 +333,7 @@ int main(int argc, char **argv)
         spec.fixed = run_fixed_rx;
         spec.floating = run_float_rx;
         spec.front.align_detection = align_detection;
+        spec.front.align_rule = align_rule;
         spec.seed = seed * 0x9E3779B97F4A7C15ull + point * 0x100000000ull + static_cast<uint64_t>(job);
         Random sign(spec.seed ^ 0x5A5A5A5Aull);
         if (ppm_mode == "fixed")
@@ -336,7 +346,8 @@ int main(int argc, char **argv)
     };
 
     if (self_align) {
-        std::printf("self-aligned start, alignment on the %s detection\n", align_detection == 1 ? "first" : "second");
+        std::printf("self-aligned start, alignment on the %s detection, %s rule\n", align_detection == 1 ? "first" : "second",
+                    align_rule == kAlignEdge ? "edge window" : "pair");
         return run_self_aligned(points, frames, threads, channels, make_spec, misses, run_fixed_rx, run_float_rx);
     }
 
