@@ -95,7 +95,7 @@ It keeps the fixed-point timeline, decisions and tie rules and changes only the 
 
 ## Rule variants
 
-Early-late tracking exists in two variants. The windowed rule is the model's default and the one that the specification defines and the RTL implements, so the vector writer and every testbench use it. The absolute rule is the earlier rule, kept for comparison.
+Tracking exists in three variants. The windowed rule is the model's default and the one that the specification defines and the RTL implements, so the vector writer and every testbench use it. The absolute rule is the earlier rule, kept for comparison. The running-template rule, described below, is the candidate that makes tracking independent of the B delay.
 
 | Rule | Windowed (default, RTL) | Absolute |
 |---|---|---|
@@ -130,9 +130,9 @@ The running rule (Tracking::mode kTrackRunning, running_tracking(), the tools' -
 
 Here x is the bus sample, d the known chip in TRAIN (n_t to n_t + 123) and the combiner's decision from n_t + 124 on, the start delimiter included, u the tap of the records in use at that symbol, and a the difference between the tap that the record carries and u (a tap move decided but not yet in the records). A sample belongs to half A when its bus position u + k is even. M_h and E_h are the sums of k e[k] and of e[k] over the samples of half h at n_t + 123.
 
-A test samples every finger on the symbol 16 symbols before each window end, the window being 32 symbols from n_t + 124, and moves its tap at the window end, so the move reaches the records 12 symbols later. The test takes D of the span and, where |D| exceeds 4, D' of the span one sample on toward the sign of D, whose entries are R shifted by one with a zero entry at the far end and the halves taken at u + 1 or u - 1. The tap moves one sample toward the sign of D when |D'| + 2 < |D|, so a move needs an offset above a quarter of a sample and must bring the span nearer its reference by an eighth. When the move reaches the records, R_i and its reference energies shift with it and the entry that enters the span starts at zero, while C_A and C_B stay as they were, because they describe where the path lay in the span at the end of TRAIN. A move beyond 0 or 54 is dropped. S and Sw are one larger than the estimate's from n_t on, because R is a mean that can exceed the estimate by a few percent and a fractional drift can raise a sample by up to 1.4 times. The weight then reaches its clamp only when the signal grows to about eight times the level of the estimate (model test full_scale).
+A test samples every finger on the symbol 16 symbols before each window end, the window being 32 symbols from n_t + 124, and moves its tap at the window end, so the move reaches the records 12 symbols later. The test takes D of the span and, where |D| exceeds 4, D' of the span one sample on toward the sign of D, whose entries are R shifted by one with a zero entry at the far end and the halves taken at u + 1 or u - 1. The tap moves one sample toward the sign of D when |D'| + 2 < |D|, so a move needs an offset above a quarter of a sample and must bring the span nearer its reference by an eighth. When the move reaches the records, R_i shifts with it and the entry that enters the span starts at zero, while C_A and C_B stay as they were, because they describe where the path lay in the span at the end of TRAIN. A move beyond 0 or 54 is dropped. S and Sw are one larger than the estimate's from n_t on, because R is a mean that can exceed the estimate by a few percent and a fractional drift can raise a sample by up to 1.4 times. With these shifts the template saturates once the signal grows to about 2.5 times the level of the estimate, and the weight stayed below its clamp even at eight times (largest weight 508, model test full_scale).
 
-The constants were set by screening runs (runs/track-1.md). Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_compare false (a move on |D| alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
+The constants were set by screening runs (runs/track-1.md), and runs/track-2.md gives the figures of the rule. Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_compare false (a move on |D| alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
 
 Three more variants exist for analysis only and are used by drift_study alone. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision. Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol. Tracking::genie replaces the early-late test by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples. None of them is in the specification or the RTL.
 
@@ -196,6 +196,7 @@ In this mode the tool prints, for every point, the missed frames per channel for
 | --receivers | fixed,float | which receivers run |
 | --start | aligned | aligned (B delay at the true offset) or self (aligned on an earlier preamble, reported beside aligned) |
 | --align-block | second | the detection whose table sets the lag in the self-aligned start, first for the earlier rule |
+| --align-rule | pair | the lag rule of the self-aligned start, pair or edge (FrontConfig::align_rule) |
 | --threads, --seed, --misses | all cores, 1, off | threads, seed, list of missed frames on stderr |
 
 The 1% crossing is interpolated linearly in log FER between the two points that bracket it. Its bounds are the crossings of the upper and lower 95% Wilson limits, and the loss bounds combine them in the conservative direction. A point with no errors counts as FER 1e-6 for the interpolation. The tool exits nonzero when a crossing is not found.
