@@ -12,7 +12,7 @@ LIBRARY := $(BUILD)/libuwbmodel.a
 TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules drift_study align_link track_trace)
 TOOLS += $(BUILD)/align_errors
 
-.PHONY: all test channels vectors fer fer-self align-link clean
+.PHONY: all test channels vectors fer fer-self align-link fer-running trains-running clean
 .PHONY: align-errors align-check
 
 all: $(LIBRARY) $(TOOLS)
@@ -87,6 +87,19 @@ align-check: $(BUILD)/align_errors
 	$(BUILD)/align_errors --channels $(CHANNELS) --check --threads $(FER_THREADS) > $(BUILD)/align-check.log || true
 	cat $(BUILD)/align-check.log
 	python3 ../flow/verdict.py $(BUILD)/align-check.log align_known_misses.txt --require '^align checks: [0-9]+ run'
+
+# the running-template rule: self-aligned curves at 0 and +-20 ppm, pre-aligned crossings, and trains of 101
+# maximum frames after a self-aligned start on every channel
+fer-running: $(BUILD)/fer
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13:0.5 --frames 8000 --ppm 0 --ppm-mode fixed --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13.5:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --tracking running --threads $(FER_THREADS)
+
+trains-running: $(BUILD)/align_link
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads $(FER_THREADS)
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(TOOLS)
