@@ -11,6 +11,8 @@ The campaign started on the build of commit 38c691a. The tools were rebuilt from
     fer --channels tests/cases/channels --ebn0 9:13.5:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --tracking running --threads 7
     align_link --channels tests/cases/channels --ebn0 22 --ppm P --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads 7     (P = 20, -20)
 
+`make -C model trains-running` at 3f7fb3d, after main was merged into the branch, gave the same trains. The same trains at seed 3 (`--seed 3`) were run at 3f7fb3d as well.
+
 The three self-aligned runs took 705, 554 and 332 s, the two pre-aligned runs 351 and 396 s, and the trains 64 and 57 s. The 1% points of the self-aligned runs were interpolated as fer does, with bounds from the 95% Wilson intervals.
 
 ## Results
@@ -47,6 +49,8 @@ The last two rows are the crossing lines of fer. Against the release:
 | Self-aligned 1% point at +20 and -20 ppm | none, floor | 11.90 and 13.00 dB |
 | Fixed-point loss | 0.00 and 0.03 dB | -0.00 to 0.02 dB pre-aligned, -0.05 to 0.02 dB self-aligned |
 | Trains of 101 maximum frames, 22 dB, self-aligned | 13 of 19 `make rates-set` trains lose frames (RTL) | 0 of 20,200 frames lost at +20 ppm and 0 of 20,200 at -20 ppm, 4 starts on each of the 50 channels, 26 and 27 of the 200 starts with a wrong B delay |
+
+At seed 3 the trains lost no frame at +20 ppm and one of 20,200 at -20 ppm: frame 57 of start 3 on ch31, where alignment had found the true B delay. The windowed rule loses the same frame on the same train, so it does not come from the tracking rule, and it was not investigated further.
 
 Most of the gain pre-aligned comes from the earlier channel estimate, which helps every tracking rule (runs/track-1.md). The self-aligned figures need the running template as well.
 
