@@ -40,6 +40,10 @@ Every miss of the fixed receiver at 30 dB in this campaign and in runs/track-2.m
 
 Two fixes were tried on those four trials in the working tree after bbfd618 and not kept: raising the template shift by one at a test sample after any template entry saturated, and raising the template and weight shifts together after any template entry or weight saturated. Neither delivered any of the four frames, so the saturation is not the whole cause, and neither was run over the set.
 
+## A test on one half, not kept
+
+The oscillation that model test track_follow shows (runs/track-2.md) comes from a finger following the energy between the two halves of a split path. A test on only the half that held more energy at the end of TRAIN was tried in the working tree after b6498ca. Over the 132 frames of track_follow it gave 4,759 moves with the drift and 2,510 against, 517 of 563 strong fingers more than a sample off their drift line and 226 strong weights halved by a move, against 5,921, 2,840, 492 and 173 with the rule, so it was not kept and not run over the set.
+
 ## Not run
 
 The trains of runs/track-2.md were not repeated with the edge rule, and no point between 20 and 30 dB was run here. The edge rule is not the default of the model or the RTL.
