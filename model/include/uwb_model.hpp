@@ -367,6 +367,9 @@ struct Tracking {
     // a move needs the span one sample on to lie nearer the reference by more than the hysteresis (sixteenths)
     bool centroid_compare = true;
     int centroid_hysteresis = 2;
+    // both moments of the comparison taken over the energy of the span as it is, so the test has no division;
+    // false divides each moment by its own energy
+    bool centroid_common = true;
     // a finger holds its tap while its prompt energy is below its reference energy >> fade_shift (-1: never)
     int fade_shift = -1;
     // analysis variant: the pilot chip goes on as the known chip until the delimiter is found
@@ -435,6 +438,7 @@ private:
     Value span_energy(Value running) const;
     double centroid_offset(int i) const;
     Value centroid_measure(int i, int shift) const;
+    Value centroid_moment(int i, int shift, Value &total) const;
     bool faded(int i) const;
     void centroid_reference(int i);
     void centroid_centres(int i);

@@ -524,6 +524,26 @@ template <class Math> typename Math::Value Back<Math>::centroid_measure(int i, i
     return moment / divisor;
 }
 
+// the moment of centroid_measure and the energy of the span it covers
+template <class Math> typename Math::Value Back<Math>::centroid_moment(int i, int shift, Value &total) const
+{
+    Value moment = 0;
+    total = 0;
+    for (int k = 0; k < 6; ++k) {
+        const int from = k + shift;
+        if (from < 0 || from > 5)
+            continue;
+        const int half = (running_tap_[i] + shift + k) & 1;
+        Value e = span_energy(running_[i][from]);
+        total += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * k - centre_[i][half]) * e;
+        else
+            moment += 16 * (k - centre_[i][half]) * e;
+    }
+    return moment;
+}
+
 // a finger whose prompt energy has fallen below a fraction of its energy at the reference holds its tap
 template <class Math> bool Back<Math>::faded(int i) const
 {
@@ -648,7 +668,21 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 const Value offset = centroid_measure(i, 0);
                 const Value limit = tracking_.centroid_threshold;
                 const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
-                if (!tracking_.centroid_compare) {
+                if (tracking_.centroid_common) {
+                    // both moments over the energy of the span as it is, so the test needs no division
+                    Value total = 0;
+                    const Value moment = centroid_moment(i, 0, total);
+                    Value moved_total = 0;
+                    const Value divisor = std::max(total, energy_floor_);
+                    const Value now = moment < 0 ? -moment : moment;
+                    const int sign = moment > 0 ? 1 : -1;
+                    if (now > tracking_.centroid_threshold * divisor) {
+                        const Value moved = centroid_moment(i, sign, moved_total);
+                        const Value after = moved < 0 ? -moved : moved;
+                        if (after + tracking_.centroid_hysteresis * divisor < now)
+                            pending_move_[i] = sign;
+                    }
+                } else if (!tracking_.centroid_compare) {
                     pending_move_[i] = direction;
                 } else if (direction != 0) {
                     // move only where the span one sample on, with a zero entry, lies nearer the reference

@@ -1,5 +1,6 @@
 #include "uwb_model.hpp"
 #include "uwb_model_c.h"
+#include "tracking_options.hpp"
 
 #include <algorithm>
 #include <atomic>
@@ -23,6 +24,7 @@ static Tracking option_tracking;
 static bool option_narrow = false;
 static int option_align_detection = FrontConfig{}.align_detection;
 static bool option_pilot_until_delimiter = false;
+static Tracking option_running = running_tracking();
 
 static std::vector<Channel> channels;
 static std::vector<Response> responses;
@@ -1022,7 +1024,7 @@ static bool test_track_follow()
         ppms[job] = job % 2 ? -20.0 : 20.0;
         if (index >= 0)
             runs[job] = track_run(responses[index], ebn0, ppms[job], error, 0.37 + 0.61 * (job / 2 % starts),
-                                  3000 + job, running_tracking());
+                                  3000 + job, option_running);
     });
     std::printf("    trace of ch17, B delay 2 samples off, +20 ppm:\n");
     count_moves(runs[3 * 2 * starts], ppms[3 * 2 * starts], true);
@@ -1088,7 +1090,7 @@ static bool test_drift_path()
     parallel_for(jobs, threads, [&](int job) {
         const double ppm = job % 2 ? -20.0 : 20.0;
         runs[job] = track_run(shapes[job / (2 * phases)], 30.0, ppm, 0, 0.125 + 0.25 * (job / 2 % phases),
-                              4000 + job, running_tracking());
+                              4000 + job, option_running);
     });
     for (int job = 0; job < jobs; ++job) {
         const double ppm = job % 2 ? -20.0 : 20.0;
@@ -1112,7 +1114,7 @@ static bool test_delimiter_template()
     const std::vector<std::string> names = {"ch03", "ch17", "ch24", "ch33", "ch41"};
     const int jobs = static_cast<int>(names.size()) * 2;
     std::vector<TrackRun> runs(jobs);
-    Tracking tracking = running_tracking();
+    Tracking tracking = option_running;
     tracking.pilot_until_delimiter = option_pilot_until_delimiter;
     parallel_for(jobs, threads, [&](int job) {
         const int index = find_channel(names[job / 2]);
@@ -1154,7 +1156,7 @@ static bool test_full_scale()
     const std::vector<double> steps = {1.0, 2.5, 4.0, 6.0, 8.0};
     std::vector<TrackRun> runs(steps.size());
     parallel_for(static_cast<int>(steps.size()), threads, [&](int job) {
-        runs[job] = track_run(responses[index], 30.0, -20.0, 0, 2.2, 6000, running_tracking(), 1.0, steps[job], 1500);
+        runs[job] = track_run(responses[index], 30.0, -20.0, 0, 2.2, 6000, option_running, 1.0, steps[job], 1500);
     });
     for (size_t k = 0; k < steps.size(); ++k) {
         int64_t largest = 0;
@@ -1215,7 +1217,8 @@ int main(int argc, char **argv)
             }
             option_align_detection = block == "first" ? 1 : 2;
         }
-        else if (arg.size() > 1 && arg[0] == '-') {
+        else if (running_option(arg, i, argc, argv, option_running)) {
+        } else if (arg.size() > 1 && arg[0] == '-') {
             std::fprintf(stderr, "model_test: unknown option %s\n", arg.c_str());
             return 2;
         } else

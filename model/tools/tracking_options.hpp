@@ -36,6 +36,8 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
         tracking.freeze_weak = false;
     else if (arg == "--no-compare")
         tracking.centroid_compare = false;
+    else if (arg == "--divided")
+        tracking.centroid_common = false;
     else if (arg == "--spacing")
         tracking.spacing = true;
     else if (arg == "--shift-reference")
@@ -57,4 +59,4 @@ constexpr const char *kRunningUsage =
     "           running rule: [--running-shift M] [--running-fraction F] [--centroid-window W]\n"
     "           [--centroid-lead K] [--centroid-threshold T] [--centroid-hysteresis H] [--centroid-floor S]\n"
     "           [--fade-shift S] [--estimate-before B] [--centroid-magnitude] [--edge-sample] [--no-freeze]\n"
-    "           [--no-compare] [--spacing] [--shift-reference]\n";
+    "           [--no-compare] [--spacing] [--shift-reference] [--divided]\n";
