@@ -128,13 +128,13 @@ The running rule (Tracking::mode kTrackRunning, running_tracking(), the tools' -
 | Span energy | e[k] = (\|R[k]\| >>> 8)^2 | R[k]^2 |
 | Reference centroid of half h | C_h = (32 M_h + E_h) / (2 E_h), 40 when E_h = 0 | M_h / E_h, 2.5 when E_h = 0 |
 | Floor | F0 = (e[1] + ... + e[4] of finger 0 at n_t + 123) >>> 3 | the same sum / 8 |
-| Offset of a span | D = (sum of (16 k - C_h(k)) e[k]) / max(sum of e[k], F0), rounded toward zero | the same in sixteenths, unrounded |
+| Moment and energy of a span | T = sum of (16 k - C_h(k)) e[k], E = sum of e[k], V = max(E, F0) | the same in sixteenths |
 
 Here x is the bus sample, d the known chip in TRAIN (n_t to n_t + 123) and the combiner's decision from n_t + 124 on, the start delimiter included, u the tap of the records in use at that symbol, and a the difference between the tap that the record carries and u (a tap move decided but not yet in the records). A sample belongs to half A when its bus position u + k is even. M_h and E_h are the sums of k e[k] and of e[k] over the samples of half h at n_t + 123.
 
-A test samples every finger on the symbol 16 symbols before each window end, the window being 32 symbols from n_t + 124, and moves its tap at the window end, so the move reaches the records 12 symbols later. The test takes D of the span and, where |D| exceeds 4, D' of the span one sample on toward the sign of D, whose entries are R shifted by one with a zero entry at the far end and the halves taken at u + 1 or u - 1. The tap moves one sample toward the sign of D when |D'| + 2 < |D|, so a move needs an offset above a quarter of a sample and must bring the span nearer its reference by an eighth. When the move reaches the records, R_i shifts with it and the entry that enters the span starts at zero, while C_A and C_B stay as they were, because they describe where the path lay in the span at the end of TRAIN. A move beyond 0 or 54 is dropped. S and Sw are one larger than the estimate's from n_t on, because R is a mean that can exceed the estimate by a few percent and a fractional drift can raise a sample by up to 1.4 times. With these shifts the template saturates once the signal grows to about 2.5 times the level of the estimate, and the weight stayed below its clamp even at eight times (largest weight 508, model test full_scale).
+A test samples every finger on the symbol 16 symbols before each window end, the window being 32 symbols from n_t + 124, and moves its tap at the window end, so the move reaches the records 12 symbols later. The test takes T and V of the span and, where |T| > 4 V, the moment T' of the span one sample on toward the sign of T, whose entries are R shifted by one with a zero entry at the far end and the halves taken at u + 1 or u - 1. The tap moves one sample toward the sign of T when |T'| + 2 V < |T|. T / V is the offset of the energy centroid from the reference in sixteenths of a sample, so a move needs an offset above a quarter of a sample and must bring the span nearer its reference by an eighth, and the test needs no division because both moments are held against the energy of the span as it is. The reference centroids take one division per half at n_t + 123. When the move reaches the records, R_i shifts with it and the entry that enters the span starts at zero, while C_A and C_B stay as they were, because they describe where the path lay in the span at the end of TRAIN. A move beyond 0 or 54 is dropped. S and Sw are one larger than the estimate's from n_t on, because R is a mean that can exceed the estimate by a few percent and a fractional drift can raise a sample by up to 1.4 times. With these shifts the template saturates once the signal grows to about 2.5 times the level of the estimate, and the weight stayed below its clamp even at eight times (largest weight 508, model test full_scale).
 
-The constants were set by screening runs (runs/track-1.md), and runs/track-2.md gives the figures of the rule. Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_compare false (a move on |D| alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
+The constants were set by screening runs (runs/track-1.md), and runs/track-2.md gives the figures of the rule. Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_common false (each moment over its own span's energy, a division per test), centroid_compare false with centroid_common false (a move on the offset alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
 
 Three more variants exist for analysis only and are used by drift_study alone. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision. Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol. Tracking::genie replaces the early-late test by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples. None of them is in the specification or the RTL.
 
@@ -194,7 +194,7 @@ In this mode the tool prints, for every point, the missed frames per channel for
 | --theta, --factor | reset values | tracking threshold (0x0A0000 windowed, 0x800000 absolute) and detection factor |
 | --window, --lead, --floor, --reverse | 128, 32, 3, 1 | window length, the symbol before the window end whose Af gives the limit, floor shift and reversal shift of the windowed rule |
 | --running-shift, --running-fraction, --centroid-window, --centroid-lead, --centroid-threshold, --centroid-hysteresis, --centroid-floor, --estimate-before | 7, 10, 32, 16, 4, 2, 3, 10 | constants of the running rule (--tracking running) |
-| --centroid-magnitude, --edge-sample, --no-freeze, --no-compare, --spacing, --shift-reference, --fade-shift S | off, --fade-shift -1 | variants of the running rule |
+| --centroid-magnitude, --edge-sample, --no-freeze, --no-compare, --divided, --spacing, --shift-reference, --fade-shift S | off, --fade-shift -1 | variants of the running rule |
 | --receivers | fixed,float | which receivers run |
 | --start | aligned | aligned (B delay at the true offset) or self (aligned on an earlier preamble, reported beside aligned) |
 | --align-block | second | the detection whose table sets the lag in the self-aligned start, first for the earlier rule |
