@@ -305,7 +305,7 @@ template <class Math> void Back<Math>::select_paths()
     // the float receiver's E - L is 2^S / 248 times smaller
     float_threshold_ = static_cast<double>(tracking_.threshold) * std::ldexp(1.0, shift) / kEstSymbols;
 
-    // running template from the estimate, zero outside its 20 samples
+    // running template from the estimate, zero outside it
     for (int i = 0; i < kFingers; ++i) {
         running_tap_[i] = set.tap[i];
         pending_move_[i] = 0;
