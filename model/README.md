@@ -134,7 +134,7 @@ Here x is the bus sample, d the known chip in TRAIN (n_t to n_t + 123) and the c
 
 A test samples every finger on the symbol 16 symbols before each window end, the window being 32 symbols from n_t + 124, and moves its tap at the window end, so the move reaches the records 12 symbols later. The test takes T and V of the span and, where |T| > 4 V, the moment T' of the span one sample on toward the sign of T, whose entries are R shifted by one with a zero entry at the far end and the halves taken at u + 1 or u - 1. The tap moves one sample toward the sign of T when |T'| + 2 V < |T|. T / V is the offset of the energy centroid from the reference in sixteenths of a sample, so a move needs an offset above a quarter of a sample and must bring the span nearer its reference by an eighth, and the test needs no division because both moments are held against the energy of the span as it is. The reference centroids take one division per half at n_t + 123. When the move reaches the records, R_i shifts with it and the entry that enters the span starts at zero, while C_A and C_B stay as they were, because they describe where the path lay in the span at the end of TRAIN. A move beyond 0 or 54 is dropped. S and Sw are one larger than the estimate's from n_t on, because R is a mean that can exceed the estimate by a few percent and a fractional drift can raise a sample by up to 1.4 times. With these shifts the template saturates once the signal grows to about 2.5 times the level of the estimate, and the weight stayed below its clamp even at eight times (largest weight 508, model test full_scale).
 
-The constants were set by screening runs (runs/track-1.md), and runs/track-2.md gives the figures of the rule. Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_common false (each moment over its own span's energy, a division per test), centroid_compare false with centroid_common false (a move on the offset alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
+The constants were set by screening runs (runs/track-1.md). runs/track-4.md gives the figures of the rule with its division-free test, runs/track-2.md those of the divided test that came before it, and runs/track-3.md the rule behind the edge window alignment. Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_common false (each moment over its own span's energy, a division per test), centroid_compare false with centroid_common false (a move on the offset alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
 
 Three more variants exist for analysis only and are used by drift_study alone. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision. Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol. Tracking::genie replaces the early-late test by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples. None of them is in the specification or the RTL.
 
