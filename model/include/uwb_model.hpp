@@ -23,6 +23,7 @@ constexpr int kTapMax = 54;
 constexpr int kFingers = 8;
 constexpr int kSegment = 4;
 constexpr int kWindows = 17;
+constexpr int kEstimateBeforeMax = 12;
 
 // core timeline, in symbols
 constexpr int kAcqBlock = 124;
@@ -296,6 +297,9 @@ template <class Math> struct BackOutput {
     std::array<typename Math::Value, kFingers> amplitudes{};
     std::array<typename Math::Value, kFingers> sums{};
     std::array<double, kFingers> limits{};
+    // running rule: at a centroid test, the span centroid against its reference in samples
+    bool centroid_test = false;
+    std::array<double, kFingers> centroids{};
 };
 
 struct FingerReport {
@@ -318,6 +322,8 @@ enum TrackMode : int {
     kTrackAbsolute = 0,
     // acc against a limit that follows Af, at the end of every window, then cleared
     kTrackWindow = 1,
+    // running template per finger, tap from the energy centroids of its A and B samples
+    kTrackRunning = 2,
 };
 
 struct Tracking {
@@ -337,9 +343,50 @@ struct Tracking {
     // taps follow the known clock offset from the estimate centre instead of the early-late test
     bool genie = false;
     double genie_drift = 0.0;
+
+    // running template: R moves 2^-shift of the way to d H per symbol and keeps fraction bits below the sample LSB
+    int running_shift = 7;
+    int running_fraction = 10;
+    // centroid test once per window, on R after the update of the symbol lead symbols before the window end,
+    // against a threshold in sixteenths of a sample
+    int centroid_window = 32;
+    int centroid_lead = 16;
+    int centroid_threshold = 4;
+    // span energy from R^2 or from |R|, and a floor under the span energy from finger 0 at the end of TRAIN
+    bool centroid_magnitude = false;
+    int centroid_floor_shift = 3;
+    // the entry that enters R at a tap move starts from the sample of that symbol instead of zero
+    bool edge_sample = false;
+    // a finger below the floor at the end of TRAIN takes its reference later, once its span energy reaches the
+    // floor
+    bool freeze_weak = false;
+    // analysis variants: no move brings two taps closer than 2, and the reference energies shift with the tap
+    // like R with the reference centroids taken again from them
+    bool spacing = false;
+    bool shift_reference = false;
+    // a move needs the span one sample on to lie nearer the reference by more than the hysteresis (sixteenths)
+    bool centroid_compare = true;
+    int centroid_hysteresis = 2;
+    // both moments of the comparison taken over the energy of the span as it is, so the test has no division;
+    // false divides each moment by its own energy
+    bool centroid_common = true;
+    // a finger holds its tap while its prompt energy is below its reference energy >> fade_shift (-1: never)
+    int fade_shift = -1;
+    // analysis variant: the pilot chip goes on as the known chip until the delimiter is found
+    bool pilot_until_delimiter = false;
+    // the channel estimate starts this many samples earlier, so the path selection sees 17 + before windows
+    int estimate_before = 0;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
+
+inline Tracking running_tracking()
+{
+    Tracking tracking;
+    tracking.mode = kTrackRunning;
+    tracking.estimate_before = 10;
+    return tracking;
+}
 
 // the rule of the present RTL
 inline Tracking absolute_tracking(int64_t threshold = kElThresholdReset)
@@ -370,6 +417,11 @@ public:
     int min_tap() const { return min_tap_; }
     int max_tap() const { return max_tap_; }
     void reset_tap_range() { min_tap_ = kTapMax; max_tap_ = 0; }
+    // running rule: R of every finger, with Tracking::running_fraction bits below the sample LSB in the fixed receiver
+    const std::array<std::array<Value, 6>, kFingers> &running_template() const { return running_; }
+    // running rule, fixed receiver: record writes whose template entry or weight was saturated
+    int64_t template_saturations() const { return template_saturations_; }
+    int64_t weight_saturations() const { return weight_saturations_; }
 
 private:
     struct FingerSet {
@@ -382,6 +434,15 @@ private:
     void update(int64_t n, int d, const std::array<Value, kFingers> &early,
                 const std::array<Value, kFingers> &prompt, const std::array<Value, kFingers> &late);
     void follow_drift(int64_t n, int i);
+    void update_running(int64_t n, int d, const FingerSet &record, const std::array<Value, kFingers> &prompt);
+    Value span_energy(Value running) const;
+    double centroid_offset(int i) const;
+    Value centroid_measure(int i, int shift) const;
+    Value centroid_moment(int i, int shift, Value &total) const;
+    bool faded(int i) const;
+    void centroid_reference(int i);
+    void centroid_centres(int i);
+    Value template_entry(Value running);
 
     Tracking tracking_;
     double float_threshold_ = 0.0;
@@ -393,7 +454,7 @@ private:
     int64_t n_det_ = 0, n_s_ = -1, n_t_ = -1, n_f_ = -1, n_e_ = -1;
     bool sfd_seen_ = false;
     int active_ = 0;
-    std::array<Value, kSamples> h_{};
+    std::array<Value, kSamples + kEstimateBeforeMax> h_{};
 
     // tap store: two banks, an update pipeline feeding the shadow bank
     std::array<FingerSet, 2> bank_{};
@@ -408,6 +469,19 @@ private:
     std::array<Value, kFingers> tested_sum_{};
     bool window_end_ = false;
     Value amplitude_floor_ = 0;
+
+    // running template and centroid references, A then B
+    std::array<std::array<Value, 6>, kFingers> running_{};
+    std::array<int, kFingers> running_tap_{};
+    std::array<std::array<Value, 2>, kFingers> centre_{};
+    std::array<int, kFingers> pending_move_{};
+    std::array<double, kFingers> centroid_{};
+    bool centroid_test_ = false;
+    Value energy_floor_ = 0;
+    std::array<Value, kFingers> reference_energy_{};
+    std::array<bool, kFingers> armed_{};
+    std::array<std::array<Value, 6>, kFingers> reference_profile_{};
+    int64_t template_saturations_ = 0, weight_saturations_ = 0;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};
     int64_t tap_moves_ = 0;

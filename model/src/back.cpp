@@ -76,8 +76,9 @@ template <class Math> BackOutput<Math> Back<Math>::step(const FrontOutput<Math> 
     // channel estimate
     if (state_ == kEstimate && n >= n_s_ && n < n_s_ + kEstSymbols) {
         int chip = pilot_chip(modulo31(front.c31 - q_ - 2));
-        for (int k = 0; k < kSamples; ++k)
-            h_[k] += chip > 0 ? sample(e_ + k) : -sample(e_ + k);
+        const int before = tracking_.estimate_before;
+        for (int k = 0; k < kSamples + before; ++k)
+            h_[k] += chip > 0 ? sample(e_ - before + k) : -sample(e_ - before + k);
         if (n == n_s_ + kEstSymbols - 1)
             select_paths();
     }
@@ -117,10 +118,15 @@ template <class Math> BackOutput<Math> Back<Math>::step(const FrontOutput<Math> 
     out.trace_valid = true;
 
     int d = out.bit ? -1 : 1;
-    if (state_ == kTrain)
+    if (state_ == kTrain || (tracking_.pilot_until_delimiter && state_ == kHeader && !sfd_seen_))
         d = pilot_chip(modulo31(front.c31 + delta_ - q_ - 2));
     int64_t moves_before = tap_moves_;
-    update(n, d, early, prompt, late);
+    if (tracking_.mode == kTrackRunning)
+        update_running(n, d, record, prompt);
+    else
+        update(n, d, early, prompt, late);
+    out.centroid_test = centroid_test_;
+    out.centroids = centroid_;
     out.tap_moves = static_cast<int>(tap_moves_ - moves_before);
     out.window_end = window_end_;
     out.amplitudes = amplitude_;
@@ -169,10 +175,13 @@ template <class Math> void Back<Math>::feedback(bool sfd, bool end)
 template <class Math> void Back<Math>::select_paths()
 {
     // template shift
+    const int before = tracking_.estimate_before;
+    const int width = kSamples + before;
+    const int windows = kWindows + before;
     int shift = 0;
     for (; shift < 7; ++shift) {
         bool fits = true;
-        for (int k = 0; k < kSamples; ++k) {
+        for (int k = 0; k < width; ++k) {
             double scaled;
             if constexpr (Math::kFixed)
                 scaled = static_cast<double>(asr(h_[k], shift));
@@ -185,34 +194,35 @@ template <class Math> void Back<Math>::select_paths()
     }
     shift_ = shift;
 
-    std::array<Value, kSamples> g{};
-    for (int k = 0; k < kSamples; ++k) {
+    std::array<Value, kSamples + kEstimateBeforeMax> g{};
+    for (int k = 0; k < width; ++k) {
         if constexpr (Math::kFixed)
             g[k] = asr(h_[k], shift);
         else
             g[k] = h_[k] / kEstSymbols;
-        report_.h[k] = static_cast<double>(h_[k]);
     }
+    for (int k = 0; k < kSamples; ++k)
+        report_.h[k] = static_cast<double>(h_[k + before]);
 
     // path selection
-    std::array<Value, kWindows> energy{};
-    for (int c = 0; c < kWindows; ++c)
+    std::array<Value, kWindows + kEstimateBeforeMax> energy{};
+    for (int c = 0; c < windows; ++c)
         for (int k = 0; k < kSegment; ++k)
             energy[c] += g[c + k] * g[c + k];
-    std::array<bool, kWindows> eligible;
+    std::array<bool, kWindows + kEstimateBeforeMax> eligible;
     eligible.fill(true);
     std::array<int, kFingers> window{};
     active_ = 0;
     for (int round = 0; round < kFingers; ++round) {
         int best = -1;
-        for (int c = 0; c < kWindows; ++c)
+        for (int c = 0; c < windows; ++c)
             if (eligible[c] && (best < 0 || energy[c] > energy[best]))
                 best = c;
         if (best < 0 || energy[best] == 0)
             break;
         window[round] = best;
         for (int c = best - 1; c <= best + 1; ++c)
-            if (c >= 0 && c < kWindows)
+            if (c >= 0 && c < windows)
                 eligible[c] = false;
         ++active_;
     }
@@ -220,8 +230,8 @@ template <class Math> void Back<Math>::select_paths()
     // reference offset
     int c_min = 0, c_max = 0;
     if (active_ > 0) {
-        c_min = *std::min_element(window.begin(), window.begin() + active_);
-        c_max = *std::max_element(window.begin(), window.begin() + active_);
+        c_min = *std::min_element(window.begin(), window.begin() + active_) - before;
+        c_max = *std::max_element(window.begin(), window.begin() + active_) - before;
     }
     int best_delta = 0;
     int best_cost = -1;
@@ -243,10 +253,10 @@ template <class Math> void Back<Math>::select_paths()
     std::array<Value, kFingers> a0{};
     for (int i = 0; i < kFingers; ++i) {
         if (i >= active_) {
-            set.tap[i] = r + window[0] - 1;
+            set.tap[i] = r + window[0] - tracking_.estimate_before - 1;
             continue;
         }
-        set.tap[i] = r + window[i] - 1;
+        set.tap[i] = r + window[i] - tracking_.estimate_before - 1;
         Value norm = 0;
         for (int k = 0; k < kSegment; ++k) {
             set.segment[i][k] = g[window[i] + k];
@@ -294,6 +304,25 @@ template <class Math> void Back<Math>::select_paths()
 
     // the float receiver's E - L is 2^S / 248 times smaller
     float_threshold_ = static_cast<double>(tracking_.threshold) * std::ldexp(1.0, shift) / kEstSymbols;
+
+    // running template from the estimate, zero outside it
+    for (int i = 0; i < kFingers; ++i) {
+        running_tap_[i] = set.tap[i];
+        pending_move_[i] = 0;
+        centroid_[i] = 0.0;
+        centre_[i].fill(0);
+        for (int k = 0; k < 6; ++k) {
+            const int c = window[i] - 1 + k;
+            Value value = 0;
+            if (i < active_ && c >= 0 && c < kSamples + tracking_.estimate_before) {
+                if constexpr (Math::kFixed)
+                    value = asr(h_[c] * 1057, 18 - tracking_.running_fraction);
+                else
+                    value = h_[c] / kEstSymbols;
+            }
+            running_[i][k] = value;
+        }
+    }
 
     bank_[0] = set;
     bank_[1] = set;
@@ -410,6 +439,279 @@ void Back<Math>::update(int64_t n, int d, const std::array<Value, kFingers> &ear
                 ++finger_moves_[i];
             }
         }
+    }
+
+    const int slot = static_cast<int>(n % kUpdateLag);
+    pipeline_[slot] = live_;
+    pipeline_valid_[slot] = true;
+}
+
+template <class Math> typename Math::Value Back<Math>::span_energy(Value running) const
+{
+    if constexpr (Math::kFixed) {
+        Value magnitude = (running < 0 ? -running : running) >> (tracking_.running_fraction - 2);
+        return tracking_.centroid_magnitude ? magnitude : magnitude * magnitude;
+    } else {
+        return tracking_.centroid_magnitude ? std::fabs(running) : running * running;
+    }
+}
+
+// centroid of the A samples and of the B samples of the span, in sixteenths of a sample (float: samples)
+template <class Math> void Back<Math>::centroid_reference(int i)
+{
+    for (int k = 0; k < 6; ++k)
+        reference_profile_[i][k] = span_energy(running_[i][k]);
+    centroid_centres(i);
+}
+
+template <class Math> void Back<Math>::centroid_centres(int i)
+{
+    for (int half = 0; half < 2; ++half) {
+        Value energy = 0, moment = 0;
+        for (int k = 0; k < 6; ++k) {
+            if (((running_tap_[i] + k) & 1) != half)
+                continue;
+            Value e = reference_profile_[i][k];
+            energy += e;
+            moment += k * e;
+        }
+        if constexpr (Math::kFixed)
+            centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 40;
+        else
+            centre_[i][half] = energy > 0 ? moment / energy : 2.5;
+    }
+}
+
+// span centroid against the references, weighted by the energy of each half, in samples
+template <class Math> double Back<Math>::centroid_offset(int i) const
+{
+    Value total = 0, moment = 0;
+    for (int k = 0; k < 6; ++k) {
+        const int half = (running_tap_[i] + k) & 1;
+        Value e = span_energy(running_[i][k]);
+        total += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * k - centre_[i][half]) * e;
+        else
+            moment += (k - centre_[i][half]) * e;
+    }
+    if (total == 0)
+        return 0.0;
+    double offset = static_cast<double>(moment) / static_cast<double>(total);
+    return Math::kFixed ? offset / 16.0 : offset;
+}
+
+// span centroid against the references in sixteenths of a sample, over max(span energy, floor), for the span as
+// it is or one sample on with a zero entry; the fixed receiver rounds the quotient toward zero
+template <class Math> typename Math::Value Back<Math>::centroid_measure(int i, int shift) const
+{
+    Value total = 0, moment = 0;
+    for (int k = 0; k < 6; ++k) {
+        const int from = k + shift;
+        if (from < 0 || from > 5)
+            continue;
+        const int half = (running_tap_[i] + shift + k) & 1;
+        Value e = span_energy(running_[i][from]);
+        total += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * k - centre_[i][half]) * e;
+        else
+            moment += 16 * (k - centre_[i][half]) * e;
+    }
+    const Value divisor = std::max(total, energy_floor_);
+    if (divisor == 0)
+        return 0;
+    return moment / divisor;
+}
+
+// the moment of centroid_measure and the energy of the span it covers
+template <class Math> typename Math::Value Back<Math>::centroid_moment(int i, int shift, Value &total) const
+{
+    Value moment = 0;
+    total = 0;
+    for (int k = 0; k < 6; ++k) {
+        const int from = k + shift;
+        if (from < 0 || from > 5)
+            continue;
+        const int half = (running_tap_[i] + shift + k) & 1;
+        Value e = span_energy(running_[i][from]);
+        total += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * k - centre_[i][half]) * e;
+        else
+            moment += 16 * (k - centre_[i][half]) * e;
+    }
+    return moment;
+}
+
+// a finger whose prompt energy has fallen below a fraction of its energy at the reference holds its tap
+template <class Math> bool Back<Math>::faded(int i) const
+{
+    if (tracking_.fade_shift < 0)
+        return false;
+    Value total = 0;
+    for (int k = 1; k <= kSegment; ++k)
+        total += span_energy(running_[i][k]);
+    if constexpr (Math::kFixed)
+        return total < (reference_energy_[i] >> tracking_.fade_shift);
+    else
+        return total < std::ldexp(reference_energy_[i], -tracking_.fade_shift);
+}
+
+template <class Math> typename Math::Value Back<Math>::template_entry(Value running)
+{
+    if constexpr (Math::kFixed) {
+        const int shift = tracking_.running_fraction + shift_ - 7;
+        const Value entry = (running + (Value(1) << (shift - 1))) >> shift;
+        template_saturations_ += entry < -256 || entry > 255;
+        return clamp(entry, -256, 255);
+    } else {
+        return running;
+    }
+}
+
+template <class Math>
+void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const std::array<Value, kFingers> &prompt)
+{
+    const int64_t tracking_first = n_t_ + kTrainSymbols;
+    const int64_t since = n - tracking_first;
+    const int window = tracking_.centroid_window;
+    const bool snapshot = since >= 0 && since % window == window - 1 - tracking_.centroid_lead;
+    window_end_ = since >= 0 && since % window == window - 1;
+    centroid_test_ = snapshot;
+    const int fraction = tracking_.running_fraction;
+
+    for (int i = 0; i < active_; ++i) {
+        // amplitude and weight, the weight shift one larger from n_t
+        if constexpr (Math::kFixed) {
+            amplitude_[i] += asr(d * prompt[i] * 16 - amplitude_[i], 5);
+            const Value weight = asr(amplitude_[i], 5 + weight_shift_);
+            weight_saturations_ += weight < -512 || weight > 511;
+            live_.weight[i] = clamp(weight, -512, 511);
+        } else {
+            amplitude_[i] += (d * prompt[i] - amplitude_[i]) / 32.0;
+            live_.weight[i] = amplitude_[i];
+        }
+
+        // R follows a tap move in the cycle the move reaches the records
+        const int moved = record.tap[i] - running_tap_[i];
+        int edge = -1;
+        if (moved == 1) {
+            for (int k = 0; k < 5; ++k) {
+                running_[i][k] = running_[i][k + 1];
+                reference_profile_[i][k] = reference_profile_[i][k + 1];
+            }
+            edge = 5;
+        } else if (moved == -1) {
+            for (int k = 5; k > 0; --k) {
+                running_[i][k] = running_[i][k - 1];
+                reference_profile_[i][k] = reference_profile_[i][k - 1];
+            }
+            edge = 0;
+        }
+        if (edge >= 0)
+            reference_profile_[i][edge] = 0;
+        if (edge >= 0 && tracking_.shift_reference)
+            centroid_centres(i);
+        running_tap_[i] = record.tap[i];
+
+        for (int k = 0; k < 6; ++k) {
+            Value x = history_[(record.tap[i] + k) / kSamples][(record.tap[i] + k) % kSamples];
+            x = d > 0 ? x : -x;
+            Value &r = running_[i][k];
+            if (k == edge && tracking_.edge_sample) {
+                if constexpr (Math::kFixed)
+                    r = x * (Value(1) << fraction);
+                else
+                    r = x;
+                continue;
+            }
+            if (k == edge)
+                r = 0;
+            if constexpr (Math::kFixed)
+                r += asr(x * (Value(1) << fraction) - r, tracking_.running_shift);
+            else
+                r += std::ldexp(x - r, -tracking_.running_shift);
+        }
+
+        if (n == tracking_first - 1) {
+            centroid_reference(i);
+            reference_energy_[i] = 0;
+            for (int k = 1; k <= kSegment; ++k)
+                reference_energy_[i] += span_energy(running_[i][k]);
+            if (i == 0) {
+                if constexpr (Math::kFixed)
+                    energy_floor_ = reference_energy_[0] >> tracking_.centroid_floor_shift;
+                else
+                    energy_floor_ = std::ldexp(reference_energy_[0], -tracking_.centroid_floor_shift);
+            }
+        }
+        if (n == tracking_first - 1 && i == active_ - 1)
+            for (int j = 0; j < active_; ++j)
+                armed_[j] = !tracking_.freeze_weak || reference_energy_[j] >= energy_floor_;
+
+        // test on the snapshot, move at the window end
+        if (snapshot) {
+            centroid_[i] = centroid_offset(i);
+            pending_move_[i] = 0;
+            // a finger below the floor at the end of TRAIN takes its reference once its span reaches the floor
+            if (!armed_[i] && live_.tap[i] == running_tap_[i]) {
+                Value total = 0;
+                for (int k = 1; k <= kSegment; ++k)
+                    total += span_energy(running_[i][k]);
+                if (total >= energy_floor_) {
+                    centroid_reference(i);
+                    reference_energy_[i] = total;
+                    armed_[i] = true;
+                }
+            } else if (live_.tap[i] == running_tap_[i] && !faded(i)) {
+                const Value offset = centroid_measure(i, 0);
+                const Value limit = tracking_.centroid_threshold;
+                const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
+                if (tracking_.centroid_common) {
+                    // both moments over the energy of the span as it is, so the test needs no division
+                    Value total = 0;
+                    const Value moment = centroid_moment(i, 0, total);
+                    Value moved_total = 0;
+                    const Value divisor = std::max(total, energy_floor_);
+                    const Value now = moment < 0 ? -moment : moment;
+                    const int sign = moment > 0 ? 1 : -1;
+                    if (now > tracking_.centroid_threshold * divisor) {
+                        const Value moved = centroid_moment(i, sign, moved_total);
+                        const Value after = moved < 0 ? -moved : moved;
+                        if (after + tracking_.centroid_hysteresis * divisor < now)
+                            pending_move_[i] = sign;
+                    }
+                } else if (!tracking_.centroid_compare) {
+                    pending_move_[i] = direction;
+                } else if (direction != 0) {
+                    // move only where the span one sample on, with a zero entry, lies nearer the reference
+                    const Value moved_offset = centroid_measure(i, direction);
+                    const Value now = offset < 0 ? -offset : offset;
+                    const Value after = moved_offset < 0 ? -moved_offset : moved_offset;
+                    if (after + tracking_.centroid_hysteresis < now)
+                        pending_move_[i] = direction;
+                }
+            }
+        }
+        if (window_end_ && pending_move_[i] != 0) {
+            const int tap = live_.tap[i] + pending_move_[i];
+            last_move_[i] = pending_move_[i];
+            pending_move_[i] = 0;
+            bool crowded = false;
+            for (int j = 0; j < active_ && tracking_.spacing; ++j)
+                crowded = crowded || (j != i && std::abs(live_.tap[j] - tap) < 2);
+            if (tap >= 0 && tap <= kTapMax && !crowded) {
+                live_.tap[i] = tap;
+                ++tap_moves_;
+                ++finger_moves_[i];
+            }
+        }
+
+        // prompt part of R as the template, taken at the tap that the record carries
+        const int ahead = live_.tap[i] - running_tap_[i];
+        for (int k = 0; k < kSegment; ++k)
+            live_.segment[i][k] = template_entry(running_[i][k + 1 + ahead]);
     }
 
     const int slot = static_cast<int>(n % kUpdateLag);

@@ -1,4 +1,5 @@
 #include "uwb_model.hpp"
+#include "tracking_options.hpp"
 
 #include <atomic>
 #include <chrono>
@@ -63,9 +64,11 @@ static void usage()
     std::fprintf(stderr,
                  "usage: fer [--channels DIR] [--ebn0 FIRST:LAST:STEP|A,B,...] [--frames N] [--bytes L]\n"
                  "           [--ppm X] [--ppm-mode fixed|alternate|uniform] [--theta T] [--factor F]\n"
-                 "           [--tracking window|absolute] [--window N] [--lead K] [--floor S] [--reverse S]\n"
+                 "           [--tracking window|absolute|running] [--window N] [--lead K] [--floor S] [--reverse S]\n"
                  "           [--receivers fixed,float] [--start aligned|self] [--align-block first|second]\n"
-                 "           [--threads N] [--seed S] [--misses]\n");
+                 "           [--align-rule pair|edge]\n"
+                 "           [--threads N] [--seed S] [--misses]\n%s",
+                 kRunningUsage);
 }
 
 // per channel, pre-aligned against aligned on an earlier preamble, on the same frames
@@ -175,8 +178,10 @@ int main(int argc, char **argv)
     std::vector<double> listed;
     Tracking tracking = windowed_tracking();
     bool theta_given = false;
+    Tracking running = running_tracking();
     bool run_fixed_rx = true, run_float_rx = true, misses = false, self_align = false;
     int align_detection = FrontConfig{}.align_detection;
+    int align_rule = FrontConfig{}.align_rule;
     uint64_t seed = 1;
 
     for (int i = 1; i < argc; ++i) {
@@ -222,6 +227,8 @@ int main(int argc, char **argv)
                 tracking.mode = kTrackAbsolute;
             else if (mode == "window")
                 tracking.mode = kTrackWindow;
+            else if (mode == "running")
+                tracking.mode = kTrackRunning;
             else {
                 usage();
                 return 2;
@@ -249,6 +256,13 @@ int main(int argc, char **argv)
                 usage();
                 return 2;
             }
+        } else if (arg == "--align-rule" && more) {
+            std::string rule = argv[++i];
+            if (rule != "pair" && rule != "edge") {
+                usage();
+                return 2;
+            }
+            align_rule = rule == "edge" ? kAlignEdge : kAlignPair;
         } else if (arg == "--align-block" && more) {
             std::string block = argv[++i];
             if (block != "first" && block != "second") {
@@ -262,19 +276,21 @@ int main(int argc, char **argv)
             std::string list = argv[++i];
             run_fixed_rx = list.find("fixed") != std::string::npos;
             run_float_rx = list.find("float") != std::string::npos;
-        } else {
+        } else if (!running_option(arg, i, argc, argv, running)) {
             usage();
             return 2;
         }
     }
     if (frames < 1 || length < 1 || length > kMaxPayload || threads < 1 || tracking.window < 1 ||
-        tracking.lead < 0 || tracking.lead > tracking.window ||
+        tracking.lead < 0 || tracking.lead > tracking.window || !running_options_valid(running) ||
         (ppm_mode != "fixed" && ppm_mode != "alternate" && ppm_mode != "uniform") ||
         (!run_fixed_rx && !run_float_rx)) {
         usage();
         return 2;
     }
 
+    if (tracking.mode == kTrackRunning)
+        tracking = running;
     if (!theta_given)
         tracking.threshold = tracking.mode == kTrackWindow ? kElWindowThresholdReset : kElThresholdReset;
 
@@ -296,11 +312,17 @@ int main(int argc, char **argv)
     std::printf("fer: %zu channels, %d bytes, ppm %.1f (%s), %d frames per point, tracking %s, theta 0x%06llx, "
                 "F %d, seed %llu\n",
                 channels.size(), length, ppm, ppm_mode.c_str(), frames,
-                tracking.mode == kTrackWindow ? "window" : "absolute",
+                tracking.mode == kTrackWindow ? "window" : tracking.mode == kTrackRunning ? "running" : "absolute",
                 static_cast<unsigned long long>(tracking.threshold), factor, static_cast<unsigned long long>(seed));
     if (tracking.mode == kTrackWindow)
         std::printf("window %d, lead %d, floor shift %d, reversal shift %d\n", tracking.window, tracking.lead,
                     tracking.floor_shift, tracking.reverse_shift);
+    if (tracking.mode == kTrackRunning)
+        std::printf("running shift %d, fraction %d, centroid window %d, lead %d, threshold %d/16, floor shift %d, energy %s, "
+                    "new entry %s, estimate from %d samples earlier\n",
+                    tracking.running_shift, tracking.running_fraction, tracking.centroid_window, tracking.centroid_lead,
+                    tracking.centroid_threshold, tracking.centroid_floor_shift, tracking.centroid_magnitude ? "|R|" : "R^2",
+                    tracking.edge_sample ? "sample" : "zero", tracking.estimate_before);
     auto make_spec = [&](size_t point, int job) {
         TrialSpec spec;
         spec.response = &responses[job % responses.size()];
@@ -311,6 +333,7 @@ int main(int argc, char **argv)
         spec.fixed = run_fixed_rx;
         spec.floating = run_float_rx;
         spec.front.align_detection = align_detection;
+        spec.front.align_rule = align_rule;
         spec.seed = seed * 0x9E3779B97F4A7C15ull + point * 0x100000000ull + static_cast<uint64_t>(job);
         Random sign(spec.seed ^ 0x5A5A5A5Aull);
         if (ppm_mode == "fixed")
@@ -323,7 +346,8 @@ int main(int argc, char **argv)
     };
 
     if (self_align) {
-        std::printf("self-aligned start, alignment on the %s detection\n", align_detection == 1 ? "first" : "second");
+        std::printf("self-aligned start, alignment on the %s detection, %s rule\n", align_detection == 1 ? "first" : "second",
+                    align_rule == kAlignEdge ? "edge window" : "pair");
         return run_self_aligned(points, frames, threads, channels, make_spec, misses, run_fixed_rx, run_float_rx);
     }
 
