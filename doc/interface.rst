@@ -478,7 +478,7 @@ Register fields
      - detection factor F, units of 1/4 (reset 32)
    * -
      - 31:8
-     - tracking threshold theta (reset 0x0A0000)
+     - reserved, reset 0x0A0000. It is written and read back but no longer used, since tap tracking takes its limits from the span energy (Receiver specification, Weight and tap updates)
    * - CORE_CONFIG_1
      - 15:0
      - capture post-trigger count, symbols (reset 4,608, half the buffer)

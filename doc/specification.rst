@@ -139,13 +139,11 @@ The records take effect at symbol n_t = n_s + 279, which is the start of the nex
 Rake fingers
 ------------
 
-Every finger holds a record (tap u_i in 0..54, template g_i[0..3], weight w_i) and computes, from the history of symbol n,
+Every finger holds a record (tap u_i in 0..54, template g_i[0..3], weight w_i) and computes, from the history of symbol n, the prompt output
 
-  E_i = sum over k of g_i[k] H(n)[u_i + k]
-  P_i = sum over k of g_i[k] H(n)[u_i + 1 + k]
-  L_i = sum over k of g_i[k] H(n)[u_i + 2 + k]
+  P_i = sum over k of g_i[k] H(n)[u_i + 1 + k],  k = 0..3
 
-with k = 0..3. Each is 19 bits signed.
+which is 19 bits signed. It also passes its span, the six samples H(n)[u_i] to H(n)[u_i + 5], to the running template of its path (see Weight and tap updates). The early and late correlations of the earlier tracking rule are no longer formed.
 
 Combiner and decision
 ---------------------
@@ -159,58 +157,56 @@ Each active finger keeps an amplitude Af_i with four fraction bits, 32 bits sign
 
   Af_i = Af_i + ((((d P_i) << 4) - Af_i) >>> 5)
 
-and the weight is w_i = clamp(Af_i >>> (4 + Sw), -512, 511), 10 bits signed.
+and the weight written to the records is w_i = clamp(Af_i >>> (5 + Sw), -512, 511), 10 bits signed. The shift is one larger than that of the initial weight, because from n_t the template is the running template requantised with S + 1 (see below), which halves P_i.
 
-Early-late tracking runs from the end of training. Every active finger keeps a 32-bit accumulator, which adds
+**Running template.** Every active finger keeps a running template R_i[k], k = 0..5, over its span, the six samples H(n)[u_i] to H(n)[u_i + 5] of its early, prompt and late windows. Each entry is 19 bits signed with 10 fraction bits. When the records take effect at n_t,
 
-  acc_i = acc_i + d (E_i - L_i) - bias_i
+  R_i[k] = (h[c_i - 1 + k] * 1057) >>> 8
 
-on every symbol from n_t + 124 on. Tracking works in windows of 128 symbols, and a window ends at every symbol n_w with (n_w - n_t - 124) mod 128 = 127. For each window the finger forms the limit
+where h is the estimate of the path selection (index c_i - 1 + k in 0..19, else 0), which makes R the mean of the estimate per symbol, since 1057 / 256 is 1024 / 248 to within 3e-5. Idle fingers keep R at zero. Every symbol n from n_t on then updates each entry with the samples that the finger's records select at n:
 
-  m_i = max(abs(Af_i), 2 A0_0)
+  R_i[k] = R_i[k] + ((((d x_k) << 10) - R_i[k]) >>> 7),  x_k = H(n)[u_i(n) + k]
 
-  lambda_i = (theta m_i) >> 16
+d is the known chip during TRAIN (n_t to n_t + 123) and the decision from n_t + 124 on, the start delimiter included. The receiver learns that the preamble has ended only at the delimiter's last symbol, and the pilot chip there would drive R toward the inverse of the path.
 
-from Af_i after the amplitude update of symbol n_w - 32 and the theta in use at that symbol. A0_0 is the initial amplitude of finger 0. abs(Af_i) is at most 2^22, so m_i is 23 bits unsigned, the product is below 2^46 and lambda_i is 30 bits unsigned. The shift drops the low 16 bits of the product, so lambda_i is rounded down.
+When the records of symbol n carry a tap one larger than those of symbol n - 1, R shifts down before the update of n (R_i[k] = R_i[k + 1] for k = 0..4 and R_i[5] = 0), and when the tap is one smaller it shifts up (R_i[k] = R_i[k - 1] for k = 5..1 and R_i[0] = 0). The new entry then takes the update of n like the others.
 
-At n_w, after acc_i has added that symbol, the tap moves one sample earlier (u_i = u_i - 1) when acc_i > lambda_i and one sample later (u_i = u_i + 1) when acc_i < -lambda_i. A move opposite to the finger's previous move decision needs twice the limit, 2 lambda_i, and a finger has no previous move decision at n_t. acc_i is cleared at every n_w, whether or not the tap moved. A move that would take the tap below 0 or above 54 is dropped, and it still counts as the previous move decision. theta is the tracking threshold register, 24 bits unsigned, with the reset value 0x0A0000.
+**Records.** Every symbol from n_t on writes, for every active finger, the tap, the weight and the template
 
-E_i - L_i and Af_i both grow with the path amplitude times the template energy, so lambda_i stands for about the same timing error on every finger. The floor 2 A0_0, one eighth of the initial Af of finger 0, keeps a weak finger from stepping on noise. Af_i is taken 32 symbols before the window end rather than at its start, because a move decided at the previous window end reaches the records 12 symbols after it, and Af_i needs a few tens of symbols to follow the new tap.
+  g_i[k] = clamp((R_i[k + 1 + a_i] + 2^(S + 2)) >>> (S + 3), -256, 255),  k = 0..3
 
-At most one symbol arrives per core cycle, so lambda_i has at least 32 cycles between the update of symbol n_w - 32 and the test of n_w. The RTL forms it with no hardware multiplier, by a shift and add of theta over the 23 bits of m_i in each finger. With L(n) the cycle in which the amplitude of symbol n is written and s = n_w - 32, the steps are:
+where a_i is the live tap less the tap of the records in use at n (-1, 0 or +1, nonzero only between a move decision and its arrival in the bank). This is the prompt part of R requantised with the template shift S + 1, rounded and saturated. R is a mean and can exceed the estimate's range by a few percent, and fractional drift can raise a sample by up to 1.4 times, so the shift is one larger than that of the estimate and the result is saturated. The template is therefore what the finger measured at its present position, whatever arrangement of A and B samples the bus has there.
 
-.. list-table::
-   :header-rows: 1
+**Reference at the end of training.** After the update of symbol n_t + 123 each active finger takes the span energies
 
-   * - Cycle
-     - Step
-   * - L(s) + 1
-     - abs(Af_i) is loaded into the multiplier register M (23 bits) and theta is held for the product
-   * - L(s) + 2
-     - M becomes max(M, 2 A0_0) and the partial product P (25 bits) is cleared
-   * - L(s) + 3 to L(s) + 25
-     - 23 steps, each adding theta to P when M[0] is set and then shifting {P, M} right by one
-   * - from L(s) + 26
-     - lambda_i is bits 45 to 16 of {P, M}, held until the next sample
-   * - every cycle
-     - lambda_i and 2 lambda_i, clamped to 2^27 - 1, form the limit of each direction from the previous move decision
-   * - L(n_w) - 1
-     - the limits less the step of symbol n_w, for both decisions, as the test operands
-   * - L(n_w)
-     - the test and the clear of acc_i, after which a move reaches the shadow bank as any tap update does
+  e[k] = (abs(R_i[k]) >>> 8)^2
 
-A gap in the symbol stream only moves L(n_w) later. The clamp changes no decision, because each step d (E_i - L_i) - bias_i is at most 2^19 in magnitude and abs(acc_i) therefore stays within 2^26 over a window. The rule leaves the update lag at 12 symbols. For the bit-exact comparison the per-symbol trace carries, at every window end, acc_i before it is cleared and lambda_i of every active finger, and zero on every other symbol and finger.
+(10 bits squared, at most 2^18). Sample k of a span at tap u belongs to ADC A when u + k is even and to ADC B when it is odd. For each ADC h, with E_h the sum of e[k] and M_h the sum of k e[k] over its three samples, the reference centroid in sixteenths of a sample is
 
-Taps are held during estimation and training. Because eight windows in 20 samples must lie close together, a window can cut a pulse so that E_i - L_i is far from zero at the correct timing. The bias removes that offset. During the last 64 symbols of training each finger sums d (E_i - L_i), and bias_i is that sum >>> 6.
+  C_h = floor((32 M_h + E_h) / (2 E_h))
 
-Idle fingers are never updated and keep w_i = 0.
+or 40 when E_h = 0. F0 = (e[1] + e[2] + e[3] + e[4] of finger 0) >>> 3 is the energy floor. C_A, C_B and F0 are held for the rest of the frame.
 
-When a frame ends at its last decision (see Receiver states), finger_energy_i = clamp(Af_i >>> 4, 0, 65535) and finger_offset_i = clamp(u_i - u_i(n_t), -128, 127), both taken after the update of the frame's last symbol. u_i is then the tap that the records use 12 symbols later. Idle fingers report 0 and 0.
+**Tap test.** Tracking runs in windows of 32 symbols from T = n_t + 124, and a window ends at every symbol with (n - T) mod 32 = 31. From the second window on, the test of a window is taken on R after the update of its symbol with (n - T) mod 32 = 7, 24 symbols before the window end. A finger whose live tap still differs from the tap of its records at that symbol, because the move of the previous window has not yet reached the bank, is not tested in that window. For s = 0, +1 and -1, the moment of the span one sample on is
+
+  T(s) = sum over k of (16 k - C_h(k)) e[k + s]
+
+over the k in 0..5 with k + s in 0..5, where e is taken from R at the test symbol and h(k) is the ADC of sample u + s + k. T(s) is 28 bits signed. With E the sum of e[k] of the span as it is and V = max(E, F0), let T = T(0). When T > 4 V and abs(T(+1)) + 2 V < T, the tap moves one sample later (u_i + 1). When T < -4 V and abs(T(-1)) + 2 V < abs(T), it moves one sample earlier. T / V is the offset of the span's energy centroid from the reference in sixteenths of a sample, so a move needs a quarter of a sample of offset, and the span one sample on must lie nearer the reference by an eighth. The move is applied at the window end and reaches the records 12 symbols later. A move beyond 0 or 54 is dropped.
+
+The test is taken 24 symbols ahead of the window end, and not in the first window, because one unit serves the eight fingers in turn. It takes one finger per cycle through the squares, moments and compares, so the last finger's result is ready about 23 cycles after the test symbol, and the reference centroids of the first window come out of the same unit. For the bit-exact comparison the per-symbol trace carries, at every window end, T(0) and V of every finger tested in that window, and zero on every other symbol and finger.
+
+The carrier phase scales the A samples and the B samples of a path each as a whole, so it drops out of each centroid, and the test follows the path's position when the B delay is wrong. Correlations of the early and late windows with the running template carry no timing, because the template follows the signal, and the energy balance over the whole span follows the carrier when the B delay is wrong (Design review, R19 and R20). The second condition keeps a finger from moving where the span one sample on would lie no nearer the reference, which happens on the flanks of a path. The C_h need the only divisions of the rule, once per frame.
+
+The loop is per finger: no finger sees another's taps or energies except the floor F0.
+
+Taps are held during estimation and training. Idle fingers are never updated and keep w_i = 0.
+
+When a frame ends at its last decision (see Receiver states), finger_energy_i = clamp(Af_i >>> 4, 0, 65535) and finger_offset_i = clamp(u_i - u_i(n_t), -128, 127), both taken after the update of the frame's last symbol. u_i is then the tap that the records use 12 symbols later. Idle fingers report 0 and 0. Because Af_i follows the template at S + 1, finger_energy_i is about half what the fixed template gave.
 
 Update lag
 ----------
 
-The finger records used for symbol n include every update from symbols up to n - 12 and none from later symbols. Updates for symbols before n_t, and during training the tap part of them, change nothing. The lag of 12 symbols is within the 16 that the tracking loop allows, and it is fixed so that the model can follow the RTL exactly.
+The finger records used for symbol n include every update from symbols up to n - 12 and none from later symbols, the running template and the weight included. Updates for symbols before n_t change nothing, and during training the taps are held, so only the template and the weight change. The lag of 12 symbols is within the 16 that the tracking loop allows, and it is fixed so that the model can follow the RTL exactly. The span of symbol n is delayed in the fingers until the decision of n is known, so R takes the update of n within the same 12 symbols.
 
 The tap store holds the records in two register banks. Every update writes the complete record of all eight fingers to the shadow bank, and the banks swap on a symbol boundary, so all fingers change together. chan_est writes both banks.
 

@@ -1,7 +1,7 @@
 User guide
 ==========
 
-The receiver brings itself up. Once the FPGA is configured and the board oscillator runs, the register bus and Ethernet start, and reset_ctrl starts the sample path as soon as both ADC clocks are present. The receiver then aligns the two ADCs on the first preamble it receives and searches for frames with no host write. The board firmware supplies what the receiver cannot know, which is the Ethernet addresses and ports, and may change the detection factor, the tracking threshold, the ADC lane delays and the capture settings. The host receives good frames and raw-sample captures as UDP datagrams.
+The receiver brings itself up. Once the FPGA is configured and the board oscillator runs, the register bus and Ethernet start, and reset_ctrl starts the sample path as soon as both ADC clocks are present. The receiver then aligns the two ADCs on the first preamble it receives and searches for frames with no host write. The board firmware supplies what the receiver cannot know, which is the Ethernet addresses and ports, and may change the detection factor, the ADC lane delays and the capture settings. The host receives good frames and raw-sample captures as UDP datagrams.
 
 This guide says what the firmware and the host must do. The bits, their reset values and the exact outcome of every access are defined in the interface description, which is the authority wherever the two seem to differ.
 
@@ -56,7 +56,7 @@ Configuration registers are held in reg, so their writes never fail, even while 
 #. Write 0x3F to IRQ_STATUS to clear events left from start-up, then set IRQ_ENABLE. CLOCK_LOST, DOMAIN_READY, FRAME_ERROR and ACCESS_ERROR are the usual choice.
 #. Bring up the PHY. Pulse CONTROL PHY_RESET if the board needs a PHY reset, then configure the PHY over MDIO (see MDIO below). The PHY's own transmit clock delay must be off, because the receiver already places TXC in the middle of each data half.
 #. With ETH_CONTROL enable clear, which is its reset value, write ETH_DST_MAC_HI, ETH_DST_MAC_LO, ETH_SRC_MAC_HI, ETH_SRC_MAC_LO, ETH_SRC_IP, ETH_DST_IP, ETH_PORTS and ETH_CAPTURE. Then write 1 to ETH_CONTROL.
-#. Write CORE_CONFIG_0 with the detection factor in bits 7:0 and the tracking threshold in bits 31:8, if other values than the reset values are wanted. Write CORE_CONFIG_1 with the capture settings.
+#. Write CORE_CONFIG_0 with the detection factor in bits 7:0, if another value than the reset value is wanted. Bits 31:8 are no longer used and may keep their reset value. Write CORE_CONFIG_1 with the capture settings.
 #. Write the lane delays and the offset trim of each ADC if the board needs other values than 0 (see ADC lanes).
 #. Wait until RESET_STATUS reads state 5 with all four ready bits (bits 11:8) set, then until CORE_STATUS_0 shows aligned.
 #. Write CONTROL CLEAR if the counters are to start from the end of bring-up.
@@ -77,10 +77,6 @@ Settings
      - CORE_CONFIG_0 bits 7:0
      - 32, a factor of 8
      - A preamble is detected when its correlation peak reaches F/4 times the mean at its sample phase. A preamble reaches 10 or more, noise and payload about 1 to 3. A lower F detects weaker preambles and takes more false detections, each of which keeps the receiver from searching for up to about 1,700 symbols (17 µs), until the delimiter search that follows it gives up (Receiver specification, Receiver states).
-   * - tracking threshold theta
-     - CORE_CONFIG_0 bits 31:8
-     - 0x0A0000
-     - The early-late limit of every finger in units of its own amplitude. A lower value moves taps on noise, and at 0x010000 taps already move without any clock offset. A higher value follows drift late.
    * - post-trigger count P
      - CORE_CONFIG_1 bits 15:0
      - 4,608
@@ -94,7 +90,7 @@ Settings
      - 0
      - every payload is compared with the PRBS-15 pattern of the interface description (Test pattern)
 
-The error rates in the README status were measured with the reset values of F and theta, and changing either needs a new error-rate run. CORE_CONFIG_0 and CORE_CONFIG_1 each hold several settings, so a write must carry the value of every field of the register.
+The error rates in the README status were measured with the reset value of F, and changing it needs a new error-rate run. CORE_CONFIG_0 and CORE_CONFIG_1 each hold several settings, so a write must carry the value of every field of the register.
 
 ADC lanes
 ---------
@@ -417,7 +413,7 @@ A payload datagram is sent from the port in ETH_PORTS bits 15:0 to the port in E
    * - finger i energy (bytes 16 + 3i to 17 + 3i) and tap offset (byte 18 + 3i), i = 0 to 7
      - energy 0 to 65,535, offset -128 to 127 in two's complement, both 0 for an idle finger, equal in both parts of a frame
 
-The finger fields describe the rake at the end of the frame. The energy of a finger is its decision-directed amplitude Af_i without fraction bits (specification, Weight and tap updates). It starts each frame at the initial amplitude of the channel estimate and then follows the finger's prompt output times the decision, averaged over about 32 symbols, so a path that faded during the frame reports less. The tap offset counts the samples by which early-late tracking moved the finger over the frame, positive for a move to later samples. A clock offset of 20 ppm between the two ends moves the timing by about 5 samples over a maximum frame, so the active fingers then report offsets of that size, negative when the transmitter's clock is fast. Fingers whose offsets differ widely point at a channel that changed during the frame.
+The finger fields describe the rake at the end of the frame. The energy of a finger is its decision-directed amplitude Af_i without fraction bits (specification, Weight and tap updates). It starts each frame at the initial amplitude of the channel estimate and then follows the finger's prompt output times the decision, averaged over about 32 symbols, so a path that faded during the frame reports less. From the end of the estimate the template is the finger's running template at half the scale of the estimate, so a finger reports about half the energy that its initial amplitude showed. The tap offset counts the samples by which tap tracking moved the finger over the frame, positive for a move to later samples. A clock offset of 20 ppm between the two ends moves the timing by about 5 samples over a maximum frame, so the active fingers then report offsets of that size, negative when the transmitter's clock is fast. Fingers whose offsets differ widely point at a channel that changed during the frame.
 
 The two parts of a frame have the same sequence number and are always sent back to back. A host rebuilds a frame from parts with equal sequence numbers and discards a frame whose parts do not all arrive. A frame that the receiver drops keeps its sequence number, so a gap in the sequence shows a lost frame, whether it was dropped in the receiver or lost on the network. ETH_STATUS and the dropped frames count tell the two apart. A return to 0 shows a core reset, after which the frames waiting in the ring have been discarded. The receiver never sends a datagram twice.
 
