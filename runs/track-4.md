@@ -1,6 +1,6 @@
 # Running-template tracking: the division-free tap test
 
-The tap test of runs/track-2.md divided the moment of the span and that of the span one sample on each by its own energy before comparing them, which costs two divisions per finger and window in hardware. From commit 5ad5aee both moments are compared against the energy of the span as it is, |T'| + 2 V < |T| after |T| > 4 V, so the test is shifts, adds and comparisons (model/README.md, Running-template rule). Only the reference centroids C_A and C_B keep one division each per frame, at n_t + 123. This record is the campaign of that rule, the one that /work/notes/track-rule.md hands to the RTL.
+The tap test of runs/track-2.md divided the moment of the span and that of the span one sample on each by its own energy before comparing them, which costs two divisions per finger and window in hardware. From commit 5ad5aee both moments are compared against the energy of the span as it is, |T'| + 2 V < |T| after |T| > 4 V, so the test is shifts, adds and comparisons (model/README.md, Running-template rule). Only the reference centroids C_A and C_B keep one division each per frame, at n_t + 123. This record is the campaign of that rule with the test 16 symbols before the window end and the 30-sample estimate. The rule that the RTL implements differs in both (runs/track-5.md).
 
 ## Screening
 
