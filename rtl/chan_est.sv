@@ -18,7 +18,10 @@ module chan_est
   output logic [18*FINGERS-1:0]   init_amplitude,
   output logic [FINGERS-1:0]      init_active,
   output logic [3:0]              weight_shift,
-  output logic signed [1:0]       delta
+  output logic signed [1:0]       delta,
+  output logic [2:0]              template_shift,
+  output logic [FINGERS-1:0]      running_load,
+  output logic [6*RUNNING_BITS-1:0] running_start
 );
 
   // inputs from rx_ctrl
@@ -434,6 +437,42 @@ module chan_est
         finger_template[i]  <= segment_2;
         finger_amplitude[i] <= amplitude_2;
       end
+
+  // running template start values (h[c] * 1057) >> 8 from c - 1 to c + 4
+  // They are zero outside the estimate and for an idle finger. Each round
+  // loads its finger's R directly, so no finger keeps them here.
+  logic signed [15:0] span_2 [6];
+
+  always_ff @(posedge clk)
+    if (store) begin
+      logic [4:0] position_c;
+      position_c = 5'd31 - best[4:0];
+      for (int k = 0; k < 6; k++) begin
+        logic [15:0] value;
+        logic        covered;
+        value = '0;
+        for (int j = 0; j < SAMPLES; j++)
+          if (best_sample[j])
+            value = value | accumulator[(j + k + SAMPLES - 1) % SAMPLES];
+        covered = (k != 0 || position_c != 5'd0) && (k != 5 || position_c <= 5'd15);
+        span_2[k] <= (!stopped && best_usable && covered) ? $signed(value) : 16'sd0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 6; k++) begin
+      logic signed [21:0] scaled;
+      scaled = (22'(span_2[k]) <<< 5) + 22'(span_2[k]);
+      running_start[RUNNING_BITS*k +: RUNNING_BITS] <= (RUNNING_BITS'(span_2[k]) <<< 2) + RUNNING_BITS'(scaled >>> 8);
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      running_load <= '0;
+    else
+      running_load <= store_finger_2;
+
+  assign template_shift = shift;
 
   // reference offset r = e + 20 delta, and weight shift, in three cycles
   // The cost 2r + c_min + c_max + 3 - 59 and its negation are both formed

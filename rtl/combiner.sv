@@ -4,31 +4,39 @@ module combiner
   input  logic                    clk,
   input  logic                    rst,
 
-  input  logic [19*FINGERS-1:0]   early,
   input  logic [19*FINGERS-1:0]   prompt,
-  input  logic [19*FINGERS-1:0]   late,
   input  logic [10*FINGERS-1:0]   weight,
   input  logic                    tag_update,
   input  logic                    tag_train,
   input  logic                    tag_chip,
-  input  logic                    tag_bias,
-  input  logic                    tag_track,
-  input  logic                    tag_sample,
+  input  logic                    tag_reference,
+  input  logic                    tag_snapshot,
   input  logic                    tag_window,
-  input  logic [23:0]             threshold,
 
   input  logic                    init_valid,
   input  logic [6*FINGERS-1:0]    init_tap,
-  input  logic [36*FINGERS-1:0]   init_template,
   input  logic [18*FINGERS-1:0]   init_amplitude,
   input  logic [FINGERS-1:0]      init_active,
   input  logic [3:0]              init_weight_shift,
 
   output logic signed [29:0]      z,
 
+  output logic [FINGERS-1:0]      finger_update,
+  output logic [FINGERS-1:0]      finger_sign,
+  output logic [FINGERS-1:0]      finger_train,
+  output logic [FINGERS-1:0]      finger_chip,
+  output logic [FINGERS-1:0]      finger_reference,
+  output logic [FINGERS-1:0]      finger_snapshot,
+  input  logic [60*FINGERS-1:0]   running_template,
+  input  logic [6*FINGERS-1:0]    record_tap,
+  input  logic [FINGERS-1:0]      move_later,
+  input  logic [FINGERS-1:0]      move_earlier,
+  input  logic [28*FINGERS-1:0]   test_moment,
+  input  logic [24*FINGERS-1:0]   test_limit,
+
   output logic                    update_valid,
   output logic [6*FINGERS-1:0]    update_tap,
-  output logic [36*FINGERS-1:0]   update_template,
+  output logic [40*FINGERS-1:0]   update_template,
   output logic [25*FINGERS-1:0]   update_amplitude,
   output logic [3:0]              weight_shift,
   output logic [23:0]             weight_reach,
@@ -43,54 +51,34 @@ module combiner
 );
 
   // Af never leaves the span of its start value and the targets +-P << 4,
-  // all within +-2^22, and a window adds at most 128 steps of +-2^19. The
-  // 32-bit values of the loop are therefore held exactly in these widths.
-  // A limit of 2^27 - 1 already exceeds every sum, so the limits are clamped
-  // there and the test operands fit LIMIT_BITS.
-  localparam int AMP_BITS   = 25;
-  localparam int ACC_BITS   = 28;
-  localparam int LIMIT_BITS = 29;
-  localparam int LIMIT_MAX  = 2**27 - 1;
-
-  function automatic logic [26:0] once(input logic [29:0] limit);
-    return (limit[29:27] != 3'd0) ? 27'(LIMIT_MAX) : limit[26:0];
-  endfunction
-
-  function automatic logic [26:0] twice(input logic [29:0] limit);
-    return (limit[29:26] != 4'd0) ? 27'(LIMIT_MAX) : {limit[25:0], 1'b0};
-  endfunction
+  // all within +-2^22, so 25 bits hold the 32-bit value of the loop exactly.
+  localparam int AMP_BITS = 25;
 
   // inputs from the fingers, registered beside the weight multipliers
   logic signed [18:0] prompt_5 [FINGERS];
-  logic signed [19:0] gap_5    [FINGERS];
-  logic               update_5, train_5, chip_5, bias_5, track_5, sample_5, window_5;
+  logic               update_5, train_5, chip_5, reference_5, snapshot_5, window_5;
 
   always_ff @(posedge clk)
-    for (int i = 0; i < FINGERS; i++) begin
+    for (int i = 0; i < FINGERS; i++)
       prompt_5[i] <= $signed(prompt[19*i +: 19]);
-      gap_5[i]    <= $signed(early[19*i +: 19]) - $signed(late[19*i +: 19]);
-    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      {update_5, train_5, chip_5, bias_5, track_5, sample_5, window_5} <= '0;
+      {update_5, train_5, chip_5, reference_5, snapshot_5, window_5} <= '0;
     else
-      {update_5, train_5, chip_5, bias_5, track_5, sample_5, window_5} <=
-        {tag_update, tag_train, tag_chip, tag_bias, tag_track, tag_sample, tag_window};
+      {update_5, train_5, chip_5, reference_5, snapshot_5, window_5} <=
+        {tag_update, tag_train, tag_chip, tag_reference, tag_snapshot, tag_window};
 
   // weighted prompt outputs
   // The weight and the quarter prompt are held in the multiplier input
   // registers, which stand for the weight and prompt registers of this stage.
   logic signed [26:0] weighted [FINGERS];
   logic signed [18:0] prompt_6 [FINGERS];
-  logic signed [19:0] gap_6    [FINGERS];
-  logic               update_6, train_6, chip_6, bias_6, track_6, sample_6, window_6;
+  logic               update_6, train_6, chip_6, reference_6, snapshot_6, window_6;
 
   always_ff @(posedge clk)
-    for (int i = 0; i < FINGERS; i++) begin
+    for (int i = 0; i < FINGERS; i++)
       prompt_6[i] <= prompt_5[i];
-      gap_6[i]    <= gap_5[i];
-    end
 
   for (genvar i = 0; i < FINGERS; i++) begin : g_weight
     logic [17:0] a, b;
@@ -123,10 +111,10 @@ module combiner
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      {update_6, train_6, chip_6, bias_6, track_6, sample_6, window_6} <= '0;
+      {update_6, train_6, chip_6, reference_6, snapshot_6, window_6} <= '0;
     else
-      {update_6, train_6, chip_6, bias_6, track_6, sample_6, window_6} <=
-        {update_5, train_5, chip_5, bias_5, track_5, sample_5, window_5};
+      {update_6, train_6, chip_6, reference_6, snapshot_6, window_6} <=
+        {update_5, train_5, chip_5, reference_5, snapshot_5, window_5};
 
   // sum tree
   // The second level adds all four pairs, so the sign of z is a register
@@ -143,165 +131,114 @@ module combiner
     z   <= z_8;
   end
 
-  // early-late bias
-  // Training decisions are the known chips, so the bias is summed here,
-  // three cycles ahead of z, and is complete for the first tracking symbol.
-  logic signed [25:0] bias_sum [FINGERS];
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int i = 0; i < FINGERS; i++)
-        bias_sum[i] <= '0;
-    end else if (init_valid) begin
-      for (int i = 0; i < FINGERS; i++)
-        bias_sum[i] <= '0;
-    end else if (bias_6) begin
-      for (int i = 0; i < FINGERS; i++)
-        bias_sum[i] <= chip_6 ? bias_sum[i] - 26'(gap_6[i]) : bias_sum[i] + 26'(gap_6[i]);
-    end
-
-  // loop operands for both decisions
+  // amplitude targets for both decisions
   logic signed [18:0] prompt_7 [FINGERS];
-  logic signed [19:0] gap_7    [FINGERS];
-  logic               update_7, train_7, chip_7, track_7, sample_7, window_7;
+  logic               update_7, train_7, chip_7, reference_7, snapshot_7, window_7;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FINGERS; i++) begin
+  always_ff @(posedge clk)
+    for (int i = 0; i < FINGERS; i++)
       prompt_7[i] <= prompt_6[i];
-      gap_7[i]    <= gap_6[i];
-    end
-  end
 
   logic signed [AMP_BITS-1:0] target_plus_8  [FINGERS];
   logic signed [AMP_BITS-1:0] target_minus_8 [FINGERS];
-  logic signed [ACC_BITS-1:0] step_plus_8    [FINGERS];
-  logic signed [ACC_BITS-1:0] step_minus_8   [FINGERS];
-  logic                       update_8, track_8, sample_8, window_8;
+  logic                       update_8, window_8;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     for (int i = 0; i < FINGERS; i++) begin
-      logic signed [ACC_BITS-1:0] bias;
-      bias              = ACC_BITS'(bias_sum[i] >>> 6);
       target_plus_8[i]  <= AMP_BITS'(prompt_7[i]) <<< 4;
       target_minus_8[i] <= -(AMP_BITS'(prompt_7[i]) <<< 4);
-      step_plus_8[i]    <= ACC_BITS'(gap_7[i]) - bias;
-      step_minus_8[i]   <= -ACC_BITS'(gap_7[i]) - bias;
     end
-  end
 
   // decision tags level with z
   logic update_9;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      {update_7, train_7, chip_7, track_7, sample_7, window_7} <= '0;
-      {update_8, track_8, sample_8, window_8} <= '0;
+      {update_7, train_7, chip_7, reference_7, snapshot_7, window_7} <= '0;
+      {update_8, window_8} <= '0;
       update_9 <= 1'b0;
     end else begin
-      {update_7, train_7, chip_7, track_7, sample_7, window_7} <=
-        {update_6, train_6, chip_6, track_6, sample_6, window_6};
-      {update_8, track_8, sample_8, window_8} <= {update_7, track_7, sample_7, window_7};
+      {update_7, train_7, chip_7, reference_7, snapshot_7, window_7} <=
+        {update_6, train_6, chip_6, reference_6, snapshot_6, window_6};
+      {update_8, window_8} <= {update_7, window_7};
       update_9 <= update_8;
     end
 
-  // decision and loop operands, one copy per finger
+  // decision copies, one per finger
   // Each finger's copy of the z sign and the training tags chooses its own
-  // target, step and limits one cycle before the loop state uses them, so
-  // the loop cycle holds no decision select. The copies are kept apart so
-  // that each can be placed beside its own finger's loop logic.
-  // acc + step > limit is tested as acc > limit - step, which keeps the
-  // limit compare beside the accumulator add instead of after it.
-  logic [FINGERS-1:0]           sign_8, train_copy_8, chip_copy_8;
-  logic [FINGERS-1:0]           update_loop, track_loop, sample_loop, window_loop;
-  logic signed [AMP_BITS-1:0]   target_9 [FINGERS];
-  logic signed [ACC_BITS-1:0]   step_9   [FINGERS];
-  logic signed [LIMIT_BITS-1:0] early_9  [FINGERS];
-  logic signed [LIMIT_BITS-1:0] late_9   [FINGERS];
-  logic [26:0]                  limit_early [FINGERS];
-  logic [26:0]                  limit_late  [FINGERS];
+  // amplitude target and the sign of its running template update one cycle
+  // later. The copies are kept apart so that each can be placed beside its
+  // own finger.
+  logic [FINGERS-1:0]         sign_8, train_copy_8, chip_copy_8;
+  logic [FINGERS-1:0]         update_loop, window_loop;
+  logic [FINGERS-1:0]         active;
+  logic signed [AMP_BITS-1:0] target_9 [FINGERS];
 
   for (genvar i = 0; i < FINGERS; i++) begin : g_loop_copy
     (* keep *)
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        sign_8[i]       <= 1'b0;
-        train_copy_8[i] <= 1'b0;
-        chip_copy_8[i]  <= 1'b0;
-        update_loop[i]  <= 1'b0;
-        track_loop[i]   <= 1'b0;
-        sample_loop[i]  <= 1'b0;
-        window_loop[i]  <= 1'b0;
+        sign_8[i]           <= 1'b0;
+        train_copy_8[i]     <= 1'b0;
+        chip_copy_8[i]      <= 1'b0;
+        finger_update[i]    <= 1'b0;
+        finger_reference[i] <= 1'b0;
+        finger_snapshot[i]  <= 1'b0;
+        update_loop[i]      <= 1'b0;
+        window_loop[i]      <= 1'b0;
       end else begin
-        sign_8[i]       <= z_sum[29];
-        train_copy_8[i] <= train_7;
-        chip_copy_8[i]  <= chip_7;
-        update_loop[i]  <= update_8;
-        track_loop[i]   <= track_8;
-        sample_loop[i]  <= sample_8;
-        window_loop[i]  <= window_8;
+        sign_8[i]           <= z_sum[29];
+        train_copy_8[i]     <= train_7;
+        chip_copy_8[i]      <= chip_7;
+        finger_update[i]    <= update_7 && active[i];
+        finger_reference[i] <= reference_7;
+        finger_snapshot[i]  <= snapshot_7;
+        update_loop[i]      <= update_8;
+        window_loop[i]      <= window_8;
       end
 
     (* keep *)
-    always_ff @(posedge clk) begin
-      logic signed [LIMIT_BITS-1:0] early_limit, late_limit, plus, minus;
-      early_limit = LIMIT_BITS'({2'b00, limit_early[i]});
-      late_limit  = LIMIT_BITS'({2'b00, limit_late[i]});
-      plus        = LIMIT_BITS'(step_plus_8[i]);
-      minus       = LIMIT_BITS'(step_minus_8[i]);
-      if (train_copy_8[i] ? chip_copy_8[i] : sign_8[i]) begin
-        target_9[i] <= target_minus_8[i];
-        step_9[i]   <= step_minus_8[i];
-        early_9[i]  <= early_limit - minus;
-        late_9[i]   <= -late_limit - minus;
-      end else begin
-        target_9[i] <= target_plus_8[i];
-        step_9[i]   <= step_plus_8[i];
-        early_9[i]  <= early_limit - plus;
-        late_9[i]   <= -late_limit - plus;
-      end
-    end
+    always_ff @(posedge clk)
+      target_9[i] <= (train_copy_8[i] ? chip_copy_8[i] : sign_8[i]) ? target_minus_8[i] : target_plus_8[i];
   end
 
-  // amplitude and early-late loop state
+  assign finger_sign  = sign_8;
+  assign finger_train = train_copy_8;
+  assign finger_chip  = chip_copy_8;
+
+  // amplitude and tap state
+  // A move that the centroid test asked for is taken at the window end. The
+  // live tap can run one ahead of the record tap for the 12 symbols that the
+  // move needs to reach the records, and the template of every record comes
+  // from R at the live tap.
   logic signed [AMP_BITS-1:0] amplitude [FINGERS];
-  logic signed [ACC_BITS-1:0] tracking  [FINGERS];
   logic [5:0]                 tap_last  [FINGERS];
   logic [5:0]                 tap       [FINGERS];
   logic [5:0]                 tap_start [FINGERS];
   logic [FINGERS-1:0]         move_early, move_late;
-  logic [FINGERS-1:0]         last_earlier, last_later;
-  logic [35:0]                segment   [FINGERS];
-  logic [FINGERS-1:0]         active;
+  logic [FINGERS-1:0]         live_above, live_below;
+  logic [FINGERS-1:0]         step_up, step_down;
 
   logic signed [AMP_BITS-1:0] amplitude_next [FINGERS];
-  logic signed [ACC_BITS-1:0] tracking_sum   [FINGERS];
-  logic signed [ACC_BITS-1:0] tracking_next  [FINGERS];
-  logic [FINGERS-1:0]         early_move, late_move;
 
   always_comb
     for (int i = 0; i < FINGERS; i++) begin
       logic signed [AMP_BITS:0] difference;
       difference        = (AMP_BITS+1)'(target_9[i]) - (AMP_BITS+1)'(amplitude[i]);
       amplitude_next[i] = amplitude[i] + AMP_BITS'(difference >>> 5);
-      tracking_sum[i]   = tracking[i] + step_9[i];
-      early_move[i]     = window_loop[i] && LIMIT_BITS'(tracking[i]) > early_9[i];
-      late_move[i]      = window_loop[i] && LIMIT_BITS'(tracking[i]) < late_9[i];
-      tracking_next[i]  = window_loop[i] ? '0 : tracking_sum[i];
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int i = 0; i < FINGERS; i++) begin
         amplitude[i] <= '0;
-        tracking[i]  <= '0;
         tap_last[i]  <= '0;
         tap_start[i] <= '0;
-        segment[i]   <= '0;
       end
       move_early   <= '0;
       move_late    <= '0;
-      last_earlier <= '0;
-      last_later   <= '0;
+      live_above   <= '0;
+      live_below   <= '0;
       active       <= '0;
       weight_shift <= '0;
       weight_reach <= 24'hFFE000;
@@ -309,93 +246,66 @@ module combiner
     end else if (init_valid) begin
       for (int i = 0; i < FINGERS; i++) begin
         amplitude[i] <= AMP_BITS'(init_amplitude[18*i +: 18]) <<< 4;
-        tracking[i]  <= '0;
         tap_last[i]  <= init_tap[6*i +: 6];
         tap_start[i] <= init_tap[6*i +: 6];
-        segment[i]   <= init_template[36*i +: 36];
       end
       move_early   <= '0;
       move_late    <= '0;
-      last_earlier <= '0;
-      last_later   <= '0;
+      live_above   <= '0;
+      live_below   <= '0;
       active       <= init_active;
       weight_shift <= init_weight_shift;
       weight_reach <= 24'hFFFFFF << (5'd13 + 5'(init_weight_shift));
       update_valid <= 1'b0;
     end else begin
       for (int i = 0; i < FINGERS; i++) begin
+        logic [5:0] record;
+        record = record_tap[6*i +: 6];
         if (update_loop[i] && active[i])
           amplitude[i] <= amplitude_next[i];
-        if (track_loop[i] && active[i])
-          tracking[i] <= tracking_next[i];
-        move_early[i] <= track_loop[i] && active[i] && early_move[i];
-        move_late[i]  <= track_loop[i] && active[i] && late_move[i];
-        if (track_loop[i] && active[i] && (early_move[i] || late_move[i])) begin
-          last_earlier[i] <= early_move[i];
-          last_later[i]   <= !early_move[i];
-        end
+        move_early[i] <= window_loop[i] && active[i] && move_earlier[i];
+        move_late[i]  <= window_loop[i] && active[i] && move_later[i];
+        live_above[i] <= tap[i] == record + 1'b1;
+        live_below[i] <= tap[i] + 1'b1 == record;
         tap_last[i]   <= tap[i];
       end
       update_valid <= update_9;
     end
 
-  // window limit, one sequence per finger
-  // lambda = (theta max(|Af|, 2 A0_0)) >> 16 is formed by shift and add over
-  // the 23 bits of the magnitude, from the cycle after the amplitude update
-  // of the sample symbol. It is complete 26 cycles after that update and the
-  // window end is tested no earlier than 32 cycles after it. The limits for
-  // the next test, doubled against the last move, are registered every cycle
-  // from the held result.
-  logic [29:0] lambda [FINGERS];
-
-  for (genvar i = 0; i < FINGERS; i++) begin : g_limit
-    logic [4:0]  count;
-    logic [23:0] theta;
-    logic [18:0] floor_value;
-    logic [47:0] product;
-    logic [24:0] partial;
-    logic [22:0] magnitude;
-
-    assign magnitude = amplitude[i][AMP_BITS-1] ? 23'(-amplitude[i]) : 23'(amplitude[i]);
-    assign partial   = product[47:23] + (product[0] ? 25'(theta) : 25'd0);
-    assign lambda[i] = product[45:16];
-
-    (* keep *)
-    always_ff @(posedge clk or posedge rst)
-      if (rst)
-        count <= '0;
-      else if (init_valid)
-        count <= '0;
-      else if (sample_loop[i])
-        count <= 5'd1;
-      else if (count == 5'd25)
-        count <= '0;
-      else if (count != 5'd0)
-        count <= count + 1'b1;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (init_valid)
-        floor_value <= {init_amplitude[17:0], 1'b0};
-
-      case (count)
-        5'd0: ;
-        5'd1: begin
-          theta         <= threshold;
-          product[22:0] <= magnitude;
-        end
-        5'd2:
-          product <= {25'd0, (product[22:0] > 23'(floor_value)) ? product[22:0] : 23'(floor_value)};
-        default:
-          product <= {1'b0, partial, product[22:1]};
-      endcase
-
-      limit_early[i] <= last_later[i] ? twice(lambda[i]) : once(lambda[i]);
-      limit_late[i]  <= last_earlier[i] ? twice(lambda[i]) : once(lambda[i]);
+  // The move of symbol n is applied on the way into the bank, one cycle
+  // after its registers, so the tap logic stays out of the amplitude cycle.
+  always_comb
+    for (int i = 0; i < FINGERS; i++) begin
+      step_down[i] = move_early[i] && tap_last[i] != 6'd0;
+      step_up[i]   = move_late[i] && tap_last[i] != 6'(TAP_MAX);
+      if (step_down[i])
+        tap[i] = tap_last[i] - 1'b1;
+      else if (step_up[i])
+        tap[i] = tap_last[i] + 1'b1;
+      else
+        tap[i] = tap_last[i];
     end
-  end
 
-  // window sums and limits for the trace
+  // records to the shadow bank
+  // The weight clamp(Af >>> (5 + Sw)) is formed in the finger from Af >>> 1,
+  // on its way to the weight multiplier, so the shift is kept out of the bank
+  // write. The mask of amplitude bits that must equal the sign,
+  // weight_reach, is decoded here once per frame and not in every finger.
+  always_comb
+    for (int i = 0; i < FINGERS; i++) begin
+      logic [59:0] entries;
+      entries = running_template[60*i +: 60];
+      update_amplitude[25*i +: 25] = amplitude[i] >>> 1;
+      update_tap[6*i +: 6]         = tap[i];
+      if (live_above[i] || step_up[i])
+        update_template[40*i +: 40] = entries[59:20];
+      else if (live_below[i] || step_down[i])
+        update_template[40*i +: 40] = entries[39:0];
+      else
+        update_template[40*i +: 40] = entries[49:10];
+    end
+
+  // centroid tests for the trace, on the window end that they move
   logic window_9;
 
   always_ff @(posedge clk or posedge rst)
@@ -407,33 +317,10 @@ module combiner
   always_ff @(posedge clk) begin
     trace_window <= window_9;
     for (int i = 0; i < FINGERS; i++) begin
-      trace_sum[28*i +: 28]   <= (window_9 && active[i]) ? tracking_sum[i] : '0;
-      trace_limit[30*i +: 30] <= (window_9 && active[i]) ? lambda[i] : '0;
+      trace_sum[28*i +: 28]   <= (window_9 && active[i]) ? test_moment[28*i +: 28] : '0;
+      trace_limit[30*i +: 30] <= (window_9 && active[i]) ? 30'(test_limit[24*i +: 24]) : '0;
     end
   end
-
-  // The move of symbol n is applied on the way into the bank, one cycle
-  // after its compare, so the tap logic stays out of the accumulator cycle.
-  always_comb
-    for (int i = 0; i < FINGERS; i++)
-      if (move_early[i] && tap_last[i] != 6'd0)
-        tap[i] = tap_last[i] - 1'b1;
-      else if (move_late[i] && tap_last[i] != 6'(TAP_MAX))
-        tap[i] = tap_last[i] + 1'b1;
-      else
-        tap[i] = tap_last[i];
-
-  // records to the shadow bank
-  // The weight clamp(Af >>> (4 + Sw)) is formed in the finger from the
-  // amplitude, on its way to the weight multiplier, so the shift is kept out
-  // of the bank write. The mask of amplitude bits that must equal the sign,
-  // weight_reach, is decoded here once per frame and not in every finger.
-  always_comb
-    for (int i = 0; i < FINGERS; i++) begin
-      update_amplitude[25*i +: 25] = amplitude[i];
-      update_tap[6*i +: 6]         = tap[i];
-      update_template[36*i +: 36]  = segment[i];
-    end
 
   // energy and tap offset of the last frame
   // The frame ring stores them one cycle after frame_end, so they leave

@@ -1,24 +1,43 @@
 module rake_finger
   import uwb_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   rst,
+  input  logic                           clk,
+  input  logic                           rst,
 
-  input  logic [SYMBOL_BITS-1:0] sym,
-  input  logic [5:0]             rec_tap,
-  input  logic [35:0]            rec_template,
-  input  logic [24:0]            rec_amplitude,
-  input  logic [3:0]             rec_shift,
-  input  logic [23:0]            rec_reach,
+  input  logic [SYMBOL_BITS-1:0]         sym,
+  input  logic [5:0]                     rec_tap,
+  input  logic [39:0]                    rec_template,
+  input  logic [24:0]                    rec_amplitude,
+  input  logic [3:0]                     rec_shift,
+  input  logic [23:0]                    rec_reach,
 
-  output logic signed [18:0]     early,
-  output logic signed [18:0]     prompt,
-  output logic signed [18:0]     late,
-  output logic [9:0]             weight,
-  output logic [5:0]             tap
+  output logic signed [18:0]             prompt,
+  output logic [9:0]                     weight,
+  output logic [5:0]                     tap,
+
+  input  logic                           load,
+  input  logic [6*RUNNING_BITS-1:0]      load_value,
+  input  logic [2:0]                     template_shift,
+  input  logic                           update_9,
+  input  logic                           sign_9,
+  input  logic                           train_9,
+  input  logic                           chip_9,
+  input  logic                           reference_9,
+  input  logic                           snapshot_9,
+  input  logic [20:0]                    energy_floor,
+
+  output logic [6*RUNNING_BITS-1:0]      running,
+  output logic [59:0]                    running_template,
+  output logic [20:0]                    span_energy,
+  output logic                           span_reference,
+  output logic                           move_later,
+  output logic                           move_earlier,
+  output logic signed [27:0]             test_moment,
+  output logic [23:0]                    test_limit
 );
 
   localparam int HIST_BITS = 8 * HISTORY;
+  localparam int R = RUNNING_BITS;
 
   // symbol spine and history
   // Every finger keeps its own copy. Without keep, synthesis merges the eight
@@ -34,7 +53,7 @@ module rake_finger
 
   // record in use
   logic [5:0]         tap_0;
-  logic [35:0]        template_0;
+  logic [39:0]        template_0;
   logic signed [24:0] amplitude_0;
   logic [3:0]         shift_0;
   logic [23:0]        reach_0;
@@ -64,11 +83,17 @@ module rake_finger
 
   assign history_padded = {104'b0, history};
 
+  // The record holds each template entry with one more bit, and the rounding
+  // that finishes the requantisation of R is done here, off the loop.
   always_ff @(posedge clk) begin
-    chunk      <= history_padded[64 * tap_0[5:3] +: 104];
-    fine_1     <= tap_0[2:0];
-    template_1 <= template_0;
-    tap_1      <= tap_0;
+    chunk  <= history_padded[64 * tap_0[5:3] +: 104];
+    fine_1 <= tap_0[2:0];
+    tap_1  <= tap_0;
+    for (int k = 0; k < 4; k++) begin
+      logic signed [9:0] half;
+      half = $signed(template_0[10*k +: 10]);
+      template_1[9*k +: 9] <= (half == 10'sd511) ? 9'sd255 : 9'((half + 10'sd1) >>> 1);
+    end
   end
 
   // weight w = clamp(Af >>> (4 + Sw), -512, 511), in two steps
@@ -97,11 +122,11 @@ module rake_finger
 
   assign window = chunk[8 * fine_1 +: 48];
 
-  // products, 12 per symbol
+  // prompt products
   // The window and template registers sit in the input registers of the
   // multipliers and the product register in their output registers, because
   // the placer can put a finger's multipliers far from its logic.
-  logic signed [16:0] product [3][4];
+  logic signed [16:0] product [4];
   logic [9:0]         weight_3;
   logic [5:0]         tap_2, tap_3;
 
@@ -111,52 +136,370 @@ module rake_finger
     tap_3    <= tap_2;
   end
 
-  for (genvar lag = 0; lag < 3; lag++) begin : g_lag
-    for (genvar k = 0; k < 4; k++) begin : g_tap
-      logic [17:0] a, b;
-      /* verilator lint_off UNUSEDSIGNAL */
-      logic [35:0] p;
-      /* verilator lint_on UNUSEDSIGNAL */
+  for (genvar k = 0; k < 4; k++) begin : g_tap
+    logic [17:0] a, b;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] p;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-      assign a = 18'($signed(template_1[9*k +: 9]));
-      assign b = 18'($signed(window[8*(k+lag) +: 8]));
-      assign product[lag][k] = p[16:0];
+    assign a = 18'($signed(template_1[9*k +: 9]));
+    assign b = 18'($signed(window[8*(k+1) +: 8]));
+    assign product[k] = p[16:0];
 
-      /* verilator lint_off PINMISSING */
-      MULT18X18D #(
-        .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_OUTPUT_CLK("CLK0"),
-        .GSR("DISABLED")
-      ) u_mult (
-        .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]), .A10(a[10]), .A9(a[9]),
-        .A8(a[8]), .A7(a[7]), .A6(a[6]), .A5(a[5]), .A4(a[4]), .A3(a[3]), .A2(a[2]), .A1(a[1]), .A0(a[0]),
-        .B17(b[17]), .B16(b[16]), .B15(b[15]), .B14(b[14]), .B13(b[13]), .B12(b[12]), .B11(b[11]), .B10(b[10]), .B9(b[9]),
-        .B8(b[8]), .B7(b[7]), .B6(b[6]), .B5(b[5]), .B4(b[4]), .B3(b[3]), .B2(b[2]), .B1(b[1]), .B0(b[0]),
-        .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-        .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
-        .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]), .P29(p[29]), .P28(p[28]), .P27(p[27]),
-        .P26(p[26]), .P25(p[25]), .P24(p[24]), .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]), .P19(p[19]), .P18(p[18]),
-        .P17(p[17]), .P16(p[16]), .P15(p[15]), .P14(p[14]), .P13(p[13]), .P12(p[12]), .P11(p[11]), .P10(p[10]), .P9(p[9]),
-        .P8(p[8]), .P7(p[7]), .P6(p[6]), .P5(p[5]), .P4(p[4]), .P3(p[3]), .P2(p[2]), .P1(p[1]), .P0(p[0])
-      );
-      /* verilator lint_on PINMISSING */
+    /* verilator lint_off PINMISSING */
+    MULT18X18D #(
+      .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_OUTPUT_CLK("CLK0"),
+      .GSR("DISABLED")
+    ) u_mult (
+      .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]), .A10(a[10]), .A9(a[9]),
+      .A8(a[8]), .A7(a[7]), .A6(a[6]), .A5(a[5]), .A4(a[4]), .A3(a[3]), .A2(a[2]), .A1(a[1]), .A0(a[0]),
+      .B17(b[17]), .B16(b[16]), .B15(b[15]), .B14(b[14]), .B13(b[13]), .B12(b[12]), .B11(b[11]), .B10(b[10]), .B9(b[9]),
+      .B8(b[8]), .B7(b[7]), .B6(b[6]), .B5(b[5]), .B4(b[4]), .B3(b[3]), .B2(b[2]), .B1(b[1]), .B0(b[0]),
+      .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+      .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+      .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]), .P29(p[29]), .P28(p[28]), .P27(p[27]),
+      .P26(p[26]), .P25(p[25]), .P24(p[24]), .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]), .P19(p[19]), .P18(p[18]),
+      .P17(p[17]), .P16(p[16]), .P15(p[15]), .P14(p[14]), .P13(p[13]), .P12(p[12]), .P11(p[11]), .P10(p[10]), .P9(p[9]),
+      .P8(p[8]), .P7(p[7]), .P6(p[6]), .P5(p[5]), .P4(p[4]), .P3(p[3]), .P2(p[2]), .P1(p[1]), .P0(p[0])
+    );
+    /* verilator lint_on PINMISSING */
+  end
+
+  // prompt sum
+  always_ff @(posedge clk) begin
+    prompt <= 19'(product[0] + product[1]) + 19'(product[2] + product[3]);
+    weight <= weight_3;
+    tap    <= tap_3;
+  end
+
+  // span delay to the decision
+  // The window of a symbol is written to LUT RAM beside the multiplier input
+  // registers and read six cycles later, level with the decision copies.
+  // Six stages of 48 bits would cost 288 flip-flops per finger.
+  localparam int SPAN_DELAY = 6;
+
+  logic [47:0] span_memory [16];
+  logic [3:0]  span_write, span_read;
+  logic [47:0] span_9;
+
+  assign span_read = span_write - 4'(SPAN_DELAY);
+
+  always_ff @(posedge clk)
+    span_memory[span_write] <= window;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      span_write <= '0;
+    else
+      span_write <= span_write + 1'b1;
+
+  always_ff @(posedge clk)
+    span_9 <= span_memory[span_read];
+
+  // record tap level with the span, and the move that reaches R with it
+  logic [5:0] tap_line [4];
+  logic       shift_up_9, shift_down_9;
+
+  always_ff @(posedge clk) begin
+    tap_line[0] <= tap;
+    for (int s = 1; s < 4; s++)
+      tap_line[s] <= tap_line[s-1];
+    shift_up_9   <= update_9 && tap_line[2] == tap_line[3] + 1'b1;
+    shift_down_9 <= update_9 && tap_line[2] + 1'b1 == tap_line[3];
+  end
+
+  // running template R, stage 10
+  // The entry that enters at a tap move starts from zero.
+  logic signed [R-1:0] value      [6];
+  logic signed [R-1:0] value_next [6];
+  logic signed [R-1:0] padded     [8];
+  logic                negative;
+
+  assign negative = train_9 ? chip_9 : sign_9;
+
+  always_comb begin
+    padded[0] = '0;
+    padded[7] = '0;
+    for (int k = 0; k < 6; k++)
+      padded[k+1] = value[k];
+    for (int k = 0; k < 6; k++) begin
+      logic signed [R-1:0] source;
+      logic signed [8:0]   sample;
+      logic signed [R+1:0] difference;
+      if (shift_up_9)
+        source = padded[k+2];
+      else if (shift_down_9)
+        source = padded[k];
+      else
+        source = padded[k+1];
+      sample        = 9'($signed(span_9[8*k +: 8]));
+      sample        = negative ? -sample : sample;
+      difference    = ((R+2)'(sample) <<< RUNNING_FRACTION) - (R+2)'(source);
+      value_next[k] = source + R'(difference >>> RUNNING_SHIFT);
     end
   end
 
-  // early, prompt and late sums
-  function automatic logic signed [18:0] sum4(input logic signed [16:0] a, input logic signed [16:0] b,
-                                              input logic signed [16:0] c, input logic signed [16:0] d);
-    logic signed [17:0] left, right;
-    left  = a + b;
-    right = c + d;
-    return left + right;
-  endfunction
+  always_ff @(posedge clk)
+    if (load) begin
+      for (int k = 0; k < 6; k++)
+        value[k] <= $signed(load_value[R*k +: R]);
+    end else if (update_9) begin
+      for (int k = 0; k < 6; k++)
+        value[k] <= value_next[k];
+    end
+
+  always_comb
+    for (int k = 0; k < 6; k++)
+      running[R*k +: R] = value[k];
+
+  // requantised entries for the records, stage 11
+  // Each is R >>> (S + F - 8) clamped to ten bits. The finger rounds it to
+  // the nine-bit template after the bank.
+  localparam int TEMPLATE_FLOOR = RUNNING_FRACTION - 8;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 6; k++) begin
+      logic signed [R-1:0] scaled;
+      scaled = value[k] >>> ({1'b0, template_shift} + 4'(TEMPLATE_FLOOR));
+      if (scaled > 19'sd511)
+        running_template[10*k +: 10] <= 10'sd511;
+      else if (scaled < -19'sd512)
+        running_template[10*k +: 10] <= -10'sd512;
+      else
+        running_template[10*k +: 10] <= 10'(scaled);
+    end
+
+  // tags of the centroid pipeline
+  logic [15:10] reference_line;
+  logic [16:10] snapshot_line;
+  logic [14:10] parity_line;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      reference_line <= '0;
+      snapshot_line  <= '0;
+      parity_line    <= '0;
+    end else begin
+      reference_line <= {reference_line[14:10], reference_9};
+      snapshot_line  <= {snapshot_line[15:10], snapshot_9};
+      parity_line    <= {parity_line[13:10], tap_line[3][0]};
+    end
+
+  // span energies e_k = (abs(R_k) >> 8)^2, stages 11 and 12
+  // abs(R) >> 8 is R >>> 8 rounded toward zero. Its sign does not matter to
+  // the square.
+  localparam int MAGNITUDE_SHIFT = RUNNING_FRACTION - 2;
+
+  logic [18:0] energy [6];
+
+  for (genvar k = 0; k < 6; k++) begin : g_energy
+    logic signed [10:0] magnitude;
+    logic [17:0]        a;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0]        p;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign magnitude = 11'(value[k] >>> MAGNITUDE_SHIFT) +
+                       11'(value[k] < 0 && value[k][MAGNITUDE_SHIFT-1:0] != '0);
+    assign a         = 18'(magnitude);
+    assign energy[k] = p[18:0];
+
+    /* verilator lint_off PINMISSING */
+    MULT18X18D #(
+      .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_OUTPUT_CLK("CLK0"),
+      .GSR("DISABLED")
+    ) u_mult (
+      .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]), .A10(a[10]), .A9(a[9]),
+      .A8(a[8]), .A7(a[7]), .A6(a[6]), .A5(a[5]), .A4(a[4]), .A3(a[3]), .A2(a[2]), .A1(a[1]), .A0(a[0]),
+      .B17(a[17]), .B16(a[16]), .B15(a[15]), .B14(a[14]), .B13(a[13]), .B12(a[12]), .B11(a[11]), .B10(a[10]), .B9(a[9]),
+      .B8(a[8]), .B7(a[7]), .B6(a[6]), .B5(a[5]), .B4(a[4]), .B3(a[3]), .B2(a[2]), .B1(a[1]), .B0(a[0]),
+      .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+      .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+      .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]), .P29(p[29]), .P28(p[28]), .P27(p[27]),
+      .P26(p[26]), .P25(p[25]), .P24(p[24]), .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]), .P19(p[19]), .P18(p[18]),
+      .P17(p[17]), .P16(p[16]), .P15(p[15]), .P14(p[14]), .P13(p[13]), .P12(p[12]), .P11(p[11]), .P10(p[10]), .P9(p[9]),
+      .P8(p[8]), .P7(p[7]), .P6(p[6]), .P5(p[5]), .P4(p[4]), .P3(p[3]), .P2(p[2]), .P1(p[1]), .P0(p[0])
+    );
+    /* verilator lint_on PINMISSING */
+  end
+
+  // sums over the span, stages 13 and 14
+  // Even and odd k are the two halves of the span, A or B by the parity of
+  // the tap. spread is the sum of k e_k.
+  logic [20:0] even_13, odd_13, pair_13, far_13, moment_even_13;
+  logic [18:0] third_13, fifth_13;
+  logic [20:0] even_14, odd_14, total_14;
+  logic [21:0] spread_14, moment_even_14, moment_odd_14;
 
   always_ff @(posedge clk) begin
-    early  <= sum4(product[0][0], product[0][1], product[0][2], product[0][3]);
-    prompt <= sum4(product[1][0], product[1][1], product[1][2], product[1][3]);
-    late   <= sum4(product[2][0], product[2][1], product[2][2], product[2][3]);
-    weight <= weight_3;
-    tap    <= tap_3;
+    even_13        <= 21'(energy[0]) + 21'(energy[2]) + 21'(energy[4]);
+    odd_13         <= 21'(energy[1]) + 21'(energy[3]) + 21'(energy[5]);
+    pair_13        <= 21'(energy[2]) + 21'(energy[3]);
+    far_13         <= 21'(energy[4]) + 21'(energy[5]);
+    moment_even_13 <= (21'(energy[2]) << 1) + (21'(energy[4]) << 2);
+    third_13       <= energy[3];
+    fifth_13       <= energy[5];
+
+    spread_14      <= 22'(odd_13) + (22'(pair_13) << 1) + (22'(far_13) << 2);
+    total_14       <= even_13 + odd_13;
+    moment_odd_14  <= 22'(odd_13) + (22'(third_13) << 1) + (22'(fifth_13) << 2);
+    moment_even_14 <= 22'(moment_even_13);
+    even_14        <= even_13;
+    odd_14         <= odd_13;
+  end
+
+  assign span_energy    = total_14;
+  assign span_reference = reference_line[14];
+
+  // centre products, stages 14 and 15
+  // c E is formed as 4 c (E >> 2) in a multiplier, in which E >> 2 fits 18
+  // bits unsigned, plus c times the two low bits of E.
+  logic [6:0]  centre [2];
+  logic [6:0]  centre_even, centre_odd;
+  logic [23:0] product_even, product_odd;
+  logic [8:0]  low_14;
+
+  assign centre_even = parity_line[13] ? centre[1] : centre[0];
+  assign centre_odd  = parity_line[13] ? centre[0] : centre[1];
+
+  always_ff @(posedge clk) begin
+    logic [8:0] low_even, low_odd;
+    low_even = (even_13[0] ? 9'(centre_even) : 9'd0) + (even_13[1] ? 9'(centre_even) << 1 : 9'd0);
+    low_odd  = (odd_13[0] ? 9'(centre_odd) : 9'd0) + (odd_13[1] ? 9'(centre_odd) << 1 : 9'd0);
+    low_14  <= low_even + low_odd;
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_centre_product
+    logic [17:0] a, b;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] p;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign a = (h == 0) ? even_13[19:2] : odd_13[19:2];
+    assign b = 18'((h == 0) ? centre_even : centre_odd);
+
+    if (h == 0) begin : g_even
+      assign product_even = p[23:0];
+    end else begin : g_odd
+      assign product_odd = p[23:0];
+    end
+
+    /* verilator lint_off PINMISSING */
+    MULT18X18D #(
+      .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_OUTPUT_CLK("CLK0"),
+      .GSR("DISABLED")
+    ) u_mult (
+      .A17(a[17]), .A16(a[16]), .A15(a[15]), .A14(a[14]), .A13(a[13]), .A12(a[12]), .A11(a[11]), .A10(a[10]), .A9(a[9]),
+      .A8(a[8]), .A7(a[7]), .A6(a[6]), .A5(a[5]), .A4(a[4]), .A3(a[3]), .A2(a[2]), .A1(a[1]), .A0(a[0]),
+      .B17(b[17]), .B16(b[16]), .B15(b[15]), .B14(b[14]), .B13(b[13]), .B12(b[12]), .B11(b[11]), .B10(b[10]), .B9(b[9]),
+      .B8(b[8]), .B7(b[7]), .B6(b[6]), .B5(b[5]), .B4(b[4]), .B3(b[3]), .B2(b[2]), .B1(b[1]), .B0(b[0]),
+      .SIGNEDA(1'b0), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+      .CLK0(clk), .CE0(1'b1), .RST0(1'b0),
+      .P35(p[35]), .P34(p[34]), .P33(p[33]), .P32(p[32]), .P31(p[31]), .P30(p[30]), .P29(p[29]), .P28(p[28]), .P27(p[27]),
+      .P26(p[26]), .P25(p[25]), .P24(p[24]), .P23(p[23]), .P22(p[22]), .P21(p[21]), .P20(p[20]), .P19(p[19]), .P18(p[18]),
+      .P17(p[17]), .P16(p[16]), .P15(p[15]), .P14(p[14]), .P13(p[13]), .P12(p[12]), .P11(p[11]), .P10(p[10]), .P9(p[9]),
+      .P8(p[8]), .P7(p[7]), .P6(p[6]), .P5(p[5]), .P4(p[4]), .P3(p[3]), .P2(p[2]), .P1(p[1]), .P0(p[0])
+    );
+    /* verilator lint_on PINMISSING */
+  end
+
+  // moment against the references and its limit, stages 15 to 17
+  // moment = 16 spread - c_even E_even - c_odd E_odd, limit = 8 max(E, floor)
+  logic        armed;
+  logic signed [27:0] base_15, moment_16;
+  logic [23:0] limit_15, limit_16;
+  logic [20:0] total_15;
+  logic        tested_15, tested_16;
+
+  always_ff @(posedge clk) begin
+    base_15   <= (28'(spread_14) << 4) - 28'(low_14);
+    limit_15  <= ((total_14 >= energy_floor) ? 24'(total_14) : 24'(energy_floor)) << CENTROID_THRESHOLD;
+    total_15  <= total_14;
+    moment_16 <= base_15 - ((28'(product_even) + 28'(product_odd)) << 2);
+    limit_16  <= limit_15;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tested_15    <= 1'b0;
+      tested_16    <= 1'b0;
+      move_later   <= 1'b0;
+      move_earlier <= 1'b0;
+      test_moment  <= '0;
+      test_limit   <= '0;
+    end else begin
+      tested_15 <= snapshot_line[14] && armed;
+      tested_16 <= tested_15;
+      if (snapshot_line[16]) begin
+        move_later   <= tested_16 && moment_16 > $signed(28'(limit_16));
+        move_earlier <= tested_16 && moment_16 < -$signed(28'(limit_16));
+        test_moment  <= tested_16 ? moment_16 : '0;
+        test_limit   <= tested_16 ? limit_16 : '0;
+      end
+    end
+
+  // references at the end of TRAIN and late ones for weak fingers
+  // A finger whose span energy is below the floor at the end of TRAIN takes
+  // its reference at the first snapshot that reaches the floor, and is not
+  // tested before.
+  logic start;
+
+  assign start = reference_line[14] || (snapshot_line[14] && !armed && total_14 >= energy_floor);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      armed <= 1'b0;
+    else if (reference_line[15])
+      armed <= total_15 >= energy_floor;
+    else if (start)
+      armed <= 1'b1;
+
+  // centres, (32 M + E) / (2 E) in sixteenths of a sample, 40 for no energy
+  for (genvar h = 0; h < 2; h++) begin : g_divider
+    logic [27:0] remainder;
+    logic [27:0] divisor;
+    logic [5:0]  quotient;
+    logic [2:0]  count;
+    logic        busy, empty;
+    logic [20:0] half_energy;
+    logic [21:0] half_moment;
+    logic        odd_half;
+
+    // half 0 holds the A samples, at even bus positions
+    assign odd_half    = parity_line[14] ^ (h == 1);
+    assign half_energy = odd_half ? odd_14 : even_14;
+    assign half_moment = odd_half ? moment_odd_14 : moment_even_14;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        busy  <= 1'b0;
+        count <= '0;
+      end else if (start) begin
+        busy  <= 1'b1;
+        count <= '0;
+      end else if (busy) begin
+        busy  <= count != 3'd6;
+        count <= count + 1'b1;
+      end
+
+    always_ff @(posedge clk)
+      if (start) begin
+        remainder <= (28'(half_moment) << 5) + 28'(half_energy);
+        divisor   <= 28'(half_energy) << 7;
+        empty     <= half_energy == '0;
+      end else if (busy) begin
+        logic [6:0] next;
+        if (remainder >= divisor) begin
+          remainder <= remainder - divisor;
+          next = {quotient, 1'b1};
+        end else begin
+          next = {quotient, 1'b0};
+        end
+        quotient <= next[5:0];
+        divisor  <= divisor >> 1;
+        if (count == 3'd6)
+          centre[h] <= empty ? 7'd40 : next;
+      end
   end
 
 endmodule

@@ -11,7 +11,10 @@ module rx_back
   input  logic [4:0]              det_q,
   input  logic [4:0]              det_p,
   input  logic                    aligned,
+  // the tracking threshold of the release rule, no longer read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [23:0]             cfg_el_threshold,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                    search_start,
 
   output logic                    dec_valid,
@@ -71,7 +74,11 @@ module rx_back
   logic        tag_valid;
   logic [31:0] tag_symbol;
   logic        tag_est_first, tag_est_enable, tag_est_negative, tag_est_last;
-  logic        tag_update, tag_train, tag_bias, tag_track, tag_sample, tag_window;
+  logic        tag_update, tag_train, tag_track;
+  // the release rule's tags are left unused
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        tag_bias, tag_sample, tag_window;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0]  tag_chip_index;
   logic        tag_frame_first, tag_header_first, tag_timeout;
   logic [4:0]  est_phase;
@@ -115,6 +122,9 @@ module rx_back
   logic [18*FINGERS-1:0]   init_amplitude;
   logic [FINGERS-1:0]      init_active;
   logic [3:0]              init_weight_shift;
+  logic [2:0]              template_shift;
+  logic [FINGERS-1:0]      running_load;
+  logic [6*RUNNING_BITS-1:0] running_start;
 
   chan_est u_est (
     .clk, .rst,
@@ -128,61 +138,114 @@ module rx_back
     .done(init_valid),
     .init_tap, .init_template, .init_amplitude, .init_active,
     .weight_shift(init_weight_shift),
-    .delta(est_delta)
+    .delta(est_delta),
+    .template_shift, .running_load, .running_start
   );
 
   // tap store, holding the amplitude Af in place of the weight
+  // A record from chan_est carries Af and twice each template entry, and one
+  // from an update carries Af >>> 1 and R requantised one bit finer, so the
+  // finger forms both weights with the same shift and rounds every entry.
   logic                    update_valid;
   logic [6*FINGERS-1:0]    update_tap;
-  logic [36*FINGERS-1:0]   update_template;
+  logic [40*FINGERS-1:0]   update_template;
   logic [25*FINGERS-1:0]   update_amplitude;
   logic [25*FINGERS-1:0]   start_amplitude;
+  logic [40*FINGERS-1:0]   start_template;
   logic [3:0]              weight_shift;
   logic [23:0]             weight_reach;
   logic [6*FINGERS-1:0]    record_tap;
-  logic [36*FINGERS-1:0]   record_template;
+  logic [40*FINGERS-1:0]   record_template;
   logic [25*FINGERS-1:0]   record_amplitude;
 
   always_comb
-    for (int i = 0; i < FINGERS; i++)
+    for (int i = 0; i < FINGERS; i++) begin
       start_amplitude[25*i +: 25] = {3'b000, init_amplitude[18*i +: 18], 4'b0000};
+      for (int k = 0; k < 4; k++)
+        start_template[40*i + 10*k +: 10] = {init_template[36*i + 9*k +: 9], 1'b0};
+    end
 
-  tap_store #(.WEIGHT_BITS(25)) u_store (
+  tap_store #(.WEIGHT_BITS(25), .TEMPLATE_BITS(40)) u_store (
     .clk, .rst,
-    .init_valid, .init_tap, .init_template, .init_weight(start_amplitude),
+    .init_valid, .init_tap, .init_template(start_template), .init_weight(start_amplitude),
     .update_valid, .update_tap, .update_template, .update_weight(update_amplitude),
     .tap(record_tap), .template_segment(record_template), .weight(record_amplitude)
   );
 
   // fingers
-  logic [19*FINGERS-1:0] early, prompt, late;
-  logic [10*FINGERS-1:0] finger_weight;
-  logic [6*FINGERS-1:0]  finger_tap;
+  logic [19*FINGERS-1:0]             prompt;
+  logic [10*FINGERS-1:0]             finger_weight;
+  logic [6*FINGERS-1:0]              finger_tap;
+  logic [FINGERS-1:0]                finger_update, finger_sign, finger_train, finger_chip;
+  logic [FINGERS-1:0]                finger_reference, finger_snapshot;
+  logic [6*RUNNING_BITS*FINGERS-1:0] running;
+  logic [60*FINGERS-1:0]             running_template;
+  logic [FINGERS-1:0]                move_later, move_earlier;
+  logic [28*FINGERS-1:0]             test_moment;
+  logic [24*FINGERS-1:0]             test_limit;
+  logic [20:0]                       energy_floor;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21*FINGERS-1:0]             span_energy;
+  logic [FINGERS-1:0]                span_reference;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar i = 0; i < FINGERS; i++) begin : g_finger
     rake_finger u_finger (
       .clk, .rst,
       .sym(sym_spine[SPINE_STAGES-1]),
       .rec_tap(record_tap[6*i +: 6]),
-      .rec_template(record_template[36*i +: 36]),
+      .rec_template(record_template[40*i +: 40]),
       .rec_amplitude(record_amplitude[25*i +: 25]),
       .rec_shift(weight_shift),
       .rec_reach(weight_reach),
-      .early(early[19*i +: 19]),
       .prompt(prompt[19*i +: 19]),
-      .late(late[19*i +: 19]),
       .weight(finger_weight[10*i +: 10]),
-      .tap(finger_tap[6*i +: 6])
+      .tap(finger_tap[6*i +: 6]),
+      .load(running_load[i]),
+      .load_value(running_start),
+      .template_shift,
+      .update_9(finger_update[i]),
+      .sign_9(finger_sign[i]),
+      .train_9(finger_train[i]),
+      .chip_9(finger_chip[i]),
+      .reference_9(finger_reference[i]),
+      .snapshot_9(finger_snapshot[i]),
+      .energy_floor,
+      .running(running[6*RUNNING_BITS*i +: 6*RUNNING_BITS]),
+      .running_template(running_template[60*i +: 60]),
+      .span_energy(span_energy[21*i +: 21]),
+      .span_reference(span_reference[i]),
+      .move_later(move_later[i]),
+      .move_earlier(move_earlier[i]),
+      .test_moment(test_moment[28*i +: 28]),
+      .test_limit(test_limit[24*i +: 24])
     );
   end
 
+  // The energy floor of the centroid test is finger 0's span energy at the
+  // end of TRAIN, shared by every finger.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      energy_floor <= '0;
+    else if (span_reference[0])
+      energy_floor <= span_energy[20:0] >> CENTROID_FLOOR;
+
   // tags to the combiner, level with the finger outputs
   // The known chip a(m_r) is formed at the end of the line, because delta
-  // is settled only after the first training symbols have entered it.
-  logic [10:0] loop_tags [TAG_DELAY-1];
-  logic [5:0]  combiner_tags;
+  // is settled only after the first training symbols have entered it. The
+  // centroid snapshot and window end come from the count of tracking
+  // symbols, and the last TRAIN symbol is marked when the first HEADER tag
+  // follows it.
+  logic [9:0] loop_tags [TAG_DELAY-1];
+  logic [4:0] combiner_tags;
   logic       combiner_chip;
   logic [4:0] chip_index;
+  logic [4:0] track_phase, phase_now;
+  logic       snapshot_now, window_now;
+
+  assign phase_now    = tag_header_first ? 5'd0 : track_phase + 1'b1;
+  assign snapshot_now = tag_track && phase_now == 5'(CENTROID_WINDOW - 1 - CENTROID_LEAD);
+  assign window_now   = tag_track && phase_now == 5'(CENTROID_WINDOW - 1);
 
   always_comb begin
     logic [5:0] index;
@@ -200,30 +263,38 @@ module rx_back
         loop_tags[s] <= '0;
       combiner_tags <= '0;
       combiner_chip <= 1'b0;
+      track_phase   <= '0;
     end else begin
-      loop_tags[0] <= {tag_sample, tag_window, tag_update, tag_train, tag_bias, tag_track, tag_chip_index};
-      for (int s = 1; s < TAG_DELAY - 1; s++)
+      if (tag_track)
+        track_phase <= phase_now;
+      loop_tags[0] <= {snapshot_now, window_now, 1'b0, tag_update, tag_train, tag_chip_index};
+      loop_tags[1] <= {loop_tags[0][9:8], tag_header_first, loop_tags[0][6:0]};
+      for (int s = 2; s < TAG_DELAY - 1; s++)
         loop_tags[s] <= loop_tags[s-1];
-      combiner_tags <= loop_tags[TAG_DELAY-2][10:5];
+      combiner_tags <= loop_tags[TAG_DELAY-2][9:5];
       combiner_chip <= PILOT_CODE[chip_index];
     end
 
   // combiner and updates
+  logic [6*FINGERS-1:0] out_record_tap;
+
   combiner u_combiner (
     .clk, .rst,
-    .early, .prompt, .late,
+    .prompt,
     .weight(finger_weight),
-    .tag_update(combiner_tags[3]),
-    .tag_train(combiner_tags[2]),
+    .tag_update(combiner_tags[1]),
+    .tag_train(combiner_tags[0]),
     .tag_chip(combiner_chip),
-    .tag_bias(combiner_tags[1]),
-    .tag_track(combiner_tags[0]),
-    .tag_window(combiner_tags[4]),
-    .tag_sample(combiner_tags[5]),
-    .threshold(cfg_el_threshold),
-    .init_valid, .init_tap, .init_template, .init_amplitude, .init_active,
+    .tag_reference(combiner_tags[2]),
+    .tag_snapshot(combiner_tags[4]),
+    .tag_window(combiner_tags[3]),
+    .init_valid, .init_tap, .init_amplitude, .init_active,
     .init_weight_shift,
     .z,
+    .finger_update, .finger_sign, .finger_train, .finger_chip, .finger_reference, .finger_snapshot,
+    .running_template,
+    .record_tap(out_record_tap),
+    .move_later, .move_earlier, .test_moment, .test_limit,
     .update_valid, .update_tap, .update_template, .update_amplitude, .weight_shift, .weight_reach,
     .frame_end, .finger_energy, .finger_offset,
     .trace_window, .trace_sum, .trace_limit
@@ -254,7 +325,18 @@ module rx_back
   end
 
   assign {out_valid, out_frame_first, out_track, out_header_first, out_timeout, out_symbol} = out_tags[OUT_DELAY-1];
-  assign out_tap    = tap_line[TRACE_DELAY-1];
-  assign out_weight = weight_line[TRACE_DELAY-1];
+  assign out_tap        = tap_line[TRACE_DELAY-1];
+  assign out_weight     = weight_line[TRACE_DELAY-1];
+  assign out_record_tap = tap_line[TRACE_DELAY-1];
+
+  // running templates level with the trace, read by the testbenches
+`ifndef SYNTHESIS
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6*RUNNING_BITS*FINGERS-1:0] trace_running;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    trace_running <= running;
+`endif
 
 endmodule

@@ -7,6 +7,9 @@
 
 namespace {
 
+// width of an entry of R on the trace, the RTL's RUNNING_BITS
+constexpr int kRunningBits = 19;
+
 struct Entry {
     int64_t n;
     int z;
@@ -16,6 +19,7 @@ struct Entry {
     bool window;
     std::array<int, uwb::kFingers> sums;
     std::array<int, uwb::kFingers> limits;
+    std::array<std::array<int64_t, 6>, uwb::kFingers> running;
 };
 
 tb::CoreCase stimulus;
@@ -111,9 +115,8 @@ extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, i
     config.aligned_start = true;
     config.b_delay = 32 - b_offset;
     front = new uwb::FixedFront(config);
-    uwb::Tracking tracking = uwb::windowed_tracking();
-    tracking.threshold = threshold;
-    back = new uwb::FixedBack(tracking);
+    (void)threshold;
+    back = new uwb::FixedBack(uwb::running_tracking());
     before_move.fill(-1);
     return 1;
 }
@@ -159,7 +162,7 @@ extern "C" void tb_back_symbol(svBitVecVal *symbol, int *c31, int *det_valid, in
             decisions[size_t(i)].push_back(f.n);
 
     if (out.trace_valid) {
-        Entry entry{out.n, int(out.z), out.bit, {}, {}, out.window_end, {}, {}};
+        Entry entry{out.n, int(out.z), out.bit, {}, {}, out.window_end, {}, {}, back->running_template()};
         for (int i = 0; i < uwb::kFingers; i++) {
             entry.taps[size_t(i)] = out.taps[size_t(i)];
             entry.weights[size_t(i)] = int(out.weights[size_t(i)]);
@@ -176,15 +179,19 @@ extern "C" void tb_back_symbol(svBitVecVal *symbol, int *c31, int *det_valid, in
 extern "C" void tb_back_search_start(int symbol) { rtl_search_starts.push_back(symbol); }
 
 extern "C" void tb_back_trace(int symbol, int z, int bit, const svBitVecVal *taps, const svBitVecVal *weights,
-                              int window, const svBitVecVal *sums, const svBitVecVal *limits)
+                              int window, const svBitVecVal *sums, const svBitVecVal *limits,
+                              const svBitVecVal *running)
 {
     char text[240];
-    Entry rtl{symbol, z, bit, {}, {}, window != 0, {}, {}};
+    Entry rtl{symbol, z, bit, {}, {}, window != 0, {}, {}, {}};
     for (int i = 0; i < uwb::kFingers; i++) {
         rtl.taps[size_t(i)] = tb::bus_field(taps, 6 * i, 6, false);
         rtl.weights[size_t(i)] = tb::bus_field(weights, 10 * i, 10, true);
         rtl.sums[size_t(i)] = tb::bus_field(sums, 28 * i, 28, true);
         rtl.limits[size_t(i)] = tb::bus_field(limits, 30 * i, 30, false);
+        for (int k = 0; k < 6; k++)
+            rtl.running[size_t(i)][size_t(k)] =
+                tb::bus_field(running, kRunningBits * (6 * i + k), kRunningBits, true);
     }
     while (!model.empty() && model.front().n < symbol) {
         snprintf(text, sizeof text, "model traced symbol %lld, the RTL did not", (long long)model.front().n);
@@ -219,6 +226,18 @@ extern "C" void tb_back_trace(int symbol, int z, int bit, const svBitVecVal *tap
             snprintf(text, sizeof text, "symbol %d: window end %d, model %d; finger %d sum %d limit %d, model %d %d",
                      symbol, int(rtl.window), int(want.window), i, rtl.sums[size_t(i)], rtl.limits[size_t(i)],
                      want.sums[size_t(i)], want.limits[size_t(i)]);
+            fail(text);
+        }
+
+        // running templates after the update of the symbol
+        if (want.running != rtl.running) {
+            int i = 0, k = 0;
+            while (want.running[size_t(i)] == rtl.running[size_t(i)])
+                i++;
+            while (want.running[size_t(i)][size_t(k)] == rtl.running[size_t(i)][size_t(k)])
+                k++;
+            snprintf(text, sizeof text, "symbol %d: finger %d R[%d] %lld, model %lld", symbol, i, k,
+                     (long long)rtl.running[size_t(i)][size_t(k)], (long long)want.running[size_t(i)][size_t(k)]);
             fail(text);
         }
         model.pop_front();

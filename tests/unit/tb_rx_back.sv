@@ -12,7 +12,8 @@ module tb_rx_back;
   import "DPI-C" function void tb_back_search_start(input int symbol);
   import "DPI-C" function void tb_back_trace(input int symbol, input int z, input int bit_value,
                                              input bit [47:0] taps, input bit [79:0] weights, input int window,
-                                             input bit [223:0] sums, input bit [239:0] limits);
+                                             input bit [223:0] sums, input bit [239:0] limits,
+                                             input bit [6*RUNNING_BITS*FINGERS-1:0] running);
   import "DPI-C" function void tb_back_fingers(input int symbol, input bit [127:0] energy, input bit [63:0] offset);
   import "DPI-C" function void tb_back_plant_finger();
   import "DPI-C" function void tb_back_plant_clamp();
@@ -115,7 +116,7 @@ module tb_rx_back;
     if (!rst) begin
       if (trace_valid)
         tb_back_trace(int'(trace_symbol), int'($signed(trace_z)), int'(trace_bit), trace_tap, trace_weight,
-                      int'(trace_window), trace_sum, trace_limit);
+                      int'(trace_window), trace_sum, trace_limit, dut.trace_running);
       if (search_start) tb_back_search_start(fed - 1);
       if (feeding) begin
         tb_back_symbol(next_symbol, next_c31, next_det_valid, next_det_q, next_det_p, next_aligned);
