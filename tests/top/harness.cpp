@@ -166,9 +166,10 @@ extern "C" void tb_symbol(const svBitVecVal *symbol, int c31, int det_valid, int
 }
 
 extern "C" void tb_trace(int symbol_number, int z, int bit, const svBitVecVal *taps, const svBitVecVal *weights,
-                         int window, const svBitVecVal *sums, const svBitVecVal *limits)
+                         int window, const svBitVecVal *sums, const svBitVecVal *limits,
+                         const svBitVecVal *running)
 {
-    harness.trace.rtl_trace(symbol_number, z, bit, taps, weights, window, sums, limits);
+    harness.trace.rtl_trace(symbol_number, z, bit, taps, weights, window, sums, limits, running);
 }
 
 // events of a cycle come before its symbol, so an event index names the next bus symbol

@@ -22,7 +22,8 @@ module tb_top;
                                          input int b_delay, input real time_ps);
   import "DPI-C" function void tb_trace(input int symbol_number, input int z, input int bit_value,
                                         input bit [47:0] taps, input bit [79:0] weights, input int window,
-                                        input bit [223:0] sums, input bit [239:0] limits);
+                                        input bit [223:0] sums, input bit [239:0] limits,
+                                        input bit [911:0] running);
   import "DPI-C" function int tb_b_delay_expected();
   import "DPI-C" function int tb_tap_moves();
   import "DPI-C" function real tb_first_good_after(input real time_ps);
@@ -123,7 +124,7 @@ module tb_top;
       if (`TB_CORE.trace_valid)
         tb_trace(int'(`TB_CORE.trace_symbol), int'($signed(`TB_CORE.trace_z)), int'(`TB_CORE.trace_bit),
                  `TB_CORE.trace_tap, `TB_CORE.trace_weight, int'(`TB_CORE.u_back.trace_window),
-                 `TB_CORE.u_back.trace_sum, `TB_CORE.u_back.trace_limit);
+                 `TB_CORE.u_back.trace_sum, `TB_CORE.u_back.trace_limit, `TB_CORE.u_back.trace_running);
       if (`TB_CORE.a_rd != `TB_CORE.b_rd) tb_fail("FIFOs of A and B read apart");
     end
     fifo_read <= !`TB_CORE.rst && `TB_CORE.a_rd;

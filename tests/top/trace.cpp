@@ -4,6 +4,9 @@
 
 namespace tb {
 
+// width of an entry of R on the trace, the RTL's RUNNING_BITS
+constexpr int kRunningBits = 19;
+
 static int field(const svBitVecVal *vector, int lsb, int width, bool is_signed)
 {
     uint64_t bits = 0;
@@ -43,9 +46,7 @@ void TraceChecker::restart()
     uwb::FrontConfig config;
     config.factor = factor_;
     front_ = new uwb::FixedFront(config);
-    uwb::Tracking tracking = uwb::windowed_tracking();
-    tracking.threshold = threshold_;
-    back_ = new uwb::FixedBack(tracking);
+    back_ = new uwb::FixedBack(uwb::running_tracking());
     deframer_ = new uwb::Deframer();
     search_start_ = false;
     n_ = 0;
@@ -148,6 +149,7 @@ void TraceChecker::symbol(const svBitVecVal *symbol, int c31, int det_valid, int
             entry.sums[size_t(i)] = int(out.sums[size_t(i)]);
             entry.limits[size_t(i)] = int(out.limits[size_t(i)]);
         }
+        entry.running = back_->running_template();
         if (!model_.empty() && model_.back().n == entry.n - 1)
             for (int i = 0; i < uwb::kFingers; i++)
                 if (model_.back().taps[size_t(i)] != entry.taps[size_t(i)])
@@ -158,7 +160,8 @@ void TraceChecker::symbol(const svBitVecVal *symbol, int c31, int det_valid, int
 }
 
 void TraceChecker::rtl_trace(int symbol_number, int z, int bit, const svBitVecVal *taps, const svBitVecVal *weights,
-                             int window, const svBitVecVal *sums, const svBitVecVal *limits)
+                             int window, const svBitVecVal *sums, const svBitVecVal *limits,
+                             const svBitVecVal *running)
 {
     char text[240];
     while (!model_.empty() && model_.front().n < symbol_number) {
@@ -176,6 +179,8 @@ void TraceChecker::rtl_trace(int symbol_number, int z, int bit, const svBitVecVa
         rtl.weights[size_t(i)] = field(weights, 10 * i, 10, true);
         rtl.sums[size_t(i)] = field(sums, 28 * i, 28, true);
         rtl.limits[size_t(i)] = field(limits, 30 * i, 30, false);
+        for (int k = 0; k < 6; k++)
+            rtl.running[size_t(i)][size_t(k)] = field(running, kRunningBits * (6 * i + k), kRunningBits, true);
     }
 
     if (model_.empty() || model_.front().n != symbol_number) {
@@ -208,6 +213,19 @@ void TraceChecker::rtl_trace(int symbol_number, int z, int bit, const svBitVecVa
                      "symbol %d: window end %d, model %d; finger %d sum %d limit %d, model sum %d limit %d",
                      symbol_number, int(rtl.window), int(want.window), finger, rtl.sums[size_t(finger)],
                      rtl.limits[size_t(finger)], want.sums[size_t(finger)], want.limits[size_t(finger)]);
+            fail(text);
+        }
+
+        // running templates after the update of the symbol
+        if (want.running != rtl.running) {
+            int finger = 0, k = 0;
+            while (want.running[size_t(finger)] == rtl.running[size_t(finger)])
+                finger++;
+            while (want.running[size_t(finger)][size_t(k)] == rtl.running[size_t(finger)][size_t(k)])
+                k++;
+            snprintf(text, sizeof text, "symbol %d: finger %d R[%d] %lld, model %lld", symbol_number, finger, k,
+                     (long long)rtl.running[size_t(finger)][size_t(k)],
+                     (long long)want.running[size_t(finger)][size_t(k)]);
             fail(text);
         }
         model_.pop_front();

@@ -29,7 +29,7 @@ public:
     void symbol(const svBitVecVal *symbol, int c31, int det_valid, int det_q, int det_p, int det_peak, int aligned,
                 int b_delay, double time_ps);
     void rtl_trace(int symbol_number, int z, int bit, const svBitVecVal *taps, const svBitVecVal *weights, int window,
-                   const svBitVecVal *sums, const svBitVecVal *limits);
+                   const svBitVecVal *sums, const svBitVecVal *limits, const svBitVecVal *running);
     void finish();
 
     std::vector<std::string> failures;
@@ -56,6 +56,7 @@ private:
         bool window;
         std::array<int, uwb::kFingers> sums;
         std::array<int, uwb::kFingers> limits;
+        std::array<std::array<int64_t, 6>, uwb::kFingers> running;
     };
     struct Move {
         int64_t n;
