@@ -23,6 +23,7 @@ constexpr int kTapMax = 54;
 constexpr int kFingers = 8;
 constexpr int kSegment = 4;
 constexpr int kWindows = 17;
+constexpr int kEstimateBeforeMax = 12;
 
 // core timeline, in symbols
 constexpr int kAcqBlock = 124;
@@ -328,13 +329,13 @@ struct Tracking {
     double genie_drift = 0.0;
 
     // running template: R moves 2^-shift of the way to d H per symbol and keeps fraction bits below the sample LSB
-    int running_shift = 6;
+    int running_shift = 7;
     int running_fraction = 10;
     // centroid test once per window, on R after the update of the symbol lead symbols before the window end,
     // against a threshold in sixteenths of a sample
     int centroid_window = 32;
-    int centroid_lead = 8;
-    int centroid_threshold = 8;
+    int centroid_lead = 16;
+    int centroid_threshold = 4;
     // span energy from R^2 or from |R|, and a floor under the span energy from finger 0 at the end of TRAIN
     bool centroid_magnitude = false;
     int centroid_floor_shift = 3;
@@ -342,11 +343,18 @@ struct Tracking {
     bool edge_sample = false;
     // a finger below the floor at the end of TRAIN takes its reference later, once its span energy reaches the
     // floor
-    bool freeze_weak = true;
+    bool freeze_weak = false;
     // analysis variants: no move brings two taps closer than 2, and the reference energies shift with the tap
     // like R with the reference centroids taken again from them
     bool spacing = false;
     bool shift_reference = false;
+    // a move needs the span one sample on to lie nearer the reference by more than the hysteresis (sixteenths)
+    bool centroid_compare = true;
+    int centroid_hysteresis = 2;
+    // a finger holds its tap while its prompt energy is below its reference energy >> fade_shift (-1: never)
+    int fade_shift = -1;
+    // the channel estimate starts this many samples earlier, so the path selection sees 17 + before windows
+    int estimate_before = 0;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -355,6 +363,7 @@ inline Tracking running_tracking()
 {
     Tracking tracking;
     tracking.mode = kTrackRunning;
+    tracking.estimate_before = 10;
     return tracking;
 }
 
@@ -404,6 +413,8 @@ private:
     void update_running(int64_t n, int d, const FingerSet &record, const std::array<Value, kFingers> &prompt);
     Value span_energy(Value running) const;
     double centroid_offset(int i) const;
+    Value centroid_measure(int i, int shift) const;
+    bool faded(int i) const;
     void centroid_reference(int i);
     void centroid_centres(int i);
     Value template_entry(Value running) const;
@@ -418,7 +429,7 @@ private:
     int64_t n_det_ = 0, n_s_ = -1, n_t_ = -1, n_f_ = -1, n_e_ = -1;
     bool sfd_seen_ = false;
     int active_ = 0;
-    std::array<Value, kSamples> h_{};
+    std::array<Value, kSamples + kEstimateBeforeMax> h_{};
 
     // tap store: two banks, an update pipeline feeding the shadow bank
     std::array<FingerSet, 2> bank_{};

@@ -1,4 +1,5 @@
 #include "uwb_model.hpp"
+#include "tracking_options.hpp"
 
 #include <algorithm>
 #include <chrono>
@@ -47,6 +48,7 @@ struct Settings {
     int reach = 5;
     int force_error = 99;
     bool log = false;
+    Tracking tracking;
 };
 
 struct Alignment {
@@ -197,6 +199,7 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
     RunOptions run;
     run.front.aligned_start = true;
     run.front.b_delay = 32;
+    run.tracking = options.tracking;
     FixedReceiver receiver(run.front, run.tracking);
     FrameWatch watch;
     std::vector<bool> delivered(train.payloads.size(), false);
@@ -290,10 +293,12 @@ void usage()
     std::fprintf(stderr,
                  "usage: align_link [--channels DIR] [--ebn0 X] [--ppm X] [--frames N] [--starts N] [--seed S]\n"
                  "                  [--rules RULE,...] [--after K] [--ratio R] [--fail-ratio R] [--reach N]\n"
-                 "                  [--force-error E] [--only ch08,ch12] [--threads N] [--log]\n"
+                 "                  [--force-error E] [--tracking window|running] [--only ch08,ch12] [--threads N]\n"
+                 "                  [--log]\n"
                  "       RULE: true, none, check:F/W, drift:F/W, both:F/W or joint:F/W, with @pair for candidates\n"
                  "       in pair score order, @neighbours for -1 and +1 before the pair score order, and\n"
-                 "       @balance for the fewest bad verdicts net of good ones\n");
+                 "       @balance for the fewest bad verdicts net of good ones\n%s",
+                 kRunningUsage);
 }
 
 bool parse_rules(const std::string &text, std::vector<Rule> &rules)
@@ -364,6 +369,7 @@ int main(int argc, char **argv)
     std::string only;
     int threads = default_threads();
     Settings options;
+    Tracking running = running_tracking();
 
     for (int i = 1; i < argc; ++i) {
         const std::string arg = argv[i];
@@ -392,7 +398,16 @@ int main(int argc, char **argv)
             options.reach = std::atoi(argv[++i]);
         else if (arg == "--force-error" && more)
             options.force_error = std::atoi(argv[++i]);
-        else if (arg == "--only" && more)
+        else if (arg == "--tracking" && more) {
+            const std::string mode = argv[++i];
+            if (mode == "running")
+                options.tracking.mode = kTrackRunning;
+            else if (mode != "window") {
+                usage();
+                return 2;
+            }
+        } else if (running_option(arg, i, argc, argv, running)) {
+        } else if (arg == "--only" && more)
             only = argv[++i];
         else if (arg == "--threads" && more)
             threads = std::atoi(argv[++i]);
@@ -404,7 +419,10 @@ int main(int argc, char **argv)
         }
     }
     std::vector<Rule> rules;
+    if (options.tracking.mode == kTrackRunning)
+        options.tracking = running;
     if (!parse_rules(rule_text, rules) || options.frames < 1 || options.starts < 1 || threads < 1 ||
+        !running_options_valid(running) ||
         options.after < 0 || options.ratio < 1 || options.fail_ratio < options.ratio || options.reach < 1 ||
         (options.force_error != 99 && std::abs(options.force_error) > 31)) {
         usage();

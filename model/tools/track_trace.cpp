@@ -1,4 +1,5 @@
 #include "uwb_model.hpp"
+#include "tracking_options.hpp"
 
 #include <cmath>
 #include <cstdio>
@@ -12,7 +13,9 @@ static void usage()
 {
     std::fprintf(stderr,
                  "usage: track_trace [--channels DIR] --channel NAME [--ebn0 X] [--ppm X] [--error E] [--bytes L]\n"
-                 "                   [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER]\n");
+                 "                   [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER]\n"
+                 "%s",
+                 kRunningUsage);
 }
 
 struct Trace {
@@ -27,6 +30,7 @@ struct Trace {
     int active = 0;
     int moves_with = 0, moves_against = 0;
     int strong_with = 0, strong_against = 0;
+    std::array<double, kFingers> deviation{}, final_weight{}, mean_weight{};
     const Back<FixedMath> *fixed_back = nullptr;
     const Back<FloatMath> *float_back = nullptr;
 };
@@ -48,6 +52,11 @@ template <class Math> static void observe(Trace &trace, const EstimateReport &es
         std::printf("\n");
     }
     const double drift = trace.drift * static_cast<double>(back.n - trace.n_t);
+    for (int i = 0; i < trace.active; ++i) {
+        const double off = std::fabs(back.taps[i] - trace.first[i] - drift);
+        trace.deviation[i] = std::max(trace.deviation[i], off);
+        trace.final_weight[i] = std::fabs(static_cast<double>(back.weights[i]));
+    }
     bool moved = false;
     for (int i = 0; i < trace.active; ++i) {
         int step = back.taps[i] - trace.last[i];
@@ -129,32 +138,18 @@ int main(int argc, char **argv)
         else if (arg == "--tracking" && more) {
             std::string mode = argv[++i];
             if (mode == "window")
-                tracking = windowed_tracking();
+                tracking.mode = kTrackWindow;
             else if (mode != "running") {
                 usage();
                 return 2;
             }
-        } else if (arg == "--centroid-threshold" && more)
-            tracking.centroid_threshold = std::atoi(argv[++i]);
-        else if (arg == "--edge-sample")
-            tracking.edge_sample = true;
-        else if (arg == "--shift-reference")
-            tracking.shift_reference = true;
-        else if (arg == "--no-freeze")
-            tracking.freeze_weak = false;
-        else if (arg == "--spacing")
-            tracking.spacing = true;
-        else if (arg == "--centroid-magnitude")
-            tracking.centroid_magnitude = true;
-        else if (arg == "--centroid-floor" && more)
-            tracking.centroid_floor_shift = std::atoi(argv[++i]);
-        else if (arg == "--running-shift" && more)
-            tracking.running_shift = std::atoi(argv[++i]);
-        else {
+        } else if (!running_option(arg, i, argc, argv, tracking)) {
             usage();
             return 2;
         }
     }
+    if (tracking.mode == kTrackWindow)
+        tracking = windowed_tracking();
     std::string problem;
     Channel channel;
     if (name.empty() || !load_channel(directory + "/" + name + ".txt", channel, problem)) {
@@ -211,6 +206,19 @@ int main(int argc, char **argv)
                         static_cast<long long>(frame.end_symbol));
         }
     }
+    double strongest = 0.0;
+    for (int i = 0; i < trace.active; ++i)
+        strongest = std::max(strongest, trace.final_weight[i]);
+    int strong = 0, strong_off = 0;
+    std::printf("largest distance from the drift line, weight at the end:");
+    for (int i = 0; i < trace.active; ++i) {
+        std::printf(" %.2f (%.0f)", trace.deviation[i], trace.final_weight[i]);
+        if (trace.final_weight[i] * 4 >= strongest) {
+            ++strong;
+            strong_off += trace.deviation[i] > 1.5;
+        }
+    }
+    std::printf("\nstrong fingers %d, of them more than 1.5 samples off the drift line %d\n", strong, strong_off);
     std::printf("moves with the drift %d, against %d, of fingers above a quarter of the largest weight %d and %d; "
                 "%d of %d frames good\n",
                 trace.moves_with, trace.moves_against, trace.strong_with, trace.strong_against, good, delivered);
