@@ -209,7 +209,11 @@ module rake_finger
   end
 
   // running template R, stage 10
-  // The entry that enters at a tap move starts from zero.
+  // R + (((d x) << F) - R) >>> m is formed as R - ceil(R / 2^m) + (d x << (F - m)),
+  // two carry chains, with the sign of d x taken as the carry into the
+  // second. The entry that enters at a tap move starts from zero.
+  localparam int STEP_SHIFT = RUNNING_FRACTION - RUNNING_SHIFT;
+
   logic signed [R-1:0] value      [6];
   logic signed [R-1:0] value_next [6];
   logic signed [R-1:0] padded     [8];
@@ -223,19 +227,19 @@ module rake_finger
     for (int k = 0; k < 6; k++)
       padded[k+1] = value[k];
     for (int k = 0; k < 6; k++) begin
-      logic signed [R-1:0] source;
-      logic signed [8:0]   sample;
-      logic signed [R+1:0] difference;
+      logic signed [R-1:0]            source, decayed, share;
+      logic signed [R-STEP_SHIFT-1:0] step;
       if (shift_up_9)
         source = padded[k+2];
       else if (shift_down_9)
         source = padded[k];
       else
         source = padded[k+1];
-      sample        = 9'($signed(span_9[8*k +: 8]));
-      sample        = negative ? -sample : sample;
-      difference    = ((R+2)'(sample) <<< RUNNING_FRACTION) - (R+2)'(source);
-      value_next[k] = source + R'(difference >>> RUNNING_SHIFT);
+      share   = source >>> RUNNING_SHIFT;
+      decayed = source + ~share + R'(source[RUNNING_SHIFT-1:0] == '0);
+      step    = decayed[R-1:STEP_SHIFT] + (R-STEP_SHIFT)'($signed(span_9[8*k +: 8] ^ {8{negative}})) +
+                (R-STEP_SHIFT)'(negative);
+      value_next[k] = {step, decayed[STEP_SHIFT-1:0]};
     end
   end
 
@@ -254,24 +258,28 @@ module rake_finger
 
   // requantised entries for the records, stage 11
   // Each is R >>> (S + F - 8) clamped to ten bits. The finger rounds it to
-  // the nine-bit template after the bank.
+  // the nine-bit template after the bank. The clamp tests the run of sign
+  // bits above the ten that are kept, so it needs no compare.
   localparam int TEMPLATE_FLOOR = RUNNING_FRACTION - 8;
 
   always_ff @(posedge clk)
     for (int k = 0; k < 6; k++) begin
-      logic signed [R-1:0] scaled;
-      scaled = value[k] >>> ({1'b0, template_shift} + 4'(TEMPLATE_FLOOR));
-      if (scaled > 19'sd511)
-        running_template[10*k +: 10] <= 10'sd511;
-      else if (scaled < -19'sd512)
-        running_template[10*k +: 10] <= -10'sd512;
+      logic [7:0]          fits;
+      logic signed [R-3:0] base;
+      // fits[s] holds when bits R-1 down to s + TEMPLATE_FLOOR + 9 all equal the sign
+      fits[7] = 1'b1;
+      for (int b = 6; b >= 0; b--)
+        fits[b] = fits[b+1] && value[k][b + TEMPLATE_FLOOR + 9] == value[k][R-1];
+      base = value[k][R-1:TEMPLATE_FLOOR];
+      if (fits[template_shift])
+        running_template[10*k +: 10] <= 10'(base >>> template_shift);
       else
-        running_template[10*k +: 10] <= 10'(scaled);
+        running_template[10*k +: 10] <= value[k][R-1] ? 10'h200 : 10'h1FF;
     end
 
   // tags of the centroid pipeline
-  logic [15:10] reference_line;
-  logic [16:10] snapshot_line;
+  logic [14:10] reference_line;
+  logic [17:10] snapshot_line;
   logic [14:10] parity_line;
 
   always_ff @(posedge clk or posedge rst)
@@ -280,8 +288,8 @@ module rake_finger
       snapshot_line  <= '0;
       parity_line    <= '0;
     end else begin
-      reference_line <= {reference_line[14:10], reference_9};
-      snapshot_line  <= {snapshot_line[15:10], snapshot_9};
+      reference_line <= {reference_line[13:10], reference_9};
+      snapshot_line  <= {snapshot_line[16:10], snapshot_9};
       parity_line    <= {parity_line[13:10], tap_line[3][0]};
     end
 
@@ -299,8 +307,10 @@ module rake_finger
     logic [35:0]        p;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign magnitude = 11'(value[k] >>> MAGNITUDE_SHIFT) +
-                       11'(value[k] < 0 && value[k][MAGNITUDE_SHIFT-1:0] != '0);
+    // For a negative R with nonzero low bits the inverted high bits are
+    // exactly the magnitude, and otherwise R >>> 8 is its negation.
+    assign magnitude = (value[k][R-1] && value[k][MAGNITUDE_SHIFT-1:0] != '0) ?
+                       ~value[k][R-1:MAGNITUDE_SHIFT] : value[k][R-1:MAGNITUDE_SHIFT];
     assign a         = 18'(magnitude);
     assign energy[k] = p[18:0];
 
@@ -325,11 +335,12 @@ module rake_finger
 
   // sums over the span, stages 13 and 14
   // Even and odd k are the two halves of the span, A or B by the parity of
-  // the tap. spread is the sum of k e_k.
+  // the tap. spread is the sum of k e_k and prompt that of e_1 to e_4.
   logic [20:0] even_13, odd_13, pair_13, far_13, moment_even_13;
-  logic [18:0] third_13, fifth_13;
-  logic [20:0] even_14, odd_14, total_14;
+  logic [18:0] first_13, second_13, third_13, fourth_13, fifth_13;
+  logic [20:0] even_14, odd_14, total_14, prompt_14;
   logic [21:0] spread_14, moment_even_14, moment_odd_14;
+  logic [18:0] first_14, fifth_14;
 
   always_ff @(posedge clk) begin
     even_13        <= 21'(energy[0]) + 21'(energy[2]) + 21'(energy[4]);
@@ -337,36 +348,49 @@ module rake_finger
     pair_13        <= 21'(energy[2]) + 21'(energy[3]);
     far_13         <= 21'(energy[4]) + 21'(energy[5]);
     moment_even_13 <= (21'(energy[2]) << 1) + (21'(energy[4]) << 2);
+    first_13       <= energy[0];
+    second_13      <= energy[1];
     third_13       <= energy[3];
+    fourth_13      <= energy[4];
     fifth_13       <= energy[5];
 
     spread_14      <= 22'(odd_13) + (22'(pair_13) << 1) + (22'(far_13) << 2);
     total_14       <= even_13 + odd_13;
+    prompt_14      <= pair_13 + 21'(second_13) + 21'(fourth_13);
     moment_odd_14  <= 22'(odd_13) + (22'(third_13) << 1) + (22'(fifth_13) << 2);
     moment_even_14 <= 22'(moment_even_13);
     even_14        <= even_13;
     odd_14         <= odd_13;
+    first_14       <= first_13;
+    fifth_14       <= fifth_13;
   end
 
-  assign span_energy    = total_14;
+  assign span_energy    = prompt_14;
   assign span_reference = reference_line[14];
 
-  // centre products, stages 14 and 15
+  // centre products, stages 14 to 16
   // c E is formed as 4 c (E >> 2) in a multiplier, in which E >> 2 fits 18
-  // bits unsigned, plus c times the two low bits of E.
+  // bits unsigned, plus c times the two low bits of E. In the cycle after a
+  // snapshot the same multipliers form c_even e_0 and c_odd e_5 for the span
+  // one sample on, as no test needs the products of the next symbol.
   logic [6:0]  centre [2];
-  logic [6:0]  centre_even, centre_odd;
+  logic [6:0]  centre_even, centre_odd, edge_even, edge_odd;
   logic [23:0] product_even, product_odd;
-  logic [8:0]  low_14;
+  logic [8:0]  low_14, low_plus_15, low_minus_15;
 
   assign centre_even = parity_line[13] ? centre[1] : centre[0];
   assign centre_odd  = parity_line[13] ? centre[0] : centre[1];
+  assign edge_even   = parity_line[14] ? centre[1] : centre[0];
+  assign edge_odd    = parity_line[14] ? centre[0] : centre[1];
+
+  function automatic logic [8:0] low_product(input logic [6:0] centre_value, input logic [1:0] bits);
+    return (bits[0] ? 9'(centre_value) : 9'd0) + (bits[1] ? 9'(centre_value) << 1 : 9'd0);
+  endfunction
 
   always_ff @(posedge clk) begin
-    logic [8:0] low_even, low_odd;
-    low_even = (even_13[0] ? 9'(centre_even) : 9'd0) + (even_13[1] ? 9'(centre_even) << 1 : 9'd0);
-    low_odd  = (odd_13[0] ? 9'(centre_odd) : 9'd0) + (odd_13[1] ? 9'(centre_odd) << 1 : 9'd0);
-    low_14  <= low_even + low_odd;
+    low_14       <= low_product(centre_even, even_13[1:0]) + low_product(centre_odd, odd_13[1:0]);
+    low_plus_15  <= low_product(edge_even, first_14[1:0]);
+    low_minus_15 <= low_product(edge_odd, fifth_14[1:0]);
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_centre_product
@@ -375,12 +399,13 @@ module rake_finger
     logic [35:0] p;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign a = (h == 0) ? even_13[19:2] : odd_13[19:2];
-    assign b = 18'((h == 0) ? centre_even : centre_odd);
-
     if (h == 0) begin : g_even
+      assign a = snapshot_line[14] ? 18'(first_14 >> 2) : even_13[19:2];
+      assign b = 18'(snapshot_line[14] ? edge_even : centre_even);
       assign product_even = p[23:0];
     end else begin : g_odd
+      assign a = snapshot_line[14] ? 18'(fifth_14 >> 2) : odd_13[19:2];
+      assign b = 18'(snapshot_line[14] ? edge_odd : centre_odd);
       assign product_odd = p[23:0];
     end
 
@@ -403,103 +428,146 @@ module rake_finger
     /* verilator lint_on PINMISSING */
   end
 
-  // moment against the references and its limit, stages 15 to 17
-  // moment = 16 spread - c_even E_even - c_odd E_odd, limit = 8 max(E, floor)
-  logic        armed;
-  logic signed [27:0] base_15, moment_16;
-  logic [23:0] limit_15, limit_16;
-  logic [20:0] total_15;
-  logic        tested_15, tested_16;
+  // measures of the span and of the span one sample on, stages 15 to 17
+  // The move follows the sign of the moment, so only the span one sample on
+  // in that direction is measured:
+  //   later:   M1 = M + c_even e_0 + 16 e_0 - 16 E,  E1 = E - e_0
+  //   earlier: M1 = M + c_odd e_5 - 96 e_5 + 16 E,   E1 = E - e_5
+  logic signed [27:0] base_15, moment_16, moment_17, shifted_17;
+  logic signed [27:0] plus_16, minus_16;
+  logic [20:0]        total_15, divisor_16, divisor_17, shifted_divisor_17;
+  logic [20:0]        rest_plus_16, rest_minus_16;
+  logic [18:0]        first_15, fifth_15;
 
   always_ff @(posedge clk) begin
     base_15   <= (28'(spread_14) << 4) - 28'(low_14);
-    limit_15  <= ((total_14 >= energy_floor) ? 24'(total_14) : 24'(energy_floor)) << CENTROID_THRESHOLD;
     total_15  <= total_14;
-    moment_16 <= base_15 - ((28'(product_even) + 28'(product_odd)) << 2);
-    limit_16  <= limit_15;
+    first_15  <= first_14;
+    fifth_15  <= fifth_14;
+
+    moment_16     <= base_15 - ((28'(product_even) + 28'(product_odd)) << 2);
+    divisor_16    <= (total_15 >= energy_floor) ? total_15 : energy_floor;
+    plus_16       <= ((28'(first_15) - 28'(total_15)) << 4) + 28'(low_plus_15);
+    minus_16      <= (28'(total_15) << 4) - (28'(fifth_15) << 6) - (28'(fifth_15) << 5) + 28'(low_minus_15);
+    rest_plus_16  <= total_15 - 21'(first_15);
+    rest_minus_16 <= total_15 - 21'(fifth_15);
+
+    moment_17  <= moment_16;
+    divisor_17 <= divisor_16;
+    if (moment_16 >= 0) begin
+      shifted_17         <= moment_16 + (28'(product_even) << 2) + plus_16;
+      shifted_divisor_17 <= (rest_plus_16 >= energy_floor) ? rest_plus_16 : energy_floor;
+    end else begin
+      shifted_17         <= moment_16 + (28'(product_odd) << 2) + minus_16;
+      shifted_divisor_17 <= (rest_minus_16 >= energy_floor) ? rest_minus_16 : energy_floor;
+    end
   end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      tested_15    <= 1'b0;
-      tested_16    <= 1'b0;
-      move_later   <= 1'b0;
-      move_earlier <= 1'b0;
-      test_moment  <= '0;
-      test_limit   <= '0;
-    end else begin
-      tested_15 <= snapshot_line[14] && armed;
-      tested_16 <= tested_15;
-      if (snapshot_line[16]) begin
-        move_later   <= tested_16 && moment_16 > $signed(28'(limit_16));
-        move_earlier <= tested_16 && moment_16 < -$signed(28'(limit_16));
-        test_moment  <= tested_16 ? moment_16 : '0;
-        test_limit   <= tested_16 ? limit_16 : '0;
-      end
-    end
+  // dividers
+  // Divider h takes the centre of half h at the end of TRAIN, (32 M + E) /
+  // (2 E) in sixteenths of a sample or 40 without energy, and at a snapshot
+  // the quotients of the two measures, each rounded toward zero. Seven steps
+  // of a restoring division give the seven quotient bits.
+  logic [6:0] quotient_done [2];
+  logic       finished      [2];
+  logic       negative_done [2];
 
-  // references at the end of TRAIN and late ones for weak fingers
-  // A finger whose span energy is below the floor at the end of TRAIN takes
-  // its reference at the first snapshot that reaches the floor, and is not
-  // tested before.
-  logic start;
-
-  assign start = reference_line[14] || (snapshot_line[14] && !armed && total_14 >= energy_floor);
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      armed <= 1'b0;
-    else if (reference_line[15])
-      armed <= total_15 >= energy_floor;
-    else if (start)
-      armed <= 1'b1;
-
-  // centres, (32 M + E) / (2 E) in sixteenths of a sample, 40 for no energy
   for (genvar h = 0; h < 2; h++) begin : g_divider
     logic [27:0] remainder;
     logic [27:0] divisor;
     logic [5:0]  quotient;
     logic [2:0]  count;
-    logic        busy, empty;
+    logic        busy, empty, centring, negative_quotient;
+    logic        reference_start, test_start;
     logic [20:0] half_energy;
     logic [21:0] half_moment;
     logic        odd_half;
+    logic signed [27:0] test_moment_value;
+    logic [20:0]        test_divisor;
+    logic [6:0]         next;
 
     // half 0 holds the A samples, at even bus positions
-    assign odd_half    = parity_line[14] ^ (h == 1);
-    assign half_energy = odd_half ? odd_14 : even_14;
-    assign half_moment = odd_half ? moment_odd_14 : moment_even_14;
+    assign odd_half          = parity_line[14] ^ (h == 1);
+    assign half_energy       = odd_half ? odd_14 : even_14;
+    assign half_moment       = odd_half ? moment_odd_14 : moment_even_14;
+    assign reference_start   = reference_line[14];
+    assign test_start        = snapshot_line[17];
+    assign test_moment_value = (h == 0) ? moment_17 : shifted_17;
+    assign test_divisor      = (h == 0) ? divisor_17 : shifted_divisor_17;
+    assign next              = {quotient, remainder >= divisor};
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        busy  <= 1'b0;
-        count <= '0;
-      end else if (start) begin
-        busy  <= 1'b1;
-        count <= '0;
-      end else if (busy) begin
-        busy  <= count != 3'd6;
-        count <= count + 1'b1;
+        busy        <= 1'b0;
+        count       <= '0;
+        finished[h] <= 1'b0;
+      end else begin
+        finished[h] <= busy && count == 3'd6;
+        if (reference_start || test_start) begin
+          busy  <= 1'b1;
+          count <= '0;
+        end else if (busy) begin
+          busy  <= count != 3'd6;
+          count <= count + 1'b1;
+        end
       end
 
     always_ff @(posedge clk)
-      if (start) begin
+      if (reference_start) begin
         remainder <= (28'(half_moment) << 5) + 28'(half_energy);
         divisor   <= 28'(half_energy) << 7;
         empty     <= half_energy == '0;
+        centring  <= 1'b1;
+      end else if (test_start) begin
+        remainder         <= test_moment_value < 0 ? 28'(-test_moment_value) : 28'(test_moment_value);
+        divisor           <= 28'(test_divisor) << 6;
+        empty             <= test_divisor == '0;
+        centring          <= 1'b0;
+        negative_quotient <= test_moment_value < 0;
       end else if (busy) begin
-        logic [6:0] next;
-        if (remainder >= divisor) begin
+        if (next[0])
           remainder <= remainder - divisor;
-          next = {quotient, 1'b1};
-        end else begin
-          next = {quotient, 1'b0};
-        end
         quotient <= next[5:0];
         divisor  <= divisor >> 1;
-        if (count == 3'd6)
-          centre[h] <= empty ? 7'd40 : next;
+        if (count == 3'd6) begin
+          quotient_done[h] <= empty ? (centring ? 7'd40 : 7'd0) : next;
+          negative_done[h] <= negative_quotient;
+          if (centring)
+            centre[h] <= empty ? 7'd40 : next;
+        end
       end
   end
+
+  // test, with the move taken only where the span one sample on lies nearer
+  // the reference by more than the hysteresis
+  logic testing;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      testing <= 1'b0;
+    else if (snapshot_line[17])
+      testing <= 1'b1;
+    else if (finished[0])
+      testing <= 1'b0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      move_later   <= 1'b0;
+      move_earlier <= 1'b0;
+      test_moment  <= '0;
+      test_limit   <= '0;
+    end else begin
+      if (snapshot_line[17]) begin
+        test_moment <= moment_17;
+        test_limit  <= 24'(divisor_17);
+      end
+      if (testing && finished[0]) begin
+        logic wide;
+        wide = quotient_done[0] > 7'(CENTROID_THRESHOLD) &&
+               8'(quotient_done[1]) + 8'(CENTROID_HYSTERESIS) < 8'(quotient_done[0]);
+        move_later   <= wide && !negative_done[0];
+        move_earlier <= wide && negative_done[0];
+      end
+    end
 
 endmodule

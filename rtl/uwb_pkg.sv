@@ -28,13 +28,14 @@ package uwb_pkg;
   localparam int          SEARCH_RESTART  = 32;
 
   // running template and centroid test
-  localparam int          RUNNING_BITS       = 19;
-  localparam int          RUNNING_FRACTION   = 10;
-  localparam int          RUNNING_SHIFT      = 6;
-  localparam int          CENTROID_WINDOW    = 32;
-  localparam int          CENTROID_LEAD      = 8;
-  localparam int          CENTROID_THRESHOLD = 3;   // log2 of the limit factor
-  localparam int          CENTROID_FLOOR     = 3;   // floor is finger 0's energy >> this
+  localparam int          RUNNING_BITS        = 19;
+  localparam int          RUNNING_FRACTION    = 10;
+  localparam int          RUNNING_SHIFT       = 7;
+  localparam int          CENTROID_WINDOW     = 32;
+  localparam int          CENTROID_LEAD       = 16;
+  localparam int          CENTROID_THRESHOLD  = 4;   // sixteenths of a sample
+  localparam int          CENTROID_HYSTERESIS = 2;   // sixteenths of a sample
+  localparam int          CENTROID_FLOOR      = 3;   // floor is finger 0's prompt energy >> this
 
   // receiver states
   localparam logic [2:0]  ST_ALIGN        = 3'd0;

@@ -116,7 +116,9 @@ extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, i
     config.b_delay = 32 - b_offset;
     front = new uwb::FixedFront(config);
     (void)threshold;
-    back = new uwb::FixedBack(uwb::running_tracking());
+    uwb::Tracking tracking = uwb::running_tracking();
+    tracking.estimate_before = 0;
+    back = new uwb::FixedBack(tracking);
     before_move.fill(-1);
     return 1;
 }
