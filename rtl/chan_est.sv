@@ -174,7 +174,8 @@ module chan_est
   logic signed [15:0] picked       [8];
   logic signed [8:0]  template_q   [SLOTS];
   logic [16:0]        square       [SLOTS];
-  logic [16:0]        group_square [8];
+  logic [16:0]        group_square [4];
+  logic [16:0]        late_square  [4];
   logic [2:0]         group_pick, group_shift, group_write;
 
   assign group_pick  = 3'(step - 6'd2);
@@ -192,7 +193,7 @@ module chan_est
     if (running && step >= 6'd5 && step <= 6'd9)
       for (int q = 0; q < SLOTS; q++)
         if ((q % SAMPLES) / 4 == int'(group_write))
-          square[q] <= group_square[4 * (q / SAMPLES) + q % 4];
+          square[q] <= (q < SAMPLES) ? group_square[q % 4] : late_square[q % 4];
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_square
@@ -242,7 +243,6 @@ module chan_est
   endfunction
 
   logic [8:0]  late_magnitude [4];
-  logic [16:0] late_square    [4];
 
   always_ff @(posedge clk)
     for (int m = 0; m < 4; m++) begin
@@ -254,9 +254,6 @@ module chan_est
                            17'(square_of({1'b0, late_magnitude[m][3:0]}));
     end
 
-  always_comb
-    for (int m = 0; m < 4; m++)
-      group_square[4 + m] = late_square[m];
 
   // window energies E[c], held at the slot of position c
   // A window that starts in the early bank runs into the late bank where its
@@ -302,7 +299,7 @@ module chan_est
   logic [5:0]         static_greater [GROUPS];
   logic [25:0]        finalist       [GROUPS];
   logic [3:0]         finalist_win   [GROUPS];
-  logic [GROUPS-1:0]  final_greater  [GROUPS];
+  logic [GROUPS*GROUPS-1:0] final_greater;
   logic [18:0]        best_energy;
   logic [SLOTS-1:0]   best_slot;
   logic [GROUPS-1:0]  finalist_eligible, finalist_energy;
@@ -340,16 +337,16 @@ module chan_est
             greater[0]  &&  greater[1] &&  greater[2]};
   endfunction
 
-  // final_greater[f][g] holds finalist f > finalist g for f < g
-  function automatic logic [GROUPS-1:0] winners(input logic [GROUPS-1:0] greater [GROUPS]);
+  // bit GROUPS f + g of greater holds finalist f > finalist g for f < g
+  function automatic logic [GROUPS-1:0] winners(input logic [GROUPS*GROUPS-1:0] greater);
     logic [GROUPS-1:0] win;
     for (int f = 0; f < GROUPS; f++) begin
       win[f] = 1'b1;
       for (int g = 0; g < GROUPS; g++)
         if (g > f)
-          win[f] = win[f] && greater[f][g];
+          win[f] = win[f] && greater[GROUPS*f + g];
         else if (g < f)
-          win[f] = win[f] && !greater[g][f];
+          win[f] = win[f] && !greater[GROUPS*g + f];
     end
     return win;
   endfunction
@@ -386,7 +383,7 @@ module chan_est
     if (selecting && phase == 2'd1)
       for (int f = 0; f < GROUPS; f++)
         for (int g = 0; g < GROUPS; g++)
-          final_greater[f][g] <= (g > f) && finalist[f] > finalist[g];
+          final_greater[GROUPS*f + g] <= (g > f) && finalist[f] > finalist[g];
 
     if (selecting && phase == 2'd2) begin
       logic [GROUPS-1:0] win;
