@@ -46,7 +46,9 @@ void TraceChecker::restart()
     uwb::FrontConfig config;
     config.factor = factor_;
     front_ = new uwb::FixedFront(config);
-    back_ = new uwb::FixedBack(uwb::running_tracking());
+    uwb::Tracking tracking = uwb::running_tracking();
+    tracking.estimate_before = 0;
+    back_ = new uwb::FixedBack(tracking);
     deframer_ = new uwb::Deframer();
     search_start_ = false;
     n_ = 0;
