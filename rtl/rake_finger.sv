@@ -485,6 +485,7 @@ module rake_finger
     logic signed [27:0] test_moment_value;
     logic [20:0]        test_divisor;
     logic [6:0]         next;
+    logic [28:0]        difference;
 
     // half 0 holds the A samples, at even bus positions
     assign odd_half          = parity_line[14] ^ (h == 1);
@@ -494,7 +495,8 @@ module rake_finger
     assign test_start        = snapshot_line[17];
     assign test_moment_value = (h == 0) ? moment_17 : shifted_17;
     assign test_divisor      = (h == 0) ? divisor_17 : shifted_divisor_17;
-    assign next              = {quotient, remainder >= divisor};
+    assign difference        = {1'b0, remainder} - {1'b0, divisor};
+    assign next              = {quotient, !difference[28]};
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
@@ -526,7 +528,7 @@ module rake_finger
         negative_quotient <= test_moment_value < 0;
       end else if (busy) begin
         if (next[0])
-          remainder <= remainder - divisor;
+          remainder <= difference[27:0];
         quotient <= next[5:0];
         divisor  <= divisor >> 1;
         if (count == 3'd6) begin
