@@ -25,10 +25,11 @@ module combiner
   output logic [FINGERS-1:0]      finger_sign,
   output logic [FINGERS-1:0]      finger_train,
   output logic [FINGERS-1:0]      finger_chip,
-  output logic [FINGERS-1:0]      finger_reference,
-  output logic [FINGERS-1:0]      finger_snapshot,
+  output logic                    centroid_reference,
+  output logic                    centroid_snapshot,
   input  logic [60*FINGERS-1:0]   running_template,
   input  logic [6*FINGERS-1:0]    record_tap,
+  output logic [FINGERS-1:0]      steady,
   input  logic [FINGERS-1:0]      move_later,
   input  logic [FINGERS-1:0]      move_earlier,
   input  logic [28*FINGERS-1:0]   test_moment,
@@ -141,7 +142,7 @@ module combiner
 
   logic signed [AMP_BITS-1:0] target_plus_8  [FINGERS];
   logic signed [AMP_BITS-1:0] target_minus_8 [FINGERS];
-  logic                       update_8, window_8;
+  logic                       update_8, window_8, reference_8, snapshot_8;
 
   always_ff @(posedge clk)
     for (int i = 0; i < FINGERS; i++) begin
@@ -149,19 +150,23 @@ module combiner
       target_minus_8[i] <= -(AMP_BITS'(prompt_7[i]) <<< 4);
     end
 
-  // decision tags level with z
+  // decision tags level with z, and the centroid tags level with R
   logic update_9;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       {update_7, train_7, chip_7, reference_7, snapshot_7, window_7} <= '0;
-      {update_8, window_8} <= '0;
+      {update_8, window_8, reference_8, snapshot_8} <= '0;
       update_9 <= 1'b0;
+      centroid_reference <= 1'b0;
+      centroid_snapshot  <= 1'b0;
     end else begin
       {update_7, train_7, chip_7, reference_7, snapshot_7, window_7} <=
         {update_6, train_6, chip_6, reference_6, snapshot_6, window_6};
-      {update_8, window_8} <= {update_7, window_7};
+      {update_8, window_8, reference_8, snapshot_8} <= {update_7, window_7, reference_7, snapshot_7};
       update_9 <= update_8;
+      centroid_reference <= reference_8;
+      centroid_snapshot  <= snapshot_8;
     end
 
   // decision copies, one per finger
@@ -182,8 +187,6 @@ module combiner
         train_copy_8[i]     <= 1'b0;
         chip_copy_8[i]      <= 1'b0;
         finger_update[i]    <= 1'b0;
-        finger_reference[i] <= 1'b0;
-        finger_snapshot[i]  <= 1'b0;
         update_loop[i]      <= 1'b0;
         window_loop[i]      <= 1'b0;
       end else begin
@@ -191,8 +194,6 @@ module combiner
         train_copy_8[i]     <= train_7;
         chip_copy_8[i]      <= chip_7;
         finger_update[i]    <= update_7 && active[i];
-        finger_reference[i] <= reference_7;
-        finger_snapshot[i]  <= snapshot_7;
         update_loop[i]      <= update_8;
         window_loop[i]      <= window_8;
       end
@@ -285,6 +286,9 @@ module combiner
       else
         tap[i] = tap_last[i];
     end
+
+  // the records of the symbol at stage 11 carry the live tap
+  assign steady = ~(live_above | live_below);
 
   // records to the shadow bank
   // The weight clamp(Af >>> (5 + Sw)) is formed in the finger from Af >>> 1,

@@ -177,17 +177,10 @@ module rx_back
   logic [10*FINGERS-1:0]             finger_weight;
   logic [6*FINGERS-1:0]              finger_tap;
   logic [FINGERS-1:0]                finger_update, finger_sign, finger_train, finger_chip;
-  logic [FINGERS-1:0]                finger_reference, finger_snapshot;
   logic [6*RUNNING_BITS*FINGERS-1:0] running;
   logic [60*FINGERS-1:0]             running_template;
-  logic [FINGERS-1:0]                move_later, move_earlier;
-  logic [28*FINGERS-1:0]             test_moment;
-  logic [24*FINGERS-1:0]             test_limit;
-  logic [20:0]                       energy_floor;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [21*FINGERS-1:0]             span_energy;
-  logic [FINGERS-1:0]                span_reference;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [72*FINGERS-1:0]             span;
+  logic [FINGERS-1:0]                parity;
 
   for (genvar i = 0; i < FINGERS; i++) begin : g_finger
     rake_finger u_finger (
@@ -208,27 +201,26 @@ module rx_back
       .sign_9(finger_sign[i]),
       .train_9(finger_train[i]),
       .chip_9(finger_chip[i]),
-      .reference_9(finger_reference[i]),
-      .snapshot_9(finger_snapshot[i]),
-      .energy_floor,
       .running(running[6*RUNNING_BITS*i +: 6*RUNNING_BITS]),
       .running_template(running_template[60*i +: 60]),
-      .span_energy(span_energy[21*i +: 21]),
-      .span_reference(span_reference[i]),
-      .move_later(move_later[i]),
-      .move_earlier(move_earlier[i]),
-      .test_moment(test_moment[28*i +: 28]),
-      .test_limit(test_limit[24*i +: 24])
+      .span(span[72*i +: 72]),
+      .parity(parity[i])
     );
   end
 
-  // The energy floor of the centroid test is finger 0's span energy at the
-  // end of TRAIN, shared by every finger.
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      energy_floor <= '0;
-    else if (span_reference[0])
-      energy_floor <= span_energy[20:0] >> CENTROID_FLOOR;
+  // centroid test, one unit for all fingers
+  logic                  centroid_reference, centroid_snapshot;
+  logic [FINGERS-1:0]    steady, move_later, move_earlier;
+  logic [28*FINGERS-1:0] test_moment;
+  logic [24*FINGERS-1:0] test_limit;
+
+  centroid u_centroid (
+    .clk, .rst,
+    .snapshot(centroid_snapshot),
+    .reference(centroid_reference),
+    .span, .parity, .steady,
+    .move_later, .move_earlier, .test_moment, .test_limit
+  );
 
   // tags to the combiner, level with the finger outputs
   // The known chip a(m_r) is formed at the end of the line, because delta
@@ -241,10 +233,12 @@ module rx_back
   logic       combiner_chip;
   logic [4:0] chip_index;
   logic [4:0] track_phase, phase_now;
+  logic       later_window;
   logic       snapshot_now, window_now;
 
   assign phase_now    = tag_header_first ? 5'd0 : track_phase + 1'b1;
-  assign snapshot_now = tag_track && phase_now == 5'(CENTROID_WINDOW - 1 - CENTROID_LEAD);
+  assign snapshot_now = tag_track && phase_now == 5'(CENTROID_WINDOW - 1 - CENTROID_LEAD) &&
+                        (later_window || CENTROID_FIRST == 0);
   assign window_now   = tag_track && phase_now == 5'(CENTROID_WINDOW - 1);
 
   always_comb begin
@@ -264,9 +258,14 @@ module rx_back
       combiner_tags <= '0;
       combiner_chip <= 1'b0;
       track_phase   <= '0;
+      later_window  <= 1'b0;
     end else begin
       if (tag_track)
         track_phase <= phase_now;
+      if (tag_header_first)
+        later_window <= 1'b0;
+      else if (window_now)
+        later_window <= 1'b1;
       loop_tags[0] <= {snapshot_now, window_now, 1'b0, tag_update, tag_train, tag_chip_index};
       loop_tags[1] <= {loop_tags[0][9:8], tag_header_first, loop_tags[0][6:0]};
       for (int s = 2; s < TAG_DELAY - 1; s++)
@@ -291,10 +290,10 @@ module rx_back
     .init_valid, .init_tap, .init_amplitude, .init_active,
     .init_weight_shift,
     .z,
-    .finger_update, .finger_sign, .finger_train, .finger_chip, .finger_reference, .finger_snapshot,
+    .finger_update, .finger_sign, .finger_train, .finger_chip, .centroid_reference, .centroid_snapshot,
     .running_template,
     .record_tap(out_record_tap),
-    .move_later, .move_earlier, .test_moment, .test_limit,
+    .steady, .move_later, .move_earlier, .test_moment, .test_limit,
     .update_valid, .update_tap, .update_template, .update_amplitude, .weight_shift, .weight_reach,
     .frame_end, .finger_energy, .finger_offset,
     .trace_window, .trace_sum, .trace_limit

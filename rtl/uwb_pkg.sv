@@ -32,7 +32,8 @@ package uwb_pkg;
   localparam int          RUNNING_FRACTION    = 10;
   localparam int          RUNNING_SHIFT       = 7;
   localparam int          CENTROID_WINDOW     = 32;
-  localparam int          CENTROID_LEAD       = 16;
+  localparam int          CENTROID_LEAD       = 24;
+  localparam int          CENTROID_FIRST      = 1;   // first window with a test
   localparam int          CENTROID_THRESHOLD  = 4;   // sixteenths of a sample
   localparam int          CENTROID_HYSTERESIS = 2;   // sixteenths of a sample
   localparam int          CENTROID_FLOOR      = 3;   // floor is finger 0's prompt energy >> this

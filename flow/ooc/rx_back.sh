@@ -10,10 +10,10 @@ export TMPDIR=/tmp
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 yosys -q -l "$out/synth.log" -p "
-  read_slang -v $cells rtl/uwb_pkg.sv rtl/rake_finger.sv rtl/tap_store.sv rtl/chan_est.sv rtl/combiner.sv rtl/rx_ctrl.sv rtl/rx_back.sv --top rx_back;
+  read_slang -v $cells rtl/uwb_pkg.sv rtl/rake_finger.sv rtl/tap_store.sv rtl/chan_est.sv rtl/combiner.sv rtl/centroid.sv rtl/rx_ctrl.sv rtl/rx_back.sv --top rx_back;
   synth_ecp5 -nowidelut -top rx_back -json $out/rx_back.json;
   tee -o $out/stat.txt stat"
-python3 flow/ooc/dsp_registers.py "$out/rx_back.json" 108
+python3 flow/ooc/dsp_registers.py "$out/rx_back.json" 54
 
 rm -f "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
