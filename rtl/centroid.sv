@@ -94,7 +94,14 @@ module centroid
   logic [71:0] chosen;
   logic [18:0] energy [6];
 
-  assign chosen = held[72*turn[2:0] +: 72];
+  // The index is decoded in a loop, since a scaled part-select base would
+  // be synthesised as a multiplier.
+  always_comb begin
+    chosen = '0;
+    for (int f = 0; f < FINGERS; f++)
+      if (turn[2:0] == 3'(f))
+        chosen = held[72*f +: 72];
+  end
 
   for (genvar k = 0; k < 6; k++) begin : g_energy
     logic [11:0]        entry;
@@ -287,8 +294,11 @@ module centroid
       test_moment <= '0;
       test_limit  <= '0;
     end else if (slot_valid[6] && !slot_centring[6]) begin
-      test_moment[28*slot_finger[6] +: 28] <= held_steady[slot_finger[6]] ? moment_6 : '0;
-      test_limit[24*slot_finger[6] +: 24]  <= held_steady[slot_finger[6]] ? 24'(divisor_6) : '0;
+      for (int f = 0; f < FINGERS; f++)
+        if (slot_finger[6] == 3'(f)) begin
+          test_moment[28*f +: 28] <= held_steady[f] ? moment_6 : '0;
+          test_limit[24*f +: 24]  <= held_steady[f] ? 24'(divisor_6) : '0;
+        end
     end
 
   // dividers, seven pipelined restoring steps each
