@@ -265,7 +265,7 @@ module centroid
     end
   end
 
-  logic signed [27:0] moment_6, later_6, earlier_6;
+  logic signed [27:0] moment_6, negated_6, later_6, earlier_6;
   logic [20:0]        divisor_6, later_divisor_6, earlier_divisor_6;
   logic [27:0]        centre_moment_6;
   logic [21:0]        centre_divisor_6;
@@ -274,6 +274,7 @@ module centroid
     logic signed [27:0] moment;
     moment             = base_5 - ((28'(product[0]) + 28'(product[1])) << 2);
     moment_6          <= moment;
+    negated_6         <= ((28'(product[0]) + 28'(product[1])) << 2) - base_5;
     divisor_6         <= (total_5 >= energy_floor) ? total_5 : energy_floor;
     later_6           <= plus_5 + (28'(product[2]) << 2);
     earlier_6         <= minus_5 + (28'(product[3]) << 2);
@@ -312,15 +313,18 @@ module centroid
   logic [6:0]  quotient       [2];
   logic        zero           [2];
 
+  // Each magnitude selects between a sum and its negation formed beside it,
+  // so no negation follows an addition.
   always_ff @(posedge clk) begin
-    logic signed [27:0] moment;
-    moment = base_5 - ((28'(product[0]) + 28'(product[1])) << 2);
+    logic signed [27:0] moment, negated;
+    moment  = base_5 - ((28'(product[0]) + 28'(product[1])) << 2);
+    negated = ((28'(product[0]) + 28'(product[1])) << 2) - base_5;
     if (slot_centring[5]) begin
       load_remainder[0] <= centre_moment_5[0];
       load_divisor[0]   <= 28'(centre_divisor_5[0]) << 6;
       load_empty[0]     <= centre_divisor_5[0] == '0;
     end else begin
-      load_remainder[0] <= moment < 0 ? 28'(-moment) : 28'(moment);
+      load_remainder[0] <= moment < 0 ? 28'(negated) : 28'(moment);
       load_divisor[0]   <= 28'((total_5 >= energy_floor) ? total_5 : energy_floor) << 6;
       load_empty[0]     <= total_5 == '0 && energy_floor == '0;
     end
@@ -330,9 +334,10 @@ module centroid
       load_divisor[1]   <= 28'(centre_divisor_6) << 6;
       load_empty[1]     <= centre_divisor_6 == '0;
     end else begin
-      logic signed [27:0] shifted;
+      logic signed [27:0] shifted, shifted_negated;
       shifted            = moment_6 + (moment_6 < 0 ? earlier_6 : later_6);
-      load_remainder[1] <= shifted < 0 ? 28'(-shifted) : 28'(shifted);
+      shifted_negated    = negated_6 - (moment_6 < 0 ? earlier_6 : later_6);
+      load_remainder[1] <= shifted < 0 ? 28'(shifted_negated) : 28'(shifted);
       load_divisor[1]   <= 28'(moment_6 < 0 ? earlier_divisor_6 : later_divisor_6) << 6;
       load_empty[1]     <= (moment_6 < 0 ? earlier_divisor_6 : later_divisor_6) == '0;
     end
