@@ -117,7 +117,6 @@ extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, i
     front = new uwb::FixedFront(config);
     (void)threshold;
     uwb::Tracking tracking = uwb::running_tracking();
-    tracking.estimate_before = 0;
     back = new uwb::FixedBack(tracking);
     before_move.fill(-1);
     return 1;
