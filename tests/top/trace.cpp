@@ -47,7 +47,6 @@ void TraceChecker::restart()
     config.factor = factor_;
     front_ = new uwb::FixedFront(config);
     uwb::Tracking tracking = uwb::running_tracking();
-    tracking.estimate_before = 0;
     back_ = new uwb::FixedBack(tracking);
     deframer_ = new uwb::Deframer();
     search_start_ = false;
