@@ -21,7 +21,8 @@ module chan_est
   output logic signed [1:0]       delta,
   output logic [2:0]              template_shift,
   output logic [FINGERS-1:0]      running_load,
-  output logic [6*RUNNING_BITS-1:0] running_start
+  output logic [1:0]              running_pair,
+  output logic [2*RUNNING_BITS-1:0] running_start
 );
 
   // inputs from rx_ctrl
@@ -261,22 +262,22 @@ module chan_est
   logic [17:0] pair_sum [SLOTS];
   logic [18:0] energy   [SLOTS];
 
+  // Each slot chooses between two fixed neighbours, so the choice is a
+  // two-way select and not an index into all slots.
   always_ff @(posedge clk) begin
     if (running && step == 6'd10)
       for (int q = 0; q < SLOTS; q++) begin
-        logic [5:0] next;
-        next = 6'(SAMPLES * (q / SAMPLES) + (q + 1) % SAMPLES);
-        if (q < SAMPLES && position[q] == 6'd19)
-          next = 6'(SAMPLES + (q + 1) % SAMPLES);
-        pair_sum[q] <= square[q] + square[next];
+        logic [16:0] early_next, late_next;
+        early_next = square[SAMPLES * (q / SAMPLES) + (q + 1) % SAMPLES];
+        late_next  = square[SAMPLES + (q + 1) % SAMPLES];
+        pair_sum[q] <= 18'(square[q]) + 18'((q < SAMPLES && position[q] == 6'd19) ? late_next : early_next);
       end
     if (running && step == 6'd11)
       for (int q = 0; q < SLOTS; q++) begin
-        logic [5:0] next;
-        next = 6'(SAMPLES * (q / SAMPLES) + (q + 2) % SAMPLES);
-        if (q < SAMPLES && position[q] >= 6'd18)
-          next = 6'(SAMPLES + (q + 2) % SAMPLES);
-        energy[q] <= pair_sum[q] + pair_sum[next];
+        logic [17:0] early_next, late_next;
+        early_next = pair_sum[SAMPLES * (q / SAMPLES) + (q + 2) % SAMPLES];
+        late_next  = pair_sum[SAMPLES + (q + 2) % SAMPLES];
+        energy[q] <= 19'(pair_sum[q]) + 19'((q < SAMPLES && position[q] >= 6'd18) ? late_next : early_next);
       end
   end
 
@@ -449,7 +450,6 @@ module chan_est
   logic [FINGERS-1:0] finger_active;
   logic [4:0]         position_min, position_max;
   logic [17:0]        amplitude_or;
-  logic signed [15:0] span_2 [6];
 
   logic [FINGERS-1:0] store_finger_2;
 
@@ -483,17 +483,8 @@ module chan_est
         late = best_position + 6'(k) >= 6'd20;
         for (int j = 0; j < SAMPLES; j++)
           if (column[j])
-            segment[9*k +: 9] = segment[9*k +: 9] | template_q[slot_at(5'(j), k, late)];
-      end
-      for (int k = 0; k < 6; k++) begin
-        logic        late;
-        logic [15:0] value;
-        late  = best_position + 6'(k) >= 6'd21;
-        value = '0;
-        for (int j = 0; j < SAMPLES; j++)
-          if (column[j])
-            value = value | accumulator[slot_at(5'(j), k - 1, late)];
-        span_2[k] <= (found && (k != 0 || best_position != 6'd0)) ? $signed(value) : 16'sd0;
+            segment[9*k +: 9] = segment[9*k +: 9] |
+                                (late ? template_q[slot_at(5'(j), k, 1'b1)] : template_q[slot_at(5'(j), k, 1'b0)]);
       end
       found_2     <= found;
       pick_2      <= found ? best_position[4:0] : 5'd0;
@@ -532,21 +523,83 @@ module chan_est
       end
 
   // running template start values (h[c] * 1057) >> 8 from c - 1 to c + 4
-  // They are zero outside the estimate and for an idle finger, where the
-  // slots past position 29 hold zero. Each round loads its finger's R
-  // directly, so no finger keeps them here.
+  // The winner stays in best_slot for the three cycles of the next round, so
+  // the six values are taken out two per cycle, with its column rotated on by
+  // two each cycle. They are zero outside the estimate and for an idle
+  // finger, where the slots past position 29 hold zero. Each finger loads its
+  // R directly, so no finger keeps them here.
+  logic [SAMPLES-1:0] pair_column_1, pair_column_2;
+  logic               pair_1, pair_2, pair_found_1, pair_found_2;
+  logic [2:0]         pair_round_1, pair_round_2;
+  logic signed [15:0] span_pair [2];
+  logic [1:0]         span_index;
+  logic [FINGERS-1:0] span_finger;
+
+  function automatic logic [SAMPLES-1:0] rotate_two(input logic [SAMPLES-1:0] column);
+    return {column[SAMPLES-3:0], column[SAMPLES-1:SAMPLES-2]};
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pair_1      <= 1'b0;
+      pair_2      <= 1'b0;
+      span_finger <= '0;
+    end else begin
+      pair_1      <= store;
+      pair_2      <= pair_1;
+      span_finger <= '0;
+      if (store)
+        span_finger <= FINGERS'(1) << store_round;
+      else if (pair_1)
+        span_finger <= FINGERS'(1) << pair_round_1;
+      else if (pair_2)
+        span_finger <= FINGERS'(1) << pair_round_2;
+    end
+
+  always_ff @(posedge clk) begin
+    logic [SAMPLES-1:0] column;
+    logic [1:0]         index;
+    logic               found;
+    column = store ? (best_slot[SAMPLES-1:0] | best_slot[SLOTS-1:SAMPLES]) : pair_1 ? pair_column_1 : pair_column_2;
+    index  = store ? 2'd0 : pair_1 ? 2'd1 : 2'd2;
+    found  = store ? !stopped && best_usable : pair_1 ? pair_found_1 : pair_found_2;
+
+    pair_column_1 <= rotate_two(best_slot[SAMPLES-1:0] | best_slot[SLOTS-1:SAMPLES]);
+    pair_column_2 <= rotate_two(pair_column_1);
+    pair_found_1  <= !stopped && best_usable;
+    pair_found_2  <= pair_found_1;
+    pair_round_1  <= store_round;
+    pair_round_2  <= pair_round_1;
+
+    for (int t = 0; t < 2; t++) begin
+      logic        late;
+      logic [15:0] value;
+      late  = best_position + 6'(2 * index) + 6'(t) >= 6'd21;
+      value = '0;
+      for (int j = 0; j < SAMPLES; j++)
+        if (column[j])
+          value = value |
+                  (late ? accumulator[slot_at(5'(j), t - 1, 1'b1)] : accumulator[slot_at(5'(j), t - 1, 1'b0)]);
+      span_pair[t] <= (found && (index != 2'd0 || t != 0 || best_position != 6'd0)) ? $signed(value) : 16'sd0;
+    end
+    span_index <= index;
+  end
+
   always_ff @(posedge clk)
-    for (int k = 0; k < 6; k++) begin
+    for (int t = 0; t < 2; t++) begin
       logic signed [21:0] scaled;
-      scaled = (22'(span_2[k]) <<< 5) + 22'(span_2[k]);
-      running_start[RUNNING_BITS*k +: RUNNING_BITS] <= (RUNNING_BITS'(span_2[k]) <<< 2) + RUNNING_BITS'(scaled >>> 8);
+      scaled = (22'(span_pair[t]) <<< 5) + 22'(span_pair[t]);
+      running_start[RUNNING_BITS*t +: RUNNING_BITS] <= (RUNNING_BITS'(span_pair[t]) <<< 2) + RUNNING_BITS'(scaled >>> 8);
     end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       running_load <= '0;
-    else
-      running_load <= store_finger_2;
+      running_pair <= '0;
+    end else begin
+      running_load <= span_finger;
+      running_pair <= span_index;
+    end
 
   assign template_shift = shift;
 

@@ -16,7 +16,8 @@ module rake_finger
   output logic [5:0]                     tap,
 
   input  logic                           load,
-  input  logic [6*RUNNING_BITS-1:0]      load_value,
+  input  logic [1:0]                     load_pair,
+  input  logic [2*RUNNING_BITS-1:0]      load_value,
   input  logic [2:0]                     template_shift,
   input  logic                           update_9,
   input  logic                           sign_9,
@@ -238,7 +239,8 @@ module rake_finger
   always_ff @(posedge clk)
     if (load) begin
       for (int k = 0; k < 6; k++)
-        value[k] <= $signed(load_value[R*k +: R]);
+        if (load_pair == 2'(k / 2))
+          value[k] <= $signed(load_value[R*(k % 2) +: R]);
     end else if (update_9) begin
       for (int k = 0; k < 6; k++)
         value[k] <= value_next[k];

@@ -124,7 +124,8 @@ module rx_back
   logic [3:0]              init_weight_shift;
   logic [2:0]              template_shift;
   logic [FINGERS-1:0]      running_load;
-  logic [6*RUNNING_BITS-1:0] running_start;
+  logic [1:0]              running_pair;
+  logic [2*RUNNING_BITS-1:0] running_start;
 
   chan_est u_est (
     .clk, .rst,
@@ -139,7 +140,7 @@ module rx_back
     .init_tap, .init_template, .init_amplitude, .init_active,
     .weight_shift(init_weight_shift),
     .delta(est_delta),
-    .template_shift, .running_load, .running_start
+    .template_shift, .running_load, .running_pair, .running_start
   );
 
   // tap store, holding the amplitude Af in place of the weight
@@ -195,6 +196,7 @@ module rx_back
       .weight(finger_weight[10*i +: 10]),
       .tap(finger_tap[6*i +: 6]),
       .load(running_load[i]),
+      .load_pair(running_pair),
       .load_value(running_start),
       .template_shift,
       .update_9(finger_update[i]),
