@@ -117,9 +117,10 @@ module chan_est
         2'd1:    sample = sym_1[8*(q % SAMPLES) +: 8];
         default: sample = sym_2[8*(q % SAMPLES) +: 8];
       endcase
+      // one adder with the chip as the carry in, a - x being a + ~x + 1
       base = first_local ? 16'sd0 : accumulator[q];
       if (enable_local)
-        accumulator[q] <= !used[q] ? 16'sd0 : negative_local ? base - 16'(sample) : base + 16'(sample);
+        accumulator[q] <= !used[q] ? 16'sd0 : base + (16'(sample) ^ {16{negative_local}}) + 16'(negative_local);
     end
 
   // selection sequence
@@ -183,14 +184,24 @@ module chan_est
   assign group_shift = 3'(step - 6'd3);
   assign group_write = 3'(step - 6'd5);
 
+  // The group is decoded in a loop and the eight scaled values are formed
+  // once, so neither becomes a select or a shifter per slot.
+  logic signed [8:0] scaled [8];
+
+  always_comb
+    for (int m = 0; m < 8; m++)
+      scaled[m] = 9'(picked[m] >>> shift);
+
   always_ff @(posedge clk) begin
     if (running && step >= 6'd2 && step <= 6'd6)
       for (int m = 0; m < 8; m++)
-        picked[m] <= accumulator[SAMPLES * (m / 4) + 4*group_pick + m % 4];
+        for (int g = 0; g < 5; g++)
+          if (group_pick == 3'(g))
+            picked[m] <= accumulator[SAMPLES * (m / 4) + 4*g + m % 4];
     if (running && step >= 6'd3 && step <= 6'd7)
       for (int q = 0; q < SLOTS; q++)
         if ((q % SAMPLES) / 4 == int'(group_shift))
-          template_q[q] <= 9'(picked[4 * (q / SAMPLES) + q % 4] >>> shift);
+          template_q[q] <= scaled[4 * (q / SAMPLES) + q % 4];
     if (running && step >= 6'd5 && step <= 6'd9)
       for (int q = 0; q < SLOTS; q++)
         if ((q % SAMPLES) / 4 == int'(group_write))
@@ -203,7 +214,7 @@ module chan_est
     logic [35:0] p;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign a = 18'($signed(9'(picked[m] >>> shift)));
+    assign a = 18'(scaled[m]);
     assign group_square[m] = p[16:0];
 
     /* verilator lint_off PINMISSING */
@@ -248,7 +259,7 @@ module chan_est
   always_ff @(posedge clk)
     for (int m = 0; m < 4; m++) begin
       logic signed [8:0] value;
-      value             = 9'(picked[4 + m] >>> shift);
+      value             = scaled[4 + m];
       late_magnitude[m] <= value[8] ? 9'(-value) : 9'(value);
       late_square[m]    <= (17'(square_of(late_magnitude[m][8:4])) << 8) +
                            (17'(product_of(late_magnitude[m][8:4], late_magnitude[m][3:0])) << 5) +
@@ -587,9 +598,9 @@ module chan_est
 
   always_ff @(posedge clk)
     for (int t = 0; t < 2; t++) begin
-      logic signed [21:0] scaled;
-      scaled = (22'(span_pair[t]) <<< 5) + 22'(span_pair[t]);
-      running_start[RUNNING_BITS*t +: RUNNING_BITS] <= (RUNNING_BITS'(span_pair[t]) <<< 2) + RUNNING_BITS'(scaled >>> 8);
+      logic signed [21:0] part;
+      part = (22'(span_pair[t]) <<< 5) + 22'(span_pair[t]);
+      running_start[RUNNING_BITS*t +: RUNNING_BITS] <= (RUNNING_BITS'(span_pair[t]) <<< 2) + RUNNING_BITS'(part >>> 8);
     end
 
   always_ff @(posedge clk or posedge rst)
