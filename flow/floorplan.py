@@ -65,9 +65,6 @@ for finger, (row, index) in enumerate(slots):
 x0, x1 = groups[centre]
 y0, y1 = band(centre[0])
 regions["back_multipliers"] = (x0, y0, x1, y1)
-# The centroid test takes free multiplier sites of the middle row, beside the
-# fingers of that row, whose prompt products leave eight sites of each group.
-regions["centroid"] = (groups[centre[0], 0][0], y0, groups[centre[0], 2][1], y1)
 regions["back"] = (rake_left, top, rake_right, rake_bottom)
 
 # edges, capture and bottom banks
@@ -127,7 +124,6 @@ rules = [(r"^registers\.sclk_a_(config|status)_crossing\.", None, "side_a"),
 rules += [(r"^capture\.g_column\[%d\]\." % column, "DP16KD", "capture_column%d" % column) for column in range(10)]
 rules += [(r"^core\.u_back\.g_finger\[%d\]\." % finger, None, "finger%d" % finger) for finger in range(8)]
 rules += [
-    (r"^core\.u_back\.u_centroid\.", "MULT18X18D", "centroid"),
     (r"^core\.u_back\.(u_est|u_combiner)\.", "MULT18X18D", "back_multipliers"),
     (r"^(core\.u_back|framer)\.", None, "back"),
     (r"^(adc_a|core\.u_front\.u_correlator\.u_even)\.", None, "side_a"),
@@ -393,7 +389,7 @@ if empty:
 if crowded:
     fail("regions above %.0f %% fill: %s" % (100 * FILL_LIMIT, ", ".join(crowded)))
 multipliers_expected = {"finger%d" % finger: 4 for finger in range(8)}
-multipliers_expected.update({"back_multipliers": 12, "centroid": 10})
+multipliers_expected["back_multipliers"] = 12
 for region, expected in multipliers_expected.items():
     if counts[region].get("MULT18X18D", 0) != expected:
         fail("%s has %d multipliers, expected %d" % (region, counts[region].get("MULT18X18D", 0), expected))

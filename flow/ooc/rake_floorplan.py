@@ -55,15 +55,11 @@ for finger, (row, index) in enumerate(slots):
 x0, x1 = groups[centre]
 y0, y1 = band(centre[0])
 regions["back_multipliers"] = (x0, y0, x1, y1)
-# The centroid test takes free multiplier sites of the middle row, beside the
-# fingers of that row, whose prompt products leave eight sites of each group.
-regions["centroid"] = (groups[centre[0], 0][0], y0, groups[centre[0], 2][1], y1)
 regions["back"] = (rake_left, top, rake_right, rake_bottom)
 
 # unit of each cell, first match wins
 rules = [(r"^(g_finger|u_store\.g_record)\[%d\]\." % finger, None, "finger%d" % finger) for finger in range(8)]
 rules += [
-    (r"^u_centroid\.", "MULT18X18D", "centroid"),
     (r"^(u_est|u_combiner)\.", "MULT18X18D", "back_multipliers"),
     (r"^(?!\$nextpnr)", None, "back"),
 ]
@@ -187,7 +183,7 @@ for name, (x0, y0, x1, y1) in regions.items():
 if crowded:
     fail("regions above %.0f %% COMB fill: %s" % (100 * FILL_LIMIT, ", ".join(crowded)))
 multipliers_expected = {"finger%d" % finger: 4 for finger in range(8)}
-multipliers_expected.update({"back_multipliers": 12, "centroid": 10})
+multipliers_expected["back_multipliers"] = 12
 for region, expected in multipliers_expected.items():
     if counts[region].get("MULT18X18D", 0) != expected:
         fail("%s has %d multipliers, expected %d" % (region, counts[region].get("MULT18X18D", 0), expected))
