@@ -1,5 +1,6 @@
 module mdio_master #(
-  parameter int HALF_PERIOD = 10
+  // 11 cycles each way (440 ns) keep the 400 ns minimum of clause 22 with a fast oscillator
+  parameter int HALF_PERIOD = 11
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -41,6 +42,7 @@ module mdio_master #(
 
   // each bit is HALF_PERIOD cycles of MDC low then HALF_PERIOD cycles high,
   // with MDIO changed at the falling edge and read data taken at the rising edge
+  // from the synchroniser, whose first flop saw the pin two cycles earlier
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy        <= 1'b0;

@@ -1,7 +1,7 @@
 BUILD ?= ../build/tb
 OUT := $(abspath $(BUILD))
 
-UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi eth_tx ecp5_iddr ecp5_pll \
+UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi mdio eth_tx ecp5_iddr ecp5_pll \
               tap_store rx_front.offset rx_front.zero_payload rx_front.silent rx_back.drift rx_back.bias rx_back.bias_low rx_back.header_error \
               rx_back.full_scale rx_back.inverted_path \
               ring_protocol.commit_pop ring_protocol.ack_lost ring_protocol.double_reset ring_protocol.reset_values \
@@ -13,12 +13,12 @@ UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave re
               capture.no_symbol capture.eth_reset_completing \
               reset_ctrl.run reset_ctrl.lock adc_capture.manual adc_capture.delay adc_capture.auto
 TOP_SCENARIOS := drift_plus drift_minus reset_core reset_eth reset_reg reset_sclk_a reset_sclk_b \
-                 restart_register clock_stop stale_lock capture lock_loss clock_random lane_deskew
+                 restart_register clock_stop stale_lock capture lock_loss clock_random lane_deskew late_eye
 RATE_SCENARIOS := rates_short rates_plus rates_minus rates_ch41 rates_capture_plus rates_capture_minus
 RATE_SET := rates_ch03_minus rates_ch03_plus rates_ch08_minus rates_ch08_plus rates_ch12_minus rates_ch12_plus \
             rates_ch17_minus rates_ch17_plus rates_ch21_minus rates_ch21_plus rates_ch30_minus rates_ch30_plus \
             rates_ch33_minus rates_ch33_plus rates_ch36_minus rates_ch36_plus rates_ch41_plus rates_ch48_minus \
-            rates_ch48_plus
+            rates_ch48_plus rates_ch10_plus rates_ch10_minus rates_ch29_plus rates_ch29_minus
 
 .PHONY: all unit top planted coverage rates rates-set random receive
 
@@ -70,6 +70,9 @@ planted:
 	    || echo "PASS capture.no_symbol with the symbol before the gap as T" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh capture.eth_reset_completing $(OUT)/planted +wrong_number +stop_on_error > /dev/null && echo "PASS capture.eth_reset_completing with a wrong capture number" >> $(OUT)/planted/summary.txt \
 	    || echo "caught capture.eth_reset_completing wrong capture number" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh mdio $(OUT)/planted +plant | grep -q '^FAIL mdio: [0-9]* errors, first: MDC period 399.98 ns' \
+	    && echo "caught mdio MDC period of the divider of 20" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS mdio with the divider of 20" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh eth_tx $(OUT)/planted +plant_wire > /dev/null && echo "PASS eth_tx with a corrupted wire byte" >> $(OUT)/planted/summary.txt \
 	    || echo "caught eth_tx wire byte" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.drift $(OUT)/planted +wrong_finger > /dev/null; \

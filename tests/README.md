@@ -61,6 +61,7 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | lock_loss | -9 ppm, B offset +3 | core PLL LOCK low for 1 µs in RUN, then in PLL_WAIT, EDGE_START, RELEASE_SCLK and RELEASE_CORE of the restarts that follow | forced in the testbench |
 | clock_random | seeded, see below; link +14 ppm, B offset -5, one 1,500-byte frame | lane delays written at random taps inside the eye | none |
 | lane_deskew | -11 ppm, B offset +4, ch03 | every lane skewed, random change times, ADC test pattern until the lane scan is done | CONTROL register |
+| late_eye | +8 ppm, B offset -3, ch05 | every lane skewed so that its eye leaves out tap 0, taps 101 to 110, both ADC clocks stopped for 50 µs | CONTROL register, clock stop |
 
 restart_register writes CLEAR together with RESTART. CLEAR must not be busy 5 µs later, and if it failed because the core went into reset while it was pending, LAST_ERROR must hold CONTROL with bit 17 and ACCESS_ERROR must be set.
 
@@ -68,7 +69,11 @@ lock_loss forces the LOCK output of the core PLL model low, because nothing at t
 
 clock_random draws every clock from `tb.clock_seed`, or from `+seed=N` given to top/run.sh, and prints the values with the seed. The ADC clocks (both at one frequency) get an offset within 20 ppm, ADC A a start phase within one forwarded clock period and ADC B a phase within 2 ns either way of its half-sample place, and the oscillator, from which eth and reg are derived, an offset within 50 ppm (assumed tolerance) and a phase within one period. The core clock follows ADC A through its PLL. At 420 µs every lane delay of both ADCs is written with a random tap from 0 to 35, inside the 1 ns half eye, and no frame is excused for it. `make -C tests random` runs further seeds and keeps each log as random/seed<N>.log. In `make -C tests planted`, clock_random with `+plant` must report the corrupted frame, ended early by `+stop_us`.
 
-lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. The receiver must align, and every good frame whose first pulse comes after the receiver aligned, except the first of them, must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`). The first is exempt because the first search block can start inside the frame before it (README, known issues). The time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7, the most significant bit of the even samples, by one eye width into the changes, and the run, ended at 1,150 us by `+stop_us`, must report a frame after alignment that the model did not decode good, or no alignment at all.
+lane_deskew gives each of the 32 lanes its own static skew, from -713 to 701 ps, within the 0.75 ns lane offset that the budget assumes (`tb.lane_skew_a`, `tb.lane_skew_b`), and moves every change of a lane by a random time within 600 ps either way (`tb.uncertainty_ps`). A lane then reads cleanly only where its sample point lies 400 ps or more from the nominal change, so lanes skewed by more than 400 ps fail at the default tap. Both ADCs send the test pattern from the start. top/deskew.svh runs the procedure of the specification (Budgets, ADC LVDS capture) over SPI, with taps 0 to 76 in steps of 4 (`tb.sweep_step`): a scan window per step on both ADCs, the eye map of every lane in the log, the eye width and the tap and PREVIOUS bit of each lane, a last window at the chosen settings that must be clean on every lane, then sample output and RESTART. In every step the COUNT of one lane must be nonzero exactly when its MISMATCH bit is set, and at tap 0 each ADC must show at least one failing lane. The receiver must align, and every good frame whose first pulse comes after the receiver aligned must then be decoded good by the model and delivered, at least 10 of them (`tb.frames_after_aligned`). With `tb.frames_after_aligned` this holds for every start of the run, from the receiver's alignment to the next core reset, leaving out frames excused by a disturbance. The time to link is counted from RESTART. In `make -C tests planted`, `+plant_deskew` moves the tap of ADC A lane 7, the most significant bit of the even samples, by one eye width into the changes, and the run, ended at 1,150 us by `+stop_us`, must report a frame after alignment that the model did not decode good, or no alignment at all.
+
+late_eye skews every lane by -525 to -750 ps (`tb.lane_skew_a`, `tb.lane_skew_b`), with changes moved by up to 600 ps, so that the eye of its own bit time is centred at 21 to 30 taps and leaves out tap 0, and the eye of the previous bit time is centred at 101 to 110 taps. Both ADCs send the test pattern from the start. A scan window at tap 0 with SWEEP must show every lane of both ADCs failing, the taps of the case (`tb.lane_taps_a`, `tb.lane_taps_b`) are written with PREVIOUS set on every lane, and a window at those taps must show every lane clean. The ADCs then return to samples and RESTART is written. At 900 µs both ADC clocks stop for 50 µs as in clock_stop, with the reset settings kept, because the stop can fall inside a frame. After both starts every good frame from the first one whose first pulse comes after alignment must be delivered, at least 30 in all.
+
+In every scenario the testbench watches both ADCs from each sclk reset until every DELAYF tap equals its lane delay in the register map, and fails on the first word written into a sample FIFO meanwhile. The log gives the time from the sclk release to the last tap arriving. The watch is off while SWEEP is set.
 
 No pin resets a single domain, so the domain resets are forced on the reset nets of uwb_rx_top. The frames excused by a disturbance are those whose last pulse lies from 10 µs before it to the end of its recovery time (`tb.recovery_us`).
 
@@ -76,7 +81,7 @@ Every scenario with a disturbance measures the time to link, from the end of the
 
 A reg reset restarts the whole sample path and returns every register to its reset value, as Clocks and resets (Reset of one domain alone) states. reset_reg therefore reads SCRATCH, ETH_CONTROL, ETH_DST_IP and CORE_CONFIG_0 back after the reset, checks that the core went through reset and that eth, which is not reset here, has loaded the reset values, and then writes the Ethernet settings again. stale_lock checks that core reset is released only after a LOCK rise that follows the clock's return, while the PLL model runs on frequency.
 
-clock_stop and stale_lock read REACQUIRE_LOCK and REACQUIRE_SEARCH at the end of the run. Both must be done, and each count of 20 ns cycles must lie from 10.2 µs below to 0.2 µs above the testbench's own time from the clock's return to the LOCK rise of the PLL model, or to the first core cycle in which the receiver has left ALIGN, because the registers count from the monitor window that sees the clock again. REACQUIRE_LOCK must also lie from 10 µs to 20.2 µs above the model's lock time, the one or two windows that reset_ctrl waits before it releases the PLL reset. clock_stop reads both registers again as the core leaves reset, when REACQUIRE_LOCK must be done and REACQUIRE_SEARCH still counting. `+wrong_reacquire` adds 25 µs to both readings, and the planted run of stale_lock must then fail on all three comparisons. No test reaches the saturation of the counts (335.5 ms), and the values left by the power-up start are not checked.
+clock_stop, stale_lock and late_eye read REACQUIRE_LOCK and REACQUIRE_SEARCH at the end of the run. Both must be done, and each count of 20 ns cycles must lie from 10.2 µs below to 0.2 µs above the testbench's own time from the clock's return to the LOCK rise of the PLL model, or to the first core cycle in which the receiver has left ALIGN, because the registers count from the monitor window that sees the clock again. REACQUIRE_LOCK must also lie from 10 µs to 20.2 µs above the model's lock time, the one or two windows that reset_ctrl waits before it releases the PLL reset. clock_stop reads both registers again as the core leaves reset, when REACQUIRE_LOCK must be done and REACQUIRE_SEARCH still counting. `+wrong_reacquire` adds 25 µs to both readings, and the planted run of stale_lock must then fail on all three comparisons. No test reaches the saturation of the counts (335.5 ms), and the values left by the power-up start are not checked.
 
 ### Capture readout
 
@@ -89,7 +94,7 @@ The capture scenario starts the first readout 450 µs into the run and checks:
 - TRIGGER with P = 100, its completion without error, CAPTURE_DONE and irq.
 - a second TRIGGER while the capture is unread, which must end with the TRIGGER error bit set.
 - during that readout, the status registers not read elsewhere (VERSION, RESET_STATUS, CLOCK_STATUS, both clock counts, CORE_STATUS_0 (aligned, no path error and a state from SEARCH to PAYLOAD) and CORE_STATUS_3, both ADC status registers, ETH_STATUS), the ADC trim and delay registers, an unmapped read, a write to ID, LAST_ERROR and PHY_RESET on phy_rst_n.
-- an MDIO write of PHY register 4, a second command while busy (FAILED, LAST_ERROR, ACCESS_ERROR), MDIO_DONE on irq and its clearing, and MDIO reads of registers 2 (0x0022) and 4, with busy held for at least 25.6 µs.
+- an MDIO write of PHY register 4, a second command while busy (FAILED, LAST_ERROR, ACCESS_ERROR), MDIO_DONE on irq and its clearing, and MDIO reads of registers 2 (0x0022) and 4, with busy held for at least 28 µs after the end of each command's SPI write.
 - the detection count of CORE_STATUS_0, forced to 65,532 inside the core and read after five more detections on the symbol bus, which must read 0xFFFF.
 - CLEAR, after which the detection count must lie between the bus detections from the end of the command to the read and those from the write to the end of the read, and the end-of-run counter check is taken from the model counts around the clear.
 - TRIGGER after the readout with P = 9,300, so the capture holds symbols after T only.
@@ -174,13 +179,14 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | cdc_config | cdc_config | Even number of writes then a destination reset, writes during reset, a write in each of the first cycles after release, no torn value |
 | cdc_command | cdc_command | Done, error, command during destination reset, destination reset while pending, no replay after a reset |
 | reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz |
+| mdio | mdio_master | Reg clock 50 ppm fast (19.999 ns); MDC period, high and low times and the setup and hold of the driven mdio at the ports against clause 22 (400, 160, 160, 10 and 10 ns), 64 MDC periods and one done pulse per transaction, a write seen whole by a PHY model, reads at a PHY output delay of 0 and 300 ns with 8 ns from MDC to the PHY and 6 ns from the PHY to the synchronizer, a read with every delay at 0 ns, and the latest delay from 300 ns up in 1 ns steps that still reads |
 | eth_tx | eth_tx | Lengths around the part size (1,432 bytes), two-part frames, ring reads in order, finger fields from the descriptor over their whole range (energies above 0x7FFF, negative offsets) in both parts, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
 | spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer |
 | ecp5_iddr | ECLKSYNCB, CLKDIVF, IDDRX2F | Q0 is the earliest of four serial bits, and after the start-up order the word boundary is the same on every start |
 | ecp5_pll | EHXPLLL | Lock time after RST and after the reference returns, 15 percent fast until then, LOCK stale while the reference is stopped, RST, the oscillator PLL's outputs and the 2 ns CLKOS phase |
 | tap_store | tap_store | One tap move held over three swaps, chan_est loads in mid-run, reset |
-| rx_front.offset | rx_front | FIFO words from the model's ADC pair on ch14 at -20 ppm with B 9 samples early; symbols, c31, detections and B delay compared with the model symbol by symbol, and the B delay against the true offset |
+| rx_front.offset | rx_front | FIFO words from the model's ADC pair on ch14 at -20 ppm with B 9 samples early; symbols, c31, detections, aligned and B delay compared with the model symbol by symbol, the B delay against the true offset, and the alignment block, found from the first symbol with the new B delay, inside the alignment preamble |
 | rx_front.zero_payload | rx_front | The same, started inside an all-zero payload; the alignment block must end inside the next preamble |
 | rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three swaps and 12 symbols after the model's decision, every receiver state change compared with the model's, and the finger energies and tap offsets of every frame end against the model's |
 | rx_back.bias, rx_back.bias_low | rx_back | As rx_back.drift at 0 ppm on ch30, with the moves back to an earlier tap counted |
@@ -204,6 +210,8 @@ Every rx_back case also takes finger_energy and finger_offset in the cycle after
 
 The log gives the energy, tap offset and model amplitude Af of every finger at each frame end, and the PASS line counts the energies of 65,535 from an amplitude of 2^20 or more and those of 0 from a negative amplitude, with the lowest such amplitude. `+need_full=N` requires N energies of 65,535, and `+need_negative=M` an energy of 0 from an amplitude of -M or below. `+gain` sets both ADC gains. `+invert_frame=F` and `+invert_delay=D` negate every channel path at D samples or later from the first payload chip of frame F on. The inverted stream is a second synthesis of the same frames and noise, spliced in 8 samples before that chip, and the channel model normalises it to the same pulse energy, so the earlier paths change slightly as well. In `make -C tests planted`, rx_back.full_scale and rx_back.inverted_path run with `+wrong_clamp`, which expects the low 16 bits of Af >>> 4 in place of the clamp, and must fail at a field of 65,535 and at a field of 0. Each also runs without the input that reaches its end (`+gain=1`, `+invert_frame=-1`) and must then fail on that requirement alone.
 
+The mdio testbench holds a second mdio_master with the divider of 20 (`HALF_PERIOD` 10). In `make -C tests planted` its outputs replace those of the first with `+plant`, and the run must fail on an MDC period of 399.98 ns.
+
 The application header and the ETH_PORTS bit order have been checked against the interface description (UDP formats, Register fields): the header is read as version, type, sequence, radio length, part offset, part index, part count and status, 5 reserved bytes, then the energy (16 bits) and signed tap offset (8 bits) of fingers 0 to 7, 16-bit fields in network byte order, and ETH_PORTS holds the source port in bits 15:0.
 
 ### Reset sequence cases
@@ -219,7 +227,7 @@ reset_ctrl is driven at its ports with windows of 16 reg cycles, a PLL model tha
 | path_error | ignored | ignored, except in RUN: HOLD, no PLL reset | ignored |
 | RESTART | stays in HOLD, no PLL reset | HOLD, no PLL reset | HOLD, no PLL reset |
 
-Window events are not applied in EDGE_START, because the state begins on a window and lasts 8 of the 500 reg cycles of a window in the device. The specification does not say whether a LOCK lost in HOLD makes a PLL reset pending, so both are accepted. A path_error outside RUN is a 4-cycle pulse with the release that the state waits for held back, so that it ends before RUN. Throughout every case a sample path reset may be released only after LOCK has been high for a whole window and after a last window with sclk_a, sclk_b and core correct (a release issued within 100 ns before the event is let through), the edge clock start-up must have run in order with steps of at least two cycles, the core is released after both sclk domains, the core PLL RST is asserted only in HOLD, the state moves only to the next state or to HOLD, and the sclk_a, sclk_b and core reset requests are all set in every cycle that follows a cycle with the synchronised LOCK low. `+plant` hides RESTART while the sequence is in RELEASE_CORE, and reset_ctrl.release_core must then fail.
+Window events are not applied in EDGE_START, because the state begins on a window and lasts 8 of the 500 reg cycles of a window in the device. The specification does not say whether a LOCK lost in HOLD makes a PLL reset pending, so both are accepted. A path_error outside RUN is a 4-cycle pulse with the release that the state waits for held back, so that it ends before RUN. Throughout every case a sample path reset may be released only after LOCK has been high for a whole window and after a last window with sclk_a, sclk_b and core correct (a release issued within 100 ns before the event is let through), the edge clock start-up must have run in order with steps of at least two cycles, the core is released after both sclk domains and after the lane-tap flags of both (which rise 60 and 90 sclk cycles after each sclk release), the core PLL RST is asserted only in HOLD, the state moves only to the next state or to HOLD, and the sclk_a, sclk_b and core reset requests are all set in every cycle that follows a cycle with the synchronised LOCK low. `+plant` hides RESTART while the sequence is in RELEASE_CORE, and reset_ctrl.release_core must then fail.
 
 ### ADC capture cases
 
