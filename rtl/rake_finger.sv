@@ -202,9 +202,11 @@ module rake_finger
   end
 
   // running template R, stage 10
-  // R + (((d x) << F) - R) >>> m is formed as R - ceil(R / 2^m) + (d x << (F - m)),
-  // two carry chains, with the sign of d x taken as the carry into the
-  // second. The entry that enters at a tap move starts from zero.
+  // R + (((d x) << F) - R) >>> m is R + ~(R >>> m) + (d x << (F - m)) plus a
+  // carry for R with m zero low bits. The three terms go through one layer of
+  // carry-save LUTs and a single carry chain, and the carry-save layer also
+  // takes the sign of d x, so the decision reaches R through LUTs only. The
+  // entry that enters at a tap move starts from zero.
   localparam int STEP_SHIFT = RUNNING_FRACTION - RUNNING_SHIFT;
 
   logic signed [R-1:0] value      [6];
@@ -220,19 +222,19 @@ module rake_finger
     for (int k = 0; k < 6; k++)
       padded[k+1] = value[k];
     for (int k = 0; k < 6; k++) begin
-      logic signed [R-1:0]            source, decayed, share;
-      logic signed [R-STEP_SHIFT-1:0] step;
+      logic signed [R-1:0] source, share, step, sum, carry;
       if (shift_up_9)
         source = padded[k+2];
       else if (shift_down_9)
         source = padded[k];
       else
         source = padded[k+1];
-      share   = source >>> RUNNING_SHIFT;
-      decayed = source + ~share + R'(source[RUNNING_SHIFT-1:0] == '0);
-      step    = decayed[R-1:STEP_SHIFT] + (R-STEP_SHIFT)'($signed(span_9[8*k +: 8] ^ {8{negative}})) +
-                (R-STEP_SHIFT)'(negative);
-      value_next[k] = {step, decayed[STEP_SHIFT-1:0]};
+      share = ~(source >>> RUNNING_SHIFT);
+      step  = {(R-STEP_SHIFT)'($signed(span_9[8*k +: 8] ^ {8{negative}})), {STEP_SHIFT{negative}}};
+      sum   = source ^ share ^ step;
+      carry = {(source[R-2:0] & share[R-2:0]) | (source[R-2:0] & step[R-2:0]) | (share[R-2:0] & step[R-2:0]),
+               source[RUNNING_SHIFT-1:0] == '0};
+      value_next[k] = sum + carry + R'(negative);
     end
   end
 
