@@ -93,9 +93,9 @@ module chan_est
       age[j]                <= split[6:5];
       position[j]           <= 6'(split[4:0]);
       used[j]               <= 1'b1;
-      age[SAMPLES + j]      <= split[6:5] + 2'd1;
-      position[SAMPLES + j] <= 6'(split[4:0]) + 6'd20;
-      used[SAMPLES + j]     <= 6'(split[4:0]) + 6'd20 < 6'(WIDTH);
+      age[SAMPLES + j]      <= age[j] + 2'd1;
+      position[SAMPLES + j] <= position[j] + 6'd20;
+      used[SAMPLES + j]     <= position[j] + 6'd20 < 6'(WIDTH);
     end
   end
 
@@ -424,21 +424,34 @@ module chan_est
       finalist_energy[g]   <= finalist[g][24:6] != '0;
     end
 
+  // The winner's one-hot slot vector clears its own slot and the slots of
+  // positions c - 1 and c + 1, which each slot finds among two fixed
+  // neighbours by its own position, so no compare is left in the third cycle.
   always_ff @(posedge clk)
     if (running && step == 6'd10) begin
       for (int q = 0; q < SLOTS; q++)
         eligible[q] <= position[q] < 6'(STARTS);
     end else if (selecting && phase == 2'd2) begin
       logic [GROUPS-1:0] win;
-      logic [5:0]        winner;
-      win    = winners(final_greater);
-      winner = '0;
+      logic [SLOTS-1:0]  slot;
+      win = winners(final_greater);
       for (int g = 0; g < GROUPS; g++)
-        if (win[g])
-          winner = winner | (6'd63 - finalist[g][5:0]);
-      for (int q = 0; q < SLOTS; q++)
-        if (position[q] + 6'd1 >= winner && position[q] <= winner + 6'd1)
+        for (int m = 0; m < 4; m++)
+          slot[4*g+m] = win[g] && finalist_win[g][m];
+      for (int q = 0; q < SLOTS; q++) begin
+        logic next, previous;
+        int   j;
+        j = q % SAMPLES;
+        if (q < SAMPLES) begin
+          next   = (position[q] == 6'd19) ? slot[SAMPLES + (j + 1) % SAMPLES] : slot[(j + 1) % SAMPLES];
+          previous = (position[q] == 6'd0) ? 1'b0 : slot[(j + SAMPLES - 1) % SAMPLES];
+        end else begin
+          next   = slot[SAMPLES + (j + 1) % SAMPLES];
+          previous = (position[q] == 6'd20) ? slot[(j + SAMPLES - 1) % SAMPLES] : slot[SAMPLES + (j + SAMPLES - 1) % SAMPLES];
+        end
+        if (slot[q] || next || previous)
           eligible[q] <= 1'b0;
+      end
     end
 
   // per-finger record fields, in two cycles after each round
@@ -534,14 +547,17 @@ module chan_est
       end
 
   // running template start values (h[c] * 1057) >> 8 from c - 1 to c + 4
-  // The winner stays in best_slot for the three cycles of the next round, so
-  // the six values are taken out two per cycle, with its column rotated on by
-  // two each cycle. They are zero outside the estimate and for an idle
-  // finger, where the slots past position 29 hold zero. Each finger loads its
-  // R directly, so no finger keeps them here.
-  logic [SAMPLES-1:0] pair_column_1, pair_column_2;
-  logic               pair_1, pair_2, pair_found_1, pair_found_2;
-  logic [2:0]         pair_round_1, pair_round_2;
+  // The winner's column and position are registered at the store, and the
+  // six values are taken out two per cycle in the three cycles after it, the
+  // column rotated on by two each cycle. They are zero outside the estimate
+  // and for an idle finger, where the slots past position 29 hold zero. Each
+  // finger loads its R directly, so no finger keeps them here.
+  logic [SAMPLES-1:0] pair_column [3];
+  logic               pair_valid  [3];
+  logic               pair_found  [3];
+  logic [2:0]         pair_round  [3];
+  logic [5:0]         pair_late;
+  logic               pair_first_zero;
   logic signed [15:0] span_pair [2];
   logic [1:0]         span_index;
   logic [FINGERS-1:0] span_finger;
@@ -552,46 +568,59 @@ module chan_est
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      pair_1      <= 1'b0;
-      pair_2      <= 1'b0;
-      span_finger <= '0;
+      for (int p = 0; p < 3; p++)
+        pair_valid[p] <= 1'b0;
     end else begin
-      pair_1      <= store;
-      pair_2      <= pair_1;
+      pair_valid[0] <= store;
+      pair_valid[1] <= pair_valid[0];
+      pair_valid[2] <= pair_valid[1];
+    end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      pair_column[0]  <= best_slot[SAMPLES-1:0] | best_slot[SLOTS-1:SAMPLES];
+      pair_found[0]   <= !stopped && best_usable;
+      pair_round[0]   <= store_round;
+      pair_first_zero <= best_position == 6'd0;
+      for (int k = 0; k < 6; k++)
+        pair_late[k] <= best_position + 6'(k) >= 6'd21;
+    end
+    pair_column[1] <= rotate_two(pair_column[0]);
+    pair_column[2] <= rotate_two(pair_column[1]);
+    pair_found[1]  <= pair_found[0];
+    pair_found[2]  <= pair_found[1];
+    pair_round[1]  <= pair_round[0];
+    pair_round[2]  <= pair_round[1];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
       span_finger <= '0;
-      if (store)
-        span_finger <= FINGERS'(1) << store_round;
-      else if (pair_1)
-        span_finger <= FINGERS'(1) << pair_round_1;
-      else if (pair_2)
-        span_finger <= FINGERS'(1) << pair_round_2;
+    else begin
+      span_finger <= '0;
+      for (int p = 0; p < 3; p++)
+        if (pair_valid[p])
+          span_finger <= FINGERS'(1) << pair_round[p];
     end
 
   always_ff @(posedge clk) begin
     logic [SAMPLES-1:0] column;
     logic [1:0]         index;
     logic               found;
-    column = store ? (best_slot[SAMPLES-1:0] | best_slot[SLOTS-1:SAMPLES]) : pair_1 ? pair_column_1 : pair_column_2;
-    index  = store ? 2'd0 : pair_1 ? 2'd1 : 2'd2;
-    found  = store ? !stopped && best_usable : pair_1 ? pair_found_1 : pair_found_2;
-
-    pair_column_1 <= rotate_two(best_slot[SAMPLES-1:0] | best_slot[SLOTS-1:SAMPLES]);
-    pair_column_2 <= rotate_two(pair_column_1);
-    pair_found_1  <= !stopped && best_usable;
-    pair_found_2  <= pair_found_1;
-    pair_round_1  <= store_round;
-    pair_round_2  <= pair_round_1;
+    column = pair_valid[0] ? pair_column[0] : pair_valid[1] ? pair_column[1] : pair_column[2];
+    index  = pair_valid[0] ? 2'd0 : pair_valid[1] ? 2'd1 : 2'd2;
+    found  = pair_valid[0] ? pair_found[0] : pair_valid[1] ? pair_found[1] : pair_found[2];
 
     for (int t = 0; t < 2; t++) begin
       logic        late;
       logic [15:0] value;
-      late  = best_position + 6'(2 * index) + 6'(t) >= 6'd21;
+      late  = pair_late[2 * index + 2'(t)];
       value = '0;
       for (int j = 0; j < SAMPLES; j++)
         if (column[j])
           value = value |
                   (late ? accumulator[slot_at(5'(j), t - 1, 1'b1)] : accumulator[slot_at(5'(j), t - 1, 1'b0)]);
-      span_pair[t] <= (found && (index != 2'd0 || t != 0 || best_position != 6'd0)) ? $signed(value) : 16'sd0;
+      span_pair[t] <= (found && (index != 2'd0 || t != 0 || !pair_first_zero)) ? $signed(value) : 16'sd0;
     end
     span_index <= index;
   end
