@@ -49,38 +49,29 @@ module chan_est
       cancel_local   <= cancel;
     end
 
-  // slots of the estimate
-  // The estimate covers the 30 samples H[e - 10] to H[e + 19], e = p* + 16.
-  // Slot j of the early bank holds bus sample j at its place among the first
-  // 20 (position c = (j - e + 10) mod 20), taken from the symbol that is
-  // older by 2 - age[j]. Slot j of the late bank holds the same sample one
-  // symbol later, at position c + 20, and is used only for c + 20 < 30. This
-  // replaces a 30-way rotation of the window with a 3-way choice per slot.
+  // window origin e = p* + 16, split into whole symbols and a remainder
+  // Sample j of the bus feeds the estimate at position c = (j - e) mod 20,
+  // taken from the symbol that is older by 2 - age[j]. This replaces a
+  // 20-way rotation of the window with a 3-way choice per sample.
   // The split depends on the phase alone, so it is written out for each of
   // its 32 values, which synthesis builds from LUTs without carry chains.
-  localparam int BEFORE = ESTIMATE_BEFORE;
-  localparam int WIDTH  = SAMPLES + BEFORE;
-  localparam int SLOTS  = 2 * SAMPLES;
-  localparam int STARTS = WIDTH - 3;
-
   function automatic logic [6:0] placement(input logic [4:0] phase, input logic [4:0] j);
-    logic [5:0] base;
+    logic [5:0] sum;
     logic [4:0] low;
     logic       high;
     logic [1:0] age_j;
     logic [4:0] position_j;
-    base       = {1'b0, phase} + 6'(16 - BEFORE);
-    high       = base >= 6'd20;
-    low        = high ? 5'(base - 6'd20) : base[4:0];
+    sum        = {1'b0, phase} + 6'd16;
+    high       = sum >= 6'd20;
+    low        = high ? 5'(sum - 6'd20) : sum[4:0];
     age_j      = {1'b0, high} + ((j < low) ? 2'd1 : 2'd0);
     position_j = (j >= low) ? j - low : j + 5'd20 - low;
     return {age_j, position_j};
   endfunction
 
   logic [5:0] origin;
-  logic [1:0] age      [SLOTS];
-  logic [5:0] position [SLOTS];
-  logic       used     [SLOTS];
+  logic [1:0] age      [SAMPLES];
+  logic [4:0] position [SAMPLES];
 
   always_ff @(posedge clk) begin
     origin <= {1'b0, phase_local} + 6'd16;
@@ -90,18 +81,13 @@ module chan_est
       for (int phase = 1; phase < 32; phase++)
         if (phase_local == 5'(phase))
           split = placement(5'(phase), 5'(j));
-      age[j]                <= split[6:5];
-      position[j]           <= 6'(split[4:0]);
-      used[j]               <= 1'b1;
-      age[SAMPLES + j]      <= age[j] + 2'd1;
-      position[SAMPLES + j] <= position[j] + 6'd20;
-      used[SAMPLES + j]     <= position[j] + 6'd20 < 6'(WIDTH);
+      {age[j], position[j]} <= split;
     end
   end
 
   // despreading
   logic [SYMBOL_BITS-1:0] sym_1, sym_2;
-  logic signed [15:0]     accumulator [SLOTS];
+  logic signed [15:0]     accumulator [SAMPLES];
 
   always_ff @(posedge clk) begin
     sym_1 <= sym;
@@ -109,18 +95,18 @@ module chan_est
   end
 
   always_ff @(posedge clk)
-    for (int q = 0; q < SLOTS; q++) begin
+    for (int j = 0; j < SAMPLES; j++) begin
       logic signed [7:0]  sample;
       logic signed [15:0] base;
-      case (age[q])
-        2'd2:    sample = sym[8*(q % SAMPLES) +: 8];
-        2'd1:    sample = sym_1[8*(q % SAMPLES) +: 8];
-        default: sample = sym_2[8*(q % SAMPLES) +: 8];
+      case (age[j])
+        2'd2:    sample = sym[8*j +: 8];
+        2'd1:    sample = sym_1[8*j +: 8];
+        default: sample = sym_2[8*j +: 8];
       endcase
       // one adder with the chip as the carry in, a - x being a + ~x + 1
-      base = first_local ? 16'sd0 : accumulator[q];
+      base = first_local ? 16'sd0 : accumulator[j];
       if (enable_local)
-        accumulator[q] <= !used[q] ? 16'sd0 : base + (16'(sample) ^ {16{negative_local}}) + 16'(negative_local);
+        accumulator[j] <= base + (16'(sample) ^ {16{negative_local}}) + 16'(negative_local);
     end
 
   // selection sequence
@@ -150,8 +136,8 @@ module chan_est
     if (running && step == 6'd0) begin
       logic [14:0] value;
       value = '0;
-      for (int q = 0; q < SLOTS; q++)
-        value = value | 15'(accumulator[q] ^ {16{accumulator[q][15]}});
+      for (int j = 0; j < SAMPLES; j++)
+        value = value | 15'(accumulator[j] ^ {16{accumulator[j][15]}});
       magnitude <= value[14:8];
     end
 
@@ -168,44 +154,32 @@ module chan_est
         default:    shift <= 3'd0;
       endcase
 
-  // templates and squares, four samples of each bank per cycle
+  // templates and squares, four samples per cycle
   // The accumulators of a group are picked in one cycle and scaled in the
-  // next. The early bank squares in the input and output registers of the
-  // four multipliers, because these can be placed far from this logic, and
-  // the late bank in LUTs with the same two register stages.
-  logic signed [15:0] picked       [8];
-  logic signed [8:0]  template_q   [SLOTS];
-  logic [16:0]        square       [SLOTS];
+  // next. The squares use the input and output registers of the four
+  // multipliers, because these can be placed far from this logic.
+  logic signed [15:0] picked      [4];
+  logic signed [8:0]  template_j  [SAMPLES];
+  logic [16:0]        square      [SAMPLES];
   logic [16:0]        group_square [4];
-  logic [16:0]        late_square  [4];
   logic [2:0]         group_pick, group_shift, group_write;
 
   assign group_pick  = 3'(step - 6'd2);
   assign group_shift = 3'(step - 6'd3);
   assign group_write = 3'(step - 6'd5);
 
-  // The group is decoded in a loop and the eight scaled values are formed
-  // once, so neither becomes a select or a shifter per slot.
-  logic signed [8:0] scaled [8];
-
-  always_comb
-    for (int m = 0; m < 8; m++)
-      scaled[m] = 9'(picked[m] >>> shift);
-
   always_ff @(posedge clk) begin
     if (running && step >= 6'd2 && step <= 6'd6)
-      for (int m = 0; m < 8; m++)
-        for (int g = 0; g < 5; g++)
-          if (group_pick == 3'(g))
-            picked[m] <= accumulator[SAMPLES * (m / 4) + 4*g + m % 4];
+      for (int m = 0; m < 4; m++)
+        picked[m] <= accumulator[4*group_pick + m];
     if (running && step >= 6'd3 && step <= 6'd7)
-      for (int q = 0; q < SLOTS; q++)
-        if ((q % SAMPLES) / 4 == int'(group_shift))
-          template_q[q] <= scaled[4 * (q / SAMPLES) + q % 4];
+      for (int j = 0; j < SAMPLES; j++)
+        if (j / 4 == int'(group_shift))
+          template_j[j] <= 9'(picked[j % 4] >>> shift);
     if (running && step >= 6'd5 && step <= 6'd9)
-      for (int q = 0; q < SLOTS; q++)
-        if ((q % SAMPLES) / 4 == int'(group_write))
-          square[q] <= (q < SAMPLES) ? group_square[q % 4] : late_square[q % 4];
+      for (int j = 0; j < SAMPLES; j++)
+        if (j / 4 == int'(group_write))
+          square[j] <= group_square[j % 4];
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_square
@@ -214,7 +188,7 @@ module chan_est
     logic [35:0] p;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign a = 18'(scaled[m]);
+    assign a = 18'($signed(9'(picked[m] >>> shift)));
     assign group_square[m] = p[16:0];
 
     /* verilator lint_off PINMISSING */
@@ -236,60 +210,17 @@ module chan_est
     /* verilator lint_on PINMISSING */
   end
 
-  // The late bank squares in LUTs with the same two register stages. With
-  // m = 16 a + b, m^2 = a^2 2^8 + a b 2^5 + b^2, the squares of the two
-  // halves from tables and a b from four shifted terms, which keeps synthesis
-  // from giving the squares multipliers of their own.
-  function automatic logic [9:0] square_of(input logic [4:0] value);
-    logic [9:0] result;
-    result = '0;
-    for (int v = 0; v < 32; v++)
-      if (value == 5'(v))
-        result = 10'(v * v);
-    return result;
-  endfunction
+  // window energies E[c], held at sample j with c = position[j]
+  logic [17:0] pair_sum [SAMPLES];
+  logic [18:0] energy   [SAMPLES];
 
-  function automatic logic [8:0] product_of(input logic [4:0] high, input logic [3:0] low);
-    return (low[0] ? 9'(high) : 9'd0) + (low[1] ? 9'(high) << 1 : 9'd0) +
-           (low[2] ? 9'(high) << 2 : 9'd0) + (low[3] ? 9'(high) << 3 : 9'd0);
-  endfunction
-
-  logic [8:0]  late_magnitude [4];
-
-  always_ff @(posedge clk)
-    for (int m = 0; m < 4; m++) begin
-      logic signed [8:0] value;
-      value             = scaled[4 + m];
-      late_magnitude[m] <= value[8] ? 9'(-value) : 9'(value);
-      late_square[m]    <= (17'(square_of(late_magnitude[m][8:4])) << 8) +
-                           (17'(product_of(late_magnitude[m][8:4], late_magnitude[m][3:0])) << 5) +
-                           17'(square_of({1'b0, late_magnitude[m][3:0]}));
-    end
-
-
-  // window energies E[c], held at the slot of position c
-  // A window that starts in the early bank runs into the late bank where its
-  // positions pass 19.
-  logic [17:0] pair_sum [SLOTS];
-  logic [18:0] energy   [SLOTS];
-
-  // Each slot chooses between two fixed neighbours, so the choice is a
-  // two-way select and not an index into all slots.
   always_ff @(posedge clk) begin
     if (running && step == 6'd10)
-      for (int q = 0; q < SLOTS; q++) begin
-        logic [16:0] early_next, late_next;
-        early_next = square[SAMPLES * (q / SAMPLES) + (q + 1) % SAMPLES];
-        late_next  = square[SAMPLES + (q + 1) % SAMPLES];
-        pair_sum[q] <= 18'(square[q]) + 18'((q < SAMPLES && position[q] == 6'd19) ? late_next : early_next);
-      end
+      for (int j = 0; j < SAMPLES; j++)
+        pair_sum[j] <= square[j] + square[(j + 1) % SAMPLES];
     if (running && step == 6'd11)
-      for (int q = 0; q < SLOTS; q++) begin
-        logic [17:0] early_next, late_next;
-        early_next = pair_sum[SAMPLES * (q / SAMPLES) + (q + 2) % SAMPLES];
-        late_next  = pair_sum[SAMPLES + (q + 2) % SAMPLES];
-        energy[q] <= 19'(pair_sum[q]) + 19'((q < SAMPLES && position[q] >= 6'd18) ? late_next : early_next);
-      end
+      for (int j = 0; j < SAMPLES; j++)
+        energy[j] <= pair_sum[j] + pair_sum[(j + 2) % SAMPLES];
   end
 
   // path selection, three cycles per round
@@ -300,27 +231,25 @@ module chan_est
   // pairs within each group of four are compared once beforehand, and a
   // round only adds eligibility. The first cycle of a round picks the group
   // winners, the second compares them, and the third picks the round winner.
-  // Positions c - 1, c and c + 1 of the winner become ineligible.
-  localparam int GROUPS = SLOTS / 4;
-
-  logic [SLOTS-1:0]   eligible;
-  logic [25:0]        key [SLOTS];
+  // Positions c - 1, c and c + 1 are the samples either side of the winner,
+  // because c is j rotated by e.
+  logic [SAMPLES-1:0] eligible;
+  logic [24:0]        key [SAMPLES];
   logic               selecting;
   logic [2:0]         round;
   logic [1:0]         phase;
-  logic [5:0]         static_greater [GROUPS];
-  logic [25:0]        finalist       [GROUPS];
-  logic [3:0]         finalist_win   [GROUPS];
-  logic [GROUPS*GROUPS-1:0] final_greater;
-  logic [18:0]        best_energy;
-  logic [SLOTS-1:0]   best_slot;
-  logic [GROUPS-1:0]  finalist_eligible, finalist_energy;
+  logic [5:0]         static_greater [5];
+  logic [24:0]        finalist       [5];
+  logic [3:0]         finalist_win   [5];
+  logic [9:0]         final_greater;
+  logic [23:0]        best;
+  logic [SAMPLES-1:0] best_sample;
+  logic [4:0]         finalist_eligible, finalist_energy;
   logic               best_usable;
-  logic [5:0]         best_position;
 
   always_comb
-    for (int q = 0; q < SLOTS; q++)
-      key[q] = {eligible[q], energy[q], 6'd63 - position[q]};
+    for (int j = 0; j < SAMPLES; j++)
+      key[j] = {eligible[j], energy[j], 5'd31 - position[j]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -349,18 +278,13 @@ module chan_est
             greater[0]  &&  greater[1] &&  greater[2]};
   endfunction
 
-  // bit GROUPS f + g of greater holds finalist f > finalist g for f < g
-  function automatic logic [GROUPS-1:0] winners(input logic [GROUPS*GROUPS-1:0] greater);
-    logic [GROUPS-1:0] win;
-    for (int f = 0; f < GROUPS; f++) begin
-      win[f] = 1'b1;
-      for (int g = 0; g < GROUPS; g++)
-        if (g > f)
-          win[f] = win[f] && greater[GROUPS*f + g];
-        else if (g < f)
-          win[f] = win[f] && !greater[GROUPS*g + f];
-    end
-    return win;
+  function automatic logic [4:0] winners5(input logic [9:0] greater);
+    // greater holds a>b for the pairs 01, 02, 03, 04, 12, 13, 14, 23, 24, 34
+    return {!greater[3] && !greater[6] && !greater[8] && !greater[9],
+             greater[9] && !greater[2] && !greater[5] && !greater[7],
+             greater[7] &&  greater[8] && !greater[1] && !greater[4],
+             greater[4] &&  greater[5] &&  greater[6] && !greater[0],
+             greater[0] &&  greater[1] &&  greater[2] &&  greater[3]};
   endfunction
 
   function automatic logic key_greater(input logic eligible_a, input logic eligible_b, input logic rest_greater);
@@ -369,14 +293,14 @@ module chan_est
 
   always_ff @(posedge clk) begin
     if (running && step == 6'd12)
-      for (int g = 0; g < GROUPS; g++) begin
-        logic [24:0] a, b, c, d;
-        {a, b, c, d} = {key[4*g][24:0], key[4*g+1][24:0], key[4*g+2][24:0], key[4*g+3][24:0]};
+      for (int g = 0; g < 5; g++) begin
+        logic [23:0] a, b, c, d;
+        {a, b, c, d} = {key[4*g][23:0], key[4*g+1][23:0], key[4*g+2][23:0], key[4*g+3][23:0]};
         static_greater[g] <= {c > d, b > d, b > c, a > d, a > c, a > b};
       end
 
     if (selecting && phase == 2'd0)
-      for (int g = 0; g < GROUPS; g++) begin
+      for (int g = 0; g < 5; g++) begin
         logic [3:0] e;
         logic [5:0] greater;
         logic [3:0] win;
@@ -393,74 +317,52 @@ module chan_est
       end
 
     if (selecting && phase == 2'd1)
-      for (int f = 0; f < GROUPS; f++)
-        for (int g = 0; g < GROUPS; g++)
-          final_greater[GROUPS*f + g] <= (g > f) && finalist[f] > finalist[g];
+      final_greater <= {finalist[3] > finalist[4], finalist[2] > finalist[4],
+                        finalist[2] > finalist[3], finalist[1] > finalist[4],
+                        finalist[1] > finalist[3], finalist[1] > finalist[2],
+                        finalist[0] > finalist[4], finalist[0] > finalist[3],
+                        finalist[0] > finalist[2], finalist[0] > finalist[1]};
 
     if (selecting && phase == 2'd2) begin
-      logic [GROUPS-1:0] win;
-      logic [24:0]       value;
-      logic [SLOTS-1:0]  slot;
-      win   = winners(final_greater);
-      value = '0;
-      for (int g = 0; g < GROUPS; g++) begin
+      logic [4:0]         win;
+      logic [23:0]        value;
+      logic [SAMPLES-1:0] sample;
+      win    = winners5(final_greater);
+      value  = '0;
+      for (int g = 0; g < 5; g++) begin
         if (win[g])
-          value = value | finalist[g][24:0];
+          value = value | finalist[g][23:0];
         for (int m = 0; m < 4; m++)
-          slot[4*g+m] = win[g] && finalist_win[g][m];
+          sample[4*g+m] = win[g] && finalist_win[g][m];
       end
-      best_energy   <= value[24:6];
-      best_slot     <= slot;
-      best_usable   <= |(win & finalist_eligible) && |(win & finalist_energy);
-      best_position <= 6'd63 - value[5:0];
+      best        <= value;
+      best_sample <= sample;
+      best_usable <= |(win & finalist_eligible) && |(win & finalist_energy);
     end
   end
 
   // The test of the round winner is split over the finalists, so that the
   // record stage below sees it as a single flop on its synchronous reset.
   always_ff @(posedge clk)
-    for (int g = 0; g < GROUPS; g++) begin
-      finalist_eligible[g] <= finalist[g][25];
-      finalist_energy[g]   <= finalist[g][24:6] != '0;
+    for (int g = 0; g < 5; g++) begin
+      finalist_eligible[g] <= finalist[g][24];
+      finalist_energy[g]   <= finalist[g][23:5] != '0;
     end
 
-  // The winner's one-hot slot vector clears its own slot and the slots of
-  // positions c - 1 and c + 1, which each slot finds among two fixed
-  // neighbours by its own position, so no compare is left in the third cycle.
   always_ff @(posedge clk)
     if (running && step == 6'd10) begin
-      for (int q = 0; q < SLOTS; q++)
-        eligible[q] <= position[q] < 6'(STARTS);
+      for (int j = 0; j < SAMPLES; j++)
+        eligible[j] <= position[j] <= 5'd16;
     end else if (selecting && phase == 2'd2) begin
-      logic [GROUPS-1:0] win;
-      logic [SLOTS-1:0]  slot;
-      win = winners(final_greater);
-      for (int g = 0; g < GROUPS; g++)
-        for (int m = 0; m < 4; m++)
-          slot[4*g+m] = win[g] && finalist_win[g][m];
-      for (int q = 0; q < SLOTS; q++) begin
-        logic next, previous;
-        int   j;
-        j = q % SAMPLES;
-        if (q < SAMPLES) begin
-          next   = (position[q] == 6'd19) ? slot[SAMPLES + (j + 1) % SAMPLES] : slot[(j + 1) % SAMPLES];
-          previous = (position[q] == 6'd0) ? 1'b0 : slot[(j + SAMPLES - 1) % SAMPLES];
-        end else begin
-          next   = slot[SAMPLES + (j + 1) % SAMPLES];
-          previous = (position[q] == 6'd20) ? slot[(j + SAMPLES - 1) % SAMPLES] : slot[SAMPLES + (j + SAMPLES - 1) % SAMPLES];
-        end
-        if (slot[q] || next || previous)
-          eligible[q] <= 1'b0;
-      end
+      logic [4:0] win;
+      win = winners5(final_greater);
+      for (int j = 0; j < SAMPLES; j++)
+        if (win[j / 4] && finalist_win[j / 4][j % 4])
+          for (int n = -1; n <= 1; n++)
+            eligible[(j + n + SAMPLES) % SAMPLES] <= 1'b0;
     end
 
   // per-finger record fields, in two cycles after each round
-  // A window takes its entries from the slots of the positions that follow,
-  // in the late bank from position 20 on.
-  function automatic logic [5:0] slot_at(input logic [4:0] column, input int offset, input logic late);
-    return 6'(late ? SAMPLES : 0) + 6'((int'(column) + offset + SAMPLES) % SAMPLES);
-  endfunction
-
   logic               store, store_2;
   logic [2:0]         store_round;
   logic               stopped;
@@ -490,30 +392,22 @@ module chan_est
       store_finger_2 <= store ? FINGERS'(1) << store_round : '0;
     end
 
-  // The winner's slot is folded onto its column, and each entry is taken
-  // from the early or late bank by its own position.
   always_ff @(posedge clk)
     if (running && step == 6'd10) begin
       stopped <= 1'b0;
     end else if (store) begin
-      logic               found;
-      logic [SAMPLES-1:0] column;
-      logic [35:0]        segment;
-      found  = !stopped && best_usable;
-      column = best_slot[SAMPLES-1:0] | best_slot[SLOTS-1:SAMPLES];
+      logic        found;
+      logic [35:0] segment;
+      found   = !stopped && best_usable;
       segment = '0;
-      for (int k = 0; k < 4; k++) begin
-        logic late;
-        late = best_position + 6'(k) >= 6'd20;
-        for (int j = 0; j < SAMPLES; j++)
-          if (column[j])
-            segment[9*k +: 9] = segment[9*k +: 9] |
-                                (late ? template_q[slot_at(5'(j), k, 1'b1)] : template_q[slot_at(5'(j), k, 1'b0)]);
-      end
+      for (int j = 0; j < SAMPLES; j++)
+        if (best_sample[j])
+          for (int k = 0; k < 4; k++)
+            segment[9*k +: 9] = segment[9*k +: 9] | template_j[(j + k) % SAMPLES];
       found_2     <= found;
-      pick_2      <= found ? best_position[4:0] : 5'd0;
+      pick_2      <= found ? 5'd31 - best[4:0] : 5'd0;
       segment_2   <= found ? segment : 36'd0;
-      amplitude_2 <= found ? 18'((26'(best_energy) << shift) >> 8) : 18'd0;
+      amplitude_2 <= found ? 18'((26'(best[23:5]) << shift) >> 8) : 18'd0;
       if (!found)
         stopped <= 1'b1;
     end
@@ -547,23 +441,22 @@ module chan_est
       end
 
   // running template start values (h[c] * 1057) >> 8 from c - 1 to c + 4
-  // The winner's column and position are registered at the store, and the
-  // six values are taken out two per cycle in the three cycles after it, the
-  // column rotated on by two each cycle. They are zero outside the estimate
-  // and for an idle finger, where the slots past position 29 hold zero. Each
-  // finger loads its R directly, so no finger keeps them here.
-  logic [SAMPLES-1:0] pair_column [3];
+  // The winner's one-hot sample and position are registered at the store,
+  // and the six values are taken out two per cycle in the three cycles after
+  // it, the one-hot rotated on by two each cycle. They are zero outside the
+  // estimate and for an idle finger. Each finger loads its R directly, so no
+  // finger keeps them here.
+  logic [SAMPLES-1:0] pair_sample [3];
   logic               pair_valid  [3];
   logic               pair_found  [3];
   logic [2:0]         pair_round  [3];
-  logic [5:0]         pair_late;
-  logic               pair_first_zero;
+  logic [5:0]         pair_covered;
   logic signed [15:0] span_pair [2];
   logic [1:0]         span_index;
   logic [FINGERS-1:0] span_finger;
 
-  function automatic logic [SAMPLES-1:0] rotate_two(input logic [SAMPLES-1:0] column);
-    return {column[SAMPLES-3:0], column[SAMPLES-1:SAMPLES-2]};
+  function automatic logic [SAMPLES-1:0] rotate_two(input logic [SAMPLES-1:0] sample);
+    return {sample[SAMPLES-3:0], sample[SAMPLES-1:SAMPLES-2]};
   endfunction
 
   always_ff @(posedge clk or posedge rst)
@@ -578,15 +471,16 @@ module chan_est
 
   always_ff @(posedge clk) begin
     if (store) begin
-      pair_column[0]  <= best_slot[SAMPLES-1:0] | best_slot[SLOTS-1:SAMPLES];
-      pair_found[0]   <= !stopped && best_usable;
-      pair_round[0]   <= store_round;
-      pair_first_zero <= best_position == 6'd0;
+      logic [4:0] position_c;
+      position_c     = 5'd31 - best[4:0];
+      pair_sample[0] <= best_sample;
+      pair_found[0]  <= !stopped && best_usable;
+      pair_round[0]  <= store_round;
       for (int k = 0; k < 6; k++)
-        pair_late[k] <= best_position + 6'(k) >= 6'd21;
+        pair_covered[k] <= (k != 0 || position_c != 5'd0) && (k != 5 || position_c <= 5'd15);
     end
-    pair_column[1] <= rotate_two(pair_column[0]);
-    pair_column[2] <= rotate_two(pair_column[1]);
+    pair_sample[1] <= rotate_two(pair_sample[0]);
+    pair_sample[2] <= rotate_two(pair_sample[1]);
     pair_found[1]  <= pair_found[0];
     pair_found[2]  <= pair_found[1];
     pair_round[1]  <= pair_round[0];
@@ -604,23 +498,19 @@ module chan_est
     end
 
   always_ff @(posedge clk) begin
-    logic [SAMPLES-1:0] column;
+    logic [SAMPLES-1:0] sample;
     logic [1:0]         index;
     logic               found;
-    column = pair_valid[0] ? pair_column[0] : pair_valid[1] ? pair_column[1] : pair_column[2];
+    sample = pair_valid[0] ? pair_sample[0] : pair_valid[1] ? pair_sample[1] : pair_sample[2];
     index  = pair_valid[0] ? 2'd0 : pair_valid[1] ? 2'd1 : 2'd2;
     found  = pair_valid[0] ? pair_found[0] : pair_valid[1] ? pair_found[1] : pair_found[2];
-
     for (int t = 0; t < 2; t++) begin
-      logic        late;
       logic [15:0] value;
-      late  = pair_late[2 * index + 2'(t)];
       value = '0;
       for (int j = 0; j < SAMPLES; j++)
-        if (column[j])
-          value = value |
-                  (late ? accumulator[slot_at(5'(j), t - 1, 1'b1)] : accumulator[slot_at(5'(j), t - 1, 1'b0)]);
-      span_pair[t] <= (found && (index != 2'd0 || t != 0 || !pair_first_zero)) ? $signed(value) : 16'sd0;
+        if (sample[j])
+          value = value | accumulator[(j + t + SAMPLES - 1) % SAMPLES];
+      span_pair[t] <= (found && pair_covered[2 * index + 2'(t)]) ? $signed(value) : 16'sd0;
     end
     span_index <= index;
   end
@@ -644,10 +534,8 @@ module chan_est
   assign template_shift = shift;
 
   // reference offset r = e + 20 delta, and weight shift, in three cycles
-  // Window positions count from e - 10, so they enter the offset rule as
-  // c - 10. The cost 2r + c_min + c_max + 3 - 59 and its negation are both
-  // formed first, so the magnitudes only need a select before they are
-  // compared.
+  // The cost 2r + c_min + c_max + 3 - 59 and its negation are both formed
+  // first, so the magnitudes only need a select before they are compared.
   logic [5:0]        reference;
   logic signed [7:0] low_sum    [3];
   logic signed [7:0] high_sum   [3];
@@ -661,8 +549,8 @@ module chan_est
   always_ff @(posedge clk)
     if (running && step == 6'd39) begin
       logic signed [7:0] low, high, r;
-      low  = finger_active[0] ? 8'(position_min) - 8'sd10 : 8'sd0;
-      high = finger_active[0] ? 8'(position_max) - 8'sd10 : 8'sd0;
+      low  = finger_active[0] ? 8'(position_min) : 8'sd0;
+      high = finger_active[0] ? 8'(position_max) : 8'sd0;
       for (int d = 0; d < 3; d++) begin
         r              = 8'(origin) + 8'(20 * (d - 1));
         low_sum[d]    <= r + low;
@@ -730,10 +618,10 @@ module chan_est
   always_ff @(posedge clk)
     if (load_records) begin
       logic [5:0] first_tap;
-      first_tap = reference + 6'(finger_position[0]) - 6'(BEFORE);
+      first_tap = reference + 6'(finger_position[0]);
       for (int i = 0; i < FINGERS; i++) begin
         logic [5:0] tap_i;
-        tap_i = reference + 6'(finger_position[i]) - 6'(BEFORE);
+        tap_i = reference + 6'(finger_position[i]);
         init_tap[6*i +: 6]         <= finger_active[i] ? tap_i : first_tap;
         init_template[36*i +: 36]  <= finger_template[i];
         init_amplitude[18*i +: 18] <= finger_amplitude[i];

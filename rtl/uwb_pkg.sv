@@ -11,7 +11,6 @@ package uwb_pkg;
   localparam int          HISTORY         = 60;
   localparam int          TAP_MAX         = 54;
   localparam int          FINGERS         = 8;
-  localparam int          ESTIMATE_BEFORE = 10;
 
   // core timeline, in symbols
   localparam int          ACQ_BLOCK       = 124;
