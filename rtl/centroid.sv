@@ -18,10 +18,12 @@ module centroid
 
   // Stage u<k> of finger f ends k + f + 1 cycles after the one in which the
   // fingers' R holds the symbol, one finger entering per cycle. The move of
-  // the last finger is registered at the end of u15, 23 cycles after that.
-  localparam int DEPTH = 14;
+  // the last finger is registered at the end of u8, 16 cycles after that,
+  // and the centres of the last finger leave their dividers at u14.
+  localparam int DEPTH      = 14;
+  localparam int TEST_DEPTH = 8;
 
-  if (DEPTH + 1 + FINGERS > CENTROID_LEAD) begin : g_lead_check
+  if (TEST_DEPTH + FINGERS > CENTROID_LEAD) begin : g_lead_check
     $error("the centroid test of the last finger ends after its window end");
   end
 
@@ -238,15 +240,15 @@ module centroid
     /* verilator lint_on PINMISSING */
   end
 
-  // u5 to u7: measures of the span and of the span one sample on
+  // u5 and u6: measures of the span and of the span one sample on
   // The move follows the sign of the moment M, so only the span one sample
   // on in that direction is measured:
-  //   later:   M1 = M + c_even e_0 + 16 e_0 - 16 E,  E1 = E - e_0
-  //   earlier: M1 = M + c_odd e_5 - 96 e_5 + 16 E,   E1 = E - e_5
+  //   later:   M1 = M + c_even e_0 + 16 e_0 - 16 E
+  //   earlier: M1 = M + c_odd e_5 - 96 e_5 + 16 E
   // At the end of TRAIN the same stages form (32 M_h + E_h, 2 E_h) of each
   // half h for the centres.
   logic signed [27:0] base_5, plus_5, minus_5;
-  logic [20:0]        total_5, rest_plus_5, rest_minus_5;
+  logic [20:0]        total_5;
   logic [27:0]        centre_moment_5 [2];
   logic [21:0]        centre_divisor_5 [2];
 
@@ -255,8 +257,6 @@ module centroid
     plus_5       <= ((28'(first_4) - 28'(total_4)) << 4) + 28'(low_plus_4);
     minus_5      <= (28'(total_4) << 4) - (28'(fifth_4) << 6) - (28'(fifth_4) << 5) + 28'(low_minus_4);
     total_5      <= total_4;
-    rest_plus_5  <= total_4 - 21'(first_4);
-    rest_minus_5 <= total_4 - 21'(fifth_4);
     for (int h = 0; h < 2; h++) begin
       logic odd_half;
       odd_half               = slot_parity[4] ^ (h == 1);
@@ -266,7 +266,7 @@ module centroid
   end
 
   logic signed [27:0] moment_6, negated_6, later_6, earlier_6;
-  logic [20:0]        divisor_6, later_divisor_6, earlier_divisor_6;
+  logic [20:0]        divisor_6;
   logic [27:0]        centre_moment_6;
   logic [21:0]        centre_divisor_6;
 
@@ -278,8 +278,6 @@ module centroid
     divisor_6         <= (total_5 >= energy_floor) ? total_5 : energy_floor;
     later_6           <= plus_5 + (28'(product[2]) << 2);
     earlier_6         <= minus_5 + (28'(product[3]) << 2);
-    later_divisor_6   <= (rest_plus_5 >= energy_floor) ? rest_plus_5 : energy_floor;
-    earlier_divisor_6 <= (rest_minus_5 >= energy_floor) ? rest_minus_5 : energy_floor;
     centre_moment_6   <= centre_moment_5[1];
     centre_divisor_6  <= centre_divisor_5[1];
   end
@@ -303,44 +301,21 @@ module centroid
     end
 
   // dividers, seven pipelined restoring steps each
-  // Divider 0 takes abs(M) / max(E, floor), loaded at u6, and divider 1 the
-  // measure one sample on, loaded at u7, each rounded toward zero. At the end
-  // of TRAIN they take the centres of the two halves, (32 M_h + E_h) / (2 E_h)
-  // in sixteenths of a sample, or 40 without energy.
+  // At the end of TRAIN they take the centres of the two halves,
+  // (32 M_h + E_h) / (2 E_h) in sixteenths of a sample, or 40 without energy.
   logic [27:0] load_remainder [2];
   logic [27:0] load_divisor   [2];
   logic        load_empty     [2];
   logic [6:0]  quotient       [2];
   logic        zero           [2];
 
-  // Each magnitude selects between a sum and its negation formed beside it,
-  // so no negation follows an addition.
   always_ff @(posedge clk) begin
-    logic signed [27:0] moment, negated;
-    moment  = base_5 - ((28'(product[0]) + 28'(product[1])) << 2);
-    negated = ((28'(product[0]) + 28'(product[1])) << 2) - base_5;
-    if (slot_centring[5]) begin
-      load_remainder[0] <= centre_moment_5[0];
-      load_divisor[0]   <= 28'(centre_divisor_5[0]) << 6;
-      load_empty[0]     <= centre_divisor_5[0] == '0;
-    end else begin
-      load_remainder[0] <= moment < 0 ? 28'(negated) : 28'(moment);
-      load_divisor[0]   <= 28'((total_5 >= energy_floor) ? total_5 : energy_floor) << 6;
-      load_empty[0]     <= total_5 == '0 && energy_floor == '0;
-    end
-
-    if (slot_centring[6]) begin
-      load_remainder[1] <= centre_moment_6;
-      load_divisor[1]   <= 28'(centre_divisor_6) << 6;
-      load_empty[1]     <= centre_divisor_6 == '0;
-    end else begin
-      logic signed [27:0] shifted, shifted_negated;
-      shifted            = moment_6 + (moment_6 < 0 ? earlier_6 : later_6);
-      shifted_negated    = negated_6 - (moment_6 < 0 ? earlier_6 : later_6);
-      load_remainder[1] <= shifted < 0 ? 28'(shifted_negated) : 28'(shifted);
-      load_divisor[1]   <= 28'(moment_6 < 0 ? earlier_divisor_6 : later_divisor_6) << 6;
-      load_empty[1]     <= (moment_6 < 0 ? earlier_divisor_6 : later_divisor_6) == '0;
-    end
+    load_remainder[0] <= centre_moment_5[0];
+    load_divisor[0]   <= 28'(centre_divisor_5[0]) << 6;
+    load_empty[0]     <= centre_divisor_5[0] == '0;
+    load_remainder[1] <= centre_moment_6;
+    load_divisor[1]   <= 28'(centre_divisor_6) << 6;
+    load_empty[1]     <= centre_divisor_6 == '0;
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_divider
@@ -381,20 +356,23 @@ module centroid
         centre[finger][h] <= zero[h] ? 7'd40 : quotient[h];
     end
 
-  // test and move, u15
-  // A move needs abs(q0) above the threshold and the span one sample on
-  // nearer the reference by more than the hysteresis. Its direction is the
-  // sign of the moment.
-  logic [6:0] quotient_14;
-  logic       zero_14;
-  logic       negative_line [7:15];
+  // test and move, u7 and u8
+  // Both measures are taken over the energy of the span as it is, so the
+  // test needs no division: a move needs abs(M) above the threshold times
+  // that energy, and the span one sample on nearer the reference by more
+  // than the hysteresis times it. Its direction is the sign of M.
+  logic [27:0] magnitude_7, shifted_7;
+  logic [20:0] divisor_7;
+  logic        negative_7;
 
   always_ff @(posedge clk) begin
-    quotient_14      <= quotient[0];
-    zero_14          <= zero[0];
-    negative_line[7] <= moment_6 < 0;
-    for (int u = 8; u <= 15; u++)
-      negative_line[u] <= negative_line[u-1];
+    logic signed [27:0] shifted, shifted_negated;
+    shifted          = moment_6 + (moment_6 < 0 ? earlier_6 : later_6);
+    shifted_negated  = negated_6 - (moment_6 < 0 ? earlier_6 : later_6);
+    shifted_7       <= shifted < 0 ? 28'(shifted_negated) : 28'(shifted);
+    magnitude_7     <= moment_6 < 0 ? 28'(negated_6) : 28'(moment_6);
+    divisor_7       <= divisor_6;
+    negative_7      <= moment_6 < 0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -404,15 +382,15 @@ module centroid
     end else if (reference) begin
       move_later   <= '0;
       move_earlier <= '0;
-    end else if (slot_valid[14] && !slot_centring[14]) begin
-      logic [6:0] now, after;
-      logic       wide;
-      now   = zero_14 ? 7'd0 : quotient_14;
-      after = zero[1] ? 7'd0 : quotient[1];
-      wide  = held_steady[slot_finger[14]] && now > 7'(CENTROID_THRESHOLD) &&
-              8'(after) + 8'(CENTROID_HYSTERESIS) < 8'(now);
-      move_later[slot_finger[14]]   <= wide && !negative_line[14];
-      move_earlier[slot_finger[14]] <= wide && negative_line[14];
+    end else if (slot_valid[7] && !slot_centring[7]) begin
+      logic wide;
+      wide = magnitude_7 > (28'(divisor_7) << $clog2(CENTROID_THRESHOLD)) &&
+             shifted_7 + (28'(divisor_7) << $clog2(CENTROID_HYSTERESIS)) < magnitude_7;
+      for (int f = 0; f < FINGERS; f++)
+        if (slot_finger[7] == 3'(f)) begin
+          move_later[f]   <= held_steady[f] && wide && !negative_7;
+          move_earlier[f] <= held_steady[f] && wide && negative_7;
+        end
     end
 
 endmodule
