@@ -187,8 +187,11 @@ module centroid
   logic [23:0] product [4];
   logic [8:0]  low_4, low_plus_4, low_minus_4;
 
-  assign centre_even = slot_parity[3] ? centre[slot_finger[3]][1] : centre[slot_finger[3]][0];
-  assign centre_odd  = slot_parity[3] ? centre[slot_finger[3]][0] : centre[slot_finger[3]][1];
+  // The centres of the finger are chosen a stage ahead, beside the sums.
+  always_ff @(posedge clk) begin
+    centre_even <= slot_parity[2] ? centre[slot_finger[2]][1] : centre[slot_finger[2]][0];
+    centre_odd  <= slot_parity[2] ? centre[slot_finger[2]][0] : centre[slot_finger[2]][1];
+  end
 
   function automatic logic [8:0] low_product(input logic [6:0] centre_value, input logic [1:0] bits);
     return (bits[0] ? 9'(centre_value) : 9'd0) + (bits[1] ? 9'(centre_value) << 1 : 9'd0);

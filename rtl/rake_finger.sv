@@ -254,21 +254,33 @@ module rake_finger
 
   // requantised entries for the records, stage 11
   // Each is R >>> (S + F - 8) clamped to ten bits. The finger rounds it to
-  // the nine-bit template after the bank. The clamp tests the run of sign
-  // bits above the ten that are kept, so it needs no compare.
+  // the nine-bit template after the bank. The clamp tests the bits above
+  // the ten that are kept against the sign, under a mask of those bits.
+  // S and the mask are held here, two registers from chan_est, because they
+  // change only before a frame and the path from chan_est would otherwise
+  // cross the die into every requantiser.
   localparam int TEMPLATE_FLOOR = RUNNING_FRACTION - 8;
+  localparam int KEPT_TOP       = TEMPLATE_FLOOR + 9;
+
+  logic [2:0]          shift_near;
+  logic [R-2:KEPT_TOP] above;
+
+  always_ff @(posedge clk) begin
+    shift_near <= template_shift;
+    for (int b = KEPT_TOP; b < R - 1; b++)
+      above[b] <= b >= KEPT_TOP + int'(shift_near);
+  end
 
   always_ff @(posedge clk)
     for (int k = 0; k < 6; k++) begin
-      logic [7:0]          fits;
+      logic                fits;
       logic signed [R-3:0] base;
-      // fits[s] holds when bits R-1 down to s + TEMPLATE_FLOOR + 9 all equal the sign
-      fits[7] = 1'b1;
-      for (int b = 6; b >= 0; b--)
-        fits[b] = fits[b+1] && value[k][b + TEMPLATE_FLOOR + 9] == value[k][R-1];
+      fits = 1'b1;
+      for (int b = KEPT_TOP; b < R - 1; b++)
+        fits = fits && (!above[b] || value[k][b] == value[k][R-1]);
       base = value[k][R-1:TEMPLATE_FLOOR];
-      if (fits[template_shift])
-        running_template[10*k +: 10] <= 10'(base >>> template_shift);
+      if (fits)
+        running_template[10*k +: 10] <= 10'(base >>> shift_near);
       else
         running_template[10*k +: 10] <= value[k][R-1] ? 10'h200 : 10'h1FF;
     end
