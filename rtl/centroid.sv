@@ -35,11 +35,15 @@ module centroid
   logic                  held_reference;
   logic [3:0]            turn;
 
+  // The held spans shift down by one finger per cycle, so the finger in turn
+  // is always at the bottom and no wide select feeds the multipliers.
   always_ff @(posedge clk)
     if (snapshot || reference) begin
       held           <= span;
       held_parity    <= parity;
       held_reference <= reference;
+    end else begin
+      held <= {72'b0, held[72*FINGERS-1:72]};
     end
 
   // A finger whose last move has not reached its records yet is not tested.
@@ -96,14 +100,7 @@ module centroid
   logic [71:0] chosen;
   logic [18:0] energy [6];
 
-  // The index is decoded in a loop, since a scaled part-select base would
-  // be synthesised as a multiplier.
-  always_comb begin
-    chosen = '0;
-    for (int f = 0; f < FINGERS; f++)
-      if (turn[2:0] == 3'(f))
-        chosen = held[72*f +: 72];
-  end
+  assign chosen = held[71:0];
 
   for (genvar k = 0; k < 6; k++) begin : g_energy
     logic [11:0]        entry;

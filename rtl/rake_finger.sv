@@ -258,13 +258,15 @@ module rake_finger
   // the ten that are kept against the sign, under a mask of those bits.
   // S and the mask are held here, two registers from chan_est, because they
   // change only before a frame and the path from chan_est would otherwise
-  // cross the die into every requantiser.
+  // cross the die into every requantiser. They are kept, or synthesis merges
+  // the eight copies into one.
   localparam int TEMPLATE_FLOOR = RUNNING_FRACTION - 8;
   localparam int KEPT_TOP       = TEMPLATE_FLOOR + 9;
 
   logic [2:0]          shift_near;
   logic [R-2:KEPT_TOP] above;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     shift_near <= template_shift;
     for (int b = KEPT_TOP; b < R - 1; b++)
