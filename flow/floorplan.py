@@ -388,9 +388,11 @@ if empty:
     fail("no cells matched region %s" % ", ".join(empty))
 if crowded:
     fail("regions above %.0f %% fill: %s" % (100 * FILL_LIMIT, ", ".join(crowded)))
-for region in ["finger%d" % finger for finger in range(8)] + ["back_multipliers"]:
-    if counts[region].get("MULT18X18D", 0) != 12:
-        fail("%s has %d multipliers, expected 12" % (region, counts[region].get("MULT18X18D", 0)))
+multipliers_expected = {"finger%d" % finger: 4 for finger in range(8)}
+multipliers_expected["back_multipliers"] = 12
+for region, expected in multipliers_expected.items():
+    if counts[region].get("MULT18X18D", 0) != expected:
+        fail("%s has %d multipliers, expected %d" % (region, counts[region].get("MULT18X18D", 0), expected))
 if counts["ring_memory"].get("DP16KD", 0) != 4:
     fail("ring_memory has %d block RAMs, expected 4" % counts["ring_memory"].get("DP16KD", 0))
 for column in range(10):

@@ -18,7 +18,11 @@ module chan_est
   output logic [18*FINGERS-1:0]   init_amplitude,
   output logic [FINGERS-1:0]      init_active,
   output logic [3:0]              weight_shift,
-  output logic signed [1:0]       delta
+  output logic signed [1:0]       delta,
+  output logic [2:0]              template_shift,
+  output logic [FINGERS-1:0]      running_load,
+  output logic [1:0]              running_pair,
+  output logic [2*RUNNING_BITS-1:0] running_start
 );
 
   // inputs from rx_ctrl
@@ -99,9 +103,10 @@ module chan_est
         2'd1:    sample = sym_1[8*j +: 8];
         default: sample = sym_2[8*j +: 8];
       endcase
+      // one adder with the chip as the carry in, a - x being a + ~x + 1
       base = first_local ? 16'sd0 : accumulator[j];
       if (enable_local)
-        accumulator[j] <= negative_local ? base - 16'(sample) : base + 16'(sample);
+        accumulator[j] <= base + (16'(sample) ^ {16{negative_local}}) + 16'(negative_local);
     end
 
   // selection sequence
@@ -434,6 +439,99 @@ module chan_est
         finger_template[i]  <= segment_2;
         finger_amplitude[i] <= amplitude_2;
       end
+
+  // running template start values (h[c] * 1057) >> 8 from c - 1 to c + 4
+  // The winner's one-hot sample and position are registered at the store,
+  // and the six values are taken out two per cycle in the three cycles after
+  // it, the one-hot rotated on by two each cycle. They are zero outside the
+  // estimate and for an idle finger. Each finger loads its R directly, so no
+  // finger keeps them here.
+  logic [SAMPLES-1:0] pair_sample [3];
+  logic               pair_valid  [3];
+  logic               pair_found  [3];
+  logic [2:0]         pair_round  [3];
+  logic [5:0]         pair_covered;
+  logic signed [15:0] span_pair [2];
+  logic [1:0]         span_index;
+  logic [FINGERS-1:0] span_finger;
+
+  function automatic logic [SAMPLES-1:0] rotate_two(input logic [SAMPLES-1:0] sample);
+    return {sample[SAMPLES-3:0], sample[SAMPLES-1:SAMPLES-2]};
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      for (int p = 0; p < 3; p++)
+        pair_valid[p] <= 1'b0;
+    end else begin
+      pair_valid[0] <= store;
+      pair_valid[1] <= pair_valid[0];
+      pair_valid[2] <= pair_valid[1];
+    end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      logic [4:0] position_c;
+      position_c     = 5'd31 - best[4:0];
+      pair_sample[0] <= best_sample;
+      pair_found[0]  <= !stopped && best_usable;
+      pair_round[0]  <= store_round;
+      for (int k = 0; k < 6; k++)
+        pair_covered[k] <= (k != 0 || position_c != 5'd0) && (k != 5 || position_c <= 5'd15);
+    end
+    pair_sample[1] <= rotate_two(pair_sample[0]);
+    pair_sample[2] <= rotate_two(pair_sample[1]);
+    pair_found[1]  <= pair_found[0];
+    pair_found[2]  <= pair_found[1];
+    pair_round[1]  <= pair_round[0];
+    pair_round[2]  <= pair_round[1];
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      span_finger <= '0;
+    else begin
+      span_finger <= '0;
+      for (int p = 0; p < 3; p++)
+        if (pair_valid[p])
+          span_finger <= FINGERS'(1) << pair_round[p];
+    end
+
+  always_ff @(posedge clk) begin
+    logic [SAMPLES-1:0] sample;
+    logic [1:0]         index;
+    logic               found;
+    sample = pair_valid[0] ? pair_sample[0] : pair_valid[1] ? pair_sample[1] : pair_sample[2];
+    index  = pair_valid[0] ? 2'd0 : pair_valid[1] ? 2'd1 : 2'd2;
+    found  = pair_valid[0] ? pair_found[0] : pair_valid[1] ? pair_found[1] : pair_found[2];
+    for (int t = 0; t < 2; t++) begin
+      logic [15:0] value;
+      value = '0;
+      for (int j = 0; j < SAMPLES; j++)
+        if (sample[j])
+          value = value | accumulator[(j + t + SAMPLES - 1) % SAMPLES];
+      span_pair[t] <= (found && pair_covered[2 * index + 2'(t)]) ? $signed(value) : 16'sd0;
+    end
+    span_index <= index;
+  end
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < 2; t++) begin
+      logic signed [21:0] part;
+      part = (22'(span_pair[t]) <<< 5) + 22'(span_pair[t]);
+      running_start[RUNNING_BITS*t +: RUNNING_BITS] <= (RUNNING_BITS'(span_pair[t]) <<< 2) + RUNNING_BITS'(part >>> 8);
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      running_load <= '0;
+      running_pair <= '0;
+    end else begin
+      running_load <= span_finger;
+      running_pair <= span_index;
+    end
+
+  assign template_shift = shift;
 
   // reference offset r = e + 20 delta, and weight shift, in three cycles
   // The cost 2r + c_min + c_max + 3 - 59 and its negation are both formed

@@ -182,6 +182,8 @@ for name, (x0, y0, x1, y1) in regions.items():
 
 if crowded:
     fail("regions above %.0f %% COMB fill: %s" % (100 * FILL_LIMIT, ", ".join(crowded)))
-for region in ["finger%d" % finger for finger in range(8)] + ["back_multipliers"]:
-    if counts[region].get("MULT18X18D", 0) != 12:
-        fail("%s has %d multipliers, expected 12" % (region, counts[region].get("MULT18X18D", 0)))
+multipliers_expected = {"finger%d" % finger: 4 for finger in range(8)}
+multipliers_expected["back_multipliers"] = 12
+for region, expected in multipliers_expected.items():
+    if counts[region].get("MULT18X18D", 0) != expected:
+        fail("%s has %d multipliers, expected %d" % (region, counts[region].get("MULT18X18D", 0), expected))
