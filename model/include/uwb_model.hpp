@@ -370,6 +370,8 @@ struct Tracking {
     // both moments of the comparison taken over the energy of the span as it is, so the test has no division;
     // false divides each moment by its own energy
     bool centroid_common = true;
+    // the first window whose snapshot is tested (the RTL's shared unit needs 1)
+    int centroid_first_window = 0;
     // a finger holds its tap while its prompt energy is below its reference energy >> fade_shift (-1: never)
     int fade_shift = -1;
     // analysis variant: the pilot chip goes on as the known chip until the delimiter is found
@@ -384,7 +386,8 @@ inline Tracking running_tracking()
 {
     Tracking tracking;
     tracking.mode = kTrackRunning;
-    tracking.estimate_before = 10;
+    tracking.centroid_lead = 24;
+    tracking.centroid_first_window = 1;
     return tracking;
 }
 
@@ -480,6 +483,9 @@ private:
     Value energy_floor_ = 0;
     std::array<Value, kFingers> reference_energy_{};
     std::array<bool, kFingers> armed_{};
+    // moment and divisor of the test at the snapshot of this window, reported at its end
+    std::array<Value, kFingers> test_moment_{};
+    std::array<Value, kFingers> test_divisor_{};
     std::array<std::array<Value, 6>, kFingers> reference_profile_{};
     int64_t template_saturations_ = 0, weight_saturations_ = 0;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};

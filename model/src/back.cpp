@@ -576,8 +576,13 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
     const int64_t tracking_first = n_t_ + kTrainSymbols;
     const int64_t since = n - tracking_first;
     const int window = tracking_.centroid_window;
-    const bool snapshot = since >= 0 && since % window == window - 1 - tracking_.centroid_lead;
+    const bool snapshot = since >= window * tracking_.centroid_first_window &&
+                          since % window == window - 1 - tracking_.centroid_lead;
     window_end_ = since >= 0 && since % window == window - 1;
+    if (snapshot) {
+        test_moment_.fill(0);
+        test_divisor_.fill(0);
+    }
     centroid_test_ = snapshot;
     const int fraction = tracking_.running_fraction;
 
@@ -665,6 +670,17 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                     armed_[i] = true;
                 }
             } else if (live_.tap[i] == running_tap_[i] && !faded(i)) {
+                if constexpr (Math::kFixed) {
+                    Value total = 0, moment = 0;
+                    for (int k = 0; k < 6; ++k) {
+                        const int half = (running_tap_[i] + k) & 1;
+                        const Value e = span_energy(running_[i][k]);
+                        total += e;
+                        moment += (16 * k - centre_[i][half]) * e;
+                    }
+                    test_moment_[i] = moment;
+                    test_divisor_[i] = std::max(total, energy_floor_);
+                }
                 const Value offset = centroid_measure(i, 0);
                 const Value limit = tracking_.centroid_threshold;
                 const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
@@ -712,6 +728,16 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
         const int ahead = live_.tap[i] - running_tap_[i];
         for (int k = 0; k < kSegment; ++k)
             live_.segment[i][k] = template_entry(running_[i][k + 1 + ahead]);
+    }
+
+    if (window_end_ && since >= window * tracking_.centroid_first_window)
+        for (int i = 0; i < kFingers; ++i) {
+            tested_sum_[i] = test_moment_[i];
+            tested_limit_[i] = static_cast<double>(test_divisor_[i]);
+        }
+    else {
+        tested_sum_.fill(0);
+        tested_limit_.fill(0.0);
     }
 
     const int slot = static_cast<int>(n % kUpdateLag);

@@ -18,6 +18,8 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
         tracking.centroid_window = number();
     else if (arg == "--centroid-lead" && more)
         tracking.centroid_lead = number();
+    else if (arg == "--first-window" && more)
+        tracking.centroid_first_window = number();
     else if (arg == "--centroid-threshold" && more)
         tracking.centroid_threshold = number();
     else if (arg == "--centroid-hysteresis" && more)
@@ -50,13 +52,13 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
 inline bool running_options_valid(const uwb::Tracking &tracking)
 {
     return tracking.running_shift >= 1 && tracking.running_fraction >= 8 && tracking.running_fraction <= 18 &&
-           tracking.centroid_lead >= 0 && tracking.centroid_window - tracking.centroid_lead > uwb::kUpdateLag &&
+           tracking.centroid_lead >= 0 && tracking.centroid_lead < tracking.centroid_window &&
            tracking.estimate_before >= 0 && tracking.estimate_before <= uwb::kEstimateBeforeMax &&
            tracking.centroid_floor_shift >= 0 && tracking.centroid_floor_shift < 30;
 }
 
 constexpr const char *kRunningUsage =
     "           running rule: [--running-shift M] [--running-fraction F] [--centroid-window W]\n"
-    "           [--centroid-lead K] [--centroid-threshold T] [--centroid-hysteresis H] [--centroid-floor S]\n"
+    "           [--centroid-lead K] [--first-window N] [--centroid-threshold T] [--centroid-hysteresis H] [--centroid-floor S]\n"
     "           [--fade-shift S] [--estimate-before B] [--centroid-magnitude] [--edge-sample] [--no-freeze]\n"
     "           [--no-compare] [--spacing] [--shift-reference] [--divided]\n";
