@@ -20,6 +20,11 @@ struct CoreCase {
     // from the first payload chip of frame invert_frame on, every path at invert_delay samples or later is inverted
     int invert_frame = -1;
     double invert_delay = 0;
+    // from the first payload chip of frame gain_frame on, both ADC gains are gain_after
+    int gain_frame = -1;
+    double gain_after = 1.0;
+    // start sample of the first chip; below zero it is drawn from the seed
+    double start_at = -1;
     long first_a_sample = 0;
     long word = 0;
     std::vector<uwb::StreamFrame> frames;
@@ -34,6 +39,8 @@ struct CoreCase {
             return false;
         uwb::Random random(seed);
         start = uwb::kSamples * random.uniform();
+        if (start_at >= 0)
+            start = start_at;
         uwb::Burst burst = uwb::stream_burst(frames, start, lead_chips);
         long chip = lead_chips;
         for (const uwb::StreamFrame &frame : frames) {
@@ -62,20 +69,45 @@ struct CoreCase {
                 if (inverted.delays[t] >= invert_delay)
                     inverted.amplitudes[t] = -inverted.amplitudes[t];
             uwb::AdcStreams after;
-            uwb::synthesize(uwb::Response(inverted), {burst}, a_samples, settings, noise, after, false);
-            long payload_chip = frame_chip[size_t(invert_frame)] + (uwb::kPreambleRepeats + 1) * uwb::kCodeLength +
-                                uwb::kHeaderBits;
-            double from = chip_sample(payload_chip) - uwb::Response::kBefore;
-            for (long i = 0; i < a_samples; i++) {
-                if (2.0 * double(i) >= from)
-                    streams.code_a[size_t(i)] = after.code_a[size_t(i)];
-                if (2.0 * double(i - b_offset) + 1.0 >= from)
-                    streams.code_b[size_t(i)] = after.code_b[size_t(i)];
+            uwb::Random again = noise;
+            uwb::synthesize(uwb::Response(inverted), {burst}, a_samples, settings, again, after, false);
+            splice(after, payload_sample(invert_frame));
+        }
+
+        // the gain step is a third synthesis with the same noise, spliced in the same way
+        if (gain_frame >= 0) {
+            if (size_t(gain_frame) >= frames.size()) {
+                problem = "no frame " + std::to_string(gain_frame) + " to change the gain in";
+                return false;
             }
+            uwb::AdcSettings louder = settings;
+            louder.gain_a = gain_after;
+            louder.gain_b = gain_after;
+            uwb::AdcStreams after;
+            uwb::Random again = noise;
+            uwb::synthesize(uwb::Response(channel), {burst}, a_samples, louder, again, after, false);
+            splice(after, payload_sample(gain_frame));
         }
         trim_a.set_manual(0);
         trim_b.set_manual(0);
         return true;
+    }
+
+    // first sample that the first payload pulse of a frame reaches
+    double payload_sample(int frame) const
+    {
+        long chip = frame_chip[size_t(frame)] + (uwb::kPreambleRepeats + 1) * uwb::kCodeLength + uwb::kHeaderBits;
+        return chip_sample(chip) - uwb::Response::kBefore;
+    }
+
+    void splice(const uwb::AdcStreams &after, double from)
+    {
+        for (size_t i = 0; i < streams.code_a.size(); i++) {
+            if (2.0 * double(i) >= from)
+                streams.code_a[i] = after.code_a[i];
+            if (2.0 * (double(i) - b_offset) + 1.0 >= from)
+                streams.code_b[i] = after.code_b[i];
+        }
     }
 
     // interleaved sample of a chip, in 0.5 ns steps of the receive clock

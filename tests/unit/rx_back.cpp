@@ -1,4 +1,5 @@
 #include "core_case.h"
+#include "rx_back_cases.h"
 
 #include <cstdio>
 #include <deque>
@@ -101,6 +102,7 @@ extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, i
         frame.faults.header_crc = header_error != 0 && bytes == 200;
         stimulus.frames.push_back(frame);
     }
+    tb::cases_stimulus(stimulus);
     std::string problem;
     if (!stimulus.build(channel_path, ebn0, uint64_t(seed), problem)) {
         fail(problem);
@@ -110,9 +112,10 @@ extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, i
     uwb::FrontConfig config;
     config.aligned_start = true;
     config.b_delay = 32 - b_offset;
-    front = new uwb::FixedFront(config);
     uwb::Tracking tracking = uwb::windowed_tracking();
     tracking.threshold = threshold;
+    tb::cases_receiver(config, tracking);
+    front = new uwb::FixedFront(config);
     back = new uwb::FixedBack(tracking);
     before_move.fill(-1);
     return 1;
@@ -141,6 +144,7 @@ extern "C" void tb_back_symbol(svBitVecVal *symbol, int *c31, int *det_valid, in
     uwb::BackOutput<uwb::FixedMath> out = back->step(f);
     uwb::DeframerEvent event = deframer.push(f.n, out.dec_valid, out.dec_bit, out.dec_start, out.dec_abort);
     back->feedback(event.sfd, event.end);
+    tb::cases_model(out, *back, event);
     if (event.end) {
         model_fingers.push_back(back->fingers());
         model_amplitudes.push_back(out.amplitudes);
@@ -186,6 +190,7 @@ extern "C" void tb_back_trace(int symbol, int z, int bit, const svBitVecVal *tap
         rtl.sums[size_t(i)] = tb::bus_field(sums, 28 * i, 28, true);
         rtl.limits[size_t(i)] = tb::bus_field(limits, 30 * i, 30, false);
     }
+    tb::cases_trace(symbol, z, rtl.taps, rtl.weights);
     while (!model.empty() && model.front().n < symbol) {
         snprintf(text, sizeof text, "model traced symbol %lld, the RTL did not", (long long)model.front().n);
         fail(text);

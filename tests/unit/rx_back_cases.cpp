@@ -1,0 +1,456 @@
+#include "rx_back_cases.h"
+
+#include "verilated.h"
+
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <map>
+#include <string>
+
+namespace {
+
+using Running = std::array<std::array<int64_t, 6>, uwb::kFingers>;
+
+struct Options {
+    bool running = false;
+    int b_error = 0;
+    double start = -1;
+    int gain_frame = -1;
+    double gain_after = 1.0;
+    bool drift = false;
+    double band = 1.0;
+    bool frames = false;
+    bool delimiter = false;
+    bool saturation = false;
+    bool plant_drift = false;
+    bool plant_frames = false;
+    bool plant_delimiter = false;
+    bool plant_clamp = false;
+};
+
+Options options;
+uwb::Tracking tracking;
+double ppm = 0;
+int sent = 0;
+
+bool plusarg(const char *name, std::string &value)
+{
+    std::string prefix = std::string(name) + "=";
+    const char *match = Verilated::commandArgsPlusMatch(prefix.c_str());
+    if (match == nullptr || match[0] == '\0')
+        return false;
+    value = match + 1 + prefix.size();
+    return true;
+}
+
+bool flag(const char *name)
+{
+    const char *match = Verilated::commandArgsPlusMatch(name);
+    return match != nullptr && std::string(match) == std::string("+") + name;
+}
+
+void read_options()
+{
+    std::string value;
+    options.running = plusarg("tracking", value) && value == "running";
+    if (plusarg("b_error", value))
+        options.b_error = std::atoi(value.c_str());
+    if (plusarg("start", value))
+        options.start = std::atof(value.c_str());
+    if (plusarg("gain_frame", value))
+        options.gain_frame = std::atoi(value.c_str());
+    if (plusarg("gain_after", value))
+        options.gain_after = std::atof(value.c_str());
+    if (plusarg("drift_band", value))
+        options.band = std::atof(value.c_str());
+    options.drift = flag("need_drift");
+    options.frames = flag("need_frames");
+    options.delimiter = flag("need_delimiter");
+    options.saturation = flag("need_saturation");
+    options.plant_drift = flag("plant_drift");
+    options.plant_frames = flag("plant_frames");
+    options.plant_delimiter = flag("plant_delimiter");
+    options.plant_clamp = flag("plant_clamp");
+}
+
+// one frame of the model's timeline, from the records taking effect at n_t
+struct FrameTimes {
+    int64_t n_s = 0;
+    int64_t n_t = 0;
+    int active = 0;
+    int shift = 0;
+    bool floor_known = false;
+    int64_t floor = 0;
+    std::array<bool, uwb::kFingers> strong{};
+};
+
+std::map<int64_t, FrameTimes> frame_times;
+
+const FrameTimes *frame_at(int64_t n)
+{
+    auto next = frame_times.upper_bound(n);
+    if (next == frame_times.begin())
+        return nullptr;
+    return &std::prev(next)->second;
+}
+
+// span energy of one finger, as the rule takes it from R
+int64_t span_energy(const std::array<int64_t, 6> &running)
+{
+    int64_t total = 0;
+    for (int64_t r : running) {
+        int64_t magnitude = std::llabs(r) >> (tracking.running_fraction - 2);
+        total += tracking.centroid_magnitude ? magnitude : magnitude * magnitude;
+    }
+    return total;
+}
+
+// samples per bus symbol by which a path moves, negative toward lower taps
+double drift_rate() { return -uwb::kSamples * ppm * 1e-6 / (1.0 + ppm * 1e-6) * (options.plant_drift ? -1.0 : 1.0); }
+
+std::vector<std::string> problems;
+long problem_count = 0;
+
+void problem(const std::string &text)
+{
+    if (++problem_count <= 10)
+        problems.push_back(text);
+}
+
+// tap moves of the fingers above the energy floor, checked on the model's taps and on the RTL's
+struct TapCheck {
+    const char *who;
+    int64_t last = -1;
+    int64_t frame = -1;
+    std::array<int, uwb::kFingers> last_taps{};
+    std::array<int, uwb::kFingers> start_taps{};
+    std::array<bool, uwb::kFingers> reported{};
+    long checked = 0;
+    long against = 0;
+    long outside = 0;
+    double widest = 0;
+
+    void push(int64_t n, const std::array<int, uwb::kFingers> &taps, const std::array<int64_t, uwb::kFingers> *energy)
+    {
+        char text[240];
+        const FrameTimes *times = frame_at(n);
+        if (times == nullptr || !times->floor_known || n < times->n_t + uwb::kTrainSymbols)
+            return;
+        if (times->n_t != frame) {
+            frame = times->n_t;
+            start_taps = taps;
+            reported.fill(false);
+            last = -1;
+        }
+        const double centre = double(times->n_s) + (uwb::kEstSymbols - 1) / 2.0;
+        const double drift = drift_rate() * (double(n) - centre);
+        for (int i = 0; i < times->active; i++) {
+            bool strong = times->strong[size_t(i)] || (energy != nullptr && (*energy)[size_t(i)] >= times->floor);
+            int step = taps[size_t(i)] - last_taps[size_t(i)];
+            if (last == n - 1 && step != 0 && strong) {
+                checked++;
+                if (step * drift_rate() <= 0) {
+                    against++;
+                    snprintf(text, sizeof text, "%s finger %d moved %d to %d at symbol %lld against the drift of %.2f samples",
+                             who, i, last_taps[size_t(i)], taps[size_t(i)], (long long)n, drift);
+                    problem(text);
+                }
+            }
+            if (!times->strong[size_t(i)])
+                continue;
+            double off = double(taps[size_t(i)]) - (double(start_taps[size_t(i)]) + drift);
+            widest = std::max(widest, std::fabs(off));
+            if (std::fabs(off) > options.band) {
+                outside++;
+                if (!reported[size_t(i)]) {
+                    reported[size_t(i)] = true;
+                    snprintf(text, sizeof text, "%s finger %d at tap %d at symbol %lld, %.2f samples from its start tap %d plus the drift",
+                             who, i, taps[size_t(i)], (long long)n, off, start_taps[size_t(i)]);
+                    problem(text);
+                }
+            }
+        }
+        last_taps = taps;
+        last = n;
+    }
+};
+
+TapCheck model_taps{"model"};
+TapCheck rtl_taps{"RTL"};
+
+// model values by symbol, kept until the RTL has traced that symbol
+struct Traced {
+    int64_t n;
+    int z;
+    std::array<int, uwb::kFingers> taps;
+    std::array<int, uwb::kFingers> weights;
+    std::array<int64_t, uwb::kFingers> energy;
+};
+std::deque<Traced> recent;
+std::deque<std::pair<int64_t, Running>> recent_running;
+
+// delimiter: the model's R across it, and the trace fields at its last symbol
+struct Delimiter {
+    int64_t n_f;
+    Running running;
+    Traced want;
+    bool compared = false;
+};
+std::vector<Delimiter> delimiters;
+double lowest_ratio = 10.0;
+long delimiter_fingers = 0;
+
+// saturation counts: template entries of R beyond -256..255, weights at -512 or 511
+long model_saturated = 0;
+long model_clamped = 0;
+long rtl_clamped = 0;
+int largest_template = 0;
+
+int model_good = 0;
+int model_header_errors = 0;
+
+int requantised(int64_t running, int shift)
+{
+    int total = tracking.running_fraction + shift - 7;
+    return int((running + (int64_t(1) << (total - 1))) >> total);
+}
+
+} // namespace
+
+namespace tb {
+
+void cases_stimulus(CoreCase &stimulus)
+{
+    read_options();
+    stimulus.start_at = options.start;
+    stimulus.gain_frame = options.gain_frame;
+    stimulus.gain_after = options.gain_after;
+    ppm = stimulus.ppm;
+    sent = int(stimulus.frames.size());
+    for (const uwb::StreamFrame &frame : stimulus.frames)
+        if (frame.faults.header_crc)
+            sent--;
+}
+
+void cases_receiver(uwb::FrontConfig &config, uwb::Tracking &receiver)
+{
+    config.b_delay += options.b_error;
+    if (options.running) {
+        int64_t threshold = receiver.threshold;
+        receiver = uwb::running_tracking();
+        receiver.threshold = threshold;
+    }
+    tracking = receiver;
+}
+
+void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBack &back, const uwb::DeframerEvent &event)
+{
+    char text[240];
+    const int64_t n = out.n;
+    if (event.frame_valid && event.frame.status == uwb::kFrameGood)
+        model_good++;
+    if (event.frame_valid && event.frame.status == uwb::kFrameHeaderError)
+        model_header_errors++;
+    if (!out.trace_valid)
+        return;
+
+    const uwb::EstimateReport &estimate = back.estimate();
+    if (n == estimate.n_t) {
+        FrameTimes times;
+        times.n_s = estimate.n_s;
+        times.n_t = estimate.n_t;
+        times.active = estimate.active;
+        times.shift = estimate.shift;
+        frame_times[n] = times;
+    }
+    FrameTimes *times = const_cast<FrameTimes *>(frame_at(n));
+    if (times == nullptr)
+        return;
+
+    const Running &running = back.running_template();
+    Traced entry{n, int(out.z), out.taps, {}, {}};
+    for (int i = 0; i < uwb::kFingers; i++) {
+        entry.weights[size_t(i)] = int(out.weights[size_t(i)]);
+        entry.energy[size_t(i)] = span_energy(running[size_t(i)]);
+    }
+
+    // floor from finger 0 at the end of TRAIN
+    if (n == times->n_t + uwb::kTrainSymbols - 1) {
+        times->floor = entry.energy[0] >> tracking.centroid_floor_shift;
+        for (int i = 0; i < times->active; i++)
+            times->strong[size_t(i)] = entry.energy[size_t(i)] >= times->floor;
+        times->floor_known = true;
+    }
+
+    if (options.drift)
+        model_taps.push(n, out.taps, &entry.energy);
+
+    for (int i = 0; i < times->active; i++) {
+        if (out.weights[size_t(i)] == 511 || out.weights[size_t(i)] == -512)
+            model_clamped++;
+        for (int k = 1; k <= uwb::kSegment; k++) {
+            int value = requantised(running[size_t(i)][size_t(k)], times->shift);
+            largest_template = std::max(largest_template, std::abs(value));
+            if (value > 255 || value < -256)
+                model_saturated++;
+        }
+    }
+
+    // R across the delimiter, aligned by the taps at both ends
+    if (event.sfd && options.delimiter) {
+        Delimiter delimiter{n, running, entry, false};
+        if (options.plant_delimiter)
+            delimiter.want.weights[0] ^= 1;
+        const Traced *before = nullptr;
+        for (const Traced &t : recent)
+            if (t.n == n - uwb::kCodeLength)
+                before = &t;
+        const Running *earlier = nullptr;
+        for (const auto &[symbol, values] : recent_running)
+            if (symbol == n - uwb::kCodeLength)
+                earlier = &values;
+        if (before == nullptr || earlier == nullptr) {
+            snprintf(text, sizeof text, "delimiter ending at symbol %lld: no model R from its first symbol", (long long)n);
+            problem(text);
+        } else {
+            for (int i = 0; i < times->active; i++) {
+                if (!times->strong[size_t(i)])
+                    continue;
+                int shift = out.taps[size_t(i)] - before->taps[size_t(i)];
+                double cross = 0, norm = 0;
+                for (int k = 0; k < 6; k++) {
+                    int j = k + shift;
+                    if (j < 0 || j > 5)
+                        continue;
+                    double old = double((*earlier)[size_t(i)][size_t(j)]);
+                    if (options.plant_delimiter)
+                        old = -old;
+                    cross += double(running[size_t(i)][size_t(k)]) * old;
+                    norm += old * old;
+                }
+                double ratio = norm > 0 ? cross / norm : 0.0;
+                lowest_ratio = std::min(lowest_ratio, ratio);
+                delimiter_fingers++;
+                if (ratio < 0.8) {
+                    snprintf(text, sizeof text,
+                             "finger %d R at the delimiter's last symbol %lld is %.2f of its value at the delimiter's start",
+                             i, (long long)n, ratio);
+                    problem(text);
+                }
+            }
+        }
+        delimiters.push_back(delimiter);
+    }
+
+    recent.push_back(entry);
+    while (recent.size() > 256)
+        recent.pop_front();
+    recent_running.emplace_back(n, running);
+    while (recent_running.size() > 40)
+        recent_running.pop_front();
+}
+
+void cases_trace(int symbol, int z, const std::array<int, uwb::kFingers> &taps,
+                 const std::array<int, uwb::kFingers> &weights)
+{
+    char text[240];
+    const Traced *model = nullptr;
+    for (const Traced &t : recent)
+        if (t.n == symbol)
+            model = &t;
+    if (options.drift)
+        rtl_taps.push(symbol, taps, model != nullptr ? &model->energy : nullptr);
+
+    const FrameTimes *times = frame_at(symbol);
+    if (times != nullptr)
+        for (int i = 0; i < times->active; i++)
+            if (weights[size_t(i)] == 511 || weights[size_t(i)] == -512)
+                rtl_clamped++;
+
+    for (Delimiter &d : delimiters) {
+        if (d.n_f != symbol)
+            continue;
+        d.compared = true;
+        if (z != d.want.z || taps != d.want.taps || weights != d.want.weights) {
+            int i = 0;
+            while (i < uwb::kFingers - 1 && taps[size_t(i)] == d.want.taps[size_t(i)] &&
+                   weights[size_t(i)] == d.want.weights[size_t(i)])
+                i++;
+            snprintf(text, sizeof text,
+                     "delimiter's last symbol %d: z %d, finger %d tap %d weight %d, model %d %d %d", symbol, z, i,
+                     taps[size_t(i)], weights[size_t(i)], d.want.z, d.want.taps[size_t(i)], d.want.weights[size_t(i)]);
+            problem(text);
+        }
+    }
+}
+
+} // namespace tb
+
+extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
+{
+    char text[240];
+    if (options.drift) {
+        for (const TapCheck *check : {&model_taps, &rtl_taps}) {
+            if (check->checked == 0) {
+                snprintf(text, sizeof text, "no %s tap move of a finger above the energy floor", check->who);
+                problem(text);
+            }
+            if (check->against > 0 || check->outside > 0) {
+                snprintf(text, sizeof text,
+                         "%s: %ld of %ld moves against the drift, %ld finger symbols outside %.2f samples of the drift line",
+                         check->who, check->against, check->checked, check->outside, options.band);
+                problem(text);
+            }
+        }
+    }
+
+    int expected = sent + (options.plant_frames ? 1 : 0);
+    if (options.frames && (model_good != expected || rtl_good != expected || rtl_header_errors != 0)) {
+        snprintf(text, sizeof text, "%d good frames from the model and %d from the RTL (%d header errors) of %d sent",
+                 model_good, rtl_good, rtl_header_errors, expected);
+        problem(text);
+    }
+
+    if (options.delimiter) {
+        if (delimiters.empty())
+            problem("no start delimiter found by the model");
+        for (const Delimiter &d : delimiters)
+            if (!d.compared) {
+                snprintf(text, sizeof text, "the RTL did not trace the delimiter's last symbol %lld", (long long)d.n_f);
+                problem(text);
+            }
+        if (delimiter_fingers == 0)
+            problem("no finger above the energy floor at a delimiter");
+        problem("R of the RTL is not traced, so R at the delimiter's last symbol is compared through z, taps and "
+                "weights only");
+    }
+
+    if (options.saturation) {
+        long expected_clamped = model_clamped + (options.plant_clamp ? 1 : 0);
+        if (model_saturated == 0) {
+            snprintf(text, sizeof text, "no template entry of R beyond -256..255 (largest %d)", largest_template);
+            problem(text);
+        }
+        if (model_clamped == 0)
+            problem("no weight of the model at -512 or 511");
+        if (rtl_clamped != expected_clamped) {
+            snprintf(text, sizeof text, "%ld finger symbols with the weight at -512 or 511 in the RTL, %ld in the model",
+                     rtl_clamped, expected_clamped);
+            problem(text);
+        }
+        problem("R of the RTL is not traced, so its saturated template entries are not counted");
+    }
+
+    printf("tracking cases: model taps %ld moves checked (%ld against the drift, widest %.2f samples from the line), "
+           "RTL taps %ld (%ld against, widest %.2f); good frames model %d RTL %d of %d; delimiters %zu, lowest R ratio "
+           "%.2f over %ld fingers; template entries saturated %ld (largest %d), weights clamped model %ld RTL %ld\n",
+           model_taps.checked, model_taps.against, model_taps.widest, rtl_taps.checked, rtl_taps.against,
+           rtl_taps.widest, model_good, rtl_good, sent, delimiters.size(), lowest_ratio, delimiter_fingers,
+           model_saturated, largest_template, model_clamped, rtl_clamped);
+    for (const std::string &p : problems)
+        printf("error: %s\n", p.c_str());
+    return int(problem_count);
+}
+
+extern "C" const char *tb_cases_problem() { return problems.empty() ? "" : problems[0].c_str(); }
