@@ -12,6 +12,9 @@ UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave re
               reset_ctrl.hold reset_ctrl.pll_wait reset_ctrl.edge_start reset_ctrl.release_sclk reset_ctrl.release_core \
               capture.no_symbol capture.eth_reset_completing \
               reset_ctrl.run reset_ctrl.lock adc_capture.manual adc_capture.delay adc_capture.auto
+# rx_back cases of the running template, one line each in unit/tests.txt
+TRACK_TESTS := $(shell sed -n 's/^\(rx_back\.\(phase\|delay\|delimiter\|saturation\)[^:]*\):.*/\1/p' unit/tests.txt)
+UNIT_TESTS += $(TRACK_TESTS)
 TOP_SCENARIOS := drift_plus drift_minus reset_core reset_eth reset_reg reset_sclk_a reset_sclk_b \
                  restart_register clock_stop stale_lock capture lock_loss clock_random lane_deskew
 RATE_SCENARIOS := rates_short rates_plus rates_minus rates_ch41 rates_capture_plus rates_capture_minus
@@ -90,6 +93,33 @@ planted:
 	unit/run.sh rx_back.inverted_path $(OUT)/planted +invert_frame=-1 | grep -q '^FAIL rx_back.inverted_path: 1 errors, first: the lowest amplitude behind an energy of 0 ' \
 	    && echo "caught rx_back.inverted_path with no path inverted" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.inverted_path with no path inverted" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.phase_ch36_plus_0 $(OUT)/planted +tracking=genie > /dev/null; \
+	genie=$$(grep -c '^error: model' $(OUT)/planted/rx_back.phase_ch36_plus_0/run.log); \
+	unit/run.sh rx_back.phase_ch36_plus_0 $(OUT)/planted +tracking=genie +expect_reversed_drift > /dev/null; \
+	[ "$$genie" = 0 ] && grep -q '^error: model: \([1-9][0-9]*\) of \1 moves against the drift, [1-9][0-9]* finger symbols outside' $(OUT)/planted/rx_back.phase_ch36_plus_0/run.log \
+	    && echo "caught rx_back.phase_ch36_plus_0 genie taps against a reversed drift" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.phase_ch36_plus_0 genie taps against a reversed drift, or genie taps off the line" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.phase_ch36_plus_0 $(OUT)/planted +expect_extra_frame > /dev/null; \
+	grep -q '^error: [0-9]* good frames from the model and [0-9]* from the RTL .* of 4 sent' $(OUT)/planted/rx_back.phase_ch36_plus_0/run.log \
+	    && echo "caught rx_back.phase_ch36_plus_0 one frame more expected" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.phase_ch36_plus_0 with one frame more expected" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +tracking=default > /dev/null; \
+	clean=$$(grep -c "^error: \(finger [0-7] R at\|delimiter's last symbol\)" $(OUT)/planted/rx_back.delimiter_ch17/run.log); \
+	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +tracking=default +expect_inverted_delimiter > /dev/null; \
+	[ "$$clean" = 0 ] && grep -q "^error: finger [0-7] R at the delimiter's last symbol [0-9]* is -1.00 " $(OUT)/planted/rx_back.delimiter_ch17/run.log \
+	    && grep -q "^error: delimiter's last symbol [0-9]*: z " $(OUT)/planted/rx_back.delimiter_ch17/run.log \
+	    && echo "caught rx_back.delimiter_ch17 inverted R and a wrong weight expected at the delimiter" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.delimiter_ch17 with inverted R and a wrong weight expected at the delimiter" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.saturation $(OUT)/planted +tracking=default > /dev/null; \
+	clean=$$(grep -c '^error: .* weight at -512 or 511 in the RTL' $(OUT)/planted/rx_back.saturation/run.log); \
+	unit/run.sh rx_back.saturation $(OUT)/planted +tracking=default +expect_extra_clamp > /dev/null; \
+	[ "$$clean" = 0 ] && grep -q '^error: [0-9]* finger symbols with the weight at -512 or 511 in the RTL, [0-9]* in the model' $(OUT)/planted/rx_back.saturation/run.log \
+	    && echo "caught rx_back.saturation one clamped weight more expected" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.saturation with one clamped weight more expected" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.saturation $(OUT)/planted +gain_after=1 > /dev/null; \
+	grep -q '^error: no template entry of R beyond -256..255' $(OUT)/planted/rx_back.saturation/run.log \
+	    && echo "caught rx_back.saturation with no gain step" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.saturation with no gain step" >> $(OUT)/planted/summary.txt; \
 	top/run.sh drift_plus $(OUT)/planted +plant > /dev/null && echo "PASS drift_plus with a planted error" >> $(OUT)/planted/summary.txt \
 	    || echo "caught drift_plus" >> $(OUT)/planted/summary.txt; \
 	top/run.sh drift_plus $(OUT)/planted +wrong_finger_byte | grep -q '^FAIL drift_plus: header: sequence [0-9]* .* has finger fields' \

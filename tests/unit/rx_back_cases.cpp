@@ -13,23 +13,23 @@ namespace {
 using Running = std::array<std::array<int64_t, 6>, uwb::kFingers>;
 
 struct Options {
-    bool running = false;
+    std::string tracking;
     int b_error = 0;
     double start = -1;
     int gain_frame = -1;
     double gain_after = 1.0;
     bool drift = false;
-    double band = 1.0;
     bool frames = false;
     bool delimiter = false;
     bool saturation = false;
-    bool plant_drift = false;
-    bool plant_frames = false;
-    bool plant_delimiter = false;
-    bool plant_clamp = false;
+    bool reversed_drift = false;
+    bool extra_frame = false;
+    bool inverted_delimiter = false;
+    bool extra_clamp = false;
 };
 
 Options options;
+constexpr double kBand = 1.0;
 uwb::Tracking tracking;
 double ppm = 0;
 int sent = 0;
@@ -53,7 +53,8 @@ bool flag(const char *name)
 void read_options()
 {
     std::string value;
-    options.running = plusarg("tracking", value) && value == "running";
+    if (plusarg("tracking", value))
+        options.tracking = value;
     if (plusarg("b_error", value))
         options.b_error = std::atoi(value.c_str());
     if (plusarg("start", value))
@@ -62,16 +63,14 @@ void read_options()
         options.gain_frame = std::atoi(value.c_str());
     if (plusarg("gain_after", value))
         options.gain_after = std::atof(value.c_str());
-    if (plusarg("drift_band", value))
-        options.band = std::atof(value.c_str());
     options.drift = flag("need_drift");
     options.frames = flag("need_frames");
     options.delimiter = flag("need_delimiter");
     options.saturation = flag("need_saturation");
-    options.plant_drift = flag("plant_drift");
-    options.plant_frames = flag("plant_frames");
-    options.plant_delimiter = flag("plant_delimiter");
-    options.plant_clamp = flag("plant_clamp");
+    options.reversed_drift = flag("expect_reversed_drift");
+    options.extra_frame = flag("expect_extra_frame");
+    options.inverted_delimiter = flag("expect_inverted_delimiter");
+    options.extra_clamp = flag("expect_extra_clamp");
 }
 
 // one frame of the model's timeline, from the records taking effect at n_t
@@ -87,7 +86,7 @@ struct FrameTimes {
 
 std::map<int64_t, FrameTimes> frame_times;
 
-const FrameTimes *frame_at(int64_t n)
+FrameTimes *frame_at(int64_t n)
 {
     auto next = frame_times.upper_bound(n);
     if (next == frame_times.begin())
@@ -107,9 +106,11 @@ int64_t span_energy(const std::array<int64_t, 6> &running)
 }
 
 // samples per bus symbol by which a path moves, negative toward lower taps
-double drift_rate() { return -uwb::kSamples * ppm * 1e-6 / (1.0 + ppm * 1e-6) * (options.plant_drift ? -1.0 : 1.0); }
+double drift_rate() { return -uwb::kSamples * ppm * 1e-6 / (1.0 + ppm * 1e-6) * (options.reversed_drift ? -1.0 : 1.0); }
 
+// problems found along the run, the first ten of them kept, and those of the final checks
 std::vector<std::string> problems;
+std::vector<std::string> final_problems;
 long problem_count = 0;
 
 void problem(const std::string &text)
@@ -118,18 +119,42 @@ void problem(const std::string &text)
         problems.push_back(text);
 }
 
+void final_problem(const std::string &text)
+{
+    problem_count++;
+    final_problems.push_back(text);
+}
+
 // tap moves of the fingers above the energy floor, checked on the model's taps and on the RTL's
 struct TapCheck {
     const char *who;
     int64_t last = -1;
     int64_t frame = -1;
+    const FrameTimes *current = nullptr;
     std::array<int, uwb::kFingers> last_taps{};
     std::array<int, uwb::kFingers> start_taps{};
     std::array<bool, uwb::kFingers> reported{};
+    std::array<int, uwb::kFingers> moves{};
+    std::array<double, uwb::kFingers> farthest{};
     long checked = 0;
     long against = 0;
     long outside = 0;
+    long unknown = 0;
     double widest = 0;
+
+    void summary()
+    {
+        printf("%s taps of the frame from symbol %lld to %lld, drift %.2f samples; start, last, moves, farthest from "
+               "the line of each finger (w below the floor):",
+               who, (long long)frame, (long long)last,
+               drift_rate() * (double(last) - double(current->n_s) - (uwb::kEstSymbols - 1) / 2.0));
+        for (int i = 0; i < current->active; i++)
+            printf(" %d %d %d %.2f%s%s", start_taps[size_t(i)], last_taps[size_t(i)], moves[size_t(i)],
+                   farthest[size_t(i)], current->strong[size_t(i)] ? "" : " w", i + 1 < current->active ? "," : "");
+        printf("\n");
+        moves.fill(0);
+        farthest.fill(0);
+    }
 
     void push(int64_t n, const std::array<int, uwb::kFingers> &taps, const std::array<int64_t, uwb::kFingers> *energy)
     {
@@ -137,35 +162,55 @@ struct TapCheck {
         const FrameTimes *times = frame_at(n);
         if (times == nullptr || !times->floor_known || n < times->n_t + uwb::kTrainSymbols)
             return;
+        if (energy == nullptr) {
+            if (unknown++ == 0) {
+                snprintf(text, sizeof text, "no model R for symbol %lld, which the %s traced", (long long)n, who);
+                problem(text);
+            }
+            return;
+        }
         if (times->n_t != frame) {
+            if (frame >= 0)
+                summary();
             frame = times->n_t;
+            current = times;
             start_taps = taps;
             reported.fill(false);
             last = -1;
         }
+
+        // a move by a finger above the floor, at the move or when tracking began, goes with the drift
         const double centre = double(times->n_s) + (uwb::kEstSymbols - 1) / 2.0;
         const double drift = drift_rate() * (double(n) - centre);
         for (int i = 0; i < times->active; i++) {
-            bool strong = times->strong[size_t(i)] || (energy != nullptr && (*energy)[size_t(i)] >= times->floor);
-            int step = taps[size_t(i)] - last_taps[size_t(i)];
-            if (last == n - 1 && step != 0 && strong) {
-                checked++;
-                if (step * drift_rate() <= 0) {
-                    against++;
-                    snprintf(text, sizeof text, "%s finger %d moved %d to %d at symbol %lld against the drift of %.2f samples",
-                             who, i, last_taps[size_t(i)], taps[size_t(i)], (long long)n, drift);
-                    problem(text);
+            const bool strong = times->strong[size_t(i)];
+            const int step = taps[size_t(i)] - last_taps[size_t(i)];
+            if (last == n - 1 && step != 0) {
+                moves[size_t(i)]++;
+                if (strong || (*energy)[size_t(i)] >= times->floor) {
+                    checked++;
+                    if (step * drift_rate() <= 0) {
+                        against++;
+                        snprintf(text, sizeof text,
+                                 "%s finger %d moved %d to %d at symbol %lld against the drift of %.2f samples", who, i,
+                                 last_taps[size_t(i)], taps[size_t(i)], (long long)n, drift);
+                        problem(text);
+                    }
                 }
             }
-            if (!times->strong[size_t(i)])
+
+            // a finger above the floor when tracking began stays near the drift line
+            if (!strong)
                 continue;
-            double off = double(taps[size_t(i)]) - (double(start_taps[size_t(i)]) + drift);
+            const double off = double(taps[size_t(i)]) - (double(start_taps[size_t(i)]) + drift);
             widest = std::max(widest, std::fabs(off));
-            if (std::fabs(off) > options.band) {
+            farthest[size_t(i)] = std::max(farthest[size_t(i)], std::fabs(off));
+            if (std::fabs(off) > kBand) {
                 outside++;
                 if (!reported[size_t(i)]) {
                     reported[size_t(i)] = true;
-                    snprintf(text, sizeof text, "%s finger %d at tap %d at symbol %lld, %.2f samples from its start tap %d plus the drift",
+                    snprintf(text, sizeof text,
+                             "%s finger %d at tap %d at symbol %lld, %.2f samples from its start tap %d plus the drift",
                              who, i, taps[size_t(i)], (long long)n, off, start_taps[size_t(i)]);
                     problem(text);
                 }
@@ -236,10 +281,19 @@ void cases_stimulus(CoreCase &stimulus)
 void cases_receiver(uwb::FrontConfig &config, uwb::Tracking &receiver)
 {
     config.b_delay += options.b_error;
-    if (options.running) {
-        int64_t threshold = receiver.threshold;
+
+    // genie taps follow the drift line by construction, which calibrates the tap checks
+    int64_t threshold = receiver.threshold;
+    if (options.tracking == "running")
         receiver = uwb::running_tracking();
-        receiver.threshold = threshold;
+    else if (options.tracking == "windowed" || options.tracking == "genie")
+        receiver = uwb::windowed_tracking();
+    else if (!options.tracking.empty() && options.tracking != "default")
+        problem("no tracking rule named " + options.tracking);
+    receiver.threshold = threshold;
+    if (options.tracking == "genie") {
+        receiver.genie = true;
+        receiver.genie_drift = -uwb::kSamples * ppm * 1e-6 / (1.0 + ppm * 1e-6);
     }
     tracking = receiver;
 }
@@ -264,7 +318,7 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
         times.shift = estimate.shift;
         frame_times[n] = times;
     }
-    FrameTimes *times = const_cast<FrameTimes *>(frame_at(n));
+    FrameTimes *times = frame_at(n);
     if (times == nullptr)
         return;
 
@@ -300,7 +354,7 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
     // R across the delimiter, aligned by the taps at both ends
     if (event.sfd && options.delimiter) {
         Delimiter delimiter{n, running, entry, false};
-        if (options.plant_delimiter)
+        if (options.inverted_delimiter)
             delimiter.want.weights[0] ^= 1;
         const Traced *before = nullptr;
         for (const Traced &t : recent)
@@ -324,7 +378,7 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
                     if (j < 0 || j > 5)
                         continue;
                     double old = double((*earlier)[size_t(i)][size_t(j)]);
-                    if (options.plant_delimiter)
+                    if (options.inverted_delimiter)
                         old = -old;
                     cross += double(running[size_t(i)][size_t(k)]) * old;
                     norm += old * old;
@@ -391,66 +445,81 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
 {
     char text[240];
     if (options.drift) {
-        for (const TapCheck *check : {&model_taps, &rtl_taps}) {
+        for (TapCheck *check : {&model_taps, &rtl_taps}) {
+            if (check->frame >= 0)
+                check->summary();
+            printf("%s taps: %ld moves of fingers above the floor, %ld against the drift, widest %.2f samples from the "
+                   "drift line\n",
+                   check->who, check->checked, check->against, check->widest);
             if (check->checked == 0) {
                 snprintf(text, sizeof text, "no %s tap move of a finger above the energy floor", check->who);
-                problem(text);
+                final_problem(text);
             }
-            if (check->against > 0 || check->outside > 0) {
+            if (check->against > 0 || check->outside > 0 || check->unknown > 0) {
                 snprintf(text, sizeof text,
-                         "%s: %ld of %ld moves against the drift, %ld finger symbols outside %.2f samples of the drift line",
-                         check->who, check->against, check->checked, check->outside, options.band);
-                problem(text);
+                         "%s: %ld of %ld moves against the drift, %ld finger symbols outside %.2f samples of the drift "
+                         "line",
+                         check->who, check->against, check->checked, check->outside, kBand);
+                final_problem(text);
             }
         }
     }
 
-    int expected = sent + (options.plant_frames ? 1 : 0);
-    if (options.frames && (model_good != expected || rtl_good != expected || rtl_header_errors != 0)) {
-        snprintf(text, sizeof text, "%d good frames from the model and %d from the RTL (%d header errors) of %d sent",
-                 model_good, rtl_good, rtl_header_errors, expected);
-        problem(text);
+    if (options.frames) {
+        int expected = sent + (options.extra_frame ? 1 : 0);
+        printf("good frames: model %d, RTL %d, %d sent\n", model_good, rtl_good, sent);
+        if (model_good != expected || rtl_good != expected || rtl_header_errors != 0) {
+            snprintf(text, sizeof text, "%d good frames from the model and %d from the RTL (%d header errors) of %d sent",
+                     model_good, rtl_good, rtl_header_errors, expected);
+            final_problem(text);
+        }
     }
 
     if (options.delimiter) {
+        printf("delimiters: %zu, lowest ratio of R at the last symbol to R at the first %.2f over %ld fingers\n",
+               delimiters.size(), lowest_ratio, delimiter_fingers);
         if (delimiters.empty())
-            problem("no start delimiter found by the model");
+            final_problem("no start delimiter found by the model");
         for (const Delimiter &d : delimiters)
             if (!d.compared) {
                 snprintf(text, sizeof text, "the RTL did not trace the delimiter's last symbol %lld", (long long)d.n_f);
-                problem(text);
+                final_problem(text);
             }
         if (delimiter_fingers == 0)
-            problem("no finger above the energy floor at a delimiter");
-        problem("R of the RTL is not traced, so R at the delimiter's last symbol is compared through z, taps and "
-                "weights only");
+            final_problem("no finger above the energy floor at a delimiter");
+        final_problem("R of the RTL is not traced, so R at the delimiter's last symbol is compared through z, taps and "
+                      "weights only");
     }
 
     if (options.saturation) {
-        long expected_clamped = model_clamped + (options.plant_clamp ? 1 : 0);
+        long expected_clamped = model_clamped + (options.extra_clamp ? 1 : 0);
+        printf("saturation: %ld template entries of the model's R beyond -256..255 (largest %d), finger symbols with "
+               "the weight at -512 or 511 model %ld, RTL %ld\n",
+               model_saturated, largest_template, model_clamped, rtl_clamped);
         if (model_saturated == 0) {
             snprintf(text, sizeof text, "no template entry of R beyond -256..255 (largest %d)", largest_template);
-            problem(text);
+            final_problem(text);
         }
         if (model_clamped == 0)
-            problem("no weight of the model at -512 or 511");
+            final_problem("no weight of the model at -512 or 511");
         if (rtl_clamped != expected_clamped) {
             snprintf(text, sizeof text, "%ld finger symbols with the weight at -512 or 511 in the RTL, %ld in the model",
                      rtl_clamped, expected_clamped);
-            problem(text);
+            final_problem(text);
         }
-        problem("R of the RTL is not traced, so its saturated template entries are not counted");
+        final_problem("R of the RTL is not traced, so its saturated template entries are not counted");
     }
 
-    printf("tracking cases: model taps %ld moves checked (%ld against the drift, widest %.2f samples from the line), "
-           "RTL taps %ld (%ld against, widest %.2f); good frames model %d RTL %d of %d; delimiters %zu, lowest R ratio "
-           "%.2f over %ld fingers; template entries saturated %ld (largest %d), weights clamped model %ld RTL %ld\n",
-           model_taps.checked, model_taps.against, model_taps.widest, rtl_taps.checked, rtl_taps.against,
-           rtl_taps.widest, model_good, rtl_good, sent, delimiters.size(), lowest_ratio, delimiter_fingers,
-           model_saturated, largest_template, model_clamped, rtl_clamped);
     for (const std::string &p : problems)
+        printf("error: %s\n", p.c_str());
+    for (const std::string &p : final_problems)
         printf("error: %s\n", p.c_str());
     return int(problem_count);
 }
 
-extern "C" const char *tb_cases_problem() { return problems.empty() ? "" : problems[0].c_str(); }
+extern "C" const char *tb_cases_problem()
+{
+    if (!problems.empty())
+        return problems[0].c_str();
+    return final_problems.empty() ? "" : final_problems[0].c_str();
+}
