@@ -94,12 +94,12 @@ FrameTimes *frame_at(int64_t n)
     return &std::prev(next)->second;
 }
 
-// span energy of one finger, as the rule takes it from R
-int64_t span_energy(const std::array<int64_t, 6> &running)
+// prompt energy of one finger, the sum over R[1..4] of |R| to two fraction bits, squared
+int64_t prompt_energy(const std::array<int64_t, 6> &running)
 {
     int64_t total = 0;
-    for (int64_t r : running) {
-        int64_t magnitude = std::llabs(r) >> (tracking.running_fraction - 2);
+    for (int k = 1; k <= uwb::kSegment; k++) {
+        int64_t magnitude = std::llabs(running[size_t(k)]) >> (tracking.running_fraction - 2);
         total += tracking.centroid_magnitude ? magnitude : magnitude * magnitude;
     }
     return total;
@@ -248,6 +248,7 @@ long delimiter_fingers = 0;
 
 // saturation counts: template entries of R beyond -256..255, weights at -512 or 511
 long model_saturated = 0;
+long rtl_saturated = 0;
 long model_clamped = 0;
 long rtl_clamped = 0;
 int largest_template = 0;
@@ -284,7 +285,7 @@ void cases_receiver(uwb::FrontConfig &config, uwb::Tracking &receiver)
 
     // genie taps follow the drift line by construction, which calibrates the tap checks
     int64_t threshold = receiver.threshold;
-    if (options.tracking == "running")
+    if (options.tracking == "running" && receiver.mode != uwb::kTrackRunning)
         receiver = uwb::running_tracking();
     else if (options.tracking == "windowed" || options.tracking == "genie")
         receiver = uwb::windowed_tracking();
@@ -326,7 +327,7 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
     Traced entry{n, int(out.z), out.taps, {}, {}};
     for (int i = 0; i < uwb::kFingers; i++) {
         entry.weights[size_t(i)] = int(out.weights[size_t(i)]);
-        entry.energy[size_t(i)] = span_energy(running[size_t(i)]);
+        entry.energy[size_t(i)] = prompt_energy(running[size_t(i)]);
     }
 
     // floor from finger 0 at the end of TRAIN
@@ -354,8 +355,10 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
     // R across the delimiter, aligned by the taps at both ends
     if (event.sfd && options.delimiter) {
         Delimiter delimiter{n, running, entry, false};
-        if (options.inverted_delimiter)
+        if (options.inverted_delimiter) {
             delimiter.want.weights[0] ^= 1;
+            delimiter.running[0][1] ^= 1;
+        }
         const Traced *before = nullptr;
         for (const Traced &t : recent)
             if (t.n == n - uwb::kCodeLength)
@@ -406,7 +409,7 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
 }
 
 void cases_trace(int symbol, int z, const std::array<int, uwb::kFingers> &taps,
-                 const std::array<int, uwb::kFingers> &weights)
+                 const std::array<int, uwb::kFingers> &weights, const Running &running)
 {
     char text[240];
     const Traced *model = nullptr;
@@ -418,9 +421,15 @@ void cases_trace(int symbol, int z, const std::array<int, uwb::kFingers> &taps,
 
     const FrameTimes *times = frame_at(symbol);
     if (times != nullptr)
-        for (int i = 0; i < times->active; i++)
+        for (int i = 0; i < times->active; i++) {
             if (weights[size_t(i)] == 511 || weights[size_t(i)] == -512)
                 rtl_clamped++;
+            for (int k = 1; k <= uwb::kSegment; k++) {
+                int value = requantised(running[size_t(i)][size_t(k)], times->shift);
+                if (value > 255 || value < -256)
+                    rtl_saturated++;
+            }
+        }
 
     for (Delimiter &d : delimiters) {
         if (d.n_f != symbol)
@@ -436,6 +445,16 @@ void cases_trace(int symbol, int z, const std::array<int, uwb::kFingers> &taps,
                      taps[size_t(i)], weights[size_t(i)], d.want.z, d.want.taps[size_t(i)], d.want.weights[size_t(i)]);
             problem(text);
         }
+        for (int i = 0; i < uwb::kFingers; i++)
+            for (int k = 0; k < 6; k++)
+                if (running[size_t(i)][size_t(k)] != d.running[size_t(i)][size_t(k)]) {
+                    snprintf(text, sizeof text, "delimiter's last symbol %d: finger %d R[%d] %lld, model %lld", symbol,
+                             i, k, (long long)running[size_t(i)][size_t(k)],
+                             (long long)d.running[size_t(i)][size_t(k)]);
+                    problem(text);
+                    i = uwb::kFingers;
+                    break;
+                }
     }
 }
 
@@ -487,15 +506,13 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
             }
         if (delimiter_fingers == 0)
             final_problem("no finger above the energy floor at a delimiter");
-        final_problem("R of the RTL is not traced, so R at the delimiter's last symbol is compared through z, taps and "
-                      "weights only");
     }
 
     if (options.saturation) {
         long expected_clamped = model_clamped + (options.extra_clamp ? 1 : 0);
-        printf("saturation: %ld template entries of the model's R beyond -256..255 (largest %d), finger symbols with "
-               "the weight at -512 or 511 model %ld, RTL %ld\n",
-               model_saturated, largest_template, model_clamped, rtl_clamped);
+        printf("saturation: template entries of R beyond -256..255 model %ld, RTL %ld (largest %d), finger symbols "
+               "with the weight at -512 or 511 model %ld, RTL %ld\n",
+               model_saturated, rtl_saturated, largest_template, model_clamped, rtl_clamped);
         if (model_saturated == 0) {
             snprintf(text, sizeof text, "no template entry of R beyond -256..255 (largest %d)", largest_template);
             final_problem(text);
@@ -507,7 +524,11 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
                      rtl_clamped, expected_clamped);
             final_problem(text);
         }
-        final_problem("R of the RTL is not traced, so its saturated template entries are not counted");
+        if (rtl_saturated != model_saturated) {
+            snprintf(text, sizeof text, "%ld template entries of the RTL's R beyond -256..255, %ld of the model's",
+                     rtl_saturated, model_saturated);
+            final_problem(text);
+        }
     }
 
     for (const std::string &p : problems)
