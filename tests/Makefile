@@ -93,16 +93,24 @@ planted:
 	unit/run.sh rx_back.inverted_path $(OUT)/planted +invert_frame=-1 | grep -q '^FAIL rx_back.inverted_path: 1 errors, first: the lowest amplitude behind an energy of 0 ' \
 	    && echo "caught rx_back.inverted_path with no path inverted" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.inverted_path with no path inverted" >> $(OUT)/planted/summary.txt; \
-	unit/run.sh rx_back.phase_ch36_plus_0 $(OUT)/planted +tracking=genie > /dev/null; \
-	genie=$$(grep -c '^error: model' $(OUT)/planted/rx_back.phase_ch36_plus_0/run.log); \
-	unit/run.sh rx_back.phase_ch36_plus_0 $(OUT)/planted +tracking=genie +expect_reversed_drift > /dev/null; \
-	[ "$$genie" = 0 ] && grep -q '^error: model: \([1-9][0-9]*\) of \1 moves against the drift, [1-9][0-9]* finger symbols outside' $(OUT)/planted/rx_back.phase_ch36_plus_0/run.log \
-	    && echo "caught rx_back.phase_ch36_plus_0 genie taps against a reversed drift" >> $(OUT)/planted/summary.txt \
-	    || echo "PASS rx_back.phase_ch36_plus_0 genie taps against a reversed drift, or genie taps off the line" >> $(OUT)/planted/summary.txt; \
-	unit/run.sh rx_back.phase_ch36_plus_0 $(OUT)/planted +expect_extra_frame > /dev/null; \
-	grep -q '^error: [0-9]* good frames from the model and [0-9]* from the RTL .* of 4 sent' $(OUT)/planted/rx_back.phase_ch36_plus_0/run.log \
-	    && echo "caught rx_back.phase_ch36_plus_0 one frame more expected" >> $(OUT)/planted/summary.txt \
-	    || echo "PASS rx_back.phase_ch36_plus_0 with one frame more expected" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.phase_0_ch36_plus $(OUT)/planted +tracking=genie > /dev/null; \
+	genie=$$(grep -c '^error: model' $(OUT)/planted/rx_back.phase_0_ch36_plus/run.log); \
+	unit/run.sh rx_back.phase_0_ch36_plus $(OUT)/planted +tracking=genie +expect_reversed_drift > /dev/null; \
+	[ "$$genie" = 0 ] && grep -q '^error: model: \([1-9][0-9]*\) of \1 moves against the drift, [1-9][0-9]* finger symbols outside' $(OUT)/planted/rx_back.phase_0_ch36_plus/run.log \
+	    && echo "caught rx_back.phase_0_ch36_plus genie taps against a reversed drift" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.phase_0_ch36_plus genie taps against a reversed drift, or genie taps off the line" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.phase_0_ch36_plus $(OUT)/planted +tracking=genie +ppm=0 > /dev/null; \
+	grep -q '^error: no model tap move of a finger above the energy floor' $(OUT)/planted/rx_back.phase_0_ch36_plus/run.log \
+	    && echo "caught rx_back.phase_0_ch36_plus genie taps without drift" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.phase_0_ch36_plus with genie taps without drift" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +cycles=1000 > /dev/null; \
+	grep -q '^error: no start delimiter found by the model' $(OUT)/planted/rx_back.delimiter_ch17/run.log \
+	    && echo "caught rx_back.delimiter_ch17 ended before the first delimiter" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.delimiter_ch17 ended before the first delimiter" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.phase_0_ch36_plus $(OUT)/planted +expect_extra_frame > /dev/null; \
+	grep -q '^error: [0-9]* good frames from the model and [0-9]* from the RTL .* of 4 sent' $(OUT)/planted/rx_back.phase_0_ch36_plus/run.log \
+	    && echo "caught rx_back.phase_0_ch36_plus one frame more expected" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.phase_0_ch36_plus with one frame more expected" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +tracking=default > /dev/null; \
 	clean=$$(grep -c "^error: \(finger [0-7] R at\|delimiter's last symbol\)" $(OUT)/planted/rx_back.delimiter_ch17/run.log); \
 	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +tracking=default +expect_inverted_delimiter > /dev/null; \
@@ -111,11 +119,12 @@ planted:
 	    && echo "caught rx_back.delimiter_ch17 inverted R and a wrong weight expected at the delimiter" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.delimiter_ch17 with inverted R and a wrong weight expected at the delimiter" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.saturation $(OUT)/planted +tracking=default > /dev/null; \
-	clean=$$(grep -c '^error: .* weight at -512 or 511 in the RTL' $(OUT)/planted/rx_back.saturation/run.log); \
-	unit/run.sh rx_back.saturation $(OUT)/planted +tracking=default +expect_extra_clamp > /dev/null; \
+	clean=$$(grep -c '^error: [0-9]* \(finger symbols with the weight\|template entries of the RTL\)' $(OUT)/planted/rx_back.saturation/run.log); \
+	unit/run.sh rx_back.saturation $(OUT)/planted +tracking=default +expect_extra_saturation > /dev/null; \
 	[ "$$clean" = 0 ] && grep -q '^error: [0-9]* finger symbols with the weight at -512 or 511 in the RTL, [0-9]* in the model' $(OUT)/planted/rx_back.saturation/run.log \
-	    && echo "caught rx_back.saturation one clamped weight more expected" >> $(OUT)/planted/summary.txt \
-	    || echo "PASS rx_back.saturation with one clamped weight more expected" >> $(OUT)/planted/summary.txt; \
+	    && grep -q "^error: [0-9]* template entries of the RTL's R beyond -256..255, [0-9]* of the model's" $(OUT)/planted/rx_back.saturation/run.log \
+	    && echo "caught rx_back.saturation one saturated entry and one clamped weight more expected" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.saturation with one saturated entry and one clamped weight more expected" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.saturation $(OUT)/planted +gain_after=1 > /dev/null; \
 	grep -q '^error: no template entry of R beyond -256..255' $(OUT)/planted/rx_back.saturation/run.log \
 	    && echo "caught rx_back.saturation with no gain step" >> $(OUT)/planted/summary.txt \

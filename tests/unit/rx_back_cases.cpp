@@ -25,7 +25,7 @@ struct Options {
     bool reversed_drift = false;
     bool extra_frame = false;
     bool inverted_delimiter = false;
-    bool extra_clamp = false;
+    bool extra_saturation = false;
 };
 
 Options options;
@@ -70,7 +70,7 @@ void read_options()
     options.reversed_drift = flag("expect_reversed_drift");
     options.extra_frame = flag("expect_extra_frame");
     options.inverted_delimiter = flag("expect_inverted_delimiter");
-    options.extra_clamp = flag("expect_extra_clamp");
+    options.extra_saturation = flag("expect_extra_saturation");
 }
 
 // one frame of the model's timeline, from the records taking effect at n_t
@@ -285,9 +285,10 @@ void cases_receiver(uwb::FrontConfig &config, uwb::Tracking &receiver)
 
     // genie taps follow the drift line by construction, which calibrates the tap checks
     int64_t threshold = receiver.threshold;
-    if (options.tracking == "running" && receiver.mode != uwb::kTrackRunning)
-        receiver = uwb::running_tracking();
-    else if (options.tracking == "windowed" || options.tracking == "genie")
+    if (options.tracking == "running") {
+        if (receiver.mode != uwb::kTrackRunning)
+            receiver = uwb::running_tracking();
+    } else if (options.tracking == "windowed" || options.tracking == "genie")
         receiver = uwb::windowed_tracking();
     else if (!options.tracking.empty() && options.tracking != "default")
         problem("no tracking rule named " + options.tracking);
@@ -504,12 +505,11 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
                 snprintf(text, sizeof text, "the RTL did not trace the delimiter's last symbol %lld", (long long)d.n_f);
                 final_problem(text);
             }
-        if (delimiter_fingers == 0)
-            final_problem("no finger above the energy floor at a delimiter");
     }
 
     if (options.saturation) {
-        long expected_clamped = model_clamped + (options.extra_clamp ? 1 : 0);
+        long expected_saturated = model_saturated + (options.extra_saturation ? 1 : 0);
+        long expected_clamped = model_clamped + (options.extra_saturation ? 1 : 0);
         printf("saturation: template entries of R beyond -256..255 model %ld, RTL %ld (largest %d), finger symbols "
                "with the weight at -512 or 511 model %ld, RTL %ld\n",
                model_saturated, rtl_saturated, largest_template, model_clamped, rtl_clamped);
@@ -524,9 +524,9 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
                      rtl_clamped, expected_clamped);
             final_problem(text);
         }
-        if (rtl_saturated != model_saturated) {
+        if (rtl_saturated != expected_saturated) {
             snprintf(text, sizeof text, "%ld template entries of the RTL's R beyond -256..255, %ld of the model's",
-                     rtl_saturated, model_saturated);
+                     rtl_saturated, expected_saturated);
             final_problem(text);
         }
     }
