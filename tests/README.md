@@ -120,6 +120,10 @@ The later review cases are covered as follows.
 | Stale PLL LOCK | stale_lock, and ecp5_pll for the PLL model itself |
 | Payload taken for a preamble | rx_front.zero_payload starts the sample path 6,000 chips into an all-zero 1,500-byte payload |
 | Silent input detected (R17) | rx_front.silent feeds 8,000 all-zero symbols before the frames; the correlator must not detect, alignment blocks included, and alignment must come from the first preamble after the silence with the true offset. `+plant_silent` sends a copy of the frames in place of the zeros and must fail |
+| Early-late against a running template (R19) | the rx_back phase cases, moves and drift lines at four carrier phases with the true B delay |
+| Energy balance with a wrong B delay (R20, R21) | the rx_back delay cases, B delay 1 to 5, -1 and -2 off, moves, drift lines and every frame good |
+| Known chips through the delimiter (R22) | rx_back.delimiter_ch17 and rx_back.delimiter_ch36_delay_2 |
+| Template and weight overflow (R23) | rx_back.saturation |
 
 ### Rate runs
 
@@ -187,6 +191,10 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | rx_back.header_error | rx_back | As rx_back.drift with a wrong header CRC in the second frame, so that the state returns from HEADER to SEARCH |
 | rx_back.full_scale | rx_back | As rx_back.drift on ch07 at -20 ppm with both ADC gains at 5, so that the strongest samples clip; at least one finger energy must be 65,535 from an amplitude of 2^20 or more |
 | rx_back.inverted_path | rx_back | As rx_back.drift on ch30 at -20 ppm with every path from 7 samples on inverted from the first payload chip of the last frame; an energy of 0 must come from an amplitude of -8,192 or below |
+| rx_back.phase_0_ch36_plus to rx_back.phase_67_ch07_minus | rx_back | The running template rule at 30 dB on ch36 (most energy near 0.5 GHz) and ch07 (one path), at +20 and -20 ppm, with the first chip at samples 7, 7.25, 7.5 and 7.75; every tap move goes with the drift, the taps stay within one sample of their drift lines, and all three frames are good in the model and at the RTL deframer |
+| rx_back.delay_1_ch17_plus to rx_back.delay_minus_2_ch36_minus | rx_back | The same checks with the B delay 1 to 5, -1 and -2 samples off its true value, on ch17, ch33 and ch36 at +20 and -20 ppm |
+| rx_back.delimiter_ch17, rx_back.delimiter_ch36_delay_2 | rx_back | R of every finger across each start delimiter, R, z, taps and weights of the RTL at the delimiter's last symbol, and every header decided, the second with the B delay 2 samples off |
+| rx_back.saturation | rx_back | Both ADC gains step from 1 to 4 at the first payload chip; template entries of R beyond -256..255 and weights at -512 or 511 must occur, counted equal in the RTL and the model |
 | rx_front.silent | rx_front | 8,000 all-zero symbols, then the frames of rx_front.offset on ch05 at +12 ppm with B 6 samples early |
 | capture.no_symbol | capture_buffer, capture_readout, eth_tx | TRIGGER in a cycle without a symbol, among random gaps, with P = 0, 1 and 700; T is the next symbol |
 | capture.eth_reset_completing | capture_buffer, capture_readout, eth_tx | eth reset after a trigger and before the freeze: a short one that discards the capture unfrozen, and one that spans the freeze; no packet of either, and the capture numbers that follow |
@@ -203,6 +211,36 @@ Every rx_back case records each change of rx_back's state output with the number
 Every rx_back case also takes finger_energy and finger_offset in the cycle after each one with dec_valid and df_end, which is when the frame ring stores them, and compares them with the model back's report at the frame end, in order. Header error frames are compared too. With `+wrong_finger`, rx_back.drift changes one expected tap offset of the first frame and must fail on it in `make -C tests planted`.
 
 The log gives the energy, tap offset and model amplitude Af of every finger at each frame end, and the PASS line counts the energies of 65,535 from an amplitude of 2^20 or more and those of 0 from a negative amplitude, with the lowest such amplitude. `+need_full=N` requires N energies of 65,535, and `+need_negative=M` an energy of 0 from an amplitude of -M or below. `+gain` sets both ADC gains. `+invert_frame=F` and `+invert_delay=D` negate every channel path at D samples or later from the first payload chip of frame F on. The inverted stream is a second synthesis of the same frames and noise, spliced in 8 samples before that chip, and the channel model normalises it to the same pulse energy, so the earlier paths change slightly as well. In `make -C tests planted`, rx_back.full_scale and rx_back.inverted_path run with `+wrong_clamp`, which expects the low 16 bits of Af >>> 4 in place of the clamp, and must fail at a field of 65,535 and at a field of 0. Each also runs without the input that reaches its end (`+gain=1`, `+invert_frame=-1`) and must then fail on that requirement alone.
+
+### Running template cases
+
+The cases named phase, delay, delimiter and saturation run the model back with the running template rule (`+tracking=running`), whatever rule the other rx_back cases use. Their checks live in unit/rx_back_cases.cpp. The tap checks run on the model's taps as well as on the RTL's, so a failure of the rule itself shows apart from a difference of the RTL, and the log gives for each frame the start and last tap of every finger, its number of moves and its farthest distance from its drift line, with the fingers below the energy floor marked.
+
+A path moves by -20 p / (1 + p) bus samples per symbol, where p is the clock offset (20 ppm is p = 2e-5), which is one sample every 2,500 symbols at 20 ppm. The drift line of a finger starts at its tap on the first tracked symbol (n_t + 124) and follows this rate from the estimate centre (n_s + 123.5). The energy floor is one eighth of the prompt energy of finger 0 at the end of TRAIN, the prompt energy of a finger being the sum of the squares of R[1] to R[4], each taken as |R| with two fraction bits. `+need_drift` requires the following, on the model's taps and on the RTL's:
+
+- every tap move of a finger above the floor, at the end of TRAIN or at the move, goes in the direction of the drift,
+- every finger above the floor at the end of TRAIN stays within one sample of its drift line on every traced symbol,
+- at least one finger above the floor moves.
+
+`+need_frames` requires every frame sent to be good in the model and at the RTL deframer, with no header error. The RTL's count is frames_good plus frames_dropped, because the testbench acknowledges a commit one cycle late.
+
+`+start=S` puts the first chip at interleaved sample S instead of the seed's draw, and the noise stays that of the seed. One sample is 90 degrees of a 0.5 GHz carrier, and a whole sample only moves the path to the other ADC, which the rule treats alike, so the phase cases step the start by a quarter sample (0, 22.5, 45 and 67.5 degrees). `+b_error=E` sets the B delay to 32 - b_offset + E, so the A and B halves of a path lie 2E bus samples apart.
+
+`+need_delimiter` takes R of the model after the symbol before each start delimiter and after the delimiter's last symbol, the symbol at which the deframer finds it, and requires the projection of the second on the first to be at least 0.8 of the first, for every finger above the floor at the end of TRAIN. Known chips through the delimiter would leave 0.57 with R moving 1/128 of the way per symbol. At the delimiter's last symbol the RTL's trace must then carry the model's R, z, taps and weights.
+
+`+need_saturation` counts the template entries that the rule requantises from R[1] to R[4] of the active fingers with the shift F + S - 7 (F = 10 fraction bits of R) and rounding, on every traced symbol, where they fall outside -256..255, and the finger symbols whose weight is -512 or 511. The model must reach both, and the RTL's trace, with its own R, must give the same counts. A constant gain cannot saturate the template, because S keeps every estimate entry within -256..255 and the template is taken one shift lower, so R would have to double. rx_back.saturation therefore steps both ADC gains from 1 to 4 at the first payload chip of the first frame (`+gain_frame=0 +gain_after=4`), through a second synthesis with the same noise that is spliced in like the inverted paths.
+
+`+tracking=default` keeps the rule of the other rx_back cases, and `+tracking=genie` gives the model taps that follow the drift line exactly (Tracking::genie). In `make -C tests planted` each check must fail once:
+
+| Run | Bad input | Must report |
+|---|---|---|
+| rx_back.phase_0_ch36_plus `+tracking=genie +expect_reversed_drift` | drift expected the wrong way, after the genie run passes the model's tap checks | every model move against the drift and symbols outside the band |
+| rx_back.phase_0_ch36_plus `+tracking=genie +ppm=0` | no drift | no model tap move of a finger above the floor |
+| rx_back.phase_0_ch36_plus `+expect_extra_frame` | one frame more expected | the good frame counts |
+| rx_back.delimiter_ch17 `+cycles=1000` | run ends before the first delimiter | no start delimiter |
+| rx_back.delimiter_ch17 `+tracking=default +expect_inverted_delimiter` | R before the delimiter inverted, one bit of R and of a weight changed in the expectation | the ratio, R and the weight at the delimiter's last symbol |
+| rx_back.saturation `+tracking=default +expect_extra_saturation` | one saturated entry and one clamped weight more expected | both counts |
+| rx_back.saturation `+gain_after=1` | no gain step | no template entry beyond -256..255 |
 
 The application header and the ETH_PORTS bit order have been checked against the interface description (UDP formats, Register fields): the header is read as version, type, sequence, radio length, part offset, part index, part count and status, 5 reserved bytes, then the energy (16 bits) and signed tap offset (8 bits) of fingers 0 to 7, 16-bit fields in network byte order, and ETH_PORTS holds the source port in bits 15:0.
 
