@@ -254,7 +254,6 @@ long rtl_clamped = 0;
 int largest_template = 0;
 
 int model_good = 0;
-int model_header_errors = 0;
 
 int requantised(int64_t running, int shift)
 {
@@ -306,8 +305,6 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
     const int64_t n = out.n;
     if (event.frame_valid && event.frame.status == uwb::kFrameGood)
         model_good++;
-    if (event.frame_valid && event.frame.status == uwb::kFrameHeaderError)
-        model_header_errors++;
     if (!out.trace_valid)
         return;
 
