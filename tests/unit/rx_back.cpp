@@ -118,7 +118,6 @@ extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, i
     config.b_delay = 32 - b_offset;
     (void)threshold;
     uwb::Tracking tracking = uwb::running_tracking();
-    tracking.estimate_before = 0;
     tb::cases_receiver(config, tracking);
     front = new uwb::FixedFront(config);
     back = new uwb::FixedBack(tracking);
