@@ -111,6 +111,10 @@ planted:
 	grep -q '^error: [0-9]* good frames from the model and [0-9]* from the RTL .* of 4 sent' $(OUT)/planted/rx_back.phase_0_ch36_plus/run.log \
 	    && echo "caught rx_back.phase_0_ch36_plus one frame more expected" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.phase_0_ch36_plus with one frame more expected" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +pilot_until_delimiter > /dev/null; \
+	grep -q "^error: finger [0-7] R at the delimiter's last symbol [0-9]* is 0\.[0-7][0-9] " $(OUT)/planted/rx_back.delimiter_ch17/run.log \
+	    && echo "caught rx_back.delimiter_ch17 with known chips through the delimiter" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.delimiter_ch17 with known chips through the delimiter" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +tracking=default > /dev/null; \
 	clean=$$(grep -c "^error: \(finger [0-7] R at\|delimiter's last symbol\)" $(OUT)/planted/rx_back.delimiter_ch17/run.log); \
 	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +tracking=default +expect_inverted_delimiter > /dev/null; \

@@ -26,6 +26,7 @@ struct Options {
     bool extra_frame = false;
     bool inverted_delimiter = false;
     bool extra_saturation = false;
+    bool pilot_until_delimiter = false;
 };
 
 Options options;
@@ -71,6 +72,7 @@ void read_options()
     options.extra_frame = flag("expect_extra_frame");
     options.inverted_delimiter = flag("expect_inverted_delimiter");
     options.extra_saturation = flag("expect_extra_saturation");
+    options.pilot_until_delimiter = flag("pilot_until_delimiter");
 }
 
 // one frame of the model's timeline, from the records taking effect at n_t
@@ -292,6 +294,7 @@ void cases_receiver(uwb::FrontConfig &config, uwb::Tracking &receiver)
     else if (!options.tracking.empty() && options.tracking != "default")
         problem("no tracking rule named " + options.tracking);
     receiver.threshold = threshold;
+    receiver.pilot_until_delimiter = options.pilot_until_delimiter;
     if (options.tracking == "genie") {
         receiver.genie = true;
         receiver.genie_drift = -uwb::kSamples * ppm * 1e-6 / (1.0 + ppm * 1e-6);

@@ -226,7 +226,7 @@ A path moves by -20 p / (1 + p) bus samples per symbol, where p is the clock off
 
 `+start=S` puts the first chip at interleaved sample S instead of the seed's draw, and the noise stays that of the seed. One sample is 90 degrees of a 0.5 GHz carrier, and a whole sample only moves the path to the other ADC, which the rule treats alike, so the phase cases step the start by a quarter sample (0, 22.5, 45 and 67.5 degrees). `+b_error=E` sets the B delay to 32 - b_offset + E, so the A and B halves of a path lie 2E bus samples apart.
 
-`+need_delimiter` takes R of the model after the symbol before each start delimiter and after the delimiter's last symbol, the symbol at which the deframer finds it, and requires the projection of the second on the first to be at least 0.8 of the first, for every finger above the floor at the end of TRAIN. Known chips through the delimiter would leave 0.57 with R moving 1/128 of the way per symbol. At the delimiter's last symbol the RTL's trace must then carry the model's R, z, taps and weights.
+`+need_delimiter` takes R of the model after the symbol before each start delimiter and after the delimiter's last symbol, the symbol at which the deframer finds it, and requires the projection of the second on the first to be at least 0.8 of the first, for every finger above the floor at the end of TRAIN. Known chips through the delimiter would leave 2 (1 - 1/128)^31 - 1 = 0.57 of it, R moving 1/128 of the way per symbol. At the delimiter's last symbol the RTL's trace must then carry the model's R, z, taps and weights.
 
 `+need_saturation` counts the template entries that the rule requantises from R[1] to R[4] of the active fingers with the shift F + S - 7 (F = 10 fraction bits of R) and rounding, on every traced symbol, where they fall outside -256..255, and the finger symbols whose weight is -512 or 511. The model must reach both, and the RTL's trace, with its own R, must give the same counts. A constant gain cannot saturate the template, because S keeps every estimate entry within -256..255 and the template is taken one shift lower, so R would have to double. rx_back.saturation therefore steps both ADC gains from 1 to 4 at the first payload chip of the first frame (`+gain_frame=0 +gain_after=4`), through a second synthesis with the same noise that is spliced in like the inverted paths.
 
@@ -238,6 +238,7 @@ A path moves by -20 p / (1 + p) bus samples per symbol, where p is the clock off
 | rx_back.phase_0_ch36_plus `+tracking=genie +ppm=0` | no drift | no model tap move of a finger above the floor |
 | rx_back.phase_0_ch36_plus `+expect_extra_frame` | one frame more expected | the good frame counts |
 | rx_back.delimiter_ch17 `+cycles=1000` | run ends before the first delimiter | no start delimiter |
+| rx_back.delimiter_ch17 `+pilot_until_delimiter` | the model takes the pilot chip as known until the delimiter is found (Tracking::pilot_until_delimiter) | R at a delimiter's last symbol below 0.8 of its start |
 | rx_back.delimiter_ch17 `+tracking=default +expect_inverted_delimiter` | R before the delimiter inverted, one bit of R and of a weight changed in the expectation | the ratio, R and the weight at the delimiter's last symbol |
 | rx_back.saturation `+tracking=default +expect_extra_saturation` | one saturated entry and one clamped weight more expected | both counts |
 | rx_back.saturation `+gain_after=1` | no gain step | no template entry beyond -256..255 |
