@@ -23,7 +23,7 @@ struct CoreCase {
     // from the first payload chip of frame gain_frame on, both ADC gains are gain_after
     int gain_frame = -1;
     double gain_after = 1.0;
-    // start sample of the first chip; below zero it is drawn from the seed
+    // start sample of the first chip, drawn from the seed when below zero
     double start_at = -1;
     long first_a_sample = 0;
     long word = 0;

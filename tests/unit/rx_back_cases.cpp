@@ -237,7 +237,7 @@ struct Traced {
 std::deque<Traced> recent;
 std::deque<std::pair<int64_t, Running>> recent_running;
 
-// delimiter: the model's R across it, and the trace fields at its last symbol
+// the model's R across a delimiter, and its trace fields at the last symbol
 struct Delimiter {
     int64_t n_f;
     Running running;
@@ -248,7 +248,7 @@ std::vector<Delimiter> delimiters;
 double lowest_ratio = 10.0;
 long delimiter_fingers = 0;
 
-// saturation counts: template entries of R beyond -256..255, weights at -512 or 511
+// template entries of R beyond -256..255 and weights at -512 or 511
 long model_saturated = 0;
 long rtl_saturated = 0;
 long model_clamped = 0;
