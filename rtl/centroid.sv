@@ -35,11 +35,15 @@ module centroid
   logic                  held_reference;
   logic [3:0]            turn;
 
+  // The held spans shift down by one finger per cycle, so the finger in turn
+  // is always at the bottom and no wide select feeds the multipliers.
   always_ff @(posedge clk)
     if (snapshot || reference) begin
       held           <= span;
       held_parity    <= parity;
       held_reference <= reference;
+    end else begin
+      held <= {72'b0, held[72*FINGERS-1:72]};
     end
 
   // A finger whose last move has not reached its records yet is not tested.
@@ -96,14 +100,7 @@ module centroid
   logic [71:0] chosen;
   logic [18:0] energy [6];
 
-  // The index is decoded in a loop, since a scaled part-select base would
-  // be synthesised as a multiplier.
-  always_comb begin
-    chosen = '0;
-    for (int f = 0; f < FINGERS; f++)
-      if (turn[2:0] == 3'(f))
-        chosen = held[72*f +: 72];
-  end
+  assign chosen = held[71:0];
 
   for (genvar k = 0; k < 6; k++) begin : g_energy
     logic [11:0]        entry;
@@ -187,8 +184,11 @@ module centroid
   logic [23:0] product [4];
   logic [8:0]  low_4, low_plus_4, low_minus_4;
 
-  assign centre_even = slot_parity[3] ? centre[slot_finger[3]][1] : centre[slot_finger[3]][0];
-  assign centre_odd  = slot_parity[3] ? centre[slot_finger[3]][0] : centre[slot_finger[3]][1];
+  // The centres of the finger are chosen a stage ahead, beside the sums.
+  always_ff @(posedge clk) begin
+    centre_even <= slot_parity[2] ? centre[slot_finger[2]][1] : centre[slot_finger[2]][0];
+    centre_odd  <= slot_parity[2] ? centre[slot_finger[2]][0] : centre[slot_finger[2]][1];
+  end
 
   function automatic logic [8:0] low_product(input logic [6:0] centre_value, input logic [1:0] bits);
     return (bits[0] ? 9'(centre_value) : 9'd0) + (bits[1] ? 9'(centre_value) << 1 : 9'd0);
