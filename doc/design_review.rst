@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed twice by working concrete cases through it against the requirements and recomputing its budgets. Findings R1 to R11 come from the first review and R12 to R15 from the second. R16 to R18 were found later, by the frame ring protocol model, in the RTL and by the model's alignment test, and R25 and R26 by top-level scenarios of the start-up. Each was reviewed the same way. Every row is a fault shown by its failing case, and the architecture was changed for each. The last column names the test or run that covers the fault, and says "not yet written" where that check does not exist in the repository.
+The architecture was reviewed by working concrete cases through it against the requirements and recomputing its budgets. Findings R1 to R11 come from the first review and R12 to R15 from the second. R16 to R18 were found later, by the frame ring protocol model, in the RTL and by the model's alignment test, and R25 and R26 by top-level scenarios of the start-up. Each was reviewed the same way. R19 to R24 come from a review of the change that makes tracking independent of the B delay, in which idealised paths were worked through the running template and its tap rule. Every row is a fault shown by its failing case, and the architecture was changed for each. The last column names the test or run that covers the fault, and says "not yet written" where that check does not exist in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +100,38 @@ The architecture was reviewed twice by working concrete cases through it against
    * - R18
      - On seven channels whose pulses reach about 0.9 GHz each ADC alone is aliased, and the pair rule of R11 picks a wrong lag at nearly every offset. The lag range also cannot reach an offset of -31.
      - major
-     - Open. The lag range now reaches -32 to 30. Half-band and binomial filters over the scores were evaluated in the model and none resolves the seven channels, because a component at f and its image at 1 GHz - f enter the A to B products with opposite signs (runs/fer-2.md, section Interleave alignment).
-     - Model test r11, a listed miss.
+     - Open in part. The lag range now reaches -32 to 30. Half-band and binomial filters over the scores resolve none of the seven channels, because a component at f and its image at 1 GHz - f enter the A to B products with opposite signs (runs/fer-2.md). The pair scores now choose only among the four lags around the distance between the leading edges of the profile magnitudes, which leaves no lag more than 3 samples off (runs/align-2.md), and tracking no longer depends on the B delay (R19 to R21).
+     - Model test r11, a listed miss, and the rows of R21.
+   * - R19
+     - Once the prompt template equals the running mean, d (E - L) reduces to R[0] R[1] - R[4] R[5]. A path drifting later gives -0.14 to +0.14 at half a sample against a limit of 1.2 to 1.6, and the first move comes after about 3 samples, in the direction of the carrier phase, with the prompt energy down to 6 to 31%. This holds with the true B delay too.
+     - critical
+     - The tap decision takes no correlation with the running template. It comes from the energy centroids of the span (R20).
+     - Open in part. Model test drift_path and the 16 rx_back.phase cases (ch36 and ch07, four carrier phases, true B delay) deliver every frame bit for bit with the model, but taps still move against the drift on flank fingers, so both are listed misses (runs/track-5.md, tests/README.md).
+   * - R20
+     - B delay 2 samples off, finger on the A half of a path drifting later. Early-minus-late energy less its training value is +0.29, +0.76 and +1.00 at 0.5, 0.75 and 1 sample of drift, which pushes the tap earlier, against -0.61, -0.90 and -1.00 with the true delay.
+     - critical
+     - The energy centroids of the A samples and of the B samples of the span, each against its own value at the end of training, summed, so that the carrier phase drops out.
+     - Open in part. Model test track_follow and the 42 rx_back.delay cases (ch17, ch33 and ch36, B delay 1 to 5 and -1, -2 off, +-20 ppm) deliver all but one frame, with the delay 5 off on ch36, which the edge window alignment no longer leaves. About a third of the moves go against the drift, so both are listed misses.
+   * - R21
+     - B delay 4 samples off, B half 8 samples ahead of the A half, carrier phase 0 at the estimate. The B half lies at estimate index -4, outside every finger, and the share of the path inside the finger spans is 1.00, 0.53, 0.14, 0.65 and 1.00 at 0 to 2 samples of drift, a fade of 8.5 dB or more two or three times per maximum frame. About 300 of 8,000 starts at +-20 ppm are 4 or 5 samples off.
+     - major
+     - Interleave alignment takes the pair scores only among the four lags around the distance between the leading edges of the profile magnitudes, which removed every error beyond 3 samples over 48,000 starts (runs/align-2.md). The channel estimate also starts 10 samples earlier, so the far half of a path lies inside it.
+     - Model tool align_errors (`make -C model align-errors` and `align-check`, runs/align-2.md), unit cases rx_front.ch30, rx_front.ch36 and interleave_align, and the model trains of runs/track-5.md, every frame of 400 trains delivered. The one-sample bound of the alignment check is a listed miss (ch36 is 2 off in about 40% of starts).
+   * - R22
+     - The receiver learns that the preamble has ended at the delimiter's last symbol, so up to 31 delimiter symbols would update R with the pilot chip, the inverse of what was sent. R ends at 0.57, 0.23 and -0.25 of its value for m = 7, 6 and 5, and with m of 5 or less every frame is lost as a header error.
+     - major
+     - Known chips drive R only in TRAIN (n_t to n_t + 123), and decisions from then on, the delimiter included.
+     - Model test delimiter_template, unit cases rx_back.delimiter_ch17 and rx_back.delimiter_ch36_delay_2, which compare R with the model at the delimiter's last symbol and require the header decided.
+   * - R23
+     - R is a mean, so at template scale an entry of 250 becomes 258 and wraps to -254 in 9 bits, and fractional drift can raise a sample by 1.4 times. The weight can reach about 543 against its clamp at 511.
+     - minor
+     - The template and the weight are saturated in model and RTL, and the template shift S and the weight shift Sw are each one larger from n_t.
+     - Model test full_scale and unit case rx_back.saturation, a gain step that reaches the template and weight clamps, counted equal in RTL and model.
+   * - R24
+     - 48 accumulators with a three-way shift at a tap move, 32 requantising shifts and the decision-lag delay come to about 5,100 LUTs against 2,500 in the rake, where rx_back closed at 138.72 MHz out of context with no spare spine stage.
+     - minor
+     - About 5,000 LUTs and 1,300 flip-flops are carried in the estimate and the floorplan, the early and late products are no longer formed, and the centroid test is one unit shared by the eight fingers.
+     - Open. Synthesis of the whole design and out-of-context rx_back (flow/ooc/rx_back.sh) at 133 MHz, and the release run on four seeds, which has not been made for this change (README known issues).
    * - R25
      - After a start the DELAYF taps load 0 and walk to their register values at one tap per two sclk cycles, up to 2.03 µs for tap 127, while the sample FIFOs already run. With lane eyes that exclude tap 0 and taps 101 to 110, 160 FIFO words were written while a tap was still moving at each start of the release RTL.
      - major
