@@ -35,8 +35,10 @@ The other targets run outside continuous integration.
 | `make fer` | the FER campaign of both receivers over the channel set |
 | `make -C model fer-self` | the FER of both receivers with every trial aligned as after a start, per channel beside the same trials pre-aligned |
 | `make -C model align-link` | trains of 40 maximum frames after a self-aligned start, with and without the B delay correction rules of the model study, at 22 and 14.55 dB and +-20 ppm and at 13.05 dB without offset (about 40 minutes on 3 threads) |
+| `make -C model fer-running`, `make -C model trains-running` | the FER campaign and the model trains of the running-template rule (about 40 minutes on 7 threads) |
+| `make -C model align-errors`, `make -C model align-check` | the interleave alignment errors over the channel set for each alignment rule, and the checks of the edge window rule |
 | `make rates` | trains of maximum frames with 2 us gaps at +-20 ppm through the top level on ch44 and ch41, and a capture read out during a train, with the payload rate and latency at the RGMII pins (about 19 minutes with `RATES_JOBS=3`) |
-| `make rates-set` | the same trains on ten more channels of the set (about 40 minutes with `RATES_JOBS=3`) |
+| `make rates-set` | the same trains on twelve more channels of the set (about 50 minutes with `RATES_JOBS=3`) |
 | `make -C tests coverage` | line coverage of rtl/ over the top-level scenarios |
 | `make -C tests random SEEDS="..."` | the clock_random scenario on further seeds, each seed printed with the clocks it drew |
 | `make release` | from a clean checkout: synthesis, seeds 1 to 4 placed and routed beside `make test`, the netlist smoke test, the protocol models, line coverage, `make rates` and `make rates-set`, then the bitstream of the committed seed (not the FER campaign) |
@@ -45,18 +47,25 @@ Every stage and every test runner's build reruns when the content of its inputs 
 
 ## Status
 
-Release 1.0 is commit 99fa959, with header version 2, the later change of the requirements. `make release` passed on a clean clone of it in 137 minutes (runs/release-2.md), and the rows marked `make release` at 99fa959 come from that run. Every clock, hold and crossing is met on all four seeds, and so are the fixed-point loss, the bit-exact match, the tracking lag, the frame latency, recovery from a reset of one domain, coverage, the four-state run, the planted faults and the bitstream.
+Release 1.0 is commit 99fa959, with header version 2, the later change of the requirements. `make release` passed on a clean clone of it in 137 minutes (runs/release-2.md), and the rows marked `make release` at 99fa959 come from that run. Every clock, hold and crossing is met there on all four seeds, and so are the fixed-point loss, the bit-exact match, the tracking lag, the frame latency, recovery from a reset of one domain, coverage, the four-state run, the planted faults and the bitstream. Release 1.0 does not meet the sustained rate and the FER at +-20 ppm on the channels where interleave alignment sets a wrong B delay (runs/release-2.md, runs/fer-4.md).
 
-The sustained rate and the FER at +-20 ppm are not met on the channels where interleave alignment sets a wrong B delay (known issues 2 and 13). Reacquisition within 2 ms is open, because it holds only for a PLL lock time of at most 1.33 ms (known issue 1). rx_back and chan_est were run out of context on seeds 1 and 2 only (known issue 18), and the LUT and multiplier counts are above the estimate (known issue 17). The commits after the release add tests (known issue 23), the release record and a model study (known issue 16). `bash .ci/run` passed on a clean clone of c8eab5b in 16 minutes 0 seconds on an otherwise idle machine.
+The head of main changes the receiver so that tracking no longer depends on the B delay (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles. In the bit-exact model, with every trial aligned as after a start, this meets the error-rate targets at 0 and +-20 ppm and delivers every frame of 400 trains of 101 maximum frames (runs/track-5.md). The RTL matches the model bit for bit in every top-level scenario. It has not been closed on the device: rx_back reaches 105.72 to 126.73 MHz out of context against 133 MHz, and a placement of the whole design estimates core_clk at 77.72 MHz (known issue 18), so no release has been made from it and `make rates-set` has not been run on it. The start-up and MDIO fixes after the release are in the rows below. Rows that name a commit after 99fa959 come from that commit.
+
+Reacquisition within 2 ms is open, because it holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of 9299a36 in 28 minutes 30 seconds on two cores of a machine shared with model campaigns.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
 | Design packed for LFE5U-85F-8BG554, every port on its planned pin and standard | 55 ports on banks 0, 3, 4, 6 and 8 | met | `make test` (synth, pack) |
 | LUT, EBR and multiplier estimate (46,000, 132, 108) | 46,526 LUT, 47,892 flip-flops, 96 DP16KD, 110 MULT18X18D | estimate only, known issue 17 | `make release` at 99fa959 |
+| The same, head of main | SYNTH_FIGURES | estimate only, known issue 17 | `make synth` at SYNTH_COMMIT |
 | Fixed-point loss at 1% FER at most 1 dB | 0.00 dB at 0 ppm, 0.03 dB at +-20 ppm | met | `make fer`, runs/fer-3.md |
 | 1% FER point over the channel set | 13.05 dB at 0 ppm, 14.55 dB at +-20 ppm, no error from 23 to 27 dB at +-20 ppm | recorded | `make fer`, runs/fer-3.md |
 | FER with the receiver's own alignment after every start | 1.00% at 13.05 dB and 0 ppm. At 14.55 dB 13.4% (+20 ppm) and 12.6% (-20 ppm), at 30 dB 6.0% and 3.7%, all but a few frames on nine channels (1.4%, 0.9% and 0.03% pre-aligned) | not met at +-20 ppm, known issue 2 | `make -C model fer-self` at a6f75d3, runs/fer-4.md |
-| RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios | met | `make top` in `make release` at 99fa959 |
+| FER with the receiver's own alignment after every start, head of main (running template, edge window alignment) | 1% points 12.97 dB at 0 ppm, 13.90 dB at +20 ppm and 12.52 dB at -20 ppm, no miss at 25 dB, 2 or 3 of 8,000 at 30 dB that are lost pre-aligned as well | met in the model | runs/track-5.md |
+| 1% FER point pre-aligned, head of main, no more than 0.1 dB above release 1.0 | 13.08 dB at 0 ppm (release 13.05 dB), 12.97 dB at +-20 ppm alternating (release 14.55 dB) | met in the model | runs/track-5.md |
+| Fixed-point loss at 1% FER at most 1 dB, head of main | 0.03 dB at 0 ppm, 0.07 dB at +-20 ppm, within 0.1 dB self-aligned | met | runs/track-5.md |
+| Model trains of 101 maximum frames with 2 us gaps at +-20 ppm, 22 dB, all 50 channels, self-aligned, head of main | 0 of 20,200 frames lost at +20 ppm and 0 of 20,200 at -20 ppm (seed 2). At seed 3 one frame of ch31 lost at -20 ppm with the true B delay, also lost by the rule of release 1.0 | met at seed 2, known issue 13 | runs/track-5.md |
+| RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios, and from the head of main the running template of every finger and the moment and energy of every tap test | met | `make top` in `make release` at 99fa959, and `make test` at HEAD_COMMIT |
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
 | Good frame on RGMII within 10 us of its last pulse | worst 5.47 us in the capture scenario during readouts with header version 2 (5.48 us with version 1 at d8db144), 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
@@ -80,8 +89,8 @@ The sustained rate and the FER at +-20 ppm are not met on the channels where int
 Closed items and their history are in the run records.
 
 1. The ECP5 PLL lock time was found in no document searched. With the assumed 15 ms that the budget carries, the first good frame comes 15.66 ms after the clock returns, and 2 ms is met only for a lock time of at most 1.33 ms (Budgets in the specification). The clock_stop scenario measures 1.28 ms with a 1 ms lock time (`make top` at a12f8f1). Keeping the PLL reference alive through a clock loss was rejected, because relocking after the reference returns has no data sheet bound either. On a board, REACQUIRE_LOCK and REACQUIRE_SEARCH give the real figures (interface description, Reacquisition time).
-2. Interleave alignment cannot find the true A-to-B offset on seven of the 50 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48), whose energy lies mostly between 0.4 and 0.7 GHz, and misses it at many fractional positions on ch21 and ch29. Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the scores with opposite signs, and no rule built from the scores passed (model tests r11, r11_spectral and r11_fraction are listed misses). With every trial aligned as after a start, a wrong offset costs almost nothing at 0 ppm (80 misses of 8,000 at 13.05 dB against 76 pre-aligned, none at 30 dB). At +-20 ppm the nine channels lose every frame one sample off at 14.55 dB and half to four fifths of them at 30 dB, so the FER over the channel set is 13.4% and 12.6% at 14.55 dB and 6.0% and 3.7% at 30 dB, against 1.4%, 0.9% and 0.03% pre-aligned (runs/fer-4.md, `make -C model fer-self` at a6f75d3). Alignment now takes the table of the second detection after a start, which removed the misses of a partly filled first block on the other 41 channels, worth 47 and 50 frames of 8,000 at 14.55 dB and +-20 ppm. A path-energy rule and smoothed pair rules were compared and not taken (runs/fer-4.md). An alignment source outside the radio profile, such as a common ADC test pattern, needs board facts that the project does not hold, and a realignment after failed frames would need a frame status in rx_front.
-3. The model test drift_steps is a listed miss. With the windowed tracking rule of the specification a finger moves more than 7 times in a frame in 25, 13 and 13 of 40 frames on ch17, ch33 and ch36 at +-20 ppm, although every frame is good. Most such fingers follow the drift but step back and forth at whole-sample crossings, and a few weak fingers walk 20 to 35 samples against it (72 of 1,246 finger-frames end more than a sample off). Suppressing the extra moves lowers the 1% FER point of the three channels from 14.24 to 14.17 dB, below the 0.1 dB set beforehand as a cost, so the rule is kept (runs/drift-steps-1.md). The clock offset costs these channels 2.35 dB, and the 2.28 dB beyond the extra moves were not analysed. The window length must stay a power of two, because the window position is read from the low bits of the symbol count.
+2. Interleave alignment cannot always find the true A-to-B offset on ten channels whose energy lies mostly between 0.4 and 0.7 GHz (ch08, ch10, ch12, ch17, ch21, ch29, ch30, ch33, ch36, ch48). Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the pair scores with opposite signs. The edge window rule of the head of main bounds the error by the leading edges of the profile magnitudes: over 48,000 starts no lag was more than 3 samples off, against 1,802 starts 4 or 5 off with the pair rule alone, and ch36 is still 2 off in 396 of its 960 starts (runs/align-2.md, model tests r11, r11_spectral and r11_fraction and the one-sample check of `make -C model align-check` are listed misses). With the running template a wrong B delay costs little (runs/track-5.md). Release 1.0 has the pair rule and the fixed template, and there the FER at +-20 ppm floors at 6.0% and 3.7% at 30 dB (runs/fer-4.md). With the windowed rule of release 1.0 the edge window loses more frames at 30 dB than the pair rule (583 against 478 of 8,000 at +20 ppm), so it must not be combined with that rule. interleave_align takes 553 LUT and 255 flip-flops more than in release 1.0 (runs/align-3.md).
+3. The running template keeps the fingers correlated, but its taps do not follow the drift as the design review asks (R19 and R20). In the rx_back phase and delay cases about a third of the moves of fingers above the energy floor go against the drift, fingers lie up to 21 samples off their drift lines with a wrong B delay, and one frame of 126 is lost with the B delay 5 samples off on ch36, which the edge window alignment no longer leaves. A six-sample span holds too little of a path, or of each half of a path split by a wrong B delay, for its energy centroid to follow the drift, and a finger on the flank of a path follows the energy between the halves. The 58 cases and the model tests track_follow and drift_path are listed misses (tests/README.md, Running template cases, runs/track-2.md to runs/track-5.md). drift_steps, a test of the windowed rule of release 1.0, stays a listed miss (runs/drift-steps-1.md).
 4. MDC is the reg clock divided by 22, 440 ns, which leaves 38.98 ns over the 400 ns minimum of IEEE 802.3 clause 22 with the oscillator 50 ppm fast and 1 ns of jitter, both assumed (runs/mdio-1.md). A transaction takes 28.16 us. The top-level PHY model still checks MDC high and low against 190 ns rather than the 160 ns of clause 22.
 5. Several figures of the external interface budgets are assumed and marked so (Budgets in the specification): the DELAYF tap step (25 ps), the static lane offset of the ADC and board (0.75 ns), the ADC jitter and drift, every RGMII 2.0 figure (the document is not held), the ODDRX1F output skew, the PLL phase error, the clock tree difference at bank 4, the duty-cycle distortion, the PHY's setup and hold, the LVCMOS33 buffer delays, the pin routes of the full design and the board delays. The ADC test pattern in which every lane toggles is assumed as well, because no ADC data sheet is held, and so are the board oscillator's tolerance (50 ppm), the reg clock jitter (1 ns) and the rise and fall difference of mdc (2 ns).
 6. The lane scan shows whether a lane's sample is stable and toggling, not which bit time it samples, because the test pattern repeats every two bit times. The procedure therefore takes an eye centred below 40 taps as the lane's own bit time and one at 40 taps or more as the previous one, which holds for a static lane offset within the assumed 0.75 ns and a tap step within 25 percent of the assumed 25 ps. Otherwise lanes can sample different sample pairs, which only the frames show.
@@ -91,10 +100,10 @@ Closed items and their history are in the run records.
 10. IRQ sits on a bank 8 pin (DOUT/CSON) that may be driven during configuration, and RGMII RXC is not on a clock-capable pin. Receive is unused.
 11. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
 12. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them (Register writes in the specification), and the simulation model asserts it on every write, but nothing outside simulation checks it.
-13. The sustained rate holds only where interleave alignment sets the true B delay. In 22 top-level trains of 101 maximum frames at 22 dB and +-20 ppm on eleven channels, the eight with the true B delay delivered every frame at 90.368 Mb/s (ch03, ch41 and ch44 at both offsets, ch08 at +20 and ch48 at -20 ppm), and the 14 with a wrong one lost 6 to 101 frames to frame check errors (ch08 at -20 ppm, ch12, ch17, ch21, ch30, ch33 and ch36 at both offsets, ch48 at +20 ppm), which are listed misses of `make rates-set` (runs/rates-3.md, commits d4c1af1 and 4b32604). In the release run of 77d7177 the same trains gave the same split except ch36 at -20 ppm, where alignment set B delay 37 against the true 39 and yet every frame was delivered (worst latency 0.741 us), so 6 trains passed and 13 lost frames, and rates_ch36_minus has left the miss list (runs/release-1.md). The RTL matched the model on every symbol, and the model on the same pin samples with the true B delay forced lost none of those frames. Counted over 200 starts with random fractional pulse positions at 22 dB, alignment finds the true B delay always on 40 channels, in 199 of 200 on ch10, about 65% on ch29, 16 to 54% on ch08, ch12, ch21, ch30 and ch48, and never on ch17, ch33 and ch36, with about the same counts at 40 dB. ch10, ch21 and ch29 therefore add to the seven channels of item 2. A capture read out during a train at +20 and at -20 ppm on ch44 left every frame delivered with a worst latency of 5.09 us. ch10, ch29 and 37 other channels were screened in the model only, with one start each, and only 22 dB was run.
+13. The sustained rate of the head of main has been shown in the model only, where 400 trains of 101 maximum frames at 22 dB and +-20 ppm on all 50 channels delivered every frame at seed 2 (runs/track-5.md). At seed 3 one frame of ch31 was lost at -20 ppm as a header error with the true B delay, which the rule of release 1.0 loses on the same train, and its cause was not found. `make rates-set`, now with trains on ch10 and ch29 as well, has not been run on the head of main. On release 1.0 it gave 6 trains delivering every frame and 13 losing 4 to 101 frames to a wrong B delay (runs/release-2.md, runs/rates-3.md), and the four new trains delivered every frame on the RTL of 974f768, with the true B delay found (worst latency 0.740 us).
 14. After a start the core is released only once every lane tap of both ADCs has walked to its value, up to 2.03 us for tap 127, which adds up to 2.03 us to every start and to the reacquisition budget (runs/startup-1.md). The taps-ready flags reach reg_clk through a new two-flop synchroniser that has no floorplan rule, and its routed delay has not been checked against the 8 ns bound of the clock and reset plan.
 15. After alignment the search starts only after a check block without a detection, so that it never starts inside a preamble already on the air. This adds up to 12.61 us to alignment and 1.24 us to the reacquisition budget, and it needs at least 154 symbols without preamble between two preambles, which the 2 us gap alone gives. A signal that makes every check block detect keeps the receiver in ALIGN, and a detection missed inside a preamble ends the check early, so that frame can still be lost (runs/startup-1.md).
-16. A correction of the B delay from the link after alignment was studied in the model only (runs/align-1.md, `make -C model align-link` at 4a505a2 and 14fc499). The rule that steps to the next candidate when the summed finger amplitudes collapse after the first tap move of finger 0, or when a failed frame shows a milder drop, lost 0.30 to 0.43 frames per 40-frame train at 22 dB and +-20 ppm against 2.5 to 3.0 without it, and none after its last step, but the search still loses a frame or more per candidate, so a train on the nine channels of item 2 does not deliver every frame. With the true delay the amplitudes of ch42 at -20 ppm come back to only 0.73 to 0.85 of their first peak, so the rule steps away from a true first choice on 5 of 8 starts there, and at the 1% FER point it made 26 to 50 such steps per 400 starts. The rule is in neither the specification nor the RTL.
+16. A correction of the B delay from the link after alignment was studied in the model (runs/align-1.md, `make -C model align-link`). It loses at least a frame per wrong candidate, so it was not taken, and the running template replaced it.
 17. The design uses 110 multipliers, 2 more than the estimate's 108, for interleave alignment, and 46,526 LUT against 46,000 (`make release` at 99fa959). The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
 18. rx_back and chan_est reach 133 MHz out of context only with little margin, and only seeds 1 and 2 were run (runs/ooc-core-2.md). The spread between seeds comes from placement. The next weak path of rx_ctrl is frame_over, which takes df_end from the deframer in the cycle of the last decision and loads about 40 control flip-flops. The out-of-context top keeps about 460 trace flip-flops that the device drops (runs/ooc-rake-4.md).
 19. chan_est loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. A further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 29, because rx_ctrl compares the restart symbol a cycle ahead (runs/ooc-core-2.md). rx_back stops elaboration otherwise.
