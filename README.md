@@ -57,7 +57,7 @@ Reacquisition within 2 ms is open, because it holds only for a PLL lock time of 
 |---|---|---|---|
 | Design packed for LFE5U-85F-8BG554, every port on its planned pin and standard | 55 ports on banks 0, 3, 4, 6 and 8 | met | `make test` (synth, pack) |
 | LUT, EBR and multiplier estimate (46,000, 132, 108) | 46,526 LUT, 47,892 flip-flops, 96 DP16KD, 110 MULT18X18D | estimate only, known issue 17 | `make release` at 99fa959 |
-| The same, head of main | SYNTH_FIGURES | estimate only, known issue 17 | `make synth` at SYNTH_COMMIT |
+| The same, head of main | 51,563 LUT (35,353 LUT4, 7,550 CCU2C, 555 DPR16X4), 49,283 flip-flops, 96 DP16KD, 56 MULT18X18D | estimate only, known issue 17 | `make synth` at aa0afa7 |
 | Fixed-point loss at 1% FER at most 1 dB | 0.00 dB at 0 ppm, 0.03 dB at +-20 ppm | met | `make fer`, runs/fer-3.md |
 | 1% FER point over the channel set | 13.05 dB at 0 ppm, 14.55 dB at +-20 ppm, no error from 23 to 27 dB at +-20 ppm | recorded | `make fer`, runs/fer-3.md |
 | FER with the receiver's own alignment after every start | 1.00% at 13.05 dB and 0 ppm. At 14.55 dB 13.4% (+20 ppm) and 12.6% (-20 ppm), at 30 dB 6.0% and 3.7%, all but a few frames on nine channels (1.4%, 0.9% and 0.03% pre-aligned) | not met at +-20 ppm, known issue 2 | `make -C model fer-self` at a6f75d3, runs/fer-4.md |
@@ -65,7 +65,7 @@ Reacquisition within 2 ms is open, because it holds only for a PLL lock time of 
 | 1% FER point pre-aligned, head of main, no more than 0.1 dB above release 1.0 | 13.08 dB at 0 ppm (release 13.05 dB), 12.97 dB at +-20 ppm alternating (release 14.55 dB) | met in the model | runs/track-5.md |
 | Fixed-point loss at 1% FER at most 1 dB, head of main | 0.03 dB at 0 ppm, 0.07 dB at +-20 ppm, within 0.1 dB self-aligned | met | runs/track-5.md |
 | Model trains of 101 maximum frames with 2 us gaps at +-20 ppm, 22 dB, all 50 channels, self-aligned, head of main | 0 of 20,200 frames lost at +20 ppm and 0 of 20,200 at -20 ppm (seed 2). At seed 3 one frame of ch31 lost at -20 ppm with the true B delay, also lost by the rule of release 1.0 | met at seed 2, known issue 13 | runs/track-5.md |
-| RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios, and from the head of main the running template of every finger and the moment and energy of every tap test | met | `make top` in `make release` at 99fa959, and `make test` at HEAD_COMMIT |
+| RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios, and from the head of main the running template of every finger and the moment and energy of every tap test | met | `make top` in `make release` at 99fa959, and `make top` at aa0afa7 |
 | Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
 | Good frame on RGMII within 10 us of its last pulse | worst 5.47 us in the capture scenario during readouts with header version 2 (5.48 us with version 1 at d8db144), 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
