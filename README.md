@@ -71,8 +71,11 @@ Reacquisition within 2 ms is open, because it holds only for a PLL lock time of 
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms with a 1 ms PLL lock time (1,276.6 us to link, REACQUIRE_SEARCH 1,253.24 us), 2 ms held for a lock time up to 1.33 ms | open, known issue 1 | `make top` (clock_stop) at 307538b (runs/startup-1.md), Budgets in the specification |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | `make rates`: 101 of 101 maximum frames per train at 90.368 Mb/s, worst latency 0.744 us, and 24 of 24 with a capture read out, worst 5.33 us. `make rates-set`: 6 of 19 trains deliver every frame (worst 0.743 us), 13 lose 4 to 101 frames to a wrong B delay | not met on every channel, known issues 2 and 13 | `make release` at 99fa959 (runs/release-2.md), runs/rates-3.md |
+| The same, head of main | model trains only, every frame of 400 trains delivered (runs/track-5.md); `make rates` and `make rates-set` not run | open, known issue 13 | |
 | Every clock, hold and crossing bound met on the full device | seed 2 (committed): core_clk 108.92, eth_clk 138.70, reg_clk 118.69, sclk_a 133.62, sclk_b 135.91 MHz. Seeds 1, 3 and 4: core_clk 118.72, 108.92 and 122.79 MHz. No hold violation, longest crossing 5.26 ns against 8 ns (seed 1, reg_clk to sclk_b) | met on four seeds | `make release` at 99fa959 (runs/release-2.md) |
+| The same, head of main | placement estimates of the RTL of 982ebdb: core_clk 73.45 to 87.28 MHz on four seeds | not met, known issue 18 | `make seeds` |
 | Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, known issue 18 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
+| The same, head of main | rx_back 105.72 MHz (seed 1, 982ebdb) and 126.73 MHz (seed 1, 16ba607) with the floorplan; rx_front 157.60 and 152.00 MHz (seeds 1 and 2, 8f5f18a) | rx_back not met, known issue 18 | `flow/ooc/rx_back.sh`, `flow/ooc/rx_front.sh`, runs/align-3.md |
 | Protocol models | tap store and frame ring pass, four planted faults caught | met | `make model` in `make release` at 99fa959 |
 | Planted faults, at least three caught and one of them in the constraints | 17 live rows of 22 caught, one in the constraints and at least one in each of nine hard units, 5 equivalent | met | `make mutants` at d8db144 and in `make release` at 99fa959, runs/mutants-1.md, runs/mutants-2.md |
 | No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) in `make release` at 99fa959 |
@@ -104,16 +107,20 @@ Closed items and their history are in the run records.
 14. After a start the core is released only once every lane tap of both ADCs has walked to its value, up to 2.03 us for tap 127, which adds up to 2.03 us to every start and to the reacquisition budget (runs/startup-1.md). The taps-ready flags reach reg_clk through a new two-flop synchroniser that has no floorplan rule, and its routed delay has not been checked against the 8 ns bound of the clock and reset plan.
 15. After alignment the search starts only after a check block without a detection, so that it never starts inside a preamble already on the air. This adds up to 12.61 us to alignment and 1.24 us to the reacquisition budget, and it needs at least 154 symbols without preamble between two preambles, which the 2 us gap alone gives. A signal that makes every check block detect keeps the receiver in ALIGN, and a detection missed inside a preamble ends the check early, so that frame can still be lost (runs/startup-1.md).
 16. A correction of the B delay from the link after alignment was studied in the model (runs/align-1.md, `make -C model align-link`). It loses at least a frame per wrong candidate, so it was not taken, and the running template replaced it.
-17. The design uses 110 multipliers, 2 more than the estimate's 108, for interleave alignment, and 46,526 LUT against 46,000 (`make release` at 99fa959). The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
-18. rx_back and chan_est reach 133 MHz out of context only with little margin, and only seeds 1 and 2 were run (runs/ooc-core-2.md). The spread between seeds comes from placement. The next weak path of rx_ctrl is frame_over, which takes df_end from the deframer in the cycle of the last decision and loads about 40 control flip-flops. The out-of-context top keeps about 460 trace flip-flops that the device drops (runs/ooc-rake-4.md).
+17. The head of main synthesises to 51,563 LUT and 49,283 flip-flops (`make synth` at aa0afa7), 5,037 LUT and 1,391 flip-flops more than release 1.0 (46,526 LUT, 47,892 flip-flops, 110 multipliers), against the plan's 46,000 LUT and its allowance of about 5,000 LUT and 1,300 flip-flops for the running template (Design review, R24). It uses 56 multipliers against the estimate's 108, because the fingers no longer form early and late correlations and the centroid test shares its squares between the fingers. The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
+18. The head of main is not closed on the device. rx_back with the running template reaches 105.72 MHz out of context with the floorplan on seed 1 at the RTL of 982ebdb and 126.73 MHz at 16ba607, against 133 MHz. A placement of the whole design with the RTL of 982ebdb estimates core_clk at 73.45 to 87.28 MHz on the four seeds, with eth_clk at 116.44 to 131.34 MHz and sclk_a and sclk_b at 110.47 to 132.21 MHz (`make seeds`), so the logic added to the rake also crowds the regions beside it. Release 1.0 met every clock on four seeds (runs/release-2.md). rx_back and chan_est of release 1.0 reached 133 MHz out of context only with little margin (runs/ooc-core-2.md).
 19. chan_est loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. A further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 29, because rx_ctrl compares the restart symbol a cycle ahead (runs/ooc-core-2.md). rx_back stops elaboration otherwise.
 20. Synthesis merges identical registers of different instances, and with read_slang `(* keep *)` prevents it only on an always_ff block. A copy meant to sit beside its own logic (a finger's history, decision or bank select) must be written in a kept block. The eight finger histories cost about 4,700 flip-flops (commit 046347c, runs/ooc-rake-3.md).
 21. The floorplan assigns cells by instance path or by the source file that yosys records, because yosys names many cells after a net of a neighbouring unit (runs/pnr-4.md). A cell without a source attribute falls back to its name, so a new synthesis version can move flip-flops between regions without an error. A LUT whose loads lie in several regions, and the per-side sclk request flops of reset_ctrl, are left to the placer.
 22. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few cycles. The testbenches let through a release that began less than 100 ns before LOCK fell.
-23. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. This happens on a weak finger whose prompt output is mostly noise and on a path whose sign has turned since the estimate. Its early-late sum then changes sign too, so tracking pushes it away from the path. In rx_back.inverted_path three fingers end the last frame at energy 0 from Af down to -29,111 without moving, and longer frames were not run. The upper clamp at 65,535 is reached only by rx_back.full_scale, so that line of combiner.sv stays uncovered by the top-level scenarios (`make test` at aeb781e, runs/mutants-2.md).
+23. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. With the running template of the head of main the template follows a path whose sign turns, so rx_back.inverted_path no longer drives the amplitude negative and is a listed miss. The upper energy clamp at 65,535 is reached by rx_back.saturation, a gain step after the estimate, and no longer by rx_back.full_scale, because the finger energy is now about half its release value.
 24. The top-level scenarios leave 8 of 130 lines of reset_ctrl.sv uncovered (93.8%, `make -C tests coverage` at fbe0cd7), the faults and restarts in PLL_WAIT, EDGE_START and the release states, which the unit cases reset_ctrl.<state> apply. Verilator gives lines inside functions no hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as uncovered, and its offset clamp cannot be reached by 8-bit samples.
 25. The netlist smoke test runs a reduced scenario and compares at the pins only, because the trace taps do not exist in a flattened netlist. It uses its own DP16KD model, because sim/ecp5/DP16KD.v does not accept the parameters that synthesis writes, and it does not check the finger fields against a model.
 26. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module, and assumes that each direction's status crosses in order, which only RTL and timing can confirm (Protocol models, Frame ring and capture hand-off).
 27. Some behaviour is reached by no test: the capture drain count (4 cycles, not told from 3), the deframer counters near 0xFFFF, a return to ALIGN and the delimiter time-out in the rx_back state compare, and the exact receiver state in the top-level testbench, which checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while aligned (runs/mutants-2.md).
 28. rumur is needed by `make model` and therefore by `make release`, but not by `make test`. The first release run stopped for want of it (runs/release-1.md).
 29. `bash .ci/run` takes 16 minutes 0 seconds (c8eab5b) and 18 minutes 42 seconds (a9bda9f) on an otherwise idle machine, within the aim of 20 minutes, but 21 to 26 minutes on a machine shared with place and route or release runs. Most of it is the 17 planted-fault rows and the planted runner check, run 7 at a time, which took 1,991 s one at a time on one core (runs/mutants-1.md).
+30. The 30-sample channel estimate of runs/track-4.md, which starts 10 samples earlier, gives 1.7 to 1.9 dB lower 1% points at 0 and +20 ppm than the 20-sample estimate of the specification, mostly on channels whose paths start more than 4 samples before the detected peak. It grows rx_back by about 8,400 LUT in out-of-context synthesis (40,076 against 31,681) and no longer fits the rake region of the floorplan, so it was not taken (runs/track-5.md).
+31. The model library's default tracking is still the windowed rule of release 1.0. The RTL implements running_tracking(), which the testbenches and the running-rule tools use, and the vector writer (model/tools/vectors.cpp) and the C API have no running rule, so the vector cases of `make model-test` check the windowed rule against itself only.
+32. With the running template 2 or 3 of 8,000 frames at 30 dB are lost at every offset, pre-aligned as well. These are starts whose estimate follows the earliest detection with a template shift of 0 or 1, and the weights clamp when the running template grows to the real signal (runs/track-4.md, runs/track-5.md).
+33. CORE_CONFIG_0 bits 31:8, the tracking threshold of release 1.0, are written and read back but no longer used (interface description). The scenarios that write them still pass.
