@@ -317,7 +317,7 @@ rx_front (core domain, contains sample_aligner, acq_correlator and interleave_al
      - 1
      - a FIFO flag was seen; the sample path must restart
 
-rx_back (core domain, contains chan_est, tap_store, eight rake_finger, combiner and rx_ctrl) takes sym, sym_valid, sym_c31, det_valid, det_q, det_p, aligned and the configuration cfg_el_threshold (24 bits), and gives search_start to rx_front. Toward the deframer it gives:
+rx_back (core domain, contains chan_est, tap_store, eight rake_finger, combiner and rx_ctrl) takes sym, sym_valid, sym_c31, det_valid, det_q, det_p, aligned and the configuration cfg_el_threshold (24 bits, no longer read), and gives search_start to rx_front. Toward the deframer it gives:
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +369,7 @@ rx_back (core domain, contains chan_est, tap_store, eight rake_finger, combiner 
    * - trace_window, trace_sum, trace_limit
      - out
      - 1, 8 x 28, 8 x 30
-     - window end, acc_i before its clear and lambda_i, in the same cycle as the rest of the trace
+     - window end, and T(0) and V of each finger tested in the window (zero otherwise), in the same cycle as the rest of the trace
 
 The trace ports carry, for each symbol from n_t to the end of a frame, the symbol number counted from the start, z, the bit, and the taps and weights used. They are left unconnected in the device and removed by synthesis.
 
