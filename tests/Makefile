@@ -85,14 +85,13 @@ planted:
 	grep -q '^error: frame end at bus symbol [0-9]*: finger 1 ' $(OUT)/planted/rx_back.drift/run.log \
 	    && echo "caught rx_back.drift wrong finger offset" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.drift with a wrong finger offset" >> $(OUT)/planted/summary.txt; \
-	unit/run.sh rx_back.full_scale $(OUT)/planted +wrong_clamp > /dev/null; \
-	grep -q '^error: frame end at bus symbol [0-9]*: finger [0-7] energy 65535 ' $(OUT)/planted/rx_back.full_scale/run.log \
-	    && echo "caught rx_back.full_scale energy wrapped in place of the clamp" >> $(OUT)/planted/summary.txt \
-	    || echo "PASS rx_back.full_scale with the energy wrapped in place of the clamp" >> $(OUT)/planted/summary.txt; \
-	unit/run.sh rx_back.inverted_path $(OUT)/planted +wrong_clamp > /dev/null; \
-	grep -q '^error: frame end at bus symbol [0-9]*: finger [0-7] energy 0 offset -*[0-9]*, model [1-9]' $(OUT)/planted/rx_back.inverted_path/run.log \
-	    && echo "caught rx_back.inverted_path energy wrapped in place of the clamp" >> $(OUT)/planted/summary.txt \
-	    || echo "PASS rx_back.inverted_path with the energy wrapped in place of the clamp" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.saturation $(OUT)/planted +wrong_clamp > /dev/null; \
+	grep -q '^error: frame end at bus symbol [0-9]*: finger [0-7] energy 65535 ' $(OUT)/planted/rx_back.saturation/run.log \
+	    && echo "caught rx_back.saturation energy wrapped in place of the upper clamp" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.saturation with the energy wrapped in place of the upper clamp" >> $(OUT)/planted/summary.txt; \
+	grep -q '^error: frame end at bus symbol [0-9]*: finger [0-7] energy 0 offset -*[0-9]*, model [1-9]' $(OUT)/planted/rx_back.saturation/run.log \
+	    && echo "caught rx_back.saturation energy wrapped in place of the lower clamp" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.saturation with the energy wrapped in place of the lower clamp" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.full_scale $(OUT)/planted +gain=1 | grep -q '^FAIL rx_back.full_scale: 1 errors, first: 0 finger energies of 65,535 ' \
 	    && echo "caught rx_back.full_scale at the usual signal level" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.full_scale at the usual signal level" >> $(OUT)/planted/summary.txt; \

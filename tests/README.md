@@ -223,7 +223,7 @@ Every rx_back case records each change of rx_back's state output with the number
 
 Every rx_back case also takes finger_energy and finger_offset in the cycle after each one with dec_valid and df_end, which is when the frame ring stores them, and compares them with the model back's report at the frame end, in order. Header error frames are compared too. With `+wrong_finger`, rx_back.drift changes one expected tap offset of the first frame and must fail on it in `make -C tests planted`.
 
-The log gives the energy, tap offset and model amplitude Af of every finger at each frame end, and the PASS line counts the energies of 65,535 from an amplitude of 2^20 or more and those of 0 from a negative amplitude, with the lowest such amplitude. `+need_full=N` requires N energies of 65,535, and `+need_negative=M` an energy of 0 from an amplitude of -M or below. `+gain` sets both ADC gains. `+invert_frame=F` and `+invert_delay=D` negate every channel path at D samples or later from the first payload chip of frame F on. The inverted stream is a second synthesis of the same frames and noise, spliced in 8 samples before that chip, and the channel model normalises it to the same pulse energy, so the earlier paths change slightly as well. In `make -C tests planted`, rx_back.full_scale and rx_back.inverted_path run with `+wrong_clamp`, which expects the low 16 bits of Af >>> 4 in place of the clamp, and must fail at a field of 65,535 and at a field of 0. Each also runs without the input that reaches its end (`+gain=1`, `+invert_frame=-1`) and must then fail on that requirement alone.
+The log gives the energy, tap offset and model amplitude Af of every finger at each frame end, and the PASS line counts the energies of 65,535 from an amplitude of 2^20 or more and those of 0 from a negative amplitude, with the lowest such amplitude. `+need_full=N` requires N energies of 65,535, and `+need_negative=M` an energy of 0 from an amplitude of -M or below. `+gain` sets both ADC gains. `+invert_frame=F` and `+invert_delay=D` negate every channel path at D samples or later from the first payload chip of frame F on. The inverted stream is a second synthesis of the same frames and noise, spliced in 8 samples before that chip, and the channel model normalises it to the same pulse energy, so the earlier paths change slightly as well. In `make -C tests planted`, rx_back.saturation runs with `+wrong_clamp`, which expects the low 16 bits of Af >>> 4 in place of the clamp, and must fail at a field of 65,535 and at a field of 0. With the running template a constant gain no longer reaches the upper clamp and an inverted path no longer drives Af negative, so rx_back.full_scale and rx_back.inverted_path are listed misses, and their runs without the input that reaches the clamp (`+gain=1`, `+invert_frame=-1`) fail whatever the clamp does.
 
 The mdio testbench holds a second mdio_master with the divider of 20 (`HALF_PERIOD` 10). In `make -C tests planted` its outputs replace those of the first with `+plant`, and the run must fail on an MDC period of 399.98 ns.
 
