@@ -49,9 +49,9 @@ Every stage and every test runner's build reruns when the content of its inputs 
 
 Release 1.0 is commit 99fa959, with header version 2, the later change of the requirements. `make release` passed on a clean clone of it in 137 minutes (runs/release-2.md), and the rows marked `make release` at 99fa959 come from that run. Every clock, hold and crossing is met there on all four seeds, and so are the fixed-point loss, the bit-exact match, the tracking lag, the frame latency, recovery from a reset of one domain, coverage, the four-state run, the planted faults and the bitstream. Release 1.0 does not meet the sustained rate and the FER at +-20 ppm on the channels where interleave alignment sets a wrong B delay (runs/release-2.md, runs/fer-4.md).
 
-The head of main changes the receiver so that tracking no longer depends on the B delay (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles. In the bit-exact model, with every trial aligned as after a start, this meets the error-rate targets at 0 and +-20 ppm and delivers every frame of 400 trains of 101 maximum frames (runs/track-5.md). The RTL matches the model bit for bit in every top-level scenario. It has not been closed on the device: rx_back reaches 105.72 to 126.73 MHz out of context against 133 MHz, and a placement of the whole design estimates core_clk at 77.72 MHz (known issue 18), so no release has been made from it and `make rates-set` has not been run on it. The start-up and MDIO fixes after the release are in the rows below. Rows that name a commit after 99fa959 come from that commit.
+The head of main changes the receiver so that tracking no longer depends on the B delay (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles. In the bit-exact model, with every trial aligned as after a start, this meets the error-rate targets at 0 and +-20 ppm and delivers every frame of 400 trains of 101 maximum frames (runs/track-5.md). The RTL matches the model bit for bit in every top-level scenario. It has not been closed on the device: rx_back reaches 105.72 to 126.73 MHz out of context against 133 MHz, and the RTL of 982ebdb routed on seeds 1 to 3 met every clock by nextpnr's routed figures with hold and crossings not yet reported (known issue 18), so no release has been made from it and `make rates-set` has not been run on it. The start-up and MDIO fixes after the release are in the rows below. Rows that name a commit after 99fa959 come from that commit.
 
-Reacquisition within 2 ms is open, because it holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of 9299a36 in 28 minutes 30 seconds on two cores of a machine shared with model campaigns.
+Reacquisition within 2 ms is open, because it holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of 58b8f97 in 13 minutes 23 seconds on a machine shared with place and route runs.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -73,7 +73,7 @@ Reacquisition within 2 ms is open, because it holds only for a PLL lock time of 
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | `make rates`: 101 of 101 maximum frames per train at 90.368 Mb/s, worst latency 0.744 us, and 24 of 24 with a capture read out, worst 5.33 us. `make rates-set`: 6 of 19 trains deliver every frame (worst 0.743 us), 13 lose 4 to 101 frames to a wrong B delay | not met on every channel, known issues 2 and 13 | `make release` at 99fa959 (runs/release-2.md), runs/rates-3.md |
 | The same, head of main | model trains only, every frame of 400 trains delivered (runs/track-5.md); `make rates` and `make rates-set` not run | open, known issue 13 | |
 | Every clock, hold and crossing bound met on the full device | seed 2 (committed): core_clk 108.92, eth_clk 138.70, reg_clk 118.69, sclk_a 133.62, sclk_b 135.91 MHz. Seeds 1, 3 and 4: core_clk 118.72, 108.92 and 122.79 MHz. No hold violation, longest crossing 5.26 ns against 8 ns (seed 1, reg_clk to sclk_b) | met on four seeds | `make release` at 99fa959 (runs/release-2.md) |
-| The same, head of main | placement estimates of the RTL of 982ebdb: core_clk 73.45 to 87.28 MHz on four seeds | not met, known issue 18 | `make seeds` |
+| The same, head of main | RTL of 982ebdb routed on seeds 1 to 3: core_clk 102.76, 111.88 and 103.99 MHz, eth_clk 131.61, 140.17 and 143.45 MHz, sclk_a at least 138.75 and sclk_b at least 129.48 MHz, reg_clk at least 106.58 MHz (nextpnr's routed figures); hold, crossings and seed 4 not yet reported, and the landed RTL (4e881a3) was not routed | open, known issue 18 | `make seeds` |
 | Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, known issue 18 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
 | The same, head of main | rx_back 105.72 MHz (seed 1, 982ebdb) and 126.73 MHz (seed 1, 16ba607) with the floorplan; rx_front 157.60 and 152.00 MHz (seeds 1 and 2, 8f5f18a) | rx_back not met, known issue 18 | `flow/ooc/rx_back.sh`, `flow/ooc/rx_front.sh`, runs/align-3.md |
 | Protocol models | tap store and frame ring pass, four planted faults caught | met | `make model` in `make release` at 99fa959 |
@@ -108,7 +108,7 @@ Closed items and their history are in the run records.
 15. After alignment the search starts only after a check block without a detection, so that it never starts inside a preamble already on the air. This adds up to 12.61 us to alignment and 1.24 us to the reacquisition budget, and it needs at least 154 symbols without preamble between two preambles, which the 2 us gap alone gives. A signal that makes every check block detect keeps the receiver in ALIGN, and a detection missed inside a preamble ends the check early, so that frame can still be lost (runs/startup-1.md).
 16. A correction of the B delay from the link after alignment was studied in the model (runs/align-1.md, `make -C model align-link`). It loses at least a frame per wrong candidate, so it was not taken, and the running template replaced it.
 17. The head of main synthesises to 51,563 LUT and 49,283 flip-flops (`make synth` at aa0afa7), 5,037 LUT and 1,391 flip-flops more than release 1.0 (46,526 LUT, 47,892 flip-flops, 110 multipliers), against the plan's 46,000 LUT and its allowance of about 5,000 LUT and 1,300 flip-flops for the running template (Design review, R24). It uses 56 multipliers against the estimate's 108, because the fingers no longer form early and late correlations and the centroid test shares its squares between the fingers. The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
-18. The head of main is not closed on the device. rx_back with the running template reaches 105.72 MHz out of context with the floorplan on seed 1 at the RTL of 982ebdb and 126.73 MHz at 16ba607, against 133 MHz. A placement of the whole design with the RTL of 982ebdb estimates core_clk at 73.45 to 87.28 MHz on the four seeds, with eth_clk at 116.44 to 131.34 MHz and sclk_a and sclk_b at 110.47 to 132.21 MHz (`make seeds`), so the logic added to the rake also crowds the regions beside it. Release 1.0 met every clock on four seeds (runs/release-2.md). rx_back and chan_est of release 1.0 reached 133 MHz out of context only with little margin (runs/ooc-core-2.md).
+18. The head of main is not closed on the device. rx_back with the running template reaches 105.72 MHz out of context with the floorplan on seed 1 at the RTL of 982ebdb and 126.73 MHz at 16ba607, against 133 MHz. A placement of the whole design with the RTL of 982ebdb estimates core_clk at 73.45 to 87.28 MHz on the four seeds, with eth_clk at 116.44 to 131.34 MHz and sclk_a and sclk_b at 110.47 to 132.21 MHz (`make seeds`), but routed, seeds 1 to 3 of that RTL met every clock by nextpnr's routed figures (core_clk 102.76, 111.88 and 103.99 MHz, `make seeds`). Hold, the crossing bounds and seed 4 were not reported before this commit, and the landed RTL of 4e881a3, which differs in rake_finger and centroid timing changes, was not routed. Release 1.0 met every clock on four seeds (runs/release-2.md). rx_back and chan_est of release 1.0 reached 133 MHz out of context only with little margin (runs/ooc-core-2.md).
 19. chan_est loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. A further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 29, because rx_ctrl compares the restart symbol a cycle ahead (runs/ooc-core-2.md). rx_back stops elaboration otherwise.
 20. Synthesis merges identical registers of different instances, and with read_slang `(* keep *)` prevents it only on an always_ff block. A copy meant to sit beside its own logic (a finger's history, decision or bank select) must be written in a kept block. The eight finger histories cost about 4,700 flip-flops (commit 046347c, runs/ooc-rake-3.md).
 21. The floorplan assigns cells by instance path or by the source file that yosys records, because yosys names many cells after a net of a neighbouring unit (runs/pnr-4.md). A cell without a source attribute falls back to its name, so a new synthesis version can move flip-flops between regions without an error. A LUT whose loads lie in several regions, and the per-side sclk request flops of reset_ctrl, are left to the placer.
