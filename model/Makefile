@@ -12,7 +12,7 @@ LIBRARY := $(BUILD)/libuwbmodel.a
 TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_rules drift_study align_link track_trace)
 TOOLS += $(BUILD)/align_errors
 
-.PHONY: all test channels vectors fer fer-self align-link fer-running trains-running clean
+.PHONY: all test channels vectors fer fer-self fer-windowed fer-self-windowed align-link fer-running trains-running clean
 .PHONY: align-errors align-check
 
 all: $(LIBRARY) $(TOOLS)
@@ -49,17 +49,29 @@ vectors: $(BUILD)/vectors
 	  $(BUILD)/vectors --channels $(CHANNELS) $$case $(BUILD)/cases/$$(basename $$case .case) || exit 1; \
 	done
 
-# both receivers, maximum frames, windowed tracking, 0 ppm, +-20 ppm and the +-20 ppm floor region
+# both receivers, maximum frames, the running-template rule of the specification, 0 ppm, +-20 ppm and the
+# +-20 ppm floor region
 FER_THREADS ?= 7
 
 fer: $(BUILD)/fer
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 12:14:0.5 --frames 8000 --ppm 0 --ppm-mode fixed --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 12:15:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 23:27:2 --frames 8000 --ppm 20 --ppm-mode alternate --tracking running --threads $(FER_THREADS)
+
+# each trial aligned on an earlier preamble beside the same trial pre-aligned, at the 1 % points of release 1.0
+# and at 30 dB
+fer-self: $(BUILD)/fer
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 13.05,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
+
+# the same campaigns with the windowed rule of release 1.0
+fer-windowed: $(BUILD)/fer
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 12:14:0.5 --frames 8000 --ppm 0 --ppm-mode fixed --threads $(FER_THREADS)
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 13:16:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --threads $(FER_THREADS)
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 23:27:2 --frames 8000 --ppm 20 --ppm-mode alternate --threads $(FER_THREADS)
 
-# each trial aligned on an earlier preamble beside the same trial pre-aligned, at the 1 % points of the
-# pre-aligned campaign and at 30 dB
-fer-self: $(BUILD)/fer
+fer-self-windowed: $(BUILD)/fer
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 13.05,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --threads $(FER_THREADS)
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --threads $(FER_THREADS)
 	$(BUILD)/fer --channels $(CHANNELS) --ebn0 14.55,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --threads $(FER_THREADS)

@@ -32,8 +32,9 @@ The other targets run outside continuous integration.
 | `make seeds` | the same on seeds 1 to 4 side by side |
 | `make place`, `make places` | placement only on the committed seed or on seeds 1 to 4, with the placed netlist, the placer's SDF, the report of flow/worst_paths.py by unit and the wire demand map |
 | `make model` | the Murphi protocol models and their planted faults |
-| `make fer` | the FER campaign of both receivers over the channel set |
-| `make -C model fer-self` | the FER of both receivers with every trial aligned as after a start, per channel beside the same trials pre-aligned |
+| `make fer` | the FER campaign of both receivers over the channel set, with the running-template rule of the specification |
+| `make -C model fer-self` | the FER of both receivers with every trial aligned as after a start, per channel beside the same trials pre-aligned, with the running-template rule |
+| `make -C model fer-windowed`, `make -C model fer-self-windowed` | the same two campaigns with the windowed rule of release 1.0 |
 | `make -C model align-link` | trains of 40 maximum frames after a self-aligned start, with and without the B delay correction rules of the model study, at 22 and 14.55 dB and +-20 ppm and at 13.05 dB without offset (about 40 minutes on 3 threads) |
 | `make -C model fer-running`, `make -C model trains-running` | the FER campaign and the model trains of the running-template rule (about 40 minutes on 7 threads) |
 | `make -C model align-errors`, `make -C model align-check` | the interleave alignment errors over the channel set for each alignment rule, and the checks of the edge window rule |

@@ -10,8 +10,9 @@ Everything builds with `make -C model BUILD=../build/model` (g++ -std=c++17 -O2)
 | test | model_test over the channel set, then every case in tests/cases/model with --check and the rules of the RTL |
 | vectors | vectors for every case with the rules of the RTL, written to BUILD/cases/NAME |
 | channels | rewrites tests/cases/channels from the generator |
-| fer | the campaign of both receivers at 0 and +-20 ppm with windowed tracking (about 40 minutes on 7 threads of a shared machine) |
-| fer-self | the self-aligned comparison at 0, +20 and -20 ppm, each at its 1% point of the pre-aligned campaign and at 30 dB (about 20 minutes on 3 threads of a shared machine) |
+| fer | the campaign of both receivers at 0 and +-20 ppm with the running-template rule of the specification |
+| fer-self | the self-aligned comparison at 0, +20 and -20 ppm with the running-template rule, at the 1% points of release 1.0 (13.05 and 14.55 dB) and at 30 dB |
+| fer-windowed, fer-self-windowed | the same two campaigns with the windowed rule of release 1.0 (about 40 and 20 minutes on 7 and 3 threads of a shared machine) |
 | align-link | align_link at 22 dB and 14.55 dB at +20 and -20 ppm and at 13.05 dB without offset, 8 trains of 40 frames per channel, with the rules of ALIGN_RULES and seed ALIGN_SEED (2) |
 | fer-running | the running-template rule: self-aligned curves from 10 to 30 dB at +20, -20 and 0 ppm, then the pre-aligned crossings at 0 and +-20 ppm (about 40 minutes on 7 threads) |
 | trains-running | align_link trains of 101 maximum frames at 22 dB and +20 and -20 ppm, 4 self-aligned starts per channel, with the running rule and the true B delay beside it (about 2 minutes on 7 threads) |
