@@ -54,7 +54,7 @@ Every train also compared the sequence number and finger fields of each delivere
 
 In both capture trains the capture (360 packets, 9,216 symbols) was read out from 966.9 to 2,869.3 µs while 14 train frames arrived.
 
-The edge window rule sets a B delay one sample off in ten of the 23 trains, where the pair rule of release 1.0 was off by up to 4 samples in 13. With the running template that costs no frame. The trains make more tap moves than with the windowed rule of release 1.0 (1,647 against 1,957 on rates_plus, but 4,035 against 2,011 on rates_minus and up to 7,167 on ch36), because about a third of the moves go against the drift (README known issues).
+The edge window rule sets a B delay one sample off in ten of the 23 trains, where the pair rule of release 1.0 was off by up to 4 samples in 13. With the running template that costs no frame. The trains make more tap moves than with the windowed rule of release 1.0 (1,647 against 1,957 on rates_plus, but 4,035 against 2,011 on rates_minus and up to 7,167 on ch36), The trains do not record the direction of each move against the drift, so how many of these moves go against it was not measured here. In the rx_back unit cases about a third do (README known issues).
 
 ## Not checked
 
