@@ -46,6 +46,7 @@ module deframer
   logic [4:0]  field_count;
   logic [13:0] bits_left;
   logic [10:0] length;
+  logic        length_good;
   logic [7:0]  crc8;
   logic [31:0] crc32;
   logic [6:0]  byte_shift;
@@ -107,7 +108,6 @@ module deframer
   logic        header_good;
   logic        frame_last;
   logic        crc_good;
-  logic        length_good;
   logic        header_good_zero, header_good_one;
   logic        crc_good_zero, crc_good_one;
 
@@ -115,7 +115,6 @@ module deframer
   assign crc8_next        = crc8_step(crc8, dec_bit);
   assign crc32_next       = crc32_step(crc32, dec_bit);
   assign length_next      = (field_count < 5'd11) ? {dec_bit, length[10:1]} : length;
-  assign length_good      = length != 11'd0 && length <= 11'(MAX_PAYLOAD);
   assign header_good_zero = crc8_step(crc8, 1'b0) == 8'h00 && length_good;
   assign header_good_one  = crc8_step(crc8, 1'b1) == 8'h00 && length_good;
   assign crc_good_zero    = crc32_step(crc32, 1'b0) == CRC32_RESIDUE;
@@ -145,6 +144,7 @@ module deframer
       field_count     <= '0;
       bits_left       <= '0;
       length          <= '0;
+      length_good     <= 1'b0;
       crc8            <= '0;
       crc32           <= '1;
       byte_shift      <= '0;
@@ -176,6 +176,7 @@ module deframer
         HEADER: begin
           field_count <= field_count + 1'b1;
           length      <= length_next;
+          length_good <= length_next != 11'd0 && length_next <= 11'(MAX_PAYLOAD);
           crc8        <= crc8_next;
           crc32       <= crc32_next;
           if (header_last) begin
@@ -309,5 +310,13 @@ module deframer
           pattern_frames <= saturate_inc(pattern_frames);
       end
     end
+
+`ifndef SYNTHESIS
+  // the registered length test must follow the length
+  always @(posedge clk or posedge rst)
+    if (!rst)
+      assert (length_good == (length != 11'd0 && length <= 11'(MAX_PAYLOAD)))
+        else $error("length_good differs from the length it was formed from");
+`endif
 
 endmodule
