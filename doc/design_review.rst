@@ -55,7 +55,7 @@ The architecture was reviewed by working concrete cases through it against the r
    * - R9
      - chan_est writes one bank and the first update writes weights to the other and swaps, so fingers run new weights with the previous frame's taps. A single tap move alternates between two values on later swaps.
      - major
-     - Every update writes the complete record of all eight fingers, and chan_est writes both banks.
+     - Every update writes the complete record of all eight fingers, and chan_est writes both banks. The RTL now keeps one record register per finger, which the model's two banks describe exactly because the select flips with every write.
      - Murphi model tap_store, model test update_lag, and the tap persistence check of the top-level testbench.
    * - R10
      - A reset of sclk_a alone shifts A about 10 samples against B, every odd phase is then wrong, and reset_ctrl sees good clocks and never restarts.

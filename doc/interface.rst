@@ -773,7 +773,7 @@ Where two requests can meet on one register or resource, the outcome is fixed as
      - the read fails, or returns a snapshot taken before the reset
    * - capture TRIGGER while a capture is being read out
      - the trigger fails with the error status and the buffer being read is not changed.
-   * - tap store bank swap in the symbol of a record update
+   * - tap store record write in the symbol of a record update
      - not visible at the register bus. The records in use follow the update lag rule of the specification (Update lag).
    * - frame commit in the cycle of a core or eth reset
      - the frame is sent once complete or not at all. No datagram is repeated or carries the bytes of another frame. eth completes a datagram it has started. A second part that can no longer be sent after a frame ring reset is dropped and counted in ETH_STATUS.

@@ -6,7 +6,7 @@ Two parts of the receiver have ordering rules that are easy to get wrong in RTL:
 Tap store
 ---------
 
-The model (tap_store.m) steps one symbol per rule firing. In each symbol the fingers read the active bank, the oldest update in the pipeline is written as a complete record of every finger into the shadow bank, the pipeline shifts, the decision of the current symbol enters it, and the bank select flips at the symbol boundary if a write took place. chan_est loads both banks in the cycle before the records take effect. The receiver state is reduced to three phases: between frames (no updates), training (weights only) and tracking (weights and taps). A decision can leave a finger without an update, update its weight only, or update its weight and move its tap by one sample either way.
+The model (tap_store.m) steps one symbol per rule firing. In each symbol the fingers read the active bank, the oldest update in the pipeline is written as a complete record of every finger into the shadow bank, the pipeline shifts, the decision of the current symbol enters it, and the bank select flips at the symbol boundary if a write took place. chan_est loads both banks in the cycle before the records take effect. The RTL holds one record register per finger in place of the two banks. Because the select flips in the cycle of every write (rule 3), the fingers always read the bank just written, so the register gives the same records in every symbol. Rules 1, 2, 4, 5 and 6 below bind it as they bound the banks, with the register in place of both banks, and rule 3 holds by construction. The receiver state is reduced to three phases: between frames (no updates), training (weights only) and tracking (weights and taps). A decision can leave a finger without an update, update its weight only, or update its weight and move its tap by one sample either way.
 
 .. list-table:: Model size
    :header-rows: 1

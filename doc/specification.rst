@@ -175,7 +175,7 @@ When the records of symbol n carry a tap one larger than those of symbol n - 1, 
 
   g_i[k] = clamp((R_i[k + 1 + a_i] + 2^(S + 2)) >>> (S + 3), -256, 255),  k = 0..3
 
-where a_i is the live tap less the tap of the records in use at n (-1, 0 or +1, nonzero only between a move decision and its arrival in the bank). This is the prompt part of R requantised with the template shift S + 1, rounded and saturated. R is a mean and can exceed the estimate's range by a few percent, and fractional drift can raise a sample by up to 1.4 times, so the shift is one larger than that of the estimate and the result is saturated. The template is therefore what the finger measured at its present position, whatever arrangement of A and B samples the bus has there.
+where a_i is the live tap less the tap of the records in use at n (-1, 0 or +1, nonzero only between a move decision and its arrival in the records). This is the prompt part of R requantised with the template shift S + 1, rounded and saturated. R is a mean and can exceed the estimate's range by a few percent, and fractional drift can raise a sample by up to 1.4 times, so the shift is one larger than that of the estimate and the result is saturated. The template is therefore what the finger measured at its present position, whatever arrangement of A and B samples the bus has there.
 
 **Reference at the end of training.** After the update of symbol n_t + 123 each active finger takes the span energies
 
@@ -187,7 +187,7 @@ where a_i is the live tap less the tap of the records in use at n (-1, 0 or +1, 
 
 or 40 when E_h = 0. F0 = (e[1] + e[2] + e[3] + e[4] of finger 0) >>> 3 is the energy floor. C_A, C_B and F0 are held for the rest of the frame.
 
-**Tap test.** Tracking runs in windows of 32 symbols from T = n_t + 124, and a window ends at every symbol with (n - T) mod 32 = 31. From the second window on, the test of a window is taken on R after the update of its symbol with (n - T) mod 32 = 7, 24 symbols before the window end. A finger whose live tap still differs from the tap of its records at that symbol, because the move of the previous window has not yet reached the bank, is not tested in that window. For s = 0, +1 and -1, the moment of the span one sample on is
+**Tap test.** Tracking runs in windows of 32 symbols from T = n_t + 124, and a window ends at every symbol with (n - T) mod 32 = 31. From the second window on, the test of a window is taken on R after the update of its symbol with (n - T) mod 32 = 7, 24 symbols before the window end. A finger whose live tap still differs from the tap of its records at that symbol, because the move of the previous window has not yet reached the records, is not tested in that window. For s = 0, +1 and -1, the moment of the span one sample on is
 
   T(s) = sum over k of (16 k - C_h(k)) e[k + s]
 
@@ -208,7 +208,7 @@ Update lag
 
 The finger records used for symbol n include every update from symbols up to n - 12 and none from later symbols, the running template and the weight included. Updates for symbols before n_t change nothing, and during training the taps are held, so only the template and the weight change. The lag of 12 symbols is within the 16 that the tracking loop allows, and it is fixed so that the model can follow the RTL exactly. The span of symbol n is delayed in the fingers until the decision of n is known, so R takes the update of n within the same 12 symbols.
 
-The tap store holds the records in two register banks. Every update writes the complete record of all eight fingers to the shadow bank, and the banks swap on a symbol boundary, so all fingers change together. chan_est writes both banks.
+The tap store holds one record register per finger. Every update writes the complete record of all eight fingers on a symbol boundary, so all fingers change together, and chan_est loads the same registers. The fingers read the records through no multiplexer. This gives the same records in every symbol as the two banks of the tap store protocol model (Protocol models, Tap store), whose select flips in the cycle of every write.
 
 Receiver states
 ---------------

@@ -110,7 +110,7 @@ The design-review findings map to these checks:
 | R4 | every scenario reads core status over SPI at 10 MHz during traffic, with no setup violation and no unknown MISO bit |
 | R6 | reset_core and reset_eth, with the scoreboard |
 | R7 | clock_stop writes the detection factor and tracking threshold twice each before the stop and checks them in use when the core leaves reset, and a counter clear during the stop must fail; each reset scenario writes as the reset ends |
-| R9 | tap moves from the trace must persist, and drift_plus must show at least one; rx_back.drift and tap_store hold a move over three swaps |
+| R9 | tap moves from the trace must persist, and drift_plus must show at least one; rx_back.drift and tap_store hold a move over three record writes |
 | R10 | reset_sclk_a and reset_sclk_b, with the scoreboard and the B delay |
 | R11 | drift_plus and drift_minus use nonzero A to B offsets and compare the B delay with the model, and rx_front.offset checks the delay against the true offset |
 | R21 | interleave_align cases on the model's hand-made tables, rx_front.ch30 and rx_front.ch36 on channels where the release rule was 4 and 5 samples off |
@@ -190,10 +190,10 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer |
 | ecp5_iddr | ECLKSYNCB, CLKDIVF, IDDRX2F | Q0 is the earliest of four serial bits, and after the start-up order the word boundary is the same on every start |
 | ecp5_pll | EHXPLLL | Lock time after RST and after the reference returns, 15 percent fast until then, LOCK stale while the reference is stopped, RST, the oscillator PLL's outputs and the 2 ns CLKOS phase |
-| tap_store | tap_store | One tap move held over three swaps, chan_est loads in mid-run, reset |
+| tap_store | tap_store | One tap move held over three record writes, chan_est loads in mid-run, reset |
 | rx_front.offset | rx_front | FIFO words from the model's ADC pair on ch14 at -20 ppm with B 9 samples early; symbols, c31, detections, aligned and B delay compared with the model symbol by symbol, the B delay against the true offset, and the alignment block, found from the first symbol with the new B delay, inside the alignment preamble |
 | rx_front.zero_payload | rx_front | The same, started inside an all-zero payload; the alignment block must end inside the next preamble |
-| rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three swaps and 12 symbols after the model's decision, every receiver state change compared with the model's, and the finger energies and tap offsets of every frame end against the model's |
+| rx_back.drift | rx_back | Symbols and detections from the model's front on ch07 at +20 ppm; z, bit, taps and weights compared per symbol, every tap move held for three record writes and 12 symbols after the model's decision, every receiver state change compared with the model's, and the finger energies and tap offsets of every frame end against the model's |
 | rx_back.bias, rx_back.bias_low | rx_back | As rx_back.drift at 0 ppm on ch30, with the moves back to an earlier tap counted |
 | rx_back.header_error | rx_back | As rx_back.drift with a wrong header CRC in the second frame, so that the state returns from HEADER to SEARCH |
 | rx_back.full_scale | rx_back | As rx_back.drift on ch07 at -20 ppm with both ADC gains at 5, so that the strongest samples clip; at least one finger energy must be 65,535 from an amplitude of 2^20 or more |
