@@ -24,36 +24,24 @@ module tap_store
 
   localparam int RECORD_BITS = WEIGHT_BITS + TEMPLATE_BITS + 6;
 
-  // Each finger has its own banks and its own copy of the bank select, so
-  // the select does not fan out over the whole die. The copies are kept, or
-  // synthesis merges them into one.
+  // One record register per finger, loaded by chan_est and by every update.
+  // Two banks with a swap on each update would always read the bank just
+  // written, so the single register gives the same outputs with half the
+  // flip-flops and no read multiplexer. It is kept, or synthesis merges the
+  // records of identical fingers.
   for (genvar i = 0; i < FINGERS; i++) begin : g_record
-    logic [RECORD_BITS-1:0] bank_0, bank_1;
-    logic                   active;
-    logic [RECORD_BITS-1:0] init_record, update_record;
+    logic [RECORD_BITS-1:0] record;
 
-    assign init_record   = {init_weight[WEIGHT_BITS*i +: WEIGHT_BITS], init_template[TEMPLATE_BITS*i +: TEMPLATE_BITS], init_tap[6*i +: 6]};
-    assign update_record = {update_weight[WEIGHT_BITS*i +: WEIGHT_BITS], update_template[TEMPLATE_BITS*i +: TEMPLATE_BITS], update_tap[6*i +: 6]};
-
-    // chan_est loads both banks, an update loads the shadow bank and swaps
     (* keep *)
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        bank_0 <= '0;
-        bank_1 <= '0;
-        active <= 1'b0;
-      end else if (init_valid) begin
-        bank_0 <= init_record;
-        bank_1 <= init_record;
-      end else if (update_valid) begin
-        if (active)
-          bank_0 <= update_record;
-        else
-          bank_1 <= update_record;
-        active <= ~active;
-      end
+      if (rst)
+        record <= '0;
+      else if (init_valid)
+        record <= {init_weight[WEIGHT_BITS*i +: WEIGHT_BITS], init_template[TEMPLATE_BITS*i +: TEMPLATE_BITS], init_tap[6*i +: 6]};
+      else if (update_valid)
+        record <= {update_weight[WEIGHT_BITS*i +: WEIGHT_BITS], update_template[TEMPLATE_BITS*i +: TEMPLATE_BITS], update_tap[6*i +: 6]};
 
-    assign {weight[WEIGHT_BITS*i +: WEIGHT_BITS], template_segment[TEMPLATE_BITS*i +: TEMPLATE_BITS], tap[6*i +: 6]} = active ? bank_1 : bank_0;
+    assign {weight[WEIGHT_BITS*i +: WEIGHT_BITS], template_segment[TEMPLATE_BITS*i +: TEMPLATE_BITS], tap[6*i +: 6]} = record;
   end
 
 endmodule
