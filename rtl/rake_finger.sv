@@ -68,18 +68,26 @@ module rake_finger
     end
 
   // coarse window, 13 samples from an 8-sample boundary
-  logic [HIST_BITS+103:0] history_padded;
+  // Both windows are written as shifters of 2:1 steps, which synthesis maps
+  // to fewer LUTs than the indexed part selects.
+  logic [HIST_BITS+71:0]  history_padded;
   logic [103:0]           chunk;
   logic [2:0]             fine_1;
   logic [35:0]            template_1;
   logic [5:0]             tap_1;
 
-  assign history_padded = {104'b0, history};
+  assign history_padded = {72'b0, history};
 
   // The record holds each template entry with one more bit, and the rounding
   // that finishes the requantisation of R is done here, off the loop.
   always_ff @(posedge clk) begin
-    chunk  <= history_padded[64 * tap_0[5:3] +: 104];
+    begin
+      logic [295:0] coarse_4;
+      logic [167:0] coarse_2;
+      coarse_4 = tap_0[5] ? history_padded[256 +: 296] : history_padded[0 +: 296];
+      coarse_2 = tap_0[4] ? coarse_4[128 +: 168] : coarse_4[0 +: 168];
+      chunk   <= tap_0[3] ? coarse_2[64 +: 104] : coarse_2[0 +: 104];
+    end
     fine_1 <= tap_0[2:0];
     tap_1  <= tap_0;
     for (int k = 0; k < 4; k++) begin
@@ -113,7 +121,12 @@ module rake_finger
   // fine window, 6 samples
   logic [47:0] window;
 
-  assign window = chunk[8 * fine_1 +: 48];
+  logic [71:0] window_4;
+  logic [55:0] window_2;
+
+  assign window_4 = fine_1[2] ? chunk[32 +: 72] : chunk[0 +: 72];
+  assign window_2 = fine_1[1] ? window_4[16 +: 56] : window_4[0 +: 56];
+  assign window   = fine_1[0] ? window_2[8 +: 48] : window_2[0 +: 48];
 
   // prompt products
   // The window and template registers sit in the input registers of the
@@ -281,9 +294,15 @@ module rake_finger
       for (int b = KEPT_TOP; b < R - 1; b++)
         fits = fits && (!above[b] || value[k][b] == value[k][R-1]);
       base = value[k][R-1:TEMPLATE_FLOOR];
-      if (fits)
-        running_template[10*k +: 10] <= 10'(base >>> shift_near);
-      else
+      if (fits) begin
+        logic [16:0] by_4;
+        logic [12:0] by_2;
+        logic [9:0]  by_1;
+        by_4 = shift_near[2] ? 17'(base >>> 4) : 17'(base);
+        by_2 = shift_near[1] ? 13'(by_4 >> 2) : 13'(by_4);
+        by_1 = shift_near[0] ? 10'(by_2 >> 1) : 10'(by_2);
+        running_template[10*k +: 10] <= by_1;
+      end else
         running_template[10*k +: 10] <= value[k][R-1] ? 10'h200 : 10'h1FF;
     end
 
