@@ -77,15 +77,25 @@ def region_of(name, kind):
     return None
 
 
+def is_bound(cell):
+    # carry chains and LUT RAM share their slice with other cells
+    return any(port in cell.ports and cell.ports[port].net is not None for port in ("FCI", "FCO", "WCK", "WRE"))
+
+
+# A LUT is named after a net that it reads, which can belong to another unit,
+# so as in the whole design a LUT outside a carry chain or LUT RAM takes no
+# region by its name. It takes the region of its loads when they all lie in
+# one, and is otherwise left free.
 assigned = {}
+logic = []
 for name, cell in ctx.cells:
     kind = str(cell.type)
-    if kind in movable:
+    if kind == "TRELLIS_COMB" and not is_bound(cell):
+        logic.append((name, cell))
+    elif kind in movable:
         assigned[name] = region_of(name, kind)
 
 
-# A LUT is named after a net that it reads, which can belong to another unit.
-# A LUT whose loads all lie in one region goes there.
 def loads_of(cell):
     loads = set()
     for port in ("F", "OFX"):
@@ -97,25 +107,18 @@ def loads_of(cell):
     return loads
 
 
-logic = []
-for name, cell in ctx.cells:
-    if str(cell.type) == "TRELLIS_COMB" and name in assigned:
-        if not any(port in cell.ports and cell.ports[port].net is not None for port in ("FCI", "FCO")):
-            logic.append((name, cell))
-
-# a multiplexer tree moves one level per pass
-moved = 0
-for _ in range(12):
+# a multiplexer tree is taken one level per pass
+for _ in range(16):
     step = 0
     for name, cell in logic:
         loads = loads_of(cell)
-        if len(loads) == 1 and None not in loads and loads != {assigned[name]}:
+        if len(loads) == 1 and None not in loads and loads != {assigned.get(name)}:
             assigned[name] = loads.pop()
             step += 1
-    moved += step
     if not step:
         break
-print("rake_floorplan: %d LUTs follow their loads into another region" % moved)
+free = len([name for name, cell in logic if not assigned.get(name)])
+print("rake_floorplan: %d LUTs take the region of their loads, %d are free" % (len(logic) - free, free))
 
 
 def carry_neighbours(cell):
@@ -179,6 +182,11 @@ for name, (x0, y0, x1, y1) in regions.items():
     print("rake_floorplan: %-16s %3d %3d %3d %3d  %s, fill %.0f %%" % (name, x0, y0, x1, y1, figures, 100 * fill))
     if fill > FILL_LIMIT:
         crowded.append("%s %.0f %%" % (name, 100 * fill))
+
+# The finger regions lie inside the back region, so the fill of the rake as a
+# whole is that of every constrained cell over the sites of back.
+total = sum(counts[name].get("TRELLIS_COMB", 0) for name in regions)
+print("rake_floorplan: rake rectangle COMB fill %.1f %% (%d of %d sites)" % (100 * total / sites["back"], total, sites["back"]))
 
 if crowded:
     fail("regions above %.0f %% COMB fill: %s" % (100 * FILL_LIMIT, ", ".join(crowded)))
