@@ -18,10 +18,10 @@ module centroid
 
   // Stage u<k> of finger f ends k + f + 1 cycles after the one in which the
   // fingers' R holds the symbol, one finger entering per cycle. The move of
-  // the last finger is registered at the end of u8, 16 cycles after that,
+  // the last finger is registered at the end of u9, 17 cycles after that,
   // and the centres of the last finger leave their dividers at u14.
   localparam int DEPTH      = 14;
-  localparam int TEST_DEPTH = 8;
+  localparam int TEST_DEPTH = 9;
 
   if (TEST_DEPTH + FINGERS > CENTROID_LEAD) begin : g_lead_check
     $error("the centroid test of the last finger ends after its window end");
@@ -356,11 +356,13 @@ module centroid
         centre[finger][h] <= zero[h] ? 7'd40 : quotient[h];
     end
 
-  // test and move, u7 and u8
+  // test and move, u7 to u9
   // Both measures are taken over the energy of the span as it is, so the
   // test needs no division: a move needs abs(M) above the threshold times
   // that energy, and the span one sample on nearer the reference by more
-  // than the hysteresis times it. Its direction is the sign of M.
+  // than the hysteresis times it. Its direction is the sign of M. The two
+  // compares are registered apart from the moves, so that no carry chain
+  // feeds another in front of the sixteen move flip-flops.
   logic [27:0] magnitude_7, shifted_7;
   logic [20:0] divisor_7;
   logic        negative_7;
@@ -375,6 +377,14 @@ module centroid
     negative_7      <= moment_6 < 0;
   end
 
+  logic beyond_8, nearer_8, negative_8;
+
+  always_ff @(posedge clk) begin
+    beyond_8   <= magnitude_7 > (28'(divisor_7) << $clog2(CENTROID_THRESHOLD));
+    nearer_8   <= shifted_7 + (28'(divisor_7) << $clog2(CENTROID_HYSTERESIS)) < magnitude_7;
+    negative_8 <= negative_7;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       move_later   <= '0;
@@ -382,14 +392,11 @@ module centroid
     end else if (reference) begin
       move_later   <= '0;
       move_earlier <= '0;
-    end else if (slot_valid[7] && !slot_centring[7]) begin
-      logic wide;
-      wide = magnitude_7 > (28'(divisor_7) << $clog2(CENTROID_THRESHOLD)) &&
-             shifted_7 + (28'(divisor_7) << $clog2(CENTROID_HYSTERESIS)) < magnitude_7;
+    end else if (slot_valid[8] && !slot_centring[8]) begin
       for (int f = 0; f < FINGERS; f++)
-        if (slot_finger[7] == 3'(f)) begin
-          move_later[f]   <= held_steady[f] && wide && !negative_7;
-          move_earlier[f] <= held_steady[f] && wide && negative_7;
+        if (slot_finger[8] == 3'(f)) begin
+          move_later[f]   <= held_steady[f] && beyond_8 && nearer_8 && !negative_8;
+          move_earlier[f] <= held_steady[f] && beyond_8 && nearer_8 && negative_8;
         end
     end
 
