@@ -152,6 +152,8 @@ module rx_ctrl
   logic [31:0] frame_last_symbol;
   logic        live;
 
+  logic        at_train, at_header;
+
   logic        starting;
   logic [13:0] k;
   logic [4:0]  m;
@@ -179,6 +181,8 @@ module rx_ctrl
       chip_index      <= '0;
       restart_pending <= 1'b0;
       search_start    <= 1'b0;
+      at_train        <= 1'b0;
+      at_header       <= 1'b0;
     end else begin
       search_start <= 1'b0;
 
@@ -209,9 +213,13 @@ module rx_ctrl
           framing     <= 1'b1;
           frame_index <= 14'd1;
           chip_index  <= 5'd1;
+          at_train    <= K_TRAIN == 1;
+          at_header   <= K_HEADER == 1;
         end else if (framing) begin
           frame_index <= frame_step;
           chip_index  <= chip_step;
+          at_train    <= frame_index == 14'(K_TRAIN - 1);
+          at_header   <= frame_index == 14'(K_HEADER - 1);
         end
       end
     end
@@ -370,16 +378,32 @@ module rx_ctrl
     end
 
   // receiver state
-  // PAYLOAD starts with the 25th decision after the delimiter.
+  // PAYLOAD starts with the 25th decision after the delimiter. The compares
+  // of the state update are flags registered with their counts, which keeps
+  // the frame index compares off the state path.
   logic [4:0] header_count;
+  logic       header_last;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       header_count <= '0;
-    else if (dec_valid && df_sfd)
+      header_last  <= 1'b0;
+    end else if (dec_valid && df_sfd) begin
       header_count <= '0;
-    else if (dec_valid && sfd_seen && header_count != 5'd25)
+      header_last  <= 1'b0;
+    end else if (dec_valid && sfd_seen && header_count != 5'd25) begin
       header_count <= header_count + 1'b1;
+      header_last  <= header_count == 5'd23;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    assert (at_train == (frame_index == 14'(K_TRAIN)) && at_header == (frame_index == 14'(K_HEADER)))
+      else $error("frame index flags differ from the frame index");
+    assert (header_last == (header_count == 5'd24))
+      else $error("header flag differs from the header count");
+  end
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -388,7 +412,7 @@ module rx_ctrl
       state <= ST_ALIGN;
     else if (frame_over)
       state <= ST_SEARCH;
-    else if (dec_valid && sfd_seen && header_count == 5'd24)
+    else if (dec_valid && sfd_seen && header_last)
       state <= ST_PAYLOAD;
     else if (valid_1) begin
       if (state == ST_ALIGN)
@@ -396,9 +420,9 @@ module rx_ctrl
       if (detected)
         state <= ST_ESTIMATE;
       if (!starting && framing) begin
-        if (frame_index == 14'(K_TRAIN))
+        if (at_train)
           state <= ST_TRAIN;
-        if (frame_index == 14'(K_HEADER))
+        if (at_header)
           state <= ST_HEADER;
       end
     end
