@@ -214,6 +214,9 @@ module combiner
   // from R at the live tap.
   logic signed [AMP_BITS-1:0] amplitude [FINGERS];
   logic [5:0]                 tap_last  [FINGERS];
+  logic [5:0]                 tap_above [FINGERS];
+  logic [5:0]                 tap_below [FINGERS];
+  logic [FINGERS-1:0]         tap_floor, tap_ceiling;
   logic [5:0]                 tap       [FINGERS];
   logic [5:0]                 tap_start [FINGERS];
   logic [FINGERS-1:0]         move_early, move_late;
@@ -234,8 +237,12 @@ module combiner
       for (int i = 0; i < FINGERS; i++) begin
         amplitude[i] <= '0;
         tap_last[i]  <= '0;
+        tap_above[i] <= 6'd1;
+        tap_below[i] <= 6'd63;
         tap_start[i] <= '0;
       end
+      tap_floor    <= '1;
+      tap_ceiling  <= '0;
       move_early   <= '0;
       move_late    <= '0;
       live_above   <= '0;
@@ -246,9 +253,13 @@ module combiner
       update_valid <= 1'b0;
     end else if (init_valid) begin
       for (int i = 0; i < FINGERS; i++) begin
-        amplitude[i] <= AMP_BITS'(init_amplitude[18*i +: 18]) <<< 4;
-        tap_last[i]  <= init_tap[6*i +: 6];
-        tap_start[i] <= init_tap[6*i +: 6];
+        amplitude[i]   <= AMP_BITS'(init_amplitude[18*i +: 18]) <<< 4;
+        tap_last[i]    <= init_tap[6*i +: 6];
+        tap_above[i]   <= init_tap[6*i +: 6] + 1'b1;
+        tap_below[i]   <= init_tap[6*i +: 6] - 1'b1;
+        tap_floor[i]   <= init_tap[6*i +: 6] == 6'd0;
+        tap_ceiling[i] <= init_tap[6*i +: 6] == 6'(TAP_MAX);
+        tap_start[i]   <= init_tap[6*i +: 6];
       end
       move_early   <= '0;
       move_late    <= '0;
@@ -266,26 +277,40 @@ module combiner
           amplitude[i] <= amplitude_next[i];
         move_early[i] <= window_loop[i] && active[i] && move_earlier[i];
         move_late[i]  <= window_loop[i] && active[i] && move_later[i];
-        live_above[i] <= tap[i] == record + 1'b1;
-        live_below[i] <= tap[i] + 1'b1 == record;
-        tap_last[i]   <= tap[i];
+        live_above[i]  <= tap[i] == record + 1'b1;
+        live_below[i]  <= tap[i] + 1'b1 == record;
+        tap_last[i]    <= tap[i];
+        tap_above[i]   <= tap[i] + 1'b1;
+        tap_below[i]   <= tap[i] - 1'b1;
+        tap_floor[i]   <= tap[i] == 6'd0;
+        tap_ceiling[i] <= tap[i] == 6'(TAP_MAX);
       end
       update_valid <= update_9;
     end
 
   // The move of symbol n is applied on the way into the bank, one cycle
   // after its registers, so the tap logic stays out of the amplitude cycle.
+  // The neighbours of the tap and its end tests are registered with it, so
+  // the path into the bank is a select of registers.
   always_comb
     for (int i = 0; i < FINGERS; i++) begin
-      step_down[i] = move_early[i] && tap_last[i] != 6'd0;
-      step_up[i]   = move_late[i] && tap_last[i] != 6'(TAP_MAX);
+      step_down[i] = move_early[i] && !tap_floor[i];
+      step_up[i]   = move_late[i] && !tap_ceiling[i];
       if (step_down[i])
-        tap[i] = tap_last[i] - 1'b1;
+        tap[i] = tap_below[i];
       else if (step_up[i])
-        tap[i] = tap_last[i] + 1'b1;
+        tap[i] = tap_above[i];
       else
         tap[i] = tap_last[i];
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int i = 0; i < FINGERS; i++)
+      assert (tap_above[i] == tap_last[i] + 1'b1 && tap_below[i] == tap_last[i] - 1'b1 &&
+              tap_floor[i] == (tap_last[i] == 6'd0) && tap_ceiling[i] == (tap_last[i] == 6'(TAP_MAX)))
+        else $error("registered tap neighbours differ from the tap of finger %0d", i);
+`endif
 
   // the records of the symbol at stage 11 carry the live tap
   assign steady = ~(live_above | live_below);
