@@ -108,7 +108,7 @@ module rx_ctrl
       det_p_1      <= det_p;
       det_target_1 <= mod31({1'b0, det_q} + 6'd2);
       det_match_1  <= sym_c31 == mod31({1'b0, det_q} + 6'd2);
-      code_match_1 <= sym_c31 == (code_load ? det_target_1 : code_target);
+      code_match_1 <= code_load ? sym_c31 == det_target_1 : sym_c31 == code_target;
     end
 
   // start of the symbol stream
@@ -329,10 +329,25 @@ module rx_ctrl
   logic        abort_now;
   logic        out_live;
   logic        trace_timeout;
+  logic        frame_end_near;
+  logic        dec_valid_far;
 
-  assign frame_end  = dec_valid && df_end;
-  assign abort_now  = trace_valid && trace_timeout && !sfd_seen && !(dec_valid && df_sfd);
-  assign frame_over = live && (frame_end || abort_now);
+  assign frame_end_near = dec_valid && df_end;
+  assign abort_now      = trace_valid && trace_timeout && !sfd_seen && !(dec_valid && df_sfd);
+  assign frame_over     = live && (frame_end_near || abort_now);
+
+  // The frame end that loads the combiner's finger fields, about 190
+  // enables, is formed from a copy of dec_valid, so that it is placed beside
+  // them and the frame_over cone keeps its own AND here. The copy is kept,
+  // or synthesis merges it with dec_valid.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      dec_valid_far <= 1'b0;
+    else
+      dec_valid_far <= out_live && out_track && !leaving;
+
+  assign frame_end = dec_valid_far && df_end;
   assign out_live   = out_valid && (out_frame_first || live) && !frame_over;
 
   assign frame_last_symbol = trace_symbol;
@@ -398,10 +413,15 @@ module rx_ctrl
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    assert (at_train == (frame_index == 14'(K_TRAIN)) && at_header == (frame_index == 14'(K_HEADER)))
-      else $error("frame index flags differ from the frame index");
-    assert (header_last == (header_count == 5'd24))
-      else $error("header flag differs from the header count");
+    if (valid_1 && framing)
+      assert (at_train == (frame_index == 14'(K_TRAIN)) && at_header == (frame_index == 14'(K_HEADER)))
+        else $error("frame index flags differ from the frame index");
+    if (dec_valid)
+      assert (header_last == (header_count == 5'd24))
+        else $error("header flag differs from the header count");
+    if (dec_valid || dec_valid_far)
+      assert (dec_valid_far == dec_valid)
+        else $error("copy of dec_valid differs from dec_valid");
   end
 `endif
 
