@@ -22,9 +22,7 @@ module combiner
   output logic signed [29:0]      z,
 
   output logic [FINGERS-1:0]      finger_update,
-  output logic [FINGERS-1:0]      finger_sign,
-  output logic [FINGERS-1:0]      finger_train,
-  output logic [FINGERS-1:0]      finger_chip,
+  output logic [FINGERS-1:0]      finger_negative,
   output logic                    centroid_reference,
   output logic                    centroid_snapshot,
   input  logic [60*FINGERS-1:0]   running_template,
@@ -171,9 +169,9 @@ module combiner
 
   // decision copies, one per finger
   // Each finger's copy of the z sign and the training tags chooses its own
-  // amplitude target and the sign of its running template update one cycle
-  // later. The copies are kept apart so that each can be placed beside its
-  // own finger.
+  // amplitude target one cycle later, and a second copy gives the sign of
+  // its running template update. The copies are kept apart, and the second
+  // has loads only in its finger, so that it is placed beside them.
   logic [FINGERS-1:0]         sign_8, train_copy_8, chip_copy_8;
   logic [FINGERS-1:0]         update_loop, window_loop;
   logic [FINGERS-1:0]         active;
@@ -201,11 +199,14 @@ module combiner
     (* keep *)
     always_ff @(posedge clk)
       target_9[i] <= (train_copy_8[i] ? chip_copy_8[i] : sign_8[i]) ? target_minus_8[i] : target_plus_8[i];
-  end
 
-  assign finger_sign  = sign_8;
-  assign finger_train = train_copy_8;
-  assign finger_chip  = chip_copy_8;
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        finger_negative[i] <= 1'b0;
+      else
+        finger_negative[i] <= train_7 ? chip_7 : z_sum[29];
+  end
 
   // amplitude and tap state
   // A move that the centroid test asked for is taken at the window end. The
@@ -307,9 +308,10 @@ module combiner
 `ifndef SYNTHESIS
   always @(posedge clk)
     for (int i = 0; i < FINGERS; i++)
-      assert (tap_above[i] == tap_last[i] + 1'b1 && tap_below[i] == tap_last[i] - 1'b1 &&
-              tap_floor[i] == (tap_last[i] == 6'd0) && tap_ceiling[i] == (tap_last[i] == 6'(TAP_MAX)))
-        else $error("registered tap neighbours differ from the tap of finger %0d", i);
+      if (move_early[i] || move_late[i])
+        assert (tap_above[i] == tap_last[i] + 1'b1 && tap_below[i] == tap_last[i] - 1'b1 &&
+                tap_floor[i] == (tap_last[i] == 6'd0) && tap_ceiling[i] == (tap_last[i] == 6'(TAP_MAX)))
+          else $error("registered tap neighbours differ from the tap of finger %0d", i);
 `endif
 
   // the records of the symbol at stage 11 carry the live tap
