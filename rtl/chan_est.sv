@@ -443,13 +443,16 @@ module chan_est
   // running template start values (h[c] * 1057) >> 8 from c - 1 to c + 4
   // The winner's one-hot sample and position are registered at the store,
   // and the six values are taken out two per cycle in the three cycles after
-  // it, the one-hot rotated on by two each cycle. They are zero outside the
-  // estimate and for an idle finger. Each finger loads its R directly, so no
-  // finger keeps them here.
-  logic [SAMPLES-1:0] pair_sample [3];
+  // it, the one-hot rotated on by two each cycle. The one-hot, the found flag
+  // and the coverage of the pair in turn are single registers that shift in
+  // those cycles, so no select lies in front of the extraction. Stores come
+  // three cycles apart, so each holds for exactly its three pairs. The
+  // values are zero outside the estimate and for an idle finger. Each finger
+  // loads its R directly, so no finger keeps them here.
   logic               pair_valid  [3];
-  logic               pair_found  [3];
   logic [2:0]         pair_round  [3];
+  logic [SAMPLES-1:0] pair_sample;
+  logic               pair_found;
   logic [5:0]         pair_covered;
   logic signed [15:0] span_pair [2];
   logic [1:0]         span_index;
@@ -473,19 +476,25 @@ module chan_est
     if (store) begin
       logic [4:0] position_c;
       position_c     = 5'd31 - best[4:0];
-      pair_sample[0] <= best_sample;
-      pair_found[0]  <= !stopped && best_usable;
-      pair_round[0]  <= store_round;
+      pair_sample   <= best_sample;
+      pair_found    <= !stopped && best_usable;
+      pair_round[0] <= store_round;
       for (int k = 0; k < 6; k++)
         pair_covered[k] <= (k != 0 || position_c != 5'd0) && (k != 5 || position_c <= 5'd15);
+    end else begin
+      pair_sample  <= rotate_two(pair_sample);
+      pair_covered <= pair_covered >> 2;
     end
-    pair_sample[1] <= rotate_two(pair_sample[0]);
-    pair_sample[2] <= rotate_two(pair_sample[1]);
-    pair_found[1]  <= pair_found[0];
-    pair_found[2]  <= pair_found[1];
-    pair_round[1]  <= pair_round[0];
-    pair_round[2]  <= pair_round[1];
+    pair_round[1] <= pair_round[0];
+    pair_round[2] <= pair_round[1];
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (store)
+      assert (!(pair_valid[0] || pair_valid[1]))
+        else $error("store within three cycles of the last, while its pairs are taken out");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -498,21 +507,15 @@ module chan_est
     end
 
   always_ff @(posedge clk) begin
-    logic [SAMPLES-1:0] sample;
-    logic [1:0]         index;
-    logic               found;
-    sample = pair_valid[0] ? pair_sample[0] : pair_valid[1] ? pair_sample[1] : pair_sample[2];
-    index  = pair_valid[0] ? 2'd0 : pair_valid[1] ? 2'd1 : 2'd2;
-    found  = pair_valid[0] ? pair_found[0] : pair_valid[1] ? pair_found[1] : pair_found[2];
     for (int t = 0; t < 2; t++) begin
       logic [15:0] value;
       value = '0;
       for (int j = 0; j < SAMPLES; j++)
-        if (sample[j])
+        if (pair_sample[j])
           value = value | accumulator[(j + t + SAMPLES - 1) % SAMPLES];
-      span_pair[t] <= (found && pair_covered[2 * index + 2'(t)]) ? $signed(value) : 16'sd0;
+      span_pair[t] <= (pair_found && pair_covered[t]) ? $signed(value) : 16'sd0;
     end
-    span_index <= index;
+    span_index <= pair_valid[0] ? 2'd0 : pair_valid[1] ? 2'd1 : 2'd2;
   end
 
   always_ff @(posedge clk)
