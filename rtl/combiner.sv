@@ -22,7 +22,9 @@ module combiner
   output logic signed [29:0]      z,
 
   output logic [FINGERS-1:0]      finger_update,
-  output logic [FINGERS-1:0]      finger_negative,
+  output logic [FINGERS-1:0]      finger_sign,
+  output logic [FINGERS-1:0]      finger_train,
+  output logic [FINGERS-1:0]      finger_chip,
   output logic                    centroid_reference,
   output logic                    centroid_snapshot,
   input  logic [60*FINGERS-1:0]   running_template,
@@ -169,9 +171,11 @@ module combiner
 
   // decision copies, one per finger
   // Each finger's copy of the z sign and the training tags chooses its own
-  // amplitude target one cycle later, and a second copy gives the sign of
+  // amplitude target one cycle later, and a second copy chooses the sign of
   // its running template update. The copies are kept apart, and the second
-  // has loads only in its finger, so that it is placed beside them.
+  // has loads only in its finger, so that it is placed beside them. A select
+  // in front of the second copy would be one LUT shared by all fingers, so
+  // the finger chooses.
   logic [FINGERS-1:0]         sign_8, train_copy_8, chip_copy_8;
   logic [FINGERS-1:0]         update_loop, window_loop;
   logic [FINGERS-1:0]         active;
@@ -202,10 +206,15 @@ module combiner
 
     (* keep *)
     always_ff @(posedge clk or posedge rst)
-      if (rst)
-        finger_negative[i] <= 1'b0;
-      else
-        finger_negative[i] <= train_7 ? chip_7 : z_sum[29];
+      if (rst) begin
+        finger_sign[i]  <= 1'b0;
+        finger_train[i] <= 1'b0;
+        finger_chip[i]  <= 1'b0;
+      end else begin
+        finger_sign[i]  <= z_sum[29];
+        finger_train[i] <= train_7;
+        finger_chip[i]  <= chip_7;
+      end
   end
 
   // amplitude and tap state
@@ -222,6 +231,7 @@ module combiner
   logic [5:0]                 tap_start [FINGERS];
   logic [FINGERS-1:0]         move_early, move_late;
   logic [FINGERS-1:0]         live_above, live_below;
+  logic [FINGERS-1:0]         above_next, below_next;
   logic [FINGERS-1:0]         step_up, step_down;
 
   logic signed [AMP_BITS-1:0] amplitude_next [FINGERS];
@@ -272,14 +282,12 @@ module combiner
       update_valid <= 1'b0;
     end else begin
       for (int i = 0; i < FINGERS; i++) begin
-        logic [5:0] record;
-        record = record_tap[6*i +: 6];
         if (update_loop[i] && active[i])
           amplitude[i] <= amplitude_next[i];
         move_early[i] <= window_loop[i] && active[i] && move_earlier[i];
         move_late[i]  <= window_loop[i] && active[i] && move_later[i];
-        live_above[i]  <= tap[i] == record + 1'b1;
-        live_below[i]  <= tap[i] + 1'b1 == record;
+        live_above[i]  <= above_next[i];
+        live_below[i]  <= below_next[i];
         tap_last[i]    <= tap[i];
         tap_above[i]   <= tap[i] + 1'b1;
         tap_below[i]   <= tap[i] - 1'b1;
@@ -305,7 +313,34 @@ module combiner
         tap[i] = tap_last[i];
     end
 
+  // Whether the live tap will differ from the record tap is compared on
+  // each of the three taps that the move can choose, from registers, and
+  // the move only selects the result. The tap select itself is pulled
+  // toward the bank, far from these flags.
+  always_comb
+    for (int i = 0; i < FINGERS; i++) begin
+      logic [5:0] record;
+      record = record_tap[6*i +: 6];
+      if (step_down[i]) begin
+        above_next[i] = tap_below[i] == record + 1'b1;
+        below_next[i] = tap_last[i] == record;
+      end else if (step_up[i]) begin
+        above_next[i] = tap_last[i] == record;
+        below_next[i] = tap_above[i] + 1'b1 == record;
+      end else begin
+        above_next[i] = tap_below[i] == record;
+        below_next[i] = tap_above[i] == record;
+      end
+    end
+
 `ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int i = 0; i < FINGERS; i++)
+      if (update_9)
+        assert (above_next[i] == (tap[i] == record_tap[6*i +: 6] + 1'b1) &&
+                below_next[i] == (tap[i] + 1'b1 == record_tap[6*i +: 6]))
+          else $error("live tap flags differ from the compares of finger %0d", i);
+
   always @(posedge clk)
     for (int i = 0; i < FINGERS; i++)
       if (move_early[i] || move_late[i])
