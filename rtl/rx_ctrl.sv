@@ -177,12 +177,8 @@ module rx_ctrl
       framing         <= 1'b0;
       code_target     <= 5'd2;
       est_phase       <= '0;
-      frame_index     <= '0;
-      chip_index      <= '0;
       restart_pending <= 1'b0;
       search_start    <= 1'b0;
-      at_train        <= 1'b0;
-      at_header       <= 1'b0;
     end else begin
       search_start <= 1'b0;
 
@@ -211,16 +207,31 @@ module rx_ctrl
         if (starting) begin
           waiting     <= 1'b0;
           framing     <= 1'b1;
-          frame_index <= 14'd1;
-          chip_index  <= 5'd1;
-          at_train    <= K_TRAIN == 1;
-          at_header   <= K_HEADER == 1;
-        end else if (framing) begin
-          frame_index <= frame_step;
-          chip_index  <= chip_step;
-          at_train    <= frame_index == 14'(K_TRAIN - 1);
-          at_header   <= frame_index == 14'(K_HEADER - 1);
         end
+      end
+    end
+
+  // The frame index and chip index do not wait for frame_over, which comes
+  // late from the deframer. After a frame end they are read only through
+  // tags of symbols outside a frame, which nothing uses, until the next
+  // start sets them.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame_index <= '0;
+      chip_index  <= '0;
+      at_train    <= 1'b0;
+      at_header   <= 1'b0;
+    end else if (valid_1 && !leaving) begin
+      if (starting) begin
+        frame_index <= 14'd1;
+        chip_index  <= 5'd1;
+        at_train    <= K_TRAIN == 1;
+        at_header   <= K_HEADER == 1;
+      end else if (framing) begin
+        frame_index <= frame_step;
+        chip_index  <= chip_step;
+        at_train    <= frame_index == 14'(K_TRAIN - 1);
+        at_header   <= frame_index == 14'(K_HEADER - 1);
       end
     end
 
