@@ -22,9 +22,7 @@ module combiner
   output logic signed [29:0]      z,
 
   output logic [FINGERS-1:0]      finger_update,
-  output logic [FINGERS-1:0]      finger_sign,
-  output logic [FINGERS-1:0]      finger_train,
-  output logic [FINGERS-1:0]      finger_chip,
+  output logic [FINGERS-1:0]      finger_negative,
   output logic                    centroid_reference,
   output logic                    centroid_snapshot,
   input  logic [60*FINGERS-1:0]   running_template,
@@ -171,11 +169,11 @@ module combiner
 
   // decision copies, one per finger
   // Each finger's copy of the z sign and the training tags chooses its own
-  // amplitude target one cycle later, and a second copy chooses the sign of
-  // its running template update. The copies are kept apart, and the second
-  // has loads only in its finger, so that it is placed beside them. A select
-  // in front of the second copy would be one LUT shared by all fingers, so
-  // the finger chooses.
+  // amplitude target one cycle later, and a second copy is the sign of its
+  // running template update. The copies are kept apart, and the second has
+  // loads only in its finger, so that it is placed beside them. The second
+  // is cleared for an idle finger, which never updates R, only so that each
+  // finger's select is a LUT of its own that synthesis cannot share.
   logic [FINGERS-1:0]         sign_8, train_copy_8, chip_copy_8;
   logic [FINGERS-1:0]         update_loop, window_loop;
   logic [FINGERS-1:0]         active;
@@ -206,15 +204,10 @@ module combiner
 
     (* keep *)
     always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        finger_sign[i]  <= 1'b0;
-        finger_train[i] <= 1'b0;
-        finger_chip[i]  <= 1'b0;
-      end else begin
-        finger_sign[i]  <= z_sum[29];
-        finger_train[i] <= train_7;
-        finger_chip[i]  <= chip_7;
-      end
+      if (rst)
+        finger_negative[i] <= 1'b0;
+      else
+        finger_negative[i] <= active[i] && (train_7 ? chip_7 : z_sum[29]);
   end
 
   // amplitude and tap state

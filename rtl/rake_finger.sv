@@ -20,9 +20,7 @@ module rake_finger
   input  logic [2*RUNNING_BITS-1:0]      load_value,
   input  logic [2:0]                     template_shift,
   input  logic                           update_9,
-  input  logic                           sign_9,
-  input  logic                           train_9,
-  input  logic                           chip_9,
+  input  logic                           negative_9,
   output logic [6*RUNNING_BITS-1:0]      running,
   output logic [59:0]                    running_template,
   output logic [71:0]                    span,
@@ -225,9 +223,6 @@ module rake_finger
   logic signed [R-1:0] value      [6];
   logic signed [R-1:0] value_next [6];
   logic signed [R-1:0] padded     [8];
-  logic                negative;
-
-  assign negative = train_9 ? chip_9 : sign_9;
 
   always_comb begin
     padded[0] = '0;
@@ -243,11 +238,11 @@ module rake_finger
       else
         source = padded[k+1];
       share = ~(source >>> RUNNING_SHIFT);
-      step  = {(R-STEP_SHIFT)'($signed(span_9[8*k +: 8] ^ {8{negative}})), {STEP_SHIFT{negative}}};
+      step  = {(R-STEP_SHIFT)'($signed(span_9[8*k +: 8] ^ {8{negative_9}})), {STEP_SHIFT{negative_9}}};
       sum   = source ^ share ^ step;
       carry = {(source[R-2:0] & share[R-2:0]) | (source[R-2:0] & step[R-2:0]) | (share[R-2:0] & step[R-2:0]),
                source[RUNNING_SHIFT-1:0] == '0};
-      value_next[k] = sum + carry + R'(negative);
+      value_next[k] = sum + carry + R'(negative_9);
     end
   end
 

@@ -177,7 +177,7 @@ module rx_back
   logic [19*FINGERS-1:0]             prompt;
   logic [10*FINGERS-1:0]             finger_weight;
   logic [6*FINGERS-1:0]              finger_tap;
-  logic [FINGERS-1:0]                finger_update, finger_sign, finger_train, finger_chip;
+  logic [FINGERS-1:0]                finger_update, finger_negative;
   logic [6*RUNNING_BITS*FINGERS-1:0] running;
   logic [60*FINGERS-1:0]             running_template;
   logic [72*FINGERS-1:0]             span;
@@ -200,9 +200,7 @@ module rx_back
       .load_value(running_start),
       .template_shift,
       .update_9(finger_update[i]),
-      .sign_9(finger_sign[i]),
-      .train_9(finger_train[i]),
-      .chip_9(finger_chip[i]),
+      .negative_9(finger_negative[i]),
       .running(running[6*RUNNING_BITS*i +: 6*RUNNING_BITS]),
       .running_template(running_template[60*i +: 60]),
       .span(span[72*i +: 72]),
@@ -292,7 +290,7 @@ module rx_back
     .init_valid, .init_tap, .init_amplitude, .init_active,
     .init_weight_shift,
     .z,
-    .finger_update, .finger_sign, .finger_train, .finger_chip, .centroid_reference, .centroid_snapshot,
+    .finger_update, .finger_negative, .centroid_reference, .centroid_snapshot,
     .running_template,
     .record_tap(out_record_tap),
     .steady, .move_later, .move_earlier, .test_moment, .test_limit,
