@@ -22,9 +22,7 @@ module combiner
   output logic signed [29:0]      z,
 
   output logic [FINGERS-1:0]      finger_update,
-  output logic [FINGERS-1:0]      finger_sign,
-  output logic [FINGERS-1:0]      finger_train,
-  output logic [FINGERS-1:0]      finger_chip,
+  output logic [FINGERS-1:0]      finger_negative,
   output logic                    centroid_reference,
   output logic                    centroid_snapshot,
   input  logic [60*FINGERS-1:0]   running_template,
@@ -171,9 +169,11 @@ module combiner
 
   // decision copies, one per finger
   // Each finger's copy of the z sign and the training tags chooses its own
-  // amplitude target and the sign of its running template update one cycle
-  // later. The copies are kept apart so that each can be placed beside its
-  // own finger.
+  // amplitude target one cycle later, and a second copy is the sign of its
+  // running template update. The copies are kept apart, and the second has
+  // loads only in its finger, so that it is placed beside them. The second
+  // is cleared for an idle finger, which never updates R, only so that each
+  // finger's select is a LUT of its own that synthesis cannot share.
   logic [FINGERS-1:0]         sign_8, train_copy_8, chip_copy_8;
   logic [FINGERS-1:0]         update_loop, window_loop;
   logic [FINGERS-1:0]         active;
@@ -201,11 +201,14 @@ module combiner
     (* keep *)
     always_ff @(posedge clk)
       target_9[i] <= (train_copy_8[i] ? chip_copy_8[i] : sign_8[i]) ? target_minus_8[i] : target_plus_8[i];
-  end
 
-  assign finger_sign  = sign_8;
-  assign finger_train = train_copy_8;
-  assign finger_chip  = chip_copy_8;
+    (* keep *)
+    always_ff @(posedge clk or posedge rst)
+      if (rst)
+        finger_negative[i] <= 1'b0;
+      else
+        finger_negative[i] <= active[i] && (train_7 ? chip_7 : z_sum[29]);
+  end
 
   // amplitude and tap state
   // A move that the centroid test asked for is taken at the window end. The
@@ -214,10 +217,14 @@ module combiner
   // from R at the live tap.
   logic signed [AMP_BITS-1:0] amplitude [FINGERS];
   logic [5:0]                 tap_last  [FINGERS];
+  logic [5:0]                 tap_above [FINGERS];
+  logic [5:0]                 tap_below [FINGERS];
+  logic [FINGERS-1:0]         tap_floor, tap_ceiling;
   logic [5:0]                 tap       [FINGERS];
   logic [5:0]                 tap_start [FINGERS];
   logic [FINGERS-1:0]         move_early, move_late;
   logic [FINGERS-1:0]         live_above, live_below;
+  logic [FINGERS-1:0]         above_next, below_next;
   logic [FINGERS-1:0]         step_up, step_down;
 
   logic signed [AMP_BITS-1:0] amplitude_next [FINGERS];
@@ -234,8 +241,12 @@ module combiner
       for (int i = 0; i < FINGERS; i++) begin
         amplitude[i] <= '0;
         tap_last[i]  <= '0;
+        tap_above[i] <= 6'd1;
+        tap_below[i] <= 6'd63;
         tap_start[i] <= '0;
       end
+      tap_floor    <= '1;
+      tap_ceiling  <= '0;
       move_early   <= '0;
       move_late    <= '0;
       live_above   <= '0;
@@ -246,9 +257,13 @@ module combiner
       update_valid <= 1'b0;
     end else if (init_valid) begin
       for (int i = 0; i < FINGERS; i++) begin
-        amplitude[i] <= AMP_BITS'(init_amplitude[18*i +: 18]) <<< 4;
-        tap_last[i]  <= init_tap[6*i +: 6];
-        tap_start[i] <= init_tap[6*i +: 6];
+        amplitude[i]   <= AMP_BITS'(init_amplitude[18*i +: 18]) <<< 4;
+        tap_last[i]    <= init_tap[6*i +: 6];
+        tap_above[i]   <= init_tap[6*i +: 6] + 1'b1;
+        tap_below[i]   <= init_tap[6*i +: 6] - 1'b1;
+        tap_floor[i]   <= init_tap[6*i +: 6] == 6'd0;
+        tap_ceiling[i] <= init_tap[6*i +: 6] == 6'(TAP_MAX);
+        tap_start[i]   <= init_tap[6*i +: 6];
       end
       move_early   <= '0;
       move_late    <= '0;
@@ -260,32 +275,72 @@ module combiner
       update_valid <= 1'b0;
     end else begin
       for (int i = 0; i < FINGERS; i++) begin
-        logic [5:0] record;
-        record = record_tap[6*i +: 6];
         if (update_loop[i] && active[i])
           amplitude[i] <= amplitude_next[i];
         move_early[i] <= window_loop[i] && active[i] && move_earlier[i];
         move_late[i]  <= window_loop[i] && active[i] && move_later[i];
-        live_above[i] <= tap[i] == record + 1'b1;
-        live_below[i] <= tap[i] + 1'b1 == record;
-        tap_last[i]   <= tap[i];
+        live_above[i]  <= above_next[i];
+        live_below[i]  <= below_next[i];
+        tap_last[i]    <= tap[i];
+        tap_above[i]   <= tap[i] + 1'b1;
+        tap_below[i]   <= tap[i] - 1'b1;
+        tap_floor[i]   <= tap[i] == 6'd0;
+        tap_ceiling[i] <= tap[i] == 6'(TAP_MAX);
       end
       update_valid <= update_9;
     end
 
   // The move of symbol n is applied on the way into the bank, one cycle
   // after its registers, so the tap logic stays out of the amplitude cycle.
+  // The neighbours of the tap and its end tests are registered with it, so
+  // the path into the bank is a select of registers.
   always_comb
     for (int i = 0; i < FINGERS; i++) begin
-      step_down[i] = move_early[i] && tap_last[i] != 6'd0;
-      step_up[i]   = move_late[i] && tap_last[i] != 6'(TAP_MAX);
+      step_down[i] = move_early[i] && !tap_floor[i];
+      step_up[i]   = move_late[i] && !tap_ceiling[i];
       if (step_down[i])
-        tap[i] = tap_last[i] - 1'b1;
+        tap[i] = tap_below[i];
       else if (step_up[i])
-        tap[i] = tap_last[i] + 1'b1;
+        tap[i] = tap_above[i];
       else
         tap[i] = tap_last[i];
     end
+
+  // Whether the live tap will differ from the record tap is compared on
+  // each of the three taps that the move can choose, from registers, and
+  // the move only selects the result. The tap select itself is pulled
+  // toward the bank, far from these flags.
+  always_comb
+    for (int i = 0; i < FINGERS; i++) begin
+      logic [5:0] record;
+      record = record_tap[6*i +: 6];
+      if (step_down[i]) begin
+        above_next[i] = tap_below[i] == record + 1'b1;
+        below_next[i] = tap_last[i] == record;
+      end else if (step_up[i]) begin
+        above_next[i] = tap_last[i] == record;
+        below_next[i] = tap_above[i] + 1'b1 == record;
+      end else begin
+        above_next[i] = tap_below[i] == record;
+        below_next[i] = tap_above[i] == record;
+      end
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int i = 0; i < FINGERS; i++)
+      if (update_9)
+        assert (above_next[i] == (tap[i] == record_tap[6*i +: 6] + 1'b1) &&
+                below_next[i] == (tap[i] + 1'b1 == record_tap[6*i +: 6]))
+          else $error("live tap flags differ from the compares of finger %0d", i);
+
+  always @(posedge clk)
+    for (int i = 0; i < FINGERS; i++)
+      if (move_early[i] || move_late[i])
+        assert (tap_above[i] == tap_last[i] + 1'b1 && tap_below[i] == tap_last[i] - 1'b1 &&
+                tap_floor[i] == (tap_last[i] == 6'd0) && tap_ceiling[i] == (tap_last[i] == 6'(TAP_MAX)))
+          else $error("registered tap neighbours differ from the tap of finger %0d", i);
+`endif
 
   // the records of the symbol at stage 11 carry the live tap
   assign steady = ~(live_above | live_below);

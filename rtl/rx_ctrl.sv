@@ -108,7 +108,7 @@ module rx_ctrl
       det_p_1      <= det_p;
       det_target_1 <= mod31({1'b0, det_q} + 6'd2);
       det_match_1  <= sym_c31 == mod31({1'b0, det_q} + 6'd2);
-      code_match_1 <= sym_c31 == (code_load ? det_target_1 : code_target);
+      code_match_1 <= code_load ? sym_c31 == det_target_1 : sym_c31 == code_target;
     end
 
   // start of the symbol stream
@@ -152,6 +152,8 @@ module rx_ctrl
   logic [31:0] frame_last_symbol;
   logic        live;
 
+  logic        at_train, at_header;
+
   logic        starting;
   logic [13:0] k;
   logic [4:0]  m;
@@ -175,8 +177,6 @@ module rx_ctrl
       framing         <= 1'b0;
       code_target     <= 5'd2;
       est_phase       <= '0;
-      frame_index     <= '0;
-      chip_index      <= '0;
       restart_pending <= 1'b0;
       search_start    <= 1'b0;
     end else begin
@@ -207,12 +207,31 @@ module rx_ctrl
         if (starting) begin
           waiting     <= 1'b0;
           framing     <= 1'b1;
-          frame_index <= 14'd1;
-          chip_index  <= 5'd1;
-        end else if (framing) begin
-          frame_index <= frame_step;
-          chip_index  <= chip_step;
         end
+      end
+    end
+
+  // The frame index and chip index do not wait for frame_over, which comes
+  // late from the deframer. After a frame end they are read only through
+  // tags of symbols outside a frame, which nothing uses, until the next
+  // start sets them.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame_index <= '0;
+      chip_index  <= '0;
+      at_train    <= 1'b0;
+      at_header   <= 1'b0;
+    end else if (valid_1 && !leaving) begin
+      if (starting) begin
+        frame_index <= 14'd1;
+        chip_index  <= 5'd1;
+        at_train    <= K_TRAIN == 1;
+        at_header   <= K_HEADER == 1;
+      end else if (framing) begin
+        frame_index <= frame_step;
+        chip_index  <= chip_step;
+        at_train    <= frame_index == 14'(K_TRAIN - 1);
+        at_header   <= frame_index == 14'(K_HEADER - 1);
       end
     end
 
@@ -321,10 +340,25 @@ module rx_ctrl
   logic        abort_now;
   logic        out_live;
   logic        trace_timeout;
+  logic        frame_end_near;
+  logic        dec_valid_far;
 
-  assign frame_end  = dec_valid && df_end;
-  assign abort_now  = trace_valid && trace_timeout && !sfd_seen && !(dec_valid && df_sfd);
-  assign frame_over = live && (frame_end || abort_now);
+  assign frame_end_near = dec_valid && df_end;
+  assign abort_now      = trace_valid && trace_timeout && !sfd_seen && !(dec_valid && df_sfd);
+  assign frame_over     = live && (frame_end_near || abort_now);
+
+  // The frame end that loads the combiner's finger fields, about 190
+  // enables, is formed from a copy of dec_valid, so that it is placed beside
+  // them and the frame_over cone keeps its own AND here. The copy is kept,
+  // or synthesis merges it with dec_valid.
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      dec_valid_far <= 1'b0;
+    else
+      dec_valid_far <= out_live && out_track && !leaving;
+
+  assign frame_end = dec_valid_far && df_end;
   assign out_live   = out_valid && (out_frame_first || live) && !frame_over;
 
   assign frame_last_symbol = trace_symbol;
@@ -370,16 +404,37 @@ module rx_ctrl
     end
 
   // receiver state
-  // PAYLOAD starts with the 25th decision after the delimiter.
+  // PAYLOAD starts with the 25th decision after the delimiter. The compares
+  // of the state update are flags registered with their counts, which keeps
+  // the frame index compares off the state path.
   logic [4:0] header_count;
+  logic       header_last;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       header_count <= '0;
-    else if (dec_valid && df_sfd)
+      header_last  <= 1'b0;
+    end else if (dec_valid && df_sfd) begin
       header_count <= '0;
-    else if (dec_valid && sfd_seen && header_count != 5'd25)
+      header_last  <= 1'b0;
+    end else if (dec_valid && sfd_seen && header_count != 5'd25) begin
       header_count <= header_count + 1'b1;
+      header_last  <= header_count == 5'd23;
+    end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (valid_1 && framing)
+      assert (at_train == (frame_index == 14'(K_TRAIN)) && at_header == (frame_index == 14'(K_HEADER)))
+        else $error("frame index flags differ from the frame index");
+    if (dec_valid)
+      assert (header_last == (header_count == 5'd24))
+        else $error("header flag differs from the header count");
+    if (dec_valid || dec_valid_far)
+      assert (dec_valid_far == dec_valid)
+        else $error("copy of dec_valid differs from dec_valid");
+  end
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -388,7 +443,7 @@ module rx_ctrl
       state <= ST_ALIGN;
     else if (frame_over)
       state <= ST_SEARCH;
-    else if (dec_valid && sfd_seen && header_count == 5'd24)
+    else if (dec_valid && sfd_seen && header_last)
       state <= ST_PAYLOAD;
     else if (valid_1) begin
       if (state == ST_ALIGN)
@@ -396,9 +451,9 @@ module rx_ctrl
       if (detected)
         state <= ST_ESTIMATE;
       if (!starting && framing) begin
-        if (frame_index == 14'(K_TRAIN))
+        if (at_train)
           state <= ST_TRAIN;
-        if (frame_index == 14'(K_HEADER))
+        if (at_header)
           state <= ST_HEADER;
       end
     end
