@@ -24,6 +24,7 @@ constexpr int kFingers = 8;
 constexpr int kSegment = 4;
 constexpr int kWindows = 17;
 constexpr int kEstimateBeforeMax = 12;
+constexpr int kTestSpanMax = 16;
 
 // core timeline, in symbols
 constexpr int kAcqBlock = 124;
@@ -300,6 +301,12 @@ template <class Math> struct BackOutput {
     // running rule: at a centroid test, the span centroid against its reference in samples
     bool centroid_test = false;
     std::array<double, kFingers> centroids{};
+    // at a centroid test: which fingers were tested, their span energy and the part on even bus positions, and
+    // the energy floor
+    std::array<bool, kFingers> tested{};
+    std::array<typename Math::Value, kFingers> span_energy{};
+    std::array<typename Math::Value, kFingers> even_energy{};
+    typename Math::Value energy_floor = 0;
 };
 
 struct FingerReport {
@@ -378,6 +385,14 @@ struct Tracking {
     bool pilot_until_delimiter = false;
     // the channel estimate starts this many samples earlier, so the path selection sees 17 + before windows
     int estimate_before = 0;
+    // the tap test runs on its own running template over the span widened by this many samples on each side
+    int test_margin = 0;
+    // tap test: 0 the energy centroids of the span, 1 the span energies matched against the estimate's energy
+    // profile one A or B sample either side, moving when the fitted lag passes matched_threshold sixteenths
+    int tap_test = 0;
+    int matched_threshold = 8;
+    // a finger whose span energy is below the floor holds its tap
+    bool floor_hold = false;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -446,6 +461,14 @@ private:
     void centroid_reference(int i);
     void centroid_centres(int i);
     Value template_entry(Value running);
+    void update_wide(int i, int moved, int tap, int d);
+    void wide_reference(int i);
+    int wide_test(int i);
+    int matched_test(int i);
+    int weighted_test(int i);
+    Value weighted_moment(int i, int shift, Value &total) const;
+    Value profile_at(int j) const;
+    Value wide_moment(int i, int shift, Value &total) const;
 
     Tracking tracking_;
     double float_threshold_ = 0.0;
@@ -480,6 +503,8 @@ private:
     std::array<int, kFingers> pending_move_{};
     std::array<double, kFingers> centroid_{};
     bool centroid_test_ = false;
+    std::array<bool, kFingers> tested_{};
+    std::array<Value, kFingers> tested_energy_{}, tested_even_{};
     Value energy_floor_ = 0;
     std::array<Value, kFingers> reference_energy_{};
     std::array<bool, kFingers> armed_{};
@@ -487,6 +512,15 @@ private:
     std::array<Value, kFingers> test_moment_{};
     std::array<Value, kFingers> test_divisor_{};
     std::array<std::array<Value, 6>, kFingers> reference_profile_{};
+    // running template of the widened test span and its reference centroids
+    std::array<std::array<Value, kTestSpanMax>, kFingers> wide_{};
+    std::array<std::array<Value, 2>, kFingers> wide_centre_{};
+    // energy profile of the estimate, and the estimate index of every finger's span at its initial tap
+    std::array<Value, kSamples + kEstimateBeforeMax> profile_{};
+    std::array<int, kFingers> profile_base_{};
+    std::array<Value, kFingers> matched_lag_{}, matched_curvature_{};
+    // energy of the A and B samples of the span at the end of TRAIN
+    std::array<std::array<Value, 2>, kFingers> reference_half_{};
     int64_t template_saturations_ = 0, weight_saturations_ = 0;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};

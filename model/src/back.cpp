@@ -127,6 +127,10 @@ template <class Math> BackOutput<Math> Back<Math>::step(const FrontOutput<Math> 
         update(n, d, early, prompt, late);
     out.centroid_test = centroid_test_;
     out.centroids = centroid_;
+    out.tested = tested_;
+    out.span_energy = tested_energy_;
+    out.even_energy = tested_even_;
+    out.energy_floor = energy_floor_;
     out.tap_moves = static_cast<int>(tap_moves_ - moves_before);
     out.window_end = window_end_;
     out.amplitudes = amplitude_;
@@ -322,6 +326,26 @@ template <class Math> void Back<Math>::select_paths()
             }
             running_[i][k] = value;
         }
+        profile_base_[i] = window[i] - 1;
+        wide_[i].fill(0);
+        wide_centre_[i].fill(0);
+        for (int j = 0; j < 6 + 2 * tracking_.test_margin; ++j) {
+            const int c = window[i] - 1 - tracking_.test_margin + j;
+            if (i < active_ && c >= 0 && c < kSamples + tracking_.estimate_before) {
+                if constexpr (Math::kFixed)
+                    wide_[i][j] = asr(h_[c] * 1057, 18 - tracking_.running_fraction);
+                else
+                    wide_[i][j] = h_[c] / kEstSymbols;
+            }
+        }
+    }
+
+    profile_.fill(0);
+    for (int j = 0; j < kSamples + tracking_.estimate_before; ++j) {
+        if constexpr (Math::kFixed)
+            profile_[j] = span_energy(asr(h_[j] * 1057, 18 - tracking_.running_fraction));
+        else
+            profile_[j] = span_energy(h_[j] / kEstSymbols);
     }
 
     bank_[0] = set;
@@ -459,8 +483,11 @@ template <class Math> typename Math::Value Back<Math>::span_energy(Value running
 // centroid of the A samples and of the B samples of the span, in sixteenths of a sample (float: samples)
 template <class Math> void Back<Math>::centroid_reference(int i)
 {
-    for (int k = 0; k < 6; ++k)
+    reference_half_[i].fill(0);
+    for (int k = 0; k < 6; ++k) {
         reference_profile_[i][k] = span_energy(running_[i][k]);
+        reference_half_[i][(running_tap_[i] + k) & 1] += reference_profile_[i][k];
+    }
     centroid_centres(i);
 }
 
@@ -479,6 +506,19 @@ template <class Math> void Back<Math>::centroid_centres(int i)
             centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 40;
         else
             centre_[i][half] = energy > 0 ? moment / energy : 2.5;
+    }
+    if (tracking_.tap_test == 3) {
+        Value energy = 0, moment = 0;
+        for (int k = 0; k < 6; ++k) {
+            energy += reference_profile_[i][k];
+            moment += k * reference_profile_[i][k];
+        }
+        for (int half = 0; half < 2; ++half) {
+            if constexpr (Math::kFixed)
+                centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 40;
+            else
+                centre_[i][half] = energy > 0 ? moment / energy : 2.5;
+        }
     }
 }
 
@@ -583,6 +623,7 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
         test_moment_.fill(0);
         test_divisor_.fill(0);
     }
+    tested_.fill(false);
     centroid_test_ = snapshot;
     const int fraction = tracking_.running_fraction;
 
@@ -618,6 +659,8 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
             reference_profile_[i][edge] = 0;
         if (edge >= 0 && tracking_.shift_reference)
             centroid_centres(i);
+        if (tracking_.test_margin > 0)
+            update_wide(i, moved, record.tap[i], d);
         running_tap_[i] = record.tap[i];
 
         for (int k = 0; k < 6; ++k) {
@@ -639,6 +682,8 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 r += std::ldexp(x - r, -tracking_.running_shift);
         }
 
+        if (n == tracking_first - 1 && tracking_.test_margin > 0)
+            wide_reference(i);
         if (n == tracking_first - 1) {
             centroid_reference(i);
             reference_energy_[i] = 0;
@@ -670,6 +715,15 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                     armed_[i] = true;
                 }
             } else if (live_.tap[i] == running_tap_[i] && !faded(i)) {
+                tested_[i] = true;
+                tested_energy_[i] = 0;
+                tested_even_[i] = 0;
+                for (int k = 0; k < 6; ++k) {
+                    const Value e = span_energy(running_[i][k]);
+                    tested_energy_[i] += e;
+                    if (((running_tap_[i] + k) & 1) == 0)
+                        tested_even_[i] += e;
+                }
                 if constexpr (Math::kFixed) {
                     Value total = 0, moment = 0;
                     for (int k = 0; k < 6; ++k) {
@@ -684,7 +738,15 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 const Value offset = centroid_measure(i, 0);
                 const Value limit = tracking_.centroid_threshold;
                 const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
-                if (tracking_.centroid_common) {
+                if (tracking_.tap_test == 2) {
+                    pending_move_[i] = weighted_test(i);
+                } else if (tracking_.tap_test == 1) {
+                    pending_move_[i] = matched_test(i);
+                    centroid_[i] = matched_curvature_[i] > 0 ? static_cast<double>(matched_lag_[i]) /
+                                                                   static_cast<double>(matched_curvature_[i]) : 0.0;
+                } else if (tracking_.test_margin > 0) {
+                    pending_move_[i] = wide_test(i);
+                } else if (tracking_.centroid_common) {
                     // both moments over the energy of the span as it is, so the test needs no division
                     Value total = 0;
                     const Value moment = centroid_moment(i, 0, total);
@@ -743,6 +805,155 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
     const int slot = static_cast<int>(n % kUpdateLag);
     pipeline_[slot] = live_;
     pipeline_valid_[slot] = true;
+}
+
+// running template of the widened test span, shifted with the tap like R, zero outside the history
+template <class Math> void Back<Math>::update_wide(int i, int moved, int tap, int d)
+{
+    const int width = 6 + 2 * tracking_.test_margin;
+    auto &wide = wide_[i];
+    if (moved == 1) {
+        for (int j = 0; j + 1 < width; ++j)
+            wide[j] = wide[j + 1];
+        wide[width - 1] = 0;
+    } else if (moved == -1) {
+        for (int j = width - 1; j > 0; --j)
+            wide[j] = wide[j - 1];
+        wide[0] = 0;
+    }
+    for (int j = 0; j < width; ++j) {
+        const int position = tap - tracking_.test_margin + j;
+        Value x = 0;
+        if (position >= 0 && position < kHistory)
+            x = history_[position / kSamples][position % kSamples];
+        x = d > 0 ? x : -x;
+        if constexpr (Math::kFixed)
+            wide[j] += asr(x * (Value(1) << tracking_.running_fraction) - wide[j], tracking_.running_shift);
+        else
+            wide[j] += std::ldexp(x - wide[j], -tracking_.running_shift);
+    }
+}
+
+template <class Math> void Back<Math>::wide_reference(int i)
+{
+    const int width = 6 + 2 * tracking_.test_margin;
+    for (int half = 0; half < 2; ++half) {
+        Value energy = 0, moment = 0;
+        for (int j = 0; j < width; ++j) {
+            if (((running_tap_[i] - tracking_.test_margin + j) & 1) != half)
+                continue;
+            const Value e = span_energy(wide_[i][j]);
+            energy += e;
+            moment += j * e;
+        }
+        if constexpr (Math::kFixed)
+            wide_centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 8 * (width - 1);
+        else
+            wide_centre_[i][half] = energy > 0 ? moment / energy : 0.5 * (width - 1);
+    }
+}
+
+template <class Math> typename Math::Value Back<Math>::wide_moment(int i, int shift, Value &total) const
+{
+    const int width = 6 + 2 * tracking_.test_margin;
+    Value moment = 0;
+    total = 0;
+    for (int j = 0; j < width; ++j) {
+        const int from = j + shift;
+        if (from < 0 || from >= width)
+            continue;
+        const int half = (running_tap_[i] - tracking_.test_margin + shift + j) & 1;
+        const Value e = span_energy(wide_[i][from]);
+        total += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * j - wide_centre_[i][half]) * e;
+        else
+            moment += (16 * j - 16 * wide_centre_[i][half]) * e;
+    }
+    return moment;
+}
+
+template <class Math> int Back<Math>::wide_test(int i)
+{
+    Value total = 0, moved_total = 0;
+    const Value moment = wide_moment(i, 0, total);
+    const Value divisor = std::max(total, energy_floor_);
+    const Value now = moment < 0 ? -moment : moment;
+    const int sign = moment > 0 ? 1 : -1;
+    if (now <= tracking_.centroid_threshold * divisor)
+        return 0;
+    if (!tracking_.centroid_compare)
+        return sign;
+    const Value moved = wide_moment(i, sign, moved_total);
+    const Value after = moved < 0 ? -moved : moved;
+    return after + tracking_.centroid_hysteresis * divisor < now ? sign : 0;
+}
+
+template <class Math> typename Math::Value Back<Math>::profile_at(int j) const
+{
+    return j >= 0 && j < kSamples + tracking_.estimate_before ? profile_[j] : 0;
+}
+
+// span energies against the estimate's profile at the finger's present tap and one A or B sample (two bus
+// samples) either side; the parabola through the three matches gives the lag in samples as lag / curvature
+template <class Math> int Back<Math>::matched_test(int i)
+{
+    const int base = profile_base_[i] + running_tap_[i] - initial_tap_[i];
+    Value lag = 0, curvature = 0;
+    for (int k = 0; k < 6; ++k) {
+        const Value e = span_energy(running_[i][k]);
+        const Value early = profile_at(base + k - 2), here = profile_at(base + k), late = profile_at(base + k + 2);
+        lag += e * (early - late);
+        curvature += e * (2 * here - early - late);
+    }
+    matched_lag_[i] = lag;
+    matched_curvature_[i] = curvature;
+    if (curvature <= 0)
+        return 0;
+    if (16 * lag > tracking_.matched_threshold * curvature)
+        return 1;
+    if (-16 * lag > tracking_.matched_threshold * curvature)
+        return -1;
+    return 0;
+}
+
+// the moment of each half weighted by the energy that half held at the end of TRAIN, and the energy of the
+// span weighted the same way
+template <class Math> typename Math::Value Back<Math>::weighted_moment(int i, int shift, Value &total) const
+{
+    Value moment = 0;
+    total = 0;
+    for (int k = 0; k < 6; ++k) {
+        const int from = k + shift;
+        if (from < 0 || from > 5)
+            continue;
+        const int half = (running_tap_[i] + shift + k) & 1;
+        const Value e = span_energy(running_[i][from]);
+        const Value weight = reference_half_[i][half];
+        total += weight * e;
+        if constexpr (Math::kFixed)
+            moment += weight * ((16 * k - centre_[i][half]) * e);
+        else
+            moment += weight * (16 * (k - centre_[i][half]) * e);
+    }
+    return moment;
+}
+
+template <class Math> int Back<Math>::weighted_test(int i)
+{
+    Value total = 0, moved_total = 0, energy = 0;
+    for (int k = 0; k < 6; ++k)
+        energy += span_energy(running_[i][k]);
+    if (tracking_.floor_hold && energy < energy_floor_)
+        return 0;
+    const Value moment = weighted_moment(i, 0, total);
+    const Value now = moment < 0 ? -moment : moment;
+    const int sign = moment > 0 ? 1 : -1;
+    if (total <= 0 || now <= tracking_.centroid_threshold * total)
+        return 0;
+    const Value moved = weighted_moment(i, sign, moved_total);
+    const Value after = moved < 0 ? -moved : moved;
+    return after + tracking_.centroid_hysteresis * total < now ? sign : 0;
 }
 
 // initial tap plus the drift since the estimate centre, rounded, for the symbol whose records this update reaches

@@ -883,6 +883,15 @@ struct TrackRun {
     bool good = false;
     std::array<std::array<int64_t, 6>, kFingers> train_end{}, at_sfd{};
     int64_t template_saturations = 0, weight_saturations = 0;
+    // every centroid test: symbol, tested fingers, span energy, its part on even bus positions, floor
+    struct Test {
+        int64_t n = 0;
+        std::array<bool, kFingers> tested{};
+        std::array<int64_t, kFingers> energy{}, even{};
+        int64_t floor = 0;
+    };
+    std::vector<Test> tests;
+    int error = 0;
 };
 
 // late_gain, when given, multiplies both ADC gains from bus symbol late_from on, the same noise scaled with it
@@ -917,6 +926,7 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
     front.b_delay = 32 - error;
     FixedReceiver receiver(front, tracking);
     TrackRun run;
+    run.error = error;
     int delivered = 0;
     std::vector<std::array<std::array<int64_t, 6>, kFingers>> header_templates;
     const long words = static_cast<long>(streams.code_a.size()) / 10;
@@ -942,6 +952,15 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
             run.weights.push_back(weight);
             if (back.n == run.n_t + kTrainSymbols - 1)
                 run.train_end = receiver.back.running_template();
+            if (back.centroid_test) {
+                TrackRun::Test test;
+                test.n = back.n;
+                test.tested = back.tested;
+                test.energy = back.span_energy;
+                test.even = back.even_energy;
+                test.floor = back.energy_floor;
+                run.tests.push_back(test);
+            }
         }
         if (back.trace_valid && back.n >= run.n_t + kTrainSymbols && back.n < run.n_t + kTrainSymbols + kSfdTimeout)
             header_templates.push_back(receiver.back.running_template());
@@ -1007,6 +1026,129 @@ static MoveCount count_moves(const TrackRun &run, double ppm, bool print)
     return count;
 }
 
+// classes of the moves against the drift, in the order they are tried
+enum MoveClass : int {
+    kBelowFloor,
+    kAfterTrain,
+    kCrossing,
+    kSplitHalves,
+    kNeighbour,
+    kOffLine,
+    kOtherAgainst,
+    kMoveClasses
+};
+static const char *const kMoveClassNames[kMoveClasses] = {"below floor", "after TRAIN", "crossing", "halves",
+                                                          "neighbour", "off its line", "other"};
+static bool option_moves = false;
+
+struct MoveClasses {
+    int with = 0, with_above = 0;
+    std::array<int, kMoveClasses> against{};
+    int strong = 0, strong_off = 0;
+    void add(const MoveClasses &other)
+    {
+        with += other.with;
+        with_above += other.with_above;
+        for (int c = 0; c < kMoveClasses; ++c)
+            against[c] += other.against[c];
+        strong += other.strong;
+        strong_off += other.strong_off;
+    }
+};
+
+// every move of every active finger, each move against the drift put in one class from the test that decided it
+static MoveClasses classify_moves(const TrackRun &run, double ppm, const Tracking &tracking, const char *label)
+{
+    MoveClasses count;
+    const double drift = -ppm * 1e-6 * kSamples;
+    if (run.taps.empty())
+        return count;
+    int64_t strongest = 0;
+    for (int i = 0; i < run.active; ++i)
+        strongest = std::max<int64_t>(strongest, std::llabs(run.weights[0][i]));
+    const int64_t first_test = run.n_t + kTrainSymbols + 4 * tracking.centroid_window;
+    for (int i = 0; i < run.active; ++i) {
+        // share of the even bus positions in the span energy at the end of TRAIN
+        int64_t reference = 0, reference_even = 0;
+        for (int k = 0; k < 6; ++k) {
+            const int64_t magnitude = std::llabs(run.train_end[i][k]) >> (tracking.running_fraction - 2);
+            reference += magnitude * magnitude;
+            if (((run.taps[0][i] + k) & 1) == 0)
+                reference_even += magnitude * magnitude;
+        }
+        const double reference_share = reference > 0 ? static_cast<double>(reference_even) / reference : 0.5;
+        const bool strong = std::llabs(run.weights[0][i]) * 4 >= strongest;
+        int last_step = 0;
+        double deviation = 0.0;
+        for (size_t k = 1; k < run.taps.size(); ++k) {
+            const double line = drift * static_cast<double>(run.symbols[k] - run.symbols[0]);
+            const double offset = run.taps[k][i] - run.taps[0][i] - line;
+            deviation = std::max(deviation, std::fabs(offset));
+            const int step = run.taps[k][i] - run.taps[k - 1][i];
+            if (step == 0)
+                continue;
+            // the test, centroid_lead symbols before the window end, whose move reached the records here
+            const int64_t at = run.symbols[k] - kUpdateLag - tracking.centroid_lead;
+            const TrackRun::Test *test = nullptr;
+            for (const auto &t : run.tests)
+                if (t.n == at)
+                    test = &t;
+            const bool above = test && test->energy[i] >= test->floor;
+            const double share = test && test->energy[i] > 0 ?
+                                     static_cast<double>(test->even[i]) / test->energy[i] : reference_share;
+            const bool with = step * drift > 0;
+            // onto the span of a finger at least as strong
+            bool neighbour = false;
+            for (int j = 0; j < run.active; ++j)
+                neighbour = neighbour || (j != i && std::abs(run.taps[k][j] - run.taps[k][i]) <= 1 &&
+                                          std::llabs(run.weights[k][j]) >= std::llabs(run.weights[k][i]));
+            int kind = -1;
+            if (with) {
+                ++count.with;
+                count.with_above += above;
+            } else {
+                if (!above)
+                    kind = kBelowFloor;
+                else if (last_step == 0 && at < first_test)
+                    kind = kAfterTrain;
+                else if (last_step == -step && std::fabs(offset) <= 1.0)
+                    kind = kCrossing;
+                else if (run.error != 0 && std::fabs(share - reference_share) > 0.25)
+                    kind = kSplitHalves;
+                else if (neighbour)
+                    kind = kNeighbour;
+                else if (std::fabs(offset) > 1.0)
+                    kind = kOffLine;
+                else
+                    kind = kOtherAgainst;
+                ++count.against[kind];
+            }
+            if (option_moves && label)
+                std::printf("      %s %6lld finger %d%s tap %d -> %d, offset %+.2f, energy %lld floor %lld, "
+                            "even share %.2f (reference %.2f), previous %+d%s%s\n",
+                            label, static_cast<long long>(run.symbols[k]), i, strong ? " (strong)" : "",
+                            run.taps[k - 1][i], run.taps[k][i], offset,
+                            static_cast<long long>(test ? test->energy[i] : -1),
+                            static_cast<long long>(test ? test->floor : -1), share, reference_share, last_step,
+                            with ? "" : ", against: ", with ? "" : kMoveClassNames[kind]);
+            last_step = step;
+        }
+        if (strong) {
+            ++count.strong;
+            count.strong_off += deviation > 1.0;
+        }
+    }
+    return count;
+}
+
+static void print_classes(const char *label, const MoveClasses &count)
+{
+    std::printf("    moves %s: with %d (%d above the floor), against", label, count.with, count.with_above);
+    for (int c = 0; c < kMoveClasses; ++c)
+        std::printf(" %s %d,", kMoveClassNames[c], count.against[c]);
+    std::printf(" strong fingers off the line %d of %d\n", count.strong_off, count.strong);
+}
+
 // ch17, ch33 and ch36 with the true B delay and 1 to 5 samples off either way, at +20 and -20 ppm
 static bool test_track_follow()
 {
@@ -1026,11 +1168,13 @@ static bool test_track_follow()
             runs[job] = track_run(responses[index], ebn0, ppms[job], error, 0.37 + 0.61 * (job / 2 % starts),
                                   3000 + job, option_running);
     });
+    MoveClasses all;
     std::printf("    trace of ch17, B delay 2 samples off, +20 ppm:\n");
     count_moves(runs[3 * 2 * starts], ppms[3 * 2 * starts], true);
     for (size_t c = 0; c < names.size(); ++c)
         for (size_t e = 0; e < errors.size(); ++e) {
             MoveCount total;
+            MoveClasses classes;
             int good = 0, frames = 0;
             for (int k = 0; k < 2 * starts; ++k) {
                 const int job = static_cast<int>((c * errors.size() + e) * 2 * starts) + k;
@@ -1043,6 +1187,9 @@ static bool test_track_follow()
                 total.deviation = std::max(total.deviation, m.deviation);
                 good += runs[job].good;
                 ++frames;
+                char label[48];
+                std::snprintf(label, sizeof label, "%s %+d %+.0f", names[c].c_str(), errors[e], ppms[job]);
+                classes.add(classify_moves(runs[job], ppms[job], option_running, label));
             }
             std::printf("    %s error %+d: %d of %d frames good, moves %d with and %d against the drift, %d of %d "
                         "strong fingers more than 1 sample off the drift line (worst %.2f), %d strong weights "
@@ -1058,7 +1205,14 @@ static bool test_track_follow()
             std::snprintf(what, sizeof what, "%s error %+d: no strong weight halved by a move", names[c].c_str(),
                           errors[e]);
             check(total.collapsed == 0, what, failures);
+            if (option_moves) {
+                std::snprintf(what, sizeof what, "%s %+d", names[c].c_str(), errors[e]);
+                print_classes(what, classes);
+                all.add(classes);
+            }
         }
+    if (option_moves)
+        print_classes("track_follow", all);
     return failures == 0;
 }
 
@@ -1092,6 +1246,7 @@ static bool test_drift_path()
         runs[job] = track_run(shapes[job / (2 * phases)], 30.0, ppm, 0, 0.125 + 0.25 * (job / 2 % phases),
                               4000 + job, option_running);
     });
+    std::vector<MoveClasses> path_classes(paths.size());
     for (int job = 0; job < jobs; ++job) {
         const double ppm = job % 2 ? -20.0 : 20.0;
         MoveCount m = count_moves(runs[job], ppm, false);
@@ -1103,7 +1258,17 @@ static bool test_drift_path()
         std::snprintf(what, sizeof what, "%s phase %d %+.0f ppm: frame good, strong fingers within a sample",
                       paths[job / (2 * phases)].name.c_str(), job / 2 % phases, ppm);
         check(runs[job].good && m.strong_off == 0, what, failures);
+        if (option_moves) {
+            char label[48];
+            std::snprintf(label, sizeof label, "%s %.3f %+.0f", paths[job / (2 * phases)].name.c_str(),
+                          0.125 + 0.25 * (job / 2 % phases), ppm);
+            MoveClasses classes = classify_moves(runs[job], ppm, option_running, label);
+            path_classes[job / (2 * phases)].add(classes);
+        }
     }
+    if (option_moves)
+        for (size_t p = 0; p < paths.size(); ++p)
+            print_classes(paths[p].name.c_str(), path_classes[p]);
     return failures == 0;
 }
 
@@ -1207,6 +1372,8 @@ int main(int argc, char **argv)
                 return 2;
             }
             option_narrow = range == "narrow";
+        } else if (arg == "--moves") {
+            option_moves = true;
         } else if (arg == "--pilot-until-delimiter") {
             option_pilot_until_delimiter = true;
         } else if (arg == "--align-block" && i + 1 < argc) {

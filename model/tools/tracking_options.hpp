@@ -30,6 +30,14 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
         tracking.fade_shift = number();
     else if (arg == "--estimate-before" && more)
         tracking.estimate_before = number();
+    else if (arg == "--tap-test" && more)
+        tracking.tap_test = number();
+    else if (arg == "--matched-threshold" && more)
+        tracking.matched_threshold = number();
+    else if (arg == "--floor-hold")
+        tracking.floor_hold = true;
+    else if (arg == "--test-margin" && more)
+        tracking.test_margin = number();
     else if (arg == "--centroid-magnitude")
         tracking.centroid_magnitude = true;
     else if (arg == "--edge-sample")
@@ -54,7 +62,8 @@ inline bool running_options_valid(const uwb::Tracking &tracking)
     return tracking.running_shift >= 1 && tracking.running_fraction >= 8 && tracking.running_fraction <= 18 &&
            tracking.centroid_lead >= 0 && tracking.centroid_lead < tracking.centroid_window &&
            tracking.estimate_before >= 0 && tracking.estimate_before <= uwb::kEstimateBeforeMax &&
-           tracking.centroid_floor_shift >= 0 && tracking.centroid_floor_shift < 30;
+           tracking.centroid_floor_shift >= 0 && tracking.centroid_floor_shift < 30 &&
+           tracking.test_margin >= 0 && 6 + 2 * tracking.test_margin <= uwb::kTestSpanMax;
 }
 
 constexpr const char *kRunningUsage =
