@@ -393,6 +393,9 @@ struct Tracking {
     int matched_threshold = 8;
     // a finger whose span energy is below the floor holds its tap
     bool floor_hold = false;
+    // tap test 4: one reference centroid for the whole span, and a move against the finger's last move needs an
+    // offset of reverse_threshold sixteenths
+    int reverse_threshold = 16;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -466,6 +469,7 @@ private:
     int wide_test(int i);
     int matched_test(int i);
     int weighted_test(int i);
+    int follow_test(int i);
     Value weighted_moment(int i, int shift, Value &total) const;
     Value profile_at(int j) const;
     Value wide_moment(int i, int shift, Value &total) const;

@@ -507,7 +507,7 @@ template <class Math> void Back<Math>::centroid_centres(int i)
         else
             centre_[i][half] = energy > 0 ? moment / energy : 2.5;
     }
-    if (tracking_.tap_test == 3) {
+    if (tracking_.tap_test == 3 || tracking_.tap_test == 4) {
         Value energy = 0, moment = 0;
         for (int k = 0; k < 6; ++k) {
             energy += reference_profile_[i][k];
@@ -703,6 +703,11 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
         // test on the snapshot, move at the window end
         if (snapshot) {
             centroid_[i] = centroid_offset(i);
+            if (tracking_.test_margin > 0) {
+                Value total = 0;
+                const Value moment = wide_moment(i, 0, total);
+                centroid_[i] = total > 0 ? static_cast<double>(moment) / static_cast<double>(total) / 16.0 : 0.0;
+            }
             pending_move_[i] = 0;
             // a finger below the floor at the end of TRAIN takes its reference once its span reaches the floor
             if (!armed_[i] && live_.tap[i] == running_tap_[i]) {
@@ -738,7 +743,9 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 const Value offset = centroid_measure(i, 0);
                 const Value limit = tracking_.centroid_threshold;
                 const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
-                if (tracking_.tap_test == 2) {
+                if (tracking_.tap_test == 4) {
+                    pending_move_[i] = follow_test(i);
+                } else if (tracking_.tap_test == 2) {
                     pending_move_[i] = weighted_test(i);
                 } else if (tracking_.tap_test == 1) {
                     pending_move_[i] = matched_test(i);
@@ -851,6 +858,20 @@ template <class Math> void Back<Math>::wide_reference(int i)
         else
             wide_centre_[i][half] = energy > 0 ? moment / energy : 0.5 * (width - 1);
     }
+    if (tracking_.tap_test == 4) {
+        Value energy = 0, moment = 0;
+        for (int j = 0; j < width; ++j) {
+            const Value e = span_energy(wide_[i][j]);
+            energy += e;
+            moment += j * e;
+        }
+        for (int half = 0; half < 2; ++half) {
+            if constexpr (Math::kFixed)
+                wide_centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 8 * (width - 1);
+            else
+                wide_centre_[i][half] = energy > 0 ? moment / energy : 0.5 * (width - 1);
+        }
+    }
 }
 
 template <class Math> typename Math::Value Back<Math>::wide_moment(int i, int shift, Value &total) const
@@ -952,6 +973,24 @@ template <class Math> int Back<Math>::weighted_test(int i)
     if (total <= 0 || now <= tracking_.centroid_threshold * total)
         return 0;
     const Value moved = weighted_moment(i, sign, moved_total);
+    const Value after = moved < 0 ? -moved : moved;
+    return after + tracking_.centroid_hysteresis * total < now ? sign : 0;
+}
+
+// one reference centroid, the span held below the floor, and a move against the last move needs a whole sample
+template <class Math> int Back<Math>::follow_test(int i)
+{
+    const bool wide = tracking_.test_margin > 0;
+    Value total = 0, moved_total = 0;
+    const Value moment = wide ? wide_moment(i, 0, total) : centroid_moment(i, 0, total);
+    if (total < energy_floor_ || (tracking_.floor_hold && reference_energy_[i] < energy_floor_))
+        return 0;
+    const Value now = moment < 0 ? -moment : moment;
+    const int sign = moment > 0 ? 1 : -1;
+    const int threshold = sign == -last_move_[i] ? tracking_.reverse_threshold : tracking_.centroid_threshold;
+    if (now <= threshold * total)
+        return 0;
+    const Value moved = wide ? wide_moment(i, sign, moved_total) : centroid_moment(i, sign, moved_total);
     const Value after = moved < 0 ? -moved : moved;
     return after + tracking_.centroid_hysteresis * total < now ? sign : 0;
 }

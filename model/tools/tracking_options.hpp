@@ -34,6 +34,8 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
         tracking.tap_test = number();
     else if (arg == "--matched-threshold" && more)
         tracking.matched_threshold = number();
+    else if (arg == "--reverse-threshold" && more)
+        tracking.reverse_threshold = number();
     else if (arg == "--floor-hold")
         tracking.floor_hold = true;
     else if (arg == "--test-margin" && more)
