@@ -396,6 +396,10 @@ struct Tracking {
     // tap test 4: one reference centroid for the whole span, and a move against the finger's last move needs an
     // offset of reverse_threshold sixteenths
     int reverse_threshold = 16;
+    // tap test 5: reference centroids per half and per tap parity on the widened span, each taken when its half
+    // holds a share of the span energy, and no test for hold_windows windows after a move
+    int hold_windows = 8;
+    int share_shift = 2;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -470,6 +474,8 @@ private:
     int matched_test(int i);
     int weighted_test(int i);
     int follow_test(int i);
+    int grid_test(int i);
+    Value divide(Value numerator, Value denominator);
     Value weighted_moment(int i, int shift, Value &total) const;
     Value profile_at(int j) const;
     Value wide_moment(int i, int shift, Value &total) const;
@@ -525,6 +531,13 @@ private:
     std::array<Value, kFingers> matched_lag_{}, matched_curvature_{};
     // energy of the A and B samples of the span at the end of TRAIN
     std::array<std::array<Value, 2>, kFingers> reference_half_{};
+    // tap test 5: centroid per half and tap parity in sixteenths, whether it is taken, the windows still held
+    // after a move, and the offset that decided the last move
+    std::array<std::array<std::array<Value, 2>, 2>, kFingers> grid_centre_{};
+    std::array<std::array<std::array<bool, 2>, 2>, kFingers> grid_valid_{};
+    std::array<int, kFingers> grid_hold_{};
+    std::array<bool, kFingers> grid_capture_{};
+    std::array<Value, kFingers> grid_offset_{};
     int64_t template_saturations_ = 0, weight_saturations_ = 0;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};

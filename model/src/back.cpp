@@ -2,6 +2,8 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
+#include <cstdlib>
 
 namespace uwb {
 
@@ -684,6 +686,31 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
 
         if (n == tracking_first - 1 && tracking_.test_margin > 0)
             wide_reference(i);
+        if (n == tracking_first - 1 && tracking_.tap_test == 5) {
+            grid_valid_[i] = {};
+            grid_hold_[i] = 0;
+            grid_capture_[i] = false;
+            grid_offset_[i] = 0;
+            Value energy[2] = {0, 0}, moment[2] = {0, 0};
+            const int width = 6 + 2 * tracking_.test_margin;
+            for (int j = 0; j < width; ++j) {
+                const int half = (running_tap_[i] - tracking_.test_margin + j) & 1;
+                const Value e = span_energy(wide_[i][j]);
+                energy[half] += e;
+                moment[half] += 16 * j * e;
+            }
+            if (std::getenv("UWB_DEBUG_GRID") && Math::kFixed)
+                std::fprintf(stderr, "grid %d tap %d energy %lld %lld centre %.2f %.2f\n", i, running_tap_[i],
+                             (long long)energy[0], (long long)energy[1],
+                             energy[0] > 0 ? (double)moment[0] / energy[0] / 16 : -1.0,
+                             energy[1] > 0 ? (double)moment[1] / energy[1] / 16 : -1.0);
+            for (int half = 0; half < 2; ++half)
+                if (energy[half] > 0 && std::ldexp(static_cast<double>(energy[half]), tracking_.share_shift) >=
+                                             static_cast<double>(energy[0] + energy[1])) {
+                    grid_centre_[i][half][0] = divide(moment[half], energy[half]);
+                    grid_valid_[i][half][0] = true;
+                }
+        }
         if (n == tracking_first - 1) {
             centroid_reference(i);
             reference_energy_[i] = 0;
@@ -743,7 +770,9 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 const Value offset = centroid_measure(i, 0);
                 const Value limit = tracking_.centroid_threshold;
                 const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
-                if (tracking_.tap_test == 4) {
+                if (tracking_.tap_test == 5) {
+                    pending_move_[i] = grid_test(i);
+                } else if (tracking_.tap_test == 4) {
                     pending_move_[i] = follow_test(i);
                 } else if (tracking_.tap_test == 2) {
                     pending_move_[i] = weighted_test(i);
@@ -778,6 +807,10 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                         pending_move_[i] = direction;
                 }
             }
+        }
+        if (window_end_ && tracking_.genie && since >= 0) {
+            pending_move_[i] = 0;
+            follow_drift(n, i);
         }
         if (window_end_ && pending_move_[i] != 0) {
             const int tap = live_.tap[i] + pending_move_[i];
@@ -993,6 +1026,99 @@ template <class Math> int Back<Math>::follow_test(int i)
     const Value moved = wide ? wide_moment(i, sign, moved_total) : centroid_moment(i, sign, moved_total);
     const Value after = moved < 0 ? -moved : moved;
     return after + tracking_.centroid_hysteresis * total < now ? sign : 0;
+}
+
+template <class Math> typename Math::Value Back<Math>::divide(Value numerator, Value denominator)
+{
+    if constexpr (Math::kFixed) {
+        // rounded to the nearest, halves away from zero
+        const Value twice = 2 * numerator + (numerator < 0 ? -denominator : denominator);
+        return twice / (2 * denominator);
+    } else {
+        return numerator / denominator;
+    }
+}
+
+// centroids per half and tap parity on the widened span; a half takes its centroid at a parity once it holds a
+// share of the span energy, from the offset the other half measures at that moment or, first after a move, from
+// the offset that decided the move less the sample moved
+template <class Math> int Back<Math>::grid_test(int i)
+{
+    if (grid_hold_[i] > 0) {
+        --grid_hold_[i];
+        return 0;
+    }
+    const int width = 6 + 2 * tracking_.test_margin;
+    const int grid = (running_tap_[i] - initial_tap_[i]) & 1;
+    Value energy[2] = {0, 0}, moment[2] = {0, 0};
+    for (int j = 0; j < width; ++j) {
+        const int half = (running_tap_[i] - tracking_.test_margin + j) & 1;
+        const Value e = span_energy(wide_[i][j]);
+        energy[half] += e;
+        moment[half] += 16 * j * e;
+    }
+    const Value total = energy[0] + energy[1];
+    if (total < energy_floor_ || reference_energy_[i] < energy_floor_)
+        return 0;
+    bool active[2];
+    for (int half = 0; half < 2; ++half)
+        active[half] = energy[half] > 0 && std::ldexp(static_cast<double>(energy[half]), tracking_.share_shift) >=
+                                                 static_cast<double>(total);
+    auto &centre = grid_centre_[i];
+    auto &valid = grid_valid_[i];
+
+    // first test after a move: the halves with energy take their centroid at the new parity
+    if (grid_capture_[i]) {
+        for (int half = 0; half < 2; ++half)
+            if (active[half] && !valid[half][grid]) {
+                centre[half][grid] = divide(moment[half] - grid_offset_[i] * energy[half], energy[half]);
+                valid[half][grid] = true;
+            }
+        grid_capture_[i] = false;
+    }
+
+    // offset from the halves that have a centroid at this parity
+    Value offset_moment = 0, offset_energy = 0;
+    for (int half = 0; half < 2; ++half)
+        if (active[half] && valid[half][grid]) {
+            offset_moment += moment[half] - centre[half][grid] * energy[half];
+            offset_energy += energy[half];
+        }
+    if (offset_energy == 0)
+        return 0;
+    for (int half = 0; half < 2; ++half)
+        if (active[half] && !valid[half][grid]) {
+            centre[half][grid] = divide(moment[half] * offset_energy - offset_moment * energy[half],
+                                        energy[half] * offset_energy);
+            valid[half][grid] = true;
+        }
+
+    const Value divisor = std::max(offset_energy, energy_floor_);
+    const Value now = offset_moment < 0 ? -offset_moment : offset_moment;
+    const int sign = offset_moment > 0 ? 1 : -1;
+    const int threshold = sign == -last_move_[i] ? tracking_.reverse_threshold : tracking_.centroid_threshold;
+    if (now <= threshold * divisor)
+        return 0;
+
+    // the same halves one sample on, against their centroids at the other parity where taken
+    Value moved = 0;
+    for (int j = 0; j < width; ++j) {
+        const int from = j + sign;
+        if (from < 0 || from >= width)
+            continue;
+        const int half = (running_tap_[i] + sign - tracking_.test_margin + j) & 1;
+        if (!active[half] || !valid[half][grid])
+            continue;
+        const Value reference = valid[half][1 - grid] ? centre[half][1 - grid] : centre[half][grid];
+        moved += (16 * j - reference) * span_energy(wide_[i][from]);
+    }
+    const Value after = moved < 0 ? -moved : moved;
+    if (after + tracking_.centroid_hysteresis * divisor >= now)
+        return 0;
+    grid_offset_[i] = divide(offset_moment, offset_energy) - 16 * sign;
+    grid_capture_[i] = true;
+    grid_hold_[i] = tracking_.hold_windows;
+    return sign;
 }
 
 // initial tap plus the drift since the estimate centre, rounded, for the symbol whose records this update reaches

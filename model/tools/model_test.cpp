@@ -924,7 +924,9 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
     FrontConfig front;
     front.aligned_start = true;
     front.b_delay = 32 - error;
-    FixedReceiver receiver(front, tracking);
+    Tracking used = tracking;
+    used.genie_drift = -ppm * 1e-6 * kSamples;
+    FixedReceiver receiver(front, used);
     TrackRun run;
     run.error = error;
     int delivered = 0;
@@ -1124,10 +1126,12 @@ static MoveClasses classify_moves(const TrackRun &run, double ppm, const Trackin
                 ++count.against[kind];
             }
             if (option_moves && label)
-                std::printf("      %s %6lld finger %d%s tap %d -> %d, offset %+.2f, energy %lld floor %lld, "
-                            "even share %.2f (reference %.2f), previous %+d%s%s\n",
+                std::printf("      %s %6lld finger %d%s tap %d -> %d, offset %+.2f, weight %lld -> %lld, energy %lld "
+                            "floor %lld, even share %.2f (reference %.2f), previous %+d%s%s\n",
                             label, static_cast<long long>(run.symbols[k]), i, strong ? " (strong)" : "",
                             run.taps[k - 1][i], run.taps[k][i], offset,
+                            static_cast<long long>(run.weights[k - 1][i]),
+                            static_cast<long long>(run.weights[std::min(run.taps.size() - 1, k + 64)][i]),
                             static_cast<long long>(test ? test->energy[i] : -1),
                             static_cast<long long>(test ? test->floor : -1), share, reference_share, last_step,
                             with ? "" : ", against: ", with ? "" : kMoveClassNames[kind]);

@@ -208,6 +208,7 @@ int main(int argc, char **argv)
     options.front.aligned_start = true;
     options.front.b_delay = 32 - error;
     options.tracking = tracking;
+    options.tracking.genie_drift = -ppm * 1e-6 * kSamples;
     Trace trace;
     trace.drift = -ppm * 1e-6 * kSamples;
     trace.every = every;

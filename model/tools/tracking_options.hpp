@@ -36,6 +36,12 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
         tracking.matched_threshold = number();
     else if (arg == "--reverse-threshold" && more)
         tracking.reverse_threshold = number();
+    else if (arg == "--hold-windows" && more)
+        tracking.hold_windows = number();
+    else if (arg == "--share-shift" && more)
+        tracking.share_shift = number();
+    else if (arg == "--genie")
+        tracking.genie = true;
     else if (arg == "--floor-hold")
         tracking.floor_hold = true;
     else if (arg == "--test-margin" && more)
