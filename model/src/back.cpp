@@ -1086,6 +1086,7 @@ template <class Math> int Back<Math>::grid_test(int i)
         }
     if (offset_energy == 0)
         return 0;
+    centroid_[i] = static_cast<double>(offset_moment) / static_cast<double>(offset_energy) / 16.0;
     for (int half = 0; half < 2; ++half)
         if (active[half] && !valid[half][grid]) {
             centre[half][grid] = divide(moment[half] * offset_energy - offset_moment * energy[half],

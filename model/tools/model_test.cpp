@@ -889,6 +889,7 @@ struct TrackRun {
         std::array<bool, kFingers> tested{};
         std::array<int64_t, kFingers> energy{}, even{};
         int64_t floor = 0;
+        std::array<double, kFingers> centroid{};
     };
     std::vector<Test> tests;
     int error = 0;
@@ -961,6 +962,7 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
                 test.energy = back.span_energy;
                 test.even = back.even_energy;
                 test.floor = back.energy_floor;
+                test.centroid = back.centroids;
                 run.tests.push_back(test);
             }
         }
@@ -1042,13 +1044,19 @@ enum MoveClass : int {
 static const char *const kMoveClassNames[kMoveClasses] = {"below floor", "after TRAIN", "crossing", "halves",
                                                           "neighbour", "off its line", "other"};
 static bool option_moves = false;
+static bool option_frozen = false;
 
 struct MoveClasses {
     int with = 0, with_above = 0;
     std::array<int, kMoveClasses> against{};
     int strong = 0, strong_off = 0;
+    // tests of strong fingers between a quarter and one sample of drift from n_t, and those whose offset points
+    // against the drift
+    int drift_tests = 0, drift_wrong = 0;
     void add(const MoveClasses &other)
     {
+        drift_tests += other.drift_tests;
+        drift_wrong += other.drift_wrong;
         with += other.with;
         with_above += other.with_above;
         for (int c = 0; c < kMoveClasses; ++c)
@@ -1140,6 +1148,13 @@ static MoveClasses classify_moves(const TrackRun &run, double ppm, const Trackin
         if (strong) {
             ++count.strong;
             count.strong_off += deviation > 1.0;
+            for (const auto &t : run.tests) {
+                const double line = drift * static_cast<double>(t.n - run.symbols[0]);
+                if (!t.tested[i] || std::fabs(line) <= 0.25 || std::fabs(line) > 1.0)
+                    continue;
+                ++count.drift_tests;
+                count.drift_wrong += t.centroid[i] * line < 0.0;
+            }
         }
     }
     return count;
@@ -1150,7 +1165,11 @@ static void print_classes(const char *label, const MoveClasses &count)
     std::printf("    moves %s: with %d (%d above the floor), against", label, count.with, count.with_above);
     for (int c = 0; c < kMoveClasses; ++c)
         std::printf(" %s %d,", kMoveClassNames[c], count.against[c]);
-    std::printf(" strong fingers off the line %d of %d\n", count.strong_off, count.strong);
+    std::printf(" strong fingers off the line %d of %d", count.strong_off, count.strong);
+    if (option_frozen)
+        std::printf(", offset against the drift in %d of %d tests of strong fingers 0.25 to 1 sample from n_t",
+                    count.drift_wrong, count.drift_tests);
+    std::printf("\n");
 }
 
 // ch17, ch33 and ch36 with the true B delay and 1 to 5 samples off either way, at +20 and -20 ppm
@@ -1378,6 +1397,10 @@ int main(int argc, char **argv)
             option_narrow = range == "narrow";
         } else if (arg == "--moves") {
             option_moves = true;
+        } else if (arg == "--frozen") {
+            // the test never moves a tap, so the offsets show the estimator alone
+            option_moves = true;
+            option_frozen = true;
         } else if (arg == "--pilot-until-delimiter") {
             option_pilot_until_delimiter = true;
         } else if (arg == "--align-block" && i + 1 < argc) {
@@ -1396,6 +1419,10 @@ int main(int argc, char **argv)
             selected.push_back(arg);
     }
 
+    if (option_frozen) {
+        option_running.centroid_threshold = 1 << 20;
+        option_running.reverse_threshold = 1 << 20;
+    }
     std::string problem;
     channels = load_channel_set(channel_directory, problem);
     if (channels.size() < 50) {
