@@ -1,0 +1,104 @@
+# Running-template tracking: why taps move against the drift
+
+The running rule of the specification (running_tracking()) meets the error-rate and train targets in the model (runs/track-5.md), but model tests track_follow and drift_path fail, and with them the design review rows R19 and R20. This record takes the moves of both tests one by one, shows which part of the tap test makes each class, and then screens tap tests built on other estimators.
+
+## Runs
+
+Every figure below comes from the build of the named commit on 5 threads. model_test gained two options for this at e99cb52: --moves puts every tap move of track_follow and drift_path in a class, and --frozen raises the tap test thresholds so that no tap moves and the offsets show the estimator alone. --genie moves every tap on the known drift line instead.
+
+    model_test --channels ../tests/cases/channels --threads 5 --moves track_follow drift_path     (e99cb52)
+    model_test --channels ../tests/cases/channels --threads 5 --frozen track_follow drift_path    (e99cb52)
+    model_test --channels ../tests/cases/channels --threads 5 --moves --genie track_follow drift_path    (e99cb52)
+
+track_follow runs ch17, ch33 and ch36 at 30 dB with the B delay 0 to 5 samples off either way, 2 starts at +20 and -20 ppm each, 132 frames. drift_path runs the doublet and the 0.5 GHz ringing path from 8 fractional starts at +20 and -20 ppm, 32 frames. Each run takes about a second.
+
+## Classes
+
+A move is compared with the drift line through the finger's tap at n_t. Each move against the drift is put in the first class that fits, from the test 36 symbols before the records change (24 before the window end and 12 of update lag).
+
+| Class | Move against the drift |
+|---|---|
+| Below the floor | span energy E below the floor F0 at the test |
+| After TRAIN | the finger's first move, decided in the first four windows |
+| Crossing | undoes the finger's previous move, which was with the drift, and leaves the finger within a sample of its line |
+| Halves | B delay off, and the share of the even bus positions in the span energy has moved by more than a quarter since the end of TRAIN |
+| Neighbour | ends within a sample of a finger of at least the same weight |
+| Off its line | leaves the finger more than a sample from its line |
+| Other | any other |
+
+## Moves of the running rule
+
+| Channel, B delay error | With the drift (above the floor) | Below the floor | After TRAIN | Crossing | Halves | Neighbour | Off its line | Other | Strong fingers off the line |
+|---|---|---|---|---|---|---|---|---|---|
+| ch17 +0 | 91 (85) | 7 | 0 | 2 | 0 | 7 | 5 | 0 | 6 of 13 |
+| ch17 +1 | 123 (108) | 11 | 0 | 10 | 28 | 5 | 8 | 0 | 13 of 13 |
+| ch17 -1 | 149 (148) | 6 | 0 | 5 | 27 | 6 | 16 | 4 | 13 of 15 |
+| ch17 +2 | 142 (116) | 31 | 0 | 3 | 54 | 9 | 13 | 2 | 13 of 13 |
+| ch17 -2 | 190 (153) | 20 | 0 | 3 | 51 | 12 | 17 | 1 | 16 of 16 |
+| ch17 +3 | 106 (74) | 39 | 0 | 1 | 34 | 10 | 14 | 2 | 11 of 12 |
+| ch17 -3 | 190 (133) | 35 | 0 | 1 | 28 | 14 | 20 | 2 | 18 of 19 |
+| ch17 +4 | 112 (66) | 26 | 0 | 3 | 15 | 7 | 18 | 0 | 10 of 12 |
+| ch17 -4 | 178 (130) | 27 | 0 | 6 | 13 | 14 | 18 | 0 | 19 of 21 |
+| ch17 +5 | 128 (79) | 36 | 0 | 3 | 6 | 12 | 15 | 0 | 10 of 12 |
+| ch17 -5 | 182 (121) | 27 | 0 | 7 | 9 | 25 | 27 | 0 | 21 of 22 |
+| ch33 +0 | 104 (83) | 12 | 0 | 2 | 0 | 13 | 15 | 2 | 6 of 13 |
+| ch33 +1 | 109 (86) | 17 | 0 | 1 | 31 | 4 | 18 | 0 | 12 of 13 |
+| ch33 -1 | 101 (78) | 18 | 0 | 2 | 30 | 8 | 8 | 0 | 10 of 12 |
+| ch33 +2 | 160 (111) | 26 | 0 | 8 | 38 | 7 | 18 | 4 | 13 of 13 |
+| ch33 -2 | 108 (69) | 21 | 0 | 5 | 25 | 5 | 9 | 0 | 12 of 12 |
+| ch33 +3 | 154 (97) | 19 | 1 | 6 | 54 | 11 | 16 | 2 | 14 of 15 |
+| ch33 -3 | 125 (57) | 32 | 0 | 2 | 49 | 7 | 10 | 2 | 12 of 12 |
+| ch33 +4 | 163 (112) | 26 | 1 | 5 | 34 | 15 | 22 | 2 | 16 of 16 |
+| ch33 -4 | 132 (64) | 36 | 0 | 4 | 33 | 11 | 24 | 2 | 12 of 12 |
+| ch33 +5 | 172 (96) | 29 | 0 | 2 | 25 | 11 | 26 | 0 | 16 of 17 |
+| ch33 -5 | 128 (62) | 33 | 0 | 3 | 52 | 10 | 19 | 0 | 15 of 15 |
+| ch36 +0 | 144 (90) | 27 | 0 | 0 | 0 | 26 | 9 | 0 | 5 of 11 |
+| ch36 +1 | 161 (91) | 33 | 0 | 0 | 31 | 12 | 0 | 0 | 7 of 9 |
+| ch36 -1 | 190 (119) | 35 | 0 | 2 | 18 | 17 | 3 | 2 | 7 of 12 |
+| ch36 +2 | 163 (117) | 59 | 0 | 4 | 44 | 8 | 4 | 0 | 8 of 10 |
+| ch36 -2 | 172 (132) | 54 | 0 | 2 | 27 | 15 | 2 | 2 | 9 of 13 |
+| ch36 +3 | 151 (104) | 48 | 0 | 3 | 28 | 11 | 2 | 0 | 13 of 13 |
+| ch36 -3 | 151 (109) | 50 | 0 | 5 | 15 | 13 | 3 | 0 | 12 of 15 |
+| ch36 +4 | 155 (111) | 69 | 0 | 0 | 38 | 14 | 2 | 0 | 9 of 9 |
+| ch36 -4 | 111 (70) | 45 | 0 | 0 | 4 | 2 | 0 | 0 | 11 of 13 |
+| ch36 +5 | 152 (123) | 95 | 0 | 0 | 35 | 6 | 10 | 0 | 10 of 11 |
+| ch36 -5 | 170 (143) | 62 | 0 | 0 | 21 | 6 | 3 | 0 | 14 of 15 |
+| track_follow | 4767 (3337) | 1111 | 2 | 100 | 897 | 353 | 394 | 29 | 393 of 449 |
+| doublet | 277 (277) | 44 | 0 | 0 | 0 | 52 | 4 | 0 | 20 of 36 |
+| ringing | 312 (312) | 24 | 0 | 12 | 0 | 17 | 2 | 0 | 14 of 34 |
+
+Each row sums 4 frames of track_follow or 16 of drift_path. A strong finger has a weight at n_t of at least a quarter of the largest, as in the tests.
+
+The moves below the floor (1,179 in all) are fingers that had almost no energy in their span at the end of TRAIN. Their reference centroids then sit near the middle of the span, and each later takes several steps in a row toward the energy that enters the span, usually onto a neighbouring path. Together with the neighbour class (422) these are relocations of weak fingers rather than timing errors, and every frame survives them. They break the letter of R19 and R20 and the model tests, which count the moves of every finger, but not the acceptance, which counts fingers above the floor.
+
+The halves class (897, all with the B delay off) breaks R20. The crossing class (112) and the moves off the line (400) break R19 as well. With the true B delay, 81 moves of fingers above the floor go against the drift in track_follow and 87 in drift_path, and 17 of 37 and 34 of 70 strong fingers leave their line by more than a sample. The first windows after TRAIN give 2 moves.
+
+## The estimator alone
+
+With --frozen no tap moves, so the drift from n_t is also the offset that the test ought to see. Between a quarter and one sample of drift, the offset T/E of a strong finger points against the drift in the following share of the tests:
+
+| Runs | Running rule | One reference centroid over a 10-sample span |
+|---|---|---|
+| drift_path, doublet | 27.2% | 0.0% |
+| drift_path, 0.5 GHz ringing | 26.7% | 0.0% |
+| track_follow, true B delay | 18.8% | 5.8% |
+| track_follow, B delay 1 to 3 off | 33.2% | 38.4% |
+| track_follow, B delay 4 or 5 off | 30.2% | 31.2% |
+
+The second column is tap test 4 of the screening below with the widened span (`--frozen --tap-test 4 --floor-hold --test-margin 2`, e99cb52). So the estimator of the running rule is wrong in a fifth to a third of its tests before any tap has moved, and the moves follow it.
+
+Two defects show with the true B delay. Each half is sampled at 1 GS/s, and the energy of a path near 0.4 GHz (ch17, ch36, the doublet) swings within a half as the carrier turns, so the half centroid does not move with the envelope. And C_A and C_B are bound to the absolute parity of the bus positions, while after an odd number of moves the samples of each half lie on the other grid of the path, whose centroid at the end of TRAIN was that of the other half. The bias is (C_A - C_B)(E_A - E_B)/E, as large as a sample where one half held most of the energy at TRAIN. One centroid over both halves, taken in span coordinates, removes both: with the span of the specification (`--tap-test 3`), the strong fingers off their line in drift_path fall from 20 of 36 and 14 of 34 to 4 of 36 and 0 of 34.
+
+With the B delay off, the halves belong to two images of each path 2e samples apart. A single centroid follows the energy between the images as the carrier turns (R20), and each half alone is the aliased 1 GS/s view above, so neither form of the estimator follows the drift. The inferred cause of the earlier records, a span too short to hold a path, is a smaller part: widening the span of the running rule to 10 samples (`--test-margin 2`) lowers the wrong offsets with the true delay from 18.8% to 7.6% but leaves those with the B delay off at 29.2% and 30.8%.
+
+## Taps on the drift line
+
+`--genie` moves every tap on the known drift line (rounded, 12 symbols ahead for the update lag), so it passes the direction and distance checks by construction. It shows what the checks of track_follow cost:
+
+| B delay error | Frames good, running rule | Frames good, genie | Strong weights halved by a move, running rule | The same, genie |
+|---|---|---|---|---|
+| 0 | 12 of 12 | 12 of 12 | 20 | 20 |
+| 1 to 3 | 71 of 72 | 72 of 72 | 70 | 115 |
+| 4 or 5 | 42 of 48 | 33 of 48 | 73 | 216 |
+
+A finger that follows the drift exactly halves its weight at a move whenever a strong sample leaves its prompt window, so the weight check of track_follow fails for exact following with the true B delay as well. With the B delay 4 or 5 off, the far half of a path lies outside the estimate, and a finger held on the drift line loses more frames than one that follows the energy (R21). The edge window alignment of the specification leaves no start 4 or 5 off (runs/align-2.md).
