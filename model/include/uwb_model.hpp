@@ -333,6 +333,20 @@ enum TrackMode : int {
     kTrackRunning = 2,
 };
 
+// tap tests of the running rule
+enum TapTest : int {
+    // energy centroids of the A and B samples of the span, each against its own value at the end of TRAIN
+    kTapHalves = 0,
+    // one centroid over both halves of the span against its value at the end of TRAIN
+    kTapSingle = 1,
+    // one centroid over the test span, no move below the floor, a reversal needs reverse_threshold
+    kTapFollow = 2,
+    // centroids per half and per tap parity on the widened span, each taken once its half holds energy
+    kTapParity = 3,
+    // the kTapFollow centroid less the shift that a B delay error gives it, the error fitted per finger
+    kTapImage = 4,
+};
+
 struct Tracking {
     int mode = kTrackWindow;
     int64_t threshold = kElWindowThresholdReset;
@@ -387,19 +401,22 @@ struct Tracking {
     int estimate_before = 0;
     // the tap test runs on its own running template over the span widened by this many samples on each side
     int test_margin = 0;
-    // tap test: 0 the energy centroids of the span, 1 the span energies matched against the estimate's energy
-    // profile one A or B sample either side, moving when the fitted lag passes matched_threshold sixteenths
+    // tap test of the running rule (TapTest); kTapHalves is the rule of the specification
     int tap_test = 0;
-    int matched_threshold = 8;
-    // a finger whose span energy is below the floor holds its tap
+    // kTapFollow: a finger that was below the floor at the end of TRAIN never moves
     bool floor_hold = false;
-    // tap test 4: one reference centroid for the whole span, and a move against the finger's last move needs an
-    // offset of reverse_threshold sixteenths
+    // kTapFollow to kTapImage: a move against the finger's last move needs an offset of reverse_threshold
+    // sixteenths, and its first move first_threshold (0: centroid_threshold)
     int reverse_threshold = 16;
-    // tap test 5: reference centroids per half and per tap parity on the widened span, each taken when its half
-    // holds a share of the span energy, and no test for hold_windows windows after a move
+    int first_threshold = 0;
+    // kTapParity and kTapImage: no test for hold_windows windows after a move
     int hold_windows = 8;
+    // kTapParity: a half takes part once it holds 2^-share_shift of the span energy
     int share_shift = 2;
+    // kTapImage: the fitted B delay error lies within image_reach, and one other than 0 is taken only when it
+    // leaves at most 1 / (1 + image_gain) of the spread of the moment changes
+    int image_reach = 5;
+    int image_gain = 1;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -410,6 +427,17 @@ inline Tracking running_tracking()
     tracking.mode = kTrackRunning;
     tracking.centroid_lead = 24;
     tracking.centroid_first_window = 1;
+    return tracking;
+}
+
+// the running rule with one centroid over a span widened by 4 samples on each side for the tap test, the floor
+// held, and a reversal needing a whole sample; not in the specification
+inline Tracking follow_tracking()
+{
+    Tracking tracking = running_tracking();
+    tracking.tap_test = kTapFollow;
+    tracking.test_margin = 4;
+    tracking.floor_hold = true;
     return tracking;
 }
 
@@ -474,7 +502,9 @@ private:
     int matched_test(int i);
     int weighted_test(int i);
     int follow_test(int i);
-    int grid_test(int i);
+    int parity_test(int i);
+    int image_test(int i);
+    Value image_moment(int i, int shift, Value &total, Value &odd) const;
     Value divide(Value numerator, Value denominator);
     Value weighted_moment(int i, int shift, Value &total) const;
     Value profile_at(int j) const;
@@ -525,19 +555,23 @@ private:
     // running template of the widened test span and its reference centroids
     std::array<std::array<Value, kTestSpanMax>, kFingers> wide_{};
     std::array<std::array<Value, 2>, kFingers> wide_centre_{};
-    // energy profile of the estimate, and the estimate index of every finger's span at its initial tap
-    std::array<Value, kSamples + kEstimateBeforeMax> profile_{};
-    std::array<int, kFingers> profile_base_{};
-    std::array<Value, kFingers> matched_lag_{}, matched_curvature_{};
-    // energy of the A and B samples of the span at the end of TRAIN
-    std::array<std::array<Value, 2>, kFingers> reference_half_{};
     // tap test 5: centroid per half and tap parity in sixteenths, whether it is taken, the windows still held
     // after a move, and the offset that decided the last move
-    std::array<std::array<std::array<Value, 2>, 2>, kFingers> grid_centre_{};
-    std::array<std::array<std::array<bool, 2>, 2>, kFingers> grid_valid_{};
-    std::array<int, kFingers> grid_hold_{};
-    std::array<bool, kFingers> grid_capture_{};
-    std::array<Value, kFingers> grid_offset_{};
+    std::array<std::array<std::array<Value, 2>, 2>, kFingers> parity_centre_{};
+    std::array<std::array<std::array<bool, 2>, 2>, kFingers> parity_valid_{};
+    std::array<int, kFingers> parity_hold_{};
+    std::array<bool, kFingers> parity_capture_{};
+    std::array<Value, kFingers> parity_offset_{};
+    // tap test 6: span and B energy at the end of TRAIN, the last test, and the fit of the centroid against the
+    // B share
+    struct ImageFit {
+        double energy = 0, odd = 0;
+        bool last_valid = false;
+        double last_moment = 0, last_energy = 0, last_odd = 0;
+        double count = 0, sum_moment = 0, sum_share = 0, sum_product = 0, sum_square = 0, sum_moment_square = 0;
+        int error = 0;
+    };
+    std::array<ImageFit, kFingers> image_{};
     int64_t template_saturations_ = 0, weight_saturations_ = 0;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};

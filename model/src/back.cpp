@@ -2,8 +2,6 @@
 
 #include <algorithm>
 #include <cmath>
-#include <cstdio>
-#include <cstdlib>
 
 namespace uwb {
 
@@ -328,7 +326,6 @@ template <class Math> void Back<Math>::select_paths()
             }
             running_[i][k] = value;
         }
-        profile_base_[i] = window[i] - 1;
         wide_[i].fill(0);
         wide_centre_[i].fill(0);
         for (int j = 0; j < 6 + 2 * tracking_.test_margin; ++j) {
@@ -340,14 +337,6 @@ template <class Math> void Back<Math>::select_paths()
                     wide_[i][j] = h_[c] / kEstSymbols;
             }
         }
-    }
-
-    profile_.fill(0);
-    for (int j = 0; j < kSamples + tracking_.estimate_before; ++j) {
-        if constexpr (Math::kFixed)
-            profile_[j] = span_energy(asr(h_[j] * 1057, 18 - tracking_.running_fraction));
-        else
-            profile_[j] = span_energy(h_[j] / kEstSymbols);
     }
 
     bank_[0] = set;
@@ -485,11 +474,8 @@ template <class Math> typename Math::Value Back<Math>::span_energy(Value running
 // centroid of the A samples and of the B samples of the span, in sixteenths of a sample (float: samples)
 template <class Math> void Back<Math>::centroid_reference(int i)
 {
-    reference_half_[i].fill(0);
-    for (int k = 0; k < 6; ++k) {
+    for (int k = 0; k < 6; ++k)
         reference_profile_[i][k] = span_energy(running_[i][k]);
-        reference_half_[i][(running_tap_[i] + k) & 1] += reference_profile_[i][k];
-    }
     centroid_centres(i);
 }
 
@@ -509,7 +495,7 @@ template <class Math> void Back<Math>::centroid_centres(int i)
         else
             centre_[i][half] = energy > 0 ? moment / energy : 2.5;
     }
-    if (tracking_.tap_test == 3 || tracking_.tap_test == 4) {
+    if (tracking_.tap_test == kTapSingle || tracking_.tap_test == kTapFollow) {
         Value energy = 0, moment = 0;
         for (int k = 0; k < 6; ++k) {
             energy += reference_profile_[i][k];
@@ -686,11 +672,19 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
 
         if (n == tracking_first - 1 && tracking_.test_margin > 0)
             wide_reference(i);
-        if (n == tracking_first - 1 && tracking_.tap_test == 5) {
-            grid_valid_[i] = {};
-            grid_hold_[i] = 0;
-            grid_capture_[i] = false;
-            grid_offset_[i] = 0;
+        if (n == tracking_first - 1 && tracking_.tap_test == kTapImage) {
+            image_[i] = ImageFit();
+            Value total = 0, odd = 0;
+            image_moment(i, 0, total, odd);
+            image_[i].energy = static_cast<double>(total);
+            image_[i].odd = static_cast<double>(odd);
+            parity_hold_[i] = 0;
+        }
+        if (n == tracking_first - 1 && tracking_.tap_test == kTapParity) {
+            parity_valid_[i] = {};
+            parity_hold_[i] = 0;
+            parity_capture_[i] = false;
+            parity_offset_[i] = 0;
             Value energy[2] = {0, 0}, moment[2] = {0, 0};
             const int width = 6 + 2 * tracking_.test_margin;
             for (int j = 0; j < width; ++j) {
@@ -699,16 +693,11 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 energy[half] += e;
                 moment[half] += 16 * j * e;
             }
-            if (std::getenv("UWB_DEBUG_GRID") && Math::kFixed)
-                std::fprintf(stderr, "grid %d tap %d energy %lld %lld centre %.2f %.2f\n", i, running_tap_[i],
-                             (long long)energy[0], (long long)energy[1],
-                             energy[0] > 0 ? (double)moment[0] / energy[0] / 16 : -1.0,
-                             energy[1] > 0 ? (double)moment[1] / energy[1] / 16 : -1.0);
             for (int half = 0; half < 2; ++half)
                 if (energy[half] > 0 && std::ldexp(static_cast<double>(energy[half]), tracking_.share_shift) >=
                                              static_cast<double>(energy[0] + energy[1])) {
-                    grid_centre_[i][half][0] = divide(moment[half], energy[half]);
-                    grid_valid_[i][half][0] = true;
+                    parity_centre_[i][half][0] = divide(moment[half], energy[half]);
+                    parity_valid_[i][half][0] = true;
                 }
         }
         if (n == tracking_first - 1) {
@@ -748,12 +737,14 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 }
             } else if (live_.tap[i] == running_tap_[i] && !faded(i)) {
                 tested_[i] = true;
+                // the span that the test weighs against the floor
                 tested_energy_[i] = 0;
                 tested_even_[i] = 0;
-                for (int k = 0; k < 6; ++k) {
-                    const Value e = span_energy(running_[i][k]);
+                const int margin = tracking_.test_margin;
+                for (int k = 0; k < 6 + 2 * margin; ++k) {
+                    const Value e = span_energy(margin > 0 ? wide_[i][k] : running_[i][k]);
                     tested_energy_[i] += e;
-                    if (((running_tap_[i] + k) & 1) == 0)
+                    if (((running_tap_[i] - margin + k) & 1) == 0)
                         tested_even_[i] += e;
                 }
                 if constexpr (Math::kFixed) {
@@ -770,16 +761,12 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 const Value offset = centroid_measure(i, 0);
                 const Value limit = tracking_.centroid_threshold;
                 const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
-                if (tracking_.tap_test == 5) {
-                    pending_move_[i] = grid_test(i);
-                } else if (tracking_.tap_test == 4) {
+                if (tracking_.tap_test == kTapImage) {
+                    pending_move_[i] = image_test(i);
+                } else if (tracking_.tap_test == kTapParity) {
+                    pending_move_[i] = parity_test(i);
+                } else if (tracking_.tap_test == kTapFollow) {
                     pending_move_[i] = follow_test(i);
-                } else if (tracking_.tap_test == 2) {
-                    pending_move_[i] = weighted_test(i);
-                } else if (tracking_.tap_test == 1) {
-                    pending_move_[i] = matched_test(i);
-                    centroid_[i] = matched_curvature_[i] > 0 ? static_cast<double>(matched_lag_[i]) /
-                                                                   static_cast<double>(matched_curvature_[i]) : 0.0;
                 } else if (tracking_.test_margin > 0) {
                     pending_move_[i] = wide_test(i);
                 } else if (tracking_.centroid_common) {
@@ -891,7 +878,7 @@ template <class Math> void Back<Math>::wide_reference(int i)
         else
             wide_centre_[i][half] = energy > 0 ? moment / energy : 0.5 * (width - 1);
     }
-    if (tracking_.tap_test == 4) {
+    if (tracking_.tap_test == kTapFollow || tracking_.tap_test == kTapImage) {
         Value energy = 0, moment = 0;
         for (int j = 0; j < width; ++j) {
             const Value e = span_energy(wide_[i][j]);
@@ -943,73 +930,6 @@ template <class Math> int Back<Math>::wide_test(int i)
     return after + tracking_.centroid_hysteresis * divisor < now ? sign : 0;
 }
 
-template <class Math> typename Math::Value Back<Math>::profile_at(int j) const
-{
-    return j >= 0 && j < kSamples + tracking_.estimate_before ? profile_[j] : 0;
-}
-
-// span energies against the estimate's profile at the finger's present tap and one A or B sample (two bus
-// samples) either side; the parabola through the three matches gives the lag in samples as lag / curvature
-template <class Math> int Back<Math>::matched_test(int i)
-{
-    const int base = profile_base_[i] + running_tap_[i] - initial_tap_[i];
-    Value lag = 0, curvature = 0;
-    for (int k = 0; k < 6; ++k) {
-        const Value e = span_energy(running_[i][k]);
-        const Value early = profile_at(base + k - 2), here = profile_at(base + k), late = profile_at(base + k + 2);
-        lag += e * (early - late);
-        curvature += e * (2 * here - early - late);
-    }
-    matched_lag_[i] = lag;
-    matched_curvature_[i] = curvature;
-    if (curvature <= 0)
-        return 0;
-    if (16 * lag > tracking_.matched_threshold * curvature)
-        return 1;
-    if (-16 * lag > tracking_.matched_threshold * curvature)
-        return -1;
-    return 0;
-}
-
-// the moment of each half weighted by the energy that half held at the end of TRAIN, and the energy of the
-// span weighted the same way
-template <class Math> typename Math::Value Back<Math>::weighted_moment(int i, int shift, Value &total) const
-{
-    Value moment = 0;
-    total = 0;
-    for (int k = 0; k < 6; ++k) {
-        const int from = k + shift;
-        if (from < 0 || from > 5)
-            continue;
-        const int half = (running_tap_[i] + shift + k) & 1;
-        const Value e = span_energy(running_[i][from]);
-        const Value weight = reference_half_[i][half];
-        total += weight * e;
-        if constexpr (Math::kFixed)
-            moment += weight * ((16 * k - centre_[i][half]) * e);
-        else
-            moment += weight * (16 * (k - centre_[i][half]) * e);
-    }
-    return moment;
-}
-
-template <class Math> int Back<Math>::weighted_test(int i)
-{
-    Value total = 0, moved_total = 0, energy = 0;
-    for (int k = 0; k < 6; ++k)
-        energy += span_energy(running_[i][k]);
-    if (tracking_.floor_hold && energy < energy_floor_)
-        return 0;
-    const Value moment = weighted_moment(i, 0, total);
-    const Value now = moment < 0 ? -moment : moment;
-    const int sign = moment > 0 ? 1 : -1;
-    if (total <= 0 || now <= tracking_.centroid_threshold * total)
-        return 0;
-    const Value moved = weighted_moment(i, sign, moved_total);
-    const Value after = moved < 0 ? -moved : moved;
-    return after + tracking_.centroid_hysteresis * total < now ? sign : 0;
-}
-
 // one reference centroid, the span held below the floor, and a move against the last move needs a whole sample
 template <class Math> int Back<Math>::follow_test(int i)
 {
@@ -1020,7 +940,9 @@ template <class Math> int Back<Math>::follow_test(int i)
         return 0;
     const Value now = moment < 0 ? -moment : moment;
     const int sign = moment > 0 ? 1 : -1;
-    const int threshold = sign == -last_move_[i] ? tracking_.reverse_threshold : tracking_.centroid_threshold;
+    int threshold = sign == -last_move_[i] ? tracking_.reverse_threshold : tracking_.centroid_threshold;
+    if (last_move_[i] == 0 && tracking_.first_threshold > 0)
+        threshold = tracking_.first_threshold;
     if (now <= threshold * total)
         return 0;
     const Value moved = wide ? wide_moment(i, sign, moved_total) : centroid_moment(i, sign, moved_total);
@@ -1042,10 +964,10 @@ template <class Math> typename Math::Value Back<Math>::divide(Value numerator, V
 // centroids per half and tap parity on the widened span; a half takes its centroid at a parity once it holds a
 // share of the span energy, from the offset the other half measures at that moment or, first after a move, from
 // the offset that decided the move less the sample moved
-template <class Math> int Back<Math>::grid_test(int i)
+template <class Math> int Back<Math>::parity_test(int i)
 {
-    if (grid_hold_[i] > 0) {
-        --grid_hold_[i];
+    if (parity_hold_[i] > 0) {
+        --parity_hold_[i];
         return 0;
     }
     const int width = 6 + 2 * tracking_.test_margin;
@@ -1064,17 +986,17 @@ template <class Math> int Back<Math>::grid_test(int i)
     for (int half = 0; half < 2; ++half)
         active[half] = energy[half] > 0 && std::ldexp(static_cast<double>(energy[half]), tracking_.share_shift) >=
                                                  static_cast<double>(total);
-    auto &centre = grid_centre_[i];
-    auto &valid = grid_valid_[i];
+    auto &centre = parity_centre_[i];
+    auto &valid = parity_valid_[i];
 
     // first test after a move: the halves with energy take their centroid at the new parity
-    if (grid_capture_[i]) {
+    if (parity_capture_[i]) {
         for (int half = 0; half < 2; ++half)
             if (active[half] && !valid[half][grid]) {
-                centre[half][grid] = divide(moment[half] - grid_offset_[i] * energy[half], energy[half]);
+                centre[half][grid] = divide(moment[half] - parity_offset_[i] * energy[half], energy[half]);
                 valid[half][grid] = true;
             }
-        grid_capture_[i] = false;
+        parity_capture_[i] = false;
     }
 
     // offset from the halves that have a centroid at this parity
@@ -1116,9 +1038,101 @@ template <class Math> int Back<Math>::grid_test(int i)
     const Value after = moved < 0 ? -moved : moved;
     if (after + tracking_.centroid_hysteresis * divisor >= now)
         return 0;
-    grid_offset_[i] = divide(offset_moment, offset_energy) - 16 * sign;
-    grid_capture_[i] = true;
-    grid_hold_[i] = tracking_.hold_windows;
+    parity_offset_[i] = divide(offset_moment, offset_energy) - 16 * sign;
+    parity_capture_[i] = true;
+    parity_hold_[i] = tracking_.hold_windows;
+    return sign;
+}
+
+// moment of the widened span against its one reference centroid, its energy and the energy on odd bus positions
+template <class Math>
+typename Math::Value Back<Math>::image_moment(int i, int shift, Value &total, Value &odd) const
+{
+    const int width = 6 + 2 * tracking_.test_margin;
+    Value moment = 0;
+    total = 0;
+    odd = 0;
+    for (int j = 0; j < width; ++j) {
+        const int from = j + shift;
+        if (from < 0 || from >= width)
+            continue;
+        const Value e = span_energy(wide_[i][from]);
+        total += e;
+        if ((running_tap_[i] + shift - tracking_.test_margin + j) & 1)
+            odd += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * j - wide_centre_[i][0]) * e;
+        else
+            moment += 16 * (j - wide_centre_[i][0]) * e;
+    }
+    return moment;
+}
+
+// with the B delay e samples off, the B image of a path lies 2e samples from its A image, so the centroid of the
+// span moves by 2e times the change of the B share as the carrier turns; e is fitted from the test-to-test changes
+// of the moment against those of the B share, and the corrected moment decides the move
+template <class Math> int Back<Math>::image_test(int i)
+{
+    ImageFit &fit = image_[i];
+    Value total = 0, odd = 0;
+    const Value moment = image_moment(i, 0, total, odd);
+    if (parity_hold_[i] > 0) {
+        --parity_hold_[i];
+        fit.last_valid = false;
+        return 0;
+    }
+    const double m = static_cast<double>(moment), t = static_cast<double>(total), o = static_cast<double>(odd);
+    if (fit.last_valid && fit.energy > 0) {
+        const double change = m - fit.last_moment;
+        const double share = fit.energy * (o - fit.last_odd) - fit.odd * (t - fit.last_energy);
+        fit.count += 1;
+        fit.sum_moment += change;
+        fit.sum_share += share;
+        fit.sum_product += change * share;
+        fit.sum_square += share * share;
+        fit.sum_moment_square += change * change;
+    }
+    fit.last_valid = true;
+    fit.last_moment = m;
+    fit.last_energy = t;
+    fit.last_odd = o;
+    const double numerator = fit.count * fit.sum_product - fit.sum_moment * fit.sum_share;
+    const double denominator = fit.count * fit.sum_square - fit.sum_share * fit.sum_share;
+    fit.error = 0;
+    if (denominator > 0) {
+        const double estimate = numerator / denominator * fit.energy / 32.0;
+        const int error = static_cast<int>(std::lround(std::max(-1.0 * tracking_.image_reach,
+                                                                std::min(1.0 * tracking_.image_reach, estimate))));
+        // residual of the moment changes about their mean for a slope of 32 e / energy, times count
+        const double spread = fit.count * fit.sum_moment_square - fit.sum_moment * fit.sum_moment;
+        const double slope = 32.0 * error / fit.energy;
+        const double residual = spread - 2.0 * slope * numerator + slope * slope * denominator;
+        if (residual * (1 + tracking_.image_gain) <= spread)
+            fit.error = error;
+    }
+
+    if (total < energy_floor_ || reference_energy_[i] < energy_floor_ || fit.energy <= 0)
+        return 0;
+    auto corrected = [&](double moment_value, double energy_value, double odd_value) {
+        return moment_value - 32.0 * fit.error * (fit.energy * odd_value - fit.odd * energy_value) / fit.energy;
+    };
+    const double now_signed = corrected(m, t, o);
+    centroid_[i] = t > 0 ? now_signed / t / 16.0 : 0.0;
+    const double now = std::fabs(now_signed);
+    const int sign = now_signed > 0 ? 1 : -1;
+    int threshold = sign == -last_move_[i] ? tracking_.reverse_threshold : tracking_.centroid_threshold;
+    if (last_move_[i] == 0 && tracking_.first_threshold > 0)
+        threshold = tracking_.first_threshold;
+    if (now <= threshold * t)
+        return 0;
+    Value moved_total = 0, moved_odd = 0;
+    const Value moved = image_moment(i, sign, moved_total, moved_odd);
+    const double after = std::fabs(corrected(static_cast<double>(moved), static_cast<double>(moved_total),
+                                             static_cast<double>(moved_odd)));
+    if (after + tracking_.centroid_hysteresis * t >= now)
+        return 0;
+    parity_hold_[i] = tracking_.hold_windows;
+    fit.last_valid = false;
     return sign;
 }
 

@@ -293,7 +293,7 @@ void usage()
     std::fprintf(stderr,
                  "usage: align_link [--channels DIR] [--ebn0 X] [--ppm X] [--frames N] [--starts N] [--seed S]\n"
                  "                  [--rules RULE,...] [--after K] [--ratio R] [--fail-ratio R] [--reach N]\n"
-                 "                  [--force-error E] [--tracking window|running] [--only ch08,ch12] [--threads N]\n"
+                 "                  [--force-error E] [--tracking window|running|follow] [--only ch08,ch12] [--threads N]\n"
                  "                  [--log]\n"
                  "       RULE: true, none, check:F/W, drift:F/W, both:F/W or joint:F/W, with @pair for candidates\n"
                  "       in pair score order, @neighbours for -1 and +1 before the pair score order, and\n"
@@ -402,7 +402,10 @@ int main(int argc, char **argv)
             const std::string mode = argv[++i];
             if (mode == "running")
                 options.tracking.mode = kTrackRunning;
-            else if (mode != "window") {
+            else if (mode == "follow") {
+                options.tracking.mode = kTrackRunning;
+                follow_options(running);
+            } else if (mode != "window") {
                 usage();
                 return 2;
             }

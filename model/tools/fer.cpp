@@ -64,7 +64,7 @@ static void usage()
     std::fprintf(stderr,
                  "usage: fer [--channels DIR] [--ebn0 FIRST:LAST:STEP|A,B,...] [--frames N] [--bytes L]\n"
                  "           [--ppm X] [--ppm-mode fixed|alternate|uniform] [--theta T] [--factor F]\n"
-                 "           [--tracking window|absolute|running] [--window N] [--lead K] [--floor S] [--reverse S]\n"
+                 "           [--tracking window|absolute|running|follow] [--window N] [--lead K] [--floor S] [--reverse S]\n"
                  "           [--receivers fixed,float] [--start aligned|self] [--align-block first|second]\n"
                  "           [--align-rule pair|edge]\n"
                  "           [--threads N] [--seed S] [--misses]\n%s",
@@ -229,7 +229,10 @@ int main(int argc, char **argv)
                 tracking.mode = kTrackWindow;
             else if (mode == "running")
                 tracking.mode = kTrackRunning;
-            else {
+            else if (mode == "follow") {
+                tracking.mode = kTrackRunning;
+                follow_options(running);
+            } else {
                 usage();
                 return 2;
             }
@@ -323,6 +326,9 @@ int main(int argc, char **argv)
                     tracking.running_shift, tracking.running_fraction, tracking.centroid_window, tracking.centroid_lead,
                     tracking.centroid_threshold, tracking.centroid_floor_shift, tracking.centroid_magnitude ? "|R|" : "R^2",
                     tracking.edge_sample ? "sample" : "zero", tracking.estimate_before);
+    if (tracking.mode == kTrackRunning && tracking.tap_test != kTapHalves)
+        std::printf("tap test %d, test span margin %d, floor hold %d, reversal %d/16\n", tracking.tap_test,
+                    tracking.test_margin, tracking.floor_hold ? 1 : 0, tracking.reverse_threshold);
     auto make_spec = [&](size_t point, int job) {
         TrialSpec spec;
         spec.response = &responses[job % responses.size()];

@@ -1052,9 +1052,11 @@ struct MoveClasses {
     int strong = 0, strong_off = 0;
     // tests of strong fingers between a quarter and one sample of drift from n_t, and those whose offset points
     // against the drift
-    int drift_tests = 0, drift_wrong = 0;
+    int drift_tests = 0, drift_wrong = 0, mean_fingers = 0, mean_wrong = 0;
     void add(const MoveClasses &other)
     {
+        mean_fingers += other.mean_fingers;
+        mean_wrong += other.mean_wrong;
         drift_tests += other.drift_tests;
         drift_wrong += other.drift_wrong;
         with += other.with;
@@ -1148,13 +1150,17 @@ static MoveClasses classify_moves(const TrackRun &run, double ppm, const Trackin
         if (strong) {
             ++count.strong;
             count.strong_off += deviation > 1.0;
+            double sum = 0.0;
             for (const auto &t : run.tests) {
                 const double line = drift * static_cast<double>(t.n - run.symbols[0]);
                 if (!t.tested[i] || std::fabs(line) <= 0.25 || std::fabs(line) > 1.0)
                     continue;
                 ++count.drift_tests;
                 count.drift_wrong += t.centroid[i] * line < 0.0;
+                sum += t.centroid[i];
             }
+            ++count.mean_fingers;
+            count.mean_wrong += sum * drift <= 0.0;
         }
     }
     return count;
@@ -1167,8 +1173,9 @@ static void print_classes(const char *label, const MoveClasses &count)
         std::printf(" %s %d,", kMoveClassNames[c], count.against[c]);
     std::printf(" strong fingers off the line %d of %d", count.strong_off, count.strong);
     if (option_frozen)
-        std::printf(", offset against the drift in %d of %d tests of strong fingers 0.25 to 1 sample from n_t",
-                    count.drift_wrong, count.drift_tests);
+        std::printf(", offset against the drift in %d of %d tests of strong fingers 0.25 to 1 sample from n_t, "
+                    "mean offset against it for %d of %d", count.drift_wrong, count.drift_tests, count.mean_wrong,
+                    count.mean_fingers);
     std::printf("\n");
 }
 
@@ -1384,7 +1391,11 @@ int main(int argc, char **argv)
                 option_tracking = absolute_tracking();
             else if (mode == "running")
                 option_tracking = running_tracking();
-            else if (mode != "window") {
+            else if (mode == "follow") {
+                // the running-rule tests take it as well
+                option_tracking = follow_tracking();
+                follow_options(option_running);
+            } else if (mode != "window") {
                 std::fprintf(stderr, "model_test: unknown tracking %s\n", mode.c_str());
                 return 2;
             }
@@ -1422,6 +1433,11 @@ int main(int argc, char **argv)
     if (option_frozen) {
         option_running.centroid_threshold = 1 << 20;
         option_running.reverse_threshold = 1 << 20;
+        option_running.first_threshold = 1 << 20;
+    }
+    if (!running_options_valid(option_running)) {
+        std::fprintf(stderr, "model_test: invalid running-rule options\n");
+        return 2;
     }
     std::string problem;
     channels = load_channel_set(channel_directory, problem);

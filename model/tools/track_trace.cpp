@@ -13,7 +13,7 @@ static void usage()
 {
     std::fprintf(stderr,
                  "usage: track_trace [--channels DIR] --channel NAME|doublet|ringing [--ebn0 X] [--ppm X] [--error E] [--bytes L]\n"
-                 "                   [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER]\n"
+                 "                   [--seed S] [--start FRACTION] [--tracking window|running|follow] [--every N] [--show FINGER]\n"
                  "                   [--trial POINT JOB]\n"
                  "%s",
                  kRunningUsage);
@@ -143,6 +143,8 @@ int main(int argc, char **argv)
             std::string mode = argv[++i];
             if (mode == "window")
                 tracking.mode = kTrackWindow;
+            else if (mode == "follow")
+                follow_options(tracking);
             else if (mode != "running") {
                 usage();
                 return 2;

@@ -5,6 +5,15 @@
 #include <cstdlib>
 #include <string>
 
+// the tap test of follow_tracking() on top of the running options given so far
+inline void follow_options(uwb::Tracking &tracking)
+{
+    const uwb::Tracking follow = uwb::follow_tracking();
+    tracking.tap_test = follow.tap_test;
+    tracking.test_margin = follow.test_margin;
+    tracking.floor_hold = follow.floor_hold;
+}
+
 // options of the running rule shared by the tools; returns false when arg is not one of them
 inline bool running_option(const std::string &arg, int &i, int argc, char **argv, uwb::Tracking &tracking)
 {
@@ -30,22 +39,31 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
         tracking.fade_shift = number();
     else if (arg == "--estimate-before" && more)
         tracking.estimate_before = number();
-    else if (arg == "--tap-test" && more)
-        tracking.tap_test = number();
-    else if (arg == "--matched-threshold" && more)
-        tracking.matched_threshold = number();
+    else if (arg == "--tap-test" && more) {
+        const std::string name = argv[++i];
+        const char *const names[] = {"halves", "single", "follow", "parity", "image"};
+        tracking.tap_test = -1;
+        for (int k = 0; k < 5; ++k)
+            if (name == names[k])
+                tracking.tap_test = k;
+    } else if (arg == "--test-margin" && more)
+        tracking.test_margin = number();
+    else if (arg == "--floor-hold")
+        tracking.floor_hold = true;
     else if (arg == "--reverse-threshold" && more)
         tracking.reverse_threshold = number();
+    else if (arg == "--first-threshold" && more)
+        tracking.first_threshold = number();
     else if (arg == "--hold-windows" && more)
         tracking.hold_windows = number();
     else if (arg == "--share-shift" && more)
         tracking.share_shift = number();
+    else if (arg == "--image-reach" && more)
+        tracking.image_reach = number();
+    else if (arg == "--image-gain" && more)
+        tracking.image_gain = number();
     else if (arg == "--genie")
         tracking.genie = true;
-    else if (arg == "--floor-hold")
-        tracking.floor_hold = true;
-    else if (arg == "--test-margin" && more)
-        tracking.test_margin = number();
     else if (arg == "--centroid-magnitude")
         tracking.centroid_magnitude = true;
     else if (arg == "--edge-sample")
@@ -71,11 +89,16 @@ inline bool running_options_valid(const uwb::Tracking &tracking)
            tracking.centroid_lead >= 0 && tracking.centroid_lead < tracking.centroid_window &&
            tracking.estimate_before >= 0 && tracking.estimate_before <= uwb::kEstimateBeforeMax &&
            tracking.centroid_floor_shift >= 0 && tracking.centroid_floor_shift < 30 &&
-           tracking.test_margin >= 0 && 6 + 2 * tracking.test_margin <= uwb::kTestSpanMax;
+           tracking.test_margin >= 0 && 6 + 2 * tracking.test_margin <= uwb::kTestSpanMax && tracking.tap_test >= 0 &&
+           (tracking.test_margin > 0 || (tracking.tap_test != uwb::kTapParity && tracking.tap_test != uwb::kTapImage)) &&
+           tracking.share_shift >= 0 && tracking.share_shift < 8 && tracking.hold_windows >= 0 &&
+           tracking.image_reach >= 0 && tracking.image_gain >= 0;
 }
 
 constexpr const char *kRunningUsage =
     "           running rule: [--running-shift M] [--running-fraction F] [--centroid-window W]\n"
     "           [--centroid-lead K] [--first-window N] [--centroid-threshold T] [--centroid-hysteresis H] [--centroid-floor S]\n"
     "           [--fade-shift S] [--estimate-before B] [--centroid-magnitude] [--edge-sample] [--no-freeze]\n"
-    "           [--no-compare] [--spacing] [--shift-reference] [--divided]\n";
+    "           [--no-compare] [--spacing] [--shift-reference] [--divided]\n"
+    "           [--tap-test halves|single|follow|parity|image] [--test-margin L] [--floor-hold] [--reverse-threshold T]\n"
+    "           [--first-threshold T] [--hold-windows N] [--share-shift S] [--image-reach E] [--image-gain G] [--genie]\n";
