@@ -424,6 +424,7 @@ int main(int argc, char **argv)
     std::vector<Rule> rules;
     if (options.tracking.mode == kTrackRunning)
         options.tracking = running;
+    options.tracking.genie_drift = -options.ppm * 1e-6 * kSamples;
     if (!parse_rules(rule_text, rules) || options.frames < 1 || options.starts < 1 || threads < 1 ||
         !running_options_valid(running) ||
         options.after < 0 || options.ratio < 1 || options.fail_ratio < options.ratio || options.reach < 1 ||
