@@ -1,16 +1,18 @@
 # Running-template tracking: why taps move against the drift
 
-The running rule of the specification (running_tracking()) meets the error-rate and train targets in the model (runs/track-5.md), but model tests track_follow and drift_path fail, and with them the design review rows R19 and R20. This record takes the moves of both tests one by one, shows which part of the tap test makes each class, and then screens tap tests built on other estimators.
+The running rule of the specification (running_tracking()) meets the error-rate and train targets in the model (runs/track-5.md), but model tests track_follow and drift_path fail, and with them the design review rows R19 and R20. This record takes the moves of both tests one by one, shows which part of the tap test makes each class, and then screens four tap tests built on other estimators. None of them reaches the acceptance. One of them, follow_tracking(), passes drift_path and delivers more frames, but its taps follow the energy between the two images of a path when the B delay is wrong.
 
 ## Runs
 
-Every figure below comes from the build of the named commit on 5 threads. model_test gained two options for this at e99cb52: --moves puts every tap move of track_follow and drift_path in a class, and --frozen raises the tap test thresholds so that no tap moves and the offsets show the estimator alone. --genie moves every tap on the known drift line instead.
+Every figure below comes from the build of commit c46efc3 on 5 threads, except where a line names another. model_test has three options for this: --moves puts every tap move of track_follow and drift_path in a class, --frozen raises the tap test thresholds so that no tap moves and the offsets show the estimator alone, and --genie moves every tap on the known drift line at each window end instead of testing.
 
-    model_test --channels ../tests/cases/channels --threads 5 --moves track_follow drift_path     (e99cb52)
-    model_test --channels ../tests/cases/channels --threads 5 --frozen track_follow drift_path    (e99cb52)
-    model_test --channels ../tests/cases/channels --threads 5 --moves --genie track_follow drift_path    (e99cb52)
+    model_test --channels ../tests/cases/channels --threads 5 --moves [RULE] track_follow drift_path
+    model_test --channels ../tests/cases/channels --threads 5 --frozen [RULE] track_follow drift_path
+    align_link --channels ../tests/cases/channels --ebn0 22 --ppm P --starts 4 --frames 40 --seed 5 --rules none
+               --force-error E --tracking running --only ch08,ch12,ch17,ch21,ch30,ch33,ch36,ch48 --threads 5 [RULE]
+               (P = 20, -20, E = 3, 4, -4, 5, -5)
 
-track_follow runs ch17, ch33 and ch36 at 30 dB with the B delay 0 to 5 samples off either way, 2 starts at +20 and -20 ppm each, 132 frames. drift_path runs the doublet and the 0.5 GHz ringing path from 8 fractional starts at +20 and -20 ppm, 32 frames. Each run takes about a second.
+RULE is empty for the rule of the specification or one of the option sets of the tables below. track_follow runs ch17, ch33 and ch36 at 30 dB with the B delay 0 to 5 samples off either way, 2 starts at +20 and -20 ppm each, 132 frames. drift_path runs the doublet and the 0.5 GHz ringing path from 8 fractional starts at +20 and -20 ppm, 32 frames. Each model_test run takes about a second. The align_link runs are the forced-error trains of runs/track-1.md, 12,800 frames, about a minute for the ten.
 
 ## Classes
 
@@ -77,7 +79,7 @@ The halves class (897, all with the B delay off) breaks R20. The crossing class 
 
 With --frozen no tap moves, so the drift from n_t is also the offset that the test ought to see. Between a quarter and one sample of drift, the offset T/E of a strong finger points against the drift in the following share of the tests:
 
-| Runs | Running rule | One reference centroid over a 10-sample span |
+| Runs | Running rule | One centroid, 10-sample span (`--tap-test follow --test-margin 2 --floor-hold`) |
 |---|---|---|
 | drift_path, doublet | 27.2% | 0.0% |
 | drift_path, 0.5 GHz ringing | 26.7% | 0.0% |
@@ -85,9 +87,9 @@ With --frozen no tap moves, so the drift from n_t is also the offset that the te
 | track_follow, B delay 1 to 3 off | 33.2% | 38.4% |
 | track_follow, B delay 4 or 5 off | 30.2% | 31.2% |
 
-The second column is tap test 4 of the screening below with the widened span (`--frozen --tap-test 4 --floor-hold --test-margin 2`, e99cb52). So the estimator of the running rule is wrong in a fifth to a third of its tests before any tap has moved, and the moves follow it.
+So the estimator of the running rule is wrong in a fifth to a third of its tests before any tap has moved, and the moves follow it.
 
-Two defects show with the true B delay. Each half is sampled at 1 GS/s, and the energy of a path near 0.4 GHz (ch17, ch36, the doublet) swings within a half as the carrier turns, so the half centroid does not move with the envelope. And C_A and C_B are bound to the absolute parity of the bus positions, while after an odd number of moves the samples of each half lie on the other grid of the path, whose centroid at the end of TRAIN was that of the other half. The bias is (C_A - C_B)(E_A - E_B)/E, as large as a sample where one half held most of the energy at TRAIN. One centroid over both halves, taken in span coordinates, removes both: with the span of the specification (`--tap-test 3`), the strong fingers off their line in drift_path fall from 20 of 36 and 14 of 34 to 4 of 36 and 0 of 34.
+Two defects show with the true B delay. Each half is sampled at 1 GS/s, and the energy of a path near 0.4 GHz (ch17, ch36, the doublet) swings within a half as the carrier turns, so the half centroid does not move with the envelope. And C_A and C_B are bound to the absolute parity of the bus positions, while after an odd number of moves the samples of each half lie on the other grid of the path, whose centroid at the end of TRAIN was that of the other half. The bias is (C_A - C_B)(E_A - E_B)/E, as large as a sample where one half held most of the energy at TRAIN. One centroid over both halves, taken in span coordinates, removes both, because the energy of the two grids together follows the envelope. With the span of the specification (`--tap-test single`) the strong fingers off their line in drift_path fall from 20 of 36 and 14 of 34 to 4 of 36 and 0 of 34, and with the span widened to 10 samples to none.
 
 With the B delay off, the halves belong to two images of each path 2e samples apart. A single centroid follows the energy between the images as the carrier turns (R20), and each half alone is the aliased 1 GS/s view above, so neither form of the estimator follows the drift. The inferred cause of the earlier records, a span too short to hold a path, is a smaller part: widening the span of the running rule to 10 samples (`--test-margin 2`) lowers the wrong offsets with the true delay from 18.8% to 7.6% but leaves those with the B delay off at 29.2% and 30.8%.
 
@@ -101,4 +103,43 @@ With the B delay off, the halves belong to two images of each path 2e samples ap
 | 1 to 3 | 71 of 72 | 72 of 72 | 70 | 115 |
 | 4 or 5 | 42 of 48 | 33 of 48 | 73 | 216 |
 
-A finger that follows the drift exactly halves its weight at a move whenever a strong sample leaves its prompt window, so the weight check of track_follow fails for exact following with the true B delay as well. With the B delay 4 or 5 off, the far half of a path lies outside the estimate, and a finger held on the drift line loses more frames than one that follows the energy (R21). The edge window alignment of the specification leaves no start 4 or 5 off (runs/align-2.md).
+A finger that follows the drift exactly halves its weight at a move whenever a strong sample leaves its prompt window, so the weight check of track_follow fails for exact following with the true B delay as well. With the B delay 4 or 5 off, the far half of a path lies outside the 20-sample estimate, and a finger held on the drift line loses more frames than one that follows the energy (R21). On the forced-error trains the genie loses 3,299 of 12,800 frames against 2,519 for the running rule.
+
+## Tap tests screened
+
+Each test is a selectable Tracking::tap_test of the model (TapTest, tools' --tap-test). All keep the running template, its update, the records, the weights, the window timing of the specification (test 24 symbols before each window end, none in the first window) and the per-finger loop.
+
+| Tap test | Estimator |
+|---|---|
+| single | one centroid over both halves of the span, against its value at the end of TRAIN |
+| follow | the same over a test span widened by L samples on each side, whose running template is kept for the test only; no move while that span is below F0 or, with --floor-hold, while the finger's span was below F0 at the end of TRAIN; a move against the finger's last move needs a whole sample (reverse_threshold 16). follow_tracking() and the tools' --tracking follow take L = 4 and the floor hold |
+| parity | centroids per half and per tap parity on the span widened by 2, each taken once its half holds a quarter of the span energy, from the offset of the other half or, first after a move, from the offset that decided the move less one sample; no test for 8 windows after a move |
+| image | the follow centroid with L = 4, less 2e times the change of the B share since TRAIN, where e is fitted per finger from the test-to-test changes of the moment against those of the B share, and taken only where it halves their spread |
+
+| Tap test | track_follow, true B delay | B delay 1 to 3 off | B delay 4 or 5 off | drift_path | Estimator wrong, true delay and 1 to 3 off | Forced-error trains, frames lost |
+|---|---|---|---|---|---|---|
+| running rule | 81 (+46), 17 of 37, 12 of 12 | 1054 (+554), 213 of 237, 71 of 72 | 640 (+511), 163 of 175, 42 of 48 | 87 (+68), 34 of 70 | 18.8%, 33.2% | 2,519 |
+| single | 59 (+50), 16 of 37, 12 of 12 | 1115 (+602), 232 of 237, 70 of 72 | 684 (+545), 168 of 175, 41 of 48 | 59 (+76), 4 of 70 | 19.7%, 37.1% | 2,366 |
+| follow, L = 0 | 27, 16 of 37, 12 of 12 | 586, 223 of 237, 70 of 72 | 492, 156 of 175, 39 of 48 | 17, 4 of 70 | 19.7%, 37.1% | 2,917 |
+| follow, L = 2 | 11, 5 of 37, 12 of 12 | 1416, 226 of 237, 72 of 72 | 1206, 160 of 175, 45 of 48 | 0, 0 of 70 | 5.8%, 38.4% | 1,190 |
+| follow, L = 4 (follow_tracking()) | 1, 4 of 37, 12 of 12 | 1419, 212 of 237, 72 of 72 | 2193, 170 of 175, 48 of 48 | 0, 0 of 70 | 5.8%, 37.5% | 402 |
+| follow, L = 4, no reversal | 2, 4 of 37, 12 of 12 | 306, 208 of 237, 72 of 72 | 478, 160 of 175, 45 of 48 | 0, 0 of 70 | as above | 2,007 |
+| running rule, span widened by 2 | 157 (+69), 13 of 37, 12 of 12 | 1560 (+781), 193 of 237, 72 of 72 | 1280 (+722), 173 of 175, 43 of 48 | 108 (+130), 38 of 70 | 7.6%, 29.2% | 1,749 |
+| parity | 10, 14 of 37, 12 of 12 | 234, 139 of 237, 71 of 72 | 359, 155 of 175, 35 of 48 | 4, 42 of 70 | 3.9%, 20.7% | 2,873 |
+| image | 6, 6 of 37, 12 of 12 | 610, 187 of 237, 71 of 72 | 1051, 163 of 175, 41 of 48 | 0, 0 of 70 | 2.7%, 14.8% | 2,548 |
+| image, no reversal | 3, 6 of 37, 12 of 12 | 154, 182 of 237, 71 of 72 | 272, 156 of 175, 39 of 48 | 0, 0 of 70 | as above | 2,566 |
+| genie | 0, 0 of 37, 12 of 12 | 0, 0 of 237, 72 of 72 | 0, 0 of 175, 33 of 48 | 0, 0 of 70 | | 3,299 |
+
+Each track_follow cell gives the moves of fingers above the floor against the drift (those below it in parentheses), the strong fingers more than a sample off their line, and the frames good. The drift_path cell gives the moves against the drift (below the floor in parentheses) and the strong fingers off their line. "No reversal" is `--reverse-threshold 1000`. The option sets are `--tap-test single`, `--tap-test follow --floor-hold [--test-margin L]`, `--tracking follow [--reverse-threshold 1000]`, `--test-margin 2`, `--tap-test parity --test-margin 2`, `--tap-test image --test-margin 4 [--reverse-threshold 1000]` and `--genie`.
+
+The single centroid comes close to the true-delay target once its span is wide enough to hold the paths around the finger. follow_tracking() passes drift_path, and with the true B delay in track_follow it moves one tap against the drift, on ch33, where 4 of 13 strong fingers also leave their line by up to 1.63 samples, while ch17 and ch36 have none. It keeps every frame of track_follow and loses 402 of the forced-error frames against 2,519. It leaves the halves class with the B delay off: the wide centroid follows the energy between the A and B images of the paths it covers, and that is what keeps the frames.
+
+The tests that hold closer to the drift with the B delay off (parity, image and follow without reversal) bring the moves against the drift with the B delay 1 to 3 off down to 234, 154 and 306, against 1,419 for follow_tracking(), but lose 2,007 to 2,873 forced-error frames, and the genie, which never moves against the drift, loses the most. A print of the fitted image offsets in the working tree before c0d2372 (not kept) showed the true error on most strong fingers of ch17, but other values on many fingers of ch33 and ch36, whose spans hold the images of several paths and parts of images. With the 20-sample estimate of the specification and B delay errors of 3 to 5 samples, a finger delivers more frames by following the energy than the drift, so R20 as written conflicts with frame delivery there, and in track_follow the genie fails the weight check at every error and the frame check at 4 and 5.
+
+## Outcome
+
+No tap test reached the acceptance, so the campaign of runs/track-5.md was not run for any of them. The model tests track_follow and drift_path stay listed misses with running_tracking(). With --tracking follow, drift_path passes and track_follow fails on the moves against the drift with the B delay off (3,612 of fingers above the floor, 382 of 412 strong fingers off their line) and on the weight check, with every frame good.
+
+## Not run
+
+The float receiver, Eb/N0 other than 30 dB (model tests) and 22 dB (trains), offsets other than +-20 ppm and the self-aligned and pre-aligned FER campaigns were not run with the new tap tests. Nothing was synthesised, and the cost of the widened test span is an estimate (model/README.md, Running-template rule).
