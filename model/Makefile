@@ -13,7 +13,7 @@ TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_r
 TOOLS += $(BUILD)/align_errors
 
 .PHONY: all test channels vectors fer fer-self align-link fer-running trains-running clean
-.PHONY: align-errors align-check
+.PHONY: align-errors align-check track-moves
 
 all: $(LIBRARY) $(TOOLS)
 
@@ -100,6 +100,16 @@ fer-running: $(BUILD)/fer
 trains-running: $(BUILD)/align_link
 	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads $(FER_THREADS)
 	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads $(FER_THREADS)
+
+# every tap move of track_follow and drift_path in a class, for the rule of the specification and follow_tracking();
+# both tests are listed misses, so a run counts when it reaches its summary line, whatever the tests gave
+track-moves: $(BUILD)/model_test
+	@for options in "--moves" "--frozen" "--moves --tracking follow" "--frozen --tracking follow"; do \
+	  $(BUILD)/model_test --channels $(CHANNELS) --threads $(FER_THREADS) $$options track_follow drift_path \
+	    > $(BUILD)/track-moves.log; \
+	  cat $(BUILD)/track-moves.log; \
+	  grep -q '^model tests: 2 run' $(BUILD)/track-moves.log || { echo "FAIL track-moves $$options"; exit 1; }; \
+	done
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(TOOLS)

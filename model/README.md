@@ -6,7 +6,7 @@ Everything builds with `make -C model BUILD=../build/model` (g++ -std=c++17 -O2)
 
 | Target | Result |
 |---|---|
-| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study, align_rules, drift_study, align_link, track_trace |
+| all | libuwbmodel.a and the tools gen_channels, fer, vectors, model_test, study, align_rules, drift_study, align_link, track_trace, align_errors |
 | test | model_test over the channel set, then every case in tests/cases/model with --check and the rules of the RTL |
 | vectors | vectors for every case with the rules of the RTL, written to BUILD/cases/NAME |
 | channels | rewrites tests/cases/channels from the generator |
@@ -15,6 +15,7 @@ Everything builds with `make -C model BUILD=../build/model` (g++ -std=c++17 -O2)
 | align-link | align_link at 22 dB and 14.55 dB at +20 and -20 ppm and at 13.05 dB without offset, 8 trains of 40 frames per channel, with the rules of ALIGN_RULES and seed ALIGN_SEED (2) |
 | fer-running | the running-template rule: self-aligned curves from 10 to 30 dB at +20, -20 and 0 ppm, then the pre-aligned crossings at 0 and +-20 ppm (about 40 minutes on 7 threads) |
 | trains-running | align_link trains of 101 maximum frames at 22 dB and +20 and -20 ppm, 4 self-aligned starts per channel, with the running rule and the true B delay beside it (about 2 minutes on 7 threads) |
+| track-moves | the classes of the tap moves of track_follow and drift_path with the running rule and with follow_tracking(), moving and frozen (a few seconds) |
 
 ## Library
 
@@ -136,7 +137,20 @@ A test samples every finger on the symbol 16 symbols before each window end, the
 
 The constants were set by screening runs (runs/track-1.md). runs/track-4.md gives the figures of the rule with its division-free test, runs/track-2.md those of the divided test that came before it, and runs/track-3.md the rule behind the edge window alignment. Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_common false (each moment over its own span's energy, a division per test), centroid_compare false with centroid_common false (a move on the offset alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
 
-Three more variants exist for analysis only and are used by drift_study alone. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision. Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol. Tracking::genie replaces the early-late test by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples. None of them is in the specification or the RTL.
+#### Tap tests
+
+Tracking::tap_test (TapTest, the tools' --tap-test) selects the estimator of the running rule's tap test. kTapHalves is the test of the specification described above. The others were screened against model tests track_follow and drift_path and the forced-error trains, and none meets design review rows R19 and R20 (runs/track-6.md). They keep the running template, the records, the weights, the test timing and the per-finger loop.
+
+| Tap test | Estimator | Options |
+|---|---|---|
+| kTapSingle (single) | one reference centroid over both halves of the span, taken in span coordinates at n_t + 123 | |
+| kTapFollow (follow) | the same over a test span widened by test_margin samples on each side, with its own running template W that is updated and shifted like R and used only by the test; no move while the widened span is below F0 or, with floor_hold, while the finger's prompt energy was below F0 at n_t + 123; a move against the finger's last move needs reverse_threshold sixteenths and its first move first_threshold | --test-margin, --floor-hold, --reverse-threshold (16), --first-threshold (0, the threshold of the rule) |
+| kTapParity (parity) | a centroid per half and per parity of the tap on the widened span, each taken once its half holds 2^-share_shift of the span energy, from the offset of the halves that already have one or, first after a move, from the offset that decided the move less one sample; no test for hold_windows windows after a move | --share-shift (2), --hold-windows (8) |
+| kTapImage (image) | the kTapFollow centroid less 2e times the change of the share of the odd bus positions since n_t + 123, e fitted per finger within image_reach from the test-to-test changes of the moment against those of the share, and taken only where it leaves at most 1 / (1 + image_gain) of their spread | --image-reach (5), --image-gain (1), --hold-windows |
+
+follow_tracking() (the tools' --tracking follow) is the running rule with kTapFollow, a margin of 4 and floor_hold. With the true B delay its centroid follows the path, because the energy of both sampling grids together follows the envelope, and model test drift_path passes with it. With the B delay off it follows the energy between the A and B images of the paths in its span, as the single centroid of R20 does, so track_follow fails on the direction of the moves while every frame is delivered. It is neither in the specification nor in the RTL. Its test span costs 8 more running-template entries per finger and a 14-sample window selection (runs/track-6.md).
+
+Three more variants exist for analysis only. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision, and Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol, both for drift_study alone. Tracking::genie replaces the tap test of either rule by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples; model_test, align_link and track_trace take it as --genie and set genie_drift from the clock offset. None of them is in the specification or the RTL.
 
 Interleave alignment keeps two earlier variants. FrontConfig::narrow_alignment (the tools' --alignment narrow) searches L* over -31..30 only, so d never reaches -31, while the default and the RTL search -32..30. FrontConfig::align_detection chooses the detection after a start whose table sets the lag. It is 2 in the default and the RTL, and 1 (fer and model_test --align-block first) is the earlier rule, which took the first detection even when the preamble filled only part of that block.
 
@@ -195,6 +209,7 @@ In this mode the tool prints, for every point, the missed frames per channel for
 | --window, --lead, --floor, --reverse | 128, 32, 3, 1 | window length, the symbol before the window end whose Af gives the limit, floor shift and reversal shift of the windowed rule |
 | --running-shift, --running-fraction, --centroid-window, --centroid-lead, --centroid-threshold, --centroid-hysteresis, --centroid-floor, --estimate-before | 7, 10, 32, 16, 4, 2, 3, 10 | constants of the running rule (--tracking running) |
 | --centroid-magnitude, --edge-sample, --no-freeze, --no-compare, --divided, --spacing, --shift-reference, --fade-shift S | off, --fade-shift -1 | variants of the running rule |
+| --tap-test, --test-margin, --floor-hold, --reverse-threshold, --first-threshold, --share-shift, --hold-windows, --image-reach, --image-gain, --genie | halves, 0, off, 16, 0, 2, 8, 5, 1, off | tap tests of the running rule (Tap tests); --tracking follow is the running rule with --tap-test follow --test-margin 4 --floor-hold |
 | --receivers | fixed,float | which receivers run |
 | --start | aligned | aligned (B delay at the true offset) or self (aligned on an earlier preamble, reported beside aligned) |
 | --align-block | second | the detection whose table sets the lag in the self-aligned start, first for the earlier rule |
@@ -250,7 +265,7 @@ The tool prints a line per start (true and first B delay, then per rule the fram
 
 ## Tracking trace tool
 
-`track_trace --channel NAME [--ebn0 X] [--ppm X] [--error E] [--seed S] [--start FRACTION] [--tracking window|running] [--every N] [--show FINGER] [--trial POINT JOB]` runs one maximum frame through the fixed receiver with the B delay E samples off and prints every tap move against the drift line through the tap at n_t, a line of taps, centroid offsets and weights every N symbols, and with --show the R of one finger. NAME may also be doublet or ringing, the single paths of model test drift_path. --trial rebuilds job JOB of point POINT of a fer run of the same --seed (its lead, start, gains and offsets) with the pre-aligned bus. The last lines give, for every finger, the largest distance from its drift line and its weight at the end, and the moves with and against the drift.
+`track_trace --channel NAME [--ebn0 X] [--ppm X] [--error E] [--seed S] [--start FRACTION] [--tracking window|running|follow] [--every N] [--show FINGER] [--trial POINT JOB]` runs one maximum frame through the fixed receiver with the B delay E samples off and prints every tap move against the drift line through the tap at n_t, a line of taps, centroid offsets and weights every N symbols, and with --show the R of one finger. NAME may also be doublet or ringing, the single paths of model test drift_path. --trial rebuilds job JOB of point POINT of a fer run of the same --seed (its lead, start, gains and offsets) with the pre-aligned bus. The last lines give, for every finger, the largest distance from its drift line and its weight at the end, and the moves with and against the drift.
 
 ## Model tests
 
@@ -277,7 +292,7 @@ The tool prints a line per start (true and first B delay, then per rule the fram
 | delimiter_template | running rule, ch03, ch17, ch24, ch33 and ch41 at 20 dB and +-20 ppm: R of finger 0 at the end of the delimiter, projected on R at n_t + 123, lies between 0.8 and 1.2 of it with a correlation above 0.9, and the frame is good |
 | full_scale | running rule, ch07 at 30 dB and -20 ppm with both ADC gains multiplied by 1, 2.5, 4, 6 and 8 from bus symbol 1,500 on: every frame good and the template saturation reached |
 
-`model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. --tracking running runs the other tests with the running rule, and --pilot-until-delimiter makes delimiter_template fail (R at 0.54 to 0.58 of its TRAIN value and every frame lost). r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
+`model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. --tracking running runs the other tests with the running rule, and --pilot-until-delimiter makes delimiter_template fail (R at 0.54 to 0.58 of its TRAIN value and every frame lost). --tracking follow and the tap test options run the running-rule tests with another tap test, and drift_path passes with --tracking follow. --moves prints every tap move of track_follow and drift_path with its class (below the floor, after TRAIN, crossing, halves, neighbour, off its line, other, defined in runs/track-6.md) and a count per channel and B delay error, --frozen does the same with tap thresholds that no finger reaches and counts the tests whose offset points against the drift, and --genie puts the taps on the drift line. r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
 
 Known misses:
 
