@@ -936,6 +936,10 @@ template <class Math> int Back<Math>::follow_test(int i)
     const bool wide = tracking_.test_margin > 0;
     Value total = 0, moved_total = 0;
     const Value moment = wide ? wide_moment(i, 0, total) : centroid_moment(i, 0, total);
+    if constexpr (Math::kFixed) {
+        test_moment_[i] = moment;
+        test_divisor_[i] = std::max(total, energy_floor_);
+    }
     if (total < energy_floor_ || (tracking_.floor_hold && reference_energy_[i] < energy_floor_))
         return 0;
     const Value now = moment < 0 ? -moment : moment;
