@@ -132,6 +132,23 @@ Each test is a selectable Tracking::tap_test of the model (TapTest, tools' --tap
 
 Each track_follow cell gives the moves of fingers above the floor against the drift (those below it in parentheses), the strong fingers more than a sample off their line, and the frames good. The drift_path cell gives the moves against the drift (below the floor in parentheses) and the strong fingers off their line. "No reversal" is `--reverse-threshold 1000`. The option sets are `--tap-test single`, `--tap-test follow --floor-hold [--test-margin L]`, `--tracking follow [--reverse-threshold 1000]`, `--test-margin 2`, `--tap-test parity --test-margin 2`, `--tap-test image --test-margin 4 [--reverse-threshold 1000]` and `--genie`.
 
+The moves against the drift that each test leaves in track_follow, by class:
+
+| Tap test | With the drift | Below the floor | After TRAIN | Crossing | Halves | Neighbour | Off its line | Other |
+|---|---|---|---|---|---|---|---|---|
+| running rule | 4767 | 1111 | 2 | 100 | 897 | 353 | 394 | 29 |
+| single | 4569 | 1197 | 2 | 95 | 1047 | 261 | 419 | 34 |
+| follow, L = 0 | 2576 | 0 | 0 | 62 | 647 | 111 | 258 | 27 |
+| follow, L = 2 | 4848 | 0 | 2 | 119 | 1537 | 307 | 502 | 166 |
+| follow, L = 4 | 6243 | 0 | 10 | 172 | 2194 | 430 | 604 | 203 |
+| follow, L = 4, no reversal | 2751 | 0 | 10 | 0 | 538 | 69 | 169 | 0 |
+| running rule, span widened by 2 | 7558 | 1572 | 2 | 184 | 1335 | 480 | 833 | 163 |
+| parity | 2570 | 0 | 0 | 69 | 171 | 116 | 217 | 30 |
+| image | 4304 | 0 | 7 | 175 | 837 | 238 | 309 | 101 |
+| image, no reversal | 2493 | 0 | 7 | 0 | 278 | 40 | 104 | 0 |
+
+The floor hold of the new tests removes the walks of fingers that held no energy at TRAIN. What each leaves is the halves class and the moves that follow from it (off the line, neighbour, other): with the B delay off, the share of the energy on the even and odd bus positions changes by more than a quarter as the carrier turns, and the estimate follows it. The no-reversal variants leave the fingers whose first move already went the wrong way.
+
 The single centroid comes close to the true-delay target once its span is wide enough to hold the paths around the finger. follow_tracking() passes drift_path, and with the true B delay in track_follow it moves one tap against the drift, on ch33, where 4 of 13 strong fingers also leave their line by up to 1.63 samples, while ch17 and ch36 have none. It keeps every frame of track_follow and loses 402 of the forced-error frames against 2,519. It leaves the halves class with the B delay off: the wide centroid follows the energy between the A and B images of the paths it covers, and that is what keeps the frames.
 
 The tests that hold closer to the drift with the B delay off (parity, image and follow without reversal) bring the moves against the drift with the B delay 1 to 3 off down to 234, 154 and 306, against 1,419 for follow_tracking(), but lose 2,007 to 2,873 forced-error frames, and the genie, which never moves against the drift, loses the most. A print of the fitted image offsets in the working tree before c0d2372 (not kept) showed the true error on most strong fingers of ch17, but other values on many fingers of ch33 and ch36, whose spans hold the images of several paths and parts of images. With the 20-sample estimate of the specification and B delay errors of 3 to 5 samples, a finger delivers more frames by following the energy than the drift, so R20 as written conflicts with frame delivery there, and in track_follow the genie fails the weight check at every error and the frame check at 4 and 5.
