@@ -147,7 +147,7 @@ The moves against the drift that each test leaves in track_follow, by class:
 | image | 4304 | 0 | 7 | 175 | 837 | 238 | 309 | 101 |
 | image, no reversal | 2493 | 0 | 7 | 0 | 278 | 40 | 104 | 0 |
 
-The floor hold of the new tests removes the walks of fingers that held no energy at TRAIN. What each leaves is the halves class and the moves that follow from it (off the line, neighbour, other): with the B delay off, the share of the energy on the even and odd bus positions changes by more than a quarter as the carrier turns, and the estimate follows it. The no-reversal variants leave the fingers whose first move already went the wrong way.
+The floor hold of the new tests removes the walks of fingers that held no energy at TRAIN. What each leaves is mostly the halves class, where with the B delay off the share of the energy on the even and odd bus positions has changed by more than a quarter as the carrier turned and the estimate followed it, and then moves that leave a finger more than a sample off its line or on a neighbour's path. The no-reversal variants leave the fingers whose first move already went the wrong way.
 
 The single centroid comes close to the true-delay target once its span is wide enough to hold the paths around the finger. follow_tracking() passes drift_path, and with the true B delay in track_follow it moves one tap against the drift, on ch33, where 4 of 13 strong fingers also leave their line by up to 1.63 samples, while ch17 and ch36 have none. It keeps every frame of track_follow and loses 402 of the forced-error frames against 2,519. It leaves the halves class with the B delay off: the wide centroid follows the energy between the A and B images of the paths it covers, and that is what keeps the frames.
 
