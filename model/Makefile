@@ -89,17 +89,19 @@ align-check: $(BUILD)/align_errors
 	python3 ../flow/verdict.py $(BUILD)/align-check.log align_known_misses.txt --require '^align checks: [0-9]+ run'
 
 # the running-template rule: self-aligned curves at 0 and +-20 ppm, pre-aligned crossings, and trains of 101
-# maximum frames after a self-aligned start on every channel
+# maximum frames after a self-aligned start on every channel; RUNNING_RULE=follow runs follow_tracking() instead
+RUNNING_RULE ?= running
+
 fer-running: $(BUILD)/fer
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13:0.5 --frames 8000 --ppm 0 --ppm-mode fixed --tracking running --threads $(FER_THREADS)
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13.5:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13:0.5 --frames 8000 --ppm 0 --ppm-mode fixed --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13.5:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
 
 trains-running: $(BUILD)/align_link
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads $(FER_THREADS)
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
 
 # every tap move of track_follow and drift_path in a class, for the rule of the specification and follow_tracking();
 # both tests are listed misses, so a run counts when it reaches its summary line, whatever the tests gave

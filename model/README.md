@@ -14,7 +14,7 @@ Everything builds with `make -C model BUILD=../build/model` (g++ -std=c++17 -O2)
 | fer-self | the self-aligned comparison at 0, +20 and -20 ppm, each at its 1% point of the pre-aligned campaign and at 30 dB (about 20 minutes on 3 threads of a shared machine) |
 | align-link | align_link at 22 dB and 14.55 dB at +20 and -20 ppm and at 13.05 dB without offset, 8 trains of 40 frames per channel, with the rules of ALIGN_RULES and seed ALIGN_SEED (2) |
 | fer-running | the running-template rule: self-aligned curves from 10 to 30 dB at +20, -20 and 0 ppm, then the pre-aligned crossings at 0 and +-20 ppm (about 40 minutes on 7 threads) |
-| trains-running | align_link trains of 101 maximum frames at 22 dB and +20 and -20 ppm, 4 self-aligned starts per channel, with the running rule and the true B delay beside it (about 2 minutes on 7 threads) |
+| trains-running | align_link trains of 101 maximum frames at 22 dB and +20 and -20 ppm, 4 self-aligned starts per channel, with the running rule and the true B delay beside it (about 2 minutes on 7 threads); RUNNING_RULE=follow runs this and fer-running with follow_tracking() |
 | track-moves | the classes of the tap moves of track_follow and drift_path with the running rule and with follow_tracking(), moving and frozen (a few seconds) |
 
 ## Library
