@@ -4,7 +4,7 @@ The running rule of the specification (running_tracking()) meets the error-rate 
 
 ## Runs
 
-Every figure below comes from the build of commit c46efc3 on 5 threads, except where a line names another. model_test has three options for this: --moves puts every tap move of track_follow and drift_path in a class, --frozen raises the tap test thresholds so that no tap moves and the offsets show the estimator alone, and --genie moves every tap on the known drift line at each window end instead of testing.
+Every figure below comes from the build of commit 678e9ab on 5 threads (the same figures came out at c46efc3), except where a line names another. model_test has three options for this: --moves puts every tap move of track_follow and drift_path in a class, --frozen raises the tap test thresholds so that no tap moves and the offsets show the estimator alone, and --genie moves every tap on the known drift line at each window end instead of testing.
 
     model_test --channels ../tests/cases/channels --threads 5 --moves [RULE] track_follow drift_path
     model_test --channels ../tests/cases/channels --threads 5 --frozen [RULE] track_follow drift_path
