@@ -882,6 +882,8 @@ struct TrackRun {
     int active = 0;
     bool good = false;
     std::array<std::array<int64_t, 6>, kFingers> train_end{}, at_sfd{};
+    // tap of finger 0 in the records at the end of TRAIN and at the delimiter end, where R was taken
+    int tap_train_end = 0, tap_sfd = 0;
     int64_t template_saturations = 0, weight_saturations = 0;
     // every centroid test: symbol, tested fingers, span energy, its part on even bus positions, floor
     struct Test {
@@ -932,6 +934,7 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
     run.error = error;
     int delivered = 0;
     std::vector<std::array<std::array<int64_t, 6>, kFingers>> header_templates;
+    std::vector<int> header_taps;
     const long words = static_cast<long>(streams.code_a.size()) / 10;
     for (long w = 0; w < words; ++w) {
         int64_t a[10], b[10];
@@ -953,8 +956,10 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
             for (int i = 0; i < kFingers; ++i)
                 weight[i] = back.weights[i];
             run.weights.push_back(weight);
-            if (back.n == run.n_t + kTrainSymbols - 1)
+            if (back.n == run.n_t + kTrainSymbols - 1) {
                 run.train_end = receiver.back.running_template();
+                run.tap_train_end = back.taps[0];
+            }
             if (back.centroid_test) {
                 TrackRun::Test test;
                 test.n = back.n;
@@ -966,8 +971,10 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
                 run.tests.push_back(test);
             }
         }
-        if (back.trace_valid && back.n >= run.n_t + kTrainSymbols && back.n < run.n_t + kTrainSymbols + kSfdTimeout)
+        if (back.trace_valid && back.n >= run.n_t + kTrainSymbols && back.n < run.n_t + kTrainSymbols + kSfdTimeout) {
             header_templates.push_back(receiver.back.running_template());
+            header_taps.push_back(back.taps[0]);
+        }
         if (done) {
             ++delivered;
             run.good = frame.status == kFrameGood && frame.payload == frames[0].payload;
@@ -975,6 +982,7 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
             if (run.sfd < 0 && at >= 0 && at < static_cast<int64_t>(header_templates.size())) {
                 run.sfd = frame.sfd_symbol;
                 run.at_sfd = header_templates[at];
+                run.tap_sfd = header_taps[at];
             }
         }
     }
@@ -1319,19 +1327,23 @@ static bool test_delimiter_template()
     });
     for (int job = 0; job < jobs; ++job) {
         const TrackRun &run = runs[job];
+        // a tap move in between shifts R, so the entries are compared at the same bus positions
+        const int shift = run.tap_sfd - run.tap_train_end;
         double dot = 0.0, train = 0.0, sfd = 0.0;
         for (int k = 0; k < 6; ++k) {
-            dot += static_cast<double>(run.train_end[0][k]) * run.at_sfd[0][k];
-            train += static_cast<double>(run.train_end[0][k]) * run.train_end[0][k];
+            if (k + shift < 0 || k + shift > 5)
+                continue;
+            dot += static_cast<double>(run.train_end[0][k + shift]) * run.at_sfd[0][k];
+            train += static_cast<double>(run.train_end[0][k + shift]) * run.train_end[0][k + shift];
             sfd += static_cast<double>(run.at_sfd[0][k]) * run.at_sfd[0][k];
         }
         // projection of R at the delimiter on R at the end of TRAIN, 1 when unchanged
         const double ratio = train > 0.0 ? dot / train : 0.0;
         const double correlation = train > 0.0 && sfd > 0.0 ? dot / std::sqrt(train * sfd) : 0.0;
         std::printf("    %s %+d ppm: delimiter at %lld, R of finger 0 at its end %.2f of R at the end of TRAIN "
-                    "(correlation %.2f), frame %s\n",
+                    "(correlation %.2f, tap moved %+d), frame %s\n",
                     names[job / 2].c_str(), job % 2 ? -20 : 20, static_cast<long long>(run.sfd), ratio, correlation,
-                    run.good ? "good" : "lost");
+                    shift, run.good ? "good" : "lost");
         char what[96];
         std::snprintf(what, sizeof what, "%s: R at the delimiter end within 0.8 to 1.2 of its TRAIN value, frame good",
                       names[job / 2].c_str());

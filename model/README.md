@@ -289,7 +289,7 @@ The tool prints a line per start (true and first B delay, then per rule the fram
 | c_api | the C wrapper delivers the same frames as the C++ receiver, both with the absolute tracking rule |
 | track_follow | running rule, ch17, ch33 and ch36 at 30 dB and +-20 ppm with the true B delay and 1 to 5 samples off either way, two starts each: every frame good, every tap move toward the drift, and no finger above a quarter of the largest weight that loses half its weight in the 64 symbols after a move; prints the moves of one frame |
 | drift_path | running rule, one path (an order-2 pulse of 0.55 ns, and one of 0.6 ns with a 0.5 GHz ringing tail) at 30 dB and +-20 ppm from 8 fractional starts a quarter sample apart, true B delay: every frame good and every finger above a quarter of the largest weight within one sample of its drift line |
-| delimiter_template | running rule, ch03, ch17, ch24, ch33 and ch41 at 20 dB and +-20 ppm: R of finger 0 at the end of the delimiter, projected on R at n_t + 123, lies between 0.8 and 1.2 of it with a correlation above 0.9, and the frame is good |
+| delimiter_template | running rule, ch03, ch17, ch24, ch33 and ch41 at 20 dB and +-20 ppm: R of finger 0 at the end of the delimiter, projected on R at n_t + 123 at the same bus positions (the entries that both spans hold when the tap has moved), lies between 0.8 and 1.2 of it with a correlation above 0.9, and the frame is good |
 | full_scale | running rule, ch07 at 30 dB and -20 ppm with both ADC gains multiplied by 1, 2.5, 4, 6 and 8 from bus symbol 1,500 on: every frame good and the template saturation reached |
 
 `model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. --tracking running runs the other tests with the running rule, and --pilot-until-delimiter makes delimiter_template fail (R at 0.54 to 0.58 of its TRAIN value and every frame lost). --tracking follow and the tap test options run the running-rule tests with another tap test, and drift_path passes with --tracking follow. --moves prints every tap move of track_follow and drift_path with its class (below the floor, after TRAIN, crossing, halves, neighbour, off its line, other, defined in runs/track-6.md) and a count per channel and B delay error, --frozen does the same with tap thresholds that no finger reaches and counts the tests whose offset points against the drift, and --genie puts the taps on the drift line. r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
