@@ -157,6 +157,10 @@ The tests that hold closer to the drift with the B delay off (parity, image and 
 
 No tap test reached the acceptance, so the campaign of runs/track-5.md was not run for any of them. The model tests track_follow and drift_path stay listed misses with running_tracking(). With --tracking follow, drift_path passes and track_follow fails on the moves against the drift with the B delay off (3,612 of fingers above the floor, 382 of 412 strong fingers off their line) and on the weight check, with every frame good.
 
+## Model tests with the follow rule
+
+`model_test --tracking follow` at 03d0474 runs every model test with follow_tracking(): r2, drift_path, delimiter_template and the others of the running rule pass, and track_follow fails as above. r11, r11_spectral and r11_fraction are the alignment misses, and drift_steps and window_limit test the windowed rule. delimiter_template failed at 678e9ab on ch33 and ch41 at +20 ppm, because finger 0 had moved one sample before the delimiter and the test compared R across the move; from 03d0474 it compares the entries at the same bus positions, with the same figures as before for the running rule and for the planted fault (--pilot-until-delimiter). With `--tracking running`, r2 fails on ch41 at +20 ppm (a tap reaches 0, every frame good), at 03d0474 and at 28c2d2f alike; the default r2 runs the windowed rule.
+
 ## Not run
 
 The float receiver, Eb/N0 other than 30 dB (model tests) and 22 dB (trains), offsets other than +-20 ppm and the self-aligned and pre-aligned FER campaigns were not run with the new tap tests. Nothing was synthesised, and the cost of the widened test span is an estimate (model/README.md, Running-template rule).
