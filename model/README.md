@@ -148,7 +148,7 @@ Tracking::tap_test (TapTest, the tools' --tap-test) selects the estimator of the
 | kTapParity (parity) | a centroid per half and per parity of the tap on the widened span, each taken once its half holds 2^-share_shift of the span energy, from the offset of the halves that already have one or, first after a move, from the offset that decided the move less one sample; no test for hold_windows windows after a move | --share-shift (2), --hold-windows (8) |
 | kTapImage (image) | the kTapFollow centroid less 2e times the change of the share of the odd bus positions since n_t + 123, e fitted per finger within image_reach from the test-to-test changes of the moment against those of the share, and taken only where it leaves at most 1 / (1 + image_gain) of their spread; the fit runs in floating point in both receivers, so this test is for analysis only | --image-reach (5), --image-gain (1), --hold-windows |
 
-follow_tracking() (the tools' --tracking follow) is the running rule with kTapFollow, a margin of 4 and floor_hold. With the true B delay its centroid follows the path, because the energy of both sampling grids together follows the envelope, and model test drift_path passes with it. With the B delay off it follows the energy between the A and B images of the paths in its span, as the single centroid of R20 does, so track_follow fails on the direction of the moves while every frame is delivered. It is neither in the specification nor in the RTL. Its test span costs 8 more running-template entries per finger and a 14-sample window selection (runs/track-6.md).
+follow_tracking() (the tools' --tracking follow) is the running rule with kTapFollow, a margin of 4 and floor_hold. With the true B delay its centroid follows the path, because the energy of both sampling grids together follows the envelope, and model test drift_path passes with it. With the B delay off it follows the energy between the A and B images of the paths in its span, as the single centroid of R20 does, so track_follow fails on the direction of the moves while every frame is delivered. It is neither in the specification nor in the RTL. Its test span needs 8 more running-template entries per finger and a 14-sample window selection, and its figures are in runs/track-6.md.
 
 Three more variants exist for analysis only. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision, and Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol, both for drift_study alone. Tracking::genie replaces the tap test of either rule by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples; model_test, align_link and track_trace take it as --genie and set genie_drift from the clock offset. None of them is in the specification or the RTL.
 

@@ -163,4 +163,4 @@ No tap test reached the acceptance, so the campaign of runs/track-5.md was not r
 
 ## Not run
 
-The float receiver, Eb/N0 other than 30 dB (model tests) and 22 dB (trains), offsets other than +-20 ppm and the self-aligned and pre-aligned FER campaigns were not run with the new tap tests. Nothing was synthesised, and the cost of the widened test span is an estimate (model/README.md, Running-template rule).
+The float receiver, Eb/N0 other than 30 dB (model tests) and 22 dB (trains), offsets other than +-20 ppm and the self-aligned and pre-aligned FER campaigns were not run with the new tap tests. Nothing was synthesised. The test span of follow_tracking() needs 8 more running-template entries per finger (64 accumulators of 19 bits with the shift at a move) and a 14-sample window selection in place of 6; scaled from the 48 accumulators of design review row R24, that is roughly 3,000 to 3,500 LUT, an estimate only.
