@@ -139,18 +139,18 @@ The constants were set by screening runs (runs/track-1.md). runs/track-4.md give
 
 #### Tap tests
 
-Tracking::tap_test (TapTest, the tools' --tap-test) selects the estimator of the running rule's tap test. kTapHalves is the test of the specification described above. The others were screened against model tests track_follow and drift_path and the forced-error trains, and none meets design review rows R19 and R20 (runs/track-6.md). They keep the running template, the records, the weights, the test timing and the per-finger loop.
+Tracking::tap_test (TapTest, the tools' --tap-test) selects the estimator of the running rule's tap test. kTapHalves is the test of the specification described above. The others were screened against model tests track_follow and drift_path and the forced-error trains, and none meets design review rows R19 and R20 (runs/track-6.md). They keep the running template, the records, the weights, the test timing and the per-finger loop. A test_margin with kTapHalves runs the test of the specification on the widened span.
 
 | Tap test | Estimator | Options |
 |---|---|---|
 | kTapSingle (single) | one reference centroid over both halves of the span, taken in span coordinates at n_t + 123 | |
-| kTapFollow (follow) | the same over a test span widened by test_margin samples on each side, with its own running template W that is updated and shifted like R and used only by the test; no move while the widened span is below F0 or, with floor_hold, while the finger's prompt energy was below F0 at n_t + 123; a move against the finger's last move needs reverse_threshold sixteenths and its first move first_threshold | --test-margin, --floor-hold, --reverse-threshold (16), --first-threshold (0, the threshold of the rule) |
-| kTapParity (parity) | a centroid per half and per parity of the tap on the widened span, each taken once its half holds 2^-share_shift of the span energy, from the offset of the halves that already have one or, first after a move, from the offset that decided the move less one sample; no test for hold_windows windows after a move | --share-shift (2), --hold-windows (8) |
-| kTapImage (image) | the kTapFollow centroid less 2e times the change of the share of the odd bus positions since n_t + 123, e fitted per finger within image_reach from the test-to-test changes of the moment against those of the share, and taken only where it leaves at most 1 / (1 + image_gain) of their spread; the fit runs in floating point in both receivers, so this test is for analysis only | --image-reach (5), --image-gain (1), --hold-windows |
+| kTapFollow (follow) | the same over a test span widened by test_margin samples on each side, with its own running template W that is updated and shifted like R and used only by the test. No move while the widened span is below F0 or, with floor_hold, while the finger's prompt energy was below F0 at n_t + 123. A move against the finger's last move needs reverse_threshold sixteenths, and its first move first_threshold | --test-margin, --floor-hold, --reverse-threshold (16), --first-threshold (0, the threshold of the rule) |
+| kTapParity (parity) | a centroid per half and per parity of the tap on the widened span, each taken once its half holds 2^-share_shift of the span energy, from the offset of the halves that already have one or, first after a move, from the offset that decided the move less one sample. No test for hold_windows windows after a move | --share-shift (2), --hold-windows (8) |
+| kTapImage (image) | the kTapFollow centroid less 2e times the change of the share of the odd bus positions since n_t + 123, e fitted per finger within image_reach from the test-to-test changes of the moment against those of the share, and taken only where it leaves at most 1 / (1 + image_gain) of their spread. The fit runs in floating point in both receivers, so this test is for analysis only | --image-reach (5), --image-gain (1), --hold-windows |
 
 follow_tracking() (the tools' --tracking follow) is the running rule with kTapFollow, a margin of 4 and floor_hold. With the true B delay its centroid follows the path, because the energy of both sampling grids together follows the envelope, and model test drift_path passes with it. With the B delay off it follows the energy between the A and B images of the paths in its span, as the single centroid of R20 does, so track_follow fails on the direction of the moves while every frame is delivered. It is neither in the specification nor in the RTL. Its test span needs 8 more running-template entries per finger and a 14-sample window selection, and its figures are in runs/track-6.md.
 
-Three more variants exist for analysis only. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision, and Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol, both for drift_study alone. Tracking::genie replaces the tap test of either rule by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples; model_test, align_link and track_trace take it as --genie and set genie_drift from the clock offset. None of them is in the specification or the RTL.
+Three more variants exist for analysis only. Tracking::dwell refuses a reversal in the given number of windows after a finger's last move decision, and Tracking::one_way refuses every move against the sign of Tracking::genie_drift, the known timing drift in samples per symbol, both for drift_study alone. Tracking::genie replaces the tap test of either rule by taps that follow genie_drift, each finger at its initial tap plus the drift since the centre of the estimate (symbol n_s + 123.5), rounded to whole samples. model_test, align_link and track_trace take it as --genie and set genie_drift from the clock offset. None of them is in the specification or the RTL.
 
 Interleave alignment keeps two earlier variants. FrontConfig::narrow_alignment (the tools' --alignment narrow) searches L* over -31..30 only, so d never reaches -31, while the default and the RTL search -32..30. FrontConfig::align_detection chooses the detection after a start whose table sets the lag. It is 2 in the default and the RTL, and 1 (fer and model_test --align-block first) is the earlier rule, which took the first detection even when the preamble filled only part of that block.
 

@@ -112,8 +112,8 @@ Each test is a selectable Tracking::tap_test of the model (TapTest, tools' --tap
 | Tap test | Estimator |
 |---|---|
 | single | one centroid over both halves of the span, against its value at the end of TRAIN |
-| follow | the same over a test span widened by L samples on each side, whose running template is kept for the test only; no move while that span is below F0 or, with --floor-hold, while the finger's span was below F0 at the end of TRAIN; a move against the finger's last move needs a whole sample (reverse_threshold 16). follow_tracking() and the tools' --tracking follow take L = 4 and the floor hold |
-| parity | centroids per half and per tap parity on the span widened by 2, each taken once its half holds a quarter of the span energy, from the offset of the other half or, first after a move, from the offset that decided the move less one sample; no test for 8 windows after a move |
+| follow | the same over a test span widened by L samples on each side, whose running template is kept for the test only. No move while that span is below F0 or, with --floor-hold, while the finger's span was below F0 at the end of TRAIN. A move against the finger's last move needs a whole sample (reverse_threshold 16). follow_tracking() and the tools' --tracking follow take L = 4 and the floor hold |
+| parity | centroids per half and per tap parity on the span widened by 2, each taken once its half holds a quarter of the span energy, from the offset of the other half or, first after a move, from the offset that decided the move less one sample. No test for 8 windows after a move |
 | image | the follow centroid with L = 4, less 2e times the change of the B share since TRAIN, where e is fitted per finger from the test-to-test changes of the moment against those of the B share, and taken only where it halves their spread |
 
 | Tap test | track_follow, true B delay | B delay 1 to 3 off | B delay 4 or 5 off | drift_path | Estimator wrong, true delay and 1 to 3 off | Forced-error trains, frames lost |
