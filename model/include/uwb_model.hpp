@@ -499,15 +499,11 @@ private:
     void update_wide(int i, int moved, int tap, int d);
     void wide_reference(int i);
     int wide_test(int i);
-    int matched_test(int i);
-    int weighted_test(int i);
     int follow_test(int i);
     int parity_test(int i);
     int image_test(int i);
     Value image_moment(int i, int shift, Value &total, Value &odd) const;
     Value divide(Value numerator, Value denominator);
-    Value weighted_moment(int i, int shift, Value &total) const;
-    Value profile_at(int j) const;
     Value wide_moment(int i, int shift, Value &total) const;
 
     Tracking tracking_;
@@ -555,14 +551,14 @@ private:
     // running template of the widened test span and its reference centroids
     std::array<std::array<Value, kTestSpanMax>, kFingers> wide_{};
     std::array<std::array<Value, 2>, kFingers> wide_centre_{};
-    // tap test 5: centroid per half and tap parity in sixteenths, whether it is taken, the windows still held
+    // kTapParity: centroid per half and tap parity in sixteenths, whether it is taken, the windows still held
     // after a move, and the offset that decided the last move
     std::array<std::array<std::array<Value, 2>, 2>, kFingers> parity_centre_{};
     std::array<std::array<std::array<bool, 2>, 2>, kFingers> parity_valid_{};
     std::array<int, kFingers> parity_hold_{};
     std::array<bool, kFingers> parity_capture_{};
     std::array<Value, kFingers> parity_offset_{};
-    // tap test 6: span and B energy at the end of TRAIN, the last test, and the fit of the centroid against the
+    // kTapImage: span and B energy at the end of TRAIN, the last test, and the fit of the centroid against the
     // B share
     struct ImageFit {
         double energy = 0, odd = 0;
