@@ -472,6 +472,8 @@ public:
     void reset_tap_range() { min_tap_ = kTapMax; max_tap_ = 0; }
     // running rule: R of every finger, with Tracking::running_fraction bits below the sample LSB in the fixed receiver
     const std::array<std::array<Value, 6>, kFingers> &running_template() const { return running_; }
+    // running rule with a widened test span: the test's own running template
+    const std::array<std::array<Value, kTestSpanMax>, kFingers> &test_template() const { return wide_; }
     // running rule, fixed receiver: record writes whose template entry or weight was saturated
     int64_t template_saturations() const { return template_saturations_; }
     int64_t weight_saturations() const { return weight_saturations_; }

@@ -884,6 +884,9 @@ struct TrackRun {
     std::array<std::array<int64_t, 6>, kFingers> train_end{}, at_sfd{};
     // tap of finger 0 in the records at the end of TRAIN and at the delimiter end, where R was taken
     int tap_train_end = 0, tap_sfd = 0;
+    // the template of the widened test span at the end of TRAIN, and its margin (0: the test runs on R)
+    std::array<std::array<int64_t, kTestSpanMax>, kFingers> test_end{};
+    int margin = 0;
     int64_t template_saturations = 0, weight_saturations = 0;
     // every centroid test: symbol, tested fingers, span energy, its part on even bus positions, floor
     struct Test {
@@ -959,6 +962,8 @@ static TrackRun track_run(const Response &response, double ebn0, double ppm, int
             if (back.n == run.n_t + kTrainSymbols - 1) {
                 run.train_end = receiver.back.running_template();
                 run.tap_train_end = back.taps[0];
+                run.test_end = receiver.back.test_template();
+                run.margin = tracking.test_margin;
             }
             if (back.centroid_test) {
                 TrackRun::Test test;
@@ -1088,12 +1093,13 @@ static MoveClasses classify_moves(const TrackRun &run, double ppm, const Trackin
         strongest = std::max<int64_t>(strongest, std::llabs(run.weights[0][i]));
     const int64_t first_test = run.n_t + kTrainSymbols + 4 * tracking.centroid_window;
     for (int i = 0; i < run.active; ++i) {
-        // share of the even bus positions in the span energy at the end of TRAIN
+        // share of the even bus positions in the energy of the tested span at the end of TRAIN
         int64_t reference = 0, reference_even = 0;
-        for (int k = 0; k < 6; ++k) {
-            const int64_t magnitude = std::llabs(run.train_end[i][k]) >> (tracking.running_fraction - 2);
+        for (int k = 0; k < 6 + 2 * run.margin; ++k) {
+            const int64_t entry = run.margin > 0 ? run.test_end[i][k] : run.train_end[i][k];
+            const int64_t magnitude = std::llabs(entry) >> (tracking.running_fraction - 2);
             reference += magnitude * magnitude;
-            if (((run.taps[0][i] + k) & 1) == 0)
+            if (((run.taps[0][i] - run.margin + k) & 1) == 0)
                 reference_even += magnitude * magnitude;
         }
         const double reference_share = reference > 0 ? static_cast<double>(reference_even) / reference : 0.5;
