@@ -132,20 +132,20 @@ Each test is a selectable Tracking::tap_test of the model (TapTest, tools' --tap
 
 Each track_follow cell gives the moves of fingers above the floor against the drift (those below it in parentheses), the strong fingers more than a sample off their line, and the frames good. The drift_path cell gives the moves against the drift (below the floor in parentheses) and the strong fingers off their line. "No reversal" is `--reverse-threshold 1000`. The option sets are `--tap-test single`, `--tap-test follow --floor-hold [--test-margin L]`, `--tracking follow [--reverse-threshold 1000]`, `--test-margin 2`, `--tap-test parity --test-margin 2`, `--tap-test image --test-margin 4 [--reverse-threshold 1000]` and `--genie`.
 
-The moves against the drift that each test leaves in track_follow, by class:
+The moves against the drift that each test leaves in track_follow, by class (at fecae09, which takes the share of the halves class at TRAIN over the widened span where the test uses one):
 
 | Tap test | With the drift | Below the floor | After TRAIN | Crossing | Halves | Neighbour | Off its line | Other |
 |---|---|---|---|---|---|---|---|---|
 | running rule | 4767 | 1111 | 2 | 100 | 897 | 353 | 394 | 29 |
 | single | 4569 | 1197 | 2 | 95 | 1047 | 261 | 419 | 34 |
 | follow, L = 0 | 2576 | 0 | 0 | 62 | 647 | 111 | 258 | 27 |
-| follow, L = 2 | 4848 | 0 | 2 | 119 | 1537 | 307 | 502 | 166 |
-| follow, L = 4 | 6243 | 0 | 10 | 172 | 2194 | 430 | 604 | 203 |
-| follow, L = 4, no reversal | 2751 | 0 | 10 | 0 | 538 | 69 | 169 | 0 |
-| running rule, span widened by 2 | 7558 | 1572 | 2 | 184 | 1335 | 480 | 833 | 163 |
-| parity | 2570 | 0 | 0 | 69 | 171 | 116 | 217 | 30 |
-| image | 4304 | 0 | 7 | 175 | 837 | 238 | 309 | 101 |
-| image, no reversal | 2493 | 0 | 7 | 0 | 278 | 40 | 104 | 0 |
+| follow, L = 2 | 4848 | 0 | 2 | 119 | 1519 | 296 | 521 | 176 |
+| follow, L = 4 | 6243 | 0 | 10 | 172 | 2091 | 451 | 602 | 287 |
+| follow, L = 4, no reversal | 2751 | 0 | 10 | 0 | 522 | 68 | 186 | 0 |
+| running rule, span widened by 2 | 7558 | 1572 | 2 | 184 | 1295 | 503 | 852 | 161 |
+| parity | 2570 | 0 | 0 | 69 | 160 | 120 | 224 | 30 |
+| image | 4304 | 0 | 7 | 175 | 807 | 253 | 313 | 112 |
+| image, no reversal | 2493 | 0 | 7 | 0 | 264 | 44 | 114 | 0 |
 
 The floor hold of the new tests removes the walks of fingers that held no energy at TRAIN. What each leaves is mostly the halves class, where with the B delay off the share of the energy on the even and odd bus positions has changed by more than a quarter as the carrier turned and the estimate followed it, and then moves that leave a finger more than a sample off its line or on a neighbour's path. The no-reversal variants leave the fingers whose first move already went the wrong way.
 
