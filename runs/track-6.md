@@ -89,7 +89,7 @@ With --frozen no tap moves, so the drift from n_t is also the offset that the te
 
 So the estimator of the running rule is wrong in a fifth to a third of its tests before any tap has moved, and the moves follow it.
 
-Two defects show with the true B delay. Each half is sampled at 1 GS/s, and the energy of a path near 0.4 GHz (ch17, ch36, the doublet) swings within a half as the carrier turns, so the half centroid does not move with the envelope. And C_A and C_B are bound to the absolute parity of the bus positions, while after an odd number of moves the samples of each half lie on the other grid of the path, whose centroid at the end of TRAIN was that of the other half. The bias is (C_A - C_B)(E_A - E_B)/E, as large as a sample where one half held most of the energy at TRAIN. One centroid over both halves, taken in span coordinates, removes both, because the energy of the two grids together follows the envelope. With the span of the specification (`--tap-test single`) the strong fingers off their line in drift_path fall from 20 of 36 and 14 of 34 to 4 of 36 and 0 of 34, and with the span widened to 10 samples to none.
+Two defects show with the true B delay. Each half is sampled at 1 GS/s, and the energy of a path near 0.4 GHz (ch17, ch36, the doublet) swings within a half as the carrier turns, so the half centroid does not move with the envelope. And C_A and C_B are bound to the absolute parity of the bus positions, while after an odd number of moves the samples of each half lie on the other grid of the path, whose centroid at the end of TRAIN was that of the other half. The bias is (C_A - C_B)(E_A - E_B)/E, as large as a sample where one half held most of the energy at TRAIN. One centroid over both halves, taken in span coordinates, removes both, because the energy of the two grids together follows the envelope. With the span of the specification (`--tap-test single`) the strong fingers off their line in drift_path fall from 20 of 36 and 14 of 34 to 4 of 36 and 0 of 34, and with the span widened to 10 samples (tap test follow below, L = 2) to none.
 
 With the B delay off, the halves belong to two images of each path 2e samples apart. A single centroid follows the energy between the images as the carrier turns (R20), and each half alone is the aliased 1 GS/s view above, so neither form of the estimator follows the drift. The inferred cause of the earlier records, a span too short to hold a path, is a smaller part: widening the span of the running rule to 10 samples (`--test-margin 2`) lowers the wrong offsets with the true delay from 18.8% to 7.6% but leaves those with the B delay off at 29.2% and 30.8%.
 
