@@ -13,7 +13,7 @@ TOOLS := $(addprefix $(BUILD)/,gen_channels fer vectors model_test study align_r
 TOOLS += $(BUILD)/align_errors
 
 .PHONY: all test channels vectors fer fer-self fer-windowed fer-self-windowed align-link fer-running trains-running clean
-.PHONY: align-errors align-check
+.PHONY: align-errors align-check track-moves
 
 all: $(LIBRARY) $(TOOLS)
 
@@ -101,17 +101,29 @@ align-check: $(BUILD)/align_errors
 	python3 ../flow/verdict.py $(BUILD)/align-check.log align_known_misses.txt --require '^align checks: [0-9]+ run'
 
 # the running-template rule: self-aligned curves at 0 and +-20 ppm, pre-aligned crossings, and trains of 101
-# maximum frames after a self-aligned start on every channel
+# maximum frames after a self-aligned start on every channel; RUNNING_RULE=follow runs follow_tracking() instead
+RUNNING_RULE ?= running
+
 fer-running: $(BUILD)/fer
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --tracking running --threads $(FER_THREADS)
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13:0.5 --frames 8000 --ppm 0 --ppm-mode fixed --tracking running --threads $(FER_THREADS)
-	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13.5:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --tracking running --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 20 --ppm-mode fixed --start self --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm -20 --ppm-mode fixed --start self --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 10,11,12,13,14,16,20,25,30 --frames 8000 --ppm 0 --ppm-mode fixed --start self --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13:0.5 --frames 8000 --ppm 0 --ppm-mode fixed --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/fer --channels $(CHANNELS) --ebn0 9:13.5:0.5 --frames 8000 --ppm 20 --ppm-mode alternate --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
 
 trains-running: $(BUILD)/align_link
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads $(FER_THREADS)
-	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking running --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm 20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+	$(BUILD)/align_link --channels $(CHANNELS) --ebn0 22 --ppm -20 --starts 4 --frames 101 --seed 2 --rules none,true --tracking $(RUNNING_RULE) --threads $(FER_THREADS)
+
+# every tap move of track_follow and drift_path in a class, for the rule of the specification and follow_tracking();
+# both tests are listed misses, so a run counts when it reaches its summary line, whatever the tests gave
+track-moves: $(BUILD)/model_test
+	@for options in "--moves" "--frozen" "--moves --tracking follow" "--frozen --tracking follow"; do \
+	  $(BUILD)/model_test --channels $(CHANNELS) --threads $(FER_THREADS) $$options track_follow drift_path \
+	    > $(BUILD)/track-moves.log; \
+	  cat $(BUILD)/track-moves.log; \
+	  grep -q '^model tests: 2 run' $(BUILD)/track-moves.log || { echo "FAIL track-moves $$options"; exit 1; }; \
+	done
 
 clean:
 	rm -rf $(BUILD)/obj $(LIBRARY) $(TOOLS)

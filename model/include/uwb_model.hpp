@@ -24,6 +24,7 @@ constexpr int kFingers = 8;
 constexpr int kSegment = 4;
 constexpr int kWindows = 17;
 constexpr int kEstimateBeforeMax = 12;
+constexpr int kTestSpanMax = 16;
 
 // core timeline, in symbols
 constexpr int kAcqBlock = 124;
@@ -300,6 +301,12 @@ template <class Math> struct BackOutput {
     // running rule: at a centroid test, the span centroid against its reference in samples
     bool centroid_test = false;
     std::array<double, kFingers> centroids{};
+    // at a centroid test: which fingers were tested, their span energy and the part on even bus positions, and
+    // the energy floor
+    std::array<bool, kFingers> tested{};
+    std::array<typename Math::Value, kFingers> span_energy{};
+    std::array<typename Math::Value, kFingers> even_energy{};
+    typename Math::Value energy_floor = 0;
 };
 
 struct FingerReport {
@@ -324,6 +331,20 @@ enum TrackMode : int {
     kTrackWindow = 1,
     // running template per finger, tap from the energy centroids of its A and B samples
     kTrackRunning = 2,
+};
+
+// tap tests of the running rule
+enum TapTest : int {
+    // energy centroids of the A and B samples of the span, each against its own value at the end of TRAIN
+    kTapHalves = 0,
+    // one centroid over both halves of the span against its value at the end of TRAIN
+    kTapSingle = 1,
+    // one centroid over the test span, no move below the floor, a reversal needs reverse_threshold
+    kTapFollow = 2,
+    // centroids per half and per tap parity on the widened span, each taken once its half holds energy
+    kTapParity = 3,
+    // the kTapFollow centroid less the shift that a B delay error gives it, the error fitted per finger
+    kTapImage = 4,
 };
 
 struct Tracking {
@@ -378,6 +399,24 @@ struct Tracking {
     bool pilot_until_delimiter = false;
     // the channel estimate starts this many samples earlier, so the path selection sees 17 + before windows
     int estimate_before = 0;
+    // the tap test runs on its own running template over the span widened by this many samples on each side
+    int test_margin = 0;
+    // tap test of the running rule (TapTest); kTapHalves is the rule of the specification
+    int tap_test = 0;
+    // kTapFollow: a finger that was below the floor at the end of TRAIN never moves
+    bool floor_hold = false;
+    // kTapFollow to kTapImage: a move against the finger's last move needs an offset of reverse_threshold
+    // sixteenths, and its first move first_threshold (0: centroid_threshold)
+    int reverse_threshold = 16;
+    int first_threshold = 0;
+    // kTapParity and kTapImage: no test for hold_windows windows after a move
+    int hold_windows = 8;
+    // kTapParity: a half takes part once it holds 2^-share_shift of the span energy
+    int share_shift = 2;
+    // kTapImage: the fitted B delay error lies within image_reach, and one other than 0 is taken only when it
+    // leaves at most 1 / (1 + image_gain) of the spread of the moment changes
+    int image_reach = 5;
+    int image_gain = 1;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -388,6 +427,17 @@ inline Tracking running_tracking()
     tracking.mode = kTrackRunning;
     tracking.centroid_lead = 24;
     tracking.centroid_first_window = 1;
+    return tracking;
+}
+
+// the running rule with one centroid over a span widened by 4 samples on each side for the tap test, the floor
+// held, and a reversal needing a whole sample; not in the specification
+inline Tracking follow_tracking()
+{
+    Tracking tracking = running_tracking();
+    tracking.tap_test = kTapFollow;
+    tracking.test_margin = 4;
+    tracking.floor_hold = true;
     return tracking;
 }
 
@@ -422,6 +472,8 @@ public:
     void reset_tap_range() { min_tap_ = kTapMax; max_tap_ = 0; }
     // running rule: R of every finger, with Tracking::running_fraction bits below the sample LSB in the fixed receiver
     const std::array<std::array<Value, 6>, kFingers> &running_template() const { return running_; }
+    // running rule with a widened test span: the test's own running template
+    const std::array<std::array<Value, kTestSpanMax>, kFingers> &test_template() const { return wide_; }
     // running rule, fixed receiver: record writes whose template entry or weight was saturated
     int64_t template_saturations() const { return template_saturations_; }
     int64_t weight_saturations() const { return weight_saturations_; }
@@ -446,6 +498,15 @@ private:
     void centroid_reference(int i);
     void centroid_centres(int i);
     Value template_entry(Value running);
+    void update_wide(int i, int moved, int tap, int d);
+    void wide_reference(int i);
+    int wide_test(int i);
+    int follow_test(int i);
+    int parity_test(int i);
+    int image_test(int i);
+    Value image_moment(int i, int shift, Value &total, Value &odd) const;
+    Value divide(Value numerator, Value denominator);
+    Value wide_moment(int i, int shift, Value &total) const;
 
     Tracking tracking_;
     double float_threshold_ = 0.0;
@@ -480,6 +541,8 @@ private:
     std::array<int, kFingers> pending_move_{};
     std::array<double, kFingers> centroid_{};
     bool centroid_test_ = false;
+    std::array<bool, kFingers> tested_{};
+    std::array<Value, kFingers> tested_energy_{}, tested_even_{};
     Value energy_floor_ = 0;
     std::array<Value, kFingers> reference_energy_{};
     std::array<bool, kFingers> armed_{};
@@ -487,6 +550,26 @@ private:
     std::array<Value, kFingers> test_moment_{};
     std::array<Value, kFingers> test_divisor_{};
     std::array<std::array<Value, 6>, kFingers> reference_profile_{};
+    // running template of the widened test span and its reference centroids
+    std::array<std::array<Value, kTestSpanMax>, kFingers> wide_{};
+    std::array<std::array<Value, 2>, kFingers> wide_centre_{};
+    // kTapParity: centroid per half and tap parity in sixteenths, whether it is taken, the windows still held
+    // after a move, and the offset that decided the last move
+    std::array<std::array<std::array<Value, 2>, 2>, kFingers> parity_centre_{};
+    std::array<std::array<std::array<bool, 2>, 2>, kFingers> parity_valid_{};
+    std::array<int, kFingers> parity_hold_{};
+    std::array<bool, kFingers> parity_capture_{};
+    std::array<Value, kFingers> parity_offset_{};
+    // kTapImage: span and B energy at the end of TRAIN, the last test, and the fit of the centroid against the
+    // B share
+    struct ImageFit {
+        double energy = 0, odd = 0;
+        bool last_valid = false;
+        double last_moment = 0, last_energy = 0, last_odd = 0;
+        double count = 0, sum_moment = 0, sum_share = 0, sum_product = 0, sum_square = 0, sum_moment_square = 0;
+        int error = 0;
+    };
+    std::array<ImageFit, kFingers> image_{};
     int64_t template_saturations_ = 0, weight_saturations_ = 0;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};

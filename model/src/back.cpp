@@ -127,6 +127,10 @@ template <class Math> BackOutput<Math> Back<Math>::step(const FrontOutput<Math> 
         update(n, d, early, prompt, late);
     out.centroid_test = centroid_test_;
     out.centroids = centroid_;
+    out.tested = tested_;
+    out.span_energy = tested_energy_;
+    out.even_energy = tested_even_;
+    out.energy_floor = energy_floor_;
     out.tap_moves = static_cast<int>(tap_moves_ - moves_before);
     out.window_end = window_end_;
     out.amplitudes = amplitude_;
@@ -322,6 +326,17 @@ template <class Math> void Back<Math>::select_paths()
             }
             running_[i][k] = value;
         }
+        wide_[i].fill(0);
+        wide_centre_[i].fill(0);
+        for (int j = 0; j < 6 + 2 * tracking_.test_margin; ++j) {
+            const int c = window[i] - 1 - tracking_.test_margin + j;
+            if (i < active_ && c >= 0 && c < kSamples + tracking_.estimate_before) {
+                if constexpr (Math::kFixed)
+                    wide_[i][j] = asr(h_[c] * 1057, 18 - tracking_.running_fraction);
+                else
+                    wide_[i][j] = h_[c] / kEstSymbols;
+            }
+        }
     }
 
     bank_[0] = set;
@@ -480,6 +495,19 @@ template <class Math> void Back<Math>::centroid_centres(int i)
         else
             centre_[i][half] = energy > 0 ? moment / energy : 2.5;
     }
+    if (tracking_.tap_test == kTapSingle || tracking_.tap_test == kTapFollow) {
+        Value energy = 0, moment = 0;
+        for (int k = 0; k < 6; ++k) {
+            energy += reference_profile_[i][k];
+            moment += k * reference_profile_[i][k];
+        }
+        for (int half = 0; half < 2; ++half) {
+            if constexpr (Math::kFixed)
+                centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 40;
+            else
+                centre_[i][half] = energy > 0 ? moment / energy : 2.5;
+        }
+    }
 }
 
 // span centroid against the references, weighted by the energy of each half, in samples
@@ -583,6 +611,7 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
         test_moment_.fill(0);
         test_divisor_.fill(0);
     }
+    tested_.fill(false);
     centroid_test_ = snapshot;
     const int fraction = tracking_.running_fraction;
 
@@ -618,6 +647,8 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
             reference_profile_[i][edge] = 0;
         if (edge >= 0 && tracking_.shift_reference)
             centroid_centres(i);
+        if (tracking_.test_margin > 0)
+            update_wide(i, moved, record.tap[i], d);
         running_tap_[i] = record.tap[i];
 
         for (int k = 0; k < 6; ++k) {
@@ -639,6 +670,36 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 r += std::ldexp(x - r, -tracking_.running_shift);
         }
 
+        if (n == tracking_first - 1 && tracking_.test_margin > 0)
+            wide_reference(i);
+        if (n == tracking_first - 1 && tracking_.tap_test == kTapImage) {
+            image_[i] = ImageFit();
+            Value total = 0, odd = 0;
+            image_moment(i, 0, total, odd);
+            image_[i].energy = static_cast<double>(total);
+            image_[i].odd = static_cast<double>(odd);
+            parity_hold_[i] = 0;
+        }
+        if (n == tracking_first - 1 && tracking_.tap_test == kTapParity) {
+            parity_valid_[i] = {};
+            parity_hold_[i] = 0;
+            parity_capture_[i] = false;
+            parity_offset_[i] = 0;
+            Value energy[2] = {0, 0}, moment[2] = {0, 0};
+            const int width = 6 + 2 * tracking_.test_margin;
+            for (int j = 0; j < width; ++j) {
+                const int half = (running_tap_[i] - tracking_.test_margin + j) & 1;
+                const Value e = span_energy(wide_[i][j]);
+                energy[half] += e;
+                moment[half] += 16 * j * e;
+            }
+            for (int half = 0; half < 2; ++half)
+                if (energy[half] > 0 && std::ldexp(static_cast<double>(energy[half]), tracking_.share_shift) >=
+                                             static_cast<double>(energy[0] + energy[1])) {
+                    parity_centre_[i][half][0] = divide(moment[half], energy[half]);
+                    parity_valid_[i][half][0] = true;
+                }
+        }
         if (n == tracking_first - 1) {
             centroid_reference(i);
             reference_energy_[i] = 0;
@@ -658,6 +719,11 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
         // test on the snapshot, move at the window end
         if (snapshot) {
             centroid_[i] = centroid_offset(i);
+            if (tracking_.test_margin > 0) {
+                Value total = 0;
+                const Value moment = wide_moment(i, 0, total);
+                centroid_[i] = total > 0 ? static_cast<double>(moment) / static_cast<double>(total) / 16.0 : 0.0;
+            }
             pending_move_[i] = 0;
             // a finger below the floor at the end of TRAIN takes its reference once its span reaches the floor
             if (!armed_[i] && live_.tap[i] == running_tap_[i]) {
@@ -670,6 +736,17 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                     armed_[i] = true;
                 }
             } else if (live_.tap[i] == running_tap_[i] && !faded(i)) {
+                tested_[i] = true;
+                // the span that the test weighs against the floor
+                tested_energy_[i] = 0;
+                tested_even_[i] = 0;
+                const int margin = tracking_.test_margin;
+                for (int k = 0; k < 6 + 2 * margin; ++k) {
+                    const Value e = span_energy(margin > 0 ? wide_[i][k] : running_[i][k]);
+                    tested_energy_[i] += e;
+                    if (((running_tap_[i] - margin + k) & 1) == 0)
+                        tested_even_[i] += e;
+                }
                 if constexpr (Math::kFixed) {
                     Value total = 0, moment = 0;
                     for (int k = 0; k < 6; ++k) {
@@ -684,7 +761,15 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                 const Value offset = centroid_measure(i, 0);
                 const Value limit = tracking_.centroid_threshold;
                 const int direction = offset > limit ? 1 : offset < -limit ? -1 : 0;
-                if (tracking_.centroid_common) {
+                if (tracking_.tap_test == kTapImage) {
+                    pending_move_[i] = image_test(i);
+                } else if (tracking_.tap_test == kTapParity) {
+                    pending_move_[i] = parity_test(i);
+                } else if (tracking_.tap_test == kTapFollow) {
+                    pending_move_[i] = follow_test(i);
+                } else if (tracking_.test_margin > 0) {
+                    pending_move_[i] = wide_test(i);
+                } else if (tracking_.centroid_common) {
                     // both moments over the energy of the span as it is, so the test needs no division
                     Value total = 0;
                     const Value moment = centroid_moment(i, 0, total);
@@ -709,6 +794,10 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
                         pending_move_[i] = direction;
                 }
             }
+        }
+        if (window_end_ && tracking_.genie && since >= 0) {
+            pending_move_[i] = 0;
+            follow_drift(n, i);
         }
         if (window_end_ && pending_move_[i] != 0) {
             const int tap = live_.tap[i] + pending_move_[i];
@@ -743,6 +832,312 @@ void Back<Math>::update_running(int64_t n, int d, const FingerSet &record, const
     const int slot = static_cast<int>(n % kUpdateLag);
     pipeline_[slot] = live_;
     pipeline_valid_[slot] = true;
+}
+
+// running template of the widened test span, shifted with the tap like R, zero outside the history
+template <class Math> void Back<Math>::update_wide(int i, int moved, int tap, int d)
+{
+    const int width = 6 + 2 * tracking_.test_margin;
+    auto &wide = wide_[i];
+    if (moved == 1) {
+        for (int j = 0; j + 1 < width; ++j)
+            wide[j] = wide[j + 1];
+        wide[width - 1] = 0;
+    } else if (moved == -1) {
+        for (int j = width - 1; j > 0; --j)
+            wide[j] = wide[j - 1];
+        wide[0] = 0;
+    }
+    for (int j = 0; j < width; ++j) {
+        const int position = tap - tracking_.test_margin + j;
+        Value x = 0;
+        if (position >= 0 && position < kHistory)
+            x = history_[position / kSamples][position % kSamples];
+        x = d > 0 ? x : -x;
+        if constexpr (Math::kFixed)
+            wide[j] += asr(x * (Value(1) << tracking_.running_fraction) - wide[j], tracking_.running_shift);
+        else
+            wide[j] += std::ldexp(x - wide[j], -tracking_.running_shift);
+    }
+}
+
+template <class Math> void Back<Math>::wide_reference(int i)
+{
+    const int width = 6 + 2 * tracking_.test_margin;
+    for (int half = 0; half < 2; ++half) {
+        Value energy = 0, moment = 0;
+        for (int j = 0; j < width; ++j) {
+            if (((running_tap_[i] - tracking_.test_margin + j) & 1) != half)
+                continue;
+            const Value e = span_energy(wide_[i][j]);
+            energy += e;
+            moment += j * e;
+        }
+        if constexpr (Math::kFixed)
+            wide_centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 8 * (width - 1);
+        else
+            wide_centre_[i][half] = energy > 0 ? moment / energy : 0.5 * (width - 1);
+    }
+    if (tracking_.tap_test == kTapFollow || tracking_.tap_test == kTapImage) {
+        Value energy = 0, moment = 0;
+        for (int j = 0; j < width; ++j) {
+            const Value e = span_energy(wide_[i][j]);
+            energy += e;
+            moment += j * e;
+        }
+        for (int half = 0; half < 2; ++half) {
+            if constexpr (Math::kFixed)
+                wide_centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 8 * (width - 1);
+            else
+                wide_centre_[i][half] = energy > 0 ? moment / energy : 0.5 * (width - 1);
+        }
+    }
+}
+
+template <class Math> typename Math::Value Back<Math>::wide_moment(int i, int shift, Value &total) const
+{
+    const int width = 6 + 2 * tracking_.test_margin;
+    Value moment = 0;
+    total = 0;
+    for (int j = 0; j < width; ++j) {
+        const int from = j + shift;
+        if (from < 0 || from >= width)
+            continue;
+        const int half = (running_tap_[i] - tracking_.test_margin + shift + j) & 1;
+        const Value e = span_energy(wide_[i][from]);
+        total += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * j - wide_centre_[i][half]) * e;
+        else
+            moment += (16 * j - 16 * wide_centre_[i][half]) * e;
+    }
+    return moment;
+}
+
+template <class Math> int Back<Math>::wide_test(int i)
+{
+    Value total = 0, moved_total = 0;
+    const Value moment = wide_moment(i, 0, total);
+    const Value divisor = std::max(total, energy_floor_);
+    const Value now = moment < 0 ? -moment : moment;
+    const int sign = moment > 0 ? 1 : -1;
+    if (now <= tracking_.centroid_threshold * divisor)
+        return 0;
+    if (!tracking_.centroid_compare)
+        return sign;
+    const Value moved = wide_moment(i, sign, moved_total);
+    const Value after = moved < 0 ? -moved : moved;
+    return after + tracking_.centroid_hysteresis * divisor < now ? sign : 0;
+}
+
+// one reference centroid, the span held below the floor, and a move against the last move needs a whole sample
+template <class Math> int Back<Math>::follow_test(int i)
+{
+    const bool wide = tracking_.test_margin > 0;
+    Value total = 0, moved_total = 0;
+    const Value moment = wide ? wide_moment(i, 0, total) : centroid_moment(i, 0, total);
+    if constexpr (Math::kFixed) {
+        test_moment_[i] = moment;
+        test_divisor_[i] = std::max(total, energy_floor_);
+    }
+    if (total < energy_floor_ || (tracking_.floor_hold && reference_energy_[i] < energy_floor_))
+        return 0;
+    const Value now = moment < 0 ? -moment : moment;
+    const int sign = moment > 0 ? 1 : -1;
+    int threshold = sign == -last_move_[i] ? tracking_.reverse_threshold : tracking_.centroid_threshold;
+    if (last_move_[i] == 0 && tracking_.first_threshold > 0)
+        threshold = tracking_.first_threshold;
+    if (now <= threshold * total)
+        return 0;
+    const Value moved = wide ? wide_moment(i, sign, moved_total) : centroid_moment(i, sign, moved_total);
+    const Value after = moved < 0 ? -moved : moved;
+    return after + tracking_.centroid_hysteresis * total < now ? sign : 0;
+}
+
+template <class Math> typename Math::Value Back<Math>::divide(Value numerator, Value denominator)
+{
+    if constexpr (Math::kFixed) {
+        // rounded to the nearest, halves away from zero
+        const Value twice = 2 * numerator + (numerator < 0 ? -denominator : denominator);
+        return twice / (2 * denominator);
+    } else {
+        return numerator / denominator;
+    }
+}
+
+// centroids per half and tap parity on the widened span; a half takes its centroid at a parity once it holds a
+// share of the span energy, from the offset the other half measures at that moment or, first after a move, from
+// the offset that decided the move less the sample moved
+template <class Math> int Back<Math>::parity_test(int i)
+{
+    if (parity_hold_[i] > 0) {
+        --parity_hold_[i];
+        return 0;
+    }
+    const int width = 6 + 2 * tracking_.test_margin;
+    const int grid = (running_tap_[i] - initial_tap_[i]) & 1;
+    Value energy[2] = {0, 0}, moment[2] = {0, 0};
+    for (int j = 0; j < width; ++j) {
+        const int half = (running_tap_[i] - tracking_.test_margin + j) & 1;
+        const Value e = span_energy(wide_[i][j]);
+        energy[half] += e;
+        moment[half] += 16 * j * e;
+    }
+    const Value total = energy[0] + energy[1];
+    if (total < energy_floor_ || reference_energy_[i] < energy_floor_)
+        return 0;
+    bool active[2];
+    for (int half = 0; half < 2; ++half)
+        active[half] = energy[half] > 0 && std::ldexp(static_cast<double>(energy[half]), tracking_.share_shift) >=
+                                                 static_cast<double>(total);
+    auto &centre = parity_centre_[i];
+    auto &valid = parity_valid_[i];
+
+    // first test after a move: the halves with energy take their centroid at the new parity
+    if (parity_capture_[i]) {
+        for (int half = 0; half < 2; ++half)
+            if (active[half] && !valid[half][grid]) {
+                centre[half][grid] = divide(moment[half] - parity_offset_[i] * energy[half], energy[half]);
+                valid[half][grid] = true;
+            }
+        parity_capture_[i] = false;
+    }
+
+    // offset from the halves that have a centroid at this parity
+    Value offset_moment = 0, offset_energy = 0;
+    for (int half = 0; half < 2; ++half)
+        if (active[half] && valid[half][grid]) {
+            offset_moment += moment[half] - centre[half][grid] * energy[half];
+            offset_energy += energy[half];
+        }
+    if (offset_energy == 0)
+        return 0;
+    centroid_[i] = static_cast<double>(offset_moment) / static_cast<double>(offset_energy) / 16.0;
+    for (int half = 0; half < 2; ++half)
+        if (active[half] && !valid[half][grid]) {
+            centre[half][grid] = divide(moment[half] * offset_energy - offset_moment * energy[half],
+                                        energy[half] * offset_energy);
+            valid[half][grid] = true;
+        }
+
+    const Value divisor = std::max(offset_energy, energy_floor_);
+    const Value now = offset_moment < 0 ? -offset_moment : offset_moment;
+    const int sign = offset_moment > 0 ? 1 : -1;
+    const int threshold = sign == -last_move_[i] ? tracking_.reverse_threshold : tracking_.centroid_threshold;
+    if (now <= threshold * divisor)
+        return 0;
+
+    // the same halves one sample on, against their centroids at the other parity where taken
+    Value moved = 0;
+    for (int j = 0; j < width; ++j) {
+        const int from = j + sign;
+        if (from < 0 || from >= width)
+            continue;
+        const int half = (running_tap_[i] + sign - tracking_.test_margin + j) & 1;
+        if (!active[half] || !valid[half][grid])
+            continue;
+        const Value reference = valid[half][1 - grid] ? centre[half][1 - grid] : centre[half][grid];
+        moved += (16 * j - reference) * span_energy(wide_[i][from]);
+    }
+    const Value after = moved < 0 ? -moved : moved;
+    if (after + tracking_.centroid_hysteresis * divisor >= now)
+        return 0;
+    parity_offset_[i] = divide(offset_moment, offset_energy) - 16 * sign;
+    parity_capture_[i] = true;
+    parity_hold_[i] = tracking_.hold_windows;
+    return sign;
+}
+
+// moment of the widened span against its one reference centroid, its energy and the energy on odd bus positions
+template <class Math>
+typename Math::Value Back<Math>::image_moment(int i, int shift, Value &total, Value &odd) const
+{
+    const int width = 6 + 2 * tracking_.test_margin;
+    Value moment = 0;
+    total = 0;
+    odd = 0;
+    for (int j = 0; j < width; ++j) {
+        const int from = j + shift;
+        if (from < 0 || from >= width)
+            continue;
+        const Value e = span_energy(wide_[i][from]);
+        total += e;
+        if ((running_tap_[i] + shift - tracking_.test_margin + j) & 1)
+            odd += e;
+        if constexpr (Math::kFixed)
+            moment += (16 * j - wide_centre_[i][0]) * e;
+        else
+            moment += 16 * (j - wide_centre_[i][0]) * e;
+    }
+    return moment;
+}
+
+// with the B delay e samples off, the B image of a path lies 2e samples from its A image, so the centroid of the
+// span moves by 2e times the change of the B share as the carrier turns; e is fitted from the test-to-test changes
+// of the moment against those of the B share, and the corrected moment decides the move
+template <class Math> int Back<Math>::image_test(int i)
+{
+    ImageFit &fit = image_[i];
+    Value total = 0, odd = 0;
+    const Value moment = image_moment(i, 0, total, odd);
+    if (parity_hold_[i] > 0) {
+        --parity_hold_[i];
+        fit.last_valid = false;
+        return 0;
+    }
+    const double m = static_cast<double>(moment), t = static_cast<double>(total), o = static_cast<double>(odd);
+    if (fit.last_valid && fit.energy > 0) {
+        const double change = m - fit.last_moment;
+        const double share = fit.energy * (o - fit.last_odd) - fit.odd * (t - fit.last_energy);
+        fit.count += 1;
+        fit.sum_moment += change;
+        fit.sum_share += share;
+        fit.sum_product += change * share;
+        fit.sum_square += share * share;
+        fit.sum_moment_square += change * change;
+    }
+    fit.last_valid = true;
+    fit.last_moment = m;
+    fit.last_energy = t;
+    fit.last_odd = o;
+    const double numerator = fit.count * fit.sum_product - fit.sum_moment * fit.sum_share;
+    const double denominator = fit.count * fit.sum_square - fit.sum_share * fit.sum_share;
+    fit.error = 0;
+    if (denominator > 0) {
+        const double estimate = numerator / denominator * fit.energy / 32.0;
+        const int error = static_cast<int>(std::lround(std::max(-1.0 * tracking_.image_reach,
+                                                                std::min(1.0 * tracking_.image_reach, estimate))));
+        // residual of the moment changes about their mean for a slope of 32 e / energy, times count
+        const double spread = fit.count * fit.sum_moment_square - fit.sum_moment * fit.sum_moment;
+        const double slope = 32.0 * error / fit.energy;
+        const double residual = spread - 2.0 * slope * numerator + slope * slope * denominator;
+        if (residual * (1 + tracking_.image_gain) <= spread)
+            fit.error = error;
+    }
+
+    if (total < energy_floor_ || reference_energy_[i] < energy_floor_ || fit.energy <= 0)
+        return 0;
+    auto corrected = [&](double moment_value, double energy_value, double odd_value) {
+        return moment_value - 32.0 * fit.error * (fit.energy * odd_value - fit.odd * energy_value) / fit.energy;
+    };
+    const double now_signed = corrected(m, t, o);
+    centroid_[i] = t > 0 ? now_signed / t / 16.0 : 0.0;
+    const double now = std::fabs(now_signed);
+    const int sign = now_signed > 0 ? 1 : -1;
+    int threshold = sign == -last_move_[i] ? tracking_.reverse_threshold : tracking_.centroid_threshold;
+    if (last_move_[i] == 0 && tracking_.first_threshold > 0)
+        threshold = tracking_.first_threshold;
+    if (now <= threshold * t)
+        return 0;
+    Value moved_total = 0, moved_odd = 0;
+    const Value moved = image_moment(i, sign, moved_total, moved_odd);
+    const double after = std::fabs(corrected(static_cast<double>(moved), static_cast<double>(moved_total),
+                                             static_cast<double>(moved_odd)));
+    if (after + tracking_.centroid_hysteresis * t >= now)
+        return 0;
+    parity_hold_[i] = tracking_.hold_windows;
+    fit.last_valid = false;
+    return sign;
 }
 
 // initial tap plus the drift since the estimate centre, rounded, for the symbol whose records this update reaches
