@@ -193,7 +193,7 @@ or 40 when E_h = 0. F0 = (e[1] + e[2] + e[3] + e[4] of finger 0) >>> 3 is the en
 
 over the k in 0..5 with k + s in 0..5, where e is taken from R at the test symbol and h(k) is the ADC of sample u + s + k. T(s) is 28 bits signed. With E the sum of e[k] of the span as it is and V = max(E, F0), let T = T(0). When T > 4 V and abs(T(+1)) + 2 V < T, the tap moves one sample later (u_i + 1). When T < -4 V and abs(T(-1)) + 2 V < abs(T), it moves one sample earlier. T / V is the offset of the span's energy centroid from the reference in sixteenths of a sample, so a move needs a quarter of a sample of offset, and the span one sample on must lie nearer the reference by an eighth. The move is applied at the window end and reaches the records 12 symbols later. A move beyond 0 or 54 is dropped.
 
-The test is taken 24 symbols ahead of the window end, and not in the first window, because one unit serves the eight fingers in turn. It takes one finger per cycle through the squares, moments and compares, so the last finger's result is ready about 23 cycles after the test symbol, and the reference centroids of the first window come out of the same unit. For the bit-exact comparison the per-symbol trace carries, at every window end, T(0) and V of every finger tested in that window, and zero on every other symbol and finger.
+The test is taken 24 symbols ahead of the window end, and not in the first window, because one unit serves the eight fingers in turn. It takes one finger per cycle through the squares, moments and compares, so the move of the last finger is registered 17 cycles after the test symbol, and the reference centroids of the first window come out of the same unit. For the bit-exact comparison the per-symbol trace carries, at every window end, T(0) and V of every finger tested in that window, and zero on every other symbol and finger.
 
 The carrier phase scales the A samples and the B samples of a path each as a whole, so it drops out of each centroid, and the test follows the path's position when the B delay is wrong. Correlations of the early and late windows with the running template carry no timing, because the template follows the signal, and the energy balance over the whole span follows the carrier when the B delay is wrong (Design review, R19 and R20). The second condition keeps a finger from moving where the span one sample on would lie no nearer the reference, which happens on the flanks of a path. The C_h need the only divisions of the rule, once per frame.
 
