@@ -78,7 +78,7 @@ Simulation asserts that the registered flags equal their compares, that the copy
 | 1 | global placement stopped at 24.1 % overlap | 136.48 MHz |
 | 2 | global placement stopped at 24.0 % overlap | 134.07 MHz |
 
-Synthesis of rx_back gives 23,193 LUT4, 3,224 CCU2C and 23,358 flip-flops at 6c0f921, against 24,091, 3,172 and 23,846 at 4e881a3, with 96 TRELLIS_DPR16X4 and 54 MULT18X18D in both. `make synth` of the whole design at 6c0f921 gives 50,477 LUTs, 96 EBR and 56 multipliers.
+Synthesis of rx_back gives 23,193 LUT4, 3,224 CCU2C and 23,358 flip-flops at 6c0f921, against 24,091, 3,172 and 23,846 at 4e881a3, with 96 TRELLIS_DPR16X4 and 54 MULT18X18D in both. `make synth` of the whole design gives 50,477 LUTs, 96 EBR and 56 multipliers at 6c0f921, against 51,563, 96 and 56 at 28c2d2f.
 
 At 6c0f921 `make lint` passes, `make -C tests unit` gives 63 passed, 61 known misses and no problems, and `make -C tests top` passes 15 of 15. The 70 result lines of the rx_back and tap_store cases, with their symbol, window end and tap move counts, are identical to those of 28c2d2f.
 
