@@ -4,7 +4,7 @@
 
 ## Runs
 
-Both targets ran on commit b379cac with 5 threads, on a machine shared with place and route runs. The model files of b379cac are those of every later commit up to the release commit of release 1.1 (runs/release-3.md), which change only RTL, tests and documents.
+Both targets ran on commit b379cac and again on 005eb4b, the commit of release 1.1 (runs/release-3.md), with 5 threads on a machine shared with place and route runs. The model files of the two commits are the same, and the two runs printed the same FER and crossing lines.
 
     make fer FER_THREADS=5
     make -C model fer-self FER_THREADS=5
