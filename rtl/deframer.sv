@@ -110,22 +110,89 @@ module deframer
   logic        crc_good;
   logic        header_good_zero, header_good_one;
   logic        crc_good_zero, crc_good_one;
+  logic        at_header_end, at_frame_end;
+  logic        header_zero_ok, header_one_ok;
 
   // both outcomes are formed from the registers, and dec_bit only selects
   assign crc8_next        = crc8_step(crc8, dec_bit);
   assign crc32_next       = crc32_step(crc32, dec_bit);
   assign length_next      = (field_count < 5'd11) ? {dec_bit, length[10:1]} : length;
-  assign header_good_zero = crc8_step(crc8, 1'b0) == 8'h00 && length_good;
-  assign header_good_one  = crc8_step(crc8, 1'b1) == 8'h00 && length_good;
+  assign header_good_zero = header_zero_ok && length_good;
+  assign header_good_one  = header_one_ok && length_good;
   assign crc_good_zero    = crc32_step(crc32, 1'b0) == CRC32_RESIDUE;
   assign crc_good_one     = crc32_step(crc32, 1'b1) == CRC32_RESIDUE;
-  assign header_last      = phase == HEADER && dec_valid && field_count == 5'd23;
+  assign header_last      = at_header_end && dec_valid;
   assign header_good      = dec_bit ? header_good_one : header_good_zero;
-  assign frame_last       = phase == PAYLOAD && dec_valid && bits_left == 14'd1;
+  assign frame_last       = at_frame_end && dec_valid;
   assign crc_good         = dec_bit ? crc_good_one : crc_good_zero;
 
   assign df_sfd = sfd_found;
   assign df_end = (header_last && !header_good) || frame_last;
+
+  // end tests registered from the next field values
+  // df_end reaches the rx_ctrl state in the cycle of the decision, so the
+  // field compares behind it are flags formed a cycle ahead. The next values
+  // repeat the updates of the frame sequencing below.
+  phase_t      phase_next;
+  logic [4:0]  field_count_next;
+  logic [13:0] bits_left_next;
+  logic [7:0]  crc8_after;
+
+  always_comb begin
+    phase_next       = phase;
+    field_count_next = field_count;
+    bits_left_next   = bits_left;
+    crc8_after       = crc8;
+    if (dec_start || dec_abort)
+      if (dec_start)
+        phase_next = HUNT;
+      else
+        phase_next = IDLE;
+    else if (dec_valid)
+      case (phase)
+        IDLE: ;
+
+        HUNT:
+          if (sfd_found) begin
+            phase_next       = HEADER;
+            field_count_next = '0;
+            crc8_after       = '0;
+          end
+
+        HEADER: begin
+          field_count_next = field_count + 1'b1;
+          crc8_after       = crc8_next;
+          if (header_last) begin
+            if (header_good)
+              phase_next = PAYLOAD;
+            else
+              phase_next = IDLE;
+            bits_left_next = {length, 3'b000} + 14'd32;
+          end
+        end
+
+        PAYLOAD: begin
+          bits_left_next = bits_left - 1'b1;
+          if (frame_last)
+            phase_next = IDLE;
+        end
+
+        default: phase_next = IDLE;
+      endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      at_header_end  <= 1'b0;
+      at_frame_end   <= 1'b0;
+      header_zero_ok <= 1'b1;
+      header_one_ok  <= 1'b0;
+    end else begin
+      at_header_end  <= phase_next == HEADER && field_count_next == 5'd23;
+      at_frame_end   <= phase_next == PAYLOAD && bits_left_next == 14'd1;
+      header_zero_ok <= crc8_step(crc8_after, 1'b0) == 8'h00;
+      header_one_ok  <= crc8_step(crc8_after, 1'b1) == 8'h00;
+    end
 
   // payload byte and pattern
   logic        payload_bit;
@@ -312,11 +379,18 @@ module deframer
     end
 
 `ifndef SYNTHESIS
-  // the registered length test must follow the length
+  // the registered tests must follow the fields they were formed from
   always @(posedge clk or posedge rst)
-    if (!rst)
+    if (!rst) begin
       assert (length_good == (length != 11'd0 && length <= 11'(MAX_PAYLOAD)))
         else $error("length_good differs from the length it was formed from");
+      assert (at_header_end == (phase == HEADER && field_count == 5'd23))
+        else $error("at_header_end differs from the phase and field count");
+      assert (at_frame_end == (phase == PAYLOAD && bits_left == 14'd1))
+        else $error("at_frame_end differs from the phase and bit count");
+      assert (header_zero_ok == (crc8_step(crc8, 1'b0) == 8'h00) && header_one_ok == (crc8_step(crc8, 1'b1) == 8'h00))
+        else $error("header check flags differ from the header CRC");
+    end
 `endif
 
 endmodule
