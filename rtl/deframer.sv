@@ -379,9 +379,16 @@ module deframer
     end
 
 `ifndef SYNTHESIS
-  // the registered tests must follow the fields they were formed from
+  /* verilator lint_off PROCASSINIT */
+
+  // the registered tests must follow the fields they were formed from, once
+  // a reset has set both
+  logic reset_seen = 1'b0;
+
   always @(posedge clk or posedge rst)
-    if (!rst) begin
+    if (rst)
+      reset_seen <= 1'b1;
+    else if (reset_seen) begin
       assert (length_good == (length != 11'd0 && length <= 11'(MAX_PAYLOAD)))
         else $error("length_good differs from the length it was formed from");
       assert (at_header_end == (phase == HEADER && field_count == 5'd23))
@@ -391,6 +398,7 @@ module deframer
       assert (header_zero_ok == (crc8_step(crc8, 1'b0) == 8'h00) && header_one_ok == (crc8_step(crc8, 1'b1) == 8'h00))
         else $error("header check flags differ from the header CRC");
     end
+  /* verilator lint_on PROCASSINIT */
 `endif
 
 endmodule
