@@ -93,8 +93,8 @@ Reacquisition within 2 ms is open, because it holds only for a PLL lock time of 
 Closed items and their history are in the run records.
 
 1. The ECP5 PLL lock time was found in no document searched. With the assumed 15 ms that the budget carries, the first good frame comes 15.66 ms after the clock returns, and 2 ms is met only for a lock time of at most 1.33 ms (Budgets in the specification). The clock_stop scenario measures 1.28 ms with a 1 ms lock time (`make top` at a12f8f1). Keeping the PLL reference alive through a clock loss was rejected, because relocking after the reference returns has no data sheet bound either. On a board, REACQUIRE_LOCK and REACQUIRE_SEARCH give the real figures (interface description, Reacquisition time).
-2. Interleave alignment cannot always find the true A-to-B offset on ten channels whose energy lies mostly between 0.4 and 0.7 GHz (ch08, ch10, ch12, ch17, ch21, ch29, ch30, ch33, ch36, ch48). Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the pair scores with opposite signs. The edge window rule of the head of main bounds the error by the leading edges of the profile magnitudes: over 48,000 starts no lag was more than 3 samples off, against 1,802 starts 4 or 5 off with the pair rule alone, and ch36 is still 2 off in 396 of its 960 starts (runs/align-2.md, model tests r11, r11_spectral and r11_fraction and the one-sample check of `make -C model align-check` are listed misses). With the running template a wrong B delay costs little (runs/track-5.md). Release 1.0 has the pair rule and the fixed template, and there the FER at +-20 ppm floors at 6.0% and 3.7% at 30 dB (runs/fer-4.md). With the windowed rule of release 1.0 the edge window loses more frames at 30 dB than the pair rule (583 against 478 of 8,000 at +20 ppm), so it must not be combined with that rule. interleave_align takes 553 LUT and 255 flip-flops more than in release 1.0 (runs/align-3.md).
-3. The running template keeps the fingers correlated, but its taps do not follow the drift as the design review asks (R19 and R20). In the rx_back phase and delay cases about a third of the moves of fingers above the energy floor go against the drift, fingers lie up to 21 samples off their drift lines with a wrong B delay, and one frame of 126 is lost with the B delay 5 samples off on ch36, which the edge window alignment no longer leaves. A six-sample span holds too little of a path, or of each half of a path split by a wrong B delay, for its energy centroid to follow the drift, and a finger on the flank of a path follows the energy between the halves. The 58 cases and the model tests track_follow and drift_path are listed misses (tests/README.md, Running template cases, runs/track-2.md to runs/track-5.md). drift_steps, a test of the windowed rule of release 1.0, stays a listed miss (runs/drift-steps-1.md).
+2. Interleave alignment cannot always find the true A-to-B offset on ten channels whose energy lies mostly between 0.4 and 0.7 GHz (ch08, ch10, ch12, ch17, ch21, ch29, ch30, ch33, ch36, ch48). Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the pair scores with opposite signs. The edge window rule of the head of main bounds the error by the leading edges of the profile magnitudes: over 48,000 starts no lag was more than 3 samples off, against 1,802 starts 4 or 5 off with the pair rule alone, and ch36 is still 2 off in 396 of its 960 starts (runs/align-2.md, model tests r11, r11_spectral and r11_fraction and the one-sample check of `make -C model align-check` are listed misses). With the running template a wrong B delay costs little. Every train of `make rates-set` delivers all its frames, ten of them with the B delay one sample off, and the self-aligned FER at 30 dB and +-20 ppm is 0.05% and 0.03% (runs/rates-5.md, runs/fer-5.md). Release 1.0 has the pair rule and the fixed template, and there the FER at +-20 ppm floors at 6.0% and 3.7% at 30 dB (runs/fer-4.md). With the windowed rule of release 1.0 the edge window loses more frames at 30 dB than the pair rule (583 against 478 of 8,000 at +20 ppm), so it must not be combined with that rule. interleave_align takes 553 LUT and 255 flip-flops more than in release 1.0 (runs/align-3.md).
+3. The running template keeps the fingers correlated and delivers the frames, but its taps do not follow the drift as the design review asks (R19 and R20). With taps held still, the energy centroids of the span's A and B samples point against the drift in 19 to 33% of the tests on ch17, ch33, ch36 and the single paths of drift_path. Each half is a 1 GS/s view in which the energy of a path near 0.4 GHz swings with the carrier phase, the reference of each half is bound to bus parity while its samples change grid after an odd number of moves, and with the B delay off the two images of a path trade energy as the carrier turns (runs/track-6.md). In track_follow 2,886 of 7,653 moves go against the drift, 1,111 of them of fingers below the energy floor. The target has now missed with three different designs: the centroid test with its constants (runs/track-1.md), the division-free test (runs/track-4.md) and four further estimators (runs/track-6.md). The best of these, follow_tracking() in the model only, passes drift_path and loses 402 of 12,800 frames of the forced-error trains against 2,519, but with the B delay off it follows the energy between the images (3,612 moves against the drift). Taps held exactly on the drift line lose 3,299 of those frames and fail the weight check of track_follow, so R20 as written conflicts with frame delivery for B delay errors of 3 to 5. In the RTL the 57 rx_back phase and delay cases fail only their drift checks, and delay_5_ch36_plus loses one frame of 126 with the B delay 5 samples off, which the edge window alignment no longer leaves. These cases and the model tests track_follow and drift_path are listed misses (tests/README.md, Running template cases). drift_steps, a test of the windowed rule of release 1.0, stays a listed miss (runs/drift-steps-1.md).
 4. MDC is the reg clock divided by 22, 440 ns, which leaves 38.98 ns over the 400 ns minimum of IEEE 802.3 clause 22 with the oscillator 50 ppm fast and 1 ns of jitter, both assumed (runs/mdio-1.md). A transaction takes 28.16 us. The top-level PHY model still checks MDC high and low against 190 ns rather than the 160 ns of clause 22.
 5. Several figures of the external interface budgets are assumed and marked so (Budgets in the specification): the DELAYF tap step (25 ps), the static lane offset of the ADC and board (0.75 ns), the ADC jitter and drift, every RGMII 2.0 figure (the document is not held), the ODDRX1F output skew, the PLL phase error, the clock tree difference at bank 4, the duty-cycle distortion, the PHY's setup and hold, the LVCMOS33 buffer delays, the pin routes of the full design and the board delays. The ADC test pattern in which every lane toggles is assumed as well, because no ADC data sheet is held, and so are the board oscillator's tolerance (50 ppm), the reg clock jitter (1 ns) and the rise and fall difference of mdc (2 ns).
 6. The lane scan shows whether a lane's sample is stable and toggling, not which bit time it samples, because the test pattern repeats every two bit times. The procedure therefore takes an eye centred below 40 taps as the lane's own bit time and one at 40 taps or more as the previous one, which holds for a static lane offset within the assumed 0.75 ns and a tap step within 25 percent of the assumed 25 ps. Otherwise lanes can sample different sample pairs, which only the frames show.
@@ -105,13 +105,13 @@ Closed items and their history are in the run records.
 11. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
 12. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them (Register writes in the specification), and the simulation model asserts it on every write, but nothing outside simulation checks it.
 13. The sustained rate of the head of main has been shown in the model only, where 400 trains of 101 maximum frames at 22 dB and +-20 ppm on all 50 channels delivered every frame at seed 2 (runs/track-5.md). At seed 3 one frame of ch31 was lost at -20 ppm as a header error with the true B delay, which the rule of release 1.0 loses on the same train, and its cause was not found. `make rates-set`, now with trains on ch10 and ch29 as well, has not been run on the head of main. On release 1.0 it gave 6 trains delivering every frame and 13 losing 4 to 101 frames to a wrong B delay (runs/release-2.md, runs/rates-3.md), and the four new trains delivered every frame on the RTL of 974f768, with the true B delay found (worst latency 0.740 us).
-14. After a start the core is released only once every lane tap of both ADCs has walked to its value, up to 2.03 us for tap 127, which adds up to 2.03 us to every start and to the reacquisition budget (runs/startup-1.md). The taps-ready flags reach reg_clk through a new two-flop synchroniser that has no floorplan rule, and its routed delay has not been checked against the 8 ns bound of the clock and reset plan.
+14. After a start the core is released only once every lane tap of both ADCs has walked to its value, up to 2.03 us for tap 127, which adds up to 2.03 us to every start and to the reacquisition budget (runs/startup-1.md). The taps-ready flags reach reg_clk through a two-flop synchroniser that has no floorplan rule. Its routed delay lies within the sclk_a and sclk_b to reg_clk crossings of the place and route report, which give the worst path of each clock pair against its bound, but it was not extracted on its own.
 15. After alignment the search starts only after a check block without a detection, so that it never starts inside a preamble already on the air. This adds up to 12.61 us to alignment and 1.24 us to the reacquisition budget, and it needs at least 154 symbols without preamble between two preambles, which the 2 us gap alone gives. A signal that makes every check block detect keeps the receiver in ALIGN, and a detection missed inside a preamble ends the check early, so that frame can still be lost (runs/startup-1.md).
 16. A correction of the B delay from the link after alignment was studied in the model (runs/align-1.md, `make -C model align-link`). It loses at least a frame per wrong candidate, so it was not taken, and the running template replaced it.
 17. The head of main synthesises to 51,563 LUT and 49,283 flip-flops (`make synth` at aa0afa7), 5,037 LUT and 1,391 flip-flops more than release 1.0 (46,526 LUT, 47,892 flip-flops, 110 multipliers), against the plan's 46,000 LUT and its allowance of about 5,000 LUT and 1,300 flip-flops for the running template (Design review, R24). It uses 56 multipliers against the estimate's 108, because the fingers no longer form early and late correlations and the centroid test shares its squares between the fingers. The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
 18. The head of main is not closed on the device. rx_back with the running template reaches 105.72 MHz out of context with the floorplan on seed 1 at the RTL of 982ebdb and 126.73 MHz at 16ba607, against 133 MHz. A placement of the whole design with the RTL of 982ebdb estimates core_clk at 73.45 to 87.28 MHz on the four seeds, with eth_clk at 116.44 to 131.34 MHz and sclk_a and sclk_b at 110.47 to 132.21 MHz (`make seeds`), but routed, seeds 1 to 3 of that RTL met every clock by nextpnr's routed figures (core_clk 102.76, 111.88 and 103.99 MHz, `make seeds`). Hold, the crossing bounds and seed 4 were not reported before this commit, and the landed RTL of 4e881a3, which differs in rake_finger and centroid timing changes, was not routed. Release 1.0 met every clock on four seeds (runs/release-2.md). rx_back and chan_est of release 1.0 reached 133 MHz out of context only with little margin (runs/ooc-core-2.md).
 19. chan_est loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. A further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 29, because rx_ctrl compares the restart symbol a cycle ahead (runs/ooc-core-2.md). rx_back stops elaboration otherwise.
-20. Synthesis merges identical registers of different instances, and with read_slang `(* keep *)` prevents it only on an always_ff block. A copy meant to sit beside its own logic (a finger's history, decision or bank select) must be written in a kept block. The eight finger histories cost about 4,700 flip-flops (commit 046347c, runs/ooc-rake-3.md).
+20. Synthesis merges identical registers of different instances, and with read_slang `(* keep *)` prevents it only on an always_ff block. A copy meant to sit beside its own logic (a finger's history, decision or record) must be written in a kept block. The eight finger histories cost about 4,700 flip-flops (commit 046347c, runs/ooc-rake-3.md). Each finger's copy of its update sign also takes the finger's active flag, only so that synthesis cannot merge the eight selects in front of the copies into one LUT, which cost 117.04 MHz out of context (runs/ooc-rake-5.md).
 21. The floorplan assigns cells by instance path or by the source file that yosys records, because yosys names many cells after a net of a neighbouring unit (runs/pnr-4.md). A cell without a source attribute falls back to its name, so a new synthesis version can move flip-flops between regions without an error. A LUT whose loads lie in several regions, and the per-side sclk request flops of reset_ctrl, are left to the placer.
 22. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few cycles. The testbenches let through a release that began less than 100 ns before LOCK fell.
 23. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. With the running template of the head of main the template follows a path whose sign turns, so rx_back.inverted_path no longer drives the amplitude negative and is a listed miss. The upper energy clamp at 65,535 is reached by rx_back.saturation, a gain step after the estimate, and no longer by rx_back.full_scale, because the finger energy is now about half its release value.
