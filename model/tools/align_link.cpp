@@ -48,6 +48,10 @@ struct Settings {
     int reach = 5;
     int force_error = 99;
     bool log = false;
+    // start and train frame whose symbols are printed, and every how many symbols R of every finger
+    int trace_start = -1;
+    int trace_frame = -1;
+    int trace_every = 0;
     Tracking tracking;
 };
 
@@ -172,6 +176,7 @@ struct RuleResult {
     int final_error = 0;
     // first train frame that starts after the last step
     int settled_frame = 0;
+    std::string trace;
 };
 
 struct StartResult {
@@ -181,8 +186,155 @@ struct StartResult {
     std::string log;
 };
 
+// symbols of one train frame from its detection to its end, with the sent chip of each decision
+struct FrameTrace {
+    int64_t first = 0, last = 0;
+    std::vector<int> chips;
+    std::string text;
+    int64_t n_t = -1;
+    std::vector<std::string> rows;
+    std::vector<int64_t> row_symbol;
+    std::vector<int> row_bit;
+    std::vector<std::array<int64_t, kSamples>> bus;
+
+    template <class Values> static void append(std::string &line, const char *label, const Values &values, int count)
+    {
+        line += label;
+        for (int i = 0; i < count; ++i)
+            line += " " + std::to_string(static_cast<long long>(values[i]));
+    }
+
+    void observe(const FixedReceiver &receiver, int fraction, int every)
+    {
+        const BackOutput<FixedMath> &out = receiver.last_back;
+        const FrontOutput<FixedMath> &front = receiver.last_front;
+        if (out.n < first - 300 || out.n > last)
+            return;
+        bus.push_back(front.sym);
+        if (out.n < first)
+            return;
+        char line[200];
+        if (front.det_valid && out.state >= kSearch) {
+            const auto &last = receiver.front.last_block();
+            std::snprintf(line, sizeof line, "%lld detection q %d p %d peak %.0f sum %.0f block end %lld state %s\n",
+                          static_cast<long long>(out.n), front.det_q, front.det_p, front.det_peak, last.sum,
+                          static_cast<long long>(last.block_end), state_name(out.state));
+            text += line;
+            std::string column;
+            for (int q = 0; q < kCodeLength; ++q)
+                column.push_back(' '), column += std::to_string(
+                    static_cast<long long>(receiver.front.correlator().table()[q][front.det_p]));
+            text += "table at p" + column + "\n";
+            // the correlation of each code period of the block at q*, p*, and the bus at p* over the block
+            const int64_t end = last.block_end;
+            const int64_t base = out.n - static_cast<int64_t>(bus.size()) + 1;
+            std::string periods = "periods";
+            for (int period = 0; period < 4; ++period) {
+                int64_t m = end - kAcqBlock + 1 + 31 * period;
+                while (m % kCodeLength != front.det_q)
+                    ++m;
+                int64_t y = 0;
+                for (int k = 0; k < kCodeLength; ++k)
+                    y += pilot_chip(k) * bus[m - 30 + k - base][front.det_p];
+                periods += " " + std::to_string(static_cast<long long>(y));
+            }
+            text += periods + "\nbus at p";
+            for (int64_t m = end - kAcqBlock - 30; m <= end; ++m)
+                text += " " + std::to_string(static_cast<long long>(bus[m - base][front.det_p]));
+            text += "\n";
+        }
+        if (!out.trace_valid)
+            return;
+        const auto &back = receiver.back;
+        if (back.estimate().n_t != n_t) {
+            attempt();
+            n_t = back.estimate().n_t;
+            const EstimateReport &e = back.estimate();
+            std::snprintf(line, sizeof line, "estimate n_s %lld n_t %lld q %d p %d delta %d S %d Sw %d active %d\n",
+                          static_cast<long long>(e.n_s), static_cast<long long>(e.n_t), e.q, e.p, e.delta, e.shift,
+                          e.weight_shift, e.active);
+            text += line;
+            std::string row;
+            append(row, "h", e.h, kSamples);
+            append(row, "\nwindow", e.window, e.active);
+            append(row, "\na0", e.a0, e.active);
+            text += row + "\n";
+        }
+        std::string row;
+        std::snprintf(line, sizeof line, "%lld %s z %lld bit %d", static_cast<long long>(out.n), state_name(out.state),
+                      static_cast<long long>(out.z), out.bit);
+        row += line;
+        append(row, " taps", out.taps, kFingers);
+        append(row, " w", out.weights, kFingers);
+        append(row, " af", out.amplitudes, kFingers);
+        if (out.centroid_test) {
+            append(row, " tested", out.tested, kFingers);
+            append(row, " energy", out.span_energy, kFingers);
+            append(row, " even", out.even_energy, kFingers);
+            row += " floor " + std::to_string(static_cast<long long>(out.energy_floor));
+            row += " offsets";
+            for (int i = 0; i < kFingers; ++i) {
+                std::snprintf(line, sizeof line, " %+.2f", out.centroids[i]);
+                row += line;
+            }
+        }
+        if (every > 0 && out.n % every == 0)
+            for (int i = 0; i < kFingers; ++i) {
+                row += " R" + std::to_string(i);
+                for (int k = 0; k < 6; ++k) {
+                    std::snprintf(line, sizeof line, " %.1f",
+                                  std::ldexp(static_cast<double>(back.running_template()[i][k]), -fraction));
+                    row += line;
+                }
+            }
+        rows.push_back(row);
+        row_symbol.push_back(out.n);
+        row_bit.push_back(out.bit);
+    }
+
+    // the rows of one estimate, each with the sent chip, from the chip offset at which the decisions agree or
+    // disagree most
+    void attempt()
+    {
+        if (rows.empty())
+            return;
+        int best = -1, best_offset = 0, best_match = 0;
+        const int64_t base = row_symbol.front();
+        for (int offset = -1500; offset <= 1500; ++offset) {
+            int match = 0, count = 0;
+            for (size_t r = 0; r < rows.size(); ++r) {
+                const int64_t k = row_symbol[r] - base + offset;
+                if (k >= 0 && k < static_cast<int64_t>(chips.size())) {
+                    match += (chips[k] < 0) == (row_bit[r] == 1);
+                    ++count;
+                }
+            }
+            if (count >= static_cast<int>(rows.size()) / 2 && std::abs(2 * match - count) > best) {
+                best = std::abs(2 * match - count);
+                best_offset = offset;
+                best_match = match;
+            }
+        }
+        char line[160];
+        std::snprintf(line, sizeof line, "chip of symbol %lld: %d, %d of %zu decisions match\n",
+                      static_cast<long long>(base), best_offset, best_match, rows.size());
+        text += line;
+        for (size_t r = 0; r < rows.size(); ++r) {
+            const int64_t k = row_symbol[r] - base + best_offset;
+            const int chip = k >= 0 && k < static_cast<int64_t>(chips.size()) ? chips[k] : 0;
+            const bool wrong = chip != 0 && (chip < 0) != (row_bit[r] == 1);
+            text += rows[r] + " chip " + std::to_string(k) + (wrong ? " error" : "") + "\n";
+        }
+        rows.clear();
+        row_symbol.clear();
+        row_bit.clear();
+    }
+
+    void finish() { attempt(); }
+};
+
 RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &rule, const Settings &options,
-                    std::string *log)
+                    std::string *log, bool traced)
 {
     // the true offset as the only candidate gives the losses of a pre-aligned receiver on the same train
     Alignment reference = alignment;
@@ -203,6 +355,16 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
     FixedReceiver receiver(run.front, run.tracking);
     FrameWatch watch;
     std::vector<bool> delivered(train.payloads.size(), false);
+    FrameTrace trace;
+    if (traced) {
+        // chip k of the train lies about k / (1 + ppm 1e-6) symbols in
+        const int64_t chip = train.lead + static_cast<int64_t>(options.trace_frame) * kSlotChips;
+        trace.first = static_cast<int64_t>(chip / (1.0 + options.ppm * 1e-6)) - 100;
+        trace.last = trace.first + kSlotChips;
+        for (int8_t c : frame_chips(train.payloads[options.trace_frame]))
+            trace.chips.push_back(c);
+        trace.text = "first chip near symbol " + std::to_string(static_cast<long long>(trace.first + 100)) + "\n";
+    }
 
     // The train was synthesised with B in step with A, so a B delay of 32 - found is B read error samples late.
     const AdcStreams &streams = train.streams;
@@ -219,6 +381,8 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
         Frame frame;
         const bool done = receiver.step(a, b, frame);
         watch.observe(receiver.last_back);
+        if (traced)
+            trace.observe(receiver, options.tracking.running_fraction, options.trace_every);
         if (!done)
             continue;
 
@@ -285,6 +449,10 @@ RuleResult run_rule(const Train &train, const Alignment &alignment, const Rule &
             result.settled_frame = static_cast<int>(f) + 1;
     }
     result.final_error = error;
+    if (traced) {
+        trace.finish();
+        result.trace = trace.text;
+    }
     return result;
 }
 
@@ -294,7 +462,7 @@ void usage()
                  "usage: align_link [--channels DIR] [--ebn0 X] [--ppm X] [--frames N] [--starts N] [--seed S]\n"
                  "                  [--rules RULE,...] [--after K] [--ratio R] [--fail-ratio R] [--reach N]\n"
                  "                  [--force-error E] [--tracking window|running|follow] [--only ch08,ch12] [--threads N]\n"
-                 "                  [--log]\n"
+                 "                  [--log] [--trace START FRAME] [--trace-every N]\n"
                  "       RULE: true, none, check:F/W, drift:F/W, both:F/W or joint:F/W, with @pair for candidates\n"
                  "       in pair score order, @neighbours for -1 and +1 before the pair score order, and\n"
                  "       @balance for the fewest bad verdicts net of good ones\n%s",
@@ -416,6 +584,11 @@ int main(int argc, char **argv)
             threads = std::atoi(argv[++i]);
         else if (arg == "--log")
             options.log = true;
+        else if (arg == "--trace" && i + 2 < argc) {
+            options.trace_start = std::atoi(argv[++i]);
+            options.trace_frame = std::atoi(argv[++i]);
+        } else if (arg == "--trace-every" && more)
+            options.trace_every = std::atoi(argv[++i]);
         else {
             usage();
             return 2;
@@ -428,7 +601,8 @@ int main(int argc, char **argv)
     if (!parse_rules(rule_text, rules) || options.frames < 1 || options.starts < 1 || threads < 1 ||
         !running_options_valid(running) ||
         options.after < 0 || options.ratio < 1 || options.fail_ratio < options.ratio || options.reach < 1 ||
-        (options.force_error != 99 && std::abs(options.force_error) > 31)) {
+        (options.force_error != 99 && std::abs(options.force_error) > 31) ||
+        options.trace_frame >= options.frames || options.trace_every < 0) {
         usage();
         return 2;
     }
@@ -496,10 +670,11 @@ int main(int argc, char **argv)
                 *log += "frames " + channels[c].name + " " + std::to_string(start) + " " + rules[k].name + "\n";
             // with the true offset found, the reference is the run without correction
             const bool same = r.alignment.found == r.alignment.true_offset && plain >= 0;
-            if (rules[k].kind == kRuleTrue && same && !log)
+            const bool traced = start == options.trace_start && options.trace_frame >= 0;
+            if (rules[k].kind == kRuleTrue && same && !log && !traced)
                 r.rules.push_back(r.rules[plain]);
             else
-                r.rules.push_back(run_rule(train, r.alignment, rules[k], options, log));
+                r.rules.push_back(run_rule(train, r.alignment, rules[k], options, log, traced));
             if (rules[k].kind == kRuleNone)
                 plain = static_cast<int>(k);
         }
@@ -512,6 +687,13 @@ int main(int argc, char **argv)
         for (const StartResult &r : results)
             std::fputs(r.log.c_str(), stdout);
     }
+
+    for (int job = 0; job < jobs; ++job)
+        for (size_t k = 0; k < results[job].rules.size(); ++k)
+            if (!results[job].rules[k].trace.empty())
+                std::printf("trace %s start %d frame %d rule %s\n%s", channels[results[job].channel].name.c_str(),
+                            job / channel_count, options.trace_frame, rules[k].name.c_str(),
+                            results[job].rules[k].trace.c_str());
 
     std::printf("starts: channel, start, true B delay, first choice, then per rule the frames lost, the last lost "
                 "frame, the B delays stepped to\n");

@@ -14,7 +14,7 @@ static void usage()
     std::fprintf(stderr,
                  "usage: track_trace [--channels DIR] --channel NAME|doublet|ringing [--ebn0 X] [--ppm X] [--error E] [--bytes L]\n"
                  "                   [--seed S] [--start FRACTION] [--tracking window|running|follow] [--every N] [--show FINGER]\n"
-                 "                   [--trial POINT JOB]\n"
+                 "                   [--trial POINT JOB] [--events]\n"
                  "%s",
                  kRunningUsage);
 }
@@ -34,7 +34,42 @@ struct Trace {
     std::array<double, kFingers> deviation{}, final_weight{}, mean_weight{};
     const Back<FixedMath> *fixed_back = nullptr;
     const Back<FloatMath> *float_back = nullptr;
+    // detections, estimates and state changes
+    bool events = false;
+    int state = -1;
+    int64_t n_t_shown = -1;
 };
+
+static void show_events(Trace &trace, const FixedReceiver &receiver)
+{
+    const FrontOutput<FixedMath> &front = receiver.last_front;
+    const BackOutput<FixedMath> &back = receiver.last_back;
+    if (front.det_valid && back.state >= kSearch) {
+        const AcqResult &block = receiver.front.last_block();
+        std::printf("%7lld detection q %d p %d peak %.0f sum %.0f ratio %.3f block end %lld\n",
+                    static_cast<long long>(back.n), front.det_q, front.det_p, block.peak, block.sum,
+                    block.sum > 0 ? block.peak / block.sum : 0.0, static_cast<long long>(block.block_end));
+    }
+    const EstimateReport &estimate = receiver.back.estimate();
+    if (back.trace_valid && estimate.n_t != trace.n_t_shown) {
+        trace.n_t_shown = estimate.n_t;
+        std::printf("%7lld estimate n_s %lld q %d p %d delta %d S %d Sw %d, largest |h| %.0f, A0",
+                    static_cast<long long>(back.n), static_cast<long long>(estimate.n_s), estimate.q, estimate.p,
+                    estimate.delta, estimate.shift, estimate.weight_shift,
+                    std::fabs(*std::max_element(estimate.h.begin(), estimate.h.end(),
+                                                [](double x, double y) { return std::fabs(x) < std::fabs(y); })));
+        for (int i = 0; i < estimate.active; ++i)
+            std::printf(" %.0f", estimate.a0[i]);
+        std::printf("\n");
+    }
+    if (back.state != trace.state) {
+        trace.state = back.state;
+        std::printf("%7lld state %s, Af", static_cast<long long>(back.n), state_name(back.state));
+        for (int i = 0; i < kFingers; ++i)
+            std::printf(" %lld", static_cast<long long>(back.amplitudes[i]));
+        std::printf("\n");
+    }
+}
 
 template <class Math> static void observe(Trace &trace, const EstimateReport &estimate, const BackOutput<Math> &back)
 {
@@ -111,6 +146,7 @@ int main(int argc, char **argv)
     std::string directory = "../tests/cases/channels", name;
     double ebn0 = 30.0, ppm = 20.0, start = 3.3;
     int error = 0, length = kMaxPayload, every = 512, show = -1, trial_point = 0, trial_job = -1;
+    bool events = false;
     uint64_t seed = 1;
     Tracking tracking = running_tracking();
     for (int i = 1; i < argc; ++i) {
@@ -139,6 +175,8 @@ int main(int argc, char **argv)
             show = std::atoi(argv[++i]);
         else if (arg == "--every" && more)
             every = std::atoi(argv[++i]);
+        else if (arg == "--events")
+            events = true;
         else if (arg == "--tracking" && more) {
             std::string mode = argv[++i];
             if (mode == "window")
@@ -216,6 +254,9 @@ int main(int argc, char **argv)
     trace.every = every;
     trace.show = show;
     trace.fraction = tracking.running_fraction;
+    trace.events = events;
+    if (events)
+        std::printf("first chip near symbol %.1f\n", (start + kSamples * lead / (1.0 + ppm * 1e-6) + 32) / kSamples);
     FixedReceiver receiver(options.front, options.tracking);
     trace.fixed_back = &receiver.back;
     OffsetTrim trim_a, trim_b;
@@ -234,6 +275,8 @@ int main(int argc, char **argv)
         }
         Frame frame;
         bool done = receiver.step(a, b, frame);
+        if (trace.events)
+            show_events(trace, receiver);
         observe_fixed(&trace, receiver.last_front, receiver.last_back);
         if (done) {
             ++delivered;
