@@ -25,6 +25,8 @@ static bool option_narrow = false;
 static int option_align_detection = FrontConfig{}.align_detection;
 static bool option_pilot_until_delimiter = false;
 static Tracking option_running = running_tracking();
+// r2: the track of every finger that reaches an end stop
+static bool option_stops = false;
 
 static std::vector<Channel> channels;
 static std::vector<Response> responses;
@@ -180,6 +182,51 @@ static bool test_link()
 
 // maximum frame at both drift limits for every estimate phase; the start moves in half samples
 // over two symbols so that every phase is reached at least once
+// every move and test of the fingers of one r2 run, printed for those that reach 0 or 54
+struct StopTrace {
+    int64_t n_t = -1;
+    std::array<int, kFingers> first{}, last{}, low{}, high{};
+    std::array<std::string, kFingers> text;
+    const FixedBack *back = nullptr;
+};
+
+static void observe_stops(void *context, const FrontOutput<FixedMath> &, const BackOutput<FixedMath> &out)
+{
+    auto &trace = *static_cast<StopTrace *>(context);
+    if (!out.trace_valid)
+        return;
+    char line[240];
+    if (trace.n_t < 0) {
+        trace.n_t = out.n;
+        trace.first = trace.last = trace.low = trace.high = out.taps;
+    }
+    for (int i = 0; i < kFingers; ++i) {
+        const bool moved = out.taps[i] != trace.last[i];
+        if (!moved && !(out.centroid_test && out.tested[i]))
+            continue;
+        const auto &running = trace.back->running_template()[i];
+        std::snprintf(line, sizeof line, "      %6lld %s tap %2d w %4lld af %7lld", static_cast<long long>(out.n - trace.n_t),
+                      moved ? "move" : "test", out.taps[i], static_cast<long long>(out.weights[i]),
+                      static_cast<long long>(out.amplitudes[i]));
+        trace.text[i] += line;
+        if (out.centroid_test && out.tested[i]) {
+            std::snprintf(line, sizeof line, " offset %+.2f energy %lld even %lld floor %lld",
+                          out.centroids[i], static_cast<long long>(out.span_energy[i]),
+                          static_cast<long long>(out.even_energy[i]), static_cast<long long>(out.energy_floor));
+            trace.text[i] += line;
+        }
+        trace.text[i] += " R";
+        for (int k = 0; k < 6; ++k) {
+            std::snprintf(line, sizeof line, " %.1f", std::ldexp(static_cast<double>(running[k]), -10));
+            trace.text[i] += line;
+        }
+        trace.text[i] += "\n";
+        trace.last[i] = out.taps[i];
+        trace.low[i] = std::min(trace.low[i], out.taps[i]);
+        trace.high[i] = std::max(trace.high[i], out.taps[i]);
+    }
+}
+
 static bool test_r2()
 {
     int failures = 0;
@@ -210,8 +257,48 @@ static bool test_r2()
         run.frames.resize(1);
         run.frames[0].payload = random_payload(random, kMaxPayload);
         run.options.front.aligned_start = true;
+        if (run.options.tracking.mode == kTrackRunning)
+            run.options.tracking = option_running;
         AdcStreams streams = make_streams(responses[index], run, 400 + job);
         auto got = run_fixed(streams, run.options);
+        if (option_stops && got.size() == 1 && (got[0].min_tap == 0 || got[0].max_tap == kTapMax)) {
+            // the same run again with every finger traced
+            StopTrace trace;
+            FixedReceiver receiver(run.options.front, run.options.tracking);
+            trace.back = &receiver.back;
+            Frame frame;
+            for (size_t w = 0; w + 10 <= streams.code_a.size(); w += 10) {
+                int64_t a[10], b[10];
+                for (int j = 0; j < 10; ++j) {
+                    a[j] = to_signed(streams.code_a[w + j]);
+                    b[j] = to_signed(streams.code_b[w + j]);
+                }
+                receiver.step(a, b, frame);
+                observe_stops(&trace, receiver.last_front, receiver.last_back);
+            }
+            const EstimateReport &e = got[0].estimate;
+            std::string report;
+            char line[240];
+            std::snprintf(line, sizeof line, "    %s %+.1f ppm start %.2f: p %d delta %d S %d active %d, windows",
+                          names[job / starts / ppms.size()].c_str(), ppm, run.start, e.p, e.delta, e.shift, e.active);
+            report += line;
+            for (int i = 0; i < e.active; ++i)
+                report += " " + std::to_string(e.window[i]);
+            report += ", taps at n_t";
+            for (int i = 0; i < e.active; ++i)
+                report += " " + std::to_string(trace.first[i]);
+            report += ", A0";
+            for (int i = 0; i < e.active; ++i)
+                report += " " + std::to_string(static_cast<long long>(e.a0[i]));
+            report += "\n";
+            for (int i = 0; i < e.active; ++i)
+                if (trace.low[i] == 0 || trace.high[i] == kTapMax)
+                    report += "    finger " + std::to_string(i) + ", taps " + std::to_string(trace.low[i]) + ".." +
+                              std::to_string(trace.high[i]) + ", symbols from n_t:\n" + trace.text[i];
+            static std::mutex lock;
+            std::lock_guard<std::mutex> guard(lock);
+            std::fputs(report.c_str(), stdout);
+        }
         Outcome &o = outcomes[job];
         if (got.size() == 1) {
             o.p = got[0].estimate.p;
@@ -1430,6 +1517,8 @@ int main(int argc, char **argv)
             // the test never moves a tap, so the offsets show the estimator alone
             option_moves = true;
             option_frozen = true;
+        } else if (arg == "--stops") {
+            option_stops = true;
         } else if (arg == "--pilot-until-delimiter") {
             option_pilot_until_delimiter = true;
         } else if (arg == "--align-block" && i + 1 < argc) {
