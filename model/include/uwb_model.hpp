@@ -417,6 +417,9 @@ struct Tracking {
     // leaves at most 1 / (1 + image_gain) of the spread of the moment changes
     int image_reach = 5;
     int image_gain = 1;
+    // analysis variant: a detection is dropped, and search restarts as after a frame end, when more than this many
+    // decisions of the first code period of TRAIN differ from the known chips (0: never)
+    int train_check = 0;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }
@@ -477,6 +480,8 @@ public:
     // running rule, fixed receiver: record writes whose template entry or weight was saturated
     int64_t template_saturations() const { return template_saturations_; }
     int64_t weight_saturations() const { return weight_saturations_; }
+    // detections dropped by Tracking::train_check
+    int64_t train_drops() const { return train_drops_; }
 
 private:
     struct FingerSet {
@@ -571,6 +576,8 @@ private:
     };
     std::array<ImageFit, kFingers> image_{};
     int64_t template_saturations_ = 0, weight_saturations_ = 0;
+    int train_misses_ = 0;
+    int64_t train_drops_ = 0;
     std::array<int, kFingers> initial_tap_{}, last_move_{}, windows_since_move_{};
     std::array<int, kFingers> finger_moves_{};
     int64_t tap_moves_ = 0;

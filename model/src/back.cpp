@@ -120,6 +120,14 @@ template <class Math> BackOutput<Math> Back<Math>::step(const FrontOutput<Math> 
     int d = out.bit ? -1 : 1;
     if (state_ == kTrain || (tracking_.pilot_until_delimiter && state_ == kHeader && !sfd_seen_))
         d = pilot_chip(modulo31(front.c31 + delta_ - q_ - 2));
+    if (tracking_.train_check > 0 && state_ == kTrain) {
+        train_misses_ = (n == n_t_ ? 0 : train_misses_) + ((out.bit ? -1 : 1) != d);
+        if (n == n_t_ + kCodeLength - 1 && train_misses_ > tracking_.train_check) {
+            end_pending_ = true;
+            n_e_ = n;
+            ++train_drops_;
+        }
+    }
     int64_t moves_before = tap_moves_;
     if (tracking_.mode == kTrackRunning)
         update_running(n, d, record, prompt);

@@ -64,6 +64,8 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
         tracking.image_gain = number();
     else if (arg == "--genie")
         tracking.genie = true;
+    else if (arg == "--train-check" && more)
+        tracking.train_check = number();
     else if (arg == "--centroid-magnitude")
         tracking.centroid_magnitude = true;
     else if (arg == "--edge-sample")
@@ -92,7 +94,8 @@ inline bool running_options_valid(const uwb::Tracking &tracking)
            tracking.test_margin >= 0 && 6 + 2 * tracking.test_margin <= uwb::kTestSpanMax && tracking.tap_test >= 0 &&
            (tracking.test_margin > 0 || (tracking.tap_test != uwb::kTapParity && tracking.tap_test != uwb::kTapImage)) &&
            tracking.share_shift >= 0 && tracking.share_shift < 8 && tracking.hold_windows >= 0 &&
-           tracking.image_reach >= 0 && tracking.image_gain >= 0;
+           tracking.image_reach >= 0 && tracking.image_gain >= 0 && tracking.train_check >= 0 &&
+           tracking.train_check < uwb::kCodeLength;
 }
 
 constexpr const char *kRunningUsage =
@@ -101,4 +104,5 @@ constexpr const char *kRunningUsage =
     "           [--fade-shift S] [--estimate-before B] [--centroid-magnitude] [--edge-sample] [--no-freeze]\n"
     "           [--no-compare] [--spacing] [--shift-reference] [--divided]\n"
     "           [--tap-test halves|single|follow|parity|image] [--test-margin L] [--floor-hold] [--reverse-threshold T]\n"
-    "           [--first-threshold T] [--hold-windows N] [--share-shift S] [--image-reach E] [--image-gain G] [--genie]\n";
+    "           [--first-threshold T] [--hold-windows N] [--share-shift S] [--image-reach E] [--image-gain G] [--genie]\n"
+    "           [--train-check N]\n";
