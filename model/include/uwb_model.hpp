@@ -420,6 +420,9 @@ struct Tracking {
     // analysis variant: a detection is dropped, and search restarts as after a frame end, when more than this many
     // decisions of the first code period of TRAIN differ from the known chips (0: never)
     int train_check = 0;
+    // analysis variant of kTapHalves: a half holding less than 2^-weak_half of the span energy at the end of TRAIN
+    // takes the centroid of the whole span as its reference (-1: never)
+    int weak_half = -1;
 };
 
 inline Tracking windowed_tracking() { return Tracking{}; }

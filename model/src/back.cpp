@@ -503,13 +503,29 @@ template <class Math> void Back<Math>::centroid_centres(int i)
         else
             centre_[i][half] = energy > 0 ? moment / energy : 2.5;
     }
-    if (tracking_.tap_test == kTapSingle || tracking_.tap_test == kTapFollow) {
+    std::array<Value, 2> half_energy{};
+    for (int k = 0; k < 6; ++k)
+        half_energy[(running_tap_[i] + k) & 1] += reference_profile_[i][k];
+    const Value span = half_energy[0] + half_energy[1];
+    std::array<bool, 2> whole{};
+    for (int half = 0; half < 2; ++half) {
+        whole[half] = tracking_.tap_test == kTapSingle || tracking_.tap_test == kTapFollow;
+        if (tracking_.weak_half < 0)
+            continue;
+        if constexpr (Math::kFixed)
+            whole[half] = whole[half] || half_energy[half] < (span >> tracking_.weak_half);
+        else
+            whole[half] = whole[half] || half_energy[half] < std::ldexp(span, -tracking_.weak_half);
+    }
+    if (whole[0] || whole[1]) {
         Value energy = 0, moment = 0;
         for (int k = 0; k < 6; ++k) {
             energy += reference_profile_[i][k];
             moment += k * reference_profile_[i][k];
         }
         for (int half = 0; half < 2; ++half) {
+            if (!whole[half])
+                continue;
             if constexpr (Math::kFixed)
                 centre_[i][half] = energy > 0 ? (32 * moment + energy) / (2 * energy) : 40;
             else

@@ -66,6 +66,8 @@ inline bool running_option(const std::string &arg, int &i, int argc, char **argv
         tracking.genie = true;
     else if (arg == "--train-check" && more)
         tracking.train_check = number();
+    else if (arg == "--weak-half" && more)
+        tracking.weak_half = number();
     else if (arg == "--centroid-magnitude")
         tracking.centroid_magnitude = true;
     else if (arg == "--edge-sample")
@@ -95,7 +97,7 @@ inline bool running_options_valid(const uwb::Tracking &tracking)
            (tracking.test_margin > 0 || (tracking.tap_test != uwb::kTapParity && tracking.tap_test != uwb::kTapImage)) &&
            tracking.share_shift >= 0 && tracking.share_shift < 8 && tracking.hold_windows >= 0 &&
            tracking.image_reach >= 0 && tracking.image_gain >= 0 && tracking.train_check >= 0 &&
-           tracking.train_check < uwb::kCodeLength;
+           tracking.train_check < uwb::kCodeLength && tracking.weak_half >= -1 && tracking.weak_half < 16;
 }
 
 constexpr const char *kRunningUsage =
@@ -105,4 +107,4 @@ constexpr const char *kRunningUsage =
     "           [--no-compare] [--spacing] [--shift-reference] [--divided]\n"
     "           [--tap-test halves|single|follow|parity|image] [--test-margin L] [--floor-hold] [--reverse-threshold T]\n"
     "           [--first-threshold T] [--hold-windows N] [--share-shift S] [--image-reach E] [--image-gain G] [--genie]\n"
-    "           [--train-check N]\n";
+    "           [--train-check N] [--weak-half S]\n";
