@@ -597,6 +597,8 @@ int main(int argc, char **argv)
     std::vector<Rule> rules;
     if (options.tracking.mode == kTrackRunning)
         options.tracking = running;
+    else
+        options.tracking.train_check = running.train_check;
     options.tracking.genie_drift = -options.ppm * 1e-6 * kSamples;
     if (!parse_rules(rule_text, rules) || options.frames < 1 || options.starts < 1 || threads < 1 ||
         !running_options_valid(running) ||
