@@ -27,6 +27,8 @@ static bool option_pilot_until_delimiter = false;
 static Tracking option_running = running_tracking();
 // r2: the track of every finger that reaches an end stop
 static bool option_stops = false;
+// false_detection: blocks of noise and of payload
+static int option_blocks = 4000;
 
 static std::vector<Channel> channels;
 static std::vector<Response> responses;
@@ -643,7 +645,7 @@ static bool test_no_walk()
 static bool test_false_detection()
 {
     int failures = 0;
-    const int blocks = 4000;
+    const int blocks = option_blocks;
     for (int mode = 0; mode < 2; ++mode) {
         std::atomic<int> detections{0};
         const int jobs = 50;
@@ -1517,6 +1519,8 @@ int main(int argc, char **argv)
             // the test never moves a tap, so the offsets show the estimator alone
             option_moves = true;
             option_frozen = true;
+        } else if (arg == "--blocks" && i + 1 < argc) {
+            option_blocks = std::max(50, std::atoi(argv[++i]));
         } else if (arg == "--stops") {
             option_stops = true;
         } else if (arg == "--pilot-until-delimiter") {
