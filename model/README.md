@@ -136,7 +136,7 @@ Here x is the bus sample, d the known chip in TRAIN (n_t to n_t + 123) and the c
 
 A test samples every finger on the symbol 16 symbols before each window end, the window being 32 symbols from n_t + 124, and moves its tap at the window end, so the move reaches the records 12 symbols later. The test takes T and V of the span and, where |T| > 4 V, the moment T' of the span one sample on toward the sign of T, whose entries are R shifted by one with a zero entry at the far end and the halves taken at u + 1 or u - 1. The tap moves one sample toward the sign of T when |T'| + 2 V < |T|. T / V is the offset of the energy centroid from the reference in sixteenths of a sample, so a move needs an offset above a quarter of a sample and must bring the span nearer its reference by an eighth, and the test needs no division because both moments are held against the energy of the span as it is. The reference centroids take one division per half at n_t + 123. When the move reaches the records, R_i shifts with it and the entry that enters the span starts at zero, while C_A and C_B stay as they were, because they describe where the path lay in the span at the end of TRAIN. A move beyond 0 or 54 is dropped. S and Sw are one larger than the estimate's from n_t on, because R is a mean that can exceed the estimate by a few percent and a fractional drift can raise a sample by up to 1.4 times. With these shifts the template saturates once the signal grows to about 2.5 times the level of the estimate, and the weight stayed below its clamp even at eight times (largest weight 508, model test full_scale).
 
-The constants were set by screening runs (runs/track-1.md). runs/track-4.md gives the figures of the rule with its division-free test, runs/track-2.md those of the divided test that came before it, and runs/track-3.md the rule behind the edge window alignment. Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_common false (each moment over its own span's energy, a division per test), centroid_compare false with centroid_common false (a move on the offset alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches).
+The constants were set by screening runs (runs/track-1.md). runs/track-4.md gives the figures of the rule with its division-free test, runs/track-2.md those of the divided test that came before it, and runs/track-3.md the rule behind the edge window alignment. Tracking::running_shift (7), running_fraction (10), centroid_window (32), centroid_lead (16), centroid_threshold (4), centroid_hysteresis (2), centroid_floor_shift (3) and estimate_before (10) hold them. The variants that were tried and not taken stay as options: centroid_magnitude (\|R\| in place of R^2), edge_sample (the entering entry starts at the sample of that symbol), freeze_weak (a finger below the floor at the end of TRAIN takes its reference later), centroid_common false (each moment over its own span's energy, a division per test), centroid_compare false with centroid_common false (a move on the offset alone), fade_shift (a finger holds its tap while its prompt energy is low), spacing (no move brings two taps closer than 2), shift_reference (the reference centroids shift with the tap) and pilot_until_delimiter (known chips until the delimiter is found, the fault that model test delimiter_template catches). Two more variants came from the traces of runs/track-7.md and are neither in the specification nor in the RTL. train_check N (--train-check) drops a detection when more than N decisions of the first code period of TRAIN differ from the known chips, and search then restarts as after a frame end. weak_half S (--weak-half) gives a half that holds less than 2^-S of the span energy at n_t + 123 the centroid of the whole span as its reference. train_check acts in the windowed rule as well.
 
 #### Tap tests
 
@@ -209,7 +209,7 @@ In this mode the tool prints, for every point, the missed frames per channel for
 | --theta, --factor | reset values | tracking threshold (0x0A0000 windowed, 0x800000 absolute) and detection factor |
 | --window, --lead, --floor, --reverse | 128, 32, 3, 1 | window length, the symbol before the window end whose Af gives the limit, floor shift and reversal shift of the windowed rule |
 | --running-shift, --running-fraction, --centroid-window, --centroid-lead, --centroid-threshold, --centroid-hysteresis, --centroid-floor, --estimate-before | 7, 10, 32, 16, 4, 2, 3, 10 | constants of the running rule (--tracking running) |
-| --centroid-magnitude, --edge-sample, --no-freeze, --no-compare, --divided, --spacing, --shift-reference, --fade-shift S | off, --fade-shift -1 | variants of the running rule |
+| --centroid-magnitude, --edge-sample, --no-freeze, --no-compare, --divided, --spacing, --shift-reference, --fade-shift S, --weak-half S, --train-check N | off, --fade-shift -1, --weak-half -1, --train-check 0 | variants of the running rule |
 | --tap-test, --test-margin, --floor-hold, --reverse-threshold, --first-threshold, --share-shift, --hold-windows, --image-reach, --image-gain, --genie | halves, 0, off, 16, 0, 2, 8, 5, 1, off | tap tests of the running rule (Tap tests); --tracking follow is the running rule with --tap-test follow --test-margin 4 --floor-hold |
 | --receivers | fixed,float | which receivers run |
 | --start | aligned | aligned (B delay at the true offset) or self (aligned on an earlier preamble, reported beside aligned) |
@@ -247,7 +247,7 @@ The 1% crossing is interpolated linearly in log FER between the two points that 
 
 --tracking running runs the trains with the running-template rule and takes its options as fer does. With --rules none,true it gives the trains of the self-aligned receiver beside the same trains with the true B delay.
 
-The tool prints a line per start (true and first B delay, then per rule the frames lost, the last lost frame and the B delays stepped to) and a table per channel. Per rule it gives the frames lost, those lost from the first frame that starts after the last step, the last lost frame, the starts that end on the true B delay, the steps, and the steps on starts whose first choice was already true. --force-error E replaces the first choice by the true offset + E, --log lists every frame with its peaks and verdict, and @balance steps to the candidate with the fewest bad verdicts net of good ones. The tool exits with 1 when an alignment frame was not detected.
+The tool prints a line per start (true and first B delay, then per rule the frames lost, the last lost frame and the B delays stepped to) and a table per channel. Per rule it gives the frames lost, those lost from the first frame that starts after the last step, the last lost frame, the starts that end on the true B delay, the steps, and the steps on starts whose first choice was already true. --force-error E replaces the first choice by the true offset + E, --log lists every frame with its peaks and verdict, and @balance steps to the candidate with the fewest bad verdicts net of good ones. --trace START FRAME prints, for every rule, the symbols of train frame FRAME of start START from its first detection to its end: each detection with its correlator column, the four code periods of its peak and the bus at its phase, each estimate, and every decision with its z, taps, weights, Af, the tap tests and the sent chip, marked where they differ. The sent chip is placed by the offset at which the decisions of that estimate agree or disagree most. --trace-every N adds R of every finger every N symbols. Use it with --only and one channel. The tool exits with 1 when an alignment frame was not detected.
 
 ## Drift study tool
 
@@ -266,7 +266,7 @@ The tool prints a line per start (true and first B delay, then per rule the fram
 
 ## Tracking trace tool
 
-`track_trace --channel NAME [--ebn0 X] [--ppm X] [--error E] [--seed S] [--start FRACTION] [--tracking window|running|follow] [--every N] [--show FINGER] [--trial POINT JOB]` runs one maximum frame through the fixed receiver with the B delay E samples off and prints every tap move against the drift line through the tap at n_t, a line of taps, centroid offsets and weights every N symbols, and with --show the R of one finger. NAME may also be doublet or ringing, the single paths of model test drift_path. --trial rebuilds job JOB of point POINT of a fer run of the same --seed (its lead, start, gains and offsets) with the pre-aligned bus. The last lines give, for every finger, the largest distance from its drift line and its weight at the end, and the moves with and against the drift.
+`track_trace --channel NAME [--ebn0 X] [--ppm X] [--error E] [--seed S] [--start FRACTION] [--tracking window|running|follow] [--every N] [--show FINGER] [--trial POINT JOB] [--events]` runs one maximum frame through the fixed receiver with the B delay E samples off and prints every tap move against the drift line through the tap at n_t, a line of taps, centroid offsets and weights every N symbols, and with --show the R of one finger. NAME may also be doublet or ringing, the single paths of model test drift_path. --trial rebuilds job JOB of point POINT of a fer run of the same --seed (its lead, start, gains and offsets) with the pre-aligned bus. --events prints each detection with its ratio and block end, each estimate with its largest |h| and A0, and each change of state with Af of every finger, beside the symbol of the frame's first chip. The last lines give, for every finger, the largest distance from its drift line and its weight at the end, and the moves with and against the drift.
 
 ## Model tests
 
@@ -293,7 +293,7 @@ The tool prints a line per start (true and first B delay, then per rule the fram
 | delimiter_template | running rule, ch03, ch17, ch24, ch33 and ch41 at 20 dB and +-20 ppm: R of finger 0 at the end of the delimiter, projected on R at n_t + 123 at the same bus positions (the entries that both spans hold when the tap has moved), lies between 0.8 and 1.2 of it with a correlation above 0.9, and the frame is good |
 | full_scale | running rule, ch07 at 30 dB and -20 ppm with both ADC gains multiplied by 1, 2.5, 4, 6 and 8 from bus symbol 1,500 on: every frame good and the template saturation reached |
 
-`model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. --tracking running runs the other tests with the running rule, and --pilot-until-delimiter makes delimiter_template fail (R at 0.54 to 0.58 of its TRAIN value and every frame lost). --tracking follow and the tap test options run the running-rule tests with another tap test, and drift_path passes with --tracking follow. --moves prints every tap move of track_follow and drift_path with its class (below the floor, after TRAIN, crossing, halves, neighbour, off its line, other, defined in runs/track-6.md) and a count per channel and B delay error, --frozen does the same with tap thresholds that no finger reaches and counts the tests whose offset points against the drift, and --genie puts the taps on the drift line. r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
+`model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. --tracking running runs the other tests with the running rule, and --pilot-until-delimiter makes delimiter_template fail (R at 0.54 to 0.58 of its TRAIN value and every frame lost). --tracking follow and the tap test options run the running-rule tests with another tap test, and drift_path passes with --tracking follow. --moves prints every tap move of track_follow and drift_path with its class (below the floor, after TRAIN, crossing, halves, neighbour, off its line, other, defined in runs/track-6.md) and a count per channel and B delay error, --frozen does the same with tap thresholds that no finger reaches and counts the tests whose offset points against the drift, and --genie puts the taps on the drift line. --stops prints, for every r2 run with a tap at 0 or 54, the estimate and every move and tap test of each finger that reaches the end stop, with its offset, span energy, even-position energy and R, and with --tracking running r2 takes the running-rule options. --blocks N runs false_detection on N blocks of noise and N of payload in place of 4,000. r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
 
 Known misses:
 
