@@ -120,7 +120,6 @@ Screen as above:
 | rule of the specification | 89 / 93 | 48 / 51 | 1 / 1 | 34 / 41 | 4 / 9 | 0 / 0 |
 | `--weak-half 3` | 91 / 92 | 49 / 51 | 1 / 1 | 41 / 43 | 11 / 14 | 0 / 0 |
 | `--tap-test single` | 89 / 104 | 47 / 48 | 1 / 1 | 34 / 39 | 9 / 11 | 0 / 0 |
-| `--estimate-before 6` | BEFORE6_PLACEHOLDER |
 
 Both variants lose more frames at -20 ppm, 13 dB pre-aligned (11 and 9 against 4 of 2,000), and the single centroid more at +20 ppm, 12 dB self-aligned (104 against 93). These differences lie within the counting noise of 2,000 frames, so neither variant is shown to cost or to be free. Neither was run at 8,000 frames. The forced-error trains lose 2,283 frames with `--weak-half 3` against 2,519, and runs/track-6.md gives 2,366 for the single centroid.
 
@@ -158,7 +157,14 @@ The fix that follows is a finger set that covers the B half, which an estimate w
 | `--weak-half 3` | 127 | 286 | 305 | 339 | 369 | 6 | 125 | 134 | 276 | 316 | 2,283 |
 | `--train-check 8` | 188 | 315 | 340 | 360 | 389 | 10 | 145 | 186 | 273 | 313 | 2,519 |
 
-Six samples more of estimate remove all but 13 of the 198 frames at E = 3. It would add 6 entries to the estimate and 6 window energies to the path selection of chan_est, which was not synthesised. The 10-sample estimate cost about 8,400 LUT out of context (runs/track-5.md).
+Six samples more of estimate remove all but 13 of the 198 frames at E = 3. On the screen they also remove most of the losses at 12 and 13 dB, as the 10-sample estimate did in runs/track-5.md, which ascribes that gain to channels whose paths start more than 4 samples before the detected peak:
+
+| Option | +20 ppm, 12 dB | 13 dB | 30 dB | -20 ppm, 12 dB | 13 dB | 30 dB |
+|---|---|---|---|---|---|---|
+| rule of the specification | 89 / 93 | 48 / 51 | 1 / 1 | 34 / 41 | 4 / 9 | 0 / 0 |
+| `--estimate-before 6` | 10 / 12 | 0 / 0 | 1 / 1 | 9 / 9 | 1 / 5 | 0 / 0 |
+
+The wider estimate would add 6 entries to the estimate and 6 window energies to the path selection of chan_est, which was not synthesised. The 10-sample estimate cost about 8,400 LUT out of context (runs/track-5.md).
 
 ## Not run
 
