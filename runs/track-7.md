@@ -1,6 +1,6 @@
 # Running-template tracking: causes of the remaining losses and of the r2 end stop
 
-The running rule of the specification meets the error-rate targets in the model (runs/track-5.md, runs/fer-5.md), but four weaknesses had a figure and no shown cause: one frame of a ch31 train at seed 3, the 2 to 4 frames of 8,000 lost at 30 dB pre-aligned as well, the end stop of model test r2 with `--tracking running`, and the 2,519 of 12,800 frames lost on the forced-error trains of runs/track-1.md. Each was traced symbol by symbol in the fixed-point model. The first two have one cause in the front and the receiver states, not in the tap test. A fix was tried as an option for each cause, and one of them, a check of the first code period of TRAIN, delivers every traced frame without a loss elsewhere in the runs below.
+The running rule of the specification meets the error-rate targets in the model (runs/track-5.md, runs/fer-5.md), but four weaknesses had a figure and no shown cause: one frame of a ch31 train at seed 3, the 2 to 4 frames of 8,000 lost at 30 dB pre-aligned as well, the end stop of model test r2 with `--tracking running`, and the 2,519 of 12,800 frames lost on the forced-error trains of runs/track-1.md. Each was traced symbol by symbol in the fixed-point model. The first two have one cause in the front and the receiver states, not in the tap test. A fix was tried as an option for each cause, and one of them, a check of the first code period of TRAIN, delivers every traced frame and loses no other frame in the runs below.
 
 The model path of every case below is the receiver's, so the RTL, which matches the model bit for bit, has every one of these weaknesses. The options are neither in the specification nor in the RTL.
 
@@ -48,11 +48,11 @@ The three 30 dB frames start the same way. Their first search block holds only t
 
 runs/track-4.md ascribed these losses to starts whose estimate follows the earliest detection with a template shift of 0 or 1. The traces confirm the shift of 0 and show that the code phase of that estimate is wrong. ch02 loses its frame as inferred there, with its weights clamped. ch45 and ch14 lose it because the first attempt uses up so much of the preamble that the retry's TRAIN runs into the delimiter.
 
-The model's own correlator made no detection in 400,000 blocks of noise at 22 dB (`model_test --ebn0 22 --blocks 400000 false_detection`, 313 s). The detection of the ch31 train is therefore rarer than that, and a train gives one block of noise per 2 us gap. At 30 dB the partial first block depends on the lead of the fer trials (0 to 123 silent symbols), so the rate of 2 to 4 in 8,000 is a property of the test as much as of the link.
+The model's own correlator made no detection in 400,000 blocks of noise at 22 dB (`model_test --ebn0 22 --blocks 400000 false_detection`, 313 s). A detection on noise, as in the ch31 train, therefore comes in fewer than about 1 in 130,000 blocks (95% bound), and a train gives one block of noise per 2 us gap. At 30 dB the partial first block depends on the lead of the fer trials (0 to 123 silent symbols), so the rate of 2 to 4 in 8,000 is a property of the test as much as of the link.
 
 ### Train check
 
-A detection with the right code phase decides its TRAIN symbols as the known chips, apart from noise, while one with a wrong code phase gets about half of them wrong. With `--train-check 8`, an attempt whose first 31 TRAIN decisions differ from the known chips in more than 8 places is dropped at n_t + 30, and search restarts 32 symbols later, 93 symbols sooner than the header error. Every traced frame is then delivered:
+A detection with the right code phase decides its TRAIN symbols as the known chips, apart from noise, while one with a wrong code phase gets about half of them wrong. With `--train-check 8`, an attempt whose first 31 TRAIN decisions differ from the known chips in more than 8 places is dropped at n_t + 30, and search restarts 32 symbols later, which for ch45 is 168 symbols sooner than after the header error. Every traced frame is then delivered:
 
     465 state SEARCH            (ch45, dropped)
     627 detection q 18 p 7 peak 2448 sum 4750 block end 619
@@ -121,7 +121,7 @@ Screen as above:
 | `--weak-half 3` | 91 / 92 | 49 / 51 | 1 / 1 | 41 / 43 | 11 / 14 | 0 / 0 |
 | `--tap-test single` | 89 / 104 | 47 / 48 | 1 / 1 | 34 / 39 | 9 / 11 | 0 / 0 |
 
-Both variants lose more frames at -20 ppm, 13 dB pre-aligned (11 and 9 against 4 of 2,000), and the single centroid more at +20 ppm, 12 dB self-aligned (104 against 93). These differences lie within the counting noise of 2,000 frames, so neither variant is shown to cost or to be free. Neither was run at 8,000 frames. The forced-error trains lose 2,283 frames with `--weak-half 3` against 2,519, and runs/track-6.md gives 2,366 for the single centroid.
+Both variants lose more frames at -20 ppm and 13 dB pre-aligned (11 and 9 against 4 of 2,000 on the same trials), the weak half also at -20 ppm and 12 dB (41 against 34), and the single centroid at +20 ppm and 12 dB self-aligned (104 against 93). The missed frames were not compared one by one, so the cost that this points to is not sized. Neither variant was run at 8,000 frames. The forced-error trains lose 2,283 frames with `--weak-half 3` against 2,519, and runs/track-6.md gives 2,366 for the single centroid.
 
 ## The forced-error trains
 
