@@ -121,7 +121,14 @@ Screen as above:
 | `--weak-half 3` | 91 / 92 | 49 / 51 | 1 / 1 | 41 / 43 | 11 / 14 | 0 / 0 |
 | `--tap-test single` | 89 / 104 | 47 / 48 | 1 / 1 | 34 / 39 | 9 / 11 | 0 / 0 |
 
-Both variants lose more frames at -20 ppm and 13 dB pre-aligned (11 and 9 against 4 of 2,000 on the same trials), the weak half also at -20 ppm and 12 dB (41 against 34), and the single centroid at +20 ppm and 12 dB self-aligned (104 against 93). The missed frames were not compared one by one, so the cost that this points to is not sized. Neither variant was run at 8,000 frames. The forced-error trains lose 2,283 frames with `--weak-half 3` against 2,519, and runs/track-6.md gives 2,366 for the single centroid.
+Both variants lose more frames at -20 ppm and 13 dB pre-aligned (11 and 9 against 4 of 2,000 on the same trials), the weak half also at -20 ppm and 12 dB (41 against 34), and the single centroid at +20 ppm and 12 dB self-aligned (104 against 93). At -20 ppm the missed frames were then compared one by one (`fer ... --ebn0 12,13 --ppm -20 ... --misses`, the same 2,000 trials per point):
+
+| -20 ppm, frames lost by one receiver only | 12 dB pre-aligned | 13 dB pre-aligned | 12 dB self-aligned | 13 dB self-aligned |
+|---|---|---|---|---|
+| rule of the specification only / `--weak-half 3` only | 1 / 8 | 0 / 7 | 3 / 5 | 2 / 7 |
+| rule of the specification only / `--tap-test single` only | 9 / 9 | 0 / 5 | 14 / 12 | 4 / 6 |
+
+20 of the 27 frames that only the weak half loses are on ch41, and 18 of the 39 that only the single centroid loses. On one of them (ch41, 13 dB, job 341 of the second point, `track_trace --channel ch41 --ebn0 13 --ppm -20 --seed 1 --trial 1 341`) finger 1 ends 8.27 samples off its drift line with the rule of the specification and the frame is good, while with `--weak-half 3` it stays within 0.75 samples of its line and the frame fails its frame check. On ch41 the walk away from the drift line that puts a finger on the end stop in r2 also delivers frames, which is the conflict between R19 and frame delivery that runs/track-6.md found with the genie. Neither variant was run at 8,000 frames. The forced-error trains lose 2,283 frames with `--weak-half 3` against 2,519, and runs/track-6.md gives 2,366 for the single centroid.
 
 ## The forced-error trains
 
