@@ -128,7 +128,7 @@ Both variants lose more frames at -20 ppm and 13 dB pre-aligned (11 and 9 agains
 | rule of the specification only / `--weak-half 3` only | 1 / 8 | 0 / 7 | 3 / 5 | 2 / 7 |
 | rule of the specification only / `--tap-test single` only | 9 / 9 | 0 / 5 | 14 / 12 | 4 / 6 |
 
-20 of the 27 frames that only the weak half loses are on ch41, and 18 of the 39 that only the single centroid loses. On one of them (ch41, 13 dB, job 341 of the second point, `track_trace --channel ch41 --ebn0 13 --ppm -20 --seed 1 --trial 1 341`) finger 1 ends 8.27 samples off its drift line with the rule of the specification and the frame is good, while with `--weak-half 3` it stays within 0.75 samples of its line and the frame fails its frame check. On ch41 the walk away from the drift line that puts a finger on the end stop in r2 also delivers frames, which is the conflict between R19 and frame delivery that runs/track-6.md found with the genie. Neither variant was run at 8,000 frames. The forced-error trains lose 2,283 frames with `--weak-half 3` against 2,519, and runs/track-6.md gives 2,366 for the single centroid.
+20 of the 27 frames that only the weak half loses are on ch41, and 18 of the 32 that only the single centroid loses. On one of them (ch41, 13 dB, job 341 of the second point, `track_trace --channel ch41 --ebn0 13 --ppm -20 --seed 1 --trial 1 341`) finger 1 ends 8.27 samples off its drift line with the rule of the specification and the frame is good, while with `--weak-half 3` it stays within 0.75 samples of its line and the frame fails its frame check. On ch41 the walk away from the drift line that puts a finger on the end stop in r2 also delivers frames, which is the conflict between R19 and frame delivery that runs/track-6.md found with the genie. Neither variant was run at 8,000 frames. The forced-error trains lose 2,283 frames with `--weak-half 3` against 2,519, and runs/track-6.md gives 2,366 for the single centroid.
 
 ## The forced-error trains
 
