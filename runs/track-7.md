@@ -15,7 +15,7 @@ The model path of every case below is the receiver's, so the RTL, which matches 
 | f1b5715 | align_link passes `--train-check` to the windowed rule |
 | e9ad485 | `model_test --blocks N` sets the block count of false_detection |
 
-With both options at their defaults the model is unchanged, and the fer-self points of the fixed receiver give the counts of runs/fer-5.md to the frame.
+With both options at their defaults the model is unchanged. The fer-self points of the fixed receiver give the counts of runs/fer-5.md to the frame, and `make -C model test` (18 s) fails only r11, r11_spectral, r11_fraction, drift_steps, track_follow and drift_path, the listed misses, and passes the other model tests and the four vector cases.
 
 ## Early detections
 
