@@ -84,7 +84,14 @@ The check changes no count at 12 and 13 dB and removes the 30 dB miss. A higher 
 | -20 ppm, 14.55 dB | 1 / 4 | 1 / 4 |
 | -20 ppm, 30 dB | 2 / 2 | 0 / 0 |
 
-TRAINS_PLACEHOLDER
+Trains of 101 maximum frames at 22 dB, 4 starts on each of the 50 channels (`align_link --channels ../tests/cases/channels --ebn0 22 --ppm P --starts 4 --frames 101 --seed S --rules none,true --tracking running`, 204 to 372 s each on 2 threads), frames lost of 20,200 with the first B delay and with the true one:
+
+| Seed, offset | Starts on the true B delay | Rule of the specification | `--train-check 8` |
+|---|---|---|---|
+| 2, +20 ppm | 180 | 0, 0 | 0, 0 |
+| 2, -20 ppm | 178 | 0, 0 | 0, 0 |
+| 3, +20 ppm | 181 | 0, 0 | 0, 0 |
+| 3, -20 ppm | 179 | 1, 1 (ch31) | 0, 0 |
 
 The frame left at +20 ppm and 30 dB is the ch36 start whose alignment is 3 samples off (alignment error -3, 2 trials, 1 miss), the class of the forced-error trains below.
 
