@@ -73,9 +73,9 @@ Screen, `fer --channels ../tests/cases/channels --ebn0 12,13,30 --frames 2000 --
 | `--factor 36` | 89 / 95 | 48 / 51 | 0 / 0 | 35 / 40 | 3 / 7 | 0 / 0 |
 | `--factor 40` | 90 / 96 | 51 / 54 | 0 / 0 | 34 / 39 | 3 / 7 | 0 / 0 |
 
-The check changes no count at 12 and 13 dB and removes the 30 dB miss. A higher detection factor also removes it, but changes the 12 and 13 dB counts both ways, and the ratio of the ch31 detection (1.045 of the threshold) would need a factor of 34 or more. Because the check cleared every screen, the points of `make -C model fer-self` and the trains of `make -C model trains-running` were run with it (fixed receiver only, FER_THREADS 2, on the build of f1b5715, 166 to 179 s per fer command):
+The check changes no count at 12 and 13 dB and removes the 30 dB miss. A higher detection factor also removes it, but changes the 12 and 13 dB counts both ways, and the ratio of the ch31 detection (1.045 of the threshold) would need a factor of 34 or more. Because the check cleared every screen, the points of `make -C model fer-self` and the trains of `make -C model trains-running` were run with it and without it (fixed receiver only, 2 threads, on the build of f1b5715, 166 to 179 s per fer command). Without it every count is that of runs/fer-5.md:
 
-| Point | runs/fer-5.md, pre-aligned / self-aligned | `--train-check 8` |
+| Point | Rule of the specification, pre-aligned / self-aligned | `--train-check 8` |
 |---|---|---|
 | 0 ppm, 13.05 dB | 82 / 85 | 82 / 85 |
 | 0 ppm, 30 dB | 3 / 3 | 0 / 0 |
