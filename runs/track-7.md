@@ -36,7 +36,7 @@ The second fer point is the +20 ppm, 30 dB point of runs/fer-5.md and loses the 
     757966 TRAIN z -168548 ... af 86060 82608 73259 45794 34477 5922
     757997 TRAIN z 16025   ... af -10787 -9445 -9373 -4837 -4529 -921
 
-The block that detects ends 45 symbols before the preamble, so its table and the correlator history behind it hold noise only. Its peak passes the rule with 124 x 131 = 16,244 against 32 x 486 = 15,552. The estimate then runs over the first 233 symbols of the preamble with the wrong code phase and holds almost no signal (largest |h| 277, against 4,824 for the later detection). TRAIN disagrees with the known chips, and in HEADER the decision-directed template and weights lock onto the preamble with the inverted sign, until the inverted pilot code passes for the start delimiter at symbol 757408 and the frame ends with a header error at 757432. Search restarts 32 symbols later and detects at 757595, 621 symbols into the preamble, which puts TRAIN at 757874 to 757997. The start delimiter occupies 757966 to 757996, so TRAIN feeds the pilot chip against 31 inverted chips, Af of every finger falls through zero and R follows it. The delimiter is never found and the attempt ends at the time-out, n_t + 1,363. The windowed rule of release 1.0 (`--tracking window`) makes the same two detections and estimates and loses the frame the same way.
+The block that detects ends 45 symbols before the preamble and starts 31 symbols after the last chip of the frame before, so the code periods of its peak (symbols 756803 to 756926) hold noise only. Its peak passes the rule with 124 x 131 = 16,244 against 32 x 486 = 15,552. The estimate then runs over the first 233 symbols of the preamble with the wrong code phase and holds almost no signal (largest |h| 277, against 4,824 for the later detection). TRAIN disagrees with the known chips, and in HEADER the decision-directed template and weights lock onto the preamble with the inverted sign, until the inverted pilot code passes for the start delimiter at symbol 757408 and the frame ends with a header error at 757432. Search restarts 32 symbols later and detects at 757595, 621 symbols into the preamble, which puts TRAIN at 757874 to 757997. The start delimiter occupies 757966 to 757996, so TRAIN feeds the pilot chip against 31 inverted chips, Af of every finger falls through zero and R follows it. The delimiter is never found and the attempt ends at the time-out, n_t + 1,363. The windowed rule of release 1.0 (`--tracking window`) makes the same two detections and estimates and loses the frame the same way.
 
 The three 30 dB frames start the same way. Their first search block holds only the first 3 to 13 chips of the preamble, so no code period fits and the peak is a partial cross-correlation of the code with a wrong code phase, which at 30 dB clears the detection ratio by a little:
 
