@@ -94,7 +94,7 @@ Closed items and their history are in the run records.
 
 1. The ECP5 PLL lock time was found in no document searched. With the assumed 15 ms that the budget carries, the first good frame comes 15.66 ms after the clock returns, and 2 ms is met only for a lock time of at most 1.33 ms (Budgets in the specification). The clock_stop scenario measures 1.28 ms with a 1 ms lock time (`make top` at a12f8f1). Keeping the PLL reference alive through a clock loss was rejected, because relocking after the reference returns has no data sheet bound either. On a board, REACQUIRE_LOCK and REACQUIRE_SEARCH give the real figures (interface description, Reacquisition time).
 2. Interleave alignment cannot always find the true A-to-B offset on ten channels whose energy lies mostly between 0.4 and 0.7 GHz (ch08, ch10, ch12, ch17, ch21, ch29, ch30, ch33, ch36, ch48). Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the pair scores with opposite signs. The edge window rule of the head of main bounds the error by the leading edges of the profile magnitudes: over 48,000 starts no lag was more than 3 samples off, against 1,802 starts 4 or 5 off with the pair rule alone, and ch36 is still 2 off in 396 of its 960 starts (runs/align-2.md, model tests r11, r11_spectral and r11_fraction and the one-sample check of `make -C model align-check` are listed misses). With the running template a wrong B delay costs little. Every train of `make rates-set` delivers all its frames, ten of them with the B delay one sample off, and the self-aligned FER at 30 dB and +-20 ppm is 0.05% and 0.03% (runs/rates-5.md, runs/fer-5.md). Release 1.0 has the pair rule and the fixed template, and there the FER at +-20 ppm floors at 6.0% and 3.7% at 30 dB (runs/fer-4.md). With the windowed rule of release 1.0 the edge window loses more frames at 30 dB than the pair rule (583 against 478 of 8,000 at +20 ppm), so it must not be combined with that rule. interleave_align takes 553 LUT and 255 flip-flops more than in release 1.0 (runs/align-3.md).
-3. The running template keeps the fingers correlated and delivers the frames, but its taps do not follow the drift as the design review asks (R19 and R20). With taps held still, the energy centroids of the span's A and B samples point against the drift in 19 to 33% of the tests on ch17, ch33, ch36 and the single paths of drift_path. Each half is a 1 GS/s view in which the energy of a path near 0.4 GHz swings with the carrier phase, the reference of each half is bound to bus parity while its samples change grid after an odd number of moves, and with the B delay off the two images of a path trade energy as the carrier turns (runs/track-6.md). In track_follow 2,886 of 7,653 moves go against the drift, 1,111 of them of fingers below the energy floor. The target has now missed with three different designs: the centroid test with its constants (runs/track-1.md), the division-free test (runs/track-4.md) and four further estimators (runs/track-6.md). The best of these, follow_tracking() in the model only, passes drift_path and loses 402 of 12,800 frames of the forced-error trains against 2,519, but with the B delay off it follows the energy between the images (3,612 moves against the drift). Taps held exactly on the drift line lose 3,299 of those frames and fail the weight check of track_follow, so R20 as written conflicts with frame delivery for B delay errors of 3 to 5. In the RTL the 57 rx_back phase and delay cases fail only their drift checks, and delay_5_ch36_plus loses one frame of 126 with the B delay 5 samples off, which the edge window alignment no longer leaves. These cases and the model tests track_follow and drift_path are listed misses (tests/README.md, Running template cases). drift_steps, a test of the windowed rule of release 1.0, stays a listed miss (runs/drift-steps-1.md).
+3. The running template keeps the fingers correlated, but its taps do not follow the drift as the design review asks (R19 and R20). With taps held still, the energy centroids of the span's A and B samples point against the drift in 19 to 33% of the tests on ch17, ch33, ch36 and the single paths of drift_path. Each half is a 1 GS/s view in which the energy of a path near 0.4 GHz swings with the carrier phase, the reference of each half is bound to bus parity while its samples change grid after an odd number of moves, and with the B delay off the two images of a path trade energy as the carrier turns (runs/track-6.md). In track_follow (30 dB) 2,886 of 7,653 moves go against the drift, 1,111 of them of fingers below the energy floor, and 125 of its 132 frames are good, the other 7 on ch36 with the B delay forced 3 to 5 samples off (known issue 35). The target has now missed with three different designs: the centroid test with its constants (runs/track-1.md), the division-free test (runs/track-4.md) and four further estimators (runs/track-6.md). The best of these, follow_tracking() in the model only, passes drift_path and loses 402 of 12,800 frames of the forced-error trains against 2,519, but with the B delay off it follows the energy between the images (3,612 moves against the drift). Taps held exactly on the drift line lose 3,299 of those frames and fail the weight check of track_follow, so R20 as written conflicts with frame delivery for B delay errors of 3 to 5. In the RTL the 57 rx_back phase and delay cases fail only their drift checks, and delay_5_ch36_plus loses one frame of 126 with the B delay 5 samples off, which the edge window alignment no longer leaves. These cases and the model tests track_follow and drift_path are listed misses (tests/README.md, Running template cases). drift_steps, a test of the windowed rule of release 1.0, stays a listed miss (runs/drift-steps-1.md).
 4. MDC is the reg clock divided by 22, 440 ns, which leaves 38.98 ns over the 400 ns minimum of IEEE 802.3 clause 22 with the oscillator 50 ppm fast and 1 ns of jitter, both assumed (runs/mdio-1.md). A transaction takes 28.16 us. The top-level PHY model still checks MDC high and low against 190 ns rather than the 160 ns of clause 22.
 5. Several figures of the external interface budgets are assumed and marked so (Budgets in the specification): the DELAYF tap step (25 ps), the static lane offset of the ADC and board (0.75 ns), the ADC jitter and drift, every RGMII 2.0 figure (the document is not held), the ODDRX1F output skew, the PLL phase error, the clock tree difference at bank 4, the duty-cycle distortion, the PHY's setup and hold, the LVCMOS33 buffer delays, the pin routes of the full design and the board delays. The ADC test pattern in which every lane toggles is assumed as well, because no ADC data sheet is held, and so are the board oscillator's tolerance (50 ppm), the reg clock jitter (1 ns) and the rise and fall difference of mdc (2 ns).
 6. The lane scan shows whether a lane's sample is stable and toggling, not which bit time it samples, because the test pattern repeats every two bit times. The procedure therefore takes an eye centred below 40 taps as the lane's own bit time and one at 40 taps or more as the previous one, which holds for a static lane offset within the assumed 0.75 ns and a tap step within 25 percent of the assumed 25 ps. Otherwise lanes can sample different sample pairs, which only the frames show.
@@ -104,7 +104,7 @@ Closed items and their history are in the run records.
 10. IRQ sits on a bank 8 pin (DOUT/CSON) that may be driven during configuration, and RGMII RXC is not on a clock-capable pin. Receive is unused.
 11. The Ethernet addresses span several registers, so the host must clear the Ethernet enable while it changes them.
 12. The reg_file write selects assume that bus_write never comes in the cycle after bus_address changes. spi_slave leaves at least 96 reg cycles between them (Register writes in the specification), and the simulation model asserts it on every write, but nothing outside simulation checks it.
-13. The sustained rate of the head of main has been shown in the model only, where 400 trains of 101 maximum frames at 22 dB and +-20 ppm on all 50 channels delivered every frame at seed 2 (runs/track-5.md). At seed 3 one frame of ch31 was lost at -20 ppm as a header error with the true B delay, which the rule of release 1.0 loses on the same train, and its cause was not found. `make rates-set`, now with trains on ch10 and ch29 as well, has not been run on the head of main. On release 1.0 it gave 6 trains delivering every frame and 13 losing 4 to 101 frames to a wrong B delay (runs/release-2.md, runs/rates-3.md), and the four new trains delivered every frame on the RTL of 974f768, with the true B delay found (worst latency 0.740 us).
+13. The model trains of 101 maximum frames at 22 dB and +-20 ppm on all 50 channels delivered every frame at seed 2 (runs/track-5.md). At seed 3 one frame of ch31 was lost at -20 ppm, also by the rule of release 1.0. A search block holding only noise of the 2 us gap detected 45 symbols before the preamble, with an estimate that held almost no signal. That attempt locked onto the preamble with the inverted sign and ended with a header error, and the next detection came 621 symbols into the preamble, so TRAIN ran over the start delimiter, whose inverted chips drove the weights and running templates through zero (runs/track-7.md). The model option `--train-check 8`, which drops an attempt whose first 31 TRAIN decisions disagree with the known chips more than 8 times, delivers the frame and changed no other count of the fer-self points or the trains. It is in neither the specification nor the RTL.
 14. After a start the core is released only once every lane tap of both ADCs has walked to its value, up to 2.03 us for tap 127, which adds up to 2.03 us to every start and to the reacquisition budget (runs/startup-1.md). The taps-ready flags reach reg_clk through a two-flop synchroniser that has no floorplan rule. Its routed delay lies within the sclk_a and sclk_b to reg_clk crossings of the place and route report, which give the worst path of each clock pair against its bound, but it was not extracted on its own.
 15. After alignment the search starts only after a check block without a detection, so that it never starts inside a preamble already on the air. This adds up to 12.61 us to alignment and 1.24 us to the reacquisition budget, and it needs at least 154 symbols without preamble between two preambles, which the 2 us gap alone gives. A signal that makes every check block detect keeps the receiver in ALIGN, and a detection missed inside a preamble ends the check early, so that frame can still be lost (runs/startup-1.md).
 16. A correction of the B delay from the link after alignment was studied in the model (runs/align-1.md, `make -C model align-link`). It loses at least a frame per wrong candidate, so it was not taken, and the running template replaced it.
@@ -123,5 +123,8 @@ Closed items and their history are in the run records.
 29. `bash .ci/run` takes 16 minutes 0 seconds (c8eab5b) and 18 minutes 42 seconds (a9bda9f) on an otherwise idle machine, within the aim of 20 minutes, but 21 to 26 minutes on a machine shared with place and route or release runs. Most of it is the 17 planted-fault rows and the planted runner check, run 7 at a time, which took 1,991 s one at a time on one core (runs/mutants-1.md).
 30. The 30-sample channel estimate of runs/track-4.md, which starts 10 samples earlier, gives 1.7 to 1.9 dB lower 1% points at 0 and +20 ppm than the 20-sample estimate of the specification, mostly on channels whose paths start more than 4 samples before the detected peak. It grows rx_back by about 8,400 LUT in out-of-context synthesis (40,076 against 31,681) and no longer fits the rake region of the floorplan, so it was not taken (runs/track-5.md).
 31. The model library's default tracking is still the windowed rule of release 1.0. The RTL implements running_tracking(), which the testbenches and the running-rule tools use, and the vector writer (model/tools/vectors.cpp) and the C API have no running rule, so the vector cases of `make model-test` check the windowed rule against itself only.
-32. With the running template 2 or 3 of 8,000 frames at 30 dB are lost at every offset, pre-aligned as well. These are starts whose estimate follows the earliest detection with a template shift of 0 or 1, and the weights clamp when the running template grows to the real signal (runs/track-4.md, runs/track-5.md).
+32. With the running template 2 or 3 of 8,000 frames at 30 dB are lost at every offset, pre-aligned as well (ch02, ch14 and ch45 in runs/fer-5.md). The first search block of these trials holds only the first 3 to 13 chips of the preamble and detects on a partial correlation with a wrong code phase, whose estimate holds almost no signal. The attempt then either locks inverted and ends with a header error, after which the next detection comes too late for TRAIN to end before the start delimiter, or keeps its weights clamped until the delimiter time-out (runs/track-7.md). The model option `--train-check 8` of known issue 13 delivers every one of these frames, but is in neither the specification nor the RTL.
 33. CORE_CONFIG_0 bits 31:8, the tracking threshold of release 1.0, are written and read back but no longer used (interface description). The scenarios that write them still pass.
+34. Model test r2 (R2, the tap range) runs the windowed rule of release 1.0 by default and passes, but fails with the running rule that the RTL implements (`model_test --tracking running r2`). On ch41 at +20 ppm finger 1 takes the reference centroid of its A half while that half holds 4% of the span energy, and as the 0.63 GHz path drifts into the A samples the finger walks 11 samples to tap 0, with its frame good (runs/track-7.md). A whole-span reference for a weak half (`--weak-half 3`) or one centroid over the span passes r2, but both lose more frames on ch41 at -20 ppm and 12 to 13 dB, so they were not taken.
+35. With the B delay 3 samples off, which the edge window alignment still leaves in 1 to 3 of 8,000 starts, the B half of every path lies 6 samples earlier, outside the estimate window, and every finger holds the A half only. On channels with their energy near 0.5 GHz the A samples fade once the path has drifted about 0.76 of a sample, the combiner falls to noise, and the running templates and weights decay to zero for the rest of the frame. The forced-error trains at 22 dB lose 198 of 2,560 frames with the error 3 and 2,519 of 12,800 with the errors 3, 4 and 5 (runs/track-7.md). An estimate window starting 6 samples earlier leaves 13 and 209, at a cost in chan_est that was not synthesised (known issue 30).
+36. `make fer` ends with exit status 2, because its last run, 23 to 27 dB at +-20 ppm, finds no 1% crossing in a range where almost no frame is lost (runs/fer-3.md, runs/fer-5.md). The figures of that run are read from its table.
