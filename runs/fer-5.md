@@ -4,7 +4,7 @@
 
 ## Runs
 
-Both targets ran on commit b379cac and again on 005eb4b, the commit of release 1.1 (runs/release-3.md), with 5 threads on a machine shared with place and route runs. The model files of the two commits are the same, and the two runs printed the same FER and crossing lines.
+Both targets ran on commit b379cac, again on 005eb4b, which has the same model files, and again on b037236, the commit of release 1.1 (runs/release-3.md), whose model adds tools and options that are off by default. Each ran with 5 threads on a machine shared with place and route runs, and the three runs printed the same FER, crossing and loss lines.
 
     make fer FER_THREADS=5
     make -C model fer-self FER_THREADS=5
