@@ -185,6 +185,7 @@ rates-set:
 RELEASE_RATES_JOBS ?= 4
 
 release:
+	$(MAKE) -C formal/murphi BUILD=$(OUT)/murphi tools
 	$(MAKE) synth
 	$(MAKE) -j2 release-seeds release-checks
 	$(MAKE) bitstream

@@ -119,7 +119,7 @@ Closed items and their history are in the run records.
 25. The netlist smoke test runs a reduced scenario and compares at the pins only, because the trace taps do not exist in a flattened netlist. It uses its own DP16KD model, because sim/ecp5/DP16KD.v does not accept the parameters that synthesis writes, and it does not check the finger fields against a model.
 26. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module, and assumes that each direction's status crosses in order, which only RTL and timing can confirm (Protocol models, Frame ring and capture hand-off).
 27. Some behaviour is reached by no test: the capture drain count (4 cycles, not told from 3), the deframer counters near 0xFFFF, a return to ALIGN and the delimiter time-out in the rx_back state compare, and the exact receiver state in the top-level testbench, which checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while aligned (runs/mutants-2.md).
-28. rumur is needed by `make model` and therefore by `make release`, but not by `make test`. The first release run stopped for want of it (runs/release-1.md).
+28. rumur is needed by `make model` and therefore by `make release`, but not by `make test`, so `.ci/run` does not install it. Two release runs stopped for want of it after the machine was replaced (runs/release-1.md, runs/release-3.md), and `make release` now checks for rumur before synthesis.
 29. `bash .ci/run` takes 16 minutes 0 seconds (c8eab5b) and 18 minutes 42 seconds (a9bda9f) on an otherwise idle machine, within the aim of 20 minutes, but 21 to 26 minutes on a machine shared with place and route or release runs. Most of it is the 17 planted-fault rows and the planted runner check, run 7 at a time, which took 1,991 s one at a time on one core (runs/mutants-1.md).
 30. The 30-sample channel estimate of runs/track-4.md, which starts 10 samples earlier, gives 1.7 to 1.9 dB lower 1% points at 0 and +20 ppm than the 20-sample estimate of the specification, mostly on channels whose paths start more than 4 samples before the detected peak. It grows rx_back by about 8,400 LUT in out-of-context synthesis (40,076 against 31,681) and no longer fits the rake region of the floorplan, so it was not taken (runs/track-5.md).
 31. The model library's default tracking is still the windowed rule of release 1.0. The RTL implements running_tracking(), which the testbenches and the running-rule tools use, and the vector writer (model/tools/vectors.cpp) and the C API have no running rule, so the vector cases of `make model-test` check the windowed rule against itself only.
