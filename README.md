@@ -48,52 +48,45 @@ Every stage and every test runner's build reruns when the content of its inputs 
 
 ## Status
 
-Release 1.0 is commit 99fa959, with header version 2, the later change of the requirements. `make release` passed on a clean clone of it in 137 minutes (runs/release-2.md), and the rows marked `make release` at 99fa959 come from that run. Every clock, hold and crossing is met there on all four seeds, and so are the fixed-point loss, the bit-exact match, the tracking lag, the frame latency, recovery from a reset of one domain, coverage, the four-state run, the planted faults and the bitstream. Release 1.0 does not meet the sustained rate and the FER at +-20 ppm on the channels where interleave alignment sets a wrong B delay (runs/release-2.md, runs/fer-4.md).
+Release 1.1 is commit b037236, and the rows marked `make release` at b037236 come from its release run (runs/release-3.md). The clean-clone `make release` of b037236 built and routed the design and passed `make test` and `make netlist`, then stopped at `make model` for want of rumur. After rumur was installed, the remaining steps ran by hand in the same clone and passed. Release 1.0 is commit 99fa959 (runs/release-2.md).
 
-The head of main changes the receiver so that tracking no longer depends on the B delay (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles. In the bit-exact model, with every trial aligned as after a start, this meets the error-rate targets at 0 and +-20 ppm and delivers every frame of 400 trains of 101 maximum frames (runs/track-5.md). The RTL matches the model bit for bit in every top-level scenario. It has not been closed on the device: rx_back reaches 105.72 to 126.73 MHz out of context against 133 MHz, and the RTL of 982ebdb routed on seeds 1 to 3 met every clock by nextpnr's routed figures with hold and crossings not yet reported (known issue 18), so no release has been made from it and `make rates-set` has not been run on it. The start-up and MDIO fixes after the release are in the rows below. Rows that name a commit after 99fa959 come from that commit.
+Release 1.1 makes tracking independent of the B delay that interleave alignment sets (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a decision-directed running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles. Every train of `make rates` and `make rates-set` delivers all its maximum frames at 90.368 Mb/s and +-20 ppm, ten of them with the B delay one sample off, where release 1.0 lost 4 to 101 frames in 13 of 19 trains. With every trial aligned as after a start, the model meets the error-rate targets at 0 and +-20 ppm (runs/fer-5.md, runs/track-5.md). Every clock, hold and crossing bound is met on all four seeds, and rx_back meets 133 MHz out of context on seeds 1 and 2.
 
-Reacquisition within 2 ms is open, because it holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of 58b8f97 in 13 minutes 23 seconds on a machine shared with place and route runs.
+Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). Commits after b037236 add model options that are off by default, the model's trace tools, the release tool check, run records and this README. `bash .ci/run` passed on a clean clone of 4195c2c in 14 minutes 11 seconds, on a machine shared with a release run.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
 | Design packed for LFE5U-85F-8BG554, every port on its planned pin and standard | 55 ports on banks 0, 3, 4, 6 and 8 | met | `make test` (synth, pack) |
-| LUT, EBR and multiplier estimate (46,000, 132, 108) | 46,526 LUT, 47,892 flip-flops, 96 DP16KD, 110 MULT18X18D | estimate only, known issue 17 | `make release` at 99fa959 |
-| The same, head of main | 51,563 LUT (35,353 LUT4, 7,550 CCU2C, 555 DPR16X4), 49,283 flip-flops, 96 DP16KD, 56 MULT18X18D | estimate only, known issue 17 | `make synth` at aa0afa7 |
-| Fixed-point loss at 1% FER at most 1 dB | 0.00 dB at 0 ppm, 0.03 dB at +-20 ppm | met | `make fer`, runs/fer-3.md |
-| 1% FER point over the channel set | 13.05 dB at 0 ppm, 14.55 dB at +-20 ppm, no error from 23 to 27 dB at +-20 ppm | recorded | `make fer`, runs/fer-3.md |
-| FER with the receiver's own alignment after every start | 1.00% at 13.05 dB and 0 ppm. At 14.55 dB 13.4% (+20 ppm) and 12.6% (-20 ppm), at 30 dB 6.0% and 3.7%, all but a few frames on nine channels (1.4%, 0.9% and 0.03% pre-aligned) | not met at +-20 ppm, known issue 2 | `make -C model fer-self` at a6f75d3, runs/fer-4.md |
-| FER with the receiver's own alignment after every start, head of main (running template, edge window alignment) | 1% points 12.97 dB at 0 ppm, 13.90 dB at +20 ppm and 12.52 dB at -20 ppm, no miss at 25 dB, 2 or 3 of 8,000 at 30 dB that are lost pre-aligned as well | met in the model | runs/track-5.md |
-| 1% FER point pre-aligned, head of main, no more than 0.1 dB above release 1.0 | 13.08 dB at 0 ppm (release 13.05 dB), 12.97 dB at +-20 ppm alternating (release 14.55 dB) | met in the model | runs/track-5.md |
-| Fixed-point loss at 1% FER at most 1 dB, head of main | 0.03 dB at 0 ppm, 0.07 dB at +-20 ppm, within 0.1 dB self-aligned | met | runs/track-5.md |
-| Model trains of 101 maximum frames with 2 us gaps at +-20 ppm, 22 dB, all 50 channels, self-aligned, head of main | 0 of 20,200 frames lost at +20 ppm and 0 of 20,200 at -20 ppm (seed 2). At seed 3 one frame of ch31 lost at -20 ppm with the true B delay, also lost by the rule of release 1.0 | met at seed 2, known issue 13 | runs/track-5.md |
-| RTL matches the model bit for bit | every symbol's decision, taps and weights in all top-level scenarios, and from the head of main the running template of every finger and the moment and energy of every tap test | met | `make top` in `make release` at 99fa959, and `make top` at aa0afa7 |
-| Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top`, `make -C tests unit` |
+| LUT, EBR and multiplier estimate (46,000, 132, 108) | 50,423 LUT (34,157 LUT4, 7,578 CCU2C, 555 DPR16X4), 48,767 flip-flops, 96 DP16KD, 56 MULT18X18D. Release 1.0: 46,526 LUT, 47,892 flip-flops, 96 DP16KD, 110 MULT18X18D | estimate only, known issue 17 | `make release` at b037236 (runs/release-3.md) |
+| Fixed-point loss at 1% FER at most 1 dB | 0.04 dB at 0 ppm, 0.12 dB at +-20 ppm | met | `make fer` at b037236, runs/fer-5.md |
+| 1% FER point over the channel set, pre-aligned, no more than 0.1 dB above release 1.0 (13.05 dB at 0 ppm, 14.55 dB at +-20 ppm) | 13.09 dB at 0 ppm, 12.97 dB at +-20 ppm, no error of the fixed receiver at 23, 25 and 27 dB at +-20 ppm | met | `make fer` at b037236, runs/fer-5.md |
+| FER with the receiver's own alignment after every start, a 1% point at 0 and +-20 ppm with no floor up to 30 dB | 1% points 12.97 dB at 0 ppm, 13.90 dB at +20 ppm and 12.52 dB at -20 ppm (runs/track-5.md). 1.06% at 13.05 dB and 0 ppm, 0.31% and 0.05% at 14.55 dB and +20 and -20 ppm, and 0.04%, 0.05% and 0.03% at 30 dB, all but one frame lost pre-aligned as well. Release 1.0: 13.4% and 12.6% at 14.55 dB, 6.0% and 3.7% at 30 dB | met in the model, known issue 32 | `make -C model fer-self` at b037236, runs/fer-5.md, runs/fer-4.md |
+| Model trains of 101 maximum frames with 2 us gaps at +-20 ppm, 22 dB, all 50 channels, self-aligned | 0 of 20,200 frames lost at +20 ppm and 0 of 20,200 at -20 ppm (seed 2). At seed 3 one frame of ch31 lost at -20 ppm after an early detection, also lost by the rule of release 1.0 | met at seed 2, known issue 13 | runs/track-5.md, runs/track-7.md |
+| RTL matches the model bit for bit | every symbol's decision, taps, weights and running templates, and the moment and energy of every tap test, in all 15 top-level scenarios | met | `make top` in `make release` at b037236 (runs/release-3.md) |
+| Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top` and `make unit` in `make release` at b037236 (runs/release-3.md) |
 | Good frame on RGMII within 10 us of its last pulse | worst 5.47 us in the capture scenario during readouts with header version 2 (5.48 us with version 1 at d8db144), 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms with a 1 ms PLL lock time (1,276.6 us to link, REACQUIRE_SEARCH 1,253.24 us), 2 ms held for a lock time up to 1.33 ms | open, known issue 1 | `make top` (clock_stop) at 307538b (runs/startup-1.md), Budgets in the specification |
-| 90 Mb/s payload with 2 us gaps at +-20 ppm | `make rates`: 101 of 101 maximum frames per train at 90.368 Mb/s, worst latency 0.744 us, and 24 of 24 with a capture read out, worst 5.33 us. `make rates-set`: 6 of 19 trains deliver every frame (worst 0.743 us), 13 lose 4 to 101 frames to a wrong B delay | not met on every channel, known issues 2 and 13 | `make release` at 99fa959 (runs/release-2.md), runs/rates-3.md |
-| The same, head of main | model trains only, every frame of 400 trains delivered (runs/track-5.md); `make rates` and `make rates-set` not run | open, known issue 13 | |
-| Every clock, hold and crossing bound met on the full device | seed 2 (committed): core_clk 108.92, eth_clk 138.70, reg_clk 118.69, sclk_a 133.62, sclk_b 135.91 MHz. Seeds 1, 3 and 4: core_clk 118.72, 108.92 and 122.79 MHz. No hold violation, longest crossing 5.26 ns against 8 ns (seed 1, reg_clk to sclk_b) | met on four seeds | `make release` at 99fa959 (runs/release-2.md) |
-| The same, head of main | RTL of 982ebdb routed on seeds 1 to 3: core_clk 102.76, 111.88 and 103.99 MHz, eth_clk 131.61, 140.17 and 143.45 MHz, sclk_a at least 138.75 and sclk_b at least 129.48 MHz, reg_clk at least 106.58 MHz (nextpnr's routed figures); hold, crossings and seed 4 not yet reported, and the landed RTL (4e881a3) was not routed | open, known issue 18 | `make seeds` |
-| Out-of-context units at 133 MHz | rake_finger 199.2, acq_correlator 190.7, rx_ctrl 216.0, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits; rx_front 160.21 MHz (seed 1) at fbe0cd7; chan_est 151.81 and 154.92 MHz and rx_back 138.72 and 140.77 MHz (seeds 1 and 2) | met on seeds 1 and 2, known issue 18 | `flow/ooc/*.sh` at fbe0cd7, runs/ooc-core-2.md (rx_back at d9670b9, chan_est at 1cfd999), runs/ooc-rake-4.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3, runs/ooc-acq-3.md |
-| The same, head of main | rx_back 105.72 MHz (seed 1, 982ebdb) and 126.73 MHz (seed 1, 16ba607) with the floorplan; rx_front 157.60 and 152.00 MHz (seeds 1 and 2, 8f5f18a) | rx_back not met, known issue 18 | `flow/ooc/rx_back.sh`, `flow/ooc/rx_front.sh`, runs/align-3.md |
-| Protocol models | tap store and frame ring pass, four planted faults caught | met | `make model` in `make release` at 99fa959 |
-| Planted faults, at least three caught and one of them in the constraints | 17 live rows of 22 caught, one in the constraints and at least one in each of nine hard units, 5 equivalent | met | `make mutants` at d8db144 and in `make release` at 99fa959, runs/mutants-1.md, runs/mutants-2.md |
-| No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search | met | `make test` (fourstate) in `make release` at 99fa959 |
-| Bitstream of the committed seed packs | ecppack on the routed seed 2, 1,407,718 bytes compressed | met | `make release` at 99fa959 |
-| Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` in `make release` at 99fa959 |
+| 90 Mb/s payload with 2 us gaps at +-20 ppm | `make rates`: 101 of 101 maximum frames per train at 90.368 Mb/s, worst latency 0.742 us, and 24 of 24 with a capture read out, worst 5.33 us. `make rates-set`: 23 of 23 trains on 12 more channels deliver 101 of 101 at 90.368 Mb/s, worst 0.743 us, ten of them with the B delay one sample off. Release 1.0: 6 of 19 | met | `make release` at b037236 (runs/release-3.md), runs/rates-5.md |
+| Every clock, hold and crossing bound met on the full device | seed 2 (committed): core_clk 114.53, eth_clk 131.20, reg_clk 114.78, sclk_a 129.72, sclk_b 130.68 MHz. Seeds 1, 3 and 4: core_clk 106.34, 112.60 and 112.49 MHz, eth_clk at least 128.19 MHz, sclk_a and sclk_b at least 127.24 MHz. No hold violation, longest crossing 5.51 ns against 8 ns (seed 1, reg_clk to sclk_b) | met on four seeds | `make release` at b037236 (runs/release-3.md) |
+| Out-of-context units at 133 MHz | rx_back with the running template 136.48 and 134.07 MHz (seeds 1 and 2, 6c0f921) with the floorplan; rx_front 157.60 and 152.00 MHz (seeds 1 and 2, 8f5f18a); acq_correlator 190.7, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits | met on seeds 1 and 2, known issue 18 | `flow/ooc/rx_back.sh`, runs/ooc-rake-5.md, runs/align-3.md, runs/ooc-acq-3.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3 |
+| Protocol models | tap store (541,268 states) and frame ring (16,104,352 states) pass, four planted faults caught | met | `make model` in `make release` at b037236 (runs/release-3.md) |
+| Planted faults, at least three caught and one of them in the constraints | 16 live rows of 22 caught, one in the constraints and at least one in each of nine hard units, 6 equivalent | met | `make mutants` in `make release` at b037236 (runs/release-3.md), runs/mutants-1.md, runs/mutants-2.md |
+| No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search, and a planted unknown caught | met | `make test` (fourstate) in `make release` at b037236 (runs/release-3.md) |
+| Bitstream of the committed seed packs | ecppack on the routed seed 2, 1,466,556 bytes compressed | met | `make release` at b037236 (runs/release-3.md) |
+| Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` in `make release` at b037236 (runs/release-3.md) |
 | ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps, 16 failing at the default tap. Every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every good frame from the first after alignment | met in simulation | `make top` (lane_deskew) at 3782c46 and 307538b, runs/io-1.md, runs/startup-1.md |
 | Every lane tap in place before the sample FIFOs start, with eyes that exclude tap 0 | late_eye: taps 101 to 110, restart and a 50 us stop of both ADC clocks, no FIFO word written during a tap walk in any scenario, every good frame from the first after each alignment | met in simulation | `make top` (late_eye) at 307538b, runs/startup-1.md |
 | External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 215.99 ns setup and hold at the PHY driving, 84.98 ns setup and 39.00 ns hold reading | budgeted, known issues 5 to 9 | Budgets in the specification, runs/io-1.md |
 | MDC period, high and low times of IEEE 802.3 clause 22 with the reg clock 50 ppm fast | 439.98, 219.99 and 219.99 ns against 400, 160 and 160 ns, reads correct up to 385 ns of PHY delay | met | `make -C tests unit` (mdio) at 529007b, runs/mdio-1.md |
-| Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.7%, every file at 90% or more (lowest cdc_event.sv 90.5%, acq_bank.sv 92.8%, reset_ctrl.sv 93.8%) | met | `make -C tests coverage` in `make release` at 99fa959 |
+| Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.7%, every file at 90% or more (lowest cdc_event.sv 90.5%, acq_bank.sv 92.8%, reset_ctrl.sv 93.8%) | met | `make -C tests coverage` in `make release` at b037236 (runs/release-3.md) |
 
 ## Known issues
 
 Closed items and their history are in the run records.
 
 1. The ECP5 PLL lock time was found in no document searched. With the assumed 15 ms that the budget carries, the first good frame comes 15.66 ms after the clock returns, and 2 ms is met only for a lock time of at most 1.33 ms (Budgets in the specification). The clock_stop scenario measures 1.28 ms with a 1 ms lock time (`make top` at a12f8f1). Keeping the PLL reference alive through a clock loss was rejected, because relocking after the reference returns has no data sheet bound either. On a board, REACQUIRE_LOCK and REACQUIRE_SEARCH give the real figures (interface description, Reacquisition time).
-2. Interleave alignment cannot always find the true A-to-B offset on ten channels whose energy lies mostly between 0.4 and 0.7 GHz (ch08, ch10, ch12, ch17, ch21, ch29, ch30, ch33, ch36, ch48). Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the pair scores with opposite signs. The edge window rule of the head of main bounds the error by the leading edges of the profile magnitudes: over 48,000 starts no lag was more than 3 samples off, against 1,802 starts 4 or 5 off with the pair rule alone, and ch36 is still 2 off in 396 of its 960 starts (runs/align-2.md, model tests r11, r11_spectral and r11_fraction and the one-sample check of `make -C model align-check` are listed misses). With the running template a wrong B delay costs little. Every train of `make rates-set` delivers all its frames, ten of them with the B delay one sample off, and the self-aligned FER at 30 dB and +-20 ppm is 0.05% and 0.03% (runs/rates-5.md, runs/fer-5.md). Release 1.0 has the pair rule and the fixed template, and there the FER at +-20 ppm floors at 6.0% and 3.7% at 30 dB (runs/fer-4.md). With the windowed rule of release 1.0 the edge window loses more frames at 30 dB than the pair rule (583 against 478 of 8,000 at +20 ppm), so it must not be combined with that rule. interleave_align takes 553 LUT and 255 flip-flops more than in release 1.0 (runs/align-3.md).
+2. Interleave alignment cannot always find the true A-to-B offset on ten channels whose energy lies mostly between 0.4 and 0.7 GHz (ch08, ch10, ch12, ch17, ch21, ch29, ch30, ch33, ch36, ch48). Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter the pair scores with opposite signs. The edge window rule of release 1.1 bounds the error by the leading edges of the profile magnitudes: over 48,000 starts no lag was more than 3 samples off, against 1,802 starts 4 or 5 off with the pair rule alone, and ch36 is still 2 off in 396 of its 960 starts (runs/align-2.md, model tests r11, r11_spectral and r11_fraction and the one-sample check of `make -C model align-check` are listed misses). With the running template a wrong B delay costs little. Every train of `make rates-set` delivers all its frames, ten of them with the B delay one sample off, and the self-aligned FER at 30 dB and +-20 ppm is 0.05% and 0.03% (runs/rates-5.md, runs/fer-5.md). Release 1.0 has the pair rule and the fixed template, and there the FER at +-20 ppm floors at 6.0% and 3.7% at 30 dB (runs/fer-4.md). With the windowed rule of release 1.0 the edge window loses more frames at 30 dB than the pair rule (583 against 478 of 8,000 at +20 ppm), so it must not be combined with that rule. interleave_align takes 553 LUT and 255 flip-flops more than in release 1.0 (runs/align-3.md).
 3. The running template keeps the fingers correlated, but its taps do not follow the drift as the design review asks (R19 and R20). With taps held still, the energy centroids of the span's A and B samples point against the drift in 19 to 33% of the tests on ch17, ch33, ch36 and the single paths of drift_path. Each half is a 1 GS/s view in which the energy of a path near 0.4 GHz swings with the carrier phase, the reference of each half is bound to bus parity while its samples change grid after an odd number of moves, and with the B delay off the two images of a path trade energy as the carrier turns (runs/track-6.md). In track_follow (30 dB) 2,886 of 7,653 moves go against the drift, 1,111 of them of fingers below the energy floor, and 125 of its 132 frames are good, the other 7 on ch36 with the B delay forced 3 to 5 samples off (known issue 35). The target has now missed with three different designs: the centroid test with its constants (runs/track-1.md), the division-free test (runs/track-4.md) and four further estimators (runs/track-6.md). The best of these, follow_tracking() in the model only, passes drift_path and loses 402 of 12,800 frames of the forced-error trains against 2,519, but with the B delay off it follows the energy between the images (3,612 moves against the drift). Taps held exactly on the drift line lose 3,299 of those frames and fail the weight check of track_follow, so R20 as written conflicts with frame delivery for B delay errors of 3 to 5. In the RTL the 57 rx_back phase and delay cases fail only their drift checks, and delay_5_ch36_plus loses one frame of 126 with the B delay 5 samples off, which the edge window alignment no longer leaves. These cases and the model tests track_follow and drift_path are listed misses (tests/README.md, Running template cases). drift_steps, a test of the windowed rule of release 1.0, stays a listed miss (runs/drift-steps-1.md).
 4. MDC is the reg clock divided by 22, 440 ns, which leaves 38.98 ns over the 400 ns minimum of IEEE 802.3 clause 22 with the oscillator 50 ppm fast and 1 ns of jitter, both assumed (runs/mdio-1.md). A transaction takes 28.16 us. The top-level PHY model still checks MDC high and low against 190 ns rather than the 160 ns of clause 22.
 5. Several figures of the external interface budgets are assumed and marked so (Budgets in the specification): the DELAYF tap step (25 ps), the static lane offset of the ADC and board (0.75 ns), the ADC jitter and drift, every RGMII 2.0 figure (the document is not held), the ODDRX1F output skew, the PLL phase error, the clock tree difference at bank 4, the duty-cycle distortion, the PHY's setup and hold, the LVCMOS33 buffer delays, the pin routes of the full design and the board delays. The ADC test pattern in which every lane toggles is assumed as well, because no ADC data sheet is held, and so are the board oscillator's tolerance (50 ppm), the reg clock jitter (1 ns) and the rise and fall difference of mdc (2 ns).
@@ -108,13 +101,13 @@ Closed items and their history are in the run records.
 14. After a start the core is released only once every lane tap of both ADCs has walked to its value, up to 2.03 us for tap 127, which adds up to 2.03 us to every start and to the reacquisition budget (runs/startup-1.md). The taps-ready flags reach reg_clk through a two-flop synchroniser that has no floorplan rule. Its routed delay lies within the sclk_a and sclk_b to reg_clk crossings of the place and route report, which give the worst path of each clock pair against its bound, but it was not extracted on its own.
 15. After alignment the search starts only after a check block without a detection, so that it never starts inside a preamble already on the air. This adds up to 12.61 us to alignment and 1.24 us to the reacquisition budget, and it needs at least 154 symbols without preamble between two preambles, which the 2 us gap alone gives. A signal that makes every check block detect keeps the receiver in ALIGN, and a detection missed inside a preamble ends the check early, so that frame can still be lost (runs/startup-1.md).
 16. A correction of the B delay from the link after alignment was studied in the model (runs/align-1.md, `make -C model align-link`). It loses at least a frame per wrong candidate, so it was not taken, and the running template replaced it.
-17. The head of main synthesises to 51,563 LUT and 49,283 flip-flops (`make synth` at aa0afa7), 5,037 LUT and 1,391 flip-flops more than release 1.0 (46,526 LUT, 47,892 flip-flops, 110 multipliers), against the plan's 46,000 LUT and its allowance of about 5,000 LUT and 1,300 flip-flops for the running template (Design review, R24). It uses 56 multipliers against the estimate's 108, because the fingers no longer form early and late correlations and the centroid test shares its squares between the fingers. The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
-18. The head of main is not closed on the device. rx_back with the running template reaches 105.72 MHz out of context with the floorplan on seed 1 at the RTL of 982ebdb and 126.73 MHz at 16ba607, against 133 MHz. A placement of the whole design with the RTL of 982ebdb estimates core_clk at 73.45 to 87.28 MHz on the four seeds, with eth_clk at 116.44 to 131.34 MHz and sclk_a and sclk_b at 110.47 to 132.21 MHz (`make seeds`), but routed, seeds 1 to 3 of that RTL met every clock by nextpnr's routed figures (core_clk 102.76, 111.88 and 103.99 MHz, `make seeds`). Hold, the crossing bounds and seed 4 were not reported before this commit, and the landed RTL of 4e881a3, which differs in rake_finger and centroid timing changes, was not routed. Release 1.0 met every clock on four seeds (runs/release-2.md). rx_back and chan_est of release 1.0 reached 133 MHz out of context only with little margin (runs/ooc-core-2.md).
+17. Release 1.1 synthesises to 50,423 LUT and 48,767 flip-flops (`make release` at b037236), 3,897 LUT and 875 flip-flops more than release 1.0 (46,526 LUT, 47,892 flip-flops, 110 multipliers), against the plan's 46,000 LUT and its allowance of about 5,000 LUT and 1,300 flip-flops for the running template (Design review, R24). It uses 56 multipliers against the estimate's 108, because the fingers no longer form early and late correlations and the centroid test shares its squares between the fingers. The tap store holds one record register per finger in place of two banks, which saved about 580 LUT and 584 flip-flops (runs/ooc-rake-5.md). The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
+18. The timing margins of release 1.1 are small. rx_back meets 133 MHz out of context with 0.19 and 0.06 ns to spare on seeds 1 and 2 (136.48 and 134.07 MHz at 6c0f921), and its rake rectangle is 74.3% full, while global placement stalled above about 77% (runs/ooc-rake-5.md). In the whole design core_clk reaches 106.34 to 114.53 MHz on the four seeds (`make release` at b037236). Its worst path runs from rx_ctrl's decision register through the deframer's df_end back into the rx_ctrl state, with 7.08 to 7.75 ns of routing, because the deframer sits 15 to 25 columns from rx_ctrl. Before the end tests of the deframer were registered, two seeds of 005eb4b missed core_clk at 89.73 and 97.55 MHz on the same loop (runs/release-3.md, runs/pnr-9.md).
 19. chan_est loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. A further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 29, because rx_ctrl compares the restart symbol a cycle ahead (runs/ooc-core-2.md). rx_back stops elaboration otherwise.
 20. Synthesis merges identical registers of different instances, and with read_slang `(* keep *)` prevents it only on an always_ff block. A copy meant to sit beside its own logic (a finger's history, decision or record) must be written in a kept block. The eight finger histories cost about 4,700 flip-flops (commit 046347c, runs/ooc-rake-3.md). Each finger's copy of its update sign also takes the finger's active flag, only so that synthesis cannot merge the eight selects in front of the copies into one LUT, which cost 117.04 MHz out of context (runs/ooc-rake-5.md).
 21. The floorplan assigns cells by instance path or by the source file that yosys records, because yosys names many cells after a net of a neighbouring unit (runs/pnr-4.md). A cell without a source attribute falls back to its name, so a new synthesis version can move flip-flops between regions without an error. A LUT whose loads lie in several regions, and the per-side sclk request flops of reset_ctrl, are left to the placer.
 22. reset_ctrl sees the core PLL LOCK through a two-flop synchroniser, so a release of sclk_a, sclk_b or core requested in the two or three reg cycles before the synchronised LOCK falls still goes ahead, and that domain can leave reset for a few cycles. The testbenches let through a release that began less than 100 ns before LOCK fell.
-23. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. With the running template of the head of main the template follows a path whose sign turns, so rx_back.inverted_path no longer drives the amplitude negative and is a listed miss. The upper energy clamp at 65,535 is reached by rx_back.saturation, a gain step after the estimate, and no longer by rx_back.full_scale, because the finger energy is now about half its release value.
+23. A finger whose amplitude has gone negative reports energy 0, and if its tap has not moved, a host cannot tell it from an idle finger. With the running template of release 1.1 the template follows a path whose sign turns, so rx_back.inverted_path no longer drives the amplitude negative and is a listed miss. The upper energy clamp at 65,535 is reached by rx_back.saturation, a gain step after the estimate, and no longer by rx_back.full_scale, because the finger energy is now about half its release value.
 24. The top-level scenarios leave 8 of 130 lines of reset_ctrl.sv uncovered (93.8%, `make -C tests coverage` at fbe0cd7), the faults and restarts in PLL_WAIT, EDGE_START and the release states, which the unit cases reset_ctrl.<state> apply. Verilator gives lines inside functions no hits, so the trim and clamp functions of adc_capture.sv (10 lines) count as uncovered, and its offset clamp cannot be reached by 8-bit samples.
 25. The netlist smoke test runs a reduced scenario and compares at the pins only, because the trace taps do not exist in a flattened netlist. It uses its own DP16KD model, because sim/ecp5/DP16KD.v does not accept the parameters that synthesis writes, and it does not check the finger fields against a model.
 26. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module, and assumes that each direction's status crosses in order, which only RTL and timing can confirm (Protocol models, Frame ring and capture hand-off).

@@ -116,7 +116,7 @@ E - L and Af both grow with the path amplitude times the template energy, so the
 
 ### Running-template rule
 
-The running rule (Tracking::mode kTrackRunning, running_tracking(), the tools' --tracking running) makes tracking independent of the B delay. It is the rule of the specification and the RTL from the head of main on, with the values of running_tracking(), but not the library's default. Each finger keeps a decision-directed mean R_i of the six samples of its span, and its tap follows the energy centroids of the A samples and of the B samples of that span. The template and weight in the records come from R_i and Af_i at every record write, so all fingers change together at a bank swap as before. running_tracking() takes the tap test 24 symbols before each window end, tests no finger in the first window, and keeps the 20-sample estimate. Tracking::estimate_before (--estimate-before) starts the channel estimate earlier, which runs/track-4.md used with 10 samples, and Tracking::centroid_lead (--centroid-lead) and centroid_first_window (--first-window) select the test timing.
+The running rule (Tracking::mode kTrackRunning, running_tracking(), the tools' --tracking running) makes tracking independent of the B delay. It is the rule of the specification and the RTL from release 1.1 on, with the values of running_tracking(), but not the library's default. Each finger keeps a decision-directed mean R_i of the six samples of its span, and its tap follows the energy centroids of the A samples and of the B samples of that span. The template and weight in the records come from R_i and Af_i at every record write, so all fingers change together at a bank swap as before. running_tracking() takes the tap test 24 symbols before each window end, tests no finger in the first window, and keeps the 20-sample estimate. Tracking::estimate_before (--estimate-before) starts the channel estimate earlier, which runs/track-4.md used with 10 samples, and Tracking::centroid_lead (--centroid-lead) and centroid_first_window (--first-window) select the test timing.
 
 | Item | Fixed point | Floating point |
 |---|---|---|
@@ -227,7 +227,7 @@ The 1% crossing is interpolated linearly in log FER between the two points that 
 |---|---|
 | pair rule, first detection | the earlier rule |
 | pair rule, second detection | the rule of release 1.0 |
-| edge window (FrontConfig::align_rule kAlignEdge, the default) | the pair rule among the four lags around the distance between the leading edges of the profile magnitudes, the rule of the specification and the RTL from the head of main on (runs/align-2.md) |
+| edge window (FrontConfig::align_rule kAlignEdge, the default) | the pair rule among the four lags around the distance between the leading edges of the profile magnitudes, the rule of the specification and the RTL from release 1.1 on (runs/align-2.md) |
 | path energy over L* and L* + 1 | of the two members of the best pair, the one whose interleaved profile gives the most energy to the eight windows that the path selection of the channel estimate picks in the 20 samples from 4 before the peak |
 | path energy over every offset | the same over every d from -31 to 31 |
 | pair rule with neighbours | d maximising S(d-1) + S(d) + (S(d-2) + S(d+1)) / 2 + (S(d-3) + S(d+2)) / 8 |

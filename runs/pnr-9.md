@@ -40,5 +40,5 @@ The length test is now a register written together with the length (dc443cb), so
 
 ## Not run
 
-- The routed delay of the path after the fix is given by the release run of dc443cb or a later commit, not here.
+- The fix of dc443cb was not enough. In the first release run of release 1.1 (005eb4b, runs/release-3.md) the same loop through df_end missed core_clk on two seeds, and the remaining field compares behind df_end were registered in b037236.
 - The placement picture is seed 2 of the second run. No picture of the first run was kept.
