@@ -52,7 +52,7 @@ Release 1.1 is commit b037236, and the rows marked `make release` at b037236 com
 
 Release 1.1 makes tracking independent of the B delay that interleave alignment sets (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a decision-directed running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles. Every train of `make rates` and `make rates-set` delivers all its maximum frames at 90.368 Mb/s and +-20 ppm, ten of them with the B delay one sample off, where release 1.0 lost 4 to 101 frames in 13 of 19 trains. With every trial aligned as after a start, the model meets the error-rate targets at 0 and +-20 ppm (runs/fer-5.md, runs/track-5.md). Every clock, hold and crossing bound is met on all four seeds, and rx_back meets 133 MHz out of context on seeds 1 and 2.
 
-Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). Commits after b037236 add model options that are off by default, the model's trace tools, the release tool check, run records and this README. `bash .ci/run` passed on a clean clone of 4195c2c in 14 minutes 11 seconds, on a machine shared with a release run.
+Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). Commits after b037236 add model options that are off by default, the model's trace tools, the release tool check, run records and this README. `bash .ci/run` passed on a clean clone of 2af3bdb in 12 minutes 52 seconds, on a machine shared with a release run.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
