@@ -48,7 +48,7 @@ Every stage and every test runner's build reruns when the content of its inputs 
 
 ## Status
 
-Release 1.1 is commit b037236, and the rows marked `make release` at b037236 come from its release run (runs/release-3.md). The clean-clone `make release` of b037236 built and routed the design and passed `make test` and `make netlist`, then stopped at `make model` for want of rumur. After rumur was installed, the remaining steps ran by hand in the same clone and passed. Release 1.0 is commit 99fa959 (runs/release-2.md).
+Release 1.1 is commit b037236. `make release` passed on a clean clone of it in 105 minutes (runs/release-3.md), and the rows marked `make release` at b037236 come from that run. An earlier clean-clone run of the same commit stopped at `make model` for want of rumur and was completed by hand, with the same figures. Release 1.0 is commit 99fa959 (runs/release-2.md).
 
 Release 1.1 makes tracking independent of the B delay that interleave alignment sets (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a decision-directed running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles. Every train of `make rates` and `make rates-set` delivers all its maximum frames at 90.368 Mb/s and +-20 ppm, ten of them with the B delay one sample off, where release 1.0 lost 4 to 101 frames in 13 of 19 trains. With every trial aligned as after a start, the model meets the error-rate targets at 0 and +-20 ppm (runs/fer-5.md, runs/track-5.md). Every clock, hold and crossing bound is met on all four seeds, and rx_back meets 133 MHz out of context on seeds 1 and 2.
 

@@ -4,11 +4,11 @@ Release 1.1 is commit b037236. Its receiver keeps a running template per finger,
 
 ## Runs
 
-Three release runs were made. The first and second stopped, and the second was completed by hand.
+Three release runs were made. The first and second stopped, the second was completed by hand, and the third passed as a whole.
 
 1. 005eb4b, clean clone, 04:37 to 05:37 UTC. `make test` passed. Two seeds missed core_clk: 100.40, 89.73, 100.35 and 97.55 MHz on seeds 1 to 4. On every seed the worst path ran from the deframer's field registers through the header and frame end compares and df_end into the rx_ctrl state (11.15 ns on seed 2, 9.31 ns of it routing). The run was stopped after the seeds. The end tests behind df_end became flags registered from the next field values (dee1b60, b037236), with simulation assertions that failed on two planted errors.
-2. b037236, clean clone, `make release` (05:49 to 06:49 UTC, 60 minutes). Synthesis, the four seeds, `make test` and `make netlist` passed, and the run stopped at `make model` with "rumur not found (apt package rumur)", because the machine had been replaced without it. rumur 2025.02.02-1 was installed from the distribution, and the remaining steps of the release ran by hand in the same clone, side by side: `make model`, `make -C tests BUILD=build/tb coverage`, `make rates RATES_JOBS=4` followed by `make rates-set RATES_JOBS=5`, and `make bitstream`. The figures below come from this run.
-3. b037236, a second clean clone, `make release` from 06:58 UTC with rumur installed. Its result is given under Later history.
+2. b037236, clean clone, `make release` (05:49 to 06:49 UTC, 60 minutes). Synthesis, the four seeds, `make test` and `make netlist` passed, and the run stopped at `make model` with "rumur not found (apt package rumur)", because the machine had been replaced without it. rumur 2025.02.02-1 was installed from the distribution, and the remaining steps of the release ran by hand in the same clone, side by side: `make model`, `make -C tests BUILD=build/tb coverage`, `make rates RATES_JOBS=4` followed by `make rates-set RATES_JOBS=5`, and `make bitstream`. The figures below come from this run, and the third run gave the same.
+3. b037236, a second clean clone, `make release` from 06:58 UTC with rumur installed. It passed in 105 minutes. Its four seed reports are byte for byte those of the second run, and every other step printed the same verdicts and figures.
 
 `make release` now checks for rumur before synthesis (2834f66).
 
@@ -45,4 +45,3 @@ The longest crossing is reg_clk to sclk_b on every seed, against its 8 ns bound.
 
 - The FER campaigns are not part of the release run. runs/fer-5.md gives `make fer` and `make -C model fer-self` on b037236.
 - The taps do not follow the drift as R19 and R20 ask (README known issues), and the unit cases and model tests that check it are listed misses.
-- The second run was not a single `make release`. The third run is.
