@@ -27,7 +27,10 @@ constexpr int kEstimateBeforeMax = 12;
 constexpr int kTestSpanMax = 16;
 
 // core timeline, in symbols
-constexpr int kAcqBlock = 124;
+// a block takes the samples of its first four code periods and runs one more period on zeros, so every
+// sample it takes meets every code phase once
+constexpr int kAcqInput = 124;
+constexpr int kAcqBlock = 155;
 constexpr int kDetDelay = 8;
 constexpr int kAlignFirst = 64;
 constexpr int kAlignApply = 20481;
@@ -42,6 +45,9 @@ constexpr int kSfdTimeout = 1240;
 constexpr int kSfdMatchMin = 28;
 constexpr int kUpdateLag = 12;
 constexpr int kSearchRestart = 32;
+// the first search block after a frame end starts this many symbols after the restart, so that the 30
+// symbols of correlator history before it are zero
+constexpr int kSearchGate = 45;
 
 // reset values of the core configuration
 constexpr int kAcqFactorReset = 32;
@@ -187,6 +193,9 @@ public:
 
     void start(int64_t first_symbol);
     void stop() { active_ = false; }
+    // false: every symbol enters the correlator, the rule of release 1.1
+    void set_gated(bool gated) { gated_ = gated; }
+    bool gated() const { return gated_; }
     bool active() const { return active_; }
     // returns true when the block ends at this symbol
     bool push(int64_t n, const SymbolOf<Math> &symbol, int factor, AcqResult &result);
@@ -199,6 +208,7 @@ private:
     std::array<int, kSamples> q_{};
     int64_t n0_ = 0;
     bool active_ = false;
+    bool gated_ = true;
 };
 
 // S(L) for L = -32..31 at index L + 32
@@ -229,6 +239,8 @@ struct FrontConfig {
     // the detection after a start whose table is used for alignment; 1 is the earlier rule
     int align_detection = 2;
     int align_rule = kAlignEdge;
+    // false: the correlator takes every symbol, including those before a block, the rule of release 1.1
+    bool gated_blocks = true;
 };
 
 template <class Math> struct FrontOutput {

@@ -16,12 +16,16 @@ template <class Math> void Correlator<Math>::start(int64_t first_symbol)
 template <class Math>
 bool Correlator<Math>::push(int64_t n, const SymbolOf<Math> &symbol, int factor, AcqResult &result)
 {
-    history_[n % kCodeLength] = symbol;
+    const bool input = active_ && n >= n0_ && n - n0_ < kAcqInput;
+    history_[n % kCodeLength] = input || !gated_ ? symbol : SymbolOf<Math>{};
     if (!active_ || n < n0_)
         return false;
 
+    // release 1.1: blocks of four code periods, every symbol in the history
+    const int block = gated_ ? kAcqBlock : kAcqInput;
     const int c = static_cast<int>(n % kCodeLength);
     const int period = static_cast<int>((n - n0_) / kCodeLength);
+    const int last_period = block / kCodeLength - 1;
     for (int p = 0; p < kSamples; ++p) {
         Value y = 0;
         for (int k = 0; k < kCodeLength; ++k) {
@@ -31,9 +35,9 @@ bool Correlator<Math>::push(int64_t n, const SymbolOf<Math> &symbol, int factor,
         Value &entry = table_[c][p];
         entry = period == 0 ? y : entry + y;
 
-        if (period == 3) {
+        if (period == last_period) {
             Value v = magnitude<Math>(entry);
-            bool first = n == n0_ + 3 * kCodeLength;
+            bool first = n == n0_ + last_period * kCodeLength;
             sum_[p] = first ? v : sum_[p] + v;
             if (first || v > max_[p]) {
                 max_[p] = v;
@@ -41,7 +45,7 @@ bool Correlator<Math>::push(int64_t n, const SymbolOf<Math> &symbol, int factor,
             }
         }
     }
-    if (n != n0_ + kAcqBlock - 1)
+    if (n != n0_ + block - 1)
         return false;
 
     int best = 0;
@@ -50,7 +54,7 @@ bool Correlator<Math>::push(int64_t n, const SymbolOf<Math> &symbol, int factor,
             best = p;
 
     // an all-zero table is not a preamble
-    result.detected = kAcqBlock * max_[best] >= factor * sum_[best] && max_[best] > 0;
+    result.detected = kAcqInput * max_[best] >= factor * sum_[best] && max_[best] > 0;
     result.q = q_[best];
     result.p = best;
     result.block_end = n;
@@ -156,6 +160,7 @@ int alignment_lag_edge(const Correlator<FixedMath>::Table &table)
 
 template <class Math> Front<Math>::Front(const FrontConfig &config) : config_(config)
 {
+    correlator_.set_gated(config_.gated_blocks);
     if (config_.aligned_start) {
         b_delay_ = config_.b_delay;
         aligned_ = true;
@@ -202,7 +207,7 @@ FrontOutput<Math> Front<Math>::step(const Value *a_word, const Value *b_word, bo
         aligned_from_ = -1;
     }
     if (search_start && aligned_)
-        correlator_.start(n);
+        correlator_.start(correlator_.gated() ? n + kSearchGate : n);
 
     AcqResult result;
     if (correlator_.push(n, out.sym, config_.factor, result)) {

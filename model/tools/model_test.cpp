@@ -27,6 +27,7 @@ static bool option_pilot_until_delimiter = false;
 static Tracking option_running = running_tracking();
 // r2: the track of every finger that reaches an end stop
 static bool option_stops = false;
+static bool option_gated = true;
 // false_detection: blocks of noise and of payload
 static int option_blocks = 4000;
 
@@ -135,6 +136,7 @@ struct LinkRun {
     {
         options.tracking = option_tracking;
         options.front.narrow_alignment = option_narrow;
+        options.front.gated_blocks = option_gated;
     }
 };
 
@@ -682,6 +684,48 @@ static bool test_false_detection()
                     detections.load(), blocks);
         check(detections == 0, mode == 0 ? "no detection on noise" : "no detection on payload", failures);
     }
+    return failures == 0;
+}
+
+// a frame with a header error followed after 2 us by a short frame, single path at a high level; the first
+// frame is still on the air when its attempt ends, so search blocks run through its last chips
+static bool test_header_gap()
+{
+    int failures = 0;
+    const double ebn0 = std::isnan(option_ebn0) ? 28.0 : option_ebn0;
+    Channel path;
+    path.name = "single";
+    path.delays = {0.0};
+    path.amplitudes = {1.0};
+    const Response response(path);
+    const int pairs = 700;
+    std::vector<int> outcome(pairs, 0);
+    parallel_for(pairs, threads, [&](int job) {
+        LinkRun run;
+        run.ebn0 = ebn0;
+        run.start = 0.5 + 0.37 * (job % 7);
+        Random random(5000 + job);
+        run.frames.resize(2);
+        run.frames[0].payload = random_payload(random, 100 + job % 60);
+        run.frames[0].faults.header_crc = true;
+        run.frames[0].gap_chips = 200 + job % 4;
+        run.frames[1].payload = random_payload(random, 16);
+        run.options.front.aligned_start = true;
+        AdcStreams streams = make_streams(response, run, 6000 + job);
+        auto got = run_fixed(streams, run.options);
+        for (const auto &info : got)
+            if (info.frame.status == kFrameGood && info.frame.payload == run.frames[1].payload)
+                outcome[job] = 1;
+    });
+    int lost = 0;
+    for (int job = 0; job < pairs; ++job)
+        if (!outcome[job]) {
+            if (++lost <= 12)
+                std::printf("    pair %d: first frame %d bytes, gap %d chips, second frame lost\n", job,
+                            100 + job % 60, 200 + job % 4);
+        }
+    std::printf("    %d of %d second frames lost\n", lost, pairs);
+    check(lost == 0, "every frame after a header error delivered", failures);
     return failures == 0;
 }
 
@@ -1521,6 +1565,9 @@ int main(int argc, char **argv)
             option_frozen = true;
         } else if (arg == "--blocks" && i + 1 < argc) {
             option_blocks = std::max(50, std::atoi(argv[++i]));
+        } else if (arg == "--history") {
+            // the correlator of release 1.1, which takes every symbol before a block through its history
+            option_gated = false;
         } else if (arg == "--stops") {
             option_stops = true;
         } else if (arg == "--pilot-until-delimiter") {
@@ -1584,6 +1631,7 @@ int main(int argc, char **argv)
         {"drift_path", test_drift_path},
         {"delimiter_template", test_delimiter_template},
         {"full_scale", test_full_scale},
+        {"header_gap", test_header_gap},
     };
 
     std::vector<std::string> failed;

@@ -150,7 +150,7 @@ static int detect_sweep(const std::vector<Channel> &channels, int argc, char **a
             }
             // factor 255 never detects, so every block is scored
             if (correlator.push(n, symbol, 255, result))
-                ratios[job].push_back(result.sum > 0 ? 4.0 * kAcqBlock / 4.0 * result.peak / result.sum : 0.0);
+                ratios[job].push_back(result.sum > 0 ? 4.0 * kAcqInput / 4.0 * result.peak / result.sum : 0.0);
         }
     });
 
