@@ -64,7 +64,9 @@ For every symbol n and sample phase p = 0 to 19 the correlator forms
 
   y(n, p) = sum over k = 0..30 of a(k) x(n-30+k, p)
 
-where x(m, p) is sample p of symbol m. y is 13 bits signed. Acquisition runs in blocks of 124 symbols (four code periods). A block starting at symbol n0 accumulates into a 31 by 20 table T of 15-bit signed entries, writing T[c31(n)][p] = y(n, p) in the first code period of the block and adding y(n, p) to it in the other three. Symbols before n0 contribute only through the correlator's history.
+where x(m, p) is sample p of symbol m as the correlator sees it. y is 13 bits signed. Acquisition runs in blocks of 155 symbols (five code periods). A block starting at symbol n0 takes the samples of symbols n0 to n0 + 123, its first four code periods, and the correlator sees zero for every other symbol, in the last code period of each block and between blocks. The block accumulates into a 31 by 20 table T of 15-bit signed entries, writing T[c31(n)][p] = y(n, p) in the first code period of the block and adding y(n, p) to it in the other four. Every sample that the block takes therefore meets each code phase exactly once, and no sample from outside the block enters the table, so an entry never exceeds 124 x 128 in magnitude.
+
+A signal that starts or stops inside a block spreads over all 31 code phases, as payload does, and a preamble that begins inside a block adds at its own code phase however few of its chips the block holds. The zero period is there because the correlator history would otherwise carry the last chips of a signal into the next block. Over a silent gap those chips fill only a few code phases, which pass the detection test with a wrong code phase. A frame that ends in a header error or a time-out is still on the air, so the block after it could start within 30 symbols of the frame's real end.
 
 In the last code period of the block, as each entry reaches its final value v, the correlator keeps for every phase p the sum of abs(v) over the 31 code phases, sum(p), and the largest abs(v), max(p), with its code phase q(p). A later entry replaces the maximum only when strictly larger. At the end of the block the phase p* with the largest max(p) is chosen, the lowest p winning a tie, and a preamble is detected when
 
@@ -72,7 +74,7 @@ In the last code period of the block, as each entry reaches its final value v, t
 
 where F is the detection factor register in units of 1/4 (reset value 32, a factor of 8). The peak is compared with the mean of the 31 code phases at its own sample phase. A preamble reaches 10 or more on this ratio, while noise and payload give about 1 to 3. A comparison with the mean of the whole table would let a run of identical payload chips pass as a preamble, because that run fills all 31 code phases at the pulse's few sample phases and almost nothing elsewhere. The second condition keeps a silent input, whose table is all zero, from detecting at every block.
 
-The result is q* = q(p*), p* and the peak max(p*). With n_b the last symbol of the block, the detection is reported together with bus symbol n_b + 8. A block that does not detect is followed at once by the next block. After a detection the table is frozen until the correlator is restarted.
+The result is q* = q(p*), p* and the peak max(p*). With n_b the last symbol of the block, the detection is reported together with bus symbol n_b + 8. A block that does not detect is followed at once by the next block, whose history is the zero period of the block before. After a detection the table is frozen until the correlator is restarted.
 
 At a detection, symbol m with c31(m) = q* holds the last chip of a code period at phase p*. The chip index seen at phase p* of symbol m is therefore (c31(m) - q* - 1) mod 31.
 
@@ -99,13 +101,13 @@ computed exactly (64-bit arithmetic is enough). The lag d is the value in D - 1 
 
 interleave_align copies the table into one profile memory per ADC and finds the two edges one after the other with one datapath. A pass over the whole profile gives the magnitude sum and the first peak, and the 30-entry window is then read twice. The first read takes C(29) and the second searches for i_X. The scores for the five lags D - 2 to D + 2 follow in three passes of two lags each. rx_front loads the new delay 20,458 cycles after the detection that starts the engine, and done must be up by then. The engine takes 2,048 cycles (rx_front and interleave_align unit cases at 8f5f18a), against 10,556 for the 32 score passes of the earlier rule over every lag (its RTL at c46728b in the same cases), and it uses the two multipliers of the score passes.
 
-The first detection is not used because a preamble that begins inside a block can still be detected from the code periods it fills. That table is weaker, and near the 1% FER point the lag taken from it was wrong, mostly by 2 samples or more, in about 1% of starts on channels that otherwise align every time (runs/fer-4.md). The block after a detection lies inside the preamble, because the preamble lasts 32 code periods and the first detection comes from one of its first two blocks. The second block adds 124 symbols (1.24 µs) to the alignment and ends by the 13th code period of the alignment frame's preamble in the worst case of the preamble budget. It costs one restart of the correlator and two flags in rx_front, with no multiplier or block RAM.
+The first detection is not used because a preamble that begins inside a block can still be detected from the code periods it fills. That table is weaker, and near the 1% FER point the lag taken from it was wrong, mostly by 2 samples or more, in about 1% of starts on channels that otherwise align every time (runs/fer-4.md). The block after a detection lies inside the preamble, because the preamble lasts 32 code periods and the first detection comes from one of its first two blocks. The second block adds 155 symbols (1.55 µs) to the alignment. In the worst case of the preamble budget (Budgets, Preamble use) the alignment block ends 463 symbols after the first symbol of the preamble, in its 15th code period, and takes only preamble samples. It costs one restart of the correlator and two flags in rx_front, with no multiplier or block RAM.
 
 Each ADC alone samples at 1 GS/s, so a component at f and its image at 1 GHz - f enter S with opposite signs, and a component at 0.5 GHz does not enter it. The pair scores can therefore choose a wrong lag on a path whose energy lies mostly between 0.4 and 0.7 GHz. No rule built from S avoids this on the team's channel set, so it is a limit of this alignment. The magnitudes do not turn with the carrier, so the edge distance keeps the error small, but it is only accurate to a sample or two, because each ADC alone sees a pulse of about 1 ns through a 1 ns grid. Over 48,000 alignment starts of the channel set (14.55 and 30 dB, 0 and +-20 ppm) no lag was more than 3 samples off, where the pair rule over every lag was 4 or 5 samples off in 1,802 starts, and no start that the pair rule aligned was lost. ch36 is still 2 samples off in 396 of its 960 starts (about 40%), and ch12, ch21 and ch33 in a few (runs/align-2.md). A B delay one sample off costs little without clock offset, because the template is estimated on the same misaligned samples. With drift, every odd sample of timing change makes the bus look like that of the opposite error, shifted as a whole by the error, and on a path near 0.5 GHz the finger then sees its template inverted, so the frame is lost. The energy that the path selection finds in the estimate window does not mark the true offset either, because that window holds the whole pulse for several neighbouring lags. With the tracking of this specification the edge window loses more frames at 30 dB than the pair rule over every lag (583 against 478 of 8,000 at +20 ppm), because it turns most errors of 2 and 4 samples into errors of one sample (runs/align-2.md).
 
 The new delay takes effect from symbol n_b + 20,481, where n_b is the last symbol of the alignment block. This gives the alignment engine 20,480 cycles, and lets the delay lines refill. From symbol n_b + 20,544 the correlator runs check blocks, whose detections are not reported. A check block that detects is followed at once by the next, which starts with the symbol after it. The first check block that ends without a detection, at symbol n_q, is followed by the first search block from n_q + 1, and the aligned flag rises with symbol n_q + 21. The b_delay output gives the D_B in use for the symbol on the bus.
 
-The check keeps the search from starting inside a preamble that is already on the air. Symbol n_b + 20,544 falls anywhere in the traffic, and a detection late in a preamble leaves too little of it for the estimate and training. The receiver then enters HEADER after the delimiter has passed and waits out the delimiter time-out of 40 code periods, which can cover the whole preamble of the next frame when frames are short. A preamble that the check skips began before the aligned flag rose, so no frame whose first pulse comes after the flag is lost to it. This holds as long as two preambles are separated by at least 154 symbols without preamble, so that one check block and the 30 symbols of correlator history before it lie between them. The delimiter, the header, one payload byte, the frame check and the 2 µs gap give at least 295. Started at the first symbol of a preamble, the check takes at most nine detecting blocks, the quiet block and 21 symbols, 1,261 symbols (12.61 µs).
+The check keeps the search from starting inside a preamble that is already on the air. Symbol n_b + 20,544 falls anywhere in the traffic, and a detection late in a preamble leaves too little of it for the estimate and training. The receiver then enters HEADER after the delimiter has passed and waits out the delimiter time-out of 40 code periods, which can cover the whole preamble of the next frame when frames are short. A preamble that the check skips began before the aligned flag rose, so no frame whose first pulse comes after the flag is lost to it. This holds as long as two preambles are separated by at least 278 symbols without preamble, so that the four code periods that one check block takes lie between them wherever the blocks fall. The delimiter, the header, one payload byte, the frame check and the 2 µs gap give at least 295. Started at the first symbol of a preamble, the check takes at most seven detecting blocks, the quiet block and 21 symbols, 1,261 symbols (12.61 µs).
 
 Once aligned, a search block starts only on search_start. A search_start that arrives while a block is running, or during alignment, is ignored.
 
@@ -240,7 +242,7 @@ Receiver states
 
 The deframer searches for the start delimiter from the first HEADER symbol. The reserved header bits are covered by the CRC-8 and otherwise ignored. The test pattern that the deframer can check in the payload is defined with the frame counters in the interface description. The delimiter is found at symbol n_f when at least 28 of the 31 decisions of symbols n_f - 30 to n_f match the bits of -a(k), and all 31 belong to the HEADER state. The header occupies symbols n_f + 1 to n_f + 24, and the payload and frame check follow. The frame ends at its last frame check symbol, or at the last header symbol when the header is in error. When no delimiter has been found by symbol n_t + 124 + 1,239 (40 code periods), the frame ends there.
 
-After a frame ends at symbol n_e, the next search block starts at symbol n_e + 32.
+After a frame ends at symbol n_e, the next search block starts at symbol n_e + 77. The correlator sees zero in the 31 symbols before it, like a block's zero period, so that block starts with zero history. The 45 symbols from n_e + 32 leave time for the end of the frame to pass through the decision pipeline and rx_ctrl to the correlator input.
 
 Module ports
 ------------

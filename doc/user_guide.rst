@@ -212,7 +212,7 @@ P is taken from CORE_CONFIG_1 at the trigger. The capture holds symbols T + P - 
 Trigger on acquisition
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With CORE_CONFIG_1 bit 16 set, the next preamble detection in the search state triggers the capture. T is then the bus symbol that carries the detection, 8 symbols after the end of the four code periods in which the preamble was detected, so P = 0 holds the acquisition itself and the symbols before it, and a P of a few thousand symbols holds the payload that follows. The bit stays set until it is written 0, and every detection while the buffer is armed triggers again. The firmware should clear it after CAPTURE_DONE when a single capture is wanted. Detections in the alignment block and detections while the buffer is not armed never trigger.
+With CORE_CONFIG_1 bit 16 set, the next preamble detection in the search state triggers the capture. T is then the bus symbol that carries the detection, 8 symbols after the end of the block in which the preamble was detected, so P = 0 holds the acquisition itself and the symbols before it, and a P of a few thousand symbols holds the payload that follows. The bit stays set until it is written 0, and every detection while the buffer is armed triggers again. The firmware should clear it after CAPTURE_DONE when a single capture is wanted. Detections in the alignment block and detections while the buffer is not armed never trigger.
 
 Readout and release
 ~~~~~~~~~~~~~~~~~~~
