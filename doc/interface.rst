@@ -57,7 +57,7 @@ The microcontroller is the SPI master in mode 0 (SCK idle low, both sides sample
    * - any other
      - invalid, and the rest of the transfer is ignored
 
-A write takes effect when its 32nd data bit has been received, whether or not SCK or spi_cs_n move afterwards. A transfer ended by spi_cs_n before its last bit (bit 56 of a write, bit 64 of a read) has no effect and is reported as aborted. SCK cycles after the last bit are ignored and spi_miso is held at 0. A transfer with fewer than 8 SCK cycles changes nothing. Addresses must be multiples of 4.
+A write takes effect when its 32nd data bit has been received, whether or not SCK or spi_cs_n move afterwards. A transfer ended by spi_cs_n before its last bit (bit 56 of a write, bit 64 of a read) has no effect and is reported as aborted. SCK cycles after the last bit are ignored and spi_miso is held at 0. A transfer with fewer than 8 SCK cycles changes nothing, the outcome that the next status byte reports included. Addresses must be multiples of 4.
 
 Status byte
 ~~~~~~~~~~~
@@ -86,7 +86,7 @@ The status byte has the same layout in both positions. Bits 7 to 4 are always 10
      - FAILED
      - the access did not take effect or the data is not valid, for any reason including INVALID and ABORTED
 
-The first byte of every transfer reports the last transfer that had a command other than 0x00, so a host can confirm a write by starting its next transfer, or by a one-byte transfer with command 0x00. The read status byte reports the read in progress. Its FAILED bit is decided at the 31st SCK rising edge. When it is set, the 32 data bits that follow are all 0. The same result is recorded for the next transfer and in LAST_ERROR.
+The first byte of every transfer reports the last transfer that had a command other than 0x00, so a host can confirm a write by starting its next transfer, or by a one-byte transfer with command 0x00. The read status byte reports the read in progress. Its FAILED bit is decided at the 31st SCK rising edge. When it is set, the 32 data bits that follow are all 0. The same result is recorded for the next transfer and in LAST_ERROR. An unknown command and a transfer cut by spi_cs_n are reported only in the next status byte, except that a read cut after its 24th SCK edge has already been issued, so its failure (domain in reset) or invalid address is recorded in LAST_ERROR and ACCESS_ERROR.
 
 A read fails when the register belongs to a domain that is in reset, or when the domain enters reset before its snapshot returns. A write fails when it asks for a command that cannot be issued (see Commands) or when MDIO_COMMAND is written while the MDIO master is busy. A failed or invalid write changes nothing.
 
@@ -400,7 +400,7 @@ Register fields
      - the access was invalid
    * -
      - 17
-     - a command failed after its write had completed (address is CONTROL)
+     - a command failed after its write had completed (address is CONTROL, bit 18 set)
    * -
      - 18
      - the access was a write
@@ -502,7 +502,7 @@ Register fields
      - path error
    * -
      - 31:16
-     - detections
+     - detections in SEARCH (alignment and check blocks are not counted)
    * - CORE_STATUS_1
      - 15:0, 31:16
      - good frames, header errors
@@ -660,7 +660,7 @@ The taps are found at start-up by a scan of every lane's eye while the ADC sends
 
 A write to ADC_x_SCAN that changes TAG starts a scan window in sclk_x. The window waits until every tap has reached its setting (TAP on every lane while SWEEP is set, the ADC_x_DELAY_k fields otherwise) and 8 more sclk cycles have passed. The first IDDRX2F word of each lane then sets that lane's reference bit, and each of the next 256 words (2.05 µs, 1,024 bits per lane) must equal the alternating word that starts with it (Q0 equal to the reference bit, then its complement, and so on). A lane with any other word is marked in MISMATCH, and COUNT counts the failing words of lane LANE. A tap that moves during the window or after its end starts it again under the same TAG, so a host that changes a tap writes a new TAG afterwards and waits for that one. DONE is set with the TAG of the window when it ends, and the result holds until a new TAG arrives. A clean window therefore shows a stable and toggling sample at the current taps. It does not show which bit time a lane samples, since the pattern is the same in every other bit time.
 
-The host writes ADC_x_SCAN and then reads ADC_x_SCAN_RESULT until DONE is set with its TAG. A window ends at most 1 µs plus 266 sclk cycles (2.13 µs) plus two sclk cycles per tap of the largest tap move after the end of the write. MISMATCH and COUNT are valid only with DONE, because they keep the previous window's values until the new window takes its reference words. A read of ADC_x_SCAN_RESULT is a status snapshot, so it fails while sclk_x is in reset, and an sclk reset clears the result. The scan itself changes no sample, but SWEEP moves every tap and takes every lane through its one-bit delay, so the samples are wrong while it is set.
+The host writes ADC_x_SCAN and then reads ADC_x_SCAN_RESULT until DONE is set with its TAG. A window ends at most 1 µs plus 266 sclk cycles (2.13 µs) plus two sclk cycles per tap of the largest tap move after the end of the write. MISMATCH and COUNT are valid only with DONE, because they keep the previous window's values until the new window takes its reference words. A read of ADC_x_SCAN_RESULT is a status snapshot, so it fails while sclk_x is in reset. An sclk reset clears the result, and a window then runs under the TAG held in ADC_x_SCAN once every tap has reached its setting. The scan itself changes no sample, but SWEEP moves every tap and takes every lane through its one-bit delay, so the samples are wrong while it is set.
 
 MDIO
 ----
