@@ -157,7 +157,7 @@ Every transfer returns two status bytes. The first byte of a transfer reports th
      - unknown command, unmapped or unaligned address, or a write to a read-only register. This is a firmware fault.
    * - 0
      - FAILED
-     - the access did not take effect or the data is not valid. Read LAST_ERROR to find out which access failed and why.
+     - the access did not take effect or the data is not valid. Read LAST_ERROR to find out which access failed and why, except after ABORTED or an unknown command.
 
 A read of a register from another domain fails while that domain is in reset, and for a few cycles after its release until its ready bit is set. Such reads are repeated after RESET_STATUS shows the domain ready, or after the DOMAIN_READY interrupt. Registers held in reg, which includes every configuration register, never fail.
 
@@ -281,7 +281,7 @@ Errors of the register bus
      - A CLEAR or TRIGGER failed after its write had completed, because the core was reset while it was pending or the core refused it. COMMAND_STATUS tells which.
    * -
      - 18
-     - The failed access was a write. A failed write changed nothing and can be repeated once the cause is gone.
+     - The failed access was a write. With bit 17 clear, a failed write changed nothing and can be repeated once the cause is gone.
    * - COMMAND_STATUS
      - 1, 2
      - CLEAR or TRIGGER busy. Wait until clear before issuing the same command again.
@@ -326,7 +326,7 @@ Reset and clock status
 Receiver status
 ~~~~~~~~~~~~~~~
 
-The core registers are snapshots of the core domain and fail while the core is in reset. Their counters stop at 0xFFFF and return to 0 on CLEAR and on every core reset, so a sample path restart clears them too. Note that the detection count of the present design wraps and ignores CLEAR, as the known issues of the README state.
+The core registers are snapshots of the core domain and fail while the core is in reset. Their counters stop at 0xFFFF and return to 0 on CLEAR and on every core reset, so a sample path restart clears them too.
 
 .. list-table::
    :header-rows: 1
