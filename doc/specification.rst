@@ -223,10 +223,10 @@ Receiver states
      - from the start until the aligned flag rises (see Interleave alignment)
      - none
    * - SEARCH
-     - from the start of a search block to its detection
+     - from a frame end, or the rise of the aligned flag, until the detection is reported with bus symbol n_b + 8
      - none
    * - ESTIMATE
-     - up to n_t - 1
+     - from n_b + 8 up to n_t - 1
      - none
    * - TRAIN
      - n_t to n_t + 123
