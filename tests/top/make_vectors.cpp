@@ -14,6 +14,7 @@ namespace {
 struct Case {
     std::string channel = "ch00.txt";
     double ebn0_db = 20.0;
+    double gain = 1.0;
     double ppm = 0.0;
     int b_offset = 0;
     uint64_t seed = 1;
@@ -46,6 +47,7 @@ bool read_case(const std::string &path, Case &c, std::string &problem)
         bool ok = true;
         if (key == "channel") ok = bool(words >> c.channel);
         else if (key == "ebn0") ok = bool(words >> c.ebn0_db);
+        else if (key == "gain") ok = bool(words >> c.gain) && c.gain > 0.0;
         else if (key == "ppm") ok = bool(words >> c.ppm);
         else if (key == "b_offset") ok = bool(words >> c.b_offset);
         else if (key == "seed") ok = bool(words >> c.seed);
@@ -126,6 +128,8 @@ int main(int argc, char **argv)
     settings.ebn0_db = c.ebn0_db;
     settings.ppm = c.ppm;
     settings.b_offset = c.b_offset;
+    settings.gain_a = c.gain;
+    settings.gain_b = c.gain;
     uwb::AdcStreams streams;
     uwb::synthesize(uwb::Response(channel), {burst}, a_samples, settings, random, streams, false);
 
