@@ -64,7 +64,7 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | lane_deskew | -11 ppm, B offset +4, ch03 | every lane skewed, random change times, ADC test pattern until the lane scan is done | CONTROL register |
 | late_eye | +8 ppm, B offset -3, ch05 | every lane skewed so that its eye leaves out tap 0, taps 101 to 110, both ADC clocks stopped for 50 µs | CONTROL register, clock stop |
 
-header_gap sends 20 frames of 106 to 159 bytes with a header CRC error, each followed by a 16-byte frame whose first chip comes 200 to 203 chips after the last chip of the bad one, and a 20 µs gap before the next pair. The `gain` line of the case scales both ADC streams after the noise is added, so ch00 (a unit-energy peak of 39.2 LSB) at 28.65 dB and a gain of 1.53 gives a pulse peak of 60 LSB over noise of 2.0 LSB. The bad frame ends at its last header symbol while it is still on the air, so the search blocks that follow fall in its payload and in the gap, wherever its length puts them. The lengths 106, 107, 121, 122, 137, 138, 152 and 153 bytes, each sent twice, place a search block of 124 symbols begun at n_e + 32 about 13 to 25 symbols after the bad frame's last chip, where its correlator history still holds that frame's last chips. The lengths 124, 136, 130 and 159 bytes place such a block about 1, 29, 77 and 93 symbols after it. Every short frame must be decoded good by the model and delivered (`tb.frames_after_aligned` 20), and the header error count must equal the 20 frames sent with a bad header. The model comparison alone would not find a lost frame here, because the model and the RTL agree on it.
+header_gap sends 20 frames of 106 to 159 bytes with a header CRC error, each followed by a 16-byte frame whose first chip comes 200 to 203 chips after the last chip of the bad one, and a 20 µs gap before the next pair. The `gain` line of the case scales both ADC streams after the noise is added, so ch00 (a unit-energy peak of 39.2 LSB) at 28.65 dB and a gain of 1.53 gives a pulse peak of 60 LSB over noise of 2.0 LSB. The bad frame ends at its last header symbol while it is still on the air, so the search blocks that follow fall in its payload and in the gap, wherever its length puts them. The lengths 106, 107, 121, 122, 137, 138, 152 and 153 bytes, each sent twice, are those for which a grid of 124-symbol blocks from n_e + 32 has a block start about 13 to 25 symbols after the bad frame's last chip, so that the 30 symbols of correlator history before that block hold the frame's last chips over the gap. The lengths 124, 136, 130 and 159 bytes put that block start about 1, 29, 77 and 93 symbols after the last chip. Every short frame must be decoded good by the model and delivered (`tb.frames_after_aligned` 20), and the header error count must equal the 20 frames sent with a bad header. The model comparison alone would not find a lost frame here, because the model and the RTL agree on it.
 
 restart_register writes CLEAR together with RESTART. CLEAR must not be busy 5 µs later, and if it failed because the core went into reset while it was pending, LAST_ERROR must hold CONTROL with bit 17 and ACCESS_ERROR must be set.
 
