@@ -7,7 +7,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log", help="test output with PASS and FAIL lines")
-    parser.add_argument("known", help="known misses, one 'name: reason' a line")
+    parser.add_argument("known", help="known misses, one 'case: reason' or 'case/check: reason' a line")
     parser.add_argument("--require", action="append", default=[], help="a line that must appear, as a regular expression")
     args = parser.parse_args()
 
@@ -38,6 +38,11 @@ def main():
             print(f"known miss: {text} ({known[entry]})")
         elif entry is not None:
             problems.append(f"{text} passes but is listed as a known miss; take it off the list")
+    # a case that reports its checks is listed by the check that fails, never as a whole
+    checked_cases = {text.split("/", 1)[0] for _, text in results if re.match(r"^[^\s:/]+/\w+(:|\s|$)", text)}
+    for name in known:
+        if "/" not in name and name in checked_cases:
+            problems.append(f"known miss '{name}' names a whole case that reports its checks; list the check that fails")
     for name in known:
         if name not in seen and not any(text == name or text.startswith((name + ":", name + " ")) for _, text in results):
             problems.append(f"known miss '{name}' did not run")

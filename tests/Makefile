@@ -92,10 +92,10 @@ planted:
 	grep -q '^error: frame end at bus symbol [0-9]*: finger [0-7] energy 0 offset -*[0-9]*, model [1-9]' $(OUT)/planted/rx_back.saturation/run.log \
 	    && echo "caught rx_back.saturation energy wrapped in place of the lower clamp" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.saturation with the energy wrapped in place of the lower clamp" >> $(OUT)/planted/summary.txt; \
-	unit/run.sh rx_back.full_scale $(OUT)/planted +gain=1 | grep -q '^FAIL rx_back.full_scale: 1 errors, first: 0 finger energies of 65,535 ' \
+	unit/run.sh rx_back.full_scale $(OUT)/planted +gain=1 | grep -q '^FAIL rx_back.full_scale/clamp_high: 1 errors, first: 0 finger energies of 65,535 ' \
 	    && echo "caught rx_back.full_scale at the usual signal level" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.full_scale at the usual signal level" >> $(OUT)/planted/summary.txt; \
-	unit/run.sh rx_back.inverted_path $(OUT)/planted +invert_frame=-1 | grep -q '^FAIL rx_back.inverted_path: 1 errors, first: the lowest amplitude behind an energy of 0 ' \
+	unit/run.sh rx_back.inverted_path $(OUT)/planted +invert_frame=-1 | grep -q '^FAIL rx_back.inverted_path/clamp_low: 1 errors, first: the lowest amplitude behind an energy of 0 ' \
 	    && echo "caught rx_back.inverted_path with no path inverted" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.inverted_path with no path inverted" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.phase_0_ch36_plus $(OUT)/planted +tracking=genie > /dev/null; \
@@ -108,6 +108,15 @@ planted:
 	grep -q '^error: no model tap move of a finger above the energy floor' $(OUT)/planted/rx_back.phase_0_ch36_plus/run.log \
 	    && echo "caught rx_back.phase_0_ch36_plus genie taps without drift" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS rx_back.phase_0_ch36_plus with genie taps without drift" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh rx_back.phase_0_ch36_plus $(OUT)/planted +plant > $(OUT)/planted/listed.txt; \
+	grep '^rx_back.phase_0_ch36_plus/' unit/known_misses.txt > $(OUT)/planted/listed_misses.txt; \
+	python3 ../flow/verdict.py $(OUT)/planted/listed.txt $(OUT)/planted/listed_misses.txt | grep -q '^  FAIL rx_back.phase_0_ch36_plus/trace: ' \
+	    && echo "caught rx_back.phase_0_ch36_plus weight flipped at symbol 9000 of a listed case" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.phase_0_ch36_plus with a weight flipped at symbol 9000 of a listed case" >> $(OUT)/planted/summary.txt; \
+	echo 'rx_back.phase_0_ch36_plus: listed as a whole' > $(OUT)/planted/whole_case.txt; \
+	python3 ../flow/verdict.py $(OUT)/planted/listed.txt $(OUT)/planted/whole_case.txt | grep -q "^  known miss 'rx_back.phase_0_ch36_plus' names a whole case" \
+	    && echo "caught rx_back.phase_0_ch36_plus listed as a whole case" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS rx_back.phase_0_ch36_plus listed as a whole case" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh rx_back.delimiter_ch17 $(OUT)/planted +cycles=1000 > /dev/null; \
 	grep -q '^error: no start delimiter found by the model' $(OUT)/planted/rx_back.delimiter_ch17/run.log \
 	    && echo "caught rx_back.delimiter_ch17 ended before the first delimiter" >> $(OUT)/planted/summary.txt \

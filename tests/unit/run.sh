@@ -1,5 +1,6 @@
 #!/bin/sh
-# build and run one unit testbench; prints one PASS or FAIL line and exits nonzero on FAIL
+# build and run one unit testbench; prints one PASS or FAIL line, or one a check where the case reports
+# its checks, and exits nonzero on FAIL
 name=$1
 out=$2
 shift 2
@@ -62,13 +63,25 @@ fi
 # shellcheck disable=SC2086
 timeout 600 "$build/obj/Vtb_$bench" +name="$name" +root="$root" "$@" $case_args > "$dir/run.log" 2>&1
 status=$?
-verdict=$(grep -E "^(PASS|FAIL) $name" "$dir/run.log" | tail -n 1)
+verdict=$(grep -E "^(PASS|FAIL) $name( |:|$)" "$dir/run.log" | tail -n 1)
+checks=$(grep -E "^(PASS|FAIL) $name/[a-z_]+( |:|$)" "$dir/run.log")
+failed=$(printf '%s\n' "$checks" | grep -c '^FAIL')
 if [ $status -eq 124 ]; then
     verdict="FAIL $name: time-out after 600 s"
 elif [ -z "$verdict" ]; then
     verdict="FAIL $name: no verdict, exit status $status, see $dir/run.log"
 elif [ $status -ne 0 ] && [ "${verdict#PASS}" != "$verdict" ]; then
     verdict="FAIL $name: exit status $status after a PASS line"
+
+# a case that reports its checks is judged by their lines, which must agree with its own
+elif [ -n "$checks" ] && [ "${verdict#PASS}" != "$verdict" ] && [ "$failed" -ne 0 ]; then
+    verdict="FAIL $name: $failed checks failed under a PASS line"
+elif [ -n "$checks" ] && [ "${verdict#PASS}" = "$verdict" ] && [ "$failed" -eq 0 ]; then
+    verdict="FAIL $name: failed outside its checks, ${verdict#FAIL $name: }"
+elif [ -n "$checks" ]; then
+    echo "$checks"
+    [ "$failed" -eq 0 ]
+    exit
 fi
 echo "$verdict"
 [ "${verdict#PASS}" != "$verdict" ]

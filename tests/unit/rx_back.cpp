@@ -80,8 +80,9 @@ int64_t lowest_amplitude = 0;
 std::vector<std::string> failures;
 int mismatches = 0;
 
-void fail(const std::string &text)
+void fail(const std::string &text, const char *check = "trace")
 {
+    tb::check_error(check, text);
     if (++mismatches <= 10)
         failures.push_back(text);
 }
@@ -109,7 +110,7 @@ extern "C" int tb_back_open(const char *channel_path, double ebn0, double ppm, i
     tb::cases_stimulus(stimulus);
     std::string problem;
     if (!stimulus.build(channel_path, ebn0, uint64_t(seed), problem)) {
-        fail(problem);
+        fail(problem, "setup");
         return 0;
     }
     // alignment is taken as done, so the back sees a search from the first symbol
@@ -130,7 +131,7 @@ extern "C" void tb_back_symbol(svBitVecVal *symbol, int *c31, int *det_valid, in
 {
     std::array<int64_t, 20> samples;
     if (!stimulus.next_words(samples)) {
-        fail("ran past the end of the ADC streams");
+        fail("ran past the end of the ADC streams", "setup");
         samples.fill(0);
     }
     uwb::FrontOutput<uwb::FixedMath> f = front->step(&samples[0], &samples[10], search_start);

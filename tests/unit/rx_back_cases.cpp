@@ -110,19 +110,38 @@ int64_t prompt_energy(const std::array<int64_t, 6> &running)
 // samples per bus symbol by which a path moves, negative toward lower taps
 double drift_rate() { return -uwb::kSamples * ppm * 1e-6 / (1.0 + ppm * 1e-6) * (options.reversed_drift ? -1.0 : 1.0); }
 
+// errors by check, in the order the checks were declared or first failed
+struct CheckResult {
+    std::string name;
+    long errors = 0;
+    std::string first;
+};
+std::vector<CheckResult> checks;
+
+CheckResult &check_named(const std::string &name)
+{
+    for (CheckResult &c : checks)
+        if (c.name == name)
+            return c;
+    checks.push_back({name, 0, ""});
+    return checks.back();
+}
+
 // problems found along the run, the first ten of them kept, and those of the final checks
 std::vector<std::string> problems;
 std::vector<std::string> final_problems;
 long problem_count = 0;
 
-void problem(const std::string &text)
+void problem(const char *check, const std::string &text)
 {
+    tb::check_error(check, text);
     if (++problem_count <= 10)
         problems.push_back(text);
 }
 
-void final_problem(const std::string &text)
+void final_problem(const char *check, const std::string &text)
 {
+    tb::check_error(check, text);
     problem_count++;
     final_problems.push_back(text);
 }
@@ -167,7 +186,7 @@ struct TapCheck {
         if (energy == nullptr) {
             if (unknown++ == 0) {
                 snprintf(text, sizeof text, "no model R for symbol %lld, which the %s traced", (long long)n, who);
-                problem(text);
+                problem("drift", text);
             }
             return;
         }
@@ -196,7 +215,7 @@ struct TapCheck {
                         snprintf(text, sizeof text,
                                  "%s finger %d moved %d to %d at symbol %lld against the drift of %.2f samples", who, i,
                                  last_taps[size_t(i)], taps[size_t(i)], (long long)n, drift);
-                        problem(text);
+                        problem("drift", text);
                     }
                 }
             }
@@ -214,7 +233,7 @@ struct TapCheck {
                     snprintf(text, sizeof text,
                              "%s finger %d at tap %d at symbol %lld, %.2f samples from its start tap %d plus the drift",
                              who, i, taps[size_t(i)], (long long)n, off, start_taps[size_t(i)]);
-                    problem(text);
+                    problem("drift", text);
                 }
             }
         }
@@ -267,9 +286,26 @@ int requantised(int64_t running, int shift)
 
 namespace tb {
 
+void check_declare(const std::string &check) { check_named(check); }
+
+void check_error(const std::string &check, const std::string &text)
+{
+    CheckResult &c = check_named(check);
+    if (c.errors++ == 0)
+        c.first = text;
+}
+
 void cases_stimulus(CoreCase &stimulus)
 {
     read_options();
+    for (const char *check : {"trace", "frames", "states"})
+        check_declare(check);
+    if (options.drift)
+        check_declare("drift");
+    if (options.delimiter)
+        check_declare("delimiter");
+    if (options.saturation)
+        check_declare("saturation");
     stimulus.start_at = options.start;
     stimulus.gain_frame = options.gain_frame;
     stimulus.gain_after = options.gain_after;
@@ -292,7 +328,7 @@ void cases_receiver(uwb::FrontConfig &config, uwb::Tracking &receiver)
     } else if (options.tracking == "windowed" || options.tracking == "genie")
         receiver = uwb::windowed_tracking();
     else if (!options.tracking.empty() && options.tracking != "default")
-        problem("no tracking rule named " + options.tracking);
+        problem("setup", "no tracking rule named " + options.tracking);
     receiver.threshold = threshold;
     receiver.pilot_until_delimiter = options.pilot_until_delimiter;
     if (options.tracking == "genie") {
@@ -370,7 +406,7 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
                 earlier = &values;
         if (before == nullptr || earlier == nullptr) {
             snprintf(text, sizeof text, "delimiter ending at symbol %lld: no model R from its first symbol", (long long)n);
-            problem(text);
+            problem("delimiter", text);
         } else {
             for (int i = 0; i < times->active; i++) {
                 if (!times->strong[size_t(i)])
@@ -394,7 +430,7 @@ void cases_model(const uwb::BackOutput<uwb::FixedMath> &out, const uwb::FixedBac
                     snprintf(text, sizeof text,
                              "finger %d R at the delimiter's last symbol %lld is %.2f of its value at the delimiter's start",
                              i, (long long)n, ratio);
-                    problem(text);
+                    problem("delimiter", text);
                 }
             }
         }
@@ -444,7 +480,7 @@ void cases_trace(int symbol, int z, const std::array<int, uwb::kFingers> &taps,
             snprintf(text, sizeof text,
                      "delimiter's last symbol %d: z %d, finger %d tap %d weight %d, model %d %d %d", symbol, z, i,
                      taps[size_t(i)], weights[size_t(i)], d.want.z, d.want.taps[size_t(i)], d.want.weights[size_t(i)]);
-            problem(text);
+            problem("trace", text);
         }
         for (int i = 0; i < uwb::kFingers; i++)
             for (int k = 0; k < 6; k++)
@@ -452,7 +488,7 @@ void cases_trace(int symbol, int z, const std::array<int, uwb::kFingers> &taps,
                     snprintf(text, sizeof text, "delimiter's last symbol %d: finger %d R[%d] %lld, model %lld", symbol,
                              i, k, (long long)running[size_t(i)][size_t(k)],
                              (long long)d.running[size_t(i)][size_t(k)]);
-                    problem(text);
+                    problem("trace", text);
                     i = uwb::kFingers;
                     break;
                 }
@@ -473,14 +509,14 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
                    check->who, check->checked, check->against, check->widest);
             if (check->checked == 0) {
                 snprintf(text, sizeof text, "no %s tap move of a finger above the energy floor", check->who);
-                final_problem(text);
+                final_problem("drift", text);
             }
             if (check->against > 0 || check->outside > 0 || check->unknown > 0) {
                 snprintf(text, sizeof text,
                          "%s: %ld of %ld moves against the drift, %ld finger symbols outside %.2f samples of the drift "
                          "line",
                          check->who, check->against, check->checked, check->outside, kBand);
-                final_problem(text);
+                final_problem("drift", text);
             }
         }
     }
@@ -491,7 +527,7 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
         if (model_good != expected || rtl_good != expected || rtl_header_errors != 0) {
             snprintf(text, sizeof text, "%d good frames from the model and %d from the RTL (%d header errors) of %d sent",
                      model_good, rtl_good, rtl_header_errors, expected);
-            final_problem(text);
+            final_problem("frames", text);
         }
     }
 
@@ -499,11 +535,11 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
         printf("delimiters: %zu, lowest ratio of R at the last symbol to R at the first %.2f over %ld fingers\n",
                delimiters.size(), lowest_ratio, delimiter_fingers);
         if (delimiters.empty())
-            final_problem("no start delimiter found by the model");
+            final_problem("delimiter", "no start delimiter found by the model");
         for (const Delimiter &d : delimiters)
             if (!d.compared) {
                 snprintf(text, sizeof text, "the RTL did not trace the delimiter's last symbol %lld", (long long)d.n_f);
-                final_problem(text);
+                final_problem("trace", text);
             }
     }
 
@@ -515,19 +551,19 @@ extern "C" int tb_cases_finish(int rtl_good, int rtl_header_errors)
                model_saturated, rtl_saturated, largest_template, model_clamped, rtl_clamped);
         if (model_saturated == 0) {
             snprintf(text, sizeof text, "no template entry of R beyond -256..255 (largest %d)", largest_template);
-            final_problem(text);
+            final_problem("saturation", text);
         }
         if (model_clamped == 0)
-            final_problem("no weight of the model at -512 or 511");
+            final_problem("saturation", "no weight of the model at -512 or 511");
         if (rtl_clamped != expected_clamped) {
             snprintf(text, sizeof text, "%ld finger symbols with the weight at -512 or 511 in the RTL, %ld in the model",
                      rtl_clamped, expected_clamped);
-            final_problem(text);
+            final_problem("trace", text);
         }
         if (rtl_saturated != expected_saturated) {
             snprintf(text, sizeof text, "%ld template entries of the RTL's R beyond -256..255, %ld of the model's",
                      rtl_saturated, expected_saturated);
-            final_problem(text);
+            final_problem("trace", text);
         }
     }
 
@@ -544,3 +580,22 @@ extern "C" const char *tb_cases_problem()
         return problems[0].c_str();
     return final_problems.empty() ? "" : final_problems[0].c_str();
 }
+
+// one verdict line per check, returning the number of checks that failed
+extern "C" int tb_checks_report(const char *name)
+{
+    int failed = 0;
+    for (const CheckResult &c : checks) {
+        if (c.errors == 0) {
+            printf("PASS %s/%s\n", name, c.name.c_str());
+            continue;
+        }
+        failed++;
+        printf("FAIL %s/%s: %ld errors, first: %s\n", name, c.name.c_str(), c.errors, c.first.c_str());
+    }
+    fflush(stdout);
+    return failed;
+}
+
+extern "C" void tb_check_declare(const char *check) { tb::check_declare(check); }
+extern "C" void tb_check_error(const char *check, const char *text) { tb::check_error(check, text); }

@@ -2,7 +2,13 @@
 
 #include "core_case.h"
 
+#include <string>
+
 namespace tb {
+
+// every error belongs to one named check of the case, so a known miss can name the check that fails
+void check_declare(const std::string &check);
+void check_error(const std::string &check, const std::string &text);
 
 void cases_stimulus(CoreCase &stimulus);
 void cases_receiver(uwb::FrontConfig &config, uwb::Tracking &tracking);

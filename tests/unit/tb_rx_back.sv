@@ -37,6 +37,9 @@ module tb_rx_back;
   import "DPI-C" function int tb_back_failures();
   import "DPI-C" function int tb_cases_finish(input int rtl_good, input int rtl_header_errors);
   import "DPI-C" function string tb_cases_problem();
+  import "DPI-C" function void tb_check_declare(input string check);
+  import "DPI-C" function void tb_check_error(input string check, input string text);
+  import "DPI-C" function int tb_checks_report(input string name);
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -103,7 +106,9 @@ module tb_rx_back;
   int errors = 0;
   string first_error = "";
 
-  task automatic error(input string text);
+  // an error of a named check, or with no name one that the model side has already filed under its check
+  task automatic error(input string check, input string text);
+    if (check != "") tb_check_error(check, text);
     errors++;
     if (first_error == "") first_error = text;
     $display("error: %s", text);
@@ -185,6 +190,10 @@ module tb_rx_back;
       $fatal(1);
     end
 
+    if (need_moves > 0) tb_check_declare("moves");
+    if (most_returns >= 0) tb_check_declare("returns");
+    if (need_full > 0) tb_check_declare("clamp_high");
+    if (need_negative > 0) tb_check_declare("clamp_low");
     if ($test$plusargs("wrong_finger")) tb_back_plant_finger();
     if ($test$plusargs("wrong_clamp")) tb_back_plant_clamp();
 
@@ -197,38 +206,41 @@ module tb_rx_back;
     repeat (100) @(posedge clk);
 
     latency = tb_back_search_latency();
-    if (tb_back_compared() < length * 8) error($sformatf("only %0d symbols traced", tb_back_compared()));
-    if (tb_back_windows() == 0) error("no window end traced");
+    if (tb_back_compared() < length * 8) error("trace", $sformatf("only %0d symbols traced", tb_back_compared()));
+    if (tb_back_windows() == 0) error("trace", "no window end traced");
     if (tb_back_model_good() < 3 - header_error)
-      error($sformatf("the model decoded %0d of %0d frames", tb_back_model_good(), 3 - header_error));
-    if (tb_back_finger_reports() != tb_back_model_ends() || tb_back_finger_reports() < 3)
-      error($sformatf("finger fields of %0d frame ends compared, the model ended %0d frames", tb_back_finger_reports(),
-                      tb_back_model_ends()));
+      error("frames", $sformatf("the model decoded %0d of %0d frames", tb_back_model_good(), 3 - header_error));
+    if (tb_back_finger_reports() != tb_back_model_ends())
+      error("trace", $sformatf("finger fields of %0d frame ends compared, the model ended %0d frames",
+                               tb_back_finger_reports(), tb_back_model_ends()));
+    else if (tb_back_finger_reports() < 3)
+      error("frames", $sformatf("finger fields of %0d frame ends compared, at least 3 needed", tb_back_finger_reports()));
     if (latency == -1000)
-      error($sformatf("search_start pulsed %0d times, the model %0d, or at varying delays", tb_back_search_starts(1),
+      error("trace", $sformatf("search_start pulsed %0d times, the model %0d, or at varying delays", tb_back_search_starts(1),
                       tb_back_search_starts(0)));
     if (need_moves > 0 && tb_back_moves() < need_moves)
-      error($sformatf("%0d tap moves, at least %0d needed to test tracking", tb_back_moves(), need_moves));
+      error("moves", $sformatf("%0d tap moves, at least %0d needed to test tracking", tb_back_moves(), need_moves));
     if (most_returns >= 0 && tb_back_most_returns() > most_returns)
-      error($sformatf("a finger went back to a tap it had left %0d times", tb_back_most_returns()));
+      error("returns", $sformatf("a finger went back to a tap it had left %0d times", tb_back_most_returns()));
     if (tb_back_full_fields() < need_full)
-      error($sformatf("%0d finger energies of 65,535 from an amplitude of 2^20 or more, at least %0d needed",
+      error("clamp_high", $sformatf("%0d finger energies of 65,535 from an amplitude of 2^20 or more, at least %0d needed",
                       tb_back_full_fields(), need_full));
     if (need_negative > 0 && tb_back_lowest_amplitude() > -need_negative)
-      error($sformatf("the lowest amplitude behind an energy of 0 was %0d, at most %0d needed",
+      error("clamp_low", $sformatf("the lowest amplitude behind an energy of 0 was %0d, at most %0d needed",
                       tb_back_lowest_amplitude(), -need_negative));
 
     state_changes = tb_back_state_check();
-    if (state_changes < 0) error(tb_back_state_problem());
+    if (state_changes < 0) error("trace", tb_back_state_problem());
     else if (state_changes < 16 - header_error)
-      error($sformatf("%0d receiver state changes, at least %0d needed", state_changes, 16 - header_error));
+      error("states", $sformatf("%0d receiver state changes, at least %0d needed", state_changes, 16 - header_error));
 
     // the ring model acknowledges a commit one cycle late, so good frames count as dropped
     case_problems = tb_cases_finish(int'(frames_good) + int'(frames_dropped), int'(header_errors));
-    if (case_problems != 0) error(tb_cases_problem());
+    if (case_problems != 0) error("", tb_cases_problem());
 
     mismatches = tb_back_failures();
-    if (mismatches != 0) error($sformatf("%0d trace mismatches", mismatches));
+    if (mismatches != 0) error("", $sformatf("%0d trace mismatches", mismatches));
+    if ((tb_checks_report(name) != 0) != (errors != 0)) error("", "the check lines disagree with the error count");
     if (errors == 0)
       $display("PASS %s: %0d symbols, %0d state changes, %0d window ends, %0d tap moves with lag %0d to %0d, at most %0d returns per finger, search_start %0d symbols after the model's, finger fields of %0d frames, %0d energies clamped to 65,535 and %0d to 0 (lowest amplitude %0d)",
                name, tb_back_compared(), state_changes, tb_back_windows(), tb_back_moves(), tb_back_lag_low(), tb_back_lag_high(),

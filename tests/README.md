@@ -339,3 +339,20 @@ Row 16 sets the eth side's Gray descriptor read pointer to all ones at a handsha
 
 The lists printed by make are unit/known_misses.txt, top/known_misses.txt and, for the rate runs, top/rates_misses.txt (`make rates`) and top/rates_set_misses.txt (`make rates-set`).
 
+Each line of a list is `name: reason`. A FAIL line is tolerated only if its name is listed, and a listed name that passes or does not run fails the target.
+
+The rx_back cases report each of their checks on its own line (`PASS rx_back.phase_0_ch36_plus/trace`, `FAIL rx_back.phase_0_ch36_plus/drift: ...`), and unit/run.sh passes these lines on in place of the case line. Such a case is listed by the check that fails, never as a whole, so its other checks are still enforced. unit/run.sh fails the case as a whole if it times out, crashes, or its case line disagrees with its check lines. The checks are listed below.
+
+| Check | Fails on |
+|---|---|
+| trace | any difference from the model: decisions, taps, weights, window sums, running templates, finger fields, state changes, search_start, the delimiter's last symbol and the saturation counts |
+| frames | a frame sent that the model or the RTL does not deliver good, or fewer than three frame ends |
+| states | fewer than 16 receiver state changes (15 with `+header_error`) |
+| drift | `+need_drift`, below |
+| moves, returns | `+need_moves` and `+most_returns` |
+| clamp_high, clamp_low | `+need_full` and `+need_negative` |
+| delimiter, saturation | `+need_delimiter` and `+need_saturation`, below |
+| setup | a stimulus that cannot be built or an unknown tracking rule |
+
+In `make -C tests planted`, rx_back.phase_0_ch36_plus runs with `+plant`, which flips the model's weight of finger 0 at symbol 9000, and the known misses of that case must not cover the trace check that fails. The same run with the case listed as a whole must fail as well.
+
