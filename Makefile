@@ -58,6 +58,7 @@ top:
 
 planted:
 	$(MAKE) -C tests BUILD=$(OUT)/tb planted
+	python3 flow/test_pnr_report.py
 
 # needs the capture scenario of top
 receive:
@@ -190,8 +191,11 @@ release:
 	$(MAKE) -j2 release-seeds release-checks
 	$(MAKE) bitstream
 
+# every seed is routed and reported before the verdict, which needs the
+# committed seed and at least one of the others to meet every check
 release-seeds:
 	$(MAKE) seeds
+	python3 flow/pnr_report.py --release $(OUT)/pnr/seed$(SEED) $(foreach seed,$(filter-out $(SEED),$(SEEDS)),$(OUT)/pnr/seed$(seed))
 
 # The two Icarus and netlist runs get a longer time-out than in CI, because
 # they share the machine with the four place and route runs.

@@ -108,7 +108,7 @@ Each ADC clock enters on the true pin of PCLK0 of its own bank (H2 for ADC A, H2
 Timing constraints
 ~~~~~~~~~~~~~~~~~~
 
-The constraint file gives a FREQUENCY for the three clock pins only: 250 MHz for adc_a_clk_p and adc_b_clk_p and 25 MHz for osc_25m. nextpnr derives the edge clocks (250 MHz), sclk_a and sclk_b (125 MHz) through CLKDIVF, and every PLL output from the PLL settings. The release run must find a derived constraint in the nextpnr log for each fabric clock that has timed paths: sclk_a, sclk_b, core_clk, eth_clk and reg_clk. The edge clocks and the 90 degree eth clock drive only I/O primitives and have no timed fabric paths.
+The constraint file gives a FREQUENCY for the three clock pins only: 250 MHz for adc_a_clk_p and adc_b_clk_p and 25 MHz for osc_25m. nextpnr derives the edge clocks (250 MHz), sclk_a and sclk_b (125 MHz) through CLKDIVF, and every PLL output from the PLL settings. Each fabric clock that has timed paths (sclk_a, sclk_b, core_clk, eth_clk and reg_clk) must carry the constraint that nextpnr derived for it, at the frequency of the clock table. flow/pnr_report.py reads the derived constraints from the nextpnr log and the constraint that each clock was timed at from the report. A run fails its checks when one of these clocks has no derived constraint, is derived or timed at another frequency, or has no timed path, and when a clock outside them is timed. A lost derivation would otherwise leave the clock at nextpnr's default frequency, where it passes and widens every crossing bound taken from its period. The edge clocks and the 90 degree eth clock drive only I/O primitives and have no timed fabric paths.
 
 Clock monitor
 -------------
@@ -140,7 +140,7 @@ Clock crossings
 
 Every crossing ends on a cdc_sync flop (cdc_meta) or is qualified by a signal that does. Multi-bit values cross only as Gray-coded pointers that move by one step, or as held vectors that a synchronised toggle or pointer qualifies. No binary count crosses.
 
-The routed delay of every path from one fabric domain into another must not exceed the shorter of the two clock periods. For a Gray pointer this bounds the skew between its bits, so a sample sees at most one bit in flight. For a held vector or a LUT RAM word it ensures that the data have settled before the qualifying signal has passed its two flops. nextpnr reports the longest path of every ordered pair of clocks as a cross-domain critical path, and the release run compares each with the bound below. Paths from reg_clk into the edge clock control pins are the one exception, described under Edge clock start-up.
+The routed delay of every path from one fabric domain into another must not exceed the shorter of the two clock periods. For a Gray pointer this bounds the skew between its bits, so a sample sees at most one bit in flight. For a held vector or a LUT RAM word it ensures that the data have settled before the qualifying signal has passed its two flops. nextpnr reports the longest path of every ordered pair of clocks as a cross-domain critical path, and the release run compares each with the bound below. Paths from reg_clk into the edge clock control pins have their own bound, described under Edge clock start-up.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ The ECLKSYNCB, CLKDIVF and IDDRX2F of both ADCs follow the start-up order that E
 #. Both resets are released while the edge clock is still stopped.
 #. STOP is released, so the divider and every IDDRX2F gearbox start on the same edge clock edge.
 
-CLKDIVF otherwise runs free, including in HOLD, because the clock monitor measures the ADC clocks through sclk_a and sclk_b. IDDRX2F RST is held for as long as the sample path is in reset. These control pins are driven from reg_clk registers and sampled inside the I/O primitives, so the min-period rule does not apply. Because each step lasts two reg_clk cycles, the bound on these paths is 20 ns. nextpnr lists them as paths from reg_clk to <async>, and the bound is checked against that listing.
+CLKDIVF otherwise runs free, including in HOLD, because the clock monitor measures the ADC clocks through sclk_a and sclk_b. IDDRX2F RST is held for as long as the sample path is in reset. These control pins are driven from reg_clk registers and sampled inside the I/O primitives, so the min-period rule does not apply. Because each step lasts two reg_clk cycles, the bound on these paths is 20 ns. nextpnr times STOP and CLKDIVF RST as paths from reg_clk to <async>. IDDRX2F RST becomes the LSR pin of its IOLOGIC, which nextpnr times as a path from reg_clk into the sclk of that IOLOGIC, so the worst of these paths also falls under the 8 ns crossing bound of that pair. flow/pnr_report.py finds every one of these pins in the routed netlist and lists it with its arrival time from the timing report. A run fails its checks when a pin arrives later than 20 ns, is launched by a clock other than reg_clk, or is missing from the timing report.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
