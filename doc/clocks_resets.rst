@@ -321,7 +321,7 @@ The ECLKSYNCB, CLKDIVF and IDDRX2F of both ADCs follow the start-up order that E
 #. Both resets are released while the edge clock is still stopped.
 #. STOP is released, so the divider and every IDDRX2F gearbox start on the same edge clock edge.
 
-CLKDIVF otherwise runs free, including in HOLD, because the clock monitor measures the ADC clocks through sclk_a and sclk_b. IDDRX2F RST is held for as long as the sample path is in reset. These control pins are driven from reg_clk registers and sampled inside the I/O primitives, so the min-period rule does not apply. Because each step lasts two reg_clk cycles, the bound on these paths is 20 ns. nextpnr times STOP and CLKDIVF RST as paths from reg_clk to <async>. IDDRX2F RST becomes the LSR pin of its IOLOGIC, which nextpnr times as a path from reg_clk into the sclk of that IOLOGIC, so the worst of these paths also falls under the 8 ns crossing bound of that pair. flow/pnr_report.py finds every one of these pins in the routed netlist and lists it with its arrival time from the timing report. A run fails its checks when a pin arrives later than 20 ns, is launched by a clock other than reg_clk, or is missing from the timing report.
+CLKDIVF otherwise runs free, including in HOLD, because the clock monitor measures the ADC clocks through sclk_a and sclk_b. IDDRX2F RST is held for as long as the sample path is in reset. These control pins are driven from reg_clk registers and sampled inside the I/O primitives, so the min-period rule does not apply. Because each step lasts two reg_clk cycles, the bound on these paths is 20 ns. nextpnr times STOP and CLKDIVF RST as paths from reg_clk to <async>. IDDRX2F RST becomes the LSR pin of its IOLOGIC, which nextpnr times as a path from reg_clk into the sclk of that IOLOGIC, so the worst of these paths also falls under the 8 ns crossing bound of that pair. flow/pnr_report.py finds every one of these pins in the routed netlist (two STOP, two CLKDIVF RST and 32 IDDRX2F RST) and lists each with its arrival time from the timing report. A run fails its checks when a pin arrives later than 20 ns, is launched by a clock other than reg_clk, or is missing from the timing report.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -296,6 +296,8 @@ def main():
     args = parser.parse_args()
     if not args.release and len(args.runs) != 1:
         fail("one run folder expected without --release")
+    if len({os.path.realpath(run) for run in args.runs}) != len(args.runs):
+        fail("a run folder is given twice")
 
     results = []
     for run in args.runs:
@@ -322,7 +324,8 @@ def main():
         print("pnr_report.py: the committed seed and "
               f"{sum(1 for _, problems in results[1:] if not problems)} of {len(results) - 1} others meet every check")
     elif args.strict and results[0][1]:
-        fail(f"{len(results[0][1])} checks unmet, first: {results[0][1][0]}")
+        count = len(results[0][1])
+        fail(f"{count} unmet {'check' if count == 1 else 'checks'}, first: {results[0][1][0]}")
     return 0
 
 

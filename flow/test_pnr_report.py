@@ -84,7 +84,7 @@ def missed_core(run):
 
 
 def hold(run):
-    run["log"].append("Info: 3 Hold/min time violations (slack -0.12 ns)")
+    run["log"].append("Info: 3 Hold/min time violations (showing 10 worst paths):")
 
 
 def exit_status(run):
@@ -153,6 +153,8 @@ def run_all(work):
                          ["--release", others[0], good, spare[0], spare[1]], work, "the committed seed"))
     results.append(check("pnr_report.py --release with only the committed seed met",
                          ["--release", good, others[0], others[1], others[2]], work, "no seed other than the committed one"))
+    results.append(check("pnr_report.py --release with one other seed given three times",
+                         ["--release", good, spare[0], spare[0], spare[0]], work, "given twice"))
     results.append(check("pnr_report.py --release with three seeds reported",
                          ["--release", good, spare[0], spare[1]], work, "3 runs given"))
     os.remove(os.path.join(spare[1], "routed.json"))
