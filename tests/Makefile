@@ -13,7 +13,7 @@ UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave re
               tap_store_swap.idle capture.register capture.detection capture.priority capture.eth_reset \
               capture.core_reset capture.both_reset capture.handshake \
               reset_ctrl.hold reset_ctrl.pll_wait reset_ctrl.edge_start reset_ctrl.release_sclk reset_ctrl.release_core \
-              capture.no_symbol capture.eth_reset_completing \
+              capture.no_symbol capture.eth_reset_completing capture.gaps \
               reset_ctrl.run reset_ctrl.lock adc_capture.manual adc_capture.delay adc_capture.auto
 # rx_back cases of the running template, one line each in unit/tests.txt
 TRACK_TESTS := $(shell sed -n 's/^\(rx_back\.\(phase\|delay\|delimiter\|saturation\)[^:]*\):.*/\1/p' unit/tests.txt)

@@ -17,6 +17,8 @@ module spi_master #(
   realtime miso_changed = 0;
   int setup_violations = 0;
   int unknown_bits = 0;
+  // MISO bits other than 0 in SCK cycles 9 to 24, the address cycles
+  int address_cycle_bits = 0;
   logic [63:0] miso_bits;
   logic [7:0] status_byte;
   int transfers = 0;
@@ -56,6 +58,7 @@ module spi_master #(
     #(half_period);
     for (int i = 0; i < length && i < bits; i++) begin
       shift_bit(out_bits[63-i], in_bit);
+      if (i >= 8 && i < 24 && in_bit !== 1'b0) address_cycle_bits++;
       miso_bits = {miso_bits[62:0], in_bit};
       shifted++;
     end

@@ -1016,6 +1016,7 @@ module tb_top;
             $sformatf("CRC errors read %0d, %0d frames were sent with a bad frame check", crc, crc_errors_sent));
     check(spi.setup_violations == 0, $sformatf("MISO changed within the setup time %0d times", spi.setup_violations));
     check(spi.unknown_bits == 0, $sformatf("MISO unknown at %0d sampling edges", spi.unknown_bits));
+    check(spi.address_cycle_bits == 0, $sformatf("MISO not 0 in %0d address cycles", spi.address_cycle_bits));
 
     b_delay_expected = tb_b_delay_expected();
     check(b_delay_expected >= 0, "model never finished interleave alignment");

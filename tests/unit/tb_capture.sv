@@ -527,6 +527,7 @@ module tb_capture;
   int core_resets_at_start;
   longint desc_since = -1;
   bit desc_at_end = 1'b0;
+  bit request_waiting = 1'b0;
   bit last_was_capture = 1'b0;
   bit enable_low_in_gap = 1'b0;
   int long_gaps = 0;
@@ -689,7 +690,7 @@ module tb_capture;
         core_resets_at_start = core_resets;
         if (gap < 12) error($sformatf("gap of %0d byte times before a datagram", gap));
         if (gap > 12 && !last_cut && !enable_low_in_gap && eth_resets == eth_resets_at_end &&
-            (desc_at_end || (last_was_capture && readout_open_at_end))) begin
+            (desc_at_end || request_waiting || (last_was_capture && readout_open_at_end))) begin
           if (long_gaps == 0) long_gap_text = $sformatf("gap of %0d byte times at %0t ps before a datagram that was waiting",
                                                          gap, $time);
           long_gaps++;
@@ -705,7 +706,9 @@ module tb_capture;
     end else begin
       if (in_datagram) begin
         in_datagram = 1'b0;
-        desc_at_end = desc_valid === 1'b1;
+        // a descriptor, a second part or a capture request waits for the wire
+        desc_at_end = desc_valid === 1'b1 || ring_rd_busy === 1'b1;
+        request_waiting = cap_request === 1'b1;
         eth_resets_at_end = eth_resets;
         datagram_end();
         readout_open_at_end = current_valid && next_index < PACKETS;
@@ -713,6 +716,7 @@ module tb_capture;
         gap = 1;
       end else if (gap < 1000) begin
         gap++;
+        if (cap_request !== 1'b1) request_waiting = 1'b0;
         if (!enable) enable_low_in_gap = 1'b1;
       end
     end
@@ -1031,6 +1035,36 @@ module tb_capture;
                       number_before + 1));
   endtask
 
+  // datagrams that wait behind one another, the first after an eth reset included
+  task automatic scenario_gaps();
+    // a payload datagram behind the first capture packet since the eth reset, then behind a later packet
+    wait_symbols(SLOTS);
+    take_capture(1'b1, 1'b0, 0);
+    for (int packet = 0; packet < 3; packet += 2) begin
+      while (!(in_datagram && cap_grant === 1'b1)) @(negedge eth_clk);
+      repeat (100) @(negedge eth_clk);
+      offer_frame(10);
+      wait_packets(2);
+    end
+
+    // a capture packet behind a two-part frame and a short frame, the first datagrams after an eth reset
+    while (in_datagram) @(negedge eth_clk);
+    pulse_eth_reset(2);
+    enable = 1'b0;
+    wait_symbols(SLOTS);
+    take_capture(1'b1, 1'b0, 100);
+    while (cap_request !== 1'b1) @(negedge eth_clk);
+    offer_frame(1500);
+    offer_frame(10);
+    enable = 1'b1;
+    wait_packets(2);
+    while (!(in_datagram && cap_grant === 1'b1)) @(negedge eth_clk);
+    repeat (100) @(negedge eth_clk);
+    repeat (2) offer_frame(20);
+    wait_read(1, 2500);
+    if (payload_expected.size() != 0 || frames.size() != 0) error("payload frames not sent");
+  endtask
+
   initial begin
     if (!$value$plusargs("name=%s", name)) name = "capture";
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "";
@@ -1057,6 +1091,7 @@ module tb_capture;
       "handshake":  scenario_handshake();
       "no_symbol":  scenario_no_symbol();
       "eth_reset_completing": scenario_eth_reset_completing();
+      "gaps":       scenario_gaps();
       default:      error($sformatf("unknown scenario '%s'", scenario));
     endcase
 

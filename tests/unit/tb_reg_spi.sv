@@ -88,10 +88,43 @@ module tb_reg_spi;
       ADDR_ADC_A_TRIM, ADDR_ADC_A_DELAY_0, ADDR_ADC_A_DELAY_1, ADDR_ADC_A_DELAY_2, ADDR_ADC_A_DELAY_3,
       ADDR_ADC_B_TRIM, ADDR_ADC_B_DELAY_0, ADDR_ADC_B_DELAY_3, ADDR_ADC_A_SCAN, ADDR_ADC_B_SCAN};
   localparam logic [31:0] HELD_MASK [HELD] = '{
-      32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF,
+      32'hFFFF_FFFF, 32'h0003_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF,
       32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF,
       32'h0000_FF01, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
       32'h0000_FF01, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h000F_0FFF, 32'h000F_0FFF};
+
+  // listed bits of the registers that are read only here, and of each vector
+  localparam logic [15:0] READ_ONLY_ADDRESS [9] = '{
+      ADDR_LAST_ERROR, ADDR_COMMAND_STATUS, ADDR_IRQ_STATUS, ADDR_RESET_STATUS, ADDR_CLOCK_STATUS,
+      ADDR_MDIO_STATUS, ADDR_REACQUIRE_LOCK, ADDR_REACQUIRE_SEARCH, ADDR_CONTROL};
+  localparam logic [31:0] READ_ONLY_MASK [9] = '{
+      32'h0007_FFFF, 32'h0000_0606, 32'h0000_003F, 32'h0000_0F07, 32'h0000_0F0F,
+      32'h0001_FFFF, 32'h80FF_FFFF, 32'h80FF_FFFF, 32'h0000_0100};
+  localparam logic [CFG_CORE_BITS-1:0] CORE_ONES = {14'h0, 18'h3_FFFF, 32'hFFFF_FFFF};
+
+  function automatic logic [CFG_ETH_BITS-1:0] eth_ones();
+    eth_ones = '0;
+    eth_ones[CFG_ETH_ENABLE] = 1'b1;
+    eth_ones[CFG_ETH_DST_MAC +: 48] = '1;
+    eth_ones[CFG_ETH_SRC_MAC +: 48] = '1;
+    eth_ones[CFG_ETH_SRC_IP +: 32] = '1;
+    eth_ones[CFG_ETH_DST_IP +: 32] = '1;
+    eth_ones[CFG_ETH_SRC_PORT +: 16] = '1;
+    eth_ones[CFG_ETH_DST_PORT +: 16] = '1;
+    eth_ones[CFG_ETH_CAPTURE_PORT +: 16] = '1;
+  endfunction
+
+  function automatic logic [CFG_SCLK_BITS-1:0] sclk_ones();
+    sclk_ones = '0;
+    sclk_ones[CFG_TRIM_MANUAL] = 1'b1;
+    sclk_ones[CFG_TRIM_OFFSET +: 8] = '1;
+    sclk_ones[CFG_LANE_DELAY +: 7 * 16] = '1;
+    sclk_ones[CFG_LANE_PREVIOUS +: 16] = '1;
+    sclk_ones[CFG_SCAN_TAP +: 7] = '1;
+    sclk_ones[CFG_SCAN_SWEEP] = 1'b1;
+    sclk_ones[CFG_SCAN_LANE +: 4] = '1;
+    sclk_ones[CFG_SCAN_TAG +: 4] = '1;
+  endfunction
 
   initial begin
     #(200ns);
@@ -140,6 +173,50 @@ module tb_reg_spi;
     master.write(ADDR_ADC_B_STATUS, 32'hFFFF_FFFF);
     for (int i = 0; i < HELD; i++)
       expect_read(HELD_ADDRESS[i], (32'h9E37_79B9 * 32'(i + 1)) & HELD_MASK[i], $sformatf("held register %04x", HELD_ADDRESS[i]));
+
+    // bits not listed read as 0, ignore writes and stay out of the vectors sent to other domains
+    core_rst = 1'b0;
+    for (int i = 0; i < HELD; i++)
+      master.write(HELD_ADDRESS[i], 32'hFFFF_FFFF);
+    master.write(ADDR_ADC_B_DELAY_1, 32'hFFFF_FFFF);
+    master.write(ADDR_ADC_B_DELAY_2, 32'hFFFF_FFFF);
+    master.write(ADDR_SCRATCH, 32'hFFFF_FFFF);
+    master.write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    master.write(ADDR_ETH_CONTROL, 32'hFFFF_FFFF);
+    expect_read(ADDR_ETH_CONTROL, 32'h0000_0001, "ETH_CONTROL written with ones");
+    master.write(ADDR_CONTROL, 32'hFFFF_FEF8);
+    expect_read(ADDR_CONTROL, 32'h0, "CONTROL with every unlisted bit written");
+    master.write(ADDR_CONTROL, 32'hFFFF_FFF8);
+    expect_read(ADDR_CONTROL, 32'h0000_0100, "CONTROL with PHY_RESET and every unlisted bit written");
+    master.write(ADDR_CONTROL, 32'h0);
+    for (int i = 0; i < HELD; i++)
+      expect_read(HELD_ADDRESS[i], HELD_MASK[i], $sformatf("held register %04x written with ones", HELD_ADDRESS[i]));
+    expect_read(ADDR_SCRATCH, 32'hFFFF_FFFF, "SCRATCH written with ones");
+    expect_read(ADDR_IRQ_ENABLE, 32'h0000_003F, "IRQ_ENABLE written with ones");
+    master.write(ADDR_IRQ_ENABLE, 32'h0);
+    master.write(ADDR_CORE_CONFIG_1, 32'hFFFC_1200);
+    expect_read(ADDR_CORE_CONFIG_1, 32'h0000_1200, "CORE_CONFIG_1 written with unlisted bits");
+    master.write(ADDR_CORE_CONFIG_1, 32'hFFFF_FFFF);
+    master.write(ADDR_MDIO_COMMAND, 32'hEC00_0000);
+    expect_read(ADDR_MDIO_COMMAND, 32'h0, "MDIO_COMMAND written with unlisted bits");
+    for (int poll = 0; poll < 10; poll++) begin
+      master.read(ADDR_MDIO_STATUS, value);
+      if (value[MDIO_BUSY] !== 1'b1) break;
+      #(5us);
+    end
+    if (value[MDIO_BUSY] !== 1'b0) error("MDIO busy 60 us after a command");
+    master.write(ADDR_MDIO_COMMAND, 32'hFFFF_FFFF);
+    expect_read(ADDR_MDIO_COMMAND, 32'h13FF_FFFF, "MDIO_COMMAND written with ones");
+    foreach (READ_ONLY_ADDRESS[i]) begin
+      master.read(READ_ONLY_ADDRESS[i], value);
+      if ((value & ~READ_ONLY_MASK[i]) !== 32'h0)
+        error($sformatf("register %04x reads %08x, unlisted bits set", READ_ONLY_ADDRESS[i], value));
+    end
+    #(2us);
+    if (core_config !== CORE_ONES) error($sformatf("core vector %016x after writes of ones, expected %016x", core_config, CORE_ONES));
+    if (eth_config !== eth_ones()) error($sformatf("eth vector %064x after writes of ones, expected %064x", eth_config, eth_ones()));
+    if (sclk_a_config !== sclk_ones()) error($sformatf("sclk_a vector %040x after writes of ones, expected %040x", sclk_a_config, sclk_ones()));
+    if (sclk_b_config !== sclk_ones()) error($sformatf("sclk_b vector %040x after writes of ones, expected %040x", sclk_b_config, sclk_ones()));
 
     if (master.setup_violations != 0) error($sformatf("MISO changed inside the setup time %0d times", master.setup_violations));
     if (master.unknown_bits != 0) error($sformatf("MISO unknown at %0d sampling edges", master.unknown_bits));

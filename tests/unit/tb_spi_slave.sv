@@ -39,12 +39,14 @@ module tb_spi_slave;
   int answer_cycles = 2;
   bit answer_failed = 0;
   bit answer_invalid = 0;
+  bit answer_ones = 0;
   int reads = 0;
   int writes = 0;
   logic [15:0] last_address;
   logic [31:0] last_data;
 
   function automatic logic [31:0] read_value(input logic [15:0] address);
+    if (answer_ones) return 32'hFFFF_FFFF;
     return {address, ~address} ^ 32'h5A00_00A5;
   endfunction
 
@@ -96,6 +98,16 @@ module tb_spi_slave;
       error($sformatf("%s: read status %02x data %08x, expected a0 and %08x", what, read_status, value,
                       read_value(address)));
     end
+  endtask
+
+  // MISO must be 0 in the address cycles of every transfer
+  int address_bits_before = 0;
+
+  task automatic expect_quiet_address(input string what);
+    if (master.address_cycle_bits != address_bits_before)
+      error($sformatf("%s: MISO not 0 in %0d of SCK cycles 9 to 24", what,
+                      master.address_cycle_bits - address_bits_before));
+    address_bits_before = master.address_cycle_bits;
   endtask
 
   logic [31:0] unused;
@@ -165,6 +177,28 @@ module tb_spi_slave;
       expect_status({STATUS_MARK, 4'b1001}, $sformatf("read aborted after %0d bits", bits));
     end
 
+    // reads and writes cut at every SCK cycle after the command, with every data bit 1, then a status byte or
+    // none before a whole read
+    expect_quiet_address("transfers before the cut reads");
+    answer_ones = 1;
+    for (int bits = 9; bits < 64; bits++) begin
+      master.transfer(SPI_READ, 16'h0700, 32'h0, bits, unused);
+      expect_quiet_address($sformatf("read cut after %0d cycles", bits));
+      expect_status({STATUS_MARK, 4'b1001}, $sformatf("read cut after %0d cycles", bits));
+      expect_read(16'h0704, 1'b0, $sformatf("read after a read cut after %0d cycles and a status byte", bits));
+      expect_quiet_address($sformatf("read after a read cut after %0d cycles and a status byte", bits));
+      master.transfer(SPI_READ, 16'h0700, 32'h0, bits, unused);
+      expect_read(16'h0708, 1'b0, $sformatf("read right after a read cut after %0d cycles", bits));
+      expect_quiet_address($sformatf("read right after a read cut after %0d cycles", bits));
+    end
+    for (int bits = 9; bits < 56; bits++) begin
+      master.transfer(SPI_WRITE, 16'h0710, 32'hFFFF_FFFF, bits, unused);
+      expect_quiet_address($sformatf("write cut after %0d cycles", bits));
+      expect_read(16'h0714, 1'b0, $sformatf("read right after a write cut after %0d cycles", bits));
+      expect_quiet_address($sformatf("read right after a write cut after %0d cycles", bits));
+    end
+    answer_ones = 0;
+
     // fewer than 8 SCK cycles change nothing, so the earlier outcome is still reported
     master.write(16'h0408, 32'h0000_0001);
     master.transfer(SPI_WRITE, 16'h0408, 32'h0, 5, unused);
@@ -190,6 +224,7 @@ module tb_spi_slave;
     if (master.setup_violations != 0)
       error($sformatf("MISO changed inside the 10 ns setup time %0d times", master.setup_violations));
     if (master.unknown_bits != 0) error($sformatf("MISO unknown at %0d sampling edges", master.unknown_bits));
+    expect_quiet_address("transfers after the cut reads");
 
     // reset in the middle of a transfer leaves the slave ready for the next one; MISO floats meanwhile
     fork
@@ -203,6 +238,7 @@ module tb_spi_slave;
     join
     #(200ns);
     expect_read(16'h0604, 1'b0, "read after a reset in mid-transfer");
+    expect_quiet_address("read after a reset in mid-transfer");
 
     if (errors == 0) $display("PASS spi_slave: %0d transfers at 10 MHz", master.transfers);
     else $display("FAIL spi_slave: %0d errors, first: %s", errors, first_error);
@@ -211,7 +247,7 @@ module tb_spi_slave;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $display("FAIL spi_slave: timeout");
     $fatal(1);
   end

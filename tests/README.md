@@ -107,7 +107,7 @@ The design-review findings map to these checks:
 | Finding | Check |
 |---|---|
 | R1 | clock_stop measures clock return to the first good frame on RGMII with the PLL model locking in 1 ms, and fails at 2 ms; clock_stop and stale_lock check REACQUIRE_LOCK and REACQUIRE_SEARCH against the model's lock time and the testbench's own times |
-| R4 | every scenario reads core status over SPI at 10 MHz during traffic, with no setup violation and no unknown MISO bit |
+| R4 | every scenario reads core status over SPI at 10 MHz during traffic, with no setup violation, no unknown MISO bit and MISO 0 in SCK cycles 9 to 24 |
 | R6 | reset_core and reset_eth, with the scoreboard |
 | R7 | clock_stop writes the detection factor and tracking threshold twice each before the stop and checks them in use when the core leaves reset, and a counter clear during the stop must fail; each reset scenario writes as the reset ends |
 | R9 | tap moves from the trace must persist, and drift_plus must show at least one; rx_back.drift and tap_store hold a move over three record writes |
@@ -183,11 +183,11 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | deframer | deframer | Delimiter found with 3 errors and not with 4, delimiter starting before dec_start, header CRC, length 0 and 1,501, frame check error, 1 to 1,500 bytes, ring refusals, counter clear, reset in mid-payload |
 | cdc_config | cdc_config | Even number of writes then a destination reset, writes during reset, a write in each of the first cycles after release, no torn value |
 | cdc_command | cdc_command | Done, error, command during destination reset, destination reset while pending, no replay after a reset |
-| reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz |
+| reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz, and every register written with ones, where each bit that the register map does not list must read 0 and stay out of the vectors sent to core, eth, sclk_a and sclk_b (CORE_CONFIG_1 written with 0xFFFC1200 and MDIO_COMMAND with 0xEC000000 among them) |
 | mdio | mdio_master | Reg clock 50 ppm fast (19.999 ns); MDC period, high and low times and the setup and hold of the driven mdio at the ports against clause 22 (400, 160, 160, 10 and 10 ns), 64 MDC periods and one done pulse per transaction, a write seen whole by a PHY model, reads at a PHY output delay of 0 and 300 ns with 8 ns from MDC to the PHY and 6 ns from the PHY to the synchronizer, a read with every delay at 0 ns, and the latest delay from 300 ns up in 1 ns steps that still reads |
 | eth_tx | eth_tx | Lengths around the part size (1,432 bytes), two-part frames, ring reads in order, finger fields from the descriptor over their whole range (energies above 0x7FFF, negative offsets) in both parts, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
-| spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer |
+| spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer, and reads cut after each SCK cycle from 9 to 63 and writes cut after 9 to 55 with every data bit 1, each followed by a whole read with or without a status byte between; MISO must be 0 in SCK cycles 9 to 24 of every transfer |
 | ecp5_iddr | ECLKSYNCB, CLKDIVF, IDDRX2F | Q0 is the earliest of four serial bits, and after the start-up order the word boundary is the same on every start |
 | ecp5_pll | EHXPLLL | Lock time after RST and after the reference returns, 15 percent fast until then, LOCK stale while the reference is stopped, RST, the oscillator PLL's outputs and the 2 ns CLKOS phase |
 | tap_store | tap_store | One tap move held over three record writes, chan_est loads in mid-run, reset |
@@ -209,6 +209,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | interleave_align.sequence | interleave_align | The seven tables and 40 random ones (full-scale noise, or a random pulse in A and a scaled copy in B up to 40 entries away over low noise), run back to back without a reset |
 | capture.no_symbol | capture_buffer, capture_readout, eth_tx | TRIGGER in a cycle without a symbol, among random gaps, with P = 0, 1 and 700; T is the next symbol |
 | capture.eth_reset_completing | capture_buffer, capture_readout, eth_tx | eth reset after a trigger and before the freeze: a short one that discards the capture unfrozen, and one that spans the freeze; no packet of either, and the capture numbers that follow |
+| capture.gaps | capture_buffer, capture_readout, eth_tx | A payload datagram offered during the first capture packet after an eth reset and during a later one, and after a second eth reset a capture waiting behind a two-part frame and a short frame; every gap is at least 12 byte times, and exactly 12 behind a datagram that a descriptor, a second part or a capture request kept waiting, as in every capture case |
 | reset_ctrl.hold, .pll_wait, .edge_start, .release_sclk, .release_core, .run | reset_ctrl | The state is reached by a restart from RUN, and there a window shows sclk_a, sclk_b or core wrong, LOCK falls, path_error rises or RESTART is written |
 | reset_ctrl.lock | reset_ctrl | A LOCK that stays high through the PLL reset, and the oscillator lock lost |
 | adc_capture.manual | adc_capture | FIFO words against the pin samples with the manual trim stepped through 127, -128, 45, -77, 0 and -128; both saturation limits must occur |
