@@ -84,7 +84,7 @@ module spi_slave
       next_miso = status_out[7 - next_count[2:0]];
     else if (reading && next_count >= 7'(ADDRESS_END) && next_count < 7'(ADDRESS_END + 8))
       next_miso = read_status[7 - next_count[2:0]];
-    else if (reading && next_count < 7'(READ_END))
+    else if (reading && next_count >= 7'(ADDRESS_END + 8) && next_count < 7'(READ_END))
       next_miso = data_out[31];
   end
 

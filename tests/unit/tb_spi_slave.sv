@@ -237,6 +237,7 @@ module tb_spi_slave;
       end
     join
     #(200ns);
+    address_bits_before = master.address_cycle_bits;
     expect_read(16'h0604, 1'b0, "read after a reset in mid-transfer");
     expect_quiet_address("read after a reset in mid-transfer");
 

@@ -187,7 +187,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | mdio | mdio_master | Reg clock 50 ppm fast (19.999 ns); MDC period, high and low times and the setup and hold of the driven mdio at the ports against clause 22 (400, 160, 160, 10 and 10 ns), 64 MDC periods and one done pulse per transaction, a write seen whole by a PHY model, reads at a PHY output delay of 0 and 300 ns with 8 ns from MDC to the PHY and 6 ns from the PHY to the synchronizer, a read with every delay at 0 ns, and the latest delay from 300 ns up in 1 ns steps that still reads |
 | eth_tx | eth_tx | Lengths around the part size (1,432 bytes), two-part frames, ring reads in order, finger fields from the descriptor over their whole range (energies above 0x7FFF, negative offsets) in both parts, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
-| spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer, and reads cut after each SCK cycle from 9 to 63 and writes cut after 9 to 55 with every data bit 1, each followed by a whole read with or without a status byte between; MISO must be 0 in SCK cycles 9 to 24 of every transfer |
+| spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer, and reads cut after each SCK cycle from 9 to 63 and writes cut after 9 to 55 with every data bit 1, each followed by a whole read with or without a status byte between; MISO must be 0 in SCK cycles 9 to 24 of every transfer that no reset cuts |
 | ecp5_iddr | ECLKSYNCB, CLKDIVF, IDDRX2F | Q0 is the earliest of four serial bits, and after the start-up order the word boundary is the same on every start |
 | ecp5_pll | EHXPLLL | Lock time after RST and after the reference returns, 15 percent fast until then, LOCK stale while the reference is stopped, RST, the oscillator PLL's outputs and the 2 ns CLKOS phase |
 | tap_store | tap_store | One tap move held over three record writes, chan_est loads in mid-run, reset |
