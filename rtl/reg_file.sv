@@ -83,6 +83,10 @@ module reg_file
   localparam logic [CFG_SCLK_BITS-1:0] ADC_RESET = adc_reset_value();
   localparam logic [CFG_ETH_BITS-1:0]  ETH_RESET = CFG_ETH_BITS'(ETH_ENABLE_RESET) << CFG_ETH_ENABLE;
 
+  // listed bits of the registers held as whole words
+  localparam logic [31:0] CORE_CONFIG_1_BITS = 32'((64'(1) << (CFG_PATTERN_ENABLE - 31)) - 1);
+  localparam logic [31:0] MDIO_COMMAND_BITS  = 32'((64'(1) << (MDIO_PHY + 5)) - 1) | (32'(1) << MDIO_READ);
+
   // read source kinds
   localparam logic [1:0] READ_LOCAL   = 2'd0;
   localparam logic [1:0] READ_REMOTE  = 2'd1;
@@ -722,14 +726,14 @@ module reg_file
       end
 
       if (bus_write && select_mdio && !write_failed) begin
-        mdio_command <= bus_write_data;
+        mdio_command <= bus_write_data & MDIO_COMMAND_BITS;
         mdio_start   <= 1'b1;
       end
 
       if (bus_write && select_core[0])
         core_value[31:0] <= bus_write_data;
       if (bus_write && select_core[1])
-        core_value[63:32] <= bus_write_data;
+        core_value[63:32] <= bus_write_data & CORE_CONFIG_1_BITS;
       if (bus_write && |select_core)
         core_update <= 1'b1;
 
