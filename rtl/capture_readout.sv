@@ -111,9 +111,9 @@ module capture_readout
   assign rd_en       = state == SEND && position >= 10'(READ_FIRST) && position < 10'(READ_FIRST + SAMPLE_BYTES);
 
   // packet sequencing
-  // The request drops seven cycles before the end of the packet, eight before
-  // its last byte leaves the byte stage, and eth_tx counts its own gap from
-  // the drop, so the wire gap after a capture packet is exactly twelve bytes.
+  // The request drops one cycle before the last position, so that eth_tx
+  // enters its gap in the cycle after that position, as it does after a
+  // datagram of its own, and the wire gap is exactly twelve bytes.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state         <= IDLE;
@@ -195,7 +195,7 @@ module capture_readout
             end
           end
 
-          if (position == 10'(POS_LAST - 7))
+          if (position == 10'(POS_LAST - 1))
             cap_request <= 1'b0;
 
           if (position == 10'(POS_LAST)) begin

@@ -189,6 +189,8 @@ module eth_tx
       datagrams       <= '0;
       abandoned       <= '0;
     end else begin
+      gap_count <= '0;
+
       case (state)
         IDLE: begin
           if (frame_active) begin
@@ -271,7 +273,6 @@ module eth_tx
 
           if (position == last_position) begin
             state           <= GAP;
-            gap_count       <= '0;
             ip_ident        <= ip_ident + 1'b1;
             part_index      <= part_index + 1'b1;
             part_offset     <= part_offset + part_length;
