@@ -392,6 +392,9 @@ Register fields
    * - VERSION
      - 31:16, 15:0
      - major and minor version of this register map
+   * - SCRATCH
+     - 31:0
+     - any value, not used by the receiver
    * - LAST_ERROR
      - 15:0
      - address of the last failed or invalid access
