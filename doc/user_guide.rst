@@ -123,7 +123,7 @@ Eye scan
 
 With the ADC sending its alternating test pattern, the firmware sweeps every lane's tap through ADC_x_SCAN and reads the lane results from ADC_x_SCAN_RESULT (Receiver interface, ADC lanes). Each write to ADC_x_SCAN carries a new TAG, and the firmware waits until ADC_x_SCAN_RESULT shows DONE with that TAG before it reads MISMATCH. With SWEEP set, the tap in ADC_x_SCAN is applied to all 16 lanes at once, so one window per tap step covers the whole ADC. A lane's eye is the run of taps with MISMATCH clear, and its tap is the centre of that run. An eye centred at 40 taps or more lies in the previous bit time, so PREVIOUS is set for that lane in ADC_x_DELAY_k together with its tap. The steps, the tap range and the rule for lanes whose eye is cut by the end of the range are given in the specification (Budgets, ADC LVDS capture).
 
-When every lane is set, SWEEP is cleared, the ADC is returned to normal output, and RESTART is written so that interleave alignment runs on settled lanes. The samples are wrong while SWEEP is set, so the scan is run before traffic is expected. A scan result read while sclk_x is in reset fails like any status read of that domain, and an sclk reset clears the result.
+When every lane is set, SWEEP is cleared, the ADC is returned to normal output, and RESTART is written so that interleave alignment runs on settled lanes. The samples are wrong while SWEEP is set, so the scan is run before traffic is expected. A scan result read while sclk_x is in reset fails like any status read of that domain. An sclk reset clears the result, and a window then runs by itself under the TAG held in ADC_x_SCAN once every tap has reached its setting, so DONE can appear without a write.
 
 Offset trim
 ~~~~~~~~~~~

@@ -20,7 +20,7 @@ module rgmii_tx (
     );
   end
 
-  // TX_ER is never sent, so both halves of TX_CTL carry TX_EN
+  // both halves of TX_CTL carry TX_EN, so TX_ER shows only where a reset cuts a cycle
   ODDRX1F ctl_ddr (
     .SCLK (clk),
     .RST  (rst),
