@@ -7,8 +7,9 @@ module acq_correlator (
   input  logic         in_valid,
   input  logic [159:0] in_sym,
   input  logic [4:0]   in_c31,
+  input  logic         in_mute,
   input  logic         block_start,
-  input  logic [6:0]   block_position,
+  input  logic [7:0]   block_position,
   input  logic         snap_enable,
   input  logic [7:0]   factor,
 
@@ -26,28 +27,53 @@ module acq_correlator (
 
   localparam int BLOCK = uwb_pkg::ACQ_BLOCK;
   localparam int PERIOD = uwb_pkg::CODE_LENGTH;
-  localparam logic [6:0] LAST_PERIOD = 7'(BLOCK - PERIOD);
-  localparam logic [6:0] LAST_SYMBOL = 7'(BLOCK - 1);
+  localparam logic [7:0] LAST_PERIOD = 8'(BLOCK - PERIOD);
+  localparam logic [7:0] LAST_SYMBOL = 8'(BLOCK - 1);
+  localparam logic [7:0] LAST_INPUT = 8'(uwb_pkg::ACQ_INPUT - 1);
 
   // block position
   // Every position test is made for the start position and for the running
   // position, and block_start only chooses between them, because it arrives
   // late from the schedule compares.
-  logic [6:0] position;
+  logic [7:0] position;
   logic       found;
+
+  // the symbol in hand lies in the last code period of a running block, which takes no samples
+  logic zero_period;
+  logic start_zero, run_zero;
+
+  assign start_zero = block_position >= LAST_INPUT && block_position != LAST_SYMBOL;
+  assign run_zero   = position >= LAST_INPUT && position != LAST_SYMBOL;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      running  <= 1'b0;
-      position <= '0;
+      running     <= 1'b0;
+      position    <= '0;
+      zero_period <= 1'b0;
     end else begin
       if (in_valid && block_start) running <= 1'b1;
       else if (found) running <= 1'b0;
       if (in_valid && block_start)
-        position <= (block_position == LAST_SYMBOL) ? '0 : block_position + 7'd1;
+        position <= (block_position == LAST_SYMBOL) ? '0 : block_position + 8'd1;
       else if (in_valid && running)
-        position <= (position == LAST_SYMBOL) ? '0 : position + 7'd1;
+        position <= (position == LAST_SYMBOL) ? '0 : position + 8'd1;
+      if (in_valid && block_start) zero_period <= start_zero;
+      else if (found) zero_period <= 1'b0;
+      else if (in_valid && running) zero_period <= run_zero;
     end
+
+`ifndef SYNTHESIS
+  logic checking;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) checking <= 1'b0;
+    else checking <= 1'b1;
+
+  always @(posedge clk)
+    if (checking)
+      assert (zero_period == (running && position > LAST_INPUT))
+        else $error("acq_correlator: zero-period flag out of step with the block position");
+`endif
 
   // symbols outside a block keep the table in first-period mode, so a block started late is still exact
   logic         valid_c;
@@ -63,11 +89,11 @@ module acq_correlator (
   logic start_first, start_track, start_track_first, start_end;
   logic run_first, run_track, run_track_first, run_end;
 
-  assign start_first       = block_position < 7'(PERIOD);
+  assign start_first       = block_position < 8'(PERIOD);
   assign start_track       = block_position >= LAST_PERIOD;
   assign start_track_first = block_position == LAST_PERIOD;
   assign start_end         = block_position == LAST_SYMBOL;
-  assign run_first         = !running || position < 7'(PERIOD);
+  assign run_first         = !running || position < 8'(PERIOD);
   assign run_track         = running && position >= LAST_PERIOD;
   assign run_track_first   = running && position == LAST_PERIOD;
   assign run_end           = running && position == LAST_SYMBOL;
@@ -75,8 +101,6 @@ module acq_correlator (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       valid_c       <= 1'b0;
-      even_c        <= '0;
-      odd_c         <= '0;
       row_c         <= '0;
       first_c       <= 1'b0;
       track_c       <= 1'b0;
@@ -84,11 +108,7 @@ module acq_correlator (
       end_c         <= 1'b0;
       snap_c        <= 1'b0;
     end else begin
-      valid_c <= in_valid;
-      for (int j = 0; j < 10; j++) begin
-        even_c[8*j +: 8] <= in_sym[16*j +: 8];
-        odd_c[8*j +: 8]  <= in_sym[16*j + 8 +: 8];
-      end
+      valid_c       <= in_valid;
       row_c         <= in_c31;
       first_c       <= block_start ? start_first : run_first;
       track_c       <= block_start ? start_track : run_track;
@@ -96,6 +116,18 @@ module acq_correlator (
       end_c         <= block_start ? start_end : run_end;
       snap_c        <= (block_start ? start_track : run_track) && snap_enable;
     end
+
+  // Samples are cleared by a synchronous reset from two flags, so that the data path from the
+  // aligner gains no logic. They need no reset of their own, because the banks take them only with valid_c.
+  always_ff @(posedge clk)
+    if (in_mute || zero_period) begin
+      even_c <= '0;
+      odd_c  <= '0;
+    end else
+      for (int j = 0; j < 10; j++) begin
+        even_c[8*j +: 8] <= in_sym[16*j +: 8];
+        odd_c[8*j +: 8]  <= in_sym[16*j + 8 +: 8];
+      end
 
   // phase banks, ADC A on even phases and ADC B on odd
   logic        even_valid;

@@ -33,6 +33,7 @@ module rx_front (
   localparam int APPLY_LEAD = 3;
 
   localparam logic [6:0]  FIRST_BLOCK = 7'(uwb_pkg::ALIGN_FIRST);
+  localparam logic [5:0]  SEARCH_LEAD = 6'(uwb_pkg::SEARCH_GATE - BUS_DELAY);
   localparam logic [14:0] APPLY_LOAD = 15'(uwb_pkg::ALIGN_APPLY - APPLY_LEAD);
   localparam logic [14:0] SEARCH_FIRST = 15'(uwb_pkg::ALIGN_SEARCH);
   localparam logic [14:0] HIT_START = 15'(CORRELATOR_LATENCY + 1);
@@ -89,14 +90,20 @@ module rx_front (
   logic        quiet;
   logic        first_align_block;
   logic        first_check_block;
-  logic        late_search_block;
   logic        second_align_block;
   logic        next_check_block;
   logic        start_held;
+  logic        search_taken;
+  logic [5:0]  search_count;
+  logic        search_wait;
+  logic        search_due;
+  logic        search_block;
+  logic        mute;
 
   assign first_align_block  = line_valid && !align_started && warmup_done;
   assign first_check_block  = line_valid && align_hit && !check_running && !searching && at_search_first;
-  assign late_search_block  = line_valid && searching && start_held && !corr_running;
+  assign search_taken       = line_valid && searching && start_held && !corr_running;
+  assign search_block       = line_valid && search_due;
   assign second_align_block = line_valid && align_restart;
   assign next_check_block   = line_valid && check_restart;
   assign load_b_delay       = line_valid && align_hit && align_done && at_apply_load;
@@ -160,6 +167,38 @@ module rx_front (
       if (quiet) searching <= 1'b1;
     end
 
+  // search start
+  // search_start arrives with the line at symbol n + BUS_DELAY for the symbol n that it names, and the
+  // block starts at n + SEARCH_GATE. The symbols in between enter the correlator as zero, so that the
+  // block's history holds nothing from the frame that has just ended. search_count gives the place of
+  // the symbol in hand after the one that took the start, and stops at SEARCH_LEAD + 1.
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
+      search_count <= '0;
+      search_wait  <= 1'b0;
+      search_due   <= 1'b0;
+    end else if (search_taken) begin
+      search_count <= 6'd1;
+      search_wait  <= SEARCH_LEAD != 6'd1;
+      search_due   <= SEARCH_LEAD == 6'd1;
+    end else if (line_valid && (search_wait || search_due)) begin
+      search_count <= search_count + 6'd1;
+      search_wait  <= search_wait && search_count != SEARCH_LEAD - 6'd1;
+      search_due   <= search_wait && search_count == SEARCH_LEAD - 6'd1;
+    end
+
+  // correlator input gate
+  // The 30 symbols ahead of a block that does not follow another at once must reach the correlator as
+  // zero: the warm-up before the first alignment block, the wait for the first check block and the
+  // wait for a search block. mute is set and cleared with the flags of each wait.
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) mute <= 1'b1;
+    else if (line_valid && !warmup_done && warmup == FIRST_BLOCK - 7'd1) mute <= 1'b0;
+    else if (corr_det && align_first && !align_hit) mute <= 1'b1;
+    else if (line_valid && align_hit && !searching && !check_running && since_hit == SEARCH_FIRST - 15'd1) mute <= 1'b0;
+    else if (search_taken) mute <= SEARCH_LEAD != 6'd1;
+    else if (line_valid && search_wait && search_count == SEARCH_LEAD - 6'd1) mute <= 1'b0;
+
 `ifndef SYNTHESIS
   logic checking;
 
@@ -173,6 +212,20 @@ module rx_front (
               at_apply_load == (since_hit == APPLY_LOAD))
         else $error("rx_front: schedule flags out of step with their counters");
 
+  always @(posedge clk)
+    if (checking)
+      assert (search_wait == (search_count != 0 && search_count < SEARCH_LEAD) &&
+              search_due == (search_count == SEARCH_LEAD) &&
+              mute == (!warmup_done || (align_hit && !check_running && !searching && since_hit < SEARCH_FIRST) ||
+                       search_wait))
+        else $error("rx_front: search start or correlator gate out of step with its counter");
+
+  // the search block is placed by counting symbols from the one that takes search_start, which
+  // names the right symbol only while the line carries a symbol in every cycle
+  always @(posedge clk)
+    if (checking && searching && start_held && !corr_running)
+      assert (line_valid) else $error("rx_front: no symbol in the cycle that takes search_start");
+
   // the block after the first alignment detection is entered at a fixed position, which holds only
   // while the line carries a symbol in every cycle
   always @(posedge clk)
@@ -182,7 +235,7 @@ module rx_front (
 
   // acquisition correlator and interleave alignment
   logic        block_start;
-  logic [6:0]  block_position;
+  logic [7:0]  block_position;
   logic [4:0]  snap_row;
   logic [3:0]  snap_col;
   logic [14:0] snap_even;
@@ -191,18 +244,15 @@ module rx_front (
   logic [4:0]  corr_p;
   logic [14:0] corr_peak;
 
-  // search_start arrives BUS_DELAY + 1 symbols after the one it names. It is taken only while the
-  // correlator is stopped, and the block is entered at the position it has already reached.
-  // The block after the first alignment detection is entered the same way, one cycle after that
-  // detection, so that it starts with the symbol after the detecting block.
-  assign block_start    = first_align_block || first_check_block || late_search_block || second_align_block ||
+  // The block after an alignment or check detection is entered one cycle after that detection, at the
+  // position it has already reached, so that it starts with the symbol after the detecting block.
+  assign block_start    = first_align_block || first_check_block || search_block || second_align_block ||
                           next_check_block;
-  assign block_position = late_search_block                      ? 7'(BUS_DELAY) :
-                          second_align_block || next_check_block ? 7'(CORRELATOR_LATENCY) : '0;
+  assign block_position = second_align_block || next_check_block ? 8'(CORRELATOR_LATENCY) : '0;
 
   acq_correlator u_correlator (
     .clk, .rst(correlator_rst), .rst_even(even_bank_rst), .rst_odd(odd_bank_rst),
-    .in_valid(line_valid), .in_sym(line_sym), .in_c31(line_c31),
+    .in_valid(line_valid), .in_sym(line_sym), .in_c31(line_c31), .in_mute(mute),
     .block_start, .block_position, .snap_enable(!searching), .factor(cfg_acq_factor),
     .snap_row, .snap_col, .snap_even, .snap_odd,
     .running(corr_running),

@@ -13,7 +13,8 @@ package uwb_pkg;
   localparam int          FINGERS         = 8;
 
   // core timeline, in symbols
-  localparam int          ACQ_BLOCK       = 124;
+  localparam int          ACQ_INPUT       = 124;
+  localparam int          ACQ_BLOCK       = 155;
   localparam int          DET_DELAY       = 8;
   localparam int          ALIGN_FIRST     = 64;
   localparam int          ALIGN_APPLY     = 20481;
@@ -26,6 +27,7 @@ package uwb_pkg;
   localparam int          SFD_MATCH_MIN   = 28;
   localparam int          UPDATE_LAG      = 12;
   localparam int          SEARCH_RESTART  = 32;
+  localparam int          SEARCH_GATE     = 45;
 
   // running template and centroid test
   localparam int          RUNNING_BITS        = 19;
