@@ -279,7 +279,7 @@ rx_front (core domain, contains sample_aligner, acq_correlator and interleave_al
    * - search_start
      - in
      - 1
-     - with bus symbol n, starts a search block at symbol n + 1
+     - with bus symbol n, starts a search block at symbol n + 46
    * - sym
      - out
      - 160

@@ -168,10 +168,9 @@ module rx_front (
     end
 
   // search start
-  // search_start arrives with the line at symbol n + BUS_DELAY for the symbol n that it names, and the
-  // block starts at n + SEARCH_GATE. The symbols in between enter the correlator as zero, so that the
-  // block's history holds nothing from the frame that has just ended. search_count gives the place of
-  // the symbol in hand after the one that took the start, and stops at SEARCH_LEAD + 1.
+  // search_start comes with the line at symbol n + BUS_DELAY for the symbol n that it names, and the
+  // block starts on time at n + SEARCH_GATE. search_count numbers the symbols after the one that takes
+  // the start and stops at SEARCH_LEAD + 1.
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) begin
       search_count <= '0;
@@ -188,9 +187,8 @@ module rx_front (
     end
 
   // correlator input gate
-  // The 30 symbols ahead of a block that does not follow another at once must reach the correlator as
-  // zero: the warm-up before the first alignment block, the wait for the first check block and the
-  // wait for a search block. mute is set and cleared with the flags of each wait.
+  // The 30 symbols ahead of a block that does not follow another block at once must reach the correlator
+  // as zero. mute covers the warm-up, the wait for the first check block and the wait for a search block.
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) mute <= 1'b1;
     else if (line_valid && !warmup_done && warmup == FIRST_BLOCK - 7'd1) mute <= 1'b0;
@@ -200,11 +198,16 @@ module rx_front (
     else if (line_valid && search_wait && search_count == SEARCH_LEAD - 6'd1) mute <= 1'b0;
 
 `ifndef SYNTHESIS
+  // checks start only after a reset, because mute resets to 1 and the simulator may start every flag at 0
+  logic reset_seen;
   logic checking;
 
   always_ff @(posedge clk or posedge control_rst)
-    if (control_rst) checking <= 1'b0;
-    else checking <= 1'b1;
+    if (control_rst) begin
+      reset_seen <= 1'b1;
+      checking   <= 1'b0;
+    end else
+      checking <= reset_seen;
 
   always @(posedge clk)
     if (checking)

@@ -3,6 +3,7 @@ OUT := $(abspath $(BUILD))
 
 UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi mdio eth_tx ecp5_iddr ecp5_pll \
               tap_store rx_front.offset rx_front.zero_payload rx_front.silent rx_front.ch30 rx_front.ch36 \
+              rx_front.restart rx_front.restart_early \
               interleave_align.edge interleave_align.wrap interleave_align.signs interleave_align.pedestal \
               interleave_align.clamp_high interleave_align.clamp_low interleave_align.zero interleave_align.sequence \
               rx_back.drift rx_back.bias rx_back.bias_low rx_back.header_error \

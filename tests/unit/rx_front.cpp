@@ -26,6 +26,7 @@ long silent_words = 0;
 bool plant_silent = false;
 long silent_detections = 0;
 long silent_aligned = 0;
+long search_at = -1;
 
 void fail(const std::string &text)
 {
@@ -108,7 +109,7 @@ extern "C" void tb_front_symbol(const svBitVecVal *symbol, int c31, int det_vali
     }
     std::array<int64_t, 20> samples = words.front();
     words.pop_front();
-    uwb::FrontOutput<uwb::FixedMath> model = front->step(&samples[0], &samples[10], false);
+    uwb::FrontOutput<uwb::FixedMath> model = front->step(&samples[0], &samples[10], symbols == search_at);
     if (planted && symbols == 25000)
         model.sym[3] ^= 1;
 
@@ -147,6 +148,9 @@ extern "C" void tb_front_symbol(const svBitVecVal *symbol, int c31, int det_vali
     compared++;
     symbols++;
 }
+
+// search_start in the cycle after bus symbol m names symbol m + 2, while the bus carries a symbol in every cycle
+extern "C" void tb_front_search_start() { search_at = symbols + 1; }
 
 extern "C" long long tb_front_alignment_block() { return model_alignment_block; }
 extern "C" long long tb_front_rtl_alignment_block()

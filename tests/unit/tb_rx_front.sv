@@ -19,6 +19,7 @@ module tb_rx_front;
   import "DPI-C" function int tb_front_silent_detections();
   import "DPI-C" function int tb_front_silent_aligned();
   import "DPI-C" function int tb_front_silent_words();
+  import "DPI-C" function void tb_front_search_start();
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -35,9 +36,10 @@ module tb_rx_front;
   logic det_valid, aligned, path_error;
   logic [14:0] det_peak;
   logic [5:0] b_delay;
+  logic search_start = 1'b0;
 
   rx_front dut (.clk, .rst, .a_rd, .b_rd, .a_word, .b_word, .a_level, .b_level, .a_error(1'b0), .b_error(1'b0),
-                .cfg_acq_factor, .search_start(1'b0), .sym, .sym_valid, .sym_c31, .det_valid, .det_q, .det_p,
+                .cfg_acq_factor, .search_start, .sym, .sym_valid, .sym_c31, .det_valid, .det_q, .det_p,
                 .det_peak, .aligned, .b_delay, .path_error);
 
   string name = "rx_front";
@@ -49,6 +51,7 @@ module tb_rx_front;
   int seed = 1;
   int mode = 0;
   int cycles = 45000;
+  int restart = 0;
   bit offset_free = 0;
   int errors = 0;
   string first_error = "";
@@ -59,8 +62,14 @@ module tb_rx_front;
     $display("error: %s", text);
   endtask
 
+  // search_start follows every reported detection after restart bus symbols, as rx_back gives it after a
+  // frame end, and the model takes it with the symbol that it names
+  int since_detection = -1;
+  int restarts = 0;
+
   // the FIFOs never run dry here, and their words arrive the cycle after the read
   always @(posedge clk) begin
+    search_start <= 1'b0;
     if (!rst) begin
       if (a_rd != b_rd) error("A and B read apart");
       if (a_rd) begin
@@ -71,6 +80,16 @@ module tb_rx_front;
       if (sym_valid)
         tb_front_symbol(sym, int'(sym_c31), int'(det_valid), int'(det_q), int'(det_p), int'(det_peak), int'(aligned),
                         int'(b_delay));
+      if (sym_valid && restart != 0) begin
+        if (det_valid) since_detection = 0;
+        else if (since_detection >= 0) since_detection++;
+        if (since_detection == restart) begin
+          search_start <= 1'b1;
+          tb_front_search_start();
+          restarts++;
+          since_detection = -1;
+        end
+      end
       if (path_error) error("path error with full FIFOs");
     end
   end
@@ -113,6 +132,7 @@ module tb_rx_front;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("mode=%d", mode));
     void'($value$plusargs("cycles=%d", cycles));
+    void'($value$plusargs("restart=%d", restart));
     offset_free = $test$plusargs("offset_free");
     if (tb_front_open({root, "/tests/cases/channels/", channel}, ebn0, ppm, b_offset, seed, mode,
                       $test$plusargs("plant_silent") ? 2 : int'($test$plusargs("plant"))) == 0) begin
@@ -151,13 +171,14 @@ module tb_rx_front;
                       rtl_block, preamble, preamble + 32 * 31));
     if (tb_front_model_detections() == 0) error("no search detection after alignment");
     if (tb_front_compared() < cycles / 2) error($sformatf("only %0d symbols compared", tb_front_compared()));
+    if (restart != 0 && restarts < 2) error($sformatf("only %0d search starts", restarts));
 
     mismatches = tb_front_failures();
     if (mismatches != 0) error($sformatf("%0d symbols differ from the model", mismatches));
     if (errors == 0)
-      $display("PASS %s: %0d symbols, alignment block ends at %0d (preamble from %0d), B delay %0d (model %0d), alignment engine %0d cycles",
+      $display("PASS %s: %0d symbols, alignment block ends at %0d (preamble from %0d), B delay %0d (model %0d), alignment engine %0d cycles, %0d search starts",
                name, tb_front_compared(), rtl_block, preamble, tb_front_rtl_b_delay(), tb_front_model_b_delay(),
-               align_cycles);
+               align_cycles, restarts);
     else $display("FAIL %s: %0d errors, first: %s", name, errors, first_error);
     if (errors != 0) $fatal(1);
     $finish;

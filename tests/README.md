@@ -205,6 +205,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | rx_front.silent | rx_front | 8,000 all-zero symbols, then the frames of rx_front.offset on ch05 at +12 ppm with B 6 samples early |
 | rx_front.ch30 | rx_front | As rx_front.offset on ch30 at -20 ppm with B 5 samples late, where the edge window finds the true offset and the release pair rule is 4 samples off |
 | rx_front.ch36 | rx_front | As rx_front.offset on ch36 at +20 ppm with B 6 samples early, where the edge window is 1 sample off and the release pair rule 5. The B delay is compared with the model's only (`+offset_free`) |
+| rx_front.restart, rx_front.restart_early | rx_front | As rx_front.offset and rx_front.ch30 (at +20 ppm), with search_start 300 and 40 bus symbols after every reported detection, so that each search block starts inside a preamble with the frame's symbols ahead of it; the model takes the start with the symbol it names, and at least two starts must be made |
 | interleave_align.edge, .wrap, .signs, .pedestal, .clamp_high, .clamp_low, .zero | interleave_align | One hand-made alignment table each, from the model's own edge window checks: a pulse of 10, 40, 80, 40 in A at entry 100 and in B 5 entries later, A at 300 and B at 2 across the wrap, alternating signs in A, a pedestal of 20 under A below the floor, B 40 entries after and before A (distance clamped), and an all-zero table |
 | interleave_align.sequence | interleave_align | The seven tables and 40 random ones (full-scale noise, or a random pulse in A and a scaled copy in B up to 40 entries away over low noise), run back to back without a reset |
 | capture.no_symbol | capture_buffer, capture_readout, eth_tx | TRIGGER in a cycle without a symbol, among random gaps, with P = 0, 1 and 700; T is the next symbol |
