@@ -98,6 +98,15 @@ module adc_capture
     for (int lane = 0; lane < LANES; lane++)
       target[lane] = cfg[CFG_SCAN_SWEEP] ? cfg[CFG_SCAN_TAP +: 7] : cfg[CFG_LANE_DELAY + 7 * lane +: 7];
 
+  // The steps take the setting one cycle late from a register beside them, because the configuration
+  // flops can be placed far from the lanes. A step compares against the same late value that set its
+  // direction, so a change is still caught by the direction test below.
+  logic [LANES-1:0][6:0] step_target;
+
+  always_ff @(posedge sclk or posedge sclk_rst)
+    if (sclk_rst) step_target <= '0;
+    else step_target <= target;
+
   always_ff @(posedge sclk or posedge sclk_rst)
     if (sclk_rst) begin
       tap        <= '0;
@@ -116,8 +125,8 @@ module adc_capture
       for (int lane = 0; lane < LANES; lane++) begin
         if (!step_phase) begin
           move[lane]      <= 1'b0;
-          direction[lane] <= target[lane] < tap[lane];
-        end else if (target[lane] != tap[lane] && direction[lane] == (target[lane] < tap[lane])) begin
+          direction[lane] <= step_target[lane] < tap[lane];
+        end else if (step_target[lane] != tap[lane] && direction[lane] == (step_target[lane] < tap[lane])) begin
           move[lane] <= 1'b1;
           tap[lane]  <= direction[lane] ? tap[lane] - 1'b1 : tap[lane] + 1'b1;
         end
