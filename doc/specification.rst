@@ -109,7 +109,7 @@ The new delay takes effect from symbol n_b + 20,481, where n_b is the last symbo
 
 The check keeps the search from starting inside a preamble that is already on the air. Symbol n_b + 20,544 falls anywhere in the traffic, and a detection late in a preamble leaves too little of it for the estimate and training. The receiver then enters HEADER after the delimiter has passed and waits out the delimiter time-out of 40 code periods, which can cover the whole preamble of the next frame when frames are short. A preamble that the check skips began before the aligned flag rose, so no frame whose first pulse comes after the flag is lost to it. This holds as long as two preambles are separated by at least 278 symbols without preamble, so that the four code periods that one check block takes lie between them wherever the blocks fall. The delimiter, the header, one payload byte, the frame check and the 2 µs gap give at least 295. Started at the first symbol of a preamble, the check takes at most seven detecting blocks, the quiet block and 21 symbols, 1,261 symbols (12.61 µs).
 
-Once aligned, a search block starts only on search_start. A search_start that arrives while a block is running, or during alignment, is ignored.
+Once aligned, a search block starts only on search_start. A search_start that arrives while a block is running, or during alignment, is ignored, and one that arrives while a search block waits to start moves that start to 45 symbols after the new one.
 
 Channel estimate and path selection
 -----------------------------------
