@@ -142,3 +142,8 @@ The architecture was reviewed by working concrete cases through it against the r
      - major
      - After alignment the correlator runs check blocks whose detections are dropped, and the search starts after the first block without a detection.
      - Top-level lane_deskew and late_eye, which require every good frame from the first after each alignment (runs/startup-1.md).
+   * - R32
+     - After alignment, single path at 60 LSB over 2 LSB of noise: a frame whose header fails ends at its last header symbol while its payload is still on the air, and a search block that starts 13 to 25 symbols after the frame's last chip takes those chips through the correlator history over the silent gap. Its few filled code phases pass the detection test with a wrong code phase, and the attempt covers most of the next preamble, so a good frame 2 µs later is lost. A block whose last code period holds only the first chips of a preamble fails the same way.
+     - major
+     - Blocks last five code periods and take the samples of the first four, the correlator sees zero between blocks, and the first search block after a frame end starts at n_e + 77 (Acquisition, Receiver states). Every sample meets each code phase once inside its own block.
+     - Model test header_gap (700 pairs), top-level header_gap (20 pairs), unit cases rx_front.restart and rx_front.restart_early, and `make fer` and `make -C model fer-self` with no frame lost at 30 dB (runs/acq-1.md, runs/fer-6.md).
