@@ -292,12 +292,14 @@ The tool prints a line per start (true and first B delay, then per rule the fram
 | drift_path | running rule, one path (an order-2 pulse of 0.55 ns, and one of 0.6 ns with a 0.5 GHz ringing tail) at 30 dB and +-20 ppm from 8 fractional starts a quarter sample apart, true B delay: every frame good and every finger above a quarter of the largest weight within one sample of its drift line |
 | delimiter_template | running rule, ch03, ch17, ch24, ch33 and ch41 at 20 dB and +-20 ppm: R of finger 0 at the end of the delimiter, projected on R at n_t + 123 at the same bus positions (the entries that both spans hold when the tap has moved), lies between 0.8 and 1.2 of it with a correlation above 0.9, and the frame is good |
 | full_scale | running rule, ch07 at 30 dB and -20 ppm with both ADC gains multiplied by 1, 2.5, 4, 6 and 8 from bus symbol 1,500 on: every frame good and the template saturation reached |
+| header_gap | 700 pairs on a single path at 28 dB, a frame of 100 to 159 bytes with its header CRC-8 inverted and a 16-byte frame 200 to 203 chips after it: every second frame delivered. With --history, the correlator of release 1.1, which takes every symbol through its history, 2 are lost |
 
 `model_test NAME ...` runs single tests, and --ebn0, --ppm and --channels override their settings, which is how a check is shown to fail on a bad input (r2 at 80 ppm, for example). --tracking absolute selects the earlier absolute rule, --lead another sampling point of the windowed rule, and --alignment narrow the earlier alignment range. With them, r11_edge fails on the offset -31 of all 43 channels, drift_floor loses 4 of 160 frames, and window_limit fails with a lead of 0 or 31. --align-block first selects the earlier alignment block, with which r11_arrival misses 76 of 2,583 alignments on 22 channels. --tracking running runs the other tests with the running rule, and --pilot-until-delimiter makes delimiter_template fail (R at 0.54 to 0.58 of its TRAIN value and every frame lost). --tracking follow and the tap test options run the running-rule tests with another tap test, and drift_path passes with --tracking follow. --moves prints every tap move of track_follow and drift_path with its class (below the floor, after TRAIN, crossing, halves, neighbour, off its line, other, defined in runs/track-6.md) and a count per channel and B delay error, --frozen does the same with tap thresholds that no finger reaches and counts the tests whose offset points against the drift, and --genie puts the taps on the drift line. --stops prints, for every r2 run with a tap at 0 or 54, the estimate and every move and tap test of each finger that reaches the end stop, with its offset, span energy, even-position energy and R, and with --tracking running r2 takes the running-rule options. --blocks N runs false_detection on N blocks of noise and N of payload in place of 4,000. r11_arrival passes at 13.05 dB and misses 2 alignments (ch11, ch27) at 12 dB, so its margin is about 1 dB.
 
 Known misses:
 
 - r11 fails on 7 channels (ch08, ch12, ch17, ch30, ch33, ch36, ch48) at nearly every offset, 2715 of 3150 correct, and r11_spectral fails with it (6 of 441). Each ADC alone samples at 1 GS/s, so a frequency f and its image 1 GHz - f are added in the A profile and in the B profile, and S(L) weighs them with opposite signs. Content near 0.5 GHz adds nothing to S at all. These channels carry most of their energy between 0.4 and 0.7 GHz, so no rule built on S alone resolves them. Half-band interpolators (4, 6 and 8 taps) over S do worse than the pair rule, and no symmetric filter of up to 24 taps over S resolved every start of the set in a minimax fit.
+- r11_arrival misses 2 of 2,583 alignments at 13.05 dB (ch10 by one sample, ch27 by three) with the acquisition blocks of the specification. With the same test on four further seed sets the correlator of release 1.1 missed 6 and the present one 4 of 10,332 (runs/acq-1.md), so a test that asks for every start at this level is at the margin of either rule.
 - r11_fraction fails on 11 channels, 2723 of 3150 correct, because the image term also depends on where the pulse falls between an A and a B sample. Besides the seven, ch21 (53 misses) and ch29 (27) fail at many fractional positions, and ch10 and ch11 at 1 and 2 starts. With the earlier first-detection rule it failed on 16 channels, 2697 of 3150 correct.
 - drift_steps fails on ch17, ch33 and ch36 with either tracking rule. With windowed tracking, the frames above 7 moves are of two kinds (runs/drift-steps-1.md). A finger above the floor of the limit follows the drift, but steps forward, back and forward again at most whole-sample crossings, because on these channels the limit stands for about a third of a sample. A weak finger whose limit sits at the floor walks away from its path against the drift by 20 to 35 samples. Taking Af at the window end instead gives 12 to 23 frames above 7, so the sampling point is not the cause. The test's bound of one move per sample of drift and one more is not a property of the rule. Refusing reversals for 4 windows, or every move against the drift, lowers the 1% FER point of the three channels at +-20 ppm by 0.07 dB.
 - The long_frame vector case fails with the absolute rule (--tracking absolute), because its 1500-byte frame at -20 ppm on ch41 is lost through tracking. It passes with the windowed rule, which the target test uses.
