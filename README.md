@@ -54,7 +54,7 @@ Release 1.2 changes three things. Acquisition blocks last five code periods and 
 
 Release 1.1 made tracking independent of the B delay that interleave alignment sets (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a decision-directed running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles.
 
-Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of c665e46 in 17 minutes 18 seconds, on a machine shared with the release run. Commits after c665e46 change run records, listed-miss texts, documents and this README.
+Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of c665e46 in 17 minutes 18 seconds, on a machine shared with the release run, and on a clean clone of f7ad902 in 12 minutes 20 seconds. Commits after c665e46 change run records, listed-miss texts, documents and this README.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
