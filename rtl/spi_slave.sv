@@ -29,6 +29,8 @@ module spi_slave
   logic       sck_sync;
   logic       mosi_sync;
   logic       cs_n_sync;
+  logic       running;
+  logic       armed;
   logic       sck_last;
   logic       selected_last;
   logic       selected;
@@ -60,15 +62,32 @@ module spi_slave
   logic [31:0] data_out;
   logic       next_miso;
 
-  cdc_sync #(.WIDTH(3), .RESET_VALUE(3'b100)) pin_sync (
+  cdc_sync #(.WIDTH(2)) pin_sync (
     .clk (clk),
     .rst (rst),
-    .d   ({spi_cs_n, spi_mosi, spi_sck}),
-    .q   ({cs_n_sync, mosi_sync, sck_sync})
+    .d   ({spi_mosi, spi_sck}),
+    .q   ({mosi_sync, sck_sync})
   );
 
+  // spi_cs_n is sampled in reset as well. a transfer whose spi_cs_n is
+  // already low when reg leaves reset began before it, so the port waits for
+  // spi_cs_n to rise before it takes a transfer
+  cdc_sync select_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (spi_cs_n),
+    .q   (cs_n_sync)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
+
+  always_ff @(posedge clk)
+    armed <= cs_n_sync || (armed && running);
+
   // edge detection
-  assign selected       = !cs_n_sync;
+  assign selected       = !cs_n_sync && armed;
   assign rise           = selected && sck_sync && !sck_last;
   assign begin_transfer = selected && !selected_last;
   assign end_transfer   = !selected && selected_last;
@@ -122,6 +141,7 @@ module spi_slave
     end else begin
       sck_last      <= sck_sync;
       selected_last <= selected;
+      spi_miso_oe   <= !cs_n_sync;
       bus_read      <= 1'b0;
       bus_write     <= 1'b0;
 
@@ -144,7 +164,6 @@ module spi_slave
         response_seen    <= 1'b0;
         status_out       <= status | (8'(irq) << STATUS_IRQ);
         spi_miso         <= status[7];
-        spi_miso_oe      <= 1'b1;
       end
 
       if (rise) begin
@@ -182,7 +201,6 @@ module spi_slave
       // transfer end, record the outcome for the next status byte
       if (end_transfer) begin
         spi_miso    <= 1'b0;
-        spi_miso_oe <= 1'b0;
         if (rise_count >= 7'(COMMAND_END) && command != SPI_NOP) begin
           if (!reading && !writing)
             status[3:0] <= 4'b0011;
