@@ -69,9 +69,10 @@ module spi_slave
     .q   ({mosi_sync, sck_sync})
   );
 
-  // spi_cs_n is sampled in reset as well. a transfer whose spi_cs_n is
-  // already low when reg leaves reset began before it, so the port waits for
-  // spi_cs_n to rise before it takes a transfer
+  // the spi_cs_n synchronizer also samples in reset, and a transfer is taken
+  // only once spi_cs_n has been seen high from the edge that releases reset.
+  // a transfer whose spi_cs_n fell before that edge began in reset and is
+  // ignored, one that falls after it is served
   cdc_sync select_sync (
     .clk (clk),
     .rst (1'b0),
@@ -80,11 +81,13 @@ module spi_slave
   );
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) running <= 1'b0;
-    else     running <= 1'b1;
-
-  always_ff @(posedge clk)
-    armed <= cs_n_sync || (armed && running);
+    if (rst) begin
+      running <= 1'b0;
+      armed   <= 1'b0;
+    end else begin
+      running <= 1'b1;
+      armed   <= armed || (cs_n_sync && running);
+    end
 
   // edge detection
   assign selected       = !cs_n_sync && armed;
