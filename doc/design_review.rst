@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed by working concrete cases through it against the requirements and recomputing its budgets. Findings R1 to R11 come from the first review and R12 to R15 from the second. R16 to R18 were found later, by the frame ring protocol model, in the RTL and by the model's alignment test, and R25 and R26 by top-level scenarios of the start-up. Each was reviewed the same way. R19 to R24 come from a review of the change that makes tracking independent of the B delay, in which idealised paths were worked through the running template and its tap rule. Every row is a fault shown by its failing case, and the architecture was changed for each. The last column names the test or run that covers the fault, and says "not yet written" where that check does not exist in the repository.
+The architecture was reviewed by working concrete cases through it against the requirements and recomputing its budgets. Findings R1 to R11 come from the first review and R12 to R15 from the second. R16 to R18 were found later, by the frame ring protocol model, in the RTL and by the model's alignment test, and R25 and R26 by top-level scenarios of the start-up. R32 and R33 are faults of a released design, shown at its ports. Each was reviewed the same way. R19 to R24 come from a review of the change that makes tracking independent of the B delay, in which idealised paths were worked through the running template and its tap rule. Every row is a fault shown by its failing case, and the architecture was changed for each. The last column names the test or run that covers the fault, and says "not yet written" where that check does not exist in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,8 @@ The architecture was reviewed by working concrete cases through it against the r
      - major
      - Blocks last five code periods and take the samples of the first four, the correlator sees zero between blocks, and the first search block after a frame end starts at n_e + 77 (Acquisition, Receiver states). Every sample meets each code phase once inside its own block.
      - Model test header_gap (700 pairs), top-level header_gap (20 pairs), unit cases rx_front.restart and rx_front.restart_early, and `make fer` and `make -C model fer-self` with no frame lost at 30 dB (runs/acq-1.md, runs/fer-6.md).
+   * - R33
+     - The host sends SCK cycles 1 to 8 of a read of ID and holds SCK low. The board oscillator stops for 2 µs, so reg and eth are reset, and 150 µs after it returns the host sends cycles 9 to 64. The spi_cs_n synchronizer was reset to high, so the still-low pin read as a new transfer: spi_miso carried 1010 0000 in SCK cycles 9 to 16, and with the split after cycle 4 the next status byte reported an unknown command (0xA3).
+     - major
+     - The spi_cs_n synchronizer samples in reset as well, and spi_slave takes a transfer only after spi_cs_n has been seen high from the reg clock edge that ends the reset. A transfer already running is ignored with spi_miso at 0 (Receiver interface, SPI transfers and SPI timing).
+     - COVERS_R33

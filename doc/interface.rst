@@ -8,7 +8,7 @@ Top-level ports
 
 .. include:: interface_pins.inc
 
-The SPI, interrupt and PHY reset pins are LVCMOS33. spi_miso is driven only while spi_cs_n is low and is high-impedance otherwise, so other devices may share the line. irq is a push-pull output, high while any enabled interrupt is pending. phy_reset_n follows the PHY_RESET bit of CONTROL and is high after configuration. mdio is open while the receiver is not driving it and needs the board pull-up.
+The SPI, interrupt and PHY reset pins are LVCMOS33. spi_miso is driven only while spi_cs_n is low and reg is out of reset, and is high-impedance otherwise, so other devices may share the line. irq is a push-pull output, high while any enabled interrupt is pending. phy_reset_n follows the PHY_RESET bit of CONTROL and is high after configuration. mdio is open while the receiver is not driving it and needs the board pull-up.
 
 SPI transfers
 -------------
@@ -57,7 +57,7 @@ The microcontroller is the SPI master in mode 0 (SCK idle low, both sides sample
    * - any other
      - invalid, and the rest of the transfer is ignored
 
-A write takes effect when its 32nd data bit has been received, whether or not SCK or spi_cs_n move afterwards. A transfer ended by spi_cs_n before its last bit (bit 56 of a write, bit 64 of a read) has no effect and is reported as aborted. SCK cycles after the last bit are ignored and spi_miso is held at 0. A transfer with fewer than 8 SCK cycles changes nothing, the outcome that the next status byte reports included. Addresses must be multiples of 4.
+A write takes effect when its 32nd data bit has been received, whether or not SCK or spi_cs_n move afterwards. A transfer ended by spi_cs_n before its last bit (bit 56 of a write, bit 64 of a read) has no effect and is reported as aborted. SCK cycles after the last bit are ignored and spi_miso is held at 0. A transfer with fewer than 8 SCK cycles changes nothing, the outcome that the next status byte reports included. A transfer whose spi_cs_n fell before reg left reset is ignored, and spi_miso stays 0 until spi_cs_n rises. Addresses must be multiples of 4.
 
 Status byte
 ~~~~~~~~~~~
@@ -93,7 +93,7 @@ A read fails when the register belongs to a domain that is in reset, or when the
 SPI timing
 ~~~~~~~~~~
 
-SCK, spi_mosi and spi_cs_n are sampled by the 50 MHz reg clock through two-flop synchronizers, and an SCK rising edge is detected one reg cycle after it leaves the synchronizer. spi_miso is a reg-clock flop that loads the next bit in the cycle the rising edge is detected. It therefore changes 40 to 60 ns after an SCK rising edge reaches the pin and stays valid until the same point after the next rising edge, which is where the master samples it. The master must meet the following requirements.
+SCK, spi_mosi and spi_cs_n are sampled by the 50 MHz reg clock through two-flop synchronizers, and an SCK rising edge is detected one reg cycle after it leaves the synchronizer. spi_miso is a reg-clock flop that loads the next bit in the cycle the rising edge is detected. It therefore changes 40 to 60 ns after an SCK rising edge reaches the pin and stays valid until the same point after the next rising edge, which is where the master samples it. Its output enable follows the synchronized spi_cs_n, so spi_miso is driven from 40 to 60 ns after spi_cs_n falls until 40 to 60 ns after it rises, never in a reg reset and not before the first reg clock edge after one. The master must meet the following requirements.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +130,10 @@ SCK, spi_mosi and spi_cs_n are sampled by the 50 MHz reg clock through two-flop 
      - 100 ns
      -
      - the outcome of a write is recorded two reg cycles after its last bit, before the next status byte is loaded
+   * - spi_cs_n falling after the reg_clk edge that ends a reg reset, for the transfer to be served
+     - 0 ns
+     -
+     - the first flop of the spi_cs_n synchronizer also samples in reset, and a transfer is taken only once that flop has seen spi_cs_n high at or after that edge. A transfer whose spi_cs_n fell earlier is ignored
 
 The MISO budget at 10 MHz is worked from the master's SCK rising edge k to its rising edge k+1, 100 ns later. Figures marked assumed must be replaced by the board design and the nextpnr report of the release run. The pin paths behind them are given in the specification (Budgets, SPI).
 
