@@ -22,6 +22,9 @@ module spi_master #(
   logic [63:0] miso_bits;
   logic [7:0] status_byte;
   int transfers = 0;
+  // a transfer stops with SCK low after SCK cycle hold_after, until the testbench sets hold_after to 0
+  int hold_after = 0;
+  bit held = 1'b0;
 
   initial begin
     sck = 1'b0;
@@ -61,6 +64,11 @@ module spi_master #(
       if (i >= 8 && i < 24 && in_bit !== 1'b0) address_cycle_bits++;
       miso_bits = {miso_bits[62:0], in_bit};
       shifted++;
+      if (shifted == hold_after) begin
+        held = 1'b1;
+        wait (hold_after == 0);
+        held = 1'b0;
+      end
     end
     // the first byte on MISO reports the outcome of the previous transfer
     status_byte = (shifted >= 8) ? 8'(miso_bits >> (shifted - 8)) : 8'hxx;

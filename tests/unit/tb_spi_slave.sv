@@ -29,9 +29,23 @@ module tb_spi_slave;
   int errors = 0;
   string first_error = "";
 
-  task automatic error(input string text);
+  // each group of cases reports its own check line, so a known miss can name one check
+  localparam int CHECKS = 7;
+  localparam string CHECK_NAME [CHECKS] = '{"transfers", "reset_cut", "split", "split_drive", "release_edge",
+                                             "edge_drive", "reset_timing"};
+  string check = "transfers";
+  int check_errors [string];
+  string check_first [string];
+
+  task automatic error(input string text, input string name = "");
+    if (name == "") name = check;
     errors++;
     if (first_error == "") first_error = text;
+    if (!check_errors.exists(name)) begin
+      check_errors[name] = 0;
+      check_first[name] = text;
+    end
+    check_errors[name]++;
     $display("error at %0t: %s", $time, text);
   endtask
 
@@ -110,11 +124,132 @@ module tb_spi_slave;
     address_bits_before = master.address_cycle_bits;
   endtask
 
+  // from the first clk edge after the release of rst until spi_cs_n rises, MISO of an ignored transfer is
+  // driven and 0
+  int quiet_faults;
+  realtime first_fault;
+
+  task automatic watch_quiet();
+    quiet_faults = 0;
+    @(posedge clk);
+    #(1ns);
+    while (spi_cs_n === 1'b0) begin
+      if (spi_miso_oe !== 1'b1 || spi_miso !== 1'b0) begin
+        if (quiet_faults == 0) first_fault = $realtime;
+        quiet_faults++;
+      end
+      #(1ns);
+    end
+  endtask
+
+  task automatic expect_quiet(input string what, input string name);
+    if (quiet_faults != 0)
+      error($sformatf("%s: MISO not driven 0 for %0d ns after the reset, first at %0t", what, quiet_faults,
+                      first_fault), name);
+  endtask
+
+  // an ignored transfer issues no bus access, and the next status byte is the reset value
+  task automatic expect_ignored(input int accesses_before, input string what, input string drive);
+    logic [7:0] status;
+    expect_quiet(what, drive);
+    master.last_outcome(status);
+    if (status !== {STATUS_MARK, 4'b0000})
+      error($sformatf("%s: next status byte %02x, expected a0", what, status));
+    if (reads + writes != accesses_before)
+      error($sformatf("%s: %0d bus accesses after the reset", what, reads + writes - accesses_before));
+  endtask
+
+  // the reg reset leaves its synchronizer just after a rising edge of clk
+  task automatic release_reset();
+    @(posedge clk);
+    #(1ns);
+    rst = 1'b0;
+  endtask
+
+  // transfer held with SCK low after SCK cycle cut, reset, then finished
+  task automatic split_by_reset(input logic [7:0] command, input int cut);
+    string kind = command == SPI_READ ? "read" : "write";
+    string what = $sformatf("%s split by a reset after SCK cycle %0d", kind, cut);
+    int length = command == SPI_READ ? 64 : 56;
+    int accesses_before;
+    logic [31:0] unused;
+    master.hold_after = cut;
+    fork
+      master.transfer(command, 16'h0800, 32'hFFFF_FFFF, 1000, unused);
+      begin
+        wait (master.held);
+        #(100ns);
+        rst = 1'b1;
+        #(200ns);
+        release_reset();
+        accesses_before = reads + writes;
+        fork
+          watch_quiet();
+          begin
+            #(300ns);
+            master.hold_after = 0;
+          end
+        join
+      end
+    join
+    for (int cycle = cut + 1; cycle <= length; cycle++)
+      if (master.miso_bits[length-cycle] !== 1'b0) begin
+        error($sformatf("%s: MISO %b in SCK cycle %0d", what, master.miso_bits[length-cycle], cycle));
+        break;
+      end
+    expect_quiet_address(what);
+    expect_ignored(accesses_before, what, "split_drive");
+    expect_read(16'h0804, 1'b0, $sformatf("read after a %s", what));
+    expect_quiet_address($sformatf("read after a %s", what));
+  endtask
+
+  // transfer whose spi_cs_n falls at offset from the release edge of a reset
+  task automatic start_near_release(input logic [7:0] command, input realtime offset, output int accesses_before);
+    logic [31:0] unused;
+    @(posedge clk);
+    fork
+      begin
+        #(1ns);
+        rst = 1'b1;
+        #(400ns);
+        rst = 1'b0;
+        accesses_before = reads + writes;
+        watch_quiet();
+      end
+      begin
+        #(400ns + offset);
+        master.transfer(command, 16'h0900, 32'h3C5A_0FF0, 1000, unused);
+      end
+    join
+  endtask
+
+  task automatic expect_served(input logic [7:0] command, input int accesses_before, input string what);
+    logic [7:0] status;
+    if (master.status_byte !== {STATUS_MARK, 4'b0000})
+      error($sformatf("%s: status byte %02x, expected the reset value a0", what, master.status_byte));
+    if (reads + writes != accesses_before + 1 || last_address != 16'h0900)
+      error($sformatf("%s: %0d bus accesses, last to %04x", what, reads + writes - accesses_before, last_address));
+    if (command == SPI_READ) begin
+      if (master.miso_bits[39:32] !== {STATUS_MARK, 4'b0000} || master.miso_bits[31:0] !== read_value(16'h0900))
+        error($sformatf("%s: read status %02x data %08x", what, master.miso_bits[39:32], master.miso_bits[31:0]));
+    end else if (writes == 0 || last_data != 32'h3C5A_0FF0) begin
+      error($sformatf("%s: write data %08x", what, last_data));
+    end
+    master.last_outcome(status);
+    if (status !== {STATUS_MARK, 4'b0000}) error($sformatf("%s: next status byte %02x", what, status));
+  endtask
+
+  localparam int EDGE_PS [10] = '{-70000, -50000, -30000, -21000, -19000, -10000, 10000, 30000, 50000, 70000};
+  localparam int WINDOW_PS [5] = '{-20100, -20001, -20000, -19999, -19900};
+
   logic [31:0] unused;
   int writes_before;
   int unknown_before;
   int reads_before;
+  int accesses_before;
+  int setup_before;
   logic [7:0] status;
+  bit served;
 
   initial begin
     #(200ns);
@@ -226,7 +361,11 @@ module tb_spi_slave;
     if (master.unknown_bits != 0) error($sformatf("MISO unknown at %0d sampling edges", master.unknown_bits));
     expect_quiet_address("transfers after the cut reads");
 
-    // reset in the middle of a transfer leaves the slave ready for the next one; MISO floats meanwhile
+    check = "reset_cut";
+
+    // reset in the middle of a transfer leaves the slave ready for the next one, and the rest of the cut
+    // transfer is ignored
+    writes_before = writes;
     fork
       master.transfer(SPI_WRITE, 16'h0600, 32'h1, 56, unused);
       begin
@@ -234,13 +373,74 @@ module tb_spi_slave;
         rst = 1'b1;
         #(100ns);
         rst = 1'b0;
+        accesses_before = reads + writes;
+        watch_quiet();
       end
     join
     #(200ns);
     address_bits_before = master.address_cycle_bits;
+    expect_ignored(accesses_before, "write cut by a reset", "reset_cut");
+    if (writes != writes_before) error("write cut by a reset reached the register bus");
     expect_read(16'h0604, 1'b0, "read after a reset in mid-transfer");
     expect_quiet_address("read after a reset in mid-transfer");
 
+    // the SCK cycles that follow are at 10 MHz, sampled with setup, and never unknown
+    setup_before = master.setup_violations;
+    unknown_before = master.unknown_bits;
+
+    // reads and writes held after every SCK cycle while a reset comes and goes
+    check = "split";
+    for (int cut = 1; cut < 64; cut++) split_by_reset(SPI_READ, cut);
+    for (int cut = 1; cut < 56; cut++) split_by_reset(SPI_WRITE, cut);
+
+    // spi_cs_n falling one reg cycle or more before the release edge is ignored, later is served
+    check = "release_edge";
+    foreach (EDGE_PS[i]) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        automatic logic [7:0] command = kind == 0 ? SPI_READ : SPI_WRITE;
+        automatic string name = kind == 0 ? "read" : "write";
+        automatic string what = $sformatf("%s with spi_cs_n falling %0d ps from the release edge", name, EDGE_PS[i]);
+        start_near_release(command, 1ps * EDGE_PS[i], accesses_before);
+        if (EDGE_PS[i] < -20000) begin
+          if (master.miso_bits !== 64'h0) error($sformatf("%s: MISO %016x", what, master.miso_bits));
+          expect_ignored(accesses_before, what, "edge_drive");
+        end else begin
+          expect_served(command, accesses_before, what);
+        end
+        expect_read(16'h0904, 1'b0, $sformatf("read after a %s", what));
+        expect_quiet_address(what);
+      end
+    end
+
+    // inside the setup and hold window of one reg cycle before the release edge either outcome is allowed,
+    // but never a part of a transfer
+    foreach (WINDOW_PS[i]) begin
+      automatic string what = $sformatf("read with spi_cs_n falling %0d ps from the release edge", WINDOW_PS[i]);
+      start_near_release(SPI_READ, 1ps * WINDOW_PS[i], accesses_before);
+      served = master.miso_bits !== 64'h0 || reads + writes != accesses_before;
+      if (served) begin
+        $display("%s: served", what);
+        expect_served(SPI_READ, accesses_before, what);
+      end else begin
+        $display("%s: ignored", what);
+        expect_ignored(accesses_before, what, "edge_drive");
+      end
+      expect_read(16'h0904, 1'b0, $sformatf("read after a %s", what));
+      expect_quiet_address(what);
+    end
+
+    check = "reset_timing";
+    if (master.setup_violations != setup_before)
+      error($sformatf("MISO changed inside the 10 ns setup time %0d times around resets",
+                      master.setup_violations - setup_before));
+    if (master.unknown_bits != unknown_before)
+      error($sformatf("MISO unknown at %0d sampling edges around resets", master.unknown_bits - unknown_before));
+
+    foreach (CHECK_NAME[i])
+      if (check_errors.exists(CHECK_NAME[i]))
+        $display("FAIL spi_slave/%s: %0d errors, first: %s", CHECK_NAME[i], check_errors[CHECK_NAME[i]],
+                 check_first[CHECK_NAME[i]]);
+      else $display("PASS spi_slave/%s", CHECK_NAME[i]);
     if (errors == 0) $display("PASS spi_slave: %0d transfers at 10 MHz", master.transfers);
     else $display("FAIL spi_slave: %0d errors, first: %s", errors, first_error);
     if (errors != 0) $fatal(1);
