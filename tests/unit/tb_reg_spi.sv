@@ -10,7 +10,9 @@ module tb_reg_spi;
   logic sclk_a_clk = 1'b0, sclk_b_clk = 1'b0, core_clk = 1'b0, eth_clk = 1'b0;
   logic sclk_a_rst = 1'b1, sclk_b_rst = 1'b1, core_rst = 1'b1, eth_rst = 1'b1;
 
-  always #10000 clk = ~clk;
+  // the board oscillator can stop, which holds clk low
+  bit oscillator_stopped = 1'b0;
+  always #10000 clk = oscillator_stopped ? 1'b0 : ~clk;
   always #4000 sclk_a_clk = ~sclk_a_clk;
   always #4001 sclk_b_clk = ~sclk_b_clk;
   always #5000 core_clk = ~core_clk;
@@ -77,6 +79,94 @@ module tb_reg_spi;
     master.last_outcome(status);
     if (status[7:4] != STATUS_MARK || status[STATUS_FAILED] != failed)
       error($sformatf("%s: status byte %02x, failed expected %0d", name, status, failed));
+  endtask
+
+  int bus_accesses = 0;
+  always @(posedge clk) if (bus_read || bus_write) bus_accesses++;
+
+  // from the first clk edge after the release of rst until spi_cs_n rises, MISO is driven and 0
+  int quiet_faults;
+  realtime first_fault;
+
+  task automatic watch_quiet();
+    quiet_faults = 0;
+    @(posedge clk);
+    #(1ns);
+    while (spi_cs_n === 1'b0) begin
+      if (spi_miso_oe !== 1'b1 || spi_miso !== 1'b0) begin
+        if (quiet_faults == 0) first_fault = $realtime;
+        quiet_faults++;
+      end
+      #(1ns);
+    end
+  endtask
+
+  // read of ID held after SCK cycle cut while the oscillator stops for 2 us, which costs the oscillator PLL
+  // its lock and resets reg and eth; the bus answers about 62 us after the oscillator returns, and the host
+  // finishes the read 150 us after it
+  task automatic split_by_oscillator_stop(input int cut);
+    string what = $sformatf("read of ID split by a reg reset after SCK cycle %0d", cut);
+    realtime returned;
+    int accesses_before;
+    int address_bits_before = master.address_cycle_bits;
+    logic [31:0] data;
+    logic [7:0] status;
+    master.hold_after = cut;
+    fork
+      master.transfer(SPI_READ, ADDR_ID, 32'h0, 1000, data);
+      begin
+        wait (master.held);
+        #(1us);
+        oscillator_stopped = 1'b1;
+        rst = 1'b1;
+        eth_rst = 1'b1;
+        #(2us);
+        oscillator_stopped = 1'b0;
+        returned = $realtime;
+        #(62us);
+        @(posedge clk);
+        #(1ns);
+        rst = 1'b0;
+        eth_rst = 1'b0;
+        accesses_before = bus_accesses;
+        fork
+          watch_quiet();
+          begin
+            #(returned + 150us - $realtime);
+            master.hold_after = 0;
+          end
+        join
+      end
+    join
+
+    for (int cycle = cut + 1; cycle <= 64; cycle++)
+      if (master.miso_bits[64-cycle] !== 1'b0) begin
+        error($sformatf("%s: MISO %b in SCK cycle %0d, bits after the cut %016x", what, master.miso_bits[64-cycle],
+                        cycle, master.miso_bits & ((64'(1) << (64 - cut)) - 1)));
+        break;
+      end
+    if (master.address_cycle_bits != address_bits_before)
+      error($sformatf("%s: MISO not 0 in %0d of SCK cycles 9 to 24", what,
+                      master.address_cycle_bits - address_bits_before));
+    if (quiet_faults != 0)
+      error($sformatf("%s: MISO not driven 0 for %0d ns after the reset, first at %0t", what, quiet_faults,
+                      first_fault));
+
+    // nothing of the cut read is reported or reaches the register file
+    master.last_outcome(status);
+    if ((status & ~(8'(1) << STATUS_IRQ)) !== {STATUS_MARK, 4'b0000})
+      error($sformatf("%s: next status byte %02x, expected a0", what, status));
+    if (bus_accesses != accesses_before)
+      error($sformatf("%s: %0d bus accesses after the reset", what, bus_accesses - accesses_before));
+
+    expect_read(ADDR_ID, ID_VALUE, $sformatf("ID after a %s", what));
+    if ((master.status_byte & ~(8'(1) << STATUS_IRQ)) !== {STATUS_MARK, 4'b0000} ||
+        (master.miso_bits[39:32] & ~(8'(1) << STATUS_IRQ)) !== {STATUS_MARK, 4'b0000})
+      error($sformatf("ID after a %s: status bytes %02x and %02x, expected a0", what, master.status_byte,
+                      master.miso_bits[39:32]));
+    expect_read(ADDR_SCRATCH, 32'h0, $sformatf("SCRATCH after a %s", what));
+    if (bus_accesses != accesses_before + 2)
+      error($sformatf("%s: %0d bus accesses for two reads", what, bus_accesses - accesses_before));
   endtask
 
   logic [31:0] value;
@@ -217,6 +307,12 @@ module tb_reg_spi;
     if (eth_config !== eth_ones()) error($sformatf("eth vector %064x after writes of ones, expected %064x", eth_config, eth_ones()));
     if (sclk_a_config !== sclk_ones()) error($sformatf("sclk_a vector %040x after writes of ones, expected %040x", sclk_a_config, sclk_ones()));
     if (sclk_b_config !== sclk_ones()) error($sformatf("sclk_b vector %040x after writes of ones, expected %040x", sclk_b_config, sclk_ones()));
+
+    // reg reset while the host holds a read, as a stop of the board oscillator gives it
+    master.write(ADDR_SCRATCH, 32'h0F1E_2D3C);
+    split_by_oscillator_stop(8);
+    master.write(ADDR_SCRATCH, 32'h0F1E_2D3C);
+    split_by_oscillator_stop(4);
 
     if (master.setup_violations != 0) error($sformatf("MISO changed inside the setup time %0d times", master.setup_violations));
     if (master.unknown_bits != 0) error($sformatf("MISO unknown at %0d sampling edges", master.unknown_bits));

@@ -186,7 +186,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | deframer | deframer | Delimiter found with 3 errors and not with 4, delimiter starting before dec_start, header CRC, length 0 and 1,501, frame check error, 1 to 1,500 bytes, ring refusals, counter clear, reset in mid-payload |
 | cdc_config | cdc_config | Even number of writes then a destination reset, writes during reset, a write in each of the first cycles after release, no torn value |
 | cdc_command | cdc_command | Done, error, command during destination reset, destination reset while pending, no replay after a reset |
-| reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz, and every register written with ones, where each bit that the register map does not list must read 0 and stay out of the vectors sent to core, eth, sclk_a and sclk_b (CORE_CONFIG_1 written with 0xFFFC1200 and MDIO_COMMAND with 0xEC000000 among them) |
+| reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz, and every register written with ones, where each bit that the register map does not list must read 0 and stay out of the vectors sent to core, eth, sclk_a and sclk_b (CORE_CONFIG_1 written with 0xFFFC1200 and MDIO_COMMAND with 0xEC000000 among them). A read of ID held after SCK cycle 8, and one held after cycle 4, while clk stops for 2 us and reg is reset until 62 us after clk returns, finished 150 us after the return. The rest of the read must leave MISO driven 0 from the first reg edge after the reset, reach no register, and leave the next status byte at 0xA0 apart from IRQ, and ID and SCRATCH (its reset value) must then read correctly |
 | mdio | mdio_master | Reg clock 50 ppm fast (19.999 ns); MDC period, high and low times and the setup and hold of the driven mdio at the ports against clause 22 (400, 160, 160, 10 and 10 ns), 64 MDC periods and one done pulse per transaction, a write seen whole by a PHY model, reads at a PHY output delay of 0 and 300 ns with 8 ns from MDC to the PHY and 6 ns from the PHY to the synchronizer, a read with every delay at 0 ns, and the latest delay from 300 ns up in 1 ns steps that still reads |
 | eth_tx | eth_tx | Lengths around the part size (1,432 bytes), two-part frames, ring reads in order, finger fields from the descriptor over their whole range (energies above 0x7FFF, negative offsets) in both parts, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
