@@ -20,7 +20,7 @@ UNIT_TESTS := frame_ring deframer cdc_config cdc_command cdc_status spi_slave re
 TRACK_TESTS := $(shell sed -n 's/^\(rx_back\.\(phase\|delay\|delimiter\|saturation\)[^:]*\):.*/\1/p' unit/tests.txt)
 UNIT_TESTS += $(TRACK_TESTS)
 TOP_SCENARIOS := drift_plus drift_minus header_gap reset_core reset_eth reset_reg reset_sclk_a reset_sclk_b \
-                 restart_register clock_stop stale_lock capture lock_loss clock_random lane_deskew late_eye
+                 restart_register clock_stop stale_lock capture lock_loss clock_random lane_deskew late_eye spi_split
 RATE_SCENARIOS := rates_short rates_plus rates_minus rates_ch41 rates_capture_plus rates_capture_minus
 RATE_SET := rates_ch03_minus rates_ch03_plus rates_ch08_minus rates_ch08_plus rates_ch12_minus rates_ch12_plus \
             rates_ch17_minus rates_ch17_plus rates_ch21_minus rates_ch21_plus rates_ch30_minus rates_ch30_plus \

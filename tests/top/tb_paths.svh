@@ -18,3 +18,4 @@
 `define TB_ADC_A      dut.adc_a
 `define TB_ADC_B      dut.adc_b
 `define TB_REGISTERS  dut.registers
+`define TB_SPI        dut.spi

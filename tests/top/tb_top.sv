@@ -56,9 +56,10 @@ module tb_top;
   logic irq;
   logic phy_rst_n;
 
-  // board oscillator, 25 MHz scaled by osc_ppm from osc_start_ps
+  // board oscillator, 25 MHz scaled by osc_ppm from osc_start_ps; osc_stopped holds it low
   real osc_ppm = 0.0;
   realtime osc_start_ps = 0.0;
+  bit osc_stopped = 1'b0;
 
   initial begin
     longint osc_edges = 0;
@@ -68,6 +69,11 @@ module tb_top;
       osc_edges++;
       next_edge = osc_start_ps + 20000.0 * (1.0 + osc_ppm * 1.0e-6) * real'(osc_edges);
       if (next_edge > $realtime) #(next_edge - $realtime);
+      if (osc_stopped && !osc_25m) begin
+        wait (!osc_stopped);
+        osc_start_ps = $realtime;
+        osc_edges = 0;
+      end
       osc_25m = ~osc_25m;
     end
   end
@@ -363,6 +369,94 @@ module tb_top;
             $sformatf("core uses configuration %08x after %s reset, last written %08x", `TB_CORE.cfg_core[31:0],
                       domain, config0));
     end
+  endtask
+
+  // The host holds a read of ID after SCK cycle 8 while the board oscillator stops. The oscillator PLL's LOCK is
+  // registered by the oscillator, so it falls only when the oscillator returns, and reg and eth stay in reset
+  // until the PLL locks again. The host finishes the read 150 us after the return.
+  int spi_bus_accesses = 0;
+  always @(posedge `TB_REG_CLK) if (`TB_SPI.bus_read || `TB_SPI.bus_write) spi_bus_accesses++;
+
+  task automatic spi_split();
+    localparam int CUT = 8;
+    realtime returned;
+    realtime released = 0;
+    int quiet_faults = 0;
+    realtime first_fault = 0;
+    int accesses_before = 0;
+    int address_bits_before = spi.address_cycle_bits;
+    logic [31:0] value;
+    logic [7:0] status;
+    spi.hold_after = CUT;
+    fork
+      spi.read(ADDR_ID, value);
+      begin
+        wait (spi.held);
+        #(1us);
+        osc_stopped = 1'b1;
+        tb_note($sformatf("oscillator stopped at %.1f us with an SPI read held after SCK cycle %0d", $realtime / 1.0e6,
+                          CUT));
+        #(hold_us * 1.0e6);
+        osc_stopped = 1'b0;
+        returned = $realtime;
+        event_end = $realtime;
+        fork
+          begin
+            wait (`TB_RST_REG == 1'b1);
+            wait (`TB_RST_REG == 1'b0);
+            released = $realtime;
+            accesses_before = spi_bus_accesses;
+
+            // MISO driven 0 from the first reg edge after the reset until spi_cs_n rises
+            @(posedge `TB_REG_CLK);
+            #1ns;
+            while (spi_cs_n === 1'b0) begin
+              if (spi_miso !== 1'b0) begin
+                if (quiet_faults == 0) first_fault = $realtime;
+                quiet_faults++;
+              end
+              #1ns;
+            end
+          end
+          begin
+            #(150us);
+            spi.hold_after = 0;
+          end
+        join
+      end
+    join
+    tb_note($sformatf("reg left reset %.1f us after the oscillator returned", (released - returned) / 1.0e6));
+    check(released > returned && released < returned + 150us,
+          $sformatf("reg was not reset and released within 150 us of the oscillator's return (%.1f us)",
+                    (released - returned) / 1.0e6));
+
+    for (int cycle = CUT + 1; cycle <= 64; cycle++)
+      if (spi.miso_bits[64-cycle] !== 1'b0) begin
+        tb_fail($sformatf("split read: MISO %b in SCK cycle %0d, bits after the cut %016x", spi.miso_bits[64-cycle],
+                          cycle, spi.miso_bits & ((64'(1) << (64 - CUT)) - 1)));
+        break;
+      end
+    check(spi.address_cycle_bits == address_bits_before,
+          $sformatf("split read: MISO not 0 in %0d of SCK cycles 9 to 24", spi.address_cycle_bits - address_bits_before));
+    check(quiet_faults == 0, $sformatf("split read: MISO not driven 0 for %0d ns after the reset, first at %.3f us",
+                                       quiet_faults, first_fault / 1.0e6));
+
+    // neither the status byte nor the register file sees the split read
+    spi.last_outcome(status);
+    check((status & ~(8'(1) << STATUS_IRQ)) == {STATUS_MARK, 4'b0000},
+          $sformatf("status byte %02x after the split read, expected a0", status));
+    check(spi_bus_accesses == accesses_before,
+          $sformatf("split read: %0d register bus accesses after the reset", spi_bus_accesses - accesses_before));
+    spi.read(ADDR_ID, value);
+    check(value == ID_VALUE && (spi.status_byte & ~(8'(1) << STATUS_IRQ)) == {STATUS_MARK, 4'b0000} &&
+              (spi.miso_bits[39:32] & ~(8'(1) << STATUS_IRQ)) == {STATUS_MARK, 4'b0000},
+          $sformatf("ID reads %08x with status bytes %02x and %02x after the split read", value, spi.status_byte,
+                    spi.miso_bits[39:32]));
+    check(spi_bus_accesses == accesses_before + 1,
+          $sformatf("%0d register bus accesses for one read after the split read", spi_bus_accesses - accesses_before));
+
+    check(core_reset_after_event, "the sample path did not restart after the reg reset");
+    configure_ethernet();
   endtask
 
   // R1 and R7: both ADC clocks stop mid-frame, two settings changed by an even number of writes, a command fails
@@ -977,6 +1071,7 @@ module tb_top;
         "stale_lock": stale_lock();
         "restart_register": restart_with_clear();
         "lock_loss": lock_loss();
+        "spi_split": spi_split();
         default: tb_fail({"no event defined for scenario ", scenario});
       endcase
     end

@@ -63,8 +63,11 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | clock_random | seeded, see below; link +14 ppm, B offset -5, one 1,500-byte frame | lane delays written at random taps inside the eye | none |
 | lane_deskew | -11 ppm, B offset +4, ch03 | every lane skewed, random change times, ADC test pattern until the lane scan is done | CONTROL register |
 | late_eye | +8 ppm, B offset -3, ch05 | every lane skewed so that its eye leaves out tap 0, taps 101 to 110, both ADC clocks stopped for 50 µs | CONTROL register, clock stop |
+| spi_split | +7 ppm | board oscillator stopped for 2 µs while an SPI read of ID is held after SCK cycle 8, finished 150 µs after the oscillator returns | oscillator PLL lock |
 
 header_gap sends 20 frames of 106 to 159 bytes with a header CRC error, each followed by a 16-byte frame whose first chip comes 200 to 203 chips after the last chip of the bad one, and a 20 µs gap before the next pair. The `gain` line of the case scales both ADC streams after the noise is added, so ch00 (a unit-energy peak of 39.2 LSB) at 28.65 dB and a gain of 1.53 gives a pulse peak of 60 LSB over noise of 2.0 LSB. The bad frame ends at its last header symbol while it is still on the air, so the search blocks that follow fall in its payload and in the gap, wherever its length puts them. The lengths 106, 107, 121, 122, 137, 138, 152 and 153 bytes, each sent twice, are those for which a grid of 124-symbol blocks from n_e + 32 has a block start about 13 to 25 symbols after the bad frame's last chip, so that the 30 symbols of correlator history before that block hold the frame's last chips over the gap. The lengths 124, 136, 130 and 159 bytes put that block start about 1, 29, 77 and 93 symbols after the last chip. Every short frame must be decoded good by the model and delivered (`tb.frames_after_aligned` 20), and the header error count must equal the 20 frames sent with a bad header. The model comparison alone would not find a lost frame here, because the model and the RTL agree on it.
+
+spi_split stops the board oscillator 1 µs after the host has held its read of ID with SCK low after cycle 8. The oscillator PLL model registers LOCK on its reference, so LOCK falls when the oscillator returns, and reg and eth stay in reset until the PLL has locked again (50 µs in the model). The ADC clocks and the traffic run on, as in reset_reg. reg must leave reset within 150 µs of the return. From the first reg edge after the reset until spi_cs_n rises the MISO pin must be driven 0, so every SCK cycle after the hold samples 0. The split read must reach no register and leave the next status byte at 0xA0 apart from IRQ, and the following read of ID must return its value with both status bytes at 0xA0. The host then writes the Ethernet settings again.
 
 restart_register writes CLEAR together with RESTART. CLEAR must not be busy 5 µs later, and if it failed because the core went into reset while it was pending, LAST_ERROR must hold CONTROL with bit 17 and ACCESS_ERROR must be set.
 
