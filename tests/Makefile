@@ -59,7 +59,7 @@ receive:
 planted:
 	@mkdir -p $(OUT)/planted
 	@rm -f $(OUT)/planted/summary.txt
-	@for test in frame_ring deframer cdc_config cdc_command cdc_status spi_slave reg_spi eth_tx ecp5_iddr ecp5_pll \
+	@for test in frame_ring deframer cdc_config cdc_command cdc_status reg_spi eth_tx ecp5_iddr ecp5_pll \
 	        tap_store rx_front.offset interleave_align.sequence rx_back.drift ring_protocol.commit_pop tap_store_swap.persist capture.eth_reset \
 	        adc_capture.delay; do \
 	    unit/run.sh $$test $(OUT)/planted +plant > /dev/null && echo "PASS $$test with a planted error" >> $(OUT)/planted/summary.txt \
@@ -77,6 +77,12 @@ planted:
 	    || echo "PASS capture.no_symbol with the symbol before the gap as T" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh capture.eth_reset_completing $(OUT)/planted +wrong_number +stop_on_error > /dev/null && echo "PASS capture.eth_reset_completing with a wrong capture number" >> $(OUT)/planted/summary.txt \
 	    || echo "caught capture.eth_reset_completing wrong capture number" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh spi_slave $(OUT)/planted +plant | grep -q '^FAIL spi_slave/transfers: 1 errors, first: write: status byte a0, expected a1' \
+	    && echo "caught spi_slave write expected to fail" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS spi_slave with a write expected to fail" >> $(OUT)/planted/summary.txt; \
+	unit/run.sh spi_slave $(OUT)/planted +wrong_ignored_status | grep -q '^FAIL spi_slave/split: [0-9]* errors, first: read split by a reset after SCK cycle 1: next status byte a0, expected a1' \
+	    && echo "caught spi_slave ignored transfer expected in the next status byte" >> $(OUT)/planted/summary.txt \
+	    || echo "PASS spi_slave with an ignored transfer expected in the next status byte" >> $(OUT)/planted/summary.txt; \
 	unit/run.sh mdio $(OUT)/planted +plant | grep -q '^FAIL mdio: [0-9]* errors, first: MDC period 399.98 ns' \
 	    && echo "caught mdio MDC period of the divider of 20" >> $(OUT)/planted/summary.txt \
 	    || echo "PASS mdio with the divider of 20" >> $(OUT)/planted/summary.txt; \

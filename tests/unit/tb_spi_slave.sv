@@ -26,6 +26,7 @@ module tb_spi_slave;
                  .bus_address, .bus_write_data, .bus_done, .bus_failed, .bus_invalid, .bus_read_data);
 
   bit plant = $test$plusargs("plant");
+  bit wrong_ignored_status = $test$plusargs("wrong_ignored_status");
   int errors = 0;
   string first_error = "";
 
@@ -151,10 +152,10 @@ module tb_spi_slave;
   // an ignored transfer issues no bus access, and the next status byte is the reset value
   task automatic expect_ignored(input int accesses_before, input string what, input string drive);
     logic [7:0] status;
+    logic [7:0] want = wrong_ignored_status ? {STATUS_MARK, 4'b0001} : {STATUS_MARK, 4'b0000};
     expect_quiet(what, drive);
     master.last_outcome(status);
-    if (status !== {STATUS_MARK, 4'b0000})
-      error($sformatf("%s: next status byte %02x, expected a0", what, status));
+    if (status !== want) error($sformatf("%s: next status byte %02x, expected %02x", what, status, want));
     if (reads + writes != accesses_before)
       error($sformatf("%s: %0d bus accesses after the reset", what, reads + writes - accesses_before));
   endtask

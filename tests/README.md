@@ -374,5 +374,7 @@ The checks of spi_slave are these.
 | edge_drive | MISO of an ignored transfer starting near the release edge not driven 0 from the first reg edge after the reset until spi_cs_n rises |
 | reset_timing | a setup violation or an unknown MISO bit at the master in the cases after reset_cut |
 
+Because spi_slave/edge_drive is listed, a planted run of spi_slave would fail whatever its plant does. In `make -C tests planted` it must therefore fail on the check that its plant reaches: `+plant` expects a write to fail and must fail spi_slave/transfers, and `+wrong_ignored_status` expects FAILED in the status byte after every ignored transfer and must fail spi_slave/split.
+
 In `make -C tests planted`, rx_back.phase_0_ch36_plus runs with `+plant`, which flips the model's weight of finger 0 at symbol 9000, and the known misses of that case must not cover the trace check that fails. The same run with the case listed as a whole must fail as well.
 
