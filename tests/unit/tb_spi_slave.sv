@@ -59,6 +59,7 @@ module tb_spi_slave;
   int writes = 0;
   logic [15:0] last_address;
   logic [31:0] last_data;
+  bit last_write;
 
   function automatic logic [31:0] read_value(input logic [15:0] address);
     if (answer_ones) return 32'hFFFF_FFFF;
@@ -76,6 +77,7 @@ module tb_spi_slave;
         last_data = bus_write_data;
       end
       last_address = address;
+      last_write = !read;
       fork
         begin
           repeat (answer_cycles) @(posedge clk);
@@ -228,12 +230,13 @@ module tb_spi_slave;
     logic [7:0] status;
     if (master.status_byte !== {STATUS_MARK, 4'b0000})
       error($sformatf("%s: status byte %02x, expected the reset value a0", what, master.status_byte));
-    if (reads + writes != accesses_before + 1 || last_address != 16'h0900)
-      error($sformatf("%s: %0d bus accesses, last to %04x", what, reads + writes - accesses_before, last_address));
+    if (reads + writes != accesses_before + 1 || last_address != 16'h0900 || last_write != (command == SPI_WRITE))
+      error($sformatf("%s: %0d bus accesses, last to %04x with write %0d", what, reads + writes - accesses_before,
+                      last_address, last_write));
     if (command == SPI_READ) begin
       if (master.miso_bits[39:32] !== {STATUS_MARK, 4'b0000} || master.miso_bits[31:0] !== read_value(16'h0900))
         error($sformatf("%s: read status %02x data %08x", what, master.miso_bits[39:32], master.miso_bits[31:0]));
-    end else if (writes == 0 || last_data != 32'h3C5A_0FF0) begin
+    end else if (last_data != 32'h3C5A_0FF0) begin
       error($sformatf("%s: write data %08x", what, last_data));
     end
     master.last_outcome(status);
