@@ -63,8 +63,11 @@ Each scenario is a case file in cases/top. Lines without a prefix go to the vect
 | clock_random | seeded, see below; link +14 ppm, B offset -5, one 1,500-byte frame | lane delays written at random taps inside the eye | none |
 | lane_deskew | -11 ppm, B offset +4, ch03 | every lane skewed, random change times, ADC test pattern until the lane scan is done | CONTROL register |
 | late_eye | +8 ppm, B offset -3, ch05 | every lane skewed so that its eye leaves out tap 0, taps 101 to 110, both ADC clocks stopped for 50 µs | CONTROL register, clock stop |
+| spi_split | +7 ppm | board oscillator stopped for 2 µs while an SPI read of ID is held after SCK cycle 8, finished 150 µs after the oscillator returns | oscillator PLL lock |
 
 header_gap sends 20 frames of 106 to 159 bytes with a header CRC error, each followed by a 16-byte frame whose first chip comes 200 to 203 chips after the last chip of the bad one, and a 20 µs gap before the next pair. The `gain` line of the case scales both ADC streams after the noise is added, so ch00 (a unit-energy peak of 39.2 LSB) at 28.65 dB and a gain of 1.53 gives a pulse peak of 60 LSB over noise of 2.0 LSB. The bad frame ends at its last header symbol while it is still on the air, so the search blocks that follow fall in its payload and in the gap, wherever its length puts them. The lengths 106, 107, 121, 122, 137, 138, 152 and 153 bytes, each sent twice, are those for which a grid of 124-symbol blocks from n_e + 32 has a block start about 13 to 25 symbols after the bad frame's last chip, so that the 30 symbols of correlator history before that block hold the frame's last chips over the gap. The lengths 124, 136, 130 and 159 bytes put that block start about 1, 29, 77 and 93 symbols after the last chip. Every short frame must be decoded good by the model and delivered (`tb.frames_after_aligned` 20), and the header error count must equal the 20 frames sent with a bad header. The model comparison alone would not find a lost frame here, because the model and the RTL agree on it.
+
+spi_split stops the board oscillator 1 µs after the host has held its read of ID with SCK low after cycle 8. The oscillator PLL model registers LOCK on its reference, so LOCK falls when the oscillator returns, and reg and eth stay in reset until the PLL has locked again (50 µs in the model). The ADC clocks and the traffic run on, as in reset_reg. reg must leave reset within 150 µs of the return. From the first reg edge after the reset until spi_cs_n rises the MISO pin must be driven 0, so every SCK cycle after the hold samples 0. The split read must reach no register and leave the next status byte at 0xA0 apart from IRQ, and the following read of ID must return its value with both status bytes at 0xA0. The host then writes the Ethernet settings again.
 
 restart_register writes CLEAR together with RESTART. CLEAR must not be busy 5 µs later, and if it failed because the core went into reset while it was pending, LAST_ERROR must hold CONTROL with bit 17 and ACCESS_ERROR must be set.
 
@@ -186,11 +189,11 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | deframer | deframer | Delimiter found with 3 errors and not with 4, delimiter starting before dec_start, header CRC, length 0 and 1,501, frame check error, 1 to 1,500 bytes, ring refusals, counter clear, reset in mid-payload |
 | cdc_config | cdc_config | Even number of writes then a destination reset, writes during reset, a write in each of the first cycles after release, no torn value |
 | cdc_command | cdc_command | Done, error, command during destination reset, destination reset while pending, no replay after a reset |
-| reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz, and every register written with ones, where each bit that the register map does not list must read 0 and stay out of the vectors sent to core, eth, sclk_a and sclk_b (CORE_CONFIG_1 written with 0xFFFC1200 and MDIO_COMMAND with 0xEC000000 among them) |
+| reg_spi | spi_slave, reg_file | Reset values, read-write and read-only registers (every held register, the lane scan controls included), failed status for a domain in reset, command during reset, aborted transfer, MISO setup at 10 MHz, and every register written with ones, where each bit that the register map does not list must read 0 and stay out of the vectors sent to core, eth, sclk_a and sclk_b (CORE_CONFIG_1 written with 0xFFFC1200 and MDIO_COMMAND with 0xEC000000 among them). A read of ID held after SCK cycle 8, and one held after cycle 4, while clk stops for 2 us and reg is reset until 62 us after clk returns, finished 150 us after the return. The rest of the read must leave MISO driven 0 from the first reg edge after the reset, reach no register, and leave the next status byte at 0xA0 apart from IRQ, and ID and SCRATCH (its reset value) must then read correctly |
 | mdio | mdio_master | Reg clock 50 ppm fast (19.999 ns); MDC period, high and low times and the setup and hold of the driven mdio at the ports against clause 22 (400, 160, 160, 10 and 10 ns), 64 MDC periods and one done pulse per transaction, a write seen whole by a PHY model, reads at a PHY output delay of 0 and 300 ns with 8 ns from MDC to the PHY and 6 ns from the PHY to the synchronizer, a read with every delay at 0 ns, and the latest delay from 300 ns up in 1 ns steps that still reads |
 | eth_tx | eth_tx | Lengths around the part size (1,432 bytes), two-part frames, ring reads in order, finger fields from the descriptor over their whole range (energies above 0x7FFF, negative offsets) in both parts, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
-| spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer, and reads cut after each SCK cycle from 9 to 63 and writes cut after 9 to 55 with every data bit 1, each followed by a whole read with or without a status byte between; MISO must be 0 in SCK cycles 9 to 24 of every transfer that no reset cuts |
+| spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer, and reads cut after each SCK cycle from 9 to 63 and writes cut after 9 to 55 with every data bit 1, each followed by a whole read with or without a status byte between; MISO must be 0 in SCK cycles 9 to 24 of every transfer. Reads held with SCK low after each SCK cycle from 1 to 63 and writes after 1 to 55 while a reset comes and goes, then finished, and transfers whose spi_cs_n falls from 70 ns before to 70 ns after the release edge of a reset. A transfer whose spi_cs_n fell more than 20 ns before the release edge must be ignored, with MISO driven 0 from the first reg edge after the reset until spi_cs_n rises, no bus access and a next status byte of 0xA0. A later one must be served whole with status byte 0xA0. Within 0.1 ns of 20 ns before the edge either outcome passes, but never part of a transfer |
 | ecp5_iddr | ECLKSYNCB, CLKDIVF, IDDRX2F | Q0 is the earliest of four serial bits, and after the start-up order the word boundary is the same on every start |
 | ecp5_pll | EHXPLLL | Lock time after RST and after the reference returns, 15 percent fast until then, LOCK stale while the reference is stopped, RST, the oscillator PLL's outputs and the 2 ns CLKOS phase |
 | tap_store | tap_store | One tap move held over three record writes, chan_est loads in mid-run, reset |
@@ -346,7 +349,7 @@ The lists printed by make are unit/known_misses.txt, top/known_misses.txt and, f
 
 Each line of a list is `name: reason`. A FAIL line is tolerated only if its name is listed, and a listed name that passes or does not run fails the target.
 
-The rx_back cases report each of their checks on its own line (`PASS rx_back.phase_0_ch36_plus/trace`, `FAIL rx_back.phase_0_ch36_plus/drift: ...`), and unit/run.sh passes these lines on in place of the case line. Such a case is listed by the check that fails, never as a whole, so its other checks are still enforced. unit/run.sh fails the case as a whole if it times out, crashes, or its case line disagrees with its check lines. The checks are listed below.
+The rx_back cases and spi_slave report each of their checks on its own line (`PASS rx_back.phase_0_ch36_plus/trace`, `FAIL rx_back.phase_0_ch36_plus/drift: ...`), and unit/run.sh passes these lines on in place of the case line. Such a case is listed by the check that fails, never as a whole, so its other checks are still enforced. unit/run.sh fails the case as a whole if it times out, crashes, or its case line disagrees with its check lines. The checks of rx_back are listed below.
 
 | Check | Fails on |
 |---|---|
@@ -358,6 +361,20 @@ The rx_back cases report each of their checks on its own line (`PASS rx_back.pha
 | clamp_high, clamp_low | `+need_full` and `+need_negative` |
 | delimiter, saturation | `+need_delimiter` and `+need_saturation`, below |
 | setup | a stimulus that cannot be built or an unknown tracking rule |
+
+The checks of spi_slave are these.
+
+| Check | Fails on |
+|---|---|
+| transfers | any check of the transfers without a reset |
+| reset_cut | a write cut by a reset while SCK runs that is not ignored, or MISO not driven 0 from the first reg edge after the reset until spi_cs_n rises |
+| split | a transfer held with SCK low across a reset whose later SCK cycles carry a MISO bit other than 0, that reaches the register bus, or that is reported in the next status byte, or a whole read after it that fails |
+| split_drive | MISO of such a transfer not driven 0 from the first reg edge after the reset until spi_cs_n rises |
+| release_edge | a transfer starting near the release edge with the wrong outcome or with part of a transfer |
+| edge_drive | MISO of an ignored transfer starting near the release edge not driven 0 from the first reg edge after the reset until spi_cs_n rises |
+| reset_timing | a setup violation or an unknown MISO bit at the master in the cases after reset_cut |
+
+Because spi_slave/edge_drive is listed, a planted run of spi_slave would fail whatever its plant does. In `make -C tests planted` it must therefore fail on the check that its plant reaches: `+plant` expects a write to fail and must fail spi_slave/transfers, and `+wrong_ignored_status` expects FAILED in the status byte after every ignored transfer and must fail spi_slave/split.
 
 In `make -C tests planted`, rx_back.phase_0_ch36_plus runs with `+plant`, which flips the model's weight of finger 0 at symbol 9000, and the known misses of that case must not cover the trace check that fails. The same run with the case listed as a whole must fail as well.
 
