@@ -127,27 +127,54 @@ module tb_spi_slave;
     address_bits_before = master.address_cycle_bits;
   endtask
 
-  // from the first clk edge after the release of rst until spi_cs_n rises, MISO of an ignored transfer is
-  // driven and 0
+  // from the release of rst until spi_cs_n rises, MISO of an ignored transfer is never 1 and is 0 whenever it
+  // is driven, and it must be driven from the later of the first clk edge after the release plus 1 ns and
+  // 60 ns after spi_cs_n fell
+  realtime cs_fell = 0;
+  always @(negedge spi_cs_n) cs_fell = $realtime;
+
+  bit watching = 0;
+  bit drive_due = 0;
   int quiet_faults;
-  realtime first_fault;
+  string first_fault;
+
+  function automatic void check_quiet();
+    string fault = "";
+    if (!watching || spi_cs_n !== 1'b0) return;
+    if (spi_miso === 1'b1) fault = $sformatf("spi_miso 1 with spi_miso_oe %b", spi_miso_oe);
+    else if (spi_miso_oe === 1'b1 && spi_miso !== 1'b0) fault = $sformatf("spi_miso %b while driven", spi_miso);
+    else if (drive_due && spi_miso_oe !== 1'b1) fault = $sformatf("spi_miso_oe %b", spi_miso_oe);
+    if (fault == "") return;
+    if (quiet_faults == 0) first_fault = $sformatf("%s at %0t", fault, $time);
+    quiet_faults++;
+  endfunction
+
+  // the check waits 1 ps after each change so that it sees the flops of one clk edge together
+  always @(spi_miso, spi_miso_oe, spi_cs_n) begin
+    #(1ps);
+    check_quiet();
+  end
 
   task automatic watch_quiet();
+    realtime due;
     quiet_faults = 0;
+    drive_due = 0;
+    watching = 1;
+    check_quiet();
     @(posedge clk);
-    #(1ns);
-    while (spi_cs_n === 1'b0) begin
-      if (spi_miso_oe !== 1'b1 || spi_miso !== 1'b0) begin
-        if (quiet_faults == 0) first_fault = $realtime;
-        quiet_faults++;
-      end
-      #(1ns);
-    end
+    due = $realtime + 1ns;
+    if (spi_cs_n === 1'b0 && cs_fell + 60ns > due) due = cs_fell + 60ns;
+    #(due - $realtime);
+    drive_due = 1;
+    check_quiet();
+    wait (spi_cs_n !== 1'b0);
+    watching = 0;
+    drive_due = 0;
   endtask
 
   task automatic expect_quiet(input string what, input string name);
     if (quiet_faults != 0)
-      error($sformatf("%s: MISO not driven 0 for %0d ns after the reset, first at %0t", what, quiet_faults,
+      error($sformatf("%s: MISO not held at 0 after the reset, %0d faults, first %s", what, quiet_faults,
                       first_fault), name);
   endtask
 
@@ -243,8 +270,9 @@ module tb_spi_slave;
     if (status !== {STATUS_MARK, 4'b0000}) error($sformatf("%s: next status byte %02x", what, status));
   endtask
 
-  localparam int EDGE_PS [10] = '{-70000, -50000, -30000, -21000, -19000, -10000, 10000, 30000, 50000, 70000};
-  localparam int WINDOW_PS [5] = '{-20100, -20001, -20000, -19999, -19900};
+  localparam int EDGE_PS [15] = '{-70000, -50000, -30000, -21000, -20100, -20001, -20000, -19999, -19900, -19000,
+                                  -10000, 10000, 30000, 50000, 70000};
+  localparam int WINDOW_PS [5] = '{-100, -1, 0, 1, 100};
 
   logic [31:0] unused;
   int writes_before;
@@ -397,7 +425,7 @@ module tb_spi_slave;
     for (int cut = 1; cut < 64; cut++) split_by_reset(SPI_READ, cut);
     for (int cut = 1; cut < 56; cut++) split_by_reset(SPI_WRITE, cut);
 
-    // spi_cs_n falling one reg cycle or more before the release edge is ignored, later is served
+    // spi_cs_n falling before the release edge is ignored, after it is served
     check = "release_edge";
     foreach (EDGE_PS[i]) begin
       for (int kind = 0; kind < 2; kind++) begin
@@ -405,7 +433,7 @@ module tb_spi_slave;
         automatic string name = kind == 0 ? "read" : "write";
         automatic string what = $sformatf("%s with spi_cs_n falling %0d ps from the release edge", name, EDGE_PS[i]);
         start_near_release(command, 1ps * EDGE_PS[i], accesses_before);
-        if (EDGE_PS[i] < -20000) begin
+        if (EDGE_PS[i] < 0) begin
           if (master.miso_bits !== 64'h0) error($sformatf("%s: MISO %016x", what, master.miso_bits));
           expect_ignored(accesses_before, what, "edge_drive");
         end else begin
@@ -416,17 +444,17 @@ module tb_spi_slave;
       end
     end
 
-    // inside the setup and hold window of one reg cycle before the release edge either outcome is allowed,
-    // but never a part of a transfer
+    // within 0.1 ns of the release edge either outcome is allowed, but never a part of a transfer
     foreach (WINDOW_PS[i]) begin
       automatic string what = $sformatf("read with spi_cs_n falling %0d ps from the release edge", WINDOW_PS[i]);
       start_near_release(SPI_READ, 1ps * WINDOW_PS[i], accesses_before);
-      served = master.miso_bits !== 64'h0 || reads + writes != accesses_before;
+      served = reads + writes != accesses_before || master.status_byte === {STATUS_MARK, 4'b0000};
       if (served) begin
         $display("%s: served", what);
         expect_served(SPI_READ, accesses_before, what);
       end else begin
         $display("%s: ignored", what);
+        if (master.miso_bits !== 64'h0) error($sformatf("%s: MISO %016x", what, master.miso_bits));
         expect_ignored(accesses_before, what, "edge_drive");
       end
       expect_read(16'h0904, 1'b0, $sformatf("read after a %s", what));
