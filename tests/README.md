@@ -193,7 +193,7 @@ rates_probe also runs the model on the pin vectors of a top-level scenario with 
 | mdio | mdio_master | Reg clock 50 ppm fast (19.999 ns); MDC period, high and low times and the setup and hold of the driven mdio at the ports against clause 22 (400, 160, 160, 10 and 10 ns), 64 MDC periods and one done pulse per transaction, a write seen whole by a PHY model, reads at a PHY output delay of 0 and 300 ns with 8 ns from MDC to the PHY and 6 ns from the PHY to the synchronizer, a read with every delay at 0 ns, and the latest delay from 300 ns up in 1 ns steps that still reads |
 | eth_tx | eth_tx | Lengths around the part size (1,432 bytes), two-part frames, ring reads in order, finger fields from the descriptor over their whole range (energies above 0x7FFF, negative offsets) in both parts, every link check |
 | cdc_status | cdc_status | Snapshots from a faster and a slower source, never torn or older than the request, a failed read keeps the old snapshot, source reset anywhere in a request, requests in the first cycles after a source reset, destination reset while busy |
-| spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer, and reads cut after each SCK cycle from 9 to 63 and writes cut after 9 to 55 with every data bit 1, each followed by a whole read with or without a status byte between; MISO must be 0 in SCK cycles 9 to 24 of every transfer. Reads held with SCK low after each SCK cycle from 1 to 63 and writes after 1 to 55 while a reset comes and goes, then finished, and transfers whose spi_cs_n falls from 70 ns before to 70 ns after the release edge of a reset. A transfer whose spi_cs_n fell more than 20 ns before the release edge must be ignored, with MISO driven 0 from the first reg edge after the reset until spi_cs_n rises, no bus access and a next status byte of 0xA0. A later one must be served whole with status byte 0xA0. Within 0.1 ns of 20 ns before the edge either outcome passes, but never part of a transfer |
+| spi_slave | spi_slave | 10 MHz with MISO sampled on the rising edge and 10 ns setup, writes at bit 56, reads answered in each of the dummy cycles and too late, failed and invalid answers, unknown command, CS_N aborts at every point, short transfers, extra SCK cycles, IRQ bit, reset in mid-transfer, and reads cut after each SCK cycle from 9 to 63 and writes cut after 9 to 55 with every data bit 1, each followed by a whole read with or without a status byte between; MISO must be 0 in SCK cycles 9 to 24 of every transfer. Reads held with SCK low after each SCK cycle from 1 to 63 and writes after 1 to 55 while a reset comes and goes, then finished, and transfers whose spi_cs_n falls from 70 ns before to 70 ns after the release edge of a reset. A transfer whose spi_cs_n fell before the release edge must be ignored, with no bus access and a next status byte of 0xA0, and this includes falls within 0.1 ns of one reg cycle before the edge. A later one must be served whole with status byte 0xA0. Within 0.1 ns of the edge itself either outcome passes, but never part of a transfer. From the release until spi_cs_n rises, the MISO of every ignored transfer must never be 1 and must be 0 whenever it is driven, and it must be driven from the later of 1 ns after the first reg edge after the release and 60 ns after spi_cs_n fell |
 | ecp5_iddr | ECLKSYNCB, CLKDIVF, IDDRX2F | Q0 is the earliest of four serial bits, and after the start-up order the word boundary is the same on every start |
 | ecp5_pll | EHXPLLL | Lock time after RST and after the reference returns, 15 percent fast until then, LOCK stale while the reference is stopped, RST, the oscillator PLL's outputs and the 2 ns CLKOS phase |
 | tap_store | tap_store | One tap move held over three record writes, chan_est loads in mid-run, reset |
@@ -367,14 +367,14 @@ The checks of spi_slave are these.
 | Check | Fails on |
 |---|---|
 | transfers | any check of the transfers without a reset |
-| reset_cut | a write cut by a reset while SCK runs that is not ignored, or MISO not driven 0 from the first reg edge after the reset until spi_cs_n rises |
+| reset_cut | a write cut by a reset while SCK runs that is not ignored, or its MISO outside the rule for an ignored transfer |
 | split | a transfer held with SCK low across a reset whose later SCK cycles carry a MISO bit other than 0, that reaches the register bus, or that is reported in the next status byte, or a whole read after it that fails |
-| split_drive | MISO of such a transfer not driven 0 from the first reg edge after the reset until spi_cs_n rises |
+| split_drive | MISO of such a transfer outside the rule for an ignored transfer |
 | release_edge | a transfer starting near the release edge with the wrong outcome or with part of a transfer |
-| edge_drive | MISO of an ignored transfer starting near the release edge not driven 0 from the first reg edge after the reset until spi_cs_n rises |
+| edge_drive | MISO of an ignored transfer starting near the release edge outside the rule for an ignored transfer |
 | reset_timing | a setup violation or an unknown MISO bit at the master in the cases after reset_cut |
 
-Because spi_slave/edge_drive is listed, a planted run of spi_slave would fail whatever its plant does. In `make -C tests planted` it must therefore fail on the check that its plant reaches: `+plant` expects a write to fail and must fail spi_slave/transfers, and `+wrong_ignored_status` expects FAILED in the status byte after every ignored transfer and must fail spi_slave/split.
+In `make -C tests planted` a planted run of spi_slave must fail on the check that its plant reaches, not merely fail: `+plant` expects a write to fail and must fail spi_slave/transfers, and `+wrong_ignored_status` expects FAILED in the status byte after every ignored transfer and must fail spi_slave/split.
 
 In `make -C tests planted`, rx_back.phase_0_ch36_plus runs with `+plant`, which flips the model's weight of finger 0 at symbol 9000, and the known misses of that case must not cover the trace check that fails. The same run with the case listed as a whole must fail as well.
 
