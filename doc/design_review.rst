@@ -151,4 +151,4 @@ The architecture was reviewed by working concrete cases through it against the r
      - The host sends SCK cycles 1 to 8 of a read of ID and holds SCK low. The board oscillator stops for 2 µs, so reg and eth are reset, and 150 µs after it returns the host sends cycles 9 to 64. The spi_cs_n synchronizer was reset to high, so the still-low pin read as a new transfer: spi_miso carried 1010 0000 in SCK cycles 9 to 16, and with the split after cycle 4 the next status byte reported an unknown command (0xA3).
      - major
      - The spi_cs_n synchronizer samples in reset as well, and spi_slave takes a transfer only after spi_cs_n has been seen high from the reg clock edge that ends the reset. A transfer already running is ignored with spi_miso at 0 (Receiver interface, SPI transfers and SPI timing).
-     - COVERS_R33
+     - Unit testbench spi_slave, with transfers held after every SCK cycle across a reset and transfers whose spi_cs_n falls from 70 ns before to 70 ns after the release edge, unit testbench reg_spi with the read of ID held after cycles 8 and 4, and top-level spi_split with the oscillator stopped (runs/spi-1.md).

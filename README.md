@@ -126,6 +126,6 @@ Closed items and their history are in the run records.
 37. A unit-test known miss names a case and one of its checks. It tolerates any failure of that check, so `rx_back.delay_5_ch36_plus/frames` would also pass with more than one frame lost.
 38. nextpnr 0.11 times IDDRX2F RST as a path from reg_clk into sclk_a or sclk_b, not to `<async>`, so the worst of these paths falls under the 8 ns crossing bound as well as the 20 ns bound of the clock chapter. The check that every fabric clock carries its derived constraint reads nextpnr 0.11's log text, so a change of its wording makes the check fail.
 39. The top-level scenario header_gap loses 4 of its 20 frames on the correlator of release 1.1 at its seed 18, and a model screen of seeds 1 to 80 lost 0 to 3 per seed, so it catches that defect only at chosen seeds. The model test header_gap sends 700 pairs and loses 2 with the old correlator (`model_test --history header_gap`).
-40. After a reg reset in the middle of an SPI transfer, spi_slave takes the still-low spi_cs_n as the start of a new transfer, and the rest of that transfer can carry status bits in SCK cycles 9 to 24. The testbench leaves that transfer out of its check. No top-level scenario cuts a read, and the top-level link checker holds the interframe gap to at least 12 byte times, while only the capture unit cases hold it to exactly 12. The GAP length of eth_tx and the 10-cycle WAIT of capture_readout agree by timing alone, with no assertion.
+40. No top-level scenario cuts an SPI read with spi_cs_n, and the top-level link checker holds the interframe gap to at least 12 byte times, while only the capture unit cases hold it to exactly 12. The GAP length of eth_tx and the 10-cycle WAIT of capture_readout agree by timing alone, with no assertion. No testbench checks that spi_miso is high-impedance during a reg reset and until the first reg clock edge after it. In the top-level scenario spi_split the oscillator PLL model keeps LOCK high while the oscillator is stopped and drops it only when the oscillator returns, so reg is reset after the stop and not during it, and the ADC clocks and traffic run on. A reg reset during a stop is applied only by the unit testbench reg_spi (runs/spi-1.md).
 41. The interface description states that TX_ER is asserted in the byte in which an eth reset ends TX_EN between the two halves of a cycle. That rests on the project's ODDRX1F simulation model, whose reset acts at once. If the device's reset waits for the clock, TX_ER is never asserted.
 42. When a failed access is recorded in LAST_ERROR in the same reg cycle as a command that fails after its write, reg_file keeps the access, so the late command failure is missing from LAST_ERROR, while ACCESS_ERROR is still raised.
