@@ -334,7 +334,7 @@ Reset of one domain alone
      - Effect
    * - reg
      - oscillator PLL loses lock
-     - eth resets with it. Registers return to their reset values, and reset_ctrl restarts in HOLD with a PLL reset pending, so the whole sample path restarts and realigns.
+     - eth resets with it. Registers return to their reset values, and reset_ctrl restarts in HOLD with a PLL reset pending, so the whole sample path restarts and realigns. An SPI transfer whose spi_cs_n fell before reg left reset is ignored up to its end (interface description, SPI transfers).
    * - eth
      - oscillator PLL lock, or a reset forced in simulation
      - eth asks the core, through the ring and capture handshakes, to clear both sides of the frame ring and the capture state, as the interface description states. The sample path runs on.
