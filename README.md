@@ -56,7 +56,7 @@ Release 1.2 changes three things. Acquisition blocks last five code periods and 
 
 Release 1.1 made tracking independent of the B delay that interleave alignment sets (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a decision-directed running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles.
 
-Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of 3be8346 in 20 minutes 32 seconds, on a machine shared with the release run and a second place and route run. Commits after 3be8346 change run records, documents and this README.
+Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of 3be8346 in 20 minutes 32 seconds, on a machine shared with the release run and a second place and route run, and on a clean clone of 304306b in 15 minutes 56 seconds beside one place and route run. Commits after 3be8346 change run records, documents and this README.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -131,4 +131,4 @@ Closed items and their history are in the run records.
 40. No top-level scenario cuts an SPI read with spi_cs_n, and the top-level link checker holds the interframe gap to at least 12 byte times, while only the capture unit cases hold it to exactly 12. The GAP length of eth_tx and the 10-cycle WAIT of capture_readout agree by timing alone, with no assertion. No testbench checks that spi_miso is high-impedance during a reg reset and until the first reg clock edge after it. In the top-level scenario spi_split the oscillator PLL model keeps LOCK high while the oscillator is stopped and drops it only when the oscillator returns, so reg is reset after the stop and not during it, and the ADC clocks and traffic run on. A reg reset during a stop is applied only by the unit testbench reg_spi (runs/spi-1.md).
 41. The interface description states that TX_ER is asserted in the byte in which an eth reset ends TX_EN between the two halves of a cycle. That rests on the project's ODDRX1F simulation model, whose reset acts at once. If the device's reset waits for the clock, TX_ER is never asserted.
 42. When a failed access is recorded in LAST_ERROR in the same reg cycle as a command that fails after its write, reg_file keeps the access, so the late command failure is missing from LAST_ERROR, while ACCESS_ERROR is still raised.
-43. The sign-off of the SPI mend is open. `make release` on a clean clone of 3be8346 passed `make test`, `make netlist`, `make model`, coverage, `make rates` and `make rates-set`, and seeds 1, 2 and 4 meet every check, but seed 3 was stopped by the 3-hour place and route time-out (PNR_TIMEOUT) at iteration 546,000 of router1 with 575 overused wires left, so `pnr_report.py --release` and `make bitstream` did not run (runs/release-5.md). Routing of that seed had not finished after 546,000 router1 iterations, where seed 2 finished after about 476,000, and the run shared the machine with a second `make seeds` and a CI run, under which router1 took 3,377 to 5,157 s on the other seeds against 789 to 2,129 s for release 1.2. A release run must have the machine to itself.
+43. The sign-off of the SPI mend is open. `make release` on a clean clone of 3be8346 passed `make test`, `make netlist`, `make model`, coverage, `make rates` and `make rates-set`, and seeds 1, 2 and 4 meet every check, but seed 3 was stopped by the 3-hour place and route time-out (PNR_TIMEOUT) at iteration 546,000 of router1 with 575 overused wires left, so `pnr_report.py --release` and `make bitstream` did not run (runs/release-5.md). Routing of that seed had not finished after 546,000 router1 iterations, where seed 2 finished after about 476,000, and the run shared the machine with a second `make seeds` and a CI run, under which router1 took 3,377 to 5,157 s on the other seeds against 789 to 2,129 s for release 1.2. A release run must have the machine to itself. A run of seed 3 alone, beside one CI run only, reached router1 iteration 219,000 after 571 s, against 653 s in the release run, so seed 3 may come close to the time-out on an otherwise idle machine as well. That run was stopped with the session and gave no result.

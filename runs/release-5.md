@@ -14,7 +14,7 @@ Info:     546000 |  ...  |       575|       8.89    9518.59
 make[4]: *** [Makefile:132: pnr] Error 124
 ```
 
-router1 was slow on every seed because the release shared the machine with the second `make seeds` (stopped at 07:04) and the CI run. Seed 3 of the second run had reached iteration 489,000 after 7,972 s of router1, and seed 3 of the release 546,000 after 9,519 s, where seed 2 finished after about 476,000. No setting was changed after the time-out. The next release run must have the machine to itself. The bitstream of the routed seed 2 was packed by hand with the release's ecppack command, outside the target.
+router1 was slow on every seed because the release shared the machine with the second `make seeds` (stopped at 07:04) and the CI run. Seed 3 of the second run had reached iteration 489,000 after 7,972 s of router1, and seed 3 of the release 546,000 after 9,519 s, where seed 2 finished after about 476,000. No setting was changed after the time-out. The next release run must have the machine to itself. A run of seed 3 alone, started after the time-out beside one CI run, reached router1 iteration 219,000 after 571 s against 653 s here, so an idle machine gains little in that part of routing. That run was stopped with the session. The bitstream of the routed seed 2 was packed by hand with the release's ecppack command, outside the target.
 
 ## Results
 
