@@ -123,9 +123,12 @@ ROUTER    ?= router1
 FLOORPLAN ?= flow/floorplan.py
 PNR_RUN    = $(OUT)/pnr/seed$(SEED)
 
-# router2 can circle for hours without converging, so a run that passes the
+# A router can circle for hours without converging, so a run that passes the
 # time limit fails. A stale report must never stand in for a run that stopped early.
-PNR_TIMEOUT ?= 3h
+# router1 has taken up to 9,554 s on one seed of this design, with placement about
+# 20 minutes more, while the release checks share the machine (runs/release-5.md),
+# so the limit leaves a third above the slowest run that converged.
+PNR_TIMEOUT ?= 4h
 
 pnr:
 	@mkdir -p $(PNR_RUN)
