@@ -48,7 +48,7 @@ Every stage and every test runner's build reruns when the content of its inputs 
 
 ## Status
 
-Main at 3be8346 and later is release 1.2 with one mend at the SPI port: a transfer whose spi_cs_n fell before reg left reset is now ignored, with spi_miso at 0 until spi_cs_n rises, where before the port took it up in its middle (Receiver interface, SPI transfers, and runs/spi-1.md). Its sign-off is open. `make release` on a clean clone of 3be8346 passed every check except place and route: seeds 1, 2 and 4 meet every check, but seed 3 was stopped by the 3-hour place and route time-out in routing, with 575 overused wires left, so not all four seeds were reported and the target failed (runs/release-5.md). That run shared the machine with a second place and route run and a CI run, which made routing two to four times slower. The rows marked 3be8346 come from it.
+Main at 3be8346 and later is release 1.2 with one mend at the SPI port: a transfer whose spi_cs_n fell before reg left reset is now ignored, with spi_miso at 0 until spi_cs_n rises, where before the port took it up in its middle (Receiver interface, SPI transfers, and runs/spi-1.md). Its sign-off is open. `make release` on a clean clone of 3be8346 passed every check except place and route: seeds 1, 2 and 4 meet every check, but seed 3, which finished routing after 9,554 s of router1, was stopped by the 3-hour place and route time-out while it wrote its results, so not all four seeds were reported and the target failed (runs/release-5.md). The time-out is now 4 hours (cfcf8a5). That run shared the machine with a second place and route run and a CI run, which made routing two to four times slower. The rows marked 3be8346 come from it.
 
 Release 1.2 is commit c665e46. `make release` passed on a clean clone of it in 111 minutes (runs/release-4.md), and the rows marked `make release` at c665e46 come from that run. Its RTL differs from main only in spi_slave.sv. Release 1.1 is commit b037236 (runs/release-3.md) and release 1.0 commit 99fa959 (runs/release-2.md).
 
@@ -72,7 +72,7 @@ Open: the taps do not follow the drift as R19 and R20 ask, after three designs t
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms with a 1 ms PLL lock time (1,276.6 us to link, REACQUIRE_SEARCH 1,253.24 us), 2 ms held for a lock time up to 1.33 ms | open, known issue 1 | `make top` (clock_stop) at 307538b (runs/startup-1.md), Budgets in the specification |
 | 90 Mb/s payload with 2 us gaps at +-20 ppm | `make rates`: 101 of 101 maximum frames per train at 90.368 Mb/s, worst latency 0.743 us, and 24 of 24 with a capture read out, worst 5.334 us. `make rates-set`: 23 of 23 trains on 12 more channels deliver 101 of 101 at 90.368 Mb/s, worst 0.743 us, eleven of them with the B delay off (ten by one sample, ch36 at -20 ppm by two). Release 1.0: 6 of 19 | met | the release run of 3be8346 (runs/release-5.md), runs/rates-5.md |
-| Every clock, hold and crossing bound met on the full device | 3be8346: seed 2 (committed) core_clk 109.12, eth_clk 139.74, reg_clk 106.86, sclk_a 136.04, sclk_b 136.99 MHz. Seeds 1 and 4: core_clk 116.27 and 115.75 MHz, eth_clk 141.30 and 126.52 MHz, sclk_a and sclk_b at least 133.92 MHz. No hold violation, longest crossing 6.06 ns against 8 ns (seed 2, eth_clk to reg_clk), the 36 edge clock control pins at most 6.68 ns against 20 ns, every derived constraint present. Seed 3 not routed within the 3-hour time-out. Release 1.2 (c665e46) met every check on all four seeds, core_clk 112.80 to 124.47 MHz | met on seeds 1, 2 and 4 of 3be8346, open for seed 3 | the release run of 3be8346 (runs/release-5.md), runs/release-4.md |
+| Every clock, hold and crossing bound met on the full device | 3be8346: seed 2 (committed) core_clk 109.12, eth_clk 139.74, reg_clk 106.86, sclk_a 136.04, sclk_b 136.99 MHz. Seeds 1 and 4: core_clk 116.27 and 115.75 MHz, eth_clk 141.30 and 126.52 MHz, sclk_a and sclk_b at least 133.92 MHz. No hold violation, longest crossing 6.06 ns against 8 ns (seed 2, eth_clk to reg_clk), the 36 edge clock control pins at most 6.68 ns against 20 ns, every derived constraint present. Seed 3 routed, but was stopped by the 3-hour time-out before its report was written. Release 1.2 (c665e46) met every check on all four seeds, core_clk 112.80 to 124.47 MHz | met on seeds 1, 2 and 4 of 3be8346, open for seed 3 | the release run of 3be8346 (runs/release-5.md), runs/release-4.md |
 | Out-of-context units at 133 MHz | rx_back with the running template 136.48 and 134.07 MHz (seeds 1 and 2, 6c0f921) with the floorplan; rx_front 158.68 and 151.13 MHz (seeds 1 and 2, d2888e9, whose rx_front is that of c665e46); acq_correlator 190.7, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits | met on seeds 1 and 2, known issue 18 | `flow/ooc/rx_back.sh`, runs/ooc-rake-5.md, runs/align-3.md, runs/ooc-acq-3.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3 |
 | Protocol models | tap store (541,268 states) and frame ring (16,104,352 states) pass, four planted faults caught | met | `make model` in the release run of 3be8346 (runs/release-5.md) |
 | Planted faults, at least three caught and one of them in the constraints | 16 live rows of 22 caught, one in the constraints and at least one in each of nine hard units, 6 equivalent | met | `make mutants` in the release run of 3be8346 (runs/release-5.md), runs/mutants-1.md, runs/mutants-2.md |
@@ -131,4 +131,4 @@ Closed items and their history are in the run records.
 40. No top-level scenario cuts an SPI read with spi_cs_n, and the top-level link checker holds the interframe gap to at least 12 byte times, while only the capture unit cases hold it to exactly 12. The GAP length of eth_tx and the 10-cycle WAIT of capture_readout agree by timing alone, with no assertion. No testbench checks that spi_miso is high-impedance during a reg reset and until the first reg clock edge after it. In the top-level scenario spi_split the oscillator PLL model keeps LOCK high while the oscillator is stopped and drops it only when the oscillator returns, so reg is reset after the stop and not during it, and the ADC clocks and traffic run on. A reg reset during a stop is applied only by the unit testbench reg_spi (runs/spi-1.md).
 41. The interface description states that TX_ER is asserted in the byte in which an eth reset ends TX_EN between the two halves of a cycle. That rests on the project's ODDRX1F simulation model, whose reset acts at once. If the device's reset waits for the clock, TX_ER is never asserted.
 42. When a failed access is recorded in LAST_ERROR in the same reg cycle as a command that fails after its write, reg_file keeps the access, so the late command failure is missing from LAST_ERROR, while ACCESS_ERROR is still raised.
-43. The sign-off of the SPI mend is open. `make release` on a clean clone of 3be8346 passed `make test`, `make netlist`, `make model`, coverage, `make rates` and `make rates-set`, and seeds 1, 2 and 4 meet every check, but seed 3 was stopped by the 3-hour place and route time-out (PNR_TIMEOUT) at iteration 546,000 of router1 with 575 overused wires left, so `pnr_report.py --release` and `make bitstream` did not run (runs/release-5.md). Routing of that seed had not finished after 546,000 router1 iterations, where seed 2 finished after about 476,000, and the run shared the machine with a second `make seeds` and a CI run, under which router1 took 3,377 to 5,157 s on the other seeds against 789 to 2,129 s for release 1.2. A release run must have the machine to itself. A run of seed 3 alone, beside one CI run only, reached router1 iteration 219,000 after 571 s, against 653 s in the release run, so seed 3 may come close to the time-out on an otherwise idle machine as well. That run was stopped with the session and gave no result.
+43. The sign-off of the SPI mend is open. `make release` on a clean clone of 3be8346 passed `make test`, `make netlist`, `make model`, coverage, `make rates` and `make rates-set`, and seeds 1, 2 and 4 meet every check, but seed 3 was stopped by the 3-hour place and route time-out (PNR_TIMEOUT) while it wrote its results, after 9,554 s of router1 and 546,890 iterations, so `pnr_report.py --release` and `make bitstream` did not run (runs/release-5.md). The run shared the machine with a second `make seeds` and a CI run, under which router1 took 3,377 to 5,157 s on the other seeds against 789 to 2,129 s for release 1.2. The time-out is now 4 hours (cfcf8a5), a third above that seed's whole run, and a release run must have the machine to itself.
