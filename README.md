@@ -48,9 +48,9 @@ Every stage and every test runner's build reruns when the content of its inputs 
 
 ## Status
 
-Main at 3be8346 and later is release 1.2 with one mend at the SPI port: a transfer whose spi_cs_n fell before reg left reset is now ignored, with spi_miso at 0 until spi_cs_n rises, where before the port took it up in its middle (Receiver interface, SPI transfers, and runs/spi-1.md). Its sign-off is open. `make release` on a clean clone of 3be8346 passed every check except place and route: seeds 1, 2 and 4 meet every check, but seed 3, which finished routing after 9,554 s of router1, was stopped by the 3-hour place and route time-out while it wrote its results, so not all four seeds were reported and the target failed (runs/release-5.md). The time-out is now 4 hours (cfcf8a5). That run shared the machine with a second place and route run and a CI run, which made routing two to four times slower. The rows marked 3be8346 come from it.
+Release 1.3 is commit cfcf8a5. It is release 1.2 with one mend at the SPI port: a transfer whose spi_cs_n fell before reg left reset is ignored, with spi_miso at 0 until spi_cs_n rises, where before the port took it up in its middle (Receiver interface, SPI transfers, and runs/spi-1.md). Its RTL is that of 3be8346, and cfcf8a5 adds only the 4-hour place and route time-out. `make release` passed on a clean clone of cfcf8a5 in 168 minutes (runs/release-6.md), and the rows marked cfcf8a5 come from that run. An earlier release run of 3be8346 routed all four seeds, but the 3-hour time-out of that commit stopped seed 3 while it wrote its results (runs/release-5.md).
 
-Release 1.2 is commit c665e46. `make release` passed on a clean clone of it in 111 minutes (runs/release-4.md), and the rows marked `make release` at c665e46 come from that run. Its RTL differs from main only in spi_slave.sv. Release 1.1 is commit b037236 (runs/release-3.md) and release 1.0 commit 99fa959 (runs/release-2.md).
+Release 1.2 is commit c665e46. `make release` passed on a clean clone of it in 111 minutes (runs/release-4.md), and the rows marked `make release` at c665e46 come from that run. Its RTL differs from release 1.3 only in spi_slave.sv. Release 1.1 is commit b037236 (runs/release-3.md) and release 1.0 commit 99fa959 (runs/release-2.md).
 
 Release 1.2 changes three things. Acquisition blocks last five code periods and take the samples of the first four, and the first search block after a frame end starts at n_e + 77, so no block takes a sample across its edges (Receiver specification, Acquisition, and runs/acq-1.md). A frame 2 us after a frame with a header error is no longer lost, and the model loses no frame at 30 dB at any offset, where release 1.1 lost 2 to 4 of 8,000. eth_tx leaves exactly 12 idle byte times after the first capture datagram of an eth reset, spi_miso is 0 in the address cycles of every read, and the unlisted bits of CORE_CONFIG_1 and MDIO_COMMAND read as 0 and reach no domain. `make release` now fails unless the committed seed and at least one other meet every check, a unit-test known miss names the single check that fails, and the release checks of the clock chapter are made.
 
@@ -61,29 +61,29 @@ Open: the taps do not follow the drift as R19 and R20 ask, after three designs t
 | Target | Figure | Status | Source |
 |---|---|---|---|
 | Design packed for LFE5U-85F-8BG554, every port on its planned pin and standard | 55 ports on banks 0, 3, 4, 6 and 8 | met | `make test` (synth, pack) |
-| LUT, EBR and multiplier estimate (46,000, 132, 108) | 50,703 LUT (34,395 LUT4, 7,599 CCU2C, 555 DPR16X4), 49,018 flip-flops, 96 DP16KD, 56 MULT18X18D. Release 1.2: 50,705 LUT, 49,016 flip-flops. Release 1.1: 50,423 LUT, 48,767 flip-flops. Release 1.0: 46,526 LUT, 47,892 flip-flops, 110 MULT18X18D | estimate only, known issue 17 | `make synth` in the release run of 3be8346 (runs/release-5.md) |
+| LUT, EBR and multiplier estimate (46,000, 132, 108) | 50,757 LUT (34,449 LUT4, 7,599 CCU2C, 555 DPR16X4), 49,018 flip-flops, 96 DP16KD, 56 MULT18X18D. Release 1.2: 50,705 LUT, 49,016 flip-flops. Release 1.1: 50,423 LUT, 48,767 flip-flops. Release 1.0: 46,526 LUT, 47,892 flip-flops, 110 MULT18X18D | estimate only, known issue 17 | `make synth` in the release run of cfcf8a5 (runs/release-6.md) |
 | Fixed-point loss at 1% FER at most 1 dB | -0.02 dB at 0 ppm, 0.06 dB at +-20 ppm | met | `make fer` at d26273a, runs/fer-6.md |
 | 1% FER point over the channel set, pre-aligned, no more than 0.1 dB above release 1.0 (13.05 dB at 0 ppm, 14.55 dB at +-20 ppm) | 13.08 dB at 0 ppm, 12.92 dB at +-20 ppm, no error of either receiver at 23, 25 and 27 dB at +-20 ppm | met | `make fer` at d26273a, runs/fer-6.md |
 | FER with the receiver's own alignment after every start, a 1% point at 0 and +-20 ppm with no floor up to 30 dB | 0.90% at 13.05 dB and 0 ppm, 0.29% and 0.03% at 14.55 dB and +20 and -20 ppm, and no frame lost of 8,000 at 30 dB at 0 and +-20 ppm. 1% points of release 1.1 12.97 dB at 0 ppm, 13.90 dB at +20 ppm and 12.52 dB at -20 ppm (runs/track-5.md), not run again. Release 1.0: 13.4% and 12.6% at 14.55 dB, 6.0% and 3.7% at 30 dB | met in the model | `make -C model fer-self` at d26273a, runs/fer-6.md, runs/fer-4.md |
 | Model trains of 101 maximum frames with 2 us gaps at +-20 ppm, 22 dB, all 50 channels, self-aligned | 0 of 20,200 frames lost at +20 ppm and 0 of 20,200 at -20 ppm (seed 2) with the acquisition of release 1.1, not run again with the blocks of release 1.2. The ch31 train of seed 3 that lost one frame delivers all 404 with the new blocks | met at seed 2 with release 1.1, known issue 13 | runs/track-5.md, runs/track-7.md, runs/acq-1.md |
-| RTL matches the model bit for bit | every symbol's decision, taps, weights and running templates, and the moment and energy of every tap test, in all 17 top-level scenarios | met | `make top` in the release run of 3be8346 (runs/release-5.md) |
-| Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top` and `make unit` in the release run of 3be8346 (runs/release-5.md) |
+| RTL matches the model bit for bit | every symbol's decision, taps, weights and running templates, and the moment and energy of every tap test, in all 17 top-level scenarios | met | `make top` in the release run of cfcf8a5 (runs/release-6.md) |
+| Tracking lag at most 16 symbols | 12 symbols, checked on every tap move | met | `make top` and `make unit` in the release run of cfcf8a5 (runs/release-6.md) |
 | Good frame on RGMII within 10 us of its last pulse | worst 5.47 us in the capture scenario during readouts with header version 2 (5.48 us with version 1 at d8db144), 6.32 us derived for the worst interleaving | met | `make top` at 9b20977 and d8db144, Budgets in the specification |
 | Link back within 2 ms after a reset of one domain | 10.3 us (eth) to 337.8 us (reg) after resets of sclk_a, sclk_b, core, eth and reg alone, a restart command and a stale-LOCK clock return | met | `make top` at 5c7a8b3 |
 | Reacquire within 2 ms of clock return | 1.28 ms with a 1 ms PLL lock time (1,276.6 us to link, REACQUIRE_SEARCH 1,253.24 us), 2 ms held for a lock time up to 1.33 ms | open, known issue 1 | `make top` (clock_stop) at 307538b (runs/startup-1.md), Budgets in the specification |
-| 90 Mb/s payload with 2 us gaps at +-20 ppm | `make rates`: 101 of 101 maximum frames per train at 90.368 Mb/s, worst latency 0.743 us, and 24 of 24 with a capture read out, worst 5.334 us. `make rates-set`: 23 of 23 trains on 12 more channels deliver 101 of 101 at 90.368 Mb/s, worst 0.743 us, eleven of them with the B delay off (ten by one sample, ch36 at -20 ppm by two). Release 1.0: 6 of 19 | met | the release run of 3be8346 (runs/release-5.md), runs/rates-5.md |
-| Every clock, hold and crossing bound met on the full device | 3be8346: seed 2 (committed) core_clk 109.12, eth_clk 139.74, reg_clk 106.86, sclk_a 136.04, sclk_b 136.99 MHz. Seeds 1 and 4: core_clk 116.27 and 115.75 MHz, eth_clk 141.30 and 126.52 MHz, sclk_a and sclk_b at least 133.92 MHz. No hold violation, longest crossing 6.06 ns against 8 ns (seed 2, eth_clk to reg_clk), the 36 edge clock control pins at most 6.68 ns against 20 ns, every derived constraint present. Seed 3 routed, but was stopped by the 3-hour time-out before its report was written. Release 1.2 (c665e46) met every check on all four seeds, core_clk 112.80 to 124.47 MHz | met on seeds 1, 2 and 4 of 3be8346, open for seed 3 | the release run of 3be8346 (runs/release-5.md), runs/release-4.md |
+| 90 Mb/s payload with 2 us gaps at +-20 ppm | `make rates`: 101 of 101 maximum frames per train at 90.368 Mb/s, worst latency 0.743 us, and 24 of 24 with a capture read out, worst 5.334 us. `make rates-set`: 23 of 23 trains on 12 more channels deliver 101 of 101 at 90.368 Mb/s, worst 0.743 us, eleven of them with the B delay off (ten by one sample, ch36 at -20 ppm by two). Release 1.0: 6 of 19 | met | the release run of cfcf8a5 (runs/release-6.md), runs/rates-5.md |
+| Every clock, hold and crossing bound met on the full device | cfcf8a5: seed 2 (committed) core_clk 109.12, eth_clk 139.74, reg_clk 106.86, sclk_a 136.04, sclk_b 136.99 MHz. Seeds 1, 3 and 4: core_clk 116.27, 114.55 and 115.75 MHz, eth_clk at least 126.52 MHz, sclk_a and sclk_b at least 131.20 MHz. No hold violation, longest crossing 6.20 ns against 8 ns (seed 3, eth_clk to reg_clk), the 36 edge clock control pins at most 6.68 ns against 20 ns, every derived constraint present | met on all four seeds | the release run of cfcf8a5 (runs/release-6.md) |
 | Out-of-context units at 133 MHz | rx_back with the running template 136.48 and 134.07 MHz (seeds 1 and 2, 6c0f921) with the floorplan; rx_front 158.68 and 151.13 MHz (seeds 1 and 2, d2888e9, whose rx_front is that of c665e46); acq_correlator 190.7, deframer 209.5, capture_buffer 192.05 (core) and 186.43 (eth) MHz at earlier commits | met on seeds 1 and 2, known issue 18 | `flow/ooc/rx_back.sh`, runs/ooc-rake-5.md, runs/align-3.md, runs/ooc-acq-3.md, runs/ooc-core-1.md, `flow/ooc/capture_buffer.sh` at 77b7ba3 |
-| Protocol models | tap store (541,268 states) and frame ring (16,104,352 states) pass, four planted faults caught | met | `make model` in the release run of 3be8346 (runs/release-5.md) |
-| Planted faults, at least three caught and one of them in the constraints | 16 live rows of 22 caught, one in the constraints and at least one in each of nine hard units, 6 equivalent | met | `make mutants` in the release run of 3be8346 (runs/release-5.md), runs/mutants-1.md, runs/mutants-2.md |
-| No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search, and a planted unknown caught | met | `make test` (fourstate) in the release run of 3be8346 (runs/release-5.md) |
-| Bitstream of the committed seed packs | ecppack on the routed seed 2 of 3be8346, 1,477,846 bytes compressed, run by hand because the release stopped before it. Release 1.2: 1,468,865 bytes | met, outside a passing release | `ecppack` on the release run of 3be8346 (runs/release-5.md), `make release` at c665e46 (runs/release-4.md) |
-| Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` in the release run of 3be8346 (runs/release-5.md) |
+| Protocol models | tap store (541,268 states) and frame ring (16,104,352 states) pass, four planted faults caught | met | `make model` in the release run of cfcf8a5 (runs/release-6.md) |
+| Planted faults, at least three caught and one of them in the constraints | 16 live rows of 22 caught, one in the constraints and at least one in each of nine hard units, 6 equivalent | met | `make mutants` in the release run of cfcf8a5 (runs/release-6.md), runs/mutants-1.md, runs/mutants-2.md |
+| No unknown control output after reset (Icarus) | 0 unknown samples from 1 us after reset release through the first search, and a planted unknown caught | met | `make test` (fourstate) in the release run of cfcf8a5 (runs/release-6.md) |
+| Bitstream of the committed seed packs | 1,477,846 bytes compressed. Release 1.2: 1,468,865 bytes | met | `make bitstream` in the release run of cfcf8a5 (runs/release-6.md) |
+| Netlist smoke test | every frame byte for byte at the pins in a reduced drift_plus scenario, and a planted byte caught | met | `make netlist` in the release run of cfcf8a5 (runs/release-6.md) |
 | ADC lanes deskewed by the board firmware through the lane scan | 32 lanes skewed by -713 to 701 ps, 16 failing at the default tap. Every chosen tap within 2 taps of its eye centre, link 271 us after RESTART, every good frame from the first after alignment | met in simulation | `make top` (lane_deskew) at 3782c46 and 307538b, runs/io-1.md, runs/startup-1.md |
 | Every lane tap in place before the sample FIFOs start, with eyes that exclude tap 0 | late_eye: taps 101 to 110, restart and a 50 us stop of both ADC clocks, no FIFO word written during a tap walk in any scenario, every good frame from the first after each alignment | met in simulation | `make top` (late_eye) at 307538b, runs/startup-1.md |
 | External interface budgets, assumed figures marked | ADC lanes 0.48 ns of margin after the scan (-0.22 ns at the default tap), RGMII 0.14 ns at the FPGA pins and 0.24 ns at the PHY, SPI MISO 19 ns at 10 MHz, MDIO 215.99 ns setup and hold at the PHY driving, 84.98 ns setup and 39.00 ns hold reading | budgeted, known issues 5 to 9 | Budgets in the specification, runs/io-1.md |
 | MDC period, high and low times of IEEE 802.3 clause 22 with the reg clock 50 ppm fast | 439.98, 219.99 and 219.99 ns against 400, 160 and 160 ns, reads correct up to 385 ns of PHY delay | met | `make -C tests unit` (mdio) at 529007b, runs/mdio-1.md |
-| Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.6%, every file at 90% or more (lowest cdc_event.sv 90.5%, acq_bank.sv 92.8%, reset_ctrl.sv and spi_slave.sv 93.8%) | met | `make -C tests coverage` in the release run of 3be8346 (runs/release-5.md) |
+| Line coverage of rtl/ over the top-level scenarios, 90% for a release | 97.6%, every file at 90% or more (lowest cdc_event.sv 90.5%, acq_bank.sv 92.8%, reset_ctrl.sv and spi_slave.sv 93.8%) | met | `make -C tests coverage` in the release run of cfcf8a5 (runs/release-6.md) |
 
 ## Known issues
 
@@ -105,8 +105,8 @@ Closed items and their history are in the run records.
 14. After a start the core is released only once every lane tap of both ADCs has walked to its value, up to 2.03 us for tap 127, which adds up to 2.03 us to every start and to the reacquisition budget (runs/startup-1.md). The taps-ready flags reach reg_clk through a two-flop synchroniser that has no floorplan rule. Its routed delay lies within the sclk_a and sclk_b to reg_clk crossings of the place and route report, which give the worst path of each clock pair against its bound, but it was not extracted on its own.
 15. After alignment the search starts only after a check block without a detection, so that it never starts inside a preamble already on the air. This adds up to 12.61 us to alignment and 1.55 us to the reacquisition budget, and it needs at least 278 symbols without preamble between two preambles, which the shortest frame after a preamble and its 2 us gap give (295 symbols). A signal that makes every check block detect keeps the receiver in ALIGN, and a detection missed inside a preamble ends the check early, so that frame can still be lost (runs/startup-1.md).
 16. A correction of the B delay from the link after alignment was studied in the model (runs/align-1.md, `make -C model align-link`). It loses at least a frame per wrong candidate, so it was not taken, and the running template replaced it.
-17. Release 1.2 synthesises to 50,705 LUT and 49,016 flip-flops (`make release` at c665e46), 282 LUT and 249 flip-flops more than release 1.1, mostly the registered lane tap settings of adc_capture (224 flip-flops, runs/release-4.md). Release 1.1 synthesised to 50,423 LUT and 48,767 flip-flops, 3,897 LUT and 875 flip-flops more than release 1.0 (46,526 LUT, 47,892 flip-flops, 110 multipliers), against the plan's 46,000 LUT and its allowance of about 5,000 LUT and 1,300 flip-flops for the running template (Design review, R24). It uses 56 multipliers against the estimate's 108, because the fingers no longer form early and late correlations and the centroid test shares its squares between the fingers. The tap store holds one record register per finger in place of two banks, which saved about 580 LUT and 584 flip-flops (runs/ooc-rake-5.md). The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
-18. The timing margins are small. rx_back meets 133 MHz out of context with 0.19 and 0.06 ns to spare on seeds 1 and 2 (136.48 and 134.07 MHz at 6c0f921), and its rake rectangle is 74.3% full, while global placement stalled above about 77% (runs/ooc-rake-5.md). In the whole design core_clk reaches 109.12 to 116.27 MHz on seeds 1, 2 and 4 of 3be8346, whose only change is in spi_slave, with 7.51 ns of routing from the deframer's header_last flag to the aligned flag on seed 2 (runs/release-5.md), and 112.80 to 124.47 MHz on the four seeds of release 1.2 (`make release` at c665e46), with worst paths of 6.0 to 7.3 ns of routing in the frame ring, from rx_back's time-out flag to rx_ctrl and from rx_ctrl's decision register to the aligned flag. A merge of the same receiver before the adc_capture change reached only 103.98 to 105.49 MHz on three seeds, with 7.66 to 7.82 ns of routing from the combiner to finger 2, and missed sclk_a on seed 2 at 122.59 MHz (runs/pnr-10.md). Release 1.1 reached 106.34 to 114.53 MHz, and two seeds of 005eb4b missed core_clk at 89.73 and 97.55 MHz on the loop from rx_ctrl's decision through the deframer's df_end (runs/release-3.md, runs/pnr-9.md). The figures move by 10% or more between netlists that differ in units far from the worst path.
+17. Release 1.3 synthesises to 50,757 LUT and 49,018 flip-flops (`make release` at cfcf8a5). Release 1.2 synthesised to 50,705 LUT and 49,016 flip-flops (`make release` at c665e46), 282 LUT and 249 flip-flops more than release 1.1, mostly the registered lane tap settings of adc_capture (224 flip-flops, runs/release-4.md). Release 1.1 synthesised to 50,423 LUT and 48,767 flip-flops, 3,897 LUT and 875 flip-flops more than release 1.0 (46,526 LUT, 47,892 flip-flops, 110 multipliers), against the plan's 46,000 LUT and its allowance of about 5,000 LUT and 1,300 flip-flops for the running template (Design review, R24). It uses 56 multipliers against the estimate's 108, because the fingers no longer form early and late correlations and the centroid test shares its squares between the fingers. The tap store holds one record register per finger in place of two banks, which saved about 580 LUT and 584 flip-flops (runs/ooc-rake-5.md). The finger fields of header version 2 add 479 LUT and 413 flip-flops (runs/pnr-8.md).
+18. The timing margins are small. rx_back meets 133 MHz out of context with 0.19 and 0.06 ns to spare on seeds 1 and 2 (136.48 and 134.07 MHz at 6c0f921), and its rake rectangle is 74.3% full, while global placement stalled above about 77% (runs/ooc-rake-5.md). In the whole design core_clk reaches 109.12 to 116.27 MHz on the four seeds of release 1.3, whose only RTL change is in spi_slave, with 7.51 ns of routing from the deframer's header_last flag to the aligned flag on seed 2 (`make release` at cfcf8a5, runs/release-6.md), and 112.80 to 124.47 MHz on the four seeds of release 1.2 (`make release` at c665e46), with worst paths of 6.0 to 7.3 ns of routing in the frame ring, from rx_back's time-out flag to rx_ctrl and from rx_ctrl's decision register to the aligned flag. A merge of the same receiver before the adc_capture change reached only 103.98 to 105.49 MHz on three seeds, with 7.66 to 7.82 ns of routing from the combiner to finger 2, and missed sclk_a on seed 2 at 122.59 MHz (runs/pnr-10.md). Release 1.1 reached 106.34 to 114.53 MHz, and two seeds of 005eb4b missed core_clk at 89.73 and 97.55 MHz on the loop from rx_ctrl's decision through the deframer's df_end (runs/release-3.md, runs/pnr-9.md). The figures move by 10% or more between netlists that differ in units far from the worst path.
 19. chan_est loads the tap store 16 cycles after bus symbol n_t, so rx_back's spine has no spare stage. A further cycle in chan_est needs another spine stage, and the decisions must still leave rx_back before cycle 29, because rx_ctrl compares the restart symbol a cycle ahead (runs/ooc-core-2.md). rx_back stops elaboration otherwise.
 20. Synthesis merges identical registers of different instances, and with read_slang `(* keep *)` prevents it only on an always_ff block. A copy meant to sit beside its own logic (a finger's history, decision or record) must be written in a kept block. The eight finger histories cost about 4,700 flip-flops (commit 046347c, runs/ooc-rake-3.md). Each finger's copy of its update sign also takes the finger's active flag, only so that synthesis cannot merge the eight selects in front of the copies into one LUT, which cost 117.04 MHz out of context (runs/ooc-rake-5.md).
 21. The floorplan assigns cells by instance path or by the source file that yosys records, because yosys names many cells after a net of a neighbouring unit (runs/pnr-4.md). A cell without a source attribute falls back to its name, so a new synthesis version can move flip-flops between regions without an error. A LUT whose loads lie in several regions, and the per-side sclk request flops of reset_ctrl, are left to the placer.
@@ -131,4 +131,4 @@ Closed items and their history are in the run records.
 40. No top-level scenario cuts an SPI read with spi_cs_n, and the top-level link checker holds the interframe gap to at least 12 byte times, while only the capture unit cases hold it to exactly 12. The GAP length of eth_tx and the 10-cycle WAIT of capture_readout agree by timing alone, with no assertion. No testbench checks that spi_miso is high-impedance during a reg reset and until the first reg clock edge after it. In the top-level scenario spi_split the oscillator PLL model keeps LOCK high while the oscillator is stopped and drops it only when the oscillator returns, so reg is reset after the stop and not during it, and the ADC clocks and traffic run on. A reg reset during a stop is applied only by the unit testbench reg_spi (runs/spi-1.md).
 41. The interface description states that TX_ER is asserted in the byte in which an eth reset ends TX_EN between the two halves of a cycle. That rests on the project's ODDRX1F simulation model, whose reset acts at once. If the device's reset waits for the clock, TX_ER is never asserted.
 42. When a failed access is recorded in LAST_ERROR in the same reg cycle as a command that fails after its write, reg_file keeps the access, so the late command failure is missing from LAST_ERROR, while ACCESS_ERROR is still raised.
-43. The sign-off of the SPI mend is open. `make release` on a clean clone of 3be8346 passed `make test`, `make netlist`, `make model`, coverage, `make rates` and `make rates-set`, and seeds 1, 2 and 4 meet every check, but seed 3 was stopped by the 3-hour place and route time-out (PNR_TIMEOUT) while it wrote its results, after 9,554 s of router1 and 546,890 iterations, so `pnr_report.py --release` and `make bitstream` did not run (runs/release-5.md). The run shared the machine with a second `make seeds` and a CI run, under which router1 took 3,377 to 5,157 s on the other seeds against 789 to 2,129 s for release 1.2. The time-out is now 4 hours (cfcf8a5), a third above that seed's whole run, and a release run must have the machine to itself.
+43. Routing the full design takes long. On the netlist of release 1.3, router1 took 3,599 to 8,825 s on the four seeds with the machine otherwise idle, and seed 3 ran 9,790 s in all, 68% of the 4-hour place and route time-out (PNR_TIMEOUT), so `make release` took 168 minutes (runs/release-6.md). The four seeds of release 1.2 took 789 to 2,129 s of router1. The same seeds took as long beside a second place and route run and a CI run (runs/release-5.md), so machine load is not the cause. Why this netlist routes more slowly was not investigated, and a netlist that routes more slowly still can fail the time-out.

@@ -19,13 +19,13 @@ make[4]: *** [Makefile:132: pnr] Error 124
 
 The fourth column of router1's progress lines is the number of arcs left in its queue, not a count of overused wires.
 
-router1 was slow on every seed because the release shared the machine with the second `make seeds` (stopped at 07:04) and the CI run. Seed 3 needed 546,890 iterations, where seed 2 finished after about 476,000. Placement and routing of seed 3 took about 10,800 s in all, so the 3-hour limit was shorter than a run of this design that converges under release load. The limit is now 4 hours (cfcf8a5), a third above that run, and the next release run has the machine to itself. A run of seed 3 alone, started after the time-out beside one CI run, reached router1 iteration 219,000 after 571 s against 653 s here, so an idle machine gains little in that part of routing. That run was stopped with the session. The bitstream of the routed seed 2 was packed by hand with the release's ecppack command, outside the target.
+The release shared the machine with the second `make seeds` (stopped at 07:04) and the CI run. The release run of cfcf8a5 on an otherwise idle machine took as long in router1, so that load was not what made routing slow (runs/release-6.md). Seed 3 needed 546,890 iterations, where seed 2 finished after about 476,000. Placement and routing of seed 3 took about 10,800 s in all, so the 3-hour limit was shorter than a run of this design that converges under release load. The limit is now 4 hours (cfcf8a5), a third above that run, and the next release run has the machine to itself. A run of seed 3 alone, started after the time-out beside one CI run, reached router1 iteration 219,000 after 571 s against 653 s here, so an idle machine gains little in that part of routing. That run was stopped with the session. The bitstream of the routed seed 2 was packed by hand with the release's ecppack command, outside the target.
 
 ## Results
 
 | Step | Result |
 |---|---|
-| `make synth` | 50,703 LUT (34,395 LUT4, 7,599 CCU2C, 555 DPR16X4), 49,018 flip-flops, 96 DP16KD, 56 MULT18X18D |
+| `make synth` | 50,757 LUT (34,449 LUT4, 7,599 CCU2C, 555 DPR16X4), 49,018 flip-flops, 96 DP16KD, 56 MULT18X18D |
 | `make seeds` | every clock, hold, crossing, control pin and derived constraint met on seeds 1, 2 and 4 (table below). Seed 3 routed, then stopped by the 3-hour time-out while writing its results, so the target failed |
 | `make test` | all checks passed: lint, model tests (18 passed, 7 listed misses), unit tests (330 check lines passed, 62 listed misses by check), 17 of 17 top-level scenarios, four-state run (a planted unknown caught), every planted checker error caught, the pnr_report.py self-test, pin plan, 16 live planted faults caught and the runner's own planted row, host receiver on the capture pcap |
 | `make netlist` | every frame byte for byte at the pins of the reduced scenario, and its planted byte caught |
@@ -49,6 +49,6 @@ The seed 3 figures are nextpnr's own log lines after routing, since pnr_report.p
 | $glbnet$core_clk | 8.60 | 2.76 | 5.84 | ring.wr_base_TRELLIS_FF_Q_3 (81,75) | framer.frame_cancel_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_1 (84,67) |
 ```
 
-Against release 1.2, synthesis changes by -2 LUT and +2 flip-flops. The committed seed reaches core_clk 109.12 MHz against 124.47 MHz, although no core unit changed, which known issue 18 of the README describes. router1 took 3,377 to 5,157 s on seeds 1, 2 and 4, against 789 to 2,129 s for release 1.2, because this run shared the machine with the second `make seeds` and the CI run.
+Against release 1.2, synthesis changes by +52 LUT and +2 flip-flops. The committed seed reaches core_clk 109.12 MHz against 124.47 MHz, although no core unit changed, which known issue 18 of the README describes. router1 took 3,377 to 5,157 s on seeds 1, 2 and 4, against 789 to 2,129 s for release 1.2.
 
 The placement picture of the committed seed is release-5.png.
