@@ -56,7 +56,7 @@ Release 1.2 changes three things. Acquisition blocks last five code periods and 
 
 Release 1.1 made tracking independent of the B delay that interleave alignment sets (Receiver specification, Weight and tap updates, and Design review, R19 to R24). Each finger keeps a decision-directed running template of its six-sample span, which becomes its prompt template at every record write, and its tap follows the energy centroids of the span's A and B samples. Interleave alignment takes the pair scores only among four lags around the distance between the leading edges of the two profiles.
 
-Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of 3be8346 in 20 minutes 32 seconds, on a machine shared with the release run and a second place and route run, and on a clean clone of 304306b in 15 minutes 56 seconds beside one place and route run. Commits after 3be8346 change run records, documents and this README.
+Open: the taps do not follow the drift as R19 and R20 ask, after three designs that missed (known issue 3), and reacquisition within 2 ms holds only for a PLL lock time of at most 1.33 ms (known issue 1). `bash .ci/run` passed on a clean clone of 6e97910 in 14 minutes 41 seconds on an otherwise idle machine. Commits after cfcf8a5 change only run records and this README.
 
 | Target | Figure | Status | Source |
 |---|---|---|---|
@@ -117,7 +117,7 @@ Closed items and their history are in the run records.
 26. The frame ring protocol model checks one handshake for ring and capture together, while the RTL has one per module, and assumes that each direction's status crosses in order, which only RTL and timing can confirm (Protocol models, Frame ring and capture hand-off).
 27. Some behaviour is reached by no test: the capture drain count (4 cycles, not told from 3), the deframer counters near 0xFFFF, a return to ALIGN and the delimiter time-out in the rx_back state compare, and the exact receiver state in the top-level testbench, which checks only that CORE_STATUS_0 bits 2:0 hold one of SEARCH to PAYLOAD while aligned (runs/mutants-2.md).
 28. rumur is needed by `make model` and therefore by `make release`, but not by `make test`, so `.ci/run` does not install it. Two release runs stopped for want of it after the machine was replaced (runs/release-1.md, runs/release-3.md), and `make release` now checks for rumur before synthesis.
-29. `bash .ci/run` takes 16 minutes 0 seconds (c8eab5b) and 18 minutes 42 seconds (a9bda9f) on an otherwise idle machine, and 17 minutes 18 seconds at c665e46 beside a release run, within the aim of 20 minutes, but 20 minutes 32 seconds at 3be8346 and 21 to 26 minutes on a machine shared with place and route or release runs. Most of it is the 17 planted-fault rows and the planted runner check, run 7 at a time, which took 1,991 s one at a time on one core (runs/mutants-1.md).
+29. `bash .ci/run` takes 16 minutes 0 seconds (c8eab5b) and 18 minutes 42 seconds (a9bda9f) on an otherwise idle machine, and 17 minutes 18 seconds at c665e46 beside a release run, and 14 minutes 41 seconds at 6e97910 on an idle machine, within the aim of 20 minutes, but 20 minutes 32 seconds at 3be8346 and 21 to 26 minutes on a machine shared with place and route or release runs. Most of it is the 17 planted-fault rows and the planted runner check, run 7 at a time, which took 1,991 s one at a time on one core (runs/mutants-1.md).
 30. The 30-sample channel estimate of runs/track-4.md, which starts 10 samples earlier, gives 1.7 to 1.9 dB lower 1% points at 0 and +20 ppm than the 20-sample estimate of the specification, mostly on channels whose paths start more than 4 samples before the detected peak. It grows rx_back by about 8,400 LUT in out-of-context synthesis (40,076 against 31,681) and no longer fits the rake region of the floorplan, so it was not taken (runs/track-5.md).
 31. The model library's default tracking is still the windowed rule of release 1.0. The RTL implements running_tracking(), which the testbenches and the running-rule tools use, and the vector writer (model/tools/vectors.cpp) and the C API have no running rule, so the vector cases of `make model-test` check the windowed rule against itself only.
 32. The 2 or 3 of 8,000 frames that release 1.1 lost at 30 dB at every offset, after a first search block that held only the first chips of a preamble and detected with a wrong code phase, are no longer lost. The blocks of release 1.2 take no sample across their edges, so a partial preamble adds at its own code phase, and `make fer` and `make -C model fer-self` lose none of 8,000 frames at 30 dB at 0 and +-20 ppm, pre-aligned or self-aligned (runs/acq-1.md, runs/fer-6.md).
